@@ -1,0 +1,569 @@
+Turaco-RTE specification
+========================
+
+Turaco-RTE is the echo emulator block of the UWB presence-radar test set.
+It captures the pulses of the device under test on one ADC lane, delays each
+scatterer's copy of them, rotates each copy by a gain-weighted phasor for each
+of the device's three receive antennas, and returns the sums on three DAC
+lanes. A motion engine moves every scatterer along a trajectory and adds
+breathing oscillators, so the device sees range, micro-Doppler and
+per-antenna phase. This document is the plan of the block. It is written from
+the requirements (sections Function, Clocks, Interfaces and floorplan,
+Targets) and the architecture (sections 1 to 8), and gives the exact formats
+that the reference model, the RTL and the testbench share. Where it settles
+something that those documents leave open, it says so.
+
+Block parameters
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``N_SCAT``
+     - 6 (3 to 6)
+     - scatterers, one tap engine each. Set from the first synthesis count
+       (see Size).
+   * - ``L``
+     - 19 cycles
+     - zero-delay latency, ADC pin to DAC pin, in core_clk cycles
+   * - ``D_MAX``
+     - 1,005
+     - largest delay in samples, 1,024 - ``L``
+   * - frame
+     - 64 cycles
+     - parameter update period
+
+Ports
+-----
+
+All ports are on the top module ``turaco_rte``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - \-
+     - west
+     - 1,248 MHz core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - \-
+     - west
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - per chain
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - per chain
+     - west
+     - scan chain outputs, tied low in the RTL
+   * - ``adc_fclk``
+     - in
+     - 1
+     - \-
+     - south
+     - 624 MHz forwarded ADC clock
+   * - ``adc_i``, ``adc_q``
+     - in
+     - 8 each
+     - adc_fclk, both edges
+     - south
+     - ADC sample, two's complement
+   * - ``dac0_i``, ``dac0_q``
+     - out
+     - 10 each
+     - dac_fclk[0], both edges
+     - south
+     - antenna 0 DAC sample, two's complement
+   * - ``dac1_i``, ``dac1_q``, ``dac2_i``, ``dac2_q``
+     - out
+     - 10 each
+     - dac_fclk[1], dac_fclk[2]
+     - south
+     - antennas 1 and 2
+   * - ``dac_fclk``
+     - out
+     - 3
+     - \-
+     - south
+     - forwarded DAC clocks, core_clk / 2
+   * - ``reg_clk``
+     - in
+     - 1
+     - \-
+     - north
+     - 100 MHz register clock
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1 each
+     - reg_clk
+     - north
+     - request and write flag
+   * - ``reg_addr``
+     - in
+     - 16
+     - reg_clk
+     - north
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg_clk
+     - north
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg_clk
+     - north
+     - acknowledge, one cycle
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg_clk
+     - north
+     - read data, valid while ``reg_ack`` is 1
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - ADC sample ``x``
+     - I and Q, 8-bit two's complement each (-128 to 127)
+   * - stored sample
+     - 16 bits, ``{I[7:0], Q[7:0]}``
+   * - capture word
+     - 64 bits, sample ``4w + j`` in bits ``[16j+15:16j]``
+   * - phasor ``P``
+     - I and Q, 12-bit two's complement each (-2,048 to 2,047)
+   * - product ``x * P``
+     - complex, 21-bit two's complement per part:
+       ``re = xi*pi - xq*pq``, ``im = xi*pq + xq*pi``
+   * - antenna sum
+     - sum of ``N_SCAT`` products, 24-bit two's complement per part
+   * - output shift ``sh``
+     - 4 bits, 0 to 15, per antenna
+   * - DAC sample ``y``
+     - 10-bit two's complement per part (-512 to 511)
+   * - phase
+     - 16 bits, a full turn is 65,536
+   * - gain
+     - 12-bit unsigned
+
+Rounding and saturation of an antenna sum ``S`` (each part alike)::
+
+    r = S                              if sh = 0
+    r = (S + 2**(sh-1)) >> sh          otherwise, arithmetic shift (round half up)
+    y = min(max(r, -512), 511)
+
+A saturation is counted once per antenna and cycle when either part of ``r``
+lies outside -512 to 511.
+
+Output function
+---------------
+
+Number the samples that enter the capture buffer ``x[n]``, one per core_clk
+cycle from the end of the core reset, zeros included. ``x[n] = 0`` for every
+``n`` before the elastic buffer has started. For output sample ``m`` of
+antenna ``a`` in frame ``f``::
+
+    S = sum over s with en_s(f) = 1 of  x[m - d_s(f)] * P_sa(f)
+    y_a[m] = sat(round(S, sh_a(f)))
+
+``x[m - d]`` is zero when ``m - d`` lies before the first sample stored since
+the core reset ended (second review, case 2). Sample ``m`` leaves the DAC pins
+``L`` cycles after sample ``x[m]`` entered at the ADC pins. The frame ``f`` of
+output sample ``m`` is the frame in whose cycle 0 to 63 the tap engines select
+its input samples. Every parameter of a frame (delays, phasors, enables,
+shifts) therefore changes on the same output sample.
+
+Frame timing
+------------
+
+The frame counter runs from the end of the core reset: the first cycle out of
+reset is cycle 0 of frame 0. The core reset ends at the second rising core_clk
+edge after ``rst_n`` rises, so that edge starts cycle 0 of frame 0. During frame ``f`` the motion engine computes the
+parameters of frame ``f + 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle of frame f
+     - Event
+   * - 0
+     - ``SCAT_EN``, ``SHIFT`` and a pending bank swap are sampled; the bank
+       swap acts; newly enabled scatterers restart; the oscillator sweep
+       begins
+   * - 0 to ``N_SCAT`` - 1
+     - one trajectory read per scatterer from the active bank
+   * - by 16
+     - delays of frame ``f + 1`` delivered to the tap engines (second
+       review, case 3)
+   * - 0 to 63
+     - oscillator sweep, one entry a cycle
+   * - by 48
+     - phasors, enables and shifts of frame ``f + 1`` delivered
+
+Delays reach the tap engines 48 cycles before their frame, so a tap has time
+to fetch the first words of its new stream. Phasors and shifts need only reach
+the tap before the frame's first sample is selected.
+
+Motion engine
+-------------
+
+Trajectory segment (64 bits, in bank A or B at index 0 to 1,023):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - ``delay``
+     - delay in samples; a value above ``D_MAX`` is clamped to ``D_MAX`` and
+       sets the flag ``delay_clamped``
+   * - 17:10
+     - ``angle``
+     - index into the antenna tables
+   * - 29:18
+     - ``gain``
+     - scatterer amplitude, unsigned
+   * - 45:30
+     - ``phase_step``
+     - phase added each frame (Doppler), modulo 65,536
+   * - 55:46
+     - ``next``
+     - segment that follows
+   * - 63:56
+     - ``dwell``
+     - the segment lasts ``dwell + 1`` frames
+
+Index ``k`` of a bank lies in macro ``k[9:8]`` of that bank at row ``k[7:0]``.
+
+Scatterer state, per scatterer ``s``: ``cur_s`` (10 bits), ``count_s``
+(8 bits), ``phase_s`` (16 bits). All are 0 after reset. In frame ``f``, with
+``E_s`` the value of ``SCAT_EN[s]`` sampled at cycle 0 of frame ``f``::
+
+    if E_s(f) and not E_s(f-1):       # newly enabled (E_s(-1) = 0)
+        cur_s, count_s, phase_s = START_s, 0, 0
+    if E_s(f):
+        seg = bank[active(f)][cur_s]
+        phase_s = (phase_s + seg.phase_step) mod 65536
+        d_s(f+1) = min(seg.delay, D_MAX)
+        angle_s, gain_s = seg.angle, seg.gain
+        if count_s == seg.dwell: cur_s, count_s = seg.next, 0
+        else:                    count_s = count_s + 1
+    en_s(f+1) = E_s(f)
+    sh_a(f+1) = SHIFT sampled at cycle 0 of frame f
+
+A disabled scatterer keeps its state and contributes zero. Its delay and
+phasor keep their last values. In frame 0 every ``en_s`` is 0 and every
+``sh_a`` is 0.
+
+Oscillator entry (64 bits, 64 entries):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - ``phase``
+   * - 31:16
+     - ``step``
+   * - 43:32
+     - ``amp``, unsigned
+   * - 46:44
+     - ``owner``, scatterer index; an owner of ``N_SCAT`` or more is
+       ignored
+   * - 47
+     - ``on``
+   * - 63:48
+     - kept as written, no function
+
+The sweep of frame ``f`` visits entry ``k`` in cycle ``k``. For an entry with
+``on = 1``::
+
+    phase' = (phase + step) mod 65536
+    osc_s(f) += (amp * sin10(phase'[15:6])) >>> 9      # s = owner, modulo 65536
+    write back the entry with phase'
+
+Entries with ``on = 0`` are written back unchanged. ``osc_s(f)`` starts at 0
+in each frame. The sum of frame ``f`` feeds the phasors of frame ``f + 2``;
+``osc_s(-1) = 0``.
+
+Antenna table entry (32 bits, 256 entries per antenna): bits 15:0 ``phase``,
+bits 27:16 ``gain`` (unsigned), bits 31:28 kept as written.
+
+Phasor of scatterer ``s`` and antenna ``a`` for frame ``f + 1``, with ``t``
+the entry ``angle_s`` of antenna ``a``'s table read in frame ``f``::
+
+    theta = (phase_s + osc_s(f-1) + t.phase) mod 65536
+    A     = (gain_s * t.gain) >> 13                      # 0 to 2,046
+    i     = theta[15:6]
+    P_sa  = ((A * cos10(i) + 1024) >>> 11,  (A * sin10(i) + 1024) >>> 11)
+
+``sin10(i) = round(2047 * sin(2 * pi * i / 1024))`` for ``i`` 0 to 1,023,
+rounded half away from zero, and ``cos10(i) = sin10((i + 256) mod 1024)``.
+The table is generated by the model (the generator is named in the file it
+writes).
+
+Bank swap: writing ``CTRL.swap`` sets ``swap_pending``. At cycle 0 of the next
+frame the active bank toggles and ``swap_pending`` clears. The host may write
+only the inactive bank. A write to the active bank is refused and sets
+``active_write``.
+
+Capture buffer and tap engines
+------------------------------
+
+Samples are packed four to a 64-bit word. Word ``w`` of the 256-word ring lies
+in macro ``w[0]`` (even or odd) at row ``w[7:1]``. A word is written every
+fourth cycle. Each new word is read back once into a window of the newest four
+words, which serves delays 0 to 12. Delays 13 to ``D_MAX`` are read from the
+macros.
+
+Each macro's read port is granted every cycle to, in order: the read-back of a
+new word, the tap whose next needed word is needed earliest, and the host.
+A tap fetches only words already written. At the frame's last word it stops
+fetching its old stream. With delays delivered by cycle 16, the slot count at
+``N_SCAT`` = 6 for the worst common step (all taps from 105 to 505, the second
+review's case 3) is given in the implementation notes of the capture buffer
+and shown by the bench run ``delay``.
+
+A tap that has no sample when it must select one contributes zero and sets
+``tap_miss``. No case in this specification may set it; the bench fails on
+it.
+
+The oldest sample is read before its overwrite. The sample ``x[n - D_MAX]``
+selected at output ``m = n`` lies in word ``(n - 1005) >> 2``, which is
+overwritten by sample ``n + 19`` at the earliest, so a tap must read it within
+the 19 cycles of margin; the tap's three-word lead reads it at least 12 cycles
+ahead of its use.
+
+Samples stored since reset: the capture buffer counts the samples written
+since the core reset ended, saturating at 1,024. A tap whose delay reaches
+back beyond that count selects zero.
+
+Elastic buffer
+--------------
+
+The ADC lane captures a sample on each adc_fclk edge: on the rising edge the
+first of a pair, on the falling edge the second. Each pair (32 bits, first
+sample in bits 15:0) is written into an 8-entry FIFO on the next rising edge.
+The write pointer is Gray coded and synchronised into core_clk by two flops.
+
+The read side is idle after reset, after ``CTRL.recentre`` and after an
+overflow or underflow. It starts when the synchronised write pointer has
+advanced four entries since the read side went idle. It then reads one entry
+behind the synchronised write pointer, one sample a cycle (first sample of a
+pair first), and keeps that offset. While idle it outputs zeros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set when
+   * - ``eb_overflow``
+     - the synchronised write pointer is 7 or more entries ahead of the read
+       pointer
+   * - ``eb_underflow``
+     - the read side needs an entry the synchronised write pointer has not
+       passed
+   * - ``eb_stall``
+     - the synchronised write pointer has not moved for 16 core_clk cycles
+       while the read side runs or waits to start
+
+Overflow and underflow set their flag and return the read side to idle. A
+stall sets its flag; the read side returns to idle and waits for the pointer
+to advance four entries, once. It does not restart in a loop.
+
+DAC lanes
+---------
+
+Each lane drives its 20 data bits from flops on core_clk's rising edge, and
+its forwarded clock from a divider flop on core_clk's falling edge, so every
+clock edge falls midway between data changes. The DAC samples on both edges
+of ``dac_fclk``. During the core reset the data are 0 and ``dac_fclk`` is
+held at 0. The first rising edge of ``dac_fclk`` after reset samples the data
+launched in cycle 0.
+
+Register port
+-------------
+
+An access starts on a rising ``reg_req`` seen at a reg_clk edge. ``reg_we``,
+``reg_addr`` and ``reg_wdata`` must be held until ``reg_ack``. ``reg_ack`` is
+high for one reg_clk cycle, with ``reg_rdata`` valid in that cycle.
+``reg_req`` must be low for at least one reg_clk cycle between accesses, so an
+acknowledge never repeats an access. The edge detector's history is 0 after
+the reg_clk reset, so a ``reg_req`` that is high when that reset ends starts a
+new access (second review, case 1). A write interrupted by a reset may
+therefore be performed twice. The port takes no access until the core reset
+has also ended.
+
+Register map
+------------
+
+Addresses are 32-bit word addresses. Unmapped addresses read 0, ignore writes
+and set the flag ``unmapped``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x52544501
+   * - 0x0001
+     - ``CTRL``
+     - W
+     - bit 0 ``recentre``, bit 1 ``swap``; writing 1 acts, reads 0
+   * - 0x0002
+     - ``STATUS``
+     - R, W1C
+     - see below
+   * - 0x0003
+     - ``SCAT_EN``
+     - RW
+     - bit ``s`` enables scatterer ``s``
+   * - 0x0004
+     - ``SHIFT``
+     - RW
+     - bits 3:0, 7:4, 11:8: shift of antennas 0, 1, 2
+   * - 0x0005
+     - ``FRAME``
+     - R
+     - frames since the core reset, 32 bits
+   * - 0x0008 to 0x000A
+     - ``SAT_COUNT0..2``
+     - R, write clears
+     - saturations of antenna 0 to 2, 16 bits, saturating
+   * - 0x0010 + s
+     - ``START_s``
+     - RW
+     - bits 9:0: first segment of scatterer ``s``
+   * - 0x0030
+     - ``STAGE``
+     - RW
+     - high half of a 64-bit macro word
+   * - 0x1000 to 0x13FF
+     - bank A
+     - RW
+     - trajectory segments, 64 bits
+   * - 0x1400 to 0x17FF
+     - bank B
+     - RW
+     - trajectory segments, 64 bits
+   * - 0x1800 to 0x183F
+     - oscillators
+     - RW
+     - oscillator entries, 64 bits
+   * - 0x1C00 to 0x1CFF, 0x1D00, 0x1E00
+     - antenna tables 0, 1, 2
+     - RW
+     - 32 bits
+   * - 0x2000 to 0x20FF
+     - capture buffer
+     - R
+     - capture words, 64 bits; a write is refused and sets ``unmapped``
+
+``STATUS`` bits: 0 ``eb_overflow``, 1 ``eb_underflow``, 2 ``eb_stall``,
+3 ``unmapped``, 4 ``delay_clamped``, 5 ``active_write``, 6 ``tap_miss``
+(sticky, write 1 to clear); 8 ``eb_running``, 9 ``active_bank`` (0 = A),
+10 ``swap_pending`` (read only).
+
+64-bit words: to write, write ``STAGE`` with bits 63:32, then the window
+address with bits 31:0; the word is written whole. To read, read the window
+address, which returns bits 31:0 and loads bits 63:32 into ``STAGE``, then
+read ``STAGE``.
+
+Host access to a macro waits for a free slot: trajectory reads of the active
+bank outside cycles 0 to ``N_SCAT`` - 1, capture-buffer reads behind the
+read-back and the taps, antenna tables outside their reads. An oscillator
+access rides the sweep: it waits for the next cycle 0, then a write to entry
+``k`` replaces its write-back data when the sweep reaches ``k``, and a read
+returns that write-back data. An oscillator access that reaches the core in
+frame ``f`` therefore acts in the sweep of frame ``f + 1``, whatever ``k``
+is. Every
+host access ends within one frame and a few reg_clk cycles.
+
+Clocks, crossings and resets
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``core_clk``
+     - 801.282 ps
+     - port, west
+   * - ``adc_fclk``
+     - 1,602.564 ps, both edges used
+     - port, south; asynchronous
+   * - ``dac_fclk0..2``
+     - 1,602.564 ps
+     - generated from core_clk's falling edges, on ports ``dac_fclk[0..2]``
+   * - ``reg_clk``
+     - 10 ns
+     - port, north; asynchronous
+
+Crossings, each through a synchroniser wrapper of two flops:
+
+* adc_fclk to core_clk: Gray write pointer; FIFO words qualified by it.
+* core_clk to adc_fclk: none. The write side runs free; recentring is done on
+  the read side.
+* reg_clk to core_clk: request toggle; write flag, address and data qualified.
+* core_clk to reg_clk: acknowledge toggle; read data qualified; core reset
+  state (the port waits for it).
+* ``rst_n`` into each domain.
+
+Resets: ``rst_n`` is synchronised into each domain by two flops. Every flop
+resets synchronously. The minimum pulse is 3 reg_clk cycles (30 ns) with all
+clocks running. A domain leaves reset up to three of its own cycles after
+``rst_n`` rises. The macros are not cleared; the sample count above keeps
+stale samples from the DAC lanes.
+
+Scan: 8 chains, 6 on core_clk, 1 on adc_fclk, 1 on reg_clk. Falling-edge flops
+lead their chain. ``ce`` and write enables of every macro are held inactive
+while ``scan_en`` is 1. Scan ports stand in the RTL with ``scan_out`` tied low
+and are stitched after the first global placement.
+
+Size
+----
+
+``N_SCAT`` is set from the first synthesis count to come nearest 50,000 cells
+(requirements, first paragraph). The count and the decision are in the run
+records.
