@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan of Turaco-RTE was reviewed before any RTL was written, against the
+requirements alone. The review worked concrete cases through the plan in
+ordinary operation, at limits and mode changes, and against the latency,
+floorplan and clock budgets. A second review of the plan added three cases
+at the reset and in the capture buffer. Every fault below was shown with a
+failing case, and the plan and the Turaco-RTE specification now carry its
+fix. No requirement was eased.
+
+A finding stays open until the test or run in its row has shown the fix to
+hold. Bench runs are named as in the testbench, flow runs by their stage.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 12 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - R1. Elastic buffer centred at half depth
+     - Four entries of sample pairs held in the buffer cost 8 cycles, so
+       the stage takes 11 cycles and the zero-delay latency is 24 to 25
+       cycles against 20.
+     - serious
+     - The read side starts one entry behind the synchronised write
+       pointer and keeps that offset. The stage is 6 cycles and ``L`` is 19.
+     - bench ``workload`` (latency figure over clock phases), ``eb_phases``
+     - open
+   * - R2. Oscillator file without a free port
+     - The sweep's read and write-back fill both ports in every cycle, so a
+       host access never completes, and a host write between read and
+       write-back of an entry is overwritten.
+     - serious
+     - Host accesses ride the sweep. A write replaces the entry's
+       write-back data, a read returns it. The sweep of frame ``f`` feeds the
+       phasors of frame ``f + 2``.
+     - bench ``host``
+     - open
+   * - R3. Fixed read slots equal to the consumption rate
+     - A tap whose delay falls by one sample per frame loses its three-word
+       lead after 12 steps. A step of hundreds of samples arrives late for
+       good.
+     - serious
+     - Each macro's read port is arbitrated every cycle, leaving a spare
+       slot per 8 cycles at up to six taps. A tap keeps its last word, and
+       fetches for a new delay as soon as it is delivered.
+     - bench ``delay``
+     - open
+   * - R4. Frame parameters switched in one cycle at every depth
+     - At the boundary, samples already in the rotators and adders take the
+       new phasors and shift, so about six samples leave at the wrong scale.
+     - serious
+     - The first sample of a frame carries a tag. The select stage,
+       rotators, enables and shifts switch as the tag passes.
+     - bench ``frames``
+     - open
+   * - R5. Window range overstated
+     - The four-word window holds only 12 samples of history when a new
+       word enters it, so delays 13 to 15 read a dropped word.
+     - serious
+     - The window serves delays 0 to 12, the macros 13 to ``D_MAX``.
+     - bench ``delay`` (delays 12 and 13, and the change between them)
+     - open
+   * - R6. Macro arrangement outside the outline
+     - A column of the three tables and the oscillator file is 154 um tall
+       in a 145 um core. Eight trajectory macros in one row leave 4 um for the
+       register port's pins.
+     - serious
+     - Trajectory banks as one two-row block at the north-west, tables and
+       oscillator file as one row at the north-east, register port between
+       them, core about 165 x 150 um.
+     - floorplan run, with its placement picture and areas
+     - open
+   * - R7. dac_fclk insertion over its limit
+     - A 350 ps core_clk tree plus the divider and output buffer gives about
+       470 ps against 420 ps. An early branch for the lanes would break the
+       port-register arrival rule.
+     - serious
+     - The tree is built to a mean of about 280 ps, with the DAC lane branch
+       by 300 ps and the lane registers within 40 ps of the mean.
+     - clock-tree scripts (insertion, skew, forwarded-clock spread,
+       port-register arrival)
+     - open
+   * - R8. Largest delay short of the receive window
+     - ``L`` = 18 with a largest delay of 1,003 spans 818.1 ns, not 820 ns.
+     - serious
+     - ``D_MAX`` = 1,024 - ``L`` (1,005). The oldest word is read before its
+       overwrite with the margin stated in the specification.
+     - bench ``delay`` (``D_MAX``, and ``D_MAX`` + 1 clamped and flagged)
+     - open
+   * - R9. Elastic buffer started on a stopped pointer
+     - The read offset differs from reset to reset. With adc_fclk stopped,
+       the buffer underflows and restarts in a loop, replaying stale samples
+       as a false echo.
+     - serious
+     - The read side starts only after the write pointer has advanced four
+       entries. A stopped pointer sets a flag and the read side waits. Zeros
+       enter until the start.
+     - bench ``eb_stall`` (adc_fclk late and stopped), ``eb_phases``
+     - open
+   * - R10. Access repeated while ``reg_req`` is held
+     - A host that drops ``reg_req`` after seeing ``reg_ack`` still drives
+       it high in the next cycle, so a level-started port performs the
+       access again and a bank swap acts twice.
+     - serious
+     - An access starts on a rising ``reg_req``, which must be low for a
+       cycle between accesses.
+     - bench ``regport`` (``reg_req`` held through the acknowledge)
+     - open
+   * - L1. Forwarded clock edges
+     - Plain division puts the forwarded clock's edges on core_clk's rising
+       edges, 400.6 ps from where the DAC needs them.
+     - lesser
+     - The forwarded clocks are defined from core_clk's falling edges.
+     - clock-tree scripts (forwarded-clock spread), sign-off timing of the
+       DAC ports
+     - open
+   * - L2. DAC ports in scan shift
+     - The shift mode has no forwarded clocks to time the DAC ports against.
+     - lesser
+     - In shift mode the DAC ports are timed against core_clk.
+     - sign-off timing in shift mode
+     - open
+   * - L3. Bank swap not visible
+     - A swap acts up to 64 cycles after its acknowledge, and the host cannot
+       tell when.
+     - lesser
+     - A status bit shows the swap pending until it acts.
+     - bench ``swap``
+     - open
+   * - L4. Short reset pulse
+     - A pulse shorter than 3 reg_clk cycles can reset one side of the
+       register-port handshake only.
+     - lesser
+     - The minimum pulse is stated as 3 reg_clk cycles.
+     - bench ``reset``
+     - open
+   * - L5. Supply pins without landings for the top
+     - Block supply pins on M6 leave the top's grid nothing to land on.
+     - lesser
+     - Supply pins on M7 straps inside the block's two thirds of M7. IR is
+       judged with feed points at a 20 um pitch.
+     - power-grid run and static IR
+     - open
+   * - N1. Cell-count ceiling
+     - The size check's ceiling of 100,000 cells is twice the planned size.
+     - not a fault
+     - Not changed. Synthesis settings alone move the count by half, so the
+       ceiling is a bound for the check. The size itself is tracked against
+       50,000 cells through ``N_SCAT``.
+     - first synthesis count
+     - open
+   * - S1. Request held across a reset
+     - A host waiting for ``reg_ack`` holds ``reg_req`` high through a
+       30 ns reset. If only a rising edge starts an access, the held request
+       is never acknowledged and the host waits forever.
+     - serious
+     - The edge history is 0 after the reg_clk reset, so a held request
+       starts one new access. An interrupted write may be performed twice
+       (Turaco-RTE specification, section Register port).
+     - bench ``reset``, ``regport`` (request held across reset, access in
+       the first cycle after reset)
+     - open
+   * - S2. Samples from before a reset replayed
+     - The capture macros have no reset. A scatterer enabled at delay 900
+       just after a reset sends up to 720 ns of old samples, or random bits
+       after power-up, as echoes.
+     - serious
+     - The capture buffer counts the samples stored since reset, stopping
+       at 1,024. A tap whose delay reaches back beyond the count selects zero
+       (specification, section Capture buffer and tap engines).
+     - bench ``reset`` (random macro contents)
+     - open
+   * - S3. Common delay step at six scatterers
+     - Six taps stepping together from delay 105 to 505, all on one macro,
+       need 18 reads from that macro in a window with 17 free slots, so a tap
+       runs dry.
+     - serious
+     - Delays are delivered by cycle 16. Reads are granted to the earliest
+       use, a tap fetches only words already written, and no tap fetches its
+       old stream beyond the frame's last word (specification, sections
+       Frame timing and Capture buffer and tap engines).
+     - bench ``delay`` (six taps, 105 to 505)
+     - open
