@@ -1,0 +1,28 @@
+// Antenna table RAM wrapper
+module ram_1rw_256x32 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  // hold the macro idle during scan shift
+  logic chip_enable;
+  logic write_enable;
+
+  assign chip_enable = ce & ~scan_en;
+  assign write_enable = we & ~scan_en;
+
+  fakeram7_256x32 u_macro (
+    .clk    (clk),
+    .ce_in  (chip_enable),
+    .we_in  (write_enable),
+    .addr_in(addr),
+    .wd_in  (wdata),
+    .rd_out (rdata)
+  );
+
+endmodule

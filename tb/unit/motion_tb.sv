@@ -1,0 +1,795 @@
+// Motion engine unit testbench
+module motion_tb #(
+  parameter int N_SCAT = 6
+);
+
+  localparam int D_MAX = 1005;
+  localparam int FRAME = 64;
+  localparam int DELAY_DEADLINE = 16;
+  localparam int PARAM_DEADLINE = 48;
+  localparam int ACCESS_LIMIT = 64;
+  localparam int OSCILLATOR_LIMIT = 2 * FRAME + 8;
+
+  // clock and reset
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #5 clk = ~clk;
+
+  // stimulus, driven 2 ns after the rising edge
+  logic                   scan_en = 1'b0;
+  logic [N_SCAT-1:0]      scat_en = '0;
+  logic [11:0]            shift = '0;
+  logic [N_SCAT*10-1:0]   start = '0;
+  logic                   swap_req = 1'b0;
+  logic                   me_req = 1'b0;
+  logic                   me_we = 1'b0;
+  logic [15:0]            me_addr = '0;
+  logic [63:0]            me_wdata = '0;
+
+  logic                   me_ack;
+  logic [63:0]            me_rdata;
+  logic                   frame_start;
+  logic [31:0]            frame_count;
+  logic [N_SCAT*10-1:0]   next_delay;
+  logic                   next_delay_valid;
+  logic [N_SCAT*3*24-1:0] next_phasor;
+  logic [N_SCAT-1:0]      next_enable;
+  logic [11:0]            next_shift;
+  logic                   next_param_valid;
+  logic                   active_bank;
+  logic                   swap_pending;
+  logic                   delay_clamped;
+  logic                   active_write;
+
+  motion_engine #(
+    .N_SCAT(N_SCAT)
+  ) dut (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .scat_en         (scat_en),
+    .shift           (shift),
+    .start           (start),
+    .swap_req        (swap_req),
+    .me_req          (me_req),
+    .me_we           (me_we),
+    .me_addr         (me_addr),
+    .me_wdata        (me_wdata),
+    .me_ack          (me_ack),
+    .me_rdata        (me_rdata),
+    .frame_start     (frame_start),
+    .frame_count     (frame_count),
+    .next_delay      (next_delay),
+    .next_delay_valid(next_delay_valid),
+    .next_phasor     (next_phasor),
+    .next_enable     (next_enable),
+    .next_shift      (next_shift),
+    .next_param_valid(next_param_valid),
+    .active_bank     (active_bank),
+    .swap_pending    (swap_pending),
+    .delay_clamped   (delay_clamped),
+    .active_write    (active_write)
+  );
+
+  // reference memories, with a flag for each word the bench has written
+  logic [63:0] bank_model [2][1024];
+  bit          bank_known [2][1024];
+  logic [31:0] table_model [3][256];
+  bit          table_known [3][256];
+  logic [63:0] oscillator_model [64];
+  bit          oscillator_known [64];
+
+  // reference scatterer state
+  logic [9:0]  current_model [N_SCAT];
+  logic [7:0]  count_model [N_SCAT];
+  logic [15:0] phase_model [N_SCAT];
+  logic [7:0]  angle_model [N_SCAT];
+  logic [11:0] gain_model [N_SCAT];
+  logic [N_SCAT-1:0] enable_model;
+  logic        active_model;
+  logic        pending_model;
+  logic [15:0] osc_last [N_SCAT];
+  logic [15:0] osc_now [N_SCAT];
+  bit          osc_last_known;
+
+  // expected parameters of the next frame
+  logic [9:0]  delay_expected [N_SCAT];
+  logic [23:0] phasor_expected [N_SCAT][3];
+  logic [N_SCAT-1:0] enable_expected;
+  logic [11:0] shift_expected;
+  int          clamps_expected;
+
+  // oscillator host access that rides a given sweep
+  bit          oscillator_pending;
+  int          oscillator_sweep_frame;
+  bit          oscillator_write;
+  logic [5:0]  oscillator_entry;
+  logic [63:0] oscillator_wdata;
+  logic [63:0] oscillator_read_expected;
+  bit          oscillator_read_ready;
+
+  // counters and figures
+  int errors = 0;
+  int checks = 0;
+  int now_cycle = 0;
+  int delay_pulses = 0;
+  int param_pulses = 0;
+  int delay_cycle_seen = -1;
+  int param_cycle_seen = -1;
+  int clamps_seen = 0;
+  int clamps_total = 0;
+  int active_write_seen = 0;
+  int restarts = 0;
+  int dwell_advances = 0;
+  int swaps = 0;
+  int oscillator_reads = 0;
+  int oscillator_writes = 0;
+  int refused_writes = 0;
+  int longest_access = 0;
+  int longest_oscillator_access = 0;
+  bit checking = 1'b0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d (frame %0d, cycle %0d): %s", now_cycle, now_cycle / FRAME, now_cycle % FRAME, message);
+    end
+  endtask
+
+  // sine table, computed here from its definition
+  function automatic int sin10(input int index);
+    real value;
+    real magnitude;
+    value = 2047.0 * $sin(2.0 * 3.14159265358979323846 * real'(index) / 1024.0);
+    magnitude = (value < 0.0) ? -value : value;
+    magnitude = $floor(magnitude + 0.5);
+    return (value < 0.0) ? -int'(magnitude) : int'(magnitude);
+  endfunction
+
+  function automatic int cos10(input int index);
+    return sin10((index + 256) % 1024);
+  endfunction
+
+  function automatic logic [23:0] phasor_of(input logic [15:0] phase_s, input logic [15:0] osc_s,
+                                            input logic [31:0] entry, input logic [11:0] gain_s);
+    logic [15:0] theta;
+    int amplitude;
+    int index;
+    int i_part;
+    int q_part;
+    theta = phase_s + osc_s + entry[15:0];
+    amplitude = (int'(gain_s) * int'(entry[27:16])) >> 13;
+    index = int'(theta[15:6]);
+    i_part = (amplitude * cos10(index) + 1024) >>> 11;
+    q_part = (amplitude * sin10(index) + 1024) >>> 11;
+    return {i_part[11:0], q_part[11:0]};
+  endfunction
+
+  // one sweep of the oscillator file
+  task automatic run_sweep(input int frame);
+    logic [15:0] phase_new;
+    logic [63:0] writeback;
+    int contribution;
+    int owner;
+    for (int s = 0; s < N_SCAT; s++) begin
+      osc_now[s] = '0;
+    end
+    for (int k = 0; k < 64; k++) begin
+      logic [63:0] entry;
+      entry = oscillator_model[k];
+      phase_new = entry[47] ? entry[15:0] + entry[31:16] : entry[15:0];
+      writeback = {entry[63:16], phase_new};
+      owner = int'(entry[46:44]);
+      if (entry[47] && owner < N_SCAT) begin
+        contribution = (int'(entry[43:32]) * sin10(int'(phase_new[15:6]))) >>> 9;
+        osc_now[owner] = osc_now[owner] + contribution[15:0];
+      end
+      if (oscillator_pending && oscillator_sweep_frame == frame && int'(oscillator_entry) == k) begin
+        oscillator_read_expected = writeback;
+        oscillator_read_ready = 1'b1;
+        if (oscillator_write) begin
+          writeback = oscillator_wdata;
+          oscillator_known[k] = 1'b1;
+        end
+      end
+      oscillator_model[k] = writeback;
+    end
+  endtask
+
+  // the frame's step, at cycle 0
+  task automatic step_frame(input int frame);
+    logic [63:0] segment;
+    int clamps;
+    if (pending_model || swap_req) begin
+      active_model = ~active_model;
+      pending_model = 1'b0;
+      swaps++;
+    end
+    clamps = 0;
+    for (int s = 0; s < N_SCAT; s++) begin
+      if (scat_en[s] && !enable_model[s]) begin
+        current_model[s] = start[s*10 +: 10];
+        count_model[s] = '0;
+        phase_model[s] = '0;
+        restarts++;
+      end
+      if (scat_en[s]) begin
+        if (!bank_known[active_model][current_model[s]]) begin
+          fail($sformatf("scatterer %0d reads unwritten segment %0d", s, current_model[s]));
+        end
+        segment = bank_model[active_model][current_model[s]];
+        phase_model[s] = phase_model[s] + segment[45:30];
+        if (segment[9:0] > 10'(D_MAX)) begin
+          delay_expected[s] = 10'(D_MAX);
+          clamps++;
+        end else begin
+          delay_expected[s] = segment[9:0];
+        end
+        angle_model[s] = segment[17:10];
+        gain_model[s] = segment[29:18];
+        if (count_model[s] == segment[63:56]) begin
+          current_model[s] = segment[55:46];
+          count_model[s] = '0;
+          dwell_advances++;
+        end else begin
+          count_model[s] = count_model[s] + 8'd1;
+        end
+      end
+    end
+    enable_model = scat_en;
+    enable_expected = scat_en;
+    shift_expected = shift;
+    clamps_expected = clamps;
+
+    // phasors use the sums of the sweep before
+    for (int s = 0; s < N_SCAT; s++) begin
+      if (scat_en[s]) begin
+        if (!osc_last_known) begin
+          fail("phasor needs an oscillator sum from unwritten entries");
+        end
+        for (int a = 0; a < 3; a++) begin
+          if (!table_known[a][angle_model[s]]) begin
+            fail($sformatf("table %0d entry %0d unwritten", a, angle_model[s]));
+          end
+          phasor_expected[s][a] = phasor_of(phase_model[s], osc_last[s], table_model[a][angle_model[s]], gain_model[s]);
+        end
+      end
+    end
+
+    // this frame's sweep feeds the phasors computed in the next frame
+    osc_last_known = 1'b1;
+    for (int k = 0; k < 64; k++) begin
+      if (!oscillator_known[k]) begin
+        osc_last_known = 1'b0;
+      end
+    end
+    run_sweep(frame);
+    osc_last = osc_now;
+  endtask
+
+  // compare the delivered parameters
+  task automatic check_delays();
+    for (int s = 0; s < N_SCAT; s++) begin
+      checks++;
+      if (next_delay[s*10 +: 10] !== delay_expected[s]) begin
+        fail($sformatf("delay %0d: %0d, expected %0d", s, next_delay[s*10 +: 10], delay_expected[s]));
+      end
+    end
+  endtask
+
+  task automatic check_params();
+    checks++;
+    if (next_enable !== enable_expected) begin
+      fail($sformatf("enable %b, expected %b", next_enable, enable_expected));
+    end
+    if (next_shift !== shift_expected) begin
+      fail($sformatf("shift %h, expected %h", next_shift, shift_expected));
+    end
+    for (int s = 0; s < N_SCAT; s++) begin
+      for (int a = 0; a < 3; a++) begin
+        checks++;
+        if (next_phasor[(s*3+a)*24 +: 24] !== phasor_expected[s][a]) begin
+          fail($sformatf("phasor %0d/%0d: %h, expected %h", s, a, next_phasor[(s*3+a)*24 +: 24], phasor_expected[s][a]));
+        end
+      end
+    end
+  endtask
+
+  // reference model, at the middle of every cycle
+  always @(negedge clk) begin
+    if (rst) begin
+      now_cycle = 0;
+      active_model = 1'b0;
+      pending_model = 1'b0;
+      enable_model = '0;
+      enable_expected = '0;
+      shift_expected = '0;
+      osc_last_known = 1'b1;
+      for (int s = 0; s < N_SCAT; s++) begin
+        current_model[s] = '0;
+        count_model[s] = '0;
+        phase_model[s] = '0;
+        angle_model[s] = '0;
+        gain_model[s] = '0;
+        osc_last[s] = '0;
+        delay_expected[s] = '0;
+        for (int a = 0; a < 3; a++) begin
+          phasor_expected[s][a] = '0;
+        end
+      end
+    end else begin
+      int frame;
+      int cycle;
+      frame = now_cycle / FRAME;
+      cycle = now_cycle % FRAME;
+
+      // frame sequence
+      if (frame_start !== (cycle == 0)) begin
+        fail("frame_start out of place");
+      end
+      if (frame_count !== 32'(frame)) begin
+        fail($sformatf("frame_count %0d", frame_count));
+      end
+
+      // bank state as of this cycle
+      if (active_bank !== active_model || swap_pending !== pending_model) begin
+        fail($sformatf("bank %b pending %b, expected %b %b", active_bank, swap_pending, active_model, pending_model));
+      end
+
+      if (cycle == 0) begin
+        if (checking && delay_pulses != 1) begin
+          fail($sformatf("%0d delay pulses in the frame before", delay_pulses));
+        end
+        if (checking && param_pulses != 1) begin
+          fail($sformatf("%0d parameter pulses in the frame before", param_pulses));
+        end
+        if (checking && clamps_seen != clamps_expected) begin
+          fail($sformatf("%0d clamp pulses, expected %0d", clamps_seen, clamps_expected));
+        end
+        delay_pulses = 0;
+        param_pulses = 0;
+        clamps_seen = 0;
+        checking = 1'b1;
+        step_frame(frame);
+        clamps_total += clamps_expected;
+      end else if (swap_req) begin
+        pending_model = 1'b1;
+      end
+
+      if (next_delay_valid) begin
+        delay_pulses++;
+        if (delay_cycle_seen >= 0 && delay_cycle_seen != cycle) begin
+          fail("next_delay_valid moved");
+        end
+        delay_cycle_seen = cycle;
+        if (cycle > DELAY_DEADLINE) begin
+          fail($sformatf("next_delay_valid in cycle %0d", cycle));
+        end
+        check_delays();
+      end
+      if (next_param_valid) begin
+        param_pulses++;
+        if (param_cycle_seen >= 0 && param_cycle_seen != cycle) begin
+          fail("next_param_valid moved");
+        end
+        param_cycle_seen = cycle;
+        if (cycle > PARAM_DEADLINE) begin
+          fail($sformatf("next_param_valid in cycle %0d", cycle));
+        end
+        check_params();
+      end
+      if (delay_clamped) begin
+        clamps_seen++;
+      end
+      if (active_write) begin
+        active_write_seen++;
+      end
+      now_cycle++;
+    end
+  end
+
+  // host access: request held until the one-cycle acknowledge
+  task automatic host_access(input bit write, input logic [15:0] address, input logic [63:0] wdata,
+                             output logic [63:0] rdata);
+    int waited;
+    int request_frame;
+    bit oscillator;
+    bit trajectory;
+    bit refused;
+    int writes_before;
+    @(posedge clk);
+    #2;
+    me_req = 1'b1;
+    me_we = write;
+    me_addr = address;
+    me_wdata = wdata;
+    request_frame = now_cycle / FRAME;
+    oscillator = (address >= 16'h1800 && address <= 16'h183F);
+    trajectory = (address >= 16'h1000 && address <= 16'h17FF);
+    refused = trajectory && write && (address[10] == active_model);
+    writes_before = active_write_seen;
+    if (trajectory && pending_model) begin
+      fail("bench issued a trajectory access with a swap pending");
+    end
+    if (oscillator) begin
+      oscillator_pending = 1'b1;
+      oscillator_sweep_frame = request_frame + 1;
+      oscillator_write = write;
+      oscillator_entry = address[5:0];
+      oscillator_wdata = wdata;
+      oscillator_read_ready = 1'b0;
+    end
+    waited = 0;
+    @(negedge clk);
+    while (me_ack !== 1'b1) begin
+      waited++;
+      if (waited > OSCILLATOR_LIMIT) begin
+        fail($sformatf("no acknowledge for address %h", address));
+        break;
+      end
+      @(negedge clk);
+    end
+    rdata = me_rdata;
+    if (oscillator) begin
+      if (waited > longest_oscillator_access) begin
+        longest_oscillator_access = waited;
+      end
+      if (!oscillator_read_ready) begin
+        fail("oscillator access acknowledged before its sweep");
+      end
+      if (!write) begin
+        oscillator_reads++;
+        checks++;
+        if (rdata !== oscillator_read_expected) begin
+          fail($sformatf("oscillator %0d read %h, expected %h", address[5:0], rdata, oscillator_read_expected));
+        end
+      end else begin
+        oscillator_writes++;
+      end
+      oscillator_pending = 1'b0;
+    end else begin
+      if (waited > longest_access) begin
+        longest_access = waited;
+      end
+      if (waited > ACCESS_LIMIT) begin
+        fail($sformatf("access to %h took %0d cycles", address, waited));
+      end
+    end
+    if (trajectory) begin
+      checks++;
+      if (refused) begin
+        refused_writes++;
+        if (active_write_seen != writes_before + 1) begin
+          fail("refused write gave no active_write pulse");
+        end
+      end else if (active_write_seen != writes_before) begin
+        fail("accepted write gave an active_write pulse");
+      end
+    end
+    @(posedge clk);
+    #2;
+    me_req = 1'b0;
+  endtask
+
+  // word accesses by kind
+  task automatic write_segment(input bit bank, input int index, input logic [63:0] word);
+    logic [63:0] unused;
+    host_access(1'b1, 16'h1000 + 16'(bank) * 16'h400 + 16'(index), word, unused);
+    if (bank != active_model) begin
+      bank_model[bank][index] = word;
+      bank_known[bank][index] = 1'b1;
+    end
+  endtask
+
+  task automatic read_segment(input bit bank, input int index);
+    logic [63:0] word;
+    host_access(1'b0, 16'h1000 + 16'(bank) * 16'h400 + 16'(index), '0, word);
+    checks++;
+    if (bank_known[bank][index] && word !== bank_model[bank][index]) begin
+      fail($sformatf("bank %0d segment %0d read %h, expected %h", bank, index, word, bank_model[bank][index]));
+    end
+  endtask
+
+  task automatic write_table(input int antenna, input int index, input logic [31:0] word);
+    logic [63:0] unused;
+    host_access(1'b1, 16'h1C00 + 16'(antenna) * 16'h100 + 16'(index), {32'd0, word}, unused);
+    table_model[antenna][index] = word;
+    table_known[antenna][index] = 1'b1;
+  endtask
+
+  task automatic read_table(input int antenna, input int index);
+    logic [63:0] word;
+    host_access(1'b0, 16'h1C00 + 16'(antenna) * 16'h100 + 16'(index), '0, word);
+    checks++;
+    if (word !== {32'd0, table_model[antenna][index]}) begin
+      fail($sformatf("table %0d entry %0d read %h, expected %h", antenna, index, word, table_model[antenna][index]));
+    end
+  endtask
+
+  task automatic write_oscillator(input int index, input logic [63:0] word);
+    logic [63:0] unused;
+    host_access(1'b1, 16'h1800 + 16'(index), word, unused);
+  endtask
+
+  task automatic read_oscillator(input int index);
+    logic [63:0] word;
+    host_access(1'b0, 16'h1800 + 16'(index), '0, word);
+  endtask
+
+  // addresses in the engine's range that name no word
+  task automatic access_unmapped(input logic [15:0] address);
+    logic [63:0] word;
+    host_access(1'b1, address, 64'hFFFF_FFFF_FFFF_FFFF, word);
+    host_access(1'b0, address, '0, word);
+    checks++;
+    if (word !== '0) begin
+      fail($sformatf("unmapped address %h read %h", address, word));
+    end
+  endtask
+
+  // random contents
+  function automatic logic [63:0] random_segment(input int angle_base);
+    logic [63:0] word;
+    logic [9:0] delay;
+    logic [7:0] dwell;
+    int pick;
+    pick = $urandom_range(0, 19);
+    if (pick == 0) begin
+      delay = 10'(D_MAX);
+    end else if (pick == 1) begin
+      delay = 10'(D_MAX + 1);
+    end else if (pick == 2) begin
+      delay = 10'd1023;
+    end else begin
+      delay = 10'($urandom_range(0, 1023));
+    end
+    pick = $urandom_range(0, 9);
+    dwell = (pick < 8) ? 8'($urandom_range(0, 3)) : 8'($urandom_range(4, 12));
+    word[9:0] = delay;
+    word[17:10] = 8'(angle_base + $urandom_range(0, 127));
+    word[29:18] = ($urandom_range(0, 3) == 0) ? 12'd4095 : 12'($urandom);
+    word[45:30] = 16'($urandom);
+    word[55:46] = 10'($urandom_range(0, 1023));
+    word[63:56] = dwell;
+    return word;
+  endfunction
+
+  function automatic logic [31:0] random_table_entry();
+    logic [31:0] word;
+    int pick;
+    word = $urandom;
+    pick = $urandom_range(0, 7);
+    // gain 2049 against a segment gain of 4095 gives A = 1024, a rounding tie
+    if (pick == 0) begin
+      word[27:16] = 12'd4095;
+    end else if (pick == 1) begin
+      word[27:16] = 12'd2049;
+    end
+    return word;
+  endfunction
+
+  function automatic logic [63:0] random_oscillator();
+    logic [63:0] word;
+    word = {$urandom, $urandom};
+    word[47] = ($urandom_range(0, 3) != 0);
+    return word;
+  endfunction
+
+  // wait for a cycle of the frame
+  task automatic wait_cycle(input int cycle);
+    @(posedge clk);
+    #2;
+    while (now_cycle % FRAME != cycle) begin
+      @(posedge clk);
+      #2;
+    end
+  endtask
+
+  task automatic run_frames(input int count);
+    repeat (count * FRAME) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic request_swap(input int cycle);
+    wait_cycle(cycle);
+    swap_req = 1'b1;
+    @(posedge clk);
+    #2;
+    swap_req = 1'b0;
+  endtask
+
+  function automatic logic [N_SCAT*10-1:0] random_starts();
+    logic [N_SCAT*10-1:0] value;
+    for (int s = 0; s < N_SCAT; s++) begin
+      value[s*10 +: 10] = 10'($urandom_range(0, 1023));
+    end
+    return value;
+  endfunction
+
+  // unused half of the angle range, for table writes during operation
+  function automatic int idle_angle_base();
+    return active_model ? 0 : 128;
+  endfunction
+
+  int seed;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("motion_tb: N_SCAT %0d, seed %0d", N_SCAT, seed);
+    oscillator_pending = 1'b0;
+    oscillator_read_ready = 1'b0;
+
+    repeat (4) @(posedge clk);
+    #2;
+    rst = 1'b0;
+
+    // idle frames: nothing enabled
+    run_frames(2);
+    checks++;
+    if (next_phasor !== '0 || next_enable !== '0 || next_delay !== '0) begin
+      fail("parameters not idle after reset");
+    end
+
+    // fill bank B (angles 128 to 255), then swap to it
+    $display("motion_tb: filling bank B");
+    for (int k = 0; k < 1024; k++) begin
+      write_segment(1'b1, k, random_segment(128));
+    end
+    $display("motion_tb: refused write to active bank A");
+    write_segment(1'b0, 5, 64'hDEAD_BEEF_0000_0001);
+    request_swap($urandom_range(1, 62));
+    checks++;
+    if (swap_pending !== 1'b1) begin
+      fail("swap_pending not shown");
+    end
+    wait_cycle(2);
+
+    // fill bank A (angles 0 to 127) while B is active
+    $display("motion_tb: filling bank A");
+    for (int k = 0; k < 1024; k++) begin
+      write_segment(1'b0, k, random_segment(0));
+    end
+    write_segment(1'b1, 700, 64'h0123_4567_89AB_CDEF);
+
+    // antenna tables and oscillators
+    $display("motion_tb: filling antenna tables");
+    for (int a = 0; a < 3; a++) begin
+      for (int k = 0; k < 256; k++) begin
+        write_table(a, k, random_table_entry());
+      end
+    end
+    $display("motion_tb: filling oscillators");
+    for (int k = 0; k < 64; k++) begin
+      write_oscillator(k, random_oscillator());
+    end
+    run_frames(2);
+
+    // read back a sample of each memory
+    for (int i = 0; i < 40; i++) begin
+      read_segment(1'($urandom_range(0, 1)), $urandom_range(0, 1023));
+      read_table($urandom_range(0, 2), $urandom_range(0, 255));
+    end
+    read_segment(1'b0, 5);
+    access_unmapped(16'h1840);
+    access_unmapped(16'h1F00);
+    read_table(2, 0);
+
+    // enable scatterers one a frame, restart from START
+    $display("motion_tb: enabling scatterers");
+    start = random_starts();
+    for (int s = 0; s < N_SCAT; s++) begin
+      wait_cycle($urandom_range(1, 63));
+      scat_en[s] = 1'b1;
+      shift = 12'($urandom);
+    end
+    run_frames(12);
+
+    // host traffic during operation
+    $display("motion_tb: host traffic during operation");
+    for (int i = 0; i < 24; i++) begin
+      int kind;
+      kind = $urandom_range(0, 6);
+      case (kind)
+        0: write_oscillator($urandom_range(0, 63), random_oscillator());
+        1: read_oscillator($urandom_range(0, 63));
+        2: write_table($urandom_range(0, 2), idle_angle_base() + $urandom_range(0, 127), random_table_entry());
+        3: read_segment(active_model, $urandom_range(0, 1023));
+        4: write_segment(active_model, $urandom_range(0, 1023), 64'hBAD0_0000_0000_0000);
+        5: write_segment(~active_model, $urandom_range(0, 1023), random_segment(active_model ? 0 : 128));
+        default: read_table($urandom_range(0, 2), $urandom_range(0, 255));
+      endcase
+      if (($urandom_range(0, 3)) == 0) begin
+        shift = 12'($urandom);
+      end
+    end
+    read_oscillator(0);
+    read_oscillator(63);
+    write_oscillator(63, random_oscillator());
+    write_oscillator(0, random_oscillator());
+
+    // swap to bank A in operation
+    $display("motion_tb: swap under load");
+    request_swap($urandom_range(1, 62));
+    run_frames(8);
+
+    // disable and re-enable: state and parameters hold, then restart
+    $display("motion_tb: disable and restart");
+    wait_cycle(30);
+    scat_en[1] = 1'b0;
+    scat_en[N_SCAT-1] = 1'b0;
+    run_frames(3);
+    start = random_starts();
+    scat_en[1] = 1'b1;
+    run_frames(2);
+    scat_en[N_SCAT-1] = 1'b1;
+    run_frames(2);
+
+    // swap requests at the frame edges
+    $display("motion_tb: swap at cycle 0 and cycle 63");
+    request_swap(0);
+    run_frames(2);
+    request_swap(63);
+    run_frames(2);
+
+    // random traffic
+    $display("motion_tb: random traffic");
+    for (int i = 0; i < 60; i++) begin
+      int kind;
+      kind = $urandom_range(0, 9);
+      case (kind)
+        0: write_oscillator($urandom_range(0, 63), random_oscillator());
+        1: read_oscillator($urandom_range(0, 63));
+        2: write_table($urandom_range(0, 2), idle_angle_base() + $urandom_range(0, 127), random_table_entry());
+        3: read_segment(1'($urandom_range(0, 1)), $urandom_range(0, 1023));
+        4: begin
+          int index;
+          index = $urandom_range(0, 1023);
+          write_segment(active_model, index, 64'hBAD1_0000_0000_0000);
+          read_segment(active_model, index);
+        end
+        5: begin
+          wait_cycle($urandom_range(0, 63));
+          scat_en = N_SCAT'($urandom);
+          start = random_starts();
+        end
+        6: shift = 12'($urandom);
+        7: run_frames(1);
+        8: read_table($urandom_range(0, 2), $urandom_range(0, 255));
+        default: write_segment(~active_model, $urandom_range(0, 1023), random_segment(active_model ? 0 : 128));
+      endcase
+    end
+    run_frames(3);
+
+    // figures
+    $display("motion_tb: next_delay_valid in cycle %0d, next_param_valid in cycle %0d", delay_cycle_seen, param_cycle_seen);
+    $display("motion_tb: longest access %0d cycles, longest oscillator access %0d cycles", longest_access, longest_oscillator_access);
+    $display("motion_tb: %0d restarts, %0d segment advances, %0d clamps, %0d swaps", restarts, dwell_advances, clamps_total, swaps);
+    $display("motion_tb: %0d oscillator reads, %0d oscillator writes, %0d refused writes", oscillator_reads, oscillator_writes, refused_writes);
+    if (restarts == 0 || dwell_advances == 0 || clamps_total == 0 || swaps < 3 || oscillator_reads == 0
+        || oscillator_writes == 0 || refused_writes == 0) begin
+      fail("a case was not reached");
+    end
+    $display("motion_tb: %0d checks, %0d errors", checks, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("motion_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #5ms;
+    $display("BENCH FAIL");
+    $error("motion_tb: watchdog");
+    $finish;
+  end
+
+endmodule
