@@ -345,32 +345,145 @@ Capture buffer and tap engines
 ------------------------------
 
 Samples are packed four to a 64-bit word. Word ``w`` of the 256-word ring lies
-in macro ``w[0]`` (even or odd) at row ``w[7:1]``. A word is written every
-fourth cycle. Each new word is read back once into a window of the newest four
-words, which serves delays 0 to 12. Delays 13 to ``D_MAX`` are read from the
-macros.
+in macro ``w[0]`` (even or odd) at row ``w[7:1]``. Sample ``x[n]`` reaches the
+capture buffer in cycle ``n``, counted from the end of the core reset. Word
+``w`` is written in cycle ``4w + 3``, the cycle of its fourth sample, which
+goes to the macro straight from the input. Each new word is read back once, in
+cycle ``4w + 4``, into a window of the newest four words, which holds it from
+cycle ``4w + 6``. The window serves delays 0 to 12. Delays 13 to ``D_MAX`` are
+read from the macros.
 
-Each macro's read port is granted every cycle to, in order: the read-back of a
-new word, the tap whose next needed word is needed earliest, and the host.
-A tap fetches only words already written. At the frame's last word it stops
-fetching its old stream. With delays delivered by cycle 16, the slot count at
-``N_SCAT`` = 6 for the worst common step (all taps from 105 to 505, the second
-review's case 3) is given in the implementation notes of the capture buffer
-and shown by the bench run ``delay``.
+Output sample ``m`` passes the datapath in these cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - ``m``
+     - ``x[m]`` reaches the capture buffer
+   * - ``m + 6``
+     - each tap engine selects ``x[m - d]`` from the window or its stream
+       buffer
+   * - ``m + 7``
+     - selected sample registered
+   * - ``m + 8``
+     - sample registered at each of the three rotators
+   * - ``m + 9``, ``m + 10``
+     - complex multiply, two stages
+   * - ``m + 11``, ``m + 12``
+     - adder tree, two stages; the rounding constant enters the first
+   * - ``m + 12``
+     - arithmetic shift and saturation, into the DAC lane's flops
+   * - ``m + 13``
+     - the DAC lane's flops launch ``y[m]``
+
+The datapath therefore takes 13 cycles at every delay, and the select stage
+lies 7 register stages before the DAC flops. With the 6 cycles of the ADC lane
+and elastic buffer, ``L`` is 19. ``frame_start`` is 1 in cycle ``64f``, so the
+tap engines select with frame ``f``'s parameters in cycles ``64f`` to
+``64f + 63``, and frame ``f`` holds output samples ``64f - 6`` to
+``64f + 57``. Each tap tags the first sample of a frame. Its rotators take the
+frame's phasors and enable when the tag reaches them, and each combiner takes
+the frame's shift when the tag reaches its first adder stage. Phasors and
+enables may therefore arrive in any cycle of the previous frame except
+cycle 0, in which the previous frame's first sample has not yet reached the
+rotators.
+
+Each tap engine keeps the last word it used and two stream buffers of four
+words, one for the running stream and one for the next frame's. A step of one
+sample at a frame boundary is served from the last word used, so it costs no
+read. A tap requests a word as soon as its buffer has room for it, up to four
+words ahead of the word in use, but only once the word has been written. A
+read takes 4 cycles from its grant to the stream buffer (grant, macro read,
+register at the macro output, stream buffer), so a word is read at the latest
+3 cycles before its first sample is selected. The next frame's stream is
+requested from the third cycle after ``next_delay_valid``. The running stream
+stops at the word that holds the frame's last sample, unless no new delay has
+come.
+
+Each macro's read port is granted every cycle to the read-back of a new word
+when one is due, and else to the request that is due earliest. A tap's request
+is due in the cycle in which the first needed sample of its word is selected.
+The host's request is due 60 cycles after it is made, and its due time counts
+down while it waits, so a host read is served within about one frame. A tap
+wins a tie, and a tap granted on a macro is not granted on it again in the
+next cycle.
+
+Read slots per macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Reads
+   * - slots in 8 cycles
+     - 8
+   * - read-back of new words, in 8 cycles
+     - 1
+   * - each tap at a steady delay, in 8 cycles
+     - 1
+   * - spare at ``N_SCAT`` = 6, in 8 cycles
+     - 1 (8 a frame)
+   * - one tap in a frame whose delay has changed (its 64 samples span at most
+       17 words, 9 of them in one macro)
+     - 9 a frame
+   * - worst frame at ``N_SCAT`` = 6 (8 read-backs, 6 taps of 9, one host
+       read)
+     - 63 of 64
+
+The worst common step is the second review's case 3: at ``N_SCAT`` = 6 every
+tap steps from ``d`` = 105 to ``d`` = 505, with the delays delivered in cycle
+16 of frame ``f``. The new streams are requested from cycle ``64f + 19``, so
+each macro has 45 slots before the step takes effect in cycle ``64(f + 1)``.
+In cycle ``64f + 19`` each tap selects sample ``64f - 92``, the first of word
+``16f - 23``, and its old stream still needs words ``16f - 19`` to
+``16f - 12``, the last word of the frame. The new stream starts at sample
+``64f - 447`` in word ``16f - 112``, and its buffer takes words ``16f - 112``
+to ``16f - 109``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reads in cycles ``64f + 19`` to ``64f + 63``
+     - Even macro
+     - Odd macro
+   * - read-backs of words ``16f + 4`` to ``16f + 15``
+     - 6
+     - 6
+   * - old streams, 4 words of each macro per tap
+     - 24
+     - 24
+   * - new streams, 2 words of each macro per tap
+     - 12
+     - 12
+   * - total, against 45 slots
+     - 42
+     - 42
+
+Every tap therefore enters frame ``f + 1`` with its full lead of four words,
+and each macro has 3 slots to spare, of which a host read may take one. The
+datapath unit testbench runs this case, and the smallest margin that it
+measures there, from a word's arrival in a stream buffer to the select of its
+first needed sample, is 3 cycles.
 
 A tap that has no sample when it must select one contributes zero and sets
 ``tap_miss``. No case in this specification may set it; the bench fails on
 it.
 
-The oldest sample is read before its overwrite. The sample ``x[n - D_MAX]``
-selected at output ``m = n`` lies in word ``(n - 1005) >> 2``, which is
-overwritten by sample ``n + 19`` at the earliest, so a tap must read it within
-the 19 cycles of margin; the tap's three-word lead reads it at least 12 cycles
-ahead of its use.
+The oldest sample is read before its overwrite. At ``D_MAX`` the first needed
+sample of word ``w`` is selected in cycle ``T = 4w + 1011 + j``, where ``j``
+is its place in the word (0 to 3, above 0 only after a frame boundary). The
+word is read by cycle ``T - 3``, and its row is rewritten with word
+``w + 256`` in cycle ``4w + 1027``, a read in that cycle still returning the
+old word. The margin is therefore ``19 - j`` cycles, at least 16, and grows
+by one cycle for each sample of delay below ``D_MAX``.
 
-Samples stored since reset: the capture buffer counts the samples written
-since the core reset ended, saturating at 1,024. A tap whose delay reaches
-back beyond that count selects zero.
+Samples stored since reset: the capture buffer counts the samples received
+since the core reset ended, saturating at 1,024. In cycle ``c`` the count is
+``c`` until it saturates. A tap selects zero in place of ``x[n]`` for every
+``n`` below 0, that is while ``d + 6`` exceeds the cycle of its select, so
+the macros' contents from before the reset never reach the DAC lanes.
 
 Elastic buffer
 --------------

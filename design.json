@@ -1,0 +1,42 @@
+{
+  "top": "turaco_rte",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/ram_1r1w_128x64.sv",
+    "rtl/ram_1r1w_64x64.sv",
+    "rtl/ram_1rw_256x64.sv",
+    "rtl/ram_1rw_256x32.sv",
+    "rtl/adc_lane.sv",
+    "rtl/elastic_buffer.sv",
+    "rtl/capture_buffer.sv",
+    "rtl/tap_engine.sv",
+    "rtl/antenna_combiner.sv",
+    "rtl/dac_lane.sv",
+    "rtl/sine_rom.sv",
+    "rtl/pipelined_multiplier.sv",
+    "rtl/trajectory_stepper.sv",
+    "rtl/oscillator_sweep.sv",
+    "rtl/phasor_unit.sv",
+    "rtl/motion_engine.sv",
+    "rtl/reg_port.sv",
+    "rtl/csr.sv",
+    "rtl/turaco_rte.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.801282, "target_ns": 0.801282},
+    {"port": "adc_fclk", "period_ns": 1.602564, "target_ns": 1.602564},
+    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": "model/turaco_model.py",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/turaco_rte.sdc", "flow/turaco_rte_shift.sdc"]},
+  "goal": {"figure": "bench_latency_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
