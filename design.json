@@ -26,17 +26,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.801282, "target_ns": 0.801282},
-    {"port": "adc_fclk", "period_ns": 1.602564, "target_ns": 1.602564},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.801282,
+      "target_ns": 0.801282
+    },
+    {
+      "port": "adc_fclk",
+      "period_ns": 1.602564,
+      "target_ns": 1.602564
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "turaco_rte_tb",
+    "files": [
+      "tb/turaco_rte_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=vectors +cases=delay_limits +adc_phase_ns=0.523",
+      "+test=vectors +cases=delay +adc_phase_ns=0.923",
+      "+test=vectors +cases=bank_swap +adc_phase_ns=1.323",
+      "+test=vectors +cases=oscillators +adc_phase_ns=0.323",
+      "+test=vectors +cases=frame_changes +adc_phase_ns=0.723",
+      "+test=vectors +cases=saturation +adc_phase_ns=1.123",
+      "+test=buffer",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=regport"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/turaco_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/turaco_rte.sdc", "flow/turaco_rte_shift.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/turaco_rte.sdc",
+      "flow/turaco_rte_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

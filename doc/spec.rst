@@ -23,7 +23,7 @@ Block parameters
      - Value
      - Meaning
    * - ``N_SCAT``
-     - 6 (3 to 6)
+     - 4 (3 to 6)
      - scatterers, one tap engine each. Set from the first synthesis count
        (see Size).
    * - ``L``

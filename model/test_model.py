@@ -265,7 +265,7 @@ def test_register_map():
     model = prepared_model(adc_start_frame=0)
     assert model.access(tm.KIND_READ, tm.ADDR_ID).value == 0x52544501
     model.access(tm.KIND_WRITE, tm.ADDR_SCAT_EN, 0xFF)
-    assert model.access(tm.KIND_READ, tm.ADDR_SCAT_EN).value == 0x3F
+    assert model.access(tm.KIND_READ, tm.ADDR_SCAT_EN).value == (1 << tm.N_SCAT_DEFAULT) - 1
     model.access(tm.KIND_WRITE, tm.ADDR_SHIFT, 0xFFFFF)
     assert model.access(tm.KIND_READ, tm.ADDR_SHIFT).value == 0xFFF
     assert model.access(tm.KIND_READ, tm.ADDR_CTRL).value == 0
@@ -295,8 +295,8 @@ def test_untimed_write_is_refused(tmp_path):
     gen_vectors.generate(tmp_path / "timed.json", tmp_path)
     params = (tmp_path / "timed" / "params.mem").read_text().splitlines()
     # STAGE ends by frame 2, SHIFT in frame 2 is sampled at 3, used from 4
-    assert params[1 + 7 * 3] == "0" * 22
-    assert params[1 + 7 * 4] == "0" * 21 + "5"
+    assert params[1 + (tm.N_SCAT_DEFAULT + 1) * 3] == "0" * 22
+    assert params[1 + (tm.N_SCAT_DEFAULT + 1) * 4] == "0" * 21 + "5"
 
 
 def test_saturation_read_during_events_is_refused():

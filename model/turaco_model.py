@@ -2,7 +2,7 @@
 
 from sine_table import sin10, cos10
 
-N_SCAT_DEFAULT = 6
+N_SCAT_DEFAULT = 4
 LATENCY = 19
 D_MAX = 1024 - LATENCY
 FRAME_CYCLES = 64

@@ -1,0 +1,1495 @@
+// Turaco-RTE top-level testbench
+
+module turaco_rte_tb;
+
+  // specification figures
+  localparam int FRAME_CYCLES = 64;
+  localparam int N_SCAT = 4;
+  localparam logic [31:0] SCAT_MASK = (32'h1 << N_SCAT) - 1;
+  localparam int D_MAX = 1005;
+  localparam int LATENCY_LIMIT_CYCLES = 20;
+  localparam int RESET_REG_CYCLES = 3;
+  localparam real REG_PERIOD_NS = 10.0;
+
+  // register map
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL = 16'h0001;
+  localparam logic [15:0] ADDR_STATUS = 16'h0002;
+  localparam logic [15:0] ADDR_SCAT_EN = 16'h0003;
+  localparam logic [15:0] ADDR_SHIFT = 16'h0004;
+  localparam logic [15:0] ADDR_FRAME = 16'h0005;
+  localparam logic [15:0] ADDR_SAT_COUNT = 16'h0008;
+  localparam logic [15:0] ADDR_START = 16'h0010;
+  localparam logic [15:0] ADDR_STAGE = 16'h0030;
+  localparam logic [15:0] ADDR_BANK_A = 16'h1000;
+  localparam logic [15:0] ADDR_BANK_B = 16'h1400;
+  localparam logic [15:0] ADDR_OSCILLATOR = 16'h1800;
+  localparam logic [15:0] ADDR_TABLE = 16'h1C00;
+  localparam logic [15:0] ADDR_CAPTURE = 16'h2000;
+  localparam logic [31:0] ID_VALUE = 32'h5254_4501;
+
+  // STATUS bits
+  localparam int EB_OVERFLOW = 0;
+  localparam int EB_UNDERFLOW = 1;
+  localparam int EB_STALL = 2;
+  localparam int UNMAPPED = 3;
+  localparam int DELAY_CLAMPED = 4;
+  localparam int ACTIVE_WRITE = 5;
+  localparam int TAP_MISS = 6;
+  localparam int EB_RUNNING = 8;
+  localparam int ACTIVE_BANK = 9;
+  localparam int SWAP_PENDING = 10;
+
+  // alignment search bounds: pin-to-DAC offset, frame offset, first stored sample
+  localparam int OFFSET_MIN = 4;
+  localparam int OFFSET_COUNT = 37;
+  localparam int FRAME_OFFSET_COUNT = 32;
+  localparam int START_MIN = -8;
+  localparam int SELECT_TO_DAC_STAGES = 7;
+
+  // vector file sizes
+  localparam int HOST_LINES = 16384;
+  localparam int PARAM_LINES = 7 * 8192;
+  localparam int ADC_LINES = 1 << 20;
+  localparam int PIN_RING = 1 << 20;
+  localparam int PIN_TIME_RING = 1 << 16;
+  localparam int ACK_TIMEOUT_CYCLES = 400;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  wire [7:0] scan_out;
+  logic adc_fclk = 1'b0;
+  logic [7:0] adc_i = 8'h00;
+  logic [7:0] adc_q = 8'h00;
+  wire [9:0] dac0_i;
+  wire [9:0] dac0_q;
+  wire [9:0] dac1_i;
+  wire [9:0] dac1_q;
+  wire [9:0] dac2_i;
+  wire [9:0] dac2_q;
+  wire [2:0] dac_fclk;
+  logic reg_clk = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = 16'h0000;
+  logic [31:0] reg_wdata = 32'h0000_0000;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  turaco_rte dut (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .adc_fclk(adc_fclk),
+    .adc_i(adc_i),
+    .adc_q(adc_q),
+    .dac0_i(dac0_i),
+    .dac0_q(dac0_q),
+    .dac1_i(dac1_i),
+    .dac1_q(dac1_q),
+    .dac2_i(dac2_i),
+    .dac2_q(dac2_q),
+    .dac_fclk(dac_fclk),
+    .reg_clk(reg_clk),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  // run settings
+  string test_name = "";
+  string inject = "";
+  real period_ns = 0.801282;
+  real reg_phase_ns = 3.217;
+  real watchdog_us = 400.0;
+  bit configured = 1'b0;
+  int error_count = 0;
+
+  // failure report; repeated kinds print their first few
+  int printed = 0;
+  int repeats [4] = '{0, 0, 0, 0};
+
+  task automatic fail(input string message);
+    error_count++;
+    printed++;
+    if (printed <= 40) $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endtask
+
+  task automatic fail_repeated(input int kind, input string message);
+    repeats[kind]++;
+    if (repeats[kind] <= 4) fail(message);
+    else error_count++;
+  endtask
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic abort_run(input string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  // watchdog
+  initial begin : watchdog
+    wait (configured);
+    #(watchdog_us * 1000.0);
+    abort_run($sformatf("watchdog: run still going after %0.1f us", watchdog_us));
+  end
+
+  // core_clk
+  initial begin : core_clock
+    longint edge_index;
+    wait (configured);
+    edge_index = 0;
+    forever begin
+      edge_index++;
+      #(edge_index * period_ns / 2.0 - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // reg_clk
+  initial begin : reg_clock
+    longint edge_index;
+    wait (configured);
+    edge_index = 0;
+    forever begin
+      #(reg_phase_ns + edge_index * REG_PERIOD_NS / 2.0 - $realtime);
+      reg_clk = ~reg_clk;
+      edge_index++;
+    end
+  end
+
+  // ADC lane source
+  real adc_base_ns = 0.2;
+  bit adc_run = 1'b1;
+  bit adc_rebase = 1'b0;
+  real adc_new_base_ns = 0.0;
+  int adc_source = 0;
+  bit adc_vector_go = 1'b0;
+  bit adc_vector_on = 1'b0;
+  int adc_vector_index = 0;
+  int adc_vector_count = 0;
+  longint pin_count = 0;
+  logic [15:0] pin_value [PIN_RING];
+  real pin_time [PIN_TIME_RING];
+  logic [15:0] adc_mem [ADC_LINES];
+
+  // core reset and cycle count
+  bit core_running = 1'b0;
+  longint cycle = 0;
+  int reset_edges = 0;
+  int release_edges = 0;
+  int reset_count = 0;
+  real e0_time = 0.0;
+  longint pin_at_e0 = 0;
+  real last_core_posedge = -1.0;
+  real last_core_negedge = -1.0;
+
+  always @(negedge rst_n) begin
+    reset_edges = 0;
+    release_edges = 0;
+    core_running = 1'b0;
+  end
+
+  always @(posedge rst_n) begin
+    release_edges = 0;
+  end
+
+  always @(posedge core_clk) begin
+    last_core_posedge = $realtime;
+    if (rst_n !== 1'b1) begin
+      if (reset_edges < 1000) reset_edges++;
+    end else if (!core_running) begin
+      release_edges++;
+      if (release_edges == 2) begin
+        core_running = 1'b1;
+        cycle = 0;
+        e0_time = $realtime;
+        pin_at_e0 = pin_count;
+        reset_count++;
+      end
+    end else begin
+      cycle++;
+    end
+  end
+
+  // pattern whose value gives its own edge index
+  function automatic logic [15:0] pattern_sample(input longint p);
+    longint k;
+    logic [7:0] high;
+    logic [7:0] low;
+    k = p % 65280;
+    high = 8'(1 + k / 256);
+    low = 8'(k % 256);
+    return {high, low};
+  endfunction
+
+  function automatic logic [15:0] next_adc_sample(input longint p, input bit rising);
+    logic [15:0] sample;
+    sample = 16'h0000;
+    if (adc_source == 1) begin
+      if (!adc_vector_on && adc_vector_go && rising) adc_vector_on = 1'b1;
+      if (adc_vector_on && adc_vector_index < adc_vector_count) begin
+        sample = adc_mem[adc_vector_index];
+        adc_vector_index++;
+      end
+    end else if (adc_source == 2) begin
+      sample = pattern_sample(p);
+    end
+    return sample;
+  endfunction
+
+  function automatic longint first_adc_edge_after(input real base, input real now);
+    longint k;
+    k = longint'($floor((now - base) / period_ns)) + 1;
+    if (k < 0) k = 0;
+    while (base + k * period_ns - period_ns / 2.0 <= now + 0.001) k++;
+    if (k % 2 != 0) k++;
+    return k;
+  endfunction
+
+  // adc_fclk and data: data change midway between edges, 400 ps from each edge
+  initial begin : adc_clock
+    longint edge_k;
+    bit make_edge;
+    bit rising;
+    logic [15:0] sample;
+    wait (configured);
+    edge_k = first_adc_edge_after(adc_base_ns, $realtime);
+    forever begin
+      #(adc_base_ns + edge_k * period_ns - period_ns / 2.0 - $realtime);
+      rising = (adc_fclk == 1'b0);
+      make_edge = !rising || adc_run;
+      if (!rising || edge_k % 2 == 0) begin
+        if (make_edge) begin
+          sample = next_adc_sample(pin_count, rising);
+          adc_i = sample[15:8];
+          adc_q = sample[7:0];
+          #(adc_base_ns + edge_k * period_ns - $realtime);
+          adc_fclk = ~adc_fclk;
+          pin_value[pin_count % PIN_RING] = sample;
+          pin_time[pin_count % PIN_TIME_RING] = $realtime;
+          pin_count++;
+        end
+      end
+      edge_k++;
+      if (adc_rebase && adc_fclk == 1'b0) begin
+        adc_base_ns = adc_new_base_ns;
+        adc_rebase = 1'b0;
+        edge_k = first_adc_edge_after(adc_base_ns, $realtime);
+      end
+    end
+  end
+
+  // stop adc_fclk after a falling edge and restart it at a new phase
+  task automatic adc_stop();
+    adc_run = 1'b0;
+    wait (adc_fclk == 1'b0);
+  endtask
+
+  task automatic adc_start(input real base_ns);
+    adc_new_base_ns = base_ns;
+    adc_rebase = 1'b1;
+    wait (adc_rebase == 1'b0);
+    adc_run = 1'b1;
+  endtask
+
+  task automatic set_adc_phase(input real base_ns);
+    adc_stop();
+    adc_start(base_ns);
+  endtask
+
+  // keep asynchronous edges of the bench apart from clock edges
+  task automatic avoid_clock_edges();
+    real half;
+    real phase;
+    int tries;
+    half = period_ns / 2.0;
+    for (tries = 0; tries < 8; tries++) begin
+      phase = $realtime - $floor($realtime / half) * half;
+      if (phase < 0.04 || phase > half - 0.04) begin
+        #(0.09);
+        continue;
+      end
+      phase = $realtime - adc_base_ns;
+      phase = phase - $floor(phase / period_ns) * period_ns;
+      if (phase < 0.04 || phase > period_ns - 0.04) begin
+        #(0.09);
+        continue;
+      end
+      break;
+    end
+  endtask
+
+  // reset pulse of at least the given reg_clk cycles, all clocks running
+  task automatic pulse_reset(input int reg_cycles);
+    real fall_time;
+    @(posedge reg_clk);
+    #(2.0);
+    avoid_clock_edges();
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    #(reg_cycles * REG_PERIOD_NS);
+    avoid_clock_edges();
+    rst_n = 1'b1;
+    wait (core_running);
+    $display("reset: %0.3f ns low, core cycle 0 at %0.3f ns", $realtime - fall_time, e0_time);
+  endtask
+
+  // DAC lanes: sample between clock edges, as the DAC does
+  bit recording = 1'b0;
+  longint record_length = 0;
+  logic [59:0] observed [];
+  bit echo_enabled = 1'b0;
+  bit dac_unknown_allowed = 1'b0;
+
+  function automatic logic [59:0] dac_lanes();
+    return {dac2_i, dac2_q, dac1_i, dac1_q, dac0_i, dac0_q};
+  endfunction
+
+  always @(negedge core_clk) begin
+    last_core_negedge = $realtime;
+    #(period_ns / 4.0);
+    sample_dac();
+  end
+
+  task automatic sample_dac();
+    logic [59:0] lanes;
+    logic [2:0] expected_fclk;
+    lanes = dac_lanes();
+    if (core_running) begin
+      if (($isunknown(lanes) && !dac_unknown_allowed) || $isunknown(dac_fclk)) begin
+        fail_repeated(0, $sformatf("DAC output unknown in cycle %0d: %h fclk %b", cycle, lanes, dac_fclk));
+      end
+      expected_fclk = cycle[0] ? 3'b000 : 3'b111;
+      if (dac_fclk !== expected_fclk) begin
+        fail_repeated(1, $sformatf("dac_fclk %b in cycle %0d, expected %b", dac_fclk, cycle, expected_fclk));
+      end
+      if (recording && cycle < record_length) observed[cycle] = lanes;
+      if (echo_enabled) echo_step(cycle, lanes);
+    end else if (reset_edges >= 3) begin
+      if (lanes !== 60'd0 || dac_fclk !== 3'b000) begin
+        fail_repeated(2, $sformatf("in reset the DAC lanes carry %h, dac_fclk %b", lanes, dac_fclk));
+      end
+    end
+  endtask
+
+  // DAC data change only on core_clk rising edges, forwarded clocks only on falling edges
+  always @(dac0_i or dac0_q or dac1_i or dac1_q or dac2_i or dac2_q) begin
+    if (core_running && $realtime != last_core_posedge) begin
+      fail($sformatf("DAC data changed %0.3f ns after a core_clk rising edge", $realtime - last_core_posedge));
+    end
+  end
+
+  always @(dac_fclk) begin
+    if (core_running && $realtime != last_core_negedge) begin
+      fail($sformatf("dac_fclk changed %0.3f ns after a core_clk falling edge", $realtime - last_core_negedge));
+    end
+  end
+
+  // register port monitor
+  int ack_count = 0;
+  logic [31:0] ack_rdata = 32'h0;
+  bit access_open = 1'b0;
+  bit ack_previous = 1'b0;
+  int reg_reset_edges = 0;
+  int reg_release_edges = 0;
+  bit reg_reset_done = 1'b0;
+  real last_reg_posedge = -1.0;
+
+  always @(negedge rst_n) begin
+    reg_reset_edges = 0;
+    reg_release_edges = 0;
+  end
+
+  always @(posedge reg_clk) begin
+    last_reg_posedge = $realtime;
+    if (rst_n !== 1'b1) begin
+      if (reg_reset_edges < 1000) reg_reset_edges++;
+      if (reg_reset_edges >= 3) reg_reset_done = 1'b1;
+    end else if (reg_release_edges < 1000) begin
+      reg_release_edges++;
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (reg_ack === 1'b1 && reg_reset_done) begin
+      ack_count++;
+      ack_rdata = reg_rdata;
+      if (rst_n !== 1'b1 && reg_reset_edges >= 3) fail("reg_ack while the register port is in reset");
+      else if (rst_n === 1'b1 && reg_release_edges < 3) fail("reg_ack before the register port left reset");
+      else if (!access_open) fail("reg_ack with no access outstanding");
+      if (ack_previous) fail("reg_ack high for more than one reg_clk cycle");
+      if ($isunknown(reg_rdata)) fail("reg_rdata unknown with reg_ack");
+    end
+    if (rst_n === 1'b1 && reg_release_edges >= 3 && $isunknown(reg_ack)) fail("reg_ack unknown after reset");
+    ack_previous = (reg_ack === 1'b1);
+  end
+
+  // register port driver: inputs change 1 ns after a reg_clk rising edge
+  task automatic reg_align();
+    if ($realtime != last_reg_posedge) @(posedge reg_clk);
+    #(1.0);
+  endtask
+
+  // one driver process performs every access; tests hand it requests
+  bit driver_request = 1'b0;
+  bit driver_write = 1'b0;
+  logic [15:0] driver_address = 16'h0;
+  logic [31:0] driver_wdata = 32'h0;
+  logic [31:0] driver_rdata = 32'h0;
+  int driver_hold = 0;
+
+  // time in which an access must end, from the vector format
+  function automatic int access_budget(input logic [15:0] address);
+    if (address >= ADDR_OSCILLATOR && address < ADDR_OSCILLATOR + 64) return 4 * FRAME_CYCLES;
+    if (address >= ADDR_TABLE && address < ADDR_CAPTURE + 256) return 3 * FRAME_CYCLES;
+    return 2 * FRAME_CYCLES;
+  endfunction
+
+  longint longest_access = 0;
+
+  initial begin : register_driver
+    int acks_before;
+    int waited;
+    longint start_cycle;
+    int start_resets;
+    wait (configured);
+    forever begin
+      wait (driver_request);
+      start_cycle = cycle;
+      start_resets = reset_count;
+      reg_align();
+      reg_we = driver_write;
+      reg_addr = driver_address;
+      reg_wdata = driver_wdata;
+      reg_req = 1'b1;
+      access_open = 1'b1;
+      acks_before = ack_count;
+      waited = 0;
+      while (ack_count == acks_before) begin
+        @(posedge reg_clk);
+        waited++;
+        if (waited > ACK_TIMEOUT_CYCLES) begin
+          abort_run($sformatf("no reg_ack for %s of 0x%04h in %0d reg_clk cycles", driver_write ? "write" : "read",
+                              driver_address, ACK_TIMEOUT_CYCLES));
+        end
+      end
+      driver_rdata = ack_rdata;
+      repeat (driver_hold) @(posedge reg_clk);
+      #(1.0);
+      reg_req = 1'b0;
+      @(posedge reg_clk);
+      access_open = 1'b0;
+      if (ack_count != acks_before + 1) begin
+        fail($sformatf("access to 0x%04h acknowledged %0d times", driver_address, ack_count - acks_before));
+      end
+      if (core_running && reset_count == start_resets && driver_hold == 0) begin
+        if (cycle - start_cycle > longest_access) longest_access = cycle - start_cycle;
+        if (cycle - start_cycle > access_budget(driver_address)) begin
+          fail($sformatf("access to 0x%04h took %0d cycles, more than %0d", driver_address, cycle - start_cycle,
+                         access_budget(driver_address)));
+        end
+      end
+      driver_request = 1'b0;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, input int hold_cycles);
+    driver_write = write;
+    driver_address = address;
+    driver_wdata = data;
+    driver_hold = hold_cycles;
+    driver_request = 1'b1;
+    wait (!driver_request);
+    read_data = driver_rdata;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused, 0);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, 32'h0, data, 0);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) fail($sformatf("%s: read 0x%04h gave 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  task automatic write_word(input logic [15:0] address, input logic [63:0] word);
+    reg_write(ADDR_STAGE, word[63:32]);
+    reg_write(address, word[31:0]);
+  endtask
+
+  task automatic read_word(input logic [15:0] address, output logic [63:0] word);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(address, low);
+    reg_read(ADDR_STAGE, high);
+    word = {high, low};
+  endtask
+
+  task automatic wait_cycles(input longint count);
+    longint target;
+    target = cycle + count;
+    wait (cycle >= target);
+  endtask
+
+  task automatic wait_frame(input longint frame);
+    wait (core_running && cycle >= frame * FRAME_CYCLES);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(ADDR_STATUS, status);
+  endtask
+
+  task automatic clear_status();
+    reg_write(ADDR_STATUS, 32'h0000_007F);
+  endtask
+
+  // round and saturate one part of an antenna sum
+  function automatic logic [9:0] round_saturate(input int sum, input int shift);
+    int rounded;
+    if (shift == 0) rounded = sum;
+    else rounded = (sum + (1 << (shift - 1))) >>> shift;
+    if (rounded > 511) rounded = 511;
+    if (rounded < -512) rounded = -512;
+    return 10'(rounded);
+  endfunction
+
+  // test case vectors
+  logic [31:0] case_mem [8];
+  logic [67:0] host_mem [HOST_LINES];
+  logic [87:0] param_mem [PARAM_LINES];
+  int case_scatterers = 0;
+  int case_param_frames = 0;
+  int case_start_frame = 0;
+  int case_adc_count = 0;
+  int case_frames = 0;
+  longint case_pin_base = 0;
+  real case_edge_time = 0.0;
+  real case_e0_time = 0.0;
+  bit host_stop = 1'b0;
+  bit host_busy = 1'b0;
+  bit host_done = 1'b0;
+  int host_accesses = 0;
+
+  function automatic bit file_exists(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) return 1'b0;
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_case(input string name);
+    string folder;
+    folder = {"tb/vectors/", name, "/"};
+    if (!file_exists({folder, "case.mem"}) || !file_exists({folder, "params.mem"}) ||
+        !file_exists({folder, "host.mem"}) || !file_exists({folder, "adc.mem"})) begin
+      return 1'b0;
+    end
+    foreach (case_mem[i]) case_mem[i] = 32'h0;
+    $readmemh({folder, "case.mem"}, case_mem);
+    $readmemh({folder, "params.mem"}, param_mem);
+    $readmemh({folder, "host.mem"}, host_mem);
+    $readmemh({folder, "adc.mem"}, adc_mem);
+    case_scatterers = case_mem[0];
+    case_param_frames = case_mem[1];
+    case_start_frame = case_mem[2];
+    case_adc_count = case_mem[3];
+    case_frames = case_mem[4];
+    return 1'b1;
+  endfunction
+
+  // host list: each access starts at cycle 0 of its frame or after the one earlier
+  task automatic play_host();
+    int index;
+    logic [67:0] line;
+    logic [15:0] frame;
+    logic [3:0] kind;
+    logic [31:0] data;
+    index = 0;
+    host_done = 1'b0;
+    host_accesses = 0;
+    forever begin
+      line = host_mem[index];
+      frame = line[67:52];
+      if (frame == 16'hFFFF || $isunknown(line) || index >= HOST_LINES) break;
+      wait_frame(frame);
+      if (host_stop) break;
+      host_busy = 1'b1;
+      kind = line[51:48];
+      reg_access(kind == 4'd1, line[47:32], line[31:0], data, 0);
+      if (kind == 4'd0 && data !== line[31:0]) begin
+        fail($sformatf("host line %0d, frame %0d: read 0x%04h gave 0x%08h, expected 0x%08h", index, frame,
+                       line[47:32], data, line[31:0]));
+      end
+      host_busy = 1'b0;
+      host_accesses++;
+      index++;
+    end
+    host_done = 1'b1;
+  endtask
+
+  // output function of the specification for one DAC cycle
+  function automatic logic [15:0] case_pin(input longint q);
+    longint p;
+    p = case_pin_base + q;
+    if (p < 0 || p >= pin_count) return 16'h0000;
+    return pin_value[p % PIN_RING];
+  endfunction
+
+  function automatic logic [59:0] expected_output(input longint t, input int offset, input longint frame,
+                                                  input int first_stored);
+    int sum_i [3];
+    int sum_q [3];
+    int s;
+    int a;
+    int line_index;
+    longint q;
+    logic [87:0] line;
+    logic [15:0] x;
+    logic [23:0] phasor;
+    int x_i;
+    int x_q;
+    int p_i;
+    int p_q;
+    logic [59:0] result;
+    if (frame < 0) return 60'd0;
+    for (a = 0; a < 3; a++) begin
+      sum_i[a] = 0;
+      sum_q[a] = 0;
+    end
+    for (s = 0; s < case_scatterers; s++) begin
+      line_index = int'(frame) * (case_scatterers + 1) + 1 + s;
+      line = param_mem[line_index];
+      if (line[87:84] == 4'd0) continue;
+      q = t - offset - line[83:72];
+      if (q < first_stored) continue;
+      x = case_pin(q);
+      if (x == 16'h0000) continue;
+      x_i = $signed(x[15:8]);
+      x_q = $signed(x[7:0]);
+      for (a = 0; a < 3; a++) begin
+        phasor = line[71 - 24 * a -: 24];
+        p_i = $signed(phasor[23:12]);
+        p_q = $signed(phasor[11:0]);
+        sum_i[a] += x_i * p_i - x_q * p_q;
+        sum_q[a] += x_i * p_q + x_q * p_i;
+      end
+    end
+    line = param_mem[int'(frame) * (case_scatterers + 1)];
+    for (a = 0; a < 3; a++) begin
+      result[20 * a + 10 +: 10] = round_saturate(sum_i[a], int'(line[4 * a +: 4]));
+      result[20 * a +: 10] = round_saturate(sum_q[a], int'(line[4 * a +: 4]));
+    end
+    return result;
+  endfunction
+
+  // first stored sample matters only when an enabled tap reaches a nonzero pin inside its range
+  function automatic bit start_matters(input longint t, input int offset, input longint frame);
+    int s;
+    longint q;
+    logic [87:0] line;
+    if (frame < 0) return 1'b0;
+    for (s = 0; s < case_scatterers; s++) begin
+      line = param_mem[int'(frame) * (case_scatterers + 1) + 1 + s];
+      if (line[87:84] == 4'd0) continue;
+      q = t - offset - line[83:72];
+      if (q > START_MIN && q < START_MIN + 64 && case_pin(q) != 16'h0000) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic longint floor_frame(input longint t);
+    return (t + 64 * FRAME_CYCLES) / FRAME_CYCLES - 64;
+  endfunction
+
+  function automatic string lanes_text(input logic [59:0] lanes);
+    return $sformatf("(%0d,%0d) (%0d,%0d) (%0d,%0d)",
+                     $signed(lanes[19:10]), $signed(lanes[9:0]), $signed(lanes[39:30]), $signed(lanes[29:20]),
+                     $signed(lanes[59:50]), $signed(lanes[49:40]));
+  endfunction
+
+  // scoreboard: keep every alignment that explains all samples so far
+  // variable bounds keep the simulator from unrolling the search loops
+  bit [63:0] alive [OFFSET_COUNT][FRAME_OFFSET_COUNT];
+  int offset_count = OFFSET_COUNT;
+  int frame_offset_count = FRAME_OFFSET_COUNT;
+  int start_count = 64;
+  int case_offset = 0;
+  int case_latency_cycles = 0;
+  real case_latency_ns = 0.0;
+  int case_throughput_pct = 0;
+  longint inject_cycle = -1;
+
+  function automatic logic [59:0] checked_expected(input longint t, input int offset, input longint frame,
+                                                   input int first_stored);
+    logic [59:0] value;
+    value = expected_output(t, offset, frame, first_stored);
+    if (t == inject_cycle) value[10] = ~value[10];
+    return value;
+  endfunction
+
+  task automatic find_candidate(output int offset_index, output int frame_offset, output int start_index);
+    offset_index = -1;
+    frame_offset = -1;
+    start_index = -1;
+    for (int g = 0; g < offset_count; g++) begin
+      for (int f = 0; f < frame_offset_count; f++) begin
+        if (alive[g][f] != 64'd0) begin
+          offset_index = g;
+          frame_offset = f;
+          for (int b = 0; b < start_count; b++) begin
+            if (alive[g][f][b]) begin
+              start_index = b;
+              break;
+            end
+          end
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic score_case(input string name, output bit passed);
+    longint total;
+    longint t;
+    longint frame_high;
+    longint frame;
+    longint boundary;
+    int g;
+    int offset;
+    int side;
+    int row_low;
+    int row_high;
+    int row;
+    int b;
+    int offsets_alive;
+    longint unique_from;
+    bit [63:0] union_rows;
+    bit [63:0] agreeing;
+    logic [59:0] seen;
+    logic [59:0] expected;
+    int rep_g;
+    int rep_f;
+    int rep_b;
+    longint nonzero [3];
+    longint correct [3];
+    longint window_start;
+    int lane;
+    int least;
+    int frame_offsets;
+    passed = 1'b0;
+    total = longint'(case_frames) * FRAME_CYCLES;
+    for (g = 0; g < offset_count; g++) begin
+      for (row = 0; row < frame_offset_count; row++) alive[g][row] = {64{1'b1}};
+    end
+    unique_from = -1;
+    for (t = 0; t < total; t++) begin
+      seen = observed[t];
+      find_candidate(rep_g, rep_f, rep_b);
+      offsets_alive = 0;
+      for (g = 0; g < offset_count; g++) begin
+        offset = OFFSET_MIN + g;
+        union_rows = 64'd0;
+        for (row = 0; row < frame_offset_count; row++) union_rows |= alive[g][row];
+        if (union_rows == 64'd0) continue;
+        frame_high = floor_frame(t);
+        boundary = t - frame_high * FRAME_CYCLES;
+        for (side = 0; side < 2; side++) begin
+          if (side == 0) begin
+            frame = frame_high;
+            row_low = 0;
+            row_high = (boundary < frame_offset_count - 1) ? int'(boundary) : frame_offset_count - 1;
+          end else begin
+            frame = frame_high - 1;
+            row_low = int'(boundary) + 1;
+            row_high = frame_offset_count - 1;
+          end
+          if (row_low > row_high || frame >= case_param_frames) continue;
+          union_rows = 64'd0;
+          for (row = row_low; row <= row_high; row++) union_rows |= alive[g][row];
+          if (union_rows == 64'd0) continue;
+          if (!start_matters(t, offset, frame)) begin
+            expected = checked_expected(t, offset, frame, START_MIN);
+            agreeing = (expected == seen) ? {64{1'b1}} : 64'd0;
+          end else begin
+            agreeing = 64'd0;
+            for (b = 0; b < start_count; b++) begin
+              if (union_rows[b]) begin
+                expected = checked_expected(t, offset, frame, START_MIN + b);
+                agreeing[b] = (expected == seen);
+              end
+            end
+          end
+          for (row = row_low; row <= row_high; row++) alive[g][row] &= agreeing;
+        end
+        union_rows = 64'd0;
+        for (row = 0; row < frame_offset_count; row++) union_rows |= alive[g][row];
+        if (union_rows != 64'd0) offsets_alive++;
+      end
+      if (offsets_alive == 0) begin
+        if (rep_g >= 0) begin
+          expected = checked_expected(t, OFFSET_MIN + rep_g, floor_frame(t - rep_f), START_MIN + rep_b);
+          fail($sformatf("case %s, DAC cycle %0d (frame %0d): seen %s, expected %s", name, t,
+                         floor_frame(t - rep_f), lanes_text(seen), lanes_text(expected)));
+        end
+        return;
+      end
+      if (offsets_alive == 1 && unique_from < 0) unique_from = t;
+      if (offsets_alive > 1) unique_from = -1;
+    end
+    find_candidate(rep_g, rep_f, rep_b);
+    if (unique_from < 0) begin
+      fail($sformatf("case %s: %0d pin-to-DAC offsets explain the samples; the case cannot align the stream", name,
+                     offsets_alive));
+      return;
+    end
+    case_offset = OFFSET_MIN + rep_g;
+    for (lane = 0; lane < 3; lane++) begin
+      nonzero[lane] = 0;
+      correct[lane] = 0;
+    end
+    window_start = -1;
+    for (t = 0; t < total; t++) begin
+      frame = floor_frame(t - rep_f);
+      if (frame >= case_param_frames) continue;
+      expected = checked_expected(t, case_offset, frame, START_MIN + rep_b);
+      if (expected != 60'd0 && window_start < 0 && t >= unique_from) window_start = t;
+      if (window_start < 0) continue;
+      for (lane = 0; lane < 3; lane++) begin
+        if (expected[20 * lane +: 20] != 20'd0) nonzero[lane]++;
+        if (expected[20 * lane +: 20] == observed[t][20 * lane +: 20]) correct[lane]++;
+      end
+    end
+    least = 100;
+    for (lane = 0; lane < 3; lane++) begin
+      if (window_start >= 0 && total > window_start) begin
+        if (int'(correct[lane] * 100 / (total - window_start)) < least) least = int'(correct[lane] * 100 / (total - window_start));
+      end
+      if (nonzero[lane] < 64) begin
+        fail($sformatf("case %s: antenna %0d has %0d nonzero expected samples; too few to check", name, lane,
+                       nonzero[lane]));
+        return;
+      end
+    end
+    case_throughput_pct = least;
+    case_latency_ns = case_e0_time + case_offset * period_ns - case_edge_time;
+    case_latency_cycles = int'($ceil(case_latency_ns / period_ns - 0.001));
+    frame_offsets = 0;
+    for (row = 0; row < frame_offset_count; row++) begin
+      if (alive[rep_g][row] != 64'd0) frame_offsets++;
+    end
+    if (alive[rep_g][SELECT_TO_DAC_STAGES] == 64'd0) begin
+      fail($sformatf("case %s: frame boundaries reach the DAC pins %0d cycles after the select, not %0d", name, rep_f,
+                     SELECT_TO_DAC_STAGES));
+    end
+    $display("case %s: one pin-to-DAC offset, %0d, from DAC cycle %0d; frame offset %0d (%0d left), first stored sample %0d",
+             name, case_offset, unique_from, rep_f, frame_offsets, START_MIN + rep_b);
+    $display("case %s: DAC cycles 0 to %0d equal the output function; from cycle %0d, nonzero samples %0d %0d %0d",
+             name, total - 1, window_start, nonzero[0], nonzero[1], nonzero[2]);
+    $display("case %s: zero-delay latency %0.3f ns, %0d cycles", name, case_latency_ns, case_latency_cycles);
+    if (case_latency_cycles > LATENCY_LIMIT_CYCLES) begin
+      fail($sformatf("case %s: zero-delay latency %0d cycles exceeds %0d", name, case_latency_cycles,
+                     LATENCY_LIMIT_CYCLES));
+    end
+    passed = 1'b1;
+  endtask
+
+  // one vector case from reset: host list, ADC samples, scoreboard
+  task automatic run_case(input string name, input real adc_phase_ns, output bit passed);
+    logic [31:0] status;
+    int frames;
+    passed = 1'b0;
+    if (!load_case(name)) begin
+      fail($sformatf("case %s: vectors missing in tb/vectors/%s", name, name));
+      return;
+    end
+    if (case_scatterers != N_SCAT) begin
+      fail($sformatf("case %s: written for %0d scatterers, the block has %0d", name, case_scatterers, N_SCAT));
+      return;
+    end
+    if (inject == "expected") inject_cycle = longint'(case_start_frame + 8) * FRAME_CYCLES + 17;
+    frames = case_frames;
+    if (frames > case_param_frames) frames = case_param_frames;
+    $display("case %s: %0d frames, ADC from frame %0d, %0d samples, adc_fclk phase %0.3f ns", name, frames,
+             case_start_frame, case_adc_count, adc_phase_ns);
+    adc_source = 0;
+    adc_vector_go = 1'b0;
+    adc_vector_on = 1'b0;
+    adc_vector_index = 0;
+    adc_vector_count = case_adc_count;
+    set_adc_phase(adc_phase_ns);
+    pulse_reset(RESET_REG_CYCLES + 1);
+    case_frames = frames;
+    case_pin_base = pin_at_e0;
+    case_e0_time = e0_time;
+    record_length = longint'(frames) * FRAME_CYCLES;
+    observed = new[record_length];
+    foreach (observed[i]) observed[i] = 60'd0;
+    recording = 1'b1;
+    adc_source = 1;
+    host_stop = 1'b0;
+    fork
+      play_host();
+    join_none
+    wait (pin_count > case_pin_base);
+    case_edge_time = pin_time[case_pin_base % PIN_TIME_RING];
+    wait_frame(case_start_frame);
+    adc_vector_go = 1'b1;
+    for (int f = 16; f < frames; f += 16) begin
+      wait_frame(f);
+      $display("case %s: frame %0d, %0d host accesses", name, f, host_accesses);
+    end
+    wait (cycle >= record_length);
+    recording = 1'b0;
+    host_stop = 1'b1;
+    wait (!host_busy);
+    if (!host_done) fail($sformatf("case %s: host list not finished in %0d frames", name, frames));
+    read_status(status);
+    $display("case %s: STATUS 0x%08h, longest access %0d cycles", name, status, longest_access);
+    if (status[TAP_MISS]) fail($sformatf("case %s: tap_miss set", name));
+    if (status[EB_OVERFLOW] || status[EB_UNDERFLOW] || status[EB_STALL]) begin
+      fail($sformatf("case %s: elastic buffer flags set in STATUS 0x%08h", name, status));
+    end
+    if (!status[EB_RUNNING]) fail($sformatf("case %s: eb_running is 0", name));
+    score_case(name, passed);
+  endtask
+
+  // clear every oscillator entry once; reset leaves the macros as they are
+  task automatic clear_oscillators();
+    reg_write(ADDR_STAGE, 32'h0);
+    for (int k = 0; k < 64; k++) reg_write(ADDR_OSCILLATOR + 16'(k), 32'h0);
+    $display("setup: 64 oscillator entries cleared");
+  endtask
+
+  // cases named by +cases=a,b,c, each from reset
+  task automatic run_vector_list();
+    string list;
+    string name;
+    int start;
+    bit passed;
+    if (!$value$plusargs("cases=%s", list)) begin
+      fail("+cases= names no case");
+      return;
+    end
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        name = list.substr(start, i - 1);
+        start = i + 1;
+        if (name.len() == 0) continue;
+        run_case(name, adc_base_ns, passed);
+      end
+    end
+  endtask
+
+  // identity echo: scatterer 0 returns the ADC samples unchanged on every antenna
+  localparam int ECHO_SEGMENT = 7;
+  int echo_delay = 0;
+  bit echo_active = 1'b0;
+  longint echo_last_pin = -1;
+  longint echo_floor_pin = 0;
+  int echo_segments = 0;
+  longint segment_first_pin = 0;
+  longint segment_start_cycle = 0;
+  int segment_latency_cycles = 0;
+  real segment_latency_ns = 0.0;
+  longint echo_samples = 0;
+  int latency_min_seen = 1000;
+  int latency_max_seen = 0;
+
+  task automatic echo_fail(input string message);
+    fail_repeated(3, message);
+  endtask
+
+  task automatic echo_step(input longint t, input logic [59:0] lanes);
+    logic [19:0] lane0;
+    logic [7:0] high;
+    logic [7:0] low;
+    longint k;
+    longint p;
+    lane0 = lanes[19:0];
+    if ($isunknown(lanes)) begin
+      echo_fail($sformatf("cycle %0d: DAC sample unknown", t));
+      echo_active = 1'b0;
+      return;
+    end
+    if (lanes[39:20] != lane0 || lanes[59:40] != lane0) begin
+      echo_fail($sformatf("cycle %0d: antennas differ under equal phasors: %s", t, lanes_text(lanes)));
+    end
+    if (lane0 == 20'd0) begin
+      echo_active = 1'b0;
+      return;
+    end
+    high = lane0[17:10];
+    low = lane0[7:0];
+    if (lane0[19:18] != {2{lane0[17]}} || lane0[9:8] != {2{lane0[7]}} || high == 8'd0) begin
+      echo_fail($sformatf("cycle %0d: DAC sample %s is no ADC sample", t, lanes_text(lanes)));
+      return;
+    end
+    k = (longint'(high) - 1) * 256 + low;
+    p = pin_count - 1 - ((pin_count - 1 - k) % 65280 + 65280) % 65280;
+    if (pin_value[p % PIN_RING] != {high, low}) begin
+      echo_fail($sformatf("cycle %0d: DAC sample %s was never driven", t, lanes_text(lanes)));
+      return;
+    end
+    if (p < echo_floor_pin) begin
+      echo_fail($sformatf("cycle %0d: sample of ADC edge %0d is older than the reset (edge %0d)", t, p,
+                          echo_floor_pin));
+    end
+    if (echo_active) begin
+      if (p != echo_last_pin + 1) begin
+        echo_fail($sformatf("cycle %0d: ADC edge %0d follows edge %0d", t, p, echo_last_pin));
+      end
+    end else begin
+      if (p <= echo_last_pin) begin
+        echo_fail($sformatf("cycle %0d: segment starts on ADC edge %0d, at or before edge %0d already sent", t, p,
+                            echo_last_pin));
+      end
+      echo_segments++;
+      segment_first_pin = p;
+      segment_start_cycle = t;
+      segment_latency_ns = e0_time + (t - echo_delay) * period_ns - pin_time[p % PIN_TIME_RING];
+      segment_latency_cycles = int'($ceil(segment_latency_ns / period_ns - 0.001));
+      if (segment_latency_cycles < latency_min_seen) latency_min_seen = segment_latency_cycles;
+      if (segment_latency_cycles > latency_max_seen) latency_max_seen = segment_latency_cycles;
+      $display("echo: segment %0d from cycle %0d, ADC edge %0d (%s), zero-delay latency %0.3f ns, %0d cycles",
+               echo_segments, t, p, (p % 2 == 0) ? "rising" : "falling", segment_latency_ns, segment_latency_cycles);
+      if (segment_latency_cycles > LATENCY_LIMIT_CYCLES || segment_latency_cycles < 1) begin
+        echo_fail($sformatf("zero-delay latency %0d cycles is outside 1 to %0d", segment_latency_cycles,
+                            LATENCY_LIMIT_CYCLES));
+      end
+    end
+    echo_active = 1'b1;
+    echo_last_pin = p;
+    echo_samples++;
+  endtask
+
+  // program the echo into both banks so that any reset finds it
+  task automatic setup_echo(input int delay);
+    logic [63:0] segment;
+    logic [31:0] status;
+    logic [15:0] inactive;
+    echo_delay = delay;
+    reg_write(ADDR_SCAT_EN, 32'h0);
+    clear_status();
+    clear_oscillators();
+    for (int a = 0; a < 3; a++) reg_write(ADDR_TABLE + 16'(a * 256), 32'h0800_0000);
+    segment = 64'd0;
+    segment[9:0] = 10'(delay);
+    segment[29:18] = 12'd4;
+    segment[55:46] = 10'(ECHO_SEGMENT);
+    for (int i = 0; i < 2; i++) begin
+      read_status(status);
+      inactive = status[ACTIVE_BANK] ? ADDR_BANK_A : ADDR_BANK_B;
+      write_word(inactive + ECHO_SEGMENT, segment);
+      if (i == 0) begin
+        reg_write(ADDR_CTRL, 32'h2);
+        wait_frame(cycle / FRAME_CYCLES + 2);
+      end
+    end
+    read_status(status);
+    if (status[ACTIVE_WRITE] || status[SWAP_PENDING]) fail($sformatf("echo setup: STATUS 0x%08h", status));
+    $display("setup: echo segment %0d in both banks, delay %0d, phasor (1, 0), shift 0", ECHO_SEGMENT, delay);
+  endtask
+
+  task automatic enable_echo();
+    reg_write(ADDR_START, ECHO_SEGMENT);
+    reg_write(ADDR_SHIFT, 32'h0);
+    reg_write(ADDR_SCAT_EN, 32'h1);
+  endtask
+
+  task automatic echo_new_epoch();
+    echo_active = 1'b0;
+    echo_floor_pin = pin_at_e0;
+    echo_enabled = 1'b1;
+  endtask
+
+  // wait for a segment that runs for the given cycles
+  task automatic wait_echo(input int segments_before, input longint cycles, input longint timeout, input string what);
+    longint limit;
+    limit = cycle + timeout;
+    wait (echo_segments > segments_before || cycle >= limit);
+    if (echo_segments <= segments_before) begin
+      fail($sformatf("%s: no echo within %0d cycles", what, timeout));
+      return;
+    end
+    wait_cycles(cycles);
+    if (!echo_active) fail($sformatf("%s: echo stopped within %0d cycles", what, cycles));
+    if (echo_segments != segments_before + 1) begin
+      fail($sformatf("%s: echo restarted %0d times", what, echo_segments - segments_before));
+    end
+  endtask
+
+  // zero-delay latency over adc_fclk phases, each from reset
+  task automatic sweep_phases(input int phases);
+    logic [31:0] status;
+    int earlier;
+    real phase;
+    pulse_reset(RESET_REG_CYCLES + 1);
+    setup_echo(20);
+    adc_source = 2;
+    for (int i = 0; i < phases; i++) begin
+      phase = 0.023 + i * 2.0 * period_ns / phases;
+      $display("phase %0d: adc_fclk rising edges at %0.3f ns modulo %0.3f ns", i, phase, 2.0 * period_ns);
+      echo_enabled = 1'b0;
+      set_adc_phase(phase);
+      pulse_reset(RESET_REG_CYCLES);
+      echo_new_epoch();
+      earlier = echo_segments;
+      enable_echo();
+      wait_echo(earlier, FRAME_CYCLES, 6 * FRAME_CYCLES, $sformatf("phase %0d", i));
+      read_status(status);
+      if (!status[EB_RUNNING] || status[2:0] != 3'b000) begin
+        fail($sformatf("phase %0d: STATUS 0x%08h, expected eb_running and no buffer flag", i, status));
+      end
+    end
+    echo_enabled = 1'b0;
+    $display("phases: zero-delay latency %0d to %0d cycles over %0d phases", latency_min_seen, latency_max_seen, phases);
+  endtask
+
+  // workload: throughput and latency at one phase, then latency over 12 phases
+  task automatic run_workload();
+    string name;
+    bit passed;
+    int throughput;
+    int latency;
+    if (!$value$plusargs("case=%s", name)) name = "workload";
+    run_case(name, adc_base_ns, passed);
+    if (!passed) return;
+    throughput = case_throughput_pct;
+    latency = case_latency_cycles;
+    sweep_phases(12);
+    if (latency_max_seen > latency) latency = latency_max_seen;
+    $display("FIGURE latency_cycles %0d", latency);
+    $display("FIGURE throughput_pct %0d", throughput);
+  endtask
+
+  // elastic buffer: late adc_fclk, adc_fclk stopped in operation, recentre
+  task automatic test_buffer();
+    logic [31:0] status;
+    int earlier;
+    longint stop_cycle;
+    longint last_pin;
+    pulse_reset(RESET_REG_CYCLES + 1);
+    setup_echo(20);
+    adc_source = 2;
+
+    // adc_fclk stops as the reset ends and starts 6 frames later
+    $display("late start: adc_fclk held from the end of reset");
+    echo_enabled = 1'b0;
+    @(posedge reg_clk);
+    #(2.0);
+    avoid_clock_edges();
+    rst_n = 1'b0;
+    #(RESET_REG_CYCLES * REG_PERIOD_NS);
+    avoid_clock_edges();
+    adc_run = 1'b0;
+    rst_n = 1'b1;
+    wait (core_running);
+    echo_new_epoch();
+    earlier = echo_segments;
+    enable_echo();
+    wait_frame(6);
+    if (echo_segments != earlier) fail("late start: echo before adc_fclk runs");
+    read_status(status);
+    if (status[EB_RUNNING]) fail($sformatf("late start: eb_running with adc_fclk stopped, STATUS 0x%08h", status));
+    adc_start(0.611);
+    wait_echo(earlier, 2 * FRAME_CYCLES, 3 * FRAME_CYCLES, "late start");
+    if (segment_first_pin % 2 != 0) fail("late start: the first sample is the second of a pair");
+    clear_status();
+    read_status(status);
+    if (!status[EB_RUNNING] || status[2:0] != 3'b000) begin
+      fail($sformatf("late start: STATUS 0x%08h after clearing, expected eb_running and no buffer flag", status));
+    end
+
+    // adc_fclk stopped in operation
+    $display("stall: adc_fclk stopped at cycle %0d", cycle);
+    earlier = echo_segments;
+    adc_stop();
+    stop_cycle = cycle;
+    wait_cycles(200);
+    if (echo_active) fail("stall: echo still running 200 cycles after adc_fclk stopped");
+    last_pin = echo_last_pin;
+    read_status(status);
+    if (!status[EB_STALL]) fail($sformatf("stall: eb_stall not set, STATUS 0x%08h", status));
+    if (status[EB_RUNNING]) fail($sformatf("stall: eb_running with adc_fclk stopped, STATUS 0x%08h", status));
+    wait_cycles(600);
+    if (echo_segments != earlier) fail($sformatf("stall: %0d echo restarts while adc_fclk stopped", echo_segments - earlier));
+    $display("stall: zeros for %0d cycles, last ADC edge sent %0d of %0d driven", cycle - stop_cycle, last_pin,
+             pin_count - 1);
+
+    // restart
+    adc_start(0.377);
+    wait_echo(earlier, 2 * FRAME_CYCLES, 2 * FRAME_CYCLES, "restart");
+    if (segment_first_pin % 2 != 0) fail("restart: the first sample is the second of a pair");
+    clear_status();
+
+    // recentre
+    earlier = echo_segments;
+    $display("recentre at cycle %0d", cycle);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_echo(earlier, 2 * FRAME_CYCLES, 2 * FRAME_CYCLES, "recentre");
+    if (segment_first_pin % 2 != 0) fail("recentre: the first sample is the second of a pair");
+    read_status(status);
+    if (!status[EB_RUNNING] || status[2:0] != 3'b000) begin
+      fail($sformatf("recentre: STATUS 0x%08h, expected eb_running and no buffer flag", status));
+    end
+  endtask
+
+  // resets in operation, at the minimum length
+  task automatic test_reset();
+    logic [31:0] data;
+    int earlier;
+    int acks;
+    pulse_reset(RESET_REG_CYCLES + 1);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after the first reset");
+    setup_echo(600);
+    adc_source = 2;
+
+    // reset at each reg_clk cycle of an access, echo running; the host drops reg_req with the reset
+    for (int k = 0; k < 8; k++) begin
+      echo_new_epoch();
+      earlier = echo_segments;
+      enable_echo();
+      // fill the capture buffer, so that stale samples lie under the delay after the reset
+      wait_echo(earlier, 1100, 14 * FRAME_CYCLES, $sformatf("before reset %0d", k));
+      reg_align();
+      reg_we = 1'b0;
+      reg_addr = ADDR_ID;
+      reg_req = 1'b1;
+      access_open = 1'b1;
+      repeat (k) @(posedge reg_clk);
+      #(2.0 + 0.37 * k);
+      avoid_clock_edges();
+      rst_n = 1'b0;
+      echo_enabled = 1'b0;
+      reg_req = 1'b0;
+      #(RESET_REG_CYCLES * REG_PERIOD_NS);
+      avoid_clock_edges();
+      rst_n = 1'b1;
+      access_open = 1'b0;
+      wait (core_running);
+      $display("reset %0d: in access cycle %0d, %0.1f ns low", k, k, RESET_REG_CYCLES * REG_PERIOD_NS);
+      echo_new_epoch();
+
+      // access in the first reg_clk cycle after the reset
+      @(posedge reg_clk);
+      reg_expect(ADDR_ID, ID_VALUE, $sformatf("ID right after reset %0d", k));
+      reg_expect(ADDR_SCAT_EN, 32'h0, $sformatf("SCAT_EN after reset %0d", k));
+    end
+
+    // second review case 1: reg_req held high across the reset
+    for (int k = 0; k < 4; k++) begin
+      reg_align();
+      reg_we = 1'b0;
+      reg_addr = ADDR_ID;
+      reg_req = 1'b1;
+      access_open = 1'b1;
+      repeat (k) @(posedge reg_clk);
+      #(2.5);
+      avoid_clock_edges();
+      rst_n = 1'b0;
+      #(RESET_REG_CYCLES * REG_PERIOD_NS);
+      avoid_clock_edges();
+      earlier = ack_count;
+      rst_n = 1'b1;
+      repeat (40) @(posedge reg_clk);
+      acks = ack_count - earlier;
+      if (acks != 1) fail($sformatf("reg_req held across reset %0d: %0d acknowledgements after the reset", k, acks));
+      else if (ack_rdata !== ID_VALUE) fail($sformatf("reg_req held across reset %0d: read 0x%08h", k, ack_rdata));
+      else $display("reg_req held across reset %0d: acknowledged once", k);
+      #(1.0);
+      reg_req = 1'b0;
+      @(posedge reg_clk);
+      access_open = 1'b0;
+    end
+
+    // an access in each of the first reg_clk cycles after the reset ends
+    for (int k = 0; k < 4; k++) begin
+      @(posedge reg_clk);
+      #(2.0);
+      avoid_clock_edges();
+      rst_n = 1'b0;
+      #(RESET_REG_CYCLES * REG_PERIOD_NS);
+      avoid_clock_edges();
+      rst_n = 1'b1;
+      repeat (k) @(posedge reg_clk);
+      reg_align();
+      reg_we = 1'b1;
+      reg_addr = ADDR_SHIFT;
+      reg_wdata = 32'h0000_0321 + k;
+      reg_req = 1'b1;
+      access_open = 1'b1;
+      earlier = ack_count;
+      wait (ack_count > earlier);
+      @(posedge reg_clk);
+      #(1.0);
+      reg_req = 1'b0;
+      @(posedge reg_clk);
+      access_open = 1'b0;
+      reg_expect(ADDR_SHIFT, 32'h0000_0321 + k, $sformatf("SHIFT written %0d cycles after reset", k));
+    end
+
+    // the echo resumes after the last reset without stale samples
+    wait (core_running);
+    echo_new_epoch();
+    earlier = echo_segments;
+    enable_echo();
+    wait_echo(earlier, 2 * FRAME_CYCLES, 14 * FRAME_CYCLES, "after the last reset");
+  endtask
+
+  // register port: map, limits, held request
+  task automatic test_regport();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] frame_first;
+    logic [63:0] word;
+    logic [15:0] unmapped_addresses [8];
+    pulse_reset(RESET_REG_CYCLES + 1);
+
+    // fixed and plain registers, every scatterer disabled
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL reads 0");
+    for (int a = 0; a < 3; a++) begin
+      reg_write(ADDR_SAT_COUNT + 16'(a), 32'h0);
+      reg_expect(ADDR_SAT_COUNT + 16'(a), 32'h0, "SAT_COUNT after clearing");
+    end
+    reg_write(ADDR_SHIFT, 32'h0000_0ABC);
+    reg_expect(ADDR_SHIFT, 32'h0000_0ABC, "SHIFT");
+    reg_write(ADDR_SHIFT, 32'h0);
+    for (int s = 0; s < N_SCAT; s++) reg_write(ADDR_START + 16'(s), 32'h0000_0155 + 32'(s * 67));
+    for (int s = 0; s < N_SCAT; s++) reg_expect(ADDR_START + 16'(s), 32'h0000_0155 + 32'(s * 67), "START_s");
+    reg_write(ADDR_STAGE, 32'hDEAD_BEEF);
+    reg_expect(ADDR_STAGE, 32'hDEAD_BEEF, "STAGE");
+    reg_read(ADDR_FRAME, frame_first);
+    wait_cycles(3 * FRAME_CYCLES);
+    reg_read(ADDR_FRAME, data);
+    if (data - frame_first < 3 || data - frame_first > 5) begin
+      fail($sformatf("FRAME went from %0d to %0d over 3 frames", frame_first, data));
+    end
+
+    // 64-bit words through STAGE
+    write_word(ADDR_BANK_B + 16'd5, 64'h0123_4567_89AB_CDEF);
+    reg_write(ADDR_STAGE, 32'h0);
+    read_word(ADDR_BANK_B + 16'd5, word);
+    if (word !== 64'h0123_4567_89AB_CDEF) fail($sformatf("bank B word read back as %h", word));
+    write_word(ADDR_OSCILLATOR + 16'd9, 64'hABCD_0123_5678_9ABC);
+    read_word(ADDR_OSCILLATOR + 16'd9, word);
+    if (word !== 64'hABCD_0123_5678_9ABC) fail($sformatf("oscillator word with on = 0 read back as %h", word));
+    reg_write(ADDR_TABLE + 16'h0107, 32'hF123_4567);
+    reg_expect(ADDR_TABLE + 16'h0107, 32'hF123_4567, "antenna table 1");
+
+    // the active bank refuses writes
+    clear_status();
+    write_word(ADDR_BANK_A + 16'd5, 64'hFFFF_0000_FFFF_0000);
+    read_status(status);
+    if (!status[ACTIVE_WRITE]) fail($sformatf("write to the active bank: active_write not set, STATUS 0x%08h", status));
+    reg_write(ADDR_STATUS, 32'h1 << ACTIVE_WRITE);
+    read_status(status);
+    if (status[ACTIVE_WRITE]) fail("active_write not cleared by writing 1");
+
+    // unmapped addresses read 0, ignore writes and set the flag
+    unmapped_addresses[0] = 16'h0006;
+    unmapped_addresses[1] = 16'h000B;
+    unmapped_addresses[2] = 16'h0016;
+    unmapped_addresses[3] = 16'h0031;
+    unmapped_addresses[4] = 16'h1840;
+    unmapped_addresses[5] = 16'h1F00;
+    unmapped_addresses[6] = 16'h2100;
+    unmapped_addresses[7] = 16'hFFFF;
+    foreach (unmapped_addresses[i]) begin
+      reg_write(unmapped_addresses[i], 32'hFFFF_FFFF);
+      reg_read(ADDR_STATUS, status);
+      if (!status[UNMAPPED]) fail($sformatf("write to 0x%04h: unmapped not set", unmapped_addresses[i]));
+      reg_write(ADDR_STATUS, 32'h1 << UNMAPPED);
+      reg_expect(unmapped_addresses[i], 32'h0, "unmapped address");
+      read_status(status);
+      if (!status[UNMAPPED]) fail($sformatf("read of 0x%04h: unmapped not set", unmapped_addresses[i]));
+      reg_write(ADDR_STATUS, 32'h1 << UNMAPPED);
+      read_status(status);
+      if (status[UNMAPPED]) fail("unmapped not cleared by writing 1");
+    end
+    reg_write(ADDR_STATUS, 32'h0);
+    reg_write(ADDR_CAPTURE + 16'd3, 32'h1234_5678);
+    read_status(status);
+    if (!status[UNMAPPED]) fail("write to the capture buffer: unmapped not set");
+    reg_read(ADDR_CAPTURE + 16'd3, data);
+
+    // reg_req held through the ack: one access, one swap
+    clear_status();
+    read_status(status);
+    if (status[ACTIVE_BANK]) fail("bank A not active after reset");
+    reg_access(1'b1, ADDR_CTRL, 32'h2, data, 20);
+    wait_cycles(2 * FRAME_CYCLES);
+    read_status(status);
+    if (!status[ACTIVE_BANK] || status[SWAP_PENDING]) begin
+      fail($sformatf("swap with reg_req held 20 cycles: STATUS 0x%08h, expected bank B active once", status));
+    end
+
+    // swap pending until the next frame
+    wait_frame(cycle / FRAME_CYCLES + 1);
+    reg_write(ADDR_CTRL, 32'h2);
+    read_status(status);
+    if (!status[SWAP_PENDING] && status[ACTIVE_BANK]) fail($sformatf("swap neither pending nor done: 0x%08h", status));
+    wait_cycles(2 * FRAME_CYCLES);
+    read_status(status);
+    if (status[ACTIVE_BANK] || status[SWAP_PENDING]) fail($sformatf("second swap not done: STATUS 0x%08h", status));
+
+    // enabled scatterers here have unwritten trajectories, so four-state DAC samples may be unknown from now on
+    dac_unknown_allowed = 1'b1;
+    reg_write(ADDR_SCAT_EN, 32'h0000_002A & SCAT_MASK);
+    reg_expect(ADDR_SCAT_EN, 32'h0000_002A & SCAT_MASK, "SCAT_EN");
+    reg_access(1'b1, ADDR_SCAT_EN, 32'h0000_0015 & SCAT_MASK, data, 6);
+    reg_access(1'b0, ADDR_SCAT_EN, 32'h0, data, 6);
+    if (data !== (32'h0000_0015 & SCAT_MASK)) fail($sformatf("SCAT_EN read with reg_req held: 0x%08h", data));
+    reg_write(ADDR_SCAT_EN, 32'h0);
+    $display("regport: %0d accesses acknowledged", ack_count);
+  endtask
+
+  // test selection
+  initial begin : main
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.801282;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("inject=%s", inject)) inject = "";
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 400.0;
+    if (!$value$plusargs("adc_phase_ns=%f", adc_base_ns)) adc_base_ns = 0.123;
+    configured = 1'b1;
+    $display("test %s: core_clk %0.6f ns, adc_fclk %0.6f ns, reg_clk %0.1f ns", test_name, period_ns,
+             2.0 * period_ns, REG_PERIOD_NS);
+    case (test_name)
+      "workload": run_workload();
+      "vectors": run_vector_list();
+      "buffer": test_buffer();
+      "reset": test_reset();
+      "regport": test_regport();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
