@@ -348,8 +348,8 @@ stopped again.
 
 The counter of antenna ``a`` counts the cycles in which either part of its
 rounded sum lies outside -512 to 511. It stops at 65,535. A write clears it.
-If a write and a saturation fall in the same cycle, the clear wins and that
-cycle's saturation is not counted.
+If a write and a saturation fall in the same cycle, the count restarts at 1,
+so that cycle's saturation is counted.
 
 64-bit words and STAGE
 ----------------------
@@ -558,7 +558,7 @@ memory entry or port. Where the order is free, it says so.
    * - a flag's event and a write of 1 to it in the same cycle
      - the set wins, the flag stays 1
    * - a saturation and a write of its counter in the same cycle
-     - the clear wins, that saturation is not counted
+     - the count restarts at 1, that saturation is counted
    * - another 64-bit read or a ``STAGE`` write between a word read and its
        ``STAGE`` read
      - ``STAGE`` holds the later value, so you must keep each pair together

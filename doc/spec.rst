@@ -327,7 +327,7 @@ Phasor of scatterer ``s`` and antenna ``a`` for frame ``f + 1``, with ``t``
 the entry ``angle_s`` of antenna ``a``'s table read in frame ``f``::
 
     theta = (phase_s + osc_s(f-1) + t.phase) mod 65536
-    A     = (gain_s * t.gain) >> 13                      # 0 to 2,046
+    A     = (gain_s * t.gain) >> 13                      # 0 to 2,047
     i     = theta[15:6]
     P_sa  = ((A * cos10(i) + 1024) >>> 11,  (A * sin10(i) + 1024) >>> 11)
 
@@ -628,8 +628,8 @@ access rides the sweep: it waits for the next cycle 0, then a write to entry
 ``k`` replaces its write-back data when the sweep reaches ``k``, and a read
 returns that write-back data. An oscillator access that reaches the core in
 frame ``f`` therefore acts in the sweep of frame ``f + 1``, whatever ``k``
-is. Every
-host access ends within one frame and a few reg_clk cycles.
+is. A trajectory, antenna-table or capture-buffer access ends within one
+frame and a few reg_clk cycles; an oscillator access within two frames.
 
 Clocks, crossings and resets
 ----------------------------
