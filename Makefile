@@ -1,0 +1,81 @@
+# Turaco-RTE build and checks
+
+SHELL := /bin/bash
+BUILD ?= build
+PYTHON ?= python3
+NUM_CORES ?= 8
+SIGNOFF_EXE ?= signoff
+CONFIG = signoff/turaco_rte.toml
+
+include flow/flow.mk
+
+.PHONY: all test ci model-test vectors vectors-check unit bench coverage mutants gatesim \
+	fourstate layout-check signoff clean
+
+all: place
+
+# reference model and vectors
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+# generated vectors must equal the committed ones
+vectors-check: vectors
+	git diff --exit-code --stat -- tb/vectors
+
+# unit benches
+UNIT_DIR = $(BUILD)/unit
+VERILATE = verilator --binary --timing -j 4 -Wno-fatal -Wno-ZERODLY --timescale 1ns/1ps
+DATAPATH_FILES = rtl/capture_buffer.sv rtl/tap_engine.sv rtl/antenna_combiner.sv rtl/ram_1r1w_128x64.sv \
+	tb/macros/fakeregfile_128x64.v tb/unit/datapath_tb.sv
+MOTION_FILES = rtl/sine_rom.sv rtl/pipelined_multiplier.sv rtl/ram_1rw_256x64.sv rtl/ram_1rw_256x32.sv \
+	rtl/ram_1r1w_64x64.sv rtl/trajectory_stepper.sv rtl/oscillator_sweep.sv rtl/phasor_unit.sv \
+	rtl/motion_engine.sv tb/macros/fakeram_256x64.v tb/macros/fakeram7_256x32.v tb/macros/fakeregfile_64x64.v \
+	tb/unit/motion_tb.sv
+BUFFER_FILES = rtl/sync_2ff.sv rtl/reset_sync.sv rtl/adc_lane.sv rtl/elastic_buffer.sv tb/unit/elastic_buffer_tb.sv
+REGPORT_FILES = rtl/sync_2ff.sv rtl/reset_sync.sv rtl/reg_port.sv rtl/csr.sv tb/unit/reg_port_tb.sv
+
+# $(call unit_bench,NAME,TOP,FILES,PARAMETERS,PLUSARGS)
+define unit_bench
+	@echo "unit bench $(1)"
+	@mkdir -p $(UNIT_DIR)/$(1)
+	$(VERILATE) --top-module $(2) $(4) --Mdir $(UNIT_DIR)/$(1) -o $(1) $(3) > $(UNIT_DIR)/$(1).build.log 2>&1 \
+		|| (tail -20 $(UNIT_DIR)/$(1).build.log; exit 1)
+	$(UNIT_DIR)/$(1)/$(1) $(5) > $(UNIT_DIR)/$(1).log 2>&1; grep -E "PASS|FAIL" $(UNIT_DIR)/$(1).log | tail -3
+	@grep -q PASS $(UNIT_DIR)/$(1).log && ! grep -qE "FAIL|%Error" $(UNIT_DIR)/$(1).log
+endef
+
+unit:
+	$(call unit_bench,datapath6,datapath_tb,$(DATAPATH_FILES),-GN_SCAT=6,+verilator+rand+reset+2)
+	$(call unit_bench,datapath4,datapath_tb,$(DATAPATH_FILES),-GN_SCAT=4,+verilator+rand+reset+2)
+	$(call unit_bench,motion6,motion_tb,$(MOTION_FILES),-GN_SCAT=6,+seed=1)
+	$(call unit_bench,motion4,motion_tb,$(MOTION_FILES),-GN_SCAT=4,+seed=2)
+	$(call unit_bench,buffer,elastic_buffer_tb,$(BUFFER_FILES),,)
+	$(call unit_bench,regport,reg_port_tb,$(REGPORT_FILES),,)
+
+# sign-off checks on the sources
+bench:
+	$(SIGNOFF_EXE) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+coverage:
+	$(SIGNOFF_EXE) run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+mutants:
+	$(SIGNOFF_EXE) run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+gatesim: $(SYNTH_NETLIST)
+	$(SIGNOFF_EXE) run $(CONFIG) --only gatesim --out $(BUILD)/signoff/gatesim
+
+# everything, from a clean checkout
+signoff:
+	$(SIGNOFF_EXE) run $(CONFIG) --out $(BUILD)/signoff/turaco_rte
+
+# the landing's checks
+test: model-test vectors-check unit bench
+
+ci: test place early layout-check
+
+clean:
+	rm -rf $(BUILD)/*
