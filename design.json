@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/turaco_rte.sdc",
-      "flow/turaco_rte_shift.sdc"
+      "flow/turaco_rte.sdc"
     ]
   },
   "goal": {

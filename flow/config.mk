@@ -1,0 +1,83 @@
+# Turaco-RTE flow settings
+
+export DESIGN_NAME = turaco_rte
+export DESIGN_NICKNAME = turaco_rte
+export PLATFORM = asap7
+export FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# libraries
+# The slow corner sets sizes and timing; the fast corner is loaded for hold.
+# SLVT is left out until a stage shows that timing needs it.
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# macros
+MACROS = fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export MACRO_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+# The register-file macros have no layout in the kit.
+export GDS_ALLOW_EMPTY = fake.*
+
+# netlist and constraints
+export SDC_FILE = $(FLOW_DIR)turaco_rte.sdc
+export SYNTH_NETLIST_FILES = $(TURACO_NETLIST)
+export VERILOG_FILES = $(TURACO_NETLIST)
+
+# outline
+# 52% of the core holds cells and macros at the start; height over width 0.95
+# gives room for the 83 um trajectory block beside the table row.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.95
+export CORE_MARGIN = 2
+
+# pins, by the team's order
+export FOOTPRINT_TCL = $(FLOW_DIR)pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# scan flops replace plain flops before any placement
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+
+# macros by query, channels kept for hold buffers
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)macro_channels.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# top's M7 bands, then the grid around them
+export PRE_PDN_TCL = $(FLOW_DIR)m7_bands.tcl
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+
+# lane flops at their pins, then chains stitched on a first placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)lane_regions.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
+
+# placement
+# Timing-driven from the start: wide buses across the block set the period.
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# Every port gets a buffer (the flow's default), as sign-off asks of each port
+# that switches.
+
+# repair after placement: slew and load (the flow's own), then setup
+export POST_RESIZE_TCL = $(FLOW_DIR)repair_setup.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# macro pin channels
+# Each pair of macros faces one 8 um channel: room for their pins' wiring and for
+# about five hold buffers at every macro input.
+export MACRO_CHANNEL_UM = 8
+
+# top's routes over the block
+# A third of M7's tracks, in vertical bands of 7.68 um every 23.04 um (120 of 360
+# tracks), stays empty of signal and supply.
+export M7_BAND_PITCH_UM = 23.04
+export M7_BAND_WIDTH_UM = 7.68

@@ -1,0 +1,93 @@
+# Turaco-RTE flow targets, included by the top Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD ?= build
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+include tools/flow.mk
+
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/turaco_rte.v
+ORFS_WORK = $(abspath $(BUILD)/orfs)
+RESULTS = $(ORFS_WORK)/results/asap7/turaco_rte/base
+STAMPS = $(BUILD)/stamps
+
+# Flops without a scan twin, asynchronous flops, latches, and the platform's own
+# bars; given on the command line because the platform sets the variable itself.
+# Scan flops stay free, so that repair can size them.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	NUM_CORES=$(NUM_CORES) TURACO_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_TOOLS) \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
+PLACE_STAGES = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+PLACED_DEF = $(RESULTS)/3_5_place_dp.def
+
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl flow/turaco_rte.sdc
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk flow/turaco_rte.sdc flow/pins.tcl flow/scan_swap.tcl \
+	flow/macro_place.tcl flow/macro_channels.tcl flow/m7_bands.tcl flow/pdn.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/lane_regions.tcl flow/scan_stitch.tcl flow/repair_setup.tcl
+
+.PHONY: synth floorplan place early picture FORCE
+
+# stamps: rewritten only when the inputs' content changes, so that make's dates
+# follow content and not file times
+$(STAMPS)/synth.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FLOORPLAN_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+$(STAMPS)/place.sha: $(BUILD)/floorplan.done FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(PLACE_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@echo "synthesis: $(words $(RTL_FILES)) RTL files"
+	@mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-04[0-6]" $(SYNTH_DIR)/synth.log || true
+
+# floorplan: outline, pins, scan flops, macros, taps, grid
+floorplan: $(BUILD)/floorplan.done
+$(BUILD)/floorplan.done: $(STAMPS)/floorplan.sha $(SYNTH_NETLIST)
+	@echo "floorplan: from $(SYNTH_NETLIST)"
+	@rm -f $(foreach s,1_synth $(FLOORPLAN_STAGES) $(PLACE_STAGES) 2_floorplan 3_place,$(RESULTS)/$(s).odb $(RESULTS)/$(s).sdc)
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp flow/turaco_rte.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) $(RESULTS)/2_floorplan.odb
+	@for s in $(FLOORPLAN_STAGES); do $(call write_def,$(RESULTS)/$$s.odb,$(RESULTS)/$$s.def); done
+	@touch $@
+
+# placement: lane regions, first placement and chains, timing-driven placement, repair
+place: $(BUILD)/place.done
+$(BUILD)/place.done: $(STAMPS)/place.sha $(BUILD)/floorplan.done
+	@echo "placement: through global placement and repair"
+	@rm -f $(foreach s,$(PLACE_STAGES) 3_place,$(RESULTS)/$(s).odb $(RESULTS)/$(s).sdc)
+	$(ORFS) $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
+	@for s in $(PLACE_STAGES); do $(call write_def,$(RESULTS)/$$s.odb,$(RESULTS)/$$s.def); done
+	ODB=$(RESULTS)/3_5_place_dp.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(call run_pnr,flow/report_place.tcl,$(BUILD)/place_timing.txt) || (tail -20 $(BUILD)/place_timing.txt; exit 1)
+	@grep -E "^(wns|tns|worst)|utilization" $(BUILD)/place_timing.txt
+	@touch $@
+
+# placement picture
+picture: runs/placement.png
+runs/placement.png: $(BUILD)/place.done flow/picture.tcl
+	DEF=$(PLACED_DEF) PNG=$(abspath $@) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(call picture,flow/picture.tcl,$(BUILD)/picture)
+
+# constraints and taps on the placed design
+early: $(BUILD)/place.done
+	$(SIGNOFF_EXE) run signoff/turaco_rte.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
