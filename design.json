@@ -68,6 +68,8 @@
       "+test=vectors +cases=saturation +adc_phase_ns=1.123",
       "+test=buffer",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_repeat +verilator+rand+reset+2 +verilator+seed+13",
       "+test=regport"
     ]
   },

@@ -169,7 +169,8 @@ setup is host-bound and quiet.
      - What it exercises
    * - ``workload``
      - 1,352
-     - six moving, breathing scatterers on random samples for 600 frames:
+     - six moving, breathing scatterers (four act at ``N_SCAT`` = 4) on
+       random samples for 600 frames:
        steps of one approaching and receding, jumps of hundreds, 12 and 13,
        Doppler, oscillators on every scatterer and two with owners 6 and 7,
        antenna gain and phase per angle, a scatterer disabled and restarted.
@@ -188,11 +189,11 @@ setup is host-bound and quiet.
        review, case 3)
    * - ``bank_swap``
      - 738
-     - four swaps under load, with delays jumping by about 800; bank A
-       loaded while B is active; a refused write to the active bank, read
-       back unchanged, with ``active_write``; ``active_bank`` after each
-       swap; register read-back, unmapped reads and writes, a
-       capture-buffer write
+     - four swaps under load, with delays jumping by about 800; rings in
+       all four macros of each bank; bank A loaded while B is active; a
+       refused write to the active bank, read back unchanged, with
+       ``active_write``; ``active_bank`` after each swap; register
+       read-back, unmapped reads and writes, a capture-buffer write
    * - ``oscillators``
      - 552
      - host writes and reads of oscillator entries while the sweep runs:
@@ -202,9 +203,9 @@ setup is host-bound and quiet.
        move the phasors
    * - ``saturation``
      - 1,527
-     - full-scale pulses at the largest gain with shifts 0, 4 and 15;
-       ``SAT_COUNT`` read and cleared between bursts; 1,030 frames of
-       constant input, so that two counts stop at 65,535
+     - full-scale pulses at the largest gain with shifts 0, 4 and 15, then
+       antenna 2 at shift 0; ``SAT_COUNT`` read and cleared between bursts;
+       1,030 frames of constant input, so that every count stops at 65,535
    * - ``frame_changes``
      - 730
      - delay, angle, gain (0 included) and Doppler changing every frame,
@@ -212,3 +213,329 @@ setup is host-bound and quiet.
        in turn every second frame, shifts from 0 to 15
 
 The cases together run 6,451 frames (about 413,000 cycles).
+
+The quiet setup takes 23% (``saturation``) to 88% (``delay``) of a
+case's frames. It stays, because the macros are not cleared, so the model
+must know every oscillator entry, and because the model budgets every
+access at its whole time limit. The scoreboard no longer searches the quiet
+frames (section Testbench runs), so the setup costs only simulation, about
+0.5 ms of wall time a frame.
+
+Testbench runs
+--------------
+
+``design.json`` lists twelve runs of ``tb/turaco_rte_tb.sv``. Each starts
+from the reset and prints its progress. A vector run records every DAC
+sample and then aligns the record with the output function: it keeps every
+pin-to-DAC offset, frame offset and first stored sample that explains all
+samples so far, and fails when none is left. A sample of a frame in which
+every scatterer is disabled must be 0 under every alignment, so the
+scoreboard checks it for 0 and skips the search there. ``+inject=expected``
+flips one expected bit and ``+inject=observed`` one recorded bit in a quiet
+frame, and both runs fail as they must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Simulated
+     - Wall time
+   * - ``test=workload``
+     - the ``workload`` case, then a reset and an echo at each of 12
+       adc_fclk phases; prints the latency and throughput figures
+     - 82 us
+     - 1.25 s
+   * - ``test=vectors`` (6 runs, one case each, each at its own adc_fclk
+       phase)
+     - every DAC sample against the output function, every compared read,
+       the access time limits, ``tap_miss`` and the buffer flags at 0
+     - 28 to 78 us
+     - 0.46 to 1.58 s
+   * - ``test=buffer``
+     - adc_fclk late after the reset, stopped in operation (``eb_stall``,
+       no restart loop), restarted on the fourth pair written, recentre
+     - 10 us
+     - 0.11 s
+   * - ``test=reset``
+     - first reset of 30 ns from a random power-up state; resets in each
+       reg_clk cycle of a read with the echo running over stale capture
+       words; ``reg_req`` held across the reset; a write in each of the
+       first four reg_clk cycles after the reset
+     - 23 us
+     - 0.21 s
+   * - ``test=reset_sweep``
+     - resets of 30 ns swept over every core_clk cycle of a register write,
+       after an even count with the request dropped, and with it held;
+       16 resets over one adc_fclk period with the echo running; two resets
+       with adc_fclk stopped
+     - 91 us
+     - 0.79 s
+   * - ``test=reset_repeat``
+     - resets of 30 ns swept over every core_clk cycle of a write after an
+       odd count with the request dropped, and in 50 ps steps over the
+       first core_clk cycle after a reg_clk edge
+     - 31 us
+     - 0.31 s
+   * - ``test=regport``
+     - register map, ``STAGE`` words, refused and unmapped accesses,
+       ``reg_req`` held through the acknowledge, the swap flags
+     - 8 us
+     - 0.14 s
+
+The sign-off's bench check measured 7.1 s for the twelve runs together
+(``rtl_simulation_s``, the wall times above), and 8.9 s in a second run
+beside a layout job, against 55.4 s before the scoreboard skipped quiet
+frames. The latency figure is 19 cycles and the throughput figure 100%.
+
+Resets
+------
+
+``rst_n`` is the only reset pin, and the block synchronises it into each
+domain, so a domain's reset is what that domain sees of a pulse. Every
+reset below is 30 ns long, the specification's minimum. The runs whose
+subject is not the reset start with a pulse of 40 ns. The edges of every
+pulse are kept at least 40 ps from the clock edges, because the simulator
+orders the events of one instant freely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Checks
+   * - first reset from a random power-up state
+     - ``reset``
+     - ID, ``SCAT_EN`` and the DAC lanes after the reset; no output is
+       judged before the reset has acted
+   * - core_clk domain in mid-traffic
+     - ``reset``, ``reset_sweep``, ``workload``
+     - DAC data 0 and ``dac_fclk`` 0 from the third core_clk edge of the
+       reset; ``dac_fclk`` rises in cycle 0; the echo resumes with no
+       sample older than the reset, though the capture macros hold
+       samples from before it
+   * - reg_clk domain in mid-access
+     - ``reset``, ``reset_sweep``, ``reset_repeat``
+     - no ``reg_ack`` while the port is in reset; a dropped access is not
+       acknowledged after the reset; a held request starts exactly one
+       access; the written register reads its reset value after a dropped
+       write and the written value after a held one
+   * - adc_fclk domain in mid-traffic
+     - ``reset_sweep``, ``workload``
+     - the fall at 16 phases of one adc_fclk period, and the pulse at
+       12 adc_fclk phases; ``eb_running`` and no buffer flag after each;
+       the echo resumes at a latency of 19 cycles
+   * - first access after each reset ends
+     - ``reset``, ``reset_sweep``, ``buffer``
+     - a register access raised in each of the first four reg_clk cycles;
+       the first DAC cycle; the first ADC samples written after the
+       adc_fclk reset (late adc_fclk), with the read side starting on the
+       fourth pair
+   * - core_clk and reg_clk domains reset without the adc_fclk domain
+     - ``reset_sweep``
+     - adc_fclk stands through the pulse, so its domain keeps its pointer;
+       the read side starts on the fourth pair written after adc_fclk
+       returns; no buffer flag after a clear
+
+The sweep over a register write starts 2 core_clk cycles before the
+write's launch edge and ends one reg_clk cycle after its acknowledge, in
+steps of one core_clk cycle (74 resets). It runs after an even and an odd
+number of accesses since the last reset, so that the request toggle is 0
+and 1 when the reset comes. The adc_fclk sweep steps the fall by 100 ps over
+one adc_fclk period, which moves it over every phase of the Gray pointer's
+crossing. The 30 ns pulse then ends at the matching phases.
+
+A reset of the reg_clk or adc_fclk domain without the core_clk reset is not
+tested. core_clk runs whenever the block is in use, so the core_clk domain
+sees every pulse of the minimum length. Stopping core_clk also stops the
+DAC clocks and lies outside the specification, whose minimum pulse assumes
+every clock running.
+
+The register-port hazard that a reviewer suspected was checked in both
+forms. After an odd number of accesses, a 30 ns reset whose fall lands
+within about 0.5 ns after a reg_clk edge repeats the last access after the
+reset: the reg_clk reset clears the request toggle at the third edge, which
+the core sees after its own reset has ended. Run ``reset_repeat`` shows it
+in 2 of 74 resets of the core_clk sweep and 6 of 18 of the 50 ps sweep
+(``START1 after a reset 20.08 ns after the launch of access 5: read 0x0011
+gave 0x000002aa, expected 0x00000000``). It stays a listed miss until the
+register port is changed. No sweep acknowledged a dropped access. Two
+altered copies of the register port, kept outside the repository, show
+that these checks tell a good port from a bad one. With the core side also
+held off until the reg_clk domain has left reset, ``reset_repeat`` and
+``reset_sweep`` pass. With ``reg_ack`` raised by any change of the
+acknowledge toggle, the reads after the reset fail.
+
+Findings and their checks
+-------------------------
+
+Each design-review finding that a simulation can show is checked by the
+runs below. The checks are the bench's own messages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Run
+     - Check
+   * - R1. Elastic buffer centred at half depth
+     - ``workload``, every vector run
+     - latency figure at 19 cycles over 12 adc_fclk phases; ``zero-delay
+       latency N cycles is outside 1 to 20``; ``case C: zero-delay latency N
+       cycles exceeds 20``
+   * - R2. Oscillator file without a free port
+     - ``vectors`` with ``oscillators``
+     - ``host line N ... read gave ..., expected ...`` for every oscillator
+       read; DAC samples against the output function with the phasors that
+       the written entries move
+   * - R3. Fixed read slots equal to the consumption rate
+     - ``vectors`` with ``delay``
+     - DAC samples against the output function; ``case delay: tap_miss set``
+   * - R4. Frame parameters switched in one cycle at every depth
+     - ``vectors`` with ``frame_changes``, every vector run
+     - ``frame boundaries reach the DAC pins N cycles after the select, not
+       7``; DAC samples at every frame boundary
+   * - R5. Window range overstated
+     - ``vectors`` with ``delay_limits`` and ``delay``
+     - DAC samples at delays 12 and 13, and at steps between them
+   * - R8. Largest delay short of the receive window
+     - ``vectors`` with ``delay_limits``
+     - DAC samples at 1,004 and 1,005; 1,006 and 1,023 clamped; the
+       ``STATUS`` reads with ``delay_clamped``
+   * - R9. Elastic buffer started on a stopped pointer
+     - ``buffer``, ``reset_sweep``
+     - ``late start: echo before adc_fclk runs``; ``stall: eb_stall not
+       set``; ``stall: N echo restarts while adc_fclk stopped``;
+       ``restart: the read side started on ADC edge N, M edges after the
+       stop, not 4``
+   * - R10. Access repeated while ``reg_req`` is held
+     - ``regport``
+     - ``swap with reg_req held 20 cycles: ... expected bank B active
+       once``; ``access to A acknowledged N times``
+   * - L1. Forwarded clock edges
+     - every run
+     - ``dac_fclk changed N ns after a core_clk falling edge``;
+       ``dac_fclk B in cycle N, expected B``
+   * - L3. Bank swap not visible
+     - ``regport``, ``vectors`` with ``bank_swap``
+     - ``swap neither pending nor done``; ``active_bank`` in the compared
+       ``STATUS`` reads
+   * - L4. Short reset pulse
+     - ``reset``, ``reset_sweep``, ``reset_repeat``
+     - every check of section Resets, at 30 ns
+   * - S1. Request held across a reset
+     - ``reset``, ``reset_sweep``
+     - ``reg_req held across reset N: M acknowledgements after the
+       reset``; ``..., request held: N acknowledgements after the reset``
+   * - S2. Samples from before a reset replayed
+     - ``reset``
+     - ``sample of ADC edge N is older than the reset``, with the capture
+       buffer full before each reset and random macro contents at power-up
+   * - S3. Common delay step at six scatterers
+     - ``vectors`` with ``delay``
+     - DAC samples while every tap steps from 105 to 505 and back;
+       ``tap_miss`` at 0. At ``N_SCAT`` = 4 only four taps step
+   * - register port after a 30 ns reset (this verification)
+     - ``reset_repeat``
+     - ``START1 after a reset ...``, which fails (section Resets)
+
+R6, R7, L2, L5 and N1 concern the floorplan, clock tree, scan timing, power
+grid and size. The flow's runs cover them, and no simulation does.
+
+Coverage and mutants
+--------------------
+
+The sign-off's coverage and mutants checks need every run to pass with no
+fault in the RTL, so both stop at ``reset_repeat`` while the register port
+repeats an access. The figures below were measured on a copy of the
+repository without that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - lines
+     - 100% (1,266 of 1,266)
+     - 90%
+   * - branches
+     - 99.8% (644 of 645)
+     - 90%
+   * - mutants over all modules
+     - 25 of 30
+     - 26
+   * - mutants in control logic
+     - 19 of 20
+     - 14
+
+Two of the lines covered, the motion engine's read data for an address
+outside its windows (``motion_engine.sv``, the last arm after
+``else if (is_table)``), are reached only in the power-up cycles of
+``reset_sweep`` before its reset acts. The register block sends the motion
+engine only the trajectory, oscillator and table windows, so no access
+reaches that arm. The branch left is the floor of the host's due count in
+``capture_buffer.sv`` (``if (host_deadline != 6'd0)``). A tap's request
+beats the host only with an earlier due cycle, so the count reaches 0 only
+while a tap's read is due within 2 cycles, which is a tap miss. No legal
+stimulus sets ``tap_miss``. Both places are unreachable for these reasons,
+which would stand as coverage exclusions.
+
+The first draw left ten survivors. New case content and one new check
+caught four of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Answer
+   * - write enable of trajectory macro 2 stuck at 0; chip enable of macro
+       6 stuck at 0
+     - ``bank_swap`` puts its rings in all four macros of each bank
+   * - reset of ``SAT_COUNT2`` inverted
+     - ``saturation`` sets antenna 2 to shift 0, so that its count is
+       nonzero when read
+   * - elastic buffer ``moves[1]`` stuck at 1
+     - ``buffer`` checks that the read side starts on the fourth pair
+       written after adc_fclk returns
+
+These survivors remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no test catches it
+   * - lost reset of the oscillator sweep's ``write_index``
+     - the write enable beside it is reset, so the index is never used in
+       reset. No output changes
+   * - request toggle synchroniser output inverted
+     - the core detects changes of the toggle against its own delayed
+       copy, which an inverted copy gives alike. Only the power-up state
+       before the reset differs
+   * - ``grant_in_span`` stuck at 1 in taps 0 and 2
+     - a granted word lies outside its stream buffer's span only after the
+       tap has missed, and no legal stimulus makes a tap miss
+   * - one stream-buffer slot's pending flag cleared by every consume
+       (tap 1)
+     - the dropped fill is fetched again within the tap's four-word lead.
+       At ``N_SCAT`` = 4 every macro has slots to spare, so no sample is late
+   * - ``reg_rdata`` loaded in every cycle without an acknowledge (control)
+     - the core's read data is held from the access to its acknowledge, so
+       ``reg_rdata`` is the same whenever ``reg_ack`` is 1. The interface
+       gives ``reg_rdata`` no meaning in other cycles
+
+Gate-level simulation
+---------------------
+
+The sign-off's gatesim check ran every run on the synthesised and on the
+final netlist, from three random starts and from all ones, in 530 s. On
+both netlists eleven runs passed from all four starts, and
+``reset_repeat`` fails as on the RTL.
+
+Open items
+----------
+
+``tb/pending`` lists what fails: the run ``reset_repeat``, the coverage
+and mutants checks that it stops, the gatesim check in which it fails, and
+the mutants figure of 25 of 30 against 26.

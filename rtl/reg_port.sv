@@ -35,11 +35,14 @@ module reg_port (
   logic        ack_toggle_synced;
   logic        ack_toggle_seen;
   logic        ack_arrived;
+  logic        reg_ready;
 
   // core_clk side state
   logic        core_ready;
   logic        request_toggle_synced;
+  logic        request_toggle_delayed;
   logic        request_toggle_seen;
+  logic        reg_ready_synced;
   logic        request_arrived;
   logic        ack_toggle;
   logic [31:0] core_rdata;
@@ -51,6 +54,14 @@ module reg_port (
     .clk (core_clk),
     .d   (request_toggle),
     .q   (request_toggle_synced)
+  );
+
+  sync_2ff #(
+    .WIDTH (1)
+  ) reg_ready_sync (
+    .clk (core_clk),
+    .d   (reg_ready),
+    .q   (reg_ready_synced)
   );
 
   sync_2ff #(
@@ -72,7 +83,7 @@ module reg_port (
   // start on a rising reg_req
   // A rise seen while the core side is still in reset waits as pending, so the host still gets its ack.
   assign request_rise = reg_req & ~request_seen;
-  assign launch = (request_rise | pending) & ~busy & core_ready_synced;
+  assign launch = (request_rise | pending) & ~busy & core_ready_synced & reg_ready;
   assign ack_arrived = busy & (ack_toggle_synced ^ ack_toggle_seen);
 
   always_ff @(posedge reg_clk) begin
@@ -93,6 +104,14 @@ module reg_port (
         busy <= 1'b0;
       end
     end
+  end
+
+  // reg_clk side out of reset
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst)
+      reg_ready <= 1'b0;
+    else
+      reg_ready <= 1'b1;
   end
 
   // An ack toggle that changes in reset is absorbed, so it never acknowledges a later access.
@@ -131,12 +150,15 @@ module reg_port (
     end
   end
 
-  // A request toggle that changes in reset is absorbed, so a reset never starts an access by itself.
+  // A request toggle that changes in either reset is absorbed, so a reset never starts an access by itself.
+  // The reg_clk reset clears the toggle and reg_ready at the same edge; the toggle takes one flop more than
+  // reg_ready into core_clk, so the core sees reg_ready fall no later than the toggle change.
   always_ff @(posedge core_clk) begin
-    request_toggle_seen <= request_toggle_synced;
+    request_toggle_delayed <= request_toggle_synced;
+    request_toggle_seen <= request_toggle_delayed;
   end
 
-  assign request_arrived = ~core_rst & (request_toggle_synced ^ request_toggle_seen);
+  assign request_arrived = ~core_rst & reg_ready_synced & (request_toggle_delayed ^ request_toggle_seen);
 
   // access fields, qualified by the request toggle
   always_ff @(posedge core_clk) begin

@@ -215,7 +215,7 @@ module turaco_rte_tb;
     last_core_posedge = $realtime;
     if (rst_n !== 1'b1) begin
       if (reset_edges < 1000) reset_edges++;
-    end else if (!core_running) begin
+    end else if (!core_running && reset_edges >= 2) begin
       release_edges++;
       if (release_edges == 2) begin
         core_running = 1'b1;
@@ -412,6 +412,7 @@ module turaco_rte_tb;
   int reg_release_edges = 0;
   bit reg_reset_done = 1'b0;
   real last_reg_posedge = -1.0;
+  real last_ack_ns = 0.0;
 
   always @(negedge rst_n) begin
     reg_reset_edges = 0;
@@ -423,7 +424,7 @@ module turaco_rte_tb;
     if (rst_n !== 1'b1) begin
       if (reg_reset_edges < 1000) reg_reset_edges++;
       if (reg_reset_edges >= 3) reg_reset_done = 1'b1;
-    end else if (reg_release_edges < 1000) begin
+    end else if (reg_reset_done && reg_release_edges < 1000) begin
       reg_release_edges++;
     end
   end
@@ -431,6 +432,7 @@ module turaco_rte_tb;
   always @(negedge reg_clk) begin
     if (reg_ack === 1'b1 && reg_reset_done) begin
       ack_count++;
+      last_ack_ns = $realtime;
       ack_rdata = reg_rdata;
       if (rst_n !== 1'b1 && reg_reset_edges >= 3) fail("reg_ack while the register port is in reset");
       else if (rst_n === 1'b1 && reg_release_edges < 3) fail("reg_ack before the register port left reset");
@@ -753,11 +755,31 @@ module turaco_rte_tb;
     return value;
   endfunction
 
+  // frames in which every scatterer is disabled give 0 under every alignment
+  bit frame_quiet [];
+  bit offset_dead [OFFSET_COUNT];
+
+  function automatic bit quiet(input longint frame);
+    if (frame < 0 || frame >= case_param_frames) return 1'b1;
+    return frame_quiet[frame];
+  endfunction
+
+  task automatic find_quiet_frames();
+    frame_quiet = new[case_param_frames];
+    foreach (frame_quiet[f]) begin
+      frame_quiet[f] = 1'b1;
+      for (int s = 0; s < case_scatterers; s++) begin
+        if (param_mem[f * (case_scatterers + 1) + 1 + s][87:84] != 4'd0) frame_quiet[f] = 1'b0;
+      end
+    end
+  endtask
+
   task automatic find_candidate(output int offset_index, output int frame_offset, output int start_index);
     offset_index = -1;
     frame_offset = -1;
     start_index = -1;
     for (int g = 0; g < offset_count; g++) begin
+      if (offset_dead[g]) continue;
       for (int f = 0; f < frame_offset_count; f++) begin
         if (alive[g][f] != 64'd0) begin
           offset_index = g;
@@ -806,13 +828,20 @@ module turaco_rte_tb;
     total = longint'(case_frames) * FRAME_CYCLES;
     for (g = 0; g < offset_count; g++) begin
       for (row = 0; row < frame_offset_count; row++) alive[g][row] = {64{1'b1}};
+      offset_dead[g] = 1'b0;
     end
+    find_quiet_frames();
     unique_from = -1;
+    offsets_alive = offset_count;
     for (t = 0; t < total; t++) begin
       seen = observed[t];
+      // a zero sample in quiet frames agrees with every alignment and changes none
+      frame_high = floor_frame(t);
+      if (seen == 60'd0 && t != inject_cycle && quiet(frame_high) && quiet(frame_high - 1)) continue;
       find_candidate(rep_g, rep_f, rep_b);
       offsets_alive = 0;
       for (g = 0; g < offset_count; g++) begin
+        if (offset_dead[g]) continue;
         offset = OFFSET_MIN + g;
         union_rows = 64'd0;
         for (row = 0; row < frame_offset_count; row++) union_rows |= alive[g][row];
@@ -850,6 +879,7 @@ module turaco_rte_tb;
         union_rows = 64'd0;
         for (row = 0; row < frame_offset_count; row++) union_rows |= alive[g][row];
         if (union_rows != 64'd0) offsets_alive++;
+        else offset_dead[g] = 1'b1;
       end
       if (offsets_alive == 0) begin
         if (rep_g >= 0) begin
@@ -966,6 +996,7 @@ module turaco_rte_tb;
     end
     wait (cycle >= record_length);
     recording = 1'b0;
+    if (inject == "observed") observed[FRAME_CYCLES + 17][10] = ~observed[FRAME_CYCLES + 17][10];
     host_stop = 1'b1;
     wait (!host_busy);
     if (!host_done) fail($sformatf("case %s: host list not finished in %0d frames", name, frames));
@@ -1194,6 +1225,7 @@ module turaco_rte_tb;
     logic [31:0] status;
     int earlier;
     longint stop_cycle;
+    longint stop_pin;
     longint last_pin;
     pulse_reset(RESET_REG_CYCLES + 1);
     setup_echo(20);
@@ -1232,6 +1264,7 @@ module turaco_rte_tb;
     earlier = echo_segments;
     adc_stop();
     stop_cycle = cycle;
+    stop_pin = pin_count;
     wait_cycles(200);
     if (echo_active) fail("stall: echo still running 200 cycles after adc_fclk stopped");
     last_pin = echo_last_pin;
@@ -1247,6 +1280,12 @@ module turaco_rte_tb;
     adc_start(0.377);
     wait_echo(earlier, 2 * FRAME_CYCLES, 2 * FRAME_CYCLES, "restart");
     if (segment_first_pin % 2 != 0) fail("restart: the first sample is the second of a pair");
+    // The pair sampled last before the stop is written on the first rising edge after the restart, so the
+    // read side, four entries later and one behind the pointer, starts on the fourth pair: edges stop + 4 and 5.
+    if (segment_first_pin != stop_pin + 4) begin
+      fail($sformatf("restart: the read side started on ADC edge %0d, %0d edges after the stop, not 4",
+                     segment_first_pin, segment_first_pin - stop_pin));
+    end
     clear_status();
 
     // recentre
@@ -1266,7 +1305,10 @@ module turaco_rte_tb;
     logic [31:0] data;
     int earlier;
     int acks;
-    pulse_reset(RESET_REG_CYCLES + 1);
+
+    // first reset of the minimum length, from the state the block powered up in
+    repeat (4) @(posedge reg_clk);
+    pulse_reset(RESET_REG_CYCLES);
     reg_expect(ADDR_ID, ID_VALUE, "ID after the first reset");
     setup_echo(600);
     adc_source = 2;
@@ -1361,6 +1403,184 @@ module turaco_rte_tb;
     earlier = echo_segments;
     enable_echo();
     wait_echo(earlier, 2 * FRAME_CYCLES, 14 * FRAME_CYCLES, "after the last reset");
+  endtask
+
+  // reset of the minimum length with its fall at the given time
+  task automatic reset_from(input real fall_ns);
+    if (fall_ns > $realtime) #(fall_ns - $realtime);
+    avoid_clock_edges();
+    rst_n = 1'b0;
+    #(RESET_REG_CYCLES * REG_PERIOD_NS);
+    avoid_clock_edges();
+    rst_n = 1'b1;
+  endtask
+
+  int accesses_since_reset = 0;
+
+  // reset swept over every core_clk cycle of a register write, from before its launch to past its acknowledge
+  task automatic sweep_access_resets(input bit odd, input bit hold, input int first, input int cycles, input real step_ns);
+    int acks_before;
+    int acks_in_pulse;
+    int acks_at_rise;
+    int waited;
+    real launch_ns;
+    logic [31:0] expected;
+    string what;
+    for (int k = first; k < cycles; k++) begin
+      // the write below leaves the request toggle odd or even at the reset
+      if ((accesses_since_reset % 2 == 0) != odd) begin
+        reg_write(ADDR_SHIFT, 32'h0000_0321);
+        accesses_since_reset++;
+      end
+      what = $sformatf("reset %0.2f ns after the launch of access %0d", k * step_ns + 0.05, accesses_since_reset + 1);
+      reg_align();
+      reg_we = 1'b1;
+      reg_addr = ADDR_START + 16'd1;
+      reg_wdata = 32'h0000_02AA;
+      reg_req = 1'b1;
+      access_open = 1'b1;
+      acks_before = ack_count;
+      launch_ns = $realtime + REG_PERIOD_NS - 1.0;
+      reset_from(launch_ns + k * step_ns + 0.05);
+      if (!hold) begin
+        reg_req = 1'b0;
+      end
+      acks_in_pulse = ack_count - acks_before;
+      acks_at_rise = ack_count;
+      if (!hold) access_open = 1'b0;
+      wait (core_running);
+      accesses_since_reset = 0;
+
+      // first reg_clk cycle after the reset
+      @(posedge reg_clk);
+      if (hold) begin
+        waited = 0;
+        while (ack_count == acks_at_rise && waited < 40) begin
+          @(posedge reg_clk);
+          waited++;
+        end
+        @(posedge reg_clk);
+        #(1.0);
+        reg_req = 1'b0;
+        @(posedge reg_clk);
+        access_open = 1'b0;
+        accesses_since_reset++;
+        if (ack_count - acks_at_rise != 1) begin
+          fail($sformatf("%s, request held: %0d acknowledgements after the reset", what, ack_count - acks_at_rise));
+        end
+        expected = 32'h0000_02AA;
+      end else begin
+        expected = 32'h0;
+      end
+      reg_expect(ADDR_ID, ID_VALUE, $sformatf("first access after a %s", what));
+      reg_expect(ADDR_START + 16'd1, expected, $sformatf("START1 after a %s (%0d acks before)", what, acks_in_pulse));
+      reg_expect(ADDR_SHIFT, 32'h0, $sformatf("SHIFT after a %s", what));
+      accesses_since_reset += 3;
+
+      // a dropped access is never acknowledged after the reset
+      if (ack_count - acks_at_rise != accesses_since_reset) begin
+        fail($sformatf("%s: %0d acknowledgements after the reset for %0d accesses", what, ack_count - acks_at_rise,
+                       accesses_since_reset));
+      end
+    end
+    $display("access resets: %0d resets from %0.2f to %0.2f ns after the launch, %s count, request %s", cycles - first,
+             first * step_ns + 0.05, (cycles - 1) * step_ns + 0.05, odd ? "odd" : "even", hold ? "held" : "dropped");
+  endtask
+
+  // length of a register write in core_clk cycles, launch edge to acknowledge, plus one reg_clk cycle
+  function automatic int sweep_length(input real launch_ns);
+    return int'($ceil((last_ack_ns - launch_ns) / period_ns)) + int'($ceil(REG_PERIOD_NS / period_ns)) + 2;
+  endfunction
+
+  task automatic measure_write(output int cycles);
+    real launch_ns;
+    reg_align();
+    launch_ns = $realtime + REG_PERIOD_NS - 1.0;
+    reg_write(ADDR_SHIFT, 32'h0);
+    cycles = sweep_length(launch_ns);
+    accesses_since_reset++;
+    $display("register write: %0.1f ns from launch to reg_ack; sweep over %0d core_clk cycles", last_ack_ns - launch_ns,
+             cycles + 2);
+  endtask
+
+  // a dropped access after an odd number of accesses, the case in which the request toggle changes in the reset
+  task automatic test_reset_repeat();
+    int cycles;
+    pulse_reset(RESET_REG_CYCLES);
+    accesses_since_reset = 0;
+    measure_write(cycles);
+    sweep_access_resets(1'b1, 1'b0, -2, cycles, period_ns);
+
+    // fall in 50 ps steps over the first core_clk cycle after a reg_clk edge
+    sweep_access_resets(1'b1, 1'b0, 400, 418, 0.05);
+  endtask
+
+  // resets at the minimum length against the register and the elastic-buffer crossings
+  task automatic test_reset_sweep();
+    logic [31:0] status;
+    int earlier;
+    int cycles;
+    real fall_ns;
+    longint stop_pin;
+    pulse_reset(RESET_REG_CYCLES);
+    accesses_since_reset = 0;
+    measure_write(cycles);
+
+    // register crossing: after an even number of accesses with the request dropped, and with it held
+    sweep_access_resets(1'b0, 1'b0, -2, cycles, period_ns);
+    sweep_access_resets(1'b0, 1'b1, -2, cycles, period_ns);
+    sweep_access_resets(1'b1, 1'b1, -2, cycles, period_ns);
+
+    // elastic-buffer crossing: the fall swept over one adc_fclk period, echo running
+    setup_echo(20);
+    adc_source = 2;
+    for (int i = 0; i < 16; i++) begin
+      echo_new_epoch();
+      earlier = echo_segments;
+      enable_echo();
+      wait_echo(earlier, FRAME_CYCLES, 6 * FRAME_CYCLES, $sformatf("buffer reset %0d", i));
+      read_status(status);
+      if (!status[EB_RUNNING] || status[2:0] != 3'b000) begin
+        fail($sformatf("buffer reset %0d: STATUS 0x%08h, expected eb_running and no buffer flag", i, status));
+      end
+      @(posedge adc_fclk);
+      fall_ns = $realtime + i * 2.0 * period_ns / 16.0;
+      echo_enabled = 1'b0;
+      reset_from(fall_ns);
+      wait (core_running);
+    end
+    echo_new_epoch();
+    earlier = echo_segments;
+    enable_echo();
+    wait_echo(earlier, FRAME_CYCLES, 6 * FRAME_CYCLES, "after the buffer resets");
+    $display("buffer resets: 16 resets over one adc_fclk period, latency %0d to %0d cycles", latency_min_seen,
+             latency_max_seen);
+
+    // the core_clk and reg_clk domains reset while adc_fclk stands, so the adc_fclk domain keeps its state
+    for (int i = 0; i < 2; i++) begin
+      echo_enabled = 1'b0;
+      adc_stop();
+      stop_pin = pin_count;
+      reset_from($realtime + 1.0 + 3.3 * i);
+      wait (core_running);
+      echo_new_epoch();
+      earlier = echo_segments;
+      enable_echo();
+      wait_frame(cycle / FRAME_CYCLES + 3);
+      if (echo_segments != earlier) fail($sformatf("reset without adc_fclk %0d: echo before adc_fclk runs", i));
+      adc_start(0.211 + 0.6 * i);
+      wait_echo(earlier, FRAME_CYCLES, 2 * FRAME_CYCLES, $sformatf("reset without adc_fclk %0d", i));
+      if (segment_first_pin != stop_pin + 4) begin
+        fail($sformatf("reset without adc_fclk %0d: the read side started %0d edges after the stop, not 4", i,
+                       segment_first_pin - stop_pin));
+      end
+      clear_status();
+      read_status(status);
+      if (!status[EB_RUNNING] || status[2:0] != 3'b000) begin
+        fail($sformatf("reset without adc_fclk %0d: STATUS 0x%08h, expected eb_running and no buffer flag", i, status));
+      end
+    end
+    $display("resets without adc_fclk: 2, the read side restarted on the fourth pair each time");
   endtask
 
   // register port: map, limits, held request
@@ -1478,6 +1698,8 @@ module turaco_rte_tb;
     if (!$value$plusargs("inject=%s", inject)) inject = "";
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 400.0;
     if (!$value$plusargs("adc_phase_ns=%f", adc_base_ns)) adc_base_ns = 0.123;
+    // The reset test starts with rst_n high, so that its first pulse meets the power-up state.
+    if (test_name == "reset") rst_n = 1'b1;
     configured = 1'b1;
     $display("test %s: core_clk %0.6f ns, adc_fclk %0.6f ns, reg_clk %0.1f ns", test_name, period_ns,
              2.0 * period_ns, REG_PERIOD_NS);
@@ -1486,6 +1708,8 @@ module turaco_rte_tb;
       "vectors": run_vector_list();
       "buffer": test_buffer();
       "reset": test_reset();
+      "reset_sweep": test_reset_sweep();
+      "reset_repeat": test_reset_repeat();
       "regport": test_regport();
       default: fail($sformatf("no test named %s", test_name));
     endcase
