@@ -32,8 +32,8 @@ Findings
      - serious
      - The read side starts one entry behind the synchronised write
        pointer and keeps that offset. The stage is 6 cycles and ``L`` is 19.
-     - bench ``workload`` (latency figure over clock phases), ``eb_phases``
-     - open
+     - bench ``workload`` (latency 19 cycles over 12 adc_fclk phases) and every vector run
+     - closed
    * - R2. Oscillator file without a free port
      - The sweep's read and write-back fill both ports in every cycle, so a
        host access never completes, and a host write between read and
@@ -42,8 +42,8 @@ Findings
      - Host accesses ride the sweep. A write replaces the entry's
        write-back data, a read returns it. The sweep of frame ``f`` feeds the
        phasors of frame ``f + 2``.
-     - bench ``host``
-     - open
+     - bench ``vectors``, case ``oscillators``
+     - closed
    * - R3. Fixed read slots equal to the consumption rate
      - A tap whose delay falls by one sample per frame loses its three-word
        lead after 12 steps. A step of hundreds of samples arrives late for
@@ -52,23 +52,23 @@ Findings
      - Each macro's read port is arbitrated every cycle, leaving a spare
        slot per 8 cycles at up to six taps. A tap keeps its last word, and
        fetches for a new delay as soon as it is delivered.
-     - bench ``delay``
-     - open
+     - bench ``vectors``, case ``delay``
+     - closed
    * - R4. Frame parameters switched in one cycle at every depth
      - At the boundary, samples already in the rotators and adders take the
        new phasors and shift, so about six samples leave at the wrong scale.
      - serious
      - The first sample of a frame carries a tag. The select stage,
        rotators, enables and shifts switch as the tag passes.
-     - bench ``frames``
-     - open
+     - bench ``vectors``, case ``frame_changes``
+     - closed
    * - R5. Window range overstated
      - The four-word window holds only 12 samples of history when a new
        word enters it, so delays 13 to 15 read a dropped word.
      - serious
      - The window serves delays 0 to 12, the macros 13 to ``D_MAX``.
-     - bench ``delay`` (delays 12 and 13, and the change between them)
-     - open
+     - bench ``vectors``, cases ``delay_limits`` and ``delay`` (delays 12 and 13, and the change between them)
+     - closed
    * - R6. Macro arrangement outside the outline
      - A column of the three tables and the oscillator file is 154 um tall
        in a 145 um core. Eight trajectory macros in one row leave 4 um for the
@@ -77,8 +77,8 @@ Findings
      - Trajectory banks as one two-row block at the north-west, tables and
        oscillator file as one row at the north-east, register port between
        them, core about 165 x 150 um.
-     - floorplan run, with its placement picture and areas
-     - open
+     - floorplan run: die 175.0 x 166.5 um, macros 7,467 um2, placement picture
+     - closed
    * - R7. dac_fclk insertion over its limit
      - A 350 ps core_clk tree plus the divider and output buffer gives about
        470 ps against 420 ps. An early branch for the lanes would break the
@@ -94,8 +94,8 @@ Findings
      - serious
      - ``D_MAX`` = 1,024 - ``L`` (1,005). The oldest word is read before its
        overwrite with the margin stated in the specification.
-     - bench ``delay`` (``D_MAX``, and ``D_MAX`` + 1 clamped and flagged)
-     - open
+     - bench ``vectors``, case ``delay_limits`` (``D_MAX``, and ``D_MAX`` + 1 clamped and flagged)
+     - closed
    * - R9. Elastic buffer started on a stopped pointer
      - The read offset differs from reset to reset. With adc_fclk stopped,
        the buffer underflows and restarts in a loop, replaying stale samples
@@ -104,8 +104,8 @@ Findings
      - The read side starts only after the write pointer has advanced four
        entries. A stopped pointer sets a flag and the read side waits. Zeros
        enter until the start.
-     - bench ``eb_stall`` (adc_fclk late and stopped), ``eb_phases``
-     - open
+     - bench ``buffer`` (adc_fclk late and stopped, restart on the fourth pair), ``reset_sweep``
+     - closed
    * - R10. Access repeated while ``reg_req`` is held
      - A host that drops ``reg_req`` after seeing ``reg_ack`` still drives
        it high in the next cycle, so a level-started port performs the
@@ -114,7 +114,7 @@ Findings
      - An access starts on a rising ``reg_req``, which must be low for a
        cycle between accesses.
      - bench ``regport`` (``reg_req`` held through the acknowledge)
-     - open
+     - closed
    * - L1. Forwarded clock edges
      - Plain division puts the forwarded clock's edges on core_clk's rising
        edges, 400.6 ps from where the DAC needs them.
@@ -134,15 +134,15 @@ Findings
        tell when.
      - lesser
      - A status bit shows the swap pending until it acts.
-     - bench ``swap``
-     - open
+     - bench ``regport``, ``vectors`` case ``bank_swap``
+     - closed
    * - L4. Short reset pulse
      - A pulse shorter than 3 reg_clk cycles can reset one side of the
        register-port handshake only.
      - lesser
      - The minimum pulse is stated as 3 reg_clk cycles.
-     - bench ``reset``
-     - open
+     - bench ``reset``, ``reset_sweep``, ``reset_repeat``
+     - closed
    * - L5. Supply pins without landings for the top
      - Block supply pins on M6 leave the top's grid nothing to land on.
      - lesser
@@ -156,8 +156,8 @@ Findings
      - Not changed. Synthesis settings alone move the count by half, so the
        ceiling is a bound for the check. The size itself is tracked against
        50,000 cells through ``N_SCAT``.
-     - first synthesis count
-     - open
+     - first synthesis count: 47,408 cells at ``N_SCAT`` = 4
+     - closed
    * - S1. Request held across a reset
      - A host waiting for ``reg_ack`` holds ``reg_req`` high through a
        30 ns reset. If only a rising edge starts an access, the held request
@@ -166,9 +166,8 @@ Findings
      - The edge history is 0 after the reg_clk reset, so a held request
        starts one new access. An interrupted write may be performed twice
        (Turaco-RTE specification, section Register port).
-     - bench ``reset``, ``regport`` (request held across reset, access in
-       the first cycle after reset)
-     - open
+     - bench ``reset``, ``reset_sweep``, ``reset_repeat``, ``regport``
+     - closed
    * - S2. Samples from before a reset replayed
      - The capture macros have no reset. A scatterer enabled at delay 900
        just after a reset sends up to 720 ns of old samples, or random bits
@@ -178,7 +177,7 @@ Findings
        at 1,024. A tap whose delay reaches back beyond the count selects zero
        (specification, section Capture buffer and tap engines).
      - bench ``reset`` (random macro contents)
-     - open
+     - closed
    * - S3. Common delay step at six scatterers
      - Six taps stepping together from delay 105 to 505, all on one macro,
        need 18 reads from that macro in a window with 17 free slots, so a tap
@@ -188,5 +187,16 @@ Findings
        use, a tap fetches only words already written, and no tap fetches its
        old stream beyond the frame's last word (specification, sections
        Frame timing and Capture buffer and tap engines).
-     - bench ``delay`` (six taps, 105 to 505)
-     - open
+     - bench ``vectors`` case ``delay`` at ``N_SCAT`` = 4; the datapath unit bench at ``N_SCAT`` = 6
+     - closed
+   * - V1. Access repeated after a short reset (found by the bench)
+     - After an odd number of accesses, a 30 ns reset that falls just after
+       a reg_clk edge clears the request toggle after the core has left
+       reset, so the core performs the last access again (2 of 74 resets
+       over the cycles of a write).
+     - serious
+     - The core takes a change of the request toggle only while the reg_clk
+       side is out of reset. That flag crosses into core_clk one flop ahead
+       of the toggle.
+     - bench ``reset_repeat``, ``reset_sweep``
+     - closed
