@@ -8,9 +8,10 @@ SIGNOFF_EXE ?= signoff
 CONFIG = signoff/turaco_rte.toml
 
 include flow/flow.mk
+include tools/checks.mk
 
 .PHONY: all test ci model-test vectors vectors-check unit bench coverage mutants gatesim \
-	fourstate layout-check signoff clean
+	signoff clean
 
 all: place
 
@@ -68,14 +69,15 @@ mutants:
 gatesim: $(SYNTH_NETLIST)
 	$(SIGNOFF_EXE) run $(CONFIG) --only gatesim --out $(BUILD)/signoff/gatesim
 
-# everything, from a clean checkout
-signoff:
+# everything, from a clean checkout: layout to GDS with the ECO stage, sign-off, own checks
+signoff: eco
 	$(SIGNOFF_EXE) run $(CONFIG) --out $(BUILD)/signoff/turaco_rte
+	$(MAKE) --no-print-directory own-checks
 
 # the landing's checks
 test: model-test vectors-check unit bench
 
-ci: test place early layout-check
+ci: test place equivalence early layout-check
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,251 @@
+Own checks
+==========
+
+The sign-off command judges timing in both modes, port budgets, clock-pin slew
+at the typical corner, the arrival of port registers, placement, routing, the
+power grid, equivalence of the final netlist, the testbench on RTL and
+netlists, DRC and LVS. The targets that it does not measure are held by the
+project's own scripts in ``scripts/``. Each script prints its figures as it
+runs and exits with a non-zero status on a miss, on a missing input, on a line
+that it cannot parse and on an empty result, so that a check that cannot run
+fails. You run each check with its make target from ``tools/checks.mk``. The
+outputs go to ``build/checks/``.
+
+Running the checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Runs in
+   * - ``make layout-check``
+     - ``flow/config.mk``, the synthesized netlist, the floorplan DEF and
+       the placed DEF
+     - CI, after ``make place``
+   * - ``make equivalence``
+     - the placed database against the RTL
+     - CI, after ``make place``
+   * - ``make clock-check-cts``
+     - the clock-tree database, with placement parasitics
+     - after the clock tree
+   * - ``make clock-check-final``
+     - the final database and its SPEF
+     - ``make signoff``
+   * - ``make final-layout-check``
+     - the final DEF, and the placed DEF for the reserved bands
+     - ``make signoff``
+   * - ``make scan-flush``
+     - the final netlist
+     - ``make signoff``
+   * - ``make fourstate``
+     - the RTL
+     - ``make signoff``
+   * - ``make own-checks``
+     - the last five targets
+     - ``make signoff``
+
+A clock check runs four times, at the SS and FF corners in the functional and
+the shift mode. It writes its figures to ``build/checks/STAGE/`` and the
+per-lane skew report, from the functional runs at both corners, to
+``build/checks/STAGE/lane_skew.rst``. That report is the hand-off view of the
+converter lanes, and you take its summary table into the hand-off notes.
+
+The equivalence target synthesizes the RTL once more with the inner stages
+that guide the proof, and stops unless that netlist equals the flow's
+synthesized netlist byte for byte. The proof holds ``scan_en`` at 0, leaves the
+scan outputs out of both designs, and takes an unknown value of the RTL as any
+value. Glitches on clocks and resets are not checked, since the block has
+several clocks. Layout-check takes under a second, equivalence about four
+minutes (most of it the synthesis), a clock check about 15 seconds and the
+other targets under 10 seconds each.
+
+Checks and results
+------------------
+
+The figures come from the flow run whose netlist was synthesized at 14:55 on
+2026-12-25 and whose final layout was written at 14:57. ``make layout-check``,
+``make equivalence`` and ``make own-checks`` made them at 15:12. Times are at
+the SS corner, with the FF figure in parentheses, and are the same in both
+modes. The bad inputs were copies of the databases of the flow runs between
+14:05 and 14:28, edited by hand in a scratch folder. None of them is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 10 12 16 20
+
+   * - Check
+     - What it measures
+     - Limit
+     - Requirement
+     - Last figure
+     - Seen to fail on
+   * - starting utilization (``layout-check``)
+     - ``CORE_UTILIZATION``, and the synthesized netlist's cell and macro
+       area over the floorplan's core
+     - 52% (±1)
+     - Interfaces and floorplan
+     - setting 52, 52.16% of 47,242 cells
+     - setting 60 and a floorplan DEF 60 rows lower: 57.86%
+   * - outline setting (``layout-check``)
+     - ``CORE_ASPECT_RATIO``, as long side over short side
+     - 1.3
+     - Interfaces and floorplan
+     - 1.053
+     - setting 0.7: 1.429
+   * - macro keep-outs and halos (``layout-check``)
+     - a soft blockage over each macro's half of its pin channel; no row and
+       no cell within ``MACRO_ROWS_HALO_X`` and ``_Y`` of a macro
+     - 14 of 14; none
+     - Interfaces and floorplan
+     - 14 of 14; 0 rows, 0 cells
+     - one blockage removed: 12 of 14; one buffer moved beside a capture
+       macro: 1 cell
+   * - macro orientation (``layout-check``)
+     - the edge with the signal pins faces at least ``MACRO_CHANNEL_UM`` of
+       free core
+     - 14 of 14
+     - Interfaces and floorplan
+     - 14 of 14
+     - trajectory macro 0 turned to R0: pins against the core edge
+   * - pin sides and lanes (``layout-check``)
+     - every port on its planned edge; each converter lane contiguous on the
+       south edge with its clock in the middle
+     - 183 ports, 4 lanes
+     - Interfaces and floorplan
+     - 183 of 183, 4 of 4
+     - ``dac_fclk[0]`` and ``dac0_i[0]`` swapped: lane 0's clock at
+       position 0
+   * - scan chains (``layout-check``)
+     - each chain traced from ``scan_in`` to ``scan_out`` through buffers and
+       inverters: the clock domain of every flop, falling-edge flops first,
+       no chain ending on a synchronizer's first stage, every flop on a chain
+     - 8 chains: 6 on core_clk, 1 on adc_fclk, 1 on reg_clk
+     - Clocks; Verification and sign-off
+     - 1,531, 1,527, 1,527, 1,528, 1,527, 1,530, 295 and 94 flops; 9,559 of
+       9,559
+     - one ``SI`` pin taken off its net: chain 7 ends on
+       ``ready_sync.stage1`` after 7 flops, 86 flops on no chain
+   * - routing layers and M7 bands (``layout-check``)
+     - ``MAX_ROUTING_LAYER``; M7 tracks inside the floorplan's reserved bands;
+       band width against ``M7_BAND_WIDTH_UM``; supply straps in a band
+     - M7; a third; none
+     - Interfaces and floorplan
+     - M7; 960 of 2,734 tracks (35.1%); 0 straps
+     - ``MAX_ROUTING_LAYER = M8``; bands 6 um wide: 27.2%
+   * - equivalence (``equivalence``)
+     - the placed netlist against the RTL, as above
+     - proved (exit 0)
+     - Verification and sign-off
+     - equivalent (exit 0)
+     - the placed database of 14:25 against the RTL after the register-port
+       change of 14:42: not equivalent at ``reg_ack`` (exit 1)
+   * - core_clk insertion and skew (``clock-check-*``)
+     - late latency from the ideal clock edge to every flop and macro clock
+       pin on core_clk; skew is the spread of these latencies
+     - 350 ps; 80 ps
+     - Targets
+     - clock tree 294.9 and 67.5 ps (177.3, 46.8); final 274.9 and 62.4 ps
+       (164.6, 40.6)
+     - root buffer made a BUFx2 and one leaf buffer an HB1xp67: 471.6 and
+       238.8 ps
+   * - dac_fclk insertion and spread (``clock-check-*``)
+     - core_clk pin to each ``dac_fclk`` pin, late and early; the spread of
+       the three, late and early
+     - 420 ps; 100 ps
+     - Targets
+     - clock tree 387.2 and 11.2 ps (223.2, 6.7); final 375.9 and 15.0 ps
+       (213.4, 7.1)
+     - output buffer of ``dac_fclk[2]`` made an HB1xp67: 571.4 and 195.2 ps
+   * - ADC lane (``clock-check-*``)
+     - for each bit and each capture flop, the pin-to-flop data delay minus
+       the adc_fclk pin-to-flop clock delay, at the setup and the hold check
+     - ±100 ps
+     - Targets
+     - clock tree −44.1 ps (−25.1); final −43.7 ps (−24.5)
+     - falling-edge capture branch driven by an HB1xp67: −207.2 ps
+   * - DAC switching window (``clock-check-*``)
+     - each bit's switching time after its core_clk edge minus the forwarded
+       clock's insertion, which counts from the midpoint between forwarded
+       clock edges; reported and not judged
+     - ±150 ps
+     - Targets
+     - final −86.2 to +70.3 ps (−43.9 to +29.6), 60 of 60 bits inside
+     - not judged: sign-off holds the port budgets
+   * - clock-path slew (``clock-check-*``)
+     - where the SDC sets ``set_max_transition -clock_path``, the slew at
+       every pin of the clock trees, from the clock ports through buffers,
+       inverters and clock gates to the clock pins
+     - the SDC's
+     - Verification and sign-off
+     - the SDC sets no such limit, and nothing is held
+     - a copy of the SDC with a 20 ps limit: 8,730 of 11,542 pins over
+   * - SLVT share (``final-layout-check``)
+     - SLVT cells over all standard cells; taps, fillers and decaps are left
+       out
+     - 28%
+     - Targets
+     - 0% (0 of 53,891)
+     - the simple gates of a final DEF made SLVT: 76.22%
+   * - M7 track use (``final-layout-check``)
+     - M7 shapes of every net and pin inside the reserved bands; band tracks
+       that no shape comes within one spacing of, over all M7 tracks
+     - none; a third
+     - Interfaces and floorplan
+     - 0 shapes; 960 of 2,734 (35.1%)
+     - one VDD strap moved into a band: 1 shape; bands 6 um wide: 27.2%
+   * - scan flush (``scan-flush``)
+     - a pseudo-random pattern shifted through all 8 chains of the final
+       netlist with ``scan_en`` at 1, in four states, and every bit compared
+       at ``scan_out`` after the traced chain length and polarity
+     - no wrong or unknown bit
+     - Verification and sign-off
+     - 8 chains, 3,126 cycles, 0 wrong
+     - ``SE`` of one chain-2 flop tied low: 1,206 wrong bits on chain 2
+   * - four-state reset (``fourstate``)
+     - RTL with the shortest reset (3 reg_clk cycles, all clocks running),
+       then 2 us with one register read: ``reg_ack``, ``dac_fclk`` and the
+       DAC data at every core_clk edge
+     - no unknown bit
+     - Verification and sign-off
+     - 4,884 samples of 64 outputs, 0 unknown
+     - a copy of the RTL whose DAC divider has no reset: 14,652 unknown
+
+Definitions
+-----------
+
+Latencies come from the timer with propagated clocks, OCV derates and the
+corner's libraries. A sink's latency is its late arrival on the flop's active
+edge, counted from the ideal clock edge. It therefore holds the delay of the
+driver that the SDC puts on the clock port, 5 to 7 ps on core_clk. The
+clock-tree database is timed with placement parasitics, and the final layout
+with the flow's SPEF. In the functional mode the forwarded clock's insertion
+is the capture clock delay of its lane's output checks. In the shift mode it
+is the path from the divider flop to the port. The two agreed to 0.1 ps on the
+clock-tree database. The ADC figures count from the pins, data from the data
+pin and clock from the adc_fclk pin, so the port drivers are not in them.
+
+The layout check reads the chains, the bands and the pins from the placed DEF
+and does not rely on the flow's messages. It finds the synchronizers' first
+stages both by the wrapper's instance names (``*sync.stage1*``) and by their
+connections (data straight from another domain or from ``rst_n``, output to
+the data pin of one flop alone). Both ways found the same 11 flops.
+
+The outline aspect of the layout is a goal of sign-off, so the layout check
+holds only the setting. Sign-off's clock check judges the arrival spread of
+port registers, so no own script measures it.
+
+With a 60 ps clock-path limit in a copy of the SDC, 80 of the 11,380 clock-tree
+pins of the final layout were over at SS, the worst at ``macro_clock_13/Y``
+with 87.9 ps, and none at FF (51.4 ps). The committed SDC sets no such limit.
+
+What was not run
+----------------
+
+Equivalence was proved on the placed database only; sign-off proves the final
+netlist. The clock checks have not run on an ECO database. The scan flush
+shifts only. It captures nothing, so it does not test the functional paths.
+A chain with a falling-edge flop behind a rising-edge one, and a chain that
+crosses a domain, were not built as bad inputs. The broken chain above ended
+on a synchronizer's first stage and failed that rule too.
