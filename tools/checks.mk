@@ -1,0 +1,114 @@
+# Tool commands for the project's own checks
+
+CHECKS = $(BUILD)/checks
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_THREADS ?= 4
+CHECK_PNR = $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS)
+SIMULATOR ?= poppy
+EQUIVALENCE_EXE ?= eqcheck
+PYTHON_EXE ?= /opt/eda/bin/python
+
+# databases
+FLOORPLAN_DEF ?= $(RESULTS)/2_1_floorplan.def
+PLACED_ODB ?= $(RESULTS)/3_place.odb
+CTS_ODB ?= $(RESULTS)/4_cts.odb
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_DEF ?= $(RESULTS)/6_final.def
+FINAL_SPEF ?= $(RESULTS)/6_final.spef
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+
+MACRO_MODELS = $(sort $(wildcard tb/macros/*.v))
+DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: layout-check equivalence clock-check-cts clock-check-final final-layout-check scan-flush fourstate \
+	own-checks
+
+# floorplan and scan targets on the placed design (CI)
+layout-check:
+	@mkdir -p $(CHECKS)
+	@echo "layout-check: $(PLACED_DEF), log in $(CHECKS)/layout_check.log"
+	@PLATFORM_DIR=$(PLATFORM_DIR) CONFIG=flow/config.mk SYNTH_NETLIST=$(SYNTH_NETLIST) \
+		FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) \
+		$(CHECK_PNR) scripts/layout_check.tcl > $(CHECKS)/layout_check.log 2>&1; \
+		status=$$?; grep "^layout-check" $(CHECKS)/layout_check.log; \
+		[ $$status -eq 0 ] || (tail -5 $(CHECKS)/layout_check.log; exit 1)
+
+# placed netlist against the RTL (CI)
+# eqcheck refuses a path through a symbolic link and inputs in its own folder:
+# it runs in the real folder, with the inputs one folder below.
+EQUIVALENCE_DIR = $(shell mkdir -p $(CHECKS)/equivalence && cd $(CHECKS)/equivalence && pwd -P)
+EQUIVALENCE_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)) \
+	$(foreach m,fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+CHECKS_COMMA = ,
+CHECKS_EMPTY =
+CHECKS_SPACE = $(CHECKS_EMPTY) $(CHECKS_EMPTY)
+
+equivalence:
+	@test -f $(PLACED_ODB) || (echo "equivalence: missing input $(PLACED_ODB)"; exit 1)
+	@test -n "$(EQUIVALENCE_DIR)" && rm -rf $(EQUIVALENCE_DIR)/in && mkdir -p $(EQUIVALENCE_DIR)/in
+	@echo "equivalence: netlist of $(PLACED_ODB)"
+	@echo "read_db $(abspath $(PLACED_ODB)); write_verilog $(EQUIVALENCE_DIR)/in/placed_scan.v" > $(EQUIVALENCE_DIR)/netlist.tcl
+	@$(CHECK_PNR) $(EQUIVALENCE_DIR)/netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1 || (tail -5 $(EQUIVALENCE_DIR)/netlist.log; exit 1)
+	$(PYTHON) scripts/remove_scan_outputs.py $(EQUIVALENCE_DIR)/in/placed_scan.v $(EQUIVALENCE_DIR)/in/placed.v
+	@echo "equivalence: synthesis again, for its stages"
+	@mkdir -p $(EQUIVALENCE_DIR)/synth
+	@STAGES_DIR=$(EQUIVALENCE_DIR)/in/stages OUT_DIR=$(EQUIVALENCE_DIR)/synth RTL_FILES="$(RTL_FILES)" \
+		NUM_CORES=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) $(SYNTH_EXE) tools/synth_stages.tcl \
+		> $(EQUIVALENCE_DIR)/synth/synth.log 2>&1 || (tail -5 $(EQUIVALENCE_DIR)/synth/synth.log; exit 1)
+	@cmp -s $(EQUIVALENCE_DIR)/synth/turaco_rte.v $(SYNTH_NETLIST) \
+		|| (echo "equivalence: the stages' netlist differs from $(SYNTH_NETLIST)"; exit 1)
+	@echo "equivalence: reference from $(words $(RTL_FILES)) RTL files"
+	@$(SYNTH_EXE) ref --top turaco_rte $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
+		--findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) \
+		> $(EQUIVALENCE_DIR)/ref.log 2>&1 || (tail -5 $(EQUIVALENCE_DIR)/ref.log; exit 1)
+	@sed "s|@LIBERTY@|$(subst $(CHECKS_SPACE),$(CHECKS_COMMA) ,$(strip $(EQUIVALENCE_LIBS)))|" tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	@echo "equivalence: proving, log in $(EQUIVALENCE_DIR)/eqcheck.out"
+	@cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		grep -E "Verdict|PASS|pass line" eqcheck.out | cut -c1-400; echo "equivalence: exit $$status"; \
+		[ $$status -eq 0 ]
+
+# clock trees and converter lanes, at SS and FF, in both modes
+# $(call clock_check,STAGE,ODB,SPEF)
+define clock_check
+	@mkdir -p $(CHECKS)/$(1)
+	@failed=0; for corner in SS FF; do for mode in func shift; do \
+		sdc=flow/turaco_rte.sdc; [ $$mode = shift ] && sdc=flow/turaco_rte_shift.sdc; \
+		PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(2) SPEF=$(3) SDC=$$sdc CORNER=$$corner MODE=$$mode \
+			OUT=$(CHECKS)/$(1)/clock_$${corner}_$$mode.txt \
+			$(CHECK_PNR) scripts/clock_check.tcl > $(CHECKS)/$(1)/clock_$${corner}_$$mode.log 2>&1 || failed=1; \
+		grep "^clock-check" $(CHECKS)/$(1)/clock_$${corner}_$$mode.log | grep -v ": reading\|sinks$$\|lanes\?$$"; \
+	done; done; \
+	$(PYTHON) scripts/lane_report.py --stage "$(notdir $(2))" --out $(CHECKS)/$(1)/lane_skew.rst \
+		$(CHECKS)/$(1)/clock_SS_func.txt $(CHECKS)/$(1)/clock_FF_func.txt || failed=1; \
+	[ $$failed -eq 0 ]
+endef
+
+clock-check-cts:
+	$(call clock_check,cts,$(CTS_ODB),)
+
+clock-check-final:
+	$(call clock_check,final,$(FINAL_ODB),$(FINAL_SPEF))
+
+# SLVT share and M7 tracks on the final layout
+final-layout-check:
+	@mkdir -p $(CHECKS)/final
+	$(PYTHON_EXE) scripts/final_layout_check.py --def $(FINAL_DEF) --placed-def $(PLACED_DEF) \
+		--platform $(PLATFORM_DIR) --out $(CHECKS)/final/final_layout.txt
+
+# scan shift through every chain of the final netlist
+scan-flush:
+	@mkdir -p $(CHECKS)/scan_flush
+	$(PYTHON) scripts/scan_flush.py --netlist $(FINAL_NETLIST) --platform $(PLATFORM_DIR) \
+		--macros $(MACRO_MODELS) --bench tb/scan_flush_tb.sv --work $(CHECKS)/scan_flush \
+		--simulate "$(SIMULATOR) sim --top scan_flush_tb -nospecify --threads $(CHECK_THREADS) --timescale 1ns/1ps"
+
+# control outputs after reset, four-state, on the RTL
+fourstate:
+	@mkdir -p $(CHECKS)
+	@echo "fourstate: RTL and tb/fourstate_tb.sv, log in $(CHECKS)/fourstate.log"
+	@$(SIMULATOR) sim --top fourstate_tb --seed 1 $(DESIGN_FILES) $(MACRO_MODELS) tb/fourstate_tb.sv \
+		> $(CHECKS)/fourstate.log 2>&1; status=$$?; grep "^fourstate" $(CHECKS)/fourstate.log; \
+		[ $$status -eq 0 ] && grep -q "^fourstate: PASS" $(CHECKS)/fourstate.log
+
+# every own check after the final layout
+own-checks: fourstate clock-check-cts clock-check-final final-layout-check scan-flush
