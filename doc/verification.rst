@@ -174,19 +174,23 @@ setup is host-bound and quiet.
        steps of one approaching and receding, jumps of hundreds, 12 and 13,
        Doppler, oscillators on every scatterer and two with owners 6 and 7,
        antenna gain and phase per angle, a scatterer disabled and restarted.
-       The throughput and activity run
+       Scatterer 3 takes the jumps and the restart, so that both act at
+       ``N_SCAT`` = 4. The throughput and activity run
    * - ``delay_limits``
-     - 732
-     - delays 0, 12, 13, 1,004 and 1,005 on separate taps; 1,006 and 1,023
-       clamped to 1,005 with ``delay_clamped`` read, cleared and set again;
-       every tap at 500, 13, 12, 1,005 and 0 together; one tap alternating
-       12 and 13 every frame
+     - 979
+     - delays 0, 12, 13 and 1,005 on separate taps, and 1,004 on tap 3
+       while taps 0 and 1 are clamped; 1,006 and 1,023 clamped to 1,005
+       with ``delay_clamped`` read, cleared and set again; every tap at
+       500, 13, 12, 1,005 and 0 together; taps 1 and 3 alternating 12 and
+       13 every frame in opposite phase; tap 1 stepping from 17 to 23, 24,
+       25 and 26 while taps 0, 2 and 3 stay at 24 (section Coverage and
+       mutants), with ``STATUS`` read after it
    * - ``delay``
-     - 820
+     - 948
      - steps of one sample a frame approaching and receding (600, 200, and
-       across 13 and 12 both ways); steps of hundreds every second frame,
-       0 to 1,005; every tap from 105 to 505 and back at once (second
-       review, case 3)
+       across 13 and 12 both ways); every tap from 105 to 505 and back at
+       once (second review, case 3); steps of hundreds every second frame,
+       0 to 1,005, on every tap
    * - ``bank_swap``
      - 738
      - four swaps under load, with delays jumping by about 800; rings in
@@ -212,9 +216,19 @@ setup is host-bound and quiet.
        with phase steps of half a turn; ``SCAT_EN`` and ``SHIFT`` written
        in turn every second frame, shifts from 0 to 15
 
-The cases together run 6,451 frames (about 413,000 cycles).
+The cases together run 6,826 frames (about 437,000 cycles).
 
-The quiet setup takes 23% (``saturation``) to 88% (``delay``) of a
+The cases were first written for six scatterers. At ``N_SCAT`` = 4,
+``START4``, ``START5`` and bits 5:4 of ``SCAT_EN`` are unmapped, and
+oscillator owners 4 and 5 are ignored. The content that only scatterers 4
+and 5 carried now lies on scatterers 0 to 3 as well: 1,004 and the 12 and
+13 alternation in ``delay_limits``, the steps of hundreds in ``delay``,
+and the jumps, the restart and the oscillators of entries 0 and 63 in
+``workload``. What scatterers 4 and 5 still carry elsewhere repeats what
+scatterers 0 to 3 do (``bank_swap``, ``frame_changes``, ``oscillators``,
+``saturation``).
+
+The quiet setup takes 23% (``saturation``) to 89% (``delay``) of a
 case's frames. It stays, because the macros are not cleared, so the model
 must know every oscillator entry, and because the model budgets every
 access at its whole time limit. The scoreboard no longer searches the quiet
@@ -244,14 +258,14 @@ frame, and both runs fail as they must.
    * - ``test=workload``
      - the ``workload`` case, then a reset and an echo at each of 12
        adc_fclk phases; prints the latency and throughput figures
-     - 82 us
-     - 1.25 s
+     - 83 us
+     - 1.85 s
    * - ``test=vectors`` (6 runs, one case each, each at its own adc_fclk
        phase)
      - every DAC sample against the output function, every compared read,
        the access time limits, ``tap_miss`` and the buffer flags at 0
      - 28 to 78 us
-     - 0.46 to 1.58 s
+     - 0.68 to 1.73 s
    * - ``test=buffer``
      - adc_fclk late after the reset, stopped in operation (``eb_stall``,
        no restart loop), restarted on the fourth pair written, recentre
@@ -283,9 +297,9 @@ frame, and both runs fail as they must.
      - 8 us
      - 0.14 s
 
-The sign-off's bench check measured 7.1 s for the twelve runs together
-(``rtl_simulation_s``, the wall times above), and 8.9 s in a second run
-beside a layout job, against 55.4 s before the scoreboard skipped quiet
+The sign-off's bench check measured 7.6 s for the twelve runs together
+(``rtl_simulation_s``, with the cases of section Coverage and mutants),
+against 7.1 s before them and 55.4 s before the scoreboard skipped quiet
 frames. The latency figure is 19 cycles and the throughput figure 100%.
 
 Resets
@@ -352,19 +366,15 @@ DAC clocks and lies outside the specification, whose minimum pulse assumes
 every clock running.
 
 The register-port hazard that a reviewer suspected was checked in both
-forms. After an odd number of accesses, a 30 ns reset whose fall lands
-within about 0.5 ns after a reg_clk edge repeats the last access after the
-reset: the reg_clk reset clears the request toggle at the third edge, which
-the core sees after its own reset has ended. Run ``reset_repeat`` shows it
-in 2 of 74 resets of the core_clk sweep and 6 of 18 of the 50 ps sweep
-(``START1 after a reset 20.08 ns after the launch of access 5: read 0x0011
-gave 0x000002aa, expected 0x00000000``). It stays a listed miss until the
-register port is changed. No sweep acknowledged a dropped access. Two
-altered copies of the register port, kept outside the repository, show
-that these checks tell a good port from a bad one. With the core side also
-held off until the reg_clk domain has left reset, ``reset_repeat`` and
-``reset_sweep`` pass. With ``reg_ack`` raised by any change of the
-acknowledge toggle, the reads after the reset fail.
+forms. Before the fix, a 30 ns reset whose fall landed within about 0.5 ns
+after a reg_clk edge, after an odd number of accesses, repeated the last
+access: the reg_clk reset cleared the request toggle at the third edge, which
+the core saw after its own reset had ended. Run ``reset_repeat`` showed it in
+2 of 74 resets of the core_clk sweep and 6 of 18 of the 50 ps sweep. The
+core now takes a toggle change only while the reg_clk side is out of reset,
+and ``reset_repeat`` and ``reset_sweep`` pass. No sweep acknowledged a
+dropped access. Two altered copies of the register port, kept outside the
+repository, show that these checks tell a good port from a bad one.
 
 Findings and their checks
 -------------------------
@@ -435,9 +445,15 @@ runs below. The checks are the bench's own messages.
      - ``vectors`` with ``delay``
      - DAC samples while every tap steps from 105 to 505 and back;
        ``tap_miss`` at 0. At ``N_SCAT`` = 4 only four taps step
+   * - a dropped stream-buffer fill (mutant 29, section Coverage and
+       mutants)
+     - ``vectors`` with ``delay_limits``
+     - ``host line N ... read 0x0002 gave ..., expected ...`` (the
+       ``STATUS`` read after the steps from 17); ``case delay_limits:
+       tap_miss set``; DAC samples in the frames of the steps
    * - register port after a 30 ns reset (this verification)
      - ``reset_repeat``
-     - ``START1 after a reset ...``, which fails (section Resets)
+     - ``START1 after a reset ...`` (section Resets)
 
 R6, R7, L2, L5 and N1 concern the floorplan, clock tree, scan timing, power
 grid and size. The flow's runs cover them, and no simulation does.
@@ -446,9 +462,8 @@ Coverage and mutants
 --------------------
 
 The sign-off's coverage and mutants checks need every run to pass with no
-fault in the RTL, so both stop at ``reset_repeat`` while the register port
-repeats an access. The figures below were measured on a copy of the
-repository without that run.
+fault in the RTL. The figures below are the sign-off's, with every run
+passing.
 
 .. list-table::
    :header-rows: 1
@@ -457,13 +472,13 @@ repository without that run.
      - Result
      - Bar
    * - lines
-     - 100% (1,266 of 1,266)
+     - 100% (1,271 of 1,271)
      - 90%
    * - branches
-     - 99.8% (644 of 645)
+     - 99.8% (646 of 647)
      - 90%
    * - mutants over all modules
-     - 25 of 30
+     - 26 of 30
      - 26
    * - mutants in control logic
      - 19 of 20
@@ -498,8 +513,37 @@ caught four of them:
    * - elastic buffer ``moves[1]`` stuck at 1
      - ``buffer`` checks that the read side starts on the fourth pair
        written after adc_fclk returns
+   * - pending flag of tap 1's stream buffer 1, slot 0, cleared whenever a
+       read of the even macro returns to the tap
+     - ``delay_limits`` steps tap 1 from 17 into a new stream in slot 0
+       (below)
 
-These survivors remain:
+Of the survivors left after these answers, the dropped pending flag was
+then caught as follows. The flag marks a granted read in flight, so the
+mutant drops the word on its arrival and fetches it again at least 3
+cycles later. The refetch comes too late only where the word is needed
+just after it is written, and only where each refetch is dropped again.
+In the last frame at 17, tap 1 reads each new even word into its running
+stream (buffer 0) and then, 2 cycles later, into the new stream
+(buffer 1) that starts at 23, 24, 25 or 26, whose first word lies in
+slot 0. Taps 0, 2 and 3 at 24 take the even macro in the cycles between,
+so the first read's return drops the second read each time, to the
+frame's end. Tap 1 then selects no sample in the first 1 to 4 cycles of
+the frame at the new delay: the DAC samples differ, ``STATUS`` reads
+``tap_miss``, and the run fails.
+
+A search on the datapath alone (a scratch bench, outside the repository)
+tried every step of tap 1 between delays 13 and 28 with the other taps at
+one common delay in that range, and about 27,000 random steps of all four
+taps. Only steps of tap 1 from 17 to 23 to 26, with the other taps at 16
+or 24, and the reverse steps with the other taps at 22, made the mutant
+miss. The new stream goes to buffer 1 in every second frame, so the ring
+of tap 1 (17, 17, 23, 17, 17, 24, 17, 17, 25, 17, 17, 26, 26) has an odd
+length and runs twice: each step meets buffer 1 once. The clean RTL sets
+no ``tap_miss`` in these frames.
+
+These survivors remain (26 of 30 caught over all modules, 19 of 20 in
+control logic):
 
 .. list-table::
    :header-rows: 1
@@ -516,10 +560,6 @@ These survivors remain:
    * - ``grant_in_span`` stuck at 1 in taps 0 and 2
      - a granted word lies outside its stream buffer's span only after the
        tap has missed, and no legal stimulus makes a tap miss
-   * - one stream-buffer slot's pending flag cleared by every consume
-       (tap 1)
-     - the dropped fill is fetched again within the tap's four-word lead.
-       At ``N_SCAT`` = 4 every macro has slots to spare, so no sample is late
    * - ``reg_rdata`` loaded in every cycle without an acknowledge (control)
      - the core's read data is held from the access to its acknowledge, so
        ``reg_rdata`` is the same whenever ``reg_ack`` is 1. The interface
@@ -529,13 +569,12 @@ Gate-level simulation
 ---------------------
 
 The sign-off's gatesim check ran every run on the synthesised and on the
-final netlist, from three random starts and from all ones, in 530 s. On
-both netlists eleven runs passed from all four starts, and
-``reset_repeat`` fails as on the RTL.
+final netlist, from three random starts and from all ones. In the whole
+sign-off run on the layout of 14:57 (register port fixed), all twelve runs
+passed on both netlists from all four starts.
 
 Open items
 ----------
 
-``tb/pending`` lists what fails: the run ``reset_repeat``, the coverage
-and mutants checks that it stops, the gatesim check in which it fails, and
-the mutants figure of 25 of 30 against 26.
+``tb/pending`` lists what fails. The mutants check now meets its bars
+(26 of 30 against 26, 19 of 20 against 14), so it has no row.
