@@ -67,6 +67,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # repair after placement: slew and load (the flow's own), then setup
 export POST_RESIZE_TCL = $(FLOW_DIR)repair_setup.tcl
 
+# clock trees
+# Wire values and macro pins set aside before the tree, macro pins hung on the
+# register tree after it, then the SDC again and repair.
+export PRE_CTS_TCL = $(FLOW_DIR)pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
+export TURACO_SDC = $(SDC_FILE)
+# BUFx12-class LVT cells for the tree, which came to 210 to 225 ps of mean
+# insertion at SS and leaves the DAC lanes' forwarded clocks within 420 ps.
+# CTS_TOOL_ARGS, from the make include of the tools, bounds skew and slew.
+export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+	-root_buf BUFx12f_ASAP7_75t_L $(CTS_TOOL_ARGS)
+# Port delays count from the built tree, so repair waits for the SDC's second
+# reading in the POST_CTS_TCL hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# timing repair at both corners
+# Setup margin against the change from estimates to extraction; hold margin
+# for the fast corner's SRAM inputs and the derates.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -75,6 +96,9 @@ export MAX_ROUTING_LAYER = M7
 # Each pair of macros faces one 8 um channel: room for their pins' wiring and for
 # about five hold buffers at every macro input.
 export MACRO_CHANNEL_UM = 8
+# Gap between the trajectory banks' rows: four cell rows, which the macros'
+# 1 um row halo leaves empty.
+export MACRO_ROW_GAP_UM = 1.08
 
 # top's routes over the block
 # A third of M7's tracks, in vertical bands of 7.68 um every 23.04 um (120 of 360

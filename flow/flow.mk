@@ -27,13 +27,23 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 PLACED_DEF = $(RESULTS)/3_5_place_dp.def
+CTS_DEF = $(RESULTS)/4_1_cts.def
+ROUTE_STAGES = 5_2_route 5_3_fillcell
+FINAL_DEF = $(RESULTS)/6_final.def
 
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl flow/turaco_rte.sdc
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk flow/turaco_rte.sdc flow/pins.tcl flow/scan_swap.tcl \
 	flow/macro_place.tcl flow/macro_channels.tcl flow/m7_bands.tcl flow/pdn.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/lane_regions.tcl flow/scan_stitch.tcl flow/repair_setup.tcl
+CTS_INPUTS = $(STAMPS)/place.sha flow/pre_cts.tcl flow/lane_outputs.tcl flow/clock_prepare.tcl \
+	flow/post_cts.tcl flow/macro_clocks.tcl flow/adc_capture.tcl flow/repair_cts.tcl flow/report_clocks.tcl
+GRT_INPUTS = $(STAMPS)/cts.sha
+ROUTE_INPUTS = $(STAMPS)/grt.sha flow/report_m7.tcl
+FINAL_INPUTS = $(STAMPS)/route.sha
+ECO_INPUTS = $(STAMPS)/final.sha flow/eco_repair.tcl
+ECO_RESULTS = $(ORFS_WORK)/results/asap7/turaco_rte/eco
 
-.PHONY: synth floorplan place early picture FORCE
+.PHONY: synth floorplan place cts grt route final eco early picture layout-picture FORCE
 
 # stamps: rewritten only when the inputs' content changes, so that make's dates
 # follow content and not file times
@@ -48,6 +58,22 @@ $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 $(STAMPS)/place.sha: $(BUILD)/floorplan.done FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(PLACE_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(STAMPS)/cts.sha: $(BUILD)/place.done FORCE
+	@sha256sum $(CTS_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+$(STAMPS)/grt.sha: $(BUILD)/cts.done FORCE
+	@sha256sum $(GRT_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+$(STAMPS)/route.sha: $(BUILD)/grt.done FORCE
+	@sha256sum $(ROUTE_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+$(STAMPS)/eco.sha: $(BUILD)/final.done FORCE
+	@sha256sum $(ECO_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+$(STAMPS)/final.sha: $(BUILD)/route.done FORCE
+	@sha256sum $(FINAL_INPUTS) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # synthesis
@@ -88,6 +114,72 @@ runs/placement.png: $(BUILD)/place.done flow/picture.tcl
 	DEF=$(PLACED_DEF) PNG=$(abspath $@) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		$(call picture,flow/picture.tcl,$(BUILD)/picture)
 
+# layout picture
+layout-picture: runs/layout.png
+runs/layout.png: $(BUILD)/final.done flow/picture.tcl
+	DEF=$(FINAL_DEF) PNG=$(abspath $@) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(call picture,flow/picture.tcl,$(BUILD)/layout_picture)
+
 # constraints and taps on the placed design
 early: $(BUILD)/place.done
 	$(SIGNOFF_EXE) run signoff/turaco_rte.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# clock trees: macro pins set aside, trees, macro pins hung on, repair at both corners
+cts: $(BUILD)/cts.done
+$(BUILD)/cts.done: $(STAMPS)/cts.sha $(BUILD)/place.done
+	@echo "clock tree: trees, macro clocks, repair"
+	@rm -f $(RESULTS)/4_*
+	$(ORFS) do-cts
+	$(call write_def,$(RESULTS)/4_1_cts.odb,$(CTS_DEF))
+	@for corner in slow fast; do \
+		ODB=$(RESULTS)/4_cts.odb CORNER=$$corner PARASITICS=placement PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(call run_pnr,flow/report_clocks.tcl,$(BUILD)/cts_clocks_$$corner.txt) || (tail -20 $(BUILD)/cts_clocks_$$corner.txt; exit 1); \
+		grep -E "^(clock|lane|port|wns|tns|worst)" $(BUILD)/cts_clocks_$$corner.txt; done
+	@touch $@
+
+# global route: judged here before detailed routing
+grt: $(BUILD)/grt.done
+$(BUILD)/grt.done: $(STAMPS)/grt.sha $(BUILD)/cts.done
+	@echo "global route: routes, repair, antennas"
+	@rm -f $(RESULTS)/5_*
+	$(ORFS) do-5_1_grt
+	$(call write_def,$(RESULTS)/5_1_grt.odb,$(RESULTS)/5_1_grt.def)
+	@$(call grt_summary,$(ORFS_WORK)/logs/asap7/turaco_rte/base/5_1_grt.log)
+	@touch $@
+
+# detailed route and filler cells
+route: $(BUILD)/route.done
+$(BUILD)/route.done: $(STAMPS)/route.sha $(BUILD)/grt.done
+	@echo "detailed route: wires, antennas, filler cells"
+	@rm -f $(foreach s,$(ROUTE_STAGES) 5_route,$(RESULTS)/$(s).odb) $(RESULTS)/5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@for s in $(ROUTE_STAGES); do $(call write_def,$(RESULTS)/$$s.odb,$(RESULTS)/$$s.def); done
+	@$(call drt_summary,$(ORFS_WORK)/logs/asap7/turaco_rte/base/5_2_route.log)
+	ODB=$(RESULTS)/5_route.odb $(call run_pnr,flow/report_m7.tcl,$(BUILD)/route_m7.txt) || (tail -5 $(BUILD)/route_m7.txt; exit 1)
+	@grep "^m7:" $(BUILD)/route_m7.txt
+	@touch $@
+
+# final database, extraction report, DEF and GDS
+final: $(BUILD)/final.done
+$(BUILD)/final.done: $(STAMPS)/final.sha $(BUILD)/route.done
+	@echo "final: database, report, GDS"
+	@rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	@touch $@
+
+# ECO on the routed design: repairs of the last violations, routes for the
+# nets that they change, then report and GDS as a variant of its own
+eco: $(BUILD)/eco.done
+$(BUILD)/eco.done: $(STAMPS)/eco.sha $(BUILD)/final.done
+	@echo "ECO: last violations on the routed design"
+	@rm -rf $(ECO_RESULTS)
+	@mkdir -p $(ECO_RESULTS)
+	ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DRC=$(BUILD)/eco_drc.rpt \
+		DONT_USE_CELLS="$(FLOW_DONT_USE)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(call run_pnr,flow/eco_repair.tcl,$(BUILD)/eco.log) || (tail -20 $(BUILD)/eco.log; exit 1)
+	@grep -E "FLW-0220|^worst|^tns" $(BUILD)/eco.log
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	@touch $@

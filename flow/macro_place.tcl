@@ -45,9 +45,11 @@ proc place_pairs {insts x0 edge y} {
 # Bank A's four macros form the top row, bank B's the row below it.
 set trajectory [macros_of fakeram_256x64]
 if {[llength $trajectory] != 8} { utl::error FLW 120 "expected 8 trajectory macros, found [llength $trajectory]" }
-set row_height [lindex [size_of [lindex $trajectory 0]] 1]
+# Bank B's row stands a gap below bank A's: abutted, the wires to bank B's top
+# pins on M4 broke spacing against bank A's edge (4 markers after detailed route).
+set row_pitch [expr {[lindex [size_of [lindex $trajectory 0]] 1] + $::env(MACRO_ROW_GAP_UM)}]
 set trajectory_x1 [place_pairs [lrange $trajectory 0 3] $core_x0 top $core_y1]
-place_pairs [lrange $trajectory 4 7] $core_x0 top [expr {$core_y1 - $row_height}]
+place_pairs [lrange $trajectory 4 7] $core_x0 top [expr {$core_y1 - $row_pitch}]
 
 # antenna tables and oscillator file, north-east, flush with the north edge
 set tables [concat [macros_of fakeram7_256x32] [macros_of fakeregfile_64x64]]
@@ -68,7 +70,7 @@ set capture_width $channel
 foreach inst $capture { set capture_width [expr {$capture_width + [lindex [size_of $inst] 0]}] }
 set capture_y0 [expr {$core_y0 + 12.0}]
 set capture_top [expr {$capture_y0 + [lindex [size_of [lindex $capture 0]] 1]}]
-if {$capture_top > $core_y1 - 2 * $row_height} {
+if {$capture_top > $core_y1 - 2 * $row_pitch} {
     utl::error FLW 124 "capture buffer reaches the trajectory block: the core is too low"
 }
 place_pairs $capture [expr {($core_x0 + $core_x1 - $capture_width) / 2}] bottom $capture_y0

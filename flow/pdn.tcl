@@ -7,7 +7,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 straps in the free part of each band period
-# The bands are the M7 obstructions; straps start 3 um east of a band's end.
+# The bands are the M7 obstructions; straps start 3 um east of a band's end
+# and the second pair ends 1.3 um short of the next band.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_x0 [[$block getCoreArea] xMin]
@@ -25,9 +26,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M5 runs over the macros too and picks up their M4 supply pins.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.0 -pitch $::env(M7_BAND_PITCH_UM) -offset $m7_offset
+# Pitches of 2.7 um on M5 and M6 and two M7 pairs in each band period: each
+# SRAM draws 4 to 8 mW into one node at its centre, and with 5.4 um pitches and
+# one M7 pair, sign-off read 7.7% (VDD) and 9.1% (VSS) of drop at the
+# oscillator file. The grid's own analysis put these pitches at a third of that.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.0 -pitch $::env(M7_BAND_PITCH_UM) -offset $m7_offset
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.0 -pitch $::env(M7_BAND_PITCH_UM) -offset [expr {$m7_offset + 7.0}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -9,6 +9,6 @@ foreach macro {fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64 fakeram7_256x
 read_def $::env(DEF)
 
 # cells, macros, pins and M7 bands; no supply wiring
-save_image -width 1000 \
+save_image -width 600 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Blockages/Placement false} $::env(PNG)

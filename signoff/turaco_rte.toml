@@ -66,8 +66,8 @@ reason = "elastic buffer words, read only behind the synchronised write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*request_toggle", "*ack_toggle", "*core_ready"]
-reason = "register port request toggle into core_clk; acknowledge toggle and core reset state into reg_clk"
+from = ["*request_toggle", "*ack_toggle", "*core_ready", "*reg_ready"]
+reason = "register port request toggle and reg_clk reset state into core_clk; acknowledge toggle and core reset state into reg_clk"
 
 [[crossing]]
 scheme = "qualified"
@@ -78,3 +78,41 @@ reason = "access fields held from the launch until the acknowledge, taken in cor
 scheme = "qualified"
 from = ["*core_rdata"]
 reason = "read data held from the access until the next one, taken in reg_clk on the acknowledge toggle"
+
+# IR drop, fed where the top's M8 straps (20 um pitch) would cross the block's
+# M7 supply pins: a point every 20 um along each M7 strap, at the strap centres
+# that pdn.tcl lays (two pairs in each 23.04 um band period). SRAM power: the
+# specification's macro_mw.
+[power]
+sources.VDD = [
+    ["M7", 20.216, 10.0], ["M7", 20.216, 30.0], ["M7", 20.216, 50.0], ["M7", 20.216, 70.0], ["M7", 20.216, 90.0], ["M7", 20.216, 110.0], ["M7", 20.216, 130.0], ["M7", 20.216, 150.0],
+    ["M7", 27.216, 10.0], ["M7", 27.216, 30.0], ["M7", 27.216, 50.0], ["M7", 27.216, 70.0], ["M7", 27.216, 90.0], ["M7", 27.216, 110.0], ["M7", 27.216, 130.0], ["M7", 27.216, 150.0],
+    ["M7", 43.256, 10.0], ["M7", 43.256, 30.0], ["M7", 43.256, 50.0], ["M7", 43.256, 70.0], ["M7", 43.256, 90.0], ["M7", 43.256, 110.0], ["M7", 43.256, 130.0], ["M7", 43.256, 150.0],
+    ["M7", 50.256, 10.0], ["M7", 50.256, 30.0], ["M7", 50.256, 50.0], ["M7", 50.256, 70.0], ["M7", 50.256, 90.0], ["M7", 50.256, 110.0], ["M7", 50.256, 130.0], ["M7", 50.256, 150.0],
+    ["M7", 66.296, 10.0], ["M7", 66.296, 30.0], ["M7", 66.296, 50.0], ["M7", 66.296, 70.0], ["M7", 66.296, 90.0], ["M7", 66.296, 110.0], ["M7", 66.296, 130.0], ["M7", 66.296, 150.0],
+    ["M7", 73.296, 10.0], ["M7", 73.296, 30.0], ["M7", 73.296, 50.0], ["M7", 73.296, 70.0], ["M7", 73.296, 90.0], ["M7", 73.296, 110.0], ["M7", 73.296, 130.0], ["M7", 73.296, 150.0],
+    ["M7", 89.336, 10.0], ["M7", 89.336, 30.0], ["M7", 89.336, 50.0], ["M7", 89.336, 70.0], ["M7", 89.336, 90.0], ["M7", 89.336, 110.0], ["M7", 89.336, 130.0], ["M7", 89.336, 150.0],
+    ["M7", 96.336, 10.0], ["M7", 96.336, 30.0], ["M7", 96.336, 50.0], ["M7", 96.336, 70.0], ["M7", 96.336, 90.0], ["M7", 96.336, 110.0], ["M7", 96.336, 130.0], ["M7", 96.336, 150.0],
+    ["M7", 112.376, 10.0], ["M7", 112.376, 30.0], ["M7", 112.376, 50.0], ["M7", 112.376, 70.0], ["M7", 112.376, 90.0], ["M7", 112.376, 110.0], ["M7", 112.376, 130.0], ["M7", 112.376, 150.0],
+    ["M7", 119.376, 10.0], ["M7", 119.376, 30.0], ["M7", 119.376, 50.0], ["M7", 119.376, 70.0], ["M7", 119.376, 90.0], ["M7", 119.376, 110.0], ["M7", 119.376, 130.0], ["M7", 119.376, 150.0],
+    ["M7", 135.416, 10.0], ["M7", 135.416, 30.0], ["M7", 135.416, 50.0], ["M7", 135.416, 70.0], ["M7", 135.416, 90.0], ["M7", 135.416, 110.0], ["M7", 135.416, 130.0], ["M7", 135.416, 150.0],
+    ["M7", 142.416, 10.0], ["M7", 142.416, 30.0], ["M7", 142.416, 50.0], ["M7", 142.416, 70.0], ["M7", 142.416, 90.0], ["M7", 142.416, 110.0], ["M7", 142.416, 130.0], ["M7", 142.416, 150.0],
+    ["M7", 158.456, 10.0], ["M7", 158.456, 30.0], ["M7", 158.456, 50.0], ["M7", 158.456, 70.0], ["M7", 158.456, 90.0], ["M7", 158.456, 110.0], ["M7", 158.456, 130.0], ["M7", 158.456, 150.0],
+    ["M7", 165.456, 10.0], ["M7", 165.456, 30.0], ["M7", 165.456, 50.0], ["M7", 165.456, 70.0], ["M7", 165.456, 90.0], ["M7", 165.456, 110.0], ["M7", 165.456, 130.0], ["M7", 165.456, 150.0],
+]
+sources.VSS = [
+    ["M7", 16.672, 10.0], ["M7", 16.672, 30.0], ["M7", 16.672, 50.0], ["M7", 16.672, 70.0], ["M7", 16.672, 90.0], ["M7", 16.672, 110.0], ["M7", 16.672, 130.0], ["M7", 16.672, 150.0],
+    ["M7", 23.672, 10.0], ["M7", 23.672, 30.0], ["M7", 23.672, 50.0], ["M7", 23.672, 70.0], ["M7", 23.672, 90.0], ["M7", 23.672, 110.0], ["M7", 23.672, 130.0], ["M7", 23.672, 150.0],
+    ["M7", 39.712, 10.0], ["M7", 39.712, 30.0], ["M7", 39.712, 50.0], ["M7", 39.712, 70.0], ["M7", 39.712, 90.0], ["M7", 39.712, 110.0], ["M7", 39.712, 130.0], ["M7", 39.712, 150.0],
+    ["M7", 46.712, 10.0], ["M7", 46.712, 30.0], ["M7", 46.712, 50.0], ["M7", 46.712, 70.0], ["M7", 46.712, 90.0], ["M7", 46.712, 110.0], ["M7", 46.712, 130.0], ["M7", 46.712, 150.0],
+    ["M7", 62.752, 10.0], ["M7", 62.752, 30.0], ["M7", 62.752, 50.0], ["M7", 62.752, 70.0], ["M7", 62.752, 90.0], ["M7", 62.752, 110.0], ["M7", 62.752, 130.0], ["M7", 62.752, 150.0],
+    ["M7", 69.752, 10.0], ["M7", 69.752, 30.0], ["M7", 69.752, 50.0], ["M7", 69.752, 70.0], ["M7", 69.752, 90.0], ["M7", 69.752, 110.0], ["M7", 69.752, 130.0], ["M7", 69.752, 150.0],
+    ["M7", 85.792, 10.0], ["M7", 85.792, 30.0], ["M7", 85.792, 50.0], ["M7", 85.792, 70.0], ["M7", 85.792, 90.0], ["M7", 85.792, 110.0], ["M7", 85.792, 130.0], ["M7", 85.792, 150.0],
+    ["M7", 92.792, 10.0], ["M7", 92.792, 30.0], ["M7", 92.792, 50.0], ["M7", 92.792, 70.0], ["M7", 92.792, 90.0], ["M7", 92.792, 110.0], ["M7", 92.792, 130.0], ["M7", 92.792, 150.0],
+    ["M7", 108.832, 10.0], ["M7", 108.832, 30.0], ["M7", 108.832, 50.0], ["M7", 108.832, 70.0], ["M7", 108.832, 90.0], ["M7", 108.832, 110.0], ["M7", 108.832, 130.0], ["M7", 108.832, 150.0],
+    ["M7", 115.832, 10.0], ["M7", 115.832, 30.0], ["M7", 115.832, 50.0], ["M7", 115.832, 70.0], ["M7", 115.832, 90.0], ["M7", 115.832, 110.0], ["M7", 115.832, 130.0], ["M7", 115.832, 150.0],
+    ["M7", 131.872, 10.0], ["M7", 131.872, 30.0], ["M7", 131.872, 50.0], ["M7", 131.872, 70.0], ["M7", 131.872, 90.0], ["M7", 131.872, 110.0], ["M7", 131.872, 130.0], ["M7", 131.872, 150.0],
+    ["M7", 138.872, 10.0], ["M7", 138.872, 30.0], ["M7", 138.872, 50.0], ["M7", 138.872, 70.0], ["M7", 138.872, 90.0], ["M7", 138.872, 110.0], ["M7", 138.872, 130.0], ["M7", 138.872, 150.0],
+    ["M7", 154.912, 10.0], ["M7", 154.912, 30.0], ["M7", 154.912, 50.0], ["M7", 154.912, 70.0], ["M7", 154.912, 90.0], ["M7", 154.912, 110.0], ["M7", 154.912, 130.0], ["M7", 154.912, 150.0],
+    ["M7", 161.912, 10.0], ["M7", 161.912, 30.0], ["M7", 161.912, 50.0], ["M7", 161.912, 70.0], ["M7", 161.912, 90.0], ["M7", 161.912, 110.0], ["M7", 161.912, 130.0], ["M7", 161.912, 150.0],
+]

@@ -1,0 +1,71 @@
+# SRAM clock pins onto the register tree
+
+set block [ord::get_db_block]
+
+# leaf nets of core_clk's register tree
+# A leaf net reaches flop clock pins from the port through buffers and inverters
+# alone, with the clock upright; gated branches are left out.
+set leaves {}
+set frontier [list [list [[$block findBTerm core_clk] getNet] 0]]
+while {[llength $frontier]} {
+    set frontier [lassign $frontier entry]
+    lassign $entry net inverted
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^SDFH} $master] && !$inverted && $driver ne ""} {
+            dict set leaves $driver 1
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            set output ""
+            foreach it [$inst getITerms] { if {[$it isOutputSignal]} { set output $it } }
+            if {$output eq "" || [$output getNet] eq "NULL"} continue
+            lappend frontier [list [$output getNet] [expr {[string match *INV* $master] ? !$inverted : $inverted}]]
+        }
+    }
+}
+set leaves [dict keys $leaves]
+if {![llength $leaves]} { utl::error FLW 181 "core_clk has no leaf buffers: build the tree first" }
+
+# one copy of the nearest leaf driver per macro, at the macro's clock pins
+# The copy shares the leaf driver's input net, so the macro is clocked with the
+# registers beside it, and the leaf's own load stays as the tree built it.
+# Copies at the leaf drove up to 83 um of wire and clocked the far trajectory
+# macros 70 ps after the registers (SS).
+set by_macro [dict create]
+foreach iterm $::macro_clock_pins { dict lappend by_macro [$iterm getInst] $iterm }
+set index 0
+dict for {macro pins} $by_macro {
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    set input ""
+    set output ""
+    foreach it [$nearest getITerms] {
+        if {[$it getNet] eq "NULL" || [[$it getMTerm] getSigType] ne "SIGNAL"} continue
+        if {[$it isOutputSignal]} { set output [$it getMTerm] } else { set input $it }
+    }
+    set copy [odb::dbInst_create $block [$nearest getMaster] "macro_clock_$index"]
+    set net [odb::dbNet_create $block "macro_clock_net_$index"]
+    $net setSigType CLOCK
+    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$copy findITerm [$output getName]] connect $net
+    foreach pin $pins { $pin connect $net }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    utl::info FLW 182 [format "%s: clock from a copy of %s, %.1f um away" [$macro getName] [$nearest getName] \
+        [expr {double($best) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+    incr index
+}
