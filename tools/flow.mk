@@ -8,7 +8,16 @@ synthesize = NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) $(SYNTH_EXE) $(SYNTH_
 
 # place and route: OpenROAD-flow-scripts with laypnr as its OpenROAD
 PNR_EXE ?= /usr/local/bin/laypnr
-ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/bin/false
+# The tree builder's own bounds: skew held to 50 ps of the 80 ps limit, the rest
+# left for routing (it spends skew on timing unless -max_skew bounds it); clock
+# pin slew to 60 ps, sign-off's limit at the typical corner, met at the slow one.
+CTS_TOOL_ARGS = -max_skew 50 -max_slew 60
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/bin/false CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+
+# summaries of the router's logs: overflow and wire length; markers left
+# $(call grt_summary,LOG) and $(call drt_summary,LOG)
+grt_summary = grep -E "GRT-9010|GRT-9011|GRT-0018" $(1) | tail -5
+drt_summary = grep -E "DRT-0199|DRT-9910" $(1) | tail -1
 
 # a script in a place-and-route session
 # $(call run_pnr,SCRIPT,LOG)
