@@ -1,0 +1,94 @@
+Runs
+====
+
+Each run starts from the committed scripts of its day; the records named in
+the last column tell what it decided. Slack figures are sign-off's where a
+sign-off run read the layout (func mode; setup at SS, hold at FF), else the
+flow's own at the stage reached (placement estimates, SS for setup, both
+corners for hold, after its margins of 10 ps setup and 15 ps hold). Overflow
+counts tracks over the global router's capacity; the router's own figure of
+edges over its adjusted capacity, all with free tracks, is in the records.
+DRC counts the detailed router's markers, and sign-off's ``drc`` where it ran.
+Area is the design area (cells and macros) and its share of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - place
+     - placement (committed)
+     - +9.5 ps (ideal clocks)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 15,678 um2, 57%
+     - placement picture
+   * - cts1
+     - clock tree
+     - +24.0 ps (flow)
+     - 0
+     - +15.0 ps (flow)
+     - n/a
+     - n/a
+     - 15,670 um2, 57% before repair
+     - ``clock_tree.rst``
+   * - route1
+     - GDS; sign-off slack, electrical, clocks
+     - +33.9 ps
+     - 0
+     - +12.2 ps
+     - 0
+     - 4 (M4 spacing)
+     - 15,942 um2, 57%
+     - ``clock_tree.rst``, ``trajectory_gap.rst``
+   * - route2
+     - GDS; whole sign-off stopped at the netlist
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 15,984 um2, 58%
+     - ``netlist_names.rst``
+   * - route3
+     - GDS; whole sign-off: FAIL (ir)
+     - +31.9 ps
+     - 0
+     - +12.2 ps
+     - 0
+     - 0 (drc PASS)
+     - 15,984 um2, 58%
+     - ``power_grid.rst``
+   * - route4
+     - GDS; whole sign-off: FAIL (crossings, gatesim), OPEN (mutants), then PASS
+     - +26.9 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0 (drc PASS)
+     - 15,930 um2, 58%
+     - ``power_grid.rst``, ``signoff.rst``
+   * - eco1
+     - ECO on route4, no change
+     - +21.0 ps (flow, extracted)
+     - 0
+     - +13.6 ps (flow, extracted)
+     - n/a
+     - 0
+     - as route4
+     - ``eco.rst``
+
+route4 started from a new synthesis: the register port's RTL changed on the
+main branch between route3 and route4 (47,228 cells against 47,394), and its
+new reg_clk reset-state synchroniser is the crossing that sign-off found
+unlisted. Runs route2 and route3 are the same layout; route3 only renamed two
+buffers.
