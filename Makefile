@@ -10,7 +10,7 @@ CONFIG = signoff/turaco_rte.toml
 include flow/flow.mk
 include tools/checks.mk
 
-.PHONY: all test ci model-test vectors vectors-check unit bench coverage mutants gatesim \
+.PHONY: all test ci model-test vectors vectors-check unit bench coverage mutants function-checks gatesim \
 	signoff clean
 
 all: place
@@ -66,6 +66,10 @@ coverage:
 mutants:
 	$(SIGNOFF_EXE) run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
 
+# coverage and mutants in one run, as CI takes them
+function-checks:
+	$(SIGNOFF_EXE) run $(CONFIG) --only coverage,mutants --out $(BUILD)/signoff/function
+
 gatesim: $(SYNTH_NETLIST)
 	$(SIGNOFF_EXE) run $(CONFIG) --only gatesim --out $(BUILD)/signoff/gatesim
 
@@ -77,7 +81,8 @@ signoff: eco
 # the landing's checks
 test: model-test vectors-check unit bench
 
-ci: test place equivalence early layout-check
+ci:
+	bash .ci/run
 
 clean:
 	rm -rf $(BUILD)/*

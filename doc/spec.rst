@@ -674,6 +674,109 @@ lead their chain. ``ce`` and write enables of every macro are held inactive
 while ``scan_en`` is 1. Scan ports stand in the RTL with ``scan_out`` tied low
 and are stitched after the first global placement.
 
+Floorplan
+---------
+
+The outline follows from the synthesised area and the starting utilisation
+of 52% (requirements, Interfaces and floorplan). The figures below are from
+the first synthesis at ``N_SCAT`` = 4 and the layout route4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - macros
+     - 8 x 702.2 + 2 x 280.9 + 3 x 351.1 + 234.1 = 7,467 um2
+   * - cells at synthesis
+     - 6,818 um2 (47,228 cells as sign-off counts them)
+   * - core at 52%
+     - (7,467 + 6,818) / 0.52 = 27,471 um2; built 170.9 x 162.0 um
+       (27,679 um2), height over width 0.95
+   * - die
+     - 175.0 x 166.4 um, aspect 1.05, a 2 um margin on each side
+   * - utilisation after routing
+     - 57.6% (8,326 um2 of cells and 7,467 um2 of macros)
+
+The macros are placed by script from the data flow. The eight trajectory
+macros form one block of two rows at the north-west corner: bank A above,
+bank B 1.08 um below it so that the router can reach the top pin of each
+bank B macro. Each row is two mirrored pairs that face an 8 um pin channel.
+The three antenna tables and the oscillator file form one row of two
+mirrored pairs at the north-east, flush with the north edge. The register
+port's pins lie between the two blocks. The capture-buffer pair faces one
+channel at the south centre, 12 um above the ADC lane, with the elastic
+buffer below it. The pin channels are kept free of cells for the hold
+buffers at the macro inputs.
+
+Pins, by edge:
+
+* South, west to east: DAC lane 0, DAC lane 1, the ADC lane (its clock at
+  the die centre), DAC lane 2. Each lane's pins are contiguous with its clock
+  in the middle.
+* North: the register port.
+* West: ``core_clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``.
+
+The lane flops (32 ADC capture flops, 20 data flops and the divider of each
+DAC lane) are held in regions within about 1 um of their pins.
+
+Routing uses M2 to M7. The top keeps a third of M7's tracks: vertical bands
+7.68 um wide every 23.04 um, which leave 35.1% of the M7 tracks free of
+signal and supply.
+
+Power grid: M1 and M2 rails, M5 and M6 straps at a 2.7 um pitch (M5 over
+every macro), and two M7 strap pairs in each 23.04 um band period, between
+the bands. The block's supply pins are the M7 straps. Static IR drop is
+judged with feed points every 20 um along each M7 strap, where the top's M8
+straps at a 20 um pitch would cross them, with the SRAM power of the
+requirements. The drop is 2.13% on VDD and 2.67% on VSS against 3% per rail.
+The top must budget its own drop on top of this, since the drops add.
+
+Clock plan
+----------
+
+core_clk enters on the west. The tree is built from LVT buffers (BUFx4f to
+BUFx12f) with its wires priced on M5. The SRAM clock pins hang on copies of
+the nearest leaf buffers, placed at each macro, so they share the register
+tree. The tree's mean arrival is 212.6 ps at SS (the architecture planned
+about 280 ps), which leaves room under both insertion limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (route4)
+     - SS
+     - FF
+     - Limit
+   * - core_clk insertion, latest flop
+     - 274.9 ps
+     - 164.6 ps
+     - 350 ps
+   * - core_clk skew
+     - 62.4 ps
+     - 40.6 ps
+     - 80 ps
+   * - dac_fclk insertion, worst lane
+     - 375.9 ps
+     - 213.4 ps
+     - 420 ps
+   * - forwarded clock spread
+     - 15.0 ps
+     - 7.1 ps
+     - 100 ps
+   * - ADC data minus clock delay, worst bit
+     - -43.7 ps
+     - -24.5 ps
+     - +-100 ps
+
+The 63 DAC lane outputs, data and forwarded clock alike, are built from the
+same fixed cells (flop, inverter, port buffer), so each lane's data and clock
+paths match and the three forwarded clocks track each other. The divider flop
+toggles on core_clk's falling edge, so its edges fall midway between data
+changes. The 32 ADC capture flops hang on a short branch of two buffers from
+the adc_fclk pin, which balances their clock against the data from the pins.
+reg_clk has its own small tree.
+
 Size
 ----
 

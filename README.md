@@ -1,0 +1,84 @@
+# Turaco-RTE
+
+Turaco-RTE is the echo emulator block of a UWB presence-radar test set. It
+captures the device's own pulses on one DDR ADC lane, keeps the last 1,024
+samples (820 ns) in a capture buffer, delays each scatterer's copy, rotates it
+by a gain-weighted phasor for each of the device's three receive antennas, and
+returns the sums on three DDR DAC lanes with forwarded clocks. A motion engine
+steps every scatterer along a trajectory once a frame (64 cycles) and adds
+breathing oscillators, so the device sees range, micro-Doppler and
+per-antenna phase. The block is one flat ASAP7 layout with 14 SRAM macros and
+four scatterers (`N_SCAT` = 4), closed at 1,248 MHz.
+
+![layout](runs/layout.png)
+
+## Status
+
+The whole sign-off passes: `SIGNOFF PASS turaco_rte: 28 passed` (frozen,
+antenna, rebuilt, levels, faults and record not applicable), on the layout
+route4 of commit 5e45df6, and the project's own checks pass on the same
+layout. `tb/pending` and `signoff/pending` hold no rows. The run and its
+excerpts are in `runs/signoff.rst`; the table of runs is `runs/runs.rst`.
+
+Open points, none of them a failing check:
+
+- The SRAM timing and power views are typical only, so every path and power
+  figure that touches a macro is an estimate (10% derate on the macros).
+- Five mutants of 30 survive (26 are caught, 26 needed). They change no output
+  under legal stimulus; the reasons are in the verification document.
+- The clock tree's mean is 210 to 213 ps at SS, not the 280 ps that the
+  architecture planned. Every insertion limit is met with margin.
+- The ECO stage runs on the routed database and found nothing to repair.
+
+## Targets and results
+
+Figures from the whole sign-off run on route4 (commit 5e45df6) and from the
+project's own checks on the same layout (`make own-checks`), unless named.
+
+| Target (requirements, Targets) | Limit | Result | Source |
+|---|---|---|---|
+| Setup, every clock, func and shift, SS | >= 0 | +26.9 ps (func), +773.0 ps (shift), TNS 0 | sign-off slack |
+| Hold, every clock, both modes, SS and FF | >= 0 | +9.3 ps (FF), +30.3 ps (SS) | sign-off slack |
+| core_clk skew | <= 80 ps | 62.4 ps SS, 40.6 ps FF | own clock check |
+| core_clk insertion | <= 350 ps | 274.9 ps SS, 164.6 ps FF | own clock check |
+| dac_fclk insertion | <= 420 ps | 360.9 to 375.9 ps SS | own clock check |
+| Forwarded clocks within each other | <= 100 ps | 15.0 ps SS, 7.1 ps FF | own clock check |
+| ADC lane, data minus clock delay per bit | within +-100 ps | -43.7 to -15.1 ps SS | own lane report |
+| DAC lanes, switching window per bit | within +-150 ps | -86.2 to +70.3 ps SS, all 60 bits | own lane report; sign-off port budgets pass |
+| ADC pin to DAC pin at zero delay | <= 20 cycles | 19 cycles (15.2 ns) over 12 adc_fclk phases | bench `workload` |
+| Throughput | 100% | 100% | bench `workload` |
+| SLVT share | <= 28% | 0% (0 of 53,891 cells) | own layout check |
+| Static IR drop per rail | <= 3% | VDD 2.13%, VSS 2.67% | sign-off ir |
+| Outline aspect | <= 1.3 | 1.051 (die 175.0 x 166.4 um) | sign-off goals |
+| Size | about 50,000 cells | 47,228 at synthesis | sign-off size |
+| M7 tracks left to the top | >= 1/3 | 35.1%, no shape in the bands | own layout check |
+
+Verification: 12 bench runs pass in 7.6 s; coverage 100% of lines and 99.8% of
+branches; mutants 26 of 30 and 19 of 20 in control logic; gate-level
+simulation passes on the synthesised and the final netlist; equivalence of
+the final netlist passes.
+
+## Build and test
+
+The landing's checks, as CI runs them:
+
+    bash .ci/run
+
+Everything from a clean checkout to GDS, the whole sign-off and the own
+checks:
+
+    make signoff
+
+Single steps: `make model-test`, `make unit`, `make bench`, `make synth`,
+`make place`, `make final`, `make eco`, `make own-checks`, `make handoff`.
+The project needs the `signoff` command for sign-off. The tools that run each
+step, and their versions, are listed in `tools/README.rst`.
+
+## Documents
+
+- `doc/spec.rst`: the specification, with the floorplan and clocking.
+- `doc/interface.rst`: ports, registers and the outcome where requests meet.
+- `doc/integration.rst`: integration notes and hand-off views.
+- `doc/design_review.rst`: the review table.
+- `doc/verification.rst`, `doc/checks.rst`: the bench, the model and the own
+  checks.
