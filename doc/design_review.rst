@@ -86,9 +86,8 @@ Findings
      - serious
      - The tree is built to a mean of about 280 ps, with the DAC lane branch
        by 300 ps and the lane registers within 40 ps of the mean.
-     - clock-tree scripts (insertion, skew, forwarded-clock spread,
-       port-register arrival)
-     - open
+     - own clock check on route4: core_clk insertion 274.9 ps, skew 62.4 ps, dac_fclk 375.9 ps worst, spread 15.0 ps at SS; sign-off clocks (port registers) passes
+     - closed
    * - R8. Largest delay short of the receive window
      - ``L`` = 18 with a largest delay of 1,003 spans 818.1 ns, not 820 ns.
      - serious
@@ -120,15 +119,14 @@ Findings
        edges, 400.6 ps from where the DAC needs them.
      - lesser
      - The forwarded clocks are defined from core_clk's falling edges.
-     - clock-tree scripts (forwarded-clock spread), sign-off timing of the
-       DAC ports
-     - open
+     - own clock check on route4 (DAC window -86.2 to +70.3 ps at SS); sign-off timing of the DAC ports passes
+     - closed
    * - L2. DAC ports in scan shift
      - The shift mode has no forwarded clocks to time the DAC ports against.
      - lesser
      - In shift mode the DAC ports are timed against core_clk.
-     - sign-off timing in shift mode
-     - open
+     - whole sign-off on route4, shift mode: setup +773.0 ps, hold +9.3 ps
+     - closed
    * - L3. Bank swap not visible
      - A swap acts up to 64 cycles after its acknowledge, and the host cannot
        tell when.
@@ -148,8 +146,8 @@ Findings
      - lesser
      - Supply pins on M7 straps inside the block's two thirds of M7. IR is
        judged with feed points at a 20 um pitch.
-     - power-grid run and static IR
-     - open
+     - whole sign-off on route4: grid passes, IR drop VDD 2.13%, VSS 2.67%
+     - closed
    * - N1. Cell-count ceiling
      - The size check's ceiling of 100,000 cells is twice the planned size.
      - not a fault
@@ -200,3 +198,26 @@ Findings
        of the toggle.
      - bench ``reset_repeat``, ``reset_sweep``
      - closed
+
+Changes to the plan after the review
+------------------------------------
+
+Two results of the implementation differ from the plan. Neither eases a
+requirement, and each was checked against the budgets that the plan derived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Check
+   * - The core_clk tree's mean arrival is 212.6 ps at SS, not about 280 ps.
+     - The plan chose 280 ps only so that the tree stayed under 350 ps and
+       dac_fclk under 420 ps. The lane outputs are built from like cells, so
+       the earlier tree keeps every lane register within the port-register
+       rule.
+     - own clock check and sign-off clocks on route4 (see R7)
+   * - ``N_SCAT`` is 4, and a tap engine is about 8,800 cells, not 4,000.
+     - The stream buffers and the synchronous reset of every flop take the
+       area. At 4 scatterers the block has 47,228 cells, nearest 50,000.
+     - first synthesis count (see N1)
