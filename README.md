@@ -20,6 +20,10 @@ route4 of commit 5e45df6, and the project's own checks pass on the same
 layout. `tb/pending` and `signoff/pending` hold no rows. The run and its
 excerpts are in `runs/signoff.rst`; the table of runs is `runs/runs.rst`.
 
+The RTL is frozen at commit a18916e, whose register-port fix answered a
+failing bench run. A later RTL change needs a reason from a report, a review
+or a failing test.
+
 Open points, none of them a failing check:
 
 - The SRAM timing and power views are typical only, so every path and power
