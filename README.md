@@ -28,8 +28,9 @@ Open points, none of them a failing check:
 
 - The SRAM timing and power views are typical only, so every path and power
   figure that touches a macro is an estimate (10% derate on the macros).
-- Five mutants of 30 survive (26 are caught, 26 needed). They change no output
-  under legal stimulus; the reasons are in the verification document.
+- Four mutants of 30 survive (26 are caught, 26 needed), and one of 20 in
+  control logic. They change no output under legal stimulus; the reasons are
+  in the verification document.
 - The clock tree's mean is 210 to 213 ps at SS, not the 280 ps that the
   architecture planned. Every insertion limit is met with margin.
 - The ECO stage runs on the routed database and found nothing to repair.
