@@ -9,6 +9,7 @@ CONFIG = signoff/turaco_rte.toml
 
 include flow/flow.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 .PHONY: all test ci model-test vectors vectors-check unit bench coverage mutants function-checks gatesim \
 	signoff clean

@@ -45,6 +45,10 @@ Running the checks
    * - ``make own-checks``
      - the last five targets
      - ``make signoff``
+   * - ``make handoff``
+     - the hand-off views against the final layout's DEF, netlist, GDS,
+       SPEF and clock figures
+     - by hand, after ``make signoff``
 
 A clock check runs four times, at the SS and FF corners in the functional and
 the shift mode. It writes its figures to ``build/checks/STAGE/`` and the
@@ -211,6 +215,79 @@ modes. The bad inputs were copies of the databases of the flow runs between
      - Verification and sign-off
      - 4,884 samples of 64 outputs, 0 unknown
      - a copy of the RTL whose DAC divider has no reset: 14,652 unknown
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of Integration notes, section Views, into
+``build/handoff/`` and then checks them with ``scripts/check_views.py``. The
+check reads each view as text and compares it with files that the views are
+not made from: the port list of the final netlist, the die and pin places of
+the final DEF, the band settings of the flow, and the forwarded clocks'
+insertion that the clock check measured at SS and at FF with one corner
+loaded. It prints one line an item to ``build/handoff/views_check.txt`` and
+fails on a miss, a missing view or a figure that it cannot find. On route4
+all 32 items passed. The bad inputs were copies of the views in a scratch
+folder, edited or written on purpose. None of them is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 16 24
+
+   * - Item
+     - What it compares
+     - Last figure
+     - Seen to fail on
+   * - copies
+     - GDS, netlist and SPEF, byte for byte, with the final layout's
+     - equal
+     - a missing view: the check stops and fails
+   * - abstract size and pins
+     - ``SIZE`` against the DEF's die; each of the 183 ports of the netlist
+       has shapes only on its planned edge (south for the converter lanes,
+       north for the register port, west for the rest), covering the pin's
+       place in the DEF; no other pin but ``VDD`` and ``VSS``, each on M7
+     - 174.952 x 166.404 um; 183 of 183; 14 straps each
+     - ``dac0_i[3]`` moved 0.5 um into the die: 182 of 183; ``VSS``
+       renamed: an extra pin and no ``VSS``
+   * - M7 bands in the abstract
+     - M7 obstructions and pin shapes inside the bands, which the check
+       derives from ``M7_BAND_PITCH_UM``, ``M7_BAND_WIDTH_UM`` and the die
+       as the floorplan does
+     - 0 of 1,026 shapes
+     - an abstract written with the band obstructions kept: 390 of 965
+   * - model constraints
+     - the SDC of the timing views holds no ``set_driving_cell``
+     - none
+     - the functional SDC given in its place: 1 line
+   * - Liberty ports, clocks and supply
+     - each view has a pin for every port, ``clock : true`` and a minimum
+       period on core_clk, adc_fclk and reg_clk, ``VDD`` and ``VSS``, its
+       corner's voltage and ps
+     - 183 of 183, 3 clocks, each corner
+     - the SS view given as the FF view: 0.63 V
+   * - clock-to-output by corner
+     - the late core_clk to ``dac_fclk[n]`` arc at 20 fF and an ideal slew:
+       SS above TT above FF, and the SS and FF figures within 10% of the
+       clock check's insertion at the same corner. That insertion also holds
+       the SDC's driver on core_clk and its slew, which the view leaves out,
+       and lay 15 ps (FF) to 30 ps (SS) above the view's figure
+     - FF 191.2 against 206.4 ps (-7.4%)
+     - the SS view given as the FF view: +60.7%
+   * - minimum period by corner
+     - each clock's minimum period: SS above TT above FF
+     - core_clk 779.5, 555.0, 431.4 ps
+     - an FF view written with SS and FF loaded in one session: 779.5 ps at
+       FF
+   * - mode constraints
+     - the clocks of each mode's SDC, and no ``source`` line
+     - 6 and 3 clocks
+     - the shift SDC given as the functional one: 3 clocks; the flow's own
+       shift SDC, which sources the sign-off helper: a sourced file
+
+The FF view written with both corners loaded had the right clock-to-output
+arcs but the slow corner's minimum periods, so the check holds both figures
+by corner.
 
 Definitions
 -----------

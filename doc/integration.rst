@@ -9,96 +9,237 @@ synthesizer. This document gives what you need to place the block in the
 chip. The behaviour at its ports is given in Ports and registers, and its
 design in the Turaco-RTE specification.
 
-Every figure that the layout or the bench has not yet produced is marked "to
-be measured". Figures that rest on the macros' typical-only timing view are
-estimates.
+The figures come from the layout route4, which passed the whole sign-off
+(Sign-off of route4), and from the runs named with each figure. Figures that
+rest on the macros' typical-only timing view are estimates.
 
 Views
 -----
 
-The Makefile builds every view from a clean checkout of the block's
-repository.
+``make handoff`` builds every view from the final layout of the block's
+repository into ``build/handoff/``, and then checks them. A view is written
+again only when the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Corners or modes
+     - File
      - Notes
    * - GDS
      - \-
-     - full layout, macros merged
+     - ``turaco_rte.gds``
+     - the final layout. The kit has no layout for its SRAM macros, so each
+       of the 14 macros is an empty cell of its own name
+       (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeregfile_128x64``,
+       ``fakeregfile_64x64``), placed as in the layout. Your GDS merge must
+       supply them.
    * - LEF
      - \-
-     - outline, pins, obstructions by layer
+     - ``turaco_rte.lef``
+     - abstract: outline, signal pins on M4 and M5, supply pins on M7,
+       obstructions by layer. The M7 bands are left open.
    * - Liberty
-     - SS (0.63 V, 100 C), TT, FF
-     - timing model of the block's ports. Arcs through the macros rest on
-       their typical-only view and are estimates.
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - ``turaco_rte_SS.lib``, ``turaco_rte_TT.lib``, ``turaco_rte_FF.lib``
+     - timing model of the block's ports, with the clock tree's latency.
+       Arcs through the macros rest on their typical-only view and are
+       estimates.
    * - netlist
      - \-
-     - gate-level, scan chains stitched
+     - ``turaco_rte.v``
+     - gate-level netlist of the final layout, scan chains stitched
    * - SPEF
-     - SS, TT, FF
-     - parasitics extracted from the routed layout
+     - all corners
+     - ``turaco_rte.spef``
+     - parasitics extracted once from the routed layout with the kit's
+       extraction rules. The timer reads the same file at every corner.
    * - SDC
      - functional, scan shift
+     - ``turaco_rte_func.sdc``, ``turaco_rte_shift.sdc``
      - one file per mode, with the clocks, port budgets and crossing
-       bounds given below
+       bounds given below, written against the built clock tree
+   * - lane report
+     - SS, FF
+     - ``lane_skew.rst``
+     - per-lane skew of the ADC and DAC lanes, bit by bit
 
-Outline and pins
-----------------
+Each Liberty view is written with one corner loaded. With SS and FF loaded in
+one session, the fast view took the slow corner's minimum periods (779.5 ps in
+place of 431.4 ps on core_clk), and a fast view with slow delays would hide
+hold misses at the top. The views are written from the functional constraints
+without their input drivers, so that no arc holds the delay of a driver on a
+clock port. Your own drivers take their place. The arcs carry the block's own
+derates, 5% on cells and wires and 10% on the macros.
 
-The outline is near-square, with an aspect of at most 1.3, at a starting
-utilization of 52%. The first floorplan gave a core of about 165 x 150 um
-(estimate). The final size is to be measured and is given in the LEF.
+The functional SDC counts the register port's and the scan ports' delays from
+the clock pin of one register (``-reference_pin``), the one whose latency lies
+nearest the mean arrival of its clock at SS. The timing views hold the same
+budgets.
+
+The check that follows ``make handoff`` passed all 32 of its items on
+route4:
 
 .. list-table::
    :header-rows: 1
 
-   * - Side
-     - Ports
-   * - south
-     - ADC lane (``adc_fclk``, ``adc_i``, ``adc_q``) at the centre, and DAC
-       lanes 0, 1 and 2 (``dac0_i`` to ``dac2_q``, ``dac_fclk[2:0]``)
-   * - north
-     - register port (``reg_clk``, ``reg_req``, ``reg_we``, ``reg_addr``,
-       ``reg_wdata``, ``reg_ack``, ``reg_rdata``), at the centre of the edge
-   * - west
-     - ``core_clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - Item
+     - Figure on route4
+   * - GDS, netlist and SPEF
+     - equal to the final layout's files
+   * - LEF size against the layout's die
+     - 174.952 x 166.404 um, equal
+   * - LEF signal pins on their edge, at the layout's place
+     - 183 of 183
+   * - LEF supply pins
+     - 14 M7 straps each for VDD and VSS
+   * - M7 shapes of the LEF inside the bands
+     - 0 of 1,026
+   * - Liberty ports and clocks, each corner
+     - 183 of 183; ``core_clk``, ``adc_fclk`` and ``reg_clk`` are clocks
+   * - Liberty supply voltage, each corner
+     - 0.63, 0.70 and 0.77 V
+   * - core_clk to ``dac_fclk[0..2]`` at 20 fF and an ideal input slew
+     - SS 331.7 to 346.2 ps, TT 241.7 to 251.2 ps, FF 191.2 to 198.0 ps
+   * - the same against the timer at SS and FF, with the port driver
+     - 7.2 to 8.1% less (at most 10%)
+   * - minimum period of core_clk, adc_fclk, reg_clk
+     - SS 779.5, 678.8, 807.1 ps; TT 555.0, 470.3, 643.6 ps; FF 431.4,
+       348.1, 551.2 ps
+   * - clocks of each SDC
+     - six in the functional mode, three in shift, no sourced file
+
+Own checks, section Hand-off views, tells what each item compares and the
+bad inputs on which each was seen to fail.
+
+Outline and pins
+----------------
+
+The die is 174.952 x 166.404 um (aspect 1.05), with a 2 um margin around the
+core of 170.9 x 162.0 um. The core was sized for a starting utilization of
+52%, and the Turaco-RTE specification, section Floorplan, derives it.
+
+The pins are placed as below. Each is a 0.024 x 0.084 um shape on the die
+edge, and the positions are the pins' centres along their edge, in um from
+the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side, layer
+     - Ports in order
+     - Position
+     - Pitch
+   * - south, M5, west to east
+     - ``dac0_i[0..9]``, ``dac_fclk[0]``, ``dac0_q[0..9]``
+     - 31.500 to 50.700
+     - 0.96 um
+   * -
+     - ``dac1_i[0..9]``, ``dac_fclk[1]``, ``dac1_q[0..9]``
+     - 55.644 to 74.844
+     - 0.96 um
+   * -
+     - ``adc_i[0..7]``, ``adc_fclk``, ``adc_q[0..7]``
+     - 79.788 to 95.148 (``adc_fclk`` at 87.468, the die's centre)
+     - 0.96 um
+   * -
+     - ``dac2_i[0..9]``, ``dac_fclk[2]``, ``dac2_q[0..9]``
+     - 100.140 to 119.340
+     - 0.96 um
+   * - north, M5, west to east
+     - ``reg_req``, ``reg_we``, ``reg_addr[0..15]``, ``reg_wdata[0..31]``,
+       ``reg_clk``, ``reg_ack``, ``reg_rdata[0..31]``
+     - 85.404 to 123.036 (``reg_clk`` at 108.060)
+     - 0.43 to 0.48 um, on tracks
+   * - west, M4, south to north
+     - ``scan_out[7..0]``, ``rst_n``, ``core_clk``, ``scan_en``,
+       ``scan_in[0..7]``
+     - 73.500 to 92.940 (``core_clk`` at 83.196)
+     - about 1.08 um, on tracks
 
 On the south edge each lane's pins are contiguous, with its clock in the
-middle of its data pins. The order of the lanes is chosen to shorten the
-longest wire from a tap engine to an antenna combiner, and is given by the
-floorplan and the LEF. The lane flops and the forwarded-clock dividers sit
-within a few um of their pins, so you should keep the converter wiring short
-from the south edge and route each lane's data and clock alike.
+middle of its data pins, and 4.944 um separate the last pin of one lane from
+the first of the next. The ADC lane sits at the centre under the capture
+buffer, with DAC lanes 0 and 1 west of it and lane 2 east, so that no antenna
+combiner is more than two lanes from the centre. The lane flops and the
+forwarded-clock dividers sit within about 1 um of their pins, so you should
+keep the converter wiring short from the south edge and route each lane's data
+and clock alike.
 
 Routing layers
 --------------
 
-The block routes its signals on M1 to M7. On M7 it keeps one third of the
-tracks empty of signal and supply, in vertical bands across the block, for
-your synthesizer and converter-control routes. You may route there, and
-on M8 and above, over the whole block. The band positions follow from the
-floorplan and are given in the LEF (to be measured).
+The block routes its signals on M2 to M7 and has no shape above M7. On M7 it
+keeps one third of the tracks empty of signal and supply, in eight vertical
+bands 7.68 um wide (120 tracks) at a pitch of 23.04 um, counted from the east
+edge. Each band runs the full height of the die. Their x positions, in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - x
+     - 5.992 to 13.672
+     - 29.032 to 36.712
+     - 52.072 to 59.752
+     - 75.112 to 82.792
+     - 98.152 to 105.832
+     - 121.192 to 128.872
+     - 144.232 to 151.912
+     - 167.272 to 174.952
+
+The bands hold 960 of the 2,734 M7 tracks (35.1%), and no M7 shape of the
+final layout lies in them (Own checks, section Checks and results). You may
+route in the bands for your synthesizer and converter-control routes, and
+on M8 and above over the whole block. The LEF has no M7 obstruction in the
+bands. Outside them its M7 obstructions cover the block's own wires and
+supply straps.
 
 Power
 -----
 
-The block's grid has M1 and M2 rails and M5 and M6 straps, with M5 over every
-macro. Its supply pins are M7 straps inside the block's own two thirds of M7.
-You must land your M8 supply straps on them at a pitch of 20 um, because the
-block's IR drop is computed with feed points where M8 straps at that pitch
-cross its M7 straps.
+The block's grid has M1 and M2 rails and M5 and M6 straps at a 2.7 um pitch,
+with M5 over every macro. Its supply pins, ``VDD`` and ``VSS``, are 14 M7
+straps each, 0.544 um wide, from y = 2.151 to 164.169 um. In each of the
+seven gaps between bands they run VSS, VDD, VSS, VDD from west to east,
+starting 3 um east of the band. Their centres, in um:
 
-The requirements allow a static IR drop of 3% per rail. The drops of the
-block and of the top grid add, so that limit is shared between the levels.
-The block is signed off against its share as the specification's limits
-give it, counted from its M7 supply pins. You must budget the top grid's own drop, from the bumps to
-those pins, so that the sum stays within the chip's limit. The block's
-measured drop is to be measured, and so is its power at TT from the workload
-run's activity. The IR analysis uses the requirements' SRAM power estimates.
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Strap centres (x)
+   * - ``VSS``
+     - 16.672, 23.672, 39.712, 46.712, 62.752, 69.752, 85.792, 92.792,
+       108.832, 115.832, 131.872, 138.872, 154.912, 161.912
+   * - ``VDD``
+     - 20.216, 27.216, 43.256, 50.256, 66.296, 73.296, 89.336, 96.336,
+       112.376, 119.376, 135.416, 142.416, 158.456, 165.456
+
+You must land your M8 supply straps on these pins at a pitch of 20 um. The
+block's IR drop was computed with feed points where such straps cross its M7
+straps: one every 20 um along each strap, at y = 10, 30, ... 150 um, which is
+112 points a net.
+
+The requirements allow a static IR drop of 3% per rail. Sign-off of route4
+read a drop of 2.13% (14.9 mV) on VDD and 2.67% (18.7 mV) on VSS, counted
+from those feed points, both worst at the oscillator file. The drops of the
+block and of the top grid add. If the chip's limit of 3% per rail counts from
+the bumps to the cells, your grid may drop at most 0.87% (6.1 mV) on VDD and
+0.33% (2.3 mV) on VSS from the bumps to the block's feed points, and you must
+budget it so. Fewer feed points, or others, can raise the block's own drop.
+The block draws 98.0 mW at TT with the workload run's activity, of which the
+SRAMs take 79.6 mW (estimates), the clock 4.4 mW and leakage 1.8 mW. The IR
+analysis uses the requirements' SRAM power estimates.
 
 Clocks
 ------
@@ -131,9 +272,16 @@ frequency offset shows as ``eb_overflow`` or ``eb_underflow``.
 
 In scan shift core_clk, ``adc_fclk`` and ``reg_clk`` run at 100 MHz.
 
-Inside the block, core_clk reaches every sink within 350 ps of its pin, with
-a skew of at most 80 ps at SS. The measured insertion and skew are to be
-measured.
+Inside the block, core_clk reaches its latest sink 274.9 ps after its pin at
+SS (164.6 ps at FF), with a skew of 62.4 ps (40.6 ps), against the limits of
+350 ps and 80 ps. These are the clock check's figures on route4 (Own checks,
+section Checks and results). Sign-off read a mean core_clk arrival of 212.6,
+157.4 and 127.0 ps at SS, TT and FF. The Liberty views carry the tree's
+latency, so you balance your tree against the view of the corner that you
+time.
+
+On route4 the worst setup slack over both modes was +26.9 ps at SS, and the
+worst hold slack +9.3 ps at FF (Sign-off of route4, section Figures).
 
 Forwarded clocks
 ----------------
@@ -142,8 +290,10 @@ The block drives ``dac_fclk[2:0]``, one per DAC lane, at 624 MHz. Each is
 core_clk divided by two in a flop on core_clk's falling edge, so its edges
 lie midway between the lane's data changes. The delay from the core_clk pin
 to each ``dac_fclk`` pin is at most 420 ps, and the three clocks lie within
-100 ps of each other. The DAC samples on both edges. While the core is in
-reset each forwarded clock is held at 0.
+100 ps of each other. On route4 the worst lane's delay is 375.9 ps at SS and
+213.4 ps at FF, and the three clocks lie within 15.0 ps at SS and 7.1 ps at
+FF (per-lane skew report). The DAC samples on both edges. While the core is
+in reset each forwarded clock is held at 0.
 
 In scan shift the forwarded clocks are not timed, and the DAC data ports are
 timed against core_clk.
@@ -172,7 +322,7 @@ them at the block's pins.
    * - ``reg_ack``, ``reg_rdata``
      - output delay 4.0 ns before ``reg_clk``
    * - ``scan_in``, ``scan_out``
-     - 40% of the chain's clock period
+     - in shift, 40% of the chain's clock period
    * - every input
      - driven by ``BUFx4_ASAP7_75t_R``
    * - every output
@@ -199,7 +349,8 @@ Scan
 ----
 
 Every flop is on one of 8 scan chains, shifted at 100 MHz with ``scan_en``
-at 1.
+at 1. The lengths below are those of route4's placed layout (Own checks,
+section Checks and results), 9,559 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -209,60 +360,75 @@ at 1.
      - Length
    * - ``scan_in[0..5]``, ``scan_out[0..5]``
      - core_clk
-     - to be measured
+     - 1,531, 1,527, 1,527, 1,528, 1,527 and 1,530 flops
    * - ``scan_in[6]``, ``scan_out[6]``
      - adc_fclk
-     - to be measured
+     - 295 flops
    * - ``scan_in[7]``, ``scan_out[7]``
      - reg_clk
-     - to be measured
+     - 94 flops
 
 No chain crosses a clock domain. Falling-edge flops lead their chain, and no
 chain ends on the first stage of a synchroniser. While ``scan_en`` is 1 the
 macros' enables are held inactive, so shifting leaves their contents alone.
 You must hold ``scan_en`` at 0 in functional operation. The chains are
 stitched by location after the first placement, so their order is given by
-the netlist.
+the netlist. A shift of all 8 chains through the final netlist (3,126 cycles)
+gave no wrong bit.
 
 Hand-off
 --------
 
-Besides the views above, the hand-off holds the following figures. Each is
-to be measured.
+Besides the views above, the hand-off holds the following figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Target
-     - Measured
-   * - ADC lane skew, data delay minus clock delay per bit, SS and FF
+     - Measured on route4
+     - Run
+   * - ADC lane skew, data delay minus clock delay per bit
      - within 100 ps
-     - to be measured
-   * - DAC lane switching, per bit against the midpoint, SS and FF
+     - -43.7 to -15.1 ps at SS, -24.5 to -12.5 ps at FF
+     - per-lane skew report
+   * - DAC lane switching, per bit against the midpoint
      - within 150 ps
-     - to be measured
+     - -86.2 to +70.3 ps at SS, -43.9 to +29.6 ps at FF
+     - per-lane skew report
    * - forwarded clocks, spread
      - at most 100 ps
-     - to be measured
+     - 15.0 ps at SS, 7.1 ps at FF
+     - per-lane skew report
    * - ``dac_fclk`` insertion
      - at most 420 ps
-     - to be measured
+     - 375.9 ps at SS, 213.4 ps at FF (worst lane)
+     - per-lane skew report
    * - core_clk insertion and skew
      - at most 350 ps and 80 ps
-     - to be measured
+     - 274.9 and 62.4 ps at SS, 164.6 and 40.6 ps at FF
+     - clock check on the final layout
    * - latency, ADC pin to DAC pin at zero delay
      - at most 20 cycles (16.0 ns)
-     - to be measured
+     - 19 cycles (15.2 ns at 801.282 ps)
+     - bench, ``workload`` run
    * - throughput, samples per cycle per antenna
      - 100%
-     - to be measured
+     - 100%
+     - bench, ``workload`` run
    * - static IR drop per rail
-     - within the block's share of 3%
-     - to be measured
+     - 3%, shared with the top
+     - 2.13% on VDD, 2.67% on VSS
+     - sign-off
    * - SLVT share of cells
      - at most 28%
-     - to be measured
+     - 0% (0 of 53,891)
+     - final layout check
 
-The skew figures come from a per-lane report at SS and at FF. The latency is
-the largest that the bench sees over the clock phases it tries.
+The per-lane skew report is the clock check's report from the final layout,
+in the functional mode at SS and FF (``make clock-check-final``), and its
+summary table is in Per-lane skew of route4. The clock check and the final
+layout check are described in Own checks. The latency is the largest that
+the bench sees over the 12 adc_fclk phases that it tries, and the bench
+measures the throughput in the same run (Verification, section Testbench
+runs). The IR drop and power are from Sign-off of route4, section Figures.

@@ -76,7 +76,7 @@ Area is the design area (cells and macros) and its share of the core.
      - 0
      - 0 (drc PASS)
      - 15,930 um2, 58%
-     - ``power_grid.rst``, ``signoff.rst``
+     - ``power_grid.rst``, ``signoff.rst``, ``lane_skew.rst``
    * - eco1
      - ECO on route4, no change
      - +21.0 ps (flow, extracted)
