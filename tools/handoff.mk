@@ -1,0 +1,89 @@
+# Tool commands for the hand-off views
+
+HANDOFF = $(BUILD)/handoff
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+FINAL_GDS ?= $(RESULTS)/6_final.gds
+MODE_SDC_func = flow/turaco_rte.sdc
+MODE_SDC_shift = flow/turaco_rte_shift.sdc
+# The timing views' constraints: the functional SDC without its port drivers.
+MODEL_SDC = $(HANDOFF)/work/turaco_rte_model.sdc
+
+HANDOFF_VIEWS = $(HANDOFF)/turaco_rte.gds $(HANDOFF)/turaco_rte.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/turaco_rte_$(corner).lib) \
+	$(HANDOFF)/turaco_rte.v $(HANDOFF)/turaco_rte.spef \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/turaco_rte_$(mode).sdc) $(HANDOFF)/lane_skew.rst
+
+.PHONY: handoff
+
+# stamps: rewritten only when the inputs' content changes
+# $(call handoff_stamp,FILES)
+handoff_stamp = sha256sum $(1) > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(STAMPS)/handoff_layout.sha: $(BUILD)/final.done FORCE
+	@mkdir -p $(@D)
+	@$(call handoff_stamp,$(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_SPEF) $(FINAL_NETLIST))
+$(STAMPS)/handoff_lef.sha: $(STAMPS)/handoff_layout.sha FORCE
+	@$(call handoff_stamp,$< flow/write_abstract.tcl)
+$(STAMPS)/handoff_timing.sha: $(STAMPS)/handoff_layout.sha FORCE
+	@$(call handoff_stamp,$< flow/read_corner.tcl flow/write_timing_view.tcl $(MODE_SDC_func))
+$(STAMPS)/handoff_sdc.sha: $(STAMPS)/handoff_layout.sha FORCE
+	@$(call handoff_stamp,$< flow/read_corner.tcl flow/write_mode_sdc.tcl $(MODE_SDC_func) $(MODE_SDC_shift))
+$(STAMPS)/handoff_lanes.sha: $(STAMPS)/handoff_layout.sha FORCE
+	@$(call handoff_stamp,$< scripts/clock_check.tcl scripts/lane_report.py $(MODE_SDC_func) $(MODE_SDC_shift))
+
+# views from the final layout, then their check
+handoff: $(HANDOFF_VIEWS)
+	@echo "handoff: checking the views, report in $(HANDOFF)/views_check.txt"
+	@$(PYTHON) scripts/check_views.py --dir $(HANDOFF) --def $(FINAL_DEF) --config flow/config.mk \
+		--gds $(FINAL_GDS) --spef $(FINAL_SPEF) --netlist $(FINAL_NETLIST) \
+		--model-sdc $(MODEL_SDC) --functional-sdc $(MODE_SDC_func) \
+		--lane-figures $(CHECKS)/final/clock_SS_func.txt $(CHECKS)/final/clock_FF_func.txt \
+		> $(HANDOFF)/views_check.txt 2>&1; status=$$?; grep -E "FAIL|cannot run|^views:" $(HANDOFF)/views_check.txt; \
+		[ $$status -eq 0 ]
+
+# copies of the layout's own files
+$(HANDOFF)/turaco_rte.gds: $(STAMPS)/handoff_layout.sha
+	@mkdir -p $(@D)
+	cp $(FINAL_GDS) $@
+$(HANDOFF)/turaco_rte.v: $(STAMPS)/handoff_layout.sha
+	@mkdir -p $(@D)
+	cp $(FINAL_NETLIST) $@
+$(HANDOFF)/turaco_rte.spef: $(STAMPS)/handoff_layout.sha
+	@mkdir -p $(@D)
+	cp $(FINAL_SPEF) $@
+
+# abstract
+$(HANDOFF)/turaco_rte.lef: $(STAMPS)/handoff_lef.sha
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@echo "handoff: abstract from $(FINAL_ODB)"
+	@rm -f $@
+	@ODB=$(FINAL_ODB) LEF=$(abspath $@) \
+		$(CHECK_PNR) flow/write_abstract.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 || (tail -5 $(HANDOFF_LOGS)/lef.log; exit 1)
+
+# timing views, each corner in a session of its own
+$(MODEL_SDC): $(STAMPS)/handoff_timing.sha
+	@mkdir -p $(@D)
+	grep -v "^ *set_driving_cell" $(MODE_SDC_func) > $@
+$(HANDOFF)/turaco_rte_%.lib: $(STAMPS)/handoff_timing.sha $(MODEL_SDC)
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@echo "handoff: timing view at $*"
+	@rm -f $@
+	@PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=$(MODEL_SDC) CORNER=$* LIB=$(abspath $@) \
+		$(CHECK_PNR) flow/write_timing_view.tcl > $(HANDOFF_LOGS)/lib_$*.log 2>&1 || (tail -5 $(HANDOFF_LOGS)/lib_$*.log; exit 1)
+
+# constraints of each mode, written at SS against the built tree
+$(HANDOFF)/turaco_rte_%.sdc: $(STAMPS)/handoff_sdc.sha
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@echo "handoff: $* constraints"
+	@rm -f $@
+	@PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=$(MODE_SDC_$*) CORNER=SS OUT=$(abspath $@) \
+		$(CHECK_PNR) flow/write_mode_sdc.tcl > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || (tail -5 $(HANDOFF_LOGS)/sdc_$*.log; exit 1)
+
+# per-lane skew report at SS and FF
+$(HANDOFF)/lane_skew.rst: $(STAMPS)/handoff_lanes.sha
+	@mkdir -p $(@D)
+	@rm -f $(CHECKS)/final/lane_skew.rst
+	$(MAKE) --no-print-directory clock-check-final
+	cp $(CHECKS)/final/lane_skew.rst $@
