@@ -23,9 +23,6 @@ Shared wrappers
      - ``clk``, ``rst_n_in``, ``rst``
      - ``rst`` is 1 from two edges after ``rst_n_in`` falls to two edges
        after it rises
-   * - ``clock_gate``
-     - ``clk``, ``enable``, ``test_enable``, ``gclk``
-     - wraps the kit's integrated clock gate (ICGx1); ``test_enable`` is ``scan_en``
    * - ``ram_1r1w_128x64``
      - ``clk``, ``scan_en``, ``ren``, ``raddr[6:0]``, ``rdata[63:0]``,
        ``wen``, ``waddr[6:0]``, ``wdata[63:0]``
@@ -41,7 +38,9 @@ Shared wrappers
      - as above with 32-bit data
      - wraps ``fakeram7_256x32``
 
-Every RAM wrapper forces its enables to 0 while ``scan_en`` is 1. The
+Every RAM wrapper forces its enables to 0 while ``scan_en`` is 1. Clock gates
+are inferred by synthesis on register groups of 16 bits or more, each with its
+test enable on ``scan_en``; the RTL instantiates none. The
 simulation models of the four macros are in ``tb/macros/``. A read of a row
 that is written in the same cycle returns the old word.
 
