@@ -32,9 +32,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # clock gates
-# The RTL's clock_gate wrapper keeps its ICG; inferred gates use ICGx1, whose test
-# enable the scan step connects to scan_en. At 8 bits a gate a first build had 918
-# gates for 7,000 bits; 16 bits halves the gated branches that the tree must balance.
+# Inferred gates use ICGx1, whose test enable the scan step connects to scan_en.
+# At 8 bits a gate a first build had 918 gates for 7,000 bits; 16 bits halves the
+# gated branches that the tree must balance.
 set_clock_gating -auto -cells ICGx1_ASAP7_75t_R -min_bits 16
 set_thread_count $::env(NUM_CORES)
 
