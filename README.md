@@ -22,7 +22,8 @@ excerpts are in `runs/signoff.rst`; the table of runs is `runs/runs.rst`.
 
 The RTL is frozen at commit a18916e, whose register-port fix answered a
 failing bench run. A later RTL change needs a reason from a report, a review
-or a failing test.
+or a failing test. The one since, commit 4a9fbbc, removed an unused clock-gate
+wrapper; the synthesised netlist stayed byte-identical.
 
 Open points, none of them a failing check:
 
