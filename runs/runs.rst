@@ -86,6 +86,16 @@ Area is the design area (cells and macros) and its share of the core.
      - 0
      - as route4
      - ``eco.rst``
+   * - rebuild1
+     - ``make signoff`` from a clean clone of commit 758efae: GDS, ECO,
+       whole sign-off PASS (29 passed, record included), own checks PASS
+     - +26.9 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0 (drc PASS)
+     - 15,930 um2, 58%
+     - ``rebuild.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its

@@ -14,11 +14,13 @@ four scatterers (`N_SCAT` = 4), closed at 1,248 MHz.
 
 ## Status
 
-The whole sign-off passes: `SIGNOFF PASS turaco_rte: 28 passed` (frozen,
-antenna, rebuilt, levels, faults and record not applicable), on the layout
-route4 of commit 5e45df6, and the project's own checks pass on the same
-layout. `tb/pending` and `signoff/pending` hold no rows. The run and its
-excerpts are in `runs/signoff.rst`; the table of runs is `runs/runs.rst`.
+The whole sign-off passes. `make signoff` from a clean clone of commit
+758efae rebuilt the layout to GDS with its ECO stage and gave
+`SIGNOFF PASS turaco_rte: 29 passed` (frozen, antenna, rebuilt, levels and
+faults not applicable), and the project's own checks passed on the same
+layout (run rebuild1, `runs/rebuild.rst`). Its figures equal those of the
+layout route4 (`runs/signoff.rst`); the table of runs is `runs/runs.rst`.
+`tb/pending` holds no rows and there is no `signoff/pending`.
 
 The RTL is frozen at commit a18916e, whose register-port fix answered a
 failing bench run. A later RTL change needs a reason from a report, a review
@@ -38,13 +40,14 @@ Open points, none of them a failing check:
 
 ## Targets and results
 
-Figures from the whole sign-off run on route4 (commit 5e45df6) and from the
-project's own checks on the same layout (`make own-checks`), unless named.
+Figures from the whole sign-off run rebuild1 (commit 758efae, the same
+layout as route4) and from the project's own checks on that layout
+(`make own-checks`), unless named.
 
 | Target (requirements, Targets) | Limit | Result | Source |
 |---|---|---|---|
 | Setup, every clock, func and shift, SS | >= 0 | +26.9 ps (func), +773.0 ps (shift), TNS 0 | sign-off slack |
-| Hold, every clock, both modes, SS and FF | >= 0 | +9.3 ps (FF), +30.3 ps (SS) | sign-off slack |
+| Hold, every clock, both modes, SS and FF | >= 0 | +9.3 ps (FF, at an SRAM input: estimate), +30.3 ps (SS) | sign-off slack |
 | core_clk skew | <= 80 ps | 62.4 ps SS, 40.6 ps FF | own clock check |
 | core_clk insertion | <= 350 ps | 274.9 ps SS, 164.6 ps FF | own clock check |
 | dac_fclk insertion | <= 420 ps | 360.9 to 375.9 ps SS | own clock check |
@@ -54,7 +57,7 @@ project's own checks on the same layout (`make own-checks`), unless named.
 | ADC pin to DAC pin at zero delay | <= 20 cycles | 19 cycles (15.2 ns) over 12 adc_fclk phases | bench `workload` |
 | Throughput | 100% | 100% | bench `workload` |
 | SLVT share | <= 28% | 0% (0 of 53,891 cells) | own layout check |
-| Static IR drop per rail | <= 3% | VDD 2.13%, VSS 2.67% | sign-off ir |
+| Static IR drop per rail | <= 3% | VDD 2.13%, VSS 2.67% (SRAM power from the requirements' estimates) | sign-off ir |
 | Outline aspect | <= 1.3 | 1.051 (die 175.0 x 166.4 um) | sign-off goals |
 | Size | about 50,000 cells | 47,228 at synthesis | sign-off size |
 | M7 tracks left to the top | >= 1/3 | 35.1%, no shape in the bands | own layout check |
