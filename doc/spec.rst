@@ -518,6 +518,16 @@ Overflow and underflow set their flag and return the read side to idle. A
 stall sets its flag; the read side returns to idle and waits for the pointer
 to advance four entries, once. It does not restart in a loop.
 
+From the ADC pins to the read register a sample takes 5 cycles plus the time
+from the pair's write edge to the first core_clk edge that samples the new
+pointer, which is up to 1 cycle. The unit testbench measured 5.03 to 6.00
+cycles over 17 clock phases. The start waits one cycle after the fourth
+pointer move, so that a pointer bit resolved a cycle late in the synchroniser
+never meets a read of its entry. In the layout the write pointer's
+clock-to-output and wire delay add to that time, so at the worst phase the
+stage can take a few tens of ps over 6 cycles. The spare cycle of the latency
+budget covers it: the testbench measured ``L`` = 19 at every phase it tried.
+
 DAC lanes
 ---------
 
