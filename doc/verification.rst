@@ -119,7 +119,10 @@ or name the cases), and ``--n-scat`` builds them for another size. The
 output is the same on every run. ``python3 -m pytest model`` checks the
 model against worked figures of the specification and checks that the
 committed vectors are current. pytest is the only package it needs beyond
-the standard library.
+the standard library. ``make vectors-check``, which CI runs, regenerates
+every case and fails when the result differs from the committed vectors. It
+failed as it should on a commit that lengthened one case by a frame without
+regenerating its vectors.
 
 Case files
 ~~~~~~~~~~
