@@ -50,7 +50,8 @@ Converter side
 ``adc_lane``: ``clk`` (adc_fclk), ``rst`` (adc domain), ``adc_i[7:0]``,
 ``adc_q[7:0]`` in; ``pair[31:0]``, ``pair_valid`` out. The first sample of a
 pair is captured on the rising edge, the second on the falling edge, and the
-pair is presented with ``pair_valid`` after the next rising edge.
+pair comes straight from the capture flops with ``pair_valid``, to be
+written into the elastic buffer on the next rising edge.
 
 ``elastic_buffer``: ``wclk``, ``wrst``, ``pair[31:0]``, ``pair_valid``;
 ``rclk`` (core_clk), ``rrst``, ``recentre``; out ``sample[15:0]`` (one each
