@@ -5,6 +5,17 @@ Runs ``cts1`` and ``route1`` decided the clock structure. Figures are from
 ``flow/report_clocks.tcl`` at SS (and FF where named), on placement
 parasitics after the repair that follows the tree.
 
+``flow/report_clocks.tcl`` is the flow's monitor of the tree. It reads the
+mid-point of the early and late arrival at each pin, without OCV derates, and
+judges no limit. Its figures show how the tree changed from run to run. They
+are not the targets' figures. Each target has one definition and one script,
+the clock check (``scripts/clock_check.tcl``, Own checks, section Clock
+check), which reads late and early arrivals with the 5% OCV derates at one
+corner a session. Its figures for the final layout are in ``lane_skew.rst``
+and in the README. For the same layout the two differ by the derate and the
+early-to-late spread, for example dac_fclk insertion 324.0 to 349.1 ps
+(monitor, mid-point) against 360.9 to 375.9 ps (clock check, late).
+
 First tree (cts1)
 -----------------
 
@@ -86,7 +97,7 @@ Fixes (route1)
      - 2,302
      - 2,174
 
-On the final layout of route4, with extracted wires, the same script reads:
+On the final layout of route4, with extracted wires, the monitor reads (mid-point arrivals, no derate; not the targets' figures):
 
 .. list-table::
    :header-rows: 1

@@ -149,9 +149,11 @@ select (fanout 12 and 13) and a chain of full adders. The worst hold path ends a
 input, behind a clock gate, with one hold buffer. Paths that touch the SRAMs
 rest on typical-only views with a 10% derate, so their figures are estimates.
 
-Not checked by sign-off and read by the flow's own script
-(``flow/report_clocks.tcl``, see ``clock_tree.rst``): dac_fclk insertion
-324.0 to 349.1 ps at SS (limit 420 ps), forwarded clock spread 25.1 ps (limit
-100 ps), ADC data minus clock delay -46.1 to -32.2 ps at SS and -25.3 to
--20.5 ps at FF (limit 100 ps). Bench, coverage, mutants and gatesim belong to
+Sign-off does not measure dac_fclk insertion, the forwarded clocks' spread or
+the ADC lane's data minus clock delay. The clock check
+(``scripts/clock_check.tcl``) measures them, and ``lane_skew.rst`` gives its
+figures for this layout: dac_fclk insertion up to 375.9 ps at SS (limit
+420 ps), forwarded clock spread 15.0 ps (limit 100 ps), ADC data minus clock
+delay -43.7 to -15.1 ps at SS and -24.5 to -12.5 ps at FF (limit 100 ps).
+Bench, coverage, mutants and gatesim belong to
 the verification work; they are reported here as sign-off read them.

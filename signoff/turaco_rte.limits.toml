@@ -119,3 +119,11 @@ max = 20
 figure = "die_aspect"
 value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
 max = 1.3
+
+# Outline at the starting utilization of 52%, fixed at RTL freeze: cells at synthesis
+# (6,818 um2) and the 14 macros (7,467 um2) fill 52% of a 27,471 um2 core; a core
+# between 51% and 53% full, with its 2 um margin ring, gives this die area.
+[[goal]]
+figure = "die_area_um2"
+min = 28350
+max = 29450
