@@ -47,7 +47,7 @@ Running the checks
      - ``make signoff``
    * - ``make handoff``
      - the hand-off views against the final layout's DEF, netlist, GDS,
-       SPEF and clock figures
+       SPEF, clock figures and port timing at SS, TT and FF
      - by hand, after ``make signoff``
 
 A clock check runs four times, at the SS and FF corners in the functional and
@@ -220,15 +220,23 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of Integration notes, section Views, into
-``build/handoff/`` and then checks them with ``scripts/check_views.py``. The
-check reads each view as text and compares it with files that the views are
-not made from: the port list of the final netlist, the die and pin places of
-the final DEF, the band settings of the flow, and the forwarded clocks'
-insertion that the clock check measured at SS and at FF with one corner
-loaded. It prints one line an item to ``build/handoff/views_check.txt`` and
-fails on a miss, a missing view or a figure that it cannot find. On route4
-all 32 items passed. The bad inputs were copies of the views in a scratch
-folder, edited or written on purpose. None of them is kept.
+``build/handoff/``. It then times the final layout's converter-lane ports at
+SS, TT and FF with ``flow/report_port_timing.tcl``, one corner a session, into
+``build/handoff/work/port_timing_CORNER.txt``, and checks the views with
+``scripts/check_views.py``. The check reads each view as text and compares it
+with files that the views are not made from: the ports and directions of the
+final netlist, the die and pin places of the final DEF, the band settings of
+the flow, the forwarded clocks' insertion that the clock check measured, and
+the final layout's own port timing at each corner. It prints one line an item
+to ``build/handoff/views_check.txt``, and one ``arc:`` line for each arc that
+it compares. It fails on a miss, a missing view, a figure that it cannot find
+and a line that it cannot parse. It reads only the files that it names, so
+other files in ``build/handoff/`` do not change its outcome.
+
+The figures below come from ``make handoff`` on the final layout of closure1
+(the layout of route4). All 54 items passed. The bad inputs were copies of
+these views and figures in a scratch folder, edited on purpose. None of them
+is kept.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +258,10 @@ folder, edited or written on purpose. None of them is kept.
      - 174.952 x 166.404 um; 183 of 183; 14 straps each
      - ``dac0_i[3]`` moved 0.5 um into the die: 182 of 183; ``VSS``
        renamed: an extra pin and no ``VSS``
+   * - abstract directions
+     - each port's ``DIRECTION`` against its direction in the netlist
+     - 183 of 183
+     - ``adc_i[0]`` made an output: 182 of 183
    * - M7 bands in the abstract
      - M7 obstructions and pin shapes inside the bands, which the check
        derives from ``M7_BAND_PITCH_UM``, ``M7_BAND_WIDTH_UM`` and the die
@@ -260,19 +272,44 @@ folder, edited or written on purpose. None of them is kept.
      - the SDC of the timing views holds no ``set_driving_cell``
      - none
      - the functional SDC given in its place: 1 line
-   * - Liberty ports, clocks and supply
-     - each view has a pin for every port, ``clock : true`` and a minimum
-       period on core_clk, adc_fclk and reg_clk, ``VDD`` and ``VSS``, its
-       corner's voltage and ps
-     - 183 of 183, 3 clocks, each corner
-     - the SS view given as the FF view: 0.63 V
+   * - Liberty ports, directions, clocks and supply
+     - each view has a pin for every port and no other pin, each with the
+       netlist's direction (a bus bit without its own takes the bus's);
+       ``clock : true`` and a minimum period on core_clk, adc_fclk and
+       reg_clk; ``VDD`` and ``VSS``, its corner's voltage and ps
+     - 183 of 183, none extra, 183 directions, 3 clocks, each corner
+     - the SS view given as the FF view: 0.63 V; ``dac0_i[3]`` made an input
+       in the TT view: 182 of 183; ``scan_en`` renamed in the FF view: one
+       missing, one extra
+   * - ADC setup and hold
+     - for each of the 16 ADC bits, the setup and hold arcs against
+       adc_fclk, on its rising and falling edge, for rising and falling
+       data: 64 setup and 64 hold values a corner, read at the constraints'
+       slews, against the final layout's own requirement at the pin
+     - 64 of 64 each, every corner, within 0.01 ps
+     - the SS view with the rising-edge setup of ``adc_i[0]`` for rising
+       data 20 ps higher: 63 of 64, +20.0 ps
+   * - DAC clock-to-output
+     - the late and the early core_clk arcs of the 60 DAC bits and the
+       three ``dac_fclk`` ports, rising and falling, at the SDC's 20 fF and
+       the ideal clock slew, against the final layout's own clock-to-output
+     - 120 of 120 and 6 of 6, late and early, every corner, within 0.8 ps
+       after the derate (below)
+     - the SS view with the ``dac_fclk[0]`` tables already derated by 5%:
+       4 of 6 late and early, +17.2 ps
+   * - port timing figures
+     - each converter-lane port has all its figures, and each arc of the
+       view has a figure
+     - 64 setup, 64 hold, 126 late and 126 early figures a corner
+     - one figure line removed: 2 unmatched; a line cut short, or the TT
+       figures given as SS: the check stops and fails
    * - clock-to-output by corner
      - the late core_clk to ``dac_fclk[n]`` arc at 20 fF and an ideal slew:
        SS above TT above FF, and the SS and FF figures within 10% of the
        clock check's insertion at the same corner. That insertion also holds
        the SDC's driver on core_clk and its slew, which the view leaves out,
-       and lay 15 ps (FF) to 30 ps (SS) above the view's figure
-     - FF 191.2 against 206.4 ps (-7.4%)
+       and the derates, which the view's output arcs leave out (see below)
+     - FF 191.2 against 206.4 ps (−7.4%)
      - the SS view given as the FF view: +60.7%
    * - minimum period by corner
      - each clock's minimum period: SS above TT above FF
@@ -288,6 +325,102 @@ folder, edited or written on purpose. None of them is kept.
 The FF view written with both corners loaded had the right clock-to-output
 arcs but the slow corner's minimum periods, so the check holds both figures
 by corner.
+
+The layout's port timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing script reads the final database, the corner's libraries, the final
+SPEF and the SDC that the views were written from, with propagated clocks and
+the SDC's derates. It writes the slews at the ports, the loads on the outputs
+and, for each port, the figures that the view's arcs stand for.
+
+- A setup value is the data delay from the pin to the capture flop, less the
+  clock delay from the adc_fclk pin, plus the flop's setup time. A hold value
+  is the clock delay less the data delay, plus the flop's hold time. Clock
+  uncertainty and the port budgets stay out. Of the flops on one edge, the
+  largest value counts.
+- A late clock-to-output figure is the latest arrival at the port after the
+  launching core_clk edge, through the clock tree, at the SDC's load; an early
+  one is the earliest. For ``dac_fclk[n]`` it is the insertion of the
+  forwarded clock on its port, at its rising and its falling edge, both
+  launched on core_clk's falling edge.
+
+This is how the view's writer defines its arcs. On ``adc_i[0]`` at SS,
+``report_checks`` gave a data delay of 26.63 ps, a clock delay of 46.35 ps and
+a setup time of 32.54 ps, which is 12.82 ps, the view's value. Its hold and
+falling-edge values matched the same way to 0.01 ps.
+
+Tolerance
+~~~~~~~~~
+
+An arc passes within 3 ps or 3% of the layout's figure, the larger. The check
+reads the view's tables at the SDC's slews (0 ps at every port, as the SDC
+gives no driver) and loads (20 fF). The setup and hold values then fall on a
+table point and matched to 0.01 ps. The clock-to-output values are
+interpolated between the load points 5.76 and 23.04 fF. With the derates set
+to 1 in a scratch copy of the timing script, every output arc matched within
+0.9 ps at all three corners, so the interpolation costs at most 0.9 ps there.
+The 3 ps leave room for coarser load steps on other pins and near-zero
+constraints, the 3% for long arcs. A 5% derate on a 190 ps arc (FF) is 9.5 ps
+and stays outside.
+
+Derates on the delay arcs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The view's writer puts the SDC's derates into the setup and hold arcs, and
+leaves them out of the clock-to-output arcs. The first run of the check showed
+this. The late arcs lay 4.7 to 4.9% under the layout's figures and the early
+arcs 5.0 to 5.2% over, which are the factors 1/1.05 and 1/0.95. With the
+derates set to 1 in a scratch copy of the timing script the output arcs matched
+within 0.9 ps, and the ADC arcs then missed by up to 4.4 ps at SS.
+
+A delay arc of the view is a cell arc to the top, which derates it like any of
+its own cells, 5% late and early. A check arc is not derated by the top. The
+view therefore gives what the top needs when it carries the derates in its
+check arcs only, and the top applies the block's 5% to its delay arcs
+(Integration notes, section Views). The check reads the global late and early
+derates from the views' SDC, stops unless each is one factor for cells and
+nets, and compares each clock-to-output arc after that factor. The printed
+``arc:`` line gives the view's value, the derated value and the layout's
+figure. A view written with the derate already in its delay arcs then fails
+by 5%.
+
+Bad inputs and outcomes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bad input was given to the check of the same run with ``--libs`` or
+``--port-timing`` pointing at the edited copy, or ``--dir`` at a folder with
+an edited abstract. Each failed the item named, and the check failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Outcome
+   * - SS view, rising-edge setup of ``adc_i[0]`` for rising data raised
+       from 12.82 to 32.82 ps
+     - ``lib_SS_adc_setup`` FAIL: 63 of 64, +20.0 ps at ``adc_i[0]``
+       rising rise
+   * - TT view, ``dac0_i[3]`` made an input
+     - ``lib_TT_directions`` FAIL: 182 of 183, first miss ``dac0_i[3]``
+   * - FF view, ``scan_en`` renamed ``scan_enable``
+     - ``lib_FF_ports`` FAIL: ``scan_en`` missing, one extra;
+       ``lib_FF_directions`` FAIL
+   * - abstract, ``adc_i[0]`` made an output
+     - ``lef_directions`` FAIL: 182 of 183, first miss ``adc_i[0]``
+   * - SS figures without the line of that setup value
+     - ``lib_SS_adc_setup`` FAIL: 2 unmatched, 3 figures for ``adc_i[0]``
+       and an arc only in the view
+   * - SS figures with a line cut short
+     - the check stops: unparsed line 517; exit 1
+   * - TT figures given as SS
+     - the check stops: the file holds corner TT; exit 1
+   * - SS view without its note on early timing groups
+     - the check stops: the view does not say which groups hold early
+       times; exit 1
+   * - timing script given the shift SDC, which defines no forwarded clock
+     - the script stops: no clock ``dac_fclk0``; make leaves no figures file
+       and fails
 
 Definitions
 -----------

@@ -9,9 +9,50 @@ synthesizer. This document gives what you need to place the block in the
 chip. The behaviour at its ports is given in Ports and registers, and its
 design in the Turaco-RTE specification.
 
-The figures come from the layout route4, which passed the whole sign-off
-(Sign-off of route4), and from the runs named with each figure. Figures that
-rest on the macros' typical-only timing view are estimates.
+The figures come from the final layout of run closure1, which passed the
+whole sign-off with every goal of the limits (Closure at the locked outline).
+It is the layout of route4, rebuilt unchanged from a clean clone in run
+rebuild1. Figures that rest on the macros' typical-only timing view are
+estimates.
+
+Two instances on one die
+------------------------
+
+You place two instances of ``turaco_rte``, one for each device port. They are
+identical and exchange no signal. Nothing inside one instance serves the
+other, so every port of each instance needs its own connection, as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Each instance
+     - Shared between the two
+   * - ``core_clk``
+     - its own pin and tree, balanced against the Liberty view
+     - one synthesizer. No path runs between the instances, so their
+       core_clk arrivals need no relation to each other
+   * - ``adc_fclk``, ADC lane
+     - from the ADC of its own device port
+     - nothing
+   * - DAC lanes, ``dac_fclk[2:0]``
+     - to the three DACs of its own device port
+     - nothing
+   * - register port, ``reg_clk``
+     - its own handshake, one access outstanding
+     - the controller may drive both, with one ``reg_clk`` net
+   * - ``rst_n``
+     - 3 reg_clk cycles at least, every clock running
+     - one net may reset both
+   * - ``scan_en``, scan chains
+     - 8 chains of its own
+     - one ``scan_en`` net may serve both
+   * - supply
+     - 14 M7 straps each for ``VDD`` and ``VSS``, 98.0 mW at TT
+     - the top's M8 grid. The IR budget below holds for each instance
+   * - M7 bands
+     - eight bands over the block, one third of its M7 tracks
+     - the top's synthesizer and converter-control routes may cross both
 
 Views
 -----
@@ -70,40 +111,53 @@ one session, the fast view took the slow corner's minimum periods (779.5 ps in
 place of 431.4 ps on core_clk), and a fast view with slow delays would hide
 hold misses at the top. The views are written from the functional constraints
 without their input drivers, so that no arc holds the delay of a driver on a
-clock port. Your own drivers take their place. The arcs carry the block's own
-derates, 5% on cells and wires and 10% on the macros.
+clock port. Your own drivers take their place.
+
+The setup and hold arcs carry the block's own derates, 5% on cells and wires
+and 10% on the macros. The clock-to-output arcs are written without them, as
+the timer's model writer does. You must derate the block's instance as you
+derate your own cells, 5% late and early
+(``set_timing_derate -late -cell_delay 1.05`` and ``-early -cell_delay 0.95``
+on it), and leave its check arcs without a derate. The view then gives the layout's
+own clock-to-output times at each corner.
 
 The functional SDC counts the register port's and the scan ports' delays from
 the clock pin of one register (``-reference_pin``), the one whose latency lies
 nearest the mean arrival of its clock at SS. The timing views hold the same
 budgets.
 
-The check that follows ``make handoff`` passed all 32 of its items on
-route4:
+The check that follows ``make handoff`` passed all 54 of its items on the
+final layout of closure1:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on route4
+     - Figure on closure1
    * - GDS, netlist and SPEF
      - equal to the final layout's files
    * - LEF size against the layout's die
      - 174.952 x 166.404 um, equal
-   * - LEF signal pins on their edge, at the layout's place
+   * - LEF signal pins on their edge, at the layout's place, with the
+       netlist's direction
      - 183 of 183
    * - LEF supply pins
      - 14 M7 straps each for VDD and VSS
    * - M7 shapes of the LEF inside the bands
      - 0 of 1,026
-   * - Liberty ports and clocks, each corner
-     - 183 of 183; ``core_clk``, ``adc_fclk`` and ``reg_clk`` are clocks
+   * - Liberty ports, directions and clocks, each corner
+     - 183 of 183, none extra; ``core_clk``, ``adc_fclk`` and ``reg_clk``
+       are clocks
    * - Liberty supply voltage, each corner
      - 0.63, 0.70 and 0.77 V
+   * - ADC setup and hold arcs against the layout's timing, each corner
+     - 64 of 64 each, within 0.01 ps
+   * - DAC and ``dac_fclk`` clock-to-output arcs, derated, against the
+       layout's timing, each corner
+     - 126 of 126 late and early, within 0.8 ps (limit 3 ps or 3%)
    * - core_clk to ``dac_fclk[0..2]`` at 20 fF and an ideal input slew
      - SS 331.7 to 346.2 ps, TT 241.7 to 251.2 ps, FF 191.2 to 198.0 ps
-   * - the same against the timer at SS and FF, with the port driver
-     - 7.2 to 8.1% less (at most 10%)
+       (not derated)
    * - minimum period of core_clk, adc_fclk, reg_clk
      - SS 779.5, 678.8, 807.1 ps; TT 555.0, 470.3, 643.6 ps; FF 431.4,
        348.1, 551.2 ps
@@ -230,16 +284,57 @@ block's IR drop was computed with feed points where such straps cross its M7
 straps: one every 20 um along each strap, at y = 10, 30, ... 150 um, which is
 112 points a net.
 
-The requirements allow a static IR drop of 3% per rail. Sign-off of route4
-read a drop of 2.13% (14.9 mV) on VDD and 2.67% (18.7 mV) on VSS, counted
-from those feed points, both worst at the oscillator file. The drops of the
-block and of the top grid add. If the chip's limit of 3% per rail counts from
-the bumps to the cells, your grid may drop at most 0.87% (6.1 mV) on VDD and
-0.33% (2.3 mV) on VSS from the bumps to the block's feed points, and you must
-budget it so. Fewer feed points, or others, can raise the block's own drop.
-The block draws 98.0 mW at TT with the workload run's activity, of which the
-SRAMs take 79.6 mW (estimates), the clock 4.4 mW and leakage 1.8 mW. The IR
+The requirements allow a static IR drop of 3% per rail. The drops of the
+block and of your grid add, so the 3% is shared between the two levels. The
+block takes what it measured from the feed points above, and your grid keeps
+the rest, from the bumps to those feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Block, feed points to cells (closure1)
+     - Left to the top, bumps to feed points
+   * - ``VDD`` (0.70 V at TT)
+     - 3% (21.0 mV)
+     - 2.13% (14.9 mV), worst at the oscillator file
+     - 0.87% (6.1 mV)
+   * - ``VSS``
+     - 3% (21.0 mV)
+     - 2.67% (18.7 mV), worst at the oscillator file
+     - 0.33% (2.3 mV)
+
+The VSS share left to the top is small. Fewer feed points, or others, raise
+the block's own drop, so you must land every strap at the stated places. The
 analysis uses the requirements' SRAM power estimates.
+
+The block's power at the workload run's activity, at TT in the functional
+mode (sign-off power check, run closure1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - SRAM macros (14), estimates
+     - 79.6 mW
+   * - logic
+     - 18.4 mW
+   * - logic: clock tree
+     - 4.4 mW
+   * - logic: flops
+     - 9.3 mW
+   * - logic: combinational cells
+     - 4.8 mW
+   * - leakage, included in the rows above
+     - 1.8 mW
+   * - block
+     - 98.0 mW
+
+The activity comes from the bench without cell delays, so glitch power is
+left out. The macros' figures rest on their typical views and the
+requirements' estimates. Leakage at SS is several times that at TT.
 
 Clocks
 ------
@@ -334,16 +429,37 @@ the block's port registers.
 Reset
 -----
 
-``rst_n`` is asynchronous and active low. It must stay low for at least
-3 reg_clk cycles (30 ns) with every clock running. It needs no timing
-relation to any clock, because it is synchronised inside the block into each
-clock domain. Each domain leaves reset within three of its own cycles after
-``rst_n`` rises. While the block is in reset the DAC data are 0, the
-forwarded clocks are held at 0 and ``reg_ack`` is 0. Ports and registers,
-section Resets, gives what each domain does in reset.
+``rst_n`` is asynchronous and active low. It needs no timing relation to any
+clock, because two flops synchronise it into each clock domain. Every flop
+resets synchronously.
 
-The macros are not cleared by a reset, and the block keeps their old contents
-away from the DAC lanes.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - minimum low time
+     - 3 reg_clk cycles (30 ns), with every clock running
+   * - set by
+     - reg_clk, the slowest clock: two synchroniser stages and one clearing
+       edge. The same 30 ns are about 37 core_clk and 18 adc_fclk cycles
+   * - entry and exit
+     - each domain within three of its own cycles after ``rst_n`` falls or
+       rises. The core reset ends at the second rising core_clk edge after
+       ``rst_n`` rises
+   * - outputs in reset
+     - DAC data 0, ``dac_fclk`` held at 0, ``reg_ack`` 0
+   * - first access
+     - the register port takes an access in the first reg_clk cycle after
+       both the reg_clk and the core reset have ended
+   * - macros
+     - not cleared. The count of samples stored since the reset keeps their
+       old contents away from the DAC lanes
+
+There is one reset pin, so a reset of one domain alone happens only as each
+domain sees the pin. Ports and registers, section Resets, gives what each
+domain does in reset and what a reset in the middle of a register access
+does.
 
 Scan
 ----

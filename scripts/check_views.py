@@ -11,8 +11,23 @@ CLOCKS = ("core_clk", "adc_fclk", "reg_clk")
 MODE_CLOCKS = {"func": CLOCKS + ("dac_fclk0", "dac_fclk1", "dac_fclk2"), "shift": CLOCKS}
 FORWARDED = ("dac_fclk[0]", "dac_fclk[1]", "dac_fclk[2]")
 # The clock check's insertion holds the SDC's driver on core_clk and its
-# slew, which the view leaves out: 15 ps (FF) to 30 ps (SS) more on route4.
+# slew, and the derates, all of which the view's output arcs leave out: 15 ps
+# (FF) to 30 ps (SS) more on route4.
 MATCH_SHARE = 0.10
+# Port arcs against the layout's own timing: 3 ps or 3%, the larger. Read at the
+# constraints' slews and loads, the tables gave the timer's figures to 0.01 ps
+# (setup and hold, on a table point) and 0.9 ps (clock-to-output, between load
+# points 5.76 and 23.04 fF). 3 ps leaves room for coarser load steps, 3% for
+# long arcs; a 5% derate on a clock-to-output arc stays outside.
+ARC_PS = 3.0
+ARC_SHARE = 0.03
+ARC_GROUPS = (("adc_setup", "setup", "adc_fclk"), ("adc_hold", "hold", "adc_fclk"),
+              ("dac_late", "late", "core_clk"), ("dac_early", "early", "core_clk"),
+              ("fclk_late", "late", "core_clk"), ("fclk_early", "early", "core_clk"))
+EARLY_NOTE = "Early times stand in the groups with an sdf_cond."
+# The timing model writes its delay arcs without the block's OCV derates and
+# its check arcs with them. The top derates the model's delay arcs as it does
+# its own cells, so a delay arc is compared after the SDC's derate.
 failures = 0
 checks = 0
 
@@ -93,6 +108,7 @@ def def_layout(path):
 def lef_abstract(path):
     size = None
     pins = {}
+    directions = {}
     obstructions = {}
     pin = None
     layer = None
@@ -106,6 +122,8 @@ def lef_abstract(path):
         elif words[0] == "PIN":
             pin = words[1]
             pins[pin] = []
+        elif words[0] == "DIRECTION" and pin and len(words) > 1:
+            directions[pin] = words[1].lower()
         elif words[0] == "END" and pin and words[1:2] == [pin]:
             pin = None
         elif words[0] == "OBS":
@@ -120,7 +138,7 @@ def lef_abstract(path):
                 obstructions.setdefault(layer, []).append(box)
     if size is None:
         stop(f"no SIZE in {path}")
-    return size, pins, obstructions
+    return size, pins, directions, obstructions
 
 
 def config_value(path, name):
@@ -162,12 +180,22 @@ def liberty(path):
         templates[name] = (variables, indices)
     voltage = re.search(r"nom_voltage\s*:\s*([\d.]+)", text)
     unit = re.search(r'time_unit\s*:\s*"([^"]+)"', text)
+    buses = {name: own_direction(body) for name, body in groups(text, "bus")}
     pins = {}
+    directions = {}
     for name, body in groups(text, "pin"):
         pins[name] = body
+        directions[name] = own_direction(body) or buses.get(name.split("[")[0])
     pg_pins = [name for name, _ in groups(text, "pg_pin")]
-    return {"text": text, "templates": templates, "pins": pins, "pg_pins": pg_pins,
-            "voltage": float(voltage.group(1)) if voltage else None, "unit": unit.group(1) if unit else None}
+    return {"text": text, "templates": templates, "pins": pins, "directions": directions, "pg_pins": pg_pins,
+            "voltage": float(voltage.group(1)) if voltage else None, "unit": unit.group(1) if unit else None,
+            "early_note": EARLY_NOTE in text}
+
+
+def own_direction(body):
+    """Direction of a pin or bus group itself, ahead of its inner groups."""
+    match = re.search(r"\bdirection\s*:\s*(\w+)", body.split("{")[0])
+    return match.group(1) if match else None
 
 
 def interpolate(points, values, x):
@@ -204,6 +232,200 @@ def clock_to_output(view, port, load):
     return worst
 
 
+def linear(points, values, x):
+    """Linear interpolation, extrapolated from the end segments."""
+    if len(points) != len(values) or not points:
+        stop(f"table of {len(values)} values on an axis of {len(points)} points")
+    if len(points) == 1:
+        return values[0]
+    at = 1
+    while at < len(points) - 1 and x > points[at]:
+        at += 1
+    low, high = points[at - 1], points[at]
+    return values[at - 1] + (values[at] - values[at - 1]) * (x - low) / (high - low)
+
+
+def arc_tables(view, port, related, timing_type, early):
+    """The timing groups of a pin against a clock of one type, late or early."""
+    found = []
+    for _, arc in groups(view["pins"].get(port, ""), "timing"):
+        if not re.search(rf'related_pin\s*:\s*"?{re.escape(related)}"?\s*;', arc):
+            continue
+        if not re.search(rf"timing_type\s*:\s*{timing_type}\s*;", arc):
+            continue
+        if ("sdf_cond" in arc) != early:
+            continue
+        found.append(arc)
+    return found
+
+
+def lookup(view, arc, kind, values, where):
+    """Value of one table of an arc at the given slews and load."""
+    match = re.search(rf"\b{kind}\s*\(\s*(\w+)\s*\)\s*\{{(.*?)\}}", arc, re.S)
+    if not match:
+        return None
+    template, body = match.groups()
+    rows = [[float(value) for value in row.split(",")]
+            for row in re.findall(r'"([^"]*)"', body.split("values")[-1])]
+    if template == "scalar":
+        return rows[0][0]
+    if template not in view["templates"]:
+        stop(f"{where}: no template {template}")
+    variables, indices = view["templates"][template]
+    indices = dict(indices)
+    indices.update({key: [float(value) for value in values_text.split(",")]
+                    for key, values_text in re.findall(r'(index_\d)\s*\(\s*"([^"]*)"', body)})
+    axes = []
+    for number in ("1", "2"):
+        variable = variables.get(f"variable_{number}")
+        if variable is None:
+            continue
+        if variable not in values:
+            stop(f"{where}: table on {variable}, for which the timer gives no figure")
+        axes.append((indices[f"index_{number}"], values[variable]))
+    if len(axes) == 1:
+        if len(rows) != 1:
+            stop(f"{where}: {len(rows)} rows in a table of one axis")
+        return linear(axes[0][0], rows[0], axes[0][1])
+    if len(axes) != 2 or len(rows) != len(axes[0][0]):
+        stop(f"{where}: {len(rows)} rows against {len(axes[0][0]) if axes else 0} points")
+    column = [linear(axes[1][0], row, axes[1][1]) for row in rows]
+    return linear(axes[0][0], column, axes[0][1])
+
+
+def port_timing(path, corner):
+    """Figures of the layout's timing script: arcs, port slews and loads."""
+    figures = {}
+    slews = {}
+    loads = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        try:
+            value = float(words[6])
+        except (IndexError, ValueError):
+            stop(f"unparsed line {number} of {path}: {line}")
+        if words[0] != corner:
+            stop(f"{path} holds corner {words[0]}, not {corner}")
+        kind, port = words[1], words[2]
+        if kind == "slew" and words[4] in ("max", "min") and words[5] in ("rise", "fall"):
+            slews[(port, words[4], words[5])] = value
+        elif kind == "load":
+            loads[port] = value
+        elif kind in ("setup", "hold", "late", "early") and words[4] in ("rising", "falling") \
+                and words[5] in ("rise", "fall"):
+            figures[(kind, port, words[3], words[4], words[5])] = value
+        else:
+            stop(f"unparsed line {number} of {path}: {line}")
+    if not figures:
+        stop(f"no arc figures in {path}")
+    return figures, slews, loads
+
+
+def arc_group(kind, port):
+    if kind in ("setup", "hold"):
+        return f"adc_{kind}"
+    return f"{'fclk' if port.startswith('dac_fclk') else 'dac'}_{kind}"
+
+
+def derates(sdc_text):
+    """Global late and early derates of the SDC, equal on cells and nets."""
+    found = {}
+    for line in sdc_text.splitlines():
+        match = re.match(r"\s*set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+([\d.]+)\s*$", line)
+        if match:
+            found[(match.group(1), match.group(2))] = float(match.group(3))
+    if len(found) != 4 or found[("late", "cell")] != found[("late", "net")] \
+            or found[("early", "cell")] != found[("early", "net")]:
+        stop(f"the model SDC's global derates are not one late and one early factor: {found}")
+    return {"late": found[("late", "cell")], "early": found[("early", "cell")]}
+
+
+def check_arcs(corner, lib, path, ports, derate):
+    """The view's converter-lane arcs against the layout's timing at one corner."""
+    figures, slews, loads = port_timing(path, corner)
+    if any(kind == "early" for kind, *_ in figures) and not lib["early_note"]:
+        stop(f"the {corner} view does not say which timing groups hold early times")
+    scope = {"adc": [port for port in ports if re.match(r"adc_[iq]\[", port)],
+             "dac": [port for port in ports if re.match(r"dac\d_[iq]\[", port)],
+             "fclk": [port for port in ports if re.match(r"dac_fclk\[", port)]}
+    if [len(scope[name]) for name in ("adc", "dac", "fclk")] != [16, 60, 3]:
+        stop(f"{len(scope['adc'])} ADC, {len(scope['dac'])} DAC and {len(scope['fclk'])} forwarded clock ports "
+             "in the netlist, not 16, 60 and 3")
+    results = {name: {"checked": 0, "within": 0, "worst": None, "missing": []} for name, _, _ in ARC_GROUPS}
+    for key, measured in sorted(figures.items()):
+        kind, port, clock, edge, transition = key
+        group = arc_group(kind, port)
+        if port not in ports or group not in results:
+            stop(f"figure for {port} in {path}, which is no converter-lane port")
+        clock_edge = "rise" if edge == "rising" else "fall"
+        try:
+            if kind in ("setup", "hold"):
+                timing_type, table_kind, early = f"{kind}_{edge}", f"{transition}_constraint", False
+                values = {"related_pin_transition": slews[(clock, "min" if kind == "setup" else "max", clock_edge)],
+                          "constrained_pin_transition": slews[(port, "max" if kind == "setup" else "min", transition)]}
+            else:
+                timing_type, table_kind, early = f"{edge}_edge", f"cell_{transition}", kind == "early"
+                values = {"input_net_transition": slews[(clock, "max" if kind == "late" else "min", clock_edge)],
+                          "total_output_net_capacitance": loads[port]}
+        except KeyError as missing:
+            stop(f"no slew or load {missing} in {path}")
+        where = f"{corner} {port} {timing_type}{' early' if early else ''} {table_kind}"
+        arcs = arc_tables(lib, port, clock, timing_type, early)
+        if len(arcs) > 1:
+            stop(f"{where}: {len(arcs)} timing groups")
+        result = results[group]
+        result["checked"] += 1
+        value = lookup(lib, arcs[0], table_kind, values, where) if arcs else None
+        if value is None:
+            result["missing"].append(f"{port} {edge} {transition}")
+            print(f"arc: {corner} {kind:<5} {port:<12} {clock:<8} {edge:<7} {transition:<4} view none "
+                  f"timer {measured:8.2f} miss")
+            continue
+        written = value
+        if kind in derate:
+            value *= derate[kind]
+        difference = value - measured
+        limit = max(ARC_PS, ARC_SHARE * abs(measured))
+        within = abs(difference) <= limit
+        result["within"] += within
+        if result["worst"] is None or abs(difference) > abs(result["worst"][0]):
+            result["worst"] = (difference, f"{port} {edge} {transition}")
+        print(f"arc: {corner} {kind:<5} {port:<12} {clock:<8} {edge:<7} {transition:<4} view {written:8.2f} "
+              f"derated {value:8.2f} timer {measured:8.2f} difference {difference:+7.2f} limit {limit:5.2f} {'pass' if within else 'miss'}")
+    # each port's figures, and no arc of the view left out
+    for name, kind, clock in ARC_GROUPS:
+        group_ports = scope[name.split("_")[0]]
+        result = results[name]
+        for port in group_ports:
+            measured = {(edge, transition) for (k, p, c, edge, transition) in figures if k == kind and p == port}
+            needed = 4 if kind in ("setup", "hold") else 2
+            if len(measured) < needed:
+                result["missing"].append(f"{port}: {len(measured)} timer figures")
+            for _, arc in groups(lib["pins"].get(port, ""), "timing"):
+                if not re.search(rf'related_pin\s*:\s*"?{re.escape(clock)}"?\s*;', arc) \
+                        or ("sdf_cond" in arc) != (kind == "early"):
+                    continue
+                pattern = rf"timing_type\s*:\s*{kind}_(rising|falling)\s*;" if kind in ("setup", "hold") \
+                    else r"timing_type\s*:\s*(rising|falling)_edge\s*;"
+                edge = re.search(pattern, arc)
+                if not edge:
+                    continue
+                for transition in ("rise", "fall"):
+                    table_kind = f"{transition}_constraint" if kind in ("setup", "hold") else f"cell_{transition}"
+                    if re.search(rf"\b{table_kind}\s*\(", arc) and (edge.group(1), transition) not in measured:
+                        result["missing"].append(f"{port} {edge.group(1)} {transition} only in the view")
+        worst = result["worst"]
+        figure = f"{result['within']} of {result['checked']}"
+        if worst:
+            figure += f", worst {worst[0]:+.1f} ps {worst[1]}"
+        if result["missing"]:
+            figure += f", {len(result['missing'])} unmatched ({result['missing'][0]})"
+        judge(f"lib_{corner}_{name}", figure, f"{ARC_PS:g} ps or {ARC_SHARE:.0%}, the larger",
+              result["checked"] > 0 and result["within"] == result["checked"] and not result["missing"])
+
+
 def minimum_period(view, clock):
     body = view["pins"].get(clock, "")
     for _, arc in groups(body, "timing"):
@@ -223,6 +445,8 @@ def main():
     parser.add_argument("--model-sdc", required=True)
     parser.add_argument("--functional-sdc", required=True)
     parser.add_argument("--lane-figures", nargs=2, required=True, help="clock check figures at SS and FF")
+    parser.add_argument("--port-timing", nargs=3, required=True,
+                        help="the final layout's port timing at SS, TT and FF")
     parser.add_argument("--libs", nargs=3, help="SS, TT and FF views, if not those in --dir")
     arguments = parser.parse_args()
     view = lambda name: os.path.join(arguments.dir, name)
@@ -240,7 +464,7 @@ def main():
         judge(f"copy {name}", "equal to the final layout's" if same else "differs or missing", "equal", same)
 
     # abstract: size, pins on their edges, bands open
-    size, lef_pins, obstructions = lef_abstract(view("turaco_rte.lef"))
+    size, lef_pins, lef_directions, obstructions = lef_abstract(view("turaco_rte.lef"))
     judge("lef_size_um", f"{size[0]:.3f} x {size[1]:.3f}", f"die {die[0]:.3f} x {die[1]:.3f}",
           abs(size[0] - die[0]) < 1e-3 and abs(size[1] - die[1]) < 1e-3)
     placed = 0
@@ -262,6 +486,10 @@ def main():
           "all, at the DEF's place", placed == len(ports) and len(ports) == 183)
     extra = sorted(set(lef_pins) - set(ports) - {"VDD", "VSS"})
     judge("lef_other_pins", ", ".join(extra) or "none", "none", not extra)
+    turned = [port for port in ports if lef_directions.get(port) != ports[port]]
+    judge("lef_directions", f"{len(ports) - len(turned)} of {len(ports)} as in the netlist"
+          + (f", first miss {turned[0]} {lef_directions.get(turned[0], 'none')}" if turned else ""),
+          "all", not turned)
     supply = all(lef_pins.get(net) and all(layer == "M7" for layer, _ in lef_pins[net]) for net in ("VDD", "VSS"))
     judge("lef_supply_pins", " ".join(f"{net} {len(lef_pins.get(net, []))} M7 straps" for net in ("VDD", "VSS")),
           "on M7", supply)
@@ -288,14 +516,25 @@ def main():
     views = {corner: liberty(path) for corner, path in zip(CORNERS, paths)}
     for corner, lib in views.items():
         missing = [port for port in ports if port not in lib["pins"]]
+        extra = sorted(set(lib["pins"]) - set(ports))
         judge(f"lib_{corner}_ports", f"{len(ports) - len(missing)} of {len(ports)}"
-              + (f", first missing {missing[0]}" if missing else ""), "all", not missing)
+              + (f", first missing {missing[0]}" if missing else "")
+              + (f", {len(extra)} extra, first {extra[0]}" if extra else ", none extra"),
+              "all, none extra", not missing and not extra)
+        turned = [port for port in ports if port in lib["pins"] and lib["directions"].get(port) != ports[port]]
+        judge(f"lib_{corner}_directions", f"{len(ports) - len(missing) - len(turned)} of {len(ports)} as in the netlist"
+              + (f", first miss {turned[0]} {lib['directions'].get(turned[0])}" if turned else ""),
+              "all", not turned and not missing)
         clocks = [clock for clock in CLOCKS if re.search(r"clock\s*:\s*true", lib["pins"].get(clock, ""))
                   and minimum_period(lib, clock)]
         judge(f"lib_{corner}_clocks", " ".join(clocks) or "none", " ".join(CLOCKS), len(clocks) == len(CLOCKS))
         judge(f"lib_{corner}_supply_voltage", f"{lib['voltage']} V, {lib['pg_pins']}, {lib['unit']}",
               f"{VOLTAGES[corner]} V, VDD VSS, 1ps",
               lib["voltage"] == VOLTAGES[corner] and set(lib["pg_pins"]) == {"VDD", "VSS"} and lib["unit"] == "1ps")
+
+    # converter-lane arcs against the final layout's own timing at each corner
+    for corner, path in zip(CORNERS, arguments.port_timing):
+        check_arcs(corner, views[corner], path, ports, derates(model))
 
     # each corner's own figures: faster corners give shorter clock-to-output and period
     timer = {}
