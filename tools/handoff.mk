@@ -14,6 +14,9 @@ HANDOFF_VIEWS = $(HANDOFF)/turaco_rte.gds $(HANDOFF)/turaco_rte.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/turaco_rte_$(corner).lib) \
 	$(HANDOFF)/turaco_rte.v $(HANDOFF)/turaco_rte.spef \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/turaco_rte_$(mode).sdc) $(HANDOFF)/lane_skew.rst
+# The final layout's own timing at the converter-lane ports, which the views'
+# arcs are held to.
+PORT_TIMING = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/port_timing_$(corner).txt)
 
 .PHONY: handoff
 
@@ -28,18 +31,21 @@ $(STAMPS)/handoff_lef.sha: $(STAMPS)/handoff_layout.sha FORCE
 	@$(call handoff_stamp,$< flow/write_abstract.tcl)
 $(STAMPS)/handoff_timing.sha: $(STAMPS)/handoff_layout.sha FORCE
 	@$(call handoff_stamp,$< flow/read_corner.tcl flow/write_timing_view.tcl $(MODE_SDC_func))
+$(STAMPS)/handoff_port_timing.sha: $(STAMPS)/handoff_layout.sha FORCE
+	@$(call handoff_stamp,$< flow/read_corner.tcl flow/report_port_timing.tcl $(MODE_SDC_func))
 $(STAMPS)/handoff_sdc.sha: $(STAMPS)/handoff_layout.sha FORCE
 	@$(call handoff_stamp,$< flow/read_corner.tcl flow/write_mode_sdc.tcl $(MODE_SDC_func) $(MODE_SDC_shift))
 $(STAMPS)/handoff_lanes.sha: $(STAMPS)/handoff_layout.sha FORCE
 	@$(call handoff_stamp,$< scripts/clock_check.tcl scripts/lane_report.py $(MODE_SDC_func) $(MODE_SDC_shift))
 
 # views from the final layout, then their check
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(PORT_TIMING)
 	@echo "handoff: checking the views, report in $(HANDOFF)/views_check.txt"
 	@$(PYTHON) scripts/check_views.py --dir $(HANDOFF) --def $(FINAL_DEF) --config flow/config.mk \
 		--gds $(FINAL_GDS) --spef $(FINAL_SPEF) --netlist $(FINAL_NETLIST) \
 		--model-sdc $(MODEL_SDC) --functional-sdc $(MODE_SDC_func) \
 		--lane-figures $(CHECKS)/final/clock_SS_func.txt $(CHECKS)/final/clock_FF_func.txt \
+		--port-timing $(PORT_TIMING) \
 		> $(HANDOFF)/views_check.txt 2>&1; status=$$?; grep -E "FAIL|cannot run|^views:" $(HANDOFF)/views_check.txt; \
 		[ $$status -eq 0 ]
 
@@ -72,6 +78,15 @@ $(HANDOFF)/turaco_rte_%.lib: $(STAMPS)/handoff_timing.sha $(MODEL_SDC)
 	@rm -f $@
 	@PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=$(MODEL_SDC) CORNER=$* LIB=$(abspath $@) \
 		$(CHECK_PNR) flow/write_timing_view.tcl > $(HANDOFF_LOGS)/lib_$*.log 2>&1 || (tail -5 $(HANDOFF_LOGS)/lib_$*.log; exit 1)
+
+# port timing of the final layout, each corner in a session of its own
+$(HANDOFF)/work/port_timing_%.txt: $(STAMPS)/handoff_port_timing.sha $(MODEL_SDC)
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@echo "handoff: port timing of the final layout at $*"
+	@rm -f $@
+	@PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=$(MODEL_SDC) CORNER=$* OUT=$(abspath $@) \
+		$(CHECK_PNR) flow/report_port_timing.tcl > $(HANDOFF_LOGS)/port_timing_$*.log 2>&1 \
+		|| (rm -f $@; tail -5 $(HANDOFF_LOGS)/port_timing_$*.log; exit 1)
 
 # constraints of each mode, written at SS against the built tree
 $(HANDOFF)/turaco_rte_%.sdc: $(STAMPS)/handoff_sdc.sha
