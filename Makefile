@@ -10,6 +10,7 @@ CONFIG = signoff/turaco_rte.toml
 include flow/flow.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/units.mk
 
 .PHONY: all test ci model-test vectors vectors-check unit bench coverage mutants function-checks gatesim \
 	signoff clean

@@ -730,6 +730,71 @@ Pins, by edge:
 The lane flops (32 ADC capture flops, 20 data flops and the divider of each
 DAC lane) are held in regions within about 1 um of their pins.
 
+Where the units landed
+~~~~~~~~~~~~~~~~~~~~~~
+
+The placement picture by unit (``runs/placement_units.png``, written by
+``make units`` from the final layout of run closure1) shows each unit's cells
+in its own colour. The netlist is flat, so 9,753 cells are assigned by their
+names and the rest by the registers that they feed or, failing that, by their
+driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Final layout
+   * - trajectory block
+     - north-west, two rows
+     - as planned, x 2.1 to 84.9 um, y 79.1 to 164.2 um
+   * - antenna tables, oscillator file
+     - north-east, flush with the north edge
+     - as planned, x 123.5 to 172.9 um
+   * - register port
+     - north centre, between the macro blocks
+     - as planned, x 90 to 114 um, y 141 to 157 um, with the CSR block just
+       south
+   * - capture buffer, elastic buffer, ADC lane
+     - south centre, above the ADC pins
+     - as planned. The macro pair stands at x 75.1 to 99.8 um, and the
+       elastic buffer and ADC lane lie under it over the ADC pins
+   * - motion engine
+     - between the trajectory block and the tables
+     - the stepper east of and below the trajectory block, the oscillator
+       sweep and phasor unit below the tables
+   * - tap engines
+     - around the capture buffer
+     - the south 60% of the core. Each tap is split: its stream buffers lie
+       beside the capture buffer, and each of its three rotators beside the
+       combiner that it feeds
+   * - antenna combiners
+     - each above its own DAC lane's pins
+     - not as planned. Combiner 0 lies at the south edge over DAC lane 2's
+       pins, combiner 1 on the east side (y 35 to 58 um), combiner 2 at the
+       centre east (y 77 to 98 um)
+   * - DAC lanes
+     - at their pins
+     - as planned, the flops in the bottom rows over their pins
+
+The placer put each combiner where its 168 input bits from the rotators are
+shortest, not over its 20 output pins. A combiner's output register therefore
+drives its DAC lane's flops over 85 to 122 um (between the means of the two
+groups of registers). That path has a whole core_clk cycle and no logic, and
+the lane flops stay at their pins, so the DAC window is not affected. The
+worst setup slack of the design (+26.9 ps at SS, sign-off) is not on it.
+
+The worst setup path at SS in the functional mode is in tap engine 0's
+complex multiply, the first stage for antenna 2, from
+``rotator_sample[42]`` to ``product_ii[55]``. It spans 14.3 um from start to
+end, and its pins fit a 5.6 x 10.0 um box, so its delay is logic, not wire.
+The router's timer reads +21.7 ps on it where sign-off reads +26.9 ps with its
+own extraction. Each of the twelve buses from a tap to a combiner is 42 bits
+(``product_re`` and ``product_im``), so each combiner takes 168 bits. The
+longest, tap engine 3 to combiner 2, spans 29.1 um from a product flop to its
+farthest load, in a 33.5 x 17.3 um box, with 45.4 ps of slack at SS. The
+worst slack on any of these buses is 34.5 ps.
+
 Routing uses M2 to M7. The top keeps a third of M7's tracks: vertical bands
 7.68 um wide every 23.04 um, which leave 35.1% of the M7 tracks free of
 signal and supply.
