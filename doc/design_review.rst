@@ -202,7 +202,7 @@ Findings
 Changes to the plan after the review
 ------------------------------------
 
-Two results of the implementation differ from the plan. Neither eases a
+Three results of the implementation differ from the plan. None eases a
 requirement, and each was checked against the budgets that the plan derived.
 
 .. list-table::
@@ -221,3 +221,11 @@ requirement, and each was checked against the budgets that the plan derived.
      - The stream buffers and the synchronous reset of every flop take the
        area. At 4 scatterers the block has 47,228 cells, nearest 50,000.
      - first synthesis count (see N1)
+   * - The antenna combiners do not stand over their DAC lanes' pins. Each
+       lies where its 168 input bits from the rotators are shortest, 85 to
+       122 um from its lane's flops.
+     - The placer weighs the 168-bit input buses above the 20-bit output.
+       The combiner's output register drives the lane flops over a whole
+       core_clk cycle with no logic, and the lane flops stay at their pins.
+     - placement picture by unit and spans on closure1 (Specification,
+       section Floorplan); sign-off slack on closure1
