@@ -11,6 +11,7 @@ include flow/flow.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/units.mk
+include tools/latency.mk
 
 .PHONY: all test ci model-test vectors vectors-check unit bench coverage mutants function-checks gatesim \
 	signoff clean

@@ -42,6 +42,12 @@ Running the checks
    * - ``make fourstate``
      - the RTL
      - ``make signoff``
+   * - ``make latency``
+     - the final netlist with the SDF of SS and FF, and the RTL
+     - ``make signoff``, ``make handoff``
+   * - ``make units``
+     - the final database and its SPEF
+     - by hand; writes the placement picture by unit
    * - ``make own-checks``
      - the last five targets
      - ``make signoff``
@@ -216,6 +222,56 @@ modes. The bad inputs were copies of the databases of the flow runs between
      - 4,884 samples of 64 outputs, 0 unknown
      - a copy of the RTL whose DAC divider has no reset: 14,652 unknown
 
+Latency at the pins
+-------------------
+
+``make latency`` measures the requirement's ADC-pin-to-DAC-pin latency at
+zero programmed delay on the final layout. ``flow/write_sdf.tcl`` writes the
+SDF of SS and of FF, one corner a session, from the final database, its SPEF
+and the functional SDC. ``scripts/cell_models.py`` writes run-time cell models
+outside the repository, and fails on a cell of the netlist that has no model.
+The simulator then runs ``tb/latency_tb.sv`` on the final netlist with each
+SDF, and on the RTL without delays, at 48 adc_fclk phases each (144 runs, 4 at
+a time, about 4 minutes). Timing checks are off, so that a synchroniser that
+samples near an edge takes one value and the sweep sees both outcomes.
+
+The bench sets the identity echo of the top-level testbench (one scatterer at
+delay 0, phasor (1, 0), shift 0), sends four marker samples against a
+background whose every bit differs from the marker, two on rising and two on
+falling adc_fclk edges, and stamps the adc_fclk edge at the pin and the time
+at which each DAC lane's last bit settles to the marker. It fails if a lane
+shows a marker other than once, if a latency exceeds 16.0 ns, or if STATUS at
+the end lacks ``eb_running`` or holds a buffer flag or ``tap_miss``.
+``scripts/latency_report.py`` reads every log, fails on a missing phase, a
+missing or unparsed line, a run without its PASS line and a cycle count that
+does not match its time, and writes ``build/checks/latency/latency.rst``, the
+hand-off view of the latency. Each gate-level log reports 53,710 of 53,710
+cells annotated and the 14 macros timed at their pins.
+
+On the final layout of closure1 the worst latency was 15.667 ns (20 cycles)
+at SS, 15.439 ns (20 cycles) at FF and 15.208 ns (19 cycles) in the RTL. A
+sweep of 96 phases gave 15.675, 15.447 and 15.216 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input (copies of the logs)
+     - Outcome
+   * - one SS latency line raised to 16.109 ns (21 cycles)
+     - FAIL: worst latency 16.109 ns exceeds 16.0 ns
+   * - one line raised to 15.809 ns, still marked 21 cycles
+     - FAIL: 21 cycles, 15.809 ns gives 20
+   * - one FF log deleted, one SS STATUS line cut short
+     - FAIL: missing log, 47 of 48 phases read, an unparsed bench line and
+       no STATUS line
+
+Not covered: the SDF carries no OCV derate, the macros have a typical view
+only, 17,892 arcs from cell outputs to cell outputs (such as a full adder's
+CON to SN) are not taken by the cell models, and the ADC data change midway
+between edges, not at the 260 ps edges of the ADC window. Their effect on the
+figure was not measured. The derate would add about 5% of the 0.36 ns that
+the layout adds at SS, and the timing sign-off covers the internal paths.
+
 Hand-off views
 --------------
 
@@ -233,8 +289,12 @@ it compares. It fails on a miss, a missing view, a figure that it cannot find
 and a line that it cannot parse. It reads only the files that it names, so
 other files in ``build/handoff/`` do not change its outcome.
 
+The check also reads the latency view (section Latency at the pins): both
+corners' worst figures, a PASS verdict, and the final netlist's SHA-256 as
+the one that was simulated.
+
 The figures below come from ``make handoff`` on the final layout of closure1
-(the layout of route4). All 54 items passed. The bad inputs were copies of
+(the layout of route4). All 55 items passed. The bad inputs were copies of
 these views and figures in a scratch folder, edited on purpose. None of them
 is kept.
 
@@ -418,6 +478,8 @@ an edited abstract. Each failed the item named, and the check failed.
    * - SS view without its note on early timing groups
      - the check stops: the view does not say which groups hold early
        times; exit 1
+   * - the latency view with its verdict changed to FAIL
+     - ``latency_report`` FAIL
    * - timing script given the shift SDC, which defines no forwarded clock
      - the script stops: no clock ``dac_fclk0``; make leaves no figures file
        and fails

@@ -126,7 +126,7 @@ the clock pin of one register (``-reference_pin``), the one whose latency lies
 nearest the mean arrival of its clock at SS. The timing views hold the same
 budgets.
 
-The check that follows ``make handoff`` passed all 54 of its items on the
+The check that follows ``make handoff`` passed all 55 of its items on the
 final layout of closure1:
 
 .. list-table::
@@ -163,6 +163,8 @@ final layout of closure1:
        348.1, 551.2 ps
    * - clocks of each SDC
      - six in the functional mode, three in shift, no sourced file
+   * - latency view
+     - SS 15.667 ns, FF 15.439 ns, both 20 cycles, from this netlist, PASS
 
 Own checks, section Hand-off views, tells what each item compares and the
 bad inputs on which each was seen to fail.
@@ -548,3 +550,47 @@ layout check are described in Own checks. The latency is the largest that
 the bench sees over the 12 adc_fclk phases that it tries, and the bench
 measures the throughput in the same run (Verification, section Testbench
 runs). The IR drop and power are from Sign-off of route4, section Figures.
+
+What was not checked
+--------------------
+
+These were not checked, or were checked only in part. Treat the figures that
+rest on them as estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What was done, and what was not
+   * - SRAM macros, timing
+     - the kit gives one typical view for each macro. It is read at every
+       corner with a 10% derate. No SS or FF view exists, so every path that
+       starts or ends at a macro, and the hold at its inputs, is an estimate
+   * - SRAM macros, layout
+     - the kit has no layout for them. The GDS holds an empty cell of each
+       macro's name, so DRC and LVS inside the macros were not run. Your GDS
+       merge must supply them
+   * - SRAM power
+     - the requirements' estimates per macro, added to the Liberty figures.
+       The IR drop rests on them
+   * - parasitics
+     - one SPEF, extracted once from the routed layout, serves every corner
+   * - crosstalk and noise
+     - not analysed
+   * - dynamic IR drop and electromigration
+     - not analysed. The kit gives no current limits
+   * - glitch power
+     - left out, because the activity comes from a simulation without delays
+   * - antennas
+     - the kit has no antenna rules, so sign-off had nothing to judge
+   * - test coverage
+     - every chain was shifted through the final netlist. No stuck-at
+       pattern set was generated, and fault coverage is not known
+   * - synchronisers
+     - two flops each. The mean time between failures was not computed
+   * - the two instances together
+     - each instance was timed alone. No flat timing of a chip with both was
+       run
+   * - one reset domain alone
+     - ``rst_n`` is the only reset pin, so each domain's reset was tested
+       only as that domain sees the pin

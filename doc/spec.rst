@@ -28,7 +28,9 @@ Block parameters
        (see Size).
    * - ``L``
      - 19 cycles
-     - zero-delay latency, ADC pin to DAC pin, in core_clk cycles
+     - zero-delay latency, ADC pin to DAC pin, in core_clk cycles of the
+       RTL. On the final layout 15.667 ns at SS, 20 cycles rounded up (see
+       Latency at the pins)
    * - ``D_MAX``
      - 1,005
      - largest delay in samples, 1,024 - ``L``
@@ -527,6 +529,49 @@ never meets a read of its entry. In the layout the write pointer's
 clock-to-output and wire delay add to that time, so at the worst phase the
 stage can take a few tens of ps over 6 cycles. The spare cycle of the latency
 budget covers it: the testbench measured ``L`` = 19 at every phase it tried.
+
+Latency at the pins
+~~~~~~~~~~~~~~~~~~~
+
+``L`` counts core_clk edges in the RTL. The requirement counts from the ADC
+pin to the DAC pin, so it also holds the clock insertion, the crossing and
+the DAC lane's output path. ``make latency`` measures it on the final layout
+in a timed gate-level simulation of the final netlist, with the SDF of SS and
+of FF (late values, written one corner a session), at 48 adc_fclk phases
+33.4 ps apart. Latency runs from the adc_fclk edge at the pin that captures a
+marker sample to the last bit of a DAC lane settling to its echo, worst lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (closure1 layout)
+     - Worst
+     - Cycles
+     - Best
+   * - RTL, no delays
+     - 15.208 ns
+     - 19
+     - 14.439 ns (19)
+   * - SS
+     - 15.667 ns
+     - 20
+     - 14.875 ns (19)
+   * - FF
+     - 15.439 ns
+     - 20
+     - 14.665 ns (19)
+
+The limit is 20 cycles (16.0 ns), and the worst is 15.667 ns at SS. Between
+two phases of the sweep the latency can rise by at most one step, so the
+worst at SS lies below 15.700 ns. At every phase the layout adds 0.36 ns at SS
+and 0.20 ns at FF for the DAC lane's clock insertion, clock-to-output and
+output path. The write pointer's delay also moves the phase at which the
+synchroniser takes one core_clk edge later, to adc_fclk edges 84 to 117 ps
+before a core_clk edge at SS (17 to 50 ps at FF). At those phases the elastic
+buffer stage takes more than 6 cycles and the latency 19.56 cycles, which is
+20 cycles rounded up, where ``L`` is 19. The spare cycle of the budget is
+then used. Rising- and falling-edge samples have the same latency. The SDF
+holds no OCV derate, which at SS would add about 20 to 30 ps to the 0.36 ns.
 
 DAC lanes
 ---------

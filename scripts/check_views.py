@@ -1,6 +1,7 @@
 # Hand-off view check
 import argparse
 import filecmp
+import hashlib
 import os
 import re
 import sys
@@ -573,6 +574,22 @@ def main():
         stands_alone = not re.search(r"^\s*source\b", text, re.M)
         judge(f"sdc_{mode}", f"clocks {' '.join(sorted(defined))}" + ("" if stands_alone else ", sources a file"),
               " ".join(sorted(clocks)), sorted(defined) == sorted(clocks) and stands_alone)
+
+    # measured latency, from the same netlist
+    report = view("latency.rst")
+    if not os.path.isfile(report):
+        judge("latency_report", "missing", "present", False)
+    else:
+        text = read(report)
+        digest = hashlib.sha256(open(arguments.netlist, "rb").read()).hexdigest()[:16]
+        named = re.search(rf"``[^`]*6_final\.v``\s*\n\s*-\s*([0-9a-f]{{16}})", text)
+        verdict = re.search(r"^Verdict\n-+\n\n(PASS|FAIL)\b", text, re.M)
+        worst = re.findall(r"^   \* - (SS|FF)\n     - ([\d.]+)\n     - (\d+)\n", text, re.M)
+        same = bool(named) and named.group(1) == digest
+        figure = (", ".join(f"{corner} {ns} ns ({cycles} cycles)" for corner, ns, cycles in worst)
+                  + f"; netlist {'same' if same else 'differs'}; {verdict.group(1) if verdict else 'no verdict'}")
+        judge("latency_report", figure, "SS and FF, this netlist, PASS",
+              same and verdict is not None and verdict.group(1) == "PASS" and len(worst) == 2)
 
     print(f"views: {checks} checks, {failures} failed")
     print(f"views: {'PASS' if failures == 0 else 'FAIL'}")
