@@ -111,4 +111,4 @@ fourstate:
 		[ $$status -eq 0 ] && grep -q "^fourstate: PASS" $(CHECKS)/fourstate.log
 
 # every own check after the final layout
-own-checks: fourstate clock-check-cts clock-check-final final-layout-check scan-flush
+own-checks: fourstate clock-check-cts clock-check-final final-layout-check scan-flush latency

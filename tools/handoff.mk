@@ -13,7 +13,8 @@ MODEL_SDC = $(HANDOFF)/work/turaco_rte_model.sdc
 HANDOFF_VIEWS = $(HANDOFF)/turaco_rte.gds $(HANDOFF)/turaco_rte.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/turaco_rte_$(corner).lib) \
 	$(HANDOFF)/turaco_rte.v $(HANDOFF)/turaco_rte.spef \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/turaco_rte_$(mode).sdc) $(HANDOFF)/lane_skew.rst
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/turaco_rte_$(mode).sdc) $(HANDOFF)/lane_skew.rst \
+	$(HANDOFF)/latency.rst
 # The final layout's own timing at the converter-lane ports, which the views'
 # arcs are held to.
 PORT_TIMING = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/port_timing_$(corner).txt)
@@ -35,6 +36,9 @@ $(STAMPS)/handoff_port_timing.sha: $(STAMPS)/handoff_layout.sha FORCE
 	@$(call handoff_stamp,$< flow/read_corner.tcl flow/report_port_timing.tcl $(MODE_SDC_func))
 $(STAMPS)/handoff_sdc.sha: $(STAMPS)/handoff_layout.sha FORCE
 	@$(call handoff_stamp,$< flow/read_corner.tcl flow/write_mode_sdc.tcl $(MODE_SDC_func) $(MODE_SDC_shift))
+$(STAMPS)/handoff_latency.sha: $(STAMPS)/handoff_layout.sha FORCE
+	@$(call handoff_stamp,$< flow/read_corner.tcl flow/write_sdf.tcl $(MODE_SDC_func) tb/latency_tb.sv \
+		$(MACRO_MODELS) $(DESIGN_FILES) scripts/cell_models.py scripts/latency_report.py tools/latency_run.sh tools/latency.mk)
 $(STAMPS)/handoff_lanes.sha: $(STAMPS)/handoff_layout.sha FORCE
 	@$(call handoff_stamp,$< scripts/clock_check.tcl scripts/lane_report.py $(MODE_SDC_func) $(MODE_SDC_shift))
 
@@ -102,3 +106,10 @@ $(HANDOFF)/lane_skew.rst: $(STAMPS)/handoff_lanes.sha
 	@rm -f $(CHECKS)/final/lane_skew.rst
 	$(MAKE) --no-print-directory clock-check-final
 	cp $(CHECKS)/final/lane_skew.rst $@
+
+# measured latency, pin to pin on the final layout at SS and FF
+$(HANDOFF)/latency.rst: $(STAMPS)/handoff_latency.sha
+	@mkdir -p $(@D)
+	@rm -f $(LATENCY)/latency.rst
+	$(MAKE) --no-print-directory latency
+	cp $(LATENCY)/latency.rst $@

@@ -1,0 +1,34 @@
+#!/bin/bash
+# One latency simulation: a corner and an adc_fclk phase
+# usage: tools/latency_run.sh DIR CORNER INDEX PHASE_PS
+# CORNER is SS or FF (final netlist with that corner's SDF) or RTL (zero delay).
+# Needs SIMULATOR, FINAL_NETLIST, MACRO_MODELS and DESIGN_FILES in the environment.
+
+dir=$1
+corner=$2
+index=$3
+phase=$4
+log=$dir/runs/${corner}_phase_${index}.log
+macros=fakeram_256x64,fakeram7_256x32,fakeregfile_128x64,fakeregfile_64x64
+
+case $corner in
+    SS|FF)
+        # notimingchecks: a synchroniser flop sampling near an edge takes one value, not X
+        $SIMULATOR sim --top latency_tb --threads 1 --timescale-override 1ns/1fs \
+            $dir/models/cells.v $MACRO_MODELS $FINAL_NETLIST tb/latency_tb.sv \
+            -sdf max:latency_tb.dut=$dir/sdf/turaco_rte_$corner.sdf -sdf_mtm max -sdf_macro $macros \
+            +notimingchecks +adc_phase_ps=$phase > $log 2>&1
+        ;;
+    RTL)
+        $SIMULATOR sim --top latency_tb --threads 1 --timescale 1ns/1ps \
+            $DESIGN_FILES $MACRO_MODELS tb/latency_tb.sv +adc_phase_ps=$phase > $log 2>&1
+        ;;
+    *)
+        echo "latency-run: unknown corner $corner" > $log
+        exit 1
+        ;;
+esac
+status=$?
+echo "latency-run: exit $status" >> $log
+echo "latency: $corner phase $index ($phase ps) exit $status"
+exit 0
