@@ -469,9 +469,28 @@ datapath unit testbench runs this case, and the smallest margin that it
 measures there, from a word's arrival in a stream buffer to the select of its
 first needed sample, is 3 cycles.
 
-A tap that has no sample when it must select one contributes zero and sets
-``tap_miss``. No case in this specification may set it; the bench fails on
-it.
+A tap misses when the word that holds the sample it must select is not in
+its stream buffer. It then selects zero for that sample and for every later
+sample that it takes from the same word, up to the word's last sample, also
+when that sample is the first of the next frame. The stream does not stop or
+slip. The tap takes the next word from its buffer as usual, so one missing
+word costs 1 to 4 samples, and the read of the missing word is dropped when
+it returns. A tap that serves its delay from the window (0 to 12) never
+misses.
+
+In each antenna sum the missing tap's term is zero for those output samples.
+The other taps' terms, the rounding, the shift and the saturation count are
+unchanged, so the DAC lanes carry the sum of the other enabled taps. Each
+missed select raises the tap's miss output for one cycle, the cycle after the
+select, also for a disabled tap and for a sample before the first stored
+one. The taps' outputs are ORed into ``STATUS.tap_miss`` (bit 6), which stays
+set until you write 1 to it or the core resets. It counts no misses and names
+no tap.
+
+No case in this specification may set ``tap_miss``. The top-level testbench
+fails on it at every STATUS read, and reads STATUS at the end of every run and
+before every reset. The datapath unit testbench withholds reads from one tap
+at a time and checks these outputs.
 
 The oldest sample is read before its overwrite. At ``D_MAX`` the first needed
 sample of word ``w`` is selected in cycle ``T = 4w + 1011 + j``, where ``j``

@@ -305,6 +305,40 @@ The sign-off's bench check measured 7.6 s for the twelve runs together
 against 7.1 s before them and 55.4 s before the scoreboard skipped quiet
 frames. The latency figure is 19 cycles and the throughput figure 100%.
 
+Every run checks that no tap misses its stream. The check goes through the
+register port, so it runs alike on the RTL and on both netlists.
+
+- Every ``STATUS`` read fails on ``tap_miss``, whether a test, a case's host
+  list or the end of a case makes it.
+- No ``STATUS`` write clears ``tap_miss``. The bench drops bit 6 from its own
+  writes and from those of the host lists, so a miss stays set until a read
+  shows it.
+- The bench reads ``STATUS`` at the end of every run, and before every reset
+  once a scatterer has been enabled since the last reset. A tap streams only
+  after such an enable, and a reset clears the bit.
+
+In the sign-off's bench check with these reads, the twelve runs read
+``STATUS`` 140 times (1 to 32 a run), and none had ``tap_miss`` set. The
+sign-off's gatesim check made the same reads in all 96 runs on the two
+netlists from the four starts, with the same result. The RTL runs took
+6.88 s together (``rtl_simulation_s``), against 6.78 s without the
+reads in the same session. A copy of the tap engine that fetches no word
+while the tap still selects zeros after a reset, kept outside the
+repository, misses after each reset of run ``test=reset``. The run then
+fails with ``STATUS 0x00000140 read in cycle 1791, before reset 1: tap_miss
+set``, 8 times. The bench as it was before these reads passes that copy.
+
+The reads moved the runs' timing, and ``reset_sweep`` then stopped adc_fclk
+just as a rising edge was due. That edge and its falling edge came after the
+bench had taken the stop, and the read side seemed to start 6 edges after the
+stop. The bench now takes the stop only after an edge that was already due.
+
+The check has one gap. A miss after the last read and before a reset is not
+seen. In these runs that time is 47 to 131 ns, up to 163 core_clk cycles.
+The sign-off keeps the bench outside the block, so the cycle-by-cycle check
+on each tap's ``tap_miss`` output stands in the datapath unit bench
+(section Coverage and mutants).
+
 Resets
 ------
 
@@ -546,7 +580,10 @@ length and runs twice: each step meets buffer 1 once. The clean RTL sets
 no ``tap_miss`` in these frames.
 
 These survivors remain (26 of 30 caught over all modules, 19 of 20 in
-control logic):
+control logic). The sign-off's coverage and mutants checks gave the same
+figures and the same survivors after the ``tap_miss`` reads of section
+Testbench runs were added. Each row names the state or input that the
+mutant needs to change an output, and why legal stimulus never gives it.
 
 .. list-table::
    :header-rows: 1
@@ -554,19 +591,99 @@ control logic):
    * - Survivor
      - Why no test catches it
    * - lost reset of the oscillator sweep's ``write_index``
-     - the write enable beside it is reset, so the index is never used in
-       reset. No output changes
+     - ``write_index`` is only the write address of the oscillator register
+       file, which writes only while ``write_enable`` is 1.
+       ``write_enable`` is reset and rises first in cycle 3 after the reset
+       (``valid_read``, ``valid_entry``, ``write_enable``). In cycle 1 both
+       designs load ``write_index`` from ``index_entry``, which the reset
+       cleared, so from then on their states agree. They differ only at the
+       macro's write address while its write enable is 0
    * - request toggle synchroniser output inverted
-     - the core detects changes of the toggle against its own delayed
-       copy, which an inverted copy gives alike. Only the power-up state
-       before the reset differs
+     - the core takes a request from the XOR of two later copies of the
+       synchroniser output (``request_toggle_delayed`` and
+       ``request_toggle_seen``). Both copies are inverted, so their XOR is
+       unchanged from the second core_clk cycle after power-up, under any
+       inputs. The first two cycles come before the first reset, where the
+       clean design's copies are random too and the specification defines
+       nothing
    * - ``grant_in_span`` stuck at 1 in taps 0 and 2
-     - a granted word lies outside its stream buffer's span only after the
-       tap has missed, and no legal stimulus makes a tap miss
+     - the mutant acts only on a grant for a word that has left its stream
+       buffer's span, which needs a tap miss first (below)
    * - ``reg_rdata`` loaded in every cycle without an acknowledge (control)
-     - the core's read data is held from the access to its acknowledge, so
-       ``reg_rdata`` is the same whenever ``reg_ack`` is 1. The interface
-       gives ``reg_rdata`` no meaning in other cycles
+     - ``core_rdata`` changes only at ``acc_done``, in the same core_clk
+       cycle as ``ack_toggle``. The toggle reaches ``ack_arrived`` two
+       reg_clk edges later, so the mutant loads the new ``core_rdata`` at
+       the edge before ``ack_arrived`` and holds it through ``reg_ack``.
+       ``reg_rdata`` therefore differs only while ``reg_ack`` is 0, where
+       the specification (section Register port) gives it no meaning
+
+The comparison ``grant_offset < LEAD_WORDS`` in ``grant_in_span`` keeps a
+grant from marking a slot when its word no longer lies in the stream
+buffer's span of four words. The mutant changes a tap's state only in a
+cycle in which a read is granted for a word outside that span. It then
+marks the word's slot pending, no returning read clears the mark, and the
+word that next takes the slot is never fetched. A tap asks for word ``w``
+two cycles before the grant reaches it, and only while ``head <= w <= head +
+3``. The span moves in two ways only.
+
+- The head steps by one when the tap consumes its head word. A granted word
+  lies behind the head only if the tap consumed it before its read
+  returned, with its slot empty. The tap then selects zero and raises
+  ``tap_miss``.
+- A plan sets the head of the buffer that is not running, when the next
+  frame's delay arrives. Reads of that buffer are in flight then only if it
+  was planned before in the same frame, since its requests stop at the
+  jump (``fetch_on`` clears) and start again only at its plan. The motion
+  engine raises ``next_delay_valid`` once a frame, in cycle 8 at
+  ``N_SCAT`` = 4 (the trajectory stepper's last update is in cycle
+  ``N_SCAT + 3``), from a cycle count that the same reset starts as the
+  taps' frame counter. Every tap jumps in cycle 63 of each frame after a
+  plan.
+
+The mutant therefore needs a tap miss, and a miss fails every run of the
+clean design as well (section Testbench runs), so no passing run can show
+the mutant's change. Legal stimulus makes no tap miss, by the slot
+arithmetic of the specification (section Capture buffer and tap engines)
+at ``N_SCAT`` = 4.
+
+- At a steady delay each macro serves 5 of every 8 slots (one read-back,
+  one read per tap), so 3 are spare.
+- A frame needs at most 45 of a macro's 64 slots, for 8 read-backs, 4 taps
+  of 9 and one host read.
+- Reads are granted by earliest use. A host read wins a slot only when
+  every tap read is due later than the host's count, so a tap's read
+  waits only for reads due no later than its own.
+- In the common step from 105 to 505 the delays arrive in cycle 8 and the
+  new streams are requested from cycle 11, so each macro has 53 slots
+  before the step. The step needs 35 reads of the even macro and 34 of
+  the odd, for 7 and 6 read-backs, 5 words of each macro for each old
+  stream and 2 for each new one. At ``N_SCAT`` = 6, with the delays in cycle 16,
+  the specification counts 42 of 45.
+
+The runs agree. A probe in a copy of the bench, outside the repository,
+counted 141,675 grants to the four taps over the twelve runs, none outside
+the span, and 563,003 tap cycles on a stream without a miss. These runs
+include host reads of the capture buffer, resets in mid-stream (a reset
+clears the grants and reads in flight with the buffers) and delay steps in
+every frame (``delay``, ``delay_limits``). A copy of the RTL with the
+comparison removed in every tap passes all twelve runs, as the sign-off
+found. No top-level run was found that kills the mutant without an illegal
+input.
+
+The datapath unit bench reaches a miss at the tap engine's own ports. In frames 152 to 175 it hides one tap's requests
+from the capture buffer and masks its grants, for 20 to 27 cycles from
+cycle 20 of the frame, each tap in turn, with every tap enabled at one
+steady delay. It checks each DAC sample against the output function with
+the missed samples of that tap taken as zero, that a miss starts and ends
+only at a word's first sample, that every window makes its tap miss, and
+that no word first needed 5 or more cycles after the reads resume is
+missed. A late grant for a missed word then comes outside the span 7 times
+in the 24 windows at ``N_SCAT`` = 4. Copies of the RTL with the comparison
+removed in tap 0 alone, and in tap 2 alone, fail this bench at
+``N_SCAT`` = 4 with ``tap 0 missed a word first needed 16 cycles after its
+reads resumed``, since the slot wrongly marked pending holds back the word
+four words on. The sign-off's mutants check runs only the top-level runs, so
+the survivor stays.
 
 Gate-level simulation
 ---------------------

@@ -113,6 +113,12 @@ module turaco_rte_tb;
   bit configured = 1'b0;
   int error_count = 0;
 
+  // tap_miss check
+  bit enabled_since_reset = 1'b0;
+  string status_context = "";
+  int status_checks = 0;
+  int status_misses = 0;
+
   // failure report; repeated kinds print their first few
   int printed = 0;
   int repeats [4] = '{0, 0, 0, 0};
@@ -178,6 +184,7 @@ module turaco_rte_tb;
   // ADC lane source
   real adc_base_ns = 0.2;
   bit adc_run = 1'b1;
+  bit adc_edge_due = 1'b0;
   bit adc_rebase = 1'b0;
   real adc_new_base_ns = 0.0;
   int adc_source = 0;
@@ -205,6 +212,7 @@ module turaco_rte_tb;
     reset_edges = 0;
     release_edges = 0;
     core_running = 1'b0;
+    enabled_since_reset = 1'b0;
   end
 
   always @(posedge rst_n) begin
@@ -278,6 +286,7 @@ module turaco_rte_tb;
       make_edge = !rising || adc_run;
       if (!rising || edge_k % 2 == 0) begin
         if (make_edge) begin
+          adc_edge_due = 1'b1;
           sample = next_adc_sample(pin_count, rising);
           adc_i = sample[15:8];
           adc_q = sample[7:0];
@@ -286,6 +295,7 @@ module turaco_rte_tb;
           pin_value[pin_count % PIN_RING] = sample;
           pin_time[pin_count % PIN_TIME_RING] = $realtime;
           pin_count++;
+          adc_edge_due = 1'b0;
         end
       end
       edge_k++;
@@ -298,9 +308,10 @@ module turaco_rte_tb;
   end
 
   // stop adc_fclk after a falling edge and restart it at a new phase
+  // A rising edge decided before adc_run fell still comes, with its falling edge: wait for both.
   task automatic adc_stop();
     adc_run = 1'b0;
-    wait (adc_fclk == 1'b0);
+    wait (adc_fclk == 1'b0 && !adc_edge_due);
   endtask
 
   task automatic adc_start(input real base_ns);
@@ -340,6 +351,7 @@ module turaco_rte_tb;
   // reset pulse of at least the given reg_clk cycles, all clocks running
   task automatic pulse_reset(input int reg_cycles);
     real fall_time;
+    check_before_reset("before a reset");
     @(posedge reg_clk);
     #(2.0);
     avoid_clock_edges();
@@ -481,6 +493,11 @@ module turaco_rte_tb;
       reg_we = driver_write;
       reg_addr = driver_address;
       reg_wdata = driver_wdata;
+      // A miss stays in STATUS until a read shows it: no write of the bench or a host list clears tap_miss.
+      if (driver_write && driver_address == ADDR_STATUS) reg_wdata[TAP_MISS] = 1'b0;
+      if (driver_write && driver_address == ADDR_SCAT_EN && (driver_wdata & SCAT_MASK) != 32'h0) begin
+        enabled_since_reset = 1'b1;
+      end
       reg_req = 1'b1;
       access_open = 1'b1;
       acks_before = ack_count;
@@ -494,6 +511,7 @@ module turaco_rte_tb;
         end
       end
       driver_rdata = ack_rdata;
+      if (!driver_write && driver_address == ADDR_STATUS) check_status_word(driver_rdata);
       repeat (driver_hold) @(posedge reg_clk);
       #(1.0);
       reg_req = 1'b0;
@@ -568,6 +586,39 @@ module turaco_rte_tb;
 
   task automatic clear_status();
     reg_write(ADDR_STATUS, 32'h0000_007F);
+  endtask
+
+  // fail on tap_miss in every STATUS read
+  task automatic check_status_word(input logic [31:0] status);
+    status_checks++;
+    if (status[TAP_MISS] !== 1'b0) begin
+      status_misses++;
+      fail($sformatf("STATUS 0x%08h read in cycle %0d%s: tap_miss set", status, cycle,
+                     (status_context == "") ? "" : {", ", status_context}));
+    end
+  endtask
+
+  // one STATUS read
+  task automatic check_tap_miss(input string what);
+    logic [31:0] status;
+    status_context = what;
+    read_status(status);
+    status_context = "";
+  endtask
+
+  // read STATUS before a reset, which clears tap_miss; a tap streams only after an enable since the reset
+  task automatic check_before_reset(input string what);
+    if (enabled_since_reset) check_tap_miss(what);
+  endtask
+
+  // end of every run
+  task automatic check_end_of_run();
+    if (!core_running || rst_n !== 1'b1) begin
+      fail("end of run: the core is in reset, so STATUS cannot be read for tap_miss");
+      return;
+    end
+    check_tap_miss("at the end of the run");
+    $display("tap_miss: set in %0d of %0d STATUS reads", status_misses, status_checks);
   endtask
 
   // round and saturate one part of an antenna sum
@@ -1234,6 +1285,7 @@ module turaco_rte_tb;
     // adc_fclk stops as the reset ends and starts 6 frames later
     $display("late start: adc_fclk held from the end of reset");
     echo_enabled = 1'b0;
+    check_before_reset("before the late start");
     @(posedge reg_clk);
     #(2.0);
     avoid_clock_edges();
@@ -1320,6 +1372,7 @@ module turaco_rte_tb;
       enable_echo();
       // fill the capture buffer, so that stale samples lie under the delay after the reset
       wait_echo(earlier, 1100, 14 * FRAME_CYCLES, $sformatf("before reset %0d", k));
+      check_before_reset($sformatf("before reset %0d", k));
       reg_align();
       reg_we = 1'b0;
       reg_addr = ADDR_ID;
@@ -1347,6 +1400,7 @@ module turaco_rte_tb;
 
     // second review case 1: reg_req held high across the reset
     for (int k = 0; k < 4; k++) begin
+      check_before_reset($sformatf("before held-request reset %0d", k));
       reg_align();
       reg_we = 1'b0;
       reg_addr = ADDR_ID;
@@ -1373,6 +1427,7 @@ module turaco_rte_tb;
 
     // an access in each of the first reg_clk cycles after the reset ends
     for (int k = 0; k < 4; k++) begin
+      check_before_reset($sformatf("before early-access reset %0d", k));
       @(posedge reg_clk);
       #(2.0);
       avoid_clock_edges();
@@ -1427,6 +1482,11 @@ module turaco_rte_tb;
     logic [31:0] expected;
     string what;
     for (int k = first; k < cycles; k++) begin
+      // read tap_miss before the reset; the read is an access
+      if (enabled_since_reset) begin
+        check_tap_miss("before an access reset");
+        accesses_since_reset++;
+      end
       // the write below leaves the request toggle odd or even at the reset
       if ((accesses_since_reset % 2 == 0) != odd) begin
         reg_write(ADDR_SHIFT, 32'h0000_0321);
@@ -1539,7 +1599,10 @@ module turaco_rte_tb;
       earlier = echo_segments;
       enable_echo();
       wait_echo(earlier, FRAME_CYCLES, 6 * FRAME_CYCLES, $sformatf("buffer reset %0d", i));
+      // this read also checks tap_miss before the reset
+      status_context = $sformatf("before buffer reset %0d", i);
       read_status(status);
+      status_context = "";
       if (!status[EB_RUNNING] || status[2:0] != 3'b000) begin
         fail($sformatf("buffer reset %0d: STATUS 0x%08h, expected eb_running and no buffer flag", i, status));
       end
@@ -1558,6 +1621,7 @@ module turaco_rte_tb;
 
     // the core_clk and reg_clk domains reset while adc_fclk stands, so the adc_fclk domain keeps its state
     for (int i = 0; i < 2; i++) begin
+      check_before_reset($sformatf("before reset without adc_fclk %0d", i));
       echo_enabled = 1'b0;
       adc_stop();
       stop_pin = pin_count;
@@ -1713,6 +1777,7 @@ module turaco_rte_tb;
       "regport": test_regport();
       default: fail($sformatf("no test named %s", test_name));
     endcase
+    check_end_of_run();
     finish_run();
   end
 

@@ -6,9 +6,17 @@ module datapath_tb #(
 );
 
   localparam int PERIOD = 802;
-  localparam int FRAMES = 150;
+  localparam int FRAMES = 176;
   localparam int CYCLES = FRAMES * 64;
   localparam int D_MAX = 1005;
+
+  // grants withheld: frame WITHHELD_FIRST settles the delays, each later frame starves one tap
+  localparam int WITHHELD_FIRST = 151;
+  localparam int WITHHELD_START = 20;
+  localparam int WITHHELD_LENGTH = 20;
+  // A grant in cycle e fills its slot for the select in e + 3: the first visible grant after the window comes in
+  // we + 1, so words first needed from we + 4 are in. One more cycle allows for a read-back on that macro.
+  localparam int RECOVERY_CYCLES = 5;
 
   // Select of output m happens in cycle m + SELECT_OFFSET; the DAC flop launches it in cycle m + LATENCY.
   int select_offset = 6;
@@ -33,6 +41,11 @@ module datapath_tb #(
   logic [7:0]             cb_addr;
   logic                   cb_ack;
   logic [63:0]            cb_rdata;
+
+  // reads withheld from one tap: its requests are hidden from the capture buffer and its grants masked
+  logic [2*N_SCAT-1:0]       withheld;
+  logic [2*N_SCAT-1:0]       buffer_request;
+  logic [2*N_SCAT-1:0]       tap_grant;
 
   // datapath, as the top joins it
   logic [255:0]              window;
@@ -65,12 +78,15 @@ module datapath_tb #(
     .window         (window),
     .written_word   (written_word),
     .sample_count   (sample_count),
-    .fetch_req      (fetch_req),
+    .fetch_req      (buffer_request),
     .fetch_row      (fetch_row),
     .fetch_deadline (fetch_deadline),
     .fetch_grant    (fetch_grant),
     .fetch_data     (fetch_data)
   );
+
+  assign buffer_request = fetch_req & ~withheld;
+  assign tap_grant = fetch_grant & ~withheld;
 
   for (genvar s = 0; s < N_SCAT; s++) begin : g_tap
     tap_engine u_tap_engine (
@@ -88,7 +104,7 @@ module datapath_tb #(
       .fetch_req        (fetch_req[2*s +: 2]),
       .fetch_row        (fetch_row[14*s +: 14]),
       .fetch_deadline   (fetch_deadline[12*s +: 12]),
-      .fetch_grant      (fetch_grant[2*s +: 2]),
+      .fetch_grant      (tap_grant[2*s +: 2]),
       .fetch_data       (fetch_data),
       .product          (tap_product[s*126 +: 126]),
       .product_first    (tap_product_first[s]),
@@ -134,6 +150,22 @@ module datapath_tb #(
   int          param_cycle [FRAMES+1];
   logic [15:0] samples     [CYCLES];
 
+  // selects that a tap missed, by select cycle, from its tap_miss output
+  bit          missed      [N_SCAT][CYCLES];
+
+  function automatic bit missed_at(int s, int c);
+    if (c < 0 || c >= CYCLES)
+      return 1'b0;
+    return missed[s][c];
+  endfunction
+
+  // place in its word of the sample that tap s selects in cycle c
+  function automatic int lane_at(int s, int c);
+    int position;
+    position = c - select_offset - delay_of[c / 64][s];
+    return ((position % 4) + 4) % 4;
+  endfunction
+
   // scenario of frame f, in stages
   function automatic string stage_name(int f);
     if (f <= 8)   return "delays 0 to 12";
@@ -143,7 +175,26 @@ module datapath_tb #(
     if (f <= 60)  return "steps of hundreds";
     if (f <= 72)  return "case 3, 105 to 505";
     if (f <= 90)  return "distinct delays in phase";
-    return "random";
+    if (f < WITHHELD_FIRST) return "random";
+    return "grants withheld";
+  endfunction
+
+  // window of withheld reads in frame f, cycles [withheld_from, withheld_until), and its tap
+  function automatic bit has_window(int f);
+    return f > WITHHELD_FIRST && f < FRAMES;
+  endfunction
+
+  function automatic int withheld_tap(int f);
+    return f % N_SCAT;
+  endfunction
+
+  // The length steps by one cycle over each tap's windows, so that their ends meet every lane of a word.
+  function automatic int withheld_from(int f);
+    return 64 * f + WITHHELD_START;
+  endfunction
+
+  function automatic int withheld_until(int f);
+    return withheld_from(f) + WITHHELD_LENGTH + (f / N_SCAT) % 8;
   endfunction
 
   int step_direction [N_SCAT];
@@ -198,6 +249,29 @@ module datapath_tb #(
     end
   endtask
 
+  // Frames with grants withheld draw from their own seed, so that the frames before them stay as they were.
+  int withheld_seed = 7;
+
+  function automatic int withheld_draw(int low, int high);
+    int value;
+    value = $random(withheld_seed);
+    return low + int'(unsigned'(value) % unsigned'(high - low + 1));
+  endfunction
+
+  // every tap enabled at one steady delay, so that a missed sample shows at the DAC lanes
+  task automatic plan_withheld_frame(int f);
+    delay_cycle[f] = withheld_draw(0, 16);
+    param_cycle[f] = withheld_draw(1, 48);
+    for (int s = 0; s < N_SCAT; s++) begin
+      delay_of[f][s] = (f == WITHHELD_FIRST) ? withheld_draw(13, D_MAX) : delay_of[f-1][s];
+      enable_of[f][s] = 1'b1;
+      for (int a = 0; a < 3; a++)
+        phasor_of[f][s][a] = 24'($random(withheld_seed));
+    end
+    for (int a = 0; a < 3; a++)
+      shift_of[f][a] = withheld_draw(9, 12);
+  endtask
+
   // reference: the specification's output function
   function automatic logic [15:0] input_sample(int n);
     if (n < 0)
@@ -205,7 +279,9 @@ module datapath_tb #(
     return samples[n];
   endfunction
 
-  task automatic reference(input int m, input int a, output logic [9:0] y_i, output logic [9:0] y_q, output bit saturated);
+  // A tap that missed the select of m contributes zero, unless with_missed asks for its sample.
+  task automatic reference(input int m, input int a, input bit with_missed, output logic [9:0] y_i, output logic [9:0] y_q,
+                           output bit saturated);
     longint sum_re;
     longint sum_im;
     longint r_re;
@@ -218,7 +294,7 @@ module datapath_tb #(
     if (m + select_offset < 0)
       f = 0;
     for (int s = 0; s < N_SCAT; s++) begin
-      if (enable_of[f][s]) begin
+      if (enable_of[f][s] && (with_missed || !missed_at(s, m + select_offset))) begin
         logic [15:0] x;
         longint xi;
         longint xq;
@@ -260,6 +336,10 @@ module datapath_tb #(
   int checked = 0;
   int misses = 0;
   int saturations = 0;
+  int withheld_misses = 0;
+  int visible_misses = 0;
+  int recovery_seen = -64;
+  int window_misses [FRAMES];
   string stage;
 
   initial begin
@@ -276,8 +356,12 @@ module datapath_tb #(
       shift_of[0][a] = 0;
     for (int w = 0; w < 256; w++)
       ring_first_write[w] = CYCLES;
-    for (int f = 1; f <= FRAMES; f++)
-      plan_frame(f);
+    for (int f = 1; f <= FRAMES; f++) begin
+      if (f < WITHHELD_FIRST)
+        plan_frame(f);
+      else
+        plan_withheld_frame(f);
+    end
     sample = '0;
     frame_start = 1'b0;
     next_delay = '0;
@@ -301,6 +385,11 @@ module datapath_tb #(
         stage = stage_name(f + 1);
         $display("cycle %0d: frame %0d: %s", cycle, f + 1, stage);
       end
+
+      // reads withheld from one tap
+      withheld = '0;
+      if (has_window(f) && cycle >= withheld_from(f) && cycle < withheld_until(f))
+        withheld[2*withheld_tap(f) +: 2] = 2'b11;
 
       // samples, frame start and next-frame parameters
       samples[cycle] = $urandom;
@@ -372,7 +461,7 @@ module datapath_tb #(
             y_q = '0;
             saturated = 1'b0;
           end else begin
-            reference(m, a, y_i, y_q, saturated);
+            reference(m, a, 1'b0, y_i, y_q, saturated);
           end
           if (dac_i[a] !== y_i || dac_q[a] !== y_q || sat_event[a] !== saturated) begin
             if (errors < 10)
@@ -383,14 +472,61 @@ module datapath_tb #(
           checked++;
           saturations += int'(saturated);
         end
+        // a miss that the DAC lanes show: the sample would have changed the sum
+        if (m >= -select_offset) begin
+          bit any_missed;
+          bit differs;
+          any_missed = 1'b0;
+          differs = 1'b0;
+          for (int s = 0; s < N_SCAT; s++)
+            any_missed |= missed_at(s, m + select_offset);
+          for (int a = 0; a < 3 && any_missed; a++) begin
+            logic [9:0] y_i;
+            logic [9:0] y_q;
+            logic [9:0] full_i;
+            logic [9:0] full_q;
+            bit saturated;
+            reference(m, a, 1'b0, y_i, y_q, saturated);
+            reference(m, a, 1'b1, full_i, full_q, saturated);
+            differs |= (y_i != full_i) || (y_q != full_q);
+          end
+          visible_misses += int'(differs);
+        end
       end
 
-      // misses and margins
-      for (int s = 0; s < N_SCAT; s++) begin
-        if (tap_miss_bus[s]) begin
-          if (misses < 10)
-            $display("cycle %0d: tap %0d missed a sample", cycle, s);
-          misses++;
+      // misses: tap_miss follows the select by one cycle
+      if (cycle >= 1) begin
+        int c;
+        int fm;
+        c = cycle - 1;
+        fm = c / 64;
+        for (int s = 0; s < N_SCAT; s++) begin
+          bit in_window;
+          missed[s][c] = tap_miss_bus[s];
+          in_window = has_window(fm) && (s == withheld_tap(fm)) && (c >= withheld_from(fm));
+          if (tap_miss_bus[s] && in_window) begin
+            int resumed;
+            withheld_misses++;
+            window_misses[fm]++;
+            // cycles from the first cycle with reads to the first select of the missed word
+            resumed = c - lane_at(s, c) - withheld_until(fm);
+            if (resumed > recovery_seen)
+              recovery_seen = resumed;
+            if (resumed >= RECOVERY_CYCLES) begin
+              $display("cycle %0d: tap %0d missed a word first needed %0d cycles after its reads resumed", c, s, resumed);
+              errors++;
+            end
+          end else if (tap_miss_bus[s]) begin
+            if (misses < 10)
+              $display("cycle %0d: tap %0d missed a sample", c, s);
+            misses++;
+          end
+          // a miss starts and ends only at a word's first sample
+          if (in_window && lane_at(s, c) != 0 && missed[s][c] != missed[s][c-1]) begin
+            $display("cycle %0d: tap %0d miss %s within a word, at place %0d", c, s, missed[s][c] ? "began" : "ended",
+                     lane_at(s, c));
+            errors++;
+          end
         end
       end
 
@@ -401,6 +537,21 @@ module datapath_tb #(
     $display("checked %0d DAC samples, %0d saturated; %0d host reads, longest %0d cycles", checked, saturations, host_reads, host_wait_max);
     foreach (margin_min_of_stage[name])
       $display("smallest margin, %s: %0d cycles", name, margin_min_of_stage[name]);
+
+    // every window must make its tap miss, visibly at least once
+    for (int f = 0; f < FRAMES; f++) begin
+      if (has_window(f) && window_misses[f] == 0) begin
+        $display("frame %0d: reads withheld from tap %0d for %0d cycles, but it missed nothing", f, withheld_tap(f),
+                 withheld_until(f) - withheld_from(f));
+        errors++;
+      end
+    end
+    if (visible_misses == 0) begin
+      $display("grants withheld: no miss changed a DAC sample");
+      errors++;
+    end
+    $display("grants withheld: %0d windows, %0d samples missed, %0d outputs changed by them; last missed word first needed %0d cycles after the reads resumed",
+             FRAMES - WITHHELD_FIRST - 1, withheld_misses, visible_misses, recovery_seen);
     if (errors == 0 && misses == 0) begin
       $display("datapath_tb: PASS");
     end else begin
