@@ -96,6 +96,35 @@ Area is the design area (cells and macros) and its share of the core.
      - 0 (drc PASS)
      - 15,930 um2, 58%
      - ``rebuild.rst``
+   * - closure1
+     - whole sign-off of the rebuild1 layout with the die-area goal:
+       PASS (29 passed, goals 5 of 5), own checks PASS
+     - +26.9 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0 (drc PASS)
+     - 15,930 um2, 58%
+     - ``closure.rst``
+   * - latency1
+     - timed gate-level latency sweep of the closure1 layout, SS and FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as closure1
+     - ``closure.rst``
+   * - views1
+     - hand-off views of closure1 against its own port timing: 55 items
+       pass once delay arcs are compared after the derate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as closure1
+     - ``closure.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its
