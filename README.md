@@ -14,35 +14,48 @@ four scatterers (`N_SCAT` = 4), closed at 1,248 MHz.
 
 ## Status
 
-The whole sign-off passes. `make signoff` from a clean clone of commit
-758efae rebuilt the layout to GDS with its ECO stage and gave
-`SIGNOFF PASS turaco_rte: 29 passed` (frozen, antenna, rebuilt, levels and
-faults not applicable), and the project's own checks passed on the same
-layout (run rebuild1, `runs/rebuild.rst`). Its figures equal those of the
-layout route4 (`runs/signoff.rst`); the table of runs is `runs/runs.rst`.
-`tb/pending` holds no rows and there is no `signoff/pending`.
+The whole sign-off passes at the locked outline. Run closure1, `make signoff`
+on commit 1addea3, gave `SIGNOFF PASS turaco_rte: 29 passed` (frozen,
+antenna, rebuilt, levels and faults not applicable) with all five goals of
+the limits, the die-area goal among them (29,113 um2 against 28,350 to
+29,450), and every own check passed (`runs/closure.rst`). Its layout is the
+one that `make signoff` rebuilt from a clean clone in run rebuild1
+(`runs/rebuild.rst`). The table of runs is `runs/runs.rst`. `tb/pending`
+holds no rows and there is no `signoff/pending`.
 
 The RTL is frozen at commit a18916e, whose register-port fix answered a
-failing bench run. A later RTL change needs a reason from a report, a review
-or a failing test. The one since, commit 4a9fbbc, removed an unused clock-gate
-wrapper; the synthesised netlist stayed byte-identical.
+failing bench run. The one RTL change since, commit 4a9fbbc, removed an unused
+clock-gate wrapper; the synthesised netlist stayed byte-identical. The work
+since closure1 changed the testbench, the own checks, the hand-off and the
+documents, not the design or its layout.
 
 Open points, none of them a failing check:
 
 - The SRAM timing and power views are typical only, so every path and power
   figure that touches a macro is an estimate (10% derate on the macros).
 - Four mutants of 30 survive (26 are caught, 26 needed), and one of 20 in
-  control logic. They change no output under legal stimulus; the reasons are
-  in the verification document.
+  control logic. The verification document argues each one state by state.
+  The two grant-span survivors act only after a tap miss, which every run now
+  fails on. A datapath unit case kills them, but sign-off runs only the
+  top-level bench.
+- The pin-to-pin latency is 20 cycles (15.667 ns at SS) at the worst
+  adc_fclk phase, at the limit in cycles with 0.33 ns to spare. The RTL
+  takes 19.
+- The antenna combiners did not land over their DAC lanes as planned. Each
+  lies beside the rotators that feed it, 85 to 122 um from its lane's flops;
+  timing holds on those paths.
 - The clock tree's mean is 210 to 213 ps at SS, not the 280 ps that the
   architecture planned. Every insertion limit is met with margin.
-- The ECO stage runs on the routed database and found nothing to repair.
+- The timing views' clock-to-output arcs carry no OCV derate; the top must
+  derate the block's instance by 5% (integration notes, section Views).
+- The ECO stage runs on the routed database and found nothing to repair. The
+  hand-off has one SPEF for every corner.
 
 ## Targets and results
 
-Figures from the whole sign-off run rebuild1 (commit 758efae, the same
-layout as route4) and from the project's own checks on that layout
-(`make own-checks`), unless named.
+Figures from the whole sign-off run closure1 (commit 1addea3, the layout of
+rebuild1) and from the own checks on that layout, unless named. The latency
+at the pins is from run latency1 (commit 1f8853a, same layout).
 
 | Target (requirements, Targets) | Limit | Result | Source |
 |---|---|---|---|
@@ -50,22 +63,30 @@ layout as route4) and from the project's own checks on that layout
 | Hold, every clock, both modes, SS and FF | >= 0 | +9.3 ps (FF, at an SRAM input: estimate), +30.3 ps (SS) | sign-off slack |
 | core_clk skew | <= 80 ps | 62.4 ps SS, 40.6 ps FF | own clock check |
 | core_clk insertion | <= 350 ps | 274.9 ps SS, 164.6 ps FF | own clock check |
-| dac_fclk insertion | <= 420 ps | 360.9 to 375.9 ps SS | own clock check |
+| dac_fclk insertion | <= 420 ps | 360.9 to 375.9 ps SS, 213.4 ps FF worst | own clock check |
 | Forwarded clocks within each other | <= 100 ps | 15.0 ps SS, 7.1 ps FF | own clock check |
-| ADC lane, data minus clock delay per bit | within +-100 ps | -43.7 to -15.1 ps SS | own lane report |
+| ADC lane, data minus clock delay per bit | within +-100 ps | -43.7 to -15.1 ps SS, -24.5 to -12.5 ps FF | own lane report |
 | DAC lanes, switching window per bit | within +-150 ps | -86.2 to +70.3 ps SS, all 60 bits | own lane report; sign-off port budgets pass |
-| ADC pin to DAC pin at zero delay | <= 20 cycles | 19 cycles (15.2 ns) over 12 adc_fclk phases | bench `workload` |
+| ADC pin to DAC pin at zero delay | <= 20 cycles (16.0 ns) | 15.667 ns (20 cycles) SS, 15.439 ns (20) FF, worst of 48 adc_fclk phases; RTL 19 cycles | own latency sweep; bench `workload` |
 | Throughput | 100% | 100% | bench `workload` |
 | SLVT share | <= 28% | 0% (0 of 53,891 cells) | own layout check |
 | Static IR drop per rail | <= 3% | VDD 2.13%, VSS 2.67% (SRAM power from the requirements' estimates) | sign-off ir |
 | Outline aspect | <= 1.3 | 1.051 (die 175.0 x 166.4 um) | sign-off goals |
+| Die area at 52% starting utilization | 28,350 to 29,450 um2 | 29,113 um2 | sign-off goals |
 | Size | about 50,000 cells | 47,228 at synthesis | sign-off size |
 | M7 tracks left to the top | >= 1/3 | 35.1%, no shape in the bands | own layout check |
 
-Verification: 12 bench runs pass in 7.6 s; coverage 100% of lines and 99.8% of
-branches; mutants 26 of 30 and 19 of 20 in control logic; gate-level
-simulation passes on the synthesised and the final netlist; equivalence of
-the final netlist passes.
+The clock figures have one definition, the own clock check's (late and early
+arrivals with OCV derates, one corner a session). The flow's tree monitor
+reads mid-point arrivals without derates, and its figures in the run records
+are labelled as such.
+
+Verification: 12 bench runs pass in 6.9 s, each failing on any tap miss;
+coverage 100% of lines and 99.8% of branches; mutants 26 of 30 and 19 of 20 in
+control logic; gate-level simulation passes on the synthesised and the final
+netlist; equivalence of the final netlist passes. The hand-off views pass
+their check, 55 items, with the timing views' arcs held to the layout's own
+port timing at SS, TT and FF. The placement by unit is `runs/placement_units.png`.
 
 ## Build and test
 
@@ -79,7 +100,8 @@ checks:
     make signoff
 
 Single steps: `make model-test`, `make unit`, `make bench`, `make synth`,
-`make place`, `make final`, `make eco`, `make own-checks`, `make handoff`.
+`make place`, `make final`, `make eco`, `make own-checks`, `make latency`,
+`make units`, `make handoff` (after `make signoff`).
 The project needs the `signoff` command for sign-off. The tools that run each
 step, and their versions, are listed in `tools/README.rst`.
 
