@@ -59,52 +59,65 @@ Views
 
 ``make handoff`` builds every view from the final layout of the block's
 repository into ``build/handoff/``, and then checks them. A view is written
-again only when the content of its inputs changes.
+again only when the content of its inputs changes. Each file can also be
+built alone, as ``make build/handoff/FILE``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Corners or modes
      - File
+     - Built by
      - Notes
    * - GDS
-     - \-
      - ``turaco_rte.gds``
+     - ``make final`` (GDS merge), copied
      - the final layout. The kit has no layout for its SRAM macros, so each
        of the 14 macros is an empty cell of its own name
        (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeregfile_128x64``,
        ``fakeregfile_64x64``), placed as in the layout. Your GDS merge must
        supply them.
    * - LEF
-     - \-
      - ``turaco_rte.lef``
+     - ``flow/write_abstract.tcl``
      - abstract: outline, signal pins on M4 and M5, supply pins on M7,
        obstructions by layer. The M7 bands are left open.
    * - Liberty
-     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
      - ``turaco_rte_SS.lib``, ``turaco_rte_TT.lib``, ``turaco_rte_FF.lib``
-     - timing model of the block's ports, with the clock tree's latency.
-       Arcs through the macros rest on their typical-only view and are
+     - ``flow/write_timing_view.tcl``, one corner a session
+     - timing model of the block's ports at SS (0.63 V, 100 C), TT (0.70 V,
+       25 C) and FF (0.77 V, 0 C), with the clock tree's latency. Arcs
+       through the macros rest on their typical-only view and are
        estimates.
    * - netlist
-     - \-
      - ``turaco_rte.v``
+     - ``make final``, copied
      - gate-level netlist of the final layout, scan chains stitched
    * - SPEF
-     - all corners
      - ``turaco_rte.spef``
+     - ``make final`` (extraction), copied
      - parasitics extracted once from the routed layout with the kit's
        extraction rules. The timer reads the same file at every corner.
    * - SDC
-     - functional, scan shift
      - ``turaco_rte_func.sdc``, ``turaco_rte_shift.sdc``
+     - ``flow/write_mode_sdc.tcl``
      - one file per mode, with the clocks, port budgets and crossing
-       bounds given below, written against the built clock tree
+       bounds given below, written from the built design. It sources no
+       other file.
    * - lane report
-     - SS, FF
      - ``lane_skew.rst``
-     - per-lane skew of the ADC and DAC lanes, bit by bit
+     - ``make clock-check-final`` (``scripts/clock_check.tcl``,
+       ``scripts/lane_report.py``)
+     - per-lane skew of the ADC and DAC lanes, bit by bit, at SS and FF
+   * - latency
+     - ``latency.rst``
+     - ``make latency`` (``tb/latency_tb.sv``, ``scripts/latency_report.py``)
+     - ADC pin to DAC pin at zero programmed delay, timed gate-level
+       simulation at SS and FF over 48 adc_fclk phases (section Latency)
+   * - view check
+     - ``views_check.txt``
+     - ``scripts/check_views.py``
+     - one line an item, below
 
 Each Liberty view is written with one corner loaded. With SS and FF loaded in
 one session, the fast view took the slow corner's minimum periods (779.5 ps in
@@ -494,6 +507,19 @@ stitched by location after the first placement, so their order is given by
 the netlist. A shift of all 8 chains through the final netlist (3,126 cycles)
 gave no wrong bit.
 
+Latency
+-------
+
+At zero programmed delay a sample takes at most 15.667 ns at SS and
+15.439 ns at FF from the adc_fclk edge at the ADC pins that captures it to
+the last bit of its echo settling at the DAC pins. That is 20 core_clk
+cycles, the requirement's limit, at the worst adc_fclk phase, and 19 cycles
+at most other phases. The RTL without delays takes 19 cycles at every phase.
+The figures come from ``make latency`` on the final layout of closure1
+(Turaco-RTE specification, section Latency at the pins), and the worst case
+lies at adc_fclk edges 84 to 117 ps before a core_clk edge at SS. A delay
+programmed for a scatterer adds that many samples (801.282 ps each).
+
 Hand-off
 --------
 
@@ -528,8 +554,9 @@ Besides the views above, the hand-off holds the following figures.
      - clock check on the final layout
    * - latency, ADC pin to DAC pin at zero delay
      - at most 20 cycles (16.0 ns)
-     - 19 cycles (15.2 ns at 801.282 ps)
-     - bench, ``workload`` run
+     - 15.667 ns (20 cycles) at SS, 15.439 ns (20 cycles) at FF; RTL
+       19 cycles
+     - ``make latency``; bench, ``workload`` run for the RTL
    * - throughput, samples per cycle per antenna
      - 100%
      - 100%
@@ -545,11 +572,11 @@ Besides the views above, the hand-off holds the following figures.
 
 The per-lane skew report is the clock check's report from the final layout,
 in the functional mode at SS and FF (``make clock-check-final``), and its
-summary table is in Per-lane skew of route4. The clock check and the final
+summary table is in Per-lane skew of route4, the same layout as closure1. The clock check and the final
 layout check are described in Own checks. The latency is the largest that
-the bench sees over the 12 adc_fclk phases that it tries, and the bench
-measures the throughput in the same run (Verification, section Testbench
-runs). The IR drop and power are from Sign-off of route4, section Figures.
+the timed simulation sees over 48 adc_fclk phases, and the bench measures the
+throughput (Verification, section Testbench runs). The IR drop and power are
+from the whole sign-off of closure1.
 
 What was not checked
 --------------------

@@ -261,46 +261,48 @@ frame, and both runs fail as they must.
    * - ``test=workload``
      - the ``workload`` case, then a reset and an echo at each of 12
        adc_fclk phases; prints the latency and throughput figures
-     - 83 us
-     - 1.85 s
+     - 84 us
+     - 1.19 s
    * - ``test=vectors`` (6 runs, one case each, each at its own adc_fclk
        phase)
      - every DAC sample against the output function, every compared read,
        the access time limits, ``tap_miss`` and the buffer flags at 0
      - 28 to 78 us
-     - 0.68 to 1.73 s
+     - 0.40 to 1.43 s
    * - ``test=buffer``
      - adc_fclk late after the reset, stopped in operation (``eb_stall``,
        no restart loop), restarted on the fourth pair written, recentre
      - 10 us
-     - 0.11 s
+     - 0.13 s
    * - ``test=reset``
      - first reset of 30 ns from a random power-up state; resets in each
        reg_clk cycle of a read with the echo running over stale capture
        words; ``reg_req`` held across the reset; a write in each of the
        first four reg_clk cycles after the reset
-     - 23 us
-     - 0.21 s
+     - 24 us
+     - 0.22 s
    * - ``test=reset_sweep``
      - resets of 30 ns swept over every core_clk cycle of a register write,
        after an even count with the request dropped, and with it held;
        16 resets over one adc_fclk period with the echo running; two resets
        with adc_fclk stopped
-     - 91 us
-     - 0.79 s
+     - 108 us
+     - 0.95 s
    * - ``test=reset_repeat``
      - resets of 30 ns swept over every core_clk cycle of a write after an
        odd count with the request dropped, and in 50 ps steps over the
        first core_clk cycle after a reg_clk edge
-     - 31 us
-     - 0.31 s
+     - 36 us
+     - 0.33 s
    * - ``test=regport``
      - register map, ``STAGE`` words, refused and unmapped accesses,
        ``reg_req`` held through the acknowledge, the swap flags
      - 8 us
-     - 0.14 s
+     - 0.07 s
 
-The sign-off's bench check measured 7.6 s for the twelve runs together
+The simulated and wall times are those of the sign-off's bench check in a
+whole run on commit 2310259, with the ``tap_miss`` reads below. Before those
+reads the sign-off's bench check measured 7.6 s for the twelve runs together
 (``rtl_simulation_s``, with the cases of section Coverage and mutants),
 against 7.1 s before them and 55.4 s before the scoreboard skipped quiet
 frames. The latency figure is 19 cycles and the throughput figure 100%.
