@@ -69,7 +69,9 @@ Figures
      - +9.3 ps
    * - core_clk mean arrival SS, TT, FF
      - 212.6, 157.4, 127.0 ps
-   * - clock skew (with derates); port skew; clock pin slew at TT
+   * - sign-off's own clock skew (with derates); port skew; clock pin slew
+       at TT. The skew target is judged by the clock check, which reads
+       62.4 ps at SS (``lane_skew.rst``, README)
      - 62.2 ps; 52.6 ps; 41.7 ps
    * - IR drop VDD, VSS
      - 2.13% (14.9 mV), 2.67% (18.7 mV), 112 feed points a net, worst at the oscillator file
