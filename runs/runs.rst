@@ -125,6 +125,17 @@ Area is the design area (cells and macros) and its share of the core.
      - n/a
      - as closure1
      - ``closure.rst``
+   * - release1
+     - release 1.0 from a clean clone of c4e256f: ``make signoff`` (PASS,
+       own checks PASS), ``make handoff`` (55 of 55), ``--release`` PASS
+       (29 passed)
+     - +26.9 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0 (drc PASS)
+     - 15,930 um2, 58%
+     - ``release.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its

@@ -1,0 +1,92 @@
+Release 1.0
+===========
+
+Release 1.0 is commit c4e256f. Run release1 built it from a fresh clone of
+that commit, with an empty build folder and an empty home folder, as a new
+user would, from 19:07 to 19:40 UTC on 2026-12-25 (33 minutes on 8 threads):
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8      exit 0, 17 min
+   make handoff                  exit 0, 4 min
+   signoff run signoff/turaco_rte.toml --release --out build/signoff/release
+                                 exit 0, 10 min
+
+``make signoff`` synthesised the RTL, ran the layout flow to GDS with its ECO
+stage, ran the whole sign-off and then the own checks. The clone had no copy
+of the locked limits beside it, so that sign-off took the lock check as not
+applicable. The release run had the locked limits beside the clone and
+compared them.
+
+.. code-block:: text
+
+   SIGNOFF PASS turaco_rte: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   fourstate: PASS
+   clock-check SS func: PASS   (and SS shift, FF func, FF shift, on 4_cts and 6_final)
+   final-layout-check: PASS
+   scan-flush: PASS
+   latency-report: PASS
+   views: 55 checks, 0 failed
+   views: PASS
+   PASS  goals        5 of 5 items passed
+   SIGNOFF PASS turaco_rte: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run read nothing open: no pending row, and every goal of the
+limits met. The final DEF is byte-identical to closure1's, and the hand-off
+netlist equals closure1's final netlist.
+
+The hand-off folder ``build/handoff/`` holds ``turaco_rte.gds``,
+``turaco_rte.lef``, ``turaco_rte_SS.lib``, ``turaco_rte_TT.lib``,
+``turaco_rte_FF.lib``, ``turaco_rte.v``, ``turaco_rte.spef``,
+``turaco_rte_func.sdc``, ``turaco_rte_shift.sdc``, ``lane_skew.rst``,
+``latency.rst`` and the check's report ``views_check.txt``.
+
+Every figure of the README's target table was compared with this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - README (closure1, latency1)
+     - release1
+   * - setup, func SS; hold, FF
+     - +26.9 ps; +9.3 ps
+     - +26.86 ps; +9.29 ps
+   * - core_clk insertion and skew, SS; FF
+     - 274.9, 62.4 ps; 164.6, 40.6 ps
+     - 274.9, 62.4 ps; 164.6, 40.6 ps
+   * - dac_fclk insertion worst and spread, SS; FF
+     - 375.9, 15.0 ps; 213.4, 7.1 ps
+     - 375.9, 15.0 ps; 213.4, 7.1 ps
+   * - ADC data minus clock, SS; FF
+     - -43.7 to -15.1 ps; -24.5 to -12.5 ps
+     - the same
+   * - DAC window, SS
+     - -86.2 to +70.3 ps
+     - the same
+   * - latency at the pins, SS; FF
+     - 15.667 ns (20); 15.439 ns (20)
+     - 15.667 ns (20); 15.439 ns (20)
+   * - bench latency, throughput
+     - 19 cycles, 100%
+     - 19 cycles, 100%
+   * - SLVT share; M7 tracks left
+     - 0%; 35.1%
+     - 0%; 35.1%
+   * - IR drop VDD, VSS
+     - 2.13%, 2.67%
+     - 2.13%, 2.67%
+   * - aspect; die area; cells at synthesis
+     - 1.051; 29,113 um2; 47,228
+     - 1.0514; 29,113 um2; 47,228
+   * - power at TT
+     - 98.0 mW
+     - 97.99 mW
+   * - coverage; mutants
+     - 100%, 99.8%; 26 of 30, 19 of 20
+     - the same
+
+Every figure agrees. The bench's wall time (``rtl_simulation_s``) was 10.1 s
+in this run against 6.9 s in the whole run on commit 2310259. Sign-off runs
+its checks side by side, so the wall time follows the load. Each of the
+twelve runs simulated the same time in both (8 to 108 us).

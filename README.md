@@ -12,6 +12,17 @@ four scatterers (`N_SCAT` = 4), closed at 1,248 MHz.
 
 ![layout](runs/layout.png)
 
+## Release 1.0
+
+Release 1.0 is commit c4e256f. From a clean clone of it, `make signoff`
+rebuilt the layout and gave SIGNOFF PASS with every own check passing,
+`make handoff` wrote and checked every hand-off view (55 of 55 items), and
+`signoff run signoff/turaco_rte.toml --release` gave
+`SIGNOFF PASS turaco_rte: 29 passed` with nothing open (run release1,
+`runs/release.rst`). Every figure below agrees with that run. To rebuild the
+release, check out c4e256f and run `make signoff` and then `make handoff`.
+Later commits change only the records and documents.
+
 ## Status
 
 The whole sign-off passes at the locked outline. Run closure1, `make signoff`
@@ -81,7 +92,8 @@ arrivals with OCV derates, one corner a session). The flow's tree monitor
 reads mid-point arrivals without derates, and its figures in the run records
 are labelled as such.
 
-Verification: 12 bench runs pass in 6.9 s, each failing on any tap miss;
+Verification: 12 bench runs pass (6.9 s of wall time on commit 2310259),
+each failing on any tap miss;
 coverage 100% of lines and 99.8% of branches; mutants 26 of 30 and 19 of 20 in
 control logic; gate-level simulation passes on the synthesised and the final
 netlist; equivalence of the final netlist passes. The hand-off views pass
