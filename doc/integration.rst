@@ -12,8 +12,9 @@ design in the Turaco-RTE specification.
 The figures come from the final layout of run closure1, which passed the
 whole sign-off with every goal of the limits (Closure at the locked outline).
 It is the layout of route4, rebuilt unchanged from a clean clone in run
-rebuild1. Figures that rest on the macros' typical-only timing view are
-estimates.
+rebuild1 and again in run release1, which built release 1.0 (commit
+c4e256f) and its hand-off views. Figures that rest on the macros'
+typical-only timing view are estimates.
 
 Two instances on one die
 ------------------------
