@@ -90,3 +90,7 @@ Every figure agrees. The bench's wall time (``rtl_simulation_s``) was 10.1 s
 in this run against 6.9 s in the whole run on commit 2310259. Sign-off runs
 its checks side by side, so the wall time follows the load. Each of the
 twelve runs simulated the same time in both (8 to 108 us).
+
+The landing's checks passed on a fresh clone of commit ed0225e with an empty
+home folder: ``bash .ci/run`` gave 9 passed, 0 failed in 5 minutes, coverage
+and mutants included (26 of 30, 19 of 20).
