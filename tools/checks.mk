@@ -16,6 +16,8 @@ FINAL_ODB ?= $(RESULTS)/6_final.odb
 FINAL_DEF ?= $(RESULTS)/6_final.def
 FINAL_SPEF ?= $(RESULTS)/6_final.spef
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
+# placed DEF of the final layout's own flow run, which holds its M7 bands
+FINAL_PLACED_DEF ?= $(PLACED_DEF)
 
 MACRO_MODELS = $(sort $(wildcard tb/macros/*.v))
 DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -92,7 +94,7 @@ clock-check-final:
 # SLVT share and M7 tracks on the final layout
 final-layout-check:
 	@mkdir -p $(CHECKS)/final
-	$(PYTHON_EXE) scripts/final_layout_check.py --def $(FINAL_DEF) --placed-def $(PLACED_DEF) \
+	$(PYTHON_EXE) scripts/final_layout_check.py --def $(FINAL_DEF) --placed-def $(FINAL_PLACED_DEF) \
 		--platform $(PLATFORM_DIR) --out $(CHECKS)/final/final_layout.txt
 
 # scan shift through every chain of the final netlist

@@ -5,6 +5,8 @@ HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 FINAL_GDS ?= $(RESULTS)/6_final.gds
+# the stage that writes the final layout
+FINAL_DONE ?= $(BUILD)/final.done
 MODE_SDC_func = flow/turaco_rte.sdc
 MODE_SDC_shift = flow/turaco_rte_shift.sdc
 # The timing views' constraints: the functional SDC without its port drivers.
@@ -25,7 +27,7 @@ PORT_TIMING = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/port_timing_$(
 # $(call handoff_stamp,FILES)
 handoff_stamp = sha256sum $(1) > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(STAMPS)/handoff_layout.sha: $(BUILD)/final.done FORCE
+$(STAMPS)/handoff_layout.sha: $(FINAL_DONE) FORCE
 	@mkdir -p $(@D)
 	@$(call handoff_stamp,$(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_SPEF) $(FINAL_NETLIST))
 $(STAMPS)/handoff_lef.sha: $(STAMPS)/handoff_layout.sha FORCE
