@@ -8,6 +8,7 @@ SIGNOFF_EXE ?= signoff
 CONFIG = signoff/turaco_rte.toml
 
 include flow/flow.mk
+include flow/eco.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/units.mk
@@ -76,8 +77,10 @@ function-checks:
 gatesim: $(SYNTH_NETLIST)
 	$(SIGNOFF_EXE) run $(CONFIG) --only gatesim --out $(BUILD)/signoff/gatesim
 
-# everything, from a clean checkout: layout to GDS with the ECO stage, sign-off, own checks
-signoff: eco
+# everything, from a clean checkout: the release 1.0 layout from its snapshot,
+# the release 1.1 ECO on it and the 1.1 synthesis that it is proved against,
+# sign-off, own checks
+signoff: lane-eco $(SYNTH_NETLIST)
 	$(SIGNOFF_EXE) run $(CONFIG) --out $(BUILD)/signoff/turaco_rte
 	$(MAKE) --no-print-directory own-checks
 

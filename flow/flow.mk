@@ -43,7 +43,7 @@ FINAL_INPUTS = $(STAMPS)/route.sha
 ECO_INPUTS = $(STAMPS)/final.sha flow/eco_repair.tcl
 ECO_RESULTS = $(ORFS_WORK)/results/asap7/turaco_rte/eco
 
-.PHONY: synth floorplan place cts grt route final eco early picture layout-picture FORCE
+.PHONY: synth floorplan place cts grt route final eco early picture FORCE
 
 # stamps: rewritten only when the inputs' content changes, so that make's dates
 # follow content and not file times
@@ -113,12 +113,6 @@ picture: runs/placement.png
 runs/placement.png: $(BUILD)/place.done flow/picture.tcl
 	DEF=$(PLACED_DEF) PNG=$(abspath $@) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		$(call picture,flow/picture.tcl,$(BUILD)/picture)
-
-# layout picture
-layout-picture: runs/layout.png
-runs/layout.png: $(BUILD)/final.done flow/picture.tcl
-	DEF=$(FINAL_DEF) PNG=$(abspath $@) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		$(call picture,flow/picture.tcl,$(BUILD)/layout_picture)
 
 # constraints and taps on the placed design
 early: $(BUILD)/place.done

@@ -19,6 +19,7 @@ module csr #(
   output logic [N_SCAT-1:0]      scat_en,
   output logic [11:0]            shift,
   output logic [N_SCAT*10-1:0]   start,
+  output logic [2:0]             lane_test,
 
   // capture buffer host port
   output logic                   cb_req,
@@ -48,7 +49,7 @@ module csr #(
   input  logic [31:0]            frame_count
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5254_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5254_4502;
   localparam int STICKY_BITS = 7;
   localparam int COUNT_BITS = 16;
   localparam logic [15:0] START_END = 16'h0010 + 16'(N_SCAT);
@@ -80,6 +81,7 @@ module csr #(
   target_t    target;
   logic       wide;
   logic [2:0] index;
+  logic       lane_test_selected;
   logic [31:0] stage;
 
   always_comb begin
@@ -125,11 +127,14 @@ module csr #(
   assign register_write = execute & acc_we;
   assign host_ack = (cb_req & cb_ack) | (me_req & me_ack);
 
+  // LANE_TEST (0x0006) is selected beside the target code, which keeps its
+  // release 1.0 values, so the address still decodes as TARGET_UNMAPPED.
   always_ff @(posedge clk) begin
     if (acc_req) begin
       target <= decoded_target;
       wide <= decoded_wide;
       index <= acc_addr[2:0];
+      lane_test_selected <= acc_addr == 16'h0006;
     end
   end
 
@@ -204,6 +209,14 @@ module csr #(
     end
   end
 
+  // lane test pattern enables
+  always_ff @(posedge clk) begin
+    if (rst)
+      lane_test <= '0;
+    else if (register_write & lane_test_selected)
+      lane_test <= acc_wdata[2:0];
+  end
+
   // staging register, also loaded with the high half of a 64-bit read
   always_ff @(posedge clk) begin
     if (rst)
@@ -220,7 +233,7 @@ module csr #(
   logic [STICKY_BITS-1:0] sticky_clear;
   logic                   unmapped;
 
-  assign unmapped = execute & (target == TARGET_UNMAPPED);
+  assign unmapped = execute & (target == TARGET_UNMAPPED) & ~lane_test_selected;
   assign sticky_events = {tap_miss, active_write, delay_clamped, unmapped, eb_stall, eb_underflow, eb_overflow};
   assign sticky_clear = (register_write & (target == TARGET_STATUS)) ? acc_wdata[STICKY_BITS-1:0] : '0;
 
@@ -247,6 +260,7 @@ module csr #(
 
   // read data
   logic [31:0] register_data;
+  logic [31:0] read_value;
 
   always_comb begin
     register_data = '0;
@@ -261,10 +275,13 @@ module csr #(
         register_data[11:0] = shift;
       TARGET_FRAME:
         register_data = frame_count;
+      // Indexes past the last counter or scatterer read 0, not an undefined value.
       TARGET_SAT_COUNT:
-        register_data[COUNT_BITS-1:0] = sat_count[index[1:0]];
+        if (index[1:0] != 2'd3)
+          register_data[COUNT_BITS-1:0] = sat_count[index[1:0]];
       TARGET_START:
-        register_data[9:0] = start[index*10 +: 10];
+        if (32'(index) < N_SCAT)
+          register_data[9:0] = start[index*10 +: 10];
       TARGET_STAGE:
         register_data = stage;
       default:
@@ -272,11 +289,13 @@ module csr #(
     endcase
   end
 
+  assign read_value = register_data | {29'd0, lane_test_selected ? lane_test : 3'd0};
+
   always_ff @(posedge clk) begin
     if (rst)
       acc_rdata <= '0;
     else if (execute)
-      acc_rdata <= acc_we ? '0 : register_data;
+      acc_rdata <= acc_we ? '0 : read_value;
     else if (host_ack)
       acc_rdata <= acc_we ? '0 : (cb_req ? cb_rdata[31:0] : me_rdata[31:0]);
   end

@@ -121,6 +121,7 @@ module turaco_rte #(
   logic [N_SCAT-1:0]    scat_en;
   logic [11:0]          shift;
   logic [N_SCAT*10-1:0] start;
+  logic [2:0]           lane_test;
   logic                 cb_req;
   logic [7:0]           cb_addr;
   logic                 cb_ack;
@@ -155,6 +156,7 @@ module turaco_rte #(
     .scat_en       (scat_en),
     .shift         (shift),
     .start         (start),
+    .lane_test     (lane_test),
     .cb_req        (cb_req),
     .cb_addr       (cb_addr),
     .cb_ack        (cb_ack),
@@ -307,13 +309,14 @@ module turaco_rte #(
 
   for (genvar a = 0; a < 3; a++) begin : g_dac
     dac_lane u_dac_lane (
-      .clk      (core_clk),
-      .rst      (core_rst),
-      .data_i   (combined_i[a]),
-      .data_q   (combined_q[a]),
-      .dac_i    (dac_i[a]),
-      .dac_q    (dac_q[a]),
-      .dac_fclk (dac_fclk[a])
+      .clk         (core_clk),
+      .rst         (core_rst),
+      .data_i      (combined_i[a]),
+      .data_q      (combined_q[a]),
+      .test_enable (lane_test[a]),
+      .dac_i       (dac_i[a]),
+      .dac_q       (dac_q[a]),
+      .dac_fclk    (dac_fclk[a])
     );
   end
 

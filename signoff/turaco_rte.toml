@@ -2,10 +2,20 @@
 include = "signoff/turaco_rte.limits.toml"
 design = "design.json"
 
+# Release 1.1 is an ECO on the release 1.0 layout: the final layout is the ECO's,
+# and the reference netlist is the 1.1 RTL synthesised with the release's settings.
 [files]
 synth = "build/synth/turaco_rte.v"
-def = "build/orfs/results/asap7/turaco_rte/base/6_final.def"
-gds = "build/orfs/results/asap7/turaco_rte/base/6_final.gds"
+def = "build/orfs/results/asap7/turaco_rte/lane_eco/6_final.def"
+gds = "build/orfs/results/asap7/turaco_rte/lane_eco/6_final.gds"
+
+# The ECO starts from the release 1.0 final layout, rebuilt from a snapshot of
+# its commit. It adds cells in free sites and moves, resizes and removes no start cell.
+[frozen]
+start = "build/release_1_0/build/orfs/results/asap7/turaco_rte/base/6_final.def"
+keep = ["placement", "pins", "pin_order", "ports", "outline", "clock_tree"]
+except = ["spare_*", "g_dac[*].u_dac_lane.phase$_SDFF_PP0_", "g_dac[*].u_dac_lane.pattern_on$_SDFF_PP0_", "u_csr.lane_test*"]
+reason = "release 1.1 changes the function by an ECO on the signed-off release 1.0 layout; the ten new registers and the spare flops hang on existing core_clk leaves as added sinks, and the tree's cells, places and other sinks stay"
 
 [[mode]]
 name = "func"
