@@ -30,7 +30,7 @@ layout-check:
 	@mkdir -p $(CHECKS)
 	@echo "layout-check: $(PLACED_DEF), log in $(CHECKS)/layout_check.log"
 	@PLATFORM_DIR=$(PLATFORM_DIR) CONFIG=flow/config.mk SYNTH_NETLIST=$(SYNTH_NETLIST) \
-		FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) \
+		FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) BANDS_DEF=$(BANDS_DEF) \
 		$(CHECK_PNR) scripts/layout_check.tcl > $(CHECKS)/layout_check.log 2>&1; \
 		status=$$?; grep "^layout-check" $(CHECKS)/layout_check.log; \
 		[ $$status -eq 0 ] || (tail -5 $(CHECKS)/layout_check.log; exit 1)
