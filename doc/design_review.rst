@@ -229,3 +229,84 @@ requirement, and each was checked against the budgets that the plan derived.
        core_clk cycle with no logic, and the lane flops stay at their pins.
      - placement picture by unit and spans on closure1 (Specification,
        section Floorplan); sign-off slack on closure1
+
+Release 1.1: the DAC lane test pattern
+--------------------------------------
+
+The plan of release 1.1 (a test pattern on each DAC lane, made as an ECO on
+the release 1.0 layout, with spare cells) was reviewed against the
+requirements, the released specification and the sign-off rules for a
+frozen layout. Each serious finding below has its test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 12 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - E1. Spare and new flops off the scan chains
+     - Spare scan flops with clock, scan input and enable tied, or new
+       flops left off the chains, have no clock root and sit on no chain.
+       The scan flush and the every-flop-on-a-chain rule then fail.
+     - serious
+     - Every new and spare flop is a scan flop on a core_clk leaf, put into
+       a core_clk chain just ahead of its nearest chain flop and never
+       behind a synchroniser's first stage. Shift-mode hold is repaired on
+       its scan net at FF. Spare flops keep only D tied.
+     - scan flush and layout check on the ECO result
+     - open
+   * - E2. The release 1.0 configuration would judge the wrong layout
+     - The sign-off configuration of 1.0 reads the layout that the flow
+       builds from the RTL. At release 1.1 it would judge the 1.0 layout,
+       with ``frozen`` not applicable, or compare the ECO netlist with the
+       wrong RTL.
+     - serious
+     - The configuration reads the ECO result. Its reference netlist is
+       the 1.1 RTL's synthesis, and ``[frozen]`` starts from the 1.0 final
+       layout, rebuilt from a snapshot of the release commit.
+     - release 1.1 run, ``frozen`` and ``equiv`` judged
+     - open
+   * - E3. A fixed delay and an even-cycle boundary cannot both hold
+     - A write that reaches the core in cycle 101 enters at 104 with a
+       delay of 3, one in cycle 102 at 105, an odd cycle. A bench written
+       to one number fails on half the writes, and a pattern phased from
+       its entry puts the even word on the falling edge.
+     - serious
+     - Entry and exit happen at the first even cycle at or after ``c + 2``.
+       The pattern's phase is the cycle parity.
+     - bench writes in both parities
+     - open
+   * - E4. The first pattern could not tell a wrong edge from a wiring fault
+     - With I = 0x2AA and Q = 0x155 on even cycles and the two swapped on
+       odd ones, a DAC on the wrong edge, an I/Q swap and a reversed bus
+       each capture I = 0x155 and Q = 0x2AA on the rising edge.
+     - serious
+     - I = Q, 0x333 on even cycles and 0x0CC on odd ones. Both codes are
+       unchanged by a swap or a reversal, and every bit toggles at every
+       change.
+     - bench checks the word at each forwarded-clock edge
+     - open
+   * - F1. SRAM power given as one row of estimates
+     - The integration notes gave the SRAM power as one 79.6 mW row of
+       estimates. It is the macros' Liberty internal power plus the
+       requirements' per-macro estimates (20.7 mW for the 14 macros).
+     - lesser
+     - The row is split into the two parts, and the notes say that the IR
+       budget rests on their sum. The top's IR shares stay those of the
+       signed figures.
+     - Integration notes, section Power
+     - open
+
+Lesser findings, fixed in the plan: the kit has no 2-input multiplexer, so
+the spares and the select use AO22, AO21 and inverters. The patch is built
+per changed register from the 1.0 netlist's own nets, since two flat
+syntheses share no gate names. Every start cell is locked through
+legalisation and repair. The select may fold into the lane flop's
+synchronous-reset gate, since the combiner-to-lane path already carries the
+shift and saturation. One remark was not taken: an own IR analysis at the
+requirements' SRAM power alone would repeat the sign-off ``ir`` check and
+give the top a second budget for one rail.

@@ -25,7 +25,7 @@ FINAL_GDS = $(LANE_ECO_RESULTS)/6_final.gds
 CTS_ODB = $(START_RESULTS)/4_cts.odb
 FINAL_PLACED_DEF = $(START_RESULTS)/3_5_place_dp.def
 
-.PHONY: start lane-eco layout-picture
+.PHONY: start lane-eco layout-picture eco-layout-check eco-picture
 
 # snapshot and layout of release 1.0
 start: $(START)/start.done
@@ -69,3 +69,16 @@ layout-picture: runs/layout.png
 runs/layout.png: $(FINAL_DONE) flow/picture.tcl
 	DEF=$(FINAL_DEF) PNG=$(abspath $@) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		$(call picture,flow/picture.tcl,$(BUILD)/layout_picture)
+
+# floorplan and scan targets on the ECO result: chains, flops, pins, keep-outs,
+# with the M7 bands of the release 1.0 placement
+eco-layout-check: $(FINAL_DONE)
+	$(MAKE) --no-print-directory layout-check CHECKS=$(CHECKS)/eco_layout PLACED_DEF=$(abspath $(FINAL_DEF)) \
+		FLOORPLAN_DEF=$(START_RESULTS)/2_1_floorplan.def BANDS_DEF=$(FINAL_PLACED_DEF)
+own-checks: eco-layout-check
+
+# the ECO's new cells over the final layout
+eco-picture: runs/eco_cells.png
+runs/eco_cells.png: $(FINAL_DONE) scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --start-def $(START_RESULTS)/6_final.def --def $(FINAL_DEF) \
+		--lef-dir $(PLATFORM_DIR)/lef --png $@ --report $(BUILD)/lane_eco/eco_cells.txt

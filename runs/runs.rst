@@ -85,7 +85,7 @@ Area is the design area (cells and macros) and its share of the core.
      - n/a
      - 0
      - as route4
-     - ``eco.rst``
+     - ``eco_repair.rst``
    * - rebuild1
      - ``make signoff`` from a clean clone of commit 758efae: GDS, ECO,
        whole sign-off PASS (29 passed, record included), own checks PASS

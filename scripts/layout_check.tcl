@@ -311,12 +311,25 @@ set grid [$block findTrackGrid $m7]
 if {$grid eq "NULL"} { stop "no M7 tracks in the placed DEF" }
 set tracks [$grid getGridX]
 if {![llength $tracks]} { stop "no vertical M7 tracks in the placed DEF" }
+# A routed layout no longer holds the bands, which the flow drops after
+# routing: BANDS_DEF then names the placed DEF of its flow run.
 set bands {}
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ne "M7"} continue
-    if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} continue
-    lappend bands [list [$box xMin] [$box xMax]]
+if {[info exists ::env(BANDS_DEF)] && $::env(BANDS_DEF) ne ""} {
+    puts "layout-check: M7 bands from $::env(BANDS_DEF)"
+    set file [open $::env(BANDS_DEF)]
+    set text [read $file]
+    close $file
+    foreach {- x0 y0 x1 y1} [regexp -all -inline {\- LAYER M7 RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text] {
+        if {$y0 > [$die yMin] || $y1 < [$die yMax]} continue
+        lappend bands [list $x0 $x1]
+    }
+} else {
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] ne "M7"} continue
+        if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} continue
+        lappend bands [list [$box xMin] [$box xMax]]
+    }
 }
 set reserved 0
 foreach x $tracks {
