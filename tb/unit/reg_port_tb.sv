@@ -323,7 +323,7 @@ module reg_port_tb;
 
     // identity and read-write registers
     $display("  read-write registers");
-    expect_read(16'h0000, 32'h5254_4501);
+    expect_read(16'h0000, 32'h5254_4502);
     write_register(16'h0003, 32'hFFFF_FFFF);
     expect_read(16'h0003, 32'h0000_003F);
     expect_equal("scat_en", 64'(scat_en), 64'h3F);
@@ -339,7 +339,7 @@ module reg_port_tb;
     write_register(16'h0030, 32'h1357_9BDF);
     expect_read(16'h0030, 32'h1357_9BDF);
     write_register(16'h0000, 32'h0);
-    expect_read(16'h0000, 32'h5254_4501);
+    expect_read(16'h0000, 32'h5254_4502);
     frame_count = 32'h1234_5678;
     expect_read(16'h0005, 32'h1234_5678);
 
@@ -383,7 +383,7 @@ module reg_port_tb;
     // unmapped addresses read 0 and set the flag
     $display("  unmapped addresses");
     begin
-      logic [15:0] unmapped_addresses [11] = '{16'h0006, 16'h000B, 16'h0010 + 16'(N_SCAT), 16'h002F, 16'h0031,
+      logic [15:0] unmapped_addresses [11] = '{16'h0007, 16'h000B, 16'h0010 + 16'(N_SCAT), 16'h002F, 16'h0031,
                                                16'h0FFF, 16'h1840, 16'h1BFF, 16'h1F00, 16'h2100, 16'hFFFF};
       foreach (unmapped_addresses[i]) begin
         write_register(16'h0002, 32'h8);
@@ -395,6 +395,17 @@ module reg_port_tb;
       end
     end
     write_register(16'h0002, 32'h8);
+    expect_read(16'h0002, 32'h0);
+
+    // LANE_TEST (release 1.1): bits 2:0 read back, no unmapped flag
+    $display("  LANE_TEST");
+    expect_read(16'h0006, 32'h0);
+    write_register(16'h0006, 32'hFFFF_FFFF);
+    expect_read(16'h0006, 32'h7);
+    write_register(16'h0006, 32'h5);
+    expect_read(16'h0006, 32'h5);
+    write_register(16'h0006, 32'h0);
+    expect_read(16'h0006, 32'h0);
     expect_read(16'h0002, 32'h0);
 
     // capture buffer: read only, 64-bit through STAGE
@@ -457,7 +468,7 @@ module reg_port_tb;
     accesses_before = accesses;
     acks_before = acks;
     fork
-      expect_read(16'h0000, 32'h5254_4501);
+      expect_read(16'h0000, 32'h5254_4502);
       begin
         repeat (30) @(negedge reg_clk);
         expect_equal("accesses with the core in reset", accesses - accesses_before, 0);
@@ -487,7 +498,7 @@ module reg_port_tb;
       wait (!reg_rst && !core_rst);
       acks_before = acks;
       accesses_before = accesses;
-      expect_read(16'h0000, 32'h5254_4501);
+      expect_read(16'h0000, 32'h5254_4502);
       repeat (4) @(negedge reg_clk);
       expect_equal($sformatf("acks after a reset %0d core_clk cycles into an access", delay), acks - acks_before, 1);
       expect_equal($sformatf("accesses after a reset %0d core_clk cycles into an access", delay),
