@@ -196,8 +196,8 @@ writes and sets ``unmapped``. This includes ``0x0010 + s`` for ``s`` of
    * - 0x0000
      - ``ID``
      - R
-     - 0x52544501
-     - block identifier
+     - 0x52544502
+     - block identifier of release 1.1. Release 1.0 reads 0x52544501.
    * - 0x0001
      - ``CTRL``
      - W
@@ -223,6 +223,12 @@ writes and sets ``unmapped``. This includes ``0x0010 + s`` for ``s`` of
      - R
      - 0
      - number of the current frame, modulo 2\ :sup:`32`
+   * - 0x0006
+     - ``LANE_TEST``
+     - RW
+     - 0
+     - bits 2:0, bit ``a`` puts DAC lane ``a`` into test pattern (section
+       DAC lanes). Bits 31:3 read 0 and ignore writes.
    * - 0x0008, 0x0009, 0x000A
      - ``SAT_COUNT0`` to ``SAT_COUNT2``
      - R, WC
@@ -467,6 +473,59 @@ every rising edge of ``dac_fclk`` samples the data launched at the start of
 an even cycle (0, 2, 4 and on), and every falling edge the data launched at
 the start of an odd cycle. The data launched at the start of cycle 0 are 0.
 
+Test pattern
+~~~~~~~~~~~~
+
+You put lane ``a`` into test pattern with bit ``a`` of ``LANE_TEST``. The
+lane then drives the same word on ``dac<a>_i`` and ``dac<a>_q``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data launched at the start of
+     - ``dac<a>_i``, ``dac<a>_q``
+     - Sampled by
+   * - an even cycle
+     - 0x333 (11 0011 0011)
+     - the rising edge of ``dac_fclk[a]``
+   * - an odd cycle
+     - 0x0CC (00 1100 1100)
+     - the falling edge of ``dac_fclk[a]``
+
+Every bit toggles at every data change. If your DAC captures 0x0CC on a
+rising edge, it samples on the wrong edge. An I/Q swap or a reversed bus
+leaves both words unchanged, so those faults cannot hide a wrong edge. The
+pattern's phase is the cycle parity, the same as the forwarded clock's, and
+never depends on the cycle of entry.
+
+A ``LANE_TEST`` write performed in cycle ``c`` takes effect from cycle
+``c + 1``. The lanes it changes enter or leave the pattern at the first even
+cycle at or after ``c + 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write performed in
+     - First cycle in the new state
+     - Its word, if entering
+     - Sampled by
+   * - even cycle ``c``
+     - ``c + 2``
+     - 0x333
+     - a rising ``dac_fclk`` edge
+   * - odd cycle ``c``
+     - ``c + 3``
+     - 0x333
+     - a rising ``dac_fclk`` edge
+
+The data of the cycle before the boundary are still those of the old state.
+On exit, the boundary cycle carries the echo sample that the lane would
+carry had it never been in the pattern. The lanes whose bit does not change
+are untouched, and carry their echoes throughout. ``SAT_COUNT`` of a lane in
+the pattern keeps counting the saturations of its echo path, which runs
+underneath. During a core reset the data are 0. The reset clears
+``LANE_TEST``, so after it every lane carries echoes.
+
 After the reset the lanes carry 0 until an enabled scatterer's echo
 arrives. Every scatterer is disabled in frames 0 and 1 at least. Samples that
 entered while the elastic buffer was idle are 0, and a tap whose delay
@@ -573,6 +632,26 @@ memory entry or port. Where the order is free, it says so.
      - the count of four entries starts again
    * - ``CTRL`` with ``recentre`` and ``swap`` both 1
      - both act
+   * - a ``LANE_TEST`` write and a core reset
+     - the reset wins. A write performed before the core reset ends is lost,
+       ``LANE_TEST`` reads 0 after the reset, and every lane carries echoes
+       from cycle 1 (the data of cycle 0 are 0). A request held across the
+       reset may have the write performed again after it (section Resets),
+       and it then acts as a new write
+   * - a ``LANE_TEST`` write and the entry or exit of the write before it
+     - the newest value in effect at the odd cycle before an even cycle
+       decides the state of that even cycle and the odd cycle after it. A
+       value written in cycle ``c`` is in effect from ``c + 1``, so a value
+       replaced before that odd cycle never shows. Through the register
+       port this cannot happen. An access starts only after the one before
+       it is acknowledged, several reg_clk cycles of about 12.5 cycles each,
+       so two writes are never performed within 2 cycles of each other
+   * - a ``LANE_TEST`` read in the cycle of entry or exit
+     - the read returns the newest value written, which is in effect from
+       ``c + 1``. A read in the cycle of entry or exit therefore returns the
+       new value, and so does one in ``c + 1``, before the lane has changed
+   * - a ``SAT_COUNT`` saturation of a lane in the pattern
+     - counted, as without the pattern
 
 Resets
 ------
@@ -596,7 +675,8 @@ other domains do.
      - every register of the map, the frame counter, the motion engine's
        scatterer state, the elastic buffer's read side (idle), the count of
        samples stored, the datapath's pipeline, the DAC data and divider
-       flops, the core side of the register-port handshake
+       flops, the lane test pattern state, the core side of the
+       register-port handshake
      - DAC data are 0 and ``dac_fclk`` is 0. The register port starts no
        access and acknowledges none that the core has not performed. ADC
        samples are not stored.

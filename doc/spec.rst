@@ -602,6 +602,47 @@ of ``dac_fclk``. During the core reset the data are 0 and ``dac_fclk`` is
 held at 0. The first rising edge of ``dac_fclk`` after reset samples the data
 launched in cycle 0.
 
+Lane test pattern
+~~~~~~~~~~~~~~~~~
+
+From release 1.1, ``LANE_TEST`` bit ``a`` puts DAC lane ``a`` into test
+pattern. The pattern lets you check the wiring between the block and the
+DAC, and the DAC's choice of clock edge, with no echo programmed.
+
+- Lane ``a`` drives ``dac<a>_i`` = ``dac<a>_q`` = 0x333 on the data
+  launched at the start of every even cycle and 0x0CC on every odd cycle.
+  Cycles count from cycle 0, the first cycle after the core reset.
+- Every bit toggles at every data change. A rising ``dac_fclk[a]`` edge
+  samples the data of an even cycle, so a DAC that captures 0x0CC on a
+  rising edge uses the wrong edge.
+- An I/Q swap or a reversed bus leaves both words unchanged, so those
+  wiring faults cannot mask a wrong edge.
+- The pattern's phase is the cycle parity, which also sets the forwarded
+  clock's divider. It never depends on the cycle of entry.
+
+A write performed in cycle ``c`` takes effect from cycle ``c + 1``, as every
+register write does. Entry and exit happen at the first even cycle at or
+after ``c + N``, with ``N`` = 2. A write performed in an even cycle ``c``
+therefore acts at ``c + 2``, and one in an odd cycle at ``c + 3``.
+
+The boundary is even because the pattern's phase is fixed by the cycle
+parity. An odd boundary would start the pattern with 0x0CC on a falling
+edge and split a ``dac_fclk`` period between echo and pattern. At an even
+boundary each ``dac_fclk`` period carries either one echo pair or the pair
+0x333, 0x0CC, and the first pattern word falls on a rising edge. With
+``N`` = 2 the lane reads the new value in cycle ``c + 1``, its first cycle
+in effect, for the data launched at the start of ``c + 2``, so no stage is
+added.
+
+The echo path runs on under the pattern. ``SAT_COUNT`` of antenna ``a``
+counts the combiner's saturations exactly as without the pattern, while the
+lane shows the pattern. The other lanes are untouched. A core reset clears
+``LANE_TEST`` and the pattern state. During the reset the data are 0, and
+after it every lane carries echoes.
+
+No stage is added. Latency, lane timing and throughput are those of
+release 1.0.
+
 Register port
 -------------
 
@@ -631,7 +672,7 @@ and set the flag ``unmapped``.
    * - 0x0000
      - ``ID``
      - R
-     - 0x52544501
+     - 0x52544502 from release 1.1 (release 1.0 read 0x52544501)
    * - 0x0001
      - ``CTRL``
      - W
@@ -652,6 +693,11 @@ and set the flag ``unmapped``.
      - ``FRAME``
      - R
      - frames since the core reset, 32 bits
+   * - 0x0006
+     - ``LANE_TEST``
+     - RW
+     - bits 2:0, bit ``a`` puts DAC lane ``a`` into test pattern (see Lane
+       test pattern). Reset 0. An access sets no ``unmapped``
    * - 0x0008 to 0x000A
      - ``SAT_COUNT0..2``
      - R, write clears
@@ -922,3 +968,59 @@ Size
 ``N_SCAT`` is set from the first synthesis count to come nearest 50,000 cells
 (requirements, first paragraph). The count and the decision are in the run
 records.
+
+Release 1.1 by ECO
+------------------
+
+Release 1.1 (the lane test pattern) is made on the signed-off layout of
+release 1.0, not by running the flow again from the new RTL. The frozen
+release 1.0 layout is rebuilt from a snapshot of its commit by its own
+scripts, and a scripted ECO changes it.
+
+- The patch adds a select in front of the D pin of each changed register and
+  keeps the register's release 1.0 next-state logic behind it. The changed
+  registers are the 60 DAC lane data flops, bits 15:0 of the read data
+  register and the ``unmapped`` flag. The patch's leaves are registers of the
+  release 1.0 netlist, found by name, because two flat syntheses share no
+  gate names.
+- The 10 new registers are ``LANE_TEST`` (3), the access's LANE_TEST select,
+  and the parity and pattern state of each lane (2 each). Each is a scan
+  flop on a core_clk leaf, put into a core_clk chain ahead of its nearest
+  chain flop.
+- No start cell is moved, resized or removed. Fillers give way only where a
+  new cell stands. Only nets on a new cell are repaired and routed again.
+- Sign-off proves the final netlist equal to the 1.1 RTL's synthesis and
+  compares the final layout with the 1.0 layout (``[frozen]``: placement,
+  pins, pin order, ports, outline and clock tree). The clock tree differs
+  only by the new and spare flops as added sinks.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO also places spare cells for later metal-only changes: 42 groups,
+756 cells and 82.1 um2, 0.98% of the cell area. Each group is named
+``spare_<g>_*`` and holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Number in a group
+   * - ``INVx1``, ``BUFx2``
+     - 2 each
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+   * - ``AO22x1`` (the kit has no 2-input multiplexer)
+     - 2
+   * - ``SDFHx1`` scan flop
+     - 1
+   * - ``TIELOx1``, which ties every input of the group low
+     - 1
+
+All are RVT cells. Spare outputs are left open. The spare flop
+``spare_<g>_flop`` has D tied low, hangs on a core_clk leaf and sits on a
+core_clk scan chain like every other flop. Four groups stand along each DAC
+lane, two beside each antenna combiner, three beside the csr and 21 on a
+grid over the core, 3 um or more from the macros.

@@ -277,10 +277,11 @@ frame, and both runs fail as they must.
    * - ``test=reset``
      - first reset of 30 ns from a random power-up state; resets in each
        reg_clk cycle of a read with the echo running over stale capture
-       words; ``reg_req`` held across the reset; a write in each of the
+       words, two of them with lanes in test pattern; ``LANE_TEST`` 0 after
+       each; ``reg_req`` held across the reset; a write in each of the
        first four reg_clk cycles after the reset
-     - 24 us
-     - 0.22 s
+     - 25 us
+     - 0.39 s
    * - ``test=reset_sweep``
      - resets of 30 ns swept over every core_clk cycle of a register write,
        after an even count with the request dropped, and with it held;
@@ -296,11 +297,17 @@ frame, and both runs fail as they must.
      - 0.33 s
    * - ``test=regport``
      - register map, ``STAGE`` words, refused and unmapped accesses,
-       ``reg_req`` held through the acknowledge, the swap flags
-     - 8 us
-     - 0.07 s
+       ``reg_req`` held through the acknowledge, the swap flags; then the
+       lane test pattern during echoes and ``SAT_COUNT`` under it (section
+       Lane test pattern)
+     - 22 us
+     - 0.54 s
 
-The simulated and wall times are those of the sign-off's bench check in a
+The simulated and wall times of ``reset`` and ``regport`` are those of the
+sign-off's bench check in run lane2, on the release 1.1 RTL of commit
+62bfe21 and this bench. The twelve runs took 9.93 s together there
+(``rtl_simulation_s``), each within its 12 s, on a loaded machine. Run
+lane1, on the RTL before the read data fix, took 8.98 s. The other times are those of the sign-off's bench check in a
 whole run on commit 2310259, with the ``tap_miss`` reads below. Before those
 reads the sign-off's bench check measured 7.6 s for the twelve runs together
 (``rtl_simulation_s``, with the cases of section Coverage and mutants),
@@ -340,6 +347,82 @@ seen. In these runs that time is 47 to 131 ns, up to 163 core_clk cycles.
 The sign-off keeps the bench outside the block, so the cycle-by-cycle check
 on each tap's ``tap_miss`` output stands in the datapath unit bench
 (section Coverage and mutants).
+
+Lane test pattern
+-----------------
+
+Release 1.1 adds ``LANE_TEST`` (Ports and registers, sections Register map
+and DAC lanes). Runs ``regport`` and ``reset`` check it at the DAC pins.
+
+The bench checks every lane at every edge of its ``dac_fclk``. At each rising
+and falling edge it takes the lane's 20 data bits. A lane that its own model
+of ``LANE_TEST`` puts in the pattern must carry 0x333 on I and Q at a rising
+edge and 0x0CC at a falling edge. Every other lane must carry the identity
+echo, the same sample on each lane not in the pattern, with the ADC edges
+consecutive from one cycle to the next across any time in which every lane
+is in the pattern. The edge words must equal the words sampled at mid-cycle.
+
+The bench measures the cycle ``c`` in which each write is performed, never
+reads it from the design. ``FRAME`` gives the frame in which a read is
+performed. FRAME reads launched at reg_clk edges a few cycles before a frame
+boundary bound the offset from the launch cycle (the bench's own core_clk
+count at the launching reg_clk edge) to the cycle of the access. Six or seven
+reads fix it at 5 cycles. The bench then chooses each ``LANE_TEST`` write's
+launch edge so that ``c`` is even or odd as the case asks, at least 50 ps
+from any core_clk edge, and expects the change at the first even cycle at or
+after ``c + 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Checks
+   * - ID of release 1.1
+     - every run
+     - ``ID`` reads 0x52544502 wherever the bench or a host list reads it
+   * - register
+     - ``regport``
+     - ``LANE_TEST`` reads 0 after the reset; 0xFFFFFFF8 written reads 0;
+       5 reads back 5, 0 reads 0; no ``unmapped`` after writes and reads of
+       0x0006; 0x0007 still sets ``unmapped``
+   * - each lane alone
+     - ``regport``
+     - lane 0 enters on an even ``c`` and leaves on an odd one, lane 1 the
+       reverse, lane 2 enters on an even ``c`` and leaves on an odd one
+   * - lanes together
+     - ``regport``
+     - lanes 0 and 2 (value 5); lane 0 handing over to lane 1 in one write;
+       lanes 1 and 2, then all three, then none; all three on and off again
+       in the other parities
+   * - other lanes and exit
+     - ``regport``
+     - the lanes not in the pattern carry the echo at every edge; the exit
+       cycle carries the echo sample that follows the last one sent
+   * - ``SAT_COUNT`` under the pattern
+     - ``regport``
+     - with a gain of 6 the echo saturates at shift 0 and not at shift 4;
+       lane 0 in the pattern for three frames of saturation; each
+       ``SAT_COUNT`` equals the saturated words seen at the pins of lanes 1
+       and 2 (256), and lane 0 shows none at its pins
+   * - core reset
+     - ``reset``
+     - lanes 0 and 2, and all three, in the pattern when a reset in
+       mid-access comes; the data are 0 in the reset; ``LANE_TEST`` reads 0
+       after it; the next echo checks every lane
+   * - both parities
+     - ``regport``
+     - the run fails unless writes that enter and writes that exit are each
+       performed in an even and an odd cycle
+
+In run lane2 the regport run made 18 ``LANE_TEST`` writes (9 in even
+cycles, 9 in odd), 13 entries and 13 exits, and checked the pattern word at
+1,884, 848 and 934 edges of lanes 0, 1 and 2.
+
+Two outcomes cannot be reached from the pins. The closest two writes the
+port performed were 112 cycles apart, so two writes never meet at one
+boundary, and no read is performed in the cycle of an entry. The reference
+model's tests state both outcomes.
 
 Resets
 ------
@@ -511,10 +594,10 @@ passing.
      - Result
      - Bar
    * - lines
-     - 100% (1,271 of 1,271)
+     - 100% (1,292 of 1,292)
      - 90%
    * - branches
-     - 99.8% (646 of 647)
+     - 99.5% (660 of 663)
      - 90%
    * - mutants over all modules
      - 26 of 30
@@ -522,6 +605,47 @@ passing.
    * - mutants in control logic
      - 19 of 20
      - 14
+
+These are the figures of run lane2 (the sign-off's coverage and mutants
+checks on the RTL of commit 62bfe21 and this bench). Release 1.0 gave 1,271
+of 1,271 lines and 646 of 647 branches, with the same mutant figures and the
+same survivors. Release 1.1 adds 21 lines and 16 branches. The lane test
+logic's are all covered. The two branches left are the arms of the read
+data's index guards that return 0 (``csr.sv``, ``TARGET_SAT_COUNT`` and
+``TARGET_START``). No address reaches them, because ``SAT_COUNT0`` to
+``SAT_COUNT2`` decode only 0x0008 to 0x000A and ``START_s`` only 0x0010 to
+0x0013 at ``N_SCAT`` = 4, so the index is always in range. They would stand
+as coverage exclusions. The draw puts two mutants on the new logic, the read
+data's select and a DAC data flop bit, both caught by ``buffer``. Five
+altered copies of the new logic, made from the RTL before the read data fix
+and kept outside the repository, each fail a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Altered copy
+     - Run that fails
+     - First message
+   * - the lane takes the enable in every cycle, so it can enter on an odd
+       cycle
+     - ``regport``, ``reset``
+     - ``cycle 12695: antennas differ under equal phasors: (204,204) (88,50)
+       (204,204)``
+   * - pattern words swapped between even and odd cycles
+     - ``regport``, ``reset``
+     - ``lane 0, cycle 12696, rising dac_fclk edge: expected test word 0x333
+       on I and Q, seen I 0x0cc Q 0x0cc``
+   * - 0x0006 sets ``unmapped``
+     - ``regport``
+     - ``LANE_TEST accesses set unmapped, STATUS 0x00000308``
+   * - ``LANE_TEST`` reads 0
+     - ``regport``
+     - ``LANE_TEST read-back of 5: read 0x0006 gave 0x00000000, expected
+       0x00000005``
+   * - ``LANE_TEST`` not cleared by the core reset
+     - ``reset``
+     - ``cycle 11577: antennas differ under equal phasors: (204,204) (0,0)
+       (0,0)``
 
 Two of the lines covered, the motion engine's read data for an address
 outside its windows (``motion_engine.sv``, the last arm after
@@ -694,6 +818,13 @@ The sign-off's gatesim check ran every run on the synthesised and on the
 final netlist, from three random starts and from all ones. In the whole
 sign-off run on the layout of 14:57 (register port fixed), all twelve runs
 passed on both netlists from all four starts.
+
+In run lane2, the sign-off's gatesim check on the release 1.1 synthesis
+(from commit 62bfe21) and on the final netlist of the release 1.1 ECO
+layout, all twelve runs passed on both netlists from all four starts (96
+runs, 707 s). The lane test cases of ``regport`` and ``reset`` gave the
+same figures as on the RTL, 256 saturations in each ``SAT_COUNT`` among
+them.
 
 Open items
 ----------

@@ -263,7 +263,7 @@ def test_bank_swap_timing():
 
 def test_register_map():
     model = prepared_model(adc_start_frame=0)
-    assert model.access(tm.KIND_READ, tm.ADDR_ID).value == 0x52544501
+    assert model.access(tm.KIND_READ, tm.ADDR_ID).value == 0x52544502
     model.access(tm.KIND_WRITE, tm.ADDR_SCAT_EN, 0xFF)
     assert model.access(tm.KIND_READ, tm.ADDR_SCAT_EN).value == (1 << tm.N_SCAT_DEFAULT) - 1
     model.access(tm.KIND_WRITE, tm.ADDR_SHIFT, 0xFFFFF)
@@ -271,6 +271,81 @@ def test_register_map():
     assert model.access(tm.KIND_READ, tm.ADDR_CTRL).value == 0
     assert model.access(tm.KIND_READ, 0x0016).value == 0     # START6 with N_SCAT 6
     assert model.sticky["unmapped"] == 1
+
+
+# lane test pattern
+
+def test_lane_test_register():
+    model = prepared_model(adc_start_frame=0)
+    assert model.access(tm.KIND_READ, tm.ADDR_LANE_TEST).value == 0
+    model.access(tm.KIND_WRITE, tm.ADDR_LANE_TEST, 0xFFFFFFFD)
+    assert model.access(tm.KIND_READ, tm.ADDR_LANE_TEST).value == 0x5
+    # 0x0006 is mapped from release 1.1 on
+    assert model.sticky["unmapped"] == 0
+    model.access(tm.KIND_READ, 0x0007)
+    assert model.sticky["unmapped"] == 1
+    assert tm.Model().lane_test == 0
+
+
+def test_pattern_words():
+    assert [tm.pattern_word(c) for c in range(4)] == [0x333, 0x0CC, 0x333, 0x0CC]
+    # every bit toggles at every data change
+    assert tm.PATTERN_EVEN ^ tm.PATTERN_ODD == 0x3FF
+    # I/Q swap or reversed bus leaves both words unchanged
+    for word in (tm.PATTERN_EVEN, tm.PATTERN_ODD):
+        assert int(f"{word:010b}"[::-1], 2) == word
+
+
+def test_lane_test_boundary():
+    # N = 2: a write in even c enters at c + 2, in odd c at c + 3
+    assert tm.lane_test_boundary(10) == 12
+    assert tm.lane_test_boundary(11) == 14
+    assert all(tm.lane_test_boundary(c) % 2 == 0 for c in range(100))
+
+
+def test_lane_test_entry_and_exit():
+    lanes = tm.LaneTest()
+    lanes.write(10, 0x1)        # even: lane 0 from cycle 12
+    lanes.write(21, 0x0)        # odd: echoes again from cycle 24
+    assert [lanes.lanes(c) for c in range(10, 26)] == [0, 0] + [1] * 12 + [0, 0]
+    echo = (5, -7)
+    assert lanes.dac_word(11, 0, echo) == echo
+    assert lanes.dac_word(12, 0, echo) == (0x333, 0x333)
+    assert lanes.dac_word(13, 0, echo) == (0x0CC, 0x0CC)
+    assert lanes.dac_word(12, 1, echo) == echo
+    assert lanes.dac_word(24, 0, echo) == echo
+
+
+def test_lane_test_phase_is_cycle_parity():
+    for c in range(20, 24):
+        lanes = tm.LaneTest()
+        lanes.write(c, 0x7)
+        entry = tm.lane_test_boundary(c)
+        assert lanes.lanes(entry - 1) == 0 and lanes.lanes(entry) == 0x7
+        # the word follows the cycle's parity, never the cycle of entry
+        assert lanes.dac_word(entry, 2, (0, 0)) == (0x333, 0x333)
+
+
+def test_lane_test_newest_value_decides():
+    # writes in cycles 10 and 11: the value in effect at odd cycle 11 is the first
+    lanes = tm.LaneTest()
+    lanes.write(10, 0x1)
+    lanes.write(11, 0x2)
+    assert lanes.lanes(12) == 0x1 and lanes.lanes(13) == 0x1
+    assert lanes.lanes(14) == 0x2
+    # a value replaced before its odd cycle never shows
+    lanes = tm.LaneTest()
+    lanes.write(9, 0x4)
+    lanes.write(10, 0x0)
+    assert [lanes.lanes(c) for c in range(10, 16)] == [0] * 6
+
+
+def test_lane_test_reset():
+    lanes = tm.LaneTest()
+    lanes.write(4, 0x7)
+    assert lanes.lanes(6) == 0x7
+    lanes.reset()
+    assert lanes.lanes(1) == 0 and lanes.lanes(6) == 0
 
 
 # generator

@@ -10,7 +10,7 @@ ANTENNAS = 3
 OSC_ENTRIES = 64
 BANK_SEGMENTS = 1024
 TABLE_ENTRIES = 256
-ID_VALUE = 0x52544501
+ID_VALUE = 0x52544502      # release 1.1; release 1.0 read 0x52544501
 SAT_COUNT_MAX = 0xFFFF
 
 # register addresses
@@ -20,6 +20,7 @@ ADDR_STATUS = 0x0002
 ADDR_SCAT_EN = 0x0003
 ADDR_SHIFT = 0x0004
 ADDR_FRAME = 0x0005
+ADDR_LANE_TEST = 0x0006
 ADDR_SAT_COUNT = 0x0008
 ADDR_START = 0x0010
 ADDR_STAGE = 0x0030
@@ -36,6 +37,7 @@ REGISTER_NAMES = {
     "SCAT_EN": ADDR_SCAT_EN,
     "SHIFT": ADDR_SHIFT,
     "FRAME": ADDR_FRAME,
+    "LANE_TEST": ADDR_LANE_TEST,
     "SAT_COUNT0": ADDR_SAT_COUNT,
     "SAT_COUNT1": ADDR_SAT_COUNT + 1,
     "SAT_COUNT2": ADDR_SAT_COUNT + 2,
@@ -65,6 +67,12 @@ KIND_READ_NO_COMPARE = 2
 
 # frames after the ADC start by which the elastic buffer runs
 EB_SETTLE_FRAMES = 2
+
+# lane test pattern
+PATTERN_EVEN = 0x333
+PATTERN_ODD = 0x0CC
+LANE_TEST_DELAY = 2
+LANE_TEST_MASK = 0x7
 
 
 class ModelError(Exception):
@@ -180,6 +188,7 @@ class Model:
         self.shift = 0
         self.start = [0] * n_scat
         self.stage = 0
+        self.lane_test = 0
         self.sticky = {name: 0 for name in STICKY_BITS}
         for name in EB_FLAGS:
             self.sticky[name] = None
@@ -359,6 +368,11 @@ class Model:
                 result.set(self.shift)
         elif addr == ADDR_FRAME:
             self.read_only(write, result, self.frame & 0xFFFFFFFF)
+        elif addr == ADDR_LANE_TEST:
+            if write:
+                self.lane_test = data & LANE_TEST_MASK
+            else:
+                result.set(self.lane_test)
         elif ADDR_SAT_COUNT <= addr < ADDR_SAT_COUNT + ANTENNAS:
             antenna = addr - ADDR_SAT_COUNT
             if write:
@@ -515,6 +529,56 @@ class SaturationEvents:
         high = frame * FRAME_CYCLES
         total = sum(1 for c in self.cycles[antenna] if low <= c < high)
         return min(total, SAT_COUNT_MAX)
+
+
+# lane test pattern, cycle by cycle
+
+def pattern_word(cycle):
+    """Word on dac<a>_i and dac<a>_q of a lane in test pattern in this cycle."""
+    return PATTERN_EVEN if cycle % 2 == 0 else PATTERN_ODD
+
+
+def lane_test_boundary(cycle):
+    """First cycle with the new lane state after a write performed in this cycle.
+
+    The first even cycle at or after cycle + LANE_TEST_DELAY.
+    """
+    first = cycle + LANE_TEST_DELAY
+    return first + (first % 2)
+
+
+class LaneTest:
+    """LANE_TEST writes by the cycle in which each is performed, from a core reset."""
+
+    def __init__(self):
+        self.writes = []
+
+    def write(self, cycle, data):
+        if self.writes and cycle <= self.writes[-1][0]:
+            raise ValueError("writes must be given in cycle order")
+        self.writes.append((cycle, data & LANE_TEST_MASK))
+
+    def reset(self):
+        self.writes = []
+
+    def value(self, cycle):
+        """LANE_TEST in effect in this cycle: a write in cycle c acts from c + 1."""
+        value = 0
+        for write_cycle, data in self.writes:
+            if write_cycle < cycle:
+                value = data
+        return value
+
+    def lanes(self, cycle):
+        """Lanes in test pattern: the value in effect at the odd cycle before the even cycle decides."""
+        even = cycle - (cycle % 2)
+        return self.value(even - 1) if even > 0 else 0
+
+    def dac_word(self, cycle, antenna, echo):
+        """(i, q) at lane antenna's pins in this cycle, from its echo sample."""
+        if (self.lanes(cycle) >> antenna) & 1:
+            return pattern_word(cycle), pattern_word(cycle)
+        return echo
 
 
 # output function

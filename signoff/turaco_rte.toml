@@ -57,6 +57,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after the floorplan, and the chains are stitched after the first global placement; the scan ports stand in the RTL with outputs tied low"
 
+# coverage: read-data guards that no address reaches
+[[coverage.exclude]]
+module = "csr"
+text = ["if (index[1:0] != 2'd3)", "if (32'(index) < N_SCAT)"]
+reason = "the address decode gives SAT_COUNT only indexes 0 to 2 and START only indexes below N_SCAT, so the guards' read-0 arms are never taken; they keep the read data defined for equivalence with the synthesised netlist, which may fill an undefined read differently"
+
 # crossings, by the architecture's clock plan
 [[crossing]]
 scheme = "reset"

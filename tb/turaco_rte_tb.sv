@@ -18,6 +18,7 @@ module turaco_rte_tb;
   localparam logic [15:0] ADDR_SCAT_EN = 16'h0003;
   localparam logic [15:0] ADDR_SHIFT = 16'h0004;
   localparam logic [15:0] ADDR_FRAME = 16'h0005;
+  localparam logic [15:0] ADDR_LANE_TEST = 16'h0006;
   localparam logic [15:0] ADDR_SAT_COUNT = 16'h0008;
   localparam logic [15:0] ADDR_START = 16'h0010;
   localparam logic [15:0] ADDR_STAGE = 16'h0030;
@@ -26,7 +27,13 @@ module turaco_rte_tb;
   localparam logic [15:0] ADDR_OSCILLATOR = 16'h1800;
   localparam logic [15:0] ADDR_TABLE = 16'h1C00;
   localparam logic [15:0] ADDR_CAPTURE = 16'h2000;
-  localparam logic [31:0] ID_VALUE = 32'h5254_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5254_4502;
+
+  // lane test pattern: words of even and odd cycles, cycles from a write to its earliest boundary
+  localparam logic [9:0] PATTERN_EVEN = 10'h333;
+  localparam logic [9:0] PATTERN_ODD = 10'h0CC;
+  localparam int LANE_TEST_DELAY = 2;
+  localparam int LANE_TEST_WRITES = 64;
 
   // STATUS bits
   localparam int EB_OVERFLOW = 0;
@@ -208,11 +215,17 @@ module turaco_rte_tb;
   real last_core_posedge = -1.0;
   real last_core_negedge = -1.0;
 
+  // lane test writes since the core reset, by the cycle in which each is performed
+  longint lane_write_cycle [LANE_TEST_WRITES];
+  logic [2:0] lane_write_value [LANE_TEST_WRITES];
+  int lane_writes = 0;
+
   always @(negedge rst_n) begin
     reset_edges = 0;
     release_edges = 0;
     core_running = 1'b0;
     enabled_since_reset = 1'b0;
+    lane_writes = 0;
   end
 
   always @(posedge rst_n) begin
@@ -364,6 +377,92 @@ module turaco_rte_tb;
     $display("reset: %0.3f ns low, core cycle 0 at %0.3f ns", $realtime - fall_time, e0_time);
   endtask
 
+  // lanes in test pattern in cycle k: the value in effect at the odd cycle before k's even cycle decides
+  function automatic logic [2:0] lane_test_expected(input longint k);
+    longint decide;
+    logic [2:0] value;
+    decide = (k % 2 == 0) ? k - 1 : k - 2;
+    value = 3'b000;
+    for (int i = 0; i < lane_writes; i++) begin
+      if (lane_write_cycle[i] + 1 <= decide) value = lane_write_value[i];
+    end
+    return value;
+  endfunction
+
+  // first even cycle at or after c + N
+  function automatic longint lane_test_boundary(input longint c);
+    longint e;
+    e = c + LANE_TEST_DELAY;
+    if (e % 2 != 0) e++;
+    return e;
+  endfunction
+
+  // DAC words at each dac_fclk edge
+  logic [19:0] edge_word [3];
+  longint edge_cycle [3] = '{-1, -1, -1};
+  logic [2:0] edge_mask_last = 3'b000;
+  longint pattern_edges [3] = '{0, 0, 0};
+  longint echo_edges [3] = '{0, 0, 0};
+  int lane_entries = 0;
+  int lane_exits = 0;
+
+  function automatic logic [19:0] lane_word(input int a);
+    case (a)
+      0: return {dac0_i, dac0_q};
+      1: return {dac1_i, dac1_q};
+      default: return {dac2_i, dac2_q};
+    endcase
+  endfunction
+
+  // check one lane at one forwarded clock edge
+  task automatic lane_edge(input int a, input logic level);
+    logic [19:0] word;
+    logic [2:0] mask;
+    logic [9:0] want;
+    string change;
+    string edge_kind;
+    if (!core_running) return;
+    edge_kind = level ? "rising" : "falling";
+    word = lane_word(a);
+    edge_word[a] = word;
+    edge_cycle[a] = cycle;
+    if (level !== ~cycle[0]) begin
+      fail_repeated(1, $sformatf("dac_fclk[%0d] %s edge in cycle %0d", a, edge_kind, cycle));
+    end
+    mask = lane_test_expected(cycle);
+    if (mask[a]) begin
+      want = cycle[0] ? PATTERN_ODD : PATTERN_EVEN;
+      pattern_edges[a]++;
+      if (word !== {want, want}) begin
+        fail_repeated(0, $sformatf("lane %0d, cycle %0d, %s dac_fclk edge: expected test word 0x%03h on I and Q, seen I 0x%03h Q 0x%03h",
+                                   a, cycle, edge_kind, want, word[19:10], word[9:0]));
+      end
+    end else begin
+      echo_edges[a]++;
+    end
+    if (mask[a] != edge_mask_last[a]) begin
+      if (mask[a]) lane_entries++;
+      else lane_exits++;
+      change = mask[a] ? "enters" : "leaves";
+      $display("lane %0d: %s test pattern in cycle %0d (%s dac_fclk edge)", a, change, cycle, edge_kind);
+      edge_mask_last[a] = mask[a];
+    end
+  endtask
+
+  always @(dac_fclk[0]) lane_edge(0, dac_fclk[0]);
+  always @(dac_fclk[1]) lane_edge(1, dac_fclk[1]);
+  always @(dac_fclk[2]) lane_edge(2, dac_fclk[2]);
+
+  always @(posedge rst_n) edge_mask_last = 3'b000;
+
+  // saturated words seen at each lane's pins
+  bit saturation_counting = 1'b0;
+  longint pin_saturations [3] = '{0, 0, 0};
+
+  function automatic bit saturated_word(input logic [19:0] word);
+    return word[19:10] == 10'h1FF || word[19:10] == 10'h200 || word[9:0] == 10'h1FF || word[9:0] == 10'h200;
+  endfunction
+
   // DAC lanes: sample between clock edges, as the DAC does
   bit recording = 1'b0;
   longint record_length = 0;
@@ -383,6 +482,7 @@ module turaco_rte_tb;
 
   task automatic sample_dac();
     logic [59:0] lanes;
+    logic [59:0] edges;
     logic [2:0] expected_fclk;
     lanes = dac_lanes();
     if (core_running) begin
@@ -394,7 +494,18 @@ module turaco_rte_tb;
         fail_repeated(1, $sformatf("dac_fclk %b in cycle %0d, expected %b", dac_fclk, cycle, expected_fclk));
       end
       if (recording && cycle < record_length) observed[cycle] = lanes;
-      if (echo_enabled) echo_step(cycle, lanes);
+      edges = {edge_word[2], edge_word[1], edge_word[0]};
+      for (int a = 0; a < 3; a++) begin
+        if (edge_cycle[a] != cycle) begin
+          fail_repeated(1, $sformatf("no dac_fclk[%0d] edge in cycle %0d", a, cycle));
+        end else if (edges[20 * a +: 20] !== lanes[20 * a +: 20]) begin
+          fail_repeated(0, $sformatf("lane %0d changed between the dac_fclk edge and mid-cycle in cycle %0d", a, cycle));
+        end
+      end
+      if (saturation_counting) begin
+        for (int a = 0; a < 3; a++) if (saturated_word(edges[20 * a +: 20])) pin_saturations[a]++;
+      end
+      if (echo_enabled) echo_step(cycle, edges, lane_test_expected(cycle));
     end else if (reset_edges >= 3) begin
       if (lanes !== 60'd0 || dac_fclk !== 3'b000) begin
         fail_repeated(2, $sformatf("in reset the DAC lanes carry %h, dac_fclk %b", lanes, dac_fclk));
@@ -479,17 +590,86 @@ module turaco_rte_tb;
 
   longint longest_access = 0;
 
+  // perform cycle of an access: launch cycle plus an offset that FRAME reads measure
+  int access_offset = -1;
+  int offset_low = 0;
+  int offset_high = 63;
+  int launch_want = -1;
+  longint driver_launch_cycle = -1;
+  longint last_lane_write_cycle = -1;
+  longint lane_write_spacing = -1;
+  int lane_parities [2][2] = '{'{0, 0}, '{0, 0}};
+
+  // core cycle at a time after cycle 0
+  function automatic longint cycle_at(input real t);
+    return longint'($floor((t - e0_time) / period_ns + 1.0e-9));
+  endfunction
+
+  // launch edge choice: -1 any, 0 or 1 the parity of the perform cycle, 2 an edge that narrows the offset
+  function automatic bit launch_fits(input real t);
+    longint launch;
+    real phase;
+    int span;
+    int j;
+    if (launch_want < 0 || !core_running) return 1'b1;
+    launch = cycle_at(t);
+    phase = t - e0_time - launch * period_ns;
+    if (phase < 0.05 || phase > period_ns - 0.05) return 1'b0;
+    if (launch_want == 2) begin
+      j = 64 - int'(launch % 64);
+      span = offset_high - offset_low;
+      if (span >= 4) return j > offset_low + span / 4 && j <= offset_high - span / 4;
+      return j > offset_low && j <= offset_high;
+    end
+    return int'((launch + access_offset) % 2) == launch_want;
+  endfunction
+
+  // record a LANE_TEST write at its launch, before its entry can show
+  task automatic record_lane_write(input longint launch, input logic [31:0] data);
+    longint c;
+    string parity;
+    if (access_offset < 0) begin
+      fail("LANE_TEST written before the bench has measured the access offset");
+      return;
+    end
+    if (lane_writes >= LANE_TEST_WRITES) begin
+      fail($sformatf("more than %0d LANE_TEST writes since the reset", LANE_TEST_WRITES));
+      return;
+    end
+    c = launch + access_offset;
+    if (last_lane_write_cycle >= 0 && (lane_write_spacing < 0 || c - last_lane_write_cycle < lane_write_spacing)) begin
+      lane_write_spacing = c - last_lane_write_cycle;
+    end
+    last_lane_write_cycle = c;
+    lane_write_cycle[lane_writes] = c;
+    lane_write_value[lane_writes] = data[2:0];
+    lane_writes++;
+    lane_parities[c % 2][data[2:0] != 3'b000]++;
+    parity = (c % 2 == 0) ? "even" : "odd";
+    $display("LANE_TEST 0x%08h performed in cycle %0d (%s): lanes change from cycle %0d", data, c, parity,
+             lane_test_boundary(c));
+  endtask
+
   initial begin : register_driver
     int acks_before;
     int waited;
     longint start_cycle;
     int start_resets;
+    real launch_phase;
     wait (configured);
     forever begin
       wait (driver_request);
+      reg_align();
+      waited = 0;
+      while (!launch_fits(last_reg_posedge + REG_PERIOD_NS)) begin
+        @(posedge reg_clk);
+        #(1.0);
+        waited++;
+        if (waited > 4000) abort_run("no reg_clk edge gives the launch that the test asks for");
+      end
+      // the access time counts from the chosen launch
       start_cycle = cycle;
       start_resets = reset_count;
-      reg_align();
       reg_we = driver_write;
       reg_addr = driver_address;
       reg_wdata = driver_wdata;
@@ -505,6 +685,21 @@ module turaco_rte_tb;
       while (ack_count == acks_before) begin
         @(posedge reg_clk);
         waited++;
+        if (waited == 1) begin
+          driver_launch_cycle = core_running ? cycle_at($realtime) : -1;
+          // an edge within 50 ps of a core_clk edge has no sure launch cycle
+          if (driver_launch_cycle >= 0) begin
+            launch_phase = $realtime - e0_time - driver_launch_cycle * period_ns;
+            if (launch_phase < 0.05 || launch_phase > period_ns - 0.05) driver_launch_cycle = -1;
+            else if (driver_launch_cycle != cycle) begin
+              fail($sformatf("launch cycle %0d by time, %0d by count", driver_launch_cycle, cycle));
+            end
+          end
+          if (driver_write && driver_address == ADDR_LANE_TEST && core_running) begin
+            if (driver_launch_cycle < 0) fail("LANE_TEST write launched within 50 ps of a core_clk edge");
+            else record_lane_write(driver_launch_cycle, driver_wdata);
+          end
+        end
         if (waited > ACK_TIMEOUT_CYCLES) begin
           abort_run($sformatf("no reg_ack for %s of 0x%04h in %0d reg_clk cycles", driver_write ? "write" : "read",
                               driver_address, ACK_TIMEOUT_CYCLES));
@@ -1094,6 +1289,7 @@ module turaco_rte_tb;
   int echo_delay = 0;
   bit echo_active = 1'b0;
   longint echo_last_pin = -1;
+  longint echo_last_cycle = -1;
   longint echo_floor_pin = 0;
   int echo_segments = 0;
   longint segment_first_pin = 0;
@@ -1108,20 +1304,28 @@ module turaco_rte_tb;
     fail_repeated(3, message);
   endtask
 
-  task automatic echo_step(input longint t, input logic [59:0] lanes);
+  task automatic echo_step(input longint t, input logic [59:0] lanes, input logic [2:0] test_lanes);
     logic [19:0] lane0;
     logic [7:0] high;
     logic [7:0] low;
     longint k;
     longint p;
-    lane0 = lanes[19:0];
-    if ($isunknown(lanes)) begin
+    int reference;
+    // lanes in test pattern carry no echo; with all three in it, the stream resumes later
+    reference = -1;
+    for (int a = 2; a >= 0; a--) if (!test_lanes[a]) reference = a;
+    if (reference < 0) return;
+    lane0 = lanes[20 * reference +: 20];
+    if ($isunknown(lane0)) begin
       echo_fail($sformatf("cycle %0d: DAC sample unknown", t));
       echo_active = 1'b0;
       return;
     end
-    if (lanes[39:20] != lane0 || lanes[59:40] != lane0) begin
-      echo_fail($sformatf("cycle %0d: antennas differ under equal phasors: %s", t, lanes_text(lanes)));
+    for (int a = 0; a < 3; a++) begin
+      if (!test_lanes[a] && lanes[20 * a +: 20] !== lane0) begin
+        echo_fail($sformatf("cycle %0d: antennas differ under equal phasors: %s (lanes in test pattern %b)", t,
+                            lanes_text(lanes), test_lanes));
+      end
     end
     if (lane0 == 20'd0) begin
       echo_active = 1'b0;
@@ -1144,8 +1348,9 @@ module turaco_rte_tb;
                           echo_floor_pin));
     end
     if (echo_active) begin
-      if (p != echo_last_pin + 1) begin
-        echo_fail($sformatf("cycle %0d: ADC edge %0d follows edge %0d", t, p, echo_last_pin));
+      if (p != echo_last_pin + (t - echo_last_cycle)) begin
+        echo_fail($sformatf("cycle %0d: ADC edge %0d follows edge %0d of cycle %0d", t, p, echo_last_pin,
+                            echo_last_cycle));
       end
     end else begin
       if (p <= echo_last_pin) begin
@@ -1168,6 +1373,7 @@ module turaco_rte_tb;
     end
     echo_active = 1'b1;
     echo_last_pin = p;
+    echo_last_cycle = t;
     echo_samples++;
   endtask
 
@@ -1364,6 +1570,7 @@ module turaco_rte_tb;
     reg_expect(ADDR_ID, ID_VALUE, "ID after the first reset");
     setup_echo(600);
     adc_source = 2;
+    measure_access_offset();
 
     // reset at each reg_clk cycle of an access, echo running; the host drops reg_req with the reset
     for (int k = 0; k < 8; k++) begin
@@ -1372,6 +1579,11 @@ module turaco_rte_tb;
       enable_echo();
       // fill the capture buffer, so that stale samples lie under the delay after the reset
       wait_echo(earlier, 1100, 14 * FRAME_CYCLES, $sformatf("before reset %0d", k));
+      // lanes in test pattern when the reset comes
+      if (k == 2 || k == 5) begin
+        lane_test_write((k == 2) ? 32'h5 : 32'h7, k % 2);
+        wait_cycles(40);
+      end
       check_before_reset($sformatf("before reset %0d", k));
       reg_align();
       reg_we = 1'b0;
@@ -1396,6 +1608,7 @@ module turaco_rte_tb;
       @(posedge reg_clk);
       reg_expect(ADDR_ID, ID_VALUE, $sformatf("ID right after reset %0d", k));
       reg_expect(ADDR_SCAT_EN, 32'h0, $sformatf("SCAT_EN after reset %0d", k));
+      reg_expect(ADDR_LANE_TEST, 32'h0, $sformatf("LANE_TEST after reset %0d", k));
     end
 
     // second review case 1: reg_req held high across the reset
@@ -1698,7 +1911,7 @@ module turaco_rte_tb;
     if (status[ACTIVE_WRITE]) fail("active_write not cleared by writing 1");
 
     // unmapped addresses read 0, ignore writes and set the flag
-    unmapped_addresses[0] = 16'h0006;
+    unmapped_addresses[0] = 16'h0007;
     unmapped_addresses[1] = 16'h000B;
     unmapped_addresses[2] = 16'h0016;
     unmapped_addresses[3] = 16'h0031;
@@ -1755,6 +1968,179 @@ module turaco_rte_tb;
     $display("regport: %0d accesses acknowledged", ack_count);
   endtask
 
+  // access offset from FRAME reads at frame boundaries: FRAME gives the frame in which the read is performed
+  task automatic measure_access_offset();
+    logic [31:0] frame;
+    longint launch;
+    int j;
+    int reads;
+    int resets;
+    offset_low = 0;
+    offset_high = 63;
+    reads = 0;
+    while (offset_low < offset_high) begin
+      if (reads >= 64) begin
+        fail($sformatf("access offset undecided after %0d FRAME reads: %0d to %0d cycles", reads, offset_low,
+                       offset_high));
+        return;
+      end
+      resets = reset_count;
+      launch_want = 2;
+      reg_read(ADDR_FRAME, frame);
+      launch_want = -1;
+      reads++;
+      launch = driver_launch_cycle;
+      if (reset_count != resets || launch < 0) begin
+        fail("access offset: a reset came during a FRAME read");
+        return;
+      end
+      // the read lies in the next frame exactly when the offset reaches the frame's end
+      j = 64 - int'(launch % 64);
+      if (frame == 32'(launch / 64 + 1)) begin
+        if (j > offset_low) offset_low = j;
+      end else if (frame == 32'(launch / 64)) begin
+        if (j - 1 < offset_high) offset_high = j - 1;
+      end else begin
+        fail($sformatf("access offset: FRAME read %0d for a launch in cycle %0d", frame, launch));
+        return;
+      end
+    end
+    if (offset_low > offset_high) begin
+      fail($sformatf("access offset: FRAME reads disagree (%0d to %0d cycles)", offset_low, offset_high));
+      return;
+    end
+    access_offset = offset_low;
+    $display("access offset: a register access is performed %0d cycles after its launch cycle (%0d FRAME reads)",
+             access_offset, reads);
+  endtask
+
+  // one LANE_TEST write performed in a cycle of the given parity
+  task automatic lane_test_write(input logic [31:0] value, input int parity);
+    launch_want = parity;
+    reg_write(ADDR_LANE_TEST, value);
+    launch_want = -1;
+  endtask
+
+  // lane test pattern during echoes, then SAT_COUNT under it
+  task automatic test_lane_pattern();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [63:0] segment;
+    logic [15:0] inactive;
+    logic [31:0] counts [3];
+    int earlier;
+    pulse_reset(RESET_REG_CYCLES + 1);
+    dac_unknown_allowed = 1'b0;
+    reg_expect(ADDR_ID, ID_VALUE, "ID of release 1.1");
+    reg_expect(ADDR_LANE_TEST, 32'h0, "LANE_TEST after reset");
+    setup_echo(20);
+    adc_source = 2;
+    measure_access_offset();
+    echo_new_epoch();
+    earlier = echo_segments;
+    enable_echo();
+    wait_echo(earlier, FRAME_CYCLES, 6 * FRAME_CYCLES, "lane test");
+
+    // register: bits 31:3 read 0, no unmapped flag on a write or a read of 0x0006
+    clear_status();
+    lane_test_write(32'hFFFF_FFF8, 0);
+    reg_expect(ADDR_LANE_TEST, 32'h0, "LANE_TEST after writing bits 31:3");
+    lane_test_write(32'h0000_0005, 1);
+    reg_expect(ADDR_LANE_TEST, 32'h5, "LANE_TEST read-back of 5");
+    wait_cycles(40);
+    lane_test_write(32'h0000_0000, 0);
+    reg_expect(ADDR_LANE_TEST, 32'h0, "LANE_TEST read-back of 0");
+    read_status(status);
+    if (status[UNMAPPED]) fail($sformatf("LANE_TEST accesses set unmapped, STATUS 0x%08h", status));
+    if (!echo_active) fail("lane test: echo not running after the register checks");
+
+    // each lane alone, entries and exits in both parities
+    for (int a = 0; a < 3; a++) begin
+      lane_test_write(32'h1 << a, a % 2);
+      reg_expect(ADDR_LANE_TEST, 32'h1 << a, $sformatf("LANE_TEST with lane %0d", a));
+      wait_cycles(60 + 7 * a);
+      lane_test_write(32'h0, (a + 1) % 2);
+      wait_cycles(30);
+    end
+    // a lane hands over to another in one write; then all three, and back
+    lane_test_write(32'h1, 1);
+    wait_cycles(45);
+    lane_test_write(32'h2, 0);
+    wait_cycles(45);
+    lane_test_write(32'h6, 1);
+    wait_cycles(33);
+    lane_test_write(32'h7, 0);
+    reg_expect(ADDR_LANE_TEST, 32'h7, "LANE_TEST with every lane");
+    wait_cycles(70);
+    lane_test_write(32'h0, 1);
+    wait_cycles(40);
+    lane_test_write(32'h7, 1);
+    wait_cycles(50);
+    lane_test_write(32'h0, 0);
+    wait_cycles(60);
+    if (!echo_active) fail("lane test: echo not running after the lane writes");
+    read_status(status);
+    if (status[UNMAPPED]) fail($sformatf("LANE_TEST accesses set unmapped, STATUS 0x%08h", status));
+    foreach (lane_parities[p, q]) begin
+      if (lane_parities[p][q] == 0) begin
+        fail($sformatf("lane test: no %s write performed in an %s cycle", q ? "entry" : "exit", p ? "odd" : "even"));
+      end
+    end
+    $display("lane test: writes in even cycles %0d on, %0d off; in odd cycles %0d on, %0d off; closest two %0d cycles apart",
+             lane_parities[0][1], lane_parities[0][0], lane_parities[1][1], lane_parities[1][0], lane_write_spacing);
+
+    // SAT_COUNT under the pattern: gain 6 saturates at shift 0 and not at shift 4
+    echo_enabled = 1'b0;
+    reg_write(ADDR_SHIFT, 32'h0000_0444);
+    segment = 64'd0;
+    segment[9:0] = 10'd20;
+    segment[29:18] = 12'd24;
+    segment[55:46] = 10'(ECHO_SEGMENT);
+    read_status(status);
+    inactive = status[ACTIVE_BANK] ? ADDR_BANK_A : ADDR_BANK_B;
+    write_word(inactive + ECHO_SEGMENT, segment);
+    reg_write(ADDR_CTRL, 32'h2);
+    wait_frame(cycle / FRAME_CYCLES + 4);
+    for (int a = 0; a < 3; a++) reg_write(ADDR_SAT_COUNT + 16'(a), 32'h0);
+    lane_test_write(32'h1, 0);
+    foreach (pin_saturations[a]) pin_saturations[a] = 0;
+    saturation_counting = 1'b1;
+    wait_frame(cycle / FRAME_CYCLES + 1);
+    reg_write(ADDR_SHIFT, 32'h0);
+    wait_frame(cycle / FRAME_CYCLES + 3);
+    reg_write(ADDR_SHIFT, 32'h0000_0444);
+    wait_frame(cycle / FRAME_CYCLES + 4);
+    saturation_counting = 1'b0;
+    for (int a = 0; a < 3; a++) reg_read(ADDR_SAT_COUNT + 16'(a), counts[a]);
+    $display("lane test: SAT_COUNT %0d %0d %0d with lane 0 in test pattern; saturated at the pins %0d %0d %0d", counts[0],
+             counts[1], counts[2], pin_saturations[0], pin_saturations[1], pin_saturations[2]);
+    if (pin_saturations[1] == 0 || pin_saturations[0] != 0 || pin_saturations[2] != pin_saturations[1]) begin
+      fail($sformatf("lane test: saturated words at the pins %0d %0d %0d, expected 0 on lane 0 and equal nonzero counts",
+                     pin_saturations[0], pin_saturations[1], pin_saturations[2]));
+    end
+    for (int a = 0; a < 3; a++) begin
+      if (counts[a] != 32'(pin_saturations[1])) begin
+        fail($sformatf("lane test: SAT_COUNT%0d %0d, expected %0d, the saturations of the echo path", a, counts[a],
+                       pin_saturations[1]));
+      end
+    end
+    lane_test_write(32'h0, 1);
+    reg_write(ADDR_SHIFT, 32'h0);
+    segment[29:18] = 12'd4;
+    read_status(status);
+    inactive = status[ACTIVE_BANK] ? ADDR_BANK_A : ADDR_BANK_B;
+    write_word(inactive + ECHO_SEGMENT, segment);
+    reg_write(ADDR_CTRL, 32'h2);
+    wait_frame(cycle / FRAME_CYCLES + 3);
+    echo_active = 1'b0;
+    echo_enabled = 1'b1;
+    earlier = echo_segments;
+    wait_echo(earlier, FRAME_CYCLES, 2 * FRAME_CYCLES, "echo after the saturation test");
+    $display("lane test: %0d entries, %0d exits; pattern words checked at %0d %0d %0d dac_fclk edges, echo at %0d %0d %0d",
+             lane_entries, lane_exits, pattern_edges[0], pattern_edges[1], pattern_edges[2], echo_edges[0],
+             echo_edges[1], echo_edges[2]);
+  endtask
+
   // test selection
   initial begin : main
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.801282;
@@ -1774,7 +2160,10 @@ module turaco_rte_tb;
       "reset": test_reset();
       "reset_sweep": test_reset_sweep();
       "reset_repeat": test_reset_repeat();
-      "regport": test_regport();
+      "regport": begin
+        test_regport();
+        test_lane_pattern();
+      end
       default: fail($sformatf("no test named %s", test_name));
     endcase
     check_end_of_run();
