@@ -38,7 +38,7 @@ $(START)/start.done:
 	@test -f $(START_ODB)
 	@echo "$(RELEASE_1_0)" > $@
 
-$(STAMPS)/lane_eco.sha: FORCE
+$(STAMPS)/lane_eco.sha: $(START)/start.done FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(LANE_ECO_INPUTS) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
