@@ -28,13 +28,14 @@ Running the checks
      - the placed database against the RTL
      - CI, after ``make place``
    * - ``make clock-check-cts``
-     - the clock-tree database, with placement parasitics
-     - after the clock tree
+     - the clock-tree database of release 1.0, with placement parasitics
+     - ``make signoff``
    * - ``make clock-check-final``
-     - the final database and its SPEF
+     - the final database of the ECO result and its SPEF
      - ``make signoff``
    * - ``make final-layout-check``
-     - the final DEF, and the placed DEF for the reserved bands
+     - the final DEF of the ECO result, and the release 1.0 placed DEF for
+       the reserved bands
      - ``make signoff``
    * - ``make scan-flush``
      - the final netlist
@@ -45,11 +46,19 @@ Running the checks
    * - ``make latency``
      - the final netlist with the SDF of SS and FF, and the RTL
      - ``make signoff``, ``make handoff``
+   * - ``make eco-layout-check``
+     - the layout check on the ECO result's final DEF, with the release 1.0
+       floorplan DEF and the M7 bands of the release 1.0 placed DEF
+     - ``make signoff``
+   * - ``make eco-picture``
+     - the release 1.0 final DEF and the ECO result's final DEF
+     - by hand; writes the picture of the ECO's new cells
    * - ``make units``
      - the final database and its SPEF
      - by hand; writes the placement picture by unit
    * - ``make own-checks``
-     - the last five targets
+     - ``fourstate``, both clock checks, ``final-layout-check``,
+       ``scan-flush``, ``latency`` and ``eco-layout-check``
      - ``make signoff``
    * - ``make handoff``
      - the hand-off views against the final layout's DEF, netlist, GDS,
@@ -68,18 +77,25 @@ synthesized netlist byte for byte. The proof holds ``scan_en`` at 0, leaves the
 scan outputs out of both designs, and takes an unknown value of the RTL as any
 value. Glitches on clocks and resets are not checked, since the block has
 several clocks. Layout-check takes under a second, equivalence about four
-minutes (most of it the synthesis), a clock check about 15 seconds and the
-other targets under 10 seconds each.
+minutes (most of it the synthesis), a clock check about 15 seconds, the
+latency sweep about 4 minutes and the other targets under 10 seconds each.
+In run lane2 the own checks took about 5 minutes after sign-off.
 
 Checks and results
 ------------------
 
-The figures come from the flow run whose netlist was synthesized at 14:55 on
-2026-12-25 and whose final layout was written at 14:57. ``make layout-check``,
-``make equivalence`` and ``make own-checks`` made them at 15:12. Times are at
-the SS corner, with the FF figure in parentheses, and are the same in both
-modes. The bad inputs were copies of the databases of the flow runs between
-14:05 and 14:28, edited by hand in a scratch folder. None of them is kept.
+The figures come from run lane2, the whole sign-off of release 1.1. Its
+``make own-checks`` ran at 21:57 to 22:02 on 2026-12-25, after sign-off, on
+the ECO result written at 21:23. The layout-check rows give the figures of
+``make eco-layout-check`` on that result (section ECO result), and the
+clock-tree figures those of ``make clock-check-cts`` on the release 1.0
+clock-tree database, which the ECO starts from. The equivalence row is the
+last proof of release 1.0, at 15:55, on the placed database of its flow run,
+because the ECO has no placed database of its own. Times are at the SS corner,
+with the FF figure in parentheses, and are the same in both modes. The bad
+inputs were copies of the databases of the release 1.0 flow runs between 14:05
+and 14:28, edited by hand in a scratch folder, but for the band input of the
+layout check on the ECO result (section ECO result). None of them is kept.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +112,8 @@ modes. The bad inputs were copies of the databases of the flow runs between
        area over the floorplan's core
      - 52% (±1)
      - Interfaces and floorplan
-     - setting 52, 52.16% of 47,242 cells
+     - setting 52; 52.27% of the 47,657 cells of the release 1.1 synthesis
+       on the release 1.0 floorplan
      - setting 60 and a floorplan DEF 60 rows lower: 57.86%
    * - outline setting (``layout-check``)
      - ``CORE_ASPECT_RATIO``, as long side over short side
@@ -133,8 +150,8 @@ modes. The bad inputs were copies of the databases of the flow runs between
        no chain ending on a synchronizer's first stage, every flop on a chain
      - 8 chains: 6 on core_clk, 1 on adc_fclk, 1 on reg_clk
      - Clocks; Verification and sign-off
-     - 1,531, 1,527, 1,527, 1,528, 1,527, 1,530, 295 and 94 flops; 9,559 of
-       9,559
+     - 1,555, 1,532, 1,528, 1,533, 1,534, 1,540, 295 and 94 flops; 9,611 of
+       9,611
      - one ``SI`` pin taken off its net: chain 7 ends on
        ``ready_sync.stage1`` after 7 flops, 86 flops on no chain
    * - routing layers and M7 bands (``layout-check``)
@@ -142,13 +159,15 @@ modes. The bad inputs were copies of the databases of the flow runs between
        band width against ``M7_BAND_WIDTH_UM``; supply straps in a band
      - M7; a third; none
      - Interfaces and floorplan
-     - M7; 960 of 2,734 tracks (35.1%); 0 straps
-     - ``MAX_ROUTING_LAYER = M8``; bands 6 um wide: 27.2%
+     - M7; 960 of 2,734 tracks (35.1%), bands from the release 1.0 placed
+       DEF; 0 straps
+     - ``MAX_ROUTING_LAYER = M8``; bands 6 um wide: 27.2%; on the ECO
+       result, ``BANDS_DEF`` naming a DEF with no band: 0 of 2,734
    * - equivalence (``equivalence``)
      - the placed netlist against the RTL, as above
      - proved (exit 0)
      - Verification and sign-off
-     - equivalent (exit 0)
+     - equivalent (exit 0), release 1.0, at 15:55
      - the placed database of 14:25 against the RTL after the register-port
        change of 14:42: not equivalent at ``reg_ack`` (exit 1)
    * - core_clk insertion and skew (``clock-check-*``)
@@ -156,8 +175,8 @@ modes. The bad inputs were copies of the databases of the flow runs between
        pin on core_clk; skew is the spread of these latencies
      - 350 ps; 80 ps
      - Targets
-     - clock tree 294.9 and 67.5 ps (177.3, 46.8); final 274.9 and 62.4 ps
-       (164.6, 40.6)
+     - clock tree 294.9 and 67.5 ps (177.3, 46.8), 9,184 sinks; final 274.9
+       and 62.4 ps (164.6, 39.8), 9,236 sinks
      - root buffer made a BUFx2 and one leaf buffer an HB1xp67: 471.6 and
        238.8 ps
    * - dac_fclk insertion and spread (``clock-check-*``)
@@ -165,15 +184,15 @@ modes. The bad inputs were copies of the databases of the flow runs between
        the three, late and early
      - 420 ps; 100 ps
      - Targets
-     - clock tree 387.2 and 11.2 ps (223.2, 6.7); final 375.9 and 15.0 ps
-       (213.4, 7.1)
+     - clock tree 387.2 and 11.2 ps (223.2, 6.7); final 376.7 and 15.9 ps
+       (213.8, 7.5)
      - output buffer of ``dac_fclk[2]`` made an HB1xp67: 571.4 and 195.2 ps
    * - ADC lane (``clock-check-*``)
      - for each bit and each capture flop, the pin-to-flop data delay minus
        the adc_fclk pin-to-flop clock delay, at the setup and the hold check
      - ±100 ps
      - Targets
-     - clock tree −44.1 ps (−25.1); final −43.7 ps (−24.5)
+     - clock tree −44.1 ps (−25.1); final −43.7 ps (−24.4)
      - falling-edge capture branch driven by an HB1xp67: −207.2 ps
    * - DAC switching window (``clock-check-*``)
      - each bit's switching time after its core_clk edge minus the forwarded
@@ -181,7 +200,7 @@ modes. The bad inputs were copies of the databases of the flow runs between
        clock edges; reported and not judged
      - ±150 ps
      - Targets
-     - final −86.2 to +70.3 ps (−43.9 to +29.6), 60 of 60 bits inside
+     - final −86.0 to +71.4 ps (−43.7 to +30.2), 60 of 60 bits inside
      - not judged: sign-off holds the port budgets
    * - clock-path slew (``clock-check-*``)
      - where the SDC sets ``set_max_transition -clock_path``, the slew at
@@ -196,14 +215,14 @@ modes. The bad inputs were copies of the databases of the flow runs between
        out
      - 28%
      - Targets
-     - 0% (0 of 53,891)
+     - 0% (0 of 54,840)
      - the simple gates of a final DEF made SLVT: 76.22%
    * - M7 track use (``final-layout-check``)
      - M7 shapes of every net and pin inside the reserved bands; band tracks
        that no shape comes within one spacing of, over all M7 tracks
      - none; a third
      - Interfaces and floorplan
-     - 0 shapes; 960 of 2,734 (35.1%)
+     - 0 shapes of 7,502; 960 of 2,734 (35.1%)
      - one VDD strap moved into a band: 1 shape; bands 6 um wide: 27.2%
    * - scan flush (``scan-flush``)
      - a pseudo-random pattern shifted through all 8 chains of the final
@@ -211,7 +230,7 @@ modes. The bad inputs were copies of the databases of the flow runs between
        at ``scan_out`` after the traced chain length and polarity
      - no wrong or unknown bit
      - Verification and sign-off
-     - 8 chains, 3,126 cycles, 0 wrong
+     - 8 chains, 9,611 flops, 3,174 cycles, 0 wrong
      - ``SE`` of one chain-2 flop tied low: 1,206 wrong bits on chain 2
    * - four-state reset (``fourstate``)
      - RTL with the shortest reset (3 reg_clk cycles, all clocks running),
@@ -219,8 +238,109 @@ modes. The bad inputs were copies of the databases of the flow runs between
        DAC data at every core_clk edge
      - no unknown bit
      - Verification and sign-off
-     - 4,884 samples of 64 outputs, 0 unknown
+     - 4,884 samples of 64 outputs, 0 unknown; ``ID`` read 0x52544502
      - a copy of the RTL whose DAC divider has no reset: 14,652 unknown
+
+ECO result
+----------
+
+Two checks read the ECO result of release 1.1 against the release 1.0 layout
+that it starts from. Sign-off judges the frozen layout itself (placement,
+pins, pin order, ports, outline and clock tree), so neither repeats that.
+
+The layout check on the ECO result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-layout-check`` runs the layout check of section Checks and results
+on the final DEF of the ECO result, with the release 1.0 floorplan DEF. The
+chains, flops, pins, macros and keep-outs come from the ECO DEF. The flow
+drops the M7 bands after routing, so a routed DEF no longer holds them.
+``BANDS_DEF`` therefore names the release 1.0 placed DEF, and the check reads
+the bands from its full-height M7 blockages. It prints the file that it took
+them from. ``make own-checks`` runs it, and it writes
+``build/checks/eco_layout/layout_check.log``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure in run lane2
+   * - checks
+     - 27 of 27 passed
+   * - scan chains, core_clk
+     - 1,555, 1,532, 1,528, 1,533, 1,534 and 1,540 flops; chain 0 starts
+       with 3 falling-edge flops
+   * - scan chains, adc_fclk and reg_clk
+     - 295 flops (16 falling first) and 94 flops
+   * - flops on a chain
+     - 9,611 of 9,611; 19 falling-edge flops in all; no plain flop or latch
+   * - synchroniser first stages
+     - 11, all 11 also found by name; no chain ends on one
+   * - ports and lanes
+     - 183 of 183; 4 of 4 lanes contiguous with their clock in the middle
+   * - macros
+     - 14 of 14 facing logic, 14 of 14 keep-outs, 0 rows and 0 cells in a
+       halo
+   * - M7
+     - 960 of 2,734 tracks in the bands (35.1%), 8 bands, 0 off the
+       setting, 0 straps in a band
+
+The 52 flops more than in release 1.0 are the 10 new registers and the 42
+spare flops, all on core_clk chains.
+
+Bad input. ``BANDS_DEF`` named a DEF with no band, the routed final DEF of
+the ECO result itself, in a run at 21:56 with its log in a scratch folder.
+The check then found ``m7_reserved_tracks`` 0 of 2734
+(0.0%) and ``m7_bands`` 0 bands, printed "27 checks, 2 failed" and FAIL, and
+make stopped with an error. The other 25 items passed as above.
+
+The picture of the ECO's new cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-picture`` runs ``scripts/eco_picture.py`` on the release 1.0
+final DEF and the final DEF of the ECO result. It classes every component
+that the ECO added by its name, draws the new cells over the start cells
+into ``runs/eco_cells.png``, and writes its figures to
+``build/lane_eco/eco_cells.txt``. It prints each start cell other than a
+filler that the ECO removed, moved or gave another master as a finding. It
+stops with exit 1 on a missing input, on an unparsed LEF line, on two dies
+that differ and when it finds no new cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Figure on the ECO result read by run lane2
+   * - start cells in both layouts, without fillers, taps and decaps
+     - 53,891, and 14 macros
+   * - patch cells ``eco_*``
+     - 156: 72 in the csr, 28 on each DAC lane
+   * - new registers
+     - 10: ``LANE_TEST`` (3), its select, and the parity and pattern state
+       of each lane
+   * - other new cells
+     - 27 repair buffers
+   * - spare cells
+     - 42 groups of 18 cells: 714 gates and 42 flops
+   * - new fillers
+     - 638, not drawn
+   * - start components removed
+     - 944, all fillers
+   * - start components moved, or with another master
+     - 0 and 0; no finding
+
+These figures come from a run of the script by hand at 21:59 on the same two
+DEFs, with its picture and report in a scratch folder. They equal the report
+that ``make eco-picture`` wrote at 21:26 line for line, but for the paths of
+the two DEFs, and the picture equals the committed one byte for byte.
+
+Bad input. The release 1.0 final DEF given as both the start and the ECO
+DEF. The script stopped with exit 1: "no new cells found: ... adds no
+component to ... beside 0 fillers", and wrote no picture.
+
+A finding does not make the script fail: it prints the finding and still
+writes the picture. Sign-off's frozen check is the one that fails on a moved
+start cell.
 
 Latency at the pins
 -------------------
@@ -245,17 +365,21 @@ the end lacks ``eb_running`` or holds a buffer flag or ``tap_miss``.
 ``scripts/latency_report.py`` reads every log, fails on a missing phase, a
 missing or unparsed line, a run without its PASS line and a cycle count that
 does not match its time, and writes ``build/checks/latency/latency.rst``, the
-hand-off view of the latency. Each gate-level log reports 53,710 of 53,710
-cells annotated and the 14 macros timed at their pins.
+hand-off view of the latency. In run lane2 each gate-level log reports
+54,617 of 54,617 cells annotated and the 14 macros timed at their pins. The
+bench reads ``ID`` and expects 0x52544502, the release 1.1 value.
 
-On the final layout of closure1 the worst latency was 15.667 ns (20 cycles)
-at SS, 15.439 ns (20 cycles) at FF and 15.208 ns (19 cycles) in the RTL. A
-sweep of 96 phases gave 15.675, 15.447 and 15.216 ns.
+On the ECO result in run lane2 the worst latency was 15.668 ns (20 cycles)
+at SS, 15.440 ns (20 cycles) at FF and 15.208 ns (19 cycles) in the RTL, at
+phases 717.8, 784.6 and 16.7 ps after a core_clk rising edge. 28 of the 48
+SS phases and 14 of the 48 FF phases took 20 cycles. On the final layout of
+release 1.0 (run closure1) the figures were 15.667, 15.439 and 15.208 ns,
+and a sweep of 96 phases gave 15.675, 15.447 and 15.216 ns.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bad input (copies of the logs)
+   * - Bad input (copies of the release 1.0 logs)
      - Outcome
    * - one SS latency line raised to 16.109 ns (21 cycles)
      - FAIL: worst latency 16.109 ns exceeds 16.0 ns
@@ -266,11 +390,12 @@ sweep of 96 phases gave 15.675, 15.447 and 15.216 ns.
        no STATUS line
 
 Not covered: the SDF carries no OCV derate, the macros have a typical view
-only, 17,892 arcs from cell outputs to cell outputs (such as a full adder's
-CON to SN) are not taken by the cell models, and the ADC data change midway
-between edges, not at the 260 ps edges of the ADC window. Their effect on the
-figure was not measured. The derate would add about 5% of the 0.36 ns that
-the layout adds at SS, and the timing sign-off covers the internal paths.
+only, 17,892 arcs of the release 1.0 netlist from cell outputs to cell outputs
+(such as a full adder's CON to SN) are not taken by the cell models, and the
+ADC data change midway between edges, not at the 260 ps edges of the ADC
+window. Their effect on the figure was not measured. The derate would add
+about 5% of the 0.36 ns that the layout adds at SS, and the timing sign-off
+covers the internal paths.
 
 Hand-off views
 --------------
@@ -293,8 +418,10 @@ The check also reads the latency view (section Latency at the pins): both
 corners' worst figures, a PASS verdict, and the final netlist's SHA-256 as
 the one that was simulated.
 
-The figures below come from ``make handoff`` on the final layout of closure1
-(the layout of route4). All 55 items passed. The bad inputs were copies of
+The figures below come from ``make handoff`` on the final layout of release
+1.0, in run closure1 (the layout of route4). All 55 items passed.
+``make handoff`` has not yet run on the ECO result of release 1.1, so none of
+these figures is of release 1.1. The bad inputs were copies of
 these views and figures in a scratch folder, edited on purpose. None of them
 is kept.
 
@@ -499,25 +626,46 @@ clock-tree database. The ADC figures count from the pins, data from the data
 pin and clock from the adc_fclk pin, so the port drivers are not in them.
 
 The layout check reads the chains, the bands and the pins from the placed DEF
-and does not rely on the flow's messages. It finds the synchronizers' first
-stages both by the wrapper's instance names (``*sync.stage1*``) and by their
-connections (data straight from another domain or from ``rst_n``, output to
-the data pin of one flop alone). Both ways found the same 11 flops.
+and does not rely on the flow's messages. On a routed DEF it takes the bands
+from the DEF that ``BANDS_DEF`` names (section ECO result). It finds the
+synchronizers' first stages both by the wrapper's instance names
+(``*sync.stage1*``) and by their connections (data straight from another
+domain or from ``rst_n``, output to the data pin of one flop alone). Both ways
+found the same 11 flops, on the release 1.0 placement and on the ECO result in
+run lane2.
 
 The outline aspect of the layout is a goal of sign-off, so the layout check
 holds only the setting. Sign-off's clock check judges the arrival spread of
 port registers, so no own script measures it.
 
-With a 60 ps clock-path limit in a copy of the SDC, 80 of the 11,380 clock-tree
-pins of the final layout were over at SS, the worst at ``macro_clock_13/Y``
-with 87.9 ps, and none at FF (51.4 ps). The committed SDC sets no such limit.
+With a 60 ps clock-path limit in a copy of the SDC, 80 of the 11,380
+clock-tree pins of the release 1.0 final layout (run closure1) were over at
+SS, the worst at ``macro_clock_13/Y`` with 87.9 ps, and none at FF (51.4 ps).
+The committed SDC sets no such limit.
 
 What was not run
 ----------------
 
-Equivalence was proved on the placed database only; sign-off proves the final
-netlist. The clock checks have not run on an ECO database. The scan flush
-shifts only. It captures nothing, so it does not test the functional paths.
-A chain with a falling-edge flop behind a rising-edge one, and a chain that
-crosses a domain, were not built as bad inputs. The broken chain above ended
-on a synchronizer's first stage and failed that rule too.
+- Equivalence was proved on the release 1.0 placed database only. For
+  release 1.1, sign-off proves the ECO netlist equal to the 1.1 synthesis,
+  with 9,611 of 9,611 registers' next states and 96 of 96 outputs in run
+  lane2. Its RTL check compares the ECO netlist with the 1.1 RTL, with 96 of
+  96 outputs and 8,745 of 9,611 registers' next states proved and no
+  difference in 64 random runs. No own check proves either.
+- The clock-tree check reads the release 1.0 clock-tree database, because
+  the ECO builds no tree of its own. The 52 new sinks are timed by the check
+  on the final layout only.
+- The 60 ps clock-path figure above was not measured again on the ECO
+  result.
+- The starting utilisation of the layout check on the ECO result sets the
+  1.1 synthesis against the release 1.0 floorplan. The ECO result is the
+  patched release 1.0 netlist, not that synthesis, so the figure is not its
+  own. Sign-off gives the ECO result's utilisation, 57.9% in run lane2.
+- No check judges the spare cells' logic, and no bench exercises them.
+- The ECO picture runs by hand and is not in ``make own-checks``.
+- ``make handoff`` has not run on the ECO result.
+- The scan flush shifts only. It captures nothing, so it does not test the
+  functional paths.
+- A chain with a falling-edge flop behind a rising-edge one, and a chain that
+  crosses a domain, were not built as bad inputs. The broken chain above
+  ended on a synchronizer's first stage and failed that rule too.

@@ -9,12 +9,52 @@ synthesizer. This document gives what you need to place the block in the
 chip. The behaviour at its ports is given in Ports and registers, and its
 design in the Turaco-RTE specification.
 
-The figures come from the final layout of run closure1, which passed the
-whole sign-off with every goal of the limits (Closure at the locked outline).
-It is the layout of route4, rebuilt unchanged from a clean clone in run
-rebuild1 and again in run release1, which built release 1.0 (commit
-c4e256f) and its hand-off views. Figures that rest on the macros'
-typical-only timing view are estimates.
+These notes describe release 1.1. The figures come from run lane2, the whole
+sign-off of release 1.1, which passed 30 checks with every goal of the
+limits, from the own checks that ran after it on the same layout, and from
+the hand-off views built and checked from that layout (run views2). Figures
+that rest on the macros' typical-only timing view are estimates.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the DAC lane test pattern. Each bit of ``LANE_TEST`` at
+0x0006 puts one DAC lane into a fixed pattern, with which you check the wiring
+to the DAC and the DAC's clock edge (section Lane test at bring-up). ``ID``
+tells the releases apart. It reads 0x52544502 in release 1.1 and 0x52544501 in
+release 1.0.
+
+Release 1.1 is a functional ECO on the signed-off release 1.0 layout
+(Turaco-RTE specification, section Release 1.1 by ECO). ``make start``
+rebuilds release 1.0 (commit c4e256f) from a snapshot of its commit, and
+``make lane-eco`` patches its routed database, adds the spare cells, and
+repairs and routes only the touched nets. Every view of these notes comes
+from that ECO result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 against release 1.0 (run lane2)
+   * - outline, pins, pin order, ports, macros, supply straps, M7 bands
+     - unchanged
+   * - placement of the release 1.0 cells
+     - unchanged. No cell was moved, resized or removed
+   * - cells added
+     - 949. These are 156 patch cells, the 10 new registers, 27 repair
+       buffers and 756 spare cells (Own checks, section ECO result). 944
+       fillers gave way under them
+   * - nets routed again
+     - 574
+   * - clock tree
+     - unchanged but for the 52 new and spare flops, added as sinks on
+       core_clk leaves
+   * - latency and throughput
+     - worst latency 15.668 ns at SS and 15.440 ns at FF, 1 ps above
+       release 1.0's, 20 cycles at most in both; throughput 100%
+   * - converter lanes
+     - ``dac_fclk`` insertion at most 0.8 ps above release 1.0's, DAC
+       switching window and ADC lane skew within 1.1 ps of release 1.0's
 
 Two instances on one die
 ------------------------
@@ -49,7 +89,7 @@ other, so every port of each instance needs its own connection, as below.
      - 8 chains of its own
      - one ``scan_en`` net may serve both
    * - supply
-     - 14 M7 straps each for ``VDD`` and ``VSS``, 98.0 mW at TT
+     - 14 M7 straps each for ``VDD`` and ``VSS``, 98.1 mW at TT (run lane2)
      - the top's M8 grid. The IR budget below holds for each instance
    * - M7 bands
      - eight bands over the block, one third of its M7 tracks
@@ -58,10 +98,12 @@ other, so every port of each instance needs its own connection, as below.
 Views
 -----
 
-``make handoff`` builds every view from the final layout of the block's
-repository into ``build/handoff/``, and then checks them. A view is written
-again only when the content of its inputs changes. Each file can also be
-built alone, as ``make build/handoff/FILE``.
+The final layout of release 1.1 is the ECO result. ``make start`` rebuilds
+the release 1.0 layout, and ``make lane-eco`` writes the ECO result from it,
+as the flow's variant ``lane_eco``. ``make handoff`` then builds every view
+from that final layout into ``build/handoff/``, and checks them. A view is
+written again only when the content of its inputs changes. Each file can also
+be built alone, as ``make build/handoff/FILE``.
 
 .. list-table::
    :header-rows: 1
@@ -72,68 +114,76 @@ built alone, as ``make build/handoff/FILE``.
      - Notes
    * - GDS
      - ``turaco_rte.gds``
-     - ``make final`` (GDS merge), copied
-     - the final layout. The kit has no layout for its SRAM macros, so each
-       of the 14 macros is an empty cell of its own name
+     - ``make start``, then ``make lane-eco`` (GDS merge); copied by
+       ``make handoff``
+     - the final layout, spare cells included. The kit has no layout for
+       its SRAM macros, so each of the 14 macros is an empty cell of its
+       own name
        (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeregfile_128x64``,
        ``fakeregfile_64x64``), placed as in the layout. Your GDS merge must
        supply them.
    * - LEF
      - ``turaco_rte.lef``
-     - ``flow/write_abstract.tcl``
+     - ``make handoff`` (``flow/write_abstract.tcl``)
      - abstract: outline, signal pins on M4 and M5, supply pins on M7,
-       obstructions by layer. The M7 bands are left open.
+       obstructions by layer. The M7 bands are left open. It shows no cells,
+       so the spare cells do not appear in it.
    * - Liberty
      - ``turaco_rte_SS.lib``, ``turaco_rte_TT.lib``, ``turaco_rte_FF.lib``
-     - ``flow/write_timing_view.tcl``, one corner a session
+     - ``make handoff`` (``flow/write_timing_view.tcl``, one corner a
+       session)
      - timing model of the block's ports at SS (0.63 V, 100 C), TT (0.70 V,
        25 C) and FF (0.77 V, 0 C), with the clock tree's latency. Arcs
        through the macros rest on their typical-only view and are
        estimates.
    * - netlist
      - ``turaco_rte.v``
-     - ``make final``, copied
-     - gate-level netlist of the final layout, scan chains stitched
+     - ``make start``, then ``make lane-eco``; copied by ``make handoff``
+     - gate-level netlist of the final layout, scan chains stitched, spare
+       cells included
    * - SPEF
      - ``turaco_rte.spef``
-     - ``make final`` (extraction), copied
-     - parasitics extracted once from the routed layout with the kit's
+     - ``make start``, then ``make lane-eco`` (extraction); copied by
+       ``make handoff``
+     - parasitics extracted once from the routed ECO result with the kit's
        extraction rules. The timer reads the same file at every corner.
    * - SDC
      - ``turaco_rte_func.sdc``, ``turaco_rte_shift.sdc``
-     - ``flow/write_mode_sdc.tcl``
+     - ``make handoff`` (``flow/write_mode_sdc.tcl``)
      - one file per mode, with the clocks, port budgets and crossing
        bounds given below, written from the built design. It sources no
        other file.
    * - lane report
      - ``lane_skew.rst``
-     - ``make clock-check-final`` (``scripts/clock_check.tcl``,
-       ``scripts/lane_report.py``)
+     - ``make handoff``, from ``make clock-check-final``
+       (``scripts/clock_check.tcl``, ``scripts/lane_report.py``)
      - per-lane skew of the ADC and DAC lanes, bit by bit, at SS and FF
    * - latency
      - ``latency.rst``
-     - ``make latency`` (``tb/latency_tb.sv``, ``scripts/latency_report.py``)
+     - ``make handoff``, from ``make latency`` (``tb/latency_tb.sv``,
+       ``scripts/latency_report.py``)
      - ADC pin to DAC pin at zero programmed delay, timed gate-level
        simulation at SS and FF over 48 adc_fclk phases (section Latency)
    * - view check
      - ``views_check.txt``
-     - ``scripts/check_views.py``
+     - ``make handoff`` (``scripts/check_views.py``)
      - one line an item, below
 
 Each Liberty view is written with one corner loaded. With SS and FF loaded in
-one session, the fast view took the slow corner's minimum periods (779.5 ps in
-place of 431.4 ps on core_clk), and a fast view with slow delays would hide
-hold misses at the top. The views are written from the functional constraints
-without their input drivers, so that no arc holds the delay of a driver on a
-clock port. Your own drivers take their place.
+one session, the fast view of release 1.0 (run closure1) took the slow
+corner's minimum periods (779.5 ps in place of 431.4 ps on core_clk), and a
+fast view with slow delays would hide hold misses at the top. The views are
+written from the functional constraints without their input drivers, so that
+no arc holds the delay of a driver on a clock port. Your own drivers take
+their place.
 
 The setup and hold arcs carry the block's own derates, 5% on cells and wires
 and 10% on the macros. The clock-to-output arcs are written without them, as
 the timer's model writer does. You must derate the block's instance as you
 derate your own cells, 5% late and early
 (``set_timing_derate -late -cell_delay 1.05`` and ``-early -cell_delay 0.95``
-on it), and leave its check arcs without a derate. The view then gives the layout's
-own clock-to-output times at each corner.
+on it), and leave its check arcs without a derate. The view then gives the
+layout's own clock-to-output times at each corner.
 
 The functional SDC counts the register port's and the scan ports' delays from
 the clock pin of one register (``-reference_pin``), the one whose latency lies
@@ -141,13 +191,13 @@ nearest the mean arrival of its clock at SS. The timing views hold the same
 budgets.
 
 The check that follows ``make handoff`` passed all 55 of its items on the
-final layout of closure1:
+views of release 1.1 (run views2, on the layout of lane2). Its figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on closure1
+     - Figure on views2 (release 1.1)
    * - GDS, netlist and SPEF
      - equal to the final layout's files
    * - LEF size against the layout's die
@@ -158,7 +208,7 @@ final layout of closure1:
    * - LEF supply pins
      - 14 M7 straps each for VDD and VSS
    * - M7 shapes of the LEF inside the bands
-     - 0 of 1,026
+     - 0 of 1,045
    * - Liberty ports, directions and clocks, each corner
      - 183 of 183, none extra; ``core_clk``, ``adc_fclk`` and ``reg_clk``
        are clocks
@@ -170,15 +220,15 @@ final layout of closure1:
        layout's timing, each corner
      - 126 of 126 late and early, within 0.8 ps (limit 3 ps or 3%)
    * - core_clk to ``dac_fclk[0..2]`` at 20 fF and an ideal input slew
-     - SS 331.7 to 346.2 ps, TT 241.7 to 251.2 ps, FF 191.2 to 198.0 ps
+     - SS 331.6 to 346.9 ps, TT 241.7 to 251.6 ps, FF 191.1 to 198.4 ps
        (not derated)
    * - minimum period of core_clk, adc_fclk, reg_clk
-     - SS 779.5, 678.8, 807.1 ps; TT 555.0, 470.3, 643.6 ps; FF 431.4,
-       348.1, 551.2 ps
+     - SS 779.6, 678.9, 807.1 ps; TT 555.0, 470.4, 643.6 ps; FF 431.1,
+       348.2, 551.2 ps
    * - clocks of each SDC
      - six in the functional mode, three in shift, no sourced file
    * - latency view
-     - SS 15.667 ns, FF 15.439 ns, both 20 cycles, from this netlist, PASS
+     - SS 15.668 ns, FF 15.440 ns, both 20 cycles, from this netlist, PASS
 
 Own checks, section Hand-off views, tells what each item compares and the
 bad inputs on which each was seen to fail.
@@ -268,11 +318,11 @@ edge. Each band runs the full height of the die. Their x positions, in um:
      - 167.272 to 174.952
 
 The bands hold 960 of the 2,734 M7 tracks (35.1%), and no M7 shape of the
-final layout lies in them (Own checks, section Checks and results). You may
-route in the bands for your synthesizer and converter-control routes, and
-on M8 and above over the whole block. The LEF has no M7 obstruction in the
-bands. Outside them its M7 obstructions cover the block's own wires and
-supply straps.
+final layout lies in them (run lane2; Own checks, section Checks and results).
+You may route in the bands for your synthesizer and converter-control routes,
+and on M8 and above over the whole block. The LEF has no M7 obstruction in the
+bands. Outside them its M7 obstructions cover the block's own wires and supply
+straps.
 
 Power
 -----
@@ -310,7 +360,7 @@ the rest, from the bumps to those feed points.
 
    * - Rail
      - Limit
-     - Block, feed points to cells (closure1)
+     - Block, feed points to cells (run lane2)
      - Left to the top, bumps to feed points
    * - ``VDD`` (0.70 V at TT)
      - 3% (21.0 mV)
@@ -322,21 +372,27 @@ the rest, from the bumps to those feed points.
      - 0.33% (2.3 mV)
 
 The VSS share left to the top is small. Fewer feed points, or others, raise
-the block's own drop, so you must land every strap at the stated places. The
-analysis uses the requirements' SRAM power estimates.
+the block's own drop, so you must land every strap at the stated places.
+These shares are those of the signed figures of run lane2, which equal
+release 1.0's (run closure1) to 0.1 mV.
 
 The block's power at the workload run's activity, at TT in the functional
-mode (sign-off power check, run closure1):
+mode (sign-off power check, run lane2):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Power
-   * - SRAM macros (14), estimates
+   * - SRAM macros (14), their Liberty power at the workload's activity
+     - 58.9 mW
+   * - SRAM macros (14), the requirements' per-macro estimates
+     - 20.7 mW
+   * - SRAM macros (14), sign-off's macro figure, the sum of the two rows
+       above
      - 79.6 mW
    * - logic
-     - 18.4 mW
+     - 18.5 mW
    * - logic: clock tree
      - 4.4 mW
    * - logic: flops
@@ -346,11 +402,22 @@ mode (sign-off power check, run closure1):
    * - leakage, included in the rows above
      - 1.8 mW
    * - block
-     - 98.0 mW
+     - 98.1 mW
+
+The SRAM power has two parts. The Liberty part is the power that the
+macros' typical views give at the workload's activity, 57.1 mW internal and
+1.8 mW leakage. The estimates are the requirements' figures per macro, added
+to it: 2 x 1.4 mW for the capture-buffer files, 8 x 1.8 mW for the trajectory
+macros, 3 x 0.9 mW for the antenna tables and 1 x 0.8 mW for the oscillator
+file, 20.7 mW for the 14 macros. Sign-off's macro figure
+(``macro_power_mw``) is their sum, 79.6 mW, and the IR drop above rests on
+that sum. If your memories draw another power, the macro figure and the drop
+change with it.
 
 The activity comes from the bench without cell delays, so glitch power is
-left out. The macros' figures rest on their typical views and the
-requirements' estimates. Leakage at SS is several times that at TT.
+left out. Leakage at SS is several times that at TT. The spare gates draw
+leakage only, because their inputs are tied low. The 42 spare flops are
+clocked, and draw clock power like every other flop.
 
 Clocks
 ------
@@ -384,15 +451,16 @@ frequency offset shows as ``eb_overflow`` or ``eb_underflow``.
 In scan shift core_clk, ``adc_fclk`` and ``reg_clk`` run at 100 MHz.
 
 Inside the block, core_clk reaches its latest sink 274.9 ps after its pin at
-SS (164.6 ps at FF), with a skew of 62.4 ps (40.6 ps), against the limits of
-350 ps and 80 ps. These are the clock check's figures on route4 (Own checks,
-section Checks and results). Sign-off read a mean core_clk arrival of 212.6,
-157.4 and 127.0 ps at SS, TT and FF. The Liberty views carry the tree's
-latency, so you balance your tree against the view of the corner that you
-time.
+SS (164.6 ps at FF), with a skew of 62.4 ps (39.8 ps), against the limits of
+350 ps and 80 ps. These are the clock check's figures on the ECO result in
+run lane2 (Own checks, section Checks and results). The tree has 9,236
+core_clk sinks, 52 more than in release 1.0, for the new and spare flops.
+Sign-off read a mean core_clk arrival of 212.7, 157.4 and 127.1 ps at SS, TT
+and FF in run lane2. The Liberty views carry the tree's latency, so you
+balance your tree against the view of the corner that you time.
 
-On route4 the worst setup slack over both modes was +26.9 ps at SS, and the
-worst hold slack +9.3 ps at FF (Sign-off of route4, section Figures).
+In run lane2 the worst setup slack over both modes was +26.7 ps at SS, and
+the worst hold slack +9.6 ps at FF.
 
 Forwarded clocks
 ----------------
@@ -401,13 +469,49 @@ The block drives ``dac_fclk[2:0]``, one per DAC lane, at 624 MHz. Each is
 core_clk divided by two in a flop on core_clk's falling edge, so its edges
 lie midway between the lane's data changes. The delay from the core_clk pin
 to each ``dac_fclk`` pin is at most 420 ps, and the three clocks lie within
-100 ps of each other. On route4 the worst lane's delay is 375.9 ps at SS and
-213.4 ps at FF, and the three clocks lie within 15.0 ps at SS and 7.1 ps at
-FF (per-lane skew report). The DAC samples on both edges. While the core is
-in reset each forwarded clock is held at 0.
+100 ps of each other. In run lane2 the worst lane's delay is 376.7 ps at SS
+and 213.8 ps at FF, and the three clocks lie within 15.9 ps at SS and 7.5 ps
+at FF (per-lane skew report). The DAC samples on both edges. While the core
+is in reset each forwarded clock is held at 0.
 
 In scan shift the forwarded clocks are not timed, and the DAC data ports are
 timed against core_clk.
+
+Lane test at bring-up
+---------------------
+
+Read ``ID`` first. 0x52544502 tells you that the block is release 1.1 and
+has ``LANE_TEST``. Then write ``LANE_TEST`` (0x0006) with bit ``a`` set for
+each DAC lane ``a`` that you check, 0x7 for all three. No echo needs to be
+programmed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data launched at the start of
+     - ``dac<a>_i`` and ``dac<a>_q``
+     - Sampled by
+   * - an even cycle
+     - 0x333
+     - the rising edge of ``dac_fclk[a]``
+   * - an odd cycle
+     - 0x0CC
+     - the falling edge of ``dac_fclk[a]``
+
+- A DAC that captures 0x0CC on a rising edge uses the wrong edge.
+- Every bit toggles at every data change, so a bit stuck at 0 or 1 shows in
+  one of the words.
+- An I/Q swap or a reversed bus leaves both words unchanged, so those faults
+  cannot hide a wrong edge. Find them with echoes.
+- A lane enters and leaves the pattern at the first even cycle at or after
+  ``c + 2``, for a write performed in cycle ``c``. The other lanes carry their
+  echoes throughout.
+- The echo path runs on under the pattern, and ``SAT_COUNT`` of the lane's
+  antenna keeps counting its saturations.
+- A core reset clears ``LANE_TEST``.
+
+Write ``LANE_TEST`` with 0 to return every lane to its echoes. Ports and
+registers, section Test pattern, gives the boundary cycle by cycle.
 
 Port budgets
 ------------
@@ -464,7 +568,8 @@ resets synchronously.
        rises. The core reset ends at the second rising core_clk edge after
        ``rst_n`` rises
    * - outputs in reset
-     - DAC data 0, ``dac_fclk`` held at 0, ``reg_ack`` 0
+     - DAC data 0, ``dac_fclk`` held at 0, ``reg_ack`` 0. The core reset
+       clears ``LANE_TEST``, so every lane carries echoes after it
    * - first access
      - the register port takes an access in the first reg_clk cycle after
        both the reg_clk and the core reset have ended
@@ -481,8 +586,8 @@ Scan
 ----
 
 Every flop is on one of 8 scan chains, shifted at 100 MHz with ``scan_en``
-at 1. The lengths below are those of route4's placed layout (Own checks,
-section Checks and results), 9,559 flops in all.
+at 1. The lengths below are those of the ECO result, from the layout check
+on it in run lane2 (Own checks, section ECO result), 9,611 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +597,7 @@ section Checks and results), 9,559 flops in all.
      - Length
    * - ``scan_in[0..5]``, ``scan_out[0..5]``
      - core_clk
-     - 1,531, 1,527, 1,527, 1,528, 1,527 and 1,530 flops
+     - 1,555, 1,532, 1,528, 1,533, 1,534 and 1,540 flops
    * - ``scan_in[6]``, ``scan_out[6]``
      - adc_fclk
      - 295 flops
@@ -500,26 +605,88 @@ section Checks and results), 9,559 flops in all.
      - reg_clk
      - 94 flops
 
+Release 1.1 adds 52 flops to the core_clk chains: the 10 new registers and
+the 42 spare flops. The ECO put each into a core_clk chain just ahead of its
+nearest chain flop, never behind a synchroniser's first stage. The chains of
+release 1.0 (layout check on the placement of run route4) held 9,559 flops,
+with 1,531, 1,527, 1,527, 1,528, 1,527 and
+1,530 on core_clk. The adc_fclk and reg_clk chains are unchanged.
+
 No chain crosses a clock domain. Falling-edge flops lead their chain, and no
 chain ends on the first stage of a synchroniser. While ``scan_en`` is 1 the
 macros' enables are held inactive, so shifting leaves their contents alone.
-You must hold ``scan_en`` at 0 in functional operation. The chains are
-stitched by location after the first placement, so their order is given by
-the netlist. A shift of all 8 chains through the final netlist (3,126 cycles)
-gave no wrong bit.
+You must hold ``scan_en`` at 0 in functional operation. The release 1.0
+chains were stitched by location after the first placement, and the ECO
+inserted its flops into them, so the chain order is given by the netlist.
+Take your test patterns from the release 1.1 netlist, not from that of
+release 1.0. A shift of all 8 chains through the
+final netlist (3,174 cycles, run lane2) gave no wrong bit.
+
+Spare cells
+-----------
+
+The ECO placed spare cells for later metal-only changes: 42 groups of 18
+cells, 756 cells and 82.1 um2 in all, 0.98% of the cell area (Turaco-RTE
+specification, section Spare cells). They are in the netlist and the GDS
+only. The LEF abstract shows no cells, so you do not see them there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a group ``spare_<g>_*``
+     - Number
+   * - ``INVx1``, ``BUFx2``
+     - 2 each
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+   * - ``AO22x1``, in place of a 2-input multiplexer, which the kit lacks
+     - 2
+   * - ``SDFHx1`` scan flop, ``spare_<g>_flop``
+     - 1
+   * - ``TIELOx1``
+     - 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Groups
+   * - along each DAC lane
+     - 4 each, 12
+   * - beside each antenna combiner
+     - 2 each, 6
+   * - beside the csr
+     - 3
+   * - on a grid over the core, 3 um or more from the macros
+     - 21
+
+- All spare cells are RVT cells. The group's ``TIELOx1`` ties every input of
+  the group low, and the outputs are left open.
+- Each spare flop has D tied low, hangs on a core_clk leaf and sits on a
+  core_clk scan chain like every other flop. Sign-off times it, and the scan
+  flush shifts through it.
+- A later metal-only change can use a group to mend or add logic near the
+  DAC lanes, the combiners or the register block. It cuts the inputs from the
+  tie net and wires them, and the outputs, in metal and vias alone. A spare
+  flop then serves as a new core_clk register, already clocked and on a
+  chain. The base layers of the GDS stay as they are.
 
 Latency
 -------
 
-At zero programmed delay a sample takes at most 15.667 ns at SS and
-15.439 ns at FF from the adc_fclk edge at the ADC pins that captures it to
+At zero programmed delay a sample takes at most 15.668 ns at SS and
+15.440 ns at FF from the adc_fclk edge at the ADC pins that captures it to
 the last bit of its echo settling at the DAC pins. That is 20 core_clk
-cycles, the requirement's limit, at the worst adc_fclk phase, and 19 cycles
-at most other phases. The RTL without delays takes 19 cycles at every phase.
-The figures come from ``make latency`` on the final layout of closure1
-(Turaco-RTE specification, section Latency at the pins), and the worst case
-lies at adc_fclk edges 84 to 117 ps before a core_clk edge at SS. A delay
-programmed for a scatterer adds that many samples (801.282 ps each).
+cycles, the requirement's limit. The latency counts 20 cycles at 28 of the 48
+adc_fclk phases at SS and at 14 at FF, and 19 cycles at the others. The RTL
+without delays takes 19 cycles at every phase. The figures come from
+``make latency`` on the ECO result in run lane2 (Turaco-RTE specification,
+section Latency at the pins), and the worst case lies at adc_fclk edges 84 to
+117 ps before a core_clk edge at SS. A delay programmed for a scatterer adds
+that many samples (801.282 ps each). The lane test pattern adds no stage, so
+a lane that leaves the pattern carries echoes with the same latency.
 
 Hand-off
 --------
@@ -531,31 +698,31 @@ Besides the views above, the hand-off holds the following figures.
 
    * - Item
      - Target
-     - Measured on route4
-     - Run
+     - Measured on the ECO result (run lane2)
+     - Source
    * - ADC lane skew, data delay minus clock delay per bit
      - within 100 ps
-     - -43.7 to -15.1 ps at SS, -24.5 to -12.5 ps at FF
+     - -43.7 to -15.1 ps at SS, -24.4 to -12.5 ps at FF
      - per-lane skew report
    * - DAC lane switching, per bit against the midpoint
      - within 150 ps
-     - -86.2 to +70.3 ps at SS, -43.9 to +29.6 ps at FF
+     - -86.0 to +71.4 ps at SS, -43.7 to +30.2 ps at FF
      - per-lane skew report
    * - forwarded clocks, spread
      - at most 100 ps
-     - 15.0 ps at SS, 7.1 ps at FF
+     - 15.9 ps at SS, 7.5 ps at FF
      - per-lane skew report
    * - ``dac_fclk`` insertion
      - at most 420 ps
-     - 375.9 ps at SS, 213.4 ps at FF (worst lane)
+     - 376.7 ps at SS, 213.8 ps at FF (worst lane, ``dac_fclk[1]``)
      - per-lane skew report
    * - core_clk insertion and skew
      - at most 350 ps and 80 ps
-     - 274.9 and 62.4 ps at SS, 164.6 and 40.6 ps at FF
+     - 274.9 and 62.4 ps at SS, 164.6 and 39.8 ps at FF
      - clock check on the final layout
    * - latency, ADC pin to DAC pin at zero delay
      - at most 20 cycles (16.0 ns)
-     - 15.667 ns (20 cycles) at SS, 15.439 ns (20 cycles) at FF; RTL
+     - 15.668 ns (20 cycles) at SS, 15.440 ns (20 cycles) at FF; RTL
        19 cycles
      - ``make latency``; bench, ``workload`` run for the RTL
    * - throughput, samples per cycle per antenna
@@ -568,16 +735,58 @@ Besides the views above, the hand-off holds the following figures.
      - sign-off
    * - SLVT share of cells
      - at most 28%
-     - 0% (0 of 53,891)
+     - 0% (0 of 54,840)
      - final layout check
 
-The per-lane skew report is the clock check's report from the final layout,
-in the functional mode at SS and FF (``make clock-check-final``), and its
-summary table is in Per-lane skew of route4, the same layout as closure1. The clock check and the final
-layout check are described in Own checks. The latency is the largest that
-the timed simulation sees over 48 adc_fclk phases, and the bench measures the
-throughput (Verification, section Testbench runs). The IR drop and power are
-from the whole sign-off of closure1.
+Every figure of this table comes from run lane2. The per-lane skew report is
+the clock check's report from the final layout, in the functional mode at SS
+and FF (``make clock-check-final``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Lane
+     - ``dac_fclk`` insertion, early to late (ps)
+     - Skew or switching window (ps)
+   * - SS
+     - ADC
+     - not applicable
+     - -43.7 to -15.1
+   * - SS
+     - DAC 0
+     - 298.9 to 360.8
+     - -76.0 to +59.3
+   * - SS
+     - DAC 1
+     - 310.7 to 376.7
+     - -83.8 to +71.4
+   * - SS
+     - DAC 2
+     - 303.3 to 367.6
+     - -86.0 to +61.3
+   * - FF
+     - ADC
+     - not applicable
+     - -24.4 to -12.5
+   * - FF
+     - DAC 0
+     - 175.7 to 206.3
+     - -37.1 to +30.2
+   * - FF
+     - DAC 1
+     - 182.4 to 213.8
+     - -42.8 to +29.3
+   * - FF
+     - DAC 2
+     - 179.0 to 210.4
+     - -43.7 to +28.5
+
+The clock check and the final layout check are described in Own checks. The
+latency is the largest that the timed simulation sees over 48 adc_fclk
+phases, and the bench measures the throughput (Verification, section
+Testbench runs). The IR drop and power are from the whole sign-off of run
+lane2.
 
 What was not checked
 --------------------
@@ -599,8 +808,9 @@ rest on them as estimates.
        macro's name, so DRC and LVS inside the macros were not run. Your GDS
        merge must supply them
    * - SRAM power
-     - the requirements' estimates per macro, added to the Liberty figures.
-       The IR drop rests on them
+     - the requirements' estimates per macro (20.7 mW), added to the
+       macros' Liberty power (58.9 mW, run lane2). The IR drop rests on
+       their sum
    * - parasitics
      - one SPEF, extracted once from the routed layout, serves every corner
    * - crosstalk and noise
@@ -622,3 +832,18 @@ rest on them as estimates.
    * - one reset domain alone
      - ``rst_n`` is the only reset pin, so each domain's reset was tested
        only as that domain sees the pin
+   * - spare cells
+     - no bench exercises them. Their function rests on the netlist, and
+       sign-off's LVS and timing cover them as placed. The spare flops are
+       shifted by the scan flush. A later change that uses them needs its
+       own checks
+   * - the ECO against release 1.0
+     - the ECO routed again only nets on new cells. Sign-off compared the
+       final layout with the release 1.0 layout (placement, pins, pin order,
+       ports, outline and clock tree) and found no change beyond the 52 clock
+       sinks that it allows. The layout check on the ECO reads the M7 bands
+       from the release 1.0 placement, because a routed layout no longer holds
+       them
+   * - the lane test pattern at the DAC
+     - the bench checks the words at every ``dac_fclk`` edge at the block's
+       pins. A DAC's capture and the top's wiring were not simulated

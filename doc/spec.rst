@@ -998,7 +998,8 @@ Spare cells
 ~~~~~~~~~~~
 
 The ECO also places spare cells for later metal-only changes: 42 groups,
-756 cells and 82.1 um2, 0.98% of the cell area. Each group is named
+756 cells and 82.1 um2, 0.98% of the cell area (ECO log of run lane2). Each
+group is named
 ``spare_<g>_*`` and holds:
 
 .. list-table::

@@ -136,6 +136,28 @@ Area is the design area (cells and macros) and its share of the core.
      - 0 (drc PASS)
      - 15,930 um2, 58%
      - ``release.rst``
+   * - lane1
+     - release 1.1 ECO on the release 1.0 layout, first whole sign-off:
+       FAIL on ``equiv`` only (read data bits 15:0 at indexes that no
+       address reaches), 29 passed
+     - +26.7 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0 (drc PASS)
+     - 16,023 um2, 58%
+     - ``eco.rst``
+   * - lane2
+     - release 1.1 ECO on commit 59f4a52, whole sign-off: PASS (30 passed,
+       ``frozen`` and ``equiv`` judged), own checks PASS; 949 cells added,
+       none moved, resized or removed
+     - +26.7 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0 (drc PASS)
+     - 16,032 um2, 58%
+     - ``eco.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its
