@@ -11,6 +11,10 @@ gds = "build/orfs/results/asap7/turaco_rte/lane_eco/6_final.gds"
 
 # The ECO starts from the release 1.0 final layout, rebuilt from a snapshot of
 # its commit. It adds cells in free sites and moves, resizes and removes no start cell.
+# Spare cells (spare_<g>_*, 42 groups of 18: inverters, buffers, NAND2, NOR2,
+# AOI21, OAI21, AOI22, OAI22, AO22, a scan flop and the tie cell that holds
+# every input low) stand ready for later metal-only changes; their flops are
+# clock sinks and chain members like every other flop.
 [frozen]
 start = "build/release_1_0/build/orfs/results/asap7/turaco_rte/base/6_final.def"
 keep = ["placement", "pins", "pin_order", "ports", "outline", "clock_tree"]
