@@ -257,8 +257,9 @@ frozen layout. Each serious finding below has its test or run.
        a core_clk chain just ahead of its nearest chain flop and never
        behind a synchroniser's first stage. Shift-mode hold is repaired on
        its scan net at FF. Spare flops keep only D tied.
-     - scan flush and layout check on the ECO result
-     - open
+     - scan flush and layout check on the ECO result in lane2 and
+       release2: 9,611 of 9,611 flops on chains, 0 wrong bits
+     - closed
    * - E2. The release 1.0 configuration would judge the wrong layout
      - The sign-off configuration of 1.0 reads the layout that the flow
        builds from the RTL. At release 1.1 it would judge the 1.0 layout,
@@ -268,8 +269,9 @@ frozen layout. Each serious finding below has its test or run.
      - The configuration reads the ECO result. Its reference netlist is
        the 1.1 RTL's synthesis, and ``[frozen]`` starts from the 1.0 final
        layout, rebuilt from a snapshot of the release commit.
-     - release 1.1 run, ``frozen`` and ``equiv`` judged
-     - open
+     - release2: ``--release`` PASS, ``frozen`` 7 of 7 and ``equiv`` 6 of
+       6 on the ECO result
+     - closed
    * - E3. A fixed delay and an even-cycle boundary cannot both hold
      - A write that reaches the core in cycle 101 enters at 104 with a
        delay of 3, one in cycle 102 at 105, an odd cycle. A bench written
@@ -278,8 +280,9 @@ frozen layout. Each serious finding below has its test or run.
      - serious
      - Entry and exit happen at the first even cycle at or after ``c + 2``.
        The pattern's phase is the cycle parity.
-     - bench writes in both parities
-     - open
+     - bench ``regport``: 18 writes, 9 performed in even and 9 in odd
+       cycles
+     - closed
    * - E4. The first pattern could not tell a wrong edge from a wiring fault
      - With I = 0x2AA and Q = 0x155 on even cycles and the two swapped on
        odd ones, a DAC on the wrong edge, an I/Q swap and a reversed bus
@@ -288,8 +291,9 @@ frozen layout. Each serious finding below has its test or run.
      - I = Q, 0x333 on even cycles and 0x0CC on odd ones. Both codes are
        unchanged by a swap or a reversal, and every bit toggles at every
        change.
-     - bench checks the word at each forwarded-clock edge
-     - open
+     - bench ``regport`` and ``reset``: the word at every rising and
+       falling forwarded-clock edge of each lane
+     - closed
    * - F1. SRAM power given as one row of estimates
      - The integration notes gave the SRAM power as one 79.6 mW row of
        estimates. It is the macros' Liberty internal power plus the
@@ -298,8 +302,8 @@ frozen layout. Each serious finding below has its test or run.
      - The row is split into the two parts, and the notes say that the IR
        budget rests on their sum. The top's IR shares stay those of the
        signed figures.
-     - Integration notes, section Power
-     - open
+     - Integration notes, section Power (run lane2)
+     - closed
 
 Lesser findings, fixed in the plan: the kit has no 2-input multiplexer, so
 the spares and the select use AO22, AO21 and inverters. The patch is built

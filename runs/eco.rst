@@ -134,5 +134,9 @@ What failed on the way
   the leaf of the chain flop that follows them, so the scan link between the
   two has no skew to cover.
 
+Run views2 built the hand-off views from the lane2 layout (``make
+handoff``) and passed all 55 items of their check. The release run release2
+rebuilt the same layout byte for byte from a clean clone (``runs/release.rst``).
+
 Not checked: the spare cells are exercised by no bench, and a metal-only
 change that uses them has not been tried.

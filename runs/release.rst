@@ -1,3 +1,48 @@
+Release 1.1
+===========
+
+Release 1.1 is commit 2a9d8fe. Run release2 built it from a fresh clone of
+that commit, with an empty build folder and an empty home folder, as a new
+user would, from 22:20 to 22:55 UTC on 2026-12-25 (35 minutes on 8
+threads), with the locked limits beside the clone:
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8      exit 0, 19 min
+   make handoff                  exit 0, 4 min
+   signoff run signoff/turaco_rte.toml --release --out build/signoff/release
+                                 exit 0, 9 min
+
+``make signoff`` rebuilt the release 1.0 layout from a snapshot of commit
+c4e256f (``make start``), ran the ECO on it (``make lane-eco``), synthesised
+the 1.1 RTL, ran the whole sign-off on the ECO result and then the own
+checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS turaco_rte: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   fourstate: PASS
+   clock-check SS func: PASS   (and SS shift, FF func, FF shift, on 4_cts and 6_final)
+   layout-check: PASS          (the ECO result, 27 of 27)
+   final-layout-check: PASS
+   scan-flush: PASS
+   latency-report: PASS
+   views: 55 checks, 0 failed
+   SIGNOFF PASS turaco_rte: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release run read nothing open: no pending row, every goal of the limits
+met, ``frozen`` and ``equiv`` judged on the ECO result. The release 1.0 DEF
+that the snapshot rebuilt is byte-identical to closure1's, and the ECO's
+final DEF is byte-identical to lane2's. Every figure of sign-off's report
+equals lane2's but the bench's wall time (8.98 s against 8.91 s), so the
+README's table, taken from lane2, holds for release2.
+
+The landing's checks passed on a fresh clone of 2a9d8fe with an empty home
+folder: ``bash .ci/run`` gave 9 passed, 0 failed in 320 s, coverage and
+mutants included.
+
 Release 1.0
 ===========
 

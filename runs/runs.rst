@@ -158,6 +158,27 @@ Area is the design area (cells and macros) and its share of the core.
      - 0 (drc PASS)
      - 16,032 um2, 58%
      - ``eco.rst``
+   * - views2
+     - hand-off views of the lane2 layout (``make handoff``): 55 of 55
+       items, the timing views' arcs against the layout's own port timing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as lane2
+     - ``eco.rst``
+   * - release2
+     - release 1.1 from a clean clone of 2a9d8fe: ``make signoff`` (PASS,
+       30 passed, own checks PASS), ``make handoff`` (55 of 55),
+       ``--release`` PASS (30 passed, ``frozen`` and ``equiv`` judged)
+     - +26.7 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0 (drc PASS)
+     - 16,032 um2, 58%
+     - ``release.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its
