@@ -60,6 +60,9 @@ them; every start cell is locked and kept from repair.
    PASS  equiv        6 of 6 items passed, 142 s
            9611 of 9611 registers' next states proved equal to the synthesised netlist
 
+.. image:: eco_cells.png
+   :width: 100%
+
 The 52 clock tree changes are the 10 new registers and the 42 spare flops,
 added as sinks of existing core_clk leaves. ``runs/eco_cells.png`` (``make
 eco-picture``) marks every new cell over the final layout: the lane cells lie
@@ -102,6 +105,11 @@ Timing before and after
    * - power at the workload, TT
      - 98.0 mW
      - 98.1 mW
+
+Sign-off's ``record`` check found each of its 16 main figures within 2% of
+the release 1.0 record (``runs/signoff.csv``): cell area 8,428.2 against
+8,325.9 um2, wire length 354,490 against 352,540 um, power 98.1 against
+98.0 mW, timed endpoints 41,046 against 40,922.
 
 The lane data paths had 47.9 ps of setup slack or more at SS before the
 ECO, enough for one AO21, so the select was not folded into the lane flops'
