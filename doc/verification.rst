@@ -303,11 +303,12 @@ frame, and both runs fail as they must.
      - 22 us
      - 0.54 s
 
-The simulated and wall times of ``reset`` and ``regport`` are those of the
-sign-off's bench check in run lane2, on the release 1.1 RTL of commit
-62bfe21 and this bench. The twelve runs took 9.93 s together there
-(``rtl_simulation_s``), each within its 12 s, on a loaded machine. Run
-lane1, on the RTL before the read data fix, took 8.98 s. The other times are those of the sign-off's bench check in a
+The simulated and wall times of ``reset`` and ``regport`` are those of a
+sign-off bench check (``--only bench``) on the release 1.1 RTL of commit
+62bfe21 with this bench, run bench11, in which the twelve runs took 9.93 s
+together on a loaded machine. In the whole sign-off run lane2 (commit
+59f4a52) they took 8.9 s (``rtl_simulation_s``), each within its 12 s. The
+other times are those of the sign-off's bench check in a
 whole run on commit 2310259, with the ``tap_miss`` reads below. Before those
 reads the sign-off's bench check measured 7.6 s for the twelve runs together
 (``rtl_simulation_s``, with the cases of section Coverage and mutants),
@@ -415,7 +416,7 @@ after ``c + 2``.
      - the run fails unless writes that enter and writes that exit are each
        performed in an even and an odd cycle
 
-In run lane2 the regport run made 18 ``LANE_TEST`` writes (9 in even
+In run bench11 the regport run made 18 ``LANE_TEST`` writes (9 in even
 cycles, 9 in odd), 13 entries and 13 exits, and checked the pattern word at
 1,884, 848 and 934 edges of lanes 0, 1 and 2.
 
@@ -594,10 +595,10 @@ passing.
      - Result
      - Bar
    * - lines
-     - 100% (1,292 of 1,292)
+     - 100% (1,288 of 1,288)
      - 90%
    * - branches
-     - 99.5% (660 of 663)
+     - 99.8% (658 of 659)
      - 90%
    * - mutants over all modules
      - 26 of 30
@@ -606,16 +607,16 @@ passing.
      - 19 of 20
      - 14
 
-These are the figures of run lane2 (the sign-off's coverage and mutants
-checks on the RTL of commit 62bfe21 and this bench). Release 1.0 gave 1,271
-of 1,271 lines and 646 of 647 branches, with the same mutant figures and the
-same survivors. Release 1.1 adds 21 lines and 16 branches. The lane test
-logic's are all covered. The two branches left are the arms of the read
-data's index guards that return 0 (``csr.sv``, ``TARGET_SAT_COUNT`` and
-``TARGET_START``). No address reaches them, because ``SAT_COUNT0`` to
+These are the figures of the whole sign-off run lane2 (commit 59f4a52),
+equal in release2. Release 1.0 gave 1,271 of 1,271 lines and 646 of 647
+branches, with the same mutant figures and the same survivors. The lane test
+logic's lines and branches are all covered. The arms of the read data's
+index guards that return 0 (``csr.sv``, ``TARGET_SAT_COUNT`` and
+``TARGET_START``) are reached by no address, because ``SAT_COUNT0`` to
 ``SAT_COUNT2`` decode only 0x0008 to 0x000A and ``START_s`` only 0x0010 to
-0x0013 at ``N_SCAT`` = 4, so the index is always in range. They would stand
-as coverage exclusions. The draw puts two mutants on the new logic, the read
+0x0013 at ``N_SCAT`` = 4. The sign-off configuration excludes their 4
+points with that reason. Run bench11, before the exclusion, gave 1,292 of
+1,292 lines and 660 of 663 branches. The draw puts two mutants on the new logic, the read
 data's select and a DAC data flop bit, both caught by ``buffer``. Five
 altered copies of the new logic, made from the RTL before the read data fix
 and kept outside the repository, each fail a run.
@@ -819,10 +820,10 @@ final netlist, from three random starts and from all ones. In the whole
 sign-off run on the layout of 14:57 (register port fixed), all twelve runs
 passed on both netlists from all four starts.
 
-In run lane2, the sign-off's gatesim check on the release 1.1 synthesis
+In run bench11, the sign-off's gatesim check on the release 1.1 synthesis
 (from commit 62bfe21) and on the final netlist of the release 1.1 ECO
 layout, all twelve runs passed on both netlists from all four starts (96
-runs, 707 s). The lane test cases of ``regport`` and ``reset`` gave the
+runs, 707 s). The whole runs lane2 and release2 passed the same 24 items. The lane test cases of ``regport`` and ``reset`` gave the
 same figures as on the RTL, 256 saturations in each ``SAT_COUNT`` among
 them.
 

@@ -111,6 +111,12 @@ the release 1.0 record (``runs/signoff.csv``): cell area 8,428.2 against
 8,325.9 um2, wire length 354,490 against 352,540 um, power 98.1 against
 98.0 mW, timed endpoints 41,046 against 40,922.
 
+Each new or spare flop hangs on the core_clk leaf of the chain flop that
+now follows it, a leaf near it, rather than on the leaf whose buffer lies
+nearest. The first trials used the nearest buffer; the chain neighbour's
+leaf leaves the new scan link no skew to cover. The 52 flops sit on 35
+leaves, at most 5 on one.
+
 The lane data paths had 47.9 ps of setup slack or more at SS before the
 ECO, enough for one AO21, so the select was not folded into the lane flops'
 reset gates (which would have replaced start cells). In shift mode the new
@@ -138,9 +144,6 @@ What failed on the way
   fills only the rest.
 - Repair put 1,092 buffers behind the spare cells' tie cells. The tie nets
   are now kept from repair.
-- New flops first took the nearest leaf by its buffer's place. They now take
-  the leaf of the chain flop that follows them, so the scan link between the
-  two has no skew to cover.
 
 Run views2 built the hand-off views from the lane2 layout (``make
 handoff``) and passed all 55 items of their check. The release run release2

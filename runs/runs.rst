@@ -136,6 +136,16 @@ Area is the design area (cells and macros) and its share of the core.
      - 0 (drc PASS)
      - 15,930 um2, 58%
      - ``release.rst``
+   * - bench11
+     - sign-off bench, coverage, mutants and gatesim (``--only``) on the
+       release 1.1 RTL of 62bfe21 with the lane test bench: all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Verification, section Coverage and mutants
    * - lane1
      - release 1.1 ECO on the release 1.0 layout, first whole sign-off:
        FAIL on ``equiv`` only (read data bits 15:0 at indexes that no
