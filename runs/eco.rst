@@ -115,7 +115,9 @@ Each new or spare flop hangs on the core_clk leaf of the chain flop that
 now follows it, a leaf near it, rather than on the leaf whose buffer lies
 nearest. The first trials used the nearest buffer; the chain neighbour's
 leaf leaves the new scan link no skew to cover. The 52 flops sit on 35
-leaves, at most 5 on one.
+leaves, at most 5 on one. In the final layout 38 of them hang on the leaf
+whose buffer lies nearest, and 14 on one whose buffer lies 0.6 to 16.0 um
+farther than the nearest (a query of the lane2 database).
 
 The lane data paths had 47.9 ps of setup slack or more at SS before the
 ECO, enough for one AO21, so the select was not folded into the lane flops'
