@@ -19,7 +19,7 @@ module csr #(
   output logic [N_SCAT-1:0]      scat_en,
   output logic [11:0]            shift,
   output logic [N_SCAT*10-1:0]   start,
-  output logic [2:0]             lane_test,
+  output logic [3:0]             lane_test,
 
   // capture buffer host port
   output logic                   cb_req,
@@ -49,7 +49,7 @@ module csr #(
   input  logic [31:0]            frame_count
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5254_4502;
+  localparam logic [31:0] ID_VALUE = 32'h5254_4503;
   localparam int STICKY_BITS = 7;
   localparam int COUNT_BITS = 16;
   localparam logic [15:0] START_END = 16'h0010 + 16'(N_SCAT);
@@ -209,12 +209,12 @@ module csr #(
     end
   end
 
-  // lane test pattern enables
+  // lane test pattern enables (bits 2:0) and mark (bit 3)
   always_ff @(posedge clk) begin
     if (rst)
       lane_test <= '0;
     else if (register_write & lane_test_selected)
-      lane_test <= acc_wdata[2:0];
+      lane_test <= acc_wdata[3:0];
   end
 
   // staging register, also loaded with the high half of a 64-bit read
@@ -289,7 +289,7 @@ module csr #(
     endcase
   end
 
-  assign read_value = register_data | {29'd0, lane_test_selected ? lane_test : 3'd0};
+  assign read_value = register_data | {28'd0, lane_test_selected ? lane_test : 4'd0};
 
   always_ff @(posedge clk) begin
     if (rst)

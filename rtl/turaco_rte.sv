@@ -121,7 +121,7 @@ module turaco_rte #(
   logic [N_SCAT-1:0]    scat_en;
   logic [11:0]          shift;
   logic [N_SCAT*10-1:0] start;
-  logic [2:0]           lane_test;
+  logic [3:0]           lane_test;
   logic                 cb_req;
   logic [7:0]           cb_addr;
   logic                 cb_ack;
@@ -314,6 +314,7 @@ module turaco_rte #(
       .data_i      (combined_i[a]),
       .data_q      (combined_q[a]),
       .test_enable (lane_test[a]),
+      .mark        (lane_test[3]),
       .dac_i       (dac_i[a]),
       .dac_q       (dac_q[a]),
       .dac_fclk    (dac_fclk[a])
