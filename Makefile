@@ -80,7 +80,7 @@ gatesim: $(SYNTH_NETLIST)
 # everything, from a clean checkout: the release 1.0 layout from its snapshot,
 # the release 1.1 ECO on it and the 1.1 synthesis that it is proved against,
 # sign-off, own checks
-signoff: lane-eco $(SYNTH_NETLIST)
+signoff: mark-eco $(SYNTH_NETLIST)
 	$(SIGNOFF_EXE) run $(CONFIG) --out $(BUILD)/signoff/turaco_rte
 	$(MAKE) --no-print-directory own-checks
 

@@ -1,67 +1,75 @@
-# Release 1.1: the lane test pattern as an ECO on the release 1.0 layout
+# Release 1.2: the marked lane test pattern as a metal-only ECO on the release 1.1 layout
 
-# release 1.0, rebuilt from a snapshot of its commit by its own Makefile
-RELEASE_1_0 = c4e256f
-START = $(BUILD)/release_1_0
-START_RESULTS = $(abspath $(START)/build)/orfs/results/asap7/turaco_rte/base
-START_ODB = $(START_RESULTS)/6_final.odb
+# Release 1.1, rebuilt from a snapshot of its commit by that snapshot's own
+# Makefile, which builds release 1.0 from a snapshot of c4e256f first. The
+# snapshot's git commands read this clone's history, so a clone with history is needed.
+RELEASE_1_1 = 2a9d8fe
+START = $(BUILD)/release_1_1
+START_BUILD = $(abspath $(START)/build)
+START_11_RESULTS = $(START_BUILD)/orfs/results/asap7/turaco_rte/lane_eco
+START_ODB = $(START_11_RESULTS)/6_final.odb
+START_DEF = $(START_11_RESULTS)/6_final.def
+# release 1.0 inside it: floorplan, placement and clock tree of the block
+START_RESULTS = $(START_BUILD)/release_1_0/build/orfs/results/asap7/turaco_rte/base
+# the signed-off release 1.1 final DEF (runs lane2 and release2)
+START_SHA = eco/release_1_1.sha256
 
 # the ECO's own variant of the flow's results
-LANE_ECO = lane_eco
-LANE_ECO_RESULTS = $(ORFS_WORK)/results/asap7/turaco_rte/$(LANE_ECO)
-LANE_ECO_LOGS = $(BUILD)/lane_eco
-LANE_ECO_STEPS = flow/eco/patch.tcl flow/eco/spares.tcl flow/eco/place.tcl flow/eco/scan.tcl flow/eco/clock.tcl \
-	flow/eco/repair.tcl flow/eco/route.tcl flow/eco/scan_hold.tcl flow/eco/fill.tcl
-LANE_ECO_INPUTS = $(START)/start.done flow/eco/lane_eco.tcl flow/eco/lane_eco_shift.tcl $(LANE_ECO_STEPS) \
-	eco/lane_test.tcl $(ECO_EDITS) flow/turaco_rte.sdc flow/turaco_rte_shift.sdc flow/read_corner.tcl
+MARK_ECO = mark_eco
+MARK_ECO_RESULTS = $(ORFS_WORK)/results/asap7/turaco_rte/$(MARK_ECO)
+MARK_ECO_LOGS = $(BUILD)/mark_eco
+MARK_ECO_STEPS = flow/eco/spare_patch.tcl flow/eco/lock.tcl flow/eco/metal_route.tcl flow/eco/refill.tcl
+MARK_ECO_INPUTS = $(START_SHA) flow/eco/mark_eco.tcl $(MARK_ECO_STEPS) eco/mark.tcl $(ECO_EDITS) flow/turaco_rte.sdc
 
 # the final layout that every check, view and record reads
-FINAL_DONE = $(BUILD)/lane_eco.done
-FINAL_ODB = $(LANE_ECO_RESULTS)/6_final.odb
-FINAL_DEF = $(LANE_ECO_RESULTS)/6_final.def
-FINAL_SPEF = $(LANE_ECO_RESULTS)/6_final.spef
-FINAL_NETLIST = $(LANE_ECO_RESULTS)/6_final.v
-FINAL_GDS = $(LANE_ECO_RESULTS)/6_final.gds
+FINAL_DONE = $(BUILD)/mark_eco.done
+FINAL_ODB = $(MARK_ECO_RESULTS)/6_final.odb
+FINAL_DEF = $(MARK_ECO_RESULTS)/6_final.def
+FINAL_SPEF = $(MARK_ECO_RESULTS)/6_final.spef
+FINAL_NETLIST = $(MARK_ECO_RESULTS)/6_final.v
+FINAL_GDS = $(MARK_ECO_RESULTS)/6_final.gds
 CTS_ODB = $(START_RESULTS)/4_cts.odb
 FINAL_PLACED_DEF = $(START_RESULTS)/3_5_place_dp.def
 
-.PHONY: start lane-eco layout-picture eco-layout-check eco-picture
+.PHONY: start start-check mark-eco layout-picture eco-layout-check m1-mask-check eco-picture
 
-# snapshot and layout of release 1.0
+# snapshot and layout of release 1.1 (and 1.0 within it)
 start: $(START)/start.done
 $(START)/start.done:
-	@echo "start: release 1.0 ($(RELEASE_1_0)) from a snapshot of its commit"
+	@echo "start: release 1.1 ($(RELEASE_1_1)) from a snapshot of its commit, release 1.0 within it"
 	@rm -rf $(START) && mkdir -p $(START)/src
-	git archive $(RELEASE_1_0) | tar -x -C $(START)/src
-	$(MAKE) --no-print-directory -C $(START)/src final BUILD=$(abspath $(START)/build) NUM_CORES=$(NUM_CORES) \
-		> $(START)/final.log 2>&1 || (tail -20 $(START)/final.log; exit 1)
-	@test -f $(START_ODB)
-	@echo "$(RELEASE_1_0)" > $@
+	git archive $(RELEASE_1_1) | tar -x -C $(START)/src
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) --no-print-directory -C $(START)/src lane-eco \
+		BUILD=$(START_BUILD) NUM_CORES=$(NUM_CORES) > $(START)/build.log 2>&1 || (tail -20 $(START)/build.log; exit 1)
+	@test -f $(START_ODB) && test -f $(START_DEF)
+	@echo "$(RELEASE_1_1)" > $@
 
-$(STAMPS)/lane_eco.sha: $(START)/start.done FORCE
+# the start must be the signed-off 1.1 layout: its final DEF's SHA-256 is committed
+start-check: $(START)/start.done
+	@cd $(START_11_RESULTS) && sha256sum --check --strict $(abspath $(START_SHA)) \
+		|| (echo "start-check: the rebuilt release 1.1 layout differs from the signed-off one"; exit 1)
+
+$(STAMPS)/mark_eco.sha: $(START)/start.done FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(LANE_ECO_INPUTS) > $@.new
+	@sha256sum $(MARK_ECO_INPUTS) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-# the ECO: patch, spares, placement, chains, clocks, repair and routes of the
-# touched nets in the functional mode at SS and FF, then shift-mode hold at FF
-# and fillers, then the flow's own report, extraction and GDS of its variant
-lane-eco: $(BUILD)/lane_eco.done
-$(BUILD)/lane_eco.done: $(STAMPS)/lane_eco.sha $(START)/start.done
-	@echo "ECO: lane test pattern on release 1.0, log in $(LANE_ECO_LOGS)"
-	@rm -rf $(LANE_ECO_RESULTS) $(LANE_ECO_LOGS)
-	@mkdir -p $(LANE_ECO_RESULTS) $(LANE_ECO_LOGS)
-	ECO_START=$(START_ODB) ECO_OUTPUT=$(LANE_ECO_RESULTS)/6_0_eco.odb ECO_STATE=$(LANE_ECO_LOGS)/state.tcl \
-		ECO_PATCH=eco/lane_test.tcl ECO_EDITS=$(ECO_EDITS) DONT_USE_CELLS="$(FLOW_DONT_USE)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		$(call run_pnr,flow/eco/lane_eco.tcl,$(LANE_ECO_LOGS)/functional.log) || (tail -20 $(LANE_ECO_LOGS)/functional.log; exit 1)
-	@grep -E "FLW-04|^worst|^tns" $(LANE_ECO_LOGS)/functional.log
-	ECO_INPUT=$(LANE_ECO_RESULTS)/6_0_eco.odb ECO_OUTPUT=$(LANE_ECO_RESULTS)/6_1_fill.odb ECO_STATE=$(LANE_ECO_LOGS)/state.tcl \
-		ECO_EDITS=$(ECO_EDITS) DONT_USE_CELLS="$(FLOW_DONT_USE)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		$(call run_pnr,flow/eco/lane_eco_shift.tcl,$(LANE_ECO_LOGS)/shift.log) || (tail -20 $(LANE_ECO_LOGS)/shift.log; exit 1)
-	@grep -E "FLW-04|^worst|^tns" $(LANE_ECO_LOGS)/shift.log
-	cp $(START_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(LANE_ECO) do-6_report > $(LANE_ECO_LOGS)/report.log 2>&1 || (tail -20 $(LANE_ECO_LOGS)/report.log; exit 1)
-	$(ORFS) FLOW_VARIANT=$(LANE_ECO) do-gds > $(LANE_ECO_LOGS)/gds.log 2>&1 || (tail -20 $(LANE_ECO_LOGS)/gds.log; exit 1)
+# the ECO: spares taken into the logic, every cell locked, the changed nets
+# routed on M2 to M6, timed in the functional mode at SS and FF; then the
+# flow's own report, extraction and GDS of its variant
+mark-eco: $(FINAL_DONE)
+$(FINAL_DONE): $(STAMPS)/mark_eco.sha $(START)/start.done
+	@$(MAKE) --no-print-directory start-check
+	@echo "ECO: marked lane test pattern on release 1.1, log in $(MARK_ECO_LOGS)"
+	@rm -rf $(MARK_ECO_RESULTS) $(MARK_ECO_LOGS)
+	@mkdir -p $(MARK_ECO_RESULTS) $(MARK_ECO_LOGS)
+	ECO_START=$(START_ODB) ECO_OUTPUT=$(MARK_ECO_RESULTS)/6_1_fill.odb ECO_PATCH=eco/mark.tcl ECO_EDITS=$(ECO_EDITS) \
+		DONT_USE_CELLS="$(FLOW_DONT_USE)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(call run_pnr,flow/eco/mark_eco.tcl,$(MARK_ECO_LOGS)/eco.log) || (tail -20 $(MARK_ECO_LOGS)/eco.log; exit 1)
+	@grep -E "FLW-0(47|50)|^worst|^tns" $(MARK_ECO_LOGS)/eco.log
+	cp $(START_11_RESULTS)/6_1_fill.sdc $(MARK_ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(MARK_ECO) do-6_report > $(MARK_ECO_LOGS)/report.log 2>&1 || (tail -20 $(MARK_ECO_LOGS)/report.log; exit 1)
+	$(ORFS) FLOW_VARIANT=$(MARK_ECO) do-gds > $(MARK_ECO_LOGS)/gds.log 2>&1 || (tail -20 $(MARK_ECO_LOGS)/gds.log; exit 1)
 	@touch $@
 
 # layout picture of the final layout
@@ -77,8 +85,16 @@ eco-layout-check: $(FINAL_DONE)
 		FLOORPLAN_DEF=$(START_RESULTS)/2_1_floorplan.def BANDS_DEF=$(FINAL_PLACED_DEF)
 own-checks: eco-layout-check
 
-# the ECO's new cells over the final layout
-eco-picture: runs/eco_cells.png
-runs/eco_cells.png: $(FINAL_DONE) scripts/eco_picture.py
-	$(PYTHON_EXE) scripts/eco_picture.py --start-def $(START_RESULTS)/6_final.def --def $(FINAL_DEF) \
-		--lef-dir $(PLATFORM_DIR)/lef --png $@ --report $(BUILD)/lane_eco/eco_cells.txt
+# M1 mask of the metal-only change: no M1 wire changed, and every new or
+# removed V1 via has its M1 enclosure inside the cell pin below it
+m1-mask-check: $(FINAL_DONE)
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/m1_mask_check.py --start-def $(START_DEF) --def $(FINAL_DEF) \
+		--lef-dir $(PLATFORM_DIR)/lef --report $(CHECKS)/m1_mask.txt
+own-checks: m1-mask-check
+
+# the spares used and the nets changed, over the final layout
+eco-picture: runs/eco_spares.png
+runs/eco_spares.png: $(FINAL_DONE) scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --start-def $(START_DEF) --def $(FINAL_DEF) \
+		--lef-dir $(PLATFORM_DIR)/lef --png $@ --report $(BUILD)/mark_eco/eco_spares.txt

@@ -2,24 +2,27 @@
 include = "signoff/turaco_rte.limits.toml"
 design = "design.json"
 
-# Release 1.1 is an ECO on the release 1.0 layout: the final layout is the ECO's,
-# and the reference netlist is the 1.1 RTL synthesised with the release's settings.
+# Release 1.2 is a metal-only ECO on the release 1.1 layout: the final layout is
+# the ECO's, and the reference netlist is the 1.2 RTL synthesised with the
+# release's settings.
 [files]
 synth = "build/synth/turaco_rte.v"
-def = "build/orfs/results/asap7/turaco_rte/lane_eco/6_final.def"
-gds = "build/orfs/results/asap7/turaco_rte/lane_eco/6_final.gds"
+def = "build/orfs/results/asap7/turaco_rte/mark_eco/6_final.def"
+gds = "build/orfs/results/asap7/turaco_rte/mark_eco/6_final.gds"
 
-# The ECO starts from the release 1.0 final layout, rebuilt from a snapshot of
-# its commit. It adds cells in free sites and moves, resizes and removes no start cell.
-# Spare cells (spare_<g>_*, 42 groups of 18: inverters, buffers, NAND2, NOR2,
-# AOI21, OAI21, AOI22, OAI22, AO22, a scan flop and the tie cell that holds
-# every input low) stand ready for later metal-only changes; their flops are
-# clock sinks and chain members like every other flop.
+# The ECO starts from the release 1.1 final layout, rebuilt from a snapshot of
+# its commit (which builds release 1.0 from its own snapshot first) and held to
+# the committed SHA-256 of the signed-off 1.1 DEF. Only wires and vias change:
+# the new logic is made of release 1.1 spare cells (spare_<g>_*, 42 groups of 18:
+# inverters, buffers, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, AO22, a scan flop
+# and the tie cell that holds every unused input low). A reconnected pin is
+# reached by V1 and M2, so the change keeps to M2 to M6 and V1 to V5; M1, V6 and
+# M7 upward stay. Nothing is new, so nothing is excepted.
 [frozen]
-start = "build/release_1_0/build/orfs/results/asap7/turaco_rte/base/6_final.def"
-keep = ["placement", "pins", "pin_order", "ports", "outline", "clock_tree"]
-except = ["spare_*", "g_dac[*].u_dac_lane.phase$_SDFF_PP0_", "g_dac[*].u_dac_lane.pattern_on$_SDFF_PP0_", "u_csr.lane_test*"]
-reason = "release 1.1 changes the function by an ECO on the signed-off release 1.0 layout; the ten new registers and the spare flops hang on existing core_clk leaves as added sinks, and the tree's cells, places and other sinks stay"
+start = "build/release_1_1/build/orfs/results/asap7/turaco_rte/lane_eco/6_final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "ports", "outline", "clock_tree"]
+layers = ["M1", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.2 changes the function in metal only on the signed-off release 1.1 layout; cells, places, sizes, fillers and the clock tree stay, and the rewiring keeps to M2 to M6"
 
 [[mode]]
 name = "func"
