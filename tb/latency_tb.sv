@@ -25,7 +25,7 @@ module latency_tb;
   localparam logic [15:0] ADDR_BANK_B = 16'h1400;
   localparam logic [15:0] ADDR_OSCILLATOR = 16'h1800;
   localparam logic [15:0] ADDR_TABLE = 16'h1C00;
-  localparam logic [31:0] ID_VALUE = 32'h5254_4502;
+  localparam logic [31:0] ID_VALUE = 32'h5254_4503;
 
   // STATUS bits
   localparam int TAP_MISS = 6;

@@ -323,7 +323,7 @@ module reg_port_tb;
 
     // identity and read-write registers
     $display("  read-write registers");
-    expect_read(16'h0000, 32'h5254_4502);
+    expect_read(16'h0000, 32'h5254_4503);
     write_register(16'h0003, 32'hFFFF_FFFF);
     expect_read(16'h0003, 32'h0000_003F);
     expect_equal("scat_en", 64'(scat_en), 64'h3F);
@@ -339,7 +339,7 @@ module reg_port_tb;
     write_register(16'h0030, 32'h1357_9BDF);
     expect_read(16'h0030, 32'h1357_9BDF);
     write_register(16'h0000, 32'h0);
-    expect_read(16'h0000, 32'h5254_4502);
+    expect_read(16'h0000, 32'h5254_4503);
     frame_count = 32'h1234_5678;
     expect_read(16'h0005, 32'h1234_5678);
 
@@ -397,13 +397,15 @@ module reg_port_tb;
     write_register(16'h0002, 32'h8);
     expect_read(16'h0002, 32'h0);
 
-    // LANE_TEST (release 1.1): bits 2:0 read back, no unmapped flag
+    // LANE_TEST (release 1.2): bits 3:0 read back, 31:4 read 0, no unmapped flag
     $display("  LANE_TEST");
     expect_read(16'h0006, 32'h0);
     write_register(16'h0006, 32'hFFFF_FFFF);
-    expect_read(16'h0006, 32'h7);
+    expect_read(16'h0006, 32'hF);
     write_register(16'h0006, 32'h5);
     expect_read(16'h0006, 32'h5);
+    write_register(16'h0006, 32'h8);
+    expect_read(16'h0006, 32'h8);
     write_register(16'h0006, 32'h0);
     expect_read(16'h0006, 32'h0);
     expect_read(16'h0002, 32'h0);
@@ -468,7 +470,7 @@ module reg_port_tb;
     accesses_before = accesses;
     acks_before = acks;
     fork
-      expect_read(16'h0000, 32'h5254_4502);
+      expect_read(16'h0000, 32'h5254_4503);
       begin
         repeat (30) @(negedge reg_clk);
         expect_equal("accesses with the core in reset", accesses - accesses_before, 0);
@@ -498,7 +500,7 @@ module reg_port_tb;
       wait (!reg_rst && !core_rst);
       acks_before = acks;
       accesses_before = accesses;
-      expect_read(16'h0000, 32'h5254_4502);
+      expect_read(16'h0000, 32'h5254_4503);
       repeat (4) @(negedge reg_clk);
       expect_equal($sformatf("acks after a reset %0d core_clk cycles into an access", delay), acks - acks_before, 1);
       expect_equal($sformatf("accesses after a reset %0d core_clk cycles into an access", delay),
