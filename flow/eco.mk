@@ -18,7 +18,7 @@ START_SHA = eco/release_1_1.sha256
 MARK_ECO = mark_eco
 MARK_ECO_RESULTS = $(ORFS_WORK)/results/asap7/turaco_rte/$(MARK_ECO)
 MARK_ECO_LOGS = $(BUILD)/mark_eco
-MARK_ECO_STEPS = flow/eco/spare_patch.tcl flow/eco/lock.tcl flow/eco/metal_route.tcl flow/eco/refill.tcl
+MARK_ECO_STEPS = flow/eco/spare_patch.tcl flow/eco/lock.tcl flow/eco/metal_route.tcl flow/eco/unlock.tcl flow/eco/refill.tcl
 MARK_ECO_INPUTS = $(START_SHA) flow/eco/mark_eco.tcl $(MARK_ECO_STEPS) eco/mark.tcl $(ECO_EDITS) flow/turaco_rte.sdc
 
 # the final layout that every check, view and record reads

@@ -18,10 +18,20 @@ source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
+# the six lane flops whose AO21 B pins move: I bit 0 and Q bit 1 of each lane
+set lane_ends {}
+foreach lane {0 1 2} {
+    lappend lane_ends [get_pins "g_dac\\\[$lane\\\].u_dac_lane.dac_i\\\[0\\\]\$_SDFF_PP0_/D"] \
+        [get_pins "g_dac\\\[$lane\\\].u_dac_lane.dac_q\\\[1\\\]\$_SDFF_PP0_/D"]
+}
+
 # timing of the start layout, extracted
 extract_for_timing $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
+utl::info FLW 507 "ECO: changed lane flops before the change, SS setup and FF hold"
+report_checks -path_delay max -to $lane_ends -group_path_count 10 -format end -corner slow
+report_checks -path_delay min -to $lane_ends -group_path_count 10 -format end -corner fast
 
 # the start layout's fillers and decaps, which come back after routing
 set ::eco_start_fillers {}
@@ -34,7 +44,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the session of incremental routing opens before the edits
 edits_open
 
-foreach step {spare_patch lock metal_route refill} {
+foreach step {spare_patch lock metal_route unlock refill} {
     utl::info FLW 470 "ECO: step $step"
     source flow/eco/$step.tcl
 }
@@ -47,10 +57,8 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 # the changed lane flops and mark registers, SS setup and FF hold
-set ends {}
-foreach lane {0 1 2} {
-    lappend ends [get_pins "g_dac\\\[$lane\\\].u_dac_lane.dac_i\\\[0\\\]\$_SDFF_PP0_/D"] [get_pins "g_dac\\\[$lane\\\].u_dac_lane.dac_q\\\[1\\\]\$_SDFF_PP0_/D"]
-}
+utl::info FLW 508 "ECO: changed lane flops and mark registers after the change, SS setup and FF hold"
+set ends $lane_ends
 foreach group {19 1 7 14} { lappend ends [get_pins spare_${group}_flop/D] }
 report_checks -path_delay max -to $ends -group_path_count 10 -format end -corner slow
 report_checks -path_delay min -to $ends -group_path_count 10 -format end -corner fast
