@@ -196,8 +196,9 @@ writes and sets ``unmapped``. This includes ``0x0010 + s`` for ``s`` of
    * - 0x0000
      - ``ID``
      - R
-     - 0x52544502
-     - block identifier of release 1.1. Release 1.0 reads 0x52544501.
+     - 0x52544503
+     - block identifier of release 1.2. Release 1.1 reads 0x52544502 and
+       release 1.0 0x52544501.
    * - 0x0001
      - ``CTRL``
      - W
@@ -227,8 +228,9 @@ writes and sets ``unmapped``. This includes ``0x0010 + s`` for ``s`` of
      - ``LANE_TEST``
      - RW
      - 0
-     - bits 2:0, bit ``a`` puts DAC lane ``a`` into test pattern (section
-       DAC lanes). Bits 31:3 read 0 and ignore writes.
+     - bits 3:0. Bit ``a`` of bits 2:0 puts DAC lane ``a`` into test
+       pattern, and bit 3 ``mark`` selects the marked codes (section DAC
+       lanes). Bits 31:4 read 0 and ignore writes.
    * - 0x0008, 0x0009, 0x000A
      - ``SAT_COUNT0`` to ``SAT_COUNT2``
      - R, WC
@@ -476,31 +478,49 @@ the start of an odd cycle. The data launched at the start of cycle 0 are 0.
 Test pattern
 ~~~~~~~~~~~~
 
-You put lane ``a`` into test pattern with bit ``a`` of ``LANE_TEST``. The
-lane then drives the same word on ``dac<a>_i`` and ``dac<a>_q``.
+You put lane ``a`` into test pattern with bit ``a`` of ``LANE_TEST``. With
+``mark`` (bit 3) at 0 the lane drives the same word on ``dac<a>_i`` and
+``dac<a>_q``. With ``mark`` at 1 it drives the marked codes, a different
+word on each bus. ``mark`` acts on every lane in test pattern, and on no
+other lane.
 
 .. list-table::
    :header-rows: 1
 
    * - Data launched at the start of
-     - ``dac<a>_i``, ``dac<a>_q``
+     - Unmarked ``dac<a>_i``, ``dac<a>_q``
+     - Marked ``dac<a>_i``
+     - Marked ``dac<a>_q``
      - Sampled by
    * - an even cycle
      - 0x333 (11 0011 0011)
+     - 0x332 (11 0011 0010)
+     - 0x331 (11 0011 0001)
      - the rising edge of ``dac_fclk[a]``
    * - an odd cycle
      - 0x0CC (00 1100 1100)
+     - 0x0CD (00 1100 1101)
+     - 0x0CE (00 1100 1110)
      - the falling edge of ``dac_fclk[a]``
 
 Every bit toggles at every data change. If your DAC captures 0x0CC on a
 rising edge, it samples on the wrong edge. An I/Q swap or a reversed bus
-leaves both words unchanged, so those faults cannot hide a wrong edge. The
-pattern's phase is the cycle parity, the same as the forwarded clock's, and
-never depends on the cycle of entry.
+leaves the unmarked words unchanged, so those faults cannot hide a wrong
+edge. Check the edge first, unmarked. The pattern's phase is the cycle
+parity, the same as the forwarded clock's, and never depends on the cycle of
+entry.
+
+Then set ``mark`` to find the wiring faults. A rising edge must capture
+0x332 on I and 0x331 on Q. The Turaco-RTE specification (section Lane test
+pattern) lists the pair that a rising edge captures under a wrong edge, an
+I/Q swap, a reversed I bus and a reversed Q bus, alone and in pairs. These
+pairs all differ, so the pair you capture names the fault. For example 0x331 on I and 0x332 on Q is an I/Q swap, and 0x133
+on I with 0x331 on Q a reversed I bus.
 
 A ``LANE_TEST`` write performed in cycle ``c`` takes effect from cycle
 ``c + 1``. The lanes it changes enter or leave the pattern at the first even
-cycle at or after ``c + 2``.
+cycle at or after ``c + 2``. A change of ``mark`` acts at the same boundary,
+on the lanes in test pattern then.
 
 .. list-table::
    :header-rows: 1
@@ -511,20 +531,23 @@ cycle at or after ``c + 2``.
      - Sampled by
    * - even cycle ``c``
      - ``c + 2``
-     - 0x333
+     - 0x333, or 0x332 and 0x331 with ``mark``
      - a rising ``dac_fclk`` edge
    * - odd cycle ``c``
      - ``c + 3``
-     - 0x333
+     - 0x333, or 0x332 and 0x331 with ``mark``
      - a rising ``dac_fclk`` edge
 
 The data of the cycle before the boundary are still those of the old state.
+At a boundary where the mark changes, I bit 0 and Q bit 1 keep their level
+for one data change, because the marked codes differ from 0x333 and 0x0CC
+only there. Every other bit toggles.
 On exit, the boundary cycle carries the echo sample that the lane would
 carry had it never been in the pattern. The lanes whose bit does not change
 are untouched, and carry their echoes throughout. ``SAT_COUNT`` of a lane in
 the pattern keeps counting the saturations of its echo path, which runs
 underneath. During a core reset the data are 0. The reset clears
-``LANE_TEST``, so after it every lane carries echoes.
+``LANE_TEST``, ``mark`` included, so after it every lane carries echoes.
 
 After the reset the lanes carry 0 until an enabled scatterer's echo
 arrives. Every scatterer is disabled in frames 0 and 1 at least. Samples that
@@ -652,6 +675,27 @@ memory entry or port. Where the order is free, it says so.
        new value, and so does one in ``c + 1``, before the lane has changed
    * - a ``SAT_COUNT`` saturation of a lane in the pattern
      - counted, as without the pattern
+   * - a ``LANE_TEST`` write that changes ``mark`` and a core reset
+     - the reset wins, as for any ``LANE_TEST`` write. ``LANE_TEST`` reads
+       0 after the reset, bit 3 included, and every lane carries echoes.
+       The reset also clears each lane's mark state, so a lane that you
+       put into the pattern after it without ``mark`` is unmarked
+   * - one write that sets lanes in bits 2:0 and sets ``mark``
+     - one boundary, at the first even cycle at or after ``c + 2``. The
+       lanes enter marked, with 0x332 and 0x331 as their first words
+   * - ``mark`` changed while a lane is in the pattern, by a write
+       performed in an even cycle ``c``
+     - the lane stays in the pattern and its words change at ``c + 2``
+   * - ``mark`` changed while a lane is in the pattern, by a write
+       performed in an odd cycle ``c``
+     - the lane stays in the pattern and its words change at ``c + 3``
+   * - ``mark`` changed by the write that takes a lane out of the pattern
+     - one boundary. The lane leaves and carries echoes from the boundary.
+       The new ``mark`` shows only when a lane next enters
+   * - ``mark`` written while a lane is not in the pattern
+     - nothing changes at its pins. The lane's mark state takes the new
+       value at the next boundary, and the lane's next entry shows the
+       ``mark`` then in effect
 
 Resets
 ------
@@ -675,7 +719,7 @@ other domains do.
      - every register of the map, the frame counter, the motion engine's
        scatterer state, the elastic buffer's read side (idle), the count of
        samples stored, the datapath's pipeline, the DAC data and divider
-       flops, the lane test pattern state, the core side of the
+       flops, the lane test pattern and mark states, the core side of the
        register-port handshake
      - DAC data are 0 and ``dac_fclk`` is 0. The register port starts no
        access and acknowledges none that the core has not performed. ADC

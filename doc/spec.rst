@@ -607,7 +607,9 @@ Lane test pattern
 
 From release 1.1, ``LANE_TEST`` bit ``a`` puts DAC lane ``a`` into test
 pattern. The pattern lets you check the wiring between the block and the
-DAC, and the DAC's choice of clock edge, with no echo programmed.
+DAC, and the DAC's choice of clock edge, with no echo programmed. From
+release 1.2, ``LANE_TEST`` bit 3 ``mark`` replaces the words of every lane
+in test pattern with marked codes (see Marked codes).
 
 - Lane ``a`` drives ``dac<a>_i`` = ``dac<a>_q`` = 0x333 on the data
   launched at the start of every even cycle and 0x0CC on every odd cycle.
@@ -637,11 +639,128 @@ added.
 The echo path runs on under the pattern. ``SAT_COUNT`` of antenna ``a``
 counts the combiner's saturations exactly as without the pattern, while the
 lane shows the pattern. The other lanes are untouched. A core reset clears
-``LANE_TEST`` and the pattern state. During the reset the data are 0, and
-after it every lane carries echoes.
+``LANE_TEST``, the pattern state and the mark state. During the reset the
+data are 0, and after it every lane carries echoes.
 
-No stage is added. Latency, lane timing and throughput are those of
-release 1.0.
+No stage is added, by the pattern or by the mark. Latency, lane timing and
+throughput are those of release 1.0.
+
+Marked codes
+^^^^^^^^^^^^
+
+The pattern of release 1.1 is blind to an I/Q swap and a reversed bus by
+design, so those faults cannot mask a wrong ``dac_fclk`` edge. Once the edge
+is right, bring-up needs to find those wiring faults. The marked codes show
+them.
+
+- ``mark`` is ``LANE_TEST`` bit 3, RW, reset 0, cleared by the core reset.
+  Bits 31:4 read 0 and ignore writes. ``LANE_TEST`` reads back bits 3:0.
+- The marked codes are I_m = 0x332 and Q_m = 0x331. While a lane's mark
+  state is set, the lane in test pattern drives I_m on ``dac<a>_i`` and
+  Q_m on ``dac<a>_q`` on the data of every even cycle, and their
+  complements 0x0CD and 0x0CE on every odd cycle.
+- An unmarked lane in test pattern keeps 0x333 and 0x0CC on both buses. A
+  lane not in test pattern carries echoes whatever ``mark`` is.
+
+The codes meet these properties.
+
+- I_m differs from Q_m and from the complement of Q_m.
+- Each differs from its own bit reversal and from the other's.
+- Neither is 0x333 or 0x0CC, so a marked word is never taken for an
+  unmarked one.
+
+Each code clears one bit that 0x333 sets, I_m bit 0 and Q_m bit 1. No code
+may be 0x333, so one bit each is the smallest change that meets the
+properties.
+
+The table gives the pair (I, Q) that a rising ``dac_fclk[a]`` edge captures
+at the converter under each fault alone and under each pair of faults.
+
+- Wrong edge: the rising edge samples the odd cycle's words, the
+  complements.
+- I/Q swap: the converter's I input gets the Q bus and its Q input the I
+  bus.
+- Reversed I bus: bit ``k`` of the converter's I input gets bit ``9 - k``
+  of the word on its wires. Reversed Q bus likewise.
+
+In a pair with the swap, the swap is applied first. A reversed I bus then
+reverses the Q word, which the swap brings to the converter's I input.
+Applied the other way round, swap and reversed I bus would give the pair of
+swap and reversed Q bus. The complement commutes with the swap and the
+reversals, so the wrong edge has no order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Faults
+     - I
+     - Q
+   * - none (right)
+     - 0x332
+     - 0x331
+   * - wrong edge
+     - 0x0CD
+     - 0x0CE
+   * - I/Q swap
+     - 0x331
+     - 0x332
+   * - reversed I bus
+     - 0x133
+     - 0x331
+   * - reversed Q bus
+     - 0x332
+     - 0x233
+   * - wrong edge, I/Q swap
+     - 0x0CE
+     - 0x0CD
+   * - wrong edge, reversed I bus
+     - 0x2CC
+     - 0x0CE
+   * - wrong edge, reversed Q bus
+     - 0x0CD
+     - 0x1CC
+   * - I/Q swap, then reversed I bus
+     - 0x233
+     - 0x332
+   * - I/Q swap, then reversed Q bus
+     - 0x331
+     - 0x133
+   * - reversed I bus, reversed Q bus
+     - 0x133
+     - 0x233
+
+Each of the 11 entries differs from the right pair and from every other
+entry, so the captured pair names the fault or the pair of faults. The five
+cases of three or four faults also give pairs of their own.
+
+Each lane takes ``mark`` into its own mark state through the same parity
+select as its pattern state::
+
+    mark_select = odd cycle ? mark : mark_state
+    mark_state <= mark_select      (cleared by the core reset)
+
+An odd cycle computes the data of an even cycle. A change of ``mark``
+therefore acts at the first even cycle at or after ``c + 2``, the entry and
+exit rule with ``N`` = 2, and a ``dac_fclk`` period never carries half of
+each code.
+
+- A lane that enters with ``mark`` set starts marked. Its first word is
+  0x332 on I and 0x331 on Q.
+- One write that sets bits 2:0 and bit 3 acts at one boundary. The lanes
+  enter marked.
+- ``mark`` changed while a lane is in test pattern changes its words at the
+  boundary. The lane stays in the pattern.
+- ``mark`` set while a lane is not in test pattern changes nothing at its
+  pins until it enters.
+
+At a mark boundary the bits in which the marked codes differ from 0x333
+and 0x0CC, I bit 0 and Q bit 1, keep their level for one data change. For
+example an odd cycle carries 0x0CC on I and the next even cycle, marked,
+0x332, so I bit 0 stays 0. Every other bit toggles at every data change, as
+without the mark.
+
+``ID`` reads 0x52544503 from release 1.2 on. Release 1.1 read 0x52544502
+and release 1.0 0x52544501.
 
 Register port
 -------------
@@ -672,7 +791,8 @@ and set the flag ``unmapped``.
    * - 0x0000
      - ``ID``
      - R
-     - 0x52544502 from release 1.1 (release 1.0 read 0x52544501)
+     - 0x52544503 from release 1.2 (release 1.1 read 0x52544502, release
+       1.0 read 0x52544501)
    * - 0x0001
      - ``CTRL``
      - W
@@ -696,8 +816,9 @@ and set the flag ``unmapped``.
    * - 0x0006
      - ``LANE_TEST``
      - RW
-     - bits 2:0, bit ``a`` puts DAC lane ``a`` into test pattern (see Lane
-       test pattern). Reset 0. An access sets no ``unmapped``
+     - bits 3:0. Bit ``a`` of bits 2:0 puts DAC lane ``a`` into test
+       pattern, bit 3 ``mark`` selects the marked codes (see Lane test
+       pattern). Reset 0. Bits 31:4 read 0. An access sets no ``unmapped``
    * - 0x0008 to 0x000A
      - ``SAT_COUNT0..2``
      - R, write clears
