@@ -263,7 +263,7 @@ def test_bank_swap_timing():
 
 def test_register_map():
     model = prepared_model(adc_start_frame=0)
-    assert model.access(tm.KIND_READ, tm.ADDR_ID).value == 0x52544502
+    assert model.access(tm.KIND_READ, tm.ADDR_ID).value == 0x52544503
     model.access(tm.KIND_WRITE, tm.ADDR_SCAT_EN, 0xFF)
     assert model.access(tm.KIND_READ, tm.ADDR_SCAT_EN).value == (1 << tm.N_SCAT_DEFAULT) - 1
     model.access(tm.KIND_WRITE, tm.ADDR_SHIFT, 0xFFFFF)
@@ -278,8 +278,11 @@ def test_register_map():
 def test_lane_test_register():
     model = prepared_model(adc_start_frame=0)
     assert model.access(tm.KIND_READ, tm.ADDR_LANE_TEST).value == 0
-    model.access(tm.KIND_WRITE, tm.ADDR_LANE_TEST, 0xFFFFFFFD)
+    model.access(tm.KIND_WRITE, tm.ADDR_LANE_TEST, 0xFFFFFFF5)
     assert model.access(tm.KIND_READ, tm.ADDR_LANE_TEST).value == 0x5
+    # bit 3 (mark) reads back from release 1.2; bits 31:4 read 0
+    model.access(tm.KIND_WRITE, tm.ADDR_LANE_TEST, 0xFFFFFFFD)
+    assert model.access(tm.KIND_READ, tm.ADDR_LANE_TEST).value == 0xD
     # 0x0006 is mapped from release 1.1 on
     assert model.sticky["unmapped"] == 0
     model.access(tm.KIND_READ, 0x0007)
@@ -346,6 +349,140 @@ def test_lane_test_reset():
     assert lanes.lanes(6) == 0x7
     lanes.reset()
     assert lanes.lanes(1) == 0 and lanes.lanes(6) == 0
+
+
+# marked lane test pattern (release 1.2)
+
+def test_marked_codes_meet_properties():
+    # the fault table from I_m and Q_m: right pair, 4 faults alone, 6 pairs
+    codes = f"I_m 0x{tm.MARKED_I:03X}, Q_m 0x{tm.MARKED_Q:03X}"
+    assert tm.marked_code_faults(tm.MARKED_I, tm.MARKED_Q) == [], codes
+    rows = tm.fault_table(tm.MARKED_I, tm.MARKED_Q)
+    assert len(rows) == 11
+    assert len({pair for _, pair in rows}) == 11, codes
+
+
+def test_fault_table_figures():
+    # the table of the specification (section Lane test pattern)
+    table = {" + ".join(faults) or "right": pair for faults, pair in tm.fault_table()}
+    assert table == {
+        "right": (0x332, 0x331),
+        "wrong edge": (0x0CD, 0x0CE),
+        "I/Q swap": (0x331, 0x332),
+        "reversed I bus": (0x133, 0x331),
+        "reversed Q bus": (0x332, 0x233),
+        "wrong edge + I/Q swap": (0x0CE, 0x0CD),
+        "wrong edge + reversed I bus": (0x2CC, 0x0CE),
+        "wrong edge + reversed Q bus": (0x0CD, 0x1CC),
+        "I/Q swap + reversed I bus": (0x233, 0x332),
+        "I/Q swap + reversed Q bus": (0x331, 0x133),
+        "reversed I bus + reversed Q bus": (0x133, 0x233),
+    }
+    # the swap acts first: the other order gives another pair
+    assert tm.reverse_bits(tm.MARKED_Q) != tm.MARKED_Q
+
+
+def test_every_fault_combination_distinct():
+    # three and four faults together also give pairs of their own
+    from itertools import combinations
+    pairs = [tm.captured_pair(c) for n in range(5) for c in combinations(tm.FAULTS, n)]
+    assert len(pairs) == 16 and len(set(pairs)) == 16
+
+
+def test_property_check_rejects_bad_codes():
+    # Q_m as the complement of I_m: wrong edge and I/Q swap capture one pair
+    broken = tm.marked_code_faults(0x332, 0x0CD)
+    assert "I_m equals the complement of Q_m" in broken
+    assert "I/Q swap captures the pair of wrong edge" in broken
+    # I_m as 0x333: a reversed I bus goes unseen
+    broken = tm.marked_code_faults(0x333, 0x331)
+    assert "I_m is an unmarked word" in broken
+    assert "reversed I bus captures the pair of right" in broken
+    assert tm.marked_code_faults(0x331, 0x331)
+
+
+def test_marked_codes_are_smallest_change():
+    # each clears one bit that 0x333 sets: I bit 0, Q bit 1
+    assert tm.MARKED_I == tm.PATTERN_EVEN & ~0x001
+    assert tm.MARKED_Q == tm.PATTERN_EVEN & ~0x002
+    # neither may be 0x333, so one bit each is the least change
+    assert all(tm.marked_code_faults(tm.PATTERN_EVEN, q) for q in range(1 << tm.DAC_BITS))
+
+
+def test_marked_pattern_words():
+    assert [tm.pattern_pair(c, 1) for c in range(2)] == [(0x332, 0x331), (0x0CD, 0x0CE)]
+    assert [tm.pattern_pair(c, 0) for c in range(2)] == [(0x333, 0x333), (0x0CC, 0x0CC)]
+
+
+def test_mark_set_and_cleared_in_pattern():
+    lanes = tm.LaneTest()
+    lanes.write(10, 0x1)        # lane 0 enters unmarked at 12
+    lanes.write(20, 0x9)        # mark set in an even cycle: from 22
+    lanes.write(31, 0x1)        # mark cleared in an odd cycle: from 34
+    lanes.write(41, 0x9)        # set in an odd cycle: from 44
+    lanes.write(50, 0x1)        # cleared in an even cycle: from 52
+    echo = (3, 4)
+    words = [lanes.dac_word(c, 0, echo) for c in range(10, 56)]
+    marked = {22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32, 33, 44, 45, 46, 47, 48, 49, 50, 51}
+    for c, word in zip(range(10, 56), words):
+        if c < 12:
+            assert word == echo
+        else:
+            assert word == tm.pattern_pair(c, c in marked), c
+    # the other lanes keep their echoes
+    assert all(lanes.dac_word(c, 1, echo) == echo for c in range(10, 56))
+
+
+def test_mark_before_entry_and_in_entry_write():
+    # mark written while no lane is in the pattern changes nothing at the pins
+    lanes = tm.LaneTest()
+    lanes.write(10, 0x8)
+    assert lanes.marked(12) == 1 and lanes.lanes(12) == 0
+    assert lanes.dac_word(12, 2, (1, 1)) == (1, 1)
+    lanes.write(21, 0xC)        # lane 2 enters at 24, marked from its first word
+    assert lanes.dac_word(23, 2, (1, 1)) == (1, 1)
+    assert lanes.dac_word(24, 2, (1, 1)) == (0x332, 0x331)
+    # one write with bits 2:0 and 3: one boundary, entered marked
+    lanes = tm.LaneTest()
+    lanes.write(11, 0xF)
+    assert [lanes.state(c) for c in (13, 14)] == [0x0, 0xF]
+    assert [lanes.dac_word(c, a, (0, 0)) for c in (14, 15) for a in range(3)] == \
+        [(0x332, 0x331)] * 3 + [(0x0CD, 0x0CE)] * 3
+
+
+def test_mark_changed_at_exit():
+    # exit and mark change at one boundary: echoes, and the next entry takes the mark then in effect
+    lanes = tm.LaneTest()
+    lanes.write(10, 0xF)
+    lanes.write(30, 0x8)        # every lane leaves at 32, mark kept
+    lanes.write(41, 0x0)        # mark cleared while no lane is in the pattern
+    lanes.write(50, 0x2)        # lane 1 enters unmarked at 52
+    assert lanes.dac_word(31, 1, (7, 7)) == (0x0CD, 0x0CE)
+    assert lanes.dac_word(32, 1, (7, 7)) == (7, 7)
+    assert lanes.dac_word(52, 1, (7, 7)) == (0x333, 0x333)
+
+
+def test_mark_boundary_keeps_marked_bits():
+    # at a mark boundary I bit 0 and Q bit 1 keep their level for one data change
+    for first, second in ((0, 1), (1, 0)):
+        before = tm.pattern_pair(1, first)
+        after = tm.pattern_pair(2, second)
+        assert before[0] ^ after[0] == 0x3FE
+        assert before[1] ^ after[1] == 0x3FD
+    # within one mark state every bit toggles
+    for marked in (0, 1):
+        a, b = tm.pattern_pair(0, marked), tm.pattern_pair(1, marked)
+        assert a[0] ^ b[0] == 0x3FF and a[1] ^ b[1] == 0x3FF
+
+
+def test_mark_reset():
+    lanes = tm.LaneTest()
+    lanes.write(4, 0xF)
+    assert lanes.marked(6) == 1
+    lanes.reset()
+    assert lanes.marked(6) == 0
+    lanes.write(4, 0x7)
+    assert lanes.dac_word(6, 0, (0, 0)) == (0x333, 0x333)
 
 
 # generator

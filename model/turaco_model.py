@@ -10,7 +10,7 @@ ANTENNAS = 3
 OSC_ENTRIES = 64
 BANK_SEGMENTS = 1024
 TABLE_ENTRIES = 256
-ID_VALUE = 0x52544502      # release 1.1; release 1.0 read 0x52544501
+ID_VALUE = 0x52544503      # release 1.2; 1.1 read 0x52544502, 1.0 read 0x52544501
 SAT_COUNT_MAX = 0xFFFF
 
 # register addresses
@@ -72,7 +72,15 @@ EB_SETTLE_FRAMES = 2
 PATTERN_EVEN = 0x333
 PATTERN_ODD = 0x0CC
 LANE_TEST_DELAY = 2
-LANE_TEST_MASK = 0x7
+LANE_TEST_MASK = 0xF
+LANE_BITS = 0x7
+MARK_BIT = 3
+DAC_BITS = 10
+DAC_MASK = (1 << DAC_BITS) - 1
+
+# marked codes of even cycles (release 1.2); odd cycles carry their complements
+MARKED_I = 0x332
+MARKED_Q = 0x331
 
 
 class ModelError(Exception):
@@ -534,8 +542,17 @@ class SaturationEvents:
 # lane test pattern, cycle by cycle
 
 def pattern_word(cycle):
-    """Word on dac<a>_i and dac<a>_q of a lane in test pattern in this cycle."""
+    """Unmarked word on dac<a>_i and dac<a>_q of a lane in test pattern in this cycle."""
     return PATTERN_EVEN if cycle % 2 == 0 else PATTERN_ODD
+
+
+def pattern_pair(cycle, marked, marked_i=MARKED_I, marked_q=MARKED_Q):
+    """(i, q) of a lane in test pattern in this cycle, marked or not."""
+    if not marked:
+        return pattern_word(cycle), pattern_word(cycle)
+    if cycle % 2 == 0:
+        return marked_i, marked_q
+    return marked_i ^ DAC_MASK, marked_q ^ DAC_MASK
 
 
 def lane_test_boundary(cycle):
@@ -550,8 +567,10 @@ def lane_test_boundary(cycle):
 class LaneTest:
     """LANE_TEST writes by the cycle in which each is performed, from a core reset."""
 
-    def __init__(self):
+    def __init__(self, marked_i=MARKED_I, marked_q=MARKED_Q):
         self.writes = []
+        self.marked_i = marked_i
+        self.marked_q = marked_q
 
     def write(self, cycle, data):
         if self.writes and cycle <= self.writes[-1][0]:
@@ -569,16 +588,94 @@ class LaneTest:
                 value = data
         return value
 
-    def lanes(self, cycle):
-        """Lanes in test pattern: the value in effect at the odd cycle before the even cycle decides."""
+    def state(self, cycle):
+        """Bits 3:0 that rule this cycle: the value in effect at the odd cycle before the even cycle decides."""
         even = cycle - (cycle % 2)
         return self.value(even - 1) if even > 0 else 0
+
+    def lanes(self, cycle):
+        """Lanes in test pattern in this cycle."""
+        return self.state(cycle) & LANE_BITS
+
+    def marked(self, cycle):
+        """Mark state of every lane in this cycle; it shows only on a lane in test pattern."""
+        return (self.state(cycle) >> MARK_BIT) & 1
 
     def dac_word(self, cycle, antenna, echo):
         """(i, q) at lane antenna's pins in this cycle, from its echo sample."""
         if (self.lanes(cycle) >> antenna) & 1:
-            return pattern_word(cycle), pattern_word(cycle)
+            return pattern_pair(cycle, self.marked(cycle), self.marked_i, self.marked_q)
         return echo
+
+
+# wiring faults between a lane and its converter, seen at a rising dac_fclk edge
+
+FAULTS = ("wrong edge", "I/Q swap", "reversed I bus", "reversed Q bus")
+
+
+def reverse_bits(word, bits=DAC_BITS):
+    """Bit k of the result is bit bits-1-k of word."""
+    return int(f"{word:0{bits}b}"[::-1], 2)
+
+
+def captured_pair(faults, marked_i=MARKED_I, marked_q=MARKED_Q):
+    """(I, Q) that a rising dac_fclk edge captures under a set of wiring faults.
+
+    The wrong edge takes the odd cycle's word, the complements. The swap acts
+    first: a reversed I bus reverses the word that reaches the converter's I
+    input, which is the Q word under a swap. The complement commutes with both.
+    """
+    unknown = set(faults) - set(FAULTS)
+    if unknown:
+        raise ValueError(f"unknown faults {sorted(unknown)}")
+    i, q = marked_i, marked_q
+    if "wrong edge" in faults:
+        i, q = i ^ DAC_MASK, q ^ DAC_MASK
+    if "I/Q swap" in faults:
+        i, q = q, i
+    if "reversed I bus" in faults:
+        i = reverse_bits(i)
+    if "reversed Q bus" in faults:
+        q = reverse_bits(q)
+    return i, q
+
+
+def fault_table(marked_i=MARKED_I, marked_q=MARKED_Q):
+    """Right pair, each fault alone and each pair of faults: 11 rows of (faults, (I, Q))."""
+    rows = [((), captured_pair((), marked_i, marked_q))]
+    rows += [((f,), captured_pair((f,), marked_i, marked_q)) for f in FAULTS]
+    for n, first in enumerate(FAULTS):
+        for second in FAULTS[n + 1:]:
+            rows.append(((first, second), captured_pair((first, second), marked_i, marked_q)))
+    return rows
+
+
+def marked_code_faults(marked_i=MARKED_I, marked_q=MARKED_Q):
+    """Properties of the specification that a pair of marked codes breaks; empty when it meets all."""
+    broken = []
+    codes = {"I_m": marked_i, "Q_m": marked_q}
+    if marked_i == marked_q:
+        broken.append("I_m equals Q_m")
+    if marked_i == marked_q ^ DAC_MASK:
+        broken.append("I_m equals the complement of Q_m")
+    for name, code in codes.items():
+        if code in (PATTERN_EVEN, PATTERN_ODD):
+            broken.append(f"{name} is an unmarked word")
+        if code == reverse_bits(code):
+            broken.append(f"{name} equals its own bit reversal")
+    if marked_i == reverse_bits(marked_q):
+        broken.append("I_m equals the bit reversal of Q_m")
+    if marked_q == reverse_bits(marked_i):
+        broken.append("Q_m equals the bit reversal of I_m")
+    rows = fault_table(marked_i, marked_q)
+    seen = {}
+    for faults, pair in rows:
+        name = " + ".join(faults) or "right"
+        if pair in seen:
+            broken.append(f"{name} captures the pair of {seen[pair]}")
+        else:
+            seen[pair] = name
+    return broken
 
 
 # output function
