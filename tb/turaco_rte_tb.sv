@@ -27,11 +27,15 @@ module turaco_rte_tb;
   localparam logic [15:0] ADDR_OSCILLATOR = 16'h1800;
   localparam logic [15:0] ADDR_TABLE = 16'h1C00;
   localparam logic [15:0] ADDR_CAPTURE = 16'h2000;
-  localparam logic [31:0] ID_VALUE = 32'h5254_4502;
+  localparam logic [31:0] ID_VALUE = 32'h5254_4503;
 
   // lane test pattern: words of even and odd cycles, cycles from a write to its earliest boundary
   localparam logic [9:0] PATTERN_EVEN = 10'h333;
   localparam logic [9:0] PATTERN_ODD = 10'h0CC;
+  // marked codes of even cycles (release 1.2); odd cycles carry their complements
+  localparam logic [9:0] MARKED_I = 10'h332;
+  localparam logic [9:0] MARKED_Q = 10'h331;
+  localparam int MARK_BIT = 3;
   localparam int LANE_TEST_DELAY = 2;
   localparam int LANE_TEST_WRITES = 64;
 
@@ -217,7 +221,7 @@ module turaco_rte_tb;
 
   // lane test writes since the core reset, by the cycle in which each is performed
   longint lane_write_cycle [LANE_TEST_WRITES];
-  logic [2:0] lane_write_value [LANE_TEST_WRITES];
+  logic [3:0] lane_write_value [LANE_TEST_WRITES];
   int lane_writes = 0;
 
   always @(negedge rst_n) begin
@@ -377,16 +381,24 @@ module turaco_rte_tb;
     $display("reset: %0.3f ns low, core cycle 0 at %0.3f ns", $realtime - fall_time, e0_time);
   endtask
 
-  // lanes in test pattern in cycle k: the value in effect at the odd cycle before k's even cycle decides
-  function automatic logic [2:0] lane_test_expected(input longint k);
+  // lanes in test pattern (bits 2:0) and mark state (bit 3) in cycle k: the value in effect at the odd
+  // cycle before k's even cycle decides
+  function automatic logic [3:0] lane_test_expected(input longint k);
     longint decide;
-    logic [2:0] value;
+    logic [3:0] value;
     decide = (k % 2 == 0) ? k - 1 : k - 2;
-    value = 3'b000;
+    value = 4'b0000;
     for (int i = 0; i < lane_writes; i++) begin
       if (lane_write_cycle[i] + 1 <= decide) value = lane_write_value[i];
     end
     return value;
+  endfunction
+
+  // lanes in test pattern in cycle k
+  function automatic logic [2:0] lanes_expected(input longint k);
+    logic [3:0] state;
+    state = lane_test_expected(k);
+    return state[2:0];
   endfunction
 
   // first even cycle at or after c + N
@@ -401,7 +413,10 @@ module turaco_rte_tb;
   logic [19:0] edge_word [3];
   longint edge_cycle [3] = '{-1, -1, -1};
   logic [2:0] edge_mask_last = 3'b000;
+  logic [2:0] edge_mark_last = 3'b000;
   longint pattern_edges [3] = '{0, 0, 0};
+  longint marked_edges [3] = '{0, 0, 0};
+  int mark_boundaries [3] = '{0, 0, 0};
   longint echo_edges [3] = '{0, 0, 0};
   int lane_entries = 0;
   int lane_exits = 0;
@@ -417,8 +432,10 @@ module turaco_rte_tb;
   // check one lane at one forwarded clock edge
   task automatic lane_edge(input int a, input logic level);
     logic [19:0] word;
-    logic [2:0] mask;
-    logic [9:0] want;
+    logic [3:0] mask;
+    logic [9:0] want_i;
+    logic [9:0] want_q;
+    logic marked;
     string change;
     string edge_kind;
     if (!core_running) return;
@@ -431,12 +448,32 @@ module turaco_rte_tb;
     end
     mask = lane_test_expected(cycle);
     if (mask[a]) begin
-      want = cycle[0] ? PATTERN_ODD : PATTERN_EVEN;
-      pattern_edges[a]++;
-      if (word !== {want, want}) begin
-        fail_repeated(0, $sformatf("lane %0d, cycle %0d, %s dac_fclk edge: expected test word 0x%03h on I and Q, seen I 0x%03h Q 0x%03h",
-                                   a, cycle, edge_kind, want, word[19:10], word[9:0]));
+      marked = mask[MARK_BIT];
+      want_i = marked ? MARKED_I : PATTERN_EVEN;
+      want_q = marked ? MARKED_Q : PATTERN_EVEN;
+      // odd cycles carry the complements
+      if (cycle[0]) begin
+        want_i = ~want_i;
+        want_q = ~want_q;
       end
+      pattern_edges[a]++;
+      if (marked) marked_edges[a]++;
+      if (word !== {want_i, want_q}) begin
+        if (marked) begin
+          fail_repeated(0, $sformatf("lane %0d, cycle %0d, %s dac_fclk edge: expected marked word I 0x%03h Q 0x%03h, seen I 0x%03h Q 0x%03h",
+                                     a, cycle, edge_kind, want_i, want_q, word[19:10], word[9:0]));
+        end else begin
+          fail_repeated(0, $sformatf("lane %0d, cycle %0d, %s dac_fclk edge: expected test word 0x%03h on I and Q, seen I 0x%03h Q 0x%03h",
+                                     a, cycle, edge_kind, want_i, word[19:10], word[9:0]));
+        end
+      end
+      // mark boundary of a lane that stays in the pattern
+      if (edge_mask_last[a] && marked != edge_mark_last[a]) begin
+        mark_boundaries[a]++;
+        change = marked ? "set" : "cleared";
+        $display("lane %0d: mark %s in cycle %0d (%s dac_fclk edge)", a, change, cycle, edge_kind);
+      end
+      edge_mark_last[a] = marked;
     end else begin
       echo_edges[a]++;
     end
@@ -453,7 +490,10 @@ module turaco_rte_tb;
   always @(dac_fclk[1]) lane_edge(1, dac_fclk[1]);
   always @(dac_fclk[2]) lane_edge(2, dac_fclk[2]);
 
-  always @(posedge rst_n) edge_mask_last = 3'b000;
+  always @(posedge rst_n) begin
+    edge_mask_last = 3'b000;
+    edge_mark_last = 3'b000;
+  end
 
   // saturated words seen at each lane's pins
   bit saturation_counting = 1'b0;
@@ -505,7 +545,7 @@ module turaco_rte_tb;
       if (saturation_counting) begin
         for (int a = 0; a < 3; a++) if (saturated_word(edges[20 * a +: 20])) pin_saturations[a]++;
       end
-      if (echo_enabled) echo_step(cycle, edges, lane_test_expected(cycle));
+      if (echo_enabled) echo_step(cycle, edges, lanes_expected(cycle));
     end else if (reset_edges >= 3) begin
       if (lanes !== 60'd0 || dac_fclk !== 3'b000) begin
         fail_repeated(2, $sformatf("in reset the DAC lanes carry %h, dac_fclk %b", lanes, dac_fclk));
@@ -599,6 +639,8 @@ module turaco_rte_tb;
   longint last_lane_write_cycle = -1;
   longint lane_write_spacing = -1;
   int lane_parities [2][2] = '{'{0, 0}, '{0, 0}};
+  // mark changes while a lane stays in the pattern, by parity of c and new mark
+  int mark_parities [2][2] = '{'{0, 0}, '{0, 0}};
 
   // core cycle at a time after cycle 0
   function automatic longint cycle_at(input real t);
@@ -627,6 +669,7 @@ module turaco_rte_tb;
   // record a LANE_TEST write at its launch, before its entry can show
   task automatic record_lane_write(input longint launch, input logic [31:0] data);
     longint c;
+    logic [3:0] previous;
     string parity;
     if (access_offset < 0) begin
       fail("LANE_TEST written before the bench has measured the access offset");
@@ -641,10 +684,14 @@ module turaco_rte_tb;
       lane_write_spacing = c - last_lane_write_cycle;
     end
     last_lane_write_cycle = c;
+    previous = (lane_writes > 0) ? lane_write_value[lane_writes - 1] : 4'b0000;
     lane_write_cycle[lane_writes] = c;
-    lane_write_value[lane_writes] = data[2:0];
+    lane_write_value[lane_writes] = data[3:0];
     lane_writes++;
     lane_parities[c % 2][data[2:0] != 3'b000]++;
+    if ((previous[2:0] & data[2:0]) != 3'b000 && previous[MARK_BIT] != data[MARK_BIT]) begin
+      mark_parities[c % 2][data[MARK_BIT]]++;
+    end
     parity = (c % 2 == 0) ? "even" : "odd";
     $display("LANE_TEST 0x%08h performed in cycle %0d (%s): lanes change from cycle %0d", data, c, parity,
              lane_test_boundary(c));
@@ -1579,9 +1626,9 @@ module turaco_rte_tb;
       enable_echo();
       // fill the capture buffer, so that stale samples lie under the delay after the reset
       wait_echo(earlier, 1100, 14 * FRAME_CYCLES, $sformatf("before reset %0d", k));
-      // lanes in test pattern when the reset comes
+      // lanes in test pattern when the reset comes: lanes 0 and 2 unmarked, then all three marked
       if (k == 2 || k == 5) begin
-        lane_test_write((k == 2) ? 32'h5 : 32'h7, k % 2);
+        lane_test_write((k == 2) ? 32'h5 : 32'hF, k % 2);
         wait_cycles(40);
       end
       check_before_reset($sformatf("before reset %0d", k));
@@ -1609,6 +1656,13 @@ module turaco_rte_tb;
       reg_expect(ADDR_ID, ID_VALUE, $sformatf("ID right after reset %0d", k));
       reg_expect(ADDR_SCAT_EN, 32'h0, $sformatf("SCAT_EN after reset %0d", k));
       reg_expect(ADDR_LANE_TEST, 32'h0, $sformatf("LANE_TEST after reset %0d", k));
+      // mark 0 after the reset: lanes entered without it carry the unmarked words
+      if (k == 5) begin
+        lane_test_write(32'h7, 0);
+        wait_cycles(30);
+        lane_test_write(32'h0, 1);
+        wait_cycles(10);
+      end
     end
 
     // second review case 1: reg_req held high across the reset
@@ -1671,6 +1725,8 @@ module turaco_rte_tb;
     earlier = echo_segments;
     enable_echo();
     wait_echo(earlier, 2 * FRAME_CYCLES, 14 * FRAME_CYCLES, "after the last reset");
+    $display("reset: pattern words checked at %0d %0d %0d dac_fclk edges, %0d %0d %0d of them marked", pattern_edges[0],
+             pattern_edges[1], pattern_edges[2], marked_edges[0], marked_edges[1], marked_edges[2]);
   endtask
 
   // reset of the minimum length with its fall at the given time
@@ -2031,7 +2087,7 @@ module turaco_rte_tb;
     int earlier;
     pulse_reset(RESET_REG_CYCLES + 1);
     dac_unknown_allowed = 1'b0;
-    reg_expect(ADDR_ID, ID_VALUE, "ID of release 1.1");
+    reg_expect(ADDR_ID, ID_VALUE, "ID of release 1.2");
     reg_expect(ADDR_LANE_TEST, 32'h0, "LANE_TEST after reset");
     setup_echo(20);
     adc_source = 2;
@@ -2041,10 +2097,14 @@ module turaco_rte_tb;
     enable_echo();
     wait_echo(earlier, FRAME_CYCLES, 6 * FRAME_CYCLES, "lane test");
 
-    // register: bits 31:3 read 0, no unmapped flag on a write or a read of 0x0006
+    // register: bits 31:4 read 0, bit 3 reads back, no unmapped flag on a write or a read of 0x0006
     clear_status();
+    lane_test_write(32'hFFFF_FFF0, 0);
+    reg_expect(ADDR_LANE_TEST, 32'h0, "LANE_TEST after writing bits 31:4");
+    // mark written with no lane in the pattern: every lane keeps its echo
     lane_test_write(32'hFFFF_FFF8, 0);
-    reg_expect(ADDR_LANE_TEST, 32'h0, "LANE_TEST after writing bits 31:3");
+    reg_expect(ADDR_LANE_TEST, 32'h8, "LANE_TEST read-back of bit 3 after writing bits 31:3");
+    wait_cycles(30);
     lane_test_write(32'h0000_0005, 1);
     reg_expect(ADDR_LANE_TEST, 32'h5, "LANE_TEST read-back of 5");
     wait_cycles(40);
@@ -2088,6 +2148,69 @@ module turaco_rte_tb;
     end
     $display("lane test: writes in even cycles %0d on, %0d off; in odd cycles %0d on, %0d off; closest two %0d cycles apart",
              lane_parities[0][1], lane_parities[0][0], lane_parities[1][1], lane_parities[1][0], lane_write_spacing);
+
+    // marked codes: mark before entry and in the entry write, set and cleared in the pattern in both parities
+    lane_test_write(32'h8, 0);
+    reg_expect(ADDR_LANE_TEST, 32'h8, "LANE_TEST with the mark alone");
+    wait_cycles(30);
+    lane_test_write(32'h9, 1);
+    reg_expect(ADDR_LANE_TEST, 32'h9, "LANE_TEST with lane 0 marked");
+    wait_cycles(40);
+    lane_test_write(32'h1, 0);
+    wait_cycles(30);
+    lane_test_write(32'h9, 1);
+    wait_cycles(30);
+    lane_test_write(32'h1, 1);
+    wait_cycles(30);
+    lane_test_write(32'h9, 0);
+    wait_cycles(30);
+    // lane 0 hands over to lane 1, marked; lane 1 alone
+    lane_test_write(32'hA, 1);
+    wait_cycles(40);
+    lane_test_write(32'h2, 0);
+    wait_cycles(30);
+    lane_test_write(32'hA, 0);
+    wait_cycles(30);
+    // exit and mark set at one boundary, then the mark cleared with no lane in the pattern
+    lane_test_write(32'h8, 1);
+    wait_cycles(30);
+    lane_test_write(32'h0, 0);
+    wait_cycles(30);
+    // lane 2 enters marked in one write
+    lane_test_write(32'hC, 0);
+    reg_expect(ADDR_LANE_TEST, 32'hC, "LANE_TEST with lane 2 marked");
+    wait_cycles(40);
+    lane_test_write(32'h4, 1);
+    wait_cycles(30);
+    lane_test_write(32'hC, 1);
+    wait_cycles(30);
+    lane_test_write(32'h0, 0);
+    wait_cycles(30);
+    // all three enter marked in one write; exit and mark cleared at one boundary
+    lane_test_write(32'hF, 1);
+    reg_expect(ADDR_LANE_TEST, 32'hF, "LANE_TEST with every lane marked");
+    wait_cycles(40);
+    lane_test_write(32'h7, 0);
+    wait_cycles(30);
+    lane_test_write(32'hF, 0);
+    wait_cycles(30);
+    lane_test_write(32'h0, 1);
+    wait_cycles(40);
+    if (!echo_active) fail("lane test: echo not running after the mark writes");
+    foreach (mark_parities[p, q]) begin
+      if (mark_parities[p][q] == 0) begin
+        fail($sformatf("lane test: no mark %s in the pattern by a write performed in an %s cycle", q ? "set" : "cleared",
+                       p ? "odd" : "even"));
+      end
+    end
+    for (int a = 0; a < 3; a++) begin
+      if (marked_edges[a] == 0 || mark_boundaries[a] == 0) begin
+        fail($sformatf("lane test: lane %0d showed %0d marked words and %0d mark boundaries", a, marked_edges[a],
+                       mark_boundaries[a]));
+      end
+    end
+    $display("lane test: mark set in the pattern by writes in even cycles %0d, odd %0d; cleared in even %0d, odd %0d",
+             mark_parities[0][1], mark_parities[1][1], mark_parities[0][0], mark_parities[1][0]);
 
     // SAT_COUNT under the pattern: gain 6 saturates at shift 0 and not at shift 4
     echo_enabled = 1'b0;
@@ -2139,6 +2262,8 @@ module turaco_rte_tb;
     $display("lane test: %0d entries, %0d exits; pattern words checked at %0d %0d %0d dac_fclk edges, echo at %0d %0d %0d",
              lane_entries, lane_exits, pattern_edges[0], pattern_edges[1], pattern_edges[2], echo_edges[0],
              echo_edges[1], echo_edges[2]);
+    $display("lane test: marked words at %0d %0d %0d edges, mark boundaries %0d %0d %0d", marked_edges[0],
+             marked_edges[1], marked_edges[2], mark_boundaries[0], mark_boundaries[1], mark_boundaries[2]);
   endtask
 
   // test selection
