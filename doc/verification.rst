@@ -81,7 +81,9 @@ Reference model
 the frame sequencer, the trajectory step (restart, dwell, phase, clamp), the
 bank swap, the oscillator sweep with host accesses riding it, the antenna
 tables and the phasor unit, the register map with ``STAGE``, and the output
-function (rounding, saturation and the saturation counts). It imports
+function (rounding, saturation and the saturation counts). It gives the
+DAC lanes' test pattern cycle by cycle, unmarked and marked, and computes
+the fault table of the marked codes. It imports
 ``sin10`` and ``cos10`` from ``model/sine_table.py``, which also writes the
 RTL's sine ROM, and otherwise uses the Python standard library only.
 
@@ -277,11 +279,13 @@ frame, and both runs fail as they must.
    * - ``test=reset``
      - first reset of 30 ns from a random power-up state; resets in each
        reg_clk cycle of a read with the echo running over stale capture
-       words, two of them with lanes in test pattern; ``LANE_TEST`` 0 after
-       each; ``reg_req`` held across the reset; a write in each of the
-       first four reg_clk cycles after the reset
+       words, two of them with lanes in test pattern (lanes 0 and 2
+       unmarked, then all three marked); ``LANE_TEST`` 0 after each; all
+       three lanes unmarked after the marked reset; ``reg_req`` held across
+       the reset; a write in each of the first four reg_clk cycles after
+       the reset
      - 25 us
-     - 0.39 s
+     - 0.42 s
    * - ``test=reset_sweep``
      - resets of 30 ns swept over every core_clk cycle of a register write,
        after an even count with the request dropped, and with it held;
@@ -298,16 +302,19 @@ frame, and both runs fail as they must.
    * - ``test=regport``
      - register map, ``STAGE`` words, refused and unmapped accesses,
        ``reg_req`` held through the acknowledge, the swap flags; then the
-       lane test pattern during echoes and ``SAT_COUNT`` under it (section
-       Lane test pattern)
-     - 22 us
-     - 0.54 s
+       lane test pattern during echoes, unmarked and marked, and
+       ``SAT_COUNT`` under it (section Lane test pattern)
+     - 24 us
+     - 0.40 s
 
-The simulated and wall times of ``reset`` and ``regport`` are those of a
-sign-off bench check (``--only bench``) on the release 1.1 RTL of commit
-62bfe21 with this bench, run bench11, in which the twelve runs took 9.93 s
-together on a loaded machine. In the whole sign-off run lane2 (commit
-59f4a52) they took 8.9 s (``rtl_simulation_s``), each within its 12 s. The
+The simulated and wall times of ``reset`` and ``regport`` are those of run
+bench12, a sign-off bench check (``--only lock,design,bench``, 4 cores) on
+the release 1.2 RTL of commit 5c2657d with this bench, in which the twelve
+runs took 14.8 s together (``rtl_simulation_s``). Run bench11, on
+the release 1.1 RTL of commit 62bfe21, gave 22 us and 0.54 s for
+``regport`` and 25 us and 0.39 s for ``reset``, 9.93 s for the twelve runs
+on a loaded machine. In the whole sign-off run lane2 (commit 59f4a52) they
+took 8.9 s (``rtl_simulation_s``), each within its 12 s. The
 other times are those of the sign-off's bench check in a
 whole run on commit 2310259, with the ``tap_miss`` reads below. Before those
 reads the sign-off's bench check measured 7.6 s for the twelve runs together
@@ -353,12 +360,20 @@ Lane test pattern
 -----------------
 
 Release 1.1 adds ``LANE_TEST`` (Ports and registers, sections Register map
-and DAC lanes). Runs ``regport`` and ``reset`` check it at the DAC pins.
+and DAC lanes). Release 1.2 adds its bit 3 ``mark`` and the marked codes
+(Turaco-RTE specification, section Lane test pattern). Runs ``regport`` and
+``reset`` check both at the DAC pins.
 
 The bench checks every lane at every edge of its ``dac_fclk``. At each rising
 and falling edge it takes the lane's 20 data bits. A lane that its own model
 of ``LANE_TEST`` puts in the pattern must carry 0x333 on I and Q at a rising
-edge and 0x0CC at a falling edge. Every other lane must carry the identity
+edge and 0x0CC at a falling edge. With the mark state set in that model it
+must carry 0x332 on I and 0x331 on Q at a rising edge, and 0x0CD and 0x0CE
+at a falling edge. The model takes bits 3:0 of the value in effect at the
+odd cycle before each even cycle, so lanes and mark change at the same
+boundary. Every word is checked exactly, so the two bits that keep their
+level at a mark boundary (I bit 0, Q bit 1) are checked too. Every other
+lane must carry the identity
 echo, the same sample on each lane not in the pattern, with the ADC edges
 consecutive from one cycle to the next across any time in which every lane
 is in the pattern. The edge words must equal the words sampled at mid-cycle.
@@ -379,14 +394,16 @@ after ``c + 2``.
    * - Case
      - Run
      - Checks
-   * - ID of release 1.1
+   * - ID of release 1.2
      - every run
-     - ``ID`` reads 0x52544502 wherever the bench or a host list reads it
+     - ``ID`` reads 0x52544503 wherever the bench or a host list reads it
    * - register
      - ``regport``
-     - ``LANE_TEST`` reads 0 after the reset; 0xFFFFFFF8 written reads 0;
-       5 reads back 5, 0 reads 0; no ``unmapped`` after writes and reads of
-       0x0006; 0x0007 still sets ``unmapped``
+     - ``LANE_TEST`` reads 0 after the reset; 0xFFFFFFF0 written reads 0
+       and 0xFFFFFFF8 reads 8 (bits 31:4 read 0, bit 3 reads back); 5
+       reads back 5, 0 reads 0, 8, 9, 0xC and 0xF read back; no
+       ``unmapped`` after writes and reads of 0x0006; 0x0007 still sets
+       ``unmapped``
    * - each lane alone
      - ``regport``
      - lane 0 enters on an even ``c`` and leaves on an odd one, lane 1 the
@@ -415,15 +432,68 @@ after ``c + 2``.
      - ``regport``
      - the run fails unless writes that enter and writes that exit are each
        performed in an even and an odd cycle
+   * - mark alone
+     - ``regport``
+     - 0xFFFFFFF8 and then 8 written with no lane in the pattern: every lane
+       keeps its echo
+   * - mark before entry
+     - ``regport``
+     - lane 0 enters (value 9) while the mark is already set, and starts
+       marked
+   * - mark in the entry write
+     - ``regport``
+     - lane 2 (0xC) and all three lanes (0xF) enter marked from 0 in one
+       write, at one boundary
+   * - mark set and cleared in the pattern
+     - ``regport``
+     - lane 0 cleared in an even ``c``, set in an odd one, cleared in an
+       odd one, set in an even one; lane 1 cleared and set in even cycles,
+       lane 2 in odd ones, all three in even ones. The run fails unless a
+       set and a clear are each performed in an even and an odd cycle
+   * - mark at a handover and at exit
+     - ``regport``
+     - lane 0 marked hands over to lane 1 marked in one write (0xA); lane 1
+       leaves while the mark is set at the same boundary (8); all three
+       leave while the mark is cleared at the same boundary (0)
+   * - mark at the pins
+     - ``regport``
+     - the run fails unless each lane shows marked words and at least one
+       mark boundary while it stays in the pattern
+   * - mark across a core reset
+     - ``reset``
+     - all three lanes marked (0xF) when the reset in mid-access comes; the
+       data are 0 in the reset; ``LANE_TEST`` reads 0, bit 3 included;
+       then all three lanes enter without the mark (7) and carry 0x333 and
+       0x0CC
 
-In run bench11 the regport run made 18 ``LANE_TEST`` writes (9 in even
-cycles, 9 in odd), 13 entries and 13 exits, and checked the pattern word at
-1,884, 848 and 934 edges of lanes 0, 1 and 2.
+In run bench12 the regport run made 38 ``LANE_TEST`` writes (20 in even
+cycles, 18 in odd), 19 entries and 19 exits, and checked the pattern word at
+3,072, 1,660 and 1,860 edges of lanes 0, 1 and 2, of them 824, 600 and 700
+marked. It set the mark in the pattern by 3 writes in even cycles and 2 in
+odd ones, and cleared it by 3 and 2; lanes 0, 1 and 2 showed 6, 4 and 4
+mark boundaries. The reset run checked 595, 374 and 595 pattern words, 260
+on each lane marked. Run bench11, on release 1.1, made 18 writes and checked
+1,884, 848 and 934 edges.
 
 Two outcomes cannot be reached from the pins. The closest two writes the
 port performed were 112 cycles apart, so two writes never meet at one
 boundary, and no read is performed in the cycle of an entry. The reference
 model's tests state both outcomes.
+
+The reset of each lane's mark state cannot be seen at the pins. The core
+reset also clears the pattern state and ``LANE_TEST``, so no lane is in the
+pattern in cycle 0, and in cycle 1, the first odd cycle, the parity select
+replaces the mark state by ``mark``, which the reset has cleared. An altered
+copy without that reset passes every run (below). The read-back of
+``LANE_TEST`` after each reset checks the reset of bit 3 itself.
+
+The reference model computes the fault table of the specification from
+I_m and Q_m, and a test fails on codes that break a property. Two copies of
+the model, kept outside the repository, show it. With Q_m = 0x0CD, the
+complement of I_m, ``test_marked_codes_meet_properties`` fails with ``I_m
+equals the complement of Q_m`` first, and wrong edge and I/Q swap capture
+one pair. With I_m = 0x333 it fails with ``I_m is an unmarked word`` first,
+and a reversed I bus captures the right pair.
 
 Resets
 ------
@@ -595,10 +665,10 @@ passing.
      - Result
      - Bar
    * - lines
-     - 100% (1,288 of 1,288)
+     - 100% (1,293 of 1,293)
      - 90%
    * - branches
-     - 99.8% (658 of 659)
+     - 99.9% (670 of 671)
      - 90%
    * - mutants over all modules
      - 26 of 30
@@ -607,19 +677,29 @@ passing.
      - 19 of 20
      - 14
 
-These are the figures of the whole sign-off run lane2 (commit 59f4a52),
-equal in release2. Release 1.0 gave 1,271 of 1,271 lines and 646 of 647
-branches, with the same mutant figures and the same survivors. The lane test
-logic's lines and branches are all covered. The arms of the read data's
+These are the figures of run function12, the sign-off's coverage and
+mutants checks (``--only coverage,mutants``, 4 cores) on the release 1.2
+RTL of commit 5c2657d with this bench. Coverage took 32 s and mutants
+357 s. Release 1.1 gave 1,288 of 1,288 lines and 658 of 659 branches in the
+whole sign-off run lane2 (commit 59f4a52), equal in release2, and release
+1.0 gave 1,271 of 1,271 lines and 646 of 647 branches, each with the same
+mutant figures and the same survivors. The lane test and mark logic's lines
+and branches are all covered, and the branch left is the one of release
+1.0 (below). The arms of the read data's
 index guards that return 0 (``csr.sv``, ``TARGET_SAT_COUNT`` and
 ``TARGET_START``) are reached by no address, because ``SAT_COUNT0`` to
 ``SAT_COUNT2`` decode only 0x0008 to 0x000A and ``START_s`` only 0x0010 to
 0x0013 at ``N_SCAT`` = 4. The sign-off configuration excludes their 4
 points with that reason. Run bench11, before the exclusion, gave 1,292 of
-1,292 lines and 660 of 663 branches. The draw puts two mutants on the new logic, the read
-data's select and a DAC data flop bit, both caught by ``buffer``. Five
-altered copies of the new logic, made from the RTL before the read data fix
-and kept outside the repository, each fail a run.
+1,292 lines and 660 of 663 branches. In release 1.1 the draw put two
+mutants on the new logic, the read data's select and a DAC data flop bit,
+both caught by ``buffer``. In release 1.2 (run function12) it puts one on
+the DAC lanes, a DAC data flop bit (``dac_i[5]`` of lane 0), caught by
+``buffer``, and none on the mark logic. The altered copies below stand in
+for it. Five altered copies of the release 1.1 logic, made from the RTL
+before the read data fix, and eight of the release 1.2 mark logic, made
+from commit 5c2657d, are kept outside the repository. Each but one fails a
+run.
 
 .. list-table::
    :header-rows: 1
@@ -647,6 +727,43 @@ and kept outside the repository, each fail a run.
      - ``reset``
      - ``cycle 11577: antennas differ under equal phasors: (204,204) (0,0)
        (0,0)``
+   * - the lane takes ``mark`` in every cycle, without the parity select
+     - ``regport``
+     - ``lane 0, cycle 15977, falling dac_fclk edge: expected test word
+       0x0cc on I and Q, seen I 0x0cd Q 0x0ce``
+   * - the parity select inverted for the mark
+     - ``regport``
+     - ``lane 0, cycle 15840, rising dac_fclk edge: expected test word
+       0x333 on I and Q, seen I 0x332 Q 0x331``
+   * - Q_m 0x313 in place of 0x331
+     - ``regport``, ``reset``
+     - ``lane 0, cycle 15616, rising dac_fclk edge: expected marked word I
+       0x332 Q 0x331, seen I 0x332 Q 0x313``
+   * - marked codes swapped between I and Q
+     - ``regport``, ``reset``
+     - ``lane 0, cycle 15616, rising dac_fclk edge: expected marked word I
+       0x332 Q 0x331, seen I 0x331 Q 0x332``
+   * - odd cycles carry the marked codes, not their complements
+     - ``regport``, ``reset``
+     - ``lane 0, cycle 15617, falling dac_fclk edge: expected marked word I
+       0x0cd Q 0x0ce, seen I 0x332 Q 0x331``
+   * - ``LANE_TEST`` bit 3 not stored
+     - ``regport``, ``reset``
+     - ``LANE_TEST read-back of bit 3 after writing bits 31:3: read 0x0006
+       gave 0x00000000, expected 0x00000008``
+   * - ``LANE_TEST`` bit 3 not cleared by the core reset
+     - ``reset``
+     - ``LANE_TEST after reset 5: read 0x0006 gave 0x00000008, expected
+       0x00000000``
+   * - each lane's mark state not cleared by the core reset
+     - none
+     - every run passes. The state cannot be seen at the pins (section Lane
+       test pattern)
+
+The copy without the parity select fails only where a write performed in
+an odd cycle changes the mark while a lane stays in the pattern. ``reset``
+passes it and the copy with the select inverted, because there the mark
+enters with the lanes.
 
 Two of the lines covered, the motion engine's read data for an address
 outside its windows (``motion_engine.sv``, the last arm after
@@ -709,7 +826,8 @@ no ``tap_miss`` in these frames.
 These survivors remain (26 of 30 caught over all modules, 19 of 20 in
 control logic). The sign-off's coverage and mutants checks gave the same
 figures and the same survivors after the ``tap_miss`` reads of section
-Testbench runs were added. Each row names the state or input that the
+Testbench runs were added, and again on release 1.2 in run function12.
+Each row names the state or input that the
 mutant needs to change an output, and why legal stimulus never gives it.
 
 .. list-table::
@@ -826,6 +944,14 @@ layout, all twelve runs passed on both netlists from all four starts (96
 runs, 707 s). The whole runs lane2 and release2 passed the same 24 items. The lane test cases of ``regport`` and ``reset`` gave the
 same figures as on the RTL, 256 saturations in each ``SAT_COUNT`` among
 them.
+
+In run gatesim12, the sign-off's gatesim check (``--only gatesim``, 4
+cores) on the release 1.2 synthesis (from commit 5c2657d) and on the final
+netlist of the release 1.2 metal-only ECO layout of commit 126577c, all
+twelve runs with this bench passed on both netlists from all four starts
+(96 runs, 757 s). The mark cases of ``regport`` and ``reset`` gave the same
+figures as on the RTL in every run: 824, 600 and 700 marked words with 6, 4
+and 4 mark boundaries, and 260 marked words on each lane across the reset.
 
 Open items
 ----------
