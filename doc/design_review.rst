@@ -230,6 +230,89 @@ requirement, and each was checked against the budgets that the plan derived.
      - placement picture by unit and spans on closure1 (Specification,
        section Floorplan); sign-off slack on closure1
 
+Release 1.2: the marked lane test pattern
+-----------------------------------------
+
+The plan of release 1.2 (a marked code on the DAC lanes' test pattern,
+``LANE_TEST`` bit 3, and a new ``ID``, made in metal only from the release
+1.1 spare cells) was reviewed against the requirements, the 1.1
+specification and netlist patch, and the sign-off rules for a frozen layout.
+Each serious finding below has its test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 12 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - H1. ``mark`` without the parity select splits a ``dac_fclk`` period
+     - Lane 0 in pattern, ``mark`` written 1 in odd cycle 101. A lane that
+       reads the csr's ``mark`` directly launches 0x333 at 102 and the
+       complement of ``I_m`` at 103, a period that carries neither code.
+     - serious
+     - Each lane takes ``mark`` into its own mark register through the
+       parity select of its pattern state (``mark_select = phase ? mark :
+       mark_on``), cleared by the core reset, built from a spare flop and
+       spare gates of that lane's groups.
+     - bench ``regport`` and ``reset``: ``mark`` set and cleared in both
+       parities and in the entry write, words at every ``dac_fclk`` edge
+     - closed
+   * - H2. A second select on a lane flop puts a spare gate on the echo path
+     - The 1.1 method keeps the old next state behind a new select. On a
+       changed bit the echo path would run through the 1.1 AO21 and a
+       spare AO22, with no resizing or repair allowed.
+     - serious
+     - The AO21s' echo inputs stay. Per lane one spare AO22 builds the
+       marked ``ones`` net from the 1.1 ``ones_even`` and ``ones_odd``
+       nets; only the B pins of the two changed bits' AO21s move.
+     - SS setup on the six changed lane flops before and after the ECO
+       (Release 1.2 ECO record, section Timing before and after)
+     - closed
+   * - H3. The 1.1 exceptions would blind ``frozen`` to the spares
+     - Carried over, ``except`` on ``spare_*``, the lanes' registers and
+       ``u_csr.lane_test*`` lets a spare resized or moved by a reused step
+       pass ``base_layers``, ``placement`` and ``clock_tree``.
+     - serious
+     - ``[frozen]`` has no ``except``. Cells added, removed, resized and
+       moved read 0.
+     - ``frozen`` figures of the release run
+     - closed
+   * - H4. The start is not pinned to the signed-off 1.1 layout
+     - A 1.2 commit that rebuilds 1.1 with its own copies of the ECO steps
+       reruns the 1.1 ECO differently after an edit to a shared step, and
+       ``frozen`` compares 1.2 with a drifted start.
+     - serious
+     - ``make start`` builds 1.1 from a snapshot of commit 2a9d8fe with
+       that snapshot's own scripts (which build 1.0 from c4e256f). The
+       1.1 final DEF's SHA-256 is committed; ``make start-check`` fails the
+       build when the start differs. The 1.1 ECO steps are no longer in
+       the tree.
+     - ``make start-check``: OK on the rebuilt start, FAILED on a copy
+       with one spare flop moved by 0.054 um
+     - closed
+   * - G1. ``make signoff`` needs a clone with history
+     - The start comes from ``git archive`` of two older commits. A
+       shallow clone or an exported tree cannot build it, and the README
+       did not say so.
+     - lesser
+     - The README says that ``make signoff`` builds 1.0, then 1.1, then
+       1.2, and needs a clone with history.
+     - README, section Sign-off
+     - closed
+
+Lesser findings, fixed in the plan: at a ``mark`` boundary the bits where
+the marked codes differ from 0x333 and 0x0CC keep their level for one
+change, and the specification says so. The code properties also exclude
+``Q_m`` equal to the complement of ``I_m``, since a wrong edge with an I/Q
+swap would then capture the right pair; the model's table test checks that
+no fault and no pair of faults gives the right pair. A spare-pin
+reconnection redraws V1 and M2, so the change keeps to M2 to M6 and V1 to
+V5, and ``[frozen]`` keeps M1, V6 and M7 upward.
+
 Release 1.1: the DAC lane test pattern
 --------------------------------------
 
