@@ -28,7 +28,8 @@ Running the checks
      - the placed database against the RTL
      - CI, after ``make place``
    * - ``make clock-check-cts``
-     - the clock-tree database of release 1.0, with placement parasitics
+     - the clock-tree database of release 1.0 (rebuilt inside the release
+       1.1 snapshot), with placement parasitics
      - ``make signoff``
    * - ``make clock-check-final``
      - the final database of the ECO result and its SPEF
@@ -50,15 +51,23 @@ Running the checks
      - the layout check on the ECO result's final DEF, with the release 1.0
        floorplan DEF and the M7 bands of the release 1.0 placed DEF
      - ``make signoff``
+   * - ``make m1-mask-check``
+     - the release 1.1 final DEF, the ECO result's final DEF and the kit's
+       LEFs
+     - ``make signoff``
+   * - ``make start-check``
+     - the rebuilt release 1.1 final DEF and ``eco/release_1_1.sha256``
+     - ``make mark-eco``, before the ECO
    * - ``make eco-picture``
-     - the release 1.0 final DEF and the ECO result's final DEF
-     - by hand; writes the picture of the ECO's new cells
+     - the release 1.1 final DEF and the ECO result's final DEF
+     - by hand; writes the picture of the spare cells used and nets changed
    * - ``make units``
      - the final database and its SPEF
      - by hand; writes the placement picture by unit
    * - ``make own-checks``
      - ``fourstate``, both clock checks, ``final-layout-check``,
-       ``scan-flush``, ``latency`` and ``eco-layout-check``
+       ``scan-flush``, ``latency``, ``eco-layout-check`` and
+       ``m1-mask-check``
      - ``make signoff``
    * - ``make handoff``
      - the hand-off views against the final layout's DEF, netlist, GDS,
@@ -78,20 +87,22 @@ scan outputs out of both designs, and takes an unknown value of the RTL as any
 value. Glitches on clocks and resets are not checked, since the block has
 several clocks. Layout-check takes under a second, equivalence about four
 minutes (most of it the synthesis), a clock check about 15 seconds, the
-latency sweep about 4 minutes and the other targets under 10 seconds each.
-In run lane2 the own checks took about 5 minutes after sign-off.
+latency sweep about 4 minutes, the M1 mask check about 15 seconds and the
+other targets under 10 seconds each. In run mark3 the own checks took about 5
+minutes after sign-off.
 
 Checks and results
 ------------------
 
-The figures come from run lane2, the whole sign-off of release 1.1. Its
-``make own-checks`` ran at 21:57 to 22:02 on 2026-12-25, after sign-off, on
-the ECO result written at 21:23. The layout-check rows give the figures of
+The figures come from run mark3, the whole sign-off of release 1.2. Its
+``make own-checks`` ran at 00:57 to 01:00 on 2026-12-26, after sign-off, on
+the ECO result written at 00:26. Every figure below is within 0.1 ps of run
+lane2's (release 1.1). The layout-check rows give the figures of
 ``make eco-layout-check`` on that result (section ECO result), and the
 clock-tree figures those of ``make clock-check-cts`` on the release 1.0
-clock-tree database, which the ECO starts from. The equivalence row is the
+clock-tree database, on which both ECOs build. The equivalence row is the
 last proof of release 1.0, at 15:55, on the placed database of its flow run,
-because the ECO has no placed database of its own. Times are at the SS corner,
+because neither ECO has a placed database of its own. Times are at the SS corner,
 with the FF figure in parentheses, and are the same in both modes. The bad
 inputs were copies of the databases of the release 1.0 flow runs between 14:05
 and 14:28, edited by hand in a scratch folder, but for the band input of the
@@ -184,8 +195,8 @@ layout check on the ECO result (section ECO result). None of them is kept.
        the three, late and early
      - 420 ps; 100 ps
      - Targets
-     - clock tree 387.2 and 11.2 ps (223.2, 6.7); final 376.7 and 15.9 ps
-       (213.8, 7.5)
+     - clock tree 387.2 and 11.2 ps (223.2, 6.7); final 376.7 and 15.8 ps
+       (213.8, 7.4)
      - output buffer of ``dac_fclk[2]`` made an HB1xp67: 571.4 and 195.2 ps
    * - ADC lane (``clock-check-*``)
      - for each bit and each capture flop, the pin-to-flop data delay minus
@@ -200,7 +211,7 @@ layout check on the ECO result (section ECO result). None of them is kept.
        clock edges; reported and not judged
      - ±150 ps
      - Targets
-     - final −86.0 to +71.4 ps (−43.7 to +30.2), 60 of 60 bits inside
+     - final −86.0 to +71.5 ps (−43.7 to +30.2), 60 of 60 bits inside
      - not judged: sign-off holds the port budgets
    * - clock-path slew (``clock-check-*``)
      - where the SDC sets ``set_max_transition -clock_path``, the slew at
@@ -244,15 +255,18 @@ layout check on the ECO result (section ECO result). None of them is kept.
 ECO result
 ----------
 
-Two checks read the ECO result of release 1.1 against the release 1.0 layout
-that it starts from. Sign-off judges the frozen layout itself (placement,
-pins, pin order, ports, outline and clock tree), so neither repeats that.
+Four checks read the ECO result of release 1.2 or its start, the release 1.1
+layout. Sign-off judges the frozen layout itself (base layers, placement,
+pins, pin order, ports, outline, clock tree and the kept layers), so none
+repeats that; the M1 mask check stands in for the one item that sign-off
+cannot judge for this change (subsection M1 mask of the metal-only change).
 
 The layout check on the ECO result
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco-layout-check`` runs the layout check of section Checks and results
-on the final DEF of the ECO result, with the release 1.0 floorplan DEF. The
+on the final DEF of the ECO result, with the release 1.0 floorplan DEF, which
+the release 1.1 snapshot rebuilds. The
 chains, flops, pins, macros and keep-outs come from the ECO DEF. The flow
 drops the M7 bands after routing, so a routed DEF no longer holds them.
 ``BANDS_DEF`` therefore names the release 1.0 placed DEF, and the check reads
@@ -264,7 +278,7 @@ them from. ``make own-checks`` runs it, and it writes
    :header-rows: 1
 
    * - Item
-     - Figure in run lane2
+     - Figure in run mark3 (the same in lane2)
    * - checks
      - 27 of 27 passed
    * - scan chains, core_clk
@@ -285,8 +299,9 @@ them from. ``make own-checks`` runs it, and it writes
      - 960 of 2,734 tracks in the bands (35.1%), 8 bands, 0 off the
        setting, 0 straps in a band
 
-The 52 flops more than in release 1.0 are the 10 new registers and the 42
-spare flops, all on core_clk chains.
+The 52 flops more than in release 1.0 are the 10 registers and the 42 spare
+flops of release 1.1, all on core_clk chains; four of the spare flops hold
+``mark`` in release 1.2 and keep their chain places.
 
 Bad input. ``BANDS_DEF`` named a DEF with no band, the routed final DEF of
 the ECO result itself, in a run at 21:56 with its log in a scratch folder.
@@ -294,53 +309,97 @@ The check then found ``m7_reserved_tracks`` 0 of 2734
 (0.0%) and ``m7_bands`` 0 bands, printed "27 checks, 2 failed" and FAIL, and
 make stopped with an error. The other 25 items passed as above.
 
-The picture of the ECO's new cells
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The start of the ECO
+~~~~~~~~~~~~~~~~~~~~
 
-``make eco-picture`` runs ``scripts/eco_picture.py`` on the release 1.0
-final DEF and the final DEF of the ECO result. It classes every component
-that the ECO added by its name, draws the new cells over the start cells
-into ``runs/eco_cells.png``, and writes its figures to
-``build/lane_eco/eco_cells.txt``. It prints each start cell other than a
-filler that the ECO removed, moved or gave another master as a finding. It
-stops with exit 1 on a missing input, on an unparsed LEF line, on two dies
-that differ and when it finds no new cell.
+``make start-check`` runs ``sha256sum --check`` on the rebuilt release 1.1
+final DEF against ``eco/release_1_1.sha256``, the hash of the signed-off DEF
+(runs lane2 and release2), and stops make with an error when they differ.
+``make mark-eco`` runs it before the ECO.
+
+Bad input. A copy of the start DEF with ``spare_1_flop`` moved by 0.054 um,
+given as ``START_11_RESULTS`` on the command line in a scratch folder. The
+check printed ``6_final.def: FAILED`` and "the rebuilt release 1.1 layout
+differs from the signed-off one", and make stopped with an error.
+
+M1 mask of the metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make m1-mask-check`` runs ``scripts/m1_mask_check.py`` on the release 1.1
+final DEF and the ECO result's final DEF, with the kit's technology and cell
+LEFs. It compares the M1 wires of the two DEFs and every via that carries an
+M1 shape (each placement of the via by name and point). For each such via
+that is new or gone, it looks for the cell pin under it in the start's
+placement and requires the via's M1 enclosure to lie inside that pin's M1
+shapes. The M1 mask is unchanged when no M1 wire differs and every changed
+via passes. It also counts the wires and vias that changed on every layer,
+which gives the masks of the revision. It writes
+``build/checks/m1_mask.txt``, with a line for each changed via and the pin
+that holds it, and exits 1 on a difference, on a DEF with other cells, on a
+via or macro that it cannot read and on an unparsed routing word.
+
+Sign-off's ``frozen`` compares layers by object and counts a new or moved
+``VIA12`` as a change of M1. This check stands in for that one item, which
+stays open in ``tb/pending`` with a reason starting with ``tool:``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Class
-     - Figure on the ECO result read by run lane2
-   * - start cells in both layouts, without fillers, taps and decaps
-     - 53,891, and 14 macros
-   * - patch cells ``eco_*``
-     - 156: 72 in the csr, 28 on each DAC lane
-   * - new registers
-     - 10: ``LANE_TEST`` (3), its select, and the parity and pattern state
-       of each lane
-   * - other new cells
-     - 27 repair buffers
-   * - spare cells
-     - 42 groups of 18 cells: 714 gates and 42 flops
-   * - new fillers
-     - 638, not drawn
-   * - start components removed
-     - 944, all fillers
-   * - start components moved, or with another master
-     - 0 and 0; no finding
+   * - Item
+     - Figure in run mark3
+   * - M1 wires changed
+     - 0 of 1,823
+   * - vias on M1 new, gone
+     - 79, 59 (all ``VIA12``)
+   * - enclosures inside the cell pin below them
+     - 138 of 138
+   * - changed by layer (new or gone)
+     - V1 138 vias; M2 255 wires, V2 200, M3 216, V3 109, M4 92, V4 44,
+       M5 36, V5 26, M6 14; nothing on V6 and above
 
-These figures come from a run of the script by hand at 21:59 on the same two
-DEFs, with its picture and report in a scratch folder. They equal the report
-that ``make eco-picture`` wrote at 21:26 line for line, but for the paths of
-the two DEFs, and the picture equals the committed one byte for byte.
+Bad input. A copy of the ECO's final DEF with the new ``VIA12`` of
+``spare_1_nor0/Y`` moved 0.027 um west, off the pin's 0.018 um wide strip,
+in a scratch folder. The check reported "M1 enclosure outside every pin" for
+it and "FAIL: 1 changes of the M1 mask", with exit 1. A move of 0.060 um
+along the strip stayed inside the pin and passed, as it should.
 
-Bad input. The release 1.0 final DEF given as both the start and the ECO
-DEF. The script stopped with exit 1: "no new cells found: ... adds no
-component to ... beside 0 fillers", and wrote no picture.
+The picture of the ECO's spare cells and nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A finding does not make the script fail: it prints the finding and still
-writes the picture. Sign-off's frozen check is the one that fails on a moved
-start cell.
+``make eco-picture`` runs ``scripts/eco_picture.py`` on the release 1.1
+final DEF and the ECO result's final DEF. It first requires a metal-only
+change: any cell added, removed, renamed, moved or given another master
+stops it with exit 1. It then finds the spare cells in use (an input off its
+group's tie net, or an output that drives a net), the pins of start cells on
+another net and the nets whose pins or routing changed, draws them over the
+final layout into ``runs/eco_spares.png`` with insets of the three lanes and
+the csr, and writes the tables of used and unused spares by region to
+``build/mark_eco/eco_spares.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``make eco-picture`` on the ECO result of run mark3
+   * - cells added, removed, renamed, moved, remastered
+     - 0, 0, 0, 0, 0; placement status unchanged
+   * - spare cells used
+     - 24 of 756 in 7 groups (1, 7, 14, 19, 22, 32, 41)
+   * - spare gates and flops left
+     - 690 of 714 (80 INV, 82 BUF, 126 NAND2, 121 NOR2, 42 AOI21, 42 OAI21,
+       42 AOI22, 38 OAI22, 79 AO22, 38 flops)
+   * - pins of start cells on another net
+     - 8, in 8 cells
+   * - nets changed
+     - 57: 20 new, 35 with other pins, 2 in routing only; no special net
+
+Bad input. A copy of the final DEF with ``spare_0_nand0`` moved by 0.054
+um. The script stopped with exit 1, "not a metal-only change ... moved:
+spare_0_nand0", and wrote no picture. Copies with one cell given another
+master and one cell renamed stopped alike.
+
+The release 1.1 picture of the ECO's new cells, ``runs/eco_cells.png``, was
+made by commit 2a9d8fe's copy of the script and stays as it was.
 
 Latency at the pins
 -------------------
@@ -365,11 +424,11 @@ the end lacks ``eb_running`` or holds a buffer flag or ``tap_miss``.
 ``scripts/latency_report.py`` reads every log, fails on a missing phase, a
 missing or unparsed line, a run without its PASS line and a cycle count that
 does not match its time, and writes ``build/checks/latency/latency.rst``, the
-hand-off view of the latency. In run lane2 each gate-level log reports
+hand-off view of the latency. In run mark3 each gate-level log reports
 54,617 of 54,617 cells annotated and the 14 macros timed at their pins. The
-bench reads ``ID`` and expects 0x52544502, the release 1.1 value.
+bench reads ``ID`` and expects 0x52544503, the release 1.2 value.
 
-On the ECO result in run lane2 the worst latency was 15.668 ns (20 cycles)
+On the ECO result in run mark3 the worst latency was 15.668 ns (20 cycles)
 at SS, 15.440 ns (20 cycles) at FF and 15.208 ns (19 cycles) in the RTL, at
 phases 717.8, 784.6 and 16.7 ps after a core_clk rising edge. 28 of the 48
 SS phases and 14 of the 48 FF phases took 20 cycles. On the final layout of
@@ -632,7 +691,7 @@ synchronizers' first stages both by the wrapper's instance names
 (``*sync.stage1*``) and by their connections (data straight from another
 domain or from ``rst_n``, output to the data pin of one flop alone). Both ways
 found the same 11 flops, on the release 1.0 placement and on the ECO result in
-run lane2.
+runs lane2 and mark3.
 
 The outline aspect of the layout is a goal of sign-off, so the layout check
 holds only the setting. Sign-off's clock check judges the arrival spread of
@@ -647,23 +706,25 @@ What was not run
 ----------------
 
 - Equivalence was proved on the release 1.0 placed database only. For
-  release 1.1, sign-off proves the ECO netlist equal to the 1.1 synthesis,
+  release 1.2, sign-off proves the ECO netlist equal to the 1.2 synthesis,
   with 9,611 of 9,611 registers' next states and 96 of 96 outputs in run
-  lane2. Its RTL check compares the ECO netlist with the 1.1 RTL, with 96 of
-  96 outputs and 8,745 of 9,611 registers' next states proved and no
+  mark3. Its RTL check compares the ECO netlist with the 1.2 RTL, with 96 of
+  96 outputs and 8,743 of 9,611 registers' next states proved and no
   difference in 64 random runs. No own check proves either.
 - The clock-tree check reads the release 1.0 clock-tree database, because
-  the ECO builds no tree of its own. The 52 new sinks are timed by the check
-  on the final layout only.
+  neither ECO builds a tree of its own. The 52 sinks that release 1.1 added
+  are timed by the check on the final layout only.
 - The 60 ps clock-path figure above was not measured again on the ECO
   result.
 - The starting utilisation of the layout check on the ECO result sets the
-  1.1 synthesis against the release 1.0 floorplan. The ECO result is the
+  1.2 synthesis against the release 1.0 floorplan. The ECO result is the
   patched release 1.0 netlist, not that synthesis, so the figure is not its
-  own. Sign-off gives the ECO result's utilisation, 57.9% in run lane2.
-- No check judges the spare cells' logic, and no bench exercises them.
+  own. Sign-off gives the ECO result's utilisation, 57.9% in run mark3.
+- No check judges the unused spare cells' logic, and no bench exercises
+  them. The 24 used ones are judged as the design's logic.
 - The ECO picture runs by hand and is not in ``make own-checks``.
-- ``make handoff`` has not run on the ECO result.
+- The M1 mask check takes the cells' M1 pin shapes from the LEF, not from
+  the cells' GDS, and reads no M1 OBS shape.
 - The scan flush shifts only. It captures nothing, so it does not test the
   functional paths.
 - A chain with a falling-edge flop behind a rising-edge one, and a chain that

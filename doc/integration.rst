@@ -9,27 +9,60 @@ synthesizer. This document gives what you need to place the block in the
 chip. The behaviour at its ports is given in Ports and registers, and its
 design in the Turaco-RTE specification.
 
-These notes describe release 1.1. The figures come from run lane2, the whole
-sign-off of release 1.1, which passed 30 checks with every goal of the
-limits, from the own checks that ran after it on the same layout, and from
-the hand-off views built and checked from that layout (run views2). Figures
-that rest on the macros' typical-only timing view are estimates.
+These notes describe release 1.2. The figures come from run mark3, the whole
+sign-off of release 1.2, from the own checks that ran after it on the same
+layout, and from the hand-off views built and checked from that layout (run
+views3). Figures that rest on the macros' typical-only timing view are
+estimates.
+
+Release 1.2
+-----------
+
+Release 1.2 adds marked codes to the DAC lane test pattern. ``LANE_TEST``
+bit 3 ``mark`` puts 0x332 on I and 0x331 on Q (their complements on odd
+cycles) on every lane in test pattern, so that an I/Q swap and a reversed bus
+show (section Lane test at bring-up). ``ID`` tells the releases apart. It
+reads 0x52544503 in release 1.2, 0x52544502 in release 1.1 and 0x52544501 in
+release 1.0.
+
+Release 1.2 is a metal-only ECO on the signed-off release 1.1 layout
+(Turaco-RTE specification, section Release 1.2 by metal-only ECO). ``make
+start`` rebuilds release 1.1 (commit 2a9d8fe) from a snapshot of its commit,
+which builds release 1.0 (commit c4e256f) first, and ``make start-check``
+holds it to the signed-off 1.1 DEF's SHA-256. ``make mark-eco`` then wires
+24 of the release 1.1 spare cells into the logic and routes the changed nets
+on M2 to M6. No cell is added, removed, moved or resized, and fillers, taps,
+decaps and the power grid stay. Every view of these notes comes from that
+ECO result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 against release 1.1 (run mark3)
+   * - outline, pins, pin order, ports, macros, supply straps, M7 bands
+     - unchanged
+   * - cells: placement, sizes, fillers
+     - unchanged. No cell was added, moved, resized or removed
+   * - spare cells
+     - 24 used (5 on each DAC lane, 4 by the csr, 5 on the grid), 690 gates
+       and flops left
+   * - nets routed again
+     - 57, on M2 to M6 only; M1, V6 and M7 upward unchanged
+   * - clock tree
+     - unchanged
+   * - latency and throughput
+     - unchanged: worst latency 15.668 ns at SS and 15.440 ns at FF, 20
+       cycles at most; throughput 100%
+   * - converter lanes
+     - unchanged figures
 
 Release 1.1
 -----------
 
-Release 1.1 adds the DAC lane test pattern. Each bit of ``LANE_TEST`` at
-0x0006 puts one DAC lane into a fixed pattern, with which you check the wiring
-to the DAC and the DAC's clock edge (section Lane test at bring-up). ``ID``
-tells the releases apart. It reads 0x52544502 in release 1.1 and 0x52544501 in
-release 1.0.
-
-Release 1.1 is a functional ECO on the signed-off release 1.0 layout
-(Turaco-RTE specification, section Release 1.1 by ECO). ``make start``
-rebuilds release 1.0 (commit c4e256f) from a snapshot of its commit, and
-``make lane-eco`` patches its routed database, adds the spare cells, and
-repairs and routes only the touched nets. Every view of these notes comes
-from that ECO result.
+Release 1.1 added the DAC lane test pattern (``LANE_TEST`` bits 2:0) as a
+functional ECO on the signed-off release 1.0 layout, with the spare cells
+that release 1.2 draws on.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +122,7 @@ other, so every port of each instance needs its own connection, as below.
      - 8 chains of its own
      - one ``scan_en`` net may serve both
    * - supply
-     - 14 M7 straps each for ``VDD`` and ``VSS``, 98.1 mW at TT (run lane2)
+     - 14 M7 straps each for ``VDD`` and ``VSS``, 98.1 mW at TT (run mark3)
      - the top's M8 grid. The IR budget below holds for each instance
    * - M7 bands
      - eight bands over the block, one third of its M7 tracks
@@ -98,9 +131,9 @@ other, so every port of each instance needs its own connection, as below.
 Views
 -----
 
-The final layout of release 1.1 is the ECO result. ``make start`` rebuilds
-the release 1.0 layout, and ``make lane-eco`` writes the ECO result from it,
-as the flow's variant ``lane_eco``. ``make handoff`` then builds every view
+The final layout of release 1.2 is the metal-only ECO result. ``make start``
+rebuilds the release 1.1 layout, and ``make mark-eco`` writes the ECO result
+from it, as the flow's variant ``mark_eco``. ``make handoff`` then builds every view
 from that final layout into ``build/handoff/``, and checks them. A view is
 written again only when the content of its inputs changes. Each file can also
 be built alone, as ``make build/handoff/FILE``.
@@ -114,9 +147,9 @@ be built alone, as ``make build/handoff/FILE``.
      - Notes
    * - GDS
      - ``turaco_rte.gds``
-     - ``make start``, then ``make lane-eco`` (GDS merge); copied by
+     - ``make start``, then ``make mark-eco`` (GDS merge); copied by
        ``make handoff``
-     - the final layout, spare cells included. The kit has no layout for
+     - the final layout, spare cells included, used or not. The kit has no layout for
        its SRAM macros, so each of the 14 macros is an empty cell of its
        own name
        (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeregfile_128x64``,
@@ -138,12 +171,12 @@ be built alone, as ``make build/handoff/FILE``.
        estimates.
    * - netlist
      - ``turaco_rte.v``
-     - ``make start``, then ``make lane-eco``; copied by ``make handoff``
+     - ``make start``, then ``make mark-eco``; copied by ``make handoff``
      - gate-level netlist of the final layout, scan chains stitched, spare
-       cells included
+       cells included (24 of them in the logic)
    * - SPEF
      - ``turaco_rte.spef``
-     - ``make start``, then ``make lane-eco`` (extraction); copied by
+     - ``make start``, then ``make mark-eco`` (extraction); copied by
        ``make handoff``
      - parasitics extracted once from the routed ECO result with the kit's
        extraction rules. The timer reads the same file at every corner.
@@ -191,13 +224,13 @@ nearest the mean arrival of its clock at SS. The timing views hold the same
 budgets.
 
 The check that follows ``make handoff`` passed all 55 of its items on the
-views of release 1.1 (run views2, on the layout of lane2). Its figures:
+views of release 1.2 (run views3, on the layout of mark3). Its figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on views2 (release 1.1)
+     - Figure on views3 (release 1.2)
    * - GDS, netlist and SPEF
      - equal to the final layout's files
    * - LEF size against the layout's die
@@ -220,7 +253,7 @@ views of release 1.1 (run views2, on the layout of lane2). Its figures:
        layout's timing, each corner
      - 126 of 126 late and early, within 0.8 ps (limit 3 ps or 3%)
    * - core_clk to ``dac_fclk[0..2]`` at 20 fF and an ideal input slew
-     - SS 331.6 to 346.9 ps, TT 241.7 to 251.6 ps, FF 191.1 to 198.4 ps
+     - SS 331.6 to 346.9 ps, TT 241.7 to 251.6 ps, FF 191.2 to 198.3 ps
        (not derated)
    * - minimum period of core_clk, adc_fclk, reg_clk
      - SS 779.6, 678.9, 807.1 ps; TT 555.0, 470.4, 643.6 ps; FF 431.1,
@@ -318,7 +351,7 @@ edge. Each band runs the full height of the die. Their x positions, in um:
      - 167.272 to 174.952
 
 The bands hold 960 of the 2,734 M7 tracks (35.1%), and no M7 shape of the
-final layout lies in them (run lane2; Own checks, section Checks and results).
+final layout lies in them (run mark3; Own checks, section Checks and results).
 You may route in the bands for your synthesizer and converter-control routes,
 and on M8 and above over the whole block. The LEF has no M7 obstruction in the
 bands. Outside them its M7 obstructions cover the block's own wires and supply
@@ -360,7 +393,7 @@ the rest, from the bumps to those feed points.
 
    * - Rail
      - Limit
-     - Block, feed points to cells (run lane2)
+     - Block, feed points to cells (run mark3)
      - Left to the top, bumps to feed points
    * - ``VDD`` (0.70 V at TT)
      - 3% (21.0 mV)
@@ -373,11 +406,11 @@ the rest, from the bumps to those feed points.
 
 The VSS share left to the top is small. Fewer feed points, or others, raise
 the block's own drop, so you must land every strap at the stated places.
-These shares are those of the signed figures of run lane2, which equal
+These shares are those of the sign-off figures of run mark3, which equal
 release 1.0's (run closure1) to 0.1 mV.
 
 The block's power at the workload run's activity, at TT in the functional
-mode (sign-off power check, run lane2):
+mode (sign-off power check, run mark3):
 
 .. list-table::
    :header-rows: 1
@@ -415,9 +448,10 @@ that sum. If your memories draw another power, the macro figure and the drop
 change with it.
 
 The activity comes from the bench without cell delays, so glitch power is
-left out. Leakage at SS is several times that at TT. The spare gates draw
-leakage only, because their inputs are tied low. The 42 spare flops are
-clocked, and draw clock power like every other flop.
+left out. Leakage at SS is several times that at TT. The unused spare gates
+draw leakage only, because their inputs are tied low. The 42 spare flops are
+clocked, and draw clock power like every other flop; four of them now hold
+``mark``.
 
 Clocks
 ------
@@ -453,13 +487,13 @@ In scan shift core_clk, ``adc_fclk`` and ``reg_clk`` run at 100 MHz.
 Inside the block, core_clk reaches its latest sink 274.9 ps after its pin at
 SS (164.6 ps at FF), with a skew of 62.4 ps (39.8 ps), against the limits of
 350 ps and 80 ps. These are the clock check's figures on the ECO result in
-run lane2 (Own checks, section Checks and results). The tree has 9,236
+run mark3 (Own checks, section Checks and results). The tree has 9,236
 core_clk sinks, 52 more than in release 1.0, for the new and spare flops.
 Sign-off read a mean core_clk arrival of 212.7, 157.4 and 127.1 ps at SS, TT
-and FF in run lane2. The Liberty views carry the tree's latency, so you
+and FF in run mark3. The Liberty views carry the tree's latency, so you
 balance your tree against the view of the corner that you time.
 
-In run lane2 the worst setup slack over both modes was +26.7 ps at SS, and
+In run mark3 the worst setup slack over both modes was +26.7 ps at SS, and
 the worst hold slack +9.6 ps at FF.
 
 Forwarded clocks
@@ -469,8 +503,8 @@ The block drives ``dac_fclk[2:0]``, one per DAC lane, at 624 MHz. Each is
 core_clk divided by two in a flop on core_clk's falling edge, so its edges
 lie midway between the lane's data changes. The delay from the core_clk pin
 to each ``dac_fclk`` pin is at most 420 ps, and the three clocks lie within
-100 ps of each other. In run lane2 the worst lane's delay is 376.7 ps at SS
-and 213.8 ps at FF, and the three clocks lie within 15.9 ps at SS and 7.5 ps
+100 ps of each other. In run mark3 the worst lane's delay is 376.7 ps at SS
+and 213.8 ps at FF, and the three clocks lie within 15.8 ps at SS and 7.4 ps
 at FF (per-lane skew report). The DAC samples on both edges. While the core
 is in reset each forwarded clock is held at 0.
 
@@ -480,10 +514,12 @@ timed against core_clk.
 Lane test at bring-up
 ---------------------
 
-Read ``ID`` first. 0x52544502 tells you that the block is release 1.1 and
-has ``LANE_TEST``. Then write ``LANE_TEST`` (0x0006) with bit ``a`` set for
-each DAC lane ``a`` that you check, 0x7 for all three. No echo needs to be
-programmed.
+Read ``ID`` first. 0x52544503 tells you that the block is release 1.2 and
+has ``LANE_TEST`` with ``mark``; 0x52544502 is release 1.1, without
+``mark``. Then write ``LANE_TEST`` (0x0006) with bit ``a`` set for each DAC
+lane ``a`` that you check, 0x7 for all three. No echo needs to be
+programmed. Check the clock edge first, unmarked, then set bit 3 (0xF for all
+three lanes) to find an I/Q swap or a reversed bus.
 
 .. list-table::
    :header-rows: 1
@@ -501,14 +537,21 @@ programmed.
 - A DAC that captures 0x0CC on a rising edge uses the wrong edge.
 - Every bit toggles at every data change, so a bit stuck at 0 or 1 shows in
   one of the words.
-- An I/Q swap or a reversed bus leaves both words unchanged, so those faults
-  cannot hide a wrong edge. Find them with echoes.
+- An I/Q swap or a reversed bus leaves both unmarked words unchanged, so
+  those faults cannot hide a wrong edge.
+- With ``mark`` set, the rising edge samples 0x332 on I and 0x331 on Q, the
+  falling edge 0x0CD and 0x0CE. Each wiring fault, and each pair of faults,
+  gives a pair of its own (Turaco-RTE specification, section Marked codes,
+  lists them): 0x331 and 0x332 for an I/Q swap, 0x133 on I for a reversed I
+  bus, 0x233 on Q for a reversed Q bus.
+- ``mark`` takes effect at the same boundary as entry and exit, the first
+  even cycle at or after ``c + 2``; a write of 0xF enters marked.
 - A lane enters and leaves the pattern at the first even cycle at or after
   ``c + 2``, for a write performed in cycle ``c``. The other lanes carry their
   echoes throughout.
 - The echo path runs on under the pattern, and ``SAT_COUNT`` of the lane's
   antenna keeps counting its saturations.
-- A core reset clears ``LANE_TEST``.
+- A core reset clears ``LANE_TEST``, ``mark`` included.
 
 Write ``LANE_TEST`` with 0 to return every lane to its echoes. Ports and
 registers, section Test pattern, gives the boundary cycle by cycle.
@@ -587,7 +630,7 @@ Scan
 
 Every flop is on one of 8 scan chains, shifted at 100 MHz with ``scan_en``
 at 1. The lengths below are those of the ECO result, from the layout check
-on it in run lane2 (Own checks, section ECO result), 9,611 flops in all.
+on it in run mark3 (Own checks, section ECO result), 9,611 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -605,8 +648,9 @@ on it in run lane2 (Own checks, section ECO result), 9,611 flops in all.
      - reg_clk
      - 94 flops
 
-Release 1.1 adds 52 flops to the core_clk chains: the 10 new registers and
-the 42 spare flops. The ECO put each into a core_clk chain just ahead of its
+Release 1.2 leaves the chains as release 1.1 built them; the four spare flops
+that now hold ``mark`` keep their places on them. Release 1.1 added 52 flops
+to the core_clk chains: the 10 new registers and the 42 spare flops. The ECO put each into a core_clk chain just ahead of its
 nearest chain flop, never behind a synchroniser's first stage. The chains of
 release 1.0 (layout check on the placement of run route4) held 9,559 flops,
 with 1,531, 1,527, 1,527, 1,528, 1,527 and
@@ -618,16 +662,17 @@ macros' enables are held inactive, so shifting leaves their contents alone.
 You must hold ``scan_en`` at 0 in functional operation. The release 1.0
 chains were stitched by location after the first placement, and the ECO
 inserted its flops into them, so the chain order is given by the netlist.
-Take your test patterns from the release 1.1 netlist, not from that of
-release 1.0. A shift of all 8 chains through the
-final netlist (3,174 cycles, run lane2) gave no wrong bit.
+Take your test patterns from the release 1.2 netlist, not from that of
+an earlier release. A shift of all 8 chains through the
+final netlist (3,174 cycles, run mark3) gave no wrong bit.
 
 Spare cells
 -----------
 
-The ECO placed spare cells for later metal-only changes: 42 groups of 18
-cells, 756 cells and 82.1 um2 in all, 0.98% of the cell area (Turaco-RTE
-specification, section Spare cells). They are in the netlist and the GDS
+The release 1.1 ECO placed spare cells for later metal-only changes: 42
+groups of 18 cells, 756 cells and 82.1 um2 in all, 0.98% of the cell area
+(Turaco-RTE specification, section Spare cells). Release 1.2 uses 24 of
+them; 690 gates and flops are left (table below). They are in the netlist and the GDS
 only. The LEF abstract shows no cells, so you do not see them there.
 
 .. list-table::
@@ -671,7 +716,27 @@ only. The LEF abstract shows no cells, so you do not see them there.
   DAC lanes, the combiners or the register block. It cuts the inputs from the
   tie net and wires them, and the outputs, in metal and vias alone. A spare
   flop then serves as a new core_clk register, already clocked and on a
-  chain. The base layers of the GDS stay as they are.
+  chain. The base layers of the GDS stay as they are. Release 1.2 did so:
+  its masks are V1 to V5 and M2 to M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (groups)
+     - Used in release 1.2
+     - Left: INV, BUF, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, AO22, flop
+   * - each DAC lane (0-3, 6-9, 12-15)
+     - 5 in one group: OAI22, INV, NOR2, AO22, flop
+     - 7, 8, 12, 11, 4, 4, 4, 3, 7, 3 (63)
+   * - each combiner (4-5, 10-11, 16-17)
+     - none
+     - 4, 4, 6, 6, 2, 2, 2, 2, 4, 2 (34)
+   * - csr (18-20)
+     - 4 in group 19: OAI22, INV, NOR2, flop
+     - 5, 6, 9, 8, 3, 3, 3, 2, 6, 2 (47)
+   * - grid (21-41)
+     - 5: a BUF in groups 22 and 32, NOR2 and two AO22 in group 41
+     - 42, 40, 63, 62, 21, 21, 21, 21, 40, 21 (352)
 
 Latency
 -------
@@ -682,7 +747,7 @@ the last bit of its echo settling at the DAC pins. That is 20 core_clk
 cycles, the requirement's limit. The latency counts 20 cycles at 28 of the 48
 adc_fclk phases at SS and at 14 at FF, and 19 cycles at the others. The RTL
 without delays takes 19 cycles at every phase. The figures come from
-``make latency`` on the ECO result in run lane2 (Turaco-RTE specification,
+``make latency`` on the ECO result in run mark3 (Turaco-RTE specification,
 section Latency at the pins), and the worst case lies at adc_fclk edges 84 to
 117 ps before a core_clk edge at SS. A delay programmed for a scatterer adds
 that many samples (801.282 ps each). The lane test pattern adds no stage, so
@@ -698,7 +763,7 @@ Besides the views above, the hand-off holds the following figures.
 
    * - Item
      - Target
-     - Measured on the ECO result (run lane2)
+     - Measured on the ECO result (run mark3)
      - Source
    * - ADC lane skew, data delay minus clock delay per bit
      - within 100 ps
@@ -706,11 +771,11 @@ Besides the views above, the hand-off holds the following figures.
      - per-lane skew report
    * - DAC lane switching, per bit against the midpoint
      - within 150 ps
-     - -86.0 to +71.4 ps at SS, -43.7 to +30.2 ps at FF
+     - -86.0 to +71.5 ps at SS, -43.7 to +30.2 ps at FF
      - per-lane skew report
    * - forwarded clocks, spread
      - at most 100 ps
-     - 15.9 ps at SS, 7.5 ps at FF
+     - 15.8 ps at SS, 7.4 ps at FF
      - per-lane skew report
    * - ``dac_fclk`` insertion
      - at most 420 ps
@@ -738,7 +803,7 @@ Besides the views above, the hand-off holds the following figures.
      - 0% (0 of 54,840)
      - final layout check
 
-Every figure of this table comes from run lane2. The per-lane skew report is
+Every figure of this table comes from run mark3. The per-lane skew report is
 the clock check's report from the final layout, in the functional mode at SS
 and FF (``make clock-check-final``).
 
@@ -759,8 +824,8 @@ and FF (``make clock-check-final``).
      - -76.0 to +59.3
    * - SS
      - DAC 1
-     - 310.7 to 376.7
-     - -83.8 to +71.4
+     - 310.6 to 376.7
+     - -83.7 to +71.5
    * - SS
      - DAC 2
      - 303.3 to 367.6
@@ -786,7 +851,7 @@ The clock check and the final layout check are described in Own checks. The
 latency is the largest that the timed simulation sees over 48 adc_fclk
 phases, and the bench measures the throughput (Verification, section
 Testbench runs). The IR drop and power are from the whole sign-off of run
-lane2.
+mark3.
 
 What was not checked
 --------------------
@@ -809,7 +874,7 @@ rest on them as estimates.
        merge must supply them
    * - SRAM power
      - the requirements' estimates per macro (20.7 mW), added to the
-       macros' Liberty power (58.9 mW, run lane2). The IR drop rests on
+       macros' Liberty power (58.9 mW, run mark3). The IR drop rests on
        their sum
    * - parasitics
      - one SPEF, extracted once from the routed layout, serves every corner

@@ -1090,6 +1090,40 @@ Size
 (requirements, first paragraph). The count and the decision are in the run
 records.
 
+Release 1.2 by metal-only ECO
+-----------------------------
+
+Release 1.2 (the marked codes and ``ID`` 0x52544503) is made on the
+signed-off layout of release 1.1 as a change after the base layers exist:
+only wires and vias change, and the new logic is built from the release 1.1
+spare cells.
+
+- The start is the release 1.1 final layout, rebuilt from a snapshot of
+  commit 2a9d8fe by that snapshot's own scripts, which build release 1.0
+  from a snapshot of c4e256f first. The build stops unless the rebuilt 1.1
+  final DEF has the SHA-256 of the signed-off one.
+- No cell is added, removed, moved, resized or renamed. Fillers, taps,
+  decaps and the power grid stay. Nothing repairs: timing closes with the
+  choice of spares alone.
+- Each lane: a spare flop and spare gates of one of the lane's groups make
+  the mark register and its parity select. A spare AO22 builds the marked
+  ``ones`` net from the lane's 1.1 ``ones_even`` and ``ones_odd`` nets, and
+  only the B pins of the AO21s of I bit 0 and Q bit 1 move to it. The AO21s'
+  echo inputs stay, so no gate is added on the echo path.
+- csr: a spare flop beside the csr holds ``mark``. Spare gates add its write,
+  reset and read-back, and ``ID`` bit 0. ``mark`` reaches the lanes through
+  two spare buffers on the way, as a one-cycle path timed at SS with OCV.
+- A reconnected pin is reached by V1 and M2, so the change keeps to M2 to M6
+  and V1 to V5. M1, V6 and M7 upward are kept.
+- Sign-off proves the final netlist equal to the 1.2 RTL's synthesis and
+  compares the final layout with the 1.1 layout (``[frozen]``: base layers,
+  placement, pins, pin order, ports, outline, clock tree and the kept
+  layers), with no exception.
+
+The ECO uses 24 spare cells in 7 groups and leaves 690 gates and flops (run
+mark3; ECO records, section Release 1.2 ECO). Its masks are V1 to V5 and M2
+to M6.
+
 Release 1.1 by ECO
 ------------------
 
@@ -1146,3 +1180,29 @@ All are RVT cells. Spare outputs are left open. The spare flop
 core_clk scan chain like every other flop. Four groups stand along each DAC
 lane, two beside each antenna combiner, three beside the csr and 21 on a
 grid over the core, 3 um or more from the macros.
+
+Release 1.2 uses 24 of them and leaves these (``make eco-picture`` on the
+result of run mark3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (groups)
+     - Used
+     - Left
+   * - each DAC lane (0-3, 6-9, 12-15)
+     - 5 in one group (1, 7, 14): OAI22, INV, NOR2, AO22, flop
+     - 63 gates and flops, 3 flops among them
+   * - each combiner (4-5, 10-11, 16-17)
+     - none
+     - 34, 2 flops
+   * - csr (18-20)
+     - 4 in group 19: OAI22, INV, NOR2, flop
+     - 47, 2 flops
+   * - grid (21-41)
+     - 5: a BUF in groups 22 and 32, a NOR2 and both AO22s in group 41
+     - 352, 21 flops
+   * - all
+     - 24
+     - 690: 80 INV, 82 BUF, 126 NAND2, 121 NOR2, 42 AOI21, 42 OAI21, 42
+       AOI22, 38 OAI22, 79 AO22, 38 flops

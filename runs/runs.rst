@@ -189,6 +189,63 @@ Area is the design area (cells and macros) and its share of the core.
      - 0 (drc PASS)
      - 16,032 um2, 58%
      - ``release.rst``
+   * - bench12
+     - release 1.2 bench on the RTL and the 1.2 synthesis (``--only
+       lock,design,bench``): 17 of 17; function12: coverage lines 1,293 of
+       1,293, branches 670 of 671, mutants 26 of 30 and 19 of 20;
+       gatesim12: 24 of 24 on the 1.2 synthesis and the ECO netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``doc/verification.rst``
+   * - mark1
+     - release 1.2 metal-only ECO on the release 1.1 layout,
+       ``--only frozen,equiv``: FAIL, ``base_layers`` (every filler gone)
+       and ``layer/M1`` (47 V1 vias); ``equiv`` PASS
+     - +21.7 ps (ECO's own timer)
+     - 0
+     - +11.7 ps (same)
+     - 0
+     - n/a
+     - as lane2
+     - ``eco.rst``
+   * - mark2
+     - release 1.2 ECO with fillers back, sign-off without the bench
+       checks: 24 passed, ``frozen`` OPEN on ``layer/M1`` (tool row),
+       ``goals`` without the bench's figures; own checks PASS, M1 mask
+       unchanged (138 of 138 vias inside their pins)
+     - +26.7 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0 (drc PASS)
+     - 16,032 um2, 58%
+     - ``eco.rst``
+   * - mark3
+     - release 1.2 on commit cbe8af6, whole sign-off: OPEN, 29 passed,
+       ``frozen`` 15 of 16 (``layer/M1`` open as a tool row; cells added,
+       removed, resized, moved 0), ``equiv`` and ``rtl`` PASS; own checks
+       PASS, M1 mask unchanged
+     - +26.7 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0 (drc PASS)
+     - 16,032 um2, 58%
+     - ``eco.rst``
+   * - views3
+     - hand-off views of the mark3 layout (``make handoff``): 55 of 55
+       items, the timing views' arcs against the layout's own port timing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as mark3
+     - ``eco.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its
