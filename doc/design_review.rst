@@ -258,8 +258,11 @@ Each serious finding below has its test or run.
        parity select of its pattern state (``mark_select = phase ? mark :
        mark_on``), cleared by the core reset, built from a spare flop and
        spare gates of that lane's groups.
-     - bench ``regport`` and ``reset``: ``mark`` set and cleared in both
-       parities and in the entry write, words at every ``dac_fclk`` edge
+     - bench ``regport``: ``mark`` set in the pattern by 3 writes performed
+       in even and 2 in odd cycles, cleared by 3 and 2, and set in the entry
+       write; ``reset``: lanes entering marked; words at every ``dac_fclk``
+       edge (bench12, mark3). Without the parity select a copy of the RTL
+       fails ``regport``
      - closed
    * - H2. A second select on a lane flop puts a spare gate on the echo path
      - The 1.1 method keeps the old next state behind a new select. On a
