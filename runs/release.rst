@@ -1,3 +1,59 @@
+Release 1.2
+===========
+
+Release 1.2 is commit cbe8af6. Run release3 built it from a fresh clone of
+that commit, with an empty build folder and an empty home folder, as a new
+user would, from 01:00 to 01:39 UTC on 2026-12-26 (39 minutes on 8
+threads), with the locked limits beside the clone:
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8      exit 0, 22 min
+   make handoff                  exit 0, 4 min
+   signoff run signoff/turaco_rte.toml --release --out build/signoff/release
+                                 exit 1, 10 min
+
+``make signoff`` rebuilt release 1.1 from a snapshot of commit 2a9d8fe, with
+release 1.0 from c4e256f inside it (``make start``, 3 min 11 s), checked the
+start against the committed SHA-256 (``6_final.def: OK``), ran the
+metal-only ECO (``make mark-eco``), synthesised the 1.2 RTL, ran the whole
+sign-off on the ECO result and then the own checks.
+
+.. code-block:: text
+
+   SIGNOFF OPEN turaco_rte (not signed off): 29 passed; open: frozen;
+                not applicable: antenna, rebuilt, levels, faults
+   OPEN  frozen       15 of 16 items passed (layer/M1, tool row)
+   PASS  equiv        6 of 6 items passed
+   fourstate: PASS
+   clock-check SS func: PASS   (and SS shift, FF func, FF shift, on 4_cts and 6_final)
+   layout-check: PASS          (the ECO result, 27 of 27)
+   m1-mask-check: PASS, the M1 mask is unchanged
+   final-layout-check: PASS
+   scan-flush: PASS
+   latency-report: PASS
+   views: 55 checks, 0 failed
+   FAIL  frozen       15 of 16 items passed
+           fail layer/M1: 47 changes: eco_m_lane0_mark_next (VIA12 new at
+           38.853 4.905) ... [open: tool: frozen counts each new or moved V1
+           via ...]
+   SIGNOFF FAIL turaco_rte (not signed off): 29 passed; failed: frozen;
+                not applicable: antenna, rebuilt, levels, faults
+
+Release 1.2 is not signed off. The release bars admit no open item, so the
+one open row, ``frozen`` item ``layer/M1`` (``tb/pending``, a tool row),
+fails the release run; every other check passed, with ``frozen`` reading 0
+cells added, removed, resized and moved and ``equiv`` judged. The M1 mask
+check stands in for that item (ECO records, section Release 1.2 ECO). The
+rebuilt release 1.1 DEF has the committed hash, and the ECO's final DEF is
+byte-identical to mark3's. Every figure of sign-off's report equals mark3's
+but the bench's wall time, so the README's table, taken from mark3, holds
+for release3.
+
+The landing's checks passed on a fresh clone of cbe8af6 with an empty home
+folder: ``bash .ci/run`` gave 9 passed, 0 failed in 618 s, coverage and
+mutants included, beside the release run.
+
 Release 1.1
 ===========
 

@@ -246,6 +246,18 @@ Area is the design area (cells and macros) and its share of the core.
      - n/a
      - as mark3
      - ``eco.rst``
+   * - release3
+     - release 1.2 from a clean clone of cbe8af6: ``make signoff`` (OPEN,
+       29 passed, ``frozen`` layer/M1 open as a tool row; own checks PASS),
+       ``make handoff`` (55 of 55), ``--release`` FAIL on that item alone
+       (29 passed)
+     - +26.7 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0 (drc PASS)
+     - 16,032 um2, 58%
+     - ``release.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its
