@@ -123,7 +123,7 @@ layout check on the ECO result (section ECO result). None of them is kept.
        area over the floorplan's core
      - 52% (±1)
      - Interfaces and floorplan
-     - setting 52; 52.27% of the 47,657 cells of the release 1.1 synthesis
+     - setting 52; 52.10% of the 47,160 cells of the release 1.2 synthesis
        on the release 1.0 floorplan
      - setting 60 and a floorplan DEF 60 rows lower: 57.86%
    * - outline setting (``layout-check``)
@@ -249,7 +249,7 @@ layout check on the ECO result (section ECO result). None of them is kept.
        DAC data at every core_clk edge
      - no unknown bit
      - Verification and sign-off
-     - 4,884 samples of 64 outputs, 0 unknown; ``ID`` read 0x52544502
+     - 4,884 samples of 64 outputs, 0 unknown; ``ID`` read 0x52544503
      - a copy of the RTL whose DAC divider has no reset: 14,652 unknown
 
 ECO result
@@ -479,8 +479,9 @@ the one that was simulated.
 
 The figures below come from ``make handoff`` on the final layout of release
 1.0, in run closure1 (the layout of route4). All 55 items passed.
-``make handoff`` has not yet run on the ECO result of release 1.1, so none of
-these figures is of release 1.1. The bad inputs were copies of
+On the ECO results, ``make handoff`` passed all 55 items in runs views2
+(release 1.1) and views3 (release 1.2); the integration notes, section
+Views, give the views3 figures. The bad inputs were copies of
 these views and figures in a scratch folder, edited on purpose. None of them
 is kept.
 
