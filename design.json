@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
     "rtl/ram_1r1w_128x64.sv",
     "rtl/ram_1r1w_64x64.sv",
     "rtl/ram_1rw_256x64.sv",

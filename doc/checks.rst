@@ -73,6 +73,18 @@ Running the checks
      - the hand-off views against the final layout's DEF, netlist, GDS,
        SPEF, clock figures and port timing at SS, TT and FF
      - by hand, after ``make signoff``
+   * - ``make gate-test``
+     - the three gated RAM wrappers with the macro models and the clock
+       gate cell model
+     - ``make test``
+   * - ``make gate-test-late``
+     - the same test with the bad gate copy whose enable acts one cycle late;
+       passes only when the test reports the pulse misses
+     - by hand
+   * - ``make duty``
+     - the top-level testbench's workload run on the release 2.0 RTL and on
+       the release 1.2 RTL of commit cbe8af6
+     - by hand; writes the duty table of the memory clock gates
 
 A clock check runs four times, at the SS and FF corners in the functional and
 the shift mode. It writes its figures to ``build/checks/STAGE/`` and the
@@ -670,6 +682,120 @@ an edited abstract. Each failed the item named, and the check failed.
    * - timing script given the shift SDC, which defines no forwarded clock
      - the script stops: no clock ``dac_fclk0``; make leaves no figures file
        and fails
+
+Memory clock gates
+------------------
+
+Two checks hold the memory clock gates of release 2.0 (specification,
+section Memory clock gates). Both are in the ``Makefile``, not in
+``tools/checks.mk``. Their outputs go to ``build/checks/gates/`` and
+``build/checks/duty/``.
+
+Gate test
+~~~~~~~~~
+
+``make gate-test`` builds ``tests/gates/memory_clock_gate_tb.sv`` with
+``rtl/clock_gate.sv``, the three gated RAM wrappers, their macro models and
+the behavioural model of the gate cell, and runs it with seed 1. The test
+fills every row of each memory, then drives 40,000 cycles of random enables,
+addresses and data with ``scan_en`` in bursts. The stimulus comes from a
+clocked block, as the core's enable flops would give it. At each falling edge
+the test checks the rising edge before it.
+
+- Each macro clock pin pulsed once if the wrapper's masked enable was high
+  before that edge, and not at all otherwise. ``scan_en`` at 1 therefore
+  allows no pulse.
+- Each pulse starts on a core clock rising edge.
+- The read data equal a reference memory's, with the old word on a write.
+- A capture row read and written at one edge returns the old word, and the
+  next read of that row returns the new word.
+
+The test fails on any miss, and also when an edge kind was seen fewer than
+50 times, so that a check that did not run cannot pass. It takes about 4 s
+to build and under 0.1 s to run. ``make test`` runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run gates1 (``make gate-test``, 2026-12-26 02:29)
+   * - ``ram_1rw_256x64`` clk
+     - 14,527 edges with the enable high, 25,732 without, 4,103 enables
+       blocked by ``scan_en``
+   * - ``ram_1rw_256x32`` clk
+     - 14,573, 25,686 and 4,124
+   * - ``ram_1r1w_128x64`` rclk and wclk
+     - 21,168, 19,091 and 5,531
+   * - read data
+     - 120,006 checks against the reference memories
+   * - capture rows read and written at one edge
+     - 3,214, of which 2,355 were read again
+   * - misses
+     - 0 pulse, 0 glitch and 0 data misses, GATE TEST PASS
+
+Bad inputs. ``tests/cases/clock_gate_late.sv`` is a copy of the gate whose
+enable passes a flop first, so that it takes effect one cycle late.
+``make gate-test-late`` runs the test on it. In run gates1 the test reported
+33,372 pulse misses and 72,624 data misses and printed GATE TEST FAIL, and the
+target passed because it saw them. The target fails if the test does not run
+through or reports no pulse miss. In a scratch folder the release 1.2
+wrappers of commit cbe8af6, which clock their macros on every edge, gave
+89,600 pulse misses and no data miss, so the reference memories agree with
+the ungated wrappers.
+
+Duty of the macro clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make duty`` runs ``scripts/macro_duty.py``. It builds the top-level
+testbench with monitors bound into the top and into the four RAM wrappers
+(``tests/gates/macro_duty_binds.sv``) and runs the workload run, the first
+run of the testbench's list, at design.json's core_clk period. It does so
+twice, on the release 2.0 RTL with the gate cell model and on the release 1.2
+RTL, which it extracts from commit cbe8af6 with ``git show`` into
+``DUTY_WORK`` (``build/checks/duty/work`` unless you set it). For each of the
+17 macro clock pins it counts the cycles with the pin's enable high and the
+clock pulses at the pin, and for each capture file the cycles with its gate
+enable high. The window opens on the falling edge of cycle 0 after the first
+core reset and ends with the run.
+
+The script fails on a build that fails, a warning in the monitor or bind
+files, a run that does not end in BENCH PASS or overruns 300 s, a missing,
+doubled or unparsed count, a monitor whose cycle count differs from the
+window's, enables that differ between the two RTLs, and clock pulses that do
+not follow the gates (one per gate-enable cycle at a gated pin, one per cycle
+at an ungated pin). It prints the table and writes it with its verdict to
+``build/checks/duty/duty.txt``. Both runs take about 53 s. The figures of run
+duty1 are in the specification, section Memory clock gates. In that run every
+count was present and equal in both RTLs, and every pulse count followed its
+gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input (scratch copies, 2026-12-26)
+     - Outcome
+   * - the bind file with the antenna tables' bind aimed at a module that
+       does not exist (``ram_1rw_256x32_missing``), 02:26
+     - The build and the run passed, because the simulator binds nothing
+       there and says nothing. The script stopped with "3 missing counts: antenna
+       table 0 clk, antenna table 1 clk, antenna table 2 clk" and exit 1.
+   * - the bind file with ``chip_enable`` misspelt in two binds, 02:27
+     - The simulator made an implicit net that reads 0. The script stopped
+       on "2 warnings in the monitor files" (IMPLICIT) with exit 1. Before
+       that rule existed it stopped on the pulse check, "trajectory 0 clk got
+       61 clock pulses, expected 0".
+   * - ``--release-commit 2a9d8fe``, the release 1.1 RTL in place of 1.2,
+       02:28
+     - Its run ended in BENCH FAIL, as ``ID`` read 0x52544502. The script
+       stopped with "the run did not end in BENCH PASS" and exit 1.
+
+Not covered. The duty comes from one workload run, whose trajectories use
+two of the eight trajectory macros. The gate test drives its enables from a
+clocked block; stimulus written from an initial block at the same edge raced
+the macro models in the simulator, on the gated and the ungated wrappers
+alike, so the test shows the gates' function, not their timing. The cell
+model is the test's own, and neither check reads the kit's cell or a
+netlist.
 
 Definitions
 -----------

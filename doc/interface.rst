@@ -12,6 +12,12 @@ In the text below, ``N_SCAT`` is 6, ``L`` is 19 cycles and ``D_MAX`` is
 1,005 samples. A cycle is a core_clk cycle unless another clock is named, and
 cycle 0 of frame 0 is the first cycle after the core reset.
 
+Release 2.0 gates the clocks of the memories inside the block
+(specification, section Memory clock gates). Nothing changes at the ports or
+in the registers. The register map, ``ID`` (0x52544503), the macro windows
+and their access times are those of release 1.2, so everything in this
+document holds for both releases.
+
 Ports
 -----
 

@@ -1083,6 +1083,182 @@ changes. The 32 ADC capture flops hang on a short branch of two buffers from
 the adc_fclk pin, which balances their clock against the data from the pins.
 reg_clk has its own small tree.
 
+Memory clock gates
+------------------
+
+Release 2.0 gates the clocks of 13 of the 14 macros to save power. Each gate
+is the kit's integrated clock gate ``ICGx8DC_ASAP7_75t_R``, instantiated as
+``u_clock_gate`` (module ``clock_gate``) in the macro's RAM wrapper. Its latch
+is open while the clock is low, and ``GCLK`` is the clock ANDed with the
+latched enable. Function, register map and ``ID`` (0x52544503) stay as in
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Wrapper
+     - Clock pins
+     - Gate enable
+     - Gates
+   * - trajectory macros 0 to 7
+     - ``ram_1rw_256x64``
+     - ``clk``, gated
+     - ``ce & ~scan_en``
+     - 8
+   * - antenna tables 0 to 2
+     - ``ram_1rw_256x32``
+     - ``clk``, gated
+     - ``ce & ~scan_en``
+     - 3
+   * - capture files 0 and 1
+     - ``ram_1r1w_128x64``
+     - ``rclk`` and ``wclk`` on one net, gated
+     - ``(ren | wen) & ~scan_en``
+     - 2
+   * - oscillator file
+     - ``ram_1r1w_64x64``
+     - ``rclk`` and ``wclk`` on core_clk, not gated
+     - none
+     - 0
+
+The 13 gates drive 15 of the 17 macro clock pins. The oscillator file reads
+an entry and writes one back in every cycle of the sweep, so a gate there
+would save nothing (see the duty table below).
+
+Gate cell
+~~~~~~~~~
+
+The macros limit the slew at their clock pins to 227 ps. The x1 gate that
+synthesis infers gives about 237 ps at TT and 385 ps at SS into a 25 fF macro
+clock pin, past that limit. The x8DC gives about 33 ps and 53 ps. These are
+the architecture's figures. Each wrapper therefore instantiates the x8DC by
+name.
+
+Edge rule
+~~~~~~~~~
+
+The gate enable is the wrapper's masked enable, the same signal that drives
+the macro's own ``ce_in`` (or ``ren_in`` and ``wen_in``). An enable that its
+flop raises after edge N is latched while the clock is low and lets edge
+N + 1 through, the edge at which the macro's own enable acts, as in release
+1.2. A gated macro therefore sees exactly the edges at which it reads or
+writes, with the same addresses and data as before, and no edge at which it
+is idle.
+
+Capture files
+~~~~~~~~~~~~~
+
+One gate drives the joined ``rclk`` and ``wclk`` net of each capture file. It
+opens when either port is enabled. A read and a write of one row at one edge
+therefore see one clock edge, and the read returns the old word, which the
+overwrite margin of the capture buffer relies on (section Capture buffer and
+tap engines). The next read of that row returns the new word.
+
+Scan shift
+~~~~~~~~~~
+
+In shift ``scan_en`` is 1, so every gate enable is 0 and the gated macros get
+no clock. The gate's test enable ``SE`` is tied low. The scan step after the
+floorplan joins the test enables of the clock gates that synthesis infers to
+``scan_en``, and leaves the memory gates out, so that shift cannot open them.
+The oscillator file keeps its clock in shift, with its enables held low as
+before.
+
+Duty of the macro clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the share of core_clk cycles in which each pin's enable is
+high in the workload run of the top-level testbench (``+test=workload`` at
+801.282 ps). It comes from run duty1 (``make duty``, 2026-12-26). The window
+runs from the rising edge that ends cycle 0 after the first core reset to the
+last edge of the run. It holds 104,365 cycles, 501 of them in the 13 resets of
+the phase sweep. The release 1.2 RTL gave the same count at every pin. In the
+release 2.0 RTL each gated pin got one clock pulse per cycle of its gate
+enable, and each oscillator pin one per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Pin
+     - Enable
+     - Cycles high
+     - Duty
+   * - trajectory macro 0
+     - ``clk``
+     - ``ce``
+     - 61
+     - 0.06%
+   * - trajectory macros 1 to 3
+     - ``clk``
+     - ``ce``
+     - 0 each
+     - 0%
+   * - trajectory macro 4
+     - ``clk``
+     - ``ce``
+     - 2,414
+     - 2.31%
+   * - trajectory macros 5 to 7
+     - ``clk``
+     - ``ce``
+     - 0 each
+     - 0%
+   * - antenna tables 0 to 2
+     - ``clk``
+     - ``ce``
+     - 2,445 each
+     - 2.34%
+   * - capture file 0
+     - ``rclk``
+     - ``ren``
+     - 29,681
+     - 28.44%
+   * - capture file 0
+     - ``wclk``
+     - ``wen``
+     - 12,986
+     - 12.44%
+   * - capture file 0
+     - gate
+     - ``ren | wen``
+     - 40,701
+     - 39.00%
+   * - capture file 1
+     - ``rclk``
+     - ``ren``
+     - 29,636
+     - 28.40%
+   * - capture file 1
+     - ``wclk``
+     - ``wen``
+     - 12,974
+     - 12.43%
+   * - capture file 1
+     - gate
+     - ``ren | wen``
+     - 40,608
+     - 38.91%
+   * - oscillator file
+     - ``rclk``
+     - ``ren``
+     - 104,365
+     - 100.00%
+   * - oscillator file
+     - ``wclk``
+     - ``wen``
+     - 103,835
+     - 99.49%
+
+The workload's segments lie in the first 256 indexes of each bank, so only
+trajectory macros 0 and 4 are clocked in it. In each frame the stepper reads
+one row of the active bank per enabled scatterer, so its reads hold a
+trajectory macro's duty at or below ``N_SCAT`` / 64 (6.25% at ``N_SCAT`` = 4)
+for any trajectories. Host accesses add to that. Each capture file's gate is
+open in about two cycles of five. No gated pin has its enable high in most
+cycles.
+
 Size
 ----
 

@@ -17,10 +17,20 @@ module ram_1r1w_128x64 (
   assign read_enable = ren & ~scan_en;
   assign write_enable = wen & ~scan_en;
 
-  // Both ports run on the one core clock. Every write is a whole word.
+  // One gate serves both ports, so a read and a write of one row at one edge
+  // still see one clock edge and the read returns the old word.
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk      (clk),
+    .enable   (read_enable | write_enable),
+    .gated_clk(macro_clk)
+  );
+
+  // Every write is a whole word.
   fakeregfile_128x64 u_macro (
-    .rclk     (clk),
-    .wclk     (clk),
+    .rclk     (macro_clk),
+    .wclk     (macro_clk),
     .ren_in   (read_enable),
     .raddr_in (raddr),
     .rdata_out(rdata),

@@ -16,8 +16,17 @@ module ram_1rw_256x64 (
   assign chip_enable = ce & ~scan_en;
   assign write_enable = we & ~scan_en;
 
+  // clock the macro only in cycles with an access
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk      (clk),
+    .enable   (chip_enable),
+    .gated_clk(macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (chip_enable),
     .we_in  (write_enable),
     .addr_in(addr),
