@@ -8,7 +8,7 @@ SIGNOFF_EXE ?= signoff
 CONFIG = signoff/turaco_rte.toml
 
 include flow/flow.mk
-include flow/eco.mk
+include flow/release.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/units.mk
@@ -33,12 +33,14 @@ vectors-check: vectors
 # unit benches
 UNIT_DIR = $(BUILD)/unit
 VERILATE = verilator --binary --timing -j 4 -Wno-fatal -Wno-ZERODLY --timescale 1ns/1ps
-DATAPATH_FILES = rtl/capture_buffer.sv rtl/tap_engine.sv rtl/antenna_combiner.sv rtl/ram_1r1w_128x64.sv \
-	tb/macros/fakeregfile_128x64.v tb/unit/datapath_tb.sv
-MOTION_FILES = rtl/sine_rom.sv rtl/pipelined_multiplier.sv rtl/ram_1rw_256x64.sv rtl/ram_1rw_256x32.sv \
-	rtl/ram_1r1w_64x64.sv rtl/trajectory_stepper.sv rtl/oscillator_sweep.sv rtl/phasor_unit.sv \
-	rtl/motion_engine.sv tb/macros/fakeram_256x64.v tb/macros/fakeram7_256x32.v tb/macros/fakeregfile_64x64.v \
-	tb/unit/motion_tb.sv
+# clock gate cell model
+CELL_MODELS = tests/models/ICGx8DC_ASAP7_75t_R.v
+DATAPATH_FILES = $(CELL_MODELS) rtl/clock_gate.sv rtl/capture_buffer.sv rtl/tap_engine.sv rtl/antenna_combiner.sv \
+	rtl/ram_1r1w_128x64.sv tb/macros/fakeregfile_128x64.v tb/unit/datapath_tb.sv
+MOTION_FILES = $(CELL_MODELS) rtl/clock_gate.sv rtl/sine_rom.sv rtl/pipelined_multiplier.sv rtl/ram_1rw_256x64.sv \
+	rtl/ram_1rw_256x32.sv rtl/ram_1r1w_64x64.sv rtl/trajectory_stepper.sv rtl/oscillator_sweep.sv \
+	rtl/phasor_unit.sv rtl/motion_engine.sv tb/macros/fakeram_256x64.v tb/macros/fakeram7_256x32.v \
+	tb/macros/fakeregfile_64x64.v tb/unit/motion_tb.sv
 BUFFER_FILES = rtl/sync_2ff.sv rtl/reset_sync.sv rtl/adc_lane.sv rtl/elastic_buffer.sv tb/unit/elastic_buffer_tb.sv
 REGPORT_FILES = rtl/sync_2ff.sv rtl/reset_sync.sv rtl/reg_port.sv rtl/csr.sv tb/unit/reg_port_tb.sv
 
@@ -60,6 +62,43 @@ unit:
 	$(call unit_bench,buffer,elastic_buffer_tb,$(BUFFER_FILES),,)
 	$(call unit_bench,regport,reg_port_tb,$(REGPORT_FILES),,)
 
+# memory clock gates
+.PHONY: gate-test gate-test-late duty
+
+GATE_DIR = $(BUILD)/checks/gates
+GATE_TEST_FILES = $(CELL_MODELS) rtl/ram_1rw_256x64.sv rtl/ram_1rw_256x32.sv rtl/ram_1r1w_128x64.sv \
+	tb/macros/fakeram_256x64.v tb/macros/fakeram7_256x32.v tb/macros/fakeregfile_128x64.v \
+	tests/gates/memory_clock_gate_tb.sv
+
+# $(call gate_bench,NAME,CLOCK_GATE_FILE)
+define gate_bench
+	@echo "gate test $(1): $(2), log in $(GATE_DIR)/$(1).log"
+	@rm -rf $(GATE_DIR)/$(1) && mkdir -p $(GATE_DIR)/$(1)
+	@$(VERILATE) --top-module memory_clock_gate_tb --Mdir $(GATE_DIR)/$(1) -o $(1) $(2) $(GATE_TEST_FILES) \
+		> $(GATE_DIR)/$(1).build.log 2>&1 || (tail -20 $(GATE_DIR)/$(1).build.log; exit 1)
+	@$(GATE_DIR)/$(1)/$(1) +seed=1 > $(GATE_DIR)/$(1).log 2>&1; echo "exit $$?" >> $(GATE_DIR)/$(1).log
+	@grep -E "^(ram_|read data|capture:|pulse misses|glitch misses|data misses|GATE TEST|exit)" $(GATE_DIR)/$(1).log
+endef
+
+# gate test, three wrappers
+gate-test:
+	$(call gate_bench,gate,rtl/clock_gate.sv)
+	@grep -qx "GATE TEST PASS" $(GATE_DIR)/gate.log && grep -qx "exit 0" $(GATE_DIR)/gate.log
+
+# bad gate, enable one cycle late: passes only when the test runs through and reports pulse misses
+gate-test-late:
+	$(call gate_bench,gate_late,tests/cases/clock_gate_late.sv)
+	@grep -qx "exit 0" $(GATE_DIR)/gate_late.log && grep -qx "GATE TEST FAIL" $(GATE_DIR)/gate_late.log \
+		&& grep -qE "^pulse misses: [1-9]" $(GATE_DIR)/gate_late.log \
+		|| (echo "gate-test-late: the late enable was not reported"; exit 1)
+	@echo "gate-test-late: the late enable was caught"
+
+# macro clock-pin duty, 2.0 and 1.2 RTL
+DUTY_WORK ?= $(BUILD)/checks/duty/work
+duty:
+	@mkdir -p $(BUILD)/checks/duty
+	$(PYTHON) scripts/macro_duty.py --work $(DUTY_WORK) --report $(BUILD)/checks/duty/duty.txt
+
 # sign-off checks on the sources
 bench:
 	$(SIGNOFF_EXE) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -77,15 +116,15 @@ function-checks:
 gatesim: $(SYNTH_NETLIST)
 	$(SIGNOFF_EXE) run $(CONFIG) --only gatesim --out $(BUILD)/signoff/gatesim
 
-# everything, from a clean checkout: the release 1.0 layout from its snapshot,
-# the release 1.1 ECO on it and the 1.1 synthesis that it is proved against,
+# everything, from a clean checkout: the release 1.2 layout from its snapshot,
+# which the frozen checks compare with, the release 2.0 layout by the main flow,
 # sign-off, own checks
-signoff: mark-eco $(SYNTH_NETLIST)
+signoff: start-check final $(SYNTH_NETLIST)
 	$(SIGNOFF_EXE) run $(CONFIG) --out $(BUILD)/signoff/turaco_rte
 	$(MAKE) --no-print-directory own-checks
 
 # the landing's checks
-test: model-test vectors-check unit bench
+test: model-test vectors-check unit bench gate-test
 
 ci:
 	bash .ci/run

@@ -28,11 +28,12 @@ export SYNTH_NETLIST_FILES = $(TURACO_NETLIST)
 export VERILOG_FILES = $(TURACO_NETLIST)
 
 # outline
-# 52% of the core holds cells and macros at the start; height over width 0.95
-# gives room for the 83 um trajectory block beside the table row.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.95
-export CORE_MARGIN = 2
+# The outline of releases 1.0 to 1.2, which the top takes without change: 52% of
+# the core held the first synthesis's cells and the macros, height over width
+# 0.95 gave room for the 83 um trajectory block beside the table row, and a 2 um
+# margin rings the core. The same rows come out: 600 of 3,164 sites.
+export DIE_AREA = 0 0 174.952 166.404
+export CORE_AREA = 2 2 172.952 164.404
 
 # pins, by the team's order
 export FOOTPRINT_TCL = $(FLOW_DIR)pins.tcl
@@ -52,6 +53,9 @@ export MACRO_ROWS_HALO_Y = 1
 export PRE_PDN_TCL = $(FLOW_DIR)m7_bands.tcl
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
 
+# memory clock gates at their macros' clock pins, fixed before any placement
+export POST_PDN_TCL = $(FLOW_DIR)gate_place.tcl
+
 # lane flops at their pins, then chains stitched on a first placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)lane_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
@@ -66,6 +70,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # repair after placement: slew and load (the flow's own), then setup
 export POST_RESIZE_TCL = $(FLOW_DIR)repair_setup.tcl
+
+# spare cells at their anchors on the global placement, legalised with the rest
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)spares.tcl
 
 # clock trees
 # Wire values and macro pins set aside before the tree, macro pins hung on the

@@ -30,11 +30,12 @@ PLACED_DEF = $(RESULTS)/3_5_place_dp.def
 CTS_DEF = $(RESULTS)/4_1_cts.def
 ROUTE_STAGES = 5_2_route 5_3_fillcell
 FINAL_DEF = $(RESULTS)/6_final.def
+FINAL_DONE = $(BUILD)/final.done
 
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl flow/turaco_rte.sdc
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk flow/turaco_rte.sdc flow/pins.tcl flow/scan_swap.tcl \
-	flow/macro_place.tcl flow/macro_channels.tcl flow/m7_bands.tcl flow/pdn.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/lane_regions.tcl flow/scan_stitch.tcl flow/repair_setup.tcl
+	flow/macro_place.tcl flow/macro_channels.tcl flow/m7_bands.tcl flow/pdn.tcl flow/gate_place.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/lane_regions.tcl flow/scan_stitch.tcl flow/repair_setup.tcl flow/spares.tcl
 CTS_INPUTS = $(STAMPS)/place.sha flow/pre_cts.tcl flow/lane_outputs.tcl flow/clock_prepare.tcl \
 	flow/post_cts.tcl flow/macro_clocks.tcl flow/adc_capture.tcl flow/repair_cts.tcl flow/report_clocks.tcl
 GRT_INPUTS = $(STAMPS)/cts.sha

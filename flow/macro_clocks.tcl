@@ -1,4 +1,4 @@
-# SRAM clock pins onto the register tree
+# SRAM clock pins and memory clock gates onto the register tree
 
 set block [ord::get_db_block]
 
@@ -29,6 +29,30 @@ while {[llength $frontier]} {
 set leaves [dict keys $leaves]
 if {![llength $leaves]} { utl::error FLW 181 "core_clk has no leaf buffers: build the tree first" }
 
+# nearest leaf driver to a point
+proc nearest_leaf {leaves x y} {
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    list $nearest $best
+}
+
+# input pin of a leaf driver
+proc leaf_input {leaf} {
+    foreach it [$leaf getITerms] {
+        if {[$it getNet] eq "NULL" || [[$it getMTerm] getSigType] ne "SIGNAL"} continue
+        if {![$it isOutputSignal]} { return $it }
+    }
+    utl::error FLW 184 "leaf driver [$leaf getName] has no input"
+}
+
 # one copy of the nearest leaf driver per macro, at the macro's clock pins
 # The copy shares the leaf driver's input net, so the macro is clocked with the
 # registers beside it, and the leaf's own load stays as the tree built it.
@@ -41,16 +65,7 @@ dict for {macro pins} $by_macro {
     set box [[lindex $pins 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set best 0
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $leaf
-            set best $distance
-        }
-    }
+    lassign [nearest_leaf $leaves $x $y] nearest best
     set input ""
     set output ""
     foreach it [$nearest getITerms] {
@@ -68,4 +83,21 @@ dict for {macro pins} $by_macro {
     utl::info FLW 182 [format "%s: clock from a copy of %s, %.1f um away" [$macro getName] [$nearest getName] \
         [expr {double($best) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
     incr index
+}
+
+# each memory clock gate on the input net of its nearest leaf driver
+# The gate stands at its macro's clock pin and takes the leaf buffer's place in
+# the tree, so that its delay replaces the buffer's and the macro is clocked
+# with the registers beside it.
+foreach gate $::memory_clock_gates {
+    set box [$gate getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [nearest_leaf $leaves $x $y] nearest best
+    set net [[leaf_input $nearest] getNet]
+    $gate setDoNotTouch 0
+    [$gate findITerm CLK] connect $net
+    $gate setDoNotTouch 1
+    utl::info FLW 185 [format "%s: clock from the input net of %s, %.1f um away" [$gate getName] [$nearest getName] \
+        [expr {double($best) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
 }

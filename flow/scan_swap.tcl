@@ -32,10 +32,18 @@ foreach inst [$block getInsts] {
 }
 
 # test enable of inferred clock gates
-# Synthesis ties their SE low; scan shift needs every gate open.
+# Synthesis ties their SE low; scan shift needs every gate open. The memory
+# clock gates (u_clock_gate in the RAM wrappers) keep theirs tied low: in shift
+# their enables are 0 and the macros get no clock.
 set opened 0
+set kept_low 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match *u_clock_gate.u_cell [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept_low
+        continue
+    }
     set test_enable [$inst findITerm SE]
     set net [$test_enable getNet]
     if {$net eq $scan_enable} continue
@@ -53,3 +61,4 @@ foreach inst [$block getInsts] {
     incr opened
 }
 utl::info FLW 114 "joined $opened inferred clock gates to scan_en"
+utl::info FLW 115 "kept $kept_low memory clock gates off scan_en, test enable tied low"

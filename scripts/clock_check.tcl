@@ -94,6 +94,19 @@ proc active_edge {pin} {
     expr {[string match SDFL* $cell] || [string match DFFL* $cell] ? "fall" : "rise"}
 }
 
+# macro clock pins behind the memory clock gates
+# In shift every gate's enable is 0 (scan_en = 1 by case analysis), so these
+# pins carry no clock there, as the gates are meant to do.
+set gates [get_cells -quiet -hierarchical *u_clock_gate.u_cell]
+if {[llength $gates] != 13} { stop "found [llength $gates] memory clock gates, not 13" }
+set gated_names [dict create]
+foreach gate $gates {
+    set gate_output [get_pins -of_objects $gate -filter "name == GCLK"]
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $gate_output]] {
+        if {[get_property $pin direction] eq "input"} { dict set gated_names [get_full_name $pin] 1 }
+    }
+}
+
 # core_clk sinks: flop and macro clock pins
 puts "$tag core_clk sinks"
 set sinks [get_pins -quiet -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock"]
@@ -101,7 +114,12 @@ if {[llength $sinks] < 1000} { stop "core_clk reaches [llength $sinks] sinks" }
 set late {}
 set early {}
 set strays 0
+set gated_in_shift 0
 foreach pin $sinks {
+    if {$mode eq "shift" && [dict exists $gated_names [get_full_name $pin]]} {
+        incr gated_in_shift
+        continue
+    }
     set edge [active_edge $pin]
     set latest [pin_latency $pin $edge max]
     set earliest [pin_latency $pin $edge min]
@@ -109,7 +127,7 @@ foreach pin $sinks {
     lappend late [list [lindex $latest 0] [get_full_name $pin]]
     lappend early [lindex $earliest 0]
 }
-judge core_clk_sinks_timed "[llength $late] of [llength $sinks]" "all" [expr {$strays == 0}]
+judge core_clk_sinks_timed "[llength $late] of [expr {[llength $sinks] - $gated_in_shift}]" "all" [expr {$strays == 0}]
 set late [lsort -real -index 0 $late]
 set insertion [lindex $late end 0]
 set skew [expr {$insertion - [lindex $late 0 0]}]
@@ -118,6 +136,54 @@ judge core_clk_skew_ps [format "%.1f" $skew] "<= 80" [expr {$skew <= 80}]
 puts [format "%s core_clk latest sink %s, earliest %s" $tag [lindex $late end 1] [lindex $late 0 1]]
 puts [format "%s core_clk early latencies %.1f to %.1f ps (not judged)" $tag \
     [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+
+# memory clock gates and the macro clock pins that they drive
+# Each gated pin is a core_clk sink above; here its arrival through the gate and
+# its slew are listed, and the slew is held to the macros' Liberty limit.
+puts "$tag memory clock gates"
+set macro_slew_limit 227.0
+set gated_pins 0
+set worst_gated_slew 0.0
+set worst_gated_pin ""
+set unclocked 0
+foreach gate [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $gates] {
+    set gate_clock [get_pins -of_objects $gate -filter "name == CLK"]
+    set gate_output [get_pins -of_objects $gate -filter "name == GCLK"]
+    set gate_arrival [pin_latency $gate_clock rise max]
+    set macro_pins {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $gate_output]] {
+        if {[get_property $pin direction] ne "input"} continue
+        lappend macro_pins $pin
+    }
+    if {![llength $macro_pins]} { stop "[get_full_name $gate] drives no pin" }
+    foreach pin $macro_pins {
+        incr gated_pins
+        set latest [pin_latency $pin rise max]
+        set earliest [pin_latency $pin rise min]
+        if {![llength $latest] || [lindex $latest 1] ne "core_clk" || ![llength $gate_arrival]} {
+            incr unclocked
+            if {$mode eq "func"} { puts "$tag gated pin [get_full_name $pin] has no core_clk arrival" }
+            continue
+        }
+        if {$mode eq "shift"} { puts "$tag gated pin [get_full_name $pin] is clocked in shift" }
+        set slew [ps [tcl::mathfunc::max [$pin slew rise max] [$pin slew fall max]]]
+        if {$slew > $worst_gated_slew} {
+            set worst_gated_slew $slew
+            set worst_gated_pin [get_full_name $pin]
+        }
+        puts [format "%s gated %-62s gate CLK %.1f ps, pin late %.1f early %.1f ps, slew %.1f ps" $tag \
+            [get_full_name $pin] [lindex $gate_arrival 0] [lindex $latest 0] [lindex $earliest 0] $slew]
+        puts $output [format "%s %s gated %s gate_clock=%.1f late=%.1f early=%.1f slew=%.1f" $corner $mode [get_full_name $pin] \
+            [lindex $gate_arrival 0] [lindex $latest 0] [lindex $earliest 0] $slew]
+    }
+}
+if {$mode eq "func"} {
+    judge gated_macro_pins_timed "[expr {$gated_pins - $unclocked}] of $gated_pins" "all 15" [expr {$unclocked == 0 && $gated_pins == 15}]
+    judge gated_macro_pin_slew_ps [format "%.1f" $worst_gated_slew] "<= $macro_slew_limit" [expr {$worst_gated_slew <= $macro_slew_limit}]
+    puts "$tag worst gated pin slew at $worst_gated_pin"
+} else {
+    judge gated_macro_pins_unclocked "$unclocked of $gated_pins" "all 15" [expr {$unclocked == 15 && $gated_pins == 15}]
+}
 puts $output [format "%s %s core_clk latency late_min=%.2f late_max=%.2f early_min=%.2f early_max=%.2f sinks=%d" \
     $corner $mode [lindex $late 0 0] $insertion [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] [llength $late]]
 

@@ -63,7 +63,7 @@ def main():
                 dac[(corner, name)] = {key: float(value) for key, value in values.items()}
             elif kind == "fclk":
                 fclk[(corner, name)] = (float(values["early"]), float(values["late"]))
-            elif kind != "core_clk":
+            elif kind not in ("core_clk", "gated"):
                 stop(f"unknown kind {kind} in {path}")
 
     corners = sorted({key[0] for key in adc}, key=CORNERS.index)

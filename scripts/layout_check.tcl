@@ -33,10 +33,17 @@ while {[gets $file line] >= 0} {
     if {[regexp {^\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> key value]} { dict set settings $key $value }
 }
 close $file
-foreach key {CORE_UTILIZATION CORE_ASPECT_RATIO MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_CHANNEL_UM
+foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_CHANNEL_UM
              MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y M7_BAND_PITCH_UM M7_BAND_WIDTH_UM} {
     if {![dict exists $settings $key]} { stop "$key is not set in $::env(CONFIG)" }
     if {![regexp {^[A-Za-z0-9.]+$} [dict get $settings $key]]} { stop "$key = [dict get $settings $key] is not a plain value" }
+}
+foreach key {DIE_AREA CORE_AREA} {
+    if {![dict exists $settings $key]} { stop "$key is not set in $::env(CONFIG)" }
+    if {![regexp {^\s*([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s*$} [dict get $settings $key] -> x0 y0 x1 y1]} {
+        stop "$key = [dict get $settings $key] is not four coordinates"
+    }
+    dict set settings $key [list $x0 $y0 $x1 $y1]
 }
 
 # libraries
@@ -89,9 +96,11 @@ while {[gets $file line] >= 0} {
 close $file
 if {!$rows} { stop "no rows in $::env(FLOORPLAN_DEF)" }
 set floorplan_core [expr {[microns [expr {$core_x1 - $core_x0}]] * [microns [expr {$core_y1 - $core_y0}]]}]
-set target [dict get $settings CORE_UTILIZATION]
+# The rows fill the CORE_AREA setting to within one site and one row.
+lassign [dict get $settings CORE_AREA] x0 y0 x1 y1
+set gap [expr {max(abs($x0 - [microns $core_x0]), abs($y0 - [microns $core_y0]), abs($x1 - [microns $core_x1]), abs($y1 - [microns $core_y1]))}]
+judge core_rows_gap_um [format "%.3f" $gap] "<= 0.27" [expr {$gap <= 0.27}]
 set starting [expr {100.0 * $netlist_area / $floorplan_core}]
-judge utilisation_setting_pct $target "52" [expr {$target == 52}]
 judge starting_utilisation_pct [format "%.2f (%d cells)" $starting $netlist_cells] "52 +- 1" [expr {abs($starting - 52) <= 1}]
 
 # placed design
@@ -105,8 +114,8 @@ if {[llength [$block getInsts]] < 1000} { stop "the placed design holds [llength
 
 # outline
 # The layout's own aspect is a goal of sign-off; here the setting is held.
-set aspect_setting [dict get $settings CORE_ASPECT_RATIO]
-set aspect_setting [expr {max($aspect_setting, 1.0 / $aspect_setting)}]
+lassign [dict get $settings DIE_AREA] x0 y0 x1 y1
+set aspect_setting [expr {max($x1 - $x0, $y1 - $y0) / min($x1 - $x0, $y1 - $y0)}]
 judge aspect_setting [format "%.3f" $aspect_setting] "<= 1.3" [expr {$aspect_setting <= 1.3}]
 puts [format "layout-check: die %.3f x %.3f um, aspect %.3f (judged by sign-off)" \
     [microns [$die dx]] [microns [$die dy]] [expr {double(max([$die dx], [$die dy])) / min([$die dx], [$die dy])}]]

@@ -2,27 +2,22 @@
 include = "signoff/turaco_rte.limits.toml"
 design = "design.json"
 
-# Release 1.2 is a metal-only ECO on the release 1.1 layout: the final layout is
-# the ECO's, and the reference netlist is the 1.2 RTL synthesised with the
-# release's settings.
+# Release 2.0 is a full respin from the RTL by the main flow, on the release 1.2
+# floorplan: the same outline, pins, pin order and macro places.
 [files]
 synth = "build/synth/turaco_rte.v"
-def = "build/orfs/results/asap7/turaco_rte/mark_eco/6_final.def"
-gds = "build/orfs/results/asap7/turaco_rte/mark_eco/6_final.gds"
+def = "build/orfs/results/asap7/turaco_rte/base/6_final.def"
+gds = "build/orfs/results/asap7/turaco_rte/base/6_final.gds"
 
-# The ECO starts from the release 1.1 final layout, rebuilt from a snapshot of
-# its commit (which builds release 1.0 from its own snapshot first) and held to
-# the committed SHA-256 of the signed-off 1.1 DEF. Only wires and vias change:
-# the new logic is made of release 1.1 spare cells (spare_<g>_*, 42 groups of 18:
-# inverters, buffers, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, AO22, a scan flop
-# and the tie cell that holds every unused input low). A reconnected pin is
-# reached by V1 and M2, so the change keeps to M2 to M6 and V1 to V5; M1, V6 and
-# M7 upward stay. Nothing is new, so nothing is excepted.
+# The top takes release 2.0 in place of 1.2 without change. The start is the
+# release 1.2 final layout, rebuilt from a snapshot of its commit (which builds
+# 1.1 and 1.0 from theirs) and held to the committed SHA-256 of its final DEF.
+# Cells, places and wires are new, so only the block's boundary is kept, with
+# nothing excepted.
 [frozen]
-start = "build/release_1_1/build/orfs/results/asap7/turaco_rte/lane_eco/6_final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "ports", "outline", "clock_tree"]
-layers = ["M1", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.2 changes the function in metal only on the signed-off release 1.1 layout; cells, places, sizes, fillers and the clock tree stay, and the rewiring keeps to M2 to M6"
+start = "build/release_1_2/build/orfs/results/asap7/turaco_rte/mark_eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a power respin of the inside of the block; the top keeps the release 1.2 outline, ports, pin places and pin order"
 
 [[mode]]
 name = "func"
@@ -139,3 +134,14 @@ sources.VSS = [
     ["M7", 154.912, 10.0], ["M7", 154.912, 30.0], ["M7", 154.912, 50.0], ["M7", 154.912, 70.0], ["M7", 154.912, 90.0], ["M7", 154.912, 110.0], ["M7", 154.912, 130.0], ["M7", 154.912, 150.0],
     ["M7", 161.912, 10.0], ["M7", 161.912, 30.0], ["M7", 161.912, 50.0], ["M7", 161.912, 70.0], ["M7", 161.912, 90.0], ["M7", 161.912, 110.0], ["M7", 161.912, 130.0], ["M7", 161.912, 150.0],
 ]
+
+# power on the locked workload, at TT: the memory clock gates' goal, and the
+# logic's share of it (the gates' own power included)
+[[goal]]
+figure = "power_mw"
+max = 65.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 19.0

@@ -1,0 +1,37 @@
+# Release 2.0: the release 1.2 layout that the frozen checks compare with
+
+# Release 1.2, rebuilt from a snapshot of its commit by that snapshot's own
+# Makefile, which builds release 1.1 and release 1.0 from their snapshots first.
+# The snapshots' git commands read this clone's history, so a clone with history
+# is needed.
+RELEASE_1_2 = cbe8af6
+START = $(BUILD)/release_1_2
+START_BUILD = $(abspath $(START)/build)
+START_RESULTS = $(START_BUILD)/orfs/results/asap7/turaco_rte/mark_eco
+START_DEF = $(START_RESULTS)/6_final.def
+# the release 1.2 final DEF (runs mark3 and release3)
+START_SHA = flow/release_1_2.sha256
+
+.PHONY: start start-check layout-picture
+
+# snapshot and layout of release 1.2 (1.1 and 1.0 within it)
+start: $(START)/start.done
+$(START)/start.done:
+	@echo "start: release 1.2 ($(RELEASE_1_2)) from a snapshot of its commit, 1.1 and 1.0 within it"
+	@rm -rf $(START) && mkdir -p $(START)/src
+	git archive $(RELEASE_1_2) | tar -x -C $(START)/src
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) --no-print-directory -C $(START)/src mark-eco \
+		BUILD=$(START_BUILD) NUM_CORES=$(NUM_CORES) > $(START)/build.log 2>&1 || (tail -20 $(START)/build.log; exit 1)
+	@test -f $(START_DEF)
+	@echo "$(RELEASE_1_2)" > $@
+
+# the start must be the released 1.2 layout: its final DEF's SHA-256 is committed
+start-check: $(START)/start.done
+	@cd $(START_RESULTS) && sha256sum --check --strict $(abspath $(START_SHA)) \
+		|| (echo "start-check: the rebuilt release 1.2 layout differs from the released one"; exit 1)
+
+# layout picture of the final layout
+layout-picture: runs/layout.png
+runs/layout.png: $(FINAL_DONE) flow/picture.tcl
+	DEF=$(FINAL_DEF) PNG=$(abspath $@) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(call picture,flow/picture.tcl,$(BUILD)/layout_picture)
