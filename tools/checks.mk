@@ -108,9 +108,25 @@ scan-flush:
 fourstate:
 	@mkdir -p $(CHECKS)
 	@echo "fourstate: RTL and tb/fourstate_tb.sv, log in $(CHECKS)/fourstate.log"
-	@$(SIMULATOR) sim --top fourstate_tb --seed 1 $(DESIGN_FILES) $(MACRO_MODELS) tb/fourstate_tb.sv \
+	@$(SIMULATOR) sim --top fourstate_tb --seed 1 $(DESIGN_FILES) $(CELL_MODELS) $(MACRO_MODELS) tb/fourstate_tb.sv \
 		> $(CHECKS)/fourstate.log 2>&1; status=$$?; grep "^fourstate" $(CHECKS)/fourstate.log; \
 		[ $$status -eq 0 ] && grep -q "^fourstate: PASS" $(CHECKS)/fourstate.log
 
 # every own check after the final layout
 own-checks: fourstate clock-check-cts clock-check-final final-layout-check scan-flush latency
+
+# macro input and read paths and the memory clock gates' enable checks, at SS
+# and FF, on the final layout and on the release 1.2 layout
+macro-paths: $(START)/start.done
+	@mkdir -p $(CHECKS)/macro_paths
+	@failed=0; for corner in SS FF; do \
+		PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=flow/turaco_rte.sdc CORNER=$$corner \
+			OUT=$(CHECKS)/macro_paths/release_2_0_$$corner.txt \
+			$(CHECK_PNR) scripts/macro_paths.tcl > $(CHECKS)/macro_paths/release_2_0_$$corner.log 2>&1 || failed=1; \
+		grep "^macro-paths" $(CHECKS)/macro_paths/release_2_0_$$corner.log | grep -v ": reading\|: parasitics"; \
+		PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(START_RESULTS)/6_final.odb SPEF=$(START_RESULTS)/6_final.spef SDC=flow/turaco_rte.sdc \
+			CORNER=$$corner GATES=0 OUT=$(CHECKS)/macro_paths/release_1_2_$$corner.txt \
+			$(CHECK_PNR) scripts/macro_paths.tcl > $(CHECKS)/macro_paths/release_1_2_$$corner.log 2>&1 || failed=1; \
+		grep "^macro-paths" $(CHECKS)/macro_paths/release_1_2_$$corner.log | grep -v ": reading\|: parasitics"; \
+	done; [ $$failed -eq 0 ]
+own-checks: macro-paths

@@ -19,9 +19,6 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/bin/false CTS_TOOL_ARGS="$(CTS_T
 grt_summary = grep -E "GRT-9010|GRT-9011|GRT-0018" $(1) | tail -5
 drt_summary = grep -E "DRT-0199|DRT-9910" $(1) | tail -1
 
-# incremental placement and routing for the ECO steps
-ECO_EDITS = tools/eco_edits.tcl
-
 # a script in a place-and-route session
 # $(call run_pnr,SCRIPT,LOG)
 run_pnr = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES) $(1) > $(2) 2>&1
