@@ -30,8 +30,9 @@ start-check: $(START)/start.done
 	@cd $(START_RESULTS) && sha256sum --check --strict $(abspath $(START_SHA)) \
 		|| (echo "start-check: the rebuilt release 1.2 layout differs from the released one"; exit 1)
 
-# layout picture of the final layout
+# layout picture of the final layout, a yellow ring round each memory clock gate
 layout-picture: runs/layout.png
-runs/layout.png: $(FINAL_DONE) flow/picture.tcl
+runs/layout.png: $(FINAL_DONE) flow/picture.tcl scripts/mark_gates.py
 	DEF=$(FINAL_DEF) PNG=$(abspath $@) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		$(call picture,flow/picture.tcl,$(BUILD)/layout_picture)
+	$(PYTHON_EXE) scripts/mark_gates.py --def $(FINAL_DEF) --png $@
