@@ -33,7 +33,7 @@ latency: $(LATENCY)/models/cells.v $(LATENCY_SDF)
 		> $(LATENCY)/runs/jobs.txt
 	@echo "latency: $$(wc -l < $(LATENCY)/runs/jobs.txt) simulations, $(LATENCY_JOBS) at a time"
 	@SIMULATOR=$(SIMULATOR) FINAL_NETLIST=$(FINAL_NETLIST) MACRO_MODELS="$(MACRO_MODELS)" \
-		DESIGN_FILES="$(DESIGN_FILES)" xargs -P $(LATENCY_JOBS) -L 1 bash tools/latency_run.sh $(LATENCY) \
+		DESIGN_FILES="$(DESIGN_FILES) $(CELL_MODELS)" xargs -P $(LATENCY_JOBS) -L 1 bash tools/latency_run.sh $(LATENCY) \
 		< $(LATENCY)/runs/jobs.txt
 	$(LATENCY_REPORT)
 
