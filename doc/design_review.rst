@@ -230,6 +230,77 @@ requirement, and each was checked against the budgets that the plan derived.
      - placement picture by unit and spans on closure1 (Specification,
        section Floorplan); sign-off slack on closure1
 
+Release 2.0: memory clock gates
+-------------------------------
+
+The plan of release 2.0 (clock gates on 13 of the 14 macros, a power respin
+from the RTL on the release 1.2 floorplan) was reviewed against the
+requirements, the 1.2 RTL, flow hooks and clock-tree records, the SRAM and
+clock gate Liberty, and the sign-off rules. Cycle behaviour, reset, shift,
+equivalence and mutants hold with the gates as planned. The release 1.2
+records were read again at the same time (J1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 12 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - K1. The kit's smallest clock gate cannot drive a macro clock pin
+     - Synthesis maps its gates to ``ICGx1_ASAP7_75t_R``. Into a 25 fF
+       macro clock pin it gives about 237 ps of slew at TT and 385 ps at
+       SS, past the macros' 227 ps limit, and about 410 ps of insertion.
+       Nothing in the flow resizes a clock gate.
+     - serious
+     - The RAM wrappers instantiate ``ICGx8DC_ASAP7_75t_R`` by name
+       (``rtl/clock_gate.sv``), kept from repair in the flow.
+     - own clock check on the final layout: gated pin slew 74.9 ps at SS
+       and 35.0 ps at FF, 15 of 15 pins timed (resp1); sign-off
+       ``clocks`` 22 of 22 and ``electrical`` 13 of 13 (resp1, release4)
+     - closed
+   * - K2. A gate hung as an ordinary sink adds its delay after the tree
+     - The clock-preparation hook lifted only macro clock pins on
+       core_clk. The gates' CLK pins would be ordinary sinks at leaf
+       arrival (195 to 235 ps at SS in 1.2), each macro pin one gate delay
+       later, about 280 ps. Skew would rise to about 85 ps, and FF hold at
+       trajectory macro 5's ``wd_in[55]`` would go negative.
+     - serious
+     - Each gate is placed at its macro's clock pin before placement
+       (``flow/gate_place.tcl``). Its CLK pin is lifted before the tree is
+       built (``flow/clock_prepare.tcl``) and joined to the input net of
+       the nearest leaf driver (``flow/macro_clocks.tcl``), so the gate's
+       delay replaces the leaf buffer's.
+     - own clock check: core_clk skew 57.1 ps and insertion 278.4 ps at SS,
+       45.8 ps and 174.8 ps at FF, gated pins in func, none clocked in
+       shift; FF hold at the macro inputs +11.1 ps against +11.8 ps on the
+       1.2 layout (``make macro-paths``, resp1), and sign-off's worst hold
+       +8.9 ps at trajectory macro 7's ``wd_in[40]`` against +9.6 ps in 1.2
+     - closed
+   * - J1. The 1.2 README claimed too much for the M1 row
+     - The README said that no spare-cell ECO in this kit can pass the
+       frozen M1 layer. That holds only for spares whose outputs carry no
+       V1 via before the change, as on the release 1.1 layout.
+     - lesser
+     - The README narrows the claim to such spares. A later metal-only
+       change names in ``layers`` only what its masks keep.
+     - README, section Releases
+     - closed
+
+Lesser findings, fixed in the plan: the scan step joins every tied-low
+gate test enable to ``scan_en``, so the memory gates are kept off it by
+name and stay tied low. The pin channels carry soft blockages, so the gates
+are placed by script. The logic goal allows the gates' own power (19.0 mW,
+not 1.2's 18.5 mW). Separate read and write gates on a capture file would
+skew ``rclk`` against ``wclk``, where the interface promises the old word for
+a read and a write of one row at one edge and no Liberty arc checks that
+skew, so each capture file has one gate on its joined clock net. The gated
+pins are listed outright. The oscillator file reads and writes every cycle
+and stays ungated.
+
 Release 1.2: the marked lane test pattern
 -----------------------------------------
 

@@ -920,7 +920,10 @@ Floorplan
 
 The outline follows from the synthesised area and the starting utilisation
 of 52% (requirements, Interfaces and floorplan). The figures below are from
-the first synthesis at ``N_SCAT`` = 4 and the layout route4.
+the first synthesis at ``N_SCAT`` = 4 and the layout route4. From release
+2.0 the flow sets this outline outright (``DIE_AREA`` and ``CORE_AREA``), so
+that a respin keeps the die, rows, pins and macro places that the top has
+taken; the 2.0 synthesis fills 52.21% of the core (layout check, run resp1).
 
 .. list-table::
    :header-rows: 1
@@ -1045,7 +1048,11 @@ core_clk enters on the west. The tree is built from LVT buffers (BUFx4f to
 BUFx12f) with its wires priced on M5. The SRAM clock pins hang on copies of
 the nearest leaf buffers, placed at each macro, so they share the register
 tree. The tree's mean arrival is 212.6 ps at SS (the architecture planned
-about 280 ps), which leaves room under both insertion limits.
+about 280 ps), which leaves room under both insertion limits. From release
+2.0 a memory clock gate takes the place of that copy at 13 macros: the gate
+stands at its macro's clock pins and hangs on the input net of the nearest
+leaf buffer (section Memory clock gates). The table gives route4; release 2.0
+is in section Release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -1266,6 +1273,65 @@ Size
 (requirements, first paragraph). The count and the decision are in the run
 records.
 
+Release 2.0 by the main flow
+----------------------------
+
+Release 2.0 (the memory clock gates) is a full respin from the RTL by the
+main flow, on the release 1.2 floorplan, so the top takes the block without
+change.
+
+- Outline, rows, pins, pin order and macro places are those of release 1.2.
+  Sign-off compares the final layout with the release 1.2 final layout
+  (``[frozen]``: ports, pins, pin order and outline), which is rebuilt from a
+  snapshot of commit cbe8af6 by that snapshot's own scripts (1.1 and 1.0
+  within it). The build stops unless the rebuilt 1.2 final DEF has the
+  SHA-256 of run mark3's.
+- Each gate is placed before placement, fixed, on the free site nearest its
+  macro's clock pins, 2.48 to 2.58 um from them. Its CLK pin is lifted before
+  the tree is built and joined afterwards to the input net of the nearest
+  leaf buffer, so the gate's delay replaces the leaf buffer's.
+- The spare cells of release 1.1 (section Spare cells) are put in by the
+  main flow, after global placement and before detailed placement, at the
+  same anchors. Their flops join core_clk chains and become tree sinks.
+- The lane test pattern and ``mark`` come from synthesis of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (own clock check, resp1)
+     - SS
+     - FF
+     - Limit
+   * - core_clk insertion, latest sink
+     - 278.4 ps
+     - 174.8 ps
+     - 350 ps
+   * - core_clk skew, all 9,240 sinks
+     - 57.1 ps
+     - 45.8 ps
+     - 80 ps
+   * - gated macro pins, latest
+     - 278.4 ps
+     - 174.8 ps
+     - within the two above
+   * - gated macro pin slew, worst
+     - 74.9 ps
+     - 35.0 ps
+     - 227 ps (macro Liberty)
+   * - dac_fclk insertion, worst lane
+     - 362.3 ps
+     - 211.2 ps
+     - 420 ps
+   * - forwarded clock spread
+     - 3.4 ps
+     - 1.6 ps
+     - 100 ps
+
+In shift every gated pin is unclocked, as planned; core_clk's other 9,227
+sinks are within 43.7 ps at SS. Power on the locked workload falls from
+98.1 mW to 53.4 mW, the logic part from 18.49 mW to 18.59 mW (runs mark3
+and resp1; power record).
+
 Release 1.2 by metal-only ECO
 -----------------------------
 
@@ -1328,9 +1394,11 @@ scripts, and a scripted ECO changes it.
 Spare cells
 ~~~~~~~~~~~
 
-The ECO also places spare cells for later metal-only changes: 42 groups,
-756 cells and 82.1 um2, 0.98% of the cell area (ECO log of run lane2). Each
-group is named
+The 1.1 ECO also placed spare cells for later metal-only changes: 42 groups,
+756 cells and 82.1 um2, 0.98% of the cell area (ECO log of run lane2). From
+release 2.0 the main flow puts in the same groups at the same anchors
+(``flow/spares.tcl``; 1.02% of 8,030 um2 of cells in resp1), and all 756 are
+unused. Each group is named
 ``spare_<g>_*`` and holds:
 
 .. list-table::
@@ -1357,8 +1425,9 @@ core_clk scan chain like every other flop. Four groups stand along each DAC
 lane, two beside each antenna combiner, three beside the csr and 21 on a
 grid over the core, 3 um or more from the macros.
 
-Release 1.2 uses 24 of them and leaves these (``make eco-picture`` on the
-result of run mark3):
+Release 1.2 used 24 of them and left these (``make eco-picture`` at commit
+cbe8af6, on the result of run mark3). Release 2.0 is a new layout with all
+756 free:
 
 .. list-table::
    :header-rows: 1

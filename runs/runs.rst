@@ -258,6 +258,61 @@ Area is the design area (cells and macros) and its share of the core.
      - 0 (drc PASS)
      - 16,032 um2, 58%
      - ``release.rst``
+   * - duty1
+     - release 2.0 RTL and 1.2 RTL, workload run with a monitor on every
+       macro enable (``make duty``): the same enables in both; capture gates
+       39.0% and 38.9%, tables 2.34%, trajectory 0 to 2.31%, oscillator
+       file 100%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``power.rst``
+   * - gates1
+     - own gate test of the three gated wrappers (``make gate-test``): 0
+       pulse, glitch and data misses in 40,000 cycles; the copy with a late
+       enable fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``power.rst``
+   * - start20
+     - release 1.2 from a snapshot of cbe8af6 (``make start``, 1.1 and 1.0
+       within it): final DEF equal to mark3's SHA-256
+     - as mark3
+     - as mark3
+     - as mark3
+     - 0
+     - 0
+     - 16,032 um2, 58%
+     - ``power.rst``
+   * - resp1
+     - release 2.0 by the main flow from the RTL (gates, spares, 1.2
+       outline), whole sign-off: FAIL on ``record`` alone (29 passed,
+       ``frozen`` 4 of 4, goals 7 of 7, power 53.41 mW, logic 18.59 mW);
+       own checks PASS
+     - +27.4 ps
+     - 0
+     - +8.9 ps
+     - 8 edges, all with free tracks (global route)
+     - 0 (drc PASS)
+     - 16,098 um2, 58%
+     - ``power.rst``
+   * - resp2
+     - the resp1 layout, whole sign-off with ``--record``: runs/signoff.csv
+       rewritten from its figures
+     - +27.4 ps
+     - 0
+     - +8.9 ps
+     - as resp1
+     - 0 (drc PASS)
+     - 16,098 um2, 58%
+     - ``power.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its
