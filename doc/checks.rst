@@ -8,8 +8,8 @@ netlists, DRC and LVS. The targets that it does not measure are held by the
 project's own scripts in ``scripts/``. Each script prints its figures as it
 runs and exits with a non-zero status on a miss, on a missing input, on a line
 that it cannot parse and on an empty result, so that a check that cannot run
-fails. You run each check with its make target from ``tools/checks.mk``. The
-outputs go to ``build/checks/``.
+fails. You run each check with its make target from ``tools/checks.mk``,
+``flow/release.mk`` or the ``Makefile``. The outputs go to ``build/checks/``.
 
 Running the checks
 ------------------
@@ -28,46 +28,43 @@ Running the checks
      - the placed database against the RTL
      - CI, after ``make place``
    * - ``make clock-check-cts``
-     - the clock-tree database of release 1.0 (rebuilt inside the release
-       1.1 snapshot), with placement parasitics
+     - the clock-tree database of the release 2.0 flow, with placement
+       parasitics
      - ``make signoff``
    * - ``make clock-check-final``
-     - the final database of the ECO result and its SPEF
+     - the final database of the release 2.0 flow and its SPEF
      - ``make signoff``
    * - ``make final-layout-check``
-     - the final DEF of the ECO result, and the release 1.0 placed DEF for
-       the reserved bands
+     - the final DEF of the release 2.0 flow, and its placed DEF for the
+       reserved bands
      - ``make signoff``
    * - ``make scan-flush``
      - the final netlist
      - ``make signoff``
    * - ``make fourstate``
-     - the RTL
+     - the RTL, with the gate cell model
      - ``make signoff``
    * - ``make latency``
-     - the final netlist with the SDF of SS and FF, and the RTL
+     - the final netlist with the SDF of SS and FF, and the RTL with the
+       gate cell model
      - ``make signoff``, ``make handoff``
-   * - ``make eco-layout-check``
-     - the layout check on the ECO result's final DEF, with the release 1.0
-       floorplan DEF and the M7 bands of the release 1.0 placed DEF
-     - ``make signoff``
-   * - ``make m1-mask-check``
-     - the release 1.1 final DEF, the ECO result's final DEF and the kit's
-       LEFs
-     - ``make signoff``
+   * - ``make macro-paths``
+     - the final database and SPEF of release 2.0, and those of the
+       release 1.2 layout that ``make start`` rebuilds, at SS and FF
+     - ``make signoff``; writes the macro-path report
    * - ``make start-check``
-     - the rebuilt release 1.1 final DEF and ``eco/release_1_1.sha256``
-     - ``make mark-eco``, before the ECO
-   * - ``make eco-picture``
-     - the release 1.1 final DEF and the ECO result's final DEF
-     - by hand; writes the picture of the spare cells used and nets changed
+     - the rebuilt release 1.2 final DEF and ``flow/release_1_2.sha256``
+     - ``make signoff``, before the flow
+   * - ``make layout-picture``
+     - the final DEF
+     - by hand; writes ``runs/layout.png`` with a ring round each memory
+       clock gate (``scripts/mark_gates.py``)
    * - ``make units``
      - the final database and its SPEF
      - by hand; writes the placement picture by unit
    * - ``make own-checks``
      - ``fourstate``, both clock checks, ``final-layout-check``,
-       ``scan-flush``, ``latency``, ``eco-layout-check`` and
-       ``m1-mask-check``
+       ``scan-flush``, ``latency`` and ``macro-paths``
      - ``make signoff``
    * - ``make handoff``
      - the hand-off views against the final layout's DEF, netlist, GDS,
@@ -86,6 +83,11 @@ Running the checks
        the release 1.2 RTL of commit cbe8af6
      - by hand; writes the duty table of the memory clock gates
 
+The checks of the release 1.2 ECO (``make eco-layout-check``, ``make
+m1-mask-check``, ``make eco-picture`` and the ECO's own ``make start-check``
+on release 1.1) left this tree with ``make mark-eco`` and are in commit
+cbe8af6.
+
 A clock check runs four times, at the SS and FF corners in the functional and
 the shift mode. It writes its figures to ``build/checks/STAGE/`` and the
 per-lane skew report, from the functional runs at both corners, to
@@ -97,28 +99,26 @@ that guide the proof, and stops unless that netlist equals the flow's
 synthesized netlist byte for byte. The proof holds ``scan_en`` at 0, leaves the
 scan outputs out of both designs, and takes an unknown value of the RTL as any
 value. Glitches on clocks and resets are not checked, since the block has
-several clocks. Layout-check takes under a second, equivalence about four
+several clocks. Layout-check takes under a second, equivalence about two
 minutes (most of it the synthesis), a clock check about 15 seconds, the
-latency sweep about 4 minutes, the M1 mask check about 15 seconds and the
-other targets under 10 seconds each. In run mark3 the own checks took about 5
-minutes after sign-off.
+latency sweep about 4 minutes, the macro-path report about 10 seconds for
+its four sessions and the other targets under 10 seconds each. In run
+latency4 ``make own-checks`` took 4 minutes 2 seconds.
 
 Checks and results
 ------------------
 
-The figures come from run mark3, the whole sign-off of release 1.2. Its
-``make own-checks`` ran at 00:57 to 01:00 on 2026-12-26, after sign-off, on
-the ECO result written at 00:26. Every figure below is within 0.1 ps of run
-lane2's (release 1.1). The layout-check rows give the figures of
-``make eco-layout-check`` on that result (section ECO result), and the
-clock-tree figures those of ``make clock-check-cts`` on the release 1.0
-clock-tree database, on which both ECOs build. The equivalence row is the
-last proof of release 1.0, at 15:55, on the placed database of its flow run,
-because neither ECO has a placed database of its own. Times are at the SS corner,
-with the FF figure in parentheses, and are the same in both modes. The bad
-inputs were copies of the databases of the release 1.0 flow runs between 14:05
-and 14:28, edited by hand in a scratch folder, but for the band input of the
-layout check on the ECO result (section ECO result). None of them is kept.
+The figures come from the own checks on the release 2.0 layout of run
+resp1, the whole sign-off of release 2.0, which ran between 02:25 and 02:31
+on 2026-12-26 (layout check, equivalence, clock checks, macro paths). Run
+latency4 ran ``make own-checks`` again on the same layout, from 02:59, and
+gave the same figures; the four-state, final-layout, scan-flush and
+clock-tree rows are its own. Times are at the SS corner, with the FF figure
+in parentheses, in the functional mode. In the shift mode the gated macro
+pins take no clock (row below). Most bad inputs were copies of the databases
+of the release 1.0 flow runs between 14:05 and 14:28, edited by hand in a
+scratch folder. The bad inputs of the items that release 2.0 added or
+changed are named in their rows. None of them is kept.
 
 .. list-table::
    :header-rows: 1
@@ -130,20 +130,27 @@ layout check on the ECO result (section ECO result). None of them is kept.
      - Requirement
      - Last figure
      - Seen to fail on
+   * - core rows (``layout-check``, ``core_rows_gap_um``)
+     - the largest distance between an edge of the ``CORE_AREA`` setting
+       and the same edge of the floorplan's rows
+     - 0.27 um (one row)
+     - Interfaces and floorplan
+     - 0.244 um
+     - ``CORE_AREA`` moved 1 um in a copy of the settings: 0.948 um, FAIL
    * - starting utilization (``layout-check``)
-     - ``CORE_UTILIZATION``, and the synthesized netlist's cell and macro
-       area over the floorplan's core
+     - the synthesized netlist's cell and macro area over the floorplan's
+       core
      - 52% (±1)
      - Interfaces and floorplan
-     - setting 52; 52.10% of the 47,160 cells of the release 1.2 synthesis
-       on the release 1.0 floorplan
-     - setting 60 and a floorplan DEF 60 rows lower: 57.86%
+     - 52.21% of 47,408 cells of the release 2.0 synthesis
+     - a floorplan DEF 60 rows lower (release 1.0): 57.86%
    * - outline setting (``layout-check``)
-     - ``CORE_ASPECT_RATIO``, as long side over short side
+     - ``DIE_AREA``, as long side over short side
      - 1.3
      - Interfaces and floorplan
-     - 1.053
-     - setting 0.7: 1.429
+     - 1.051
+     - ``DIE_AREA`` 220 um wide in a copy of the settings (02:53): 1.322,
+       "27 checks, 1 failed", exit 1
    * - macro keep-outs and halos (``layout-check``)
      - a soft blockage over each macro's half of its pin channel; no row and
        no cell within ``MACRO_ROWS_HALO_X`` and ``_Y`` of a macro
@@ -173,8 +180,8 @@ layout check on the ECO result (section ECO result). None of them is kept.
        no chain ending on a synchronizer's first stage, every flop on a chain
      - 8 chains: 6 on core_clk, 1 on adc_fclk, 1 on reg_clk
      - Clocks; Verification and sign-off
-     - 1,555, 1,532, 1,528, 1,533, 1,534, 1,540, 295 and 94 flops; 9,611 of
-       9,611
+     - 1,547, 1,543, 1,529, 1,536, 1,532, 1,539, 295 and 94 flops; 9,615 of
+       9,615
      - one ``SI`` pin taken off its net: chain 7 ends on
        ``ready_sync.stage1`` after 7 flops, 86 flops on no chain
    * - routing layers and M7 bands (``layout-check``)
@@ -182,15 +189,13 @@ layout check on the ECO result (section ECO result). None of them is kept.
        band width against ``M7_BAND_WIDTH_UM``; supply straps in a band
      - M7; a third; none
      - Interfaces and floorplan
-     - M7; 960 of 2,734 tracks (35.1%), bands from the release 1.0 placed
-       DEF; 0 straps
-     - ``MAX_ROUTING_LAYER = M8``; bands 6 um wide: 27.2%; on the ECO
-       result, ``BANDS_DEF`` naming a DEF with no band: 0 of 2,734
+     - M7; 960 of 2,734 tracks (35.1%); 0 straps
+     - ``MAX_ROUTING_LAYER = M8``; bands 6 um wide: 27.2%
    * - equivalence (``equivalence``)
      - the placed netlist against the RTL, as above
      - proved (exit 0)
      - Verification and sign-off
-     - equivalent (exit 0), release 1.0, at 15:55
+     - equivalent (exit 0), release 2.0 placed database, 02:26
      - the placed database of 14:25 against the RTL after the register-port
        change of 14:42: not equivalent at ``reg_ack`` (exit 1)
    * - core_clk insertion and skew (``clock-check-*``)
@@ -198,24 +203,34 @@ layout check on the ECO result (section ECO result). None of them is kept.
        pin on core_clk; skew is the spread of these latencies
      - 350 ps; 80 ps
      - Targets
-     - clock tree 294.9 and 67.5 ps (177.3, 46.8), 9,184 sinks; final 274.9
-       and 62.4 ps (164.6, 39.8), 9,236 sinks
+     - clock tree 297.9 and 67.3 ps (188.7, 54.4); final 278.4 and 57.1 ps
+       (174.8, 45.8); 9,240 sinks
      - root buffer made a BUFx2 and one leaf buffer an HB1xp67: 471.6 and
        238.8 ps
+   * - gated macro clock pins (``clock-check-*``)
+     - in the functional mode, each of the 15 macro clock pins behind the
+       13 memory clock gates has a core_clk arrival, and its slew; in the
+       shift mode, none of them is clocked
+     - 15 of 15 timed; 227 ps (macro Liberty); 15 of 15 unclocked
+     - Targets
+     - final 15 of 15, 74.9 ps (32.5 ps), 15 of 15 unclocked in shift;
+       clock tree 77.1 ps (35.0 ps)
+     - a copy of the final database with the gate of trajectory macro 3 cut
+       from its clock: ``gated_macro_pins_timed`` 14 of 15, FAIL
    * - dac_fclk insertion and spread (``clock-check-*``)
      - core_clk pin to each ``dac_fclk`` pin, late and early; the spread of
        the three, late and early
      - 420 ps; 100 ps
      - Targets
-     - clock tree 387.2 and 11.2 ps (223.2, 6.7); final 376.7 and 15.8 ps
-       (213.8, 7.4)
+     - clock tree 377.4 and 4.6 ps (220.2, 3.5); final 362.3 and 3.4 ps
+       (211.2, 1.6)
      - output buffer of ``dac_fclk[2]`` made an HB1xp67: 571.4 and 195.2 ps
    * - ADC lane (``clock-check-*``)
      - for each bit and each capture flop, the pin-to-flop data delay minus
        the adc_fclk pin-to-flop clock delay, at the setup and the hold check
      - ±100 ps
      - Targets
-     - clock tree −44.1 ps (−25.1); final −43.7 ps (−24.4)
+     - clock tree −43.7 ps (−24.8); final −43.2 ps (−24.2)
      - falling-edge capture branch driven by an HB1xp67: −207.2 ps
    * - DAC switching window (``clock-check-*``)
      - each bit's switching time after its core_clk edge minus the forwarded
@@ -223,7 +238,7 @@ layout check on the ECO result (section ECO result). None of them is kept.
        clock edges; reported and not judged
      - ±150 ps
      - Targets
-     - final −86.0 to +71.5 ps (−43.7 to +30.2), 60 of 60 bits inside
+     - final −76.7 to +64.6 ps (−44.7 to +31.4), 60 of 60 bits inside
      - not judged: sign-off holds the port budgets
    * - clock-path slew (``clock-check-*``)
      - where the SDC sets ``set_max_transition -clock_path``, the slew at
@@ -238,14 +253,14 @@ layout check on the ECO result (section ECO result). None of them is kept.
        out
      - 28%
      - Targets
-     - 0% (0 of 54,840)
+     - 0% (0 of 55,598)
      - the simple gates of a final DEF made SLVT: 76.22%
    * - M7 track use (``final-layout-check``)
      - M7 shapes of every net and pin inside the reserved bands; band tracks
        that no shape comes within one spacing of, over all M7 tracks
      - none; a third
      - Interfaces and floorplan
-     - 0 shapes of 7,502; 960 of 2,734 (35.1%)
+     - 0 shapes of 7,376; 960 of 2,734 (35.1%)
      - one VDD strap moved into a band: 1 shape; bands 6 um wide: 27.2%
    * - scan flush (``scan-flush``)
      - a pseudo-random pattern shifted through all 8 chains of the final
@@ -253,7 +268,7 @@ layout check on the ECO result (section ECO result). None of them is kept.
        at ``scan_out`` after the traced chain length and polarity
      - no wrong or unknown bit
      - Verification and sign-off
-     - 8 chains, 9,611 flops, 3,174 cycles, 0 wrong
+     - 8 chains, 9,615 flops, 3,158 cycles, 0 wrong
      - ``SE`` of one chain-2 flop tied low: 1,206 wrong bits on chain 2
    * - four-state reset (``fourstate``)
      - RTL with the shortest reset (3 reg_clk cycles, all clocks running),
@@ -263,155 +278,108 @@ layout check on the ECO result (section ECO result). None of them is kept.
      - Verification and sign-off
      - 4,884 samples of 64 outputs, 0 unknown; ``ID`` read 0x52544503
      - a copy of the RTL whose DAC divider has no reset: 14,652 unknown
+   * - macro paths (``macro-paths``)
+     - worst hold and setup at the macros' inputs, setup from their read
+       data, and the clock-gating setup and hold at each gate's ``ENA``;
+       reported, and judged only by the gate count
+     - 13 gates on release 2.0, none on release 1.2
+     - Verification and sign-off
+     - 13; worst gate setup +204.0 ps at SS, gate hold +76.8 ps at FF;
+       section Macro paths
+     - the release 1.2 layout without ``GATES=0``: "cannot run: found 0
+       memory clock gates, not 13"
+   * - start of the comparison (``start-check``)
+     - SHA-256 of the rebuilt release 1.2 final DEF against the committed
+       one
+     - equal
+     - Verification and sign-off
+     - OK (run start20)
+     - a copy with ``spare_0_flop`` moved 0.054 um: ``6_final.def: FAILED``
 
-ECO result
-----------
+The release 1.2 start
+~~~~~~~~~~~~~~~~~~~~~
 
-Four checks read the ECO result of release 1.2 or its start, the release 1.1
-layout. Sign-off judges the frozen layout itself (base layers, placement,
-pins, pin order, ports, outline, clock tree and the kept layers), so none
-repeats that; the M1 mask check stands in for the one item that sign-off
-cannot judge for this change (subsection M1 mask of the metal-only change).
+Sign-off's ``frozen`` check compares the release 2.0 final layout with the
+release 1.2 final layout (ports, pins, pin order and outline). ``make start``
+rebuilds that layout from a snapshot of commit cbe8af6 with the snapshot's own
+scripts, which rebuild releases 1.1 and 1.0 from their snapshots first, and
+``make start-check`` runs ``sha256sum --check`` on its final DEF against
+``flow/release_1_2.sha256``, the hash of run mark3's final DEF. It stops make
+with an error when they differ. ``make signoff`` runs it before the flow. In
+run start20 the rebuilt DEF passed.
 
-The layout check on the ECO result
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Bad input. A copy of the start DEF with ``spare_0_flop`` moved by 0.054 um.
+The check printed ``6_final.def: FAILED`` and "the rebuilt release 1.2 layout
+differs from the released one", and make stopped with an error.
 
-``make eco-layout-check`` runs the layout check of section Checks and results
-on the final DEF of the ECO result, with the release 1.0 floorplan DEF, which
-the release 1.1 snapshot rebuilds. The
-chains, flops, pins, macros and keep-outs come from the ECO DEF. The flow
-drops the M7 bands after routing, so a routed DEF no longer holds them.
-``BANDS_DEF`` therefore names the release 1.0 placed DEF, and the check reads
-the bands from its full-height M7 blockages. It prints the file that it took
-them from. ``make own-checks`` runs it, and it writes
-``build/checks/eco_layout/layout_check.log``.
+Macro paths
+~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure in run mark3 (the same in lane2)
-   * - checks
-     - 27 of 27 passed
-   * - scan chains, core_clk
-     - 1,555, 1,532, 1,528, 1,533, 1,534 and 1,540 flops; chain 0 starts
-       with 3 falling-edge flops
-   * - scan chains, adc_fclk and reg_clk
-     - 295 flops (16 falling first) and 94 flops
-   * - flops on a chain
-     - 9,611 of 9,611; 19 falling-edge flops in all; no plain flop or latch
-   * - synchroniser first stages
-     - 11, all 11 also found by name; no chain ends on one
-   * - ports and lanes
-     - 183 of 183; 4 of 4 lanes contiguous with their clock in the middle
-   * - macros
-     - 14 of 14 facing logic, 14 of 14 keep-outs, 0 rows and 0 cells in a
-       halo
-   * - M7
-     - 960 of 2,734 tracks in the bands (35.1%), 8 bands, 0 off the
-       setting, 0 straps in a band
-
-The 52 flops more than in release 1.0 are the 10 registers and the 42 spare
-flops of release 1.1, all on core_clk chains; four of the spare flops hold
-``mark`` in release 1.2 and keep their chain places.
-
-Bad input. ``BANDS_DEF`` named a DEF with no band, the routed final DEF of
-the ECO result itself, in a run at 21:56 with its log in a scratch folder.
-The check then found ``m7_reserved_tracks`` 0 of 2734
-(0.0%) and ``m7_bands`` 0 bands, printed "27 checks, 2 failed" and FAIL, and
-make stopped with an error. The other 25 items passed as above.
-
-The start of the ECO
-~~~~~~~~~~~~~~~~~~~~
-
-``make start-check`` runs ``sha256sum --check`` on the rebuilt release 1.1
-final DEF against ``eco/release_1_1.sha256``, the hash of the signed-off DEF
-(runs lane2 and release2), and stops make with an error when they differ.
-``make mark-eco`` runs it before the ECO.
-
-Bad input. A copy of the start DEF with ``spare_1_flop`` moved by 0.054 um,
-given as ``START_11_RESULTS`` on the command line in a scratch folder. The
-check printed ``6_final.def: FAILED`` and "the rebuilt release 1.1 layout
-differs from the signed-off one", and make stopped with an error.
-
-M1 mask of the metal-only change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make m1-mask-check`` runs ``scripts/m1_mask_check.py`` on the release 1.1
-final DEF and the ECO result's final DEF, with the kit's technology and cell
-LEFs. It compares the M1 wires of the two DEFs and every via that carries an
-M1 shape (each placement of the via by name and point). For each such via
-that is new or gone, it looks for the cell pin under it in the start's
-placement and requires the via's M1 enclosure to lie inside that pin's M1
-shapes. The M1 mask is unchanged when no M1 wire differs and every changed
-via passes. It also counts the wires and vias that changed on every layer,
-which gives the masks of the revision. It writes
-``build/checks/m1_mask.txt``, with a line for each changed via and the pin
-that holds it, and exits 1 on a difference, on a DEF with other cells, on a
-via or macro that it cannot read and on an unparsed routing word.
-
-Sign-off's ``frozen`` compares layers by object and counts a new or moved
-``VIA12`` as a change of M1. This check stands in for that one item, which
-stays open in ``tb/pending`` with a reason starting with ``tool:``.
+``make macro-paths`` runs ``scripts/macro_paths.tcl`` at SS and at FF, one
+corner a session, on the release 2.0 final database and on the release 1.2
+final database that ``make start`` rebuilds, each with its own SPEF, the
+functional SDC, propagated clocks and the SDC's derates. For each it reports
+the worst hold and setup slack at the macros' inputs and the worst setup
+slack from their read data. On release 2.0 it also reports the clock-gating
+setup and hold at the ``ENA`` pin of each of the 13 memory clock gates. It
+writes ``build/checks/macro_paths/release_2_0_CORNER.txt`` and
+``release_1_2_CORNER.txt``. It stops with exit 1 on a missing input, on
+macros other than 14, on a group with no timed path, and on a gate count
+other than the one expected: 13 on release 2.0, and 0 (``GATES=0``) on
+release 1.2. It judges no slack. Sign-off's timing does.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Figure in run mark3
-   * - M1 wires changed
-     - 0 of 1,823
-   * - vias on M1 new, gone
-     - 79, 59 (all ``VIA12``)
-   * - enclosures inside the cell pin below them
-     - 138 of 138
-   * - changed by layer (new or gone)
-     - V1 138 vias; M2 255 wires, V2 200, M3 216, V3 109, M4 92, V4 44,
-       M5 36, V5 26, M6 14; nothing on V6 and above
+   * - Path group
+     - Corner
+     - 1.2 (mark3 layout)
+     - 2.0 (resp1 layout)
+   * - hold to macro inputs
+     - FF
+     - +11.8 ps, trajectory 5 ``wd_in[55]``
+     - +11.1 ps, trajectory 7 ``wd_in[40]``
+   * - hold to macro inputs
+     - SS
+     - +90.1 ps
+     - +93.4 ps
+   * - setup to macro inputs
+     - SS
+     - +285.4 ps
+     - +286.1 ps
+   * - setup from macro read data
+     - SS
+     - +310.4 ps
+     - +333.6 ps
+   * - gate enable setup, worst of 13
+     - SS
+     - none
+     - +204.0 ps, capture file 0
+   * - gate enable hold, worst of 13
+     - FF
+     - none
+     - +76.8 ps, trajectory macro 0
 
-Bad input. A copy of the ECO's final DEF with the new ``VIA12`` of
-``spare_1_nor0/Y`` moved 0.027 um west, off the pin's 0.018 um wide strip,
-in a scratch folder. The check reported "M1 enclosure outside every pin" for
-it and "FAIL: 1 changes of the M1 mask", with exit 1. A move of 0.060 um
-along the strip stayed inside the pin and passed, as it should.
+These figures are those of run resp1, and run latency4 gave the same. Power:
+memory clock gates (release 2.0), section Macro paths before and after,
+discusses them.
 
-The picture of the ECO's spare cells and nets
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Bad input. The release 1.2 layout given without ``GATES=0``, so that 13 gates
+were expected. The script printed "cannot run: found 0 memory clock gates,
+not 13" and exited 1.
 
-``make eco-picture`` runs ``scripts/eco_picture.py`` on the release 1.1
-final DEF and the ECO result's final DEF. It first requires a metal-only
-change: any cell added, removed, renamed, moved or given another master
-stops it with exit 1. It then finds the spare cells in use (an input off its
-group's tie net, or an output that drives a net), the pins of start cells on
-another net and the nets whose pins or routing changed, draws them over the
-final layout into ``runs/eco_spares.png`` with insets of the three lanes and
-the csr, and writes the tables of used and unused spares by region to
-``build/mark_eco/eco_spares.txt``.
+Layout picture
+~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+``make layout-picture`` draws the final layout into ``runs/layout.png`` and
+then runs ``scripts/mark_gates.py``, which reads the gates' places from the
+final DEF and draws a ring round each of the 13 memory clock gates. It stops
+with exit 1 on a DEF without ``UNITS`` or ``DIEAREA`` and on a gate count
+other than 13. Make then stops with an error, and the picture keeps no
+ring.
 
-   * - Figure
-     - ``make eco-picture`` on the ECO result of run mark3
-   * - cells added, removed, renamed, moved, remastered
-     - 0, 0, 0, 0, 0; placement status unchanged
-   * - spare cells used
-     - 24 of 756 in 7 groups (1, 7, 14, 19, 22, 32, 41)
-   * - spare gates and flops left
-     - 690 of 714 (80 INV, 82 BUF, 126 NAND2, 121 NOR2, 42 AOI21, 42 OAI21,
-       42 AOI22, 38 OAI22, 79 AO22, 38 flops)
-   * - pins of start cells on another net
-     - 8, in 8 cells
-   * - nets changed
-     - 57: 20 new, 35 with other pins, 2 in routing only; no special net
-
-Bad input. A copy of the final DEF with ``spare_0_nand0`` moved by 0.054
-um. The script stopped with exit 1, "not a metal-only change ... moved:
-spare_0_nand0", and wrote no picture. Copies with one cell given another
-master and one cell renamed stopped alike.
-
-The release 1.1 picture of the ECO's new cells, ``runs/eco_cells.png``, was
-made by commit 2a9d8fe's copy of the script and stays as it was.
+Bad input. The release 1.2 final DEF. The script printed "cannot run: found 0
+memory clock gates, not 13" and exited 1.
 
 Latency at the pins
 -------------------
@@ -422,9 +390,10 @@ SDF of SS and of FF, one corner a session, from the final database, its SPEF
 and the functional SDC. ``scripts/cell_models.py`` writes run-time cell models
 outside the repository, and fails on a cell of the netlist that has no model.
 The simulator then runs ``tb/latency_tb.sv`` on the final netlist with each
-SDF, and on the RTL without delays, at 48 adc_fclk phases each (144 runs, 4 at
-a time, about 4 minutes). Timing checks are off, so that a synchroniser that
-samples near an edge takes one value and the sweep sees both outcomes.
+SDF, and on the RTL without delays with the gate cell model, at 48 adc_fclk
+phases each (144 runs, 4 at a time, about 4 minutes). Timing checks are off,
+so that a synchroniser that samples near an edge takes one value and the
+sweep sees both outcomes.
 
 The bench sets the identity echo of the top-level testbench (one scatterer at
 delay 0, phasor (1, 0), shift 0), sends four marker samples against a
@@ -436,16 +405,26 @@ the end lacks ``eb_running`` or holds a buffer flag or ``tap_miss``.
 ``scripts/latency_report.py`` reads every log, fails on a missing phase, a
 missing or unparsed line, a run without its PASS line and a cycle count that
 does not match its time, and writes ``build/checks/latency/latency.rst``, the
-hand-off view of the latency. In run mark3 each gate-level log reports
-54,617 of 54,617 cells annotated and the 14 macros timed at their pins. The
-bench reads ``ID`` and expects 0x52544503, the release 1.2 value.
+hand-off view of the latency. In run latency4 each gate-level log reports
+55,374 of 55,374 cells annotated and the 14 macros timed at their pins. The
+bench reads ``ID`` and expects 0x52544503, the value of releases 1.2 and 2.0.
 
-On the ECO result in run mark3 the worst latency was 15.668 ns (20 cycles)
-at SS, 15.440 ns (20 cycles) at FF and 15.208 ns (19 cycles) in the RTL, at
-phases 717.8, 784.6 and 16.7 ps after a core_clk rising edge. 28 of the 48
-SS phases and 14 of the 48 FF phases took 20 cycles. On the final layout of
-release 1.0 (run closure1) the figures were 15.667, 15.439 and 15.208 ns,
-and a sweep of 96 phases gave 15.675, 15.447 and 15.216 ns.
+On the release 2.0 layout in run latency4 the worst latency was 15.615 ns
+(20 cycles) at SS, 15.403 ns (20 cycles) at FF and 15.208 ns (19 cycles) in
+the RTL, at phases 751.2, 16.7 and 16.7 ps after a core_clk rising edge. 24 of
+the 48 SS phases and 12 of the 48 FF phases took 20 cycles. Run views4 ran
+the sweep again inside ``make handoff`` and gave the same figures. On the ECO
+result of release 1.2 (run mark3) the figures were 15.668, 15.440 and
+15.208 ns. On the final layout of release 1.0 (run closure1) they were 15.667,
+15.439 and 15.208 ns, and a sweep of 96 phases gave 15.675, 15.447 and
+15.216 ns.
+
+The first sweep on release 2.0, before the RTL runs took the gate cell model,
+failed as a check that cannot run must. All 48 RTL runs stopped at the build,
+with no module named ``ICGx8DC_ASAP7_75t_R``, and the report printed an
+unparsed line, no PASS line and 0 latency lines for each, "RTL: 0 of 48
+phases read" and "FAIL, 289 findings", and make stopped with an error. Its
+gate-level runs gave the figures above.
 
 .. list-table::
    :header-rows: 1
@@ -490,12 +469,12 @@ corners' worst figures, a PASS verdict, and the final netlist's SHA-256 as
 the one that was simulated.
 
 The figures below come from ``make handoff`` on the final layout of release
-1.0, in run closure1 (the layout of route4). All 55 items passed.
-On the ECO results, ``make handoff`` passed all 55 items in runs views2
-(release 1.1) and views3 (release 1.2); the integration notes, section
-Views, give the views3 figures. The bad inputs were copies of
-these views and figures in a scratch folder, edited on purpose. None of them
-is kept.
+2.0, in run views4, which ran from 03:01 on 2026-12-26 after the own checks
+of run latency4 and took 4 minutes 16 seconds, most of it the latency sweep.
+All 55 items passed. ``make handoff`` passed all 55 items before on release
+1.0 (run closure1) and on the ECO results of releases 1.1 and 1.2 (runs
+views2 and views3). The bad inputs were copies of the release 1.0 views and
+figures in a scratch folder, edited on purpose. None of them is kept.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +504,7 @@ is kept.
      - M7 obstructions and pin shapes inside the bands, which the check
        derives from ``M7_BAND_PITCH_UM``, ``M7_BAND_WIDTH_UM`` and the die
        as the floorplan does
-     - 0 of 1,026 shapes
+     - 0 of 1,145 shapes
      - an abstract written with the band obstructions kept: 390 of 965
    * - model constraints
      - the SDC of the timing views holds no ``set_driving_cell``
@@ -545,14 +524,14 @@ is kept.
        adc_fclk, on its rising and falling edge, for rising and falling
        data: 64 setup and 64 hold values a corner, read at the constraints'
        slews, against the final layout's own requirement at the pin
-     - 64 of 64 each, every corner, within 0.01 ps
+     - 64 of 64 each, every corner, 0.0 ps at worst
      - the SS view with the rising-edge setup of ``adc_i[0]`` for rising
        data 20 ps higher: 63 of 64, +20.0 ps
    * - DAC clock-to-output
      - the late and the early core_clk arcs of the 60 DAC bits and the
        three ``dac_fclk`` ports, rising and falling, at the SDC's 20 fF and
        the ideal clock slew, against the final layout's own clock-to-output
-     - 120 of 120 and 6 of 6, late and early, every corner, within 0.8 ps
+     - 120 of 120 and 6 of 6, late and early, every corner, within 0.5 ps
        after the derate (below)
      - the SS view with the ``dac_fclk[0]`` tables already derated by 5%:
        4 of 6 late and early, +17.2 ps
@@ -568,11 +547,12 @@ is kept.
        clock check's insertion at the same corner. That insertion also holds
        the SDC's driver on core_clk and its slew, which the view leaves out,
        and the derates, which the view's output arcs leave out (see below)
-     - FF 191.2 against 206.4 ps (−7.4%)
+     - SS 330.1 against 358.9 ps (−8.0%), FF 194.4 against 209.6 ps
+       (−7.3%), ``dac_fclk[0]``
      - the SS view given as the FF view: +60.7%
    * - minimum period by corner
      - each clock's minimum period: SS above TT above FF
-     - core_clk 779.5, 555.0, 431.4 ps
+     - core_clk 779.0, 553.7, 432.1 ps
      - an FF view written with SS and FF loaded in one session: 779.5 ps at
        FF
    * - mode constraints
@@ -604,10 +584,10 @@ and, for each port, the figures that the view's arcs stand for.
   forwarded clock on its port, at its rising and its falling edge, both
   launched on core_clk's falling edge.
 
-This is how the view's writer defines its arcs. On ``adc_i[0]`` at SS,
-``report_checks`` gave a data delay of 26.63 ps, a clock delay of 46.35 ps and
-a setup time of 32.54 ps, which is 12.82 ps, the view's value. Its hold and
-falling-edge values matched the same way to 0.01 ps.
+This is how the view's writer defines its arcs. On ``adc_i[0]`` at SS on
+release 1.0, ``report_checks`` gave a data delay of 26.63 ps, a clock delay of
+46.35 ps and a setup time of 32.54 ps, which is 12.82 ps, the view's value.
+Its hold and falling-edge values matched the same way to 0.01 ps.
 
 Tolerance
 ~~~~~~~~~
@@ -617,21 +597,22 @@ reads the view's tables at the SDC's slews (0 ps at every port, as the SDC
 gives no driver) and loads (20 fF). The setup and hold values then fall on a
 table point and matched to 0.01 ps. The clock-to-output values are
 interpolated between the load points 5.76 and 23.04 fF. With the derates set
-to 1 in a scratch copy of the timing script, every output arc matched within
-0.9 ps at all three corners, so the interpolation costs at most 0.9 ps there.
-The 3 ps leave room for coarser load steps on other pins and near-zero
-constraints, the 3% for long arcs. A 5% derate on a 190 ps arc (FF) is 9.5 ps
-and stays outside.
+to 1 in a scratch copy of the timing script (release 1.0), every output arc
+matched within 0.9 ps at all three corners, so the interpolation costs at most
+0.9 ps there. The 3 ps leave room for coarser load steps on other pins and
+near-zero constraints, the 3% for long arcs. A 5% derate on a 190 ps arc (FF)
+is 9.5 ps and stays outside.
 
 Derates on the delay arcs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The view's writer puts the SDC's derates into the setup and hold arcs, and
 leaves them out of the clock-to-output arcs. The first run of the check showed
-this. The late arcs lay 4.7 to 4.9% under the layout's figures and the early
-arcs 5.0 to 5.2% over, which are the factors 1/1.05 and 1/0.95. With the
-derates set to 1 in a scratch copy of the timing script the output arcs matched
-within 0.9 ps, and the ADC arcs then missed by up to 4.4 ps at SS.
+this on release 1.0. The late arcs lay 4.7 to 4.9% under the layout's figures
+and the early arcs 5.0 to 5.2% over, which are the factors 1/1.05 and 1/0.95.
+With the derates set to 1 in a scratch copy of the timing script the output
+arcs matched within 0.9 ps, and the ADC arcs then missed by up to 4.4 ps at
+SS.
 
 A delay arc of the view is a cell arc to the top, which derates it like any of
 its own cells, 5% late and early. A check arc is not derated by the top. The
@@ -686,10 +667,12 @@ an edited abstract. Each failed the item named, and the check failed.
 Memory clock gates
 ------------------
 
-Two checks hold the memory clock gates of release 2.0 (specification,
-section Memory clock gates). Both are in the ``Makefile``, not in
-``tools/checks.mk``. Their outputs go to ``build/checks/gates/`` and
-``build/checks/duty/``.
+Two simulation checks hold the function of the memory clock gates of
+release 2.0 (specification, section Memory clock gates). Both are in the
+``Makefile``, not in ``tools/checks.mk``. Their outputs go to
+``build/checks/gates/`` and ``build/checks/duty/``. The gates' clock and
+enable timing is held by the clock check (section Checks and results) and
+reported by the macro-path report (section Macro paths).
 
 Gate test
 ~~~~~~~~~
@@ -812,13 +795,20 @@ clock-tree database. The ADC figures count from the pins, data from the data
 pin and clock from the adc_fclk pin, so the port drivers are not in them.
 
 The layout check reads the chains, the bands and the pins from the placed DEF
-and does not rely on the flow's messages. On a routed DEF it takes the bands
-from the DEF that ``BANDS_DEF`` names (section ECO result). It finds the
-synchronizers' first stages both by the wrapper's instance names
+and does not rely on the flow's messages. A routed DEF no longer holds the
+bands, so on one it takes them from the DEF that ``BANDS_DEF`` names. It
+finds the synchronizers' first stages both by the wrapper's instance names
 (``*sync.stage1*``) and by their connections (data straight from another
 domain or from ``rst_n``, output to the data pin of one flop alone). Both ways
-found the same 11 flops, on the release 1.0 placement and on the ECO result in
-runs lane2 and mark3.
+found the same 11 flops, on the release 1.0 placement, on the release 1.2 ECO
+result in runs lane2 and mark3, and on the release 2.0 placement in run
+resp1.
+
+The flow sets the outline outright from release 2.0 (``DIE_AREA`` and
+``CORE_AREA``), so the layout check holds the rows to the ``CORE_AREA``
+setting and the aspect of the ``DIE_AREA`` setting. The settings
+``CORE_UTILIZATION`` and ``CORE_ASPECT_RATIO``, which it held before, are
+gone.
 
 The outline aspect of the layout is a goal of sign-off, so the layout check
 holds only the setting. Sign-off's clock check judges the arrival spread of
@@ -832,26 +822,27 @@ The committed SDC sets no such limit.
 What was not run
 ----------------
 
-- Equivalence was proved on the release 1.0 placed database only. For
-  release 1.2, sign-off proves the ECO netlist equal to the 1.2 synthesis,
-  with 9,611 of 9,611 registers' next states and 96 of 96 outputs in run
-  mark3. Its RTL check compares the ECO netlist with the 1.2 RTL, with 96 of
-  96 outputs and 8,743 of 9,611 registers' next states proved and no
-  difference in 64 random runs. No own check proves either.
-- The clock-tree check reads the release 1.0 clock-tree database, because
-  neither ECO builds a tree of its own. The 52 sinks that release 1.1 added
-  are timed by the check on the final layout only.
-- The 60 ps clock-path figure above was not measured again on the ECO
-  result.
-- The starting utilisation of the layout check on the ECO result sets the
-  1.2 synthesis against the release 1.0 floorplan. The ECO result is the
-  patched release 1.0 netlist, not that synthesis, so the figure is not its
-  own. Sign-off gives the ECO result's utilisation, 57.9% in run mark3.
+- No own check proves the final netlist. ``make equivalence`` proves the
+  placed database of release 2.0 equal to the RTL. Sign-off proves the final
+  netlist equal to the 2.0 synthesis, with 9,628 of 9,628 registers' next
+  states and 96 of 96 outputs, and its RTL check compares the final netlist
+  with the RTL, with 96 of 96 outputs and 8,747 of 9,628 registers' next
+  states proved and no difference in 64 random runs (run resp2; run resp1
+  passed the same items).
+- The 60 ps clock-path figure above was not measured again on release 2.0.
 - No check judges the unused spare cells' logic, and no bench exercises
-  them. The 24 used ones are judged as the design's logic.
-- The ECO picture runs by hand and is not in ``make own-checks``.
-- The M1 mask check takes the cells' M1 pin shapes from the LEF, not from
-  the cells' GDS, and reads no M1 OBS shape.
+  them.
+- The macro-path report judges no slack. Its figures rest on the macros'
+  typical-only views, read at every corner with a 10% derate.
+- The layout picture runs by hand and is not in ``make own-checks``. The
+  script draws a ring at each gate's DEF place and does not look at the
+  picture beneath.
+- ``make start-check`` holds the rebuilt release 1.2 final DEF alone to its
+  hash. The GDS, netlist and SPEF of that rebuild are not compared, and
+  sign-off reads only its DEF.
+- The gated macro pins are judged for arrival and slew only. The skew
+  between a capture file's ``rclk`` and ``wclk`` is nil by design, since one
+  gate drives both on one net, and is not measured apart.
 - The scan flush shifts only. It captures nothing, so it does not test the
   functional paths.
 - A chain with a falling-edge flop behind a rising-edge one, and a chain that

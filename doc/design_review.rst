@@ -259,7 +259,7 @@ records were read again at the same time (J1).
      - The RAM wrappers instantiate ``ICGx8DC_ASAP7_75t_R`` by name
        (``rtl/clock_gate.sv``), kept from repair in the flow.
      - own clock check on the final layout: gated pin slew 74.9 ps at SS
-       and 35.0 ps at FF, 15 of 15 pins timed (resp1); sign-off
+       and 32.5 ps at FF, 15 of 15 pins timed (resp1); sign-off
        ``clocks`` 22 of 22 and ``electrical`` 13 of 13 (resp1, release4)
      - closed
    * - K2. A gate hung as an ordinary sink adds its delay after the tree

@@ -9,85 +9,100 @@ synthesizer. This document gives what you need to place the block in the
 chip. The behaviour at its ports is given in Ports and registers, and its
 design in the Turaco-RTE specification.
 
-These notes describe release 1.2. The figures come from run mark3, the whole
-sign-off of release 1.2, from the own checks that ran after it on the same
-layout, and from the hand-off views built and checked from that layout (run
-views3). Figures that rest on the macros' typical-only timing view are
-estimates.
+These notes describe release 2.0. The figures come from run resp1, the
+whole sign-off of release 2.0, and run resp2, which signed off the same
+layout and recorded its figures. Own checks that ran on that layout give the
+clock and lane figures (run resp1) and the latency (run latency4). The
+hand-off views come from run views4. Figures that rest on the macros'
+typical-only timing view are estimates.
+
+Release 2.0
+-----------
+
+Release 2.0 gates the clocks of 13 of the 14 SRAM macros to save power
+(Turaco-RTE specification, section Memory clock gates). Each RAM wrapper
+holds one ``ICGx8DC_ASAP7_75t_R`` gate, enabled by the wrapper's masked
+enable, so a gated macro sees only the clock edges at which it reads or
+writes. The 13 gates drive 15 of the 17 macro clock pins. The oscillator file
+reads and writes in every cycle and stays ungated.
+
+Function, register map and ``ID`` are those of release 1.2. ``ID`` reads
+0x52544503 in both, so no register tells release 2.0 from release 1.2. The
+DAC words, the lane test pattern and ``mark`` are unchanged at the pins.
+
+Release 2.0 is a full respin from the RTL by the main flow, on the release 1.2
+outline (Turaco-RTE specification, section Release 2.0 by the main flow). The
+flow sets the die and core outright, so the rows, pins, pin order and macro
+places are those of release 1.2. Sign-off compared the final layout with the
+release 1.2 final layout, rebuilt from a snapshot of commit cbe8af6 and held
+to the SHA-256 of run mark3's final DEF. Placement, clock tree and routing are
+new, so every view of these notes comes from the new layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0 against release 1.2 (runs resp1 and mark3)
+   * - ports, pins, pin order, outline
+     - unchanged. Sign-off found 0 changes in each
+   * - macro places, rows, supply straps, M7 bands
+     - the release 1.2 settings. The bands hold 960 of 2,734 M7 tracks
+       (35.1%) and no M7 shape
+   * - cells
+     - a new placement of 55,598 cells (54,840 in release 1.2, final
+       layout check) with 8,494 um2 of cell area. Synthesis gave 47,394
+       cells (sign-off's count)
+   * - memory clock gates
+     - 13, each fixed 2.48 to 2.58 um from its macro's clock pins
+   * - spare cells
+     - 756 in the same 42 groups at the same anchors, all unused
+   * - clock tree
+     - new. Each gate takes the place of the leaf buffer copy at its
+       macro. core_clk insertion 278.4 ps at SS (274.9 ps in release 1.2),
+       skew 57.1 ps (62.4 ps)
+   * - scan chains
+     - new, 9,615 flops (9,611). The four ``mark`` registers are ordinary
+       flops now, and the 42 spare flops stay on core_clk chains
+   * - power at TT
+     - 53.41 mW (98.13 mW); logic 18.59 mW (18.49 mW)
+   * - static IR drop
+     - VDD 2.01%, VSS 2.50% (2.13% and 2.67%)
+   * - worst slack
+     - setup +27.4 ps at SS, hold +8.9 ps at FF (+26.7 ps and +9.6 ps)
+   * - latency
+     - see section Latency
+   * - converter lanes
+     - ``dac_fclk`` insertion at most 362.3 ps at SS (376.7 ps), spread
+       3.4 ps (15.8 ps); ADC lane skew -43.2 ps at worst (-43.7 ps)
+
+The gates change nothing at the pins in scan shift either. ``scan_en`` at 1
+closes every gate, so the 13 gated macros get no clock edge while the chains
+shift, and the oscillator file keeps its clock with its enables held low, as
+before. Their contents stay as they were.
+
+The RTL instantiates the gate cell by name (``rtl/clock_gate.sv``). If you
+simulate the block's RTL in your chip, give your simulator a model of
+``ICGx8DC_ASAP7_75t_R``, or the RTL does not build. The kit's Verilog model of
+the gate uses a sequential primitive that the project's simulators do not
+take, so the project's own runs use the behavioural model
+``tests/models/ICGx8DC_ASAP7_75t_R.v``. You may take it.
 
 Release 1.2
 -----------
 
-Release 1.2 adds marked codes to the DAC lane test pattern. ``LANE_TEST``
-bit 3 ``mark`` puts 0x332 on I and 0x331 on Q (their complements on odd
-cycles) on every lane in test pattern, so that an I/Q swap and a reversed bus
-show (section Lane test at bring-up). ``ID`` tells the releases apart. It
-reads 0x52544503 in release 1.2, 0x52544502 in release 1.1 and 0x52544501 in
-release 1.0.
-
-Release 1.2 is a metal-only ECO on the signed-off release 1.1 layout
-(Turaco-RTE specification, section Release 1.2 by metal-only ECO). ``make
-start`` rebuilds release 1.1 (commit 2a9d8fe) from a snapshot of its commit,
-which builds release 1.0 (commit c4e256f) first, and ``make start-check``
-holds it to the signed-off 1.1 DEF's SHA-256. ``make mark-eco`` then wires
-24 of the release 1.1 spare cells into the logic and routes the changed nets
-on M2 to M6. No cell is added, removed, moved or resized, and fillers, taps,
-decaps and the power grid stay. Every view of these notes comes from that
-ECO result.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Release 1.2 against release 1.1 (run mark3)
-   * - outline, pins, pin order, ports, macros, supply straps, M7 bands
-     - unchanged
-   * - cells: placement, sizes, fillers
-     - unchanged. No cell was added, moved, resized or removed
-   * - spare cells
-     - 24 used (5 on each DAC lane, 4 by the csr, 5 on the grid), 690 gates
-       and flops left
-   * - nets routed again
-     - 57, on M2 to M6 only; M1, V6 and M7 upward unchanged
-   * - clock tree
-     - unchanged
-   * - latency and throughput
-     - unchanged: worst latency 15.668 ns at SS and 15.440 ns at FF, 20
-       cycles at most; throughput 100%
-   * - converter lanes
-     - unchanged figures
+Release 1.2 added ``LANE_TEST`` bit 3 ``mark``, the marked codes of the DAC
+lane test pattern, and ``ID`` 0x52544503. It was a metal-only ECO on the
+signed-off release 1.1 layout, built from 24 of the release 1.1 spare cells,
+with masks V1 to V5 and M2 to M6 (run mark3, hand-off views of run views3).
+Release 2.0 keeps its function and synthesizes it from the RTL.
 
 Release 1.1
 -----------
 
-Release 1.1 added the DAC lane test pattern (``LANE_TEST`` bits 2:0) as a
-functional ECO on the signed-off release 1.0 layout, with the spare cells
-that release 1.2 draws on.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Release 1.1 against release 1.0 (run lane2)
-   * - outline, pins, pin order, ports, macros, supply straps, M7 bands
-     - unchanged
-   * - placement of the release 1.0 cells
-     - unchanged. No cell was moved, resized or removed
-   * - cells added
-     - 949. These are 156 patch cells, the 10 new registers, 27 repair
-       buffers and 756 spare cells (Own checks, section ECO result). 944
-       fillers gave way under them
-   * - nets routed again
-     - 574
-   * - clock tree
-     - unchanged but for the 52 new and spare flops, added as sinks on
-       core_clk leaves
-   * - latency and throughput
-     - worst latency 15.668 ns at SS and 15.440 ns at FF, 1 ps above
-       release 1.0's, 20 cycles at most in both; throughput 100%
-   * - converter lanes
-     - ``dac_fclk`` insertion at most 0.8 ps above release 1.0's, DAC
-       switching window and ADC lane skew within 1.1 ps of release 1.0's
+Release 1.1 added the DAC lane test pattern (``LANE_TEST`` bits 2:0) and
+``ID`` 0x52544502 as a functional ECO on the signed-off release 1.0 layout
+(run lane2). It placed the 756 spare cells. Release 1.0 reads ``ID``
+0x52544501.
 
 Two instances on one die
 ------------------------
@@ -122,7 +137,7 @@ other, so every port of each instance needs its own connection, as below.
      - 8 chains of its own
      - one ``scan_en`` net may serve both
    * - supply
-     - 14 M7 straps each for ``VDD`` and ``VSS``, 98.1 mW at TT (run mark3)
+     - 14 M7 straps each for ``VDD`` and ``VSS``, 53.4 mW at TT (run resp1)
      - the top's M8 grid. The IR budget below holds for each instance
    * - M7 bands
      - eight bands over the block, one third of its M7 tracks
@@ -131,12 +146,11 @@ other, so every port of each instance needs its own connection, as below.
 Views
 -----
 
-The final layout of release 1.2 is the metal-only ECO result. ``make start``
-rebuilds the release 1.1 layout, and ``make mark-eco`` writes the ECO result
-from it, as the flow's variant ``mark_eco``. ``make handoff`` then builds every view
-from that final layout into ``build/handoff/``, and checks them. A view is
-written again only when the content of its inputs changes. Each file can also
-be built alone, as ``make build/handoff/FILE``.
+The final layout of release 2.0 is the main flow's result, from the RTL
+through ``make final``, as the flow's variant ``base``. ``make handoff`` builds
+every view from that final layout into ``build/handoff/``, and checks them. A
+view is written again only when the content of its inputs changes. Each file
+can also be built alone, as ``make build/handoff/FILE``.
 
 .. list-table::
    :header-rows: 1
@@ -147,14 +161,12 @@ be built alone, as ``make build/handoff/FILE``.
      - Notes
    * - GDS
      - ``turaco_rte.gds``
-     - ``make start``, then ``make mark-eco`` (GDS merge); copied by
-       ``make handoff``
-     - the final layout, spare cells included, used or not. The kit has no layout for
-       its SRAM macros, so each of the 14 macros is an empty cell of its
-       own name
-       (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeregfile_128x64``,
-       ``fakeregfile_64x64``), placed as in the layout. Your GDS merge must
-       supply them.
+     - ``make final`` (GDS merge); copied by ``make handoff``
+     - the final layout, memory clock gates and spare cells included. The
+       kit has no layout for its SRAM macros, so each of the 14 macros is an
+       empty cell of its own name (``fakeram_256x64``, ``fakeram7_256x32``,
+       ``fakeregfile_128x64``, ``fakeregfile_64x64``), placed as in the
+       layout. Your GDS merge must supply them.
    * - LEF
      - ``turaco_rte.lef``
      - ``make handoff`` (``flow/write_abstract.tcl``)
@@ -171,14 +183,14 @@ be built alone, as ``make build/handoff/FILE``.
        estimates.
    * - netlist
      - ``turaco_rte.v``
-     - ``make start``, then ``make mark-eco``; copied by ``make handoff``
-     - gate-level netlist of the final layout, scan chains stitched, spare
-       cells included (24 of them in the logic)
+     - ``make final``; copied by ``make handoff``
+     - gate-level netlist of the final layout, scan chains stitched, the 13
+       memory clock gates and the 756 spare cells included (none of them in
+       the logic)
    * - SPEF
      - ``turaco_rte.spef``
-     - ``make start``, then ``make mark-eco`` (extraction); copied by
-       ``make handoff``
-     - parasitics extracted once from the routed ECO result with the kit's
+     - ``make final`` (extraction); copied by ``make handoff``
+     - parasitics extracted once from the routed layout with the kit's
        extraction rules. The timer reads the same file at every corner.
    * - SDC
      - ``turaco_rte_func.sdc``, ``turaco_rte_shift.sdc``
@@ -224,44 +236,64 @@ nearest the mean arrival of its clock at SS. The timing views hold the same
 budgets.
 
 The check that follows ``make handoff`` passed all 55 of its items on the
-views of release 1.2 (run views3, on the layout of mark3). Its figures:
+views of release 2.0 (run views4, on the layout of resp1). Its figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on views3 (release 1.2)
+     - Figure on views4 (release 2.0)
+     - views3 (release 1.2)
    * - GDS, netlist and SPEF
      - equal to the final layout's files
+     - equal
    * - LEF size against the layout's die
      - 174.952 x 166.404 um, equal
+     - the same
    * - LEF signal pins on their edge, at the layout's place, with the
        netlist's direction
      - 183 of 183
+     - 183 of 183
    * - LEF supply pins
      - 14 M7 straps each for VDD and VSS
+     - the same
    * - M7 shapes of the LEF inside the bands
+     - 0 of 1,145
      - 0 of 1,045
    * - Liberty ports, directions and clocks, each corner
      - 183 of 183, none extra; ``core_clk``, ``adc_fclk`` and ``reg_clk``
        are clocks
+     - the same
    * - Liberty supply voltage, each corner
      - 0.63, 0.70 and 0.77 V
+     - the same
    * - ADC setup and hold arcs against the layout's timing, each corner
-     - 64 of 64 each, within 0.01 ps
+     - 64 of 64 each, 0.0 ps at worst
+     - within 0.01 ps
    * - DAC and ``dac_fclk`` clock-to-output arcs, derated, against the
        layout's timing, each corner
-     - 126 of 126 late and early, within 0.8 ps (limit 3 ps or 3%)
+     - 126 of 126 late and early, within 0.5 ps (limit 3 ps or 3%)
+     - within 0.8 ps
    * - core_clk to ``dac_fclk[0..2]`` at 20 fF and an ideal input slew
-     - SS 331.6 to 346.9 ps, TT 241.7 to 251.6 ps, FF 191.2 to 198.3 ps
        (not derated)
+     - SS 330.1 to 333.3 ps, TT 243.1 to 245.3 ps, FF 194.4 to 195.9 ps
+     - SS 331.6 to 346.9 ps, TT 241.7 to 251.6 ps, FF 191.2 to 198.3 ps
    * - minimum period of core_clk, adc_fclk, reg_clk
+     - SS 779.0, 708.1, 764.0 ps; TT 553.7, 484.2, 608.3 ps; FF 432.1,
+       358.8, 521.4 ps
      - SS 779.6, 678.9, 807.1 ps; TT 555.0, 470.4, 643.6 ps; FF 431.1,
        348.2, 551.2 ps
    * - clocks of each SDC
      - six in the functional mode, three in shift, no sourced file
+     - the same
    * - latency view
-     - SS 15.668 ns, FF 15.440 ns, both 20 cycles, from this netlist, PASS
+     - SS 15.615 ns, FF 15.403 ns, both 20 cycles, from this netlist, PASS
+     - SS 15.668 ns, FF 15.440 ns
+
+The port timing of release 2.0 differs from that of release 1.2, because the
+layout is new. Take the release 2.0 views; do not reuse those of release
+1.2. The minimum period of adc_fclk rose by 29.2 ps at SS, and that of
+reg_clk fell by 43.1 ps. Both stay far below their periods.
 
 Own checks, section Hand-off views, tells what each item compares and the
 bad inputs on which each was seen to fail.
@@ -271,7 +303,9 @@ Outline and pins
 
 The die is 174.952 x 166.404 um (aspect 1.05), with a 2 um margin around the
 core of 170.9 x 162.0 um. The core was sized for a starting utilization of
-52%, and the Turaco-RTE specification, section Floorplan, derives it.
+52%, and the Turaco-RTE specification, section Floorplan, derives it. Release
+2.0 keeps this outline, which the flow now sets outright, and its synthesis
+fills 52.21% of the core (layout check, run resp1).
 
 The pins are placed as below. Each is a 0.024 x 0.084 um shape on the die
 edge, and the positions are the pins' centres along their edge, in um from
@@ -351,7 +385,7 @@ edge. Each band runs the full height of the die. Their x positions, in um:
      - 167.272 to 174.952
 
 The bands hold 960 of the 2,734 M7 tracks (35.1%), and no M7 shape of the
-final layout lies in them (run mark3; Own checks, section Checks and results).
+final layout lies in them (run resp1; Own checks, section Checks and results).
 You may route in the bands for your synthesizer and converter-control routes,
 and on M8 and above over the whole block. The LEF has no M7 obstruction in the
 bands. Outside them its M7 obstructions cover the block's own wires and supply
@@ -393,65 +427,86 @@ the rest, from the bumps to those feed points.
 
    * - Rail
      - Limit
-     - Block, feed points to cells (run mark3)
+     - Block, feed points to cells (run resp1)
      - Left to the top, bumps to feed points
    * - ``VDD`` (0.70 V at TT)
      - 3% (21.0 mV)
-     - 2.13% (14.9 mV), worst at the oscillator file
-     - 0.87% (6.1 mV)
+     - 2.01% (14.1 mV), worst at the oscillator file
+     - 0.99% (6.9 mV)
    * - ``VSS``
      - 3% (21.0 mV)
-     - 2.67% (18.7 mV), worst at the oscillator file
-     - 0.33% (2.3 mV)
+     - 2.50% (17.5 mV), worst at the oscillator file
+     - 0.50% (3.5 mV)
 
-The VSS share left to the top is small. Fewer feed points, or others, raise
-the block's own drop, so you must land every strap at the stated places.
-These shares are those of the sign-off figures of run mark3, which equal
-release 1.0's (run closure1) to 0.1 mV.
+The VSS share left to the top is the smaller. Fewer feed points, or others,
+raise the block's own drop, so you must land every strap at the stated
+places. These shares are those of the sign-off figures of run resp1 (run
+resp2 gave the same). Release 1.2 left the top 0.87% on VDD and 0.33% on VSS
+(run mark3, 2.13% and 2.67%), so the gated macros give your grid 0.8 mV more
+on VDD and 1.2 mV more on VSS.
 
 The block's power at the workload run's activity, at TT in the functional
-mode (sign-off power check, run mark3):
+mode (sign-off power check, run resp1):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power
+     - Release 2.0 (run resp1)
+     - Release 1.2 (run mark3)
    * - SRAM macros (14), their Liberty power at the workload's activity
-     - 58.9 mW
+     - 14.12 mW
+     - 58.93 mW
    * - SRAM macros (14), the requirements' per-macro estimates
+     - 20.7 mW
      - 20.7 mW
    * - SRAM macros (14), sign-off's macro figure, the sum of the two rows
        above
-     - 79.6 mW
+     - 34.82 mW
+     - 79.63 mW
    * - logic
-     - 18.5 mW
-   * - logic: clock tree
-     - 4.4 mW
+     - 18.59 mW
+     - 18.49 mW
+   * - logic: clock tree, the 13 gates included
+     - 4.19 mW
+     - 4.41 mW
    * - logic: flops
-     - 9.3 mW
+     - 9.54 mW
+     - 9.33 mW
    * - logic: combinational cells
-     - 4.8 mW
+     - 4.85 mW
+     - 4.75 mW
    * - leakage, included in the rows above
-     - 1.8 mW
+     - 1.84 mW
+     - 1.83 mW
    * - block
-     - 98.1 mW
+     - 53.41 mW
+     - 98.13 mW
 
-The SRAM power has two parts. The Liberty part is the power that the
-macros' typical views give at the workload's activity, 57.1 mW internal and
-1.8 mW leakage. The estimates are the requirements' figures per macro, added
-to it: 2 x 1.4 mW for the capture-buffer files, 8 x 1.8 mW for the trajectory
-macros, 3 x 0.9 mW for the antenna tables and 1 x 0.8 mW for the oscillator
-file, 20.7 mW for the 14 macros. Sign-off's macro figure
-(``macro_power_mw``) is their sum, 79.6 mW, and the IR drop above rests on
-that sum. If your memories draw another power, the macro figure and the drop
-change with it.
+The SRAM power has two parts. The Liberty part is the power that the macros'
+typical views give at the workload's activity, 14.12 mW in release 2.0, of
+which 12.28 mW internal and 1.80 mW leakage. The estimates are the
+requirements' figures per macro, added to it: 2 x 1.4 mW for the
+capture-buffer files, 8 x 1.8 mW for the trajectory macros, 3 x 0.9 mW for the
+antenna tables and 1 x 0.8 mW for the oscillator file, 20.7 mW for the 14
+macros. Sign-off's macro figure (``macro_power_mw``) is their sum, 34.82 mW,
+and the IR drop above rests on that sum. If your memories draw another power,
+the macro figure and the drop change with it.
 
-The activity comes from the bench without cell delays, so glitch power is
-left out. Leakage at SS is several times that at TT. The unused spare gates
-draw leakage only, because their inputs are tied low. The 42 spare flops are
-clocked, and draw clock power like every other flop; four of them now hold
-``mark``.
+The macros' views charge 1.345 pJ on each edge at each clock pin, whatever
+the enables. The Liberty part therefore falls by 44.81 mW, the energy of the
+clock edges that the gates remove, and the estimates do not change with the
+gates. A memory that gates its own clock with its enable
+would gain less from these gates than the views show. Power: memory clock
+gates (release 2.0) gives the power of each macro and the duty of each clock
+pin.
+
+The activity comes from the bench without cell delays, so glitch power is left
+out. The duty comes from the locked workload, which reads trajectory macros 0
+and 4 only. Leakage at SS is several times that at TT. The logic part rises by
+0.10 mW, of which the 13 gates draw 0.04 mW. The unused spare gates draw
+leakage only, because their inputs are tied low. The 42 spare flops are
+clocked, and draw clock power like every other flop.
 
 Clocks
 ------
@@ -484,17 +539,22 @@ frequency offset shows as ``eb_overflow`` or ``eb_underflow``.
 
 In scan shift core_clk, ``adc_fclk`` and ``reg_clk`` run at 100 MHz.
 
-Inside the block, core_clk reaches its latest sink 274.9 ps after its pin at
-SS (164.6 ps at FF), with a skew of 62.4 ps (39.8 ps), against the limits of
-350 ps and 80 ps. These are the clock check's figures on the ECO result in
-run mark3 (Own checks, section Checks and results). The tree has 9,236
-core_clk sinks, 52 more than in release 1.0, for the new and spare flops.
-Sign-off read a mean core_clk arrival of 212.7, 157.4 and 127.1 ps at SS, TT
-and FF in run mark3. The Liberty views carry the tree's latency, so you
-balance your tree against the view of the corner that you time.
+Inside the block, core_clk reaches its latest sink 278.4 ps after its pin at
+SS (174.8 ps at FF), with a skew of 57.1 ps (45.8 ps), against the limits of
+350 ps and 80 ps. These are the clock check's figures on the final layout in
+run resp1 (Own checks, section Checks and results). The tree has 9,240
+core_clk sinks in the functional mode, the gated macro clock pins among them.
+The latest sink is the clock pin of trajectory macro 0, behind its gate. The
+gates' output slew is at most 74.9 ps at SS and 32.5 ps at FF, against the
+macros' limit of 227 ps. In shift the 15 gated pins take no clock. The latest
+of the other sinks is then 264.9 ps after the pin at SS (163.5 ps at FF), with
+a skew of 43.7 ps (34.5 ps). Sign-off read a mean core_clk arrival of 219.9,
+162.8 and 131.8 ps at SS, TT and FF in run resp2, on the layout of resp1. The
+Liberty views carry the tree's latency, so you balance your tree against the
+view of the corner that you time.
 
-In run mark3 the worst setup slack over both modes was +26.7 ps at SS, and
-the worst hold slack +9.6 ps at FF.
+In runs resp1 and resp2 the worst setup slack over both modes was +27.4 ps at
+SS, and the worst hold slack +8.9 ps at FF.
 
 Forwarded clocks
 ----------------
@@ -503,8 +563,8 @@ The block drives ``dac_fclk[2:0]``, one per DAC lane, at 624 MHz. Each is
 core_clk divided by two in a flop on core_clk's falling edge, so its edges
 lie midway between the lane's data changes. The delay from the core_clk pin
 to each ``dac_fclk`` pin is at most 420 ps, and the three clocks lie within
-100 ps of each other. In run mark3 the worst lane's delay is 376.7 ps at SS
-and 213.8 ps at FF, and the three clocks lie within 15.8 ps at SS and 7.4 ps
+100 ps of each other. In run resp1 the worst lane's delay is 362.3 ps at SS
+and 211.2 ps at FF, and the three clocks lie within 3.4 ps at SS and 1.6 ps
 at FF (per-lane skew report). The DAC samples on both edges. While the core
 is in reset each forwarded clock is held at 0.
 
@@ -514,8 +574,8 @@ timed against core_clk.
 Lane test at bring-up
 ---------------------
 
-Read ``ID`` first. 0x52544503 tells you that the block is release 1.2 and
-has ``LANE_TEST`` with ``mark``; 0x52544502 is release 1.1, without
+Read ``ID`` first. 0x52544503 tells you that the block is release 1.2 or
+2.0 and has ``LANE_TEST`` with ``mark``; 0x52544502 is release 1.1, without
 ``mark``. Then write ``LANE_TEST`` (0x0006) with bit ``a`` set for each DAC
 lane ``a`` that you check, 0x7 for all three. No echo needs to be
 programmed. Check the clock edge first, unmarked, then set bit 3 (0xF for all
@@ -629,8 +689,9 @@ Scan
 ----
 
 Every flop is on one of 8 scan chains, shifted at 100 MHz with ``scan_en``
-at 1. The lengths below are those of the ECO result, from the layout check
-on it in run mark3 (Own checks, section ECO result), 9,611 flops in all.
+at 1. The lengths below are those of the release 2.0 layout, from the layout
+check on its placement in run resp1 (Own checks, section Checks and
+results), 9,615 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +701,7 @@ on it in run mark3 (Own checks, section ECO result), 9,611 flops in all.
      - Length
    * - ``scan_in[0..5]``, ``scan_out[0..5]``
      - core_clk
-     - 1,555, 1,532, 1,528, 1,533, 1,534 and 1,540 flops
+     - 1,547, 1,543, 1,529, 1,536, 1,532 and 1,539 flops
    * - ``scan_in[6]``, ``scan_out[6]``
      - adc_fclk
      - 295 flops
@@ -648,32 +709,32 @@ on it in run mark3 (Own checks, section ECO result), 9,611 flops in all.
      - reg_clk
      - 94 flops
 
-Release 1.2 leaves the chains as release 1.1 built them; the four spare flops
-that now hold ``mark`` keep their places on them. Release 1.1 added 52 flops
-to the core_clk chains: the 10 new registers and the 42 spare flops. The ECO put each into a core_clk chain just ahead of its
-nearest chain flop, never behind a synchroniser's first stage. The chains of
-release 1.0 (layout check on the placement of run route4) held 9,559 flops,
-with 1,531, 1,527, 1,527, 1,528, 1,527 and
-1,530 on core_clk. The adc_fclk and reg_clk chains are unchanged.
+The main flow stitched the chains by location after the first placement and
+put the 42 spare flops into core_clk chains before detailed placement, each
+just ahead of its nearest chain flop. The 9,615 flops are the design's 9,573
+registers and the 42 spare flops. Release 1.2 held 9,611: its four ``mark``
+registers were spare flops, which release 2.0 synthesizes as ordinary flops.
+The chain order of release 2.0 differs from that of every earlier release,
+so you must take your test patterns from the release 2.0 netlist.
 
 No chain crosses a clock domain. Falling-edge flops lead their chain, and no
 chain ends on the first stage of a synchroniser. While ``scan_en`` is 1 the
 macros' enables are held inactive, so shifting leaves their contents alone.
-You must hold ``scan_en`` at 0 in functional operation. The release 1.0
-chains were stitched by location after the first placement, and the ECO
-inserted its flops into them, so the chain order is given by the netlist.
-Take your test patterns from the release 1.2 netlist, not from that of
-an earlier release. A shift of all 8 chains through the
-final netlist (3,174 cycles, run mark3) gave no wrong bit.
+The same ``scan_en`` closes the 13 memory clock gates, so the gated macros get
+no clock edge in shift; only the oscillator file is clocked, with its enables
+low. You must hold ``scan_en`` at 0 in functional operation. A shift of all 8
+chains through the final netlist (3,158 cycles, run latency4) gave no wrong
+bit.
 
 Spare cells
 -----------
 
-The release 1.1 ECO placed spare cells for later metal-only changes: 42
-groups of 18 cells, 756 cells and 82.1 um2 in all, 0.98% of the cell area
-(Turaco-RTE specification, section Spare cells). Release 1.2 uses 24 of
-them; 690 gates and flops are left (table below). They are in the netlist and the GDS
-only. The LEF abstract shows no cells, so you do not see them there.
+The main flow puts in spare cells for later metal-only changes, as the
+release 1.1 ECO did: the same 42 groups of 18 cells at the same anchors, 756
+cells and 82.1 um2 in all, 1.02% of the cell area of the placement
+(Turaco-RTE specification, section Spare cells). Release 2.0 is a new layout,
+and all 756 are free. They are in the netlist and the GDS only. The LEF
+abstract shows no cells, so you do not see them there.
 
 .. list-table::
    :header-rows: 1
@@ -716,42 +777,28 @@ only. The LEF abstract shows no cells, so you do not see them there.
   DAC lanes, the combiners or the register block. It cuts the inputs from the
   tie net and wires them, and the outputs, in metal and vias alone. A spare
   flop then serves as a new core_clk register, already clocked and on a
-  chain. The base layers of the GDS stay as they are. Release 1.2 did so:
-  its masks are V1 to V5 and M2 to M6.
+  chain. The base layers of the GDS stay as they are.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Region (groups)
-     - Used in release 1.2
-     - Left: INV, BUF, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, AO22, flop
-   * - each DAC lane (0-3, 6-9, 12-15)
-     - 5 in one group: OAI22, INV, NOR2, AO22, flop
-     - 7, 8, 12, 11, 4, 4, 4, 3, 7, 3 (63)
-   * - each combiner (4-5, 10-11, 16-17)
-     - none
-     - 4, 4, 6, 6, 2, 2, 2, 2, 4, 2 (34)
-   * - csr (18-20)
-     - 4 in group 19: OAI22, INV, NOR2, flop
-     - 5, 6, 9, 8, 3, 3, 3, 2, 6, 2 (47)
-   * - grid (21-41)
-     - 5: a BUF in groups 22 and 32, NOR2 and two AO22 in group 41
-     - 42, 40, 63, 62, 21, 21, 21, 21, 40, 21 (352)
+Release 1.2 used 24 spare cells of the release 1.1 layout for ``mark``, in
+groups 1, 7, 14, 19, 22, 32 and 41. That use ended with the ECO layout;
+release 2.0 builds ``mark`` from the RTL.
 
 Latency
 -------
 
-At zero programmed delay a sample takes at most 15.668 ns at SS and
-15.440 ns at FF from the adc_fclk edge at the ADC pins that captures it to
+At zero programmed delay a sample takes at most 15.615 ns at SS and
+15.403 ns at FF from the adc_fclk edge at the ADC pins that captures it to
 the last bit of its echo settling at the DAC pins. That is 20 core_clk
-cycles, the requirement's limit. The latency counts 20 cycles at 28 of the 48
-adc_fclk phases at SS and at 14 at FF, and 19 cycles at the others. The RTL
+cycles, the requirement's limit. The latency counts 20 cycles at 24 of the 48
+adc_fclk phases at SS and at 12 at FF, and 19 cycles at the others. The RTL
 without delays takes 19 cycles at every phase. The figures come from
-``make latency`` on the ECO result in run mark3 (Turaco-RTE specification,
-section Latency at the pins), and the worst case lies at adc_fclk edges 84 to
-117 ps before a core_clk edge at SS. A delay programmed for a scatterer adds
-that many samples (801.282 ps each). The lane test pattern adds no stage, so
-a lane that leaves the pattern carries echoes with the same latency.
+``make latency`` on the final layout in run latency4 (Turaco-RTE
+specification, section Latency at the pins), and the worst case lies at
+adc_fclk edges 50 ps before a core_clk edge at SS. Run views4 measured the
+same figures. Release 1.2 gave 15.668 ns and 15.440 ns, also 20 cycles (run
+mark3). A delay programmed for a scatterer adds that many samples
+(801.282 ps each). The lane test pattern adds no stage, so a lane that
+leaves the pattern carries echoes with the same latency.
 
 Hand-off
 --------
@@ -763,49 +810,58 @@ Besides the views above, the hand-off holds the following figures.
 
    * - Item
      - Target
-     - Measured on the ECO result (run mark3)
+     - Measured on the release 2.0 layout
      - Source
    * - ADC lane skew, data delay minus clock delay per bit
      - within 100 ps
-     - -43.7 to -15.1 ps at SS, -24.4 to -12.5 ps at FF
-     - per-lane skew report
+     - -43.2 to -14.5 ps at SS, -24.2 to -11.9 ps at FF
+     - per-lane skew report, run resp1
    * - DAC lane switching, per bit against the midpoint
      - within 150 ps
-     - -86.0 to +71.5 ps at SS, -43.7 to +30.2 ps at FF
-     - per-lane skew report
+     - -76.7 to +64.6 ps at SS, -44.7 to +31.4 ps at FF
+     - per-lane skew report, run resp1
    * - forwarded clocks, spread
      - at most 100 ps
-     - 15.8 ps at SS, 7.4 ps at FF
-     - per-lane skew report
+     - 3.4 ps at SS, 1.6 ps at FF
+     - per-lane skew report, run resp1
    * - ``dac_fclk`` insertion
      - at most 420 ps
-     - 376.7 ps at SS, 213.8 ps at FF (worst lane, ``dac_fclk[1]``)
-     - per-lane skew report
+     - 362.3 ps at SS, 211.2 ps at FF (worst lane, ``dac_fclk[2]``)
+     - per-lane skew report, run resp1
    * - core_clk insertion and skew
      - at most 350 ps and 80 ps
-     - 274.9 and 62.4 ps at SS, 164.6 and 39.8 ps at FF
-     - clock check on the final layout
+     - 278.4 and 57.1 ps at SS, 174.8 and 45.8 ps at FF
+     - clock check on the final layout, run resp1
+   * - gated macro clock pins
+     - all 15 timed; slew at most 227 ps
+     - 15 of 15; 74.9 ps at SS, 32.5 ps at FF; none clocked in shift
+     - clock check on the final layout, run resp1
    * - latency, ADC pin to DAC pin at zero delay
      - at most 20 cycles (16.0 ns)
-     - 15.668 ns (20 cycles) at SS, 15.440 ns (20 cycles) at FF; RTL
+     - 15.615 ns (20 cycles) at SS, 15.403 ns (20 cycles) at FF; RTL
        19 cycles
-     - ``make latency``; bench, ``workload`` run for the RTL
+     - ``make latency``, run latency4; bench, ``workload`` run for the RTL
    * - throughput, samples per cycle per antenna
      - 100%
      - 100%
-     - bench, ``workload`` run
+     - bench, ``workload`` run, run resp1
    * - static IR drop per rail
      - 3%, shared with the top
-     - 2.13% on VDD, 2.67% on VSS
-     - sign-off
+     - 2.01% on VDD, 2.50% on VSS
+     - sign-off, run resp1
+   * - power at TT, the workload's activity
+     - at most 65 mW, of it 19.0 mW of logic (sign-off goals)
+     - 53.41 mW, 18.59 mW of logic
+     - sign-off, run resp1
    * - SLVT share of cells
      - at most 28%
-     - 0% (0 of 54,840)
-     - final layout check
+     - 0% (0 of 55,598)
+     - final layout check, run resp1
 
-Every figure of this table comes from run mark3. The per-lane skew report is
-the clock check's report from the final layout, in the functional mode at SS
-and FF (``make clock-check-final``).
+The per-lane skew report is the clock check's report from the final layout,
+in the functional mode at SS and FF (``make clock-check-final``). Run
+latency4 ran the same check again on the same layout and gave the same
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -817,41 +873,41 @@ and FF (``make clock-check-final``).
    * - SS
      - ADC
      - not applicable
-     - -43.7 to -15.1
+     - -43.2 to -14.5
    * - SS
      - DAC 0
-     - 298.9 to 360.8
-     - -76.0 to +59.3
+     - 296.3 to 358.9
+     - -72.0 to +64.6
    * - SS
      - DAC 1
-     - 310.6 to 376.7
-     - -83.7 to +71.5
+     - 298.5 to 361.0
+     - -71.9 to +53.5
    * - SS
      - DAC 2
-     - 303.3 to 367.6
-     - -86.0 to +61.3
+     - 299.7 to 362.3
+     - -76.7 to +63.4
    * - FF
      - ADC
      - not applicable
-     - -24.4 to -12.5
+     - -24.2 to -11.9
    * - FF
      - DAC 0
-     - 175.7 to 206.3
-     - -37.1 to +30.2
+     - 177.4 to 209.6
+     - -39.4 to +31.4
    * - FF
      - DAC 1
-     - 182.4 to 213.8
-     - -42.8 to +29.3
+     - 177.8 to 210.1
+     - -37.8 to +26.6
    * - FF
      - DAC 2
-     - 179.0 to 210.4
-     - -43.7 to +28.5
+     - 178.8 to 211.2
+     - -44.7 to +26.3
 
 The clock check and the final layout check are described in Own checks. The
 latency is the largest that the timed simulation sees over 48 adc_fclk
 phases, and the bench measures the throughput (Verification, section
 Testbench runs). The IR drop and power are from the whole sign-off of run
-mark3.
+resp1.
 
 What was not checked
 --------------------
@@ -874,8 +930,10 @@ rest on them as estimates.
        merge must supply them
    * - SRAM power
      - the requirements' estimates per macro (20.7 mW), added to the
-       macros' Liberty power (58.9 mW, run mark3). The IR drop rests on
-       their sum
+       macros' Liberty power (14.12 mW, run resp1). The IR drop rests on
+       their sum. The views charge every clock edge at a pin, whatever the
+       enables, so the gates' saving is the views' figure, not a measured
+       memory's
    * - parasitics
      - one SPEF, extracted once from the routed layout, serves every corner
    * - crosstalk and noise
@@ -884,6 +942,14 @@ rest on them as estimates.
      - not analysed. The kit gives no current limits
    * - glitch power
      - left out, because the activity comes from a simulation without delays
+   * - the macros' duty
+     - from the locked workload alone, which clocks trajectory macros 0 and
+       4 only. Another workload gives another macro power
+   * - memory clock gates
+     - the timer checks each gate's enable and times its gated clock with
+       the kit's Liberty (sign-off; Own checks, section Macro paths). The
+       project's gate test and RTL runs use a behavioural model of the cell,
+       not the kit's, and show the gates' function, not their timing
    * - antennas
      - the kit has no antenna rules, so sign-off had nothing to judge
    * - test coverage
@@ -898,17 +964,16 @@ rest on them as estimates.
      - ``rst_n`` is the only reset pin, so each domain's reset was tested
        only as that domain sees the pin
    * - spare cells
-     - no bench exercises them. Their function rests on the netlist, and
-       sign-off's LVS and timing cover them as placed. The spare flops are
-       shifted by the scan flush. A later change that uses them needs its
-       own checks
-   * - the ECO against release 1.0
-     - the ECO routed again only nets on new cells. Sign-off compared the
-       final layout with the release 1.0 layout (placement, pins, pin order,
-       ports, outline and clock tree) and found no change beyond the 52 clock
-       sinks that it allows. The layout check on the ECO reads the M7 bands
-       from the release 1.0 placement, because a routed layout no longer holds
-       them
+     - no bench exercises them, and none is used. Their function rests on
+       the netlist, and sign-off's LVS and timing cover them as placed. The
+       spare flops are shifted by the scan flush. A later change that uses
+       them needs its own checks
+   * - the respin against release 1.2
+     - sign-off compared the final layout with the rebuilt release 1.2
+       layout for ports, pins, pin order and outline only, and found no
+       change. Placement, clock tree, routing and the scan chain order are
+       new, so the block's timing at its ports is that of the release 2.0
+       views, not of release 1.2's
    * - the lane test pattern at the DAC
      - the bench checks the words at every ``dac_fclk`` edge at the block's
        pins. A DAC's capture and the top's wiring were not simulated

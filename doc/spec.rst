@@ -1316,7 +1316,7 @@ change.
      - within the two above
    * - gated macro pin slew, worst
      - 74.9 ps
-     - 35.0 ps
+     - 32.5 ps
      - 227 ps (macro Liberty)
    * - dac_fclk insertion, worst lane
      - 362.3 ps

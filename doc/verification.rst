@@ -322,6 +322,14 @@ reads the sign-off's bench check measured 7.6 s for the twelve runs together
 against 7.1 s before them and 55.4 s before the scoreboard skipped quiet
 frames. The latency figure is 19 cycles and the throughput figure 100%.
 
+Release 2.0 runs the same bench, unchanged since release 1.2 (commit
+c2172f8), on the RTL with the memory clock gates. The bench is locked:
+sign-off's lock check found 0 of 41 locked files missing or changed in runs
+resp1 and resp2. In run resp1 the bench check passed 17 of 17 items, all
+twelve runs among them, and in run resp2 the twelve runs took 12.6 s together
+(``rtl_simulation_s``). The latency figure stayed at 19 cycles and the
+throughput at 100%.
+
 Every run checks that no tap misses its stream. The check goes through the
 register port, so it runs alike on the RTL and on both netlists.
 
@@ -394,7 +402,7 @@ after ``c + 2``.
    * - Case
      - Run
      - Checks
-   * - ID of release 1.2
+   * - ID of releases 1.2 and 2.0
      - every run
      - ``ID`` reads 0x52544503 wherever the bench or a host list reads it
    * - register
@@ -494,6 +502,54 @@ complement of I_m, ``test_marked_codes_meet_properties`` fails with ``I_m
 equals the complement of Q_m`` first, and wrong edge and I/Q swap capture
 one pair. With I_m = 0x333 it fails with ``I_m is an unmarked word`` first,
 and a reversed I bus captures the right pair.
+
+Memory clock gates
+------------------
+
+Release 2.0 gates the clocks of 13 macros (Turaco-RTE specification, section
+Memory clock gates). The gates change no output, so the top-level bench sees
+them only through the macros' function. A gate that drops an edge at which
+its macro reads or writes gives wrong read data, and the bench's checks
+fail. A gate that passes an edge at which its macro is idle changes nothing
+that the bench can see. Two own checks therefore hold the gates, and Own
+checks, section Memory clock gates, gives their details.
+
+- The gate test (``make gate-test``, ``tests/gates/memory_clock_gate_tb.sv``)
+  runs the three gated RAM wrappers with their macro models and a model of
+  the gate cell. Over 40,000 cycles of random enables, addresses and data,
+  with ``scan_en`` in bursts, it checks that each macro clock pin pulses
+  exactly in the cycles whose masked enable is high, never in shift, that
+  each pulse starts on a core clock rising edge, and that the read data
+  equal a reference memory's. A capture row read and written at one edge
+  returns the old word. In run gates1 it found 0 pulse, 0 glitch and 0 data
+  misses, with 120,006 read checks and 3,214 same-row reads and writes.
+- On a copy of the gate whose enable acts one cycle late
+  (``tests/cases/clock_gate_late.sv``), the test reported 33,372 pulse misses
+  and 72,624 data misses in run gates1, and ``make gate-test-late`` passed
+  because it saw them.
+- The duty script (``make duty``, ``scripts/macro_duty.py``) binds monitors
+  into the top-level bench's workload run, on the release 2.0 RTL and on the
+  release 1.2 RTL of commit cbe8af6. In run duty1 both RTLs gave the same
+  enable counts at all 17 macro clock pins over 104,365 cycles, and in
+  release 2.0 each gated pin took one clock pulse per cycle of its gate
+  enable. The capture gates were open in 39.0% and 38.9% of the cycles, the
+  antenna tables' in 2.34%, the trajectory macros' in 0% to 2.31%.
+
+Weaknesses of these checks:
+
+- The gate cell model, ``tests/models/ICGx8DC_ASAP7_75t_R.v``, is the
+  project's own behavioural model, not the kit's. The unit benches, the gate
+  test, the duty runs, the four-state run and the latency sweep's RTL runs
+  use it. Sign-off's bench and gate-level runs take a model of their own
+  made from the kit's cell.
+- The gate test shows the gates' function, not their timing. Its stimulus
+  comes from a clocked block, as the core's enable flops give it. The timing
+  of each enable against its gate is the timer's (Own checks, section Macro
+  paths).
+- The duty comes from one workload, whose trajectories use trajectory macros
+  0 and 4 only. The gated clocks of the other six trajectory macros are
+  exercised by ``bank_swap``, which puts rings in all eight, and by the gate
+  test, but their duty was not measured.
 
 Resets
 ------
@@ -677,11 +733,13 @@ passing.
      - 19 of 20
      - 14
 
-These are the figures of run function12, the sign-off's coverage and
-mutants checks (``--only coverage,mutants``, 4 cores) on the release 1.2
-RTL of commit 5c2657d with this bench. Coverage took 32 s and mutants
-357 s. Release 1.1 gave 1,288 of 1,288 lines and 658 of 659 branches in the
-whole sign-off run lane2 (commit 59f4a52), equal in release2, and release
+These are the figures of run resp1, the whole sign-off of release 2.0, with
+this bench. Run resp2 gave the same figures and the same survivors. Release
+1.2 gave them too, in run function12, the sign-off's coverage and mutants
+checks (``--only coverage,mutants``, 4 cores) on the RTL of commit 5c2657d,
+where coverage took 32 s and mutants 357 s. Release 1.1 gave 1,288 of
+1,288 lines and 658 of 659 branches in the whole sign-off run lane2 (commit
+59f4a52), equal in release2, and release
 1.0 gave 1,271 of 1,271 lines and 646 of 647 branches, each with the same
 mutant figures and the same survivors. The lane test and mark logic's lines
 and branches are all covered, and the branch left is the one of release
@@ -765,6 +823,28 @@ an odd cycle changes the mark while a lane stays in the pattern. ``reset``
 passes it and the copy with the select inverted, because there the mark
 enters with the lanes.
 
+In release 2.0 the draw (the mutant list of run resp2) puts three mutants on
+the path of the memory clock gates, and the bench catches all three:
+
+- the clock input of trajectory macro 2's gate cell held at 1
+  (``rtl/clock_gate.sv``, mutant 20). The macro takes no edge, and
+  ``bank_swap`` fails;
+- the masked chip enable held at 0 in antenna table 2 (mutant 15) and in
+  trajectory macro 6 (mutant 100), ``~scan_en`` stuck at 0. The gate and the
+  macro's own enable both stay closed, and ``reset`` and ``bank_swap`` fail.
+
+No mutant holds a gate enable at 1. Such a mutant leaves its gate open in idle
+cycles, while the macro's own enable still blocks every idle access, so no
+output changes and the locked bench cannot see it. Sign-off replaces a mutant
+that a proof shows to change no output, which covers a power-saving enable,
+so it would not stand as a survivor either. The gate test stands in for it:
+it fails on any clock pulse in a cycle whose masked enable is low (section
+Memory clock gates), and the ungated wrappers of release 1.2 gave it 89,600
+pulse misses (Own checks, section Memory clock gates). One control mutant
+was set aside by sign-off's rule for a RAM's idle pins and redrawn: the write
+enable of trajectory macro 3 with ``~scan_en`` stuck at 1 (mutant 90), which
+differs only in shift, where the gate keeps the macro unclocked.
+
 Two of the lines covered, the motion engine's read data for an address
 outside its windows (``motion_engine.sv``, the last arm after
 ``else if (is_table)``), are reached only in the power-up cycles of
@@ -826,7 +906,8 @@ no ``tap_miss`` in these frames.
 These survivors remain (26 of 30 caught over all modules, 19 of 20 in
 control logic). The sign-off's coverage and mutants checks gave the same
 figures and the same survivors after the ``tap_miss`` reads of section
-Testbench runs were added, and again on release 1.2 in run function12.
+Testbench runs were added, again on release 1.2 in run function12, and on
+release 2.0 in runs resp1 and resp2.
 Each row names the state or input that the
 mutant needs to change an output, and why legal stimulus never gives it.
 
@@ -953,8 +1034,16 @@ twelve runs with this bench passed on both netlists from all four starts
 figures as on the RTL in every run: 824, 600 and 700 marked words with 6, 4
 and 4 mark boundaries, and 260 marked words on each lane across the reset.
 
+In the whole sign-off run resp1, the gatesim check on the release 2.0
+synthesis and on the final netlist of the main flow, with the 13 memory
+clock gates, passed all 24 items: every run on both netlists from all four
+starts. Run resp2 passed them again. These runs take sign-off's own model of
+the gate cell.
+
 Open items
 ----------
 
-``tb/pending`` lists what fails. The mutants check now meets its bars
-(26 of 30 against 26, 19 of 20 against 14), so it has no row.
+``tb/pending`` lists what fails, and it is empty in release 2.0. Its last
+row, sign-off's count of release 1.2's new V1 vias as a change of M1, left
+with the metal-only ECO. The mutants check meets its bars (26 of 30 against
+26, 19 of 20 against 14), so it has no row.

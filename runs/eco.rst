@@ -1,6 +1,12 @@
 ECO records
 ===========
 
+These records describe the release 1.2 and 1.1 ECOs as they were run. Their
+steps and scripts (``flow/eco/``, ``eco/``, ``scripts/m1_mask_check.py``,
+``scripts/eco_picture.py`` and the make targets named below) are in commits
+cbe8af6 and 2a9d8fe, not in the release 2.0 tree, which rebuilds the 1.2
+layout from a snapshot of cbe8af6 (``make start``).
+
 Release 1.2 ECO: the marked lane test pattern, in metal only
 ------------------------------------------------------------
 

@@ -307,6 +307,32 @@ The trajectory and table gates take their enables straight from registers
 period of setup. The capture gates' enables come through the capture
 buffer's port arbitration and keep 204 ps at SS.
 
+Sign-off runs resp1 and resp2
+-----------------------------
+
+Run resp1 was the first whole sign-off of the 2.0 layout. Every check that
+judges the design passed; ``record`` failed, since runs/signoff.csv still held
+release 1.0's figures:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        7 of 7 items passed
+   FAIL  record       15 of 18 items passed
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): logic_power_mw
+           fail cell_area_um2: 8494.1, recorded as 8325.9 (within 167)
+           fail power_mw: 53.412, recorded as 98.033 (within 1.96)
+   SIGNOFF FAIL turaco_rte (not signed off): 29 passed; failed: record;
+                not applicable: antenna, rebuilt, levels, faults
+
+Run resp2 ran the whole sign-off again on the same layout with ``--record``,
+which rewrote runs/signoff.csv from its figures:
+
+.. code-block:: text
+
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS turaco_rte: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 Not checked
 -----------
 

@@ -313,6 +313,28 @@ Area is the design area (cells and macros) and its share of the core.
      - 0 (drc PASS)
      - 16,098 um2, 58%
      - ``power.rst``
+   * - latency4
+     - timed gate-level latency sweep of the resp1 layout, 48 adc_fclk
+       phases at SS and FF, and the RTL (``make latency``): 15.615 ns (20
+       cycles) SS, 15.403 ns (20) FF, RTL 15.208 ns (19); the first sweep
+       stopped on the RTL phases, which lacked the gate's cell model
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as resp1
+     - ``power.rst``
+   * - views4
+     - hand-off views of the resp1 layout (``make handoff``): 55 of 55
+       items
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as resp1
+     - ``release.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its
