@@ -1,3 +1,51 @@
+Release 2.0
+===========
+
+Release 2.0 is commit 2cd1176. Run release4 built it from a fresh clone of
+that commit, with an empty build folder and an empty home folder, as a new
+user would, from 03:06 to 03:46 UTC on 2026-12-26 (40 minutes on 8
+threads), with the locked limits beside the clone:
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8      exit 0, 24 min
+   make handoff                  exit 0, 4 min
+   signoff run signoff/turaco_rte.toml --release --out build/signoff/release
+                                 exit 0, 10 min
+
+``make signoff`` rebuilt release 1.2 from a snapshot of commit cbe8af6, with
+1.1 and 1.0 inside it (``make start``), checked it against the committed
+SHA-256 (``6_final.def: OK``), synthesised the 2.0 RTL, ran the main flow
+from the floorplan to the GDS, ran the whole sign-off and then the own
+checks.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       19 of 19 items passed
+   figures: ... power_mw=53.412 ... setup_slack_ns=0.027446 hold_slack_ns=0.008906 ... logic_power_mw=18.59
+   SIGNOFF PASS turaco_rte: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   fourstate: PASS
+   clock-check SS func: PASS   (and SS shift, FF func, FF shift, on 4_cts and 6_final)
+   final-layout-check: PASS
+   scan-flush: PASS
+   latency-report: PASS       (SS 15.615 ns, FF 15.403 ns, 20 cycles; RTL 15.208 ns, 19)
+   macro-paths SS: PASS       (and FF, on the 2.0 and 1.2 layouts)
+   views: 55 checks, 0 failed
+   SIGNOFF PASS turaco_rte: 30 passed; not applicable: antenna, rebuilt, levels, faults
+               (--release)
+
+Release 2.0 is signed off: the release bars admit no open item, and none was
+open (``tb/pending`` holds no row).
+
+The final DEF is byte-identical to that of runs resp1 and resp2 (SHA-256
+77b28537...215bf633), so the figures of the README, taken from resp1, resp2
+and the own checks on that layout, hold for release4. The landing's checks
+passed on a fresh clone of 2a76abd, whose build is that of 2cd1176 but for
+the latency sweep's RTL file list: ``bash .ci/run`` gave 10 passed, 0 failed
+in 7 min 22 s with an empty home folder.
+
 Release 1.2
 ===========
 

@@ -335,6 +335,17 @@ Area is the design area (cells and macros) and its share of the core.
      - n/a
      - as resp1
      - ``release.rst``
+   * - release4
+     - release 2.0 from a clean clone of 2cd1176: ``make signoff`` (PASS,
+       30 passed; own checks PASS), ``make handoff`` (55 of 55),
+       ``--release`` PASS (30 passed); final DEF byte-identical to resp1's
+     - +27.4 ps
+     - 0
+     - +8.9 ps
+     - as resp1
+     - 0 (drc PASS)
+     - 16,098 um2, 58%
+     - ``release.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its

@@ -12,133 +12,145 @@ four scatterers (`N_SCAT` = 4), closed at 1,248 MHz.
 
 ![layout](runs/layout.png)
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 adds marked codes to the DAC lane test pattern: `LANE_TEST` bit
-3 `mark` puts 0x332 on I and 0x331 on Q on the even cycles of every lane in
-test pattern, and their complements on odd ones, so that an I/Q swap or a
-reversed bus shows once the clock edge is right. `ID` reads 0x52544503. It
-is made as a metal-only ECO on the signed-off release 1.1 layout, from 24 of
-its spare cells: no cell is added, removed, moved or resized, and only V1 to
-V5 and M2 to M6 change (Turaco-RTE specification, sections Marked codes,
-Release 1.2 by metal-only ECO and Spare cells; `runs/eco.rst`).
+Release 2.0 saves power with clock gates on the memories. An `ICGx8DC`
+gate in each RAM wrapper clocks the 8 trajectory macros, the 3 antenna
+tables and the 2 capture files only in the cycles in which they are
+accessed; the oscillator file, which reads and writes every cycle, stays
+ungated. On the locked workload the block draws 53.4 mW instead of 98.1 mW
+(estimates: the SRAM views are typical only and charge every clock edge),
+with 18.6 mW in the logic. Function, register map and `ID` (0x52544503)
+are those of release 1.2, and nothing changes at the pins (Turaco-RTE
+specification, sections Memory clock gates and Release 2.0 by the main
+flow; `runs/power.rst`).
 
-Release 1.2 is commit cbe8af6. `make signoff` builds release 1.0, then
-1.1, then 1.2, so it needs a clone with history (not a shallow clone or an
-exported tree). `make start` unpacks `git archive 2a9d8fe` (release 1.1)
-into `build/release_1_1/` and runs that snapshot's own `make lane-eco`,
-which unpacks `git archive c4e256f` (release 1.0) and runs its `make
-final` first; `make start-check` holds the rebuilt 1.1 final DEF to the
-SHA-256 committed in `eco/release_1_1.sha256`; `make mark-eco` runs the
-metal-only ECO on it; then the 1.2 RTL is synthesised, and sign-off proves
-the ECO netlist against it. Sign-off, the own checks and the hand-off read
-the ECO result. From a clean clone of cbe8af6 (run release3,
-`runs/release.rst`), `make signoff` gave `SIGNOFF OPEN turaco_rte (not
-signed off): 29 passed; open: frozen` with every own check passing (22 min
-on 8 threads, the 1.0 and 1.1 rebuild included), `make handoff` wrote and
-checked every hand-off view (55 of 55 items), and `signoff run
-signoff/turaco_rte.toml --release` gave `SIGNOFF FAIL turaco_rte (not
-signed off): 29 passed; failed: frozen`, on the open tool row alone. Later
-commits change only the records and documents.
+Release 2.0 is a full respin from the RTL by the main flow on the release
+1.2 floorplan: the same outline, rows, pins, pin order and macro places, so
+the top takes it in place of 1.2. Each gate is placed by script at its
+macro's clock pins and takes the place of that macro's leaf buffer in the
+tree. The 42 groups of spare cells of release 1.1 come from the main flow,
+all 756 free. Sign-off compares the final layout with the release 1.2 final
+layout, rebuilt from a snapshot of its commit and held to its SHA-256
+(`[frozen]`: ports, pins, pin order and outline).
 
-Release 1.1 stays as it was released: commit 2a9d8fe, signed off in run
-release2; release 1.0 is commit c4e256f, signed off in run release1
-(`runs/release.rst`). To rebuild either alone, check out its commit and run
-`make signoff` and `make handoff`; `make start` here rebuilds both layouts.
+Release 2.0 is commit 2cd1176. `make signoff` builds release 1.2 (with 1.1
+and 1.0 inside it) from snapshots of their commits for the frozen checks,
+so it needs a clone with history (not a shallow clone or an exported tree).
+`make start` unpacks `git archive cbe8af6` into `build/release_1_2/` and
+runs that snapshot's own `make mark-eco`, which builds 1.1 and 1.0 from
+their snapshots first; `make start-check` holds the rebuilt 1.2 final DEF
+to the SHA-256 in `flow/release_1_2.sha256`. From a clean clone of 2cd1176
+(run release4, `runs/release.rst`), `make signoff` gave `SIGNOFF PASS
+turaco_rte: 30 passed` with every own check passing (24 min on 8 threads,
+the 1.2 rebuild included), `make handoff` wrote and checked every hand-off
+view (55 of 55 items), and `signoff run signoff/turaco_rte.toml --release`
+gave `SIGNOFF PASS turaco_rte: 30 passed`, with nothing open. Later commits change only the records and documents.
+
+### Earlier releases
+
+| Release | Commit | Change | State |
+|---|---|---|---|
+| 1.2 | cbe8af6 | marked lane test codes, metal-only ECO on 1.1 | not signed off: `SIGNOFF OPEN` on one tool row (run release3) |
+| 1.1 | 2a9d8fe | lane test pattern, ECO on 1.0, spare cells | signed off (run release2) |
+| 1.0 | c4e256f | the block | signed off (run release1) |
+
+To rebuild one alone, check out its commit and run `make signoff` and
+`make handoff` there; `make start` here rebuilds the 1.2 layout, with 1.1
+and 1.0 inside it (`runs/release.rst`). Release 1.2 stays open on `frozen`
+item `layer/M1`: sign-off counts each new or moved V1 via as a change of
+M1, since a `VIA12` carries an M1 enclosure, and the outputs of the 1.1
+spare cells carried no V1 via before that ECO, so no change built from them
+could pass the item; a spare whose output already carries a V1 via could.
+The own M1 mask check at that commit stands in (all 138 V1 vias new or gone
+lie inside their cell pins, no M1 wire changed).
 
 ## Status
 
-Release 1.2 is not signed off: sign-off reads `SIGNOFF OPEN`, with one item
-open as a tool row. Run mark3, `make signoff` on
-commit cbe8af6, gave `SIGNOFF OPEN turaco_rte (not signed off): 29 passed;
-open: frozen` (antenna, rebuilt, levels and faults not applicable), with
-`equiv` and `rtl` judged on the ECO result, all five goals of the limits
-met and every own check passing. `frozen` read 0 cells added, removed,
-resized and moved, 57 nets routed again, and 0 changes in the base layers,
-placement, pins, pin order, ports, outline and clock tree and on V6 and M7
-upward. The table of runs is `runs/runs.rst`. `tb/pending` holds the one
-row below, and there is no `signoff/pending`.
-
-Open:
-
-- `frozen`, item `layer/M1` (row in `tb/pending`, reason starting with
-  `tool:`). Sign-off counts each new or moved V1 via as a change of M1,
-  since a `VIA12` carries an M1 enclosure; a spare cell's output has no via
-  before the change, so no spare-cell ECO in this kit can pass it. The own
-  M1 mask check (`make m1-mask-check`, `scripts/m1_mask_check.py`) stands
-  in: it read all 138 V1 vias new or gone, each has its M1 enclosure inside
-  the cell pin below it, and no M1 wire changed, so the M1 mask is
-  unchanged. The release run's `--release` fails on this open item alone.
+Release 2.0 is signed off: run release4 gave `SIGNOFF PASS` from `make
+signoff` and from `signoff run --release`, with nothing open, and every own
+check passed. `tb/pending` holds no row, and there is no `signoff/pending`.
+Both power goals of the project's sign-off configuration are met on the
+locked workload, `[frozen]` found 0 changes in ports, pins, pin order and
+outline against the release 1.2 final layout, and the locked bench passes
+unchanged. The table of runs is `runs/runs.rst`.
 
 Open points, none of them a failing check:
 
 - The SRAM timing and power views are typical only, so every path and power
-  figure that touches a macro is an estimate (10% derate on the macros).
+  figure that touches a macro is an estimate (10% derate on the macros). The
+  views charge each clock edge whatever the enables, so they show more gain
+  from the gates than a memory that gates its own clock would give.
 - Four mutants of 30 survive (26 are caught, 26 needed), and one of 20 in
-  control logic, the same as in releases 1.0 and 1.1; the draw put no mutant
-  on the mark logic, and eight altered RTL copies of it each fail the bench.
-  A lane's mark-state reset cannot be seen at the pins (the parity select
-  replaces the state with the cleared `mark` before a lane can be in
-  pattern); a copy without it passes every run. The verification document
-  argues each survivor state by state.
-- The pin-to-pin latency is 20 cycles (15.668 ns at SS) at the worst
-  adc_fclk phase, at the limit in cycles with 0.33 ns to spare. The RTL
-  takes 19. Neither ECO added a stage.
-- 690 spare gates and flops are left; the combiners' groups are unused and
-  no bench exercises an unused spare.
-- The antenna combiners did not land over their DAC lanes as planned. Each
-  lies beside the rotators that feed it, 85 to 122 um from its lane's flops;
-  timing holds on those paths.
+  control logic, the same as in releases 1.0 to 1.2. The three mutants
+  drawn on the gate path (a gate's clock input held high, two masked
+  enables held low) are caught; none holds a gate enable high. Such a
+  mutant changes no output, so the locked bench cannot see it; the own gate
+  test (`make gate-test`) checks every gated pin's pulses and fails on a
+  gate enabled one cycle late. The verification document argues each
+  survivor state by state.
+- The duty table comes from the one locked workload, which reads trajectory
+  macros 0 and 4 only.
+- The pin-to-pin latency is 20 cycles (15.615 ns at SS) at the worst
+  adc_fclk phase, at the limit in cycles. The RTL takes 19.
+- The trajectory gates of the top row hang on leaf nets 75 to 76 um away,
+  since no register lies inside the trajectory block; their macros are the
+  latest core_clk sinks (278.4 ps at SS), within the 350 ps limit.
+- The antenna combiners lie beside the rotators that feed them, not over
+  their DAC lanes as planned; timing holds on those paths.
 - The timing views' clock-to-output arcs carry no OCV derate; the top must
   derate the block's instance by 5% (integration notes, section Views).
 - The hand-off has one SPEF for every corner.
 
 ## Targets and results
 
-Figures from the whole sign-off run mark3 (commit cbe8af6, the release 1.2
-metal-only ECO layout) and from the own checks on that layout; the release run release3
-rebuilt the same layout byte for byte and gave the same figures.
-Every figure is within 0.1 ps or 0.2% of release 1.1's (run lane2).
+Figures from the whole sign-off runs resp1 and resp2 (the release 2.0
+layout, the same as commit 2cd1176 builds) and from the own checks on that
+layout; the release run release4 rebuilt the same final DEF byte for byte
+and gave the same figures.
 
 | Target (requirements, Targets) | Limit | Result | Source |
 |---|---|---|---|
-| Setup, every clock, func and shift, SS | >= 0 | +26.7 ps (func), +773.0 ps (shift), TNS 0 | sign-off slack |
-| Hold, every clock, both modes, SS and FF | >= 0 | +9.6 ps (FF, at an SRAM input: estimate), +28.5 ps (SS) | sign-off slack |
-| core_clk skew | <= 80 ps | 62.4 ps SS, 39.8 ps FF | own clock check |
-| core_clk insertion | <= 350 ps | 274.9 ps SS, 164.6 ps FF | own clock check |
-| dac_fclk insertion | <= 420 ps | 360.8 to 376.7 ps SS, 213.8 ps FF worst | own clock check |
-| Forwarded clocks within each other | <= 100 ps | 15.8 ps SS, 7.4 ps FF | own clock check |
-| ADC lane, data minus clock delay per bit | within +-100 ps | -43.7 to -15.1 ps SS, -24.4 to -12.5 ps FF | own lane report |
-| DAC lanes, switching window per bit | within +-150 ps | -86.0 to +71.5 ps SS, -43.7 to +30.2 ps FF, all 60 bits | own lane report; sign-off port budgets pass |
-| ADC pin to DAC pin at zero delay | <= 20 cycles (16.0 ns) | 15.668 ns (20 cycles) SS, 15.440 ns (20) FF, worst of 48 adc_fclk phases; RTL 19 cycles | own latency sweep; bench `workload` |
+| Setup, every clock, func and shift, SS | >= 0 | +27.4 ps (func), +722.7 ps (shift), TNS 0 | sign-off slack |
+| Hold, every clock, both modes, SS and FF | >= 0 | +8.9 ps (FF, at an SRAM input: estimate), +33.2 ps (SS) | sign-off slack |
+| core_clk skew | <= 80 ps | 57.1 ps SS, 45.8 ps FF | own clock check |
+| core_clk insertion | <= 350 ps | 278.4 ps SS, 174.8 ps FF | own clock check |
+| dac_fclk insertion | <= 420 ps | 358.9 to 362.3 ps SS, 211.2 ps FF worst | own clock check |
+| Forwarded clocks within each other | <= 100 ps | 3.4 ps SS, 1.6 ps FF | own clock check |
+| ADC lane, data minus clock delay per bit | within +-100 ps | -43.2 to -14.5 ps SS, -24.2 to -11.9 ps FF | own lane report |
+| DAC lanes, switching window per bit | within +-150 ps | -76.7 to +64.6 ps SS, -44.7 to +31.4 ps FF, all 60 bits | own lane report; sign-off port budgets pass |
+| ADC pin to DAC pin at zero delay | <= 20 cycles (16.0 ns) | 15.615 ns (20 cycles) SS, 15.403 ns (20) FF, worst of 48 adc_fclk phases; RTL 19 cycles | own latency sweep; bench `workload` |
 | Throughput | 100% | 100% | bench `workload` |
-| SLVT share | <= 28% | 0% (0 of 54,840 cells) | own layout check |
-| Static IR drop per rail | <= 3% | VDD 2.13%, VSS 2.67% (SRAM power from the requirements' estimates) | sign-off ir |
+| SLVT share | <= 28% | 0% (0 of 55,598 cells) | own layout check |
+| Static IR drop per rail | <= 3% | VDD 2.01%, VSS 2.50% (SRAM power from the requirements' estimates) | sign-off ir |
 | Outline aspect | <= 1.3 | 1.051 (die 175.0 x 166.4 um) | sign-off goals |
-| Die area at 52% starting utilization | 28,350 to 29,450 um2 | 29,113 um2 | sign-off goals |
-| Size | about 50,000 cells | 47,146 at synthesis of 1.2; 46,801 logic cells in the layout, buffers and ties aside | sign-off size |
+| Die area at 52% starting utilization | 28,350 to 29,450 um2 | 29,113 um2 (the 1.2 outline; the 2.0 synthesis fills 52.21% of the core) | sign-off goals; own layout check |
+| Size | about 50,000 cells | 47,394 at synthesis; 47,075 logic cells in the layout, buffers and ties aside | sign-off size |
 | M7 tracks left to the top | >= 1/3 | 35.1%, no shape in the bands | own layout check |
+| Power on the workload (project goal) | <= 65 mW | 53.41 mW (98.13 mW in 1.2) | sign-off power, goals |
+| Logic power, `power_mw - macro_power_mw` (project goal) | <= 19.0 mW | 18.59 mW (18.49 mW in 1.2) | sign-off power, goals |
+| Gated macro clock pins | slew <= 227 ps (macro Liberty) | 74.9 ps SS, 32.5 ps FF; 15 of 15 timed, none clocked in shift | own clock check |
 
 The clock figures have one definition, the own clock check's (late and early
 arrivals with OCV derates, one corner a session). The flow's tree monitor
 reads mid-point arrivals without derates, and its figures in the run records
 are labelled as such.
 
-Verification: 12 bench runs pass (12.8 s of simulation in mark3), each
-failing on any tap miss; the lane test cases, marked and unmarked, sit in
-the `regport` and `reset` runs (38 `LANE_TEST` writes, 20 performed in even
-and 18 in odd cycles; `mark` set and cleared in the pattern in both parities
-and in the entry write; words checked at every forwarded-clock edge).
-Coverage 100% of lines (1,293) and 670 of 671 branches (two read-data guard
-arms that no address reaches are excluded with their reason); mutants 26 of
-30 and 19 of 20 in control logic; gate-level simulation passes on the
-synthesised and the final netlist; equivalence of the final netlist with the
-1.2 synthesis passes, and the RTL check finds no difference. The hand-off views pass
-their check, 55 items (run views2 and release2), with the timing views' arcs held to the layout's
-own port timing at SS, TT and FF. The 1.2 ECO's spare cells and changed nets
-are drawn in `runs/eco_spares.png`, the 1.1 ECO's new cells in
-`runs/eco_cells.png`; the placement by unit of release 1.0 is
-`runs/placement_units.png`.
+Verification: the locked bench's 12 runs pass unchanged (12.6 s of
+simulation in resp2), each failing on any tap miss. Coverage 100% of lines
+(1,293) and 670 of 671 branches (two read-data guard arms that no address
+reaches are excluded with their reason); mutants 26 of 30 and 19 of 20 in
+control logic; gate-level simulation passes on the synthesised and the
+final netlist; equivalence of the final netlist with the 2.0 synthesis
+passes, and the RTL check finds no difference. The own gate test (run
+gates1) sees each gated macro clock pulse in exactly the cycles whose
+enable is high, none in shift, and the old word on a read and a write of
+one capture row at one edge. The hand-off views pass their check, 55
+items (runs views4 and release4), with the timing views' arcs held to the
+layout's own port timing at SS, TT and FF. The gates are ringed in the
+layout picture; the 1.2 ECO's spare cells and changed nets are drawn in
+`runs/eco_spares.png`, the 1.1 ECO's new cells in `runs/eco_cells.png`, and
+the placement by unit of release 1.0 is `runs/placement_units.png`.
 
 ## Build and test
 
@@ -147,20 +159,19 @@ The landing's checks, as CI runs them:
     bash .ci/run
 
 Everything from a clone with history to GDS, the whole sign-off and the own
-checks (release 1.1 from its snapshot, release 1.0 within it, the start
-check, the release 1.2 metal-only ECO, the 1.2 synthesis, sign-off, own
-checks):
+checks (release 1.2 from its snapshot with 1.1 and 1.0 inside it, the start
+check, the 2.0 synthesis and layout by the main flow, sign-off, own checks):
 
     make signoff
 
-Single steps: `make model-test`, `make unit`, `make bench`, `make synth`,
-`make start`, `make start-check`, `make mark-eco`, `make own-checks`,
-`make eco-layout-check`, `make m1-mask-check`, `make latency`,
-`make eco-picture`, `make handoff` (after `make signoff`). `make place`,
-`make final` and `make eco` run the layout flow from the RTL, which CI runs
-through global placement; release 1.2's layout is the metal-only ECO's.
-The project needs the `signoff` command for sign-off. The tools that run each
-step, and their versions, are listed in `tools/README.rst`.
+Single steps: `make model-test`, `make unit`, `make gate-test`, `make duty`,
+`make bench`, `make synth`, `make floorplan`, `make place`, `make cts`,
+`make grt`, `make route`, `make final`, `make start`, `make start-check`,
+`make own-checks`, `make macro-paths`, `make latency`, `make
+layout-picture`, `make handoff` (after `make signoff`). CI runs the layout
+flow through placement. The project needs the `signoff` command for
+sign-off. The tools that run each step, and their versions, are listed in
+`tools/README.rst`.
 
 ## Documents
 
@@ -170,6 +181,6 @@ step, and their versions, are listed in `tools/README.rst`.
 - `doc/design_review.rst`: the review table.
 - `doc/verification.rst`, `doc/checks.rst`: the bench, the model and the own
   checks.
-- `runs/runs.rst`: the table of runs; `runs/eco.rst`: the release 1.2 and
-  1.1 ECOs;
-  `runs/release.rst`: the release runs.
+- `runs/runs.rst`: the table of runs; `runs/power.rst`: the power of
+  release 2.0 against 1.2, the gates and the macro paths; `runs/eco.rst`:
+  the release 1.2 and 1.1 ECOs; `runs/release.rst`: the release runs.
