@@ -16,7 +16,11 @@ Release 2.0 gates the clocks of the memories inside the block
 (specification, section Memory clock gates). Nothing changes at the ports or
 in the registers. The register map, ``ID`` (0x52544503), the macro windows
 and their access times are those of release 1.2, so everything in this
-document holds for both releases.
+document holds for both releases. On the locked workload the block draws
+53.4 mW at TT (98.1 mW in release 1.2), and the static IR drop is 2.01% on
+VDD and 2.50% on VSS (2.13% and 2.67%); these rest on the macros' typical
+views and are estimates (runs resp1 and mark3; integration notes, section
+Power).
 
 Ports
 -----

@@ -45,7 +45,8 @@ to the SHA-256 in `flow/release_1_2.sha256`. From a clean clone of 2cd1176
 turaco_rte: 30 passed` with every own check passing (24 min on 8 threads,
 the 1.2 rebuild included), `make handoff` wrote and checked every hand-off
 view (55 of 55 items), and `signoff run signoff/turaco_rte.toml --release`
-gave `SIGNOFF PASS turaco_rte: 30 passed`, with nothing open. Later commits change only the records and documents.
+gave `SIGNOFF PASS turaco_rte: 30 passed`, with nothing open. Later
+commits change only the records and documents.
 
 ### Earlier releases
 
