@@ -302,7 +302,10 @@ estimate since the macro views are typical only.
      - none
      - +76.8 ps, trajectory 0
 
-The trajectory and table gates take their enables straight from registers
+``make macro-paths`` reads the functional constraints. In shift the
+constraints hold ``scan_en`` at 1, so every gate enable is the constant 0 and
+no clock-gating check applies; the own clock check shows the 15 gated pins
+unclocked there. The trajectory and table gates take their enables straight from registers
 (``bank_ce``, ``table_ce``), so their clock-gating checks have most of a
 period of setup. The capture gates' enables come through the capture
 buffer's port arbitration and keep 204 ps at SS.
