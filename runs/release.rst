@@ -42,9 +42,10 @@ open (``tb/pending`` holds no row).
 The final DEF is byte-identical to that of runs resp1 and resp2 (SHA-256
 77b28537...215bf633), so the figures of the README, taken from resp1, resp2
 and the own checks on that layout, hold for release4. The landing's checks
-passed on a fresh clone of 2a76abd, whose build is that of 2cd1176 but for
-the latency sweep's RTL file list: ``bash .ci/run`` gave 10 passed, 0 failed
-in 7 min 22 s with an empty home folder.
+passed on a fresh clone of bcf134b, whose build is that of 2cd1176, with an
+empty home folder: ``bash .ci/run`` gave 10 passed, 0 failed in 6 min 32 s,
+coverage and mutants included (an earlier clone of 2a76abd gave the same in
+7 min 22 s).
 
 Release 1.2
 ===========
