@@ -1,6 +1,7 @@
 // Control and status registers
 module csr #(
-  parameter int N_SCAT = 6
+  parameter int          N_SCAT = 6,
+  parameter logic [31:0] ID     = 32'h5254_4503
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -49,7 +50,6 @@ module csr #(
   input  logic [31:0]            frame_count
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5254_4503;
   localparam int STICKY_BITS = 7;
   localparam int COUNT_BITS = 16;
   localparam logic [15:0] START_END = 16'h0010 + 16'(N_SCAT);
@@ -266,7 +266,7 @@ module csr #(
     register_data = '0;
     case (target)
       TARGET_ID:
-        register_data = ID_VALUE;
+        register_data = ID;
       TARGET_STATUS:
         register_data = {21'd0, swap_pending, active_bank, eb_running, 1'b0, sticky};
       TARGET_SCAT_EN:

@@ -1,6 +1,7 @@
 // Turaco-RTE echo emulator top
 module turaco_rte #(
-  parameter int N_SCAT = 4
+  parameter int          N_SCAT = 4,
+  parameter logic [31:0] ID     = 32'h5254_4503
 ) (
   // clock, reset, test
   input  logic        core_clk,
@@ -141,7 +142,8 @@ module turaco_rte #(
   logic [31:0]          frame_count;
 
   csr #(
-    .N_SCAT (N_SCAT)
+    .N_SCAT (N_SCAT),
+    .ID     (ID)
   ) u_csr (
     .clk           (core_clk),
     .rst           (core_rst),
