@@ -1,11 +1,20 @@
 # Turaco-RTE build and checks
 
 SHELL := /bin/bash
-BUILD ?= build
 PYTHON ?= python3
 NUM_CORES ?= 8
 SIGNOFF_EXE ?= signoff
-CONFIG = signoff/turaco_rte.toml
+
+# parts: turaco_rte (four scatterers) builds in build/, the derivative in a
+# folder of its own below it
+LEVEL ?= turaco_rte
+LEVELS = turaco_rte turaco_rte6
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+BUILD ?= $(if $(filter turaco_rte,$(LEVEL)),build,build/$(LEVEL))
+CONFIG = signoff/$(LEVEL).toml
+DESIGN_JSON = $(if $(filter turaco_rte,$(LEVEL)),design.json,designs/$(LEVEL).json)
 
 include flow/flow.mk
 include flow/release.mk
@@ -116,11 +125,19 @@ function-checks:
 gatesim: $(SYNTH_NETLIST)
 	$(SIGNOFF_EXE) run $(CONFIG) --only gatesim --out $(BUILD)/signoff/gatesim
 
-# everything, from a clean checkout: the release 1.2 layout from its snapshot,
-# which the frozen checks compare with, the release 2.0 layout by the main flow,
-# sign-off, own checks
-signoff: start-check final $(SYNTH_NETLIST)
-	$(SIGNOFF_EXE) run $(CONFIG) --out $(BUILD)/signoff/turaco_rte
+# everything, from a clean checkout, for both parts
+.PHONY: signoff-level
+signoff:
+	$(MAKE) --no-print-directory LEVEL=turaco_rte BUILD=$(BUILD) signoff-level
+	$(MAKE) --no-print-directory LEVEL=turaco_rte6 BUILD=$(BUILD)/turaco_rte6 signoff-level
+
+# one part: turaco_rte also needs the release 1.2 layout from its snapshot,
+# which the frozen checks compare with, and is held to release 2.0's layout
+ifeq ($(LEVEL),turaco_rte)
+signoff-level: start-check release-check
+endif
+signoff-level: final $(SYNTH_NETLIST)
+	$(SIGNOFF_EXE) run $(CONFIG) --out $(BUILD)/signoff/$(LEVEL)
 	$(MAKE) --no-print-directory own-checks
 
 # the landing's checks

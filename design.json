@@ -83,7 +83,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/turaco_rte.mk",
     "sdc": [
       "flow/turaco_rte.sdc"
     ]

@@ -1,7 +1,5 @@
-# Turaco-RTE flow settings
+# Turaco-RTE flow settings shared by both parts
 
-export DESIGN_NAME = turaco_rte
-export DESIGN_NICKNAME = turaco_rte
 export PLATFORM = asap7
 export FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
@@ -26,14 +24,6 @@ export GDS_ALLOW_EMPTY = fake.*
 export SDC_FILE = $(FLOW_DIR)turaco_rte.sdc
 export SYNTH_NETLIST_FILES = $(TURACO_NETLIST)
 export VERILOG_FILES = $(TURACO_NETLIST)
-
-# outline
-# The outline of releases 1.0 to 1.2, which the top takes without change: 52% of
-# the core held the first synthesis's cells and the macros, height over width
-# 0.95 gave room for the 83 um trajectory block beside the table row, and a 2 um
-# margin rings the core. The same rows come out: 600 of 3,164 sites.
-export DIE_AREA = 0 0 174.952 166.404
-export CORE_AREA = 2 2 172.952 164.404
 
 # pins, by the team's order
 export FOOTPRINT_TCL = $(FLOW_DIR)pins.tcl
@@ -62,7 +52,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
 
 # placement
 # Timing-driven from the start: wide buses across the block set the period.
-export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Every port gets a buffer (the flow's default), as sign-off asks of each port
@@ -80,35 +69,11 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)spares.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 export TURACO_SDC = $(SDC_FILE)
-# BUFx12-class LVT cells for the tree, which came to 210 to 225 ps of mean
-# insertion at SS and leaves the DAC lanes' forwarded clocks within 420 ps.
-# CTS_TOOL_ARGS, from the make include of the tools, bounds skew and slew.
-export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-	-root_buf BUFx12f_ASAP7_75t_L $(CTS_TOOL_ARGS)
 # Port delays count from the built tree, so repair waits for the SDC's second
 # reading in the POST_CTS_TCL hook.
 export SKIP_CTS_REPAIR_TIMING = 1
-
-# timing repair at both corners
-# Setup margin against the change from estimates to extraction; hold margin
-# for the fast corner's SRAM inputs and the derates.
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# macro pin channels
-# Each pair of macros faces one 8 um channel: room for their pins' wiring and for
-# about five hold buffers at every macro input.
-export MACRO_CHANNEL_UM = 8
-# Gap between the trajectory banks' rows: four cell rows, which the macros'
-# 1 um row halo leaves empty.
-export MACRO_ROW_GAP_UM = 1.08
-
-# top's routes over the block
-# A third of M7's tracks, in vertical bands of 7.68 um every 23.04 um (120 of 360
-# tracks), stays empty of signal and supply.
-export M7_BAND_PITCH_UM = 23.04
-export M7_BAND_WIDTH_UM = 7.68

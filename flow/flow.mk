@@ -3,14 +3,17 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 BUILD ?= build
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# the part's RTL files, in name order
+RTL_FILES ?= $(sort $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))"))
+LEVEL_CONFIG = flow/$(LEVEL).mk
 
 include tools/flow.mk
 
 SYNTH_DIR = $(BUILD)/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/turaco_rte.v
+SYNTH_NETLIST = $(SYNTH_DIR)/$(LEVEL).v
 ORFS_WORK = $(abspath $(BUILD)/orfs)
-RESULTS = $(ORFS_WORK)/results/asap7/turaco_rte/base
+RESULTS = $(ORFS_WORK)/results/asap7/$(LEVEL)/base
+LOGS = $(ORFS_WORK)/logs/asap7/$(LEVEL)/base
 STAMPS = $(BUILD)/stamps
 
 # Flops without a scan twin, asynchronous flops, latches, and the platform's own
@@ -19,7 +22,7 @@ STAMPS = $(BUILD)/stamps
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	DESIGN_CONFIG=$(abspath $(LEVEL_CONFIG)) WORK_HOME=$(ORFS_WORK) \
 	NUM_CORES=$(NUM_CORES) TURACO_NETLIST=$(abspath $(SYNTH_NETLIST)) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_TOOLS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -33,7 +36,7 @@ FINAL_DEF = $(RESULTS)/6_final.def
 FINAL_DONE = $(BUILD)/final.done
 
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl flow/turaco_rte.sdc
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk flow/turaco_rte.sdc flow/pins.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/common.mk $(LEVEL_CONFIG) flow/turaco_rte.sdc flow/pins.tcl flow/scan_swap.tcl \
 	flow/macro_place.tcl flow/macro_channels.tcl flow/m7_bands.tcl flow/pdn.tcl flow/gate_place.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/lane_regions.tcl flow/scan_stitch.tcl flow/repair_setup.tcl flow/spares.tcl
 CTS_INPUTS = $(STAMPS)/place.sha flow/pre_cts.tcl flow/lane_outputs.tcl flow/clock_prepare.tcl \
@@ -42,7 +45,7 @@ GRT_INPUTS = $(STAMPS)/cts.sha
 ROUTE_INPUTS = $(STAMPS)/grt.sha flow/report_m7.tcl
 FINAL_INPUTS = $(STAMPS)/route.sha
 ECO_INPUTS = $(STAMPS)/final.sha flow/eco_repair.tcl
-ECO_RESULTS = $(ORFS_WORK)/results/asap7/turaco_rte/eco
+ECO_RESULTS = $(ORFS_WORK)/results/asap7/$(LEVEL)/eco
 
 .PHONY: synth floorplan place cts grt route final eco early picture FORCE
 
@@ -117,7 +120,7 @@ runs/placement.png: $(BUILD)/place.done flow/picture.tcl
 
 # constraints and taps on the placed design
 early: $(BUILD)/place.done
-	$(SIGNOFF_EXE) run signoff/turaco_rte.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	$(SIGNOFF_EXE) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # clock trees: macro pins set aside, trees, macro pins hung on, repair at both corners
 cts: $(BUILD)/cts.done
@@ -139,7 +142,7 @@ $(BUILD)/grt.done: $(STAMPS)/grt.sha $(BUILD)/cts.done
 	@rm -f $(RESULTS)/5_*
 	$(ORFS) do-5_1_grt
 	$(call write_def,$(RESULTS)/5_1_grt.odb,$(RESULTS)/5_1_grt.def)
-	@$(call grt_summary,$(ORFS_WORK)/logs/asap7/turaco_rte/base/5_1_grt.log)
+	@$(call grt_summary,$(LOGS)/5_1_grt.log)
 	@touch $@
 
 # detailed route and filler cells
@@ -149,7 +152,7 @@ $(BUILD)/route.done: $(STAMPS)/route.sha $(BUILD)/grt.done
 	@rm -f $(foreach s,$(ROUTE_STAGES) 5_route,$(RESULTS)/$(s).odb) $(RESULTS)/5_route.sdc
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@for s in $(ROUTE_STAGES); do $(call write_def,$(RESULTS)/$$s.odb,$(RESULTS)/$$s.def); done
-	@$(call drt_summary,$(ORFS_WORK)/logs/asap7/turaco_rte/base/5_2_route.log)
+	@$(call drt_summary,$(LOGS)/5_2_route.log)
 	ODB=$(RESULTS)/5_route.odb $(call run_pnr,flow/report_m7.tcl,$(BUILD)/route_m7.txt) || (tail -5 $(BUILD)/route_m7.txt; exit 1)
 	@grep "^m7:" $(BUILD)/route_m7.txt
 	@touch $@

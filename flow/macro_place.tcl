@@ -63,12 +63,11 @@ if {$table_x0 - $trajectory_x1 < 15} {
 place_pairs $tables $table_x0 top $core_y1
 
 # capture buffer pair, south centre, just north of the ADC lane
-# 12 um below it hold the ADC capture flops and the elastic buffer.
 set capture [macros_of fakeregfile_128x64]
 if {[llength $capture] != 2} { utl::error FLW 123 "expected 2 capture-buffer macros, found [llength $capture]" }
 set capture_width $channel
 foreach inst $capture { set capture_width [expr {$capture_width + [lindex [size_of $inst] 0]}] }
-set capture_y0 [expr {$core_y0 + 12.0}]
+set capture_y0 [expr {$core_y0 + $::env(CAPTURE_OFFSET_UM)}]
 set capture_top [expr {$capture_y0 + [lindex [size_of [lindex $capture 0]] 1]}]
 if {$capture_top > $core_y1 - 2 * $row_pitch} {
     utl::error FLW 124 "capture buffer reaches the trajectory block: the core is too low"

@@ -25,15 +25,12 @@ set m7_offset [expr {double((($band_end + 3 * $dbu - $core_x0) % $pitch + $pitch
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 runs over the macros too and picks up their M4 supply pins.
-# Pitches of 2.7 um on M5 and M6 and two M7 pairs in each band period: each
-# SRAM draws 4 to 8 mW into one node at its centre, and with 5.4 um pitches and
-# one M7 pair, sign-off read 7.7% (VDD) and 9.1% (VSS) of drop at the
-# oscillator file. The grid's own analysis put these pitches at a third of that.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+# M5 runs over the macros too and picks up their M4 supply pins. Each SRAM
+# draws 4 to 8 mW into one node at its centre, so the pitches are the part's own.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH_UM) -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH_UM) -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.0 -pitch $::env(M7_BAND_PITCH_UM) -offset $m7_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.0 -pitch $::env(M7_BAND_PITCH_UM) -offset [expr {$m7_offset + 7.0}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.0 -pitch $::env(M7_BAND_PITCH_UM) -offset [expr {$m7_offset + $::env(PDN_M7_PAIR_UM)}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

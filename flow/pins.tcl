@@ -37,8 +37,8 @@ proc bits {bus width} {
 # Each lane is contiguous with its clock in the middle. The ADC lane sits at the
 # centre, under the capture buffer; lanes 0 and 1 lie west of it and lane 2 east,
 # so that no combiner is more than two lanes from the centre.
-set lane_pitch 0.96
-set lane_gap 4.0
+set lane_pitch $::env(LANE_PIN_PITCH_UM)
+set lane_gap $::env(LANE_GAP_UM)
 set lanes [dict create]
 foreach lane {0 1 2} {
     dict set lanes dac$lane [concat [bits dac${lane}_i 10] [list "dac_fclk\[$lane\]"] [bits dac${lane}_q 10]]
@@ -79,7 +79,7 @@ place_row $register_pins north [expr {$gap_x0 + $register_pitch}] $register_pitc
 
 # clock, reset and test, west edge, core_clk in the middle
 set west_pins [concat [lreverse [bits scan_out 8]] [list rst_n core_clk scan_en] [bits scan_in 8]]
-set west_pitch 1.08
+set west_pitch $::env(WEST_PIN_PITCH_UM)
 set west_first [expr {($die_y0 + $die_y1) / 2 - ([llength $west_pins] - 1) * $west_pitch / 2}]
 place_row $west_pins west $west_first $west_pitch
 

@@ -1,4 +1,5 @@
-# Release 2.0: the release 1.2 layout that the frozen checks compare with
+# Releases that turaco_rte is held to: 1.2, which the frozen checks compare
+# with, and 2.0, which the shared flow must rebuild byte for byte
 
 # Release 1.2, rebuilt from a snapshot of its commit by that snapshot's own
 # Makefile, which builds release 1.1 and release 1.0 from their snapshots first.
@@ -12,7 +13,10 @@ START_DEF = $(START_RESULTS)/6_final.def
 # the release 1.2 final DEF (runs mark3 and release3)
 START_SHA = flow/release_1_2.sha256
 
-.PHONY: start start-check layout-picture
+.PHONY: start start-check release-check layout-picture
+
+# the release 2.0 final DEF (runs resp1 and release4)
+RELEASE_2_0_SHA = flow/release_2_0.sha256
 
 # snapshot and layout of release 1.2 (1.1 and 1.0 within it)
 start: $(START)/start.done
@@ -29,6 +33,12 @@ $(START)/start.done:
 start-check: $(START)/start.done
 	@cd $(START_RESULTS) && sha256sum --check --strict $(abspath $(START_SHA)) \
 		|| (echo "start-check: the rebuilt release 1.2 layout differs from the released one"; exit 1)
+
+# turaco_rte from the shared flow must be release 2.0's layout byte for byte
+release-check: $(FINAL_DONE)
+	@test "$(LEVEL)" = turaco_rte || (echo "release-check: only turaco_rte is held to release 2.0"; exit 1)
+	@cd $(RESULTS) && sha256sum --check --strict $(abspath $(RELEASE_2_0_SHA)) \
+		|| (echo "release-check: turaco_rte's final DEF differs from release 2.0's"; exit 1)
 
 # layout picture of the final layout, a yellow ring round each memory clock gate
 layout-picture: runs/layout.png

@@ -33,17 +33,25 @@ proc spare_master {name} {
     return $master
 }
 
-# centre of the instances whose names start with a prefix
+# instances of a unit, by the end of their names
+# A wrapper puts its own instance name in front, so the unit's path may start
+# the name or follow a hierarchy dot.
+proc in_unit {unit name} {
+    set at [string first $unit $name]
+    expr {$at == 0 || ($at > 0 && [string index $name [expr {$at - 1}]] eq ".")}
+}
+
+# centre of a unit's instances
 proc spare_centre {prefix} {
     set xs {}
     set ys {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string equal -length [string length $prefix] $prefix [$inst getName]]} continue
+        if {![in_unit $prefix [$inst getName]]} continue
         lassign [$inst getLocation] x y
         lappend xs $x
         lappend ys $y
     }
-    if {![llength $xs]} { utl::error FLW 401 "spares: no instance starts with $prefix" }
+    if {![llength $xs]} { utl::error FLW 401 "spares: no instance of $prefix" }
     list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
@@ -52,7 +60,7 @@ set anchors {}
 for {set lane 0} {$lane < 3} {incr lane} {
     set xs {}
     foreach inst [$block getInsts] {
-        if {[string first "g_dac\\\[$lane\\\].u_dac_lane.dac_" [$inst getName]] == 0} { lappend xs [lindex [$inst getLocation] 0] }
+        if {[in_unit "g_dac\\\[$lane\\\].u_dac_lane.dac_" [$inst getName]]} { lappend xs [lindex [$inst getLocation] 0] }
     }
     if {![llength $xs]} { utl::error FLW 402 "spares: DAC lane $lane has no output flops" }
     set low [tcl::mathfunc::min {*}$xs]
@@ -73,10 +81,11 @@ set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
 }
-for {set row 1} {$row < 7} {incr row} {
-    for {set column 1} {$column < 7} {incr column} {
-        set x [expr {[$core xMin] + ([$core xMax] - [$core xMin]) * $column / 7}]
-        set y [expr {[$core yMin] + ([$core yMax] - [$core yMin]) * $row / 7}]
+set divisions $::env(SPARE_GRID_DIVISIONS)
+for {set row 1} {$row < $divisions} {incr row} {
+    for {set column 1} {$column < $divisions} {incr column} {
+        set x [expr {[$core xMin] + ([$core xMax] - [$core xMin]) * $column / $divisions}]
+        set y [expr {[$core yMin] + ([$core yMax] - [$core yMin]) * $row / $divisions}]
         set clear 1
         foreach box $macros {
             if {$x > [$box xMin] - 3 * $dbu && $x < [$box xMax] + 3 * $dbu && $y > [$box yMin] - 3 * $dbu && $y < [$box yMax] + 3 * $dbu} { set clear 0 }
