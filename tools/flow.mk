@@ -4,14 +4,15 @@
 SYNTH_EXE ?= gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 # $(call synthesize,OUT_DIR,RTL_FILES)
-synthesize = NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) $(SYNTH_EXE) $(SYNTH_SCRIPT) $(1) $(2)
+synthesize = TOP=$(LEVEL) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) $(SYNTH_EXE) $(SYNTH_SCRIPT) $(1) $(2)
 
 # place and route: OpenROAD-flow-scripts with laypnr as its OpenROAD
 PNR_EXE ?= /usr/local/bin/laypnr
-# The tree builder's own bounds: skew held to 50 ps of the 80 ps limit, the rest
-# left for routing (it spends skew on timing unless -max_skew bounds it); clock
-# pin slew to 60 ps, sign-off's limit at the typical corner, met at the slow one.
-CTS_TOOL_ARGS = -max_skew 50 -max_slew 60
+# The tree builder's own bounds on skew and clock pin slew, from the part's
+# settings (it spends skew on timing unless -max_skew bounds it).
+CTS_MAX_SKEW_PS = $(shell sed -n 's/^export CTS_MAX_SKEW_PS = //p' $(LEVEL_CONFIG))
+CTS_MAX_SLEW_PS = $(shell sed -n 's/^export CTS_MAX_SLEW_PS = //p' $(LEVEL_CONFIG))
+CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW_PS) -max_slew $(CTS_MAX_SLEW_PS)
 ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/bin/false CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
 # summaries of the router's logs: overflow and wire length; markers left

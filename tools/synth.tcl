@@ -40,7 +40,8 @@ set_thread_count $::env(NUM_CORES)
 
 # design and constraints, from the project root
 lassign $argv out_dir
-read_rtl -top turaco_rte {*}[lrange $argv 1 end]
+set top $::env(TOP)
+read_rtl -top $top {*}[lrange $argv 1 end]
 read_sdc -read_dir /opt/signoff flow/turaco_rte.sdc
 synthesize -effort high
 
@@ -48,4 +49,4 @@ file mkdir $out_dir
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/paths.txt
-write_netlist $out_dir/turaco_rte.v
+write_netlist $out_dir/$top.v
