@@ -41,8 +41,11 @@ release-check: $(FINAL_DONE)
 		|| (echo "release-check: turaco_rte's final DEF differs from release 2.0's"; exit 1)
 
 # layout picture of the final layout, a yellow ring round each memory clock gate
-layout-picture: runs/layout.png
-runs/layout.png: $(FINAL_DONE) flow/picture.tcl scripts/mark_gates.py
+# One a level: release 2.0's keeps its name, the derivative's carries the level.
+LAYOUT_PNG ?= runs/layout$(if $(filter turaco_rte,$(LEVEL)),,_$(LEVEL)).png
+layout-picture: $(LAYOUT_PNG)
+$(LAYOUT_PNG): $(FINAL_DONE) flow/picture.tcl scripts/mark_gates.py
+	@mkdir -p $(CHECKS)
 	DEF=$(FINAL_DEF) PNG=$(abspath $@) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		$(call picture,flow/picture.tcl,$(BUILD)/layout_picture)
+		$(call picture,flow/picture.tcl,$(CHECKS)/layout_picture_$(LEVEL))
 	$(PYTHON_EXE) scripts/mark_gates.py --def $(FINAL_DEF) --png $@

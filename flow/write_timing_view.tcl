@@ -14,4 +14,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name turaco_rte_$corner -cell_name turaco_rte $::env(LIB)
+# library and cell named after the level: turaco_rte_SS and turaco_rte, or
+# turaco_rte6_SS and turaco_rte6
+set level [[ord::get_db_block] getName]
+write_timing_model -library_name ${level}_$corner -cell_name $level $::env(LIB)

@@ -4,6 +4,7 @@ import filecmp
 import hashlib
 import os
 import re
+import struct
 import sys
 
 CORNERS = ("SS", "TT", "FF")
@@ -60,11 +61,14 @@ def side_of(port):
     return "west"
 
 
-def netlist_ports(path):
+def netlist_ports(path, level):
     text = read(path)
-    header = re.search(r"^module\s+turaco_rte\s*\((.*?)\);(.*?)^\s*(wire|[A-Za-z_]\w*\s+\w+\s*\()", text, re.S | re.M)
+    header = re.search(rf"^module\s+{level}\s*\((.*?)\);(.*?)^\s*(wire|[A-Za-z_]\w*\s+\w+\s*\()", text, re.S | re.M)
     if not header:
-        stop(f"no module turaco_rte in {path}")
+        stop(f"no module {level} in {path}")
+    modules = re.findall(r"^module\s+(\w+)", text, re.M)
+    if modules != [level]:
+        stop(f"{path} holds modules {', '.join(modules)}, not {level} alone")
     ports = []
     for direction, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;",
                                                 header.group(2), re.M):
@@ -106,6 +110,43 @@ def def_layout(path):
     return die, pins
 
 
+def check_name(what, path, found, expected):
+    """A view must carry the level's name; a view of another part cannot be checked."""
+    if found != expected:
+        stop(f"{what} in {path} is {found or 'missing'}, not {expected}")
+
+
+def gds_top_cells(path):
+    """Structures that no other structure references."""
+    data = open(path, "rb").read()
+    defined, referenced = set(), set()
+    at = 0
+    while at + 4 <= len(data):
+        length, kind = struct.unpack_from(">HH", data, at)
+        if length < 4:
+            stop(f"{path}: record of {length} bytes at byte {at}")
+        if kind in (0x0606, 0x1206):
+            name = data[at + 4:at + length].rstrip(b"\0").decode("ascii", "replace")
+            (defined if kind == 0x0606 else referenced).add(name)
+        elif kind == 0x0400:
+            break
+        at += length
+    if not defined:
+        stop(f"no structures in {path}")
+    return sorted(defined - referenced)
+
+
+def spef_design(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r'^\*DESIGN\s+"?([^"\s]+)"?', line)
+            if match:
+                return match.group(1)
+            if line.startswith("*NAME_MAP") or line.startswith("*D_NET"):
+                break
+    return None
+
+
 def lef_abstract(path):
     size = None
     pins = {}
@@ -114,11 +155,14 @@ def lef_abstract(path):
     pin = None
     layer = None
     in_obs = False
+    macros = []
     for line in open(path):
         words = line.replace(";", " ").split()
         if not words:
             continue
-        if words[0] == "SIZE":
+        if words[0] == "MACRO" and len(words) > 1:
+            macros.append(words[1])
+        elif words[0] == "SIZE":
             size = float(words[1]), float(words[3])
         elif words[0] == "PIN":
             pin = words[1]
@@ -139,7 +183,7 @@ def lef_abstract(path):
                 obstructions.setdefault(layer, []).append(box)
     if size is None:
         stop(f"no SIZE in {path}")
-    return size, pins, directions, obstructions
+    return macros, size, pins, directions, obstructions
 
 
 def config_value(path, name):
@@ -188,7 +232,10 @@ def liberty(path):
         pins[name] = body
         directions[name] = own_direction(body) or buses.get(name.split("[")[0])
     pg_pins = [name for name, _ in groups(text, "pg_pin")]
-    return {"text": text, "templates": templates, "pins": pins, "directions": directions, "pg_pins": pg_pins,
+    library = re.search(r"^\s*library\s*\(\s*\"?([^\")\s]+)\"?\s*\)", text, re.M)
+    cells = re.findall(r"^\s*cell\s*\(\s*\"?([^\")\s]+)\"?\s*\)", text, re.M)
+    return {"library": library.group(1) if library else None, "cells": cells,
+            "text": text, "templates": templates, "pins": pins, "directions": directions, "pg_pins": pg_pins,
             "voltage": float(voltage.group(1)) if voltage else None, "unit": unit.group(1) if unit else None,
             "early_note": EARLY_NOTE in text}
 
@@ -449,23 +496,41 @@ def main():
     parser.add_argument("--port-timing", nargs=3, required=True,
                         help="the final layout's port timing at SS, TT and FF")
     parser.add_argument("--libs", nargs=3, help="SS, TT and FF views, if not those in --dir")
+    parser.add_argument("--level", default="turaco_rte",
+                        help="the part: top module, LEF macro, Liberty and GDS cell, and the views' file names")
     arguments = parser.parse_args()
+    level = arguments.level
     view = lambda name: os.path.join(arguments.dir, name)
 
-    ports = netlist_ports(arguments.netlist)
+    ports = netlist_ports(arguments.netlist, level)
     die, def_pins = def_layout(arguments.def_file)
     print(f"views: {len(ports)} ports in {arguments.netlist}, die {die[0]:.3f} x {die[1]:.3f} um")
 
     # copies
-    for name, source in (("turaco_rte.gds", arguments.gds), ("turaco_rte.spef", arguments.spef),
-                         ("turaco_rte.v", arguments.netlist)):
+    for name, source in ((f"{level}.gds", arguments.gds), (f"{level}.spef", arguments.spef),
+                         (f"{level}.v", arguments.netlist)):
         if not os.path.isfile(source):
             stop(f"missing input {source}")
         same = os.path.isfile(view(name)) and filecmp.cmp(view(name), source, shallow=False)
         judge(f"copy {name}", "equal to the final layout's" if same else "differs or missing", "equal", same)
 
+    # each view names the level's cell; a missing copy has failed above
+    if os.path.isfile(view(f"{level}.v")):
+        netlist_ports(view(f"{level}.v"), level)
+    if os.path.isfile(view(f"{level}.gds")):
+        check_name("the GDS top cell", view(f"{level}.gds"), " ".join(gds_top_cells(view(f"{level}.gds"))), level)
+    if os.path.isfile(view(f"{level}.spef")):
+        check_name("the SPEF design", view(f"{level}.spef"), spef_design(view(f"{level}.spef")), level)
+
+    # per-lane skew report, both corners; its figures are the clock check's, judged there
+    lanes = read(view("lane_skew.rst"))
+    for corner in ("SS", "FF"):
+        if len(re.findall(rf"^{corner}\s+(ADC|DAC [012])\s", lanes, re.M)) != 4:
+            stop(f"the lane report {view('lane_skew.rst')} lacks the four {corner} lanes of its summary")
+
     # abstract: size, pins on their edges, bands open
-    size, lef_pins, lef_directions, obstructions = lef_abstract(view("turaco_rte.lef"))
+    macros, size, lef_pins, lef_directions, obstructions = lef_abstract(view(f"{level}.lef"))
+    check_name("the LEF macro", view(f"{level}.lef"), " ".join(macros), level)
     judge("lef_size_um", f"{size[0]:.3f} x {size[1]:.3f}", f"die {die[0]:.3f} x {die[1]:.3f}",
           abs(size[0] - die[0]) < 1e-3 and abs(size[1] - die[1]) < 1e-3)
     placed = 0
@@ -513,8 +578,11 @@ def main():
     drivers = [line for line in model.splitlines() if line.strip().startswith("set_driving_cell")]
     judge("model_sdc_drivers", f"{len(drivers)} set_driving_cell lines", "none",
           not drivers and "set_driving_cell" in functional)
-    paths = arguments.libs or [view(f"turaco_rte_{corner}.lib") for corner in CORNERS]
+    paths = arguments.libs or [view(f"{level}_{corner}.lib") for corner in CORNERS]
     views = {corner: liberty(path) for corner, path in zip(CORNERS, paths)}
+    for (corner, lib), path in zip(views.items(), paths):
+        check_name(f"the {corner} library", path, lib["library"], f"{level}_{corner}")
+        check_name(f"the {corner} cell", path, " ".join(lib["cells"]), level)
     for corner, lib in views.items():
         missing = [port for port in ports if port not in lib["pins"]]
         extra = sorted(set(lib["pins"]) - set(ports))
@@ -569,7 +637,9 @@ def main():
 
     # constraints of each mode
     for mode, clocks in MODE_CLOCKS.items():
-        text = read(view(f"turaco_rte_{mode}.sdc"))
+        text = read(view(f"{level}_{mode}.sdc"))
+        design = re.search(r"^current_design\s+(\S+)", text, re.M)
+        check_name(f"the {mode} design", view(f"{level}_{mode}.sdc"), design.group(1) if design else None, level)
         defined = re.findall(r"create(?:_generated)?_clock\s+-name\s+(\w+)", text)
         stands_alone = not re.search(r"^\s*source\b", text, re.M)
         judge(f"sdc_{mode}", f"clocks {' '.join(sorted(defined))}" + ("" if stands_alone else ", sources a file"),

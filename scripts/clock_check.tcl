@@ -1,7 +1,7 @@
 # Clock tree and converter lane check
 
 # inputs
-foreach name {PLATFORM_DIR ODB SDC CORNER MODE OUT} {
+foreach name {PLATFORM_DIR LEVEL ODB SDC CORNER MODE OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "clock-check: missing setting $name"
         exit 1
@@ -47,6 +47,8 @@ foreach macro {fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64 fakeram7_256x
 # design, constraints, parasitics
 puts "$tag reading $::env(ODB)"
 read_db $::env(ODB)
+set design [[ord::get_db_block] getName]
+if {$design ne $::env(LEVEL)} { stop "$::env(ODB) holds design $design, not the level $::env(LEVEL)" }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -25,8 +25,16 @@ def section(text, name):
     return match.group(0)
 
 
+def hold_level(text, path, level):
+    """Stop unless a DEF holds the level's design."""
+    match = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
+    if not match or match.group(1) != level:
+        stop(f"{path} holds design {match.group(1) if match else 'none'}, not the level {level}")
+
+
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, help="the part, which both DEFs must hold")
     parser.add_argument("--def", dest="layout", required=True, help="final DEF")
     parser.add_argument("--placed-def", required=True, help="placed DEF, which holds the reserved M7 bands")
     parser.add_argument("--platform", required=True, help="platform folder of the kit")
@@ -36,8 +44,9 @@ def main():
     for path in (arguments.layout, arguments.placed_def):
         if not os.path.isfile(path):
             stop(f"missing input {path}")
-    print(f"final-layout-check: reading {arguments.layout}")
+    print(f"final-layout-check: {arguments.level}, reading {arguments.layout}")
     text = open(arguments.layout).read()
+    hold_level(text, arguments.layout, arguments.level)
     failures = 0
     figures = []
 
@@ -77,6 +86,7 @@ def main():
 
     # reserved bands, as the floorplan laid them
     placed = open(arguments.placed_def).read()
+    hold_level(placed, arguments.placed_def, arguments.level)
     die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", placed)
     final_die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     if not die or not final_die:

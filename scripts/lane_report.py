@@ -29,6 +29,7 @@ def span(values):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, help="the part, for the title")
     parser.add_argument("--stage", required=True, help="name of the database, for the title")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--out", required=True)
@@ -72,7 +73,7 @@ def main():
     if len(dac) != 2 * 60 or len(fclk) != 2 * 3:
         stop(f"{len(dac)} DAC bits and {len(fclk)} forwarded clocks, 120 and 6 expected")
 
-    title = f"Turaco-RTE per-lane skew report, {arguments.stage}"
+    title = f"Turaco-RTE per-lane skew report, {arguments.level}, {arguments.stage}"
     text = [title, "=" * len(title), ""]
     text.append(textwrap.fill(
         f"Mode {arguments.mode}, at the SS and FF corners. Times in ps, from the timer with OCV derates, late and "

@@ -20,6 +20,7 @@ LATENCY_LINE = re.compile(
     r"latency-tb: latency phase (\d+\.\d+) ps marker (\d+) edge (rising|falling) adc (\d+\.\d+) ns lane (\d) "
     r"first (\d+\.\d+) ns settled (\d+\.\d+) ns latency (-?\d+\.\d+) ns cycles (-?\d+)$")
 STATUS_LINE = re.compile(r"latency-tb: STATUS 0x([0-9a-f]{8})$")
+PART_LINE = re.compile(r"latency-tb: part (\w+), (\d+) scatterers, ID 0x([0-9a-f]{8})$")
 INFO_LINES = (
     re.compile(r"latency-tb: reset released at \d+\.\d+ ns$"),
     re.compile(r"latency-tb: 64 oscillator entries cleared$"),
@@ -55,14 +56,14 @@ class Failures:
         print(f"latency-report: FAIL {message}")
 
 
-def read_log(path, corner, phase, failures):
+def read_log(path, corner, phase, level, failures):
     """Return the run's latency rows, or None; every miss goes to failures."""
     name = f"{corner} phase {phase} ps ({path.name})"
     if not path.exists():
         failures.add(f"{name}: missing log")
         return None
     rows = []
-    seen_phase = seen_status = seen_pass = seen_sdf = seen_checks = False
+    seen_phase = seen_status = seen_pass = seen_sdf = seen_checks = seen_part = False
     exit_status = None
     for number, raw in enumerate(path.read_text(errors="replace").splitlines(), 1):
         line = raw.strip()
@@ -89,6 +90,10 @@ def read_log(path, corner, phase, failures):
                              "skew": float(m.group(7)) - float(m.group(6))})
             elif m := STATUS_LINE.match(line):
                 seen_status = True
+            elif m := PART_LINE.match(line):
+                seen_part = True
+                if m.group(1) != level:
+                    failures.add(f"{where}: the bench ran part {m.group(1)}, not the level {level}")
             elif line == PASS_LINE:
                 seen_pass = True
             elif any(pattern.match(line) for pattern in INFO_LINES):
@@ -106,6 +111,8 @@ def read_log(path, corner, phase, failures):
                 failures.add(f"{where}: SDF not fully annotated: {line[:300]}")
             if corner not in m.group(1):
                 failures.add(f"{where}: SDF {m.group(1)} is not of corner {corner}")
+            if pathlib.Path(m.group(1)).name != f"{level}_{corner}.sdf":
+                failures.add(f"{where}: SDF {m.group(1)} is not the level's {level}_{corner}.sdf")
         elif m := CHECKS_LINE.match(line):
             seen_checks = True
         elif corner == "RTL" and TIME_UNIT_WARNING.match(line):
@@ -120,6 +127,8 @@ def read_log(path, corner, phase, failures):
         failures.add(f"{name}: no phase line")
     if not seen_status:
         failures.add(f"{name}: no STATUS line")
+    if not seen_part:
+        failures.add(f"{name}: no part line")
     if not seen_pass:
         failures.add(f"{name}: no PASS line")
     if corner != "RTL" and not seen_sdf:
@@ -145,9 +154,11 @@ def digest(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--phases", type=int, required=True, help="phases over one adc_fclk period")
+    parser.add_argument("--level", help="the part that every run must have simulated")
     parser.add_argument("--jobs", nargs="+", metavar="CORNER", help="print the job list for these corners and stop")
     parser.add_argument("--runs", type=pathlib.Path, help="folder of the simulation logs")
-    parser.add_argument("--corners", nargs="+", default=["SS", "FF"], help="corners judged against the limit")
+    parser.add_argument("--corners", nargs="*", default=["SS", "FF"],
+                        help="corners judged against the limit; none for the RTL phase alone")
     parser.add_argument("--out", type=pathlib.Path, help="report to write")
     parser.add_argument("--inputs", nargs="*", default=[], help="files whose digest the report names")
     args = parser.parse_args()
@@ -160,16 +171,16 @@ def main():
             for index, phase in enumerate(phase_list):
                 print(corner, index, phase)
         return
-    if not args.runs or not args.out:
-        sys.exit("latency-report: --runs and --out are needed")
+    if not args.runs or not args.out or not args.level:
+        sys.exit("latency-report: --level, --runs and --out are needed")
 
     failures = Failures()
     results = {}
     for corner in ["RTL"] + args.corners:
-        print(f"latency-report: reading {corner}, {len(phase_list)} phases")
+        print(f"latency-report: reading {args.level} {corner}, {len(phase_list)} phases")
         results[corner] = {}
         for index, phase in enumerate(phase_list):
-            rows = read_log(args.runs / f"{corner}_phase_{index}.log", corner, phase, failures)
+            rows = read_log(args.runs / f"{corner}_phase_{index}.log", corner, phase, args.level, failures)
             if rows is not None:
                 results[corner][phase] = rows
 
@@ -213,10 +224,18 @@ def write_report(args, phase_list, step_ps, results, summary, failures):
     logs = list(args.runs.glob("*_phase_*.log"))
     stamp = datetime.datetime.fromtimestamp(max(log.stat().st_mtime for log in logs)).strftime("%Y-%m-%d %H:%M") \
         if logs else "unknown"
-    lines = ["Pin-to-pin latency on the final layout", "=" * 38, "",
-             f"These figures come from the run of ``make latency`` that ended at {stamp}, with "
-             f"``LATENCY_PHASES`` = {len(phase_list)}. It simulates the final netlist with the SDF of each corner "
-             f"(late values) at {len(phase_list)} adc_fclk phases {step_ps:.3f} ps apart, the first "
+    if args.corners:
+        title = "Pin-to-pin latency on the final layout"
+        source = (f"These figures come from the run of ``make latency LEVEL={args.level}`` that ended at {stamp}, "
+                  f"with ``LATENCY_PHASES`` = {len(phase_list)}. It simulates the final netlist of {args.level} with "
+                  "the SDF of each corner (late values)")
+    else:
+        title = "Pin-to-pin latency of the RTL"
+        source = (f"These figures come from the run of ``make latency-rtl LEVEL={args.level}`` that ended at "
+                  f"{stamp}, with ``LATENCY_PHASES`` = {len(phase_list)}, before any layout. It simulates the RTL "
+                  f"of {args.level} without delays")
+    lines = [title, "=" * len(title), "",
+             f"{source} at {len(phase_list)} adc_fclk phases {step_ps:.3f} ps apart, the first "
              f"{step_ps / 2:.3f} ps after a core_clk rising edge. Each run sends four markers, two on rising and "
              "two on falling adc_fclk edges, and times them at the three DAC lanes. Latency runs from the "
              "adc_fclk edge at the pin that captures the marker to the DAC lane's last data bit settling to the "

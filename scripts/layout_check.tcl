@@ -25,21 +25,43 @@ proc stop {message} {
     exit 1
 }
 
-# flow settings from the configuration
-puts "layout-check: reading $::env(CONFIG)"
+# flow settings: the level's file and the shared file that it includes
+# A later setting overrides an earlier one, as in make.
 set settings [dict create]
-set file [open $::env(CONFIG)]
-while {[gets $file line] >= 0} {
-    if {[regexp {^\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> key value]} { dict set settings $key $value }
+set setting_files {}
+proc read_settings {path depth} {
+    global settings setting_files
+    if {$depth > 4} { stop "settings include each other from $path" }
+    if {![file readable $path]} { stop "missing settings file $path" }
+    puts "layout-check: reading $path"
+    lappend setting_files $path
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> key value]} {
+            dict set settings $key $value
+        } elseif {[regexp {^\s*-?include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$} $line -> name]} {
+            read_settings [file join [file dirname $path] $name] [expr {$depth + 1}]
+        } elseif {[regexp {^\s*-?include\s} $line]} {
+            stop "unparsed include in $path: $line"
+        }
+    }
+    close $file
 }
-close $file
+read_settings $::env(CONFIG) 0
+set setting_files [join $setting_files " and "]
 foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_CHANNEL_UM
              MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y M7_BAND_PITCH_UM M7_BAND_WIDTH_UM} {
-    if {![dict exists $settings $key]} { stop "$key is not set in $::env(CONFIG)" }
+    if {![dict exists $settings $key]} { stop "$key is not set in $setting_files" }
     if {![regexp {^[A-Za-z0-9.]+$} [dict get $settings $key]]} { stop "$key = [dict get $settings $key] is not a plain value" }
 }
+# the level's top, which every input must hold
+if {![dict exists $settings DESIGN_NAME] || ![regexp {^\w+$} [dict get $settings DESIGN_NAME]]} {
+    stop "no plain DESIGN_NAME in $setting_files"
+}
+set design [dict get $settings DESIGN_NAME]
+puts "layout-check: level $design"
 foreach key {DIE_AREA CORE_AREA} {
-    if {![dict exists $settings $key]} { stop "$key is not set in $::env(CONFIG)" }
+    if {![dict exists $settings $key]} { stop "$key is not set in $setting_files" }
     if {![regexp {^\s*([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s*$} [dict get $settings $key] -> x0 y0 x1 y1]} {
         stop "$key = [dict get $settings $key] is not four coordinates"
     }
@@ -63,8 +85,10 @@ proc microns {value} { expr {double($value) / $::dbu} }
 puts "layout-check: reading $::env(SYNTH_NETLIST)"
 set netlist_area 0.0
 set netlist_cells 0
+set modules {}
 set file [open $::env(SYNTH_NETLIST)]
 while {[gets $file line] >= 0} {
+    if {[regexp {^\s*module\s+(\w+)} $line -> module]} { lappend modules $module }
     if {![regexp {^\s*(\w+_ASAP7_75t_\w+|fake\w+)\s+\S+\s*\(} $line -> cell]} continue
     set master [$db findMaster $cell]
     if {$master eq "NULL"} { stop "netlist cell $cell has no LEF" }
@@ -73,12 +97,15 @@ while {[gets $file line] >= 0} {
 }
 close $file
 if {$netlist_cells == 0} { stop "no cells read from $::env(SYNTH_NETLIST)" }
+if {$modules ne [list $design]} { stop "$::env(SYNTH_NETLIST) holds modules [list $modules], not the flat $design" }
 
 # The floorplan's core is the box of its rows.
 puts "layout-check: reading $::env(FLOORPLAN_DEF)"
 set file [open $::env(FLOORPLAN_DEF)]
 set rows 0
+set floorplan_design ""
 while {[gets $file line] >= 0} {
+    regexp {^\s*DESIGN\s+(\S+)\s*;} $line -> floorplan_design
     if {![regexp {^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)} \
             $line -> site_name x y count_x count_y step]} continue
     set site NULL
@@ -95,6 +122,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 if {!$rows} { stop "no rows in $::env(FLOORPLAN_DEF)" }
+if {$floorplan_design ne $design} { stop "$::env(FLOORPLAN_DEF) holds design '$floorplan_design', not $design" }
 set floorplan_core [expr {[microns [expr {$core_x1 - $core_x0}]] * [microns [expr {$core_y1 - $core_y0}]]}]
 # The rows fill the CORE_AREA setting to within one site and one row.
 lassign [dict get $settings CORE_AREA] x0 y0 x1 y1
@@ -110,6 +138,7 @@ set tech [$db getTech]
 set block [[$db getChip] getBlock]
 set die [$block getDieArea]
 set core [$block getCoreArea]
+if {[$block getName] ne $design} { stop "$::env(PLACED_DEF) holds design [$block getName], not $design" }
 if {[llength [$block getInsts]] < 1000} { stop "the placed design holds [llength [$block getInsts]] instances" }
 
 # outline

@@ -5,7 +5,7 @@
 # a session, with the layout's parasitics and the constraints' derates.
 
 # inputs
-foreach name {PLATFORM_DIR ODB SPEF SDC CORNER OUT} {
+foreach name {PLATFORM_DIR LEVEL ODB SPEF SDC CORNER OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "macro-paths: missing setting $name"
         exit 1
@@ -31,6 +31,8 @@ proc stop {message} {
 source flow/read_corner.tcl
 puts "$tag reading $::env(ODB)"
 read_db $::env(ODB)
+set design [[ord::get_db_block] getName]
+if {$design ne $::env(LEVEL)} { stop "$::env(ODB) holds design $design, not the level $::env(LEVEL)" }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -31,7 +31,9 @@ def main():
     if not units or not die:
         stop(f"no UNITS or DIEAREA in {arguments.def_path}")
     dbu = float(units.group(1))
+    die_x0 = int(die.group(1)) / dbu
     die_y1 = int(die.group(4)) / dbu
+    # by the end of their names, after any level path (u_rte. in the derivative)
     gates = re.findall(r"- (\S*u_clock_gate\.u_cell) ICG\w+\s+\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", text)
     print(f"mark-gates: {len(gates)} memory clock gates in {arguments.def_path}")
     if len(gates) != arguments.gates:
@@ -41,7 +43,7 @@ def main():
     picture = klay.PixelBuffer.read_png(arguments.png)
     width, height = picture.width(), picture.height()
     for name, x, y in gates:
-        column = (int(x) / dbu + 1.3 + MARGIN_UM) / RESOLUTION_UM
+        column = (int(x) / dbu - die_x0 + 1.3 + MARGIN_UM) / RESOLUTION_UM
         row = (die_y1 + MARGIN_UM - int(y) / dbu - 0.135) / RESOLUTION_UM
         inner, outer = RING_PIXELS
         for dy in range(-outer, outer + 1):

@@ -1,7 +1,14 @@
 # Spans of the worst setup path and the tap-to-combiner buses
 
 # inputs
-foreach name {PLATFORM_DIR CORNER SDC SPEF OUT} {
+# PARASITICS=placement times a placed layout by its estimates, with ideal
+# clocks and no SPEF; otherwise the SPEF of a routed layout.
+set placed [expr {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"}]
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ni {placement extraction}} {
+    puts "spans: cannot run: PARASITICS is $::env(PARASITICS), not placement or extraction"
+    exit 1
+}
+foreach name [concat {PLATFORM_DIR CORNER SDC OUT} [expr {$placed ? {} : {SPEF}}]] {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "spans: cannot run: missing setting $name"
         exit 1
@@ -14,7 +21,7 @@ if {$has_def == $has_odb} {
     exit 1
 }
 set layout [expr {$has_def ? $::env(DEF) : $::env(ODB)}]
-foreach path [list $layout $::env(SDC) $::env(SPEF)] {
+foreach path [concat [list $layout $::env(SDC)] [expr {$placed ? {} : [list $::env(SPEF)]}]] {
     if {![file readable $path]} {
         puts "spans: cannot run: missing input $path"
         exit 1
@@ -47,19 +54,34 @@ if {$has_def} {
 set block [ord::get_db_block]
 if {$block eq "NULL" || $block eq ""} { stop "no block in $layout" }
 set dbu [expr {double([$block getDefUnits])}]
-# The SDC's port budgets count from the built tree's mean arrival.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-puts "spans: parasitics from $::env(SPEF)"
-read_spef $::env(SPEF)
+if {$placed} {
+    # ideal clocks before the tree
+    read_sdc $::env(SDC)
+    source $platform/setRC.tcl
+    puts "spans: parasitics estimated from the placement"
+    estimate_parasitics -placement
+    set parasitics "placement estimates"
+} else {
+    # The SDC's port budgets count from the built tree's mean arrival.
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    source $platform/setRC.tcl
+    puts "spans: parasitics from $::env(SPEF)"
+    read_spef $::env(SPEF)
+    set parasitics $::env(SPEF)
+}
 
 set output [open $::env(OUT) w]
-puts $output "# spans at $corner, constraints $::env(SDC), layout $layout, parasitics $::env(SPEF)"
+puts $output "# spans at $corner, constraints $::env(SDC), layout $layout, parasitics $parasitics"
 puts $output "# lengths and coordinates in um, slack in ps"
 
 proc um {value} { format "%.2f" [expr {$value / $::dbu}] }
+# a length, or - where none was measured
+proc um_or_none {value} {
+    if {$value eq ""} { return "-" }
+    um $value
+}
 
 # Location of a timing pin: {x y} in DBU.
 proc pin_xy {pin} {
@@ -175,7 +197,9 @@ proc bus_fanout {inst} {
     list $sinks $scan $nets
 }
 
+# Routed length of nets in DBU; a placed layout has none.
 proc wire_length {nets} {
+    if {$::placed} { return "" }
     set length 0
     foreach net $nets {
         set wire [$net getWire]
@@ -188,11 +212,33 @@ proc wire_length {nets} {
 }
 
 # tap-to-combiner buses: tap s, antenna a, bits product_re[a*21+k] and product_im[a*21+k]
-# one tap engine per scatterer
-set n_scat 0
-while {[$block findInst "g_tap\\\[$n_scat\\\].u_tap_engine.product_re\\\[0\\\]\$_SDFF_PP0_"] ne "NULL"} { incr n_scat }
-if {!$n_scat} { stop "no tap engine's product_re\[0\] flop" }
-puts "spans: tap-to-combiner buses of $n_scat tap engines"
+# Product flops by the end of their names, after any level path (u_rte. in the
+# derivative); tap engines counted from them, one per scatterer.
+set product_flops [dict create]
+set level_paths [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp {^(.*?)g_tap\[(\d+)\]\.u_tap_engine\.product_(re|im)\[(\d+)\]\$_SDFF_PP0_$} $name -> level s part bit]} continue
+    if {$level ne "" && [string index $level end] ne "."} continue
+    set key [list $s $part $bit]
+    if {[dict exists $product_flops $key]} { stop "two flops for product_${part}\[$bit\] of tap $s" }
+    dict set product_flops $key $inst
+    dict incr level_paths $level
+}
+if {![dict size $product_flops]} { stop "no tap engine's product flop" }
+if {[dict size $level_paths] != 1} { stop "product flops under several paths: [dict keys $level_paths]" }
+set level_path [lindex [dict keys $level_paths] 0]
+set taps [lsort -integer -unique [lmap key [dict keys $product_flops] { lindex $key 0 }]]
+set n_scat [llength $taps]
+if {[lindex $taps end] != $n_scat - 1} {
+    stop "product flops of tap engines [join $taps {, }] only: a tap engine is missing"
+}
+foreach key [dict keys $product_flops] {
+    if {[lindex $key 2] >= $antennas * $part_bits} {
+        stop "product_[lindex $key 1]\[[lindex $key 2]\] of tap [lindex $key 0]: more than $antennas antennas"
+    }
+}
+puts "spans: tap-to-combiner buses of $n_scat tap engines[expr {$level_path eq "" ? "" : " below $level_path"}]"
 set widest {}
 for {set s 0} {$s < $n_scat} {incr s} {
     for {set a 0} {$a < $antennas} {incr a} {
@@ -207,15 +253,14 @@ for {set s 0} {$s < $n_scat} {incr s} {
         foreach part {re im} {
             for {set k 0} {$k < $part_bits} {incr k} {
                 set bit [expr {$a * $part_bits + $k}]
-                set name "g_tap\\\[$s\\\].u_tap_engine.product_${part}\\\[$bit\\\]\$_SDFF_PP0_"
-                set inst [$block findInst $name]
-                if {$inst eq "NULL" || $inst eq ""} {
+                if {![dict exists $product_flops [list $s $part $bit]]} {
                     # a bit that synthesis removed or renamed
                     puts $output "bus_missing tap $s combiner $a product_${part}\[$bit\]"
                     continue
                 }
+                set inst [dict get $product_flops [list $s $part $bit]]
                 incr bits
-                lappend flops [get_cells [string map {\\ ""} $name]]
+                lappend flops [get_cells [string map {\\ ""} [$inst getName]]]
                 set source [iterm_xy [output_iterm $inst]]
                 lassign [bus_fanout $inst] sinks scan nets
                 if {![llength $sinks]} { stop "product_${part}\[$bit\] of tap $s reaches no cell" }
@@ -232,9 +277,9 @@ for {set s 0} {$s < $n_scat} {incr s} {
                 set q [get_pins -of_objects [lindex $flops end] -filter "direction == output"]
                 set bit_slack [expr {[get_property $q slack_max]}]
                 puts $output [format "bus_bit tap %d combiner %d product_%s\[%d\] source %s %s sinks %d far %s wire %s slack %.2f" \
-                    $s $a $part $bit [um [lindex $source 0]] [um [lindex $source 1]] [llength $sinks] [um $far] [um $length] $bit_slack]
+                    $s $a $part $bit [um [lindex $source 0]] [um [lindex $source 1]] [llength $sinks] [um $far] [um_or_none $length] $bit_slack]
                 if {$far > $longest} { set longest $far ; set longest_bit "product_${part}\[$bit\]" }
-                set longest_wire [expr {max($longest_wire, $length)}]
+                if {$length ne ""} { set longest_wire [expr {max($longest_wire, $length)}] }
             }
         }
         if {!$bits} { stop "no product flop of tap $s for antenna $a" }
@@ -245,7 +290,7 @@ for {set s 0} {$s < $n_scat} {incr s} {
         set bus_end [get_full_name [get_property [lindex $ends 0] endpoint]]
         lassign [box_of $all_points] x0 y0 x1 y1
         set line [format "bus tap %d combiner %d bits %d longest %s (%s) wire_max %s box %s %s %s %s (%s x %s) slack %.2f end %s scan_sinks %d" \
-            $s $a $bits [um $longest] $longest_bit [um $longest_wire] [um $x0] [um $y0] [um $x1] [um $y1] \
+            $s $a $bits [um $longest] $longest_bit [um_or_none [expr {$placed ? "" : $longest_wire}]] [um $x0] [um $y0] [um $x1] [um $y1] \
             [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] $bus_slack $bus_end $scan_count]
         puts $output $line
         puts "spans: $line"

@@ -17,8 +17,11 @@ def stop(message):
     sys.exit(1)
 
 
-def read_netlist(path):
+def read_netlist(path, top):
     text = open(path).read()
+    modules = re.findall(r"^\s*module\s+(\w+)", text, re.M)
+    if modules != [top]:
+        stop(f"{path} holds modules {' '.join(modules) or 'none'}, not the flat {top}")
     instances = {}
     pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((\s*(?:\..*?)?)\);", re.S | re.M)
     for match in pattern.finditer(text):
@@ -40,6 +43,7 @@ def pass_through(cell):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True, help="the level's top, which the netlist and the bench hold")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--platform", required=True, help="platform folder of the kit")
     parser.add_argument("--macros", nargs="+", required=True, help="simulation models of the macros")
@@ -53,8 +57,8 @@ def main():
             stop(f"missing input {path}")
 
     # netlist
-    print(f"scan-flush: reading {arguments.netlist}")
-    instances = read_netlist(arguments.netlist)
+    print(f"scan-flush: {arguments.top}, reading {arguments.netlist}")
+    instances = read_netlist(arguments.netlist, arguments.top)
     if len(instances) < 1000:
         stop(f"the netlist holds {len(instances)} instances")
     loads = {}

@@ -88,4 +88,22 @@ foreach net [$block getNets] {
 }
 close $file
 puts "unit-dump: $nets signal and clock nets"
+
+# netlist of a layout that has none of its own, such as the placed one
+# Taps, fillers and end caps stay out, as in the flow's final netlist.
+if {[info exists ::env(NETLIST)] && $::env(NETLIST) ne ""} {
+    set physical {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP CORE_ANTENNACELL}} {
+            lappend physical [$master getName]
+        }
+    }
+    write_verilog -remove_cells [lsort -unique $physical] $::env(NETLIST)
+    if {![file exists $::env(NETLIST)] || [file size $::env(NETLIST)] == 0} {
+        puts "unit-dump: cannot run: no netlist written to $::env(NETLIST)"
+        exit 1
+    }
+    puts "unit-dump: netlist $::env(NETLIST)"
+}
 puts "unit-dump: done, files in $::env(OUT_DIR)"

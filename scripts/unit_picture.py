@@ -9,21 +9,20 @@ import sys
 import klayout.db as kdb
 import klayout.lay as klay
 
-# units: key, legend label, colour, name prefixes
+# units: key, legend label, colour, name prefixes below the level's own path
 # The longest matching prefix wins, so a sub-unit stands before its parent's rest.
-UNITS = [
+# Tap engines, combiners and DAC lanes are counted from the netlist.
+FRONT_UNITS = [
     ("capture", "capture buffer", "#fdd835", ["u_capture_buffer."]),
     ("elastic", "elastic buffer, ADC lane", "#8d6e63", ["u_elastic_buffer.", "u_adc_lane.", "u_adc_reset."]),
-    ("tap0", "tap engine 0", "#0d47a1", ["g_tap[0]."]),
-    ("tap1", "tap engine 1", "#42a5f5", ["g_tap[1]."]),
-    ("tap2", "tap engine 2", "#00bcd4", ["g_tap[2]."]),
-    ("tap3", "tap engine 3", "#7986cb", ["g_tap[3]."]),
-    ("combiner0", "antenna combiner 0", "#e53935", ["g_combiner[0]."]),
-    ("combiner1", "antenna combiner 1", "#ff9800", ["g_combiner[1]."]),
-    ("combiner2", "antenna combiner 2", "#f48fb1", ["g_combiner[2]."]),
-    ("dac0", "DAC lane 0", "#6a1b9a", ["g_dac[0]."]),
-    ("dac1", "DAC lane 1", "#ba68c8", ["g_dac[1]."]),
-    ("dac2", "DAC lane 2", "#d500f9", ["g_dac[2]."]),
+]
+# one colour a tap engine, up to the requirements' six
+TAP_COLOURS = ["#0d47a1", "#42a5f5", "#00bcd4", "#7986cb", "#90caf9", "#26a69a"]
+COMBINER_COLOURS = ["#e53935", "#ff9800", "#f48fb1"]
+DAC_COLOURS = ["#6a1b9a", "#ba68c8", "#d500f9"]
+# the architecture's three antennas: one combiner and one DAC lane each
+ANTENNAS = 3
+BACK_UNITS = [
     ("motion", "motion engine, control", "#004d40", ["u_motion_engine."]),
     ("stepper", "trajectory stepper", "#2e7d32", ["u_motion_engine.u_stepper."]),
     ("sweep", "oscillator sweep", "#9ccc65", ["u_motion_engine.u_sweep."]),
@@ -32,6 +31,16 @@ UNITS = [
     ("csr", "CSR block", "#f0e68c", ["u_csr."]),
     ("reset", "core reset synchroniser", "#263238", ["u_core_reset."]),
 ]
+# indexed units: netlist path, key, legend label
+INDEXED = (("g_tap", "tap", "tap engine"), ("g_combiner", "combiner", "antenna combiner"), ("g_dac", "dac", "DAC lane"))
+# A unit's first path segment, after the level's own path (u_rte. in the derivative).
+UNIT_TOP = re.compile(r"(?:^|\.)((?:" + "|".join(path for path, _, _ in INDEXED) + r")\[\d+\]|"
+                      + "|".join(sorted({prefix.split(".")[0] for _, _, _, prefixes in FRONT_UNITS + BACK_UNITS
+                                          for prefix in prefixes})) + r")\.")
+# filled from the netlist's count
+UNITS = []
+# the level's own path, set from the netlist
+LEVEL = [""]
 # Units whose registers take their inputs straight from another unit's logic
 # (dac_lane.sv holds flops only): their registers claim no logic by fan-out, so
 # the combiner's shift and saturation stage stays with the combiner.
@@ -47,6 +56,8 @@ REPAIR_NAME = re.compile(r"^((rebuffer|hold|input|output|load_slew|split|wire|ma
 PATHLESS_NAME = re.compile(r"^(_\d+_|remap\d+|clockgate\$_\d+)$")
 PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "CORE_ANTENNACELL"}
 LOGIC_TYPES = {"CORE", "CORE_TIEHIGH", "CORE_TIELOW"}
+# room for an overlay label left of its box, about 16 characters in the legend's font
+LABEL_UM = 35.0
 MACRO_LABELS = {
     "fakeram_256x64": "traj",
     "fakeram7_256x32": "tab",
@@ -64,7 +75,55 @@ def say(message):
     print(f"unit-picture: {message}", flush=True)
 
 
+def build_units(taps):
+    """The unit table for a netlist of the given number of tap engines."""
+    if not 1 <= taps <= len(TAP_COLOURS):
+        stop(f"{taps} tap engines in the netlist, the picture takes 1 to {len(TAP_COLOURS)}")
+    indexed = []
+    for (path, key, label), count, colours in zip(INDEXED, (taps, ANTENNAS, ANTENNAS),
+                                                   (TAP_COLOURS, COMBINER_COLOURS, DAC_COLOURS)):
+        indexed += [(f"{key}{index}", f"{label} {index}", colours[index], [f"{path}[{index}]."])
+                    for index in range(count)]
+    UNITS[:] = FRONT_UNITS + indexed + BACK_UNITS
+
+
+def level_prefix(names):
+    """The level's own path in front of every unit path: empty, or the wrapper's instance name."""
+    found = collections.Counter()
+    for name in names:
+        match = UNIT_TOP.search(name)
+        if match:
+            found[name[:match.start(1)]] += 1
+    if not found:
+        stop("no cell carries a unit path")
+    if len(found) > 1:
+        stop("unit paths stand under several paths: "
+             + ", ".join(f"'{prefix}' {count}" for prefix, count in found.most_common(3)))
+    return next(iter(found))
+
+
+def local(name):
+    """A cell name below the level's own path."""
+    return name[len(LEVEL[0]):] if name.startswith(LEVEL[0]) else name
+
+
+
+def count_units(names):
+    """Indexes of the tap engines, combiners and DAC lanes that the netlist names."""
+    counts = {}
+    for path, key, label in INDEXED:
+        indexes = sorted({int(match.group(1)) for name in names
+                          for match in [re.match(rf"^{path}\[(\d+)\]\.", name)] if match})
+        if indexes != list(range(len(indexes))):
+            gaps = sorted(set(range(max(indexes) + 1)) - set(indexes)) if indexes else []
+            stop(f"{label}s {', '.join(str(index) for index in indexes)} in the netlist: "
+                 f"{label} {', '.join(str(index) for index in gaps)} missing")
+        counts[key] = len(indexes)
+    return counts
+
+
 def unit_of_name(name):
+    name = local(name)
     best = None
     for key, _, _, prefixes in UNITS:
         for prefix in prefixes:
@@ -134,8 +193,8 @@ def read_outline(path):
     return outline
 
 
-def netlist_prefixes(path, logic_names):
-    """Hierarchy prefixes of the netlist's instances; the netlist must hold the layout's cells."""
+def netlist_names(path):
+    """Instance names of a netlist."""
     instance = re.compile(r"^\s+([A-Za-z_]\w*)\s+(\\\S+|[\w$]+)\s*\(")
     names = set()
     with open(path) as handle:
@@ -145,17 +204,23 @@ def netlist_prefixes(path, logic_names):
                 names.add(match.group(2).lstrip("\\"))
     if not names:
         stop(f"{path}: no instances found")
+    return names
+
+
+def netlist_prefixes(names, logic_names):
+    """Hierarchy prefixes of the netlist's instances; the netlist must hold the layout's cells."""
     missing = logic_names - names
     extra = names - logic_names
     prefixes = collections.Counter()
     for name in names:
+        name = local(name)
         if PATHLESS_NAME.match(name) or not re.match(r"^(u_|g_)", name):
             continue
         parts = re.sub(r"\$.*", "", name).split(".")
         # the unit's path: one level, or two where the second is a unit
         depth = 2 if len(parts) > 2 and re.match(r"^u_", parts[1]) else 1
         prefixes[".".join(parts[:depth])] += 1
-    return names, missing, extra, prefixes
+    return missing, extra, prefixes
 
 
 def downstream(cell, driven, grey, memo):
@@ -235,13 +300,14 @@ def read_spans(path):
                 spans["path_pins"].append((fields[1], float(fields[2]), float(fields[3])))
             elif fields[0] == "bus":
                 match = re.match(rf"^bus tap (\d+) combiner (\d+) bits (\d+) longest ({number_pattern}) \((\S+)\) "
-                                 rf"wire_max ({number_pattern}) box (\S+) (\S+) (\S+) (\S+) \(.*\) "
+                                 rf"wire_max ({number_pattern}|-) box (\S+) (\S+) (\S+) (\S+) \(.*\) "
                                  rf"slack ({number_pattern}) end (\S+) scan_sinks (\d+)$", line)
                 if match:
                     key = (int(match.group(1)), int(match.group(2)))
                     spans["buses"][key] = {
                         "bits": int(match.group(3)), "longest": float(match.group(4)), "longest_bit": match.group(5),
-                        "wire": float(match.group(6)), "box": tuple(float(match.group(i)) for i in range(7, 11)),
+                        "wire": None if match.group(6) == "-" else float(match.group(6)),
+                        "box": tuple(float(match.group(i)) for i in range(7, 11)),
                         "slack": float(match.group(11)), "end": match.group(12)}
             elif fields[0] == "bus_sink" and len(fields) == 8:
                 match = True
@@ -272,7 +338,7 @@ def register_groups(cells, names):
     pattern = re.compile(r"^g_tap\[(\d+)\]\.u_tap_engine\.(\w+)\[(\d+)\]")
     groups = collections.defaultdict(list)
     for name in names:
-        match = pattern.match(name)
+        match = pattern.match(local(name))
         if not match:
             continue
         tap, register, bit = int(match.group(1)), match.group(2), int(match.group(3))
@@ -292,9 +358,9 @@ def register_groups(cells, names):
         lines.append(f"group {key:<24} registers {len(groups[key]):>4} mean ({x:6.1f}, {y:6.1f}) "
                      f"x {percentile(xs, 0.05):6.1f}..{percentile(xs, 0.95):6.1f} "
                      f"y {percentile(ys, 0.05):6.1f}..{percentile(ys, 0.95):6.1f}")
-    for lane in range(3):
-        combiner = [name for name in names if name.startswith(f"g_combiner[{lane}].")]
-        dac = [name for name in names if name.startswith(f"g_dac[{lane}].")]
+    for lane in range(ANTENNAS):
+        combiner = [name for name in names if local(name).startswith(f"g_combiner[{lane}].")]
+        dac = [name for name in names if local(name).startswith(f"g_dac[{lane}].")]
         if combiner and dac:
             cx, cy, _, _ = place(combiner)
             dx, dy, _, _ = place(dac)
@@ -323,7 +389,7 @@ def span_lines(spans, labels, grey, cells):
     on_path = collections.Counter(unit(cell_of_pin(pin)) for pin, _, _ in spans["path_pins"][1:-1])
     # stage 1 takes sample and phasor into the partial products, stage 2 adds them
     stage = None
-    if start and end and start.split(".")[0] == end.split(".")[0] and start.startswith("g_tap["):
+    if start and end and local(start).split(".")[0] == local(end).split(".")[0] and local(start).startswith("g_tap["):
         if re.search(r"\.(rotator_sample|phasor_active)\[", start) and re.search(r"\.product_(ii|qq|iq|qi)\[", end):
             stage = "first stage (partial products)"
         elif re.search(r"\.product_(ii|qq|iq|qi)\[", start) and re.search(r"\.product_(re|im)\[", end):
@@ -346,8 +412,10 @@ def span_lines(spans, labels, grey, cells):
             stop(f"bus of tap {tap} to combiner {combiner} lists no sinks")
         sink_units = collections.Counter(unit(cell_of_pin(pin)) for pin, _, _ in sinks)
         box = bus["box"]
+        # no routes on a placed layout
+        wire = "-" if bus["wire"] is None else f"{bus['wire']:.2f} um"
         lines.append(f"bus tap {tap} combiner {combiner} bits {bus['bits']} longest {bus['longest']:.2f} um "
-                     f"({bus['longest_bit']}) wire_max {bus['wire']:.2f} um box {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um "
+                     f"({bus['longest_bit']}) wire_max {wire} box {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um "
                      f"slack {bus['slack']:.2f} ps sinks by unit: "
                      + ", ".join(f"{key} {count}" for key, count in sorted(sink_units.items())))
         by_combiner[combiner].append(bus)
@@ -372,6 +440,8 @@ def main():
     parser.add_argument("--report", required=True, help="figures to write")
     parser.add_argument("--spans", help="spans report of the worst path and the buses, drawn over the picture")
     parser.add_argument("--title", default="final layout", help="layout named in the picture")
+    parser.add_argument("--level", default="turaco_rte", help="the part's top module, named in the picture")
+    parser.add_argument("--tap-engines", type=int, help="the part's N_SCAT, which the netlist's count must equal")
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
     arguments = parser.parse_args()
 
@@ -392,9 +462,21 @@ def main():
         stop(f"cell types of no known kind: {sorted(unknown_types)}")
     say(f"{len(logic)} logic cells, {len(macros)} macros, {len(nets)} nets")
 
-    # netlist against the layout
+    # units of the netlist: the level's own path, then tap engines, combiners, DAC lanes
     say(f"reading {arguments.netlist}")
-    names, missing, extra, prefixes = netlist_prefixes(arguments.netlist, logic | macros)
+    names = netlist_names(arguments.netlist)
+    LEVEL[0] = level_prefix(names)
+    counts = count_units({local(name) for name in names})
+    say(f"unit paths {'below ' + LEVEL[0] if LEVEL[0] else 'at the top'}: {counts['tap']} tap engines, "
+        f"{counts['combiner']} combiners, {counts['dac']} DAC lanes")
+    if counts["combiner"] != ANTENNAS or counts["dac"] != ANTENNAS:
+        stop(f"{counts['combiner']} combiners and {counts['dac']} DAC lanes in the netlist, not {ANTENNAS} of each")
+    if arguments.tap_engines is not None and counts["tap"] != arguments.tap_engines:
+        stop(f"{counts['tap']} tap engines in the netlist, the part has {arguments.tap_engines}")
+    build_units(counts["tap"])
+
+    # netlist against the layout
+    missing, extra, prefixes = netlist_prefixes(names, logic | macros)
     if missing or extra:
         stop(f"netlist and layout differ: {len(missing)} layout cells not in the netlist, "
              f"{len(extra)} netlist instances not in the layout")
@@ -414,8 +496,8 @@ def main():
             grey[name] = CLOCK[0]
         elif REPAIR_NAME.match(name):
             grey[name] = REPAIR[0]
-        elif re.match(r"^(u|g)_\w+", name):
-            # a unit path that the table lacks, such as a fifth tap engine
+        elif re.match(r"^(u|g)_\w+", local(name)):
+            # a unit path that the table lacks
             strange.append(name)
         else:
             pathless.add(name)
@@ -471,7 +553,8 @@ def main():
         "# cells by name, fan-out and fan-in; area of the standard cells (um2); "
         "cell centres: mean, and 5th to 95th percentile in x and y (um)",
     ]
-    lines.append("prefixes in the netlist: " + ", ".join(f"{prefix} {count}" for prefix, count in sorted(prefixes.items())))
+    below = f" below {LEVEL[0]}" if LEVEL[0] else ""
+    lines.append(f"prefixes in the netlist{below}: " + ", ".join(f"{prefix} {count}" for prefix, count in sorted(prefixes.items())))
     table = [(key, label) for key, label, _, _ in UNITS] + [CLOCK[:2], REPAIR[:2], UNASSIGNED[:2]]
     for key, label in table:
         group = members.get(key, [])
@@ -566,7 +649,9 @@ def main():
     legend_x = die[2] + 6.0
     row = 4.8
     y = die[3] - 5.0
-    text("Turaco-RTE", legend_x, y)
+    # Turaco-RTE, Turaco-RTE6
+    first, _, rest = arguments.level.partition("_")
+    text(f"{first.capitalize()}-{rest.upper()}", legend_x, y)
     y -= 4.6
     text(arguments.title, legend_x, y)
     y -= 3.4
@@ -588,17 +673,24 @@ def main():
     text(f"die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um", legend_x, y)
 
     # worst path and widest bus over the cells
+    def label(string, x0, x1, y):
+        # left of its box, or right of it where the die's west edge would cut it
+        if x0 - die[0] < LABEL_UM:
+            text(string, x1 + 1.5, y)
+        else:
+            text(string, x0 - 1.5, y, right=True)
+
     overlay_layer = layout.layer(103, 0)
     if spans:
         points = [kdb.DPoint(x, y) for _, x, y in spans["path_pins"]]
         top.shapes(overlay_layer).insert(kdb.DPath(points, 0.8))
         x0, y0, x1, y1 = spans["path"]["box"]
-        text("worst setup path", x0 - 1.5, y1 - 2.0, right=True)
+        label("worst setup path", x0, x1, y1 - 2.0)
         bus = spans["buses"][spans["widest"]]
         x0, y0, x1, y1 = bus["box"]
         frame = [kdb.DPoint(x0, y0), kdb.DPoint(x1, y0), kdb.DPoint(x1, y1), kdb.DPoint(x0, y1), kdb.DPoint(x0, y0)]
         top.shapes(overlay_layer).insert(kdb.DPath(frame, 0.6))
-        text("widest bus", x0 - 1.5, y0, right=True)
+        label("widest bus", x0, x1, y0)
         y -= 4.0
         top.shapes(overlay_layer).insert(kdb.DBox(legend_x, y, legend_x + 4.0, y + 3.0))
         text(f"worst setup path ({spans['path']['slack']:+.1f} ps),", legend_x + 5.4, y + 0.5)
@@ -634,7 +726,8 @@ def main():
         node.dither_pattern = 0 if fill else 1
         node.width = width
         view.insert_layer(view.end_layers(), node)
-    extent = kdb.DBox(die[0] - 1.5, die[1] - 1.5, legend_x + 72.0, die[3] + 1.5)
+    # the legend may reach below a small die
+    extent = kdb.DBox(die[0] - 1.5, min(die[1], y - 1.0) - 1.5, legend_x + 72.0, die[3] + 1.5)
     height = int(round(arguments.width * extent.height() / extent.width()))
     view.save_image_with_options(arguments.png, arguments.width, height, 0, 1, 0, extent, False)
     if not os.path.isfile(arguments.png) or os.path.getsize(arguments.png) == 0:

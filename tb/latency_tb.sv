@@ -2,6 +2,16 @@
 
 `timescale 1ns / 1ps
 
+// part size; the design description passes 6 for turaco_rte6
+`ifndef N_SCAT
+`define N_SCAT 4
+`endif
+
+// part of each size; any other size has no part and stops the build
+`define LATENCY_PART_4 turaco_rte
+`define LATENCY_PART_6 turaco_rte6
+`define LATENCY_PART(size) `LATENCY_PART_``size
+
 module latency_tb;
 
   // clocks and limits
@@ -25,7 +35,10 @@ module latency_tb;
   localparam logic [15:0] ADDR_BANK_B = 16'h1400;
   localparam logic [15:0] ADDR_OSCILLATOR = 16'h1800;
   localparam logic [15:0] ADDR_TABLE = 16'h1C00;
-  localparam logic [31:0] ID_VALUE = 32'h5254_4503;
+  // part name and ID of each size
+  localparam int N_SCAT = `N_SCAT;
+  localparam string PART = (N_SCAT == 6) ? "turaco_rte6" : "turaco_rte";
+  localparam logic [31:0] ID_VALUE = (N_SCAT == 6) ? 32'h5254_3601 : 32'h5254_4503;
 
   // STATUS bits
   localparam int TAP_MISS = 6;
@@ -67,7 +80,7 @@ module latency_tb;
   wire reg_ack;
   wire [31:0] reg_rdata;
 
-  turaco_rte dut (
+  `LATENCY_PART(`N_SCAT) dut (
     .core_clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -308,6 +321,7 @@ module latency_tb;
 
     reg_read(ADDR_ID, data);
     if (data !== ID_VALUE) fail($sformatf("ID reads 0x%08h, expected 0x%08h", data, ID_VALUE));
+    $display("latency-tb: part %s, %0d scatterers, ID 0x%08h", PART, N_SCAT, data);
 
     // configuration, as the top-level bench's identity echo
     reg_write(ADDR_SCAT_EN, 32'h0);

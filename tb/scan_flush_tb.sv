@@ -1,6 +1,16 @@
 // Scan chain flush bench
 `timescale 1ns/1ps
 
+// part size; the design description passes 6 for turaco_rte6
+`ifndef N_SCAT
+`define N_SCAT 4
+`endif
+
+// part of each size; any other size has no part and stops the build
+`define SCAN_FLUSH_PART_4 turaco_rte
+`define SCAN_FLUSH_PART_6 turaco_rte6
+`define SCAN_FLUSH_PART(size) `SCAN_FLUSH_PART_``size
+
 module scan_flush_tb;
 
   localparam int  CHAINS = 8;
@@ -13,7 +23,7 @@ module scan_flush_tb;
   logic [7:0] scan_in = '0;
   wire  [7:0] scan_out;
 
-  turaco_rte dut (
+  `SCAN_FLUSH_PART(`N_SCAT) dut (
     .core_clk  (clock),
     .rst_n     (1'b1),
     .scan_en   (1'b1),
