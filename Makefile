@@ -136,7 +136,7 @@ signoff:
 ifeq ($(LEVEL),turaco_rte)
 signoff-level: start-check release-check
 endif
-signoff-level: final $(SYNTH_NETLIST)
+signoff-level: $(FINAL_DONE) $(SYNTH_NETLIST)
 	$(SIGNOFF_EXE) run $(CONFIG) --out $(BUILD)/signoff/$(LEVEL)
 	$(MAKE) --no-print-directory own-checks
 

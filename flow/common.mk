@@ -46,8 +46,9 @@ export PDN_TCL = $(FLOW_DIR)pdn.tcl
 # memory clock gates at their macros' clock pins, fixed before any placement
 export POST_PDN_TCL = $(FLOW_DIR)gate_place.tcl
 
-# lane flops at their pins, then chains stitched on a first placement
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)lane_regions.tcl
+# lane flops at their pins and combiner registers over their lanes, then chains
+# stitched on a first placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)pre_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
 
 # placement

@@ -46,6 +46,12 @@ foreach net [$block getNets] {
 # in the SDC.
 global_route -start_incremental
 if {[sta::worst_slack_cmd max] < 0} { repair_timing -setup -setup_margin 0 -verbose }
+
+# slew and load with extracted wires, under the part's margin
+# Hold repair after global routing can hang a weak buffer on a long bus: on the
+# derivative's first layout (run rte6a) three hold buffers on the trajectory
+# macros' shared buses came 0.7 to 7.3 ps over the 320 ps slew limit at SS.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PERCENT) -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 check_placement -verbose

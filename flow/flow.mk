@@ -32,13 +32,25 @@ PLACE_STAGES = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized
 PLACED_DEF = $(RESULTS)/3_5_place_dp.def
 CTS_DEF = $(RESULTS)/4_1_cts.def
 ROUTE_STAGES = 5_2_route 5_3_fillcell
-FINAL_DEF = $(RESULTS)/6_final.def
-FINAL_DONE = $(BUILD)/final.done
+# a value of the part's settings, for the steps that this make runs itself
+# $(call level_setting,NAME)
+level_setting = $(shell sed -n 's/^export $(1) = //p' $(LEVEL_CONFIG))
+
+# the final layout: the flow's own (base), or the ECO stage's on it (eco), as
+# the part's settings say
+FINAL_VARIANT = $(call level_setting,FINAL_VARIANT)
+FINAL_RESULTS = $(ORFS_WORK)/results/asap7/$(LEVEL)/$(FINAL_VARIANT)
+FINAL_DONE = $(BUILD)/$(if $(filter eco,$(FINAL_VARIANT)),eco,final).done
+FINAL_DEF = $(FINAL_RESULTS)/6_final.def
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
+FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
+FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
+FINAL_GDS = $(FINAL_RESULTS)/6_final.gds
 
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl flow/turaco_rte.sdc
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/common.mk $(LEVEL_CONFIG) flow/turaco_rte.sdc flow/pins.tcl flow/scan_swap.tcl \
 	flow/macro_place.tcl flow/macro_channels.tcl flow/m7_bands.tcl flow/pdn.tcl flow/gate_place.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/lane_regions.tcl flow/scan_stitch.tcl flow/repair_setup.tcl flow/spares.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/pre_place.tcl flow/lane_regions.tcl flow/combiner_regions.tcl flow/scan_stitch.tcl flow/repair_setup.tcl flow/spares.tcl
 CTS_INPUTS = $(STAMPS)/place.sha flow/pre_cts.tcl flow/lane_outputs.tcl flow/clock_prepare.tcl \
 	flow/post_cts.tcl flow/macro_clocks.tcl flow/adc_capture.tcl flow/repair_cts.tcl flow/report_clocks.tcl
 GRT_INPUTS = $(STAMPS)/cts.sha
@@ -174,6 +186,7 @@ $(BUILD)/eco.done: $(STAMPS)/eco.sha $(BUILD)/final.done
 	@rm -rf $(ECO_RESULTS)
 	@mkdir -p $(ECO_RESULTS)
 	ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DRC=$(BUILD)/eco_drc.rpt \
+		ECO_SLEW_MARGIN_PERCENT=$(call level_setting,ECO_SLEW_MARGIN_PERCENT) \
 		DONT_USE_CELLS="$(FLOW_DONT_USE)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		$(call run_pnr,flow/eco_repair.tcl,$(BUILD)/eco.log) || (tail -20 $(BUILD)/eco.log; exit 1)
 	@grep -E "FLW-0220|^worst|^tns" $(BUILD)/eco.log

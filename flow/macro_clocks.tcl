@@ -85,19 +85,38 @@ dict for {macro pins} $by_macro {
     incr index
 }
 
+# buffer that drives a net, or none
+proc tree_buffer {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 # each memory clock gate on the input net of its nearest leaf driver
 # The gate stands at its macro's clock pin and takes the leaf buffer's place in
 # the tree, so that its delay replaces the buffer's and the macro is clocked
-# with the registers beside it.
+# with the registers beside it. The part's settings may hang the gates some
+# buffer levels higher (MACRO_GATE_LEVELS_UP), where the gate's delay and the
+# wire to it outweigh the leaf buffer's delay.
+set levels_up $::env(MACRO_GATE_LEVELS_UP)
 foreach gate $::memory_clock_gates {
     set box [$gate getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     lassign [nearest_leaf $leaves $x $y] nearest best
     set net [[leaf_input $nearest] getNet]
+    set climbed 0
+    while {$climbed < $levels_up && [set buffer [tree_buffer $net]] ne ""} {
+        set net [[leaf_input $buffer] getNet]
+        incr climbed
+    }
+    if {$climbed < $levels_up} {
+        utl::error FLW 186 "[$gate getName]: the tree has $climbed buffer levels above [$nearest getName], not $levels_up"
+    }
     $gate setDoNotTouch 0
     [$gate findITerm CLK] connect $net
     $gate setDoNotTouch 1
-    utl::info FLW 185 [format "%s: clock from the input net of %s, %.1f um away" [$gate getName] [$nearest getName] \
-        [expr {double($best) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+    utl::info FLW 185 [format "%s: clock from %s, %d levels above the input of %s, %.1f um away" [$gate getName] \
+        [$net getName] $levels_up [$nearest getName] [expr {double($best) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
 }

@@ -46,6 +46,8 @@ export PDN_M7_PAIR_UM = 7.0
 
 # placement
 export PLACE_DENSITY = 0.62
+# Combiners are left to the placer, as in release 2.0.
+export COMBINER_REGIONS = 0
 # Setup repair on the placement works on every failing endpoint.
 export REPAIR_TNS_PERCENT = 100
 
@@ -64,9 +66,15 @@ export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_7
 	-root_buf BUFx12f_ASAP7_75t_L $(CTS_TOOL_ARGS)
 export CTS_MAX_SKEW_PS = 50
 export CTS_MAX_SLEW_PS = 60
+# Each memory clock gate hangs on the input net of its nearest leaf buffer.
+export MACRO_GATE_LEVELS_UP = 0
 
 # timing repair at both corners
 # Setup margin against the change from estimates to extraction; hold margin
 # for the fast corner's SRAM inputs and the derates.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+
+# final layout
+# The flow's own: release 2.0 met every target without the ECO stage.
+export FINAL_VARIANT = base

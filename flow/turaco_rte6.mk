@@ -46,6 +46,14 @@ export PDN_M7_PAIR_UM = 7.0
 
 # placement
 export PLACE_DENSITY = 0.62
+# Each combiner's registers stay in a region as wide as its DAC lane's pins,
+# 5 um north of the lane region, filled to half. On the lane region (trial c1),
+# the port buffers moved off the pins and lane 0's forwarded clock came to
+# 426.1 ps at SS; 35 x 30 um regions (trial c2) were left nearly empty, with
+# the registers on their edges.
+export COMBINER_REGIONS = 1
+export COMBINER_REGION_GAP_UM = 5
+export COMBINER_REGION_DENSITY = 0.5
 # Setup repair on the placement works on every failing endpoint.
 export REPAIR_TNS_PERCENT = 100
 
@@ -64,9 +72,22 @@ export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_7
 	-root_buf BUFx12f_ASAP7_75t_L $(CTS_TOOL_ARGS)
 export CTS_MAX_SKEW_PS = 50
 export CTS_MAX_SLEW_PS = 60
+# Each memory clock gate hangs one buffer level above its nearest leaf buffer.
+# On the first layout (run rte6a) the gates on leaf nets clocked the far
+# trajectory macros at 319.6 ps and the capture files at 301.9 ps (SS), against
+# registers from 233.2 ps: 86.5 ps of skew at the macro pins.
+export MACRO_GATE_LEVELS_UP = 1
 
 # timing repair at both corners
 # Setup margin against the change from estimates to extraction; hold margin
 # for the fast corner's SRAM inputs and the derates.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+
+# final layout
+# The ECO stage on the routed layout fixes the last violations with extracted
+# wires. The first layout (run rte6a) left three hold buffers on the trajectory
+# macros' shared buses up to 7.3 ps over the 320 ps slew limit at SS; repair
+# aims 5% under the limit.
+export FINAL_VARIANT = eco
+export ECO_SLEW_MARGIN_PERCENT = 5

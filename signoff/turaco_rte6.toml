@@ -4,8 +4,8 @@ design = "designs/turaco_rte6.json"
 
 [files]
 synth = "build/turaco_rte6/synth/turaco_rte6.v"
-def = "build/turaco_rte6/orfs/results/asap7/turaco_rte6/base/6_final.def"
-gds = "build/turaco_rte6/orfs/results/asap7/turaco_rte6/base/6_final.gds"
+def = "build/turaco_rte6/orfs/results/asap7/turaco_rte6/eco/6_final.def"
+gds = "build/turaco_rte6/orfs/results/asap7/turaco_rte6/eco/6_final.gds"
 
 [[mode]]
 name = "func"
