@@ -15,6 +15,8 @@ endif
 BUILD ?= $(if $(filter turaco_rte,$(LEVEL)),build,build/$(LEVEL))
 CONFIG = signoff/$(LEVEL).toml
 DESIGN_JSON = $(if $(filter turaco_rte,$(LEVEL)),design.json,designs/$(LEVEL).json)
+# scatterers of each part, which checks hold their benches to
+LEVEL_N_SCAT = $(if $(filter turaco_rte6,$(LEVEL)),6,4)
 
 include flow/flow.mk
 include flow/release.mk
@@ -32,12 +34,21 @@ all: place
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
-vectors:
-	$(PYTHON) model/gen_vectors.py
+VECTOR_SETS = tb/vectors tb/vectors6
 
-# generated vectors must equal the committed ones
+# both parts' sets from the model's generator, from empty folders, so that a
+# removed case shows
+vectors:
+	rm -rf $(VECTOR_SETS)
+	$(PYTHON) model/gen_vectors.py --out tb/vectors
+	$(PYTHON) model/gen_vectors.py --n-scat 6 --out tb/vectors6
+
+# generated vectors must equal the committed ones, at both sizes
 vectors-check: vectors
-	git diff --exit-code --stat -- tb/vectors
+	git diff --exit-code --stat -- $(VECTOR_SETS)
+	@untracked=$$(git ls-files --others -- $(VECTOR_SETS)); \
+		[ -z "$$untracked" ] || (echo "vectors-check: not committed: $$untracked"; exit 1)
+	@echo "vectors-check: both sets equal the generator's"
 
 # unit benches
 UNIT_DIR = $(BUILD)/unit

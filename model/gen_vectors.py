@@ -15,6 +15,9 @@ GENERATOR = "model/gen_vectors.py"
 
 SCHEDULES = (("latest", None), ("earliest", None), ("random", 1), ("random", 2))
 
+# ID of the part of each size: turaco_rte at 4, turaco_rte6 at 6
+PART_IDS = {4: 0x52544503, 6: 0x52543601}
+
 # ADC sample j enters x at n = 64 * start + offset + j; the first skip
 # samples are lost while the elastic buffer starts; a saturation of output m
 # is counted in cycle m + lag, and output m belongs to the frame of cycle
@@ -266,6 +269,18 @@ def generate(case_path, out_dir, n_scat_override=None):
     name = case_path.stem
     case = json.loads(case_path.read_text())
     n_scat = n_scat_override or case.get("n_scat", tm.N_SCAT_DEFAULT)
+    if n_scat not in PART_IDS:
+        raise ValueError(f"{name}: no part has N_SCAT {n_scat}")
+    # the model reads ID_VALUE; give it this part's ID for the case
+    model_id = tm.ID_VALUE
+    tm.ID_VALUE = PART_IDS[n_scat]
+    try:
+        generate_part(case, name, n_scat, out_dir)
+    finally:
+        tm.ID_VALUE = model_id
+
+
+def generate_part(case, name, n_scat, out_dir):
     expander = Expander()
     for op in case["ops"]:
         expander.operation(op)

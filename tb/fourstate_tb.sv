@@ -1,6 +1,16 @@
 // Control outputs after reset, four-state
 `timescale 1ns/1ps
 
+// part size; 6 takes turaco_rte6
+`ifndef N_SCAT
+`define N_SCAT 4
+`endif
+
+// part of each size; any other size has no part and stops the build
+`define FOURSTATE_PART_4 turaco_rte
+`define FOURSTATE_PART_6 turaco_rte6
+`define FOURSTATE_PART(size) `FOURSTATE_PART_``size
+
 module fourstate_tb;
 
   localparam real CORE_PERIOD_NS = 0.801282;
@@ -8,6 +18,8 @@ module fourstate_tb;
   localparam real REG_PERIOD_NS = 10.0;
   localparam real RESET_NS = 3 * REG_PERIOD_NS;
   localparam real WATCH_NS = 2000.0;
+  localparam int N_SCAT = `N_SCAT;
+  localparam logic [31:0] ID_VALUE = (N_SCAT == 6) ? 32'h5254_3601 : 32'h5254_4503;
 
   logic core_clk = 1'b0;
   logic adc_fclk = 1'b0;
@@ -33,7 +45,7 @@ module fourstate_tb;
     forever #(REG_PERIOD_NS / 2) reg_clk = ~reg_clk;
   end
 
-  turaco_rte dut (
+  `FOURSTATE_PART(`N_SCAT) dut (
     .core_clk  (core_clk),
     .rst_n     (rst_n),
     .scan_en   (1'b0),
@@ -84,6 +96,7 @@ module fourstate_tb;
 
   initial begin
     int waited;
+    logic [31:0] id_read;
     $display("fourstate: reset for %0.1f ns", RESET_NS);
     @(posedge reg_clk);
     #(RESET_NS);
@@ -99,12 +112,15 @@ module fourstate_tb;
       @(posedge reg_clk);
       waited++;
     end
+    id_read = reg_rdata;
     #1 reg_req = 1'b0;
     $display("fourstate: reg_ack after %0d reg_clk cycles, reg_rdata %h", waited, reg_rdata);
+    $display("fourstate: N_SCAT %0d, ID %h, expected %h", N_SCAT, id_read, ID_VALUE);
     #(WATCH_NS - $realtime);
 
     $display("fourstate: %0d samples of 64 control outputs, %0d unknown", samples, unknown);
-    if (unknown != 0 || samples == 0 || waited >= 64) begin
+    // the part of this size answers
+    if (unknown != 0 || samples == 0 || waited >= 64 || id_read !== ID_VALUE) begin
       $display("fourstate: FAIL");
       $fatal(1);
     end

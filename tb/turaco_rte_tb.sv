@@ -1,10 +1,20 @@
 // Turaco-RTE top-level testbench
 
+// part size; the design description passes 6 for turaco_rte6
+`ifndef N_SCAT
+`define N_SCAT 4
+`endif
+
+// part of each size; any other size has no part and stops the build
+`define BENCH_PART_4 turaco_rte
+`define BENCH_PART_6 turaco_rte6
+`define BENCH_PART(size) `BENCH_PART_``size
+
 module turaco_rte_tb;
 
   // specification figures
   localparam int FRAME_CYCLES = 64;
-  localparam int N_SCAT = 4;
+  localparam int N_SCAT = `N_SCAT;
   localparam logic [31:0] SCAT_MASK = (32'h1 << N_SCAT) - 1;
   localparam int D_MAX = 1005;
   localparam int LATENCY_LIMIT_CYCLES = 20;
@@ -27,7 +37,9 @@ module turaco_rte_tb;
   localparam logic [15:0] ADDR_OSCILLATOR = 16'h1800;
   localparam logic [15:0] ADDR_TABLE = 16'h1C00;
   localparam logic [15:0] ADDR_CAPTURE = 16'h2000;
-  localparam logic [31:0] ID_VALUE = 32'h5254_4503;
+  // ID and vector folder of each part
+  localparam logic [31:0] ID_VALUE = (N_SCAT == 6) ? 32'h5254_3601 : 32'h5254_4503;
+  localparam string VECTOR_DIR = (N_SCAT == 6) ? "tb/vectors6" : "tb/vectors";
 
   // lane test pattern: words of even and odd cycles, cycles from a write to its earliest boundary
   localparam logic [9:0] PATTERN_EVEN = 10'h333;
@@ -90,7 +102,7 @@ module turaco_rte_tb;
   wire reg_ack;
   wire [31:0] reg_rdata;
 
-  turaco_rte dut (
+  `BENCH_PART(`N_SCAT) dut (
     .core_clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -900,7 +912,7 @@ module turaco_rte_tb;
 
   function automatic bit load_case(input string name);
     string folder;
-    folder = {"tb/vectors/", name, "/"};
+    folder = {VECTOR_DIR, "/", name, "/"};
     if (!file_exists({folder, "case.mem"}) || !file_exists({folder, "params.mem"}) ||
         !file_exists({folder, "host.mem"}) || !file_exists({folder, "adc.mem"})) begin
       return 1'b0;
@@ -1248,7 +1260,7 @@ module turaco_rte_tb;
     int frames;
     passed = 1'b0;
     if (!load_case(name)) begin
-      fail($sformatf("case %s: vectors missing in tb/vectors/%s", name, name));
+      fail($sformatf("case %s: vectors missing in %s/%s", name, VECTOR_DIR, name));
       return;
     end
     if (case_scatterers != N_SCAT) begin
@@ -1531,6 +1543,7 @@ module turaco_rte_tb;
     longint stop_cycle;
     longint stop_pin;
     longint last_pin;
+    longint release_pin;
     pulse_reset(RESET_REG_CYCLES + 1);
     setup_echo(20);
     adc_source = 2;
@@ -1547,6 +1560,8 @@ module turaco_rte_tb;
     avoid_clock_edges();
     adc_run = 1'b0;
     rst_n = 1'b1;
+    // first rising edge after the reset, even a pending one
+    release_pin = pin_count + pin_count % 2;
     wait (core_running);
     echo_new_epoch();
     earlier = echo_segments;
@@ -1558,6 +1573,13 @@ module turaco_rte_tb;
     adc_start(0.611);
     wait_echo(earlier, 2 * FRAME_CYCLES, 3 * FRAME_CYCLES, "late start");
     if (segment_first_pin % 2 != 0) fail("late start: the first sample is the second of a pair");
+    // The adc_fclk domain leaves reset at the second rising edge after the reset, pair_valid rises at the
+    // third, and the first pair (edges 4 and 5) is written at the fourth. The read side starts on the fourth
+    // pair written, edges 10 and 11.
+    if (segment_first_pin != release_pin + 10) begin
+      fail($sformatf("late start: the read side started on ADC edge %0d, %0d edges after the reset, not 10",
+                     segment_first_pin, segment_first_pin - release_pin));
+    end
     clear_status();
     read_status(status);
     if (!status[EB_RUNNING] || status[2:0] != 3'b000) begin
@@ -1575,6 +1597,8 @@ module turaco_rte_tb;
     last_pin = echo_last_pin;
     read_status(status);
     if (!status[EB_STALL]) fail($sformatf("stall: eb_stall not set, STATUS 0x%08h", status));
+    // the read side needs an entry that the stopped pointer never passes
+    if (!status[EB_UNDERFLOW]) fail($sformatf("stall: eb_underflow not set, STATUS 0x%08h", status));
     if (status[EB_RUNNING]) fail($sformatf("stall: eb_running with adc_fclk stopped, STATUS 0x%08h", status));
     wait_cycles(600);
     if (echo_segments != earlier) fail($sformatf("stall: %0d echo restarts while adc_fclk stopped", echo_segments - earlier));
@@ -1727,6 +1751,43 @@ module turaco_rte_tb;
     wait_echo(earlier, 2 * FRAME_CYCLES, 14 * FRAME_CYCLES, "after the last reset");
     $display("reset: pattern words checked at %0d %0d %0d dac_fclk edges, %0d %0d %0d of them marked", pattern_edges[0],
              pattern_edges[1], pattern_edges[2], marked_edges[0], marked_edges[1], marked_edges[2]);
+    test_tap_starts();
+  endtask
+
+  // each tap alone from a reset: its enable acts at a frame boundary, with the samples stored since the reset
+  localparam int TAP_START_DELAY = 100;
+
+  task automatic test_tap_starts();
+    logic [63:0] segment;
+    logic [31:0] status;
+    logic [15:0] inactive;
+    int earlier;
+    echo_enabled = 1'b0;
+    setup_echo(TAP_START_DELAY);
+    // segment 0, which every START_s gives after a reset, as the echo in both banks
+    segment = 64'd0;
+    segment[9:0] = 10'(TAP_START_DELAY);
+    segment[29:18] = 12'd4;
+    for (int i = 0; i < 2; i++) begin
+      read_status(status);
+      inactive = status[ACTIVE_BANK] ? ADDR_BANK_A : ADDR_BANK_B;
+      write_word(inactive, segment);
+      reg_write(ADDR_CTRL, 32'h2);
+      wait_frame(cycle / FRAME_CYCLES + 2);
+    end
+    for (int s = 0; s < N_SCAT; s++) begin
+      pulse_reset(RESET_REG_CYCLES);
+      echo_new_epoch();
+      earlier = echo_segments;
+      // the enable alone, first after the reset; START_s and SHIFT are 0
+      reg_write(ADDR_SCAT_EN, 32'h1 << s);
+      wait_echo(earlier, FRAME_CYCLES, 4 * FRAME_CYCLES, $sformatf("tap %0d alone after a reset", s));
+      if (segment_start_cycle % FRAME_CYCLES != SELECT_TO_DAC_STAGES) begin
+        fail($sformatf("tap %0d alone after a reset: echo from cycle %0d, not the first DAC cycle of a frame", s,
+                       segment_start_cycle));
+      end
+      $display("tap %0d alone after a reset: echo from cycle %0d, delay %0d", s, segment_start_cycle, TAP_START_DELAY);
+    end
   endtask
 
   // reset of the minimum length with its fall at the given time
@@ -1922,7 +1983,7 @@ module turaco_rte_tb;
     logic [31:0] status;
     logic [31:0] frame_first;
     logic [63:0] word;
-    logic [15:0] unmapped_addresses [8];
+    logic [15:0] unmapped_addresses [9];
     pulse_reset(RESET_REG_CYCLES + 1);
 
     // fixed and plain registers, every scatterer disabled
@@ -1975,6 +2036,8 @@ module turaco_rte_tb;
     unmapped_addresses[5] = 16'h1F00;
     unmapped_addresses[6] = 16'h2100;
     unmapped_addresses[7] = 16'hFFFF;
+    // first address past START_(N_SCAT-1) (design review, finding L1)
+    unmapped_addresses[8] = ADDR_START + 16'(N_SCAT);
     foreach (unmapped_addresses[i]) begin
       reg_write(unmapped_addresses[i], 32'hFFFF_FFFF);
       reg_read(ADDR_STATUS, status);
@@ -1987,11 +2050,19 @@ module turaco_rte_tb;
       read_status(status);
       if (status[UNMAPPED]) fail("unmapped not cleared by writing 1");
     end
+    // unmapped writes left every START_s as written
+    for (int s = 0; s < N_SCAT; s++) begin
+      reg_expect(ADDR_START + 16'(s), 32'h0000_0155 + 32'(s * 67), "START_s after the unmapped writes");
+    end
+    $display("regport: START_0 to START_%0d read back; %0d unmapped addresses, 0x%04h the first past START_%0d",
+             N_SCAT - 1, $size(unmapped_addresses), ADDR_START + 16'(N_SCAT), N_SCAT - 1);
     reg_write(ADDR_STATUS, 32'h0);
     reg_write(ADDR_CAPTURE + 16'd3, 32'h1234_5678);
     read_status(status);
     if (!status[UNMAPPED]) fail("write to the capture buffer: unmapped not set");
     reg_read(ADDR_CAPTURE + 16'd3, data);
+    // a read from the even macro too; zeros at the ADC pins since the reset fill the buffer
+    reg_expect(ADDR_CAPTURE + 16'd2, 32'h0, "capture buffer word 2, with zeros at the ADC pins");
 
     // reg_req held through the ack: one access, one swap
     clear_status();
