@@ -34,7 +34,7 @@ CTS_DEF = $(RESULTS)/4_1_cts.def
 ROUTE_STAGES = 5_2_route 5_3_fillcell
 # a value of the part's settings, for the steps that this make runs itself
 # $(call level_setting,NAME)
-level_setting = $(shell sed -n 's/^export $(1) = //p' $(LEVEL_CONFIG))
+level_setting = $(or $(shell sed -n 's/^export $(1) = //p' $(LEVEL_CONFIG)),$(error $(LEVEL_CONFIG) has no $(1)))
 
 # the final layout: the flow's own (base), or the ECO stage's on it (eco), as
 # the part's settings say
