@@ -25,7 +25,7 @@ DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 BENCH_DEFINES = $(shell $(PYTHON) -c "import json; defines = json.load(open('$(DESIGN_JSON)'))['bench'].get('defines', {}); \
 	print(' '.join(f'-D{name}={value}' for name, value in sorted(defines.items())))")
 # scatterers of the level's bench: the description's define, or the benches' own default of 4
-BENCH_N_SCAT = $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_JSON)'))['bench'].get('defines', {}).get('N_SCAT', 4))")
+BENCH_N_SCAT = $(LEVEL_N_SCAT)
 
 .PHONY: layout-check equivalence clock-check-cts clock-check-final final-layout-check scan-flush fourstate macro-paths \
 	own-checks

@@ -10,8 +10,8 @@ synthesize = TOP=$(LEVEL) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) $(SYNTH_
 PNR_EXE ?= /usr/local/bin/laypnr
 # The tree builder's own bounds on skew and clock pin slew, from the part's
 # settings (it spends skew on timing unless -max_skew bounds it).
-CTS_MAX_SKEW_PS = $(shell sed -n 's/^export CTS_MAX_SKEW_PS = //p' $(LEVEL_CONFIG))
-CTS_MAX_SLEW_PS = $(shell sed -n 's/^export CTS_MAX_SLEW_PS = //p' $(LEVEL_CONFIG))
+CTS_MAX_SKEW_PS = $(call level_setting,CTS_MAX_SKEW_PS)
+CTS_MAX_SLEW_PS = $(call level_setting,CTS_MAX_SLEW_PS)
 CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW_PS) -max_slew $(CTS_MAX_SLEW_PS)
 ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/bin/false CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
