@@ -7,12 +7,234 @@ power grid, equivalence of the final netlist, the testbench on RTL and
 netlists, DRC and LVS. The targets that it does not measure are held by the
 project's own scripts in ``scripts/``. Each script prints its figures as it
 runs and exits with a non-zero status on a miss, on a missing input, on a line
-that it cannot parse and on an empty result, so that a check that cannot run
-fails. You run each check with its make target from ``tools/checks.mk``,
-``flow/release.mk`` or the ``Makefile``. The outputs go to ``build/checks/``.
+that it cannot parse, on an empty result and on an input of the other part,
+so that a check that cannot run fails. You run each check with its make target
+from ``tools/checks.mk``, ``flow/release.mk`` or the ``Makefile``, for one
+part at a time (section Parts). The outputs go to ``BUILD/checks/``, where
+``BUILD`` is the part's build folder, ``build`` for ``turaco_rte`` and
+``build/turaco_rte6`` for ``turaco_rte6``.
+
+Parts
+-----
+
+The project builds two parts from one RTL. ``turaco_rte`` is release 2.0,
+with four scatterers. ``turaco_rte6`` is a short wrapper that instantiates
+``turaco_rte`` as ``u_rte`` with six (Turaco-RTE specification, section
+Turaco-RTE6). You name the part with ``LEVEL`` on make's command line.
+Without it make takes ``turaco_rte``. Any other value stops make with "LEVEL
+must be one of turaco_rte turaco_rte6".
+
+::
+
+   make own-checks
+   make own-checks LEVEL=turaco_rte6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``turaco_rte``
+     - ``turaco_rte6``
+   * - scatterers (``N_SCAT``) and ``ID``
+     - 4, 0x52544503
+     - 6, 0x52543601
+   * - design description: RTL files and bench defines
+     - ``design.json``, no define
+     - ``designs/turaco_rte6.json``, ``N_SCAT`` = 6
+   * - flow settings
+     - ``flow/turaco_rte.mk``
+     - ``flow/turaco_rte6.mk``
+   * - sign-off configuration
+     - ``signoff/turaco_rte.toml``
+     - ``signoff/turaco_rte6.toml``
+   * - build folder
+     - ``build/``
+     - ``build/turaco_rte6/``
+   * - final layout (``FINAL_VARIANT``)
+     - the flow's own (``base``)
+     - the ECO stage's on it (``eco``)
+   * - earlier layouts it is held to
+     - release 2.0 (``make release-check``); release 1.2 for sign-off's
+       frozen checks (``make start-check``)
+     - none
+
+Settings
+~~~~~~~~
+
+Each part's settings file includes ``flow/common.mk``, which holds what both
+parts share: libraries, macros, constraints, hooks and routing layers. The
+part's file holds every value that the derivative may need to move, each with
+its reason.
+
+- Outline (``DIE_AREA``, ``CORE_AREA``) and margins.
+- Pin pitches, macro channel (``MACRO_CHANNEL_UM``) and capture offset
+  (``CAPTURE_OFFSET_UM``).
+- M7 bands (``M7_BAND_PITCH_UM``, ``M7_BAND_WIDTH_UM``).
+- Grid pitches (``PDN_M5_PITCH_UM``, ``PDN_M6_PITCH_UM``,
+  ``PDN_M7_PAIR_UM``).
+- Placement density, ``REPAIR_TNS_PERCENT`` and combiner regions
+  (``COMBINER_REGIONS``, ``COMBINER_REGION_GAP_UM``,
+  ``COMBINER_REGION_DENSITY``).
+- Spare grid (``SPARE_GRID_DIVISIONS``).
+- Tree builder (``CTS_ARGS`` with ``CTS_MAX_SKEW_PS`` and
+  ``CTS_MAX_SLEW_PS``) and memory clock gates' tree level
+  (``MACRO_GATE_LEVELS_UP``).
+- Repair margins, ``FINAL_VARIANT`` and ``ECO_SLEW_MARGIN_PERCENT``.
+
+``turaco_rte`` keeps release 2.0's values, and ``make release-check`` holds
+its final DEF to release 2.0's. The single settings file of earlier releases,
+``flow/config.mk``, is gone.
+
+Both parts in one run
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds and judges both parts, ``turaco_rte`` first, each
+through ``make signoff-level``. For a part, that target builds the final
+layout, runs sign-off with the part's configuration into
+``BUILD/signoff/LEVEL/``, then runs ``make own-checks``. At ``turaco_rte`` it
+runs ``make start-check`` and ``make release-check`` before sign-off. You run
+one part alone with ``make signoff-level LEVEL=turaco_rte6``.
+
+How the checks take the part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register of ``turaco_rte6`` carries ``u_rte.`` in front of its
+``turaco_rte`` path. The scripts therefore find units by the end of their
+names (``g_tap[5].u_tap_engine``, ``u_clock_gate.u_cell``) and count the tap
+engines from the netlist, never by a name that starts at the top. Each script
+also stops on a database, DEF or netlist of another top, so a check that is
+given the other part's layout cannot pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Target
+     - What it takes from the part
+     - Stops on
+   * - ``layout-check``
+     - the part's settings file and ``flow/common.mk``, which it includes;
+       the top from ``DESIGN_NAME``
+     - a synthesized netlist other than the flat top alone; a floorplan or
+       placed DEF of another design; a setting in neither file; an include
+       line of another form
+   * - ``equivalence``
+     - the part's RTL files, and its top for the synthesis of the stages,
+       the reference, the removal of the scan outputs and the proof
+     - a stages' netlist that differs from the part's synthesized netlist; a
+       placed netlist without the top
+   * - ``clock-check-cts``, ``clock-check-final``
+     - ``LEVEL``; the lane report carries the part in its title
+     - a database of another design
+   * - ``final-layout-check``
+     - ``--level``, which both DEFs must hold
+     - a DEF of another design
+   * - ``scan-flush``
+     - the part's top and bench defines; the bench instantiates
+       ``turaco_rte`` at ``N_SCAT`` = 4 and ``turaco_rte6`` at 6
+     - a netlist other than the flat top alone; a bench part that the
+       netlist does not hold (the build fails)
+   * - ``fourstate``
+     - the part's RTL files and bench defines
+     - a log without the line "fourstate: N_SCAT n" for the design
+       description's ``N_SCAT``; an ``ID`` other than the part's
+   * - ``latency``, ``latency-rtl``
+     - the part's RTL files, bench defines, final netlist and SDF
+       (``LEVEL_SS.sdf``, ``LEVEL_FF.sdf``)
+     - a log whose part line names another part, or that has none; an SDF of
+       another name
+   * - ``macro-paths``
+     - at ``turaco_rte`` the release 2.0 and release 1.2 layouts; at
+       ``turaco_rte6`` its own final layout alone, with 13 gates
+     - a database of another design
+   * - ``layout-picture``
+     - ``runs/layout.png`` or ``runs/layout_turaco_rte6.png``; the gates by
+       the end of their names
+     - a gate count other than 13
+   * - ``units``, ``units-placed``
+     - the tap engines counted from the netlist against the part's
+       ``N_SCAT``; one picture of each part in ``runs/``
+     - a missing tap engine; a count other than ``N_SCAT``
+   * - ``handoff``
+     - views named after the part (``turaco_rte6.lef``,
+       ``turaco_rte6_SS.lib``, ``turaco_rte6_func.sdc``)
+     - a view that names another cell or design; a lane report without its
+       SS or FF rows
+
+The limits are the same at both parts. Macro-paths compares with release 1.2
+only at ``turaco_rte``, since ``turaco_rte6`` has no earlier layout.
+
+Bad inputs at the part
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each changed script was seen to fail on a bad input at ``turaco_rte6`` on
+2026-12-26, between 04:27 and 04:53. The bad inputs were copies in a scratch
+folder, or the other part's files. None of them is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Target
+     - Bad input
+     - Outcome
+   * - ``layout-check``
+     - a copy of ``flow/turaco_rte6.mk`` with ``CORE_AREA`` moved 1 um
+     - ``core_rows_gap_um`` 0.948 um, FAIL
+   * - ``layout-check``
+     - a copy of ``flow/turaco_rte6.mk`` without its include
+     - stops: "MIN_ROUTING_LAYER is not set"
+   * - ``layout-check``
+     - ``turaco_rte``'s placed DEF at ``LEVEL=turaco_rte6``
+     - stops: the DEF "holds design turaco_rte, not turaco_rte6"
+   * - ``clock-check-cts``
+     - a copy of the clock-tree database with the gate of trajectory macro
+       3 cut from its clock
+     - ``gated_macro_pins_timed`` 14 of 15, FAIL at SS and FF
+   * - ``clock-check-final``, ``macro-paths``
+     - ``turaco_rte``'s final database at ``LEVEL=turaco_rte6``
+     - stops: it "holds design turaco_rte, not the level turaco_rte6"
+   * - ``scan-flush``
+     - the final netlist with ``SE`` of tap engine 5's first scan flop tied
+       low
+     - 1,260 wrong bits on chain 0, FAIL
+   * - ``scan-flush``
+     - the bench run without the part's define
+     - the build fails: the netlist holds no module ``turaco_rte``
+   * - ``equivalence``
+     - a copy of the placed database with one input of the AND gate before
+       a tap engine 5 product flop moved to the gate's other input net
+     - NOT-EQUIVALENT at ``dac0_i[3]``, exit 1
+   * - ``latency-rtl``
+     - the bench run without the part's define
+     - FAIL: "the bench ran part turaco_rte, not the level turaco_rte6"
+   * - ``fourstate``
+     - the bench run without the part's define
+     - FAIL: "the bench did not run 6 scatterers"
+   * - ``handoff`` (view check)
+     - views whose cell is named ``turaco_rte``: a Liberty view, the LEF
+       abstract, a mode SDC and the GDS, one at a time
+     - stops, for instance "the LEF macro in ... is turaco_rte, not
+       turaco_rte6"
+   * - ``handoff`` (view check)
+     - a lane report without its FF rows
+     - stops: the report "lacks the four FF lanes of its summary"
+   * - ``units``
+     - a netlist without tap engine 2
+     - stops: "tap engine 2 missing"
+   * - ``units`` (spans)
+     - a placed DEF with tap engine 2's product flops renamed to tap 7
+     - stops: "product flops of tap engines 0, 1, 3, 4, 5, 7 only: a tap
+       engine is missing"
+   * - ``layout-picture``
+     - a final DEF with one memory clock gate renamed
+     - stops: "found 12 memory clock gates, not 13"
 
 Running the checks
 ------------------
+
+The targets below run at the part that ``LEVEL`` names, unless the row says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -21,51 +243,61 @@ Running the checks
      - Reads
      - Runs in
    * - ``make layout-check``
-     - ``flow/config.mk``, the synthesized netlist, the floorplan DEF and
-       the placed DEF
-     - CI, after ``make place``
+     - the part's settings file and ``flow/common.mk``, the synthesized
+       netlist, the floorplan DEF and the placed DEF
+     - CI, after ``make place``, at both parts
    * - ``make equivalence``
      - the placed database against the RTL
-     - CI, after ``make place``
+     - CI, after ``make place``, at both parts
    * - ``make clock-check-cts``
-     - the clock-tree database of the release 2.0 flow, with placement
-       parasitics
+     - the clock-tree database, with placement parasitics
      - ``make signoff``
    * - ``make clock-check-final``
-     - the final database of the release 2.0 flow and its SPEF
+     - the final database and its SPEF
      - ``make signoff``
    * - ``make final-layout-check``
-     - the final DEF of the release 2.0 flow, and its placed DEF for the
-       reserved bands
+     - the final DEF, and the placed DEF for the reserved bands
      - ``make signoff``
    * - ``make scan-flush``
      - the final netlist
      - ``make signoff``
    * - ``make fourstate``
-     - the RTL, with the gate cell model
+     - the RTL, with the gate cell model and the part's bench defines
      - ``make signoff``
    * - ``make latency``
      - the final netlist with the SDF of SS and FF, and the RTL with the
        gate cell model
      - ``make signoff``, ``make handoff``
+   * - ``make latency-rtl``
+     - the RTL alone, with the gate cell model; needs no layout
+     - by hand; writes ``BUILD/checks/latency/latency_rtl.rst``
    * - ``make macro-paths``
-     - the final database and SPEF of release 2.0, and those of the
-       release 1.2 layout that ``make start`` rebuilds, at SS and FF
+     - the final database and SPEF at SS and FF; at ``turaco_rte`` also
+       those of the release 1.2 layout that ``make start`` rebuilds
      - ``make signoff``; writes the macro-path report
    * - ``make start-check``
-     - the rebuilt release 1.2 final DEF and ``flow/release_1_2.sha256``
+     - the rebuilt release 1.2 final DEF and ``flow/release_1_2.sha256``;
+       ``turaco_rte`` only
      - ``make signoff``, before the flow
+   * - ``make release-check``
+     - ``turaco_rte``'s final DEF and ``flow/release_2_0.sha256``;
+       ``turaco_rte`` only
+     - ``make signoff``, after the flow and before sign-off
    * - ``make layout-picture``
      - the final DEF
-     - by hand; writes ``runs/layout.png`` with a ring round each memory
-       clock gate (``scripts/mark_gates.py``)
+     - by hand; writes ``runs/layout.png`` (``turaco_rte``) or
+       ``runs/layout_turaco_rte6.png`` with a ring round each memory clock
+       gate (``scripts/mark_gates.py``)
    * - ``make units``
      - the final database and its SPEF
-     - by hand; writes the placement picture by unit
+     - by hand; writes the placement picture by unit of the final layout
+   * - ``make units-placed``
+     - the placed database, with placement estimates
+     - by hand; writes the placement picture by unit of the placed layout
    * - ``make own-checks``
      - ``fourstate``, both clock checks, ``final-layout-check``,
        ``scan-flush``, ``latency`` and ``macro-paths``
-     - ``make signoff``
+     - ``make signoff``, at each part
    * - ``make handoff``
      - the hand-off views against the final layout's DEF, netlist, GDS,
        SPEF, clock figures and port timing at SS, TT and FF
@@ -83,30 +315,42 @@ Running the checks
        the release 1.2 RTL of commit cbe8af6
      - by hand; writes the duty table of the memory clock gates
 
+The gate test and the duty run do not depend on the part. The gate test
+reads the RAM wrappers, which both parts share. The duty run reads
+``design.json``, so it runs ``turaco_rte``'s RTL at either ``LEVEL``. Only
+their output folders follow ``BUILD``.
+
 The checks of the release 1.2 ECO (``make eco-layout-check``, ``make
 m1-mask-check``, ``make eco-picture`` and the ECO's own ``make start-check``
 on release 1.1) left this tree with ``make mark-eco`` and are in commit
 cbe8af6.
 
 A clock check runs four times, at the SS and FF corners in the functional and
-the shift mode. It writes its figures to ``build/checks/STAGE/`` and the
+the shift mode. It writes its figures to ``BUILD/checks/STAGE/`` and the
 per-lane skew report, from the functional runs at both corners, to
-``build/checks/STAGE/lane_skew.rst``. That report is the hand-off view of the
+``BUILD/checks/STAGE/lane_skew.rst``. That report is the hand-off view of the
 converter lanes, and you take its summary table into the hand-off notes.
 
-The equivalence target synthesizes the RTL once more with the inner stages
-that guide the proof, and stops unless that netlist equals the flow's
+The equivalence target synthesizes the part's RTL once more with the inner
+stages that guide the proof, and stops unless that netlist equals the flow's
 synthesized netlist byte for byte. The proof holds ``scan_en`` at 0, leaves the
 scan outputs out of both designs, and takes an unknown value of the RTL as any
 value. Glitches on clocks and resets are not checked, since the block has
-several clocks. Layout-check takes under a second, equivalence about two
-minutes (most of it the synthesis), a clock check about 15 seconds, the
-latency sweep about 4 minutes, the macro-path report about 10 seconds for
-its four sessions and the other targets under 10 seconds each. In run
-latency4 ``make own-checks`` took 4 minutes 2 seconds.
+several clocks. At ``turaco_rte`` layout-check takes under a second,
+equivalence about two minutes (most of it the synthesis), a clock check about
+15 seconds, the latency sweep about 4 minutes, the macro-path report about 10
+seconds for its four sessions and the other targets under 10 seconds each. In
+run latency4 ``make own-checks`` took 4 minutes 2 seconds.
 
 Checks and results
 ------------------
+
+The figures in this section and the sections below are those of
+``turaco_rte``. They are release 2.0's, since ``make release-check`` holds
+its final DEF to release 2.0's byte for byte. The limits hold at both parts.
+The figures of ``turaco_rte6`` come from its own runs and stand in
+Integration notes and in the run records. The bad inputs of the part
+mechanism are in section Bad inputs at the part.
 
 The figures come from the own checks on the release 2.0 layout of run
 resp1, the whole sign-off of release 2.0, which ran between 02:25 and 02:31
@@ -295,38 +539,84 @@ changed are named in their rows. None of them is kept.
      - Verification and sign-off
      - OK (run start20)
      - a copy with ``spare_0_flop`` moved 0.054 um: ``6_final.def: FAILED``
+   * - release 2.0 layout (``release-check``)
+     - SHA-256 of ``turaco_rte``'s final DEF against release 2.0's
+     - equal
+     - Verification and sign-off
+     - OK (final DEF of 05:13, 2026-12-26)
+     - a copy with one filler cell moved 100 um: ``6_final.def: FAILED``
 
-The release 1.2 start
-~~~~~~~~~~~~~~~~~~~~~
+Releases that turaco_rte is held to
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's ``frozen`` check compares the release 2.0 final layout with the
-release 1.2 final layout (ports, pins, pin order and outline). ``make start``
-rebuilds that layout from a snapshot of commit cbe8af6 with the snapshot's own
-scripts, which rebuild releases 1.1 and 1.0 from their snapshots first, and
-``make start-check`` runs ``sha256sum --check`` on its final DEF against
-``flow/release_1_2.sha256``, the hash of run mark3's final DEF. It stops make
-with an error when they differ. ``make signoff`` runs it before the flow. In
-run start20 the rebuilt DEF passed.
+Two hash checks hold ``turaco_rte`` to earlier layouts. Each stops make with
+an error when the DEF differs. ``make signoff`` runs both at ``turaco_rte``
+alone. ``release-check`` stops at any other ``LEVEL`` with "release-check:
+only turaco_rte is held to release 2.0".
+
+Release 1.2. Sign-off's ``frozen`` check compares the release 2.0 final
+layout with the release 1.2 final layout (ports, pins, pin order and
+outline). ``make start`` rebuilds that layout from a snapshot of commit
+cbe8af6 with the snapshot's own scripts, which rebuild releases 1.1 and 1.0
+from their snapshots first, and ``make start-check`` runs ``sha256sum
+--check`` on its final DEF against ``flow/release_1_2.sha256``, the hash of
+run mark3's final DEF. ``make signoff`` runs it before the flow. In run
+start20 the rebuilt DEF passed.
 
 Bad input. A copy of the start DEF with ``spare_0_flop`` moved by 0.054 um.
 The check printed ``6_final.def: FAILED`` and "the rebuilt release 1.2 layout
 differs from the released one", and make stopped with an error.
 
+Release 2.0. Both parts share the flow's scripts and ``flow/common.mk``. A
+change to a shared file could move ``turaco_rte`` off its signed-off layout.
+``make release-check`` runs ``sha256sum --check`` on ``turaco_rte``'s final
+DEF against ``flow/release_2_0.sha256``, the hash of the final DEF of runs
+resp1 and release4. ``make signoff`` runs it after ``turaco_rte``'s flow and
+before its sign-off. The final DEF that the shared flow wrote at 05:13 on
+2026-12-26 passed.
+
+Bad input. A copy of that DEF with the filler cell ``FILLER_0_1014`` moved
+100 um east. The check printed ``6_final.def: FAILED`` and "release-check:
+turaco_rte's final DEF differs from release 2.0's".
+
+IR feed points
+~~~~~~~~~~~~~~
+
+``scripts/feed_points.py`` writes a part's sign-off ``[power]`` sources from
+its settings file: the M7 straps of the power grid hook at each 20 um feed
+point of the top's M8 straps. It reads ``DIE_AREA``, ``CORE_AREA``, the band
+settings and ``PDN_M7_PAIR_UM``, and stops when one is missing. The source
+lists of ``signoff/turaco_rte6.toml`` come from it. You write a part's lists
+again when its outline or grid moves.
+
+::
+
+   python3 scripts/feed_points.py flow/turaco_rte6.mk
+
+For ``flow/turaco_rte.mk`` it printed the 224 sources of
+``signoff/turaco_rte.toml`` (112 VDD, 112 VSS) exactly. Given ``/dev/null`` it
+printed "feed-points: /dev/null has no DIE_AREA" and exited 1.
+
 Macro paths
 ~~~~~~~~~~~
 
 ``make macro-paths`` runs ``scripts/macro_paths.tcl`` at SS and at FF, one
-corner a session, on the release 2.0 final database and on the release 1.2
-final database that ``make start`` rebuilds, each with its own SPEF, the
-functional SDC, propagated clocks and the SDC's derates. For each it reports
-the worst hold and setup slack at the macros' inputs and the worst setup
-slack from their read data. On release 2.0 it also reports the clock-gating
-setup and hold at the ``ENA`` pin of each of the 13 memory clock gates. It
-writes ``build/checks/macro_paths/release_2_0_CORNER.txt`` and
-``release_1_2_CORNER.txt``. It stops with exit 1 on a missing input, on
-macros other than 14, on a group with no timed path, and on a gate count
-other than the one expected: 13 on release 2.0, and 0 (``GATES=0``) on
-release 1.2. It judges no slack. Sign-off's timing does.
+corner a session, on the part's final database. At ``turaco_rte`` that is the
+release 2.0 final database, and the report also reads the release 1.2 final
+database that ``make start`` rebuilds. At ``turaco_rte6`` it reads the
+part's own final layout alone, since no earlier layout exists. Each layout
+is read with its own SPEF, the functional SDC, propagated clocks and the
+SDC's derates. For each it reports the worst hold and setup slack at the
+macros' inputs and the worst setup slack from their read data. On a layout
+with gates it also reports the clock-gating setup and hold at the ``ENA``
+pin of each of the 13 memory clock gates, which it finds by the end of their
+names. It writes ``BUILD/checks/macro_paths/release_2_0_CORNER.txt`` and
+``release_1_2_CORNER.txt`` at ``turaco_rte``, and
+``turaco_rte6_CORNER.txt`` at ``turaco_rte6``. It stops with exit 1 on a
+missing input, on a database of another design, on macros other than 14, on
+a group with no timed path, and on a gate count other than the one expected:
+13 on release 2.0 and on ``turaco_rte6``, and 0 (``GATES=0``) on release
+1.2. It judges no slack. Sign-off's timing does.
 
 .. list-table::
    :header-rows: 1
@@ -371,23 +661,62 @@ not 13" and exited 1.
 Layout picture
 ~~~~~~~~~~~~~~
 
-``make layout-picture`` draws the final layout into ``runs/layout.png`` and
+``make layout-picture`` draws the final layout into ``runs/layout.png`` at
+``turaco_rte`` or ``runs/layout_turaco_rte6.png`` at ``turaco_rte6``, and
 then runs ``scripts/mark_gates.py``, which reads the gates' places from the
-final DEF and draws a ring round each of the 13 memory clock gates. It stops
-with exit 1 on a DEF without ``UNITS`` or ``DIEAREA`` and on a gate count
-other than 13. Make then stops with an error, and the picture keeps no
-ring.
+final DEF and draws a ring round each of the 13 memory clock gates. It finds
+the gates by the end of their names (``u_clock_gate.u_cell``) and counts from
+the DEF's die origin. It stops with exit 1 on a DEF without ``UNITS`` or
+``DIEAREA`` and on a gate count other than 13. Make then stops with an
+error, and the picture keeps no ring.
 
-Bad input. The release 1.2 final DEF. The script printed "cannot run: found 0
-memory clock gates, not 13" and exited 1.
+Bad inputs. The release 1.2 final DEF. The script printed "cannot run: found
+0 memory clock gates, not 13" and exited 1. A final DEF of ``turaco_rte6``
+with one gate renamed gave "found 12 memory clock gates, not 13".
+
+Placement picture by unit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make units`` draws the final layout by unit, with the worst setup path and
+the widest tap-to-combiner bus over it, at SS in the functional mode.
+``make units-placed`` draws the placed layout the same way, with placement
+estimates and ideal clocks, and writes its netlist from the database.
+``scripts/unit_dump.tcl`` writes the cells and nets,
+``scripts/report_spans.tcl`` the spans, and ``scripts/unit_picture.py`` the
+picture and the figures by unit (``units.txt``). One picture of each part
+stands in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``make units``
+     - ``make units-placed``
+   * - ``turaco_rte``
+     - ``runs/placement_units.png``
+     - ``BUILD/checks/units_placed/placement_units.png``
+   * - ``turaco_rte6``
+     - ``BUILD/checks/units/placement_units.png``
+     - ``runs/placement_units_turaco_rte6.png``
+
+Both scripts find units by the end of their names and count the tap engines
+from the netlist. The picture stops unless the count equals the part's
+``N_SCAT`` (the design description's define, else 4) and the indexes run
+from 0 without a gap. The span report stops unless the product flops of every
+tap engine are there, under one path.
+
+Bad inputs (``turaco_rte6``, 2026-12-26). A netlist without tap engine 2: the
+picture stopped with "tap engine 2 missing". A placed DEF whose tap engine 2
+product flops were renamed to tap 7: the span report stopped with "product
+flops of tap engines 0, 1, 3, 4, 5, 7 only: a tap engine is missing".
 
 Latency at the pins
 -------------------
 
 ``make latency`` measures the requirement's ADC-pin-to-DAC-pin latency at
-zero programmed delay on the final layout. ``flow/write_sdf.tcl`` writes the
-SDF of SS and of FF, one corner a session, from the final database, its SPEF
-and the functional SDC. ``scripts/cell_models.py`` writes run-time cell models
+zero programmed delay on the part's final layout. ``flow/write_sdf.tcl``
+writes the SDF of SS and of FF (``LEVEL_SS.sdf``, ``LEVEL_FF.sdf``), one
+corner a session, from the final database, its SPEF and the functional SDC. ``scripts/cell_models.py`` writes run-time cell models
 outside the repository, and fails on a cell of the netlist that has no model.
 The simulator then runs ``tb/latency_tb.sv`` on the final netlist with each
 SDF, and on the RTL without delays with the gate cell model, at 48 adc_fclk
@@ -404,12 +733,26 @@ shows a marker other than once, if a latency exceeds 16.0 ns, or if STATUS at
 the end lacks ``eb_running`` or holds a buffer flag or ``tap_miss``.
 ``scripts/latency_report.py`` reads every log, fails on a missing phase, a
 missing or unparsed line, a run without its PASS line and a cycle count that
-does not match its time, and writes ``build/checks/latency/latency.rst``, the
+does not match its time, and writes ``BUILD/checks/latency/latency.rst``, the
 hand-off view of the latency. In run latency4 each gate-level log reports
-55,374 of 55,374 cells annotated and the 14 macros timed at their pins. The
-bench reads ``ID`` and expects 0x52544503, the value of releases 1.2 and 2.0.
+55,374 of 55,374 cells annotated and the 14 macros timed at their pins.
 
-On the release 2.0 layout in run latency4 the worst latency was 15.615 ns
+The bench takes its part from ``N_SCAT``, which the design description's
+defines pass: ``turaco_rte`` at 4, the bench's default, and ``turaco_rte6``
+at 6. Any other size has no part and stops the build. The bench reads
+``ID`` and expects the part's value, 0x52544503 (releases 1.2 and 2.0) or
+0x52543601, and prints a part line with the part, its scatterers and ``ID``.
+The report fails on a log without that line, on a part other than ``LEVEL``
+and on an SDF other than the part's.
+
+``make latency-rtl`` runs the RTL phase alone, 48 runs, and needs no layout.
+Its report, ``BUILD/checks/latency/latency_rtl.rst``, judges the RTL runs by
+the same rules. Run at ``LEVEL=turaco_rte6`` without the part's define, the
+bench simulated ``turaco_rte``, and the report failed with "the bench ran
+part turaco_rte, not the level turaco_rte6" for each run.
+
+The figures below are ``turaco_rte``'s. On the release 2.0 layout in run
+latency4 the worst latency was 15.615 ns
 (20 cycles) at SS, 15.403 ns (20 cycles) at FF and 15.208 ns (19 cycles) in
 the RTL, at phases 751.2, 16.7 and 16.7 ps after a core_clk rising edge. 24 of
 the 48 SS phases and 12 of the 48 FF phases took 20 cycles. Run views4 ran
@@ -451,25 +794,42 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of Integration notes, section Views, into
-``build/handoff/``. It then times the final layout's converter-lane ports at
-SS, TT and FF with ``flow/report_port_timing.tcl``, one corner a session, into
-``build/handoff/work/port_timing_CORNER.txt``, and checks the views with
+``BUILD/handoff/``, each named after the part: ``LEVEL.lef``,
+``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``, ``LEVEL_func.sdc``,
+``LEVEL_shift.sdc`` and the copies ``LEVEL.gds``, ``LEVEL.v`` and
+``LEVEL.spef``. The timing views' library is ``LEVEL_CORNER`` and their cell
+``LEVEL``, so both parts can stand in one library. It then times the final
+layout's converter-lane ports at SS, TT and FF with
+``flow/report_port_timing.tcl``, one corner a session, into
+``BUILD/handoff/work/port_timing_CORNER.txt``, and checks the views with
 ``scripts/check_views.py``. The check reads each view as text and compares it
 with files that the views are not made from: the ports and directions of the
 final netlist, the die and pin places of the final DEF, the band settings of
 the flow, the forwarded clocks' insertion that the clock check measured, and
 the final layout's own port timing at each corner. It prints one line an item
-to ``build/handoff/views_check.txt``, and one ``arc:`` line for each arc that
+to ``BUILD/handoff/views_check.txt``, and one ``arc:`` line for each arc that
 it compares. It fails on a miss, a missing view, a figure that it cannot find
 and a line that it cannot parse. It reads only the files that it names, so
-other files in ``build/handoff/`` do not change its outcome.
+other files in ``BUILD/handoff/`` do not change its outcome.
+
+The check takes the part with ``--level``, and ``make handoff`` passes it.
+It stops unless every view names the part. The netlist and its copy hold the
+module ``LEVEL`` alone, the GDS has ``LEVEL`` as its one top cell, the SPEF
+names the design ``LEVEL``, the LEF abstract holds the macro ``LEVEL``, each
+timing view holds the library ``LEVEL_CORNER`` with the cell ``LEVEL``, and
+each mode SDC sets ``current_design LEVEL``. It also stops on a lane report
+without the four SS and the four FF lanes of its summary. Views of
+``turaco_rte6`` named ``turaco_rte`` in a Liberty view, the LEF abstract, a
+mode SDC and the GDS, one at a time, each stopped the check (for instance
+"the LEF macro in ... is turaco_rte, not turaco_rte6"), and so did a lane
+report without its FF rows.
 
 The check also reads the latency view (section Latency at the pins): both
 corners' worst figures, a PASS verdict, and the final netlist's SHA-256 as
 the one that was simulated.
 
-The figures below come from ``make handoff`` on the final layout of release
-2.0, in run views4, which ran from 03:01 on 2026-12-26 after the own checks
+The figures below are ``turaco_rte``'s. They come from ``make handoff`` on
+the final layout of release 2.0, in run views4, which ran from 03:01 on 2026-12-26 after the own checks
 of run latency4 and took 4 minutes 16 seconds, most of it the latency sweep.
 All 55 items passed. ``make handoff`` passed all 55 items before on release
 1.0 (run closure1) and on the ECO results of releases 1.1 and 1.2 (runs
@@ -670,7 +1030,7 @@ Memory clock gates
 Two simulation checks hold the function of the memory clock gates of
 release 2.0 (specification, section Memory clock gates). Both are in the
 ``Makefile``, not in ``tools/checks.mk``. Their outputs go to
-``build/checks/gates/`` and ``build/checks/duty/``. The gates' clock and
+``BUILD/checks/gates/`` and ``BUILD/checks/duty/``. The gates' clock and
 enable timing is held by the clock check (section Checks and results) and
 reported by the macro-path report (section Macro paths).
 
@@ -735,7 +1095,7 @@ testbench with monitors bound into the top and into the four RAM wrappers
 run of the testbench's list, at design.json's core_clk period. It does so
 twice, on the release 2.0 RTL with the gate cell model and on the release 1.2
 RTL, which it extracts from commit cbe8af6 with ``git show`` into
-``DUTY_WORK`` (``build/checks/duty/work`` unless you set it). For each of the
+``DUTY_WORK`` (``BUILD/checks/duty/work`` unless you set it). For each of the
 17 macro clock pins it counts the cycles with the pin's enable high and the
 clock pulses at the pin, and for each capture file the cycles with its gate
 enable high. The window opens on the falling edge of cycle 0 after the first
@@ -747,7 +1107,7 @@ doubled or unparsed count, a monitor whose cycle count differs from the
 window's, enables that differ between the two RTLs, and clock pulses that do
 not follow the gates (one per gate-enable cycle at a gated pin, one per cycle
 at an ungated pin). It prints the table and writes it with its verdict to
-``build/checks/duty/duty.txt``. Both runs take about 53 s. The figures of run
+``BUILD/checks/duty/duty.txt``. Both runs take about 53 s. The figures of run
 duty1 are in the specification, section Memory clock gates. In that run every
 count was present and equal in both RTLs, and every pulse count followed its
 gate.
@@ -804,11 +1164,17 @@ found the same 11 flops, on the release 1.0 placement, on the release 1.2 ECO
 result in runs lane2 and mark3, and on the release 2.0 placement in run
 resp1.
 
-The flow sets the outline outright from release 2.0 (``DIE_AREA`` and
-``CORE_AREA``), so the layout check holds the rows to the ``CORE_AREA``
-setting and the aspect of the ``DIE_AREA`` setting. The settings
-``CORE_UTILIZATION`` and ``CORE_ASPECT_RATIO``, which it held before, are
-gone.
+Each part's settings file sets the outline outright (``DIE_AREA`` and
+``CORE_AREA``), with release 2.0's outline for ``turaco_rte``, so the layout
+check holds the rows to the ``CORE_AREA`` setting and the aspect of the
+``DIE_AREA`` setting. The settings ``CORE_UTILIZATION`` and
+``CORE_ASPECT_RATIO``, which it held before, are gone.
+
+The layout check reads the part's settings file and, at its include line,
+``flow/common.mk``. A later setting overrides an earlier one, as in make. It
+takes only the include form that the settings files use
+(``include $(dir $(lastword $(MAKEFILE_LIST)))NAME``) and stops on any other.
+It takes the top from ``DESIGN_NAME`` and holds every input to it.
 
 The outline aspect of the layout is a goal of sign-off, so the layout check
 holds only the setting. Sign-off's clock check judges the arrival spread of
@@ -823,7 +1189,8 @@ What was not run
 ----------------
 
 - No own check proves the final netlist. ``make equivalence`` proves the
-  placed database of release 2.0 equal to the RTL. Sign-off proves the final
+  placed database of the part equal to its RTL; its figures above are
+  release 2.0's. Sign-off proves the final
   netlist equal to the 2.0 synthesis, with 9,628 of 9,628 registers' next
   states and 96 of 96 outputs, and its RTL check compares the final netlist
   with the RTL, with 96 of 96 outputs and 8,747 of 9,628 registers' next
@@ -848,3 +1215,20 @@ What was not run
 - A chain with a falling-edge flop behind a rising-edge one, and a chain that
   crosses a domain, were not built as bad inputs. The broken chain above
   ended on a synchronizer's first stage and failed that rule too.
+- ``make release-check`` holds ``turaco_rte``'s final DEF alone to release
+  2.0's hash. Its GDS, netlist and SPEF are not compared.
+- ``make fourstate`` takes the scatterer count that it checks from the
+  design description, not from ``LEVEL``. A copy of the description of
+  ``turaco_rte6`` without its ``N_SCAT`` define made the bench simulate
+  ``turaco_rte`` at ``LEVEL=turaco_rte6``, and the check passed ("N_SCAT 4,
+  ID 52544503"; 2026-12-26, in a scratch folder). The latency report and
+  the scan flush hold the part's name, and the unit picture counts the tap
+  engines in the netlist, so they should stop on the same copy. That was not
+  tried.
+- No own check compares ``turaco_rte6`` with an earlier layout. Its
+  macro-path report has no 1.2 column, and no hash holds its final DEF.
+- The bad inputs of the part mechanism were made at ``turaco_rte6`` only.
+  At ``turaco_rte`` the changed checks ran again on the release 2.0 layout
+  on 2026-12-26, ending 04:37, and passed. Their clock-check, macro-path and
+  final-layout figure files were byte for byte those of runs latency4 and
+  views4.

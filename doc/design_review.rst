@@ -230,6 +230,119 @@ requirement, and each was checked against the budgets that the plan derived.
      - placement picture by unit and spans on closure1 (Specification,
        section Floorplan); sign-off slack on closure1
 
+Release 3.0: Turaco-RTE6
+------------------------
+
+The plan of release 3.0 (``turaco_rte6``, the same design at ``N_SCAT`` = 6
+on its own outline, built by the same scripts as ``turaco_rte``) was
+reviewed against the requirements, the 2.0 RTL, flow hooks, own scripts,
+records and the sign-off rules. The review of release 2.0's records found
+L1. The function at six scatterers holds where the review followed it (sum
+widths, phasors by cycle 31, delays by cycle 10, the 3-bit owner field).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 12 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - L1. The interface document described six scatterers
+     - Its opening said that ``N_SCAT`` is 6 in the text below, while
+       ``turaco_rte`` has four. A reader who verifies from the ports
+       expects ``START_4`` and ``START_5`` at 0x0014 and 0x0015, where the
+       block reads 0 and sets ``unmapped``.
+     - serious
+     - The interface document gives ``N_SCAT``, ``ID`` and the register
+       map for each part (Interface, sections Parts and Register map).
+     - bench run ``test=regport`` at both sizes: ``START_s`` reads back
+       for every s below ``N_SCAT`` and 0x0010 + ``N_SCAT`` is unmapped
+       (bench30)
+     - closed
+   * - M1. The wrapper's instance name stopped the derivative's flow
+     - ``turaco_rte6`` instantiates ``turaco_rte`` as ``u_rte``, so every
+       name gains ``u_rte.`` in front. The spare step found the DAC lane
+       flops only by a name that starts with ``g_dac[0].u_dac_lane.dac_``
+       and stopped in detailed placement; the span report and the unit
+       picture counted four tap engines by name.
+     - serious
+     - Flow hooks and own scripts find units by the end of their names and
+       count tap engines from the netlist; each stops on a database,
+       netlist or DEF of the other part.
+     - the derivative's flow through detailed placement and on to GDS
+       (rte6a, rte6d); placement picture by unit with six tap engines and
+       three combiners (units6); bad inputs in the own-check document
+     - closed
+   * - M2. A shared script changed for the derivative would move
+       ``turaco_rte`` off its signed-off layout
+     - Only the outline, regions, pin places and feed points were to be
+       per-part settings. A grid remedy or a closure setting tuned for the
+       six-input sum would change ``turaco_rte``'s final DEF.
+     - serious
+     - Every value that the derivative may move is a setting of the part
+       (``flow/turaco_rte.mk`` with release 2.0's values,
+       ``flow/turaco_rte6.mk``). ``make release-check`` holds
+       ``turaco_rte``'s final DEF to release 2.0's SHA-256.
+     - ``release-check`` OK after each shared change (same30a to
+       same30c); it failed on a copy of the DEF with one filler cell moved
+       100 um
+     - closed
+   * - M3. The derivative's IR drop would be judged against the whole 3%
+     - With six taps reading, the capture files' gates open far more often
+       and logic power rises. A first pass at 2.70% on VSS would pass the
+       locked 3%, while 2.0 left the top 0.50% on that rail.
+     - serious
+     - The derivative's grid is designed to keep each rail at or below
+       2.5%. Its pitches are settings of the part; 2.0's pitches were kept
+       because the first pass met the bound.
+     - sign-off ``ir`` on the first full pass (rte6a) and on the final
+       layout (rte6d): VDD 1.77%, VSS 2.13%, which leaves the top 1.23%
+       and 0.87%
+     - closed
+
+Lesser findings, taken into the plan: logic power rises by about 6.7 mW; the
+first synthesis gave 65,279 cells and 9,624.9 um2 of cells, so the die is
+184.0 x 186.5 um (34,316 um2); the vectors existed for four scatterers only,
+so the generator now writes a six-scatterer set, held to it by the vector
+check; making ``ID`` a parameter could move ``turaco_rte``'s mutant draw
+(bench30: 26 of 30 and 19 of 20, the 2.0 survivors). ``cells`` stays at twice
+the level's estimate (132,000).
+
+Results that differ from the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Check
+   * - The memory clock gates of ``turaco_rte6`` hang one tree level
+       above their nearest leaf buffer (``MACRO_GATE_LEVELS_UP`` = 1).
+     - On the leaf nets, as in 2.0, the far trajectory macros were
+       clocked at 319.6 ps and the capture files at 301.9 ps (SS), against
+       registers from 233.2 ps: 86.5 ps of skew at the macro pins (rte6a).
+     - own clock check on rte6d: skew 60.5 ps SS and 40.5 ps FF,
+       insertion 285.5 ps SS, 15 of 15 gated pins timed
+   * - The combiners' registers are held in regions over their DAC lanes,
+       5 um north of the lane regions.
+     - Left to the placer, the combiners sat 96 to 127 um from their
+       lanes (rte6a). On the lane regions (trial c1) the port buffers left
+       the pins and lane 0's forwarded clock came to 426.1 ps; 35 x 30 um
+       regions (trial c2) stayed nearly empty.
+     - placement picture by unit (units6); forwarded clocks 379.1 ps at
+       most, 0.8 ps apart (rte6d)
+   * - The derivative's final layout is the ECO stage's on the routed
+       layout, which repairs slew with extracted wires.
+     - Hold buffers added after global routing left three pins 0.7 to
+       7.3 ps over the 320 ps slew limit at SS (rte6a).
+     - sign-off ``electrical`` 13 of 13 (rte6d)
+   * - Spare cells are on a grid of 8 x 8 divisions: 59 groups.
+     - 1.04% of the cell area, as 2.0's 1.02%.
+     - flow log of rte6d
+
 Release 2.0: memory clock gates
 -------------------------------
 

@@ -8,19 +8,55 @@ numbers and formats of the Turaco-RTE specification (sections Number formats,
 Output function, Motion engine) are used here without being repeated. Where
 this document and the specification differ, the specification holds.
 
-In the text below, ``N_SCAT`` is 6, ``L`` is 19 cycles and ``D_MAX`` is
-1,005 samples. A cycle is a core_clk cycle unless another clock is named, and
-cycle 0 of frame 0 is the first cycle after the core reset.
+The block comes as two parts built from one RTL, with the same ports, clocks
+and register port. They differ in the number of scatterers ``N_SCAT`` and in
+what depends on it. Check which part you verify. ``ID`` tells them apart.
 
-Release 2.0 gates the clocks of the memories inside the block
-(specification, section Memory clock gates). Nothing changes at the ports or
-in the registers. The register map, ``ID`` (0x52544503), the macro windows
-and their access times are those of release 1.2, so everything in this
-document holds for both releases. On the locked workload the block draws
-53.4 mW at TT (98.1 mW in release 1.2), and the static IR drop is 2.01% on
-VDD and 2.50% on VSS (2.13% and 2.67%); these rest on the macros' typical
-views and are estimates (runs resp1 and mark3; integration notes, section
-Power).
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Top module
+     - ``N_SCAT``
+     - ``ID``
+     - ``SCAT_EN`` bits
+     - ``START_s``
+     - First unmapped address after ``START_s``
+   * - Turaco-RTE, release 2.0
+     - ``turaco_rte``
+     - 4
+     - 0x52544503
+     - 3:0
+     - 0x0010 to 0x0013
+     - 0x0014
+   * - Turaco-RTE6, the six-scatterer derivative
+     - ``turaco_rte6``
+     - 6
+     - 0x52543601
+     - 5:0
+     - 0x0010 to 0x0015
+     - 0x0016
+
+In the text below, ``N_SCAT`` is that of the part you verify, ``L`` is 19
+cycles and ``D_MAX`` is 1,005 samples in both. A cycle is a core_clk cycle
+unless another clock is named, and cycle 0 of frame 0 is the first cycle
+after the core reset.
+
+Release 2.0 of ``turaco_rte`` gates the clocks of the memories inside the
+block (specification, section Memory clock gates). Nothing changes at the
+ports or in the registers. Its register map, ``ID`` (0x52544503), macro
+windows and access times are those of release 1.2, so everything in this
+document holds for both releases. On the locked workload ``turaco_rte``
+draws 53.4 mW at TT (98.1 mW in release 1.2), and the static IR drop is
+2.01% on VDD and 2.50% on VSS (2.13% and 2.67%); these rest on the macros'
+typical views and are estimates (runs resp1 and mark3; integration notes,
+section Power).
+
+``turaco_rte6`` is the same design at ``N_SCAT`` = 6, with the memory clock
+gates of release 2.0, on its own outline (specification, section
+Turaco-RTE6). Everything in this document holds for it with ``N_SCAT`` = 6,
+except the measured figures, which name ``turaco_rte``. Its power on the
+workload is recorded in that section.
 
 Ports
 -----
@@ -193,7 +229,8 @@ Register map
 
 Addresses are word addresses. Every address not listed reads 0, ignores
 writes and sets ``unmapped``. This includes ``0x0010 + s`` for ``s`` of
-``N_SCAT`` or more. Bits not listed read 0 and ignore writes.
+``N_SCAT`` or more, from 0x0014 in ``turaco_rte`` and from 0x0016 in
+``turaco_rte6``. Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -206,9 +243,10 @@ writes and sets ``unmapped``. This includes ``0x0010 + s`` for ``s`` of
    * - 0x0000
      - ``ID``
      - R
-     - 0x52544503
-     - block identifier of release 1.2. Release 1.1 reads 0x52544502 and
-       release 1.0 0x52544501.
+     - 0x52544503 or 0x52543601, by part
+     - part identifier. ``turaco_rte`` reads 0x52544503 from release 1.2
+       on (release 1.1 reads 0x52544502 and release 1.0 0x52544501).
+       ``turaco_rte6`` reads 0x52543601.
    * - 0x0001
      - ``CTRL``
      - W
@@ -223,7 +261,8 @@ writes and sets ``unmapped``. This includes ``0x0010 + s`` for ``s`` of
      - ``SCAT_EN``
      - RW
      - 0
-     - bits ``N_SCAT``-1:0, bit ``s`` enables scatterer ``s``
+     - bits ``N_SCAT``-1:0, bit ``s`` enables scatterer ``s``. Bits 3:0
+       in ``turaco_rte``, bits 5:0 in ``turaco_rte6``
    * - 0x0004
      - ``SHIFT``
      - RW
@@ -246,11 +285,13 @@ writes and sets ``unmapped``. This includes ``0x0010 + s`` for ``s`` of
      - R, WC
      - 0
      - bits 15:0, saturations of antenna 0, 1, 2, stopping at 65,535
-   * - 0x0010 + ``s``
+   * - 0x0010 + ``s``, ``s`` below ``N_SCAT``
      - ``START_s``
      - RW
      - 0
-     - bits 9:0, first segment of scatterer ``s``
+     - bits 9:0, first segment of scatterer ``s``. ``START_0`` to
+       ``START_3`` (0x0010 to 0x0013) in ``turaco_rte``, ``START_0`` to
+       ``START_5`` (0x0010 to 0x0015) in ``turaco_rte6``
    * - 0x0030
      - ``STAGE``
      - RW
@@ -300,7 +341,9 @@ does not change the memory. Its contents after power-up are unknown.
 
 The formats of a trajectory segment, an oscillator entry and an antenna-table
 entry are those of the specification (section Motion engine). Their unused
-bits are kept as written. Sample ``x[n]`` lies in capture word
+bits are kept as written. An oscillator entry whose ``owner`` is ``N_SCAT``
+or more (4 to 7 in ``turaco_rte``, 6 and 7 in ``turaco_rte6``) counts for no
+scatterer. Sample ``x[n]`` lies in capture word
 ``(n >> 2) mod 256``, in bits ``16j+15:16j`` with ``j = n mod 4``, counting
 ``n`` from 0 at the end of the core reset as the specification does.
 
@@ -405,17 +448,18 @@ acknowledge waits for it.
      - Host read
      - Host write
    * - active trajectory bank
-     - waits until cycle ``N_SCAT`` of the frame if it arrives in cycles 0
-       to ``N_SCAT`` - 1
+     - waits until cycle ``N_SCAT`` of the frame (4 in ``turaco_rte``, 6
+       in ``turaco_rte6``) if it arrives in cycles 0 to ``N_SCAT`` - 1
      - refused, sets ``active_write``
    * - inactive trajectory bank
-     - at once
-     - at once
+     - waits as a read of the active bank does
+     - waits as a read of the active bank does
    * - oscillators
      - in the sweep of the next frame, returns the data written back there
      - in the sweep of the next frame, replaces the data written back there
    * - antenna tables
-     - after the frame's table reads
+     - after the frame's table reads, one a cycle for 3 x ``N_SCAT``
+       cycles (12 in ``turaco_rte``, 18 in ``turaco_rte6``)
      - after the frame's table reads
    * - capture buffer
      - in a cycle that no read-back or tap needs
@@ -459,7 +503,8 @@ ADC pins to the capture buffer is fixed. It depends on the phase of
 ``adc_fclk`` against core_clk. At every phase, a sample with zero programmed
 delay leaves the DAC pins at most ``L`` = 19 cycles (15.2 ns) after it was
 sampled at the ADC pins. The testbench measured 19 cycles at each of 12
-``adc_fclk`` phases (run ``workload``).
+``adc_fclk`` phases on ``turaco_rte`` (run ``workload``). ``turaco_rte6``
+has the same pipeline stages.
 
 If ``adc_fclk`` stops while the read side runs, the read side soon needs an
 entry that has not been written, so ``eb_underflow`` is set and the read side
@@ -623,7 +668,8 @@ memory entry or port. Where the order is free, it says so.
        a write to the active bank is refused (not written, ``active_write``
        set, acknowledged)
    * - host read and motion-engine read of the active bank
-     - the host waits until cycle ``N_SCAT`` and reads the stored segment
+     - the host waits until cycle ``N_SCAT`` (4 or 6, by part) and reads
+       the stored segment
    * - ``CTRL.swap`` and a host write to the bank that becomes active
      - decided by the cycle in which the write is performed. A write
        performed in cycle 0 of the frame in which the swap acts, or later, is

@@ -9,9 +9,14 @@ lanes. A motion engine moves every scatterer along a trajectory and adds
 breathing oscillators, so the device sees range, micro-Doppler and
 per-antenna phase. This document is the plan of the block. It is written from
 the requirements (sections Function, Clocks, Interfaces and floorplan,
-Targets) and the architecture (sections 1 to 8), and gives the exact formats
+Targets) and the architecture (sections 1 to 10), and gives the exact formats
 that the reference model, the RTL and the testbench share. Where it settles
 something that those documents leave open, it says so.
+
+One RTL gives two parts. ``turaco_rte`` has four scatterers and is release
+2.0. ``turaco_rte6`` is the same design at six scatterers on its own outline
+(section Turaco-RTE6). Where a statement holds for one part only, it names
+the part.
 
 Block parameters
 ----------------
@@ -20,28 +25,40 @@ Block parameters
    :header-rows: 1
 
    * - Name
-     - Value
+     - ``turaco_rte``
+     - ``turaco_rte6``
      - Meaning
    * - ``N_SCAT``
-     - 4 (3 to 6)
-     - scatterers, one tap engine each. Set from the first synthesis count
-       (see Size).
+     - 4
+     - 6
+     - scatterers, one tap engine each, 3 to 6 by the requirements.
+       ``turaco_rte``'s is set from the first synthesis count (see Size).
+       ``turaco_rte6`` takes the largest (section Turaco-RTE6)
+   * - ``ID``
+     - 0x52544503
+     - 0x52543601
+     - value of the register ``ID``. A parameter of ``turaco_rte`` whose
+       default is 0x52544503
    * - ``L``
      - 19 cycles
+     - 19 cycles
      - zero-delay latency, ADC pin to DAC pin, in core_clk cycles of the
-       RTL. On the final layout 15.667 ns at SS, 20 cycles rounded up (see
-       Latency at the pins)
+       RTL. On ``turaco_rte``'s final layout 15.667 ns at SS, 20 cycles
+       rounded up (see Latency at the pins)
    * - ``D_MAX``
+     - 1,005
      - 1,005
      - largest delay in samples, 1,024 - ``L``
    * - frame
+     - 64 cycles
      - 64 cycles
      - parameter update period
 
 Ports
 -----
 
-All ports are on the top module ``turaco_rte``.
+All ports are on the top module ``turaco_rte``. ``turaco_rte6`` has the same
+ports, sides and pin order.
 
 .. list-table::
    :header-rows: 1
@@ -759,8 +776,8 @@ example an odd cycle carries 0x0CC on I and the next even cycle, marked,
 0x332, so I bit 0 stays 0. Every other bit toggles at every data change, as
 without the mark.
 
-``ID`` reads 0x52544503 from release 1.2 on. Release 1.1 read 0x52544502
-and release 1.0 0x52544501.
+``ID`` of ``turaco_rte`` reads 0x52544503 from release 1.2 on. Release 1.1
+read 0x52544502 and release 1.0 0x52544501. ``turaco_rte6`` reads 0x52543601.
 
 Register port
 -------------
@@ -791,8 +808,8 @@ and set the flag ``unmapped``.
    * - 0x0000
      - ``ID``
      - R
-     - 0x52544503 from release 1.2 (release 1.1 read 0x52544502, release
-       1.0 read 0x52544501)
+     - ``turaco_rte`` 0x52544503 from release 1.2 (release 1.1 read
+       0x52544502, release 1.0 read 0x52544501); ``turaco_rte6`` 0x52543601
    * - 0x0001
      - ``CTRL``
      - W
@@ -804,7 +821,7 @@ and set the flag ``unmapped``.
    * - 0x0003
      - ``SCAT_EN``
      - RW
-     - bit ``s`` enables scatterer ``s``
+     - bits ``N_SCAT``-1:0, bit ``s`` enables scatterer ``s``
    * - 0x0004
      - ``SHIFT``
      - RW
@@ -826,7 +843,9 @@ and set the flag ``unmapped``.
    * - 0x0010 + s
      - ``START_s``
      - RW
-     - bits 9:0: first segment of scatterer ``s``
+     - bits 9:0: first segment of scatterer ``s``, for ``s`` below
+       ``N_SCAT``. 0x0010 + ``N_SCAT`` and the addresses after it to 0x002F
+       are unmapped
    * - 0x0030
      - ``STAGE``
      - RW
@@ -862,7 +881,7 @@ address with bits 31:0; the word is written whole. To read, read the window
 address, which returns bits 31:0 and loads bits 63:32 into ``STAGE``, then
 read ``STAGE``.
 
-Host access to a macro waits for a free slot: trajectory reads of the active
+Host access to a macro waits for a free slot: trajectory accesses of either
 bank outside cycles 0 to ``N_SCAT`` - 1, capture-buffer reads behind the
 read-back and the taps, antenna tables outside their reads. An oscillator
 access rides the sweep: it waits for the next cycle 0, then a write to entry
@@ -1261,17 +1280,18 @@ enable, and each oscillator pin one per cycle.
 The workload's segments lie in the first 256 indexes of each bank, so only
 trajectory macros 0 and 4 are clocked in it. In each frame the stepper reads
 one row of the active bank per enabled scatterer, so its reads hold a
-trajectory macro's duty at or below ``N_SCAT`` / 64 (6.25% at ``N_SCAT`` = 4)
-for any trajectories. Host accesses add to that. Each capture file's gate is
-open in about two cycles of five. No gated pin has its enable high in most
-cycles.
+trajectory macro's duty at or below ``N_SCAT`` / 64 (6.25% at ``N_SCAT`` = 4,
+9.38% at ``N_SCAT`` = 6) for any trajectories. Host accesses add to that.
+Each capture file's gate is open in about two cycles of five. No gated pin
+has its enable high in most cycles.
 
 Size
 ----
 
-``N_SCAT`` is set from the first synthesis count to come nearest 50,000 cells
-(requirements, first paragraph). The count and the decision are in the run
-records.
+``N_SCAT`` of ``turaco_rte`` is set from the first synthesis count to come
+nearest 50,000 cells (requirements, first paragraph). The count and the
+decision are in the run records. ``turaco_rte6`` takes ``N_SCAT`` = 6 for its
+purpose, not from a count. Its size is in section Turaco-RTE6.
 
 Release 2.0 by the main flow
 ----------------------------
@@ -1331,6 +1351,267 @@ In shift every gated pin is unclocked, as planned; core_clk's other 9,227
 sinks are within 43.7 ps at SS. Power on the locked workload falls from
 98.1 mW to 53.4 mW, the logic part from 18.49 mW to 18.59 mW (runs mark3
 and resp1; power record).
+
+Turaco-RTE6
+-----------
+
+Turaco-RTE6 is the same design at ``N_SCAT`` = 6, laid out on its own outline
+for a die that carries it in place of ``turaco_rte`` (architecture, section
+10). A test set that emulates several people at once needs more than four
+scatterers, and the requirements allow up to six. ``turaco_rte`` stays
+release 2.0, with four scatterers, and both parts build and sign off from
+one checkout.
+
+- Module ``turaco_rte6`` (``rtl/turaco_rte6.sv``) is one short wrapper. It
+  instantiates ``turaco_rte`` as ``u_rte`` with ``N_SCAT`` = 6 and ``ID`` =
+  0x52543601, and joins every port straight through.
+- The level, top module, netlist, LEF macro, Liberty cell and GDS top cell
+  are all named ``turaco_rte6``, so both parts can stand in one library.
+- Every register of ``turaco_rte6`` has ``u_rte.`` in front of its
+  ``turaco_rte`` path. Tap engine 5, for example, is
+  ``u_rte.g_tap[5].u_tap_engine``. The flow and the project's scripts
+  therefore find units by the end of their names and count the tap engines
+  from the netlist.
+- ``ID`` is a parameter of ``turaco_rte`` whose default is 0x52544503, so
+  ``turaco_rte``'s netlist does not change. Its netlist from run synth30 is
+  byte-identical to release 2.0's. The build holds ``turaco_rte``'s final DEF
+  to the SHA-256 of release 2.0's.
+- The ports, clocks, modes, scan chains and memory clock gates are those of
+  ``turaco_rte`` (sections Ports, Clocks, crossings and resets, and Memory
+  clock gates).
+
+What differs
+~~~~~~~~~~~~
+
+The function sections of this document, from Ports to Clocks, crossings and
+resets and Memory clock gates, hold for both parts, each with its own
+``N_SCAT``. Their measured figures, and the layout sections from Floorplan
+on, are ``turaco_rte``'s. The table gives each figure that depends on
+``N_SCAT``. The delivery cycles come from the RTL's constants.
+``next_delay_valid`` and ``next_param_valid`` are 1 in the cycles given, both
+within the bounds of section Frame timing (by 16 and by 48).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``turaco_rte``
+     - ``turaco_rte6``
+   * - ``N_SCAT``, tap engines
+     - 4
+     - 6
+   * - ``ID``
+     - 0x52544503
+     - 0x52543601
+   * - ``SCAT_EN`` bits
+     - 3:0
+     - 5:0
+   * - ``START_s`` registers
+     - ``START_0`` to ``START_3`` at 0x0010 to 0x0013
+     - ``START_0`` to ``START_5`` at 0x0010 to 0x0015
+   * - first unmapped address after them
+     - 0x0014
+     - 0x0016
+   * - oscillator owners that count
+     - 0 to 3
+     - 0 to 5
+   * - trajectory reads a frame, at most
+     - 4
+     - 6
+   * - antenna-table reads a frame, at most
+     - 12
+     - 18
+   * - delays delivered (``next_delay_valid``)
+     - cycle 8
+     - cycle 10
+   * - phasors, enables and shifts delivered (``next_param_valid``)
+     - cycle 26
+     - cycle 32
+   * - products in each antenna sum
+     - 4
+     - 6
+   * - pair sums into the combiner's second stage
+     - 2
+     - 3
+   * - capture buffer, worst frame, read slots per macro
+     - 45 of 64
+     - 63 of 64
+   * - ``L`` in the RTL
+     - 19 cycles
+     - 19 cycles
+
+``ID`` reads 0x52543601 in ``turaco_rte6``. Its first three bytes are
+``RT6`` in ASCII and its last is revision 1, as ``turaco_rte``'s read
+``RTE`` and revision 3. ``START_0`` to ``START_5`` lie at 0x0010 to 0x0015.
+0x0016 is unmapped, as 0x0014 is in ``turaco_rte``. It reads 0, ignores
+writes and sets ``unmapped``. The rest of the register map is that of
+``turaco_rte`` (section Register map).
+
+Capture buffer at six taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture buffer is unchanged (section Capture buffer and tap engines).
+Each macro's read port takes one read a cycle. It goes to the read-back of a
+new word when one is due, and else to the request due earliest, among six
+tap requests instead of four. At six taps the slot budget is used in
+earnest. The count per macro over one frame of 64 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reads per macro in one frame
+     - Count
+     - Derivation
+   * - slots
+     - 64
+     - one read a cycle for 64 cycles
+   * - read-backs
+     - 8
+     - 16 new words a frame, even and odd words in turn (``readback_due``
+       of each macro is 1 in one cycle of 8)
+   * - six taps, each in a frame whose delay has changed
+     - 54
+     - 64 samples at 4 a word span 17 words when the first sample is not
+       the first of its word. Words ``w`` to ``w + 16`` alternate between
+       the macros, so 9 of them lie in the macro of word ``w``. 6 x 9 = 54
+   * - host
+     - 1
+     - one capture read, as in section Capture buffer and tap engines
+   * - worst frame
+     - 63 of 64
+     - 8 + 54 + 1
+
+One slot a frame is spare. A second host read in the same frame would take
+it, with no tap read lost. At four taps the same frame takes
+8 + 4 x 9 + 1 = 45 of 64. At a steady delay each tap reads 16 words a frame,
+8 from each macro, so a steady frame at six taps takes 8 + 6 x 8 + 1 = 57
+and leaves 7. Section Capture buffer and tap engines counts the worst common
+step, the second review's case 3, at six taps. It takes 42 of the 45 slots
+after the new delays arrive, where four taps take 6 + 16 + 8 = 30.
+
+Antenna combiner
+~~~~~~~~~~~~~~~~
+
+Each combiner sums six products in the same two stages.
+
+- The first stage forms three pair sums, products 0 and 1 with the rounding
+  constant, 2 and 3, and 4 and 5.
+- The second stage adds the three pair sums, where ``turaco_rte``'s adds
+  two. The shift and saturation follow in the same cycle, as before.
+
+The widths of section Number formats hold. A product part is at most
+2 x 128 x 2,048 = 524,288 in magnitude. A pair sum with the rounding
+constant (at most 16,384) is at most 1,064,960 and fits its 22 bits. The sum
+of six with the constant is at most 3,162,112, below 2\ :sup:`23`, and fits
+the 24-bit antenna sum.
+
+Latency
+~~~~~~~
+
+The pipeline keeps every stage, so ``L`` is 19 cycles in the RTL, as in
+``turaco_rte``. At the pins the limit is 20 core_clk cycles (16.0 ns) at the
+worst adc_fclk phase, as for ``turaco_rte``, and ``make latency`` measures
+it as section Latency at the pins describes. ``turaco_rte`` gave 15.615 ns at
+SS and 15.403 ns at FF, 20 cycles (run latency4). One more core_clk stage
+would give about 15.615 + 0.801 = 16.42 ns, past the limit. The six-input
+sum must therefore close in the same two stages at 801.282 ps.
+
+Outline and size
+~~~~~~~~~~~~~~~~
+
+The outline follows from the first synthesis of ``turaco_rte6`` (run
+synth30) at the starting utilisation of 52%, as for release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``turaco_rte`` (release 2.0)
+     - ``turaco_rte6`` (run synth30)
+   * - cells at synthesis
+     - 47,394, 6,983.7 um2
+     - 65,279, 9,624.9 um2
+   * - registers at synthesis
+     - \-
+     - 12,840
+   * - macros
+     - 14, 7,467.1 um2
+     - 14, 7,467.1 um2
+   * - core
+     - 170.952 x 162.404 um (27,763 um2)
+     - 180.0 x 182.5 um (32,850 um2)
+   * - cells and macros in the core
+     - 52.21% (run resp1)
+     - 52.0% (17,092.0 um2)
+   * - die, with a 2 um ring
+     - 174.952 x 166.404 um (29,113 um2)
+     - 184.0 x 186.5 um (34,316 um2)
+   * - aspect, height over width
+     - 0.95
+     - 1.014
+
+- The core is (9,624.9 + 7,467.1) / 0.52 = 32,869 um2, built near-square as
+  180.0 x 182.5 um, which the cells and macros fill to 52.0%.
+- The die is 5.2% wider, 12.1% taller and 17.9% larger than
+  ``turaco_rte``'s. The architecture estimated about 66,000 cells,
+  9,700 um2 and a die of about 34,600 um2.
+- A near-square core between 51% and 53% full, with its 2 um ring, gives a
+  die of 33,702 to 34,994 um2. The die-area goal is therefore 33,700 to
+  35,000 um2. The aspect limit is 1.3.
+- The top keeps M7 bands 7.68 um wide every 23.04 um, as over
+  ``turaco_rte``. Eight bands, 61.44 um, hold 33.4% of the 184.0 um width.
+- The lock allows 132,000 cells, twice the architecture's estimate.
+
+The floorplan is that of ``turaco_rte`` on the new edges (section
+Floorplan). The trajectory block stands at the north-west, the tables and
+oscillator file at the north-east, and the register port at the north
+centre. The south pin order, the pin pitches and the lane flops at their
+pins are kept. The plan puts the six tap engines around the capture files in
+the south band, and each combiner between the tap engines and its own DAC
+lane. The main flow puts in the spare groups of section Spare cells, with a
+grid that cuts the core in 8 each way (7 in ``turaco_rte``).
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Power of ``turaco_rte6`` is a record, not a goal. It is measured at TT on
+the top-level testbench's workload run at ``N_SCAT`` = 6 (``+test=workload``),
+which moves six scatterers. Macro figures are estimates: the SRAM views are
+typical only and charge every clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``turaco_rte`` (run resp1)
+     - ``turaco_rte6`` (run rte6d)
+   * - power on the workload
+     - 53.41 mW
+     - 61.45 mW
+   * - macros (Liberty and the requirements' estimates)
+     - 34.82 mW
+     - 36.04 mW
+   * - logic part (power less the macros)
+     - 18.59 mW
+     - 25.41 mW
+   * - each capture file, Liberty
+     - 2.77 mW
+     - 3.30 mW
+   * - capture files' clock duty, from their internal power
+     - 39% (run duty1: 39.0% and 38.9%)
+     - about 47% (3.14 of 6.71 mW)
+   * - static IR drop, VDD and VSS
+     - 2.01% and 2.50%
+     - 1.77% and 2.13%
+
+The logic part rises by 6.8 mW, as the architecture estimated (6.7 mW). The
+capture files' gates open in about 47% of the cycles, less than the 7 of 8
+that the plan assumed. That figure comes from the Liberty internal power; no
+duty run was made at six scatterers. The
+grid keeps each rail at or below 2.5%, so the top keeps at least the 0.50%
+that release 2.0 left it within the 3% limit (1.23% and 0.87% here). IR is
+judged with a feed point every 20 um along each M7 strap, where the top's M8
+straps would cross it, as for ``turaco_rte``.
 
 Release 1.2 by metal-only ECO
 -----------------------------
