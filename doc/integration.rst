@@ -1,20 +1,30 @@
 Integration notes
 =================
 
-Turaco-RTE is a flat ASAP7 block, ``turaco_rte``, of about 50,000 cells and
-14 SRAM macros, with its converter lanes closed at 1.248 GHz. The die carries
-two instances, one per device port. Each instance needs its own ADC lane,
-three DAC lanes and register port, and both take core_clk from the
-synthesizer. This document gives what you need to place the block in the
-chip. The behaviour at its ports is given in Ports and registers, and its
-design in the Turaco-RTE specification.
+Turaco-RTE is a flat ASAP7 block with 14 SRAM macros, with its converter
+lanes closed at 1.248 GHz. It comes as two parts built from one RTL, and
+these notes cover both:
 
-These notes describe release 2.0. The figures come from run resp1, the
-whole sign-off of release 2.0, and run resp2, which signed off the same
-layout and recorded its figures. Own checks that ran on that layout give the
-clock and lane figures (run resp1) and the latency (run latency4). The
-hand-off views come from run views4. Figures that rest on the macros'
-typical-only timing view are estimates.
+- ``turaco_rte``, release 2.0, with four scatterers and about 50,000 cells;
+- ``turaco_rte6``, release 3.0, the same design with six scatterers and
+  about 65,000 cells on its own outline.
+
+The die carries two instances of ``turaco_rte``, one per device port, and a
+die built with ``turaco_rte6`` carries it in place of ``turaco_rte``. Each
+instance needs its own ADC lane, three DAC lanes and register port, and both
+take core_clk from the synthesizer. This document gives what you need to
+place the block in the chip. The behaviour at its ports is given in Ports and
+registers, and its design in the Turaco-RTE specification.
+
+The sections from Release 2.0 to Hand-off describe ``turaco_rte``, release
+2.0. Their figures come from run resp1, the whole sign-off of release 2.0,
+and run resp2, which signed off the same layout and recorded its figures.
+Own checks that ran on that layout give the clock and lane figures (run
+resp1) and the latency (run latency4). The hand-off views come from run
+views4. What these sections say of the ports, clocks, modes and rules holds
+for ``turaco_rte6`` as well. Section Turaco-RTE6 gives what differs for it,
+with figures from its own runs. Figures that rest on the macros'
+typical-only timing view are estimates, at both parts.
 
 Release 2.0
 -----------
@@ -347,9 +357,10 @@ the die's south-west corner.
 
 On the south edge each lane's pins are contiguous, with its clock in the
 middle of its data pins, and 4.944 um separate the last pin of one lane from
-the first of the next. The ADC lane sits at the centre under the capture
-buffer, with DAC lanes 0 and 1 west of it and lane 2 east, so that no antenna
-combiner is more than two lanes from the centre. The lane flops and the
+the first of the next (4.992 um from the ADC lane to DAC lane 2). The ADC
+lane sits at the centre under the capture buffer, with DAC lanes 0 and 1 west
+of it and lane 2 east, so that no antenna combiner is more than two lanes
+from the centre. The lane flops and the
 forwarded-clock dividers sit within about 1 um of their pins, so you should
 keep the converter wiring short from the south edge and route each lane's data
 and clock alike.
@@ -574,11 +585,12 @@ timed against core_clk.
 Lane test at bring-up
 ---------------------
 
-Read ``ID`` first. 0x52544503 tells you that the block is release 1.2 or
-2.0 and has ``LANE_TEST`` with ``mark``; 0x52544502 is release 1.1, without
-``mark``. Then write ``LANE_TEST`` (0x0006) with bit ``a`` set for each DAC
-lane ``a`` that you check, 0x7 for all three. No echo needs to be
-programmed. Check the clock edge first, unmarked, then set bit 3 (0xF for all
+Read ``ID`` first. 0x52544503 tells you that the block is ``turaco_rte``
+release 1.2 or 2.0 and has ``LANE_TEST`` with ``mark``; 0x52544502 is release
+1.1, without ``mark``. 0x52543601 is ``turaco_rte6``, which has ``LANE_TEST``
+with ``mark`` as well. Then write ``LANE_TEST`` (0x0006) with bit ``a`` set
+for each DAC lane ``a`` that you check, 0x7 for all three. No echo needs to
+be programmed. Check the clock edge first, unmarked, then set bit 3 (0xF for all
 three lanes) to find an I/Q swap or a reversed bus.
 
 .. list-table::
@@ -909,11 +921,577 @@ phases, and the bench measures the throughput (Verification, section
 Testbench runs). The IR drop and power are from the whole sign-off of run
 resp1.
 
+Turaco-RTE6 (release 3.0)
+-------------------------
+
+``turaco_rte6`` is Turaco-RTE at ``N_SCAT`` = 6, laid out on its own outline
+for a die that carries it in place of ``turaco_rte`` (Turaco-RTE
+specification, section Turaco-RTE6). It is one short wrapper. It
+instantiates ``turaco_rte`` as ``u_rte`` with ``N_SCAT`` = 6 and ``ID`` =
+0x52543601, and joins every port straight through, so every instance path
+inside it starts with ``u_rte.``. The sections above hold for it, except
+where this section gives its own figure.
+
+The figures of this section come from these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it gave
+   * - rte6d
+     - the final layout: the ECO stage's result on the routed layout
+       (variant ``eco``)
+   * - s6d
+     - sign-off of that layout, every check but the bench-based ones: 23 of
+       23 passed
+   * - own6d
+     - the own checks on that layout: clock checks, final layout check,
+       scan flush, four-state run, latency sweep and macro paths
+   * - views6
+     - the hand-off views and their check
+   * - bench30
+     - the bench, coverage and mutants at both sizes (Verification, section
+       Two sizes)
+
+What differs at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, clocks, modes, pin order, pin sides and scan ports are those of
+``turaco_rte``, so you wire both parts alike. Sections Clocks, Port budgets,
+Reset and Lane test at bring-up hold for both parts. On a die with
+``turaco_rte6`` you place one instance per device port, as section Two
+instances on one die describes, with the supply and power of this section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``turaco_rte`` (release 2.0)
+     - ``turaco_rte6`` (release 3.0)
+   * - scatterers, ``N_SCAT``
+     - 4
+     - 6
+   * - ``ID``
+     - 0x52544503
+     - 0x52543601
+   * - ``SCAT_EN``; ``START_s``
+     - bits 3:0; 0x0010 to 0x0013, 0x0014 unmapped
+     - bits 5:0; 0x0010 to 0x0015, 0x0016 unmapped (Ports and registers,
+       section Register map)
+   * - host windows of a frame
+     - trajectory bank from cycle 4; antenna tables after 12 table reads
+     - from cycle 6; after 18 (Ports and registers, section Macro windows)
+   * - level, module, netlist, LEF macro, Liberty cell, GDS top cell
+     - ``turaco_rte``
+     - ``turaco_rte6``, with the Liberty libraries ``turaco_rte6_SS``,
+       ``turaco_rte6_TT`` and ``turaco_rte6_FF``
+   * - die; aspect, long side over short
+     - 174.952 x 166.404 um; 1.05
+     - 184.0 x 186.5 um (34,316 um2); 1.014
+   * - core rows, inside a 2 um ring
+     - 170.9 x 162.0 um
+     - 179.9 x 182.25 um
+   * - cells
+     - 47,394 at synthesis, 55,598 placed
+     - 65,279 at synthesis, 75,730 placed, none SLVT
+   * - macros and memory clock gates
+     - 14 and 13
+     - the same, in ``turaco_rte``'s arrangement on the new edges
+   * - supply pins
+     - 14 M7 straps a net
+     - 16 M7 straps a net
+   * - power at TT on the workload
+     - 53.41 mW
+     - 61.45 mW
+   * - static IR drop, VDD and VSS
+     - 2.01% and 2.50%
+     - 1.77% and 2.13%
+   * - flops on the 8 scan chains
+     - 9,615
+     - 12,899
+   * - spare cells
+     - 42 groups, 756 cells
+     - 59 groups, 1,062 cells
+   * - latency at the pins, SS and FF
+     - 15.615 and 15.403 ns, 20 cycles
+     - 15.597 and 15.409 ns, 20 cycles
+   * - final layout
+     - the main flow's own (variant ``base``)
+     - the ECO stage's on the routed layout (variant ``eco``)
+
+The synthesis's cells and the macros fill 52.12% of the core (layout check
+on the placement of run rte6d). The core was sized for 52% from the first
+synthesis, and the Turaco-RTE specification, section Outline and size,
+derives it. The function, ``LANE_TEST`` and ``mark`` included, is that of
+``turaco_rte``. At bring-up ``ID`` 0x52543601 tells you that the block is
+``turaco_rte6``.
+
+Pins
+~~~~
+
+Each pin is the 0.024 x 0.084 um shape of ``turaco_rte``, on the same edge
+and layer and in the same order. The positions are the pins' centres along
+their edge, in um from the die's south-west corner, read from the PINS
+section of the final layout's DEF (run rte6d).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side, layer
+     - Ports in order
+     - Position
+     - Pitch
+   * - south, M5, west to east
+     - ``dac0_i[0..9]``, ``dac_fclk[0]``, ``dac0_q[0..9]``
+     - 36.012 to 55.212
+     - 0.96 um
+   * -
+     - ``dac1_i[0..9]``, ``dac_fclk[1]``, ``dac1_q[0..9]``
+     - 60.156 to 79.356
+     - 0.96 um
+   * -
+     - ``adc_i[0..7]``, ``adc_fclk``, ``adc_q[0..7]``
+     - 84.300 to 99.660 (``adc_fclk`` at 91.980, 0.020 um west of the die's
+       centre)
+     - 0.96 um
+   * -
+     - ``dac2_i[0..9]``, ``dac_fclk[2]``, ``dac2_q[0..9]``
+     - 104.652 to 123.852
+     - 0.96 um
+   * - north, M5, west to east
+     - ``reg_req``, ``reg_we``, ``reg_addr[0..15]``, ``reg_wdata[0..31]``,
+       ``reg_clk``, ``reg_ack``, ``reg_rdata[0..31]``
+     - 85.500 to 131.964 (``reg_clk`` at 113.484)
+     - 0.53 to 0.58 um, on tracks
+   * - west, M4, south to north
+     - ``scan_out[7..0]``, ``rst_n``, ``core_clk``, ``scan_en``,
+       ``scan_in[0..7]``
+     - 83.532 to 102.972 (``core_clk`` at 93.228)
+     - about 1.08 um, on tracks
+
+The south pins lie 4.512 um east of ``turaco_rte``'s, with the same gaps
+between lanes, so the ADC lane stays at the centre. The north pins span
+46.464 um, against 37.632 um on ``turaco_rte``. The west pins lie 10.032 um
+higher, about the middle of the west edge.
+
+M7 bands
+~~~~~~~~
+
+The top's M7 bands are those of ``turaco_rte``: 7.68 um wide (120 tracks) at
+a pitch of 23.04 um, counted from the east edge, each the full height of the
+die. The 184.0 um die holds eight of them, and none is cut by the west edge.
+Their x positions, in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - x
+     - 15.040 to 22.720
+     - 38.080 to 45.760
+     - 61.120 to 68.800
+     - 84.160 to 91.840
+     - 107.200 to 114.880
+     - 130.240 to 137.920
+     - 153.280 to 160.960
+     - 176.320 to 184.000
+
+The bands hold 960 of the 2,875 M7 tracks (33.4%; 35.1% on ``turaco_rte``),
+and no M7 shape of the final layout lies in them (final layout check, run
+own6d). The LEF has no M7 shape in the bands, 0 of its 1,261 (run views6).
+
+Power and IR
+~~~~~~~~~~~~
+
+The grid pitches are those of ``turaco_rte``: M1 and M2 rails, M5 and M6
+straps at 2.7 um with M5 over every macro, and two M7 pairs 7 um apart in
+each band period. The supply pins, ``VDD`` and ``VSS``, are 16 M7 straps
+each, 0.544 um wide, from y = 2.151 to 184.419 um. The west gap, 15.04 um
+wide, holds two pairs, as each of the seven gaps between bands does. Each gap
+runs VSS, VDD, VSS, VDD from west to east. The first strap of a gap lies
+3 um east of the band before it, and that of the west gap 2.68 um from the
+die's edge. Their centres, in um, from the final layout's DEF (run rte6d):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Strap centres (x)
+   * - ``VSS``
+     - 2.680, 9.680, 25.720, 32.720, 48.760, 55.760, 71.800, 78.800,
+       94.840, 101.840, 117.880, 124.880, 140.920, 147.920, 163.960,
+       170.960
+   * - ``VDD``
+     - 6.224, 13.224, 29.264, 36.264, 52.304, 59.304, 75.344, 82.344,
+       98.384, 105.384, 121.424, 128.424, 144.464, 151.464, 167.504,
+       174.504
+
+You must land your M8 supply straps on these pins at a pitch of 20 um. The
+block's IR drop was computed with a feed point every 20 um along each M7
+strap, at y = 10, 30, ... 170 um, which is 144 points a net (112 on
+``turaco_rte``). ``scripts/feed_points.py`` writes these points from the
+part's settings file, and the sign-off configuration holds its list:
+
+::
+
+   python3 scripts/feed_points.py flow/turaco_rte6.mk
+
+The block and your grid share the 3% as for ``turaco_rte``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Block, feed points to cells (run s6d)
+     - Left to the top, bumps to feed points
+   * - ``VDD`` (0.70 V at TT)
+     - 3% (21.0 mV)
+     - 1.77% (12.4 mV), worst at the oscillator file
+     - 1.23% (8.6 mV)
+   * - ``VSS``
+     - 3% (21.0 mV)
+     - 2.13% (14.9 mV), worst at the oscillator file
+     - 0.87% (6.1 mV)
+
+The derivative's grid was designed to keep each rail at or below 2.5%, so
+that you keep at least the 0.50% that ``turaco_rte`` leaves you (Design
+review, section Release 3.0: Turaco-RTE6, finding M3). ``turaco_rte6``
+leaves you 0.24% more on VDD and 0.37% more on VSS than ``turaco_rte``. Fewer
+feed points, or others, raise the block's own drop, so you must land every
+strap at the stated places.
+
+The table gives the block's power at the workload run's activity, at TT in
+the functional mode (sign-off power check). The workload run at ``N_SCAT`` =
+6 moves six scatterers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``turaco_rte6`` (run s6d)
+     - ``turaco_rte`` (run resp1)
+   * - SRAM macros (14), their Liberty power at the workload's activity
+     - 15.34 mW
+     - 14.12 mW
+   * - SRAM macros (14), the requirements' per-macro estimates
+     - 20.7 mW
+     - 20.7 mW
+   * - SRAM macros (14), sign-off's macro figure, the sum of the two rows
+       above
+     - 36.04 mW
+     - 34.82 mW
+   * - logic
+     - 25.41 mW
+     - 18.59 mW
+   * - logic: clock tree, the 13 gates included
+     - 5.78 mW
+     - 4.19 mW
+   * - logic: flops
+     - 12.47 mW
+     - 9.54 mW
+   * - logic: combinational cells
+     - 7.16 mW
+     - 4.85 mW
+   * - leakage, included in the rows above
+     - 1.85 mW
+     - 1.84 mW
+   * - block
+     - 61.45 mW
+     - 53.41 mW
+
+The Liberty part is 13.46 mW internal, 0.07 mW switching and 1.80 mW
+leakage. Each capture file draws 3.30 mW of it (2.77 mW on ``turaco_rte``),
+since six taps read it. Its gate is open in about 47% of the cycles, a
+figure taken from the Liberty internal power (3.14 of 6.71 mW), because no
+duty run was made at six scatterers. The logic part rises by 6.8 mW, as the
+architecture estimated. If your memories draw another power, the macro
+figure and the IR drop change with it.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+You supply the same three clocks, at the same frequencies and uncertainties
+(section Clocks). The clock check on the final layout gave these figures
+(run own6d), in the functional mode unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - SS
+     - FF
+     - ``turaco_rte``, SS (FF)
+   * - core_clk insertion, latest sink, gated macro pins included
+     - 350 ps
+     - 285.5 ps
+     - 174.3 ps
+     - 278.4 ps (174.8 ps)
+   * - core_clk skew
+     - 80 ps
+     - 60.5 ps
+     - 40.5 ps
+     - 57.1 ps (45.8 ps)
+   * - core_clk sinks
+     - \-
+     - 12,524
+     - 12,524
+     - 9,240
+   * - gated macro clock pins timed; their slew
+     - all 15; 227 ps
+     - 15 of 15; 75.8 ps
+     - 15 of 15; 33.6 ps
+     - 15 of 15; 74.9 ps (32.5 ps)
+   * - shift mode: latest sink; skew
+     - 350 ps; 80 ps
+     - 285.5 ps; 54.7 ps
+     - 170.1 ps; 32.8 ps
+     - 264.9 ps; 43.7 ps (163.5 ps; 34.5 ps)
+   * - ``dac_fclk`` insertion, worst lane
+     - 420 ps
+     - 379.1 ps, ``dac_fclk[0]``
+     - 216.2 ps, ``dac_fclk[0]``
+     - 362.3 ps (211.2 ps)
+   * - forwarded clocks apart, late (early)
+     - 100 ps
+     - 0.8 ps (0.6 ps)
+     - 0.9 ps (0.5 ps)
+     - 3.4 ps (1.6 ps)
+   * - ADC data minus clock, worst of 128
+     - ±100 ps
+     - -44.0 ps
+     - -24.5 ps
+     - -43.2 ps (-24.2 ps)
+   * - DAC switching window, worst of 60 bits
+     - ±150 ps
+     - -84.6 ps
+     - -41.4 ps
+     - -76.7 ps (-44.7 ps)
+
+- The latest sink at SS is a register of the oscillator sweep. At FF it is
+  the clock pin of trajectory macro 0, behind its gate.
+- Each memory clock gate hangs one buffer level above its nearest leaf
+  buffer. On ``turaco_rte`` each gate takes the place of its leaf buffer.
+  With the gates on leaf nets, the first layout of ``turaco_rte6`` (run
+  rte6a) had 86.5 ps of skew at SS, with the macro pins the latest sinks.
+- In shift the 15 gated pins take no clock, as on ``turaco_rte``.
+- Sign-off read a mean core_clk arrival of 230.2, 170.2 and 137.1 ps at SS,
+  TT and FF (run s6d), 10.3, 7.4 and 5.3 ps later than on ``turaco_rte``.
+  The Liberty views carry the tree's latency, so you balance your tree
+  against the view of the corner that you time.
+
+Sign-off read a worst setup slack of +29.0 ps at SS in the functional mode,
+inside tap engine 3, and a worst hold slack of +11.8 ps at FF in both modes,
+inside the trajectory stepper (run s6d). ``turaco_rte`` gave +27.4 ps and
++8.9 ps. The macro-path report (run own6d) gives +17.2 ps of hold at the
+macros' inputs at FF, +250.0 ps of setup at them and +366.0 ps from their
+read data at SS. The gates' enables have +178.8 ps of setup at SS (capture
+file 1) and +92.5 ps of hold at FF (trajectory macro 1) at worst.
+
+The per-lane skew report, ``lane_skew.rst`` of the hand-off, gives each bit
+at SS and FF. Its summary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Lane
+     - ``dac_fclk`` insertion, early to late (ps)
+     - Skew or switching window (ps)
+   * - SS
+     - ADC
+     - not applicable
+     - -44.0 to -16.3
+   * - SS
+     - DAC 0
+     - 315.3 to 379.1
+     - -73.7 to +56.2
+   * - SS
+     - DAC 1
+     - 315.2 to 378.9
+     - -82.0 to +62.3
+   * - SS
+     - DAC 2
+     - 315.8 to 378.2
+     - -84.6 to +58.5
+   * - FF
+     - ADC
+     - not applicable
+     - -24.5 to -13.1
+   * - FF
+     - DAC 0
+     - 185.1 to 216.2
+     - -37.0 to +27.6
+   * - FF
+     - DAC 1
+     - 185.1 to 215.8
+     - -39.7 to +31.1
+   * - FF
+     - DAC 2
+     - 184.7 to 215.3
+     - -41.4 to +28.7
+
+Every DAC bit switches inside its ±150 ps window at both corners, 60 of 60.
+The forwarded clocks are later than on ``turaco_rte`` by 16.8 ps at SS and
+5.0 ps at FF on the worst lane, and lie closer together.
+
+Latency
+~~~~~~~
+
+At zero programmed delay a sample takes at most 15.597 ns at SS and
+15.409 ns at FF from the adc_fclk edge at the ADC pins that captures it to
+the last bit of its echo settling at the DAC pins. That is 20 core_clk
+cycles at both corners, the requirement's limit. 24 of the 48 adc_fclk
+phases take 20 cycles at SS and 12 at FF, and the others take 19. The worst
+case at SS lies at adc_fclk edges 16.7 ps before a core_clk rising edge, and
+at FF 16.7 ps after one. The RTL without delays takes at most 15.208 ns, 19
+cycles. These figures come from ``make latency LEVEL=turaco_rte6`` on the
+final layout (run views6; run own6d gave the same). The six-input sum closes
+in the combiner's two stages, so the latency is that of ``turaco_rte``
+(15.615 and 15.403 ns, run latency4). The bench's workload run at six
+scatterers gives 19 cycles at each of 12 adc_fclk phases and a throughput of
+100% (run bench30).
+
+Views
+~~~~~
+
+``make handoff LEVEL=turaco_rte6`` builds every view from the final layout of
+variant ``eco`` into ``build/turaco_rte6/handoff/`` and checks them. Each
+view is named after the part and built as section Views describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - GDS, with an empty cell of each of the 14 macros' names
+     - ``turaco_rte6.gds``
+   * - LEF abstract
+     - ``turaco_rte6.lef``
+   * - Liberty, SS, TT and FF
+     - ``turaco_rte6_SS.lib``, ``turaco_rte6_TT.lib``,
+       ``turaco_rte6_FF.lib``
+   * - netlist, flat, scan chains stitched, gates and spare cells included
+     - ``turaco_rte6.v``
+   * - SPEF
+     - ``turaco_rte6.spef``
+   * - SDC, functional and shift mode
+     - ``turaco_rte6_func.sdc``, ``turaco_rte6_shift.sdc``
+   * - per-lane skew report
+     - ``lane_skew.rst``
+   * - latency at the pins
+     - ``latency.rst``
+   * - view check
+     - ``views_check.txt``
+
+You derate the instance as section Views says for ``turaco_rte``: 5% late
+and early on its cell delays, and no derate on its check arcs. The check
+passed all 55 of its items (run views6, on the layout of rte6d).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``turaco_rte6`` (run views6)
+     - ``turaco_rte`` (run views4)
+   * - GDS, netlist and SPEF
+     - equal to the final layout's files
+     - equal
+   * - LEF size against the layout's die
+     - 184.000 x 186.500 um, equal
+     - 174.952 x 166.404 um, equal
+   * - LEF signal pins on their edge, at the layout's place, with the
+       netlist's direction
+     - 183 of 183
+     - 183 of 183
+   * - LEF supply pins
+     - 16 M7 straps each for VDD and VSS
+     - 14 each
+   * - M7 shapes of the LEF inside the bands
+     - 0 of 1,261
+     - 0 of 1,145
+   * - Liberty ports, directions, clocks and supply voltage, each corner
+     - 183 of 183, none extra; ``core_clk``, ``adc_fclk`` and ``reg_clk``;
+       0.63, 0.70 and 0.77 V
+     - the same
+   * - ADC setup and hold arcs against the layout's timing, each corner
+     - 64 of 64 each, 0.0 ps at worst
+     - the same
+   * - DAC and ``dac_fclk`` clock-to-output arcs, derated, against the
+       layout's timing, each corner
+     - 126 of 126 late and early, within 2.2 ps (limit 3 ps or 3%)
+     - within 0.5 ps
+   * - core_clk to ``dac_fclk[0..2]`` at 20 fF and an ideal input slew
+       (not derated)
+     - SS 349.4 to 349.8 ps, TT 253.7 to 254.0 ps, FF 200.2 to 200.8 ps
+     - SS 330.1 to 333.3 ps, TT 243.1 to 245.3 ps, FF 194.4 to 195.9 ps
+   * - minimum period of core_clk, adc_fclk, reg_clk
+     - SS 779.0, 614.5, 824.8 ps; TT 559.4, 418.2, 648.6 ps; FF 440.1,
+       311.9, 550.7 ps
+     - SS 779.0, 708.1, 764.0 ps; TT 553.7, 484.2, 608.3 ps; FF 432.1,
+       358.8, 521.4 ps
+   * - clocks of each SDC
+     - six in the functional mode, three in shift, no sourced file
+     - the same
+   * - latency view
+     - SS 15.597 ns, FF 15.409 ns, both 20 cycles, from this netlist, PASS
+     - SS 15.615 ns, FF 15.403 ns
+
+Take the views of ``turaco_rte6`` for a die that carries it. Its port timing
+is its own layout's, not that of ``turaco_rte``.
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+Every flop is on one of 8 chains, as on ``turaco_rte``, and the rules of
+section Scan hold. The chains hold 12,899 flops, the design's 12,840
+registers and 59 spare flops (layout check on the placement of run rte6d).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - ``scan_in[0..5]``, ``scan_out[0..5]``
+     - core_clk
+     - 2,103, 2,082, 2,080, 2,082, 2,078 and 2,085 flops
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - adc_fclk
+     - 295 flops
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - reg_clk
+     - 94 flops
+
+A shift of all 8 chains through the final netlist (4,270 cycles, run own6d)
+gave no wrong bit. The chain order is that of the ``turaco_rte6`` netlist,
+so you must take its test patterns from that netlist.
+
+The main flow puts in 59 spare groups of the 18 cells of section Spare
+cells: 1,062 cells and 115.3 um2, 1.04% of the cell area of the placement
+(1.02% on ``turaco_rte``). Four groups lie along each DAC lane, two beside
+each antenna combiner and three beside the csr, as on ``turaco_rte``. The
+other 38 lie on a grid that cuts the core in 8 each way (7 on
+``turaco_rte``), 3 um or more from the macros. All 1,062 are free: no
+output drives a net, and every input sits on its group's tie net (final
+DEF, run rte6d). The 59 spare flops sit on core_clk chains.
+
 What was not checked
 --------------------
 
 These were not checked, or were checked only in part. Treat the figures that
-rest on them as estimates.
+rest on them as estimates. The rows hold for both parts, except those that
+name one part or an earlier release.
 
 .. list-table::
    :header-rows: 1
@@ -930,7 +1508,8 @@ rest on them as estimates.
        merge must supply them
    * - SRAM power
      - the requirements' estimates per macro (20.7 mW), added to the
-       macros' Liberty power (14.12 mW, run resp1). The IR drop rests on
+       macros' Liberty power (14.12 mW on ``turaco_rte``, run resp1;
+       15.34 mW on ``turaco_rte6``, run s6d). The IR drop rests on
        their sum. The views charge every clock edge at a pin, whatever the
        enables, so the gates' saving is the views' figure, not a measured
        memory's
@@ -943,8 +1522,8 @@ rest on them as estimates.
    * - glitch power
      - left out, because the activity comes from a simulation without delays
    * - the macros' duty
-     - from the locked workload alone, which clocks trajectory macros 0 and
-       4 only. Another workload gives another macro power
+     - from the workload run alone, which clocks trajectory macros 0 and 4
+       only, at both parts. Another workload gives another macro power
    * - memory clock gates
      - the timer checks each gate's enable and times its gated clock with
        the kit's Liberty (sign-off; Own checks, section Macro paths). The
@@ -977,3 +1556,19 @@ rest on them as estimates.
    * - the lane test pattern at the DAC
      - the bench checks the words at every ``dac_fclk`` edge at the block's
        pins. A DAC's capture and the top's wiring were not simulated
+   * - ``turaco_rte6``, sign-off
+     - run s6d judged every check but the bench-based ones and passed 23 of
+       23. The bench, coverage and mutants ran apart, at both sizes (run
+       bench30). No gate-level run of the bench on the netlists of
+       ``turaco_rte6`` is recorded in these notes. Its final netlist was
+       simulated by the latency sweep and the scan flush (run own6d)
+   * - ``turaco_rte6``, mutants
+     - 25 of 30 caught over all modules, one short of the bar of 26 (run
+       bench30). Verification, section Coverage and mutants, lists the
+       survivors
+   * - ``turaco_rte6``, duty of the macro clock pins
+     - no duty run was made at six scatterers. The capture files' 47% comes
+       from their Liberty internal power
+   * - ``turaco_rte6``, macro paths
+     - reported on its own layout only, since it has no earlier layout to
+       compare with

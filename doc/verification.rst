@@ -8,11 +8,181 @@ reads. The testbench's own scoreboard applies the output function of the
 specification (section Output function) to the samples it drives into the
 ADC lane, with the model's parameters, and compares every DAC sample.
 
+The block comes as two parts built from one RTL: ``turaco_rte`` at
+``N_SCAT`` = 4 and ``turaco_rte6`` at ``N_SCAT`` = 6. One bench checks both,
+each with its own vectors (section Two sizes). A statement without a size
+holds for both.
+
+Two sizes
+---------
+
+One bench serves both parts. ``N_SCAT`` comes from a define that the
+design description passes, and the part under test, its ``ID`` and its
+vector folder follow from it. Any size without a part stops the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``turaco_rte``
+     - ``turaco_rte6``
+   * - design description
+     - ``design.json``
+     - ``designs/turaco_rte6.json``
+   * - define ``N_SCAT``
+     - none, so the bench takes 4
+     - 6
+   * - module under test, ``dut``
+     - ``turaco_rte``
+     - ``turaco_rte6``
+   * - ``ID`` that every read expects
+     - 0x52544503
+     - 0x52543601
+   * - vectors
+     - ``tb/vectors``
+     - ``tb/vectors6``
+   * - first address past ``START_s``, unmapped
+     - 0x0014
+     - 0x0016
+   * - the twelve runs
+     - ``make bench``
+     - ``make bench LEVEL=turaco_rte6``
+
+Both vector sets come from the same case files and the same generator.
+``make vectors`` empties both folders and writes ``tb/vectors`` with
+``model/gen_vectors.py --out tb/vectors`` and ``tb/vectors6`` with
+``--n-scat 6 --out tb/vectors6``. The generator gives each set its part's
+``ID`` in the expected reads, and stops on a size that has no part.
+``make vectors-check`` fails when either set differs from the committed one,
+or when a folder holds a file that is not committed. In run bench30 it
+failed on three bad inputs, each in a copy of the tree:
+
+- the six-scatterer set generated but not committed: "vectors-check: not
+  committed: tb/vectors6/bank_swap/adc.mem" and the other 27 files;
+- a committed ``tb/vectors6/delay/host.mem`` with one line changed: the
+  difference in that file, and make stopped;
+- the case file of ``delay`` removed: its 8 files in both sets shown as
+  deleted, and make stopped.
+
+Every four-scatterer run keeps every check it had in release 2.0. Release
+3.0 adds these checks, and each runs at both sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Message on a miss
+   * - ``regport``
+     - 0x0010 + ``N_SCAT`` joins the unmapped addresses (Design review,
+       section Release 3.0: Turaco-RTE6, finding L1). A write and a read of
+       it must set ``unmapped``, and ``START_0`` to ``START_s`` for every
+       ``s`` below ``N_SCAT`` must then read back as written
+     - ``write to 0x0014: unmapped not set``; ``START_s after the unmapped
+       writes``
+   * - ``regport``
+     - a read of capture word 2, from the even macro, returns 0, since
+       zeros at the ADC pins fill the buffer after the reset
+     - ``capture buffer word 2, with zeros at the ADC pins``
+   * - ``buffer``
+     - late start: the read side starts on ADC edges 10 and 11 after the
+       reset. The adc_fclk domain leaves reset at the second rising edge,
+       the first pair (edges 4 and 5) is written at the fourth rising edge,
+       and the read side starts on the fourth pair written
+     - ``late start: the read side started on ADC edge N, M edges after the
+       reset, not 10``
+   * - ``buffer``
+     - stall: ``eb_underflow`` is set when adc_fclk stops, since the read
+       side then needs an entry that the stopped pointer never passes
+     - ``stall: eb_underflow not set``
+   * - ``reset``
+     - each tap alone after a reset: both banks hold one segment at delay
+       100, and for each ``s`` below ``N_SCAT`` a reset of 30 ns comes
+       first, then ``SCAT_EN`` with bit ``s`` alone. The echo must start in
+       the first DAC cycle of a frame
+     - ``tap s alone after a reset: echo from cycle N, not the first DAC
+       cycle of a frame``
+
+The regport run prints what it touched: "START_0 to START_5 read back; 9
+unmapped addresses, 0x0016 the first past START_5" at six scatterers. In
+run bench30 each tap's echo started in cycle 135, the first DAC cycle of
+frame 2, at both sizes. A copy of ``csr.sv`` whose ``START_s`` window
+reaches one address past ``START_(N_SCAT-1)``, kept outside the repository,
+fails ``regport`` at four with ``write to 0x0014: unmapped not set``. The
+bench of release 2.0 passes it (run bench30).
+
+The results at both sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``turaco_rte``
+     - ``turaco_rte6``
+     - Run
+   * - bench runs
+     - 12 of 12
+     - 12 of 12
+     - bench30
+   * - throughput; latency, RTL
+     - 100%; 19 cycles
+     - 100%; 19 cycles
+     - bench30
+   * - ``STATUS`` reads, ``tap_miss`` set
+     - 160, none
+     - 162, none
+     - bench30
+   * - lines covered
+     - 1,293 of 1,293
+     - 1,293 of 1,293
+     - bench30
+   * - branches covered
+     - 670 of 671
+     - 670 of 671
+     - bench30
+   * - mutants over all modules (bar 26)
+     - 26 of 30, the survivors of release 2.0
+     - 25 of 30, a miss
+     - bench30
+   * - mutants in control logic (bar 14)
+     - 19 of 20
+     - 18 of 20
+     - bench30
+   * - four-state run: ``ID`` read; unknown control outputs
+     - 0x52544503; 0 of 4,884 samples
+     - 0x52543601; 0 of 4,884 samples
+     - bench30, and own6d at six
+   * - scan flush of the final netlist, 8 chains
+     - 9,615 flops, 3,158 cycles, 0 wrong
+     - 12,899 flops, 4,270 cycles, 0 wrong
+     - latency4; own6d
+   * - latency at the pins, SS and FF
+     - 15.615 and 15.403 ns, 20 cycles
+     - 15.597 and 15.409 ns, 20 cycles
+     - latency4; own6d and views6
+   * - latency of the RTL at 48 phases
+     - 15.208 ns, 19 cycles
+     - 15.208 ns, 19 cycles
+     - latency4; own6d
+   * - gate test
+     - 0 pulse, glitch and data misses
+     - the same test, which does not depend on the size
+     - gates1
+
+The four-state bench takes its size from the same define and reads ``ID``.
+In run bench30 it stopped at the build at size 5 ("macro FOURSTATE_PART_5
+is not defined"). A copy of ``turaco_rte6`` that reads ``turaco_rte``'s
+``ID``, kept outside the repository, failed with "fourstate: N_SCAT 6, ID
+52544503, expected 52543601". The gate test runs the three gated RAM
+wrappers, which both parts share, so one run holds for both (section Memory
+clock gates). Section Coverage and mutants gives the survivors at six.
+
 Test cases and vectors
 ----------------------
 
 A test case is a JSON file in ``tests/cases/``. The model's vector generator
-turns each into a folder ``tb/vectors/CASE/`` of ``$readmemh`` files. The
+turns each into a folder ``tb/vectors/CASE/`` of ``$readmemh`` files at four
+scatterers, and ``tb/vectors6/CASE/`` at six. The
 vectors are generated files: they are committed with their generator and say
 so in their first line (a ``//`` comment).
 
@@ -116,15 +286,16 @@ frames by 2 to 24 cycles, drops up to 16 samples at the start, and moves the
 counting cycle, and requires the same counts. A case that fails these checks
 is reported and gets no vectors.
 
-You regenerate the vectors with ``python3 model/gen_vectors.py`` (every case;
-or name the cases), and ``--n-scat`` builds them for another size. The
-output is the same on every run. ``python3 -m pytest model`` checks the
-model against worked figures of the specification and checks that the
-committed vectors are current. pytest is the only package it needs beyond
-the standard library. ``make vectors-check``, which CI runs, regenerates
-every case and fails when the result differs from the committed vectors. It
-failed as it should on a commit that lengthened one case by a frame without
-regenerating its vectors.
+You regenerate both sets with ``make vectors``, or one with ``python3
+model/gen_vectors.py`` (every case, or name the cases), whose ``--n-scat 6``
+builds the six-scatterer set and ``--out`` names the folder. The output is
+the same on every run. ``python3 -m pytest model`` checks the model against
+worked figures of the specification and checks that the committed
+four-scatterer vectors are current. pytest is the only package it needs
+beyond the standard library. ``make vectors-check``, which CI runs,
+regenerates every case at both sizes and fails when the result differs from
+the committed vectors (section Two sizes). It failed as it should on a
+commit that lengthened one case by a frame without regenerating its vectors.
 
 Case files
 ~~~~~~~~~~
@@ -221,7 +392,7 @@ setup is host-bound and quiet.
        with phase steps of half a turn; ``SCAT_EN`` and ``SHIFT`` written
        in turn every second frame, shifts from 0 to 15
 
-The cases together run 6,826 frames (about 437,000 cycles).
+The cases together run 6,826 frames (about 437,000 cycles), at either size.
 
 The cases were first written for six scatterers. At ``N_SCAT`` = 4,
 ``START4``, ``START5`` and bits 5:4 of ``SCAT_EN`` are unmapped, and
@@ -231,7 +402,8 @@ and 5 carried now lies on scatterers 0 to 3 as well: 1,004 and the 12 and
 and the jumps, the restart and the oscillators of entries 0 and 63 in
 ``workload``. What scatterers 4 and 5 still carry elsewhere repeats what
 scatterers 0 to 3 do (``bank_swap``, ``frame_changes``, ``oscillators``,
-``saturation``).
+``saturation``). At ``N_SCAT`` = 6 every scatterer of every case acts, with
+the same frames, host lists and ADC stimulus.
 
 The quiet setup takes 23% (``saturation``) to 89% (``delay``) of a
 case's frames. It stays, because the macros are not cleared, so the model
@@ -243,7 +415,8 @@ frames (section Testbench runs), so the setup costs only simulation, about
 Testbench runs
 --------------
 
-``design.json`` lists twelve runs of ``tb/turaco_rte_tb.sv``. Each starts
+``design.json`` lists twelve runs of ``tb/turaco_rte_tb.sv``, and
+``designs/turaco_rte6.json`` the same twelve with ``N_SCAT`` = 6. Each starts
 from the reset and prints its progress. A vector run records every DAC
 sample and then aligns the record with the output function: it keeps every
 pin-to-DAC offset, frame offset and first stored sample that explains all
@@ -259,23 +432,25 @@ frame, and both runs fail as they must.
    * - Run
      - What it checks
      - Simulated
-     - Wall time
+     - Wall time at four; six
    * - ``test=workload``
      - the ``workload`` case, then a reset and an echo at each of 12
        adc_fclk phases; prints the latency and throughput figures
      - 84 us
-     - 1.19 s
+     - 1.96 s; 1.97 s
    * - ``test=vectors`` (6 runs, one case each, each at its own adc_fclk
        phase)
      - every DAC sample against the output function, every compared read,
        the access time limits, ``tap_miss`` and the buffer flags at 0
      - 28 to 78 us
-     - 0.40 to 1.43 s
+     - 0.63 to 2.08 s; 0.67 to 2.13 s
    * - ``test=buffer``
-     - adc_fclk late after the reset, stopped in operation (``eb_stall``,
-       no restart loop), restarted on the fourth pair written, recentre
+     - adc_fclk late after the reset, with the read side starting on ADC
+       edges 10 and 11 after it; stopped in operation (``eb_underflow``,
+       ``eb_stall``, no restart loop), restarted on the fourth pair written,
+       recentre
      - 10 us
-     - 0.13 s
+     - 0.19 s; 0.27 s
    * - ``test=reset``
      - first reset of 30 ns from a random power-up state; resets in each
        reg_clk cycle of a read with the echo running over stale capture
@@ -283,40 +458,47 @@ frame, and both runs fail as they must.
        unmarked, then all three marked); ``LANE_TEST`` 0 after each; all
        three lanes unmarked after the marked reset; ``reg_req`` held across
        the reset; a write in each of the first four reg_clk cycles after
-       the reset
-     - 25 us
-     - 0.42 s
+       the reset; then each tap alone after a reset, its echo from the first
+       DAC cycle of a frame
+     - 35 us
+     - 0.80 s; 0.62 s
    * - ``test=reset_sweep``
      - resets of 30 ns swept over every core_clk cycle of a register write,
        after an even count with the request dropped, and with it held;
        16 resets over one adc_fclk period with the echo running; two resets
        with adc_fclk stopped
      - 108 us
-     - 0.95 s
+     - 1.71 s; 1.86 s
    * - ``test=reset_repeat``
      - resets of 30 ns swept over every core_clk cycle of a write after an
        odd count with the request dropped, and in 50 ps steps over the
        first core_clk cycle after a reg_clk edge
      - 36 us
-     - 0.33 s
+     - 0.57 s; 0.61 s
    * - ``test=regport``
-     - register map, ``STAGE`` words, refused and unmapped accesses,
-       ``reg_req`` held through the acknowledge, the swap flags; then the
-       lane test pattern during echoes, unmarked and marked, and
+     - register map, ``STAGE`` words, refused and unmapped accesses with
+       0x0010 + ``N_SCAT`` among them, every ``START_s`` read back after
+       them, ``reg_req`` held through the acknowledge, the swap flags; then
+       the lane test pattern during echoes, unmarked and marked, and
        ``SAT_COUNT`` under it (section Lane test pattern)
-     - 24 us
-     - 0.40 s
+     - 25 us
+     - 0.43 s; 0.47 s
 
-The simulated and wall times of ``reset`` and ``regport`` are those of run
-bench12, a sign-off bench check (``--only lock,design,bench``, 4 cores) on
-the release 1.2 RTL of commit 5c2657d with this bench, in which the twelve
-runs took 14.8 s together (``rtl_simulation_s``). Run bench11, on
-the release 1.1 RTL of commit 62bfe21, gave 22 us and 0.54 s for
+The simulated and wall times are those of run bench30, sign-off's bench
+check of the release 3.0 bench at four and at six scatterers. The simulated
+times are equal at both sizes, and the twelve runs took 12.41 s together at
+four and 12.83 s at six (``rtl_simulation_s``). The checks that release 3.0
+adds lengthen ``reset`` from 25 us to 35 us and ``regport`` from 24 us to
+25 us. Run bench12, a sign-off bench check (``--only lock,design,bench``, 4
+cores) on the release 1.2 RTL of commit 5c2657d with the release 1.2 bench,
+gave 24 us and 0.40 s for ``regport`` and 25 us and 0.42 s for ``reset``,
+and the twelve runs took 14.8 s together (``rtl_simulation_s``). Run
+bench11, on the release 1.1 RTL of commit 62bfe21, gave 22 us and 0.54 s for
 ``regport`` and 25 us and 0.39 s for ``reset``, 9.93 s for the twelve runs
 on a loaded machine. In the whole sign-off run lane2 (commit 59f4a52) they
-took 8.9 s (``rtl_simulation_s``), each within its 12 s. The
-other times are those of the sign-off's bench check in a
-whole run on commit 2310259, with the ``tap_miss`` reads below. Before those
+took 8.9 s (``rtl_simulation_s``), each within its 12 s. A whole run on
+commit 2310259, with the ``tap_miss`` reads below, gave 1.19 s for
+``workload`` and 0.40 to 1.43 s for the vector runs. Before those
 reads the sign-off's bench check measured 7.6 s for the twelve runs together
 (``rtl_simulation_s``, with the cases of section Coverage and mutants),
 against 7.1 s before them and 55.4 s before the scoreboard skipped quiet
@@ -329,6 +511,12 @@ resp1 and resp2. In run resp1 the bench check passed 17 of 17 items, all
 twelve runs among them, and in run resp2 the twelve runs took 12.6 s together
 (``rtl_simulation_s``). The latency figure stayed at 19 cycles and the
 throughput at 100%.
+
+Release 3.0 changes the bench for two sizes (section Two sizes), and the
+bench is no longer locked: sign-off's lock check holds 2 files in run
+bench30. Every four-scatterer run keeps every check it had. In run bench30
+the bench check passed 17 of 17 items at each size, all twelve runs among
+them. The latency figure is 19 cycles and the throughput 100% at both sizes.
 
 Every run checks that no tap misses its stream. The check goes through the
 register port, so it runs alike on the RTL and on both netlists.
@@ -343,7 +531,9 @@ register port, so it runs alike on the RTL and on both netlists.
   after such an enable, and a reset clears the bit.
 
 In the sign-off's bench check with these reads, the twelve runs read
-``STATUS`` 140 times (1 to 32 a run), and none had ``tap_miss`` set. The
+``STATUS`` 140 times (1 to 32 a run), and none had ``tap_miss`` set. In run
+bench30 the twelve runs read it 160 times at four and 162 times at six (1 to
+43 a run), and none had ``tap_miss`` set. The
 sign-off's gatesim check made the same reads in all 96 runs on the two
 netlists from the four starts, with the same result. The RTL runs took
 6.88 s together (``rtl_simulation_s``), against 6.78 s without the
@@ -402,9 +592,11 @@ after ``c + 2``.
    * - Case
      - Run
      - Checks
-   * - ID of releases 1.2 and 2.0
+   * - ID of the part
      - every run
-     - ``ID`` reads 0x52544503 wherever the bench or a host list reads it
+     - ``ID`` reads 0x52544503 (``turaco_rte``, releases 1.2 and 2.0) or
+       0x52543601 (``turaco_rte6``) wherever the bench or a host list reads
+       it
    * - register
      - ``regport``
      - ``LANE_TEST`` reads 0 after the reset; 0xFFFFFFF0 written reads 0
@@ -483,6 +675,13 @@ mark boundaries. The reset run checked 595, 374 and 595 pattern words, 260
 on each lane marked. Run bench11, on release 1.1, made 18 writes and checked
 1,884, 848 and 934 edges.
 
+In run bench30, with the release 3.0 bench, the regport run made 19 entries
+and 19 exits at both sizes, with 6, 4 and 4 mark boundaries. It checked the
+pattern word at 3,034, 1,672 and 1,872 edges at four, 798, 574 and 674 of
+them marked, and at 3,010, 1,660 and 1,860 edges at six, 824, 600 and 700 of
+them marked. The reset run checked 595, 374 and 595 pattern words, 260 on
+each lane marked, at both sizes.
+
 Two outcomes cannot be reached from the pins. The closest two writes the
 port performed were 112 cycles apart, so two writes never meet at one
 boundary, and no read is performed in the cycle of an entry. The reference
@@ -507,8 +706,9 @@ Memory clock gates
 ------------------
 
 Release 2.0 gates the clocks of 13 macros (Turaco-RTE specification, section
-Memory clock gates). The gates change no output, so the top-level bench sees
-them only through the macros' function. A gate that drops an edge at which
+Memory clock gates), and ``turaco_rte6`` keeps the same 13 gates. The gates
+change no output, so the top-level bench sees them only through the macros'
+function. A gate that drops an edge at which
 its macro reads or writes gives wrong read data, and the bench's checks
 fail. A gate that passes an edge at which its macro is idle changes nothing
 that the bench can see. Two own checks therefore hold the gates, and Own
@@ -522,7 +722,9 @@ checks, section Memory clock gates, gives their details.
   each pulse starts on a core clock rising edge, and that the read data
   equal a reference memory's. A capture row read and written at one edge
   returns the old word. In run gates1 it found 0 pulse, 0 glitch and 0 data
-  misses, with 120,006 read checks and 3,214 same-row reads and writes.
+  misses, with 120,006 read checks and 3,214 same-row reads and writes. Both
+  parts share the wrappers, so the test does not depend on the size, and
+  that run holds for both.
 - On a copy of the gate whose enable acts one cycle late
   (``tests/cases/clock_gate_late.sv``), the test reported 33,372 pulse misses
   and 72,624 data misses in run gates1, and ``make gate-test-late`` passed
@@ -533,7 +735,9 @@ checks, section Memory clock gates, gives their details.
   enable counts at all 17 macro clock pins over 104,365 cycles, and in
   release 2.0 each gated pin took one clock pulse per cycle of its gate
   enable. The capture gates were open in 39.0% and 38.9% of the cycles, the
-  antenna tables' in 2.34%, the trajectory macros' in 0% to 2.31%.
+  antenna tables' in 2.34%, the trajectory macros' in 0% to 2.31%. The duty
+  script reads ``design.json``, so it runs ``turaco_rte``'s RTL at either
+  ``LEVEL``.
 
 Weaknesses of these checks:
 
@@ -550,6 +754,9 @@ Weaknesses of these checks:
   0 and 4 only. The gated clocks of the other six trajectory macros are
   exercised by ``bank_swap``, which puts rings in all eight, and by the gate
   test, but their duty was not measured.
+- No duty run was made at six scatterers. The capture files' gates are open
+  in about 47% of the cycles by their Liberty internal power (run s6d), a
+  figure that no monitor has counted.
 
 Resets
 ------
@@ -663,10 +870,11 @@ runs below. The checks are the bench's own messages.
        ``STATUS`` reads with ``delay_clamped``
    * - R9. Elastic buffer started on a stopped pointer
      - ``buffer``, ``reset_sweep``
-     - ``late start: echo before adc_fclk runs``; ``stall: eb_stall not
-       set``; ``stall: N echo restarts while adc_fclk stopped``;
-       ``restart: the read side started on ADC edge N, M edges after the
-       stop, not 4``
+     - ``late start: echo before adc_fclk runs``; ``late start: the read
+       side started on ADC edge N, M edges after the reset, not 10``;
+       ``stall: eb_stall not set``; ``stall: eb_underflow not set``;
+       ``stall: N echo restarts while adc_fclk stopped``; ``restart: the
+       read side started on ADC edge N, M edges after the stop, not 4``
    * - R10. Access repeated while ``reg_req`` is held
      - ``regport``
      - ``swap with reg_req held 20 cycles: ... expected bank B active
@@ -693,7 +901,8 @@ runs below. The checks are the bench's own messages.
    * - S3. Common delay step at six scatterers
      - ``vectors`` with ``delay``
      - DAC samples while every tap steps from 105 to 505 and back;
-       ``tap_miss`` at 0. At ``N_SCAT`` = 4 only four taps step
+       ``tap_miss`` at 0. At ``N_SCAT`` = 6 all six taps step, at 4 only
+       four
    * - a dropped stream-buffer fill (mutant 29, section Coverage and
        mutants)
      - ``vectors`` with ``delay_limits``
@@ -703,6 +912,11 @@ runs below. The checks are the bench's own messages.
    * - register port after a 30 ns reset (this verification)
      - ``reset_repeat``
      - ``START1 after a reset ...`` (section Resets)
+   * - Release 3.0 review, L1. The interface document described six
+       scatterers
+     - ``regport``, at both sizes
+     - ``write to 0x0014: unmapped not set`` (0x0016 at six); ``START_s
+       after the unmapped writes`` (section Two sizes)
 
 R6, R7, L2, L5 and N1 concern the floorplan, clock tree, scan timing, power
 grid and size. The flow's runs cover them, and no simulation does.
@@ -718,23 +932,30 @@ passing.
    :header-rows: 1
 
    * - Check
-     - Result
+     - ``turaco_rte`` (runs resp1 and bench30)
+     - ``turaco_rte6`` (run bench30)
      - Bar
    * - lines
+     - 100% (1,293 of 1,293)
      - 100% (1,293 of 1,293)
      - 90%
    * - branches
      - 99.9% (670 of 671)
+     - 99.9% (670 of 671)
      - 90%
    * - mutants over all modules
      - 26 of 30
+     - 25 of 30, a miss
      - 26
    * - mutants in control logic
      - 19 of 20
+     - 18 of 20
      - 14
 
-These are the figures of run resp1, the whole sign-off of release 2.0, with
-this bench. Run resp2 gave the same figures and the same survivors. Release
+The figures of ``turaco_rte`` are those of run resp1, the whole sign-off of
+release 2.0, with the bench of release 2.0. Run resp2 gave the same figures
+and the same survivors, and run bench30, with the bench of release 3.0, gave
+them at four scatterers as well. Release
 1.2 gave them too, in run function12, the sign-off's coverage and mutants
 checks (``--only coverage,mutants``, 4 cores) on the RTL of commit 5c2657d,
 where coverage took 32 s and mutants 357 s. Release 1.1 gave 1,288 of
@@ -747,9 +968,11 @@ and branches are all covered, and the branch left is the one of release
 index guards that return 0 (``csr.sv``, ``TARGET_SAT_COUNT`` and
 ``TARGET_START``) are reached by no address, because ``SAT_COUNT0`` to
 ``SAT_COUNT2`` decode only 0x0008 to 0x000A and ``START_s`` only 0x0010 to
-0x0013 at ``N_SCAT`` = 4. The sign-off configuration excludes their 4
-points with that reason. Run bench11, before the exclusion, gave 1,292 of
-1,292 lines and 660 of 663 branches. In release 1.1 the draw put two
+0x0013 at ``N_SCAT`` = 4 and 0x0010 to 0x0015 at 6. The sign-off
+configuration of each part excludes their 4 points with that reason, and in
+run bench30 the exclusion matched 2 points in each guard at both sizes. Run
+bench11, before the exclusion, gave 1,292 of 1,292 lines and 660 of 663
+branches. In release 1.1 the draw put two
 mutants on the new logic, the read data's select and a DAC data flop bit,
 both caught by ``buffer``. In release 1.2 (run function12) it puts one on
 the DAC lanes, a DAC data flop bit (``dac_i[5]`` of lane 0), caught by
@@ -833,11 +1056,13 @@ the path of the memory clock gates, and the bench catches all three:
   trajectory macro 6 (mutant 100), ``~scan_en`` stuck at 0. The gate and the
   macro's own enable both stay closed, and ``reset`` and ``bank_swap`` fail.
 
-No mutant holds a gate enable at 1. Such a mutant leaves its gate open in idle
-cycles, while the macro's own enable still blocks every idle access, so no
-output changes and the locked bench cannot see it. Sign-off replaces a mutant
-that a proof shows to change no output, which covers a power-saving enable,
-so it would not stand as a survivor either. The gate test stands in for it:
+In release 2.0's draw no mutant holds a gate enable at 1. Such a mutant
+leaves its gate open in idle cycles, while the macro's own enable still
+blocks every idle access, so no output changes and the locked bench cannot
+see it. Sign-off replaces a mutant that a proof shows to change no output.
+The draw at six scatterers holds one such mutant, 19, the enable of
+trajectory macro 0's gate stuck at 1, and no proof replaced it: it stands as
+a survivor (run bench30, below). The gate test stands in for it:
 it fails on any clock pulse in a cycle whose masked enable is low (section
 Memory clock gates), and the ungated wrappers of release 1.2 gave it 89,600
 pulse misses (Own checks, section Memory clock gates). One control mutant
@@ -1011,6 +1236,27 @@ reads resumed``, since the slot wrongly marked pending holds back the word
 four words on. The sign-off's mutants check runs only the top-level runs, so
 the survivor stays.
 
+At six scatterers (run bench30) the draw differs, since every path starts
+with ``u_rte.``. The bench caught 25 of 30 mutants over all modules, one
+short of the bar of 26, and 18 of 20 in control logic. The survivors, by
+their numbers in that draw:
+
+- 2, the capture buffer's ``host_done`` stuck at 0 in ``host_wants``;
+- 19, the enable of trajectory macro 0's gate stuck at 1 at the cell's
+  ``ENA`` pin;
+- 26, tap 3's select stage without its reset, in the logic of
+  ``tap_miss``;
+- 27, tap 2's deadline for its running stream buffer 2 cycles late, a bit
+  of a constant inverted in ``found_deadline``;
+- 29, tap 3's next stream requested early, bit 5 of its deadline stuck at
+  0;
+- in control logic, 99, tap 3's ``arrive_offset < LEAD_WORDS`` stuck at 1 in
+  ``arrive_in_span``, and 108, the phasor unit's ``read_window`` inverted in
+  ``host_ready``.
+
+Work on these survivors goes on. Until it ends, the mutants check of
+``turaco_rte6`` misses its bar.
+
 Gate-level simulation
 ---------------------
 
@@ -1040,10 +1286,20 @@ clock gates, passed all 24 items: every run on both netlists from all four
 starts. Run resp2 passed them again. These runs take sign-off's own model of
 the gate cell.
 
+At ``turaco_rte6`` no gate-level run of the bench is recorded yet. Run s6d,
+sign-off of its final layout, left out the bench-based checks. Its final
+netlist was simulated by the own checks of run own6d: the latency sweep,
+with the SDF of SS and FF at 48 adc_fclk phases each, and the scan flush of
+all 8 chains.
+
 Open items
 ----------
 
 ``tb/pending`` lists what fails, and it is empty in release 2.0. Its last
 row, sign-off's count of release 1.2's new V1 vias as a change of M1, left
-with the metal-only ECO. The mutants check meets its bars (26 of 30 against
-26, 19 of 20 against 14), so it has no row.
+with the metal-only ECO. The mutants check meets its bars at four
+scatterers (26 of 30 against 26, 19 of 20 against 14), so it has no row.
+
+At six scatterers the mutants check misses its bar, 25 of 30 against 26
+(run bench30). Its survivors are open (section Coverage and mutants).
+No gate-level run of the bench at six is recorded yet.

@@ -346,6 +346,90 @@ Area is the design area (cells and macros) and its share of the core.
      - 0 (drc PASS)
      - 16,098 um2, 58%
      - ``release.rst``
+   * - synth30
+     - synthesis of both parts after ``ID`` became a parameter:
+       turaco_rte's netlist byte-identical to 2.0's; turaco_rte6 65,279
+       cells, 9,624.9 um2 of cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,940 um2 (turaco_rte6, synthesis)
+     - ``turaco_rte6.rst``
+   * - same30a to same30c
+     - turaco_rte by the shared scripts after each shared change
+       (``make release-check``): final DEF equal to release 2.0's
+     - as resp1
+     - as resp1
+     - as resp1
+     - as resp1
+     - as resp1
+     - as resp1
+     - ``turaco_rte6.rst``
+   * - rte6a
+     - turaco_rte6, first full pass with 2.0's settings; sign-off FAIL on
+       ``electrical`` (3 pins up to 7.3 ps over the slew limit); own clock
+       check FAIL (skew 86.5 ps at SS)
+     - +32.2 ps
+     - 0
+     - +5.1 ps
+     - 1 track after repair
+     - 0 (drc PASS)
+     - 18,717 um2, 57% (placed)
+     - ``turaco_rte6.rst``
+   * - rte6b
+     - turaco_rte6 with gates one level up and the ECO stage; own checks
+       PASS (skew 56.3 ps at SS); combiners away from their lanes
+     - +23.0 ps (flow, extracted)
+     - 0
+     - +12.6 ps (flow)
+     - n/a
+     - 0
+     - as rte6a
+     - ``turaco_rte6.rst``
+   * - c1 to c3
+     - combiner region trials to the tree stage in a build of their own; c3
+       taken
+     - +6.9 ps (c3, placement)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - as rte6a
+     - ``turaco_rte6.rst``
+   * - rte6d
+     - turaco_rte6 with the c3 settings, to the ECO stage's GDS; sign-off
+       23 of 23 checks apart from the bench-based ones (s6d); own checks
+       PASS (own6d)
+     - +29.0 ps
+     - 0
+     - +11.8 ps
+     - 1 track after repair
+     - 0 (drc PASS)
+     - 18,729 um2, 57% (placed)
+     - ``turaco_rte6.rst``
+   * - bench30
+     - bench at both sizes: 12 of 12 runs each; coverage 100% lines,
+       670 of 671 branches at both; mutants 26 of 30 and 19 of 20 at four,
+       25 of 30 and 18 of 20 at six
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``turaco_rte6.rst``
+   * - views6
+     - hand-off views of rte6d (``make handoff LEVEL=turaco_rte6``): 55 of
+       55 items
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as rte6d
+     - ``turaco_rte6.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its
