@@ -142,6 +142,12 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=turaco_rte BUILD=$(BUILD) signoff-level
 	$(MAKE) --no-print-directory LEVEL=turaco_rte6 BUILD=$(BUILD)/turaco_rte6 signoff-level
 
+# hand-off views of both parts, after make signoff
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory LEVEL=turaco_rte BUILD=$(BUILD) handoff-level
+	$(MAKE) --no-print-directory LEVEL=turaco_rte6 BUILD=$(BUILD)/turaco_rte6 handoff-level
+
 # one part: turaco_rte also needs the release 1.2 layout from its snapshot,
 # which the frozen checks compare with, and is held to release 2.0's layout
 ifeq ($(LEVEL),turaco_rte)

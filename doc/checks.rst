@@ -299,8 +299,9 @@ otherwise.
        ``scan-flush``, ``latency`` and ``macro-paths``
      - ``make signoff``, at each part
    * - ``make handoff``
-     - the hand-off views against the final layout's DEF, netlist, GDS,
-       SPEF, clock figures and port timing at SS, TT and FF
+     - the hand-off views of both parts against each final layout's DEF,
+       netlist, GDS, SPEF, clock figures and port timing at SS, TT and FF;
+       ``make handoff-level LEVEL=...`` does one part
      - by hand, after ``make signoff``
    * - ``make gate-test``
      - the three gated RAM wrappers with the macro models and the clock

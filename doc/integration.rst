@@ -1365,7 +1365,7 @@ scatterers gives 19 cycles at each of 12 adc_fclk phases and a throughput of
 Views
 ~~~~~
 
-``make handoff LEVEL=turaco_rte6`` builds every view from the final layout of
+``make handoff`` (or ``make handoff-level LEVEL=turaco_rte6``) builds every view from the final layout of
 variant ``eco`` into ``build/turaco_rte6/handoff/`` and checks them. Each
 view is named after the part and built as section Views describes.
 

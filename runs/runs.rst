@@ -421,7 +421,7 @@ Area is the design area (cells and macros) and its share of the core.
      - n/a
      - ``turaco_rte6.rst``
    * - views6
-     - hand-off views of rte6d (``make handoff LEVEL=turaco_rte6``): 55 of
+     - hand-off views of rte6d (``make handoff-level LEVEL=turaco_rte6``): 55 of
        55 items
      - n/a
      - n/a

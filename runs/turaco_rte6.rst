@@ -141,7 +141,7 @@ RTL latency is 15.208 ns (19 cycles). SLVT is 0 of 75,730 cells, 960 of the
 12,899 flops on 8 chains with 0 wrong bits, the four-state run saw 0 unknown
 control outputs, and the layout check passed 27 of 27.
 
-``make handoff LEVEL=turaco_rte6`` (run views6) wrote the views and checked
+``make handoff-level LEVEL=turaco_rte6`` (run views6) wrote the views and checked
 55 of 55 items.
 
 turaco_rte held to release 2.0 (same30a to same30c)
