@@ -23,7 +23,7 @@ HANDOFF_VIEWS = $(HANDOFF)/$(LEVEL).gds $(HANDOFF)/$(LEVEL).lef \
 # arcs are held to.
 PORT_TIMING = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/port_timing_$(corner).txt)
 
-.PHONY: handoff
+.PHONY: handoff-level
 
 # stamps: rewritten only when the inputs' content changes, kept with the views
 # $(call handoff_stamp,FILES)
@@ -46,8 +46,8 @@ $(HANDOFF_STAMPS)/latency.sha: $(HANDOFF_STAMPS)/layout.sha FORCE
 $(HANDOFF_STAMPS)/lanes.sha: $(HANDOFF_STAMPS)/layout.sha FORCE
 	@$(call handoff_stamp,$< scripts/clock_check.tcl scripts/lane_report.py $(MODE_SDC_func) $(MODE_SDC_shift))
 
-# views from the final layout, then their check
-handoff: $(HANDOFF_VIEWS) $(PORT_TIMING)
+# one part's views from its final layout, then their check
+handoff-level: $(HANDOFF_VIEWS) $(PORT_TIMING)
 	@echo "handoff: checking the views, report in $(HANDOFF)/views_check.txt"
 	@$(PYTHON) scripts/check_views.py --level $(LEVEL) --dir $(HANDOFF) --def $(FINAL_DEF) --config $(LEVEL_CONFIG) \
 		--gds $(FINAL_GDS) --spef $(FINAL_SPEF) --netlist $(FINAL_NETLIST) \
