@@ -1450,11 +1450,12 @@ writes and sets ``unmapped``. The rest of the register map is that of
 Capture buffer at six taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The capture buffer is unchanged (section Capture buffer and tap engines).
 Each macro's read port takes one read a cycle. It goes to the read-back of a
 new word when one is due, and else to the request due earliest, among six
-tap requests instead of four. At six taps the slot budget is used in
-earnest. The count per macro over one frame of 64 cycles:
+tap requests instead of four. At six taps one read also serves every other
+tap that asks for the granted row in the same cycle (``SHARE_READS``, on
+beyond four taps). At four taps the capture buffer is unchanged. The slot
+budget is used in earnest. The count per macro over one frame of 64 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -1488,6 +1489,16 @@ it, with no tap read lost. At four taps the same frame takes
 and leaves 7. Section Capture buffer and tap engines counts the worst common
 step, the second review's case 3, at six taps. It takes 42 of the 45 slots
 after the new delays arrive, where four taps take 6 + 16 + 8 = 30.
+
+The count alone does not settle the deadlines. When every tap steps from a
+long delay to one short delay at a frame start (497 to 17 samples, say),
+each new word is written about 20 cycles before every tap needs it, while
+the long streams still read. Six separate reads of each word then miss
+their deadline: with one read a grant, the bench's case with every tap
+alike set ``tap_miss`` (tap 5 granted with 4 cycles left, where a read needs
+5). Four taps keep at least 10 cycles in hand in the same case. With shared
+reads the six requests for one word take one slot, and the case passes at
+both sizes (testbench run ``buffer``, slot steps).
 
 Antenna combiner
 ~~~~~~~~~~~~~~~~

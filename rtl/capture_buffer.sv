@@ -28,6 +28,10 @@ module capture_buffer #(
 
   // The host competes with a deadline that starts here and falls while it waits, so it is served within a frame.
   localparam logic [5:0] HOST_DEADLINE = 6'd60;
+  // Beyond four taps, taps that step to one short delay together ask for each new word within a few cycles of its
+  // write, more reads than the slots hold, so one read serves every tap that asks for the granted row. Four taps
+  // keep at least 10 cycles in hand there, and keep one read a grant.
+  localparam bit SHARE_READS = N_SCAT > 4;
 
   // packing
   logic [1:0]        pack_lane;
@@ -82,7 +86,9 @@ module capture_buffer #(
   // earliest deadline first, per macro
   logic [1:0][N_SCAT-1:0] candidate;
   logic [1:0][N_SCAT-1:0] before_host;
+  logic [1:0][N_SCAT-1:0] first_wins;
   logic [1:0][N_SCAT-1:0] tap_wins;
+  logic [1:0][6:0]        granted_row;
   logic [1:0]             host_wins;
   logic [1:0]             next_read;
   logic [1:0][6:0]        next_row;
@@ -103,13 +109,21 @@ module capture_buffer #(
           if (u > s)
             beaten = beaten | (candidate[p][u] & (fetch_deadline[(2*u+p)*6 +: 6] < fetch_deadline[(2*s+p)*6 +: 6]));
         end
-        tap_wins[p][s] = candidate[p][s] & ~beaten & ~readback_due[p] & ~host_wins[p];
+        first_wins[p][s] = candidate[p][s] & ~beaten & ~readback_due[p] & ~host_wins[p];
+      end
+      granted_row[p] = '0;
+      for (int s = 0; s < N_SCAT; s++) begin
+        granted_row[p] = granted_row[p] | ({7{first_wins[p][s]}} & fetch_row[(2*s+p)*7 +: 7]);
+      end
+      for (int s = 0; s < N_SCAT; s++) begin
+        if (SHARE_READS)
+          tap_wins[p][s] = first_wins[p][s]
+                         | (candidate[p][s] & (|first_wins[p]) & (fetch_row[(2*s+p)*7 +: 7] == granted_row[p]));
+        else
+          tap_wins[p][s] = first_wins[p][s];
       end
       next_read[p] = readback_due[p] | (|candidate[p]) | host_wins[p];
-      next_row[p] = '0;
-      for (int s = 0; s < N_SCAT; s++) begin
-        next_row[p] = next_row[p] | ({7{tap_wins[p][s]}} & fetch_row[(2*s+p)*7 +: 7]);
-      end
+      next_row[p] = granted_row[p];
       if (readback_due[p])
         next_row[p] = pack_word[7:1];
       else if (host_wins[p])

@@ -1629,6 +1629,71 @@ module turaco_rte_tb;
     end
   endtask
 
+  // read slots at steps to a short delay
+  // Every tap steps between a long and a short delay each frame. The short stream's words are written about 20 cycles
+  // before they are needed while the long stream still reads, so each macro runs at its slot limit. One tap at a time
+  // is due a cycle before the others, so the read port must grant it first. Last, every tap steps alike: all ask for
+  // each new word at once.
+  localparam int SLOT_LONG_DELAY = 497;
+  localparam int SLOT_SHORT_DELAY = 17;
+  localparam int SLOT_SEGMENT = 100;
+  localparam int SLOT_FRAMES = 5;
+
+  task automatic test_slot_steps();
+    logic [63:0] segment;
+    logic [31:0] status;
+    logic [15:0] inactive;
+    longint first_frame;
+    int active_cycles;
+    echo_enabled = 1'b0;
+    reg_write(ADDR_SCAT_EN, 32'h0);
+    // long, short, both one shorter
+    read_status(status);
+    inactive = status[ACTIVE_BANK] ? ADDR_BANK_A : ADDR_BANK_B;
+    for (int s = 0; s < N_SCAT; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        segment = 64'd0;
+        segment[9:0] = 10'(((i % 2 == 0) ? SLOT_LONG_DELAY : SLOT_SHORT_DELAY) - i / 2);
+        segment[29:18] = 12'd4;
+        segment[55:46] = 10'(SLOT_SEGMENT + 4 * s + (i ^ 1));
+        write_word(inactive + 16'(SLOT_SEGMENT + 4 * s + i), segment);
+      end
+    end
+    reg_write(ADDR_CTRL, 32'h2);
+    wait_frame(cycle / FRAME_CYCLES + 2);
+    for (int k = 0; k <= N_SCAT; k++) begin
+      // disable over a frame start, so that START_s applies
+      reg_write(ADDR_SCAT_EN, 32'h0);
+      wait_frame(cycle / FRAME_CYCLES + 1);
+      for (int s = 0; s < N_SCAT; s++) begin
+        reg_write(ADDR_START + 16'(s), 32'(SLOT_SEGMENT + 4 * s + ((s == k) ? 2 : 0)));
+      end
+      reg_write(ADDR_SCAT_EN, SCAT_MASK);
+      first_frame = cycle / FRAME_CYCLES + 1;
+      wait_frame(first_frame);
+      // taps running
+      active_cycles = 0;
+      while (cycle < (first_frame + SLOT_FRAMES) * FRAME_CYCLES) begin
+        @(posedge core_clk);
+        if (dac_lanes() != 60'd0) active_cycles++;
+      end
+      if (active_cycles < FRAME_CYCLES) begin
+        fail($sformatf("slot steps, case %0d: DAC lanes non-zero in %0d of %0d cycles", k, active_cycles,
+                       SLOT_FRAMES * FRAME_CYCLES));
+      end
+      if (k < N_SCAT) begin
+        check_tap_miss($sformatf("after slot steps with tap %0d one sample ahead", k));
+        $display("slot steps: tap %0d one sample ahead, delays %0d and %0d, %0d frames, DAC lanes non-zero in %0d cycles",
+                 k, SLOT_LONG_DELAY, SLOT_SHORT_DELAY, SLOT_FRAMES, active_cycles);
+      end else begin
+        check_tap_miss("after slot steps with every tap alike");
+        $display("slot steps: every tap alike, delays %0d and %0d, %0d frames, DAC lanes non-zero in %0d cycles",
+                 SLOT_LONG_DELAY, SLOT_SHORT_DELAY, SLOT_FRAMES, active_cycles);
+      end
+    end
+    reg_write(ADDR_SCAT_EN, 32'h0);
+  endtask
+
   // resets in operation, at the minimum length
   task automatic test_reset();
     logic [31:0] data;
@@ -2352,7 +2417,10 @@ module turaco_rte_tb;
     case (test_name)
       "workload": run_workload();
       "vectors": run_vector_list();
-      "buffer": test_buffer();
+      "buffer": begin
+        test_buffer();
+        test_slot_steps();
+      end
       "reset": test_reset();
       "reset_sweep": test_reset_sweep();
       "reset_repeat": test_reset_repeat();
