@@ -273,8 +273,9 @@ widths, phasors by cycle 31, delays by cycle 10, the 3-bit owner field).
        count tap engines from the netlist; each stops on a database,
        netlist or DEF of the other part.
      - the derivative's flow through detailed placement and on to GDS
-       (rte6a, rte6d); placement picture by unit with six tap engines and
-       three combiners (units6); bad inputs in the own-check document
+       (rte6a, rte6d, rte6e); placement picture by unit with six tap
+       engines and three combiners (units6, units6e); bad inputs in the
+       own-check document
      - closed
    * - M2. A shared script changed for the derivative would move
        ``turaco_rte`` off its signed-off layout
@@ -299,8 +300,8 @@ widths, phasors by cycle 31, delays by cycle 10, the 3-bit owner field).
        2.5%. Its pitches are settings of the part; 2.0's pitches were kept
        because the first pass met the bound.
      - sign-off ``ir`` on the first full pass (rte6a) and on the final
-       layout (rte6d): VDD 1.77%, VSS 2.13%, which leaves the top 1.23%
-       and 0.87%
+       layout (rte6e, run s6e): VDD 1.77%, VSS 2.13%, which leaves the top
+       1.23% and 0.87%
      - closed
 
 Lesser findings, taken into the plan: logic power rises by about 6.7 mW; the
@@ -308,8 +309,8 @@ first synthesis gave 65,279 cells and 9,624.9 um2 of cells, so the die is
 184.0 x 186.5 um (34,316 um2); the vectors existed for four scatterers only,
 so the generator now writes a six-scatterer set, held to it by the vector
 check; making ``ID`` a parameter could move ``turaco_rte``'s mutant draw
-(bench30: 26 of 30 and 19 of 20, the 2.0 survivors). ``cells`` stays at twice
-the level's estimate (132,000).
+(bench30, and f4 with the shared reads: 26 of 30 and 19 of 20, the 2.0
+survivors). ``cells`` stays at twice the level's estimate (132,000).
 
 Results that differ from the plan:
 
@@ -324,24 +325,41 @@ Results that differ from the plan:
      - On the leaf nets, as in 2.0, the far trajectory macros were
        clocked at 319.6 ps and the capture files at 301.9 ps (SS), against
        registers from 233.2 ps: 86.5 ps of skew at the macro pins (rte6a).
-     - own clock check on rte6d: skew 60.5 ps SS and 40.5 ps FF,
-       insertion 285.5 ps SS, 15 of 15 gated pins timed
+     - own clock check on rte6e (own6e): skew 76.0 ps SS and 45.4 ps FF,
+       insertion 298.8 ps SS, 15 of 15 gated pins timed. The SS skew is
+       within the 80 ps limit by 4 ps only. Its earliest sink is the gated
+       pin of antenna table 2 (222.8 ps): one level up placed that gate on
+       an early net on this layout. On rte6d the skew was 60.5 ps.
    * - The combiners' registers are held in regions over their DAC lanes,
        5 um north of the lane regions.
      - Left to the placer, the combiners sat 96 to 127 um from their
        lanes (rte6a). On the lane regions (trial c1) the port buffers left
        the pins and lane 0's forwarded clock came to 426.1 ps; 35 x 30 um
        regions (trial c2) stayed nearly empty.
-     - placement picture by unit (units6); forwarded clocks 379.1 ps at
-       most, 0.8 ps apart (rte6d)
+     - placement picture by unit (units6, units6e); forwarded clocks
+       378.4 ps at most, 14.2 ps apart at SS (own6e)
    * - The derivative's final layout is the ECO stage's on the routed
        layout, which repairs slew with extracted wires.
      - Hold buffers added after global routing left three pins 0.7 to
        7.3 ps over the 320 ps slew limit at SS (rte6a).
-     - sign-off ``electrical`` 13 of 13 (rte6d)
+     - sign-off ``electrical`` 13 of 13 (s6d, s6e)
    * - Spare cells are on a grid of 8 x 8 divisions: 59 groups.
      - 1.04% of the cell area, as 2.0's 1.02%.
-     - flow log of rte6d
+     - flow logs of rte6d and rte6e
+   * - Beyond four taps one capture read serves every tap that asks for
+       the granted row in the same cycle (``SHARE_READS``). At four taps
+       the capture buffer and the netlist stay those of release 2.0.
+     - At six taps, every tap stepping alike from a long delay to a short
+       one (497 to 17) needs each new word about 20 cycles after its
+       write, while the long streams still read. With one read a grant,
+       tap 5 was granted with 4 cycles left, where a read needs 5, and
+       ``tap_miss`` was set. Four taps keep at least 10 cycles in hand.
+       The plan's count of 63 of 64 slots did not settle the deadlines.
+     - bench run ``test=buffer``, slot steps: ``STATUS 0x00000340 read in
+       cycle 13761, after slot steps with every tap alike: tap_miss set``
+       on the old RTL at six (b6old); passes with the shared reads (b6fix),
+       and at both sizes with coverage and mutants (f6, f4);
+       ``turaco_rte``'s netlist byte-identical to 2.0's (synth30b)
 
 Release 2.0: memory clock gates
 -------------------------------

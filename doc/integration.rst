@@ -939,18 +939,21 @@ The figures of this section come from these runs.
 
    * - Run
      - What it gave
-   * - rte6d
+   * - synth30b
+     - the synthesis with the shared capture reads (Turaco-RTE
+       specification, section Capture buffer at six taps)
+   * - rte6e
      - the final layout: the ECO stage's result on the routed layout
        (variant ``eco``)
-   * - s6d
-     - sign-off of that layout, every check but the bench-based ones: 23 of
-       23 passed
-   * - own6d
+   * - s6e
+     - the whole sign-off of that layout: 27 checks passed, and the
+       mutants check failed (section What was not checked)
+   * - own6e
      - the own checks on that layout: clock checks, final layout check,
        scan flush, four-state run, latency sweep and macro paths
-   * - views6
+   * - views6e
      - the hand-off views and their check
-   * - bench30
+   * - f4, f6
      - the bench, coverage and mutants at both sizes (Verification, section
        Two sizes)
 
@@ -994,7 +997,7 @@ instances on one die describes, with the supply and power of this section.
      - 179.9 x 182.25 um
    * - cells
      - 47,394 at synthesis, 55,598 placed
-     - 65,279 at synthesis, 75,730 placed, none SLVT
+     - 66,443 at synthesis, 76,656 placed, none SLVT
    * - macros and memory clock gates
      - 14 and 13
      - the same, in ``turaco_rte``'s arrangement on the new edges
@@ -1003,7 +1006,7 @@ instances on one die describes, with the supply and power of this section.
      - 16 M7 straps a net
    * - power at TT on the workload
      - 53.41 mW
-     - 61.45 mW
+     - 61.38 mW
    * - static IR drop, VDD and VSS
      - 2.01% and 2.50%
      - 1.77% and 2.13%
@@ -1015,17 +1018,18 @@ instances on one die describes, with the supply and power of this section.
      - 59 groups, 1,062 cells
    * - latency at the pins, SS and FF
      - 15.615 and 15.403 ns, 20 cycles
-     - 15.597 and 15.409 ns, 20 cycles
+     - 15.602 and 15.413 ns, 20 cycles
    * - final layout
      - the main flow's own (variant ``base``)
      - the ECO stage's on the routed layout (variant ``eco``)
 
-The synthesis's cells and the macros fill 52.12% of the core (layout check
-on the placement of run rte6d). The core was sized for 52% from the first
-synthesis, and the Turaco-RTE specification, section Outline and size,
-derives it. The function, ``LANE_TEST`` and ``mark`` included, is that of
-``turaco_rte``. At bring-up ``ID`` 0x52543601 tells you that the block is
-``turaco_rte6``.
+The synthesis's cells and the macros fill 52.48% of the core (layout check
+on the placement of run rte6e). The core was sized for 52% from the first
+synthesis (run synth30, 65,279 cells), and the Turaco-RTE specification,
+section Outline and size, derives it. The shared capture reads added 1,164
+cells and kept the outline. The function, ``LANE_TEST`` and ``mark``
+included, is that of ``turaco_rte``. At bring-up ``ID`` 0x52543601 tells you
+that the block is ``turaco_rte6``.
 
 Pins
 ~~~~
@@ -1033,7 +1037,9 @@ Pins
 Each pin is the 0.024 x 0.084 um shape of ``turaco_rte``, on the same edge
 and layer and in the same order. The positions are the pins' centres along
 their edge, in um from the die's south-west corner, read from the PINS
-section of the final layout's DEF (run rte6d).
+section of the final layout's DEF (run rte6e). They are placed by script
+from the part's settings, and runs rte6d and rte6e put them at the same
+places.
 
 .. list-table::
    :header-rows: 1
@@ -1107,7 +1113,7 @@ Their x positions, in um:
 
 The bands hold 960 of the 2,875 M7 tracks (33.4%; 35.1% on ``turaco_rte``),
 and no M7 shape of the final layout lies in them (final layout check, run
-own6d). The LEF has no M7 shape in the bands, 0 of its 1,261 (run views6).
+own6e). The LEF has no M7 shape in the bands, 0 of its 1,235 (run views6e).
 
 Power and IR
 ~~~~~~~~~~~~
@@ -1119,7 +1125,7 @@ each, 0.544 um wide, from y = 2.151 to 184.419 um. The west gap, 15.04 um
 wide, holds two pairs, as each of the seven gaps between bands does. Each gap
 runs VSS, VDD, VSS, VDD from west to east. The first strap of a gap lies
 3 um east of the band before it, and that of the west gap 2.68 um from the
-die's edge. Their centres, in um, from the final layout's DEF (run rte6d):
+die's edge. Their centres, in um, from the final layout's DEF (run rte6e):
 
 .. list-table::
    :header-rows: 1
@@ -1152,7 +1158,7 @@ The block and your grid share the 3% as for ``turaco_rte``:
 
    * - Rail
      - Limit
-     - Block, feed points to cells (run s6d)
+     - Block, feed points to cells (run s6e)
      - Left to the top, bumps to feed points
    * - ``VDD`` (0.70 V at TT)
      - 3% (21.0 mV)
@@ -1178,41 +1184,41 @@ the functional mode (sign-off power check). The workload run at ``N_SCAT`` =
    :header-rows: 1
 
    * - Part
-     - ``turaco_rte6`` (run s6d)
+     - ``turaco_rte6`` (run s6e)
      - ``turaco_rte`` (run resp1)
    * - SRAM macros (14), their Liberty power at the workload's activity
-     - 15.34 mW
+     - 15.28 mW
      - 14.12 mW
    * - SRAM macros (14), the requirements' per-macro estimates
      - 20.7 mW
      - 20.7 mW
    * - SRAM macros (14), sign-off's macro figure, the sum of the two rows
        above
-     - 36.04 mW
+     - 35.98 mW
      - 34.82 mW
    * - logic
-     - 25.41 mW
+     - 25.40 mW
      - 18.59 mW
    * - logic: clock tree, the 13 gates included
-     - 5.78 mW
+     - 5.41 mW
      - 4.19 mW
    * - logic: flops
-     - 12.47 mW
+     - 12.65 mW
      - 9.54 mW
    * - logic: combinational cells
-     - 7.16 mW
+     - 7.34 mW
      - 4.85 mW
    * - leakage, included in the rows above
      - 1.85 mW
      - 1.84 mW
    * - block
-     - 61.45 mW
+     - 61.38 mW
      - 53.41 mW
 
-The Liberty part is 13.46 mW internal, 0.07 mW switching and 1.80 mW
-leakage. Each capture file draws 3.30 mW of it (2.77 mW on ``turaco_rte``),
-since six taps read it. Its gate is open in about 47% of the cycles, a
-figure taken from the Liberty internal power (3.14 of 6.71 mW), because no
+The Liberty part is 13.42 mW internal, 0.06 mW switching and 1.80 mW
+leakage. Each capture file draws 3.27 mW of it (2.77 mW on ``turaco_rte``),
+since six taps read it. Its gate is open in about 46% of the cycles, a
+figure taken from the Liberty internal power (3.12 of 6.71 mW), because no
 duty run was made at six scatterers. The logic part rises by 6.8 mW, as the
 architecture estimated. If your memories draw another power, the macro
 figure and the IR drop change with it.
@@ -1222,7 +1228,7 @@ Clocks and timing
 
 You supply the same three clocks, at the same frequencies and uncertainties
 (section Clocks). The clock check on the final layout gave these figures
-(run own6d), in the functional mode unless the row says otherwise.
+(run own6e), in the functional mode unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -1234,13 +1240,13 @@ You supply the same three clocks, at the same frequencies and uncertainties
      - ``turaco_rte``, SS (FF)
    * - core_clk insertion, latest sink, gated macro pins included
      - 350 ps
-     - 285.5 ps
-     - 174.3 ps
+     - 298.8 ps
+     - 178.1 ps
      - 278.4 ps (174.8 ps)
    * - core_clk skew
      - 80 ps
-     - 60.5 ps
-     - 40.5 ps
+     - 76.0 ps
+     - 45.4 ps
      - 57.1 ps (45.8 ps)
    * - core_clk sinks
      - \-
@@ -1249,54 +1255,62 @@ You supply the same three clocks, at the same frequencies and uncertainties
      - 9,240
    * - gated macro clock pins timed; their slew
      - all 15; 227 ps
-     - 15 of 15; 75.8 ps
-     - 15 of 15; 33.6 ps
+     - 15 of 15; 75.4 ps
+     - 15 of 15; 33.3 ps
      - 15 of 15; 74.9 ps (32.5 ps)
    * - shift mode: latest sink; skew
      - 350 ps; 80 ps
-     - 285.5 ps; 54.7 ps
-     - 170.1 ps; 32.8 ps
+     - 298.8 ps; 70.6 ps
+     - 177.8 ps; 41.1 ps
      - 264.9 ps; 43.7 ps (163.5 ps; 34.5 ps)
    * - ``dac_fclk`` insertion, worst lane
      - 420 ps
-     - 379.1 ps, ``dac_fclk[0]``
-     - 216.2 ps, ``dac_fclk[0]``
+     - 378.4 ps, ``dac_fclk[0]``
+     - 221.2 ps, ``dac_fclk[0]``
      - 362.3 ps (211.2 ps)
    * - forwarded clocks apart, late (early)
      - 100 ps
-     - 0.8 ps (0.6 ps)
-     - 0.9 ps (0.5 ps)
+     - 14.2 ps (12.7 ps)
+     - 9.7 ps (8.5 ps)
      - 3.4 ps (1.6 ps)
    * - ADC data minus clock, worst of 128
      - ±100 ps
-     - -44.0 ps
-     - -24.5 ps
+     - -41.5 ps
+     - -23.3 ps
      - -43.2 ps (-24.2 ps)
    * - DAC switching window, worst of 60 bits
      - ±150 ps
-     - -84.6 ps
-     - -41.4 ps
+     - +74.8 ps
+     - -39.8 ps
      - -76.7 ps (-44.7 ps)
 
-- The latest sink at SS is a register of the oscillator sweep. At FF it is
-  the clock pin of trajectory macro 0, behind its gate.
+- The skew at SS is 76.0 ps, 4 ps inside the 80 ps limit. That margin is
+  thin: a change that moves one early or late sink by a few picoseconds
+  can break the limit.
+- The latest sink at SS is a phasor register (``table_wdata[31]``) at
+  298.8 ps. The earliest is the gated clock pin of antenna table 2 at
+  222.8 ps. Its gate hangs one level above the leaf buffer nearest it,
+  41.0 um away, and that net came early on this layout. At FF the latest
+  sink is the clock pin of trajectory macro 0, behind its gate.
 - Each memory clock gate hangs one buffer level above its nearest leaf
   buffer. On ``turaco_rte`` each gate takes the place of its leaf buffer.
   With the gates on leaf nets, the first layout of ``turaco_rte6`` (run
   rte6a) had 86.5 ps of skew at SS, with the macro pins the latest sinks.
 - In shift the 15 gated pins take no clock, as on ``turaco_rte``.
-- Sign-off read a mean core_clk arrival of 230.2, 170.2 and 137.1 ps at SS,
-  TT and FF (run s6d), 10.3, 7.4 and 5.3 ps later than on ``turaco_rte``.
+- Sign-off read a mean core_clk arrival of 237.6, 175.5 and 142.0 ps at SS,
+  TT and FF (run s6e), 17.7, 12.7 and 10.2 ps later than on ``turaco_rte``.
   The Liberty views carry the tree's latency, so you balance your tree
   against the view of the corner that you time.
 
-Sign-off read a worst setup slack of +29.0 ps at SS in the functional mode,
-inside tap engine 3, and a worst hold slack of +11.8 ps at FF in both modes,
-inside the trajectory stepper (run s6d). ``turaco_rte`` gave +27.4 ps and
-+8.9 ps. The macro-path report (run own6d) gives +17.2 ps of hold at the
-macros' inputs at FF, +250.0 ps of setup at them and +366.0 ps from their
-read data at SS. The gates' enables have +178.8 ps of setup at SS (capture
-file 1) and +92.5 ps of hold at FF (trajectory macro 1) at worst.
+Sign-off read a worst setup slack of +30.4 ps at SS in the functional mode,
+inside tap engine 3, and +725.5 ps in shift. The worst hold slack is
++12.4 ps at FF in both modes, inside the trajectory stepper, and +27.6 ps
+at SS (run s6e). ``turaco_rte`` gave +27.4 ps and +8.9 ps. The macro-path
+report (run own6e) gives +14.0 ps of hold at the macros' inputs at FF
+(capture file 1's write data), +203.8 ps of setup at them and +369.7 ps
+from their read data at SS. The gates' enables have +208.4 ps of setup at
+SS (trajectory macro 3) and +93.4 ps of hold at FF (trajectory macro 4) at
+worst.
 
 The per-lane skew report, ``lane_skew.rst`` of the hand-off, gives each bit
 at SS and FF. Its summary:
@@ -1311,56 +1325,57 @@ at SS and FF. Its summary:
    * - SS
      - ADC
      - not applicable
-     - -44.0 to -16.3
+     - -41.5 to -16.3
    * - SS
      - DAC 0
-     - 315.3 to 379.1
-     - -73.7 to +56.2
+     - 312.3 to 378.4
+     - -70.4 to +70.6
    * - SS
      - DAC 1
-     - 315.2 to 378.9
-     - -82.0 to +62.3
+     - 299.6 to 364.2
+     - -61.3 to +69.4
    * - SS
      - DAC 2
-     - 315.8 to 378.2
-     - -84.6 to +58.5
+     - 300.6 to 365.7
+     - -66.8 to +74.8
    * - FF
      - ADC
      - not applicable
-     - -24.5 to -13.1
+     - -23.3 to -13.1
    * - FF
      - DAC 0
-     - 185.1 to 216.2
-     - -37.0 to +27.6
+     - 187.7 to 221.2
+     - -39.8 to +31.1
    * - FF
      - DAC 1
-     - 185.1 to 215.8
-     - -39.7 to +31.1
+     - 179.2 to 211.6
+     - -34.0 to +31.9
    * - FF
      - DAC 2
-     - 184.7 to 215.3
-     - -41.4 to +28.7
+     - 180.6 to 213.0
+     - -36.7 to +33.8
 
 Every DAC bit switches inside its ±150 ps window at both corners, 60 of 60.
-The forwarded clocks are later than on ``turaco_rte`` by 16.8 ps at SS and
-5.0 ps at FF on the worst lane, and lie closer together.
+The forwarded clocks are later than on ``turaco_rte`` by 16.1 ps at SS and
+10.0 ps at FF on the worst lane. Lane 0's clock is 12.7 to 14.2 ps later
+than the others at SS, against 3.4 ps between the lanes of ``turaco_rte``.
 
 Latency
 ~~~~~~~
 
-At zero programmed delay a sample takes at most 15.597 ns at SS and
-15.409 ns at FF from the adc_fclk edge at the ADC pins that captures it to
+At zero programmed delay a sample takes at most 15.602 ns at SS and
+15.413 ns at FF from the adc_fclk edge at the ADC pins that captures it to
 the last bit of its echo settling at the DAC pins. That is 20 core_clk
 cycles at both corners, the requirement's limit. 24 of the 48 adc_fclk
 phases take 20 cycles at SS and 12 at FF, and the others take 19. The worst
 case at SS lies at adc_fclk edges 16.7 ps before a core_clk rising edge, and
 at FF 16.7 ps after one. The RTL without delays takes at most 15.208 ns, 19
 cycles. These figures come from ``make latency LEVEL=turaco_rte6`` on the
-final layout (run views6; run own6d gave the same). The six-input sum closes
+final layout (run views6e; run own6e gave the same). The six-input sum closes
 in the combiner's two stages, so the latency is that of ``turaco_rte``
 (15.615 and 15.403 ns, run latency4). The bench's workload run at six
 scatterers gives 19 cycles at each of 12 adc_fclk phases and a throughput of
-100% (run bench30).
+100% (runs f6 and s6e).
 
 Views
 ~~~~~
@@ -1396,13 +1411,13 @@ view is named after the part and built as section Views describes.
 
 You derate the instance as section Views says for ``turaco_rte``: 5% late
 and early on its cell delays, and no derate on its check arcs. The check
-passed all 55 of its items (run views6, on the layout of rte6d).
+passed all 55 of its items (run views6e, on the layout of rte6e).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - ``turaco_rte6`` (run views6)
+     - ``turaco_rte6`` (run views6e)
      - ``turaco_rte`` (run views4)
    * - GDS, netlist and SPEF
      - equal to the final layout's files
@@ -1418,7 +1433,7 @@ passed all 55 of its items (run views6, on the layout of rte6d).
      - 16 M7 straps each for VDD and VSS
      - 14 each
    * - M7 shapes of the LEF inside the bands
-     - 0 of 1,261
+     - 0 of 1,235
      - 0 of 1,145
    * - Liberty ports, directions, clocks and supply voltage, each corner
      - 183 of 183, none extra; ``core_clk``, ``adc_fclk`` and ``reg_clk``;
@@ -1429,22 +1444,22 @@ passed all 55 of its items (run views6, on the layout of rte6d).
      - the same
    * - DAC and ``dac_fclk`` clock-to-output arcs, derated, against the
        layout's timing, each corner
-     - 126 of 126 late and early, within 2.2 ps (limit 3 ps or 3%)
+     - 126 of 126 late and early, within 2.4 ps (limit 3 ps or 3%)
      - within 0.5 ps
    * - core_clk to ``dac_fclk[0..2]`` at 20 fF and an ideal input slew
        (not derated)
-     - SS 349.4 to 349.8 ps, TT 253.7 to 254.0 ps, FF 200.2 to 200.8 ps
+     - SS 336.4 to 347.8 ps, TT 246.5 to 255.6 ps, FF 196.8 to 204.6 ps
      - SS 330.1 to 333.3 ps, TT 243.1 to 245.3 ps, FF 194.4 to 195.9 ps
    * - minimum period of core_clk, adc_fclk, reg_clk
-     - SS 779.0, 614.5, 824.8 ps; TT 559.4, 418.2, 648.6 ps; FF 440.1,
-       311.9, 550.7 ps
+     - SS 775.2, 650.4, 785.2 ps; TT 556.1, 450.5, 624.0 ps; FF 434.2,
+       336.9, 532.4 ps
      - SS 779.0, 708.1, 764.0 ps; TT 553.7, 484.2, 608.3 ps; FF 432.1,
        358.8, 521.4 ps
    * - clocks of each SDC
      - six in the functional mode, three in shift, no sourced file
      - the same
    * - latency view
-     - SS 15.597 ns, FF 15.409 ns, both 20 cycles, from this netlist, PASS
+     - SS 15.602 ns, FF 15.413 ns, both 20 cycles, from this netlist, PASS
      - SS 15.615 ns, FF 15.403 ns
 
 Take the views of ``turaco_rte6`` for a die that carries it. Its port timing
@@ -1455,7 +1470,7 @@ Scan and spare cells
 
 Every flop is on one of 8 chains, as on ``turaco_rte``, and the rules of
 section Scan hold. The chains hold 12,899 flops, the design's 12,840
-registers and 59 spare flops (layout check on the placement of run rte6d).
+registers and 59 spare flops (layout check on the placement of run rte6e).
 
 .. list-table::
    :header-rows: 1
@@ -1465,7 +1480,7 @@ registers and 59 spare flops (layout check on the placement of run rte6d).
      - Length
    * - ``scan_in[0..5]``, ``scan_out[0..5]``
      - core_clk
-     - 2,103, 2,082, 2,080, 2,082, 2,078 and 2,085 flops
+     - 2,102, 2,082, 2,082, 2,079, 2,080 and 2,085 flops
    * - ``scan_in[6]``, ``scan_out[6]``
      - adc_fclk
      - 295 flops
@@ -1473,7 +1488,7 @@ registers and 59 spare flops (layout check on the placement of run rte6d).
      - reg_clk
      - 94 flops
 
-A shift of all 8 chains through the final netlist (4,270 cycles, run own6d)
+A shift of all 8 chains through the final netlist (4,268 cycles, run own6e)
 gave no wrong bit. The chain order is that of the ``turaco_rte6`` netlist,
 so you must take its test patterns from that netlist.
 
@@ -1484,7 +1499,7 @@ each antenna combiner and three beside the csr, as on ``turaco_rte``. The
 other 38 lie on a grid that cuts the core in 8 each way (7 on
 ``turaco_rte``), 3 um or more from the macros. All 1,062 are free: no
 output drives a net, and every input sits on its group's tie net (final
-DEF, run rte6d). The 59 spare flops sit on core_clk chains.
+DEF, run rte6e). The 59 spare flops sit on core_clk chains.
 
 What was not checked
 --------------------
@@ -1509,7 +1524,7 @@ name one part or an earlier release.
    * - SRAM power
      - the requirements' estimates per macro (20.7 mW), added to the
        macros' Liberty power (14.12 mW on ``turaco_rte``, run resp1;
-       15.34 mW on ``turaco_rte6``, run s6d). The IR drop rests on
+       15.28 mW on ``turaco_rte6``, run s6e). The IR drop rests on
        their sum. The views charge every clock edge at a pin, whatever the
        enables, so the gates' saving is the views' figure, not a measured
        memory's
@@ -1557,17 +1572,20 @@ name one part or an earlier release.
      - the bench checks the words at every ``dac_fclk`` edge at the block's
        pins. A DAC's capture and the top's wiring were not simulated
    * - ``turaco_rte6``, sign-off
-     - run s6d judged every check but the bench-based ones and passed 23 of
-       23. The bench, coverage and mutants ran apart, at both sizes (run
-       bench30). No gate-level run of the bench on the netlists of
-       ``turaco_rte6`` is recorded in these notes. Its final netlist was
-       simulated by the latency sweep and the scan flush (run own6d)
+     - the whole sign-off of the final layout (run s6e) passed 27 checks,
+       gatesim among them: every bench run on the synthesised and final
+       netlists from four starts. It failed the mutants check alone, so
+       ``turaco_rte6`` is not signed off
    * - ``turaco_rte6``, mutants
-     - 25 of 30 caught over all modules, one short of the bar of 26 (run
-       bench30). Verification, section Coverage and mutants, lists the
-       survivors
+     - 25 of 30 caught over all modules, one short of the bar of 26, and
+       18 of 20 in control logic (runs f6 and s6e). Three attempts did not
+       reach the bar. ``tb/pending`` holds the miss, and Verification,
+       section Coverage and mutants, lists the survivors
+   * - ``turaco_rte6``, clock skew
+     - 76.0 ps at SS against the 80 ps limit (run own6e). Any change to the
+       layout must run the clock check again
    * - ``turaco_rte6``, duty of the macro clock pins
-     - no duty run was made at six scatterers. The capture files' 47% comes
+     - no duty run was made at six scatterers. The capture files' 46% comes
        from their Liberty internal power
    * - ``turaco_rte6``, macro paths
      - reported on its own layout only, since it has no earlier layout to

@@ -1374,8 +1374,9 @@ one checkout.
   from the netlist.
 - ``ID`` is a parameter of ``turaco_rte`` whose default is 0x52544503, so
   ``turaco_rte``'s netlist does not change. Its netlist from run synth30 is
-  byte-identical to release 2.0's. The build holds ``turaco_rte``'s final DEF
-  to the SHA-256 of release 2.0's.
+  byte-identical to release 2.0's, and so is that from run synth30b, with
+  the shared capture reads (section Capture buffer at six taps). The build
+  holds ``turaco_rte``'s final DEF to the SHA-256 of release 2.0's.
 - The ports, clocks, modes, scan chains and memory clock gates are those of
   ``turaco_rte`` (sections Ports, Clocks, crossings and resets, and Memory
   clock gates).
@@ -1436,6 +1437,10 @@ within the bounds of section Frame timing (by 16 and by 48).
    * - capture buffer, worst frame, read slots per macro
      - 45 of 64
      - 63 of 64
+   * - one read serves every tap that asks for the granted row
+       (``SHARE_READS``)
+     - no
+     - yes
    * - ``L`` in the RTL
      - 19 cycles
      - 19 cycles
@@ -1496,9 +1501,11 @@ each new word is written about 20 cycles before every tap needs it, while
 the long streams still read. Six separate reads of each word then miss
 their deadline: with one read a grant, the bench's case with every tap
 alike set ``tap_miss`` (tap 5 granted with 4 cycles left, where a read needs
-5). Four taps keep at least 10 cycles in hand in the same case. With shared
-reads the six requests for one word take one slot, and the case passes at
-both sizes (testbench run ``buffer``, slot steps).
+5; run b6old). Four taps keep at least 10 cycles in hand in the same case.
+With shared reads the six requests for one word take one slot, and the case
+passes at both sizes (testbench run ``buffer``, slot steps; runs b6fix, f6
+and f4). The shared reads cost 1,164 cells at six (run synth30b). At four
+``SHARE_READS`` is off, and the netlist is that of release 2.0.
 
 Antenna combiner
 ~~~~~~~~~~~~~~~~
@@ -1572,6 +1579,11 @@ synth30) at the starting utilisation of 52%, as for release 1.0.
 - The top keeps M7 bands 7.68 um wide every 23.04 um, as over
   ``turaco_rte``. Eight bands, 61.44 um, hold 33.4% of the 184.0 um width.
 - The lock allows 132,000 cells, twice the architecture's estimate.
+- The synthesis with the shared capture reads (run synth30b) has 66,443
+  cells and 14 macros, 66,457 in all, and 17,057.9 um2 with the macros by
+  Liberty. With the macros' LEF area it fills the same core to 52.48%,
+  within 52% ± 1%, so the outline and the die-area goal stay those of run
+  synth30.
 
 The floorplan is that of ``turaco_rte`` on the new edges (section
 Floorplan). The trajectory block stands at the north-west, the tables and
@@ -1595,28 +1607,28 @@ typical only and charge every clock edge.
 
    * - Figure
      - ``turaco_rte`` (run resp1)
-     - ``turaco_rte6`` (run rte6d)
+     - ``turaco_rte6`` (run s6e, on the layout of rte6e)
    * - power on the workload
      - 53.41 mW
-     - 61.45 mW
+     - 61.38 mW
    * - macros (Liberty and the requirements' estimates)
      - 34.82 mW
-     - 36.04 mW
+     - 35.98 mW
    * - logic part (power less the macros)
      - 18.59 mW
-     - 25.41 mW
+     - 25.40 mW
    * - each capture file, Liberty
      - 2.77 mW
-     - 3.30 mW
+     - 3.27 mW
    * - capture files' clock duty, from their internal power
      - 39% (run duty1: 39.0% and 38.9%)
-     - about 47% (3.14 of 6.71 mW)
+     - about 46% (3.12 of 6.71 mW)
    * - static IR drop, VDD and VSS
      - 2.01% and 2.50%
      - 1.77% and 2.13%
 
 The logic part rises by 6.8 mW, as the architecture estimated (6.7 mW). The
-capture files' gates open in about 47% of the cycles, less than the 7 of 8
+capture files' gates open in about 46% of the cycles, less than the 7 of 8
 that the plan assumed. That figure comes from the Liberty internal power; no
 duty run was made at six scatterers. The
 grid keeps each rail at or below 2.5%, so the top keeps at least the 0.50%

@@ -102,6 +102,14 @@ Every four-scatterer run keeps every check it had in release 2.0. Release
        the first DAC cycle of a frame
      - ``tap s alone after a reset: echo from cycle N, not the first DAC
        cycle of a frame``
+   * - ``buffer``
+     - slot steps: every tap steps between delays 497 and 17 each frame for
+       5 frames, first with each tap in turn one sample ahead, then with
+       every tap alike. ``tap_miss`` must stay 0 and the DAC lanes must
+       carry the echo in at least one frame's worth of cycles
+     - ``after slot steps with tap s one sample ahead: tap_miss set``;
+       ``after slot steps with every tap alike: tap_miss set``; ``slot
+       steps, case k: DAC lanes non-zero in N of 320 cycles``
 
 The regport run prints what it touched: "START_0 to START_5 read back; 9
 unmapped addresses, 0x0016 the first past START_5" at six scatterers. In
@@ -110,6 +118,15 @@ frame 2, at both sizes. A copy of ``csr.sv`` whose ``START_s`` window
 reaches one address past ``START_(N_SCAT-1)``, kept outside the repository,
 fails ``regport`` at four with ``write to 0x0014: unmapped not set``. The
 bench of release 2.0 passes it (run bench30).
+
+The slot steps print one line a case: "slot steps: every tap alike, delays
+497 and 17, 5 frames, DAC lanes non-zero in 314 cycles" at six. In run f6
+every case kept the lanes non-zero in 314 of 320 cycles, and in run f4 in
+250 to 314 of them. On the RTL before the shared capture reads (Turaco-RTE
+specification, section Capture buffer at six taps) the case with every tap
+alike fails at six with ``STATUS 0x00000340 read in cycle 13761, after slot
+steps with every tap alike: tap_miss set`` (run b6old). The RTL with the
+shared reads passes it (run b6fix).
 
 The results at both sizes:
 
@@ -123,51 +140,56 @@ The results at both sizes:
    * - bench runs
      - 12 of 12
      - 12 of 12
-     - bench30
+     - f4; f6
    * - throughput; latency, RTL
      - 100%; 19 cycles
      - 100%; 19 cycles
-     - bench30
+     - f4; f6
    * - ``STATUS`` reads, ``tap_miss`` set
-     - 160, none
-     - 162, none
-     - bench30
+     - 166, none
+     - 170, none
+     - f4; f6
    * - lines covered
-     - 1,293 of 1,293
-     - 1,293 of 1,293
-     - bench30
+     - 1,296 of 1,296
+     - 1,298 of 1,298
+     - f4; f6
    * - branches covered
-     - 670 of 671
-     - 670 of 671
-     - bench30
+     - 671 of 672
+     - 671 of 672
+     - f4; f6
    * - mutants over all modules (bar 26)
      - 26 of 30, the survivors of release 2.0
      - 25 of 30, a miss
-     - bench30
+     - f4; f6 and s6e
    * - mutants in control logic (bar 14)
      - 19 of 20
      - 18 of 20
-     - bench30
+     - f4; f6 and s6e
    * - four-state run: ``ID`` read; unknown control outputs
      - 0x52544503; 0 of 4,884 samples
      - 0x52543601; 0 of 4,884 samples
-     - bench30, and own6d at six
+     - bench30; bench30 and own6e
    * - scan flush of the final netlist, 8 chains
      - 9,615 flops, 3,158 cycles, 0 wrong
-     - 12,899 flops, 4,270 cycles, 0 wrong
-     - latency4; own6d
+     - 12,899 flops, 4,268 cycles, 0 wrong
+     - latency4; own6e
    * - latency at the pins, SS and FF
      - 15.615 and 15.403 ns, 20 cycles
-     - 15.597 and 15.409 ns, 20 cycles
-     - latency4; own6d and views6
+     - 15.602 and 15.413 ns, 20 cycles
+     - latency4; own6e and views6e
    * - latency of the RTL at 48 phases
      - 15.208 ns, 19 cycles
      - 15.208 ns, 19 cycles
-     - latency4; own6d
+     - latency4; own6e
    * - gate test
      - 0 pulse, glitch and data misses
      - the same test, which does not depend on the size
      - gates1
+
+Runs f4 and f6 ran the bench with the slot steps on the RTL with the shared
+capture reads. Run bench30, on the RTL and bench before them, gave the same
+bench and mutant figures with 1,293 of 1,293 lines, 670 of 671 branches,
+and 160 and 162 ``STATUS`` reads.
 
 The four-state bench takes its size from the same define and reads ``ID``.
 In run bench30 it stopped at the build at size 5 ("macro FOURSTATE_PART_5
@@ -448,9 +470,10 @@ frame, and both runs fail as they must.
      - adc_fclk late after the reset, with the read side starting on ADC
        edges 10 and 11 after it; stopped in operation (``eb_underflow``,
        ``eb_stall``, no restart loop), restarted on the fourth pair written,
-       recentre
-     - 10 us
-     - 0.19 s; 0.27 s
+       recentre; then the slot steps, each tap in turn one sample ahead and
+       then every tap alike, with ``tap_miss`` read after each
+     - 16 us at four, 20 us at six
+     - 0.50 s; 0.54 s
    * - ``test=reset``
      - first reset of 30 ns from a random power-up state; resets in each
        reg_clk cycle of a read with the echo running over stale capture
@@ -485,11 +508,14 @@ frame, and both runs fail as they must.
      - 0.43 s; 0.47 s
 
 The simulated and wall times are those of run bench30, sign-off's bench
-check of the release 3.0 bench at four and at six scatterers. The simulated
-times are equal at both sizes, and the twelve runs took 12.41 s together at
-four and 12.83 s at six (``rtl_simulation_s``). The checks that release 3.0
-adds lengthen ``reset`` from 25 us to 35 us and ``regport`` from 24 us to
-25 us. Run bench12, a sign-off bench check (``--only lock,design,bench``, 4
+check of the release 3.0 bench at four and at six scatterers, except those
+of ``test=buffer``, which come from runs f4 and f6 with the slot steps. The
+simulated times are equal at both sizes but for ``buffer``, and the twelve
+runs took 12.41 s together at four and 12.83 s at six in run bench30
+(``rtl_simulation_s``), and 15.92 s and 14.24 s in runs f4 and f6. The
+checks that release 3.0 adds lengthen ``reset`` from 25 us to 35 us,
+``regport`` from 24 us to 25 us, and ``buffer`` from 10 us to 16 us at four
+and 20 us at six. Run bench12, a sign-off bench check (``--only lock,design,bench``, 4
 cores) on the release 1.2 RTL of commit 5c2657d with the release 1.2 bench,
 gave 24 us and 0.40 s for ``regport`` and 25 us and 0.42 s for ``reset``,
 and the twelve runs took 14.8 s together (``rtl_simulation_s``). Run
@@ -516,7 +542,8 @@ Release 3.0 changes the bench for two sizes (section Two sizes), and the
 bench is no longer locked: sign-off's lock check holds 2 files in run
 bench30. Every four-scatterer run keeps every check it had. In run bench30
 the bench check passed 17 of 17 items at each size, all twelve runs among
-them. The latency figure is 19 cycles and the throughput 100% at both sizes.
+them, and again in runs f4 and f6 with the slot steps. The latency figure is
+19 cycles and the throughput 100% at both sizes.
 
 Every run checks that no tap misses its stream. The check goes through the
 register port, so it runs alike on the RTL and on both netlists.
@@ -533,7 +560,8 @@ register port, so it runs alike on the RTL and on both netlists.
 In the sign-off's bench check with these reads, the twelve runs read
 ``STATUS`` 140 times (1 to 32 a run), and none had ``tap_miss`` set. In run
 bench30 the twelve runs read it 160 times at four and 162 times at six (1 to
-43 a run), and none had ``tap_miss`` set. The
+43 a run), and in runs f4 and f6, with the slot steps, 166 and 170 times.
+None had ``tap_miss`` set. The
 sign-off's gatesim check made the same reads in all 96 runs on the two
 netlists from the four starts, with the same result. The RTL runs took
 6.88 s together (``rtl_simulation_s``), against 6.78 s without the
@@ -755,7 +783,7 @@ Weaknesses of these checks:
   exercised by ``bank_swap``, which puts rings in all eight, and by the gate
   test, but their duty was not measured.
 - No duty run was made at six scatterers. The capture files' gates are open
-  in about 47% of the cycles by their Liberty internal power (run s6d), a
+  in about 46% of the cycles by their Liberty internal power (run s6e), a
   figure that no monitor has counted.
 
 Resets
@@ -917,6 +945,12 @@ runs below. The checks are the bench's own messages.
      - ``regport``, at both sizes
      - ``write to 0x0014: unmapped not set`` (0x0016 at six); ``START_s
        after the unmapped writes`` (section Two sizes)
+   * - Release 3.0, shared capture reads: every tap stepping alike missed
+       its deadline at six
+     - ``buffer``, at both sizes
+     - ``after slot steps with every tap alike: tap_miss set``; ``after
+       slot steps with tap s one sample ahead: tap_miss set`` (section Two
+       sizes)
 
 R6, R7, L2, L5 and N1 concern the floorplan, clock tree, scan timing, power
 grid and size. The flow's runs cover them, and no simulation does.
@@ -932,16 +966,16 @@ passing.
    :header-rows: 1
 
    * - Check
-     - ``turaco_rte`` (runs resp1 and bench30)
-     - ``turaco_rte6`` (run bench30)
+     - ``turaco_rte`` (run f4)
+     - ``turaco_rte6`` (runs f6 and s6e)
      - Bar
    * - lines
-     - 100% (1,293 of 1,293)
-     - 100% (1,293 of 1,293)
+     - 100% (1,296 of 1,296)
+     - 100% (1,298 of 1,298)
      - 90%
    * - branches
-     - 99.9% (670 of 671)
-     - 99.9% (670 of 671)
+     - 99.9% (671 of 672)
+     - 99.9% (671 of 672)
      - 90%
    * - mutants over all modules
      - 26 of 30
@@ -952,10 +986,14 @@ passing.
      - 18 of 20
      - 14
 
-The figures of ``turaco_rte`` are those of run resp1, the whole sign-off of
-release 2.0, with the bench of release 2.0. Run resp2 gave the same figures
-and the same survivors, and run bench30, with the bench of release 3.0, gave
-them at four scatterers as well. Release
+The figures are those of runs f4 and f6, the sign-off's bench, coverage and
+mutants checks on the RTL with the shared capture reads and the bench with
+the slot steps. Run s6e, the whole sign-off of ``turaco_rte6``'s final
+layout, gave the figures of run f6. Run resp1, the whole sign-off of release
+2.0 with the bench of release 2.0, gave ``turaco_rte`` 1,293 of 1,293 lines,
+670 of 671 branches and the same mutant figures and survivors. Run resp2
+gave them again, and run bench30, with the bench of release 3.0 before the
+slot steps, gave them at four scatterers as well. Release
 1.2 gave them too, in run function12, the sign-off's coverage and mutants
 checks (``--only coverage,mutants``, 4 cores) on the RTL of commit 5c2657d,
 where coverage took 32 s and mutants 357 s. Release 1.1 gave 1,288 of
@@ -970,7 +1008,8 @@ index guards that return 0 (``csr.sv``, ``TARGET_SAT_COUNT`` and
 ``SAT_COUNT2`` decode only 0x0008 to 0x000A and ``START_s`` only 0x0010 to
 0x0013 at ``N_SCAT`` = 4 and 0x0010 to 0x0015 at 6. The sign-off
 configuration of each part excludes their 4 points with that reason, and in
-run bench30 the exclusion matched 2 points in each guard at both sizes. Run
+runs bench30, f4 and f6 the exclusion matched 2 points in each guard at both
+sizes. Run
 bench11, before the exclusion, gave 1,292 of 1,292 lines and 660 of 663
 branches. In release 1.1 the draw put two
 mutants on the new logic, the read data's select and a DAC data flop bit,
@@ -1062,7 +1101,7 @@ blocks every idle access, so no output changes and the locked bench cannot
 see it. Sign-off replaces a mutant that a proof shows to change no output.
 The draw at six scatterers holds one such mutant, 19, the enable of
 trajectory macro 0's gate stuck at 1, and no proof replaced it: it stands as
-a survivor (run bench30, below). The gate test stands in for it:
+a survivor (runs bench30 and f6, below). The gate test stands in for it:
 it fails on any clock pulse in a cycle whose masked enable is low (section
 Memory clock gates), and the ungated wrappers of release 1.2 gave it 89,600
 pulse misses (Own checks, section Memory clock gates). One control mutant
@@ -1236,10 +1275,10 @@ reads resumed``, since the slot wrongly marked pending holds back the word
 four words on. The sign-off's mutants check runs only the top-level runs, so
 the survivor stays.
 
-At six scatterers (run bench30) the draw differs, since every path starts
-with ``u_rte.``. The bench caught 25 of 30 mutants over all modules, one
-short of the bar of 26, and 18 of 20 in control logic. The survivors, by
-their numbers in that draw:
+At six scatterers (runs bench30, f6 and s6e) the draw differs, since every
+path starts with ``u_rte.``. The bench caught 25 of 30 mutants over all
+modules, one short of the bar of 26, and 18 of 20 in control logic. The
+survivors, by their numbers in that draw:
 
 - 2, the capture buffer's ``host_done`` stuck at 0 in ``host_wants``;
 - 19, the enable of trajectory macro 0's gate stuck at 1 at the cell's
@@ -1254,8 +1293,46 @@ their numbers in that draw:
   ``arrive_in_span``, and 108, the phasor unit's ``read_window`` inverted in
   ``host_ready``.
 
-Work on these survivors goes on. Until it ends, the mutants check of
-``turaco_rte6`` misses its bar.
+Three attempts did not reach the bar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+     - Run
+   * - the first slot-step cases, each tap in turn one sample ahead, on the
+       RTL before the shared reads
+     - 27 caught, 26 of 30. With the shared reads the same cases keep more
+       margin at every grant, and 27 survives again: 25 of 30 (run f6)
+     - mut30
+   * - patience 10 for the proofs, the proof limits unchanged
+     - 25 of 30. The proof that 19 changes no output still does not finish
+     - mut30
+   * - about 6,900 slot-pressure cases with shared reads, on a scratch bench
+       outside the repository: random, laddered and burst delay steps at
+       every tap, with and without capture reads, and a probe of each
+       granted read's margin
+     - no legal input found for 27 or 29. The least margin of a granted read
+       was 6 cycles, always at tap 5, which loses ties, and tap 2's never
+       below 7. A read misses at 4
+     - mut30b
+
+Each survivor's cause:
+
+- 2 asks the capture buffer for one more read after a host read is done.
+  That read is acknowledged after ``cb_req`` falls and reaches no output.
+- 19 leaves trajectory macro 0's gate open in idle cycles. The macro's own
+  enable blocks every idle edge, so it is equivalent, but the proof does not
+  finish.
+- 26 takes the reset from tap 3's ``tap_miss``. It shows only under a core
+  reset of one cycle, shorter than the 30 ns minimum.
+- 27 and 29 move a deadline (2 cycles late, 32 cycles early). They need a
+  grant within their margin, which no legal input found gives.
+
+The miss stands in ``tb/pending`` as the row ``turaco_rte6:mutants``. Until
+a test catches one more survivor, the mutants check of ``turaco_rte6``
+misses its bar.
 
 Gate-level simulation
 ---------------------
@@ -1286,20 +1363,23 @@ clock gates, passed all 24 items: every run on both netlists from all four
 starts. Run resp2 passed them again. These runs take sign-off's own model of
 the gate cell.
 
-At ``turaco_rte6`` no gate-level run of the bench is recorded yet. Run s6d,
-sign-off of its final layout, left out the bench-based checks. Its final
-netlist was simulated by the own checks of run own6d: the latency sweep,
-with the SDF of SS and FF at 48 adc_fclk phases each, and the scan flush of
-all 8 chains.
+In the whole sign-off run s6e of ``turaco_rte6``, the gatesim check passed
+all 24 items: every run at six on the synthesis of run synth30b and on the
+final netlist of rte6e, from all four starts. The own checks of run own6e
+simulated the final netlist as well: the latency sweep, with the SDF of SS
+and FF at 48 adc_fclk phases each, and the scan flush of all 8 chains.
 
 Open items
 ----------
 
-``tb/pending`` lists what fails, and it is empty in release 2.0. Its last
-row, sign-off's count of release 1.2's new V1 vias as a change of M1, left
+``tb/pending`` lists what fails. It was empty in release 2.0. Its last row
+then, sign-off's count of release 1.2's new V1 vias as a change of M1, left
 with the metal-only ECO. The mutants check meets its bars at four
-scatterers (26 of 30 against 26, 19 of 20 against 14), so it has no row.
+scatterers (26 of 30 against 26, 19 of 20 against 14, run f4), so it has no
+row.
 
 At six scatterers the mutants check misses its bar, 25 of 30 against 26
-(run bench30). Its survivors are open (section Coverage and mutants).
-No gate-level run of the bench at six is recorded yet.
+(runs f6 and s6e). ``tb/pending`` holds it as the row
+``turaco_rte6:mutants``, with each survivor's cause and the three attempts
+(section Coverage and mutants). It is the only check that the whole
+sign-off of ``turaco_rte6`` failed (run s6e).

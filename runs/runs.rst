@@ -399,9 +399,10 @@ Area is the design area (cells and macros) and its share of the core.
      - as rte6a
      - ``turaco_rte6.rst``
    * - rte6d
-     - turaco_rte6 with the c3 settings, to the ECO stage's GDS; sign-off
-       23 of 23 checks apart from the bench-based ones (s6d); own checks
-       PASS (own6d)
+     - turaco_rte6 with the c3 settings, to the ECO stage's GDS, before
+       the shared reads; sign-off 23 of 23 checks apart from the
+       bench-based ones (s6d), whole sign-off 27 passed and FAIL on
+       mutants alone (s6rec); own checks PASS (own6d)
      - +29.0 ps
      - 0
      - +11.8 ps
@@ -429,6 +430,83 @@ Area is the design area (cells and macros) and its share of the core.
      - n/a
      - n/a
      - as rte6d
+     - ``turaco_rte6.rst``
+   * - b6old, b6fix
+     - bench at six with the slot steps (``--only bench``): FAIL on the
+       RTL before the shared reads (``after slot steps with every tap
+       alike: tap_miss set``), PASS with them
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``turaco_rte6.rst``
+   * - f4, f6
+     - bench, coverage and mutants with the shared reads: bench 12 of 12
+       runs each; 671 of 672 branches; mutants 26 of 30 and 19 of 20 at
+       four, 25 of 30 and 18 of 20 at six (a miss)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``turaco_rte6.rst``
+   * - mut30, mut30b
+     - mutant attempts at six: first slot-step cases before the shared
+       reads (26 of 30), patience 10 (25 of 30), about 6,900 slot-pressure
+       cases with shared reads (no legal input found)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``turaco_rte6.rst``
+   * - synth30b
+     - synthesis of both parts with the shared reads: turaco_rte's netlist
+       byte-identical to 2.0's; turaco_rte6 66,443 cells, 9,742.5 um2 of
+       cells, 52.48% of the same core with the macros
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,058 um2 (turaco_rte6, synthesis)
+     - ``turaco_rte6.rst``
+   * - rte6e
+     - turaco_rte6 with the shared reads and rte6d's settings, to the ECO
+       stage's GDS (the final layout); whole sign-off with ``--record``
+       (s6e): 27 passed, FAIL on mutants alone (25 of 30, pending); own
+       checks PASS (own6e), skew 76.0 ps at SS
+     - +30.4 ps
+     - 0
+     - +12.4 ps
+     - 2 tracks after repair
+     - 0 (drc PASS)
+     - 18,719 um2, 57% (placed)
+     - ``turaco_rte6.rst``
+   * - views6e
+     - hand-off views of rte6e (``make handoff-level LEVEL=turaco_rte6``):
+       55 of 55 items
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as rte6e
+     - ``turaco_rte6.rst``
+   * - signoff30
+     - ``make signoff-level LEVEL=turaco_rte`` on this checkout (the bench at
+       both sizes): release check OK, SIGNOFF PASS (30 passed, record 19 of
+       19), own checks PASS
+     - +27.4 ps
+     - 0
+     - +8.9 ps
+     - as resp1
+     - 0 (drc PASS)
+     - 16,098 um2, 58%
      - ``turaco_rte6.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the

@@ -3,8 +3,10 @@ Turaco-RTE6 runs
 
 These runs built ``turaco_rte6`` (``N_SCAT`` = 6) on its own outline with the
 scripts that build ``turaco_rte``, on 2026-12-26, all on 8 threads. Each
-decided a setting of ``flow/turaco_rte6.mk`` or showed that ``turaco_rte``
-stayed on its signed-off layout.
+decided a setting of ``flow/turaco_rte6.mk``, showed that ``turaco_rte``
+stayed on its signed-off layout, or tested the shared capture reads. The
+final layout is that of run rte6e. Runs rte6a to rte6d are kept as the
+history of the settings.
 
 First synthesis (synth30)
 -------------------------
@@ -88,8 +90,8 @@ Fixes (rte6b and trials c1 to c3)
 
 c3's settings went into ``flow/turaco_rte6.mk``.
 
-Final layout (rte6d)
---------------------
+Layout before the shared reads (rte6d)
+--------------------------------------
 
 The derivative's flow with the c3 settings gave a layout equal to c3's at the
 tree stage, routed with 0 markers and an overflow of 1 track after repair.
@@ -142,7 +144,220 @@ RTL latency is 15.208 ns (19 cycles). SLVT is 0 of 75,730 cells, 960 of the
 control outputs, and the layout check passed 27 of 27.
 
 ``make handoff-level LEVEL=turaco_rte6`` (run views6) wrote the views and checked
-55 of 55 items.
+55 of 55 items. The whole sign-off of rte6d with ``--record`` (run s6rec)
+passed 27 checks and failed on mutants alone, 25 of 30 at six. The bench
+then found the fault of the next section, and rte6e replaced this layout.
+
+Shared capture reads (b6old, b6fix, f4, f6)
+-------------------------------------------
+
+The bench's run ``buffer`` gained slot steps. Every tap steps between
+delays 497 and 17 each frame, for 5 frames, first with each tap in turn one
+sample ahead of the others and then with every tap alike. The short
+stream's words are written about 20 cycles before every tap needs them,
+while the long streams still read, so each capture macro runs at its slot
+limit.
+
+At six taps, with one read a grant, the case with every tap alike set
+``tap_miss``: tap 5 was granted with 4 cycles left, where a read needs 5.
+Four taps kept at least 10 cycles in hand. ``rtl/capture_buffer.sv`` now
+lets one read serve every tap that asks for the granted row in the same
+cycle (``SHARE_READS``, on beyond four taps). At four taps the capture
+buffer is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL, size
+     - sign-off checks (``--only``)
+     - result
+   * - b6old
+     - before the shared reads, six
+     - bench
+     - FAIL, 16 of 17 items: ``STATUS 0x00000340 read in cycle 13761,
+       after slot steps with every tap alike: tap_miss set``
+   * - b6fix
+     - shared reads, six
+     - bench
+     - PASS, 17 of 17 items
+   * - f6
+     - shared reads, six
+     - bench, coverage, mutants
+     - bench 17 of 17, coverage 5 of 5; mutants FAIL, 25 of 30 (bar 26)
+       and 18 of 20
+   * - f4
+     - shared reads, four
+     - bench, coverage, mutants
+     - PASS: bench 17 of 17, coverage 5 of 5, mutants 26 of 30 and 19 of
+       20 with release 2.0's survivors
+
+In f4 and f6 the twelve runs read ``STATUS`` 166 and 170 times, and none
+had ``tap_miss`` set. Coverage is 1,296 of 1,296 lines at four, 1,298 of
+1,298 at six, and 671 of 672 branches at both.
+
+Synthesis after the fix (synth30b)
+----------------------------------
+
+Run synth30b synthesised both parts again. ``turaco_rte``'s netlist came
+out byte-identical to release 2.0's, since ``SHARE_READS`` is off at four.
+
+.. code-block:: text
+
+   turaco_rte6  FLOW-040 66457 cells, 12840 of them registers, area 17057.9
+
+The derivative has 66,443 cells and 14 macros, and 9,742.5 um2 of cells
+(65,279 cells and 9,624.9 um2 at synth30). The outline and the die-area goal
+stay those of synth30. With the macros' 7,467.1 um2 the netlist fills the
+same 180.0 x 182.5 um core to 52.48% (layout check, limit 52% ± 1%).
+
+Final layout (rte6e)
+--------------------
+
+The flow ran from the floorplan to the ECO stage's GDS with the settings of
+rte6d. Placement closed at +7.48 ps with ideal clocks, on the second stage
+of combiner 2. At the tree stage the flow monitor read, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - rte6e
+     - rte6d
+   * - core_clk flops
+     - 228.3 to 288.7 ps
+     - 226.2 to 271.8 ps
+   * - macro clock pins
+     - 221.0 to 275.4 ps
+     - 222.3 to 270.0 ps
+   * - forwarded clocks
+     - 345.7 to 377.9 ps
+     - 360.7 to 374.5 ps
+
+Routing ended with 0 markers and an overflow of 2 tracks after repair, on
+edges with free tracks. The ECO stage found no slew to repair and routed no
+net again. The combiners' named cells lie 9.8 to 11.6 um from those of their
+lanes (run units6e). The whole sign-off with ``--record`` (run s6e) passed
+27 checks and failed on mutants alone:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        5 of 5 items passed
+   FAIL  mutants      1 of 2 items passed
+         fail all: 83.333 % (at least 85), 25 of 30 caught
+   figures: synth_cells=66443 die_area_um2=34316 cell_area_um2=11807
+            power_mw=61.38 setup_slack_ns=0.03035 hold_slack_ns=0.012435
+            die_aspect=1.0136
+
+Setup is +30.35 ps at SS in the functional mode and +725.5 ps in shift.
+Hold is +12.4 ps at FF and +27.6 ps at SS. Power on the workload at TT is
+61.38 mW: 35.98 mW in the macros and 25.40 mW of logic (clock 5.41,
+sequential 12.65, combinational 7.34, leakage 1.85 mW). The static IR drop
+is 1.77% on VDD and 2.13% on VSS, which leaves the top 1.23% and 0.87% of
+the 3%.
+
+The own checks (run own6e) passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - FF
+   * - core_clk insertion, gated macro pins included
+     - 298.8 ps
+     - 178.1 ps
+   * - core_clk skew
+     - 76.0 ps
+     - 45.4 ps
+   * - gated macro pins timed; their slew
+     - 15 of 15; 75.4 ps
+     - 15 of 15; 33.3 ps
+   * - dac_fclk insertion, worst lane
+     - 378.4 ps
+     - 221.2 ps
+   * - forwarded clocks apart
+     - 14.2 ps
+     - 9.7 ps
+   * - ADC data minus clock, worst bit
+     - -41.5 ps
+     - -23.3 ps
+   * - DAC window, worst of 60 bits
+     - +74.8 ps
+     - -39.8 ps
+   * - latency at the pins, 48 phases
+     - 15.602 ns, 20 cycles
+     - 15.413 ns, 20 cycles
+
+The skew at SS is 4 ps inside the 80 ps limit. Its latest sink is a phasor
+register (``table_wdata[31]``) at 298.8 ps. Its earliest is the gated clock
+pin of antenna table 2 at 222.8 ps: the gate hangs one level above the leaf
+buffer nearest it, 41.0 um away, and that net came early on this layout.
+The dac_fclk insertions at SS are 378.4, 364.2 and 365.7 ps.
+
+RTL latency is 15.208 ns (19 cycles). SLVT is 0 of 76,656 cells, 960 of the
+2,875 M7 tracks (33.4%) stay free in the top's bands with no shape in them,
+the scan flush shifted 12,899 flops on 8 chains in 4,268 cycles with 0
+wrong bits, the four-state run saw 0 unknown control outputs, and the layout
+check passed 27 of 27. The spare step put in 59 groups, 1,062 cells and
+115.3 um2, 1.04% of the cell area.
+
+``make handoff-level LEVEL=turaco_rte6`` (run views6e) wrote the views of
+rte6e and checked 55 of 55 items.
+
+Mutants at six (bench30, f6, mut30, mut30b)
+-------------------------------------------
+
+The mutants check of ``turaco_rte6`` misses its bar of 26. The runs below
+give the count at each step and the three attempts to raise it (the first
+slot-step cases, patience 10, the slot-pressure search):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - attempt
+     - mutants caught, all (control)
+   * - bench30
+     - the release 3.0 bench before the slot steps
+     - 25 of 30 (18 of 20)
+   * - mut30
+     - the first slot-step cases, each tap in turn one sample ahead,
+       before the reads were shared: they also caught 27
+     - 26 of 30 (18 of 20)
+   * - f6
+     - the slot-step cases with shared reads: 27 survives again
+     - 25 of 30 (18 of 20)
+   * - mut30
+     - patience 10 for the proofs, proof limits unchanged
+     - 25 of 30: the proof of 19 still does not finish
+   * - mut30b
+     - about 6,900 slot-pressure cases with shared reads on a scratch
+       bench: random, laddered and burst delay steps, with capture reads
+     - no legal input found for 27 or 29: the least margin of a granted
+       read was 6 cycles (tap 5, which loses ties), tap 2's never below 7,
+       and a read misses at 4
+   * - f4
+     - the same bench and RTL at four
+     - 26 of 30 (19 of 20), release 2.0's survivors
+
+The miss stands in ``tb/pending`` (row ``turaco_rte6:mutants``), with each
+survivor's cause: 2, the capture buffer's ``host_done`` held low, whose
+extra read is acknowledged after ``cb_req`` falls and reaches no output; 19,
+trajectory macro 0's gate enable held high, equivalent, since the macro's
+own enable blocks every idle edge; 26, tap 3's ``tap_miss`` reset lost,
+which shows only under a one-cycle core reset, shorter than the 30 ns
+minimum; 27 and 29, tap 2's deadline 2 cycles late and tap 3's next stream
+32 cycles early, for which no legal input brings a grant within their
+margin.
 
 turaco_rte held to release 2.0 (same30a to same30c)
 ---------------------------------------------------
@@ -170,3 +385,22 @@ to a shared file and compared its final DEF with release 2.0's SHA-256:
 
 The check failed on a copy of the DEF with one filler cell moved 100 um:
 ``release-check: turaco_rte's final DEF differs from release 2.0's``.
+
+turaco_rte on this checkout (signoff30)
+---------------------------------------
+
+``make signoff-level LEVEL=turaco_rte`` rebuilt nothing that release 2.0 had
+built differently: the release check printed ``6_final.def: OK``, and the
+whole sign-off ran with the bench of this checkout, which adds the release
+3.0 cases and runs at four scatterers by default.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed
+   PASS  mutants      2 of 2 items passed       (26 of 30, 19 of 20)
+   PASS  goals        7 of 7 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS turaco_rte: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check passed with release 2.0's figures (core_clk skew 57.1 ps at
+SS, latency 15.615 ns at SS, hold into the macro inputs +11.8 ps at FF).

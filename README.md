@@ -7,18 +7,98 @@ by a gain-weighted phasor for each of the device's three receive antennas, and
 returns the sums on three DDR DAC lanes with forwarded clocks. A motion engine
 steps every scatterer along a trajectory once a frame (64 cycles) and adds
 breathing oscillators, so the device sees range, micro-Doppler and
-per-antenna phase. The block is one flat ASAP7 layout with 14 SRAM macros and
-four scatterers (`N_SCAT` = 4), closed at 1,248 MHz.
+per-antenna phase. The block is one flat ASAP7 layout with 14 SRAM macros,
+closed at 1,248 MHz.
+
+One RTL gives two parts, built by the same scripts with one settings file
+each:
+
+| Part | Scatterers | `ID` | Release | Outline | State |
+|---|---|---|---|---|---|
+| `turaco_rte` | 4 | 0x52544503 | 2.0 (commit 2cd1176) | 175.0 x 166.4 um | signed off (run release4) |
+| `turaco_rte6` | 6 | 0x52543601 | 3.0 | 184.0 x 186.5 um | not signed off: `SIGNOFF OPEN` on one pending row, mutants 25 of 30 (run s6e) |
 
 ![layout](runs/layout.png)
 
-## Release 2.0
+## Release 3.0: Turaco-RTE6
+
+`turaco_rte6` is the same design at `N_SCAT` = 6 for a test set that emulates
+several people at once, on its own outline for a die that carries it in place
+of `turaco_rte`. It is one short RTL file, `rtl/turaco_rte6.sv`, that
+instantiates `turaco_rte` as `u_rte` with `N_SCAT` = 6 and its own `ID`.
+Ports, clocks, modes, pin order, pin sides and scan chains are those of
+`turaco_rte`; the register map adds `START_4` and `START_5` (Turaco-RTE
+specification, section Turaco-RTE6; Ports and registers, section Parts).
+
+![turaco_rte6 layout](runs/layout_turaco_rte6.png)
+
+The first synthesis gave 65,279 cells (9,624.9 um2) beside the 14 macros
+(7,467.1 um2), so the core is 180.0 x 182.5 um at 52% and the die 184.0 x
+186.5 um. The floorplan is that of 2.0 on the new outline: the trajectory
+block north-west, tables and oscillator file north-east, the register port
+between them, the converter lanes on the south edge in 2.0's order. The six
+tap engines sit round the capture files, and each antenna combiner's
+registers are held in a region over its own DAC lane
+(`runs/placement_units_turaco_rte6.png`). The memory clock gates hang one
+tree level above their leaf buffers, and the derivative's final layout is
+that of the ECO stage, which repairs slew with extracted wires. Each of these
+is a setting of `flow/turaco_rte6.mk`; `turaco_rte` keeps release 2.0's
+values, and `make release-check` holds its final DEF to release 2.0's
+SHA-256 (`runs/turaco_rte6.rst`).
+
+The bench runs at both sizes, with `N_SCAT` from a define. At six it found
+a fault that four taps do not show: when every tap steps from a long delay
+to one short delay at once, each new word is asked for by six taps within a
+few cycles of its write, and one read a grant set `tap_miss`. Beyond four
+taps the capture buffer now serves every tap that asks for the granted row
+with one read (`SHARE_READS` in `rtl/capture_buffer.sv`); the bench's
+slot-step case fails on the old RTL and passes on the new. At four taps the
+logic is unchanged, and `turaco_rte`'s netlist and layout stay those of
+release 2.0.
+
+Figures of `turaco_rte6` come from run rte6e (its final layout, the ECO
+stage's), the whole sign-off of that layout with `--record` (run s6e) and
+the own checks on it (runs own6e and views6e); the runs are recorded in
+`runs/turaco_rte6.rst`.
+
+| Target (requirements, Targets) | Limit | `turaco_rte6` | Source |
+|---|---|---|---|
+| Setup, every clock, func and shift, SS | >= 0 | +30.4 ps (func), +725.5 ps (shift), TNS 0 | sign-off slack |
+| Hold, every clock, both modes, SS and FF | >= 0 | +12.4 ps (FF), +27.6 ps (SS) | sign-off slack |
+| core_clk skew, gated macro pins included | <= 80 ps | 76.0 ps SS, 45.4 ps FF | own clock check |
+| core_clk insertion | <= 350 ps | 298.8 ps SS, 178.1 ps FF | own clock check |
+| dac_fclk insertion | <= 420 ps | 378.4 ps SS, 221.2 ps FF worst | own clock check |
+| Forwarded clocks within each other | <= 100 ps | 14.2 ps SS, 9.7 ps FF | own clock check |
+| ADC lane, data minus clock delay per bit | within +-100 ps | -41.5 ps SS, -23.3 ps FF worst | own lane report |
+| DAC lanes, switching window per bit | within +-150 ps | +74.8 ps SS, -39.8 ps FF worst of 60 bits | own lane report; sign-off port budgets pass |
+| ADC pin to DAC pin at zero delay | <= 20 cycles (16.0 ns) | 15.602 ns (20 cycles) SS, 15.413 ns (20) FF, worst of 48 adc_fclk phases; RTL 19 cycles | own latency sweep; bench `workload` |
+| Throughput | 100% | 100% | bench `workload` at six |
+| SLVT share | <= 28% | 0% (0 of 76,656 cells) | own layout check |
+| Static IR drop per rail | <= 3% (<= 2.5% by design, to leave the top 2.0's share) | VDD 1.77%, VSS 2.13% (SRAM power from the requirements' estimates) | sign-off ir |
+| Outline aspect | <= 1.3 | 1.014 (die 184.0 x 186.5 um) | sign-off goals |
+| Die area at 52% starting utilization | 33,700 to 35,000 um2 (project goal, from the first synthesis) | 34,316 um2; the synthesis with shared reads fills 52.48% of the core | sign-off goals; own layout check |
+| M7 tracks left to the top | >= 1/3 | 33.4%, no shape in the bands | own layout check |
+| Scan flush | 0 wrong bits | 12,899 flops on 8 chains, 0 wrong | own scan flush |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30 (miss, pending), 18 of 20 | sign-off mutants |
+| Power on the workload (a record) | none | 61.38 mW (macros 35.98 mW, logic 25.40 mW) | sign-off power |
+
+Release 3.0 is not signed off. Every check of `turaco_rte6`'s sign-off passes
+but `mutants`: 25 of 30 are caught at six against 26 (18 of 20 in control
+logic), and the row `turaco_rte6:mutants` in `tb/pending` gives each
+survivor's cause and the three attempts made (new slot-step cases, a larger
+proof budget, about 6,900 slot-pressure cases with shared reads). Every own
+check passes. The core_clk skew of 76.0 ps at SS meets the 80 ps limit with
+4 ps to spare: the gate of antenna table 2, hung one tree level up, is the
+earliest sink on this layout.
+
+
+## Release 2.0: turaco_rte
 
 Release 2.0 saves power with clock gates on the memories. An `ICGx8DC`
 gate in each RAM wrapper clocks the 8 trajectory macros, the 3 antenna
 tables and the 2 capture files only in the cycles in which they are
 accessed; the oscillator file, which reads and writes every cycle, stays
-ungated. On the locked workload the block draws 53.4 mW instead of 98.1 mW
+ungated. On the workload run the block draws 53.4 mW instead of 98.1 mW
 (estimates: the SRAM views are typical only and charge every clock edge),
 with 18.6 mW in the logic. Function, register map and `ID` (0x52544503)
 are those of release 1.2, and nothing changes at the pins (Turaco-RTE
@@ -45,8 +125,9 @@ to the SHA-256 in `flow/release_1_2.sha256`. From a clean clone of 2cd1176
 turaco_rte: 30 passed` with every own check passing (24 min on 8 threads,
 the 1.2 rebuild included), `make handoff` wrote and checked every hand-off
 view (55 of 55 items), and `signoff run signoff/turaco_rte.toml --release`
-gave `SIGNOFF PASS turaco_rte: 30 passed`, with nothing open. Later
-commits change only the records and documents.
+gave `SIGNOFF PASS turaco_rte: 30 passed`, with nothing open. The commits
+of release 3.0 leave `turaco_rte`'s netlist and final DEF byte-identical to
+release 2.0's.
 
 ### Earlier releases
 
@@ -68,42 +149,62 @@ lie inside their cell pins, no M1 wire changed).
 
 ## Status
 
-Release 2.0 is signed off: run release4 gave `SIGNOFF PASS` from `make
-signoff` and from `signoff run --release`, with nothing open, and every own
-check passed. `tb/pending` holds no row, and there is no `signoff/pending`.
-Both power goals of the project's sign-off configuration are met on the
-locked workload, `[frozen]` found 0 changes in ports, pins, pin order and
-outline against the release 1.2 final layout, and the locked bench passes
-unchanged. The table of runs is `runs/runs.rst`.
+Figures in this README come from the runs it names, made on commit d1d2025
+(its RTL, scripts and bench; later commits change only records and
+documents).
 
-Open points, none of them a failing check:
+`turaco_rte` (release 2.0) is signed off. Run release4 gave `SIGNOFF PASS`
+from `make signoff` and from `signoff run --release` at commit 2cd1176. The
+shared scripts of this checkout rebuild its final DEF byte for byte
+(`make release-check`, runs same30a to same30c), and its whole sign-off on
+this checkout, with the bench that now runs at both sizes, gave `SIGNOFF
+PASS turaco_rte: 30 passed` (run signoff30), with every own check passing.
+
+`turaco_rte6` (release 3.0) is not signed off: its sign-off is `SIGNOFF
+OPEN` on the one row in `tb/pending` (mutants 25 of 30 at six, against 26).
+Every other check passes, and so does every own check. There is no
+`signoff/pending`. The release run of 3.0 from a clean clone has not been
+made. The table of runs is `runs/runs.rst`.
+
+Open points of `turaco_rte6`:
+
+- The mutants miss above. Three survivors change no output under any
+  legal input (an extra host read acknowledged after the request falls, a
+  gate enable held high, a reset lost that only a one-cycle reset shows),
+  and no legal input was found that brings tap 2's or tap 3's reads within
+  the other two mutants' margin once reads of one row are shared.
+- The core_clk skew is 76.0 ps at SS against 80 ps. Each memory clock gate
+  hangs one tree level above its nearest leaf buffer, chosen for all 13
+  gates alike; on this layout antenna table 2's pin is the earliest sink
+  (222.8 ps) and a phasor register the latest (298.8 ps).
+- The capture files' clock duty at six (about 47%) is inferred from their
+  Liberty power; no duty run was made at six.
+- The die-area goal is in the project's configuration, not yet in the
+  locked limits.
+
+Open points of both parts, none of them a failing check:
 
 - The SRAM timing and power views are typical only, so every path and power
   figure that touches a macro is an estimate (10% derate on the macros). The
   views charge each clock edge whatever the enables, so they show more gain
   from the gates than a memory that gates its own clock would give.
-- Four mutants of 30 survive (26 are caught, 26 needed), and one of 20 in
-  control logic, the same as in releases 1.0 to 1.2. The three mutants
-  drawn on the gate path (a gate's clock input held high, two masked
-  enables held low) are caught; none holds a gate enable high. Such a
-  mutant changes no output, so the locked bench cannot see it; the own gate
-  test (`make gate-test`) checks every gated pin's pulses and fails on a
-  gate enabled one cycle late. The verification document argues each
-  survivor state by state.
-- The duty table comes from the one locked workload, which reads trajectory
-  macros 0 and 4 only.
-- The pin-to-pin latency is 20 cycles (15.615 ns at SS) at the worst
-  adc_fclk phase, at the limit in cycles. The RTL takes 19.
-- The trajectory gates of the top row hang on leaf nets 75 to 76 um away,
-  since no register lies inside the trajectory block; their macros are the
-  latest core_clk sinks (278.4 ps at SS), within the 350 ps limit.
-- The antenna combiners lie beside the rotators that feed them, not over
-  their DAC lanes as planned; timing holds on those paths.
+- At four, four mutants of 30 survive (26 are caught, 26 needed), and one of
+  20 in control logic, the same as in releases 1.0 to 2.0. A gate enable
+  held high changes no output, so the bench cannot see it; the own gate test
+  (`make gate-test`) checks every gated pin's pulses and fails on a gate
+  enabled one cycle late. The verification document argues each survivor.
+- The pin-to-pin latency is 20 cycles at the worst adc_fclk phase in both
+  parts (15.615 ns and 15.602 ns at SS), at the limit in cycles. The RTL
+  takes 19.
+- In `turaco_rte` the antenna combiners lie beside the rotators that feed
+  them, not over their DAC lanes; in `turaco_rte6` they stand over their
+  lanes.
 - The timing views' clock-to-output arcs carry no OCV derate; the top must
-  derate the block's instance by 5% (integration notes, section Views).
+  derate each instance by 5% (integration notes, section Views).
 - The hand-off has one SPEF for every corner.
+- `ID` does not tell release 2.0 from 1.2.
 
-## Targets and results
+## Targets and results of turaco_rte
 
 Figures from the whole sign-off runs resp1 and resp2 (the release 2.0
 layout, the same as commit 2cd1176 builds) and from the own checks on that
@@ -137,8 +238,10 @@ arrivals with OCV derates, one corner a session). The flow's tree monitor
 reads mid-point arrivals without derates, and its figures in the run records
 are labelled as such.
 
-Verification: the locked bench's 12 runs pass unchanged (12.6 s of
-simulation in resp2), each failing on any tap miss. Coverage 100% of lines
+Verification of release 2.0: the then locked bench's 12 runs passed
+unchanged (12.6 s of simulation in resp2), each failing on any tap miss; the
+bench of this checkout, which runs at both sizes and adds the release 3.0
+cases, passes at four too (run signoff30). Coverage 100% of lines
 (1,293) and 670 of 671 branches (two read-data guard arms that no address
 reaches are excluded with their reason); mutants 26 of 30 and 19 of 20 in
 control logic; gate-level simulation passes on the synthesised and the
@@ -155,33 +258,45 @@ the placement by unit of release 1.0 is `runs/placement_units.png`.
 
 ## Build and test
 
-The landing's checks, as CI runs them:
+The landing's checks, as CI runs them (about 14 minutes on 8 threads: both
+parts' lock, design, bench, coverage and mutants, and each part's flow
+through global placement with the layout check, `--early` and equivalence):
 
     bash .ci/run
 
 Everything from a clone with history to GDS, the whole sign-off and the own
-checks (release 1.2 from its snapshot with 1.1 and 1.0 inside it, the start
-check, the 2.0 synthesis and layout by the main flow, sign-off, own checks):
+checks of both parts (for `turaco_rte`: release 1.2 from its snapshot with
+1.1 and 1.0 inside it, the start check, the layout by the shared scripts and
+the release check against release 2.0; for `turaco_rte6`: its layout and
+ECO stage), then the hand-off views of both:
 
     make signoff
+    make handoff
 
-Single steps: `make model-test`, `make unit`, `make gate-test`, `make duty`,
-`make bench`, `make synth`, `make floorplan`, `make place`, `make cts`,
-`make grt`, `make route`, `make final`, `make start`, `make start-check`,
-`make own-checks`, `make macro-paths`, `make latency`, `make
-layout-picture`, `make handoff` (after `make signoff`). CI runs the layout
-flow through placement. The project needs the `signoff` command for
+`LEVEL=turaco_rte6` selects the derivative for any single step (its build
+folder is `build/turaco_rte6`); `LEVEL=turaco_rte` is the default. Single
+steps: `make model-test`, `make vectors-check`, `make unit`, `make
+gate-test`, `make duty`, `make bench`, `make synth`, `make floorplan`, `make
+place`, `make cts`, `make grt`, `make route`, `make final`, `make eco`,
+`make start`, `make start-check`, `make release-check`, `make own-checks`,
+`make macro-paths`, `make latency`, `make units-placed`, `make
+layout-picture`, `make signoff-level`, `make handoff-level`. The settings
+of each part are in `flow/turaco_rte.mk` and `flow/turaco_rte6.mk`, the
+shared ones in `flow/common.mk`. The project needs the `signoff` command for
 sign-off. The tools that run each step, and their versions, are listed in
 `tools/README.rst`.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with the floorplan and clocking.
-- `doc/interface.rst`: ports, registers and the outcome where requests meet.
-- `doc/integration.rst`: integration notes and hand-off views.
+- `doc/spec.rst`: the specification, with the floorplan and clocking, and
+  section Turaco-RTE6 for the derivative.
+- `doc/interface.rst`: ports, registers per part and the outcome where
+  requests meet.
+- `doc/integration.rst`: integration notes and hand-off views of both parts.
 - `doc/design_review.rst`: the review table.
-- `doc/verification.rst`, `doc/checks.rst`: the bench, the model and the own
-  checks.
-- `runs/runs.rst`: the table of runs; `runs/power.rst`: the power of
-  release 2.0 against 1.2, the gates and the macro paths; `runs/eco.rst`:
-  the release 1.2 and 1.1 ECOs; `runs/release.rst`: the release runs.
+- `doc/verification.rst`, `doc/checks.rst`: the bench at both sizes, the
+  model and the own checks.
+- `runs/runs.rst`: the table of runs; `runs/turaco_rte6.rst`: the
+  derivative's runs; `runs/power.rst`: the power of release 2.0 against 1.2,
+  the gates and the macro paths; `runs/eco.rst`: the release 1.2 and 1.1
+  ECOs; `runs/release.rst`: the release runs.
