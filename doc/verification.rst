@@ -1383,3 +1383,16 @@ At six scatterers the mutants check misses its bar, 25 of 30 against 26
 ``turaco_rte6:mutants``, with each survivor's cause and the three attempts
 (section Coverage and mutants). It is the only check that the whole
 sign-off of ``turaco_rte6`` failed (run s6e).
+
+Two statements of the specification differ from the RTL, as read while the
+documents were brought to six scatterers. Neither is covered by a bench case
+yet, and neither text was changed:
+
+* The frame's antenna-table reads start in cycle 5, and a host access to a
+  table is held only while those reads run. A host access that arrives in
+  cycles 0 to 3 therefore runs before the frame's table reads, where the
+  specification says that the frame's table read comes first and that the
+  access takes effect in frame f + 1.
+* The trajectory stepper reads the scatterers in cycles 1 to ``N_SCAT``,
+  where the specification's frame timing table gives cycles 0 to
+  ``N_SCAT`` - 1. The host wait that the documents give matches the RTL.

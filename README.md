@@ -203,6 +203,11 @@ Open points of both parts, none of them a failing check:
   derate each instance by 5% (integration notes, section Views).
 - The hand-off has one SPEF for every corner.
 - `ID` does not tell release 2.0 from 1.2.
+- Two statements of the specification differ from the RTL and have no bench
+  case yet: a host access to an antenna table in frame cycles 0 to 3 runs
+  before the frame's table reads, and the stepper reads scatterers in cycles
+  1 to `N_SCAT`, not 0 to `N_SCAT` - 1 (verification document, section Open
+  items).
 
 ## Targets and results of turaco_rte
 
