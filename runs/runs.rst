@@ -508,6 +508,28 @@ Area is the design area (cells and macros) and its share of the core.
      - 0 (drc PASS)
      - 16,098 um2, 58%
      - ``turaco_rte6.rst``
+   * - signoff30b
+     - ``make signoff-level LEVEL=turaco_rte6`` with the pending row:
+       SIGNOFF OPEN (28 passed, open: mutants; record 18 of 18), own checks
+       PASS (skew 76.0 ps SS, latency 15.602 ns SS, 20 cycles)
+     - +30.4 ps
+     - 0
+     - +12.4 ps
+     - as rte6e
+     - 0 (drc PASS)
+     - as rte6e
+     - ``turaco_rte6.rst``
+   * - ci30, ci30b
+     - ``bash .ci/run`` on clean clones of a7f458d and 4bc1b15 with an empty
+       home: 14 passed and 1 failed (mutants at six, before the pending row)
+       in 13 min 39 s; 15 passed, 0 failed in 22 min 24 s beside signoff30b
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``turaco_rte6.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its

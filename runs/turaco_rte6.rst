@@ -404,3 +404,29 @@ whole sign-off ran with the bench of this checkout, which adds the release
 
 Every own check passed with release 2.0's figures (core_clk skew 57.1 ps at
 SS, latency 15.615 ns at SS, hold into the macro inputs +11.8 ps at FF).
+
+turaco_rte6 by make (signoff30b)
+--------------------------------
+
+``make signoff-level LEVEL=turaco_rte6`` ran the whole sign-off of the rte6e
+layout with the pending row in place, then the own checks:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed       25 of 30 caught [open: the row turaco_rte6:mutants]
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF OPEN turaco_rte6 (not signed off): 28 passed; open: mutants
+   clock-check SS func: core_clk_skew_ps   76.0   limit <= 80   pass
+   latency-report: SS worst 15.602 ns, 20 cycles
+   macro-paths FF: PASS
+
+The hand-off views of both parts were written and checked afterwards:
+55 of 55 at each (views6e; ``make handoff-level`` at ``turaco_rte``, whose
+views equal release 2.0's).
+
+CI on clean clones with an empty home folder: ci30 (a7f458d) gave 14 passed
+and 1 failed, the six-scatterer mutants before the pending row, in 13 min
+39 s; ci30b (4bc1b15) gave 15 passed, 0 failed, in 22 min 24 s while
+signoff30b and a hand-off ran beside it.

@@ -16,7 +16,7 @@ each:
 | Part | Scatterers | `ID` | Release | Outline | State |
 |---|---|---|---|---|---|
 | `turaco_rte` | 4 | 0x52544503 | 2.0 (commit 2cd1176) | 175.0 x 166.4 um | signed off (run release4) |
-| `turaco_rte6` | 6 | 0x52543601 | 3.0 | 184.0 x 186.5 um | not signed off: `SIGNOFF OPEN` on one pending row, mutants 25 of 30 (run s6e) |
+| `turaco_rte6` | 6 | 0x52543601 | 3.0 | 184.0 x 186.5 um | not signed off: `SIGNOFF OPEN` on one pending row, mutants 25 of 30 (run signoff30b) |
 
 ![layout](runs/layout.png)
 
@@ -82,8 +82,9 @@ the own checks on it (runs own6e and views6e); the runs are recorded in
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 (miss, pending), 18 of 20 | sign-off mutants |
 | Power on the workload (a record) | none | 61.38 mW (macros 35.98 mW, logic 25.40 mW) | sign-off power |
 
-Release 3.0 is not signed off. Every check of `turaco_rte6`'s sign-off passes
-but `mutants`: 25 of 30 are caught at six against 26 (18 of 20 in control
+Release 3.0 is not signed off. `make signoff-level LEVEL=turaco_rte6` (run
+signoff30b) gave `SIGNOFF OPEN turaco_rte6: 28 passed; open: mutants`, and
+every own check passed. Every check of the sign-off passes but `mutants`: 25 of 30 are caught at six against 26 (18 of 20 in control
 logic), and the row `turaco_rte6:mutants` in `tb/pending` gives each
 survivor's cause and the three attempts made (new slot-step cases, a larger
 proof budget, about 6,900 slot-pressure cases with shared reads). Every own
@@ -161,7 +162,8 @@ this checkout, with the bench that now runs at both sizes, gave `SIGNOFF
 PASS turaco_rte: 30 passed` (run signoff30), with every own check passing.
 
 `turaco_rte6` (release 3.0) is not signed off: its sign-off is `SIGNOFF
-OPEN` on the one row in `tb/pending` (mutants 25 of 30 at six, against 26).
+OPEN` on the one row in `tb/pending` (mutants 25 of 30 at six, against 26;
+run signoff30b).
 Every other check passes, and so does every own check. There is no
 `signoff/pending`. The release run of 3.0 from a clean clone has not been
 made. The table of runs is `runs/runs.rst`.
@@ -263,9 +265,11 @@ the placement by unit of release 1.0 is `runs/placement_units.png`.
 
 ## Build and test
 
-The landing's checks, as CI runs them (about 14 minutes on 8 threads: both
-parts' lock, design, bench, coverage and mutants, and each part's flow
-through global placement with the layout check, `--early` and equivalence):
+The landing's checks, as CI runs them (both parts' lock, design, bench,
+coverage and mutants, and each part's flow through global placement with the
+layout check, `--early` and equivalence; on clean clones 15 passed, 0
+failed, in 13 min 39 s alone and 22 min 24 s beside a sign-off run, runs
+ci30 and ci30b):
 
     bash .ci/run
 
