@@ -1,5 +1,5 @@
 # Turaco-RTE6, the six-scatterer derivative of the Turaco-RTE echo emulator block: the specification's limits
-# (requirements, 2026-12-25, at N_SCAT = 6; the outline joins at the derivative's first synthesis count).
+# (requirements, 2026-12-25, at N_SCAT = 6), with the outline from the derivative's first synthesis count.
 kind = "block"
 kit = "asap7"
 cells = 132000                  # a ceiling: twice the estimate of about 66,000 cells at six scatterers
@@ -120,3 +120,12 @@ max = 20
 figure = "die_aspect"
 value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
 max = 1.3
+
+# Outline at the starting utilization of 52%, from the derivative's first synthesis:
+# cells (65,279 cells, 9,624.9 um2) and the 14 macros (7,467.1 um2) fill 52% of a
+# 32,869 um2 core; a near-square core between 51% and 53% full, with its 2 um
+# margin ring, gives this die area.
+[[goal]]
+figure = "die_area_um2"
+min = 33700
+max = 35000

@@ -127,13 +127,3 @@ sources.VSS = [
     ["M7", 163.960, 10.0], ["M7", 163.960, 30.0], ["M7", 163.960, 50.0], ["M7", 163.960, 70.0], ["M7", 163.960, 90.0], ["M7", 163.960, 110.0], ["M7", 163.960, 130.0], ["M7", 163.960, 150.0], ["M7", 163.960, 170.0],
     ["M7", 170.960, 10.0], ["M7", 170.960, 30.0], ["M7", 170.960, 50.0], ["M7", 170.960, 70.0], ["M7", 170.960, 90.0], ["M7", 170.960, 110.0], ["M7", 170.960, 130.0], ["M7", 170.960, 150.0], ["M7", 170.960, 170.0],
 ]
-
-
-# Outline at the starting utilisation of 52%, from the derivative's first
-# synthesis: cells (65,279 cells, 9,624.9 um2) and the 14 macros (7,467.1 um2)
-# fill 52% of a 32,850 um2 core. A near-square core between 51% and 53% full,
-# with its 2 um margin ring, gives a die of 33,702 to 34,994 um2.
-[[goal]]
-figure = "die_area_um2"
-min = 33700
-max = 35000
