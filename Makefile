@@ -148,12 +148,12 @@ handoff:
 	$(MAKE) --no-print-directory LEVEL=turaco_rte BUILD=$(BUILD) handoff-level
 	$(MAKE) --no-print-directory LEVEL=turaco_rte6 BUILD=$(BUILD)/turaco_rte6 handoff-level
 
-# one part: turaco_rte also needs the release 1.2 layout from its snapshot,
-# which the frozen checks compare with, and is held to release 2.0's layout
+# one part: each is held to its release's layout; turaco_rte also needs the
+# release 1.2 layout from its snapshot, which the frozen checks compare with
 ifeq ($(LEVEL),turaco_rte)
-signoff-level: start-check release-check
+signoff-level: start-check
 endif
-signoff-level: $(FINAL_DONE) $(SYNTH_NETLIST)
+signoff-level: release-check $(FINAL_DONE) $(SYNTH_NETLIST)
 	$(SIGNOFF_EXE) run $(CONFIG) --out $(BUILD)/signoff/$(LEVEL)
 	$(MAKE) --no-print-directory own-checks
 

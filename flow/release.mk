@@ -15,8 +15,14 @@ START_SHA = flow/release_1_2.sha256
 
 .PHONY: start start-check release-check layout-picture
 
-# the release 2.0 final DEF (runs resp1 and release4)
-RELEASE_2_0_SHA = flow/release_2_0.sha256
+# the final DEF that each part is held to: turaco_rte to release 2.0's (runs
+# resp1 and release4), turaco_rte6 to release 3.0's (run rte6e, rebuilt from a
+# clean clone in run rep6)
+RELEASE_SHA_turaco_rte = flow/release_2_0.sha256
+RELEASE_SHA_turaco_rte6 = flow/release_3_0_turaco_rte6.sha256
+RELEASE_SHA = $(RELEASE_SHA_$(LEVEL))
+RELEASE_NAME_turaco_rte = release 2.0
+RELEASE_NAME_turaco_rte6 = release 3.0
 
 # snapshot and layout of release 1.2 (1.1 and 1.0 within it)
 start: $(START)/start.done
@@ -34,11 +40,12 @@ start-check: $(START)/start.done
 	@cd $(START_RESULTS) && sha256sum --check --strict $(abspath $(START_SHA)) \
 		|| (echo "start-check: the rebuilt release 1.2 layout differs from the released one"; exit 1)
 
-# turaco_rte from the shared flow must be release 2.0's layout byte for byte
+# each part from the shared flow must be its release's layout byte for byte
 release-check: $(FINAL_DONE)
-	@test "$(LEVEL)" = turaco_rte || (echo "release-check: only turaco_rte is held to release 2.0"; exit 1)
-	@cd $(RESULTS) && sha256sum --check --strict $(abspath $(RELEASE_2_0_SHA)) \
-		|| (echo "release-check: turaco_rte's final DEF differs from release 2.0's"; exit 1)
+	@test -n "$(RELEASE_SHA)" && test -f "$(RELEASE_SHA)" \
+		|| (echo "release-check: no release hash for $(LEVEL)"; exit 1)
+	@cd $(FINAL_RESULTS) && sha256sum --check --strict $(abspath $(RELEASE_SHA)) \
+		|| (echo "release-check: $(LEVEL)'s final DEF differs from $(RELEASE_NAME_$(LEVEL))'s"; exit 1)
 
 # layout picture of the final layout, a yellow ring round each memory clock gate
 # One a level: release 2.0's keeps its name, the derivative's carries the level.

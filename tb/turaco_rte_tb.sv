@@ -520,6 +520,13 @@ module turaco_rte_tb;
   longint record_length = 0;
   logic [59:0] observed [];
   bit echo_enabled = 1'b0;
+  // lanes left out of the echo check while their antenna's table differs
+  logic [2:0] echo_skip_lanes = 3'b000;
+  // antenna 0 against antenna 1 while the table timing case runs
+  bit table_watch = 1'b0;
+  int table_lane_state = 0;
+  longint table_off_from = -1;
+  longint table_on_from = -1;
   bit dac_unknown_allowed = 1'b0;
 
   function automatic logic [59:0] dac_lanes();
@@ -557,7 +564,8 @@ module turaco_rte_tb;
       if (saturation_counting) begin
         for (int a = 0; a < 3; a++) if (saturated_word(edges[20 * a +: 20])) pin_saturations[a]++;
       end
-      if (echo_enabled) echo_step(cycle, edges, lanes_expected(cycle));
+      if (echo_enabled) echo_step(cycle, edges, lanes_expected(cycle) | echo_skip_lanes);
+      if (table_watch) table_lane_step(cycle, edges);
     end else if (reset_edges >= 3) begin
       if (lanes !== 60'd0 || dac_fclk !== 3'b000) begin
         fail_repeated(2, $sformatf("in reset the DAC lanes carry %h, dac_fclk %b", lanes, dac_fclk));
@@ -647,6 +655,8 @@ module turaco_rte_tb;
   int offset_low = 0;
   int offset_high = 63;
   int launch_want = -1;
+  // frame cycle in which the next access must be performed, for launch_want 3
+  int perform_want = 0;
   longint driver_launch_cycle = -1;
   longint last_lane_write_cycle = -1;
   longint lane_write_spacing = -1;
@@ -659,7 +669,8 @@ module turaco_rte_tb;
     return longint'($floor((t - e0_time) / period_ns + 1.0e-9));
   endfunction
 
-  // launch edge choice: -1 any, 0 or 1 the parity of the perform cycle, 2 an edge that narrows the offset
+  // launch edge choice: -1 any, 0 or 1 the parity of the perform cycle, 2 an edge that narrows the offset,
+  // 3 the frame cycle perform_want
   function automatic bit launch_fits(input real t);
     longint launch;
     real phase;
@@ -669,6 +680,7 @@ module turaco_rte_tb;
     launch = cycle_at(t);
     phase = t - e0_time - launch * period_ns;
     if (phase < 0.05 || phase > period_ns - 0.05) return 1'b0;
+    if (launch_want == 3) return int'((launch + access_offset) % FRAME_CYCLES) == perform_want;
     if (launch_want == 2) begin
       j = 64 - int'(launch % 64);
       span = offset_high - offset_low;
@@ -2402,6 +2414,96 @@ module turaco_rte_tb;
              marked_edges[1], marked_edges[2], mark_boundaries[0], mark_boundaries[1], mark_boundaries[2]);
   endtask
 
+  // antenna 0 against antenna 1: state 0 while they carry one echo, 1 while antenna 0 is off
+  task automatic table_lane_step(input longint t, input logic [59:0] lanes);
+    logic [19:0] lane0;
+    logic [19:0] lane1;
+    int state;
+    lane0 = lanes[19:0];
+    lane1 = lanes[39:20];
+    if ($isunknown(lanes[39:0]) || lane1 == 20'd0) begin
+      fail($sformatf("table timing: cycle %0d: antenna 1 carries no echo: %s", t, lanes_text(lanes)));
+      table_watch = 1'b0;
+      return;
+    end
+    if (lane0 == lane1) begin
+      state = 0;
+    end else if (lane0 == 20'd0) begin
+      state = 1;
+    end else begin
+      fail($sformatf("table timing: cycle %0d: antenna 0 is neither off nor equal to antenna 1: %s", t,
+                     lanes_text(lanes)));
+      table_watch = 1'b0;
+      return;
+    end
+    if (state == 1 && table_lane_state == 0) table_off_from = t;
+    if (state == 0 && table_lane_state == 1) table_on_from = t;
+    table_lane_state = state;
+  endtask
+
+  // Antenna-table writes by arrival cycle (specification, section Antenna tables). A write that reaches the core in
+  // cycles 0 to 3 of frame f runs before the frame's table reads, which start in cycle 5, and sets the phasors of
+  // frame f + 1. One that arrives in cycle 4 or later waits for the reads or comes after them, and sets those of
+  // frame f + 2. Frame A's first output sample, 64A - 6, leaves the DAC flops in cycle 64A + 7 (section Capture
+  // buffer and tap engines), so antenna 0 goes off or on in exactly that cycle. Runs after the lane test, with the
+  // echo of phasor (1, 0) at angle 0 and the access offset measured.
+  task automatic test_table_timing();
+    int arrivals [10];
+    int arrival;
+    bit off;
+    longint perform;
+    longint frame;
+    longint acting;
+    longint expected;
+    longint seen;
+    int early;
+    int late;
+    logic [31:0] entry;
+    arrivals = '{63, 0, 1, 2, 3, 4, 5, 3 + 3 * N_SCAT, 4 + 3 * N_SCAT, 40};
+    early = 0;
+    late = 0;
+    echo_skip_lanes = 3'b001;
+    table_lane_state = 0;
+    table_watch = 1'b1;
+    for (int i = 0; i < 2 * $size(arrivals); i++) begin
+      // gain 0 turns antenna 0 off, 0x0800_0000 restores phasor (1, 0)
+      off = (i % 2 == 0);
+      arrival = off ? arrivals[i / 2] : arrivals[(i / 2 + 3) % $size(arrivals)];
+      entry = off ? 32'h0 : 32'h0800_0000;
+      launch_want = 3;
+      perform_want = arrival;
+      reg_write(ADDR_TABLE, entry);
+      launch_want = -1;
+      if (driver_launch_cycle < 0) begin
+        fail("table timing: write launched within 50 ps of a core_clk edge");
+        break;
+      end
+      perform = driver_launch_cycle + access_offset;
+      frame = perform / FRAME_CYCLES;
+      if (int'(perform % FRAME_CYCLES) != arrival) begin
+        fail($sformatf("table timing: write performed in cycle %0d of its frame, asked for %0d",
+                       perform % FRAME_CYCLES, arrival));
+      end
+      acting = (arrival <= 3) ? frame + 1 : frame + 2;
+      expected = acting * FRAME_CYCLES + 7;
+      wait (cycle >= expected + FRAME_CYCLES || !table_watch);
+      if (!table_watch) break;
+      seen = off ? table_off_from : table_on_from;
+      $display("table timing: table 0 entry 0 = 0x%08h arrived in cycle %0d of frame %0d: antenna 0 %s from cycle %0d, expected %0d (frame %0d)",
+               entry, arrival, frame, off ? "off" : "on", seen, expected, acting);
+      if (seen != expected) begin
+        fail($sformatf("table timing: a write that arrived in cycle %0d of frame %0d acted from cycle %0d, expected %0d, the first sample of frame %0d",
+                       arrival, frame, seen, expected, acting));
+      end
+      if (arrival <= 3) early++;
+      else late++;
+    end
+    table_watch = 1'b0;
+    echo_skip_lanes = 3'b000;
+    $display("table timing: %0d writes arriving in cycles 0 to 3 and %0d later ones checked against the frame they set",
+             early, late);
+  endtask
+
   // test selection
   initial begin : main
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.801282;
@@ -2427,6 +2529,7 @@ module turaco_rte_tb;
       "regport": begin
         test_regport();
         test_lane_pattern();
+        test_table_timing();
       end
       default: fail($sformatf("no test named %s", test_name));
     endcase
