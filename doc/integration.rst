@@ -983,8 +983,10 @@ instances on one die describes, with the supply and power of this section.
      - bits 5:0; 0x0010 to 0x0015, 0x0016 unmapped (Ports and registers,
        section Register map)
    * - host windows of a frame
-     - trajectory bank from cycle 4; antenna tables after 12 table reads
-     - from cycle 6; after 18 (Ports and registers, section Macro windows)
+     - trajectory banks launched in cycles 5 to 63; antenna tables launched
+       outside their reads, cycles 5 to 16
+     - 7 to 63; outside cycles 5 to 22 (Ports and registers, section Macro
+       windows)
    * - level, module, netlist, LEF macro, Liberty cell, GDS top cell
      - ``turaco_rte``
      - ``turaco_rte6``, with the Liberty libraries ``turaco_rte6_SS``,

@@ -215,14 +215,17 @@ oscillator access waits for the next frame's sweep, so it ends within two
 frames plus those cycles.
 
 An access reaches the core a few core_clk cycles after its starting reg_clk
-edge. Below, the frame in which it reaches the core is called the frame of
-the access. A register access is performed in the cycle it arrives, and a
-register write performed in cycle ``c`` takes effect from cycle ``c + 1``.
-The core takes a few cycles to decode an access, so one that arrives in the
-last cycles of a frame may count as an access of the next frame. The cut-off
-depends on the phase of reg_clk against core_clk and is not specified. An
-access started at cycle 0 of a frame reaches the core well clear of it, so
-start every access whose frame matters there.
+edge. The cycle in which it reaches the core is its arrival cycle. Below, the
+frame of that cycle is called the frame of the access. A register access is
+performed in its arrival cycle, and a register write performed in cycle ``c``
+takes effect from cycle ``c + 1``. An access to a trajectory bank or an
+antenna table is performed later, in its launch cycle, at the earliest the
+cycle after its arrival (section Macro windows). The core takes a few cycles
+to decode an access, so one started in the last cycles of a frame may arrive
+in the next frame. The cut-off depends on the phase of reg_clk against
+core_clk and is not specified. An access started at cycle 0 of a frame
+arrives in that frame, well clear of its end, so start every access whose
+frame matters there.
 
 Register map
 ------------
@@ -439,7 +442,9 @@ Macro windows
 -------------
 
 A host access to a macro is performed when the macro is free, and the
-acknowledge waits for it.
+acknowledge waits for it. An access to a trajectory bank or an antenna table
+is performed in its launch cycle, at the earliest the cycle after its
+arrival. The table gives the launch by arrival cycle.
 
 .. list-table::
    :header-rows: 1
@@ -448,29 +453,47 @@ acknowledge waits for it.
      - Host read
      - Host write
    * - active trajectory bank
-     - waits until cycle ``N_SCAT`` of the frame (4 in ``turaco_rte``, 6
-       in ``turaco_rte6``) if it arrives in cycles 0 to ``N_SCAT`` - 1
-     - refused, sets ``active_write``
+     - launched only in cycles ``N_SCAT`` + 1 to 63 of a frame (5 to 63 in
+       ``turaco_rte``, 7 to 63 in ``turaco_rte6``). One that arrives in
+       cycles ``N_SCAT`` to 62 is launched in the next cycle. One that
+       arrives in cycle 63 of the frame before or in cycles 0 to
+       ``N_SCAT`` - 1 waits, and is launched in cycle ``N_SCAT`` + 1, as if
+       it had arrived in cycle ``N_SCAT``
+     - refused in its launch cycle, sets ``active_write``
    * - inactive trajectory bank
      - waits as a read of the active bank does
      - waits as a read of the active bank does
    * - oscillators
-     - in the sweep of the next frame, returns the data written back there
-     - in the sweep of the next frame, replaces the data written back there
+     - in the sweep of the next frame (of the frame after it for an arrival
+       in cycle 63), returns the data written back there
+     - in the same sweep as a read, replaces the data written back there
    * - antenna tables
-     - after the frame's table reads, one a cycle for 3 x ``N_SCAT``
-       cycles (12 in ``turaco_rte``, 18 in ``turaco_rte6``)
-     - after the frame's table reads
+     - launched only outside the frame's table reads, which run one a
+       cycle in cycles 5 to 4 + 3 x ``N_SCAT`` (5 to 16 in ``turaco_rte``,
+       5 to 22 in ``turaco_rte6``). One that arrives in cycles 0 to 3 is
+       launched in the next cycle, before the reads. One that arrives in
+       cycles 4 to 3 + 3 x ``N_SCAT`` waits, and is launched in cycle
+       5 + 3 x ``N_SCAT`` (17 or 23), after them. A later one is launched
+       in the next cycle, which for an arrival in cycle 63 is cycle 0 of
+       the next frame
+     - launched as a read is
    * - capture buffer
      - in a cycle that no read-back or tap needs
      - ignored, sets ``unmapped``
 
-Whether a trajectory write is refused depends on the active bank in the cycle
-in which it is performed. The bank changes at the start of cycle 0 of a frame.
+Whether a trajectory write is refused depends on the active bank in its
+launch cycle. The bank changes at the end of cycle 0 of a frame, and no
+trajectory access is launched in cycle 0, so a write is judged against the
+bank of the frame in which it is launched. A write that arrives in cycle 63
+is launched in the next frame and judged against that frame's bank.
 
-An oscillator access that reaches the core in any cycle of frame ``f``,
-cycle 0 included, waits for cycle 0 of frame ``f + 1``. The sweep of that
-frame reaches entry ``k`` in cycle ``k``. It reads the entry and adds its
+An oscillator access that arrives in cycles 0 to 62 of frame ``f`` waits
+for cycle 0 of frame ``f + 1``. The motion engine takes an oscillator access
+for the next sweep in cycle 63 alone, and it sees an access from the cycle
+after its arrival, so one that arrives in cycle 63 of frame ``f`` waits for
+cycle 0 of frame ``f + 2``. Below, ``f + 1`` is that frame for an arrival in
+cycles 0 to 62, and every frame is one later for an arrival in cycle 63. The
+sweep of that frame reaches entry ``k`` in cycle ``k``. It reads the entry and adds its
 share to ``osc_s(f + 1)`` from the stored data. A host write replaces only what the
 sweep writes back, so the written entry first counts in the sweep of frame
 ``f + 2``, whose sum feeds the phasors of frame ``f + 4``. A host read returns
@@ -638,11 +661,18 @@ core), when it acts.
        set the parameters of frame ``f + 2``.
    * - write a segment of the inactive bank
      - read once that bank is active and a scatterer reaches the segment
-   * - write an oscillator entry
+   * - write an oscillator entry that arrives in cycles 0 to 62
      - stored by the sweep of frame ``f + 1``, first counted in the sweep of
        frame ``f + 2``, which feeds the phasors of frame ``f + 4``
-   * - write an antenna-table entry
+   * - write an oscillator entry that arrives in cycle 63
+     - stored by the sweep of frame ``f + 2``, first counted in the sweep of
+       frame ``f + 3``, which feeds the phasors of frame ``f + 5``
+   * - write an antenna-table entry that arrives in cycles 0 to 3
+     - launched before the frame's table reads and read in frame ``f``, so
+       it acts on the phasors of frame ``f + 1``
+   * - write an antenna-table entry that arrives in cycles 4 to 63
      - read in frame ``f + 1``, so it acts on the phasors of frame ``f + 2``
+       (section Macro windows)
    * - write ``CTRL.recentre``
      - the read side goes idle in the next cycle
    * - write ``STATUS``, ``SAT_COUNT0`` to ``SAT_COUNT2``
@@ -668,18 +698,25 @@ memory entry or port. Where the order is free, it says so.
        a write to the active bank is refused (not written, ``active_write``
        set, acknowledged)
    * - host read and motion-engine read of the active bank
-     - the host waits until cycle ``N_SCAT`` (4 or 6, by part) and reads
-       the stored segment
+     - the host waits for the frame's reads. A host read that arrives in
+       cycle 63 of the frame before or in cycles 0 to ``N_SCAT`` - 1 is
+       launched in cycle ``N_SCAT`` + 1 (5 or 7, by part) and reads the
+       stored segment
    * - ``CTRL.swap`` and a host write to the bank that becomes active
-     - decided by the cycle in which the write is performed. A write
-       performed in cycle 0 of the frame in which the swap acts, or later, is
-       refused
+     - decided by the frame in which the write is launched. When the swap
+       acts at cycle 0 of frame ``g``, a write that arrives in cycle 63 of
+       frame ``g - 1`` or later is launched in frame ``g`` or later and is
+       refused. One that arrives by cycle 62 of frame ``g - 1`` is launched
+       in that frame and written
    * - host write to an oscillator entry and the sweep's write-back
      - the host data are stored and the sweep's stepped entry is lost
    * - host read of an oscillator entry and the sweep's write-back
      - the read returns the written-back entry
    * - host write and table read of one antenna-table entry
-     - the frame's table read comes first and the write acts one frame later
+     - no host access is launched while the frame's table reads run, so
+       each frame reads one consistent table. A write that arrives in cycles
+       0 to 3 of frame ``f`` is launched before the reads and read in frame
+       ``f``. One that arrives in cycles 4 to 63 is read in frame ``f + 1``
    * - host read of the capture buffer and read-backs or tap reads
      - the host goes last and waits. Which write of the word it returns is
        free to the design

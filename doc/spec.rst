@@ -235,24 +235,156 @@ parameters of frame ``f + 1``.
    :header-rows: 1
 
    * - Cycle of frame f
+     - ``turaco_rte``
+     - ``turaco_rte6``
      - Event
    * - 0
-     - ``SCAT_EN``, ``SHIFT`` and a pending bank swap are sampled; the bank
-       swap acts; newly enabled scatterers restart; the oscillator sweep
-       begins
-   * - 0 to ``N_SCAT`` - 1
-     - one trajectory read per scatterer from the active bank
+     - 0
+     - 0
+     - ``SCAT_EN``, ``SHIFT`` and a pending bank swap are sampled at the end
+       of the cycle; the bank swap acts; newly enabled scatterers restart;
+       the oscillator sweep begins
+   * - 1 to ``N_SCAT``
+     - 1 to 4
+     - 1 to 6
+     - one trajectory read per scatterer from the active bank, scatterer
+       ``s`` in cycle 1 + ``s``
+   * - 5 to 4 + 3 x ``N_SCAT``
+     - 5 to 16
+     - 5 to 22
+     - antenna-table reads, pair ``p = 3s + a`` from table ``a`` in cycle
+       5 + ``p`` (section Antenna tables)
+   * - ``N_SCAT`` + 4
+     - 8
+     - 10
+     - delays of frame ``f + 1`` delivered to the tap engines
+       (``next_delay_valid``)
    * - by 16
-     - delays of frame ``f + 1`` delivered to the tap engines (second
-       review, case 3)
+     - by 16
+     - by 16
+     - bound on the delivery of the delays (second review, case 3)
    * - 0 to 63
+     - 0 to 63
+     - 0 to 63
      - oscillator sweep, one entry a cycle
-   * - by 48
+   * - 3 x ``N_SCAT`` + 14
+     - 26
+     - 32
      - phasors, enables and shifts of frame ``f + 1`` delivered
+       (``next_param_valid``)
+   * - by 48
+     - by 48
+     - by 48
+     - bound on the delivery of phasors, enables and shifts
 
-Delays reach the tap engines 48 cycles before their frame, so a tap has time
-to fetch the first words of its new stream. Phasors and shifts need only reach
-the tap before the frame's first sample is selected.
+A read in cycle ``c`` loads the macro's request registers at the end of
+cycle ``c``, and the macro is clocked at the end of cycle ``c + 1``. The edge
+that ends cycle 0 loads the enables, the active bank and the restart
+segment, so the trajectory reads start in cycle 1. Scatterer ``s`` is read in
+cycle 1 + ``s``. Its macro is clocked at the end of cycle 2 + ``s``, the
+segment is registered at the end of cycle 3 + ``s``, and the scatterer's
+state is written at the end of cycle 4 + ``s``. The last state is written at
+the end of cycle ``N_SCAT`` + 3, so ``next_delay_valid`` is 1 in cycle
+``N_SCAT`` + 4. The bound stays cycle 16 (second review, case 3). Section
+Capture buffer and tap engines counts the read slots with the delays
+delivered there, and the RTL delivers them 8 cycles earlier in
+``turaco_rte`` and 6 in ``turaco_rte6``.
+
+Delays reach the tap engines at least 48 cycles before their frame (56 in
+``turaco_rte``, 54 in ``turaco_rte6``), so a tap has time to fetch the first
+words of its new stream. Phasors and shifts need only reach the tap before
+the frame's first sample is selected.
+
+Host access cycles
+~~~~~~~~~~~~~~~~~~
+
+The arrival cycle ``a`` of a host access is the cycle in which it reaches the
+core, the cycle in which ``csr`` performs a register access. For an access to
+a trajectory bank or an antenna table, ``csr`` raises its request to the
+motion engine at the end of cycle ``a``. The motion engine performs the macro
+access in its launch cycle ``L``, at the earliest cycle ``a + 1``. A launch
+in cycle ``L`` loads the macro's request registers at the end of cycle
+``L``, the macro is clocked at the end of cycle ``L + 1``, and the motion
+engine acknowledges in cycle ``L + 4``. A host access is never launched in a
+cycle in which the motion engine reads the same macros. An oscillator access
+has no launch. It rides the sweep (section Register map).
+
+The trajectory banks take host accesses of either bank in cycles
+``N_SCAT`` + 1 to 63, after the frame's trajectory reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival cycle ``a``
+     - ``turaco_rte``
+     - ``turaco_rte6``
+     - Launch cycle
+   * - 63 of the frame before, 0 to ``N_SCAT`` - 1
+     - 63, 0 to 3
+     - 63, 0 to 5
+     - ``N_SCAT`` + 1 (5 or 7), as for an arrival in cycle ``N_SCAT``
+   * - ``N_SCAT`` to 62
+     - 4 to 62
+     - 6 to 62
+     - ``a + 1``
+
+A write to the active bank is refused in its launch cycle and sets
+``active_write``. The active bank toggles at the end of cycle 0, and no
+trajectory access is launched in cycle 0, so every trajectory access is
+judged against the bank of the frame in which it is launched. When a swap
+acts at cycle 0 of frame ``f``, a write that arrives in cycle 63 of frame
+``f - 1`` is launched in frame ``f`` and judged against frame ``f``'s bank.
+
+Antenna tables
+~~~~~~~~~~~~~~
+
+Pair ``p = 3s + a`` reads table ``a`` in cycle 5 + ``p``, so a frame's
+table reads run in cycles 5 to 4 + 3 x ``N_SCAT`` (5 to 16 in
+``turaco_rte``, 5 to 22 in ``turaco_rte6``). Scatterer ``s``'s angle is
+written at the end of cycle 4 + ``s``, before its first pair is read. A host
+table access is launched only outside the read cycles. The table gives, for a
+host table access that arrives in cycle ``a`` of frame ``f``, its launch, the
+frame in which a write is read and the frame whose phasors the write sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival cycle ``a``
+     - ``turaco_rte``
+     - ``turaco_rte6``
+     - Launch cycle
+     - Write read in frame
+     - Sets the phasors of frame
+   * - 0 to 3
+     - 0 to 3
+     - 0 to 3
+     - ``a + 1`` (1 to 4), before the reads
+     - ``f``
+     - ``f + 1``
+   * - 4 to 3 + 3 x ``N_SCAT``
+     - 4 to 15
+     - 4 to 21
+     - 5 + 3 x ``N_SCAT`` (17 or 23), after the reads
+     - ``f + 1``
+     - ``f + 2``
+   * - 4 + 3 x ``N_SCAT`` to 62
+     - 16 to 62
+     - 22 to 62
+     - ``a + 1``
+     - ``f + 1``
+     - ``f + 2``
+   * - 63
+     - 63
+     - 63
+     - cycle 0 of frame ``f + 1``
+     - ``f + 1``
+     - ``f + 2``
+
+A write launched in cycle 4 clocks its table at the end of cycle 5, one edge
+before the read of cycle 5 clocks it, so pair 0 reads the new entry. No host
+access runs in the read cycles, so all 3 x ``N_SCAT`` reads of a frame see
+one table state, and each frame reads one consistent table. A host read is
+launched by the same rule.
 
 Motion engine
 -------------
@@ -355,10 +487,10 @@ rounded half away from zero, and ``cos10(i) = sin10((i + 256) mod 1024)``.
 The table is generated by the model (the generator is named in the file it
 writes).
 
-Bank swap: writing ``CTRL.swap`` sets ``swap_pending``. At cycle 0 of the next
-frame the active bank toggles and ``swap_pending`` clears. The host may write
-only the inactive bank. A write to the active bank is refused and sets
-``active_write``.
+Bank swap: writing ``CTRL.swap`` sets ``swap_pending``. At the end of cycle 0
+of the next frame the active bank toggles and ``swap_pending`` clears. The
+host may write only the inactive bank. A write to the active bank is refused
+in its launch cycle and sets ``active_write`` (section Host access cycles).
 
 Capture buffer and tap engines
 ------------------------------
@@ -453,8 +585,9 @@ Read slots per macro:
 
 The worst common step is the second review's case 3: at ``N_SCAT`` = 6 every
 tap steps from ``d`` = 105 to ``d`` = 505, with the delays delivered in cycle
-16 of frame ``f``. The new streams are requested from cycle ``64f + 19``, so
-each macro has 45 slots before the step takes effect in cycle ``64(f + 1)``.
+16 of frame ``f``, the bound of section Frame timing. The new streams are
+requested from cycle ``64f + 19``, so each macro has 45 slots before the step
+takes effect in cycle ``64(f + 1)``.
 In cycle ``64f + 19`` each tap selects sample ``64f - 92``, the first of word
 ``16f - 23``, and its old stream still needs words ``16f - 19`` to
 ``16f - 12``, the last word of the frame. The new stream starts at sample
@@ -485,6 +618,17 @@ and each macro has 3 slots to spare, of which a host read may take one. The
 datapath unit testbench runs this case, and the smallest margin that it
 measures there, from a word's arrival in a stream buffer to the select of its
 first needed sample, is 3 cycles.
+
+The RTL delivers the delays in cycle ``N_SCAT`` + 4, 10 in ``turaco_rte6``
+and 8 in ``turaco_rte`` (section Frame timing). The new streams may then be
+requested from cycle ``64f + 13`` (``64f + 11`` in ``turaco_rte``), so each
+macro has 51 slots (53) before the step in place of 45. A read-back takes
+its slot first, and else the request due earliest wins. The new streams'
+requests are due in frame ``f + 1``, after every read of the old streams, so
+the earlier cycles add slots for the new streams and take none from the
+reads counted above. The analysis at the bound therefore holds, with 6 more
+slots (8 in ``turaco_rte``) in which the new streams may be read. The counts
+in the table are those at the bound.
 
 A tap misses when the word that holds the sample it must select is not in
 its stream buffer. It then selects zero for that sample and for every later
@@ -881,14 +1025,18 @@ address with bits 31:0; the word is written whole. To read, read the window
 address, which returns bits 31:0 and loads bits 63:32 into ``STAGE``, then
 read ``STAGE``.
 
-Host access to a macro waits for a free slot: trajectory accesses of either
-bank outside cycles 0 to ``N_SCAT`` - 1, capture-buffer reads behind the
-read-back and the taps, antenna tables outside their reads. An oscillator
-access rides the sweep: it waits for the next cycle 0, then a write to entry
-``k`` replaces its write-back data when the sweep reaches ``k``, and a read
-returns that write-back data. An oscillator access that reaches the core in
-frame ``f`` therefore acts in the sweep of frame ``f + 1``, whatever ``k``
-is. A trajectory, antenna-table or capture-buffer access ends within one
+Host access to a macro waits for a free slot. Trajectory accesses of either
+bank are launched in cycles ``N_SCAT`` + 1 to 63 (section Host access
+cycles), capture-buffer reads go behind the read-back and the taps, and
+antenna-table accesses are launched outside the table reads of cycles 5 to
+4 + 3 x ``N_SCAT`` (section Antenna tables). An oscillator access rides the
+sweep: it waits for the next cycle 0, then a write to entry ``k`` replaces
+its write-back data when the sweep reaches ``k``, and a read returns that
+write-back data. The motion engine takes an oscillator access for the next
+sweep in cycle 63, and it sees an access from the cycle after its arrival.
+An oscillator access that arrives in cycles 0 to 62 of frame ``f`` therefore
+acts in the sweep of frame ``f + 1``, whatever ``k`` is, and one that arrives
+in cycle 63 in the sweep of frame ``f + 2``. A trajectory, antenna-table or capture-buffer access ends within one
 frame and a few reg_clk cycles; an oscillator access within two frames.
 
 Clocks, crossings and resets
@@ -1419,9 +1567,22 @@ within the bounds of section Frame timing (by 16 and by 48).
    * - trajectory reads a frame, at most
      - 4
      - 6
+   * - trajectory reads, cycles
+     - 1 to 4
+     - 1 to 6
+   * - host trajectory launches, cycles
+     - 5 to 63
+     - 7 to 63
    * - antenna-table reads a frame, at most
      - 12
      - 18
+   * - antenna-table reads, cycles
+     - 5 to 16
+     - 5 to 22
+   * - host table accesses that arrive in cycles 4 to 3 + 3 x ``N_SCAT``,
+       launched in cycle
+     - 17
+     - 23
    * - delays delivered (``next_delay_valid``)
      - cycle 8
      - cycle 10
@@ -1493,7 +1654,9 @@ it, with no tap read lost. At four taps the same frame takes
 8 from each macro, so a steady frame at six taps takes 8 + 6 x 8 + 1 = 57
 and leaves 7. Section Capture buffer and tap engines counts the worst common
 step, the second review's case 3, at six taps. It takes 42 of the 45 slots
-after the new delays arrive, where four taps take 6 + 16 + 8 = 30.
+after delays delivered at the bound, cycle 16, where four taps take
+6 + 16 + 8 = 30. The RTL delivers them in cycle 10 at six taps and in
+cycle 8 at four, which only adds slots for the new streams.
 
 The count alone does not settle the deadlines. When every tap steps from a
 long delay to one short delay at a frame start (497 to 17 samples, say),

@@ -88,12 +88,12 @@ Motion engine
 ``motion_engine #(N_SCAT)``: ``clk``, ``rst``, ``scan_en``; from ``csr``
 ``scat_en``, ``shift``, ``start``, ``swap_req`` and the ``me_*`` host port;
 out ``frame_start`` (1 in cycle 0 of each frame), ``frame_count[31:0]``,
-``next_delay[N*10-1:0]`` with ``next_delay_valid`` (one-cycle pulse, by
-cycle 16), ``next_phasor[N*3*24-1:0]`` (scatterer ``s``, antenna ``a`` at
-``[(s*3+a)*24 +: 24]``, ``{I[11:0], Q[11:0]}``), ``next_enable[N-1:0]``,
-``next_shift[11:0]`` with ``next_param_valid`` (one-cycle pulse, by cycle
-48), ``active_bank``, ``swap_pending``, ``delay_clamped`` and
-``active_write`` (pulses).
+``next_delay[N*10-1:0]`` with ``next_delay_valid`` (one-cycle pulse in
+cycle ``N`` + 4, by cycle 16), ``next_phasor[N*3*24-1:0]`` (scatterer ``s``,
+antenna ``a`` at ``[(s*3+a)*24 +: 24]``, ``{I[11:0], Q[11:0]}``),
+``next_enable[N-1:0]``, ``next_shift[11:0]`` with ``next_param_valid``
+(one-cycle pulse in cycle 3 x ``N`` + 14, by cycle 48), ``active_bank``,
+``swap_pending``, ``delay_clamped`` and ``active_write`` (pulses).
 
 Echo datapath
 -------------

@@ -503,16 +503,21 @@ frame, and both runs fail as they must.
        0x0010 + ``N_SCAT`` among them, every ``START_s`` read back after
        them, ``reg_req`` held through the acknowledge, the swap flags; then
        the lane test pattern during echoes, unmarked and marked, and
-       ``SAT_COUNT`` under it (section Lane test pattern)
-     - 25 us
-     - 0.43 s; 0.47 s
+       ``SAT_COUNT`` under it (section Lane test pattern); then 20
+       antenna-table writes, each in a chosen arrival cycle (section Frame
+       timing cases)
+     - 33 us at four, 34 us at six (runs p1b, p1c)
+     - 0.92 s; 0.80 s (runs p1b, p1c)
 
 The simulated and wall times are those of run bench30, sign-off's bench
 check of the release 3.0 bench at four and at six scatterers, except those
-of ``test=buffer``, which come from runs f4 and f6 with the slot steps. The
-simulated times are equal at both sizes but for ``buffer``, and the twelve
+of ``test=buffer``, which come from runs f4 and f6 with the slot steps, and
+those of ``test=regport``, which come from runs p1b and p1c with the table
+timing cases (25 us, 0.43 s and 0.47 s before them). The simulated times are
+equal at both sizes but for ``buffer`` and ``regport``, and the twelve
 runs took 12.41 s together at four and 12.83 s at six in run bench30
-(``rtl_simulation_s``), and 15.92 s and 14.24 s in runs f4 and f6. The
+(``rtl_simulation_s``), 15.92 s and 14.24 s in runs f4 and f6, and 14.90 s
+and 21.60 s in runs p1b and p1c, with other simulations beside them. The
 checks that release 3.0 adds lengthen ``reset`` from 25 us to 35 us,
 ``regport`` from 24 us to 25 us, and ``buffer`` from 10 us to 16 us at four
 and 20 us at six. Run bench12, a sign-off bench check (``--only lock,design,bench``, 4
@@ -951,9 +956,112 @@ runs below. The checks are the bench's own messages.
      - ``after slot steps with every tap alike: tap_miss set``; ``after
        slot steps with tap s one sample ahead: tap_miss set`` (section Two
        sizes)
+   * - Release 3.0 review, P1. Antenna-table host accesses that arrive in
+       cycles 0 to 3 run before the frame's table reads
+     - ``regport``, at both sizes; the motion engine's unit bench, cases 3
+       and 4
+     - ``table timing: a write that arrived in cycle A of frame F acted
+       from cycle C, expected E, the first sample of frame G`` (section
+       Frame timing cases)
+   * - Release 3.0 review, P1. The trajectory stepper reads in cycles 1 to
+       ``N_SCAT``
+     - the motion engine's unit bench, cases 1 and 2, at both sizes
+     - ``next_delay_valid in cycle C, stated cycle N``; ``case 2, first
+       miss: ... me_ack in cycle C, stated N`` (section Frame timing cases)
 
 R6, R7, L2, L5 and N1 concern the floorplan, clock tree, scan timing, power
 grid and size. The flow's runs cover them, and no simulation does.
+
+Frame timing cases
+------------------
+
+The specification's sections Frame timing, Host access cycles and Antenna
+tables state when the motion engine reads its macros and when it takes a
+host access. Two of those statements were corrected in release 3.0 to what
+the signed-off RTL does (review of the release, P1). A case holds each, at
+both sizes.
+
+Antenna tables, at the pins. The ``regport`` run ends with 20 writes of
+entry 0 of antenna table 0 while the echo of phasor (1, 0) at angle 0 runs.
+The bench launches each write from the reg_clk edge that makes it arrive in
+a chosen cycle of the frame, with the access offset that ``FRAME`` reads
+measured (section Lane test pattern). Writes of 0 turn antenna 0 off, and
+writes of 0x0800_0000 turn it on again. Each is performed in one of cycles
+63, 0 to 5, 3 + 3 x ``N_SCAT``, 4 + 3 x ``N_SCAT`` and 40, off and on. A
+write that arrives in cycles 0 to 3 of frame ``f`` sets the phasors of frame
+``f + 1``, and a later one those of frame ``f + 2``. The first output sample
+of frame ``A`` leaves the DAC flops in cycle ``64A + 7`` (specification,
+section Capture buffer and tap engines), so the bench requires antenna 0 to
+change in exactly that cycle, while antennas 1 and 2 keep the echo. In runs
+p1b at four and p1c at six (sign-off's bench check), 8 writes arrived in
+cycles 0 to 3 and 12 later, and each acted in its cycle. ``regport`` then
+simulates 33 us at four and 34 us at six.
+
+Trajectory stepper, in the unit bench. The stepper's read cycles reach no
+pin: they move only ``next_delay_valid`` and a host access's wait, by one
+core_clk cycle, far below the reg_clk period. The signoff bench may not reach
+inside the block, so the motion engine's unit bench holds them at the unit's
+ports, cycle by cycle, at both sizes (``make unit``, runs motion4 and
+motion6). Its cases, run after the random traffic, are:
+
+1. ``next_delay_valid`` in cycle ``N_SCAT`` + 4 of every frame and in no
+   other cycle. Run p1u: cycle 8 in 799 of 799 frames at four, cycle 10 in
+   814 of 814 at six.
+2. Trajectory accesses from each of the 64 cycles of a frame (a read of the
+   active bank, a read and a write of the inactive bank), each acknowledged
+   in cycle ``L`` + 4, with ``L`` the launch that the stated window gives
+   (cycles ``N_SCAT`` + 1 to 63). Run p1u: 192 of 192 at each size, the
+   longest wait 5 cycles at four and 7 at six.
+3. Antenna-table reads and writes of idle angles from each of the 64
+   cycles, acknowledged in cycle ``L`` + 4, with no launch in cycles 5 to
+   4 + 3 x ``N_SCAT``. Run p1u: 128 of 128 at each size, the longest wait 12
+   cycles at four and 18 at six.
+4. Nine table writes to the angle that scatterer 0 uses, from cycles 0 to
+   5, one cycle inside the read window, the first after it, and 63. The
+   bench's model takes each in the frame that the statement gives, and the
+   phasors must match. Run p1u: 9 of 9 at each size.
+
+The unit bench reads the launch as the acknowledge cycle minus 4, so a
+change of the acknowledge latency would show as a wrong launch. Case 4
+checks the frame of a table write apart from that. Nothing checks the frame
+in which a trajectory write lands, and cases 2 and 3 run with no swap
+pending, since the bench issues no access while one is pending.
+
+Altered copies of the RTL with each old statement's timing, kept outside
+the repository, show each case failing. The block-level bench passes the
+stepper's copy at both sizes, all twelve runs: that timing reaches no pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Altered copy
+     - Bench and runs that fail
+     - First message
+   * - the phasor unit takes no host table access that arrives in the
+       frame before the frame's table reads (launches in cycles 1 to
+       4 + 3 x ``N_SCAT`` wait; one from cycle 63 still runs in cycle 0)
+     - ``regport`` at both sizes (run p1alt), 10 of 20 writes
+     - ``table timing: a write that arrived in cycle 2 of frame 334 acted
+       from cycle -1, expected 21447, the first sample of frame 335`` (six)
+   * - the phasor unit launches host table accesses only from cycle
+       5 + 3 x ``N_SCAT``
+     - unit bench, cases 3 and 4, at both sizes (run p1alt), 10 and 10
+       errors
+     - ``table read: me_req from cycle 0, me_ack in cycle 21, stated 4
+       (launch in cycle 0)``
+   * - the stepper reads scatterer ``s`` in cycle ``s`` and takes host
+       accesses from cycle ``N_SCAT``, with the cycle-0 read bypassed to
+       the values that the cycle-0 edge loads
+     - unit bench, cases 1 and 2, at both sizes (run p1alt); every other
+       unit check and all twelve block-level runs pass
+     - ``next_delay_valid in cycle 7, stated cycle 8``; ``case 2, first
+       miss: active bank read: me_req from cycle 0, me_ack in cycle 8,
+       stated 9 (launch in cycle 5)``
+
+The model's frame-granular host lists stay as they were. The bench starts a
+frame's list at cycle 0, and an access arrives 5 cycles after its launch, so
+a listed table write arrives after cycle 3 and is read in the next frame, as
+the model takes it.
 
 Coverage and mutants
 --------------------
@@ -1384,15 +1492,18 @@ At six scatterers the mutants check misses its bar, 25 of 30 against 26
 (section Coverage and mutants). It is the only check that the whole
 sign-off of ``turaco_rte6`` failed (run s6e).
 
-Two statements of the specification differ from the RTL, as read while the
-documents were brought to six scatterers. Neither is covered by a bench case
-yet, and neither text was changed:
+Two statements of the specification differed from the RTL in release 3.0
+until the specification was corrected to the RTL: the antenna-table host
+accesses that arrive in cycles 0 to 3, and the stepper's read cycles. Cases
+at both sizes now hold both (section Frame timing cases). The same
+correction defines a host access's arrival cycle, and with it an oscillator
+access that arrives in cycle 63 rides the sweep of frame ``f + 2``
+(specification, section Register map). The motion engine's unit bench
+models an oscillator access by the frame in which the unit first sees its
+request, which gives the same sweep. No case aims an oscillator access at
+cycle 63, at the unit or at the pins.
 
-* The frame's antenna-table reads start in cycle 5, and a host access to a
-  table is held only while those reads run. A host access that arrives in
-  cycles 0 to 3 therefore runs before the frame's table reads, where the
-  specification says that the frame's table read comes first and that the
-  access takes effect in frame f + 1.
-* The trajectory stepper reads the scatterers in cycles 1 to ``N_SCAT``,
-  where the specification's frame timing table gives cycles 0 to
-  ``N_SCAT`` - 1. The host wait that the documents give matches the RTL.
+A host cannot aim an access at a given arrival cycle from the interface
+alone: the time from the starting reg_clk edge to the arrival is "a few
+core_clk cycles" there. The bench measures it, 5 cycles, with ``FRAME``
+reads.

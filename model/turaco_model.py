@@ -418,7 +418,9 @@ class Model:
         elif any(base <= addr < base + TABLE_ENTRIES for base in ADDR_TABLE):
             table = (addr >> 8) - (ADDR_TABLE[0] >> 8)
             index = addr & 0xFF
-            # the frame's table reads come first, so a write acts one frame later
+            # The bench starts a frame's host list at cycle 0 and an access arrives
+            # about 5 cycles after its launch, so a listed write arrives after cycle 3
+            # and is read in the next frame (specification, section Antenna tables).
             if write:
                 self.tables[table][index] = data
             else:

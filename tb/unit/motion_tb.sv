@@ -10,6 +10,18 @@ module motion_tb #(
   localparam int ACCESS_LIMIT = 64;
   localparam int OSCILLATOR_LIMIT = 2 * FRAME + 8;
 
+  // Frame timing as the specification states it. The stepper reads
+  // scatterer s in cycle 1 + s and writes its state three cycles later; the
+  // phasor unit reads pair p in cycle 5 + p. A macro access acknowledges four
+  // cycles after its launch (three cycles of return, registered ack).
+  localparam int STEPPER_FIRST_READ = 1;
+  localparam int STEPPER_READ_LATENCY = 3;
+  localparam int DELAY_CYCLE = STEPPER_FIRST_READ + N_SCAT - 1 + STEPPER_READ_LATENCY + 1;
+  localparam int TRAJECTORY_HOST_FIRST = STEPPER_FIRST_READ + N_SCAT;
+  localparam int TABLE_READ_FIRST = 5;
+  localparam int TABLE_READ_LAST = TABLE_READ_FIRST + 3 * N_SCAT - 1;
+  localparam int ACK_DELAY = 4;
+
   // clock and reset
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -109,6 +121,15 @@ module motion_tb #(
   logic [63:0] oscillator_read_expected;
   bit          oscillator_read_ready;
 
+  // table writes that land in the model at the frame whose reads see them
+  typedef struct {
+    int          frame;
+    int          antenna;
+    int          index;
+    logic [31:0] word;
+  } table_write_entry;
+  table_write_entry table_pending [$];
+
   // counters and figures
   int errors = 0;
   int checks = 0;
@@ -129,6 +150,18 @@ module motion_tb #(
   int longest_access = 0;
   int longest_oscillator_access = 0;
   bit checking = 1'b0;
+
+  // figures of the timing cases
+  int access_request_cycle = 0;
+  int access_ack_cycle = 0;
+  int delivery_frames = 0;
+  int delivery_held = 0;
+  int delivery_stray = 0;
+  int param_check_frame = -1;
+  int table_writes_applied = 0;
+  int phasor_mismatches = 0;
+  int case_errors [5];
+  string first_miss [5];
 
   task automatic fail(input string message);
     errors++;
@@ -242,6 +275,18 @@ module motion_tb #(
     shift_expected = shift;
     clamps_expected = clamps;
 
+    // apply table writes that this frame's reads see
+    if (table_pending.size() > 0 && table_pending[0].frame < frame) begin
+      fail($sformatf("table write for frame %0d not applied", table_pending[0].frame));
+      void'(table_pending.pop_front());
+    end
+    while (table_pending.size() > 0 && table_pending[0].frame == frame) begin
+      table_model[table_pending[0].antenna][table_pending[0].index] = table_pending[0].word;
+      table_known[table_pending[0].antenna][table_pending[0].index] = 1'b1;
+      table_writes_applied++;
+      void'(table_pending.pop_front());
+    end
+
     // phasors use the sums of the sweep before
     for (int s = 0; s < N_SCAT; s++) begin
       if (scat_en[s]) begin
@@ -291,6 +336,7 @@ module motion_tb #(
         checks++;
         if (next_phasor[(s*3+a)*24 +: 24] !== phasor_expected[s][a]) begin
           fail($sformatf("phasor %0d/%0d: %h, expected %h", s, a, next_phasor[(s*3+a)*24 +: 24], phasor_expected[s][a]));
+          phasor_mismatches++;
         end
       end
     end
@@ -368,12 +414,29 @@ module motion_tb #(
         end
         check_delays();
       end
+      // case 1: delays in the stated cycle and no other
+      if (cycle == DELAY_CYCLE) begin
+        delivery_frames++;
+        checks++;
+        if (next_delay_valid !== 1'b1) begin
+          fail($sformatf("no next_delay_valid in cycle %0d", DELAY_CYCLE));
+          case_errors[1]++;
+        end else begin
+          delivery_held++;
+        end
+      end else if (next_delay_valid !== 1'b0) begin
+        delivery_stray++;
+        checks++;
+        fail($sformatf("next_delay_valid in cycle %0d, stated cycle %0d", cycle, DELAY_CYCLE));
+        case_errors[1]++;
+      end
       if (next_param_valid) begin
         param_pulses++;
         if (param_cycle_seen >= 0 && param_cycle_seen != cycle) begin
           fail("next_param_valid moved");
         end
         param_cycle_seen = cycle;
+        param_check_frame = frame;
         if (cycle > PARAM_DEADLINE) begin
           fail($sformatf("next_param_valid in cycle %0d", cycle));
         end
@@ -405,6 +468,7 @@ module motion_tb #(
     me_addr = address;
     me_wdata = wdata;
     request_frame = now_cycle / FRAME;
+    access_request_cycle = now_cycle;
     oscillator = (address >= 16'h1800 && address <= 16'h183F);
     trajectory = (address >= 16'h1000 && address <= 16'h17FF);
     refused = trajectory && write && (address[10] == active_model);
@@ -431,6 +495,7 @@ module motion_tb #(
       @(negedge clk);
     end
     rdata = me_rdata;
+    access_ack_cycle = access_request_cycle + waited;
     if (oscillator) begin
       if (waited > longest_oscillator_access) begin
         longest_oscillator_access = waited;
@@ -613,6 +678,90 @@ module motion_tb #(
     return active_model ? 0 : 128;
   endfunction
 
+  // launch cycle of a request first high in cycle r, by the stated windows
+  function automatic int trajectory_launch_cycle(input int request_cycle);
+    return (request_cycle >= TRAJECTORY_HOST_FIRST) ? request_cycle : TRAJECTORY_HOST_FIRST;
+  endfunction
+
+  function automatic int table_launch_cycle(input int request_cycle);
+    if (request_cycle >= TABLE_READ_FIRST && request_cycle <= TABLE_READ_LAST) begin
+      return TABLE_READ_LAST + 1;
+    end
+    return request_cycle;
+  endfunction
+
+  // wait so that the next access raises me_req in cycle r
+  task automatic wait_request_cycle(input int request_cycle);
+    wait_cycle((request_cycle + FRAME - 1) % FRAME);
+  endtask
+
+  task automatic wait_absolute_cycle(input int absolute_cycle);
+    @(posedge clk);
+    #2;
+    while (now_cycle < absolute_cycle) begin
+      @(posedge clk);
+      #2;
+    end
+  endtask
+
+  // compare the last access's acknowledge with its stated launch
+  task automatic check_acknowledge(input int case_number, input string kind, input int request_cycle,
+                                   input int launch_cycle, inout int held, inout int longest_wait);
+    int frame_base;
+    int ack_expected;
+    int waited;
+    string message;
+    checks++;
+    frame_base = access_request_cycle - request_cycle;
+    ack_expected = frame_base + launch_cycle + ACK_DELAY;
+    waited = access_ack_cycle - access_request_cycle - ACK_DELAY;
+    if (access_request_cycle % FRAME != request_cycle) begin
+      message = $sformatf("%s: me_req raised in cycle %0d, meant %0d", kind, access_request_cycle % FRAME, request_cycle);
+    end else if (access_ack_cycle != ack_expected) begin
+      message = $sformatf("%s: me_req from cycle %0d, me_ack in cycle %0d, stated %0d (launch in cycle %0d)",
+                          kind, request_cycle, access_ack_cycle - frame_base, ack_expected - frame_base, launch_cycle);
+    end
+    if (message != "") begin
+      fail(message);
+      case_errors[case_number]++;
+      if (first_miss[case_number] == "") begin
+        first_miss[case_number] = message;
+      end
+    end else begin
+      held++;
+    end
+    if (waited > longest_wait) begin
+      longest_wait = waited;
+    end
+  endtask
+
+  // Write one table entry with me_req first high in cycle r of the next frame
+  // but one, and have the model take it at the frame whose reads see it.
+  task automatic timed_table_write(input int request_cycle, input int antenna, input int index,
+                                   input logic [31:0] word, output int read_offset, output int read_frame,
+                                   inout int held, inout int longest_wait);
+    logic [63:0] unused;
+    table_write_entry entry;
+    int request_at;
+    int launch_at;
+    wait_cycle(FRAME - 3);
+    request_at = (now_cycle / FRAME + 1) * FRAME + request_cycle;
+    launch_at = request_at - request_cycle + table_launch_cycle(request_cycle);
+    // launched in cycles 0 to 4: read in its own frame; later: in the next
+    read_frame = launch_at / FRAME + ((launch_at % FRAME < TABLE_READ_FIRST) ? 0 : 1);
+    read_offset = read_frame - request_at / FRAME;
+    entry.frame = read_frame;
+    entry.antenna = antenna;
+    entry.index = index;
+    entry.word = word;
+    table_pending.push_back(entry);
+    wait_absolute_cycle(request_at - 1);
+    host_access(1'b1, 16'h1C00 + 16'(antenna) * 16'h100 + 16'(index), {32'd0, word}, unused);
+    check_acknowledge(4, "table write", request_cycle, table_launch_cycle(request_cycle), held, longest_wait);
+    // past the check of the read frame's phasors
+    wait_absolute_cycle((read_frame + 1) * FRAME + 1);
+  endtask
+
   int seed;
 
   initial begin
@@ -764,6 +913,177 @@ module motion_tb #(
       endcase
     end
     run_frames(3);
+
+    // all scatterers on for the timing cases
+    wait_cycle(40);
+    scat_en = '1;
+    start = random_starts();
+    run_frames(2);
+
+    // case 2: host wait of trajectory accesses over every start cycle
+    begin
+      int held;
+      int longest_wait;
+      int trials;
+      held = 0;
+      longest_wait = 0;
+      trials = 0;
+      $display("motion_tb: case 2, trajectory accesses from each of the %0d cycles, launch stated from cycle %0d",
+               FRAME, TRAJECTORY_HOST_FIRST);
+      for (int kind = 0; kind < 3; kind++) begin
+        string kind_name;
+        kind_name = (kind == 0) ? "active bank read" : ((kind == 1) ? "inactive bank read" : "inactive bank write");
+        for (int r = 0; r < FRAME; r++) begin
+          int index;
+          index = $urandom_range(0, 1023);
+          wait_request_cycle(r);
+          case (kind)
+            0: read_segment(active_model, index);
+            1: read_segment(~active_model, index);
+            default: write_segment(~active_model, index, random_segment(active_model ? 0 : 128));
+          endcase
+          check_acknowledge(2, kind_name, r, trajectory_launch_cycle(r), held, longest_wait);
+          trials++;
+        end
+      end
+      $display("motion_tb: case 2, %0d trajectory accesses (active read, inactive read, inactive write), %0d acknowledged in cycle launch + %0d, longest wait %0d cycles",
+               trials, held, ACK_DELAY, longest_wait);
+      if (first_miss[2] != "") begin
+        $display("motion_tb: case 2, first miss: %s", first_miss[2]);
+      end
+      if (trials != 3 * FRAME) begin
+        fail($sformatf("case 2 ran %0d of %0d accesses", trials, 3 * FRAME));
+        case_errors[2]++;
+      end
+    end
+
+    // case 3: host wait of antenna-table accesses over every start cycle
+    begin
+      int held;
+      int longest_wait;
+      int trials;
+      held = 0;
+      longest_wait = 0;
+      trials = 0;
+      $display("motion_tb: case 3, table accesses from each of the %0d cycles, no launch stated in cycles %0d to %0d",
+               FRAME, TABLE_READ_FIRST, TABLE_READ_LAST);
+      for (int kind = 0; kind < 2; kind++) begin
+        string kind_name;
+        kind_name = (kind == 0) ? "table read" : "table write";
+        for (int r = 0; r < FRAME; r++) begin
+          int antenna;
+          int index;
+          antenna = $urandom_range(0, 2);
+          index = idle_angle_base() + $urandom_range(0, 127);
+          wait_request_cycle(r);
+          if (kind == 0) begin
+            read_table(antenna, index);
+          end else begin
+            write_table(antenna, index, random_table_entry());
+          end
+          check_acknowledge(3, kind_name, r, table_launch_cycle(r), held, longest_wait);
+          trials++;
+        end
+      end
+      $display("motion_tb: case 3, %0d table accesses to idle angles (read, write), %0d acknowledged in cycle launch + %0d, longest wait %0d cycles",
+               trials, held, ACK_DELAY, longest_wait);
+      if (first_miss[3] != "") begin
+        $display("motion_tb: case 3, first miss: %s", first_miss[3]);
+      end
+      if (trials != 2 * FRAME) begin
+        fail($sformatf("case 3 ran %0d of %0d accesses", trials, 2 * FRAME));
+        case_errors[3]++;
+      end
+    end
+
+    // case 4: the frame in which a table write acts
+    begin
+      bit          loop_bank;
+      int          loop_segment;
+      int          loop_angle;
+      logic [63:0] word;
+      int          request_cycles [9];
+      int          held;
+      int          longest_wait;
+      int          decided;
+      int          acted;
+
+      // scatterer 0 on a one-segment loop, so it reads one angle every frame
+      $display("motion_tb: case 4, scatterer 0 on a one-segment loop");
+      wait_cycle(40);
+      scat_en[0] = 1'b0;
+      loop_bank = ~active_model;
+      loop_segment = $urandom_range(0, 1023);
+      loop_angle = (loop_bank ? 128 : 0) + $urandom_range(0, 127);
+      word = random_segment(0);
+      word[17:10] = 8'(loop_angle);
+      word[29:18] = 12'd4095;
+      word[55:46] = 10'(loop_segment);
+      write_segment(loop_bank, loop_segment, word);
+      request_swap(40);
+      wait_cycle(1);
+      start[9:0] = 10'(loop_segment);
+      scat_en[0] = 1'b1;
+      run_frames(2);
+      checks++;
+      if (active_model !== loop_bank || !enable_model[0] || current_model[0] != 10'(loop_segment)
+          || int'(angle_model[0]) != loop_angle) begin
+        fail("case 4: scatterer 0 not on its loop");
+        case_errors[4]++;
+      end
+
+      request_cycles = '{1, 2, 3, 4, 5, TABLE_READ_FIRST + 3 * N_SCAT / 2, TABLE_READ_LAST + 1, FRAME - 1, 0};
+      held = 0;
+      longest_wait = 0;
+      decided = 0;
+      acted = 0;
+      for (int t = 0; t < 9; t++) begin
+        int antenna;
+        int read_offset;
+        int read_frame;
+        int mismatches_before;
+        string outcome;
+        logic [31:0] entry;
+        antenna = t % 3;
+        // the gain field moves by at least a factor of two, so the phasor changes
+        entry = random_table_entry();
+        entry[27:16] = (table_model[antenna][loop_angle][27:16] >= 12'd2048) ? 12'd1024 : 12'd4095;
+        mismatches_before = phasor_mismatches;
+        timed_table_write(request_cycles[t], antenna, loop_angle, entry, read_offset, read_frame, held, longest_wait);
+        checks++;
+        if (param_check_frame < read_frame || !enable_model[0] || int'(angle_model[0]) != loop_angle) begin
+          fail($sformatf("case 4: write from cycle %0d undecided", request_cycles[t]));
+          case_errors[4]++;
+        end else begin
+          decided++;
+        end
+        outcome = "phasors differ";
+        if (phasor_mismatches == mismatches_before) begin
+          acted++;
+          outcome = "phasors as stated";
+        end
+        case_errors[4] += phasor_mismatches - mismatches_before;
+        $display("motion_tb: case 4, table %0d entry %0d, me_req from cycle %0d of frame f, launch in cycle %0d, stated read in frame f + %0d (phasors of f + %0d): %s",
+                 antenna, loop_angle, request_cycles[t], table_launch_cycle(request_cycles[t]), read_offset, read_offset + 1,
+                 outcome);
+      end
+      $display("motion_tb: case 4, %0d table writes to an angle in use, %0d decided, %0d acted in the stated frame, %0d acknowledged as stated, %0d applied by the model",
+               9, decided, acted, held, table_writes_applied);
+      if (decided != 9 || table_writes_applied != 9) begin
+        fail("case 4: a write was not decided");
+        case_errors[4]++;
+      end
+    end
+
+    // case 1: delivery cycle of the delays
+    $display("motion_tb: case 1, next_delay_valid in cycle %0d (N_SCAT + 4) in %0d of %0d frames, %0d pulses in other cycles",
+             DELAY_CYCLE, delivery_held, delivery_frames, delivery_stray);
+    if (delivery_frames == 0 || delivery_held != delivery_frames) begin
+      fail("case 1: delays not delivered in the stated cycle of every frame");
+      case_errors[1]++;
+    end
+    $display("motion_tb: errors by case, 1: %0d, 2: %0d, 3: %0d, 4: %0d, other checks: %0d", case_errors[1], case_errors[2],
+             case_errors[3], case_errors[4], errors - case_errors[1] - case_errors[2] - case_errors[3] - case_errors[4]);
 
     // figures
     $display("motion_tb: next_delay_valid in cycle %0d, next_param_valid in cycle %0d", delay_cycle_seen, param_cycle_seen);
