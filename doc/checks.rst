@@ -56,7 +56,7 @@ must be one of turaco_rte turaco_rte6".
    * - earlier layouts it is held to
      - release 2.0 (``make release-check``); release 1.2 for sign-off's
        frozen checks (``make start-check``)
-     - none
+     - release 3.0, run rte6e's final DEF (``make release-check``)
 
 Settings
 ~~~~~~~~
@@ -82,7 +82,7 @@ its reason.
 - Repair margins, ``FINAL_VARIANT`` and ``ECO_SLEW_MARGIN_PERCENT``.
 
 ``turaco_rte`` keeps release 2.0's values, and ``make release-check`` holds
-its final DEF to release 2.0's. The single settings file of earlier releases,
+its final DEF to release 2.0's, and ``turaco_rte6``'s to release 3.0's. The single settings file of earlier releases,
 ``flow/config.mk``, is gone.
 
 Both parts in one run
@@ -92,7 +92,8 @@ Both parts in one run
 through ``make signoff-level``. For a part, that target builds the final
 layout, runs sign-off with the part's configuration into
 ``BUILD/signoff/LEVEL/``, then runs ``make own-checks``. At ``turaco_rte`` it
-runs ``make start-check`` and ``make release-check`` before sign-off. You run
+runs ``make start-check`` before the flow. At each part it runs ``make
+release-check`` after the flow and before sign-off. You run
 one part alone with ``make signoff-level LEVEL=turaco_rte6``.
 
 How the checks take the part
@@ -280,8 +281,9 @@ otherwise.
        ``turaco_rte`` only
      - ``make signoff``, before the flow
    * - ``make release-check``
-     - ``turaco_rte``'s final DEF and ``flow/release_2_0.sha256``;
-       ``turaco_rte`` only
+     - the part's final DEF and ``flow/release_2_0.sha256``
+       (``turaco_rte``) or ``flow/release_3_0_turaco_rte6.sha256``
+       (``turaco_rte6``)
      - ``make signoff``, after the flow and before sign-off
    * - ``make layout-picture``
      - the final DEF
@@ -547,13 +549,15 @@ changed are named in their rows. None of them is kept.
      - OK (final DEF of 05:13, 2026-12-26)
      - a copy with one filler cell moved 100 um: ``6_final.def: FAILED``
 
-Releases that turaco_rte is held to
+Releases that the parts are held to
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two hash checks hold ``turaco_rte`` to earlier layouts. Each stops make with
-an error when the DEF differs. ``make signoff`` runs both at ``turaco_rte``
-alone. ``release-check`` stops at any other ``LEVEL`` with "release-check:
-only turaco_rte is held to release 2.0".
+Hash checks hold each part to its released layout. Each stops make with an
+error when the DEF differs. ``make signoff`` runs ``start-check`` at
+``turaco_rte`` alone and ``release-check`` at each part. ``release-check``
+takes the hash file that the part's ``RELEASE_SHA_LEVEL`` names in
+``flow/release.mk``, and stops with "release-check: no release hash for
+LEVEL" where none is named.
 
 Release 1.2. Sign-off's ``frozen`` check compares the release 2.0 final
 layout with the release 1.2 final layout (ports, pins, pin order and
@@ -579,6 +583,20 @@ before its sign-off. The final DEF that the shared flow wrote at 05:13 on
 Bad input. A copy of that DEF with the filler cell ``FILLER_0_1014`` moved
 100 um east. The check printed ``6_final.def: FAILED`` and "release-check:
 turaco_rte's final DEF differs from release 2.0's".
+
+Release 3.0. ``make release-check`` at ``turaco_rte6`` runs ``sha256sum
+--check`` on its final DEF (the ECO stage's) against
+``flow/release_3_0_turaco_rte6.sha256``, the hash of run rte6e's final DEF
+(4ce1ede8...2aae66). Run rep6 rebuilt that DEF byte for byte from a clean
+clone of commit 9cdc6bc with an empty home folder (``make LEVEL=turaco_rte6
+NUM_CORES=8 eco``, 5 minutes), and the check passed there and on the main
+build.
+
+Bad input. A copy in run rep6's clone with the filler cell
+``FILLER_0_1004`` moved 100 um east. The check printed ``6_final.def:
+FAILED`` and "release-check: turaco_rte6's final DEF differs from release
+3.0's", and make stopped with an error. With the DEF restored it printed
+``6_final.def: OK``.
 
 IR feed points
 ~~~~~~~~~~~~~~
@@ -1216,8 +1234,8 @@ What was not run
 - A chain with a falling-edge flop behind a rising-edge one, and a chain that
   crosses a domain, were not built as bad inputs. The broken chain above
   ended on a synchronizer's first stage and failed that rule too.
-- ``make release-check`` holds ``turaco_rte``'s final DEF alone to release
-  2.0's hash. Its GDS, netlist and SPEF are not compared.
+- ``make release-check`` holds each part's final DEF alone to its release's
+  hash. The GDS, netlist and SPEF are not compared.
 - ``make fourstate`` takes the scatterer count that it checks from the
   design description, not from ``LEVEL``. A copy of the description of
   ``turaco_rte6`` without its ``N_SCAT`` define made the bench simulate

@@ -160,11 +160,11 @@ The results at both sizes:
    * - mutants over all modules (bar 26)
      - 26 of 30, the survivors of release 2.0
      - 25 of 30, a miss
-     - f4; f6 and s6e
+     - f4 and p1m; f6, s6e and p1m
    * - mutants in control logic (bar 14)
      - 19 of 20
-     - 18 of 20
-     - f4; f6 and s6e
+     - 19 of 20 (18 before the table timing case)
+     - f4 and p1m; p1m (f6 and s6e before)
    * - four-state run: ``ID`` read; unknown control outputs
      - 0x52544503; 0 of 4,884 samples
      - 0x52543601; 0 of 4,884 samples
@@ -1091,12 +1091,14 @@ passing.
      - 26
    * - mutants in control logic
      - 19 of 20
-     - 18 of 20
+     - 19 of 20 (run p1m; 18 of 20 before the table timing case)
      - 14
 
 The figures are those of runs f4 and f6, the sign-off's bench, coverage and
 mutants checks on the RTL with the shared capture reads and the bench with
-the slot steps. Run s6e, the whole sign-off of ``turaco_rte6``'s final
+the slot steps. With the table timing cases (runs p1b and p1c for bench and
+coverage, p1m for mutants) the lines, the branches and the mutants at four
+stay as they were, and at six the control draw gains 108. Run s6e, the whole sign-off of ``turaco_rte6``'s final
 layout, gave the figures of run f6. Run resp1, the whole sign-off of release
 2.0 with the bench of release 2.0, gave ``turaco_rte`` 1,293 of 1,293 lines,
 670 of 671 branches and the same mutant figures and survivors. Run resp2
@@ -1400,6 +1402,15 @@ survivors, by their numbers in that draw:
 - in control logic, 99, tap 3's ``arrive_offset < LEAD_WORDS`` stuck at 1 in
   ``arrive_in_span``, and 108, the phasor unit's ``read_window`` inverted in
   ``host_ready``.
+
+The antenna-table timing case of ``regport`` (section Frame timing cases)
+catches 108: with the window inverted, a host table access runs only during
+the table reads. With that case the bench catches 25 of 30 over all modules
+and 19 of 20 in control logic at six (run p1m), so the miss over all modules
+stands with the five survivors above. An earlier run of the same check made
+while the vector sets were being regenerated beside it counted 28 of 30,
+since four mutants' vector runs found no vectors and failed. That run is
+void.
 
 Three attempts did not reach the bar.
 

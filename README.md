@@ -76,7 +76,7 @@ the own checks on it (runs own6e and views6e); the runs are recorded in
 | SLVT share | <= 28% | 0% (0 of 76,656 cells) | own layout check |
 | Static IR drop per rail | <= 3% (<= 2.5% by design, to leave the top 2.0's share) | VDD 1.77%, VSS 2.13% (SRAM power from the requirements' estimates) | sign-off ir |
 | Outline aspect | <= 1.3 | 1.014 (die 184.0 x 186.5 um) | sign-off goals |
-| Die area at 52% starting utilization | 33,700 to 35,000 um2 (project goal, from the first synthesis) | 34,316 um2; the synthesis with shared reads fills 52.48% of the core | sign-off goals; own layout check |
+| Die area at 52% starting utilization | 33,700 to 35,000 um2 (locked goal, from the first synthesis) | 34,316 um2; the synthesis with shared reads fills 52.48% of the core | sign-off goals; own layout check |
 | M7 tracks left to the top | >= 1/3 | 33.4%, no shape in the bands | own layout check |
 | Scan flush | 0 wrong bits | 12,899 flops on 8 chains, 0 wrong | own scan flush |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 (miss, pending), 18 of 20 | sign-off mutants |
@@ -181,8 +181,6 @@ Open points of `turaco_rte6`:
   (222.8 ps) and a phasor register the latest (298.8 ps).
 - The capture files' clock duty at six (about 47%) is inferred from their
   Liberty power; no duty run was made at six.
-- The die-area goal is in the project's configuration, not yet in the
-  locked limits.
 
 Open points of both parts, none of them a failing check:
 
@@ -205,11 +203,6 @@ Open points of both parts, none of them a failing check:
   derate each instance by 5% (integration notes, section Views).
 - The hand-off has one SPEF for every corner.
 - `ID` does not tell release 2.0 from 1.2.
-- Two statements of the specification differ from the RTL and have no bench
-  case yet: a host access to an antenna table in frame cycles 0 to 3 runs
-  before the frame's table reads, and the stepper reads scatterers in cycles
-  1 to `N_SCAT`, not 0 to `N_SCAT` - 1 (verification document, section Open
-  items).
 
 ## Targets and results of turaco_rte
 
