@@ -361,6 +361,66 @@ Results that differ from the plan:
        and at both sizes with coverage and mutants (f6, f4);
        ``turaco_rte``'s netlist byte-identical to 2.0's (synth30b)
 
+Review of the release
+~~~~~~~~~~~~~~~~~~~~~
+
+The records of release 3.0 (figures from commit d1d2025) were reviewed with
+no flow run. Two findings and a verdict on the mutants miss at six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 12 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - P1. The specification and the RTL disagreed in two places, and no
+       test held either
+     - The specification said that a frame's antenna-table reads come
+       first and that a host table access takes effect in frame f + 1, but
+       the reads start in cycle 5 and an access that arrives in cycles 0 to
+       3 runs before them. Its frame timing table gave the stepper's reads
+       in cycles 0 to ``N_SCAT`` - 1, where the RTL reads in cycles 1 to
+       ``N_SCAT``.
+     - serious
+     - The signed-off RTL stays. The specification states what it does at
+       both sizes: sections Frame timing, Host access cycles and Antenna
+       tables define the arrival and the launch of a host access and give,
+       for each arrival cycle, the frame in which a table write is read and
+       the phasors it sets; the interface document follows. An oscillator
+       access that arrives in cycle 63 rides the sweep of frame f + 2, as
+       the same definition shows.
+     - bench ``regport``: 20 table writes at chosen arrival cycles, each
+       acting in exactly the stated cycle (p1b, p1c); the motion engine's
+       unit bench, cases 1 to 4 (p1u); each fails on an altered copy with
+       the old timing (p1alt); both parts' sign-off with the new bench in
+       the release run (release30)
+     - closed
+   * - P2. The derivative's outline goal sat in the project's
+       configuration, not the lock
+     - An edit to ``signoff/turaco_rte6.toml`` could move the die-area
+       bounds, which come from the first synthesis count.
+     - lesser
+     - The goal is in the locked limits (33,700 to 35,000 um2), and the
+       project's copy is removed, so there is one source.
+     - ``signoff lock``; sign-off ``goals`` reads the die at 34,316 um2
+       inside the locked bounds (p2, release30)
+     - closed
+
+Verdict on the mutants miss at six (25 of 30 against 26): the attempts
+differ and each aimed at a named survivor. The table timing case catches
+control mutant 108 (19 of 20 in control logic, run p1m), and the five
+survivors over all modules stand. The row stays pending, and release 3.0
+goes out OPEN on it, as 1.2 did on its tool row.
+
+The skew at SS stays 76.0 ps, 4 ps inside the 80 ps limit, since the
+derivative's layout is the released one (rte6e's final DEF, held by
+``make release-check``). A next layout of the derivative would hang antenna
+table 2's gate at its leaf level, as in 2.0, or set the level per gate.
+
 Release 2.0: memory clock gates
 -------------------------------
 

@@ -956,6 +956,11 @@ The figures of this section come from these runs.
    * - f4, f6
      - the bench, coverage and mutants at both sizes (Verification, section
        Two sizes)
+   * - release30
+     - the release run of release 3.0 (commit 6195785) from a fresh clone:
+       the same final DEF as rte6e, the whole sign-off (OPEN on the mutants
+       row), ``--release`` (FAIL on that row alone), every own check and the
+       hand-off views, 55 of 55
 
 What differs at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1386,6 +1391,13 @@ Views
 variant ``eco`` into ``build/turaco_rte6/handoff/`` and checks them. Each
 view is named after the part and built as section Views describes.
 
+The hand-off of release 3.0 is that of run release30: 55 of 55 view checks
+passed on the final layout of commit 6195785, whose final DEF is run
+rte6e's. You take ``turaco_rte6`` with one open row, the mutants check at
+six (25 of 30 against 26, section What was not checked), so the part is not
+signed off, and with a core_clk skew of 76.0 ps at SS, 4 ps inside the
+80 ps limit. Every other sign-off check and every own check passed.
+
 .. list-table::
    :header-rows: 1
 
@@ -1574,18 +1586,21 @@ name one part or an earlier release.
      - the bench checks the words at every ``dac_fclk`` edge at the block's
        pins. A DAC's capture and the top's wiring were not simulated
    * - ``turaco_rte6``, sign-off
-     - the whole sign-off of the final layout (run s6e) passed 27 checks,
-       gatesim among them: every bench run on the synthesised and final
-       netlists from four starts. It failed the mutants check alone, so
-       ``turaco_rte6`` is not signed off
+     - the whole sign-off of the final layout (runs s6e and release30)
+       passed every check but mutants, gatesim among them: every bench run
+       on the synthesised and final netlists from four starts. The mutants
+       check is open on the pending row, ``--release`` fails on that row
+       alone (run release30), and ``turaco_rte6`` is not signed off. The
+       hand-off views are those of release30, 55 of 55
    * - ``turaco_rte6``, mutants
      - 25 of 30 caught over all modules, one short of the bar of 26, and
-       18 of 20 in control logic (runs f6 and s6e). Three attempts did not
+       19 of 20 in control logic (runs p1m and release30). Three attempts did not
        reach the bar. ``tb/pending`` holds the miss, and Verification,
        section Coverage and mutants, lists the survivors
    * - ``turaco_rte6``, clock skew
-     - 76.0 ps at SS against the 80 ps limit (run own6e). Any change to the
-       layout must run the clock check again
+     - 76.0 ps at SS against the 80 ps limit, 4 ps of margin (runs own6e
+       and release30). Any change to the layout must run the clock check
+       again
    * - ``turaco_rte6``, duty of the macro clock pins
      - no duty run was made at six scatterers. The capture files' 46% comes
        from their Liberty internal power

@@ -160,11 +160,11 @@ The results at both sizes:
    * - mutants over all modules (bar 26)
      - 26 of 30, the survivors of release 2.0
      - 25 of 30, a miss
-     - f4 and p1m; f6, s6e and p1m
+     - f4, p1m and release30; f6, s6e, p1m and release30
    * - mutants in control logic (bar 14)
      - 19 of 20
      - 19 of 20 (18 before the table timing case)
-     - f4 and p1m; p1m (f6 and s6e before)
+     - f4, p1m and release30; p1m and release30 (f6 and s6e before)
    * - four-state run: ``ID`` read; unknown control outputs
      - 0x52544503; 0 of 4,884 samples
      - 0x52543601; 0 of 4,884 samples
@@ -1040,7 +1040,8 @@ stepper's copy at both sizes, all twelve runs: that timing reaches no pin.
    * - the phasor unit takes no host table access that arrives in the
        frame before the frame's table reads (launches in cycles 1 to
        4 + 3 x ``N_SCAT`` wait; one from cycle 63 still runs in cycle 0)
-     - ``regport`` at both sizes (run p1alt), 10 of 20 writes
+     - ``regport`` at both sizes (run p1alt), the 8 writes of 20 that
+       arrived in cycles 0 to 3
      - ``table timing: a write that arrived in cycle 2 of frame 334 acted
        from cycle -1, expected 21447, the first sample of frame 335`` (six)
    * - the phasor unit launches host table accesses only from cycle
@@ -1098,7 +1099,8 @@ The figures are those of runs f4 and f6, the sign-off's bench, coverage and
 mutants checks on the RTL with the shared capture reads and the bench with
 the slot steps. With the table timing cases (runs p1b and p1c for bench and
 coverage, p1m for mutants) the lines, the branches and the mutants at four
-stay as they were, and at six the control draw gains 108. Run s6e, the whole sign-off of ``turaco_rte6``'s final
+stay as they were, and at six the control draw gains 108. The release run
+release30 gave the same figures at both sizes. Run s6e, the whole sign-off of ``turaco_rte6``'s final
 layout, gave the figures of run f6. Run resp1, the whole sign-off of release
 2.0 with the bench of release 2.0, gave ``turaco_rte`` 1,293 of 1,293 lines,
 670 of 671 branches and the same mutant figures and survivors. Run resp2
@@ -1513,6 +1515,21 @@ access that arrives in cycle 63 rides the sweep of frame ``f + 2``
 models an oscillator access by the frame in which the unit first sees its
 request, which gives the same sweep. No case aims an oscillator access at
 cycle 63, at the unit or at the pins.
+
+Two weaknesses of the slot count at the bound (specification, section
+Capture buffer and tap engines) were found while its text was brought to the
+RTL's delivery cycle. Neither changes a verdict, and neither is simulated
+apart:
+
+* The count gives the odd macro 42 of 45 slots, with the read-back of word
+  ``16f + 15`` among them. That read-back falls in cycle ``64(f + 1)``,
+  outside the window, so the odd macro takes 41. The count errs on the safe
+  side.
+* The count rests on earliest-due arbitration. The rule that a tap is not
+  granted on a macro in two cycles running could delay one of that tap's
+  old-stream reads by a cycle, and the count does not include it. The rule
+  acts in every bench run and no run set ``tap_miss``, but no case was built
+  to make it delay a read at the count's last slot.
 
 A host cannot aim an access at a given arrival cycle from the interface
 alone: the time from the starting reg_clk edge to the arrival is "a few

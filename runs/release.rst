@@ -1,3 +1,87 @@
+Release 3.0
+===========
+
+Release 3.0 is commit 6195785. It holds both parts: ``turaco_rte`` at four
+scatterers, unchanged from release 2.0, and ``turaco_rte6`` at six. Run
+release30 built it from a fresh clone of that commit with history, an empty
+build folder and an empty home folder, as a new user would, from 08:48 to
+10:18 UTC on 2026-12-26 (90 minutes on 8 threads), with the locked limits
+beside the clone:
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8      exit 0, 52 min 16 s
+   make handoff NUM_CORES=8      exit 0, 11 min 38 s
+   signoff run signoff/turaco_rte.toml --release --out build/signoff/release
+                                 exit 0, 23 min 41 s
+   signoff run signoff/turaco_rte6.toml --release --out build/turaco_rte6/signoff/release
+                                 exit 1, 25 min 42 s
+
+The two ``--release`` runs ran side by side. ``make signoff`` rebuilt
+release 1.2 from a snapshot of commit cbe8af6, with 1.1 and 1.0 inside it,
+and held it to its SHA-256 (``6_final.def: OK``). For each part it then
+synthesised the RTL, ran the flow to the final layout, held the final DEF
+to its release's SHA-256 (``make release-check``: ``6_final.def: OK`` for
+both), ran the whole sign-off and then the own checks.
+
+.. code-block:: text
+
+   turaco_rte
+   PASS  frozen       4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS turaco_rte: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   fourstate: PASS (N_SCAT 4, ID 52544503)
+   clock-check SS func: core_clk_skew_ps 57.1 (final layout), PASS in every mode and corner
+   final-layout-check: PASS
+   scan-flush: PASS
+   latency-report: PASS (SS 15.615 ns, 20 cycles)
+   macro-paths SS: PASS   (and FF)
+   views: 55 checks, 0 failed
+   SIGNOFF PASS turaco_rte: 30 passed; not applicable: antenna, rebuilt, levels, faults
+               (--release)
+
+   turaco_rte6
+   OPEN  mutants      1 of 2 items passed    25 of 30 caught [open: the row turaco_rte6:mutants]
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        5 of 5 items passed    (die_area_um2 34316, within the locked 33,700 to 35,000)
+   PASS  record       18 of 18 items passed
+   SIGNOFF OPEN turaco_rte6 (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   fourstate: PASS (N_SCAT 6, ID 52543601)
+   clock-check SS func: core_clk_skew_ps 76.0 (final layout; limit 80), PASS in every mode and corner
+   final-layout-check: PASS (SLVT 0 of 76,656 cells; M7 960 of 2,875 tracks, 33.4%)
+   scan-flush: PASS (12,899 flops on 8 chains, 0 wrong)
+   latency-report: PASS (SS worst 15.602 ns, FF 15.413 ns, 20 cycles; RTL 15.208 ns, 19)
+   macro-paths SS: PASS   (and FF)
+   views: 55 checks, 0 failed
+   FAIL  mutants      1 of 2 items passed    25 of 30 caught (at least 85%)
+   SIGNOFF FAIL turaco_rte6 (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+               (--release)
+
+Final DEF hashes (SHA-256):
+
+.. code-block:: text
+
+   77b285374c6d6bede693b5237c64186ced7d5b39d694a4efe09a0041215bf633  turaco_rte, base/6_final.def
+   4ce1ede88e45959164b3a4b591208f572dcdb156512ef03c3a405720ac2aae66  turaco_rte6, eco/6_final.def
+
+``turaco_rte`` is signed off in release 3.0: its final DEF is release 2.0's
+byte for byte, and ``--release`` passed with nothing open.
+
+``turaco_rte6`` is not signed off. The release bars admit no open item, so
+``--release`` fails on the row ``turaco_rte6:mutants`` of ``tb/pending``
+alone: 25 of 30 mutants caught at six against a bar of 26, 19 of 20 in
+control logic. Every other sign-off check passed, every own check passed,
+and the hand-off views passed 55 of 55. Its final DEF equals run rte6e's at
+the pinned 8 threads, as in run rep6, so every figure of rte6e, s6e and
+own6e holds for release30; the sign-off figures of release30 (setup
++30.35 ps, hold +12.4 ps, power 61.38 mW, die 34,316 um2) and its own
+checks' figures equal them.
+
+The landing's checks on a fresh clone of the release commit with an empty
+home folder are run ci31 (below, in the table of runs).
+
 Release 2.0
 ===========
 

@@ -530,6 +530,87 @@ Area is the design area (cells and macros) and its share of the core.
      - n/a
      - n/a
      - ``turaco_rte6.rst``
+   * - p2
+     - sign-off ``placement`` and ``goals`` of ``turaco_rte6``'s final
+       layout with the die-area goal from the lock (commit 9cdc6bc):
+       die 34,316 um2 within 33,700 to 35,000 um2, aspect 1.014
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as rte6e
+     - ``turaco_rte6.rst``
+   * - rep6
+     - ``make LEVEL=turaco_rte6 NUM_CORES=8 eco`` on a clean clone of
+       9cdc6bc with an empty home, 5 min: final DEF byte-identical to
+       rte6e's (SHA-256 4ce1ede8...2aae66); ``release-check`` OK, FAILED on
+       a copy with one filler moved 100 um
+     - as rte6e
+     - 0
+     - as rte6e
+     - as rte6e
+     - as rte6e
+     - as rte6e
+     - ``turaco_rte6.rst``
+   * - p1b, p1c
+     - sign-off ``lock``, ``design``, ``bench``, ``coverage`` with the
+       antenna-table timing case (commit aa92910), at four and six: 17 of 17
+       bench items each, lines 100%, branches 671 of 672
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``turaco_rte6.rst``
+   * - p1u
+     - ``make unit`` with the motion engine's timing cases 1 to 4 at both
+       sizes: every unit bench passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``turaco_rte6.rst``
+   * - p1alt
+     - altered copies with the old statements' timing: the table copies
+       fail ``regport`` and unit cases 3 and 4, the stepper copy fails unit
+       cases 1 and 2 and passes all twelve block-level runs, at both sizes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``turaco_rte6.rst``
+   * - p1m
+     - sign-off ``mutants`` at both sizes with the table timing case: 26 of
+       30 and 19 of 20 at four (PASS); 25 of 30 and 19 of 20 at six (OPEN on
+       the pending row; 108 now caught). A first run at six beside a
+       regeneration of the vector sets is void
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``turaco_rte6.rst``
+   * - release30
+     - release run of 3.0 (commit 6195785) from a fresh clone with an empty
+       build and home, 90 min: ``make signoff`` exit 0 (turaco_rte SIGNOFF
+       PASS 30 passed; turaco_rte6 SIGNOFF OPEN 28 passed, open: mutants;
+       release checks OK; own checks PASS), ``make handoff`` exit 0 (55 of
+       55 each), ``--release`` PASS for turaco_rte and FAIL on the mutants
+       row alone for turaco_rte6
+     - +27.4 ps; +30.4 ps
+     - 0
+     - +8.9 ps; +12.4 ps
+     - as resp1; as rte6e
+     - 0 (drc PASS)
+     - as resp1; as rte6e
+     - ``release.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its

@@ -430,3 +430,64 @@ CI on clean clones with an empty home folder: ci30 (a7f458d) gave 14 passed
 and 1 failed, the six-scatterer mutants before the pending row, in 13 min
 39 s; ci30b (4bc1b15) gave 15 passed, 0 failed, in 22 min 24 s while
 signoff30b and a hand-off ran beside it.
+
+Outline in the lock (p2)
+------------------------
+
+The locked limits of ``turaco_rte6`` now hold the die-area goal, 33,700 to
+35,000 um2, and the project's copy left ``signoff/turaco_rte6.toml``
+(commit 9cdc6bc). ``signoff lock`` passed (0 of 2 locked files missing or
+changed). Sign-off's ``placement`` and ``goals`` on the rte6e layout:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   pass die_aspect: 1.0136 (at most 1.3)
+   pass die_area_um2/min: 34316 (at least 33700)
+   pass die_area_um2/max: 34316 (at most 35000)
+
+The goals check's two bench figures were not measured in that partial run
+and showed as errors there; the whole runs measure them.
+
+Final DEF from a clean clone (rep6)
+-----------------------------------
+
+A clean clone of 9cdc6bc, with an empty build folder and an empty home
+folder, ran ``make LEVEL=turaco_rte6 NUM_CORES=8 eco`` in 5 minutes. Its
+final DEF is byte-identical to rte6e's, SHA-256 4ce1ede8...2aae66, at the
+pinned 8 threads. ``flow/release_3_0_turaco_rte6.sha256`` holds that hash,
+and ``make release-check`` now holds both parts. In that clone a copy of the
+DEF with ``FILLER_0_1004`` moved 100 um east failed the check
+(``6_final.def: FAILED``, "release-check: turaco_rte6's final DEF differs
+from release 3.0's"), and the restored DEF passed.
+
+Specification held to the RTL (p1b, p1c, p1u, p1alt, p1m)
+---------------------------------------------------------
+
+The specification now states the antenna-table host timing by arrival
+cycle and the stepper's reads in cycles 1 to ``N_SCAT``. The verification
+document, section Frame timing cases, gives the cases.
+
+- p1b and p1c: sign-off's ``lock``, ``design``, ``bench`` and ``coverage``
+  at four and six with the ``regport`` table timing case (commit aa92910).
+  17 of 17 bench items at each size. 20 table writes at each size, 8
+  arriving in cycles 0 to 3, each acted in exactly cycle ``64A + 7`` of the
+  stated frame. Lines 100% (1,296 and 1,298), branches 671 of 672 at both.
+- p1u: ``make unit`` with the motion engine's cases 1 to 4. At four,
+  ``next_delay_valid`` in cycle 8 in 799 of 799 frames, 192 of 192
+  trajectory and 128 of 128 table accesses at their stated launch, 9 of 9
+  table writes in the stated frame; at six, cycle 10 in 814 of 814 frames
+  and the same counts. Every unit bench passed.
+- p1alt: the table copy that reads before every access of the frame failed
+  ``regport`` at both sizes on exactly the 8 writes that arrived in cycles 0
+  to 3; the copy that launches table
+  accesses only after the reads failed unit cases 3 and 4; the stepper copy
+  that reads in cycles 0 to ``N_SCAT`` - 1 failed unit cases 1 and 2 and
+  passed all twelve block-level runs at both sizes.
+- p1m: sign-off's ``mutants``. At four, 26 of 30 and 19 of 20 (PASS, the
+  2.0 survivors). At six, 25 of 30 and 19 of 20 (OPEN on the pending row):
+  the table case catches control mutant 108, the phasor unit's
+  ``read_window`` inverted in ``host_ready``. The pending row now says 19
+  of 20. A first run at six, made while ``make vectors-check`` rewrote the
+  vector sets, counted 28 of 30 because four mutants' vector runs found no
+  vectors. It is void; the mutants were run again alone.

@@ -15,8 +15,8 @@ each:
 
 | Part | Scatterers | `ID` | Release | Outline | State |
 |---|---|---|---|---|---|
-| `turaco_rte` | 4 | 0x52544503 | 2.0 (commit 2cd1176) | 175.0 x 166.4 um | signed off (run release4) |
-| `turaco_rte6` | 6 | 0x52543601 | 3.0 | 184.0 x 186.5 um | not signed off: `SIGNOFF OPEN` on one pending row, mutants 25 of 30 (run signoff30b) |
+| `turaco_rte` | 4 | 0x52544503 | 2.0 (commit 2cd1176), unchanged in 3.0 (commit 6195785) | 175.0 x 166.4 um | signed off (runs release4 and release30) |
+| `turaco_rte6` | 6 | 0x52543601 | 3.0 (commit 6195785) | 184.0 x 186.5 um | not signed off: `SIGNOFF OPEN` on one pending row, mutants 25 of 30 at six; `--release` fails on that row alone (run release30) |
 
 ![layout](runs/layout.png)
 
@@ -43,8 +43,10 @@ registers are held in a region over its own DAC lane
 tree level above their leaf buffers, and the derivative's final layout is
 that of the ECO stage, which repairs slew with extracted wires. Each of these
 is a setting of `flow/turaco_rte6.mk`; `turaco_rte` keeps release 2.0's
-values, and `make release-check` holds its final DEF to release 2.0's
-SHA-256 (`runs/turaco_rte6.rst`).
+values. `make release-check` holds each part's final DEF to its release's
+SHA-256: `turaco_rte`'s to release 2.0's, `turaco_rte6`'s to run rte6e's,
+which a clean clone rebuilt byte for byte (runs rep6 and release30;
+`runs/turaco_rte6.rst`).
 
 The bench runs at both sizes, with `N_SCAT` from a define. At six it found
 a fault that four taps do not show: when every tap steps from a long delay
@@ -56,10 +58,13 @@ slot-step case fails on the old RTL and passes on the new. At four taps the
 logic is unchanged, and `turaco_rte`'s netlist and layout stay those of
 release 2.0.
 
-Figures of `turaco_rte6` come from run rte6e (its final layout, the ECO
-stage's), the whole sign-off of that layout with `--record` (run s6e) and
-the own checks on it (runs own6e and views6e); the runs are recorded in
-`runs/turaco_rte6.rst`.
+Figures of `turaco_rte6` come from the release run release30 (commit
+6195785, `runs/release.rst`): its whole sign-off and own checks, and the
+hand-off views. Its final DEF is byte-identical to run rte6e's, so they
+equal the figures of rte6e, s6e and own6e (`runs/turaco_rte6.rst`). The
+specification states the host timing of the antenna tables and the
+trajectory stepper as the RTL does it, and a case holds each at both sizes
+(verification document, section Frame timing cases).
 
 | Target (requirements, Targets) | Limit | `turaco_rte6` | Source |
 |---|---|---|---|
@@ -79,16 +84,22 @@ the own checks on it (runs own6e and views6e); the runs are recorded in
 | Die area at 52% starting utilization | 33,700 to 35,000 um2 (locked goal, from the first synthesis) | 34,316 um2; the synthesis with shared reads fills 52.48% of the core | sign-off goals; own layout check |
 | M7 tracks left to the top | >= 1/3 | 33.4%, no shape in the bands | own layout check |
 | Scan flush | 0 wrong bits | 12,899 flops on 8 chains, 0 wrong | own scan flush |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30 (miss, pending), 18 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30 (miss, pending), 19 of 20 | sign-off mutants |
 | Power on the workload (a record) | none | 61.38 mW (macros 35.98 mW, logic 25.40 mW) | sign-off power |
 
-Release 3.0 is not signed off. `make signoff-level LEVEL=turaco_rte6` (run
-signoff30b) gave `SIGNOFF OPEN turaco_rte6: 28 passed; open: mutants`, and
-every own check passed. Every check of the sign-off passes but `mutants`: 25 of 30 are caught at six against 26 (18 of 20 in control
-logic), and the row `turaco_rte6:mutants` in `tb/pending` gives each
-survivor's cause and the three attempts made (new slot-step cases, a larger
-proof budget, about 6,900 slot-pressure cases with shared reads). Every own
-check passes. The core_clk skew of 76.0 ps at SS meets the 80 ps limit with
+Release 3.0 is commit 6195785. From a fresh clone of it with an empty
+build folder and an empty home folder (run release30), `make signoff` gave
+`SIGNOFF PASS turaco_rte: 30 passed` and `SIGNOFF OPEN turaco_rte6: 28
+passed; open: mutants`, with every own check of both parts passing (52 min
+on 8 threads); `make handoff` gave 55 of 55 for each part; `signoff run
+signoff/turaco_rte.toml --release` gave `SIGNOFF PASS`, and `signoff run
+signoff/turaco_rte6.toml --release` gave `SIGNOFF FAIL` on the mutants row
+alone, since the release bars admit no open item. `turaco_rte6` is
+therefore not signed off. Every check of its sign-off passes but `mutants`:
+25 of 30 are caught at six against 26 (19 of 20 in control logic), and the
+row `turaco_rte6:mutants` in `tb/pending` gives each survivor's cause and
+the three attempts made (new slot-step cases, a larger proof budget, about
+6,900 slot-pressure cases with shared reads). The core_clk skew of 76.0 ps at SS meets the 80 ps limit with
 4 ps to spare: the gate of antenna table 2, hung one tree level up, is the
 earliest sink on this layout.
 
@@ -130,17 +141,20 @@ gave `SIGNOFF PASS turaco_rte: 30 passed`, with nothing open. The commits
 of release 3.0 leave `turaco_rte`'s netlist and final DEF byte-identical to
 release 2.0's.
 
-### Earlier releases
+### Releases
 
 | Release | Commit | Change | State |
 |---|---|---|---|
+| 3.0 | 6195785 | `turaco_rte6`, six scatterers on its own outline; `turaco_rte` unchanged | `turaco_rte` signed off; `turaco_rte6` not signed off: `SIGNOFF OPEN` on the mutants row, `--release` FAIL on it alone (run release30) |
+| 2.0 | 2cd1176 | memory clock gates, a power respin of 1.2 | signed off (run release4) |
 | 1.2 | cbe8af6 | marked lane test codes, metal-only ECO on 1.1 | not signed off: `SIGNOFF OPEN` on one tool row (run release3) |
 | 1.1 | 2a9d8fe | lane test pattern, ECO on 1.0, spare cells | signed off (run release2) |
 | 1.0 | c4e256f | the block | signed off (run release1) |
 
-To rebuild one alone, check out its commit and run `make signoff` and
-`make handoff` there; `make start` here rebuilds the 1.2 layout, with 1.1
-and 1.0 inside it (`runs/release.rst`). Release 1.2 stays open on `frozen`
+To rebuild one alone, check out its commit in a clone with history and run
+`make signoff` and `make handoff` there (at 3.0 they build both parts); `make
+start` here rebuilds the 1.2 layout, with 1.1 and 1.0 inside it
+(`runs/release.rst`). Release 1.2 stays open on `frozen`
 item `layer/M1`: sign-off counts each new or moved V1 via as a change of
 M1, since a `VIA12` carries an M1 enclosure, and the outputs of the 1.1
 spare cells carried no V1 via before that ECO, so no change built from them
@@ -150,23 +164,22 @@ lie inside their cell pins, no M1 wire changed).
 
 ## Status
 
-Figures in this README come from the runs it names, made on commit d1d2025
-(its RTL, scripts and bench; later commits change only records and
-documents).
+Figures in this README come from the runs it names. Release 3.0 is commit
+6195785, and the release run release30 was made on it; later commits change
+only records and documents.
 
-`turaco_rte` (release 2.0) is signed off. Run release4 gave `SIGNOFF PASS`
-from `make signoff` and from `signoff run --release` at commit 2cd1176. The
-shared scripts of this checkout rebuild its final DEF byte for byte
-(`make release-check`, runs same30a to same30c), and its whole sign-off on
-this checkout, with the bench that now runs at both sizes, gave `SIGNOFF
-PASS turaco_rte: 30 passed` (run signoff30), with every own check passing.
+`turaco_rte` is signed off. Run release4 gave `SIGNOFF PASS` from `make
+signoff` and from `signoff run --release` at commit 2cd1176 (release 2.0).
+In release 3.0 its netlist and final DEF are release 2.0's byte for byte
+(`make release-check`), and run release30 gave `SIGNOFF PASS turaco_rte: 30
+passed` from `make signoff` and from `--release`, with every own check and
+55 of 55 hand-off view checks passing.
 
-`turaco_rte6` (release 3.0) is not signed off: its sign-off is `SIGNOFF
-OPEN` on the one row in `tb/pending` (mutants 25 of 30 at six, against 26;
-run signoff30b).
-Every other check passes, and so does every own check. There is no
-`signoff/pending`. The release run of 3.0 from a clean clone has not been
-made. The table of runs is `runs/runs.rst`.
+`turaco_rte6` is not signed off: its sign-off is `SIGNOFF OPEN` on the one
+row in `tb/pending` (mutants 25 of 30 at six, against 26), and `--release`
+fails on that row alone (run release30). Every other check passes, and so
+does every own check. There is no `signoff/pending`. The table of runs is
+`runs/runs.rst`, and the release runs are in `runs/release.rst`.
 
 Open points of `turaco_rte6`:
 
@@ -203,13 +216,24 @@ Open points of both parts, none of them a failing check:
   derate each instance by 5% (integration notes, section Views).
 - The hand-off has one SPEF for every corner.
 - `ID` does not tell release 2.0 from 1.2.
+- The host timing cases hold the antenna tables at the pins and the
+  stepper's cycles at the motion engine's ports. No case aims an oscillator
+  access at cycle 63, which the specification gives the sweep of frame
+  f + 2, and none checks the frame in which a trajectory write lands or
+  sweeps refused writes cycle by cycle. A host cannot aim an access at a
+  given arrival cycle from the interface alone; the bench measures the
+  offset (5 cycles).
+- The capture-buffer slot count at the bound gives the odd macro one slot
+  too many (42 of 45, where 41 are taken, on the safe side) and leaves out
+  the rule that a tap is not granted on one macro twice running
+  (verification document, section Open items).
 
 ## Targets and results of turaco_rte
 
 Figures from the whole sign-off runs resp1 and resp2 (the release 2.0
 layout, the same as commit 2cd1176 builds) and from the own checks on that
-layout; the release run release4 rebuilt the same final DEF byte for byte
-and gave the same figures.
+layout; the release runs release4 and release30 rebuilt the same final DEF
+byte for byte and gave the same figures.
 
 | Target (requirements, Targets) | Limit | Result | Source |
 |---|---|---|---|
@@ -240,8 +264,8 @@ are labelled as such.
 
 Verification of release 2.0: the then locked bench's 12 runs passed
 unchanged (12.6 s of simulation in resp2), each failing on any tap miss; the
-bench of this checkout, which runs at both sizes and adds the release 3.0
-cases, passes at four too (run signoff30). Coverage 100% of lines
+bench of release 3.0, which runs at both sizes and adds the release 3.0
+cases, passes at four too (runs signoff30 and release30). Coverage 100% of lines
 (1,293) and 670 of 671 branches (two read-data guard arms that no address
 reaches are excluded with their reason); mutants 26 of 30 and 19 of 20 in
 control logic; gate-level simulation passes on the synthesised and the
@@ -250,7 +274,7 @@ passes, and the RTL check finds no difference. The own gate test (run
 gates1) sees each gated macro clock pulse in exactly the cycles whose
 enable is high, none in shift, and the old word on a read and a write of
 one capture row at one edge. The hand-off views pass their check, 55
-items (runs views4 and release4), with the timing views' arcs held to the
+items (runs views4, release4 and release30), with the timing views' arcs held to the
 layout's own port timing at SS, TT and FF. The gates are ringed in the
 layout picture; the 1.2 ECO's spare cells and changed nets are drawn in
 `runs/eco_spares.png`, the 1.1 ECO's new cells in `runs/eco_cells.png`, and
@@ -269,8 +293,9 @@ ci30 and ci30b):
 Everything from a clone with history to GDS, the whole sign-off and the own
 checks of both parts (for `turaco_rte`: release 1.2 from its snapshot with
 1.1 and 1.0 inside it, the start check, the layout by the shared scripts and
-the release check against release 2.0; for `turaco_rte6`: its layout and
-ECO stage), then the hand-off views of both:
+the release check against release 2.0; for `turaco_rte6`: its layout, ECO
+stage and the release check against release 3.0), then the hand-off views of
+both:
 
     make signoff
     make handoff
