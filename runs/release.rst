@@ -79,8 +79,12 @@ own6e holds for release30; the sign-off figures of release30 (setup
 +30.35 ps, hold +12.4 ps, power 61.38 mW, die 34,316 um2) and its own
 checks' figures equal them.
 
-The landing's checks on a fresh clone of the release commit with an empty
-home folder are run ci31 (below, in the table of runs).
+The landing's checks passed on a fresh clone of the release commit with an
+empty home folder, alone on the machine after release30 (run ci31): ``bash
+.ci/run`` gave 15 passed, 0 failed in 14 min 50 s, both parts' lock, design,
+bench, coverage and mutants (``turaco_rte6``'s open on the pending row), and
+each part's flow through global placement with the layout check, ``--early``
+and equivalence.
 
 Release 2.0
 ===========

@@ -611,6 +611,17 @@ Area is the design area (cells and macros) and its share of the core.
      - 0 (drc PASS)
      - as resp1; as rte6e
      - ``release.rst``
+   * - ci31
+     - ``bash .ci/run`` on a clean clone of the release commit 6195785 with
+       an empty home, alone on the machine: 15 passed, 0 failed in 14 min
+       50 s (turaco_rte6's mutants open on the pending row)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its

@@ -284,9 +284,9 @@ the placement by unit of release 1.0 is `runs/placement_units.png`.
 
 The landing's checks, as CI runs them (both parts' lock, design, bench,
 coverage and mutants, and each part's flow through global placement with the
-layout check, `--early` and equivalence; on clean clones 15 passed, 0
-failed, in 13 min 39 s alone and 22 min 24 s beside a sign-off run, runs
-ci30 and ci30b):
+layout check, `--early` and equivalence; on a clean clone of the release
+commit 6195785 with an empty home, 15 passed, 0 failed, in 14 min 50 s
+alone, run ci31):
 
     bash .ci/run
 
