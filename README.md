@@ -170,8 +170,9 @@ only records and documents.
 
 `turaco_rte` is signed off. Run release4 gave `SIGNOFF PASS` from `make
 signoff` and from `signoff run --release` at commit 2cd1176 (release 2.0).
-In release 3.0 its netlist and final DEF are release 2.0's byte for byte
-(`make release-check`), and run release30 gave `SIGNOFF PASS turaco_rte: 30
+In release 3.0 its final DEF is release 2.0's byte for byte (`make
+release-check`, run release30), as its netlist is (run synth30b), and run
+release30 gave `SIGNOFF PASS turaco_rte: 30
 passed` from `make signoff` and from `--release`, with every own check and
 55 of 55 hand-off view checks passing.
 
