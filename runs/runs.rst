@@ -555,7 +555,7 @@ Area is the design area (cells and macros) and its share of the core.
      - ``turaco_rte6.rst``
    * - p1b, p1c
      - sign-off ``lock``, ``design``, ``bench``, ``coverage`` with the
-       antenna-table timing case (commit aa92910), at four and six: 17 of 17
+       antenna-table timing case (commit 14e4600), at four and six: 17 of 17
        bench items each, lines 100%, branches 671 of 672
      - n/a
      - n/a

@@ -469,7 +469,7 @@ cycle and the stepper's reads in cycles 1 to ``N_SCAT``. The verification
 document, section Frame timing cases, gives the cases.
 
 - p1b and p1c: sign-off's ``lock``, ``design``, ``bench`` and ``coverage``
-  at four and six with the ``regport`` table timing case (commit aa92910).
+  at four and six with the ``regport`` table timing case (commit 14e4600).
   17 of 17 bench items at each size. 20 table writes at each size, 8
   arriving in cycles 0 to 3, each acted in exactly cycle ``64A + 7`` of the
   stated frame. Lines 100% (1,296 and 1,298), branches 671 of 672 at both.
