@@ -266,6 +266,9 @@ module turaco_rte_tb;
     end
   end
 
+  // constant sample for the host timing cases: I = 64, Q = 0, so each DAC word gives its phasor
+  localparam logic [15:0] ADC_CONSTANT = 16'h4000;
+
   // pattern whose value gives its own edge index
   function automatic logic [15:0] pattern_sample(input longint p);
     longint k;
@@ -288,6 +291,8 @@ module turaco_rte_tb;
       end
     end else if (adc_source == 2) begin
       sample = pattern_sample(p);
+    end else if (adc_source == 3) begin
+      sample = ADC_CONSTANT;
     end
     return sample;
   endfunction
@@ -528,6 +533,11 @@ module turaco_rte_tb;
   longint table_off_from = -1;
   longint table_on_from = -1;
   bit dac_unknown_allowed = 1'b0;
+  // antenna 0's word while the host timing cases run, every lane equal
+  bit phasor_watch = 1'b0;
+  logic [19:0] watch_word = 20'h0;
+  int watch_changes = 0;
+  longint watch_change_cycle = -1;
 
   function automatic logic [59:0] dac_lanes();
     return {dac2_i, dac2_q, dac1_i, dac1_q, dac0_i, dac0_q};
@@ -566,6 +576,7 @@ module turaco_rte_tb;
       end
       if (echo_enabled) echo_step(cycle, edges, lanes_expected(cycle) | echo_skip_lanes);
       if (table_watch) table_lane_step(cycle, edges);
+      if (phasor_watch) phasor_lane_step(cycle, edges);
     end else if (reset_edges >= 3) begin
       if (lanes !== 60'd0 || dac_fclk !== 3'b000) begin
         fail_repeated(2, $sformatf("in reset the DAC lanes carry %h, dac_fclk %b", lanes, dac_fclk));
@@ -657,6 +668,10 @@ module turaco_rte_tb;
   int launch_want = -1;
   // frame cycle in which the next access must be performed, for launch_want 3
   int perform_want = 0;
+  // launch_want 4: the access after this one, pair_edges reg_clk edges later, is performed in frame cycle pair_want
+  int pair_edges = 6;
+  int pair_want = 0;
+  real driver_launch_time = 0.0;
   longint driver_launch_cycle = -1;
   longint last_lane_write_cycle = -1;
   longint lane_write_spacing = -1;
@@ -670,7 +685,7 @@ module turaco_rte_tb;
   endfunction
 
   // launch edge choice: -1 any, 0 or 1 the parity of the perform cycle, 2 an edge that narrows the offset,
-  // 3 the frame cycle perform_want
+  // 3 the frame cycle perform_want, 4 the pair of pair_fits, 5 any edge clear of core_clk edges
   function automatic bit launch_fits(input real t);
     longint launch;
     real phase;
@@ -681,6 +696,8 @@ module turaco_rte_tb;
     phase = t - e0_time - launch * period_ns;
     if (phase < 0.05 || phase > period_ns - 0.05) return 1'b0;
     if (launch_want == 3) return int'((launch + access_offset) % FRAME_CYCLES) == perform_want;
+    if (launch_want == 4) return pair_fits(t);
+    if (launch_want == 5) return 1'b1;
     if (launch_want == 2) begin
       j = 64 - int'(launch % 64);
       span = offset_high - offset_low;
@@ -688,6 +705,20 @@ module turaco_rte_tb;
       return j > offset_low && j <= offset_high;
     end
     return int'((launch + access_offset) % 2) == launch_want;
+  endfunction
+
+  // second access of a pair: its launch edge clear of core_clk edges, its perform cycle as asked
+  function automatic bit pair_fits(input real t);
+    real t_second;
+    real phase;
+    longint second;
+    longint second_perform;
+    t_second = t + pair_edges * REG_PERIOD_NS;
+    second = cycle_at(t_second);
+    phase = t_second - e0_time - second * period_ns;
+    if (phase < 0.05 || phase > period_ns - 0.05) return 1'b0;
+    second_perform = second + access_offset;
+    return int'(second_perform % FRAME_CYCLES) == pair_want;
   endfunction
 
   // record a LANE_TEST write at its launch, before its entry can show
@@ -758,6 +789,7 @@ module turaco_rte_tb;
         waited++;
         if (waited == 1) begin
           driver_launch_cycle = core_running ? cycle_at($realtime) : -1;
+          driver_launch_time = $realtime;
           // an edge within 50 ps of a core_clk edge has no sure launch cycle
           if (driver_launch_cycle >= 0) begin
             launch_phase = $realtime - e0_time - driver_launch_cycle * period_ns;
@@ -2504,6 +2536,320 @@ module turaco_rte_tb;
              early, late);
   endtask
 
+  // Host timing cases (specification, sections Host access cycles, Motion engine and Register map). The ADC pins
+  // carry one constant sample, so each DAC word names the phasor of scatterer 0's echo: phasor (1, 0) gives the
+  // sample itself. Every lane is compared with lane 0 in every cycle, and each case counts the changes of lane 0.
+  task automatic phasor_lane_step(input longint t, input logic [59:0] lanes);
+    logic [19:0] lane0;
+    lane0 = lanes[19:0];
+    if ($isunknown(lanes) || lanes[39:20] !== lane0 || lanes[59:40] !== lane0) begin
+      fail($sformatf("host timing: cycle %0d: lanes unknown or unequal under equal tables: %s", t, lanes_text(lanes)));
+      phasor_watch = 1'b0;
+      return;
+    end
+    if (lane0 != watch_word) begin
+      watch_changes++;
+      watch_change_cycle = t;
+      watch_word = lane0;
+    end
+  endtask
+
+  // DAC word of the constant sample under phasor (p_i, p_q)
+  function automatic logic [19:0] phasor_word(input int p_i, input int p_q);
+    return {10'(64 * p_i), 10'(64 * p_q)};
+  endfunction
+
+  // one access performed in the given cycle of its frame
+  task automatic aimed_access(input bit write, input logic [15:0] address, input logic [31:0] data, input int arrival,
+                              output logic [31:0] read_data, output longint perform);
+    launch_want = 3;
+    perform_want = arrival;
+    reg_access(write, address, data, read_data, 0);
+    launch_want = -1;
+    perform = -1;
+    if (driver_launch_cycle < 0) begin
+      fail($sformatf("host timing: access to 0x%04h launched within 50 ps of a core_clk edge", address));
+      return;
+    end
+    perform = driver_launch_cycle + access_offset;
+    if (int'(perform % FRAME_CYCLES) != arrival) begin
+      fail($sformatf("host timing: access to 0x%04h performed in cycle %0d of its frame, asked for %0d", address,
+                     perform % FRAME_CYCLES, arrival));
+    end
+  endtask
+
+  // exactly one change of lane 0 since changes_before, in cycle expected, to word
+  task automatic expect_change(input int changes_before, input longint expected, input logic [19:0] word,
+                               input string what);
+    wait (cycle >= expected + 2 * FRAME_CYCLES || !phasor_watch);
+    if (!phasor_watch) return;
+    $display("host timing: %s: lane 0 changed %0d times, last in cycle %0d to 0x%05h; expected once, in cycle %0d (frame %0d), to 0x%05h",
+             what, watch_changes - changes_before, watch_change_cycle, watch_word, expected, expected / FRAME_CYCLES,
+             word);
+    if (watch_changes != changes_before + 1 || watch_change_cycle != expected || watch_word != word) begin
+      fail($sformatf("host timing: %s: lane 0 changed %0d times, last in cycle %0d to 0x%05h; expected once, in cycle %0d, to 0x%05h",
+                     what, watch_changes - changes_before, watch_change_cycle, watch_word, expected, word));
+    end
+  endtask
+
+  // constant sample in, echo of phasor (1, 0) out; runs after the table timing case
+  task automatic host_timing_setup();
+    logic [59:0] lanes;
+    echo_enabled = 1'b0;
+    adc_source = 3;
+    wait_cycles(3 * FRAME_CYCLES);
+    lanes = dac_lanes();
+    watch_word = lanes[19:0];
+    watch_changes = 0;
+    watch_change_cycle = -1;
+    phasor_watch = 1'b1;
+    wait_cycles(FRAME_CYCLES);
+    if (watch_changes != 0 || watch_word != phasor_word(1, 0)) begin
+      fail($sformatf("host timing: echo of the constant sample is 0x%05h with %0d changes, expected 0x%05h",
+                     watch_word, watch_changes, phasor_word(1, 0)));
+    end
+  endtask
+
+  // Oscillator accesses arriving in cycles 62 and 63. One that arrives in cycles 0 to 62 of frame f rides the sweep
+  // of frame f + 1, one in cycle 63 that of f + 2 (specification, section Register map). A write replaces the
+  // entry's write-back in that sweep S, so the entry counts in the sum of sweep S + 1, which feeds the phasors of
+  // frame S + 3; frame A's first output sample leaves the DAC flops in cycle 64A + 7. A read returns the entry as
+  // sweep S writes it back. The entry has amp 4,095, owner 0 and step 1 from phase 0x3FFF, so each sweep after S
+  // adds (4,095 x sin10(256)) >>> 9 = 16,372 to osc_0, which turns phasor (1, 0) into (0, 1), and the phase read
+  // back counts the sweeps since S.
+  task automatic test_oscillator_timing();
+    int entries [4];
+    bit ons [4];
+    int arrivals [4];
+    int reads [2];
+    longint perform;
+    longint sweep;
+    longint read_sweep;
+    longint expected;
+    int seen;
+    int checked_reads;
+    logic [31:0] high;
+    logic [31:0] low;
+    logic [31:0] data;
+    logic [31:0] want;
+    entries = '{40, 40, 3, 3};
+    ons = '{1'b1, 1'b0, 1'b1, 1'b0};
+    arrivals = '{62, 63, 63, 62};
+    reads = '{62, 63};
+    checked_reads = 0;
+    for (int i = 0; i < 4; i++) begin
+      high = ons[i] ? 32'h0000_8FFF : 32'h0000_0FFF;
+      low = 32'h0001_3FFF;
+      reg_write(ADDR_STAGE, high);
+      seen = watch_changes;
+      aimed_access(1'b1, ADDR_OSCILLATOR + 16'(entries[i]), low, arrivals[i], data, perform);
+      if (perform < 0) return;
+      sweep = perform / FRAME_CYCLES + ((arrivals[i] == 63) ? 2 : 1);
+      expected = (sweep + 3) * FRAME_CYCLES + 7;
+      expect_change(seen, expected, ons[i] ? phasor_word(0, 1) : phasor_word(1, 0),
+                    $sformatf("oscillator %0d written %s, arrived in cycle %0d of frame %0d, sweep %0d", entries[i],
+                              ons[i] ? "on" : "off", arrivals[i], perform / FRAME_CYCLES, sweep));
+      if (!ons[i]) continue;
+      foreach (reads[r]) begin
+        aimed_access(1'b0, ADDR_OSCILLATOR + 16'(entries[i]), 32'h0, reads[r], data, perform);
+        if (perform < 0) return;
+        read_sweep = perform / FRAME_CYCLES + ((reads[r] == 63) ? 2 : 1);
+        want = {16'h0001, 16'h3FFF + 16'(read_sweep - sweep)};
+        reg_expect(ADDR_STAGE, high, "host timing: oscillator read, bits 63:32");
+        $display("host timing: oscillator %0d read arrived in cycle %0d of frame %0d: 0x%08h, expected 0x%08h, the write-back of sweep %0d",
+                 entries[i], reads[r], perform / FRAME_CYCLES, data, want, read_sweep);
+        if (data !== want) begin
+          fail($sformatf("host timing: oscillator %0d read that arrived in cycle %0d of frame %0d gave 0x%08h, expected 0x%08h, the write-back of sweep %0d",
+                         entries[i], reads[r], perform / FRAME_CYCLES, data, want, read_sweep));
+        end
+        checked_reads++;
+      end
+    end
+    $display("host timing: 4 oscillator writes (2 arriving in cycle 62, 2 in cycle 63) and %0d reads checked", checked_reads);
+  endtask
+
+  // A segment written to the inactive bank steers the echo only after CTRL.swap. A swap that arrives in frame h
+  // toggles the bank at the end of cycle 0 of frame g = h + 1, frame g's trajectory reads take the new segment, and
+  // its gain sets the phasors of frame g + 1 (specification, sections Frame timing and Motion engine). Gain 8 makes
+  // phasor (2, 0), gain 4 phasor (1, 0).
+  task automatic test_swap_steering();
+    int arrivals [4];
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic [63:0] segment;
+    logic [15:0] inactive;
+    longint perform;
+    longint frame_g;
+    int gain;
+    int seen;
+    bit bank;
+    arrivals = '{63, 0, 1, 62};
+    for (int i = 0; i < 4; i++) begin
+      read_status(status);
+      bank = status[ACTIVE_BANK];
+      inactive = bank ? ADDR_BANK_A : ADDR_BANK_B;
+      gain = (i % 2 == 0) ? 8 : 4;
+      segment = 64'd0;
+      segment[9:0] = 10'(echo_delay);
+      segment[29:18] = 12'(gain);
+      segment[55:46] = 10'(ECHO_SEGMENT);
+      seen = watch_changes;
+      write_word(inactive + ECHO_SEGMENT, segment);
+      wait_cycles(3 * FRAME_CYCLES);
+      if (watch_changes != seen) begin
+        fail($sformatf("host timing: segment of gain %0d in the inactive bank changed the echo in cycle %0d, before CTRL.swap",
+                       gain, watch_change_cycle));
+      end
+      aimed_access(1'b1, ADDR_CTRL, 32'h2, arrivals[i], unused, perform);
+      if (perform < 0) return;
+      frame_g = perform / FRAME_CYCLES + 1;
+      expect_change(seen, (frame_g + 1) * FRAME_CYCLES + 7, phasor_word(gain / 4, 0),
+                    $sformatf("segment of gain %0d, CTRL.swap arrived in cycle %0d of frame %0d, swap at frame %0d",
+                              gain, arrivals[i], frame_g - 1, frame_g));
+      read_status(status);
+      if (status[ACTIVE_BANK] == bank || status[SWAP_PENDING] || status[ACTIVE_WRITE]) begin
+        fail($sformatf("host timing: STATUS 0x%08h after the swap from bank %0d", status, bank));
+      end
+    end
+    // both banks alike again for the next case
+    read_status(status);
+    inactive = status[ACTIVE_BANK] ? ADDR_BANK_A : ADDR_BANK_B;
+    segment[29:18] = 12'd4;
+    write_word(inactive + ECHO_SEGMENT, segment);
+    $display("host timing: 4 segments written to the inactive bank, each steering the echo from frame g + 1 of its swap and not before");
+  endtask
+
+  // launch cycle of a trajectory access by its arrival cycle (specification, section Host access cycles)
+  function automatic longint trajectory_launch(input longint arrival);
+    longint frame;
+    int a;
+    frame = arrival / FRAME_CYCLES;
+    a = int'(arrival % FRAME_CYCLES);
+    if (a == 63) return (frame + 1) * FRAME_CYCLES + N_SCAT + 1;
+    if (a < N_SCAT) return frame * FRAME_CYCLES + N_SCAT + 1;
+    return arrival + 1;
+  endfunction
+
+  // Writes next to CTRL.swap. A write is judged against the bank active in its launch cycle, and the swap toggles
+  // the bank at the end of cycle 0 of the frame after CTRL.swap arrives (specification, sections Host access cycles
+  // and Motion engine). Two accesses arrive at least 6 reg_clk cycles (about 75 core_clk cycles) apart, more than a
+  // frame, so a write that follows CTRL.swap is launched after the swap and one that comes before it is launched
+  // before. For each arrival cycle 56 to 63 and 0 to 8: a write to the inactive bank just before CTRL.swap is
+  // written; CTRL.swap and then a write to the bank that it makes active is refused and sets active_write. Each is
+  // checked by read-back and by STATUS, against the outcome that the launch rule gives.
+  task automatic test_swap_writes();
+    int targets [17];
+    logic [31:0] status;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] word;
+    logic [15:0] target;
+    longint swap_perform;
+    longint write_perform;
+    longint launch;
+    longint frame_g;
+    real first_time;
+    bit bank;
+    bit write_first;
+    bit refuse;
+    int point;
+    int written;
+    int refused;
+    for (int i = 0; i < 8; i++) targets[i] = 56 + i;
+    for (int i = 0; i < 9; i++) targets[8 + i] = i;
+    written = 0;
+    refused = 0;
+    point = 0;
+    // reg_clk edges between two back-to-back launches
+    reg_write(ADDR_STAGE, 32'h0);
+    first_time = driver_launch_time;
+    reg_write(ADDR_STAGE, 32'h0);
+    pair_edges = int'((driver_launch_time - first_time) / REG_PERIOD_NS + 0.5);
+    $display("host timing: back-to-back accesses launch %0d reg_clk cycles apart (%0.1f core_clk cycles)", pair_edges,
+             pair_edges * REG_PERIOD_NS / period_ns);
+    for (int order = 0; order < 2; order++) begin
+      write_first = (order == 0);
+      foreach (targets[i]) begin
+        read_status(status);
+        bank = status[ACTIVE_BANK];
+        // the inactive bank, which the swap makes active
+        target = (bank ? ADDR_BANK_A : ADDR_BANK_B) + 16'(512 + point);
+        old_word = {32'h1111_0000 | 32'(point), 32'h2222_0000 | 32'(point)};
+        new_word = {32'hA5A5_0000 | 32'(point), 32'h5A5A_0000 | 32'(point)};
+        point++;
+        write_word(target, old_word);
+        clear_status();
+        reg_write(ADDR_STAGE, new_word[63:32]);
+        if (write_first) begin
+          launch_want = 3;
+          perform_want = targets[i];
+          reg_write(target, new_word[31:0]);
+          write_perform = driver_launch_cycle + access_offset;
+          launch_want = 5;
+          reg_write(ADDR_CTRL, 32'h2);
+          swap_perform = driver_launch_cycle + access_offset;
+          launch_want = -1;
+        end else begin
+          // aim CTRL.swap so that the write can follow at once; the write waits for its cycle if it cannot
+          pair_want = targets[i];
+          launch_want = 4;
+          reg_write(ADDR_CTRL, 32'h2);
+          swap_perform = driver_launch_cycle + access_offset;
+          launch_want = 3;
+          perform_want = targets[i];
+          reg_write(target, new_word[31:0]);
+          write_perform = driver_launch_cycle + access_offset;
+          launch_want = -1;
+        end
+        if (driver_launch_cycle < 0 || swap_perform < access_offset) begin
+          fail("host timing: an access next to CTRL.swap launched within 50 ps of a core_clk edge");
+          continue;
+        end
+        if (int'(write_perform % FRAME_CYCLES) != targets[i]) begin
+          fail($sformatf("host timing: write performed in cycle %0d of its frame, asked for %0d",
+                         write_perform % FRAME_CYCLES, targets[i]));
+          continue;
+        end
+        frame_g = swap_perform / FRAME_CYCLES + 1;
+        launch = trajectory_launch(write_perform);
+        refuse = (launch >= frame_g * FRAME_CYCLES);
+        read_status(status);
+        read_word(target, word);
+        $display("host timing: write %s CTRL.swap, %0d cycles apart: write arrived in cycle %0d (frame %0d), launched in cycle %0d (frame %0d), swap at frame %0d: active_write %0d, read back %h, %s expected",
+                 write_first ? "before" : "after", write_first ? swap_perform - write_perform : write_perform - swap_perform,
+                 targets[i], write_perform / FRAME_CYCLES, launch % FRAME_CYCLES, launch / FRAME_CYCLES, frame_g,
+                 status[ACTIVE_WRITE], word, refuse ? "refused" : "written");
+        if (refuse == write_first) begin
+          fail($sformatf("host timing: write %s CTRL.swap launched in cycle %0d, swap at cycle %0d: accesses closer than stated",
+                         write_first ? "before" : "after", launch, frame_g * FRAME_CYCLES));
+        end
+        if (status[ACTIVE_WRITE] !== refuse || status[ACTIVE_BANK] == bank || status[SWAP_PENDING]) begin
+          fail($sformatf("host timing: write %s CTRL.swap arriving in cycle %0d: STATUS 0x%08h, expected active_write %0d and bank %0d active",
+                         write_first ? "before" : "after", targets[i], status, refuse, !bank));
+        end
+        if (word !== (refuse ? old_word : new_word)) begin
+          fail($sformatf("host timing: write %s CTRL.swap arriving in cycle %0d read back %h, expected %h",
+                         write_first ? "before" : "after", targets[i], word, refuse ? old_word : new_word));
+        end
+        if (refuse) refused++;
+        else written++;
+      end
+    end
+    reg_write(ADDR_STATUS, 32'h1 << ACTIVE_WRITE);
+    $display("host timing: %0d writes next to CTRL.swap, %0d written and %0d refused as stated", written + refused,
+             written, refused);
+  endtask
+
+  task automatic test_host_timing();
+    host_timing_setup();
+    test_oscillator_timing();
+    test_swap_steering();
+    test_swap_writes();
+    if (watch_changes != 8) fail($sformatf("host timing: lane 0 changed %0d times in all, expected 8", watch_changes));
+    phasor_watch = 1'b0;
+    adc_source = 2;
+  endtask
+
   // test selection
   initial begin : main
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.801282;
@@ -2530,6 +2876,7 @@ module turaco_rte_tb;
         test_regport();
         test_lane_pattern();
         test_table_timing();
+        test_host_timing();
       end
       default: fail($sformatf("no test named %s", test_name));
     endcase

@@ -163,6 +163,16 @@ module motion_tb #(
   int case_errors [5];
   string first_miss [5];
 
+  // figures of case 5, writes to the bank that a swap makes active
+  int swap_writes_checked = 0;
+  int swap_writes_written = 0;
+  int swap_writes_refused = 0;
+  int swap_writes_stated_written = 0;
+  int swap_writes_stated_refused = 0;
+  int swap_write_mismatches = 0;
+  string swap_write_first_miss = "";
+  int swap_write_errors = 0;
+
   task automatic fail(input string message);
     errors++;
     if (errors <= 20) begin
@@ -762,6 +772,187 @@ module motion_tb #(
     wait_absolute_cycle((read_frame + 1) * FRAME + 1);
   endtask
 
+  // The refusal is registered: active_write is 1 in the cycle after the
+  // launch (motion engine, active_write <= refused).
+  localparam int ACTIVE_WRITE_DELAY = 1;
+
+  // frame in which a swap_req in absolute cycle c acts
+  function automatic int swap_acting_frame(input int swap_cycle);
+    // cycle 0 acts at its own end, later cycles wait for the next cycle 0
+    return (swap_cycle % FRAME == 0) ? swap_cycle / FRAME : swap_cycle / FRAME + 1;
+  endfunction
+
+  // a cycle given from cycle 0 of frame g, by frame
+  function automatic string frame_g_cycle(input int offset);
+    return (offset < 0) ? $sformatf("%0d of g - 1", offset + FRAME) : $sformatf("%0d of g", offset);
+  endfunction
+
+  // A segment that no scatterer reads in the next frame but one: the
+  // current segment and the one its dwell may move to.
+  function automatic bit segment_read_soon(input int index);
+    for (int s = 0; s < N_SCAT; s++) begin
+      logic [63:0] segment;
+      segment = bank_model[active_model][current_model[s]];
+      if (int'(current_model[s]) == index || int'(segment[55:46]) == index) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // One write to the bank that a swap acting at cycle 0 of frame g makes
+  // active. Offsets count from cycle 0 of g: the write arrives at
+  // arrival_offset (me_req from arrival_offset + 1), swap_req is high at
+  // swap_offset. Set-up runs in frame g - 2.
+  task automatic swap_write_trial(input int arrival_offset, input int swap_offset, output bit as_stated);
+    bit          target;
+    int          index;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] read_word;
+    int          frame_base;
+    int          request_at;
+    int          swap_at;
+    int          launch_at;
+    int          ack_expected;
+    int          ack_seen;
+    int          write_flags;
+    bit          refused_expected;
+    bit          bank_expected;
+    bit          bank_missed;
+    int          misses;
+    int          c;
+    string       name;
+    string       message;
+
+    // old word in the inactive bank
+    wait_cycle(40);
+    if (pending_model) begin
+      fail("case 5: swap pending at set-up");
+    end
+    frame_base = (now_cycle / FRAME + 2) * FRAME;
+    target = ~active_model;
+    do begin
+      index = $urandom_range(0, 1023);
+    end while (segment_read_soon(index));
+    old_word = random_segment(target ? 128 : 0);
+    new_word = random_segment(target ? 128 : 0);
+    if (new_word == old_word) begin
+      new_word[45] = ~new_word[45];
+    end
+    write_segment(target, index, old_word);
+
+    // stated outcome, from the launch rule and the swap's frame
+    request_at = frame_base + arrival_offset + 1;
+    swap_at = frame_base + swap_offset;
+    launch_at = request_at - request_at % FRAME + trajectory_launch_cycle(request_at % FRAME);
+    ack_expected = launch_at + ACK_DELAY;
+    refused_expected = (launch_at / FRAME >= swap_acting_frame(swap_at));
+    name = $sformatf("arrival %s, swap_req %s", frame_g_cycle(arrival_offset), frame_g_cycle(swap_offset));
+    misses = 0;
+    if (swap_acting_frame(swap_at) != frame_base / FRAME) begin
+      fail($sformatf("case 5, %s: swap does not act at g", name));
+      misses++;
+    end
+    if (!refused_expected) begin
+      // launched before g's reads, so the model holds it from g on
+      bank_model[target][index] = new_word;
+    end
+
+    // drive swap_req and me_req cycle by cycle, sample at mid-cycle
+    ack_seen = -1;
+    write_flags = 0;
+    bank_missed = 1'b0;
+    forever begin
+      @(posedge clk);
+      #2;
+      c = now_cycle;
+      swap_req = (c == swap_at);
+      if (c == request_at) begin
+        me_req = 1'b1;
+        me_we = 1'b1;
+        me_addr = 16'h1000 + 16'(target) * 16'h400 + 16'(index);
+        me_wdata = new_word;
+      end
+      if (ack_seen >= 0 && c == ack_seen + 1) begin
+        me_req = 1'b0;
+      end
+      @(negedge clk);
+      if (c >= request_at && ack_seen < 0 && me_ack === 1'b1) begin
+        ack_seen = c;
+      end
+      // (b) active_write
+      if (active_write !== (refused_expected && c == launch_at + ACTIVE_WRITE_DELAY)) begin
+        write_flags++;
+        if (write_flags == 1) begin
+          message = $sformatf("case 5, %s: active_write %b in cycle %s, stated %s", name, active_write,
+                              frame_g_cycle(c - frame_base),
+                              refused_expected ? $sformatf("1 in cycle %s only", frame_g_cycle(launch_at + ACTIVE_WRITE_DELAY - frame_base))
+                                               : "0 throughout");
+          fail(message);
+        end
+      end
+      // (d) toggle at the end of cycle 0 of g
+      bank_expected = (c <= frame_base) ? ~target : target;
+      if (active_bank !== bank_expected && !bank_missed) begin
+        bank_missed = 1'b1;
+        fail($sformatf("case 5, %s: active_bank %b in cycle %s, stated %b", name, active_bank,
+                       frame_g_cycle(c - frame_base), bank_expected));
+      end
+      if (ack_seen < 0 && c > request_at + ACCESS_LIMIT) begin
+        break;
+      end
+      if (ack_seen >= 0 && c >= ack_seen + 1 && c > frame_base) begin
+        break;
+      end
+    end
+    swap_req = 1'b0;
+    me_req = 1'b0;
+    me_we = 1'b0;
+
+    // (a) acknowledge in cycle launch + 4
+    checks += 3;
+    if (ack_seen != ack_expected) begin
+      fail($sformatf("case 5, %s: me_req from cycle %s, me_ack in cycle %s, stated %s (launch in cycle %s)", name,
+                     frame_g_cycle(request_at - frame_base), (ack_seen < 0) ? "none" : frame_g_cycle(ack_seen - frame_base),
+                     frame_g_cycle(ack_expected - frame_base), frame_g_cycle(launch_at - frame_base)));
+      misses++;
+    end
+    if (write_flags != 0) begin
+      misses++;
+    end
+    if (bank_missed) begin
+      misses++;
+    end
+
+    // (c) read-back, new word if written, old if refused
+    host_access(1'b0, 16'h1000 + 16'(target) * 16'h400 + 16'(index), '0, read_word);
+    checks++;
+    if (read_word === new_word) begin
+      swap_writes_written++;
+    end else if (read_word === old_word) begin
+      swap_writes_refused++;
+    end
+    if (read_word !== (refused_expected ? old_word : new_word)) begin
+      fail($sformatf("case 5, %s: segment %0d of bank %0d read %h, stated %s word %h", name, index, target, read_word,
+                     refused_expected ? "old" : "new", refused_expected ? old_word : new_word));
+      misses++;
+    end
+    swap_writes_checked++;
+    if (refused_expected) begin
+      swap_writes_stated_refused++;
+    end else begin
+      swap_writes_stated_written++;
+    end
+    if (misses != 0) begin
+      swap_write_mismatches++;
+      if (swap_write_first_miss == "") begin
+        swap_write_first_miss = name;
+      end
+    end
+    as_stated = (misses == 0);
+  endtask
+
   int seed;
 
   initial begin
@@ -1075,6 +1266,69 @@ module motion_tb #(
       end
     end
 
+    // case 5: writes to the bank that a swap makes active, at the ports
+    begin
+      int trials;
+      int errors_before;
+      errors_before = errors;
+      $display("motion_tb: case 5, writes to the bank that a swap acting at cycle 0 of frame g makes active, launch stated from cycle %0d",
+               TRAJECTORY_HOST_FIRST);
+      trials = 0;
+      // arrivals 56 to 63 of g - 1 and 0 to 8 of g
+      for (int arrival = -8; arrival <= 8; arrival++) begin
+        int          request;
+        int          swaps [4];
+        int          swap_count;
+        int          held;
+        int          launch;
+        string       swap_list;
+        string       outcome;
+        bit          as_stated;
+        request = arrival + 1;
+        // cycle 1, a middle cycle and the last cycle of g - 1 before the request
+        swaps[2] = (request <= 0) ? request - 1 : -1;
+        swaps[0] = 1 - FRAME;
+        swaps[1] = (swaps[0] + swaps[2]) / 2;
+        swap_count = 3;
+        // and cycle 0 of g where the request is in g
+        if (request >= 0) begin
+          swaps[3] = 0;
+          swap_count = 4;
+        end
+        held = 0;
+        swap_list = "";
+        for (int k = 0; k < swap_count; k++) begin
+          swap_write_trial(arrival, swaps[k], as_stated);
+          trials++;
+          held += as_stated;
+          if (k > 0) begin
+            swap_list = {swap_list, ", "};
+          end
+          swap_list = {swap_list, frame_g_cycle(swaps[k])};
+        end
+        launch = (request < 0) ? request + FRAME : request;
+        launch = trajectory_launch_cycle(launch) - ((request < 0) ? FRAME : 0);
+        outcome = "refused with active_write";
+        if (launch < 0) begin
+          outcome = "written";
+        end
+        $display("motion_tb: case 5, arrival in cycle %s, me_req from cycle %s, launch in cycle %s, stated %s; swap_req in cycle %s: %0d of %0d as stated",
+                 frame_g_cycle(arrival), frame_g_cycle(request), frame_g_cycle(launch), outcome, swap_list, held,
+                 swap_count);
+      end
+      $display("motion_tb: case 5, N_SCAT %0d, %0d writes checked, %0d written, %0d refused (stated %0d and %0d), %0d mismatches",
+               N_SCAT, swap_writes_checked, swap_writes_written, swap_writes_refused, swap_writes_stated_written,
+               swap_writes_stated_refused, swap_write_mismatches);
+      if (swap_write_first_miss != "") begin
+        $display("motion_tb: case 5, first miss: %s", swap_write_first_miss);
+      end
+      // 17 arrivals with three swap cycles, cycle 0 of g too for the 10 requests in g
+      if (trials != 17 * 3 + 10 || swap_writes_checked != trials) begin
+        fail($sformatf("case 5 ran %0d of %0d writes", swap_writes_checked, 17 * 3 + 10));
+      end
+      swap_write_errors = errors - errors_before;
+    end
+
     // case 1: delivery cycle of the delays
     $display("motion_tb: case 1, next_delay_valid in cycle %0d (N_SCAT + 4) in %0d of %0d frames, %0d pulses in other cycles",
              DELAY_CYCLE, delivery_held, delivery_frames, delivery_stray);
@@ -1084,6 +1338,8 @@ module motion_tb #(
     end
     $display("motion_tb: errors by case, 1: %0d, 2: %0d, 3: %0d, 4: %0d, other checks: %0d", case_errors[1], case_errors[2],
              case_errors[3], case_errors[4], errors - case_errors[1] - case_errors[2] - case_errors[3] - case_errors[4]);
+    // case 5 has no slot in case_errors, so its errors are among the other checks
+    $display("motion_tb: errors of case 5: %0d, counted among the other checks", swap_write_errors);
 
     // figures
     $display("motion_tb: next_delay_valid in cycle %0d, next_param_valid in cycle %0d", delay_cycle_seen, param_cycle_seen);
