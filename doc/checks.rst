@@ -1244,8 +1244,9 @@ What was not run
   the scan flush hold the part's name, and the unit picture counts the tap
   engines in the netlist, so they should stop on the same copy. That was not
   tried.
-- No own check compares ``turaco_rte6`` with an earlier layout. Its
-  macro-path report has no 1.2 column, and no hash holds its final DEF.
+- No own check compares ``turaco_rte6``'s figures with an earlier layout.
+  Its macro-path report has no 1.2 column. Its final DEF is held to release
+  3.0's by ``release-check`` (run rep6 and later).
 - The bad inputs of the part mechanism were made at ``turaco_rte6`` only.
   At ``turaco_rte`` the changed checks ran again on the release 2.0 layout
   on 2026-12-26, ending 04:37, and passed. Their clock-check, macro-path and

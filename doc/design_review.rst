@@ -476,9 +476,9 @@ records were read again at the same time (J1).
        frozen M1 layer. That holds only for spares whose outputs carry no
        V1 via before the change, as on the release 1.1 layout.
      - lesser
-     - The README narrows the claim to such spares. A later metal-only
-       change names in ``layers`` only what its masks keep.
-     - README, section Releases
+     - The integration notes narrow the claim to such spares. A later
+       metal-only change names in ``layers`` only what its masks keep.
+     - Integration notes, section Spare cells
      - closed
 
 Lesser findings, fixed in the plan: the scan step joins every tied-low
@@ -566,7 +566,7 @@ Each serious finding below has its test or run.
      - lesser
      - The README says that ``make signoff`` builds 1.0, then 1.1, then
        1.2, and needs a clone with history.
-     - README, section Sign-off
+     - README, section Build and test
      - closed
 
 Lesser findings, fixed in the plan: at a ``mark`` boundary the bits where

@@ -5,119 +5,190 @@ Turaco-RTE is a flat ASAP7 block with 14 SRAM macros, with its converter
 lanes closed at 1.248 GHz. It comes as two parts built from one RTL, and
 these notes cover both:
 
-- ``turaco_rte``, release 2.0, with four scatterers and about 50,000 cells;
-- ``turaco_rte6``, release 3.0, the same design with six scatterers and
-  about 65,000 cells on its own outline.
+- ``turaco_rte``, with four scatterers and about 50,000 cells, on the
+  signed-off layout of release 2.0, which release 3.0 keeps byte for byte;
+- ``turaco_rte6``, the same design with six scatterers and about 65,000
+  cells on its own outline, the layout of release 3.0.
 
 The die carries two instances of ``turaco_rte``, one per device port, and a
 die built with ``turaco_rte6`` carries it in place of ``turaco_rte``. Each
 instance needs its own ADC lane, three DAC lanes and register port, and both
 take core_clk from the synthesizer. This document gives what you need to
 place the block in the chip. The behaviour at its ports is given in Ports and
-registers, and its design in the Turaco-RTE specification.
+registers, and its design in the Turaco-RTE specification. Figures that rest
+on the macros' typical-only timing view are estimates, at both parts.
 
-The sections from Release 2.0 to Hand-off describe ``turaco_rte``, release
-2.0. Their figures come from run resp1, the whole sign-off of release 2.0,
-and run resp2, which signed off the same layout and recorded its figures.
-Own checks that ran on that layout give the clock and lane figures (run
-resp1) and the latency (run latency4). The hand-off views come from run
-views4. What these sections say of the ports, clocks, modes and rules holds
-for ``turaco_rte6`` as well. Section Turaco-RTE6 gives what differs for it,
-with figures from its own runs. Figures that rest on the macros'
-typical-only timing view are estimates, at both parts.
-
-Release 2.0
------------
-
-Release 2.0 gates the clocks of 13 of the 14 SRAM macros to save power
-(Turaco-RTE specification, section Memory clock gates). Each RAM wrapper
-holds one ``ICGx8DC_ASAP7_75t_R`` gate, enabled by the wrapper's masked
-enable, so a gated macro sees only the clock edges at which it reads or
-writes. The 13 gates drive 15 of the 17 macro clock pins. The oscillator file
-reads and writes in every cycle and stays ungated.
-
-Function, register map and ``ID`` are those of release 1.2. ``ID`` reads
-0x52544503 in both, so no register tells release 2.0 from release 1.2. The
-DAC words, the lane test pattern and ``mark`` are unchanged at the pins.
-
-Release 2.0 is a full respin from the RTL by the main flow, on the release 1.2
-outline (Turaco-RTE specification, section Release 2.0 by the main flow). The
-flow sets the die and core outright, so the rows, pins, pin order and macro
-places are those of release 1.2. Sign-off compared the final layout with the
-release 1.2 final layout, rebuilt from a snapshot of commit cbe8af6 and held
-to the SHA-256 of run mark3's final DEF. Placement, clock tree and routing are
-new, so every view of these notes comes from the new layout.
+State of the parts
+------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 2.0 against release 1.2 (runs resp1 and mark3)
-   * - ports, pins, pin order, outline
-     - unchanged. Sign-off found 0 changes in each
-   * - macro places, rows, supply straps, M7 bands
-     - the release 1.2 settings. The bands hold 960 of 2,734 M7 tracks
-       (35.1%) and no M7 shape
+     - ``turaco_rte``
+     - ``turaco_rte6``
+   * - final layout
+     - the main flow's own (variant ``base``), release 2.0's final DEF byte
+       for byte (SHA-256 77b28537...215bf633)
+     - the ECO stage's on the routed layout (variant ``eco``), run rte6e's
+       final DEF byte for byte (SHA-256 4ce1ede8...2aae66)
+   * - sign-off
+     - ``SIGNOFF PASS``, 30 passed, from ``make signoff`` and from
+       ``--release`` (runs release4 and release30)
+     - ``SIGNOFF OPEN``, 28 passed, open on the mutants row; ``--release``
+       fails on that row alone (run release30)
+   * - own checks
+     - all pass (run release30)
+     - all pass (run release30)
+   * - hand-off views
+     - 55 of 55 view checks (runs views4 and release30)
+     - 55 of 55 view checks (runs views6e and release30)
+   * - open items
+     - none
+     - mutants 25 of 30 at six against a bar of 26; core_clk skew 76.0 ps
+       at SS, 4 ps inside the 80 ps limit
+
+``turaco_rte`` is signed off. ``make release-check`` holds its final DEF to
+release 2.0's SHA-256, so its views and every figure of these notes are those
+of release 2.0.
+
+``turaco_rte6`` is not signed off. You take it with one open row, the mutants
+check at six scatterers (25 of 30 caught, one short of the bar), which stands
+in ``tb/pending`` as the row ``turaco_rte6:mutants``. Verification, section
+Coverage and mutants, gives each survivor and the three attempts. Every other
+sign-off check and every own check passed. Its core_clk skew is 76.0 ps at SS
+against the 80 ps limit. That margin is thin: a change that moves one early
+or late sink by a few picoseconds can break the limit, so any change to the
+layout must run the clock check again (section Clocks).
+
+The figures of these notes come from these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Run
+     - What it gave
+   * - ``turaco_rte``
+     - resp1
+     - the whole sign-off of the release 2.0 layout, and the own checks on
+       it (clock and lane figures)
+   * - ``turaco_rte``
+     - resp2
+     - the whole sign-off of the same layout, which recorded its figures
+   * - ``turaco_rte``
+     - latency4
+     - the latency sweep and the own checks again on that layout
+   * - ``turaco_rte``
+     - views4
+     - the hand-off views and their check
+   * - ``turaco_rte6``
+     - synth30b
+     - the synthesis with the shared capture reads (Turaco-RTE
+       specification, section Capture buffer at six taps)
+   * - ``turaco_rte6``
+     - rte6e
+     - the final layout: the ECO stage's result on the routed layout
+   * - ``turaco_rte6``
+     - s6e
+     - the whole sign-off of that layout: 27 checks passed, and the mutants
+       check failed
+   * - ``turaco_rte6``
+     - own6e
+     - the own checks on that layout: clock checks, final layout check, scan
+       flush, four-state run, latency sweep and macro paths
+   * - ``turaco_rte6``
+     - views6e
+     - the hand-off views and their check
+   * - both
+     - f4, f6
+     - the bench, coverage and mutants at both sizes (Verification, section
+       Two sizes)
+   * - both
+     - release30
+     - the release run of release 3.0 (commit 6195785) from a fresh clone:
+       both final DEFs as above, the whole sign-off of each part (OPEN on the
+       mutants row at ``turaco_rte6``), ``--release``, every own check and
+       the hand-off views, 55 of 55 each
+
+What differs at the top
+-----------------------
+
+The ports, clocks, modes, pin order, pin sides and scan ports of the two
+parts are the same, so you wire both alike. The function, ``LANE_TEST`` and
+``mark`` included, is the same. Sections Clocks, Port budgets, Reset and Lane
+test at bring-up hold for both parts. At bring-up ``ID`` tells the parts
+apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``turaco_rte``
+     - ``turaco_rte6``
+   * - scatterers, ``N_SCAT``
+     - 4
+     - 6
+   * - ``ID``
+     - 0x52544503
+     - 0x52543601
+   * - ``SCAT_EN``; ``START_s``
+     - bits 3:0; 0x0010 to 0x0013, 0x0014 unmapped
+     - bits 5:0; 0x0010 to 0x0015, 0x0016 unmapped (Ports and registers,
+       section Register map)
+   * - host windows of a frame
+     - trajectory banks launched in cycles 5 to 63; antenna tables launched
+       outside their reads, cycles 5 to 16
+     - 7 to 63; outside cycles 5 to 22 (Ports and registers, section Macro
+       windows)
+   * - level, module, netlist, LEF macro, Liberty cell, GDS top cell
+     - ``turaco_rte``
+     - ``turaco_rte6``, with the Liberty libraries ``turaco_rte6_SS``,
+       ``turaco_rte6_TT`` and ``turaco_rte6_FF``
+   * - die; aspect, long side over short
+     - 174.952 x 166.404 um (29,113 um2); 1.05
+     - 184.0 x 186.5 um (34,316 um2); 1.014
+   * - core rows, inside a 2 um ring
+     - 170.9 x 162.0 um
+     - 179.9 x 182.25 um
    * - cells
-     - a new placement of 55,598 cells (54,840 in release 1.2, final
-       layout check) with 8,494 um2 of cell area. Synthesis gave 47,394
-       cells (sign-off's count)
-   * - memory clock gates
-     - 13, each fixed 2.48 to 2.58 um from its macro's clock pins
+     - 47,394 at synthesis, 55,598 placed (8,494 um2), 0% SLVT (limit
+       28%)
+     - 66,443 at synthesis, 76,656 placed, 0% SLVT
+   * - macros and memory clock gates
+     - 14 and 13
+     - the same, in ``turaco_rte``'s arrangement on the new edges
+   * - supply pins
+     - 14 M7 straps a net
+     - 16 M7 straps a net
+   * - power at TT on the workload
+     - 53.41 mW
+     - 61.38 mW
+   * - static IR drop, VDD and VSS
+     - 2.01% and 2.50%
+     - 1.77% and 2.13%
+   * - flops on the 8 scan chains
+     - 9,615
+     - 12,899
    * - spare cells
-     - 756 in the same 42 groups at the same anchors, all unused
-   * - clock tree
-     - new. Each gate takes the place of the leaf buffer copy at its
-       macro. core_clk insertion 278.4 ps at SS (274.9 ps in release 1.2),
-       skew 57.1 ps (62.4 ps)
-   * - scan chains
-     - new, 9,615 flops (9,611). The four ``mark`` registers are ordinary
-       flops now, and the 42 spare flops stay on core_clk chains
-   * - power at TT
-     - 53.41 mW (98.13 mW); logic 18.59 mW (18.49 mW)
-   * - static IR drop
-     - VDD 2.01%, VSS 2.50% (2.13% and 2.67%)
-   * - worst slack
-     - setup +27.4 ps at SS, hold +8.9 ps at FF (+26.7 ps and +9.6 ps)
-   * - latency
-     - see section Latency
-   * - converter lanes
-     - ``dac_fclk`` insertion at most 362.3 ps at SS (376.7 ps), spread
-       3.4 ps (15.8 ps); ADC lane skew -43.2 ps at worst (-43.7 ps)
+     - 42 groups, 756 cells
+     - 59 groups, 1,062 cells
+   * - latency at the pins, SS and FF
+     - 15.615 and 15.403 ns, 20 cycles
+     - 15.602 and 15.413 ns, 20 cycles
+   * - final layout
+     - the main flow's own (variant ``base``)
+     - the ECO stage's on the routed layout (variant ``eco``)
 
-The gates change nothing at the pins in scan shift either. ``scan_en`` at 1
-closes every gate, so the 13 gated macros get no clock edge while the chains
-shift, and the oscillator file keeps its clock with its enables held low, as
-before. Their contents stay as they were.
-
-The RTL instantiates the gate cell by name (``rtl/clock_gate.sv``). If you
-simulate the block's RTL in your chip, give your simulator a model of
-``ICGx8DC_ASAP7_75t_R``, or the RTL does not build. The kit's Verilog model of
-the gate uses a sequential primitive that the project's simulators do not
-take, so the project's own runs use the behavioural model
-``tests/models/ICGx8DC_ASAP7_75t_R.v``. You may take it.
-
-Release 1.2
------------
-
-Release 1.2 added ``LANE_TEST`` bit 3 ``mark``, the marked codes of the DAC
-lane test pattern, and ``ID`` 0x52544503. It was a metal-only ECO on the
-signed-off release 1.1 layout, built from 24 of the release 1.1 spare cells,
-with masks V1 to V5 and M2 to M6 (run mark3, hand-off views of run views3).
-Release 2.0 keeps its function and synthesizes it from the RTL.
-
-Release 1.1
------------
-
-Release 1.1 added the DAC lane test pattern (``LANE_TEST`` bits 2:0) and
-``ID`` 0x52544502 as a functional ECO on the signed-off release 1.0 layout
-(run lane2). It placed the 756 spare cells. Release 1.0 reads ``ID``
-0x52544501.
+``turaco_rte6`` is one short wrapper (Turaco-RTE specification, section
+Turaco-RTE6). It instantiates ``turaco_rte`` as ``u_rte`` with ``N_SCAT`` = 6
+and ``ID`` = 0x52543601, and joins every port straight through, so every
+instance path inside it starts with ``u_rte.``.
 
 Two instances on one die
 ------------------------
 
-You place two instances of ``turaco_rte``, one for each device port. They are
+You place two instances of the part, one for each device port. They are
 identical and exchange no signal. Nothing inside one instance serves the
 other, so every port of each instance needs its own connection, as below.
 
@@ -147,8 +218,10 @@ other, so every port of each instance needs its own connection, as below.
      - 8 chains of its own
      - one ``scan_en`` net may serve both
    * - supply
-     - 14 M7 straps each for ``VDD`` and ``VSS``, 53.4 mW at TT (run resp1)
-     - the top's M8 grid. The IR budget below holds for each instance
+     - the part's M7 straps for ``VDD`` and ``VSS``, 53.41 mW at TT on
+       ``turaco_rte`` (run resp1) and 61.38 mW on ``turaco_rte6`` (run s6e)
+     - the top's M8 grid. The IR budget of section Power holds for each
+       instance
    * - M7 bands
      - eight bands over the block, one third of its M7 tracks
      - the top's synthesizer and converter-control routes may cross both
@@ -156,35 +229,40 @@ other, so every port of each instance needs its own connection, as below.
 Views
 -----
 
-The final layout of release 2.0 is the main flow's result, from the RTL
-through ``make final``, as the flow's variant ``base``. ``make handoff`` builds
-every view from that final layout into ``build/handoff/``, and checks them. A
-view is written again only when the content of its inputs changes. Each file
-can also be built alone, as ``make build/handoff/FILE``.
+``make handoff`` builds every view of both parts from their final layouts,
+``turaco_rte``'s into ``build/handoff/`` and ``turaco_rte6``'s into
+``build/turaco_rte6/handoff/``, and checks them. ``make handoff-level
+LEVEL=turaco_rte6`` does one part. A view is written again only when the
+content of its inputs changes. Each file can also be built alone, as ``make
+build/handoff/FILE`` or ``make build/turaco_rte6/handoff/FILE
+LEVEL=turaco_rte6``. Each view is named after its part.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - Files (``turaco_rte``; ``turaco_rte6``)
      - Built by
      - Notes
    * - GDS
-     - ``turaco_rte.gds``
-     - ``make final`` (GDS merge); copied by ``make handoff``
+     - ``turaco_rte.gds``; ``turaco_rte6.gds``
+     - the final stage, ``make final`` (GDS merge) or ``make eco`` at
+       ``turaco_rte6``; copied by ``make handoff``
      - the final layout, memory clock gates and spare cells included. The
        kit has no layout for its SRAM macros, so each of the 14 macros is an
        empty cell of its own name (``fakeram_256x64``, ``fakeram7_256x32``,
        ``fakeregfile_128x64``, ``fakeregfile_64x64``), placed as in the
        layout. Your GDS merge must supply them.
    * - LEF
-     - ``turaco_rte.lef``
+     - ``turaco_rte.lef``; ``turaco_rte6.lef``
      - ``make handoff`` (``flow/write_abstract.tcl``)
      - abstract: outline, signal pins on M4 and M5, supply pins on M7,
        obstructions by layer. The M7 bands are left open. It shows no cells,
        so the spare cells do not appear in it.
    * - Liberty
-     - ``turaco_rte_SS.lib``, ``turaco_rte_TT.lib``, ``turaco_rte_FF.lib``
+     - ``turaco_rte_SS.lib``, ``turaco_rte_TT.lib``, ``turaco_rte_FF.lib``;
+       ``turaco_rte6_SS.lib``, ``turaco_rte6_TT.lib``,
+       ``turaco_rte6_FF.lib``
      - ``make handoff`` (``flow/write_timing_view.tcl``, one corner a
        session)
      - timing model of the block's ports at SS (0.63 V, 100 C), TT (0.70 V,
@@ -192,18 +270,19 @@ can also be built alone, as ``make build/handoff/FILE``.
        through the macros rest on their typical-only view and are
        estimates.
    * - netlist
-     - ``turaco_rte.v``
-     - ``make final``; copied by ``make handoff``
-     - gate-level netlist of the final layout, scan chains stitched, the 13
-       memory clock gates and the 756 spare cells included (none of them in
-       the logic)
+     - ``turaco_rte.v``; ``turaco_rte6.v``
+     - the final stage; copied by ``make handoff``
+     - flat gate-level netlist of the final layout, scan chains stitched,
+       the 13 memory clock gates and the spare cells included (none of them
+       in the logic)
    * - SPEF
-     - ``turaco_rte.spef``
-     - ``make final`` (extraction); copied by ``make handoff``
+     - ``turaco_rte.spef``; ``turaco_rte6.spef``
+     - the final stage (extraction); copied by ``make handoff``
      - parasitics extracted once from the routed layout with the kit's
        extraction rules. The timer reads the same file at every corner.
    * - SDC
-     - ``turaco_rte_func.sdc``, ``turaco_rte_shift.sdc``
+     - ``turaco_rte_func.sdc``, ``turaco_rte_shift.sdc``;
+       ``turaco_rte6_func.sdc``, ``turaco_rte6_shift.sdc``
      - ``make handoff`` (``flow/write_mode_sdc.tcl``)
      - one file per mode, with the clocks, port budgets and crossing
        bounds given below, written from the built design. It sources no
@@ -213,6 +292,7 @@ can also be built alone, as ``make build/handoff/FILE``.
      - ``make handoff``, from ``make clock-check-final``
        (``scripts/clock_check.tcl``, ``scripts/lane_report.py``)
      - per-lane skew of the ADC and DAC lanes, bit by bit, at SS and FF
+       (section Forwarded clocks and lanes)
    * - latency
      - ``latency.rst``
      - ``make handoff``, from ``make latency`` (``tb/latency_tb.sv``,
@@ -223,6 +303,9 @@ can also be built alone, as ``make build/handoff/FILE``.
      - ``views_check.txt``
      - ``make handoff`` (``scripts/check_views.py``)
      - one line an item, below
+
+Take the views of the part that your die carries. Each part's port timing is
+that of its own layout.
 
 Each Liberty view is written with one corner loaded. With SS and FF loaded in
 one session, the fast view of release 1.0 (run closure1) took the slow
@@ -245,31 +328,32 @@ the clock pin of one register (``-reference_pin``), the one whose latency lies
 nearest the mean arrival of its clock at SS. The timing views hold the same
 budgets.
 
-The check that follows ``make handoff`` passed all 55 of its items on the
-views of release 2.0 (run views4, on the layout of resp1). Its figures:
+The check that follows ``make handoff`` passed all 55 of its items at each
+part (run views4 on the layout of resp1, run views6e on the layout of rte6e,
+and run release30 for both). Its figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on views4 (release 2.0)
-     - views3 (release 1.2)
+     - ``turaco_rte`` (run views4)
+     - ``turaco_rte6`` (run views6e)
    * - GDS, netlist and SPEF
      - equal to the final layout's files
      - equal
    * - LEF size against the layout's die
      - 174.952 x 166.404 um, equal
-     - the same
+     - 184.000 x 186.500 um, equal
    * - LEF signal pins on their edge, at the layout's place, with the
        netlist's direction
      - 183 of 183
      - 183 of 183
    * - LEF supply pins
      - 14 M7 straps each for VDD and VSS
-     - the same
+     - 16 each
    * - M7 shapes of the LEF inside the bands
      - 0 of 1,145
-     - 0 of 1,045
+     - 0 of 1,235
    * - Liberty ports, directions and clocks, each corner
      - 183 of 183, none extra; ``core_clk``, ``adc_fclk`` and ``reg_clk``
        are clocks
@@ -279,31 +363,26 @@ views of release 2.0 (run views4, on the layout of resp1). Its figures:
      - the same
    * - ADC setup and hold arcs against the layout's timing, each corner
      - 64 of 64 each, 0.0 ps at worst
-     - within 0.01 ps
+     - the same
    * - DAC and ``dac_fclk`` clock-to-output arcs, derated, against the
        layout's timing, each corner
      - 126 of 126 late and early, within 0.5 ps (limit 3 ps or 3%)
-     - within 0.8 ps
+     - within 2.4 ps
    * - core_clk to ``dac_fclk[0..2]`` at 20 fF and an ideal input slew
        (not derated)
      - SS 330.1 to 333.3 ps, TT 243.1 to 245.3 ps, FF 194.4 to 195.9 ps
-     - SS 331.6 to 346.9 ps, TT 241.7 to 251.6 ps, FF 191.2 to 198.3 ps
+     - SS 336.4 to 347.8 ps, TT 246.5 to 255.6 ps, FF 196.8 to 204.6 ps
    * - minimum period of core_clk, adc_fclk, reg_clk
      - SS 779.0, 708.1, 764.0 ps; TT 553.7, 484.2, 608.3 ps; FF 432.1,
        358.8, 521.4 ps
-     - SS 779.6, 678.9, 807.1 ps; TT 555.0, 470.4, 643.6 ps; FF 431.1,
-       348.2, 551.2 ps
+     - SS 775.2, 650.4, 785.2 ps; TT 556.1, 450.5, 624.0 ps; FF 434.2,
+       336.9, 532.4 ps
    * - clocks of each SDC
      - six in the functional mode, three in shift, no sourced file
      - the same
    * - latency view
      - SS 15.615 ns, FF 15.403 ns, both 20 cycles, from this netlist, PASS
-     - SS 15.668 ns, FF 15.440 ns
-
-The port timing of release 2.0 differs from that of release 1.2, because the
-layout is new. Take the release 2.0 views; do not reuse those of release
-1.2. The minimum period of adc_fclk rose by 29.2 ps at SS, and that of
-reg_clk fell by 43.1 ps. Both stay far below their periods.
+     - SS 15.602 ns, FF 15.413 ns, both 20 cycles, from this netlist, PASS
 
 Own checks, section Hand-off views, tells what each item compares and the
 bad inputs on which each was seen to fail.
@@ -311,48 +390,68 @@ bad inputs on which each was seen to fail.
 Outline and pins
 ----------------
 
-The die is 174.952 x 166.404 um (aspect 1.05), with a 2 um margin around the
-core of 170.9 x 162.0 um. The core was sized for a starting utilization of
-52%, and the Turaco-RTE specification, section Floorplan, derives it. Release
-2.0 keeps this outline, which the flow now sets outright, and its synthesis
-fills 52.21% of the core (layout check, run resp1).
+The die is 174.952 x 166.404 um (aspect 1.05) on ``turaco_rte`` and 184.0 x
+186.5 um (aspect 1.014) on ``turaco_rte6``, each with a 2 um margin around
+the core. Each core was sized for a starting utilization of 52% from the
+part's first synthesis. The Turaco-RTE specification derives them, in
+sections Floorplan and Outline and size. The part's settings file sets the
+outline outright.
 
-The pins are placed as below. Each is a 0.024 x 0.084 um shape on the die
-edge, and the positions are the pins' centres along their edge, in um from
-the die's south-west corner.
+- ``turaco_rte``: the synthesis fills 52.21% of the core (layout check, run
+  resp1).
+- ``turaco_rte6``: the synthesis's cells and the macros fill 52.48% of the
+  core (layout check on the placement of run rte6e). The first synthesis
+  (run synth30, 65,279 cells) sized it, and the shared capture reads added
+  1,164 cells and kept the outline.
+
+The pins are placed by script from the part's settings. Each is a 0.024 x
+0.084 um shape on the die edge, on the same edge and layer and in the same
+order at both parts. The positions are the pins' centres along their edge,
+in um from the die's south-west corner. Those of ``turaco_rte6`` come from
+the PINS section of its final layout's DEF (run rte6e), and runs rte6d and
+rte6e put them at the same places.
 
 .. list-table::
    :header-rows: 1
 
    * - Side, layer
      - Ports in order
-     - Position
+     - Position, ``turaco_rte``
+     - Position, ``turaco_rte6``
      - Pitch
    * - south, M5, west to east
      - ``dac0_i[0..9]``, ``dac_fclk[0]``, ``dac0_q[0..9]``
      - 31.500 to 50.700
+     - 36.012 to 55.212
      - 0.96 um
    * -
      - ``dac1_i[0..9]``, ``dac_fclk[1]``, ``dac1_q[0..9]``
      - 55.644 to 74.844
+     - 60.156 to 79.356
      - 0.96 um
    * -
      - ``adc_i[0..7]``, ``adc_fclk``, ``adc_q[0..7]``
      - 79.788 to 95.148 (``adc_fclk`` at 87.468, the die's centre)
+     - 84.300 to 99.660 (``adc_fclk`` at 91.980, 0.020 um west of the
+       die's centre)
      - 0.96 um
    * -
      - ``dac2_i[0..9]``, ``dac_fclk[2]``, ``dac2_q[0..9]``
      - 100.140 to 119.340
+     - 104.652 to 123.852
      - 0.96 um
    * - north, M5, west to east
      - ``reg_req``, ``reg_we``, ``reg_addr[0..15]``, ``reg_wdata[0..31]``,
        ``reg_clk``, ``reg_ack``, ``reg_rdata[0..31]``
      - 85.404 to 123.036 (``reg_clk`` at 108.060)
-     - 0.43 to 0.48 um, on tracks
+     - 85.500 to 131.964 (``reg_clk`` at 113.484)
+     - on tracks, 0.43 to 0.48 um on ``turaco_rte`` and 0.53 to 0.58 um
+       on ``turaco_rte6``
    * - west, M4, south to north
      - ``scan_out[7..0]``, ``rst_n``, ``core_clk``, ``scan_en``,
        ``scan_in[0..7]``
      - 73.500 to 92.940 (``core_clk`` at 83.196)
+     - 83.532 to 102.972 (``core_clk`` at 93.228)
      - about 1.08 um, on tracks
 
 On the south edge each lane's pins are contiguous, with its clock in the
@@ -360,10 +459,14 @@ middle of its data pins, and 4.944 um separate the last pin of one lane from
 the first of the next (4.992 um from the ADC lane to DAC lane 2). The ADC
 lane sits at the centre under the capture buffer, with DAC lanes 0 and 1 west
 of it and lane 2 east, so that no antenna combiner is more than two lanes
-from the centre. The lane flops and the
-forwarded-clock dividers sit within about 1 um of their pins, so you should
-keep the converter wiring short from the south edge and route each lane's data
-and clock alike.
+from the centre. On ``turaco_rte6`` the south pins lie 4.512 um east of
+``turaco_rte``'s, with the same gaps between lanes, so the ADC lane stays at
+the centre. Its north pins span 46.464 um, against 37.632 um, and its west
+pins lie 10.032 um higher, about the middle of the west edge.
+
+The lane flops and the forwarded-clock dividers sit within about 1 um of
+their pins, so you should keep the converter wiring short from the south edge
+and route each lane's data and clock alike.
 
 Routing layers
 --------------
@@ -371,62 +474,93 @@ Routing layers
 The block routes its signals on M2 to M7 and has no shape above M7. On M7 it
 keeps one third of the tracks empty of signal and supply, in eight vertical
 bands 7.68 um wide (120 tracks) at a pitch of 23.04 um, counted from the east
-edge. Each band runs the full height of the die. Their x positions, in um:
+edge. Each band runs the full height of the die. On ``turaco_rte6``'s 184.0 um
+die none is cut by the west edge. Their x positions, in um:
 
 .. list-table::
    :header-rows: 1
 
    * - Band
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
-     - 8
-   * - x
+     - ``turaco_rte``
+     - ``turaco_rte6``
+   * - 1
      - 5.992 to 13.672
+     - 15.040 to 22.720
+   * - 2
      - 29.032 to 36.712
+     - 38.080 to 45.760
+   * - 3
      - 52.072 to 59.752
+     - 61.120 to 68.800
+   * - 4
      - 75.112 to 82.792
+     - 84.160 to 91.840
+   * - 5
      - 98.152 to 105.832
+     - 107.200 to 114.880
+   * - 6
      - 121.192 to 128.872
+     - 130.240 to 137.920
+   * - 7
      - 144.232 to 151.912
+     - 153.280 to 160.960
+   * - 8
      - 167.272 to 174.952
+     - 176.320 to 184.000
 
-The bands hold 960 of the 2,734 M7 tracks (35.1%), and no M7 shape of the
-final layout lies in them (run resp1; Own checks, section Checks and results).
-You may route in the bands for your synthesizer and converter-control routes,
-and on M8 and above over the whole block. The LEF has no M7 obstruction in the
-bands. Outside them its M7 obstructions cover the block's own wires and supply
-straps.
+The bands hold 960 of the 2,734 M7 tracks (35.1%) on ``turaco_rte`` and 960
+of the 2,875 (33.4%) on ``turaco_rte6``. No M7 shape of either final layout
+lies in them (final layout check, runs resp1 and own6e; Own checks, section
+Checks and results). You may route in the bands for your synthesizer and
+converter-control routes, and on M8 and above over the whole block. The LEF
+has no M7 obstruction in the bands. Outside them its M7 obstructions cover
+the block's own wires and supply straps.
 
 Power
 -----
 
 The block's grid has M1 and M2 rails and M5 and M6 straps at a 2.7 um pitch,
-with M5 over every macro. Its supply pins, ``VDD`` and ``VSS``, are 14 M7
-straps each, 0.544 um wide, from y = 2.151 to 164.169 um. In each of the
-seven gaps between bands they run VSS, VDD, VSS, VDD from west to east,
-starting 3 um east of the band. Their centres, in um:
+with M5 over every macro, and two M7 pairs 7 um apart in each band period.
+Both parts have the same pitches. The supply pins, ``VDD`` and ``VSS``, are
+M7 straps 0.544 um wide, 14 a net on ``turaco_rte`` from y = 2.151 to
+164.169 um and 16 a net on ``turaco_rte6`` from y = 2.151 to 184.419 um. In
+each of the seven gaps between bands they run VSS, VDD, VSS, VDD from west to
+east, starting 3 um east of the band. On ``turaco_rte6`` the west gap, 15.04
+um wide, holds two pairs as well, the first strap 2.68 um from the die's
+edge. Their centres, in um (``turaco_rte6`` from the final layout's DEF, run
+rte6e):
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin
+   * - Part, pin
      - Strap centres (x)
-   * - ``VSS``
+   * - ``turaco_rte``, ``VSS``
      - 16.672, 23.672, 39.712, 46.712, 62.752, 69.752, 85.792, 92.792,
        108.832, 115.832, 131.872, 138.872, 154.912, 161.912
-   * - ``VDD``
+   * - ``turaco_rte``, ``VDD``
      - 20.216, 27.216, 43.256, 50.256, 66.296, 73.296, 89.336, 96.336,
        112.376, 119.376, 135.416, 142.416, 158.456, 165.456
+   * - ``turaco_rte6``, ``VSS``
+     - 2.680, 9.680, 25.720, 32.720, 48.760, 55.760, 71.800, 78.800,
+       94.840, 101.840, 117.880, 124.880, 140.920, 147.920, 163.960,
+       170.960
+   * - ``turaco_rte6``, ``VDD``
+     - 6.224, 13.224, 29.264, 36.264, 52.304, 59.304, 75.344, 82.344,
+       98.384, 105.384, 121.424, 128.424, 144.464, 151.464, 167.504,
+       174.504
 
 You must land your M8 supply straps on these pins at a pitch of 20 um. The
 block's IR drop was computed with feed points where such straps cross its M7
-straps: one every 20 um along each strap, at y = 10, 30, ... 150 um, which is
-112 points a net.
+straps: one every 20 um along each strap, at y = 10, 30, ... 150 um on
+``turaco_rte`` (112 points a net) and y = 10, 30, ... 170 um on
+``turaco_rte6`` (144 points a net). ``scripts/feed_points.py`` writes these
+points from the part's settings file, and each sign-off configuration holds
+its list:
+
+::
+
+   python3 scripts/feed_points.py flow/turaco_rte6.mk
 
 The requirements allow a static IR drop of 3% per rail. The drops of the
 block and of your grid add, so the 3% is shared between the two levels. The
@@ -436,93 +570,144 @@ the rest, from the bumps to those feed points.
 .. list-table::
    :header-rows: 1
 
-   * - Rail
+   * - Part, rail
      - Limit
-     - Block, feed points to cells (run resp1)
+     - Block, feed points to cells
      - Left to the top, bumps to feed points
-   * - ``VDD`` (0.70 V at TT)
+   * - ``turaco_rte``, ``VDD`` (0.70 V at TT)
      - 3% (21.0 mV)
-     - 2.01% (14.1 mV), worst at the oscillator file
+     - 2.01% (14.1 mV), worst at the oscillator file (run resp1)
      - 0.99% (6.9 mV)
-   * - ``VSS``
+   * - ``turaco_rte``, ``VSS``
      - 3% (21.0 mV)
-     - 2.50% (17.5 mV), worst at the oscillator file
+     - 2.50% (17.5 mV), worst at the oscillator file (run resp1)
      - 0.50% (3.5 mV)
+   * - ``turaco_rte6``, ``VDD``
+     - 3% (21.0 mV)
+     - 1.77% (12.4 mV), worst at the oscillator file (run s6e)
+     - 1.23% (8.6 mV)
+   * - ``turaco_rte6``, ``VSS``
+     - 3% (21.0 mV)
+     - 2.13% (14.9 mV), worst at the oscillator file (run s6e)
+     - 0.87% (6.1 mV)
 
-The VSS share left to the top is the smaller. Fewer feed points, or others,
-raise the block's own drop, so you must land every strap at the stated
-places. These shares are those of the sign-off figures of run resp1 (run
-resp2 gave the same). Release 1.2 left the top 0.87% on VDD and 0.33% on VSS
-(run mark3, 2.13% and 2.67%), so the gated macros give your grid 0.8 mV more
-on VDD and 1.2 mV more on VSS.
+The VSS share left to the top is the smaller at both parts. Fewer feed
+points, or others, raise the block's own drop, so you must land every strap
+at the stated places. The shares of ``turaco_rte`` are those of the sign-off
+figures of run resp1 (run resp2 gave the same). The grid of ``turaco_rte6``
+was designed to keep each rail at or below 2.5%, so that you keep at least
+the 0.50% that ``turaco_rte`` leaves you (Design review, section Release
+3.0: Turaco-RTE6, finding M3). ``turaco_rte6`` leaves you 0.24% more on VDD
+and 0.37% more on VSS than ``turaco_rte``.
 
-The block's power at the workload run's activity, at TT in the functional
-mode (sign-off power check, run resp1):
+The table gives the block's power at the workload run's activity, at TT in
+the functional mode (sign-off power check). The workload run at ``N_SCAT`` =
+6 moves six scatterers. Sign-off's goals hold ``turaco_rte`` to at most
+65 mW, of it at most 19.0 mW of logic (``power_mw - macro_power_mw``). The
+power of ``turaco_rte6`` is recorded and has no goal.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Release 2.0 (run resp1)
-     - Release 1.2 (run mark3)
+     - ``turaco_rte`` (run resp1)
+     - ``turaco_rte6`` (run s6e)
    * - SRAM macros (14), their Liberty power at the workload's activity
      - 14.12 mW
-     - 58.93 mW
+     - 15.28 mW
    * - SRAM macros (14), the requirements' per-macro estimates
      - 20.7 mW
      - 20.7 mW
    * - SRAM macros (14), sign-off's macro figure, the sum of the two rows
        above
      - 34.82 mW
-     - 79.63 mW
+     - 35.98 mW
    * - logic
      - 18.59 mW
-     - 18.49 mW
+     - 25.40 mW
    * - logic: clock tree, the 13 gates included
      - 4.19 mW
-     - 4.41 mW
+     - 5.41 mW
    * - logic: flops
      - 9.54 mW
-     - 9.33 mW
+     - 12.65 mW
    * - logic: combinational cells
      - 4.85 mW
-     - 4.75 mW
+     - 7.34 mW
    * - leakage, included in the rows above
      - 1.84 mW
-     - 1.83 mW
+     - 1.85 mW
    * - block
      - 53.41 mW
-     - 98.13 mW
+     - 61.38 mW
 
 The SRAM power has two parts. The Liberty part is the power that the macros'
-typical views give at the workload's activity, 14.12 mW in release 2.0, of
-which 12.28 mW internal and 1.80 mW leakage. The estimates are the
-requirements' figures per macro, added to it: 2 x 1.4 mW for the
-capture-buffer files, 8 x 1.8 mW for the trajectory macros, 3 x 0.9 mW for the
-antenna tables and 1 x 0.8 mW for the oscillator file, 20.7 mW for the 14
-macros. Sign-off's macro figure (``macro_power_mw``) is their sum, 34.82 mW,
-and the IR drop above rests on that sum. If your memories draw another power,
-the macro figure and the drop change with it.
+typical views give at the workload's activity: 14.12 mW on ``turaco_rte``,
+of which 12.28 mW internal and 1.80 mW leakage, and 15.28 mW on
+``turaco_rte6``, of which 13.42 mW internal, 0.06 mW switching and 1.80 mW
+leakage. The estimates are the requirements' figures per macro, added to it:
+2 x 1.4 mW for the capture-buffer files, 8 x 1.8 mW for the trajectory
+macros, 3 x 0.9 mW for the antenna tables and 1 x 0.8 mW for the oscillator
+file, 20.7 mW for the 14 macros. Sign-off's macro figure
+(``macro_power_mw``) is their sum, and the IR drop above rests on that sum.
+If your memories draw another power, the macro figure and the drop change
+with it.
 
 The macros' views charge 1.345 pJ on each edge at each clock pin, whatever
-the enables. The Liberty part therefore falls by 44.81 mW, the energy of the
-clock edges that the gates remove, and the estimates do not change with the
-gates. A memory that gates its own clock with its enable
-would gain less from these gates than the views show. Power: memory clock
-gates (release 2.0) gives the power of each macro and the duty of each clock
-pin.
+the enables. With the memory clock gates the Liberty part of ``turaco_rte``
+is 44.81 mW below that of the ungated release 1.2 (58.93 mW), the energy of
+the clock edges that the gates remove, and the estimates do not change with
+the gates. A memory that gates its own clock with its enable would gain less
+from these gates than the views show. Power: memory clock gates (release
+2.0) gives the power of each macro and the duty of each clock pin.
+
+On ``turaco_rte6`` each capture file draws 3.27 mW of the Liberty part
+(2.77 mW on ``turaco_rte``), since six taps read it. Its gate is open in
+about 46% of the cycles, a figure taken from the Liberty internal power
+(3.12 of 6.71 mW), because no duty run was made at six scatterers. The logic
+part is 6.8 mW above that of ``turaco_rte``, as the architecture estimated.
 
 The activity comes from the bench without cell delays, so glitch power is left
 out. The duty comes from the locked workload, which reads trajectory macros 0
-and 4 only. Leakage at SS is several times that at TT. The logic part rises by
-0.10 mW, of which the 13 gates draw 0.04 mW. The unused spare gates draw
-leakage only, because their inputs are tied low. The 42 spare flops are
-clocked, and draw clock power like every other flop.
+and 4 only. Leakage at SS is several times that at TT. The 13 gates draw
+0.04 mW. The unused spare gates draw leakage only, because their inputs are
+tied low. The spare flops are clocked, and draw clock power like every other
+flop.
+
+Memory clock gates
+------------------
+
+Thirteen of the 14 SRAM macros have their clocks gated to save power (Turaco-RTE
+specification, section Memory clock gates), at both parts. Each RAM wrapper
+holds one ``ICGx8DC_ASAP7_75t_R`` gate, enabled by the wrapper's masked
+enable, so a gated macro sees only the clock edges at which it reads or
+writes. The 13 gates drive 15 of the 17 macro clock pins. The oscillator file
+reads and writes in every cycle and stays ungated.
+
+The gates change nothing at the pins in scan shift either. ``scan_en`` at 1
+closes every gate, so the 13 gated macros get no clock edge while the chains
+shift, and the oscillator file keeps its clock with its enables held low.
+Their contents stay as they were.
+
+The RTL instantiates the gate cell by name (``rtl/clock_gate.sv``). If you
+simulate the block's RTL in your chip, give your simulator a model of
+``ICGx8DC_ASAP7_75t_R``, or the RTL does not build. The kit's Verilog model of
+the gate uses a sequential primitive that the project's simulators do not
+take, so the project's own runs use the behavioural model
+``tests/models/ICGx8DC_ASAP7_75t_R.v``. You may take it.
+
+Each gate is fixed 2.48 to 2.58 um from its macro's clock pins on
+``turaco_rte``. On ``turaco_rte`` each gate takes the place of the leaf
+buffer copy at its macro in the clock tree. On ``turaco_rte6`` each gate
+hangs one buffer level above the leaf buffer nearest it. With the gates on
+leaf nets, the first layout of ``turaco_rte6`` (run rte6a) had 86.5 ps of
+skew at SS, with the macro pins the latest sinks.
 
 Clocks
 ------
 
-You supply three clocks. Every clock must run during a reset.
+You supply three clocks, the same at both parts. Every clock must run during
+a reset.
 
 .. list-table::
    :header-rows: 1
@@ -550,48 +735,179 @@ frequency offset shows as ``eb_overflow`` or ``eb_underflow``.
 
 In scan shift core_clk, ``adc_fclk`` and ``reg_clk`` run at 100 MHz.
 
-Inside the block, core_clk reaches its latest sink 278.4 ps after its pin at
-SS (174.8 ps at FF), with a skew of 57.1 ps (45.8 ps), against the limits of
-350 ps and 80 ps. These are the clock check's figures on the final layout in
-run resp1 (Own checks, section Checks and results). The tree has 9,240
-core_clk sinks in the functional mode, the gated macro clock pins among them.
-The latest sink is the clock pin of trajectory macro 0, behind its gate. The
-gates' output slew is at most 74.9 ps at SS and 32.5 ps at FF, against the
-macros' limit of 227 ps. In shift the 15 gated pins take no clock. The latest
-of the other sinks is then 264.9 ps after the pin at SS (163.5 ps at FF), with
-a skew of 43.7 ps (34.5 ps). Sign-off read a mean core_clk arrival of 219.9,
-162.8 and 131.8 ps at SS, TT and FF in run resp2, on the layout of resp1. The
-Liberty views carry the tree's latency, so you balance your tree against the
-view of the corner that you time.
+The clock check on each final layout gave these figures (run resp1 for
+``turaco_rte``, run own6e for ``turaco_rte6``), in the functional mode unless
+the row says otherwise (Own checks, section Checks and results).
 
-In runs resp1 and resp2 the worst setup slack over both modes was +27.4 ps at
-SS, and the worst hold slack +8.9 ps at FF.
+.. list-table::
+   :header-rows: 1
 
-Forwarded clocks
-----------------
+   * - Figure
+     - Limit
+     - ``turaco_rte``, SS (FF)
+     - ``turaco_rte6``, SS (FF)
+   * - core_clk insertion, latest sink, gated macro pins included
+     - 350 ps
+     - 278.4 ps (174.8 ps)
+     - 298.8 ps (178.1 ps)
+   * - core_clk skew
+     - 80 ps
+     - 57.1 ps (45.8 ps)
+     - 76.0 ps (45.4 ps)
+   * - core_clk sinks
+     - \-
+     - 9,240
+     - 12,524
+   * - gated macro clock pins timed; their slew
+     - all 15; 227 ps (macro Liberty)
+     - 15 of 15; 74.9 ps (32.5 ps)
+     - 15 of 15; 75.4 ps (33.3 ps)
+   * - shift mode: latest sink; skew
+     - 350 ps; 80 ps
+     - 264.9 ps; 43.7 ps (163.5 ps; 34.5 ps)
+     - 298.8 ps; 70.6 ps (177.8 ps; 41.1 ps)
+   * - ``dac_fclk`` insertion, worst lane
+     - 420 ps
+     - 362.3 ps (211.2 ps), ``dac_fclk[2]``
+     - 378.4 ps (221.2 ps), ``dac_fclk[0]``
+   * - forwarded clocks apart, late (early)
+     - 100 ps
+     - 3.4 ps at SS, 1.6 ps at FF
+     - 14.2 ps (12.7 ps) at SS, 9.7 ps (8.5 ps) at FF
+   * - ADC data minus clock, worst of 128
+     - ±100 ps
+     - -43.2 ps (-24.2 ps)
+     - -41.5 ps (-23.3 ps)
+   * - DAC switching window, worst of 60 bits
+     - ±150 ps
+     - -76.7 ps (-44.7 ps)
+     - +74.8 ps (-39.8 ps)
+
+- The core_clk sinks in the functional mode include the gated macro clock
+  pins. In shift the 15 gated pins take no clock at either part, and the
+  shift row gives the other sinks.
+- On ``turaco_rte`` the latest sink is the clock pin of trajectory macro 0,
+  behind its gate, at both corners.
+- On ``turaco_rte6`` the latest sink at SS is a phasor register
+  (``table_wdata[31]``) at 298.8 ps. The earliest is the gated clock pin of
+  antenna table 2 at 222.8 ps. Its gate hangs one level above the leaf
+  buffer nearest it, 41.0 um away, and that net came early on this layout.
+  At FF the latest sink is the clock pin of trajectory macro 0, behind its
+  gate.
+- The skew of ``turaco_rte6`` at SS is 4 ps inside the 80 ps limit. Any
+  change to its layout must run the clock check again.
+- Sign-off read a mean core_clk arrival of 219.9, 162.8 and 131.8 ps at SS,
+  TT and FF on ``turaco_rte`` (run resp2, on the layout of resp1), and of
+  237.6, 175.5 and 142.0 ps on ``turaco_rte6`` (run s6e), 17.7, 12.7 and
+  10.2 ps later. The Liberty views carry the tree's latency, so you balance
+  your tree against the view of the corner that you time.
+
+On ``turaco_rte`` the worst setup slack over both modes was +27.4 ps at SS,
+and the worst hold slack +8.9 ps at FF (runs resp1 and resp2). On
+``turaco_rte6`` sign-off read a worst setup slack of +30.4 ps at SS in the
+functional mode, inside tap engine 3, and +725.5 ps in shift. Its worst hold
+slack is +12.4 ps at FF in both modes, inside the trajectory stepper, and
++27.6 ps at SS (run s6e). The macro-path report of ``turaco_rte6`` (run
+own6e) gives +14.0 ps of hold at the macros' inputs at FF (capture file 1's
+write data), +203.8 ps of setup at them and +369.7 ps from their read data
+at SS. Its gates' enables have +208.4 ps of setup at SS (trajectory macro 3)
+and +93.4 ps of hold at FF (trajectory macro 4) at worst. Own checks, section
+Macro paths, gives the report of ``turaco_rte``.
+
+Forwarded clocks and lanes
+--------------------------
 
 The block drives ``dac_fclk[2:0]``, one per DAC lane, at 624 MHz. Each is
 core_clk divided by two in a flop on core_clk's falling edge, so its edges
 lie midway between the lane's data changes. The delay from the core_clk pin
 to each ``dac_fclk`` pin is at most 420 ps, and the three clocks lie within
-100 ps of each other. In run resp1 the worst lane's delay is 362.3 ps at SS
-and 211.2 ps at FF, and the three clocks lie within 3.4 ps at SS and 1.6 ps
-at FF (per-lane skew report). The DAC samples on both edges. While the core
-is in reset each forwarded clock is held at 0.
+100 ps of each other (section Clocks). The DAC samples on both edges. While
+the core is in reset each forwarded clock is held at 0.
 
 In scan shift the forwarded clocks are not timed, and the DAC data ports are
 timed against core_clk.
+
+The per-lane skew report, ``lane_skew.rst`` of the hand-off, is the clock
+check's report from the final layout, in the functional mode at SS and FF
+(``make clock-check-final``). It gives each bit. Run latency4 ran the same
+check again on the layout of ``turaco_rte`` and gave the same figures. Its
+summary, from runs resp1 and own6e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Lane
+     - ``turaco_rte``: ``dac_fclk`` insertion, early to late (ps)
+     - ``turaco_rte``: skew or switching window (ps)
+     - ``turaco_rte6``: ``dac_fclk`` insertion, early to late (ps)
+     - ``turaco_rte6``: skew or switching window (ps)
+   * - SS
+     - ADC
+     - not applicable
+     - -43.2 to -14.5
+     - not applicable
+     - -41.5 to -16.3
+   * - SS
+     - DAC 0
+     - 296.3 to 358.9
+     - -72.0 to +64.6
+     - 312.3 to 378.4
+     - -70.4 to +70.6
+   * - SS
+     - DAC 1
+     - 298.5 to 361.0
+     - -71.9 to +53.5
+     - 299.6 to 364.2
+     - -61.3 to +69.4
+   * - SS
+     - DAC 2
+     - 299.7 to 362.3
+     - -76.7 to +63.4
+     - 300.6 to 365.7
+     - -66.8 to +74.8
+   * - FF
+     - ADC
+     - not applicable
+     - -24.2 to -11.9
+     - not applicable
+     - -23.3 to -13.1
+   * - FF
+     - DAC 0
+     - 177.4 to 209.6
+     - -39.4 to +31.4
+     - 187.7 to 221.2
+     - -39.8 to +31.1
+   * - FF
+     - DAC 1
+     - 177.8 to 210.1
+     - -37.8 to +26.6
+     - 179.2 to 211.6
+     - -34.0 to +31.9
+   * - FF
+     - DAC 2
+     - 178.8 to 211.2
+     - -44.7 to +26.3
+     - 180.6 to 213.0
+     - -36.7 to +33.8
+
+Every DAC bit switches inside its ±150 ps window at both corners, 60 of 60,
+at both parts. The forwarded clocks of ``turaco_rte6`` are later than those
+of ``turaco_rte`` by 16.1 ps at SS and 10.0 ps at FF on the worst lane. Its
+lane 0 clock is 12.7 to 14.2 ps later than the others at SS, against 3.4 ps
+between the lanes of ``turaco_rte``.
 
 Lane test at bring-up
 ---------------------
 
 Read ``ID`` first. 0x52544503 tells you that the block is ``turaco_rte``
-release 1.2 or 2.0 and has ``LANE_TEST`` with ``mark``; 0x52544502 is release
-1.1, without ``mark``. 0x52543601 is ``turaco_rte6``, which has ``LANE_TEST``
-with ``mark`` as well. Then write ``LANE_TEST`` (0x0006) with bit ``a`` set
-for each DAC lane ``a`` that you check, 0x7 for all three. No echo needs to
-be programmed. Check the clock edge first, unmarked, then set bit 3 (0xF for all
-three lanes) to find an I/Q swap or a reversed bus.
+release 1.2 or 2.0 and has ``LANE_TEST`` with ``mark``. No register tells
+release 2.0 from release 1.2. 0x52544502 is release 1.1, without ``mark``,
+and release 1.0 reads 0x52544501. 0x52543601 is ``turaco_rte6``, which has
+``LANE_TEST`` with ``mark`` as well. Then write ``LANE_TEST`` (0x0006) with
+bit ``a`` set for each DAC lane ``a`` that you check, 0x7 for all three. No
+echo needs to be programmed. Check the clock edge first, unmarked, then set
+bit 3 (0xF for all three lanes) to find an I/Q swap or a reversed bus.
 
 .. list-table::
    :header-rows: 1
@@ -631,8 +947,8 @@ registers, section Test pattern, gives the boundary cycle by cycle.
 Port budgets
 ------------
 
-The SDC of each mode holds these budgets. Your wiring and drivers must meet
-them at the block's pins.
+The SDC of each mode holds these budgets at both parts. Your wiring and
+drivers must meet them at the block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -701,33 +1017,38 @@ Scan
 ----
 
 Every flop is on one of 8 scan chains, shifted at 100 MHz with ``scan_en``
-at 1. The lengths below are those of the release 2.0 layout, from the layout
-check on its placement in run resp1 (Own checks, section Checks and
-results), 9,615 flops in all.
+at 1. The lengths below come from the layout check on each part's placement
+(runs resp1 and rte6e; Own checks, section Checks and results).
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Length
+     - Length, ``turaco_rte``
+     - Length, ``turaco_rte6``
    * - ``scan_in[0..5]``, ``scan_out[0..5]``
      - core_clk
      - 1,547, 1,543, 1,529, 1,536, 1,532 and 1,539 flops
+     - 2,102, 2,082, 2,082, 2,079, 2,080 and 2,085 flops
    * - ``scan_in[6]``, ``scan_out[6]``
      - adc_fclk
+     - 295 flops
      - 295 flops
    * - ``scan_in[7]``, ``scan_out[7]``
      - reg_clk
      - 94 flops
+     - 94 flops
+   * - all
+     -
+     - 9,615: the design's 9,573 registers and 42 spare flops
+     - 12,899: the design's 12,840 registers and 59 spare flops
 
 The main flow stitched the chains by location after the first placement and
-put the 42 spare flops into core_clk chains before detailed placement, each
-just ahead of its nearest chain flop. The 9,615 flops are the design's 9,573
-registers and the 42 spare flops. Release 1.2 held 9,611: its four ``mark``
-registers were spare flops, which release 2.0 synthesizes as ordinary flops.
-The chain order of release 2.0 differs from that of every earlier release,
-so you must take your test patterns from the release 2.0 netlist.
+put the spare flops into core_clk chains before detailed placement, each
+just ahead of its nearest chain flop. Each part's chain order is that of its
+own netlist, so you must take your test patterns from the netlist of the part
+that your die carries.
 
 No chain crosses a clock domain. Falling-edge flops lead their chain, and no
 chain ends on the first stage of a synchroniser. While ``scan_en`` is 1 the
@@ -735,18 +1056,37 @@ macros' enables are held inactive, so shifting leaves their contents alone.
 The same ``scan_en`` closes the 13 memory clock gates, so the gated macros get
 no clock edge in shift; only the oscillator file is clocked, with its enables
 low. You must hold ``scan_en`` at 0 in functional operation. A shift of all 8
-chains through the final netlist (3,158 cycles, run latency4) gave no wrong
-bit.
+chains through the final netlist gave no wrong bit: 3,158 cycles on
+``turaco_rte`` (run latency4) and 4,268 cycles on ``turaco_rte6`` (run
+own6e).
 
 Spare cells
 -----------
 
 The main flow puts in spare cells for later metal-only changes, as the
-release 1.1 ECO did: the same 42 groups of 18 cells at the same anchors, 756
-cells and 82.1 um2 in all, 1.02% of the cell area of the placement
-(Turaco-RTE specification, section Spare cells). Release 2.0 is a new layout,
-and all 756 are free. They are in the netlist and the GDS only. The LEF
-abstract shows no cells, so you do not see them there.
+release 1.1 ECO did (Turaco-RTE specification, section Spare cells). They are
+in the netlist and the GDS only. The LEF abstract shows no cells, so you do
+not see them there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``turaco_rte``
+     - ``turaco_rte6``
+   * - groups of 18 cells
+     - 42, at the anchors of release 1.1
+     - 59
+   * - cells and area
+     - 756 cells, 82.1 um2
+     - 1,062 cells, 115.3 um2
+   * - share of the cell area of the placement
+     - 1.02%
+     - 1.04%
+   * - used
+     - none, all 756 free
+     - none, all 1,062 free: no output drives a net, and every input sits
+       on its group's tie net (final DEF, run rte6e)
 
 .. list-table::
    :header-rows: 1
@@ -770,15 +1110,20 @@ abstract shows no cells, so you do not see them there.
    :header-rows: 1
 
    * - Place
-     - Groups
+     - Groups, ``turaco_rte``
+     - Groups, ``turaco_rte6``
    * - along each DAC lane
+     - 4 each, 12
      - 4 each, 12
    * - beside each antenna combiner
      - 2 each, 6
+     - 2 each, 6
    * - beside the csr
      - 3
+     - 3
    * - on a grid over the core, 3 um or more from the macros
-     - 21
+     - 21, on a grid that cuts the core in 7 each way
+     - 38, on a grid that cuts the core in 8 each way
 
 - All spare cells are RVT cells. The group's ``TIELOx1`` ties every input of
   the group low, and the outputs are left open.
@@ -790,730 +1135,60 @@ abstract shows no cells, so you do not see them there.
   tie net and wires them, and the outputs, in metal and vias alone. A spare
   flop then serves as a new core_clk register, already clocked and on a
   chain. The base layers of the GDS stay as they are.
-
-Release 1.2 used 24 spare cells of the release 1.1 layout for ``mark``, in
-groups 1, 7, 14, 19, 22, 32 and 41. That use ended with the ECO layout;
-release 2.0 builds ``mark`` from the RTL.
+- The spare outputs carry no V1 via. Sign-off's frozen check counts each new
+  or moved V1 via as a change of M1, since a ``VIA12`` carries an M1
+  enclosure, so a change that wires a spare output cannot keep M1 frozen in
+  that check. A spare whose output already carries a V1 via could. Release
+  1.2 met this on the release 1.1 spares (ECO records, section Release 1.2
+  ECO).
 
 Latency
 -------
 
-At zero programmed delay a sample takes at most 15.615 ns at SS and
-15.403 ns at FF from the adc_fclk edge at the ADC pins that captures it to
-the last bit of its echo settling at the DAC pins. That is 20 core_clk
-cycles, the requirement's limit. The latency counts 20 cycles at 24 of the 48
-adc_fclk phases at SS and at 12 at FF, and 19 cycles at the others. The RTL
-without delays takes 19 cycles at every phase. The figures come from
-``make latency`` on the final layout in run latency4 (Turaco-RTE
-specification, section Latency at the pins), and the worst case lies at
-adc_fclk edges 50 ps before a core_clk edge at SS. Run views4 measured the
-same figures. Release 1.2 gave 15.668 ns and 15.440 ns, also 20 cycles (run
-mark3). A delay programmed for a scatterer adds that many samples
-(801.282 ps each). The lane test pattern adds no stage, so a lane that
-leaves the pattern carries echoes with the same latency.
-
-Hand-off
---------
-
-Besides the views above, the hand-off holds the following figures.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Target
-     - Measured on the release 2.0 layout
-     - Source
-   * - ADC lane skew, data delay minus clock delay per bit
-     - within 100 ps
-     - -43.2 to -14.5 ps at SS, -24.2 to -11.9 ps at FF
-     - per-lane skew report, run resp1
-   * - DAC lane switching, per bit against the midpoint
-     - within 150 ps
-     - -76.7 to +64.6 ps at SS, -44.7 to +31.4 ps at FF
-     - per-lane skew report, run resp1
-   * - forwarded clocks, spread
-     - at most 100 ps
-     - 3.4 ps at SS, 1.6 ps at FF
-     - per-lane skew report, run resp1
-   * - ``dac_fclk`` insertion
-     - at most 420 ps
-     - 362.3 ps at SS, 211.2 ps at FF (worst lane, ``dac_fclk[2]``)
-     - per-lane skew report, run resp1
-   * - core_clk insertion and skew
-     - at most 350 ps and 80 ps
-     - 278.4 and 57.1 ps at SS, 174.8 and 45.8 ps at FF
-     - clock check on the final layout, run resp1
-   * - gated macro clock pins
-     - all 15 timed; slew at most 227 ps
-     - 15 of 15; 74.9 ps at SS, 32.5 ps at FF; none clocked in shift
-     - clock check on the final layout, run resp1
-   * - latency, ADC pin to DAC pin at zero delay
-     - at most 20 cycles (16.0 ns)
-     - 15.615 ns (20 cycles) at SS, 15.403 ns (20 cycles) at FF; RTL
-       19 cycles
-     - ``make latency``, run latency4; bench, ``workload`` run for the RTL
-   * - throughput, samples per cycle per antenna
-     - 100%
-     - 100%
-     - bench, ``workload`` run, run resp1
-   * - static IR drop per rail
-     - 3%, shared with the top
-     - 2.01% on VDD, 2.50% on VSS
-     - sign-off, run resp1
-   * - power at TT, the workload's activity
-     - at most 65 mW, of it 19.0 mW of logic (sign-off goals)
-     - 53.41 mW, 18.59 mW of logic
-     - sign-off, run resp1
-   * - SLVT share of cells
-     - at most 28%
-     - 0% (0 of 55,598)
-     - final layout check, run resp1
-
-The per-lane skew report is the clock check's report from the final layout,
-in the functional mode at SS and FF (``make clock-check-final``). Run
-latency4 ran the same check again on the same layout and gave the same
-figures.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Lane
-     - ``dac_fclk`` insertion, early to late (ps)
-     - Skew or switching window (ps)
-   * - SS
-     - ADC
-     - not applicable
-     - -43.2 to -14.5
-   * - SS
-     - DAC 0
-     - 296.3 to 358.9
-     - -72.0 to +64.6
-   * - SS
-     - DAC 1
-     - 298.5 to 361.0
-     - -71.9 to +53.5
-   * - SS
-     - DAC 2
-     - 299.7 to 362.3
-     - -76.7 to +63.4
-   * - FF
-     - ADC
-     - not applicable
-     - -24.2 to -11.9
-   * - FF
-     - DAC 0
-     - 177.4 to 209.6
-     - -39.4 to +31.4
-   * - FF
-     - DAC 1
-     - 177.8 to 210.1
-     - -37.8 to +26.6
-   * - FF
-     - DAC 2
-     - 178.8 to 211.2
-     - -44.7 to +26.3
-
-The clock check and the final layout check are described in Own checks. The
-latency is the largest that the timed simulation sees over 48 adc_fclk
-phases, and the bench measures the throughput (Verification, section
-Testbench runs). The IR drop and power are from the whole sign-off of run
-resp1.
-
-Turaco-RTE6 (release 3.0)
--------------------------
-
-``turaco_rte6`` is Turaco-RTE at ``N_SCAT`` = 6, laid out on its own outline
-for a die that carries it in place of ``turaco_rte`` (Turaco-RTE
-specification, section Turaco-RTE6). It is one short wrapper. It
-instantiates ``turaco_rte`` as ``u_rte`` with ``N_SCAT`` = 6 and ``ID`` =
-0x52543601, and joins every port straight through, so every instance path
-inside it starts with ``u_rte.``. The sections above hold for it, except
-where this section gives its own figure.
-
-The figures of this section come from these runs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - What it gave
-   * - synth30b
-     - the synthesis with the shared capture reads (Turaco-RTE
-       specification, section Capture buffer at six taps)
-   * - rte6e
-     - the final layout: the ECO stage's result on the routed layout
-       (variant ``eco``)
-   * - s6e
-     - the whole sign-off of that layout: 27 checks passed, and the
-       mutants check failed (section What was not checked)
-   * - own6e
-     - the own checks on that layout: clock checks, final layout check,
-       scan flush, four-state run, latency sweep and macro paths
-   * - views6e
-     - the hand-off views and their check
-   * - f4, f6
-     - the bench, coverage and mutants at both sizes (Verification, section
-       Two sizes)
-   * - release30
-     - the release run of release 3.0 (commit 6195785) from a fresh clone:
-       the same final DEF as rte6e, the whole sign-off (OPEN on the mutants
-       row), ``--release`` (FAIL on that row alone), every own check and the
-       hand-off views, 55 of 55
-
-What differs at the top
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The ports, clocks, modes, pin order, pin sides and scan ports are those of
-``turaco_rte``, so you wire both parts alike. Sections Clocks, Port budgets,
-Reset and Lane test at bring-up hold for both parts. On a die with
-``turaco_rte6`` you place one instance per device port, as section Two
-instances on one die describes, with the supply and power of this section.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - ``turaco_rte`` (release 2.0)
-     - ``turaco_rte6`` (release 3.0)
-   * - scatterers, ``N_SCAT``
-     - 4
-     - 6
-   * - ``ID``
-     - 0x52544503
-     - 0x52543601
-   * - ``SCAT_EN``; ``START_s``
-     - bits 3:0; 0x0010 to 0x0013, 0x0014 unmapped
-     - bits 5:0; 0x0010 to 0x0015, 0x0016 unmapped (Ports and registers,
-       section Register map)
-   * - host windows of a frame
-     - trajectory banks launched in cycles 5 to 63; antenna tables launched
-       outside their reads, cycles 5 to 16
-     - 7 to 63; outside cycles 5 to 22 (Ports and registers, section Macro
-       windows)
-   * - level, module, netlist, LEF macro, Liberty cell, GDS top cell
-     - ``turaco_rte``
-     - ``turaco_rte6``, with the Liberty libraries ``turaco_rte6_SS``,
-       ``turaco_rte6_TT`` and ``turaco_rte6_FF``
-   * - die; aspect, long side over short
-     - 174.952 x 166.404 um; 1.05
-     - 184.0 x 186.5 um (34,316 um2); 1.014
-   * - core rows, inside a 2 um ring
-     - 170.9 x 162.0 um
-     - 179.9 x 182.25 um
-   * - cells
-     - 47,394 at synthesis, 55,598 placed
-     - 66,443 at synthesis, 76,656 placed, none SLVT
-   * - macros and memory clock gates
-     - 14 and 13
-     - the same, in ``turaco_rte``'s arrangement on the new edges
-   * - supply pins
-     - 14 M7 straps a net
-     - 16 M7 straps a net
-   * - power at TT on the workload
-     - 53.41 mW
-     - 61.38 mW
-   * - static IR drop, VDD and VSS
-     - 2.01% and 2.50%
-     - 1.77% and 2.13%
-   * - flops on the 8 scan chains
-     - 9,615
-     - 12,899
-   * - spare cells
-     - 42 groups, 756 cells
-     - 59 groups, 1,062 cells
-   * - latency at the pins, SS and FF
-     - 15.615 and 15.403 ns, 20 cycles
-     - 15.602 and 15.413 ns, 20 cycles
-   * - final layout
-     - the main flow's own (variant ``base``)
-     - the ECO stage's on the routed layout (variant ``eco``)
-
-The synthesis's cells and the macros fill 52.48% of the core (layout check
-on the placement of run rte6e). The core was sized for 52% from the first
-synthesis (run synth30, 65,279 cells), and the Turaco-RTE specification,
-section Outline and size, derives it. The shared capture reads added 1,164
-cells and kept the outline. The function, ``LANE_TEST`` and ``mark``
-included, is that of ``turaco_rte``. At bring-up ``ID`` 0x52543601 tells you
-that the block is ``turaco_rte6``.
-
-Pins
-~~~~
-
-Each pin is the 0.024 x 0.084 um shape of ``turaco_rte``, on the same edge
-and layer and in the same order. The positions are the pins' centres along
-their edge, in um from the die's south-west corner, read from the PINS
-section of the final layout's DEF (run rte6e). They are placed by script
-from the part's settings, and runs rte6d and rte6e put them at the same
-places.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Side, layer
-     - Ports in order
-     - Position
-     - Pitch
-   * - south, M5, west to east
-     - ``dac0_i[0..9]``, ``dac_fclk[0]``, ``dac0_q[0..9]``
-     - 36.012 to 55.212
-     - 0.96 um
-   * -
-     - ``dac1_i[0..9]``, ``dac_fclk[1]``, ``dac1_q[0..9]``
-     - 60.156 to 79.356
-     - 0.96 um
-   * -
-     - ``adc_i[0..7]``, ``adc_fclk``, ``adc_q[0..7]``
-     - 84.300 to 99.660 (``adc_fclk`` at 91.980, 0.020 um west of the die's
-       centre)
-     - 0.96 um
-   * -
-     - ``dac2_i[0..9]``, ``dac_fclk[2]``, ``dac2_q[0..9]``
-     - 104.652 to 123.852
-     - 0.96 um
-   * - north, M5, west to east
-     - ``reg_req``, ``reg_we``, ``reg_addr[0..15]``, ``reg_wdata[0..31]``,
-       ``reg_clk``, ``reg_ack``, ``reg_rdata[0..31]``
-     - 85.500 to 131.964 (``reg_clk`` at 113.484)
-     - 0.53 to 0.58 um, on tracks
-   * - west, M4, south to north
-     - ``scan_out[7..0]``, ``rst_n``, ``core_clk``, ``scan_en``,
-       ``scan_in[0..7]``
-     - 83.532 to 102.972 (``core_clk`` at 93.228)
-     - about 1.08 um, on tracks
-
-The south pins lie 4.512 um east of ``turaco_rte``'s, with the same gaps
-between lanes, so the ADC lane stays at the centre. The north pins span
-46.464 um, against 37.632 um on ``turaco_rte``. The west pins lie 10.032 um
-higher, about the middle of the west edge.
-
-M7 bands
-~~~~~~~~
-
-The top's M7 bands are those of ``turaco_rte``: 7.68 um wide (120 tracks) at
-a pitch of 23.04 um, counted from the east edge, each the full height of the
-die. The 184.0 um die holds eight of them, and none is cut by the west edge.
-Their x positions, in um:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Band
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
-     - 8
-   * - x
-     - 15.040 to 22.720
-     - 38.080 to 45.760
-     - 61.120 to 68.800
-     - 84.160 to 91.840
-     - 107.200 to 114.880
-     - 130.240 to 137.920
-     - 153.280 to 160.960
-     - 176.320 to 184.000
-
-The bands hold 960 of the 2,875 M7 tracks (33.4%; 35.1% on ``turaco_rte``),
-and no M7 shape of the final layout lies in them (final layout check, run
-own6e). The LEF has no M7 shape in the bands, 0 of its 1,235 (run views6e).
-
-Power and IR
-~~~~~~~~~~~~
-
-The grid pitches are those of ``turaco_rte``: M1 and M2 rails, M5 and M6
-straps at 2.7 um with M5 over every macro, and two M7 pairs 7 um apart in
-each band period. The supply pins, ``VDD`` and ``VSS``, are 16 M7 straps
-each, 0.544 um wide, from y = 2.151 to 184.419 um. The west gap, 15.04 um
-wide, holds two pairs, as each of the seven gaps between bands does. Each gap
-runs VSS, VDD, VSS, VDD from west to east. The first strap of a gap lies
-3 um east of the band before it, and that of the west gap 2.68 um from the
-die's edge. Their centres, in um, from the final layout's DEF (run rte6e):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pin
-     - Strap centres (x)
-   * - ``VSS``
-     - 2.680, 9.680, 25.720, 32.720, 48.760, 55.760, 71.800, 78.800,
-       94.840, 101.840, 117.880, 124.880, 140.920, 147.920, 163.960,
-       170.960
-   * - ``VDD``
-     - 6.224, 13.224, 29.264, 36.264, 52.304, 59.304, 75.344, 82.344,
-       98.384, 105.384, 121.424, 128.424, 144.464, 151.464, 167.504,
-       174.504
-
-You must land your M8 supply straps on these pins at a pitch of 20 um. The
-block's IR drop was computed with a feed point every 20 um along each M7
-strap, at y = 10, 30, ... 170 um, which is 144 points a net (112 on
-``turaco_rte``). ``scripts/feed_points.py`` writes these points from the
-part's settings file, and the sign-off configuration holds its list:
-
-::
-
-   python3 scripts/feed_points.py flow/turaco_rte6.mk
-
-The block and your grid share the 3% as for ``turaco_rte``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Limit
-     - Block, feed points to cells (run s6e)
-     - Left to the top, bumps to feed points
-   * - ``VDD`` (0.70 V at TT)
-     - 3% (21.0 mV)
-     - 1.77% (12.4 mV), worst at the oscillator file
-     - 1.23% (8.6 mV)
-   * - ``VSS``
-     - 3% (21.0 mV)
-     - 2.13% (14.9 mV), worst at the oscillator file
-     - 0.87% (6.1 mV)
-
-The derivative's grid was designed to keep each rail at or below 2.5%, so
-that you keep at least the 0.50% that ``turaco_rte`` leaves you (Design
-review, section Release 3.0: Turaco-RTE6, finding M3). ``turaco_rte6``
-leaves you 0.24% more on VDD and 0.37% more on VSS than ``turaco_rte``. Fewer
-feed points, or others, raise the block's own drop, so you must land every
-strap at the stated places.
-
-The table gives the block's power at the workload run's activity, at TT in
-the functional mode (sign-off power check). The workload run at ``N_SCAT`` =
-6 moves six scatterers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - ``turaco_rte6`` (run s6e)
-     - ``turaco_rte`` (run resp1)
-   * - SRAM macros (14), their Liberty power at the workload's activity
-     - 15.28 mW
-     - 14.12 mW
-   * - SRAM macros (14), the requirements' per-macro estimates
-     - 20.7 mW
-     - 20.7 mW
-   * - SRAM macros (14), sign-off's macro figure, the sum of the two rows
-       above
-     - 35.98 mW
-     - 34.82 mW
-   * - logic
-     - 25.40 mW
-     - 18.59 mW
-   * - logic: clock tree, the 13 gates included
-     - 5.41 mW
-     - 4.19 mW
-   * - logic: flops
-     - 12.65 mW
-     - 9.54 mW
-   * - logic: combinational cells
-     - 7.34 mW
-     - 4.85 mW
-   * - leakage, included in the rows above
-     - 1.85 mW
-     - 1.84 mW
-   * - block
-     - 61.38 mW
-     - 53.41 mW
-
-The Liberty part is 13.42 mW internal, 0.06 mW switching and 1.80 mW
-leakage. Each capture file draws 3.27 mW of it (2.77 mW on ``turaco_rte``),
-since six taps read it. Its gate is open in about 46% of the cycles, a
-figure taken from the Liberty internal power (3.12 of 6.71 mW), because no
-duty run was made at six scatterers. The logic part rises by 6.8 mW, as the
-architecture estimated. If your memories draw another power, the macro
-figure and the IR drop change with it.
-
-Clocks and timing
-~~~~~~~~~~~~~~~~~
-
-You supply the same three clocks, at the same frequencies and uncertainties
-(section Clocks). The clock check on the final layout gave these figures
-(run own6e), in the functional mode unless the row says otherwise.
+At zero programmed delay a sample takes at most this long from the adc_fclk
+edge at the ADC pins that captures it to the last bit of its echo settling
+at the DAC pins. Each figure is 20 core_clk cycles, the requirement's limit
+(16.0 ns).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Limit
-     - SS
-     - FF
-     - ``turaco_rte``, SS (FF)
-   * - core_clk insertion, latest sink, gated macro pins included
-     - 350 ps
-     - 298.8 ps
-     - 178.1 ps
-     - 278.4 ps (174.8 ps)
-   * - core_clk skew
-     - 80 ps
-     - 76.0 ps
-     - 45.4 ps
-     - 57.1 ps (45.8 ps)
-   * - core_clk sinks
-     - \-
-     - 12,524
-     - 12,524
-     - 9,240
-   * - gated macro clock pins timed; their slew
-     - all 15; 227 ps
-     - 15 of 15; 75.4 ps
-     - 15 of 15; 33.3 ps
-     - 15 of 15; 74.9 ps (32.5 ps)
-   * - shift mode: latest sink; skew
-     - 350 ps; 80 ps
-     - 298.8 ps; 70.6 ps
-     - 177.8 ps; 41.1 ps
-     - 264.9 ps; 43.7 ps (163.5 ps; 34.5 ps)
-   * - ``dac_fclk`` insertion, worst lane
-     - 420 ps
-     - 378.4 ps, ``dac_fclk[0]``
-     - 221.2 ps, ``dac_fclk[0]``
-     - 362.3 ps (211.2 ps)
-   * - forwarded clocks apart, late (early)
-     - 100 ps
-     - 14.2 ps (12.7 ps)
-     - 9.7 ps (8.5 ps)
-     - 3.4 ps (1.6 ps)
-   * - ADC data minus clock, worst of 128
-     - ±100 ps
-     - -41.5 ps
-     - -23.3 ps
-     - -43.2 ps (-24.2 ps)
-   * - DAC switching window, worst of 60 bits
-     - ±150 ps
-     - +74.8 ps
-     - -39.8 ps
-     - -76.7 ps (-44.7 ps)
+     - ``turaco_rte``
+     - ``turaco_rte6``
+   * - worst latency, SS
+     - 15.615 ns (20 cycles)
+     - 15.602 ns (20 cycles)
+   * - worst latency, FF
+     - 15.403 ns (20 cycles)
+     - 15.413 ns (20 cycles)
+   * - adc_fclk phases of 48 at 20 cycles, SS; FF
+     - 24; 12
+     - 24; 12
+   * - worst phase
+     - adc_fclk edges 50 ps before a core_clk edge, SS
+     - adc_fclk edges 16.7 ps before a core_clk rising edge at SS, 16.7 ps
+       after one at FF
+   * - RTL without delays, every phase
+     - at most 15.208 ns, 19 cycles
+     - at most 15.208 ns, 19 cycles
+   * - run
+     - ``make latency`` on the final layout, run latency4; run views4 gave
+       the same
+     - ``make latency LEVEL=turaco_rte6`` on the final layout, run views6e;
+       run own6e gave the same
 
-- The skew at SS is 76.0 ps, 4 ps inside the 80 ps limit. That margin is
-  thin: a change that moves one early or late sink by a few picoseconds
-  can break the limit.
-- The latest sink at SS is a phasor register (``table_wdata[31]``) at
-  298.8 ps. The earliest is the gated clock pin of antenna table 2 at
-  222.8 ps. Its gate hangs one level above the leaf buffer nearest it,
-  41.0 um away, and that net came early on this layout. At FF the latest
-  sink is the clock pin of trajectory macro 0, behind its gate.
-- Each memory clock gate hangs one buffer level above its nearest leaf
-  buffer. On ``turaco_rte`` each gate takes the place of its leaf buffer.
-  With the gates on leaf nets, the first layout of ``turaco_rte6`` (run
-  rte6a) had 86.5 ps of skew at SS, with the macro pins the latest sinks.
-- In shift the 15 gated pins take no clock, as on ``turaco_rte``.
-- Sign-off read a mean core_clk arrival of 237.6, 175.5 and 142.0 ps at SS,
-  TT and FF (run s6e), 17.7, 12.7 and 10.2 ps later than on ``turaco_rte``.
-  The Liberty views carry the tree's latency, so you balance your tree
-  against the view of the corner that you time.
+The other phases take 19 cycles (Turaco-RTE specification, section Latency
+at the pins). The six-input sum of ``turaco_rte6`` closes in the combiner's
+two stages, so its latency is that of ``turaco_rte``. A delay programmed for
+a scatterer adds that many samples (801.282 ps each). The lane test pattern
+adds no stage, so a lane that leaves the pattern carries echoes with the same
+latency.
 
-Sign-off read a worst setup slack of +30.4 ps at SS in the functional mode,
-inside tap engine 3, and +725.5 ps in shift. The worst hold slack is
-+12.4 ps at FF in both modes, inside the trajectory stepper, and +27.6 ps
-at SS (run s6e). ``turaco_rte`` gave +27.4 ps and +8.9 ps. The macro-path
-report (run own6e) gives +14.0 ps of hold at the macros' inputs at FF
-(capture file 1's write data), +203.8 ps of setup at them and +369.7 ps
-from their read data at SS. The gates' enables have +208.4 ps of setup at
-SS (trajectory macro 3) and +93.4 ps of hold at FF (trajectory macro 4) at
-worst.
-
-The per-lane skew report, ``lane_skew.rst`` of the hand-off, gives each bit
-at SS and FF. Its summary:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Lane
-     - ``dac_fclk`` insertion, early to late (ps)
-     - Skew or switching window (ps)
-   * - SS
-     - ADC
-     - not applicable
-     - -41.5 to -16.3
-   * - SS
-     - DAC 0
-     - 312.3 to 378.4
-     - -70.4 to +70.6
-   * - SS
-     - DAC 1
-     - 299.6 to 364.2
-     - -61.3 to +69.4
-   * - SS
-     - DAC 2
-     - 300.6 to 365.7
-     - -66.8 to +74.8
-   * - FF
-     - ADC
-     - not applicable
-     - -23.3 to -13.1
-   * - FF
-     - DAC 0
-     - 187.7 to 221.2
-     - -39.8 to +31.1
-   * - FF
-     - DAC 1
-     - 179.2 to 211.6
-     - -34.0 to +31.9
-   * - FF
-     - DAC 2
-     - 180.6 to 213.0
-     - -36.7 to +33.8
-
-Every DAC bit switches inside its ±150 ps window at both corners, 60 of 60.
-The forwarded clocks are later than on ``turaco_rte`` by 16.1 ps at SS and
-10.0 ps at FF on the worst lane. Lane 0's clock is 12.7 to 14.2 ps later
-than the others at SS, against 3.4 ps between the lanes of ``turaco_rte``.
-
-Latency
-~~~~~~~
-
-At zero programmed delay a sample takes at most 15.602 ns at SS and
-15.413 ns at FF from the adc_fclk edge at the ADC pins that captures it to
-the last bit of its echo settling at the DAC pins. That is 20 core_clk
-cycles at both corners, the requirement's limit. 24 of the 48 adc_fclk
-phases take 20 cycles at SS and 12 at FF, and the others take 19. The worst
-case at SS lies at adc_fclk edges 16.7 ps before a core_clk rising edge, and
-at FF 16.7 ps after one. The RTL without delays takes at most 15.208 ns, 19
-cycles. These figures come from ``make latency LEVEL=turaco_rte6`` on the
-final layout (run views6e; run own6e gave the same). The six-input sum closes
-in the combiner's two stages, so the latency is that of ``turaco_rte``
-(15.615 and 15.403 ns, run latency4). The bench's workload run at six
-scatterers gives 19 cycles at each of 12 adc_fclk phases and a throughput of
-100% (runs f6 and s6e).
-
-Views
-~~~~~
-
-``make handoff`` (or ``make handoff-level LEVEL=turaco_rte6``) builds every view from the final layout of
-variant ``eco`` into ``build/turaco_rte6/handoff/`` and checks them. Each
-view is named after the part and built as section Views describes.
-
-The hand-off of release 3.0 is that of run release30: 55 of 55 view checks
-passed on the final layout of commit 6195785, whose final DEF is run
-rte6e's. You take ``turaco_rte6`` with one open row, the mutants check at
-six (25 of 30 against 26, section What was not checked), so the part is not
-signed off, and with a core_clk skew of 76.0 ps at SS, 4 ps inside the
-80 ps limit. Every other sign-off check and every own check passed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-   * - GDS, with an empty cell of each of the 14 macros' names
-     - ``turaco_rte6.gds``
-   * - LEF abstract
-     - ``turaco_rte6.lef``
-   * - Liberty, SS, TT and FF
-     - ``turaco_rte6_SS.lib``, ``turaco_rte6_TT.lib``,
-       ``turaco_rte6_FF.lib``
-   * - netlist, flat, scan chains stitched, gates and spare cells included
-     - ``turaco_rte6.v``
-   * - SPEF
-     - ``turaco_rte6.spef``
-   * - SDC, functional and shift mode
-     - ``turaco_rte6_func.sdc``, ``turaco_rte6_shift.sdc``
-   * - per-lane skew report
-     - ``lane_skew.rst``
-   * - latency at the pins
-     - ``latency.rst``
-   * - view check
-     - ``views_check.txt``
-
-You derate the instance as section Views says for ``turaco_rte``: 5% late
-and early on its cell delays, and no derate on its check arcs. The check
-passed all 55 of its items (run views6e, on the layout of rte6e).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - ``turaco_rte6`` (run views6e)
-     - ``turaco_rte`` (run views4)
-   * - GDS, netlist and SPEF
-     - equal to the final layout's files
-     - equal
-   * - LEF size against the layout's die
-     - 184.000 x 186.500 um, equal
-     - 174.952 x 166.404 um, equal
-   * - LEF signal pins on their edge, at the layout's place, with the
-       netlist's direction
-     - 183 of 183
-     - 183 of 183
-   * - LEF supply pins
-     - 16 M7 straps each for VDD and VSS
-     - 14 each
-   * - M7 shapes of the LEF inside the bands
-     - 0 of 1,235
-     - 0 of 1,145
-   * - Liberty ports, directions, clocks and supply voltage, each corner
-     - 183 of 183, none extra; ``core_clk``, ``adc_fclk`` and ``reg_clk``;
-       0.63, 0.70 and 0.77 V
-     - the same
-   * - ADC setup and hold arcs against the layout's timing, each corner
-     - 64 of 64 each, 0.0 ps at worst
-     - the same
-   * - DAC and ``dac_fclk`` clock-to-output arcs, derated, against the
-       layout's timing, each corner
-     - 126 of 126 late and early, within 2.4 ps (limit 3 ps or 3%)
-     - within 0.5 ps
-   * - core_clk to ``dac_fclk[0..2]`` at 20 fF and an ideal input slew
-       (not derated)
-     - SS 336.4 to 347.8 ps, TT 246.5 to 255.6 ps, FF 196.8 to 204.6 ps
-     - SS 330.1 to 333.3 ps, TT 243.1 to 245.3 ps, FF 194.4 to 195.9 ps
-   * - minimum period of core_clk, adc_fclk, reg_clk
-     - SS 775.2, 650.4, 785.2 ps; TT 556.1, 450.5, 624.0 ps; FF 434.2,
-       336.9, 532.4 ps
-     - SS 779.0, 708.1, 764.0 ps; TT 553.7, 484.2, 608.3 ps; FF 432.1,
-       358.8, 521.4 ps
-   * - clocks of each SDC
-     - six in the functional mode, three in shift, no sourced file
-     - the same
-   * - latency view
-     - SS 15.602 ns, FF 15.413 ns, both 20 cycles, from this netlist, PASS
-     - SS 15.615 ns, FF 15.403 ns
-
-Take the views of ``turaco_rte6`` for a die that carries it. Its port timing
-is its own layout's, not that of ``turaco_rte``.
-
-Scan and spare cells
-~~~~~~~~~~~~~~~~~~~~
-
-Every flop is on one of 8 chains, as on ``turaco_rte``, and the rules of
-section Scan hold. The chains hold 12,899 flops, the design's 12,840
-registers and 59 spare flops (layout check on the placement of run rte6e).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Clock
-     - Length
-   * - ``scan_in[0..5]``, ``scan_out[0..5]``
-     - core_clk
-     - 2,102, 2,082, 2,082, 2,079, 2,080 and 2,085 flops
-   * - ``scan_in[6]``, ``scan_out[6]``
-     - adc_fclk
-     - 295 flops
-   * - ``scan_in[7]``, ``scan_out[7]``
-     - reg_clk
-     - 94 flops
-
-A shift of all 8 chains through the final netlist (4,268 cycles, run own6e)
-gave no wrong bit. The chain order is that of the ``turaco_rte6`` netlist,
-so you must take its test patterns from that netlist.
-
-The main flow puts in 59 spare groups of the 18 cells of section Spare
-cells: 1,062 cells and 115.3 um2, 1.04% of the cell area of the placement
-(1.02% on ``turaco_rte``). Four groups lie along each DAC lane, two beside
-each antenna combiner and three beside the csr, as on ``turaco_rte``. The
-other 38 lie on a grid that cuts the core in 8 each way (7 on
-``turaco_rte``), 3 um or more from the macros. All 1,062 are free: no
-output drives a net, and every input sits on its group's tie net (final
-DEF, run rte6e). The 59 spare flops sit on core_clk chains.
+The bench's workload run measures the throughput, one sample in and one out
+per antenna every cycle: 100% at both parts (run resp1 at four; runs f6 and
+s6e at six, where it gives 19 cycles at each of 12 adc_fclk phases;
+Verification, section Testbench runs).
 
 What was not checked
 --------------------
@@ -1535,6 +1210,16 @@ name one part or an earlier release.
      - the kit has no layout for them. The GDS holds an empty cell of each
        macro's name, so DRC and LVS inside the macros were not run. Your GDS
        merge must supply them
+   * - DRC
+     - sign-off's deck ran on a sample of the die's windows in run
+       release30: 62 of 306 on ``turaco_rte``, 73 of 361 on
+       ``turaco_rte6``. It found 0 violations. Markers in rules that stock
+       blocks of the kit break too (39,938 in 14 rules and 49,779 in 13) are
+       not judged
+   * - LVS
+     - the kit has no LVS deck. Sign-off traced the GDS's metal and vias to
+       the cells' pins and found no open or short (run release30), but
+       extracted no device
    * - SRAM power
      - the requirements' estimates per macro (20.7 mW), added to the
        macros' Liberty power (14.12 mW on ``turaco_rte``, run resp1;
@@ -1577,11 +1262,11 @@ name one part or an earlier release.
        spare flops are shifted by the scan flush. A later change that uses
        them needs its own checks
    * - the respin against release 1.2
-     - sign-off compared the final layout with the rebuilt release 1.2
-       layout for ports, pins, pin order and outline only, and found no
-       change. Placement, clock tree, routing and the scan chain order are
-       new, so the block's timing at its ports is that of the release 2.0
-       views, not of release 1.2's
+     - sign-off compared the final layout of ``turaco_rte`` with the rebuilt
+       release 1.2 layout for ports, pins, pin order and outline only, and
+       found no change. Placement, clock tree, routing and the scan chain
+       order are new, so the block's timing at its ports is that of the
+       release 2.0 views, not of release 1.2's
    * - the lane test pattern at the DAC
      - the bench checks the words at every ``dac_fclk`` edge at the block's
        pins. A DAC's capture and the top's wiring were not simulated
@@ -1594,8 +1279,8 @@ name one part or an earlier release.
        hand-off views are those of release30, 55 of 55
    * - ``turaco_rte6``, mutants
      - 25 of 30 caught over all modules, one short of the bar of 26, and
-       19 of 20 in control logic (runs p1m and release30). Three attempts did not
-       reach the bar. ``tb/pending`` holds the miss, and Verification,
+       19 of 20 in control logic (runs p1m and release30). Three attempts did
+       not reach the bar. ``tb/pending`` holds the miss, and Verification,
        section Coverage and mutants, lists the survivors
    * - ``turaco_rte6``, clock skew
      - 76.0 ps at SS against the 80 ps limit, 4 ps of margin (runs own6e
@@ -1607,3 +1292,95 @@ name one part or an earlier release.
    * - ``turaco_rte6``, macro paths
      - reported on its own layout only, since it has no earlier layout to
        compare with
+
+Releases
+--------
+
+Each release below is recorded with its release run in the Release record,
+in the section of its name.
+
+- Release 3.0 (commit 6195785) adds ``turaco_rte6`` and keeps
+  ``turaco_rte`` on release 2.0's final DEF. ``turaco_rte6`` is open on its
+  mutants row (section State of the parts).
+- Release 2.0 (commit 2cd1176) adds the memory clock gates to
+  ``turaco_rte``, as a full respin from the RTL by the main flow on the
+  release 1.2 outline (Turaco-RTE specification, section Release 2.0 by the
+  main flow). Function, register map and ``ID`` are those of release 1.2,
+  and the DAC words, the lane test pattern and ``mark`` are unchanged at the
+  pins. Ports, pins, pin order, outline, rows, macro places, supply straps
+  and M7 bands are those of release 1.2, so the top takes release 2.0 in
+  place of 1.2 without change. Placement, clock tree, routing and scan
+  chains are new, so you must take the release 2.0 views and test patterns,
+  not those of release 1.2. The table below gives what changed.
+- Release 1.2 (commit cbe8af6) added ``LANE_TEST`` bit 3 ``mark``, the
+  marked codes of the DAC lane test pattern, and ``ID`` 0x52544503. It was a
+  metal-only ECO on the signed-off release 1.1 layout, built from 24 of the
+  release 1.1 spare cells in groups 1, 7, 14, 19, 22, 32 and 41, with masks
+  V1 to V5 and M2 to M6 (run mark3, hand-off views of run views3). It is
+  not signed off, because sign-off's frozen check counts its new V1 vias as
+  changes of M1 (section Spare cells). Release 2.0 builds ``mark`` from the
+  RTL.
+- Release 1.1 (commit 2a9d8fe) added the DAC lane test pattern
+  (``LANE_TEST`` bits 2:0) and ``ID`` 0x52544502, as a functional ECO on the
+  signed-off release 1.0 layout (run lane2). It placed the 756 spare cells.
+- Release 1.0 (commit c4e256f) is the block, with ``ID`` 0x52544501.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0 (runs resp1 and views4)
+     - Release 1.2 (runs mark3 and views3)
+   * - ports, pins, pin order, outline
+     - unchanged. Sign-off found 0 changes in each
+     - the same
+   * - placed cells
+     - 55,598, a new placement
+     - 54,840
+   * - clock tree
+     - new. core_clk insertion 278.4 ps at SS, skew 57.1 ps
+     - 274.9 ps, 62.4 ps
+   * - scan chains
+     - new, 9,615 flops. The four ``mark`` registers are ordinary flops
+     - 9,611. The four ``mark`` registers were spare flops
+   * - worst slack
+     - setup +27.4 ps at SS, hold +8.9 ps at FF
+     - +26.7 ps and +9.6 ps
+   * - power at TT; of it logic
+     - 53.41 mW; 18.59 mW
+     - 98.13 mW; 18.49 mW
+   * - static IR drop, VDD and VSS; left to the top
+     - 2.01% and 2.50%; 0.99% and 0.50%
+     - 2.13% and 2.67%; 0.87% and 0.33%. Release 2.0 gives your grid
+       0.8 mV more on VDD and 1.2 mV more on VSS
+   * - ``dac_fclk`` insertion at SS, at most; spread
+     - 362.3 ps; 3.4 ps
+     - 376.7 ps; 15.8 ps
+   * - ADC lane skew, worst at SS
+     - -43.2 ps
+     - -43.7 ps
+   * - latency at the pins, SS and FF
+     - 15.615 ns and 15.403 ns, 20 cycles
+     - 15.668 ns and 15.440 ns, 20 cycles
+   * - M7 shapes of the LEF inside the bands
+     - 0 of 1,145
+     - 0 of 1,045
+   * - DAC and ``dac_fclk`` clock-to-output arcs against the layout's
+       timing
+     - within 0.5 ps
+     - within 0.8 ps
+   * - ADC setup and hold arcs against the layout's timing
+     - 0.0 ps at worst
+     - within 0.01 ps
+   * - core_clk to ``dac_fclk[0..2]`` at 20 fF and an ideal input slew
+     - SS 330.1 to 333.3 ps, TT 243.1 to 245.3 ps, FF 194.4 to 195.9 ps
+     - SS 331.6 to 346.9 ps, TT 241.7 to 251.6 ps, FF 191.2 to 198.3 ps
+   * - minimum period of core_clk, adc_fclk, reg_clk
+     - SS 779.0, 708.1, 764.0 ps; TT 553.7, 484.2, 608.3 ps; FF 432.1,
+       358.8, 521.4 ps
+     - SS 779.6, 678.9, 807.1 ps; TT 555.0, 470.4, 643.6 ps; FF 431.1,
+       348.2, 551.2 ps
+
+The minimum period of adc_fclk rose by 29.2 ps at SS in release 2.0, and that
+of reg_clk fell by 43.1 ps. Both stay far below their periods. Power: memory
+clock gates (release 2.0) gives the power of release 1.2 by part.

@@ -46,11 +46,9 @@ Release 2.0 of ``turaco_rte`` gates the clocks of the memories inside the
 block (specification, section Memory clock gates). Nothing changes at the
 ports or in the registers. Its register map, ``ID`` (0x52544503), macro
 windows and access times are those of release 1.2, so everything in this
-document holds for both releases. On the locked workload ``turaco_rte``
-draws 53.4 mW at TT (98.1 mW in release 1.2), and the static IR drop is
-2.01% on VDD and 2.50% on VSS (2.13% and 2.67%); these rest on the macros'
-typical views and are estimates (runs resp1 and mark3; integration notes,
-section Power).
+document holds for both releases. Its power and IR drop are given in
+Integration notes, section Power, and the release in the Release record,
+section Release 2.0.
 
 ``turaco_rte6`` is the same design at ``N_SCAT`` = 6, with the memory clock
 gates of release 2.0, on its own outline (specification, section
@@ -487,6 +485,14 @@ trajectory access is launched in cycle 0, so a write is judged against the
 bank of the frame in which it is launched. A write that arrives in cycle 63
 is launched in the next frame and judged against that frame's bank.
 
+Two of your accesses arrive at least 6 reg_clk cycles apart, 74 core_clk
+cycles or more: the port raises ``reg_ack`` 3 reg_clk cycles after the
+cycle in which it starts an access, you see it one cycle later, and
+``reg_req`` stays low for one cycle. A swap acts within 64 cycles of the
+arrival of ``CTRL.swap``. So every access that you send after
+``CTRL.swap`` meets the banks as the swap leaves them, and every write that
+you send before it is launched before the swap.
+
 An oscillator access that arrives in cycles 0 to 62 of frame ``f`` waits
 for cycle 0 of frame ``f + 1``. The motion engine takes an oscillator access
 for the next sweep in cycle 63 alone, and it sees an access from the cycle
@@ -656,9 +662,12 @@ core), when it acts.
    * - write ``START_s``
      - used at the next restart of scatterer ``s``
    * - write ``CTRL.swap``
-     - ``swap_pending`` is 1 at once. The active bank toggles at cycle 0 of
-       frame ``f + 1`` and ``swap_pending`` clears. The new bank's segments
-       set the parameters of frame ``f + 2``.
+     - ``swap_pending`` is 1 until the swap acts. The active bank toggles at
+       cycle 0 of frame ``f + 1`` and ``swap_pending`` clears. The new
+       bank's segments set the parameters of frame ``f + 2``. Your next
+       access arrives after the swap (section Macro windows), so a
+       ``STATUS`` read after ``CTRL.swap`` shows the new ``active_bank`` and
+       ``swap_pending`` 0.
    * - write a segment of the inactive bank
      - read once that bank is active and a scatterer reaches the segment
    * - write an oscillator entry that arrives in cycles 0 to 62
@@ -707,7 +716,9 @@ memory entry or port. Where the order is free, it says so.
        acts at cycle 0 of frame ``g``, a write that arrives in cycle 63 of
        frame ``g - 1`` or later is launched in frame ``g`` or later and is
        refused. One that arrives by cycle 62 of frame ``g - 1`` is launched
-       in that frame and written
+       in that frame and written. Your accesses arrive 74 cycles or more
+       apart, so a write that you send after ``CTRL.swap`` is refused, and
+       one that you send before it is written
    * - host write to an oscillator entry and the sweep's write-back
      - the host data are stored and the sweep's stepped entry is lost
    * - host read of an oscillator entry and the sweep's write-back

@@ -335,6 +335,30 @@ judged against the bank of the frame in which it is launched. When a swap
 acts at cycle 0 of frame ``f``, a write that arrives in cycle 63 of frame
 ``f - 1`` is launched in frame ``f`` and judged against frame ``f``'s bank.
 
+A swap acts at the end of cycle 0 of the frame after ``CTRL.swap`` arrives,
+also when it arrives in cycle 63. Two register accesses arrive at least 6
+reg_clk cycles apart, which is 74 core_clk cycles or more. The port raises
+``reg_ack`` 3 reg_clk cycles after the cycle in which it starts an access,
+your host sees it one cycle later, and ``reg_req`` stays low for one cycle
+(section Register port). That is more than a frame, so the banks keep the
+order of your accesses:
+
+* A write that you send before ``CTRL.swap`` is launched before the swap
+  acts, and is judged against the bank active before it.
+* A write that you send after ``CTRL.swap`` is launched after the swap
+  acts. A write to the bank that the swap makes active is then refused and
+  sets ``active_write``.
+* A ``STATUS`` read that you send after ``CTRL.swap`` shows the new
+  ``active_bank`` and ``swap_pending`` 0. ``swap_pending`` is 1 only
+  between the arrival of ``CTRL.swap`` and the swap, at most 64 cycles, when
+  no access of yours can arrive.
+
+No host can bring a write and ``CTRL.swap`` close enough for the launch
+rule above to decide differently. The rule still decides each write at the
+motion engine's ports, where the unit bench holds it for every arrival from
+cycle 56 of frame ``g - 1`` to cycle 8 of frame ``g`` with the swap at
+frame ``g`` (verification, section Host timing cases).
+
 Antenna tables
 ~~~~~~~~~~~~~~
 

@@ -968,6 +968,24 @@ runs below. The checks are the bench's own messages.
      - the motion engine's unit bench, cases 1 and 2, at both sizes
      - ``next_delay_valid in cycle C, stated cycle N``; ``case 2, first
        miss: ... me_ack in cycle C, stated N`` (section Frame timing cases)
+   * - Release 3.0 review of the release, Q1. An oscillator access that
+       arrives in cycle 63 rides the sweep of frame ``f + 2``
+     - ``regport``, at both sizes
+     - ``host timing: oscillator K read that arrived in cycle 63 of frame F
+       gave ..., expected ..., the write-back of sweep S`` (section Host
+       timing cases)
+   * - Release 3.0 review of the release, Q1. A segment in the inactive bank
+       steers the echo from frame ``g + 1`` of its swap, and not before
+     - ``regport``, at both sizes
+     - ``host timing: segment of gain G, CTRL.swap arrived in cycle C of
+       frame F, swap at frame G: lane 0 changed N times ...`` (section Host
+       timing cases)
+   * - Release 3.0 review of the release, Q1. A write to the bank that
+       ``CTRL.swap`` makes active is judged by its launch frame
+     - ``regport``, at both sizes; the motion engine's unit bench, case 5
+     - ``host timing: write after CTRL.swap arriving in cycle C: STATUS
+       ..., expected active_write 1 ...``; ``case 5, arrival A, swap_req
+       S: ...`` (section Host timing cases)
 
 R6, R7, L2, L5 and N1 concern the floorplan, clock tree, scan timing, power
 grid and size. The flow's runs cover them, and no simulation does.
@@ -1023,9 +1041,9 @@ motion6). Its cases, run after the random traffic, are:
 
 The unit bench reads the launch as the acknowledge cycle minus 4, so a
 change of the acknowledge latency would show as a wrong launch. Case 4
-checks the frame of a table write apart from that. Nothing checks the frame
-in which a trajectory write lands, and cases 2 and 3 run with no swap
-pending, since the bench issues no access while one is pending.
+checks the frame of a table write apart from that. Cases 2 and 3 run with no
+swap pending. Case 5 and the block-level cases of section Host timing cases
+add the swap and the frame from which a trajectory write steers the echo.
 
 Altered copies of the RTL with each old statement's timing, kept outside
 the repository, show each case failing. The block-level bench passes the
@@ -1063,6 +1081,128 @@ The model's frame-granular host lists stay as they were. The bench starts a
 frame's list at cycle 0, and an access arrives 5 cycles after its launch, so
 a listed table write arrives after cycle 3 and is read in the next frame, as
 the model takes it.
+
+Host timing cases
+-----------------
+
+Three more host timing statements of the specification hold at the pins, in
+the ``regport`` run after the table timing case, at both sizes (review of
+the release 3.0, Q1). The ADC pins then carry one constant sample, I = 64
+and Q = 0, so each DAC word gives the phasor of scatterer 0's echo: (64, 0)
+for phasor (1, 0), (0, 64) for (0, 1), (128, 0) for (2, 0). The bench
+compares the three lanes in every cycle and counts the changes of lane 0.
+Each case requires exactly one change per access, in a stated cycle, to a
+stated word. Each access is aimed at its arrival cycle as in section Frame
+timing cases.
+
+* Oscillator accesses (specification, section Register map). Four writes of
+  entries 40 and 3, on and off, arrive in cycles 62, 63, 63 and 62. An
+  access that arrives in cycles 0 to 62 of frame ``f`` rides the sweep
+  ``S = f + 1``, one in cycle 63 the sweep ``S = f + 2``. The written word
+  replaces the entry's write-back in sweep ``S``, so it counts in the sum of
+  sweep ``S + 1``, which feeds the phasors of frame ``S + 3``. The bench
+  requires the change in cycle ``64(S + 3) + 7``. The entry has amp 4,095,
+  owner 0 and step 1 from phase 0x3FFF, so each sweep adds 16,372 to
+  ``osc_0`` and turns phasor (1, 0) into (0, 1). After each write that turns
+  an entry on, two reads arrive in cycles 62 and 63, and each must return
+  the phase of the stated sweep's write-back, 0x3FFF plus the sweeps since
+  ``S``.
+* A segment written to the inactive bank (specification, sections Frame
+  timing and Motion engine). Four segments of gain 8 and 4 go to the
+  inactive bank's echo segment. The echo must not change in the next 3
+  frames. ``CTRL.swap`` then arrives in cycle 63, 0, 1 or 62 of frame
+  ``g - 1``, the swap acts at cycle 0 of frame ``g``, and the echo must
+  change to the new gain's phasor in cycle ``64(g + 1) + 7``.
+* Writes next to ``CTRL.swap`` (specification, section Host access cycles).
+  For each arrival cycle 56 to 63 and 0 to 8, a write to the inactive bank
+  just before ``CTRL.swap``, and ``CTRL.swap`` with a write to the bank that
+  it makes active just after it. The bench aims ``CTRL.swap`` so that the
+  write can follow at once. It derives each outcome from the launch rule and
+  the swap's frame, and checks ``active_write`` and a read-back of the
+  written index.
+
+Run q1b (sign-off's bench check at both sizes, commit 97df2d8) gives, at each
+size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Accesses
+     - Result
+   * - oscillator writes, arrival 62 or 63
+     - 4 writes, 4 reads
+     - each change in its stated cycle; each read the stated sweep's phase
+   * - segment in the inactive bank, then ``CTRL.swap``
+     - 4 swaps
+     - no change before the swap; each change in cycle ``64(g + 1) + 7``
+   * - writes before and after ``CTRL.swap``
+     - 34 writes
+     - 17 written (before), 17 refused with ``active_write`` (after)
+   * - lane 0 over the three cases
+     - 8 changes
+     - 8 expected
+
+``regport`` then simulates 75 us at four and 73 us at six, in about 1.4 s
+(run q1b; sign-off's bench takes 36 s and 46 s for the twelve runs).
+
+The third case cannot reach the cycles that the specification's boundary
+concerns. Two register accesses arrive at least 6 reg_clk cycles apart, 74
+core_clk cycles or more (specification, section Host access cycles). The
+bench's host takes 6 or 7 cycles: its writes arrived 75, 87 or 100 cycles
+before ``CTRL.swap``, and 87 or 88 cycles after it. A write that follows
+``CTRL.swap`` therefore always lands after the swap acts, and one before it
+always lands before, whatever its arrival cycle. The boundary between
+cycles 62 and 63 of frame ``g - 1`` shows at the motion engine's ports
+only. The unit bench's case 5 holds it there, at both sizes (run q1u,
+``make unit``):
+
+5. For each arrival from cycle 56 of frame ``g - 1`` to cycle 8 of frame
+   ``g`` (``me_req`` from the next cycle), with ``swap_req`` in cycle 1 of
+   ``g - 1``, a middle cycle and the last cycle before the request, and in
+   cycle 0 of ``g`` where the request lies in ``g``: a write to the bank that
+   the swap makes active. The bench checks the acknowledge cycle by the
+   launch rule, ``active_write`` in the cycle after the launch only for a
+   refused write, a read-back of the index, and the bank toggling at the end
+   of cycle 0 of ``g``. Run q1u: 61 writes at each size, 21 written
+   (arrivals 56 to 62) and 40 refused, as stated, with no mismatch.
+
+Altered copies of the RTL, kept outside the repository, show each case
+failing (run q1alt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Altered copy
+     - Bench and runs that fail
+     - First message
+   * - the motion engine also arms an oscillator access in cycle 0, so one
+       that arrives in cycle 63 rides the sweep of frame ``f + 1``
+     - ``regport`` at both sizes, the two writes and the read that arrived
+       in cycle 63, and the read in cycle 62 after them
+     - ``host timing: oscillator 40 read that arrived in cycle 63 of frame
+       530 gave 0x0001400e, expected 0x0001400f, the write-back of sweep
+       532`` (four)
+   * - the stepper toggles the bank one frame after the stated frame
+     - ``regport`` at both sizes, each of the 4 swaps and 17 writes before
+       ``CTRL.swap``; 17 writes after it are written
+     - ``host timing: segment of gain 8, CTRL.swap arrived in cycle 63 of
+       frame 647, swap at frame 648: lane 0 changed 1 times, last in cycle
+       41607 to 0x20000; expected once, in cycle 41543, to 0x20000`` (four)
+   * - the motion engine judges a write against the bank after a pending
+       swap (refusal one frame early)
+     - unit bench, case 5, at both sizes: 0 written and 61 refused, 21
+       mismatches
+     - ``case 5, arrival 56 of g - 1, swap_req 1 of g - 1: active_write 1
+       in cycle 58 of g - 1, stated 0 throughout``
+
+The altered copy that judges by the bank after a pending swap passes the
+block-level runs ``regport``, ``bank_swap`` and ``workload`` at both sizes
+(run q1alt), as it must. No host access reaches the motion engine while a
+swap is pending: the next access arrives 74 cycles or more after
+``CTRL.swap``, and the swap acts within 64. Case 5's acknowledge check was
+not seen to fail on its own, since none of the altered copies moves the
+acknowledge.
 
 Coverage and mutants
 --------------------
@@ -1513,8 +1653,17 @@ correction defines a host access's arrival cycle, and with it an oscillator
 access that arrives in cycle 63 rides the sweep of frame ``f + 2``
 (specification, section Register map). The motion engine's unit bench
 models an oscillator access by the frame in which the unit first sees its
-request, which gives the same sweep. No case aims an oscillator access at
-cycle 63, at the unit or at the pins.
+request, which gives the same sweep. The ``regport`` run aims oscillator
+accesses at cycles 62 and 63 at the pins (section Host timing cases).
+
+The boundary between cycles 62 and 63 of frame ``g - 1`` for a write to the
+bank that ``CTRL.swap`` makes active is held at the motion engine's ports
+only. No host reaches it (section Host timing cases). For the same reason a
+host never reads ``swap_pending`` as 1: its next access arrives 74 cycles or
+more after ``CTRL.swap``, and the swap acts within 64. The bit tells a host
+nothing at the requirements' clocks. The RTL is not changed in this
+release. The minimum spacing of 6 reg_clk cycles comes from the register
+port's RTL; the bench's host takes 6 or 7, and no faster host was simulated.
 
 Two weaknesses of the slot count at the bound (specification, section
 Capture buffer and tap engines) were found while its text was brought to the
