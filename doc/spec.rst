@@ -578,12 +578,45 @@ stops at the word that holds the frame's last sample, unless no new delay has
 come.
 
 Each macro's read port is granted every cycle to the read-back of a new word
-when one is due, and else to the request that is due earliest. A tap's request
-is due in the cycle in which the first needed sample of its word is selected.
-The host's request is due 60 cycles after it is made, and its due time counts
-down while it waits, so a host read is served within about one frame. A tap
-wins a tie, and a tap granted on a macro is not granted on it again in the
-next cycle.
+when one is due, and else to the request that is due earliest. A grant in
+cycle ``c`` reads the macro in cycle ``c + 1``, so the read-back of word
+``w`` is granted in cycle ``4w + 3``. A tap's request is due in the cycle in
+which the first needed sample of its word is selected. The host's request is
+due 60 cycles after it is made, and its due time counts down while it waits,
+so a host read is served within about one frame. A tap wins a tie, and a tap
+granted on a macro is not granted on it again in the next cycle.
+
+A tap computes each request's due count one cycle before it asks. The count
+is the number of cycles from then to the select of the word's first needed
+sample, and it falls by one in each cycle that the request waits. The grant
+margin of a read is its due count in the cycle of its grant. A word granted
+in cycle ``c`` is in the stream buffer for a select in cycle ``c + 4``, so a
+read needs a grant margin of 5 and misses at 4. The margin that the datapath
+unit testbench prints, from a word's arrival in a stream buffer to that
+select, is the grant margin less 5.
+
+A tap's request in the cycle after its grant was formed before the tap saw
+the grant, and it mostly asks again for the word just granted. The rule keeps
+that request from taking a second read. It costs a slot or a cycle in two
+cases:
+
+- A slot is left idle when every request for the macro in that cycle comes
+  from a tap granted on it in the cycle before. No read waits when those
+  requests ask for the words just granted.
+- A read waits one cycle when the tap's earliest word on that macro changed
+  in the cycle of its grant, so that its next request asks for another word.
+  In the datapath unit testbench that word belongs to the running stream,
+  whose select in the cycle before made room for it, after a grant to the
+  next frame's stream. The request is then due in 15 cycles, 10 more than a
+  read needs. If no other tap asks for the macro in that cycle, its slot is
+  left idle as well.
+
+In frames 0 to 150 of the datapath unit testbench, before its frames that
+withhold grants, the rule delayed 139 reads at ``N_SCAT`` = 6 and 110 at 4,
+and left 26 and 4 of their slots idle (run slots32b). In the top-level
+testbench it delayed 24 reads at 6 and 42 at 4 in run ``buffer``, and 68 and
+49 in the ``delay`` vectors (run slots32f). No delayed request was due in
+fewer than 15 cycles.
 
 Read slots per macro:
 
@@ -610,49 +643,162 @@ Read slots per macro:
 The worst common step is the second review's case 3: at ``N_SCAT`` = 6 every
 tap steps from ``d`` = 105 to ``d`` = 505, with the delays delivered in cycle
 16 of frame ``f``, the bound of section Frame timing. The new streams are
-requested from cycle ``64f + 19``, so each macro has 45 slots before the step
-takes effect in cycle ``64(f + 1)``.
+requested and granted from cycle ``64f + 19`` and read from cycle
+``64f + 20``. The count takes each macro's 45 reads in cycles ``64f + 19``
+to ``64f + 63``, before the step takes effect in cycle ``64(f + 1)``. The
+read-back of word ``16f + 15`` is granted in cycle ``64f + 63`` and reads in
+cycle ``64(f + 1)``, after the window, so the even macro reads back 6 words
+in it and the odd macro 5.
 In cycle ``64f + 19`` each tap selects sample ``64f - 92``, the first of word
 ``16f - 23``, and its old stream still needs words ``16f - 19`` to
-``16f - 12``, the last word of the frame. The new stream starts at sample
-``64f - 447`` in word ``16f - 112``, and its buffer takes words ``16f - 112``
-to ``16f - 109``.
+``16f - 12``, the last word of the frame, 4 in each macro. The new stream
+starts at sample ``64f - 447`` in word ``16f - 112``, and its buffer takes
+words ``16f - 112`` to ``16f - 109``, 2 in each macro. The taps step alike
+and ask for each word in the same cycle, so one read serves all six (section
+Capture buffer at six taps).
 
 .. list-table::
    :header-rows: 1
 
-   * - Reads in cycles ``64f + 19`` to ``64f + 63``
+   * - Reads in cycles ``64f + 19`` to ``64f + 63``, ``N_SCAT`` = 6
      - Even macro
      - Odd macro
-   * - read-backs of words ``16f + 4`` to ``16f + 15``
+   * - read-backs of words ``16f + 4`` to ``16f + 14``
      - 6
-     - 6
-   * - old streams, 4 words of each macro per tap
-     - 24
-     - 24
-   * - new streams, 2 words of each macro per tap
+     - 5
+   * - old streams, 4 words of each macro, each read serving six taps
+     - 4 (24 tap reads)
+     - 4 (24 tap reads)
+   * - new streams, 2 words of each macro, each read serving six taps
+     - 2 (12 tap reads)
+     - 2 (12 tap reads)
+   * - macro reads, against 45 slots
      - 12
-     - 12
-   * - total, against 45 slots
+     - 11
+   * - read-backs and tap reads
      - 42
-     - 42
+     - 41
 
-Every tap therefore enters frame ``f + 1`` with its full lead of four words,
-and each macro has 3 slots to spare, of which a host read may take one. The
-datapath unit testbench runs this case, and the smallest margin that it
-measures there, from a word's arrival in a stream buffer to the select of its
-first needed sample, is 3 cycles.
+Every tap enters frame ``f + 1`` with its full lead of four words. The even
+macro has 33 slots to spare and the odd macro 34, of which a host read may
+take one. The testbench's host took at most one. In the cycle after each
+shared grant the six taps' requests on that macro are masked, so 6 of each
+macro's idle slots follow a grant. Each masked request asks for the word just
+granted, and no read waits. The least grant margin is 15 cycles, on an old
+stream. The new streams' reads are granted 45 cycles or more ahead.
+
+At four taps (``turaco_rte``) one read serves one tap, and the four reads of
+a word take turns. The even macro then also reads word ``16f - 20`` for
+three taps in the window. Its reads take the read cycles ``64f + 18``,
+``64f + 19``, ``64f + 21`` and ``64f + 22``, around the read-back of word
+``16f + 4`` in cycle ``64f + 20``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reads in cycles ``64f + 19`` to ``64f + 63``, ``N_SCAT`` = 4
+     - Even macro
+     - Odd macro
+   * - read-backs of words ``16f + 4`` to ``16f + 14``
+     - 6
+     - 5
+   * - old streams, ``16f - 20`` for three taps and 4 words of each macro
+       per tap
+     - 19
+     - 16
+   * - new streams, 2 words of each macro per tap
+     - 8
+     - 8
+   * - total, against 45 slots
+     - 33
+     - 29
+
+Every tap enters frame ``f + 1`` with its full lead, and the least grant
+margin is 11 cycles. A probe of the datapath unit testbench, outside the
+repository, counts each macro's grants and reads in the testbench's 5 frames
+of this step at each size, and found the same counts in all 5, apart from
+the host's reads (run slots32b).
 
 The RTL delivers the delays in cycle ``N_SCAT`` + 4, 10 in ``turaco_rte6``
-and 8 in ``turaco_rte`` (section Frame timing). The new streams may then be
-requested from cycle ``64f + 13`` (``64f + 11`` in ``turaco_rte``), so each
-macro has 51 slots (53) before the step in place of 45. A read-back takes
-its slot first, and else the request due earliest wins. The new streams'
-requests are due in frame ``f + 1``, after every read of the old streams, so
-the earlier cycles add slots for the new streams and take none from the
-reads counted above. The analysis at the bound therefore holds, with 6 more
-slots (8 in ``turaco_rte``) in which the new streams may be read. The counts
-in the table are those at the bound.
+and 8 in ``turaco_rte`` (section Frame timing). The new streams are then
+requested from cycle ``64f + 13`` (``64f + 11`` in ``turaco_rte``), and the
+window holds 51 reads of each macro (53). A read-back takes its slot first,
+and else the request due earliest wins. The new streams' requests are due in
+frame ``f + 1``, after every read of the old streams. The earlier cycles
+therefore hold the old streams' reads of those cycles and free slots for the
+new streams, and take no slot from the reads counted above. The probe counts
+at the RTL's delivery cycle (run slots32c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reads in cycles ``64f + 13`` (``64f + 11``) to ``64f + 63``
+     - ``turaco_rte6``, even
+     - ``turaco_rte6``, odd
+     - ``turaco_rte``, even
+     - ``turaco_rte``, odd
+   * - slots
+     - 51
+     - 51
+     - 53
+     - 53
+   * - read-backs
+     - 6
+     - 6
+     - 7
+     - 6
+   * - old streams
+     - 5 (30 tap reads)
+     - 5 (30 tap reads)
+     - 23
+     - 20
+   * - new streams
+     - 2 (12 tap reads)
+     - 2 (12 tap reads)
+     - 8
+     - 8
+   * - macro reads
+     - 13
+     - 13
+     - 38
+     - 34
+
+The least grant margin is again 15 cycles at six taps and 11 at four. The
+benches measure smaller margins where the slots are under more pressure, and
+none comes near a miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Least grant margin, 6 taps; 4 taps
+     - Run
+   * - case 3 at the bound and at the RTL's delivery cycle, probe
+     - 15; 11 cycles
+     - slots32b, slots32c
+   * - datapath unit testbench, case-3 frames, with the steps back from 505
+       to 105 (printed margin 9 and 5 cycles)
+     - 14; 10 cycles
+     - slots32a, slots32b
+   * - top-level testbench, run ``buffer`` with the slot steps, probe
+     - 13; 10 cycles
+     - slots32f
+   * - top-level testbench, ``delay`` vectors with case 3, probe
+     - 11; 10 cycles
+     - slots32f
+   * - slot-pressure cases with shared reads, scratch bench
+     - 6 cycles at six taps
+     - mut30b
+   * - a read that misses
+     - 4 cycles
+     - the read timing above
+
+Runs slots32a to slots32f are probes outside the repository. Run slots32a
+is the datapath unit testbench as the unit bench runs it. Runs slots32b and
+slots32c use a copy of it that counts each macro's grants and reads, and
+run slots32e runs that copy on a copy of the RTL with ``SHARE_READS`` off.
+Run slots32f uses a copy of the top-level testbench that records the due count
+of every grant.
 
 A tap misses when the word that holds the sample it must select is not in
 its stream buffer. It then selects zero for that sample and for every later
@@ -1676,19 +1822,34 @@ One slot a frame is spare. A second host read in the same frame would take
 it, with no tap read lost. At four taps the same frame takes
 8 + 4 x 9 + 1 = 45 of 64. At a steady delay each tap reads 16 words a frame,
 8 from each macro, so a steady frame at six taps takes 8 + 6 x 8 + 1 = 57
-and leaves 7. Section Capture buffer and tap engines counts the worst common
-step, the second review's case 3, at six taps. It takes 42 of the 45 slots
-after delays delivered at the bound, cycle 16, where four taps take
-6 + 16 + 8 = 30. The RTL delivers them in cycle 10 at six taps and in
-cycle 8 at four, which only adds slots for the new streams.
+and leaves 7.
+
+Section Capture buffer and tap engines counts the worst common step, the
+second review's case 3, as the RTL grants it. With the delays delivered at
+the bound, cycle 16, the six taps' 36 reads of each macro and its
+read-backs, 6 on the even macro and 5 on the odd, come to 42 and 41 of the
+45 reads before the step. The shared reads serve them with 12 and 11 macro
+reads. Four taps take 33 and 29, one read a tap. At the RTL's delivery
+cycle, 10 at six taps and 8 at four, the window holds 51 and 53 reads, of
+which the step takes 13 and 13 at six taps and 38 and 34 at four (runs
+slots32b and slots32c, probes outside the repository).
+
+With one read a grant at six taps the same step does not fit the window. A
+copy of the RTL with ``SHARE_READS`` off, outside the repository, takes all
+45 reads of the even macro. 29 old-stream reads fall in the window in place
+of 24, two new-stream words of that macro are read after the step, and taps
+enter frame ``f + 1`` with three words in place of four. No tap misses
+there, at a least grant margin of 8 cycles, and the datapath unit
+testbench's margin in its case-3 frames falls to 3 cycles (run slots32e).
 
 The count alone does not settle the deadlines. When every tap steps from a
 long delay to one short delay at a frame start (497 to 17 samples, say),
 each new word is written about 20 cycles before every tap needs it, while
 the long streams still read. Six separate reads of each word then miss
 their deadline: with one read a grant, the bench's case with every tap
-alike set ``tap_miss`` (tap 5 granted with 4 cycles left, where a read needs
-5; run b6old). Four taps keep at least 10 cycles in hand in the same case.
+alike set ``tap_miss`` (tap 5 granted with a margin of 4 cycles, where a
+read needs 5; run b6old). Four taps keep a grant margin of 10 cycles or
+more in the same case.
 With shared reads the six requests for one word take one slot, and the case
 passes at both sizes (testbench run ``buffer``, slot steps; runs b6fix, f6
 and f4). The shared reads cost 1,164 cells at six (run synth30b). At four

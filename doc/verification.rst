@@ -126,7 +126,11 @@ every case kept the lanes non-zero in 314 of 320 cycles, and in run f4 in
 specification, section Capture buffer at six taps) the case with every tap
 alike fails at six with ``STATUS 0x00000340 read in cycle 13761, after slot
 steps with every tap alike: tap_miss set`` (run b6old). The RTL with the
-shared reads passes it (run b6fix).
+shared reads passes it (run b6fix). A probe of the bench outside the
+repository recorded the grant margin of every tap read (Turaco-RTE
+specification, section Capture buffer and tap engines). In run ``buffer``
+the least was 13 cycles at six and 10 at four, and in the ``delay`` vectors
+11 and 10, where a read needs 5 (run slots32f).
 
 The results at both sizes:
 
@@ -1493,14 +1497,22 @@ at ``N_SCAT`` = 4.
 - A frame needs at most 45 of a macro's 64 slots, for 8 read-backs, 4 taps
   of 9 and one host read.
 - Reads are granted by earliest use. A host read wins a slot only when
-  every tap read is due later than the host's count, so a tap's read
-  waits only for reads due no later than its own.
+  every tap read is due later than the host's count. A tap's read waits
+  for reads due no later than its own, and for one cycle when the tap was
+  granted on the same macro in the cycle before and its earliest word there
+  changed in that cycle. In the benches such a request is due in 15
+  cycles, where a read needs 5 (runs slots32b and slots32f).
 - In the common step from 105 to 505 the delays arrive in cycle 8 and the
-  new streams are requested from cycle 11, so each macro has 53 slots
-  before the step. The step needs 35 reads of the even macro and 34 of
-  the odd, for 7 and 6 read-backs, 5 words of each macro for each old
-  stream and 2 for each new one. At ``N_SCAT`` = 6, with the delays in cycle 16,
-  the specification counts 42 of 45.
+  new streams are requested from cycle 11, so each macro has 53 reads
+  before the step, in cycles 11 to 63. The step takes 38 reads of the even
+  macro and 34 of the odd, for 7 and 6 read-backs, 23 and 20 old-stream
+  reads and 8 and 8 new-stream reads. Each old stream needs 5 words of each macro,
+  and the even macro also reads one earlier word for three taps, whose
+  four reads straddle the window's start. The least grant margin is 11
+  cycles (run slots32c, a probe outside the repository). At ``N_SCAT`` = 6,
+  with the delays in cycle 16, the specification counts 42 tap reads and
+  read-backs of the even macro and 41 of the odd in 45 reads, which the
+  shared reads serve with 12 and 11 macro reads.
 
 The runs agree. A probe in a copy of the bench, outside the repository,
 counted 141,675 grants to the four taps over the twelve runs, none outside
@@ -1665,20 +1677,43 @@ nothing at the requirements' clocks. The RTL is not changed in this
 release. The minimum spacing of 6 reg_clk cycles comes from the register
 port's RTL; the bench's host takes 6 or 7, and no faster host was simulated.
 
-Two weaknesses of the slot count at the bound (specification, section
-Capture buffer and tap engines) were found while its text was brought to the
-RTL's delivery cycle. Neither changes a verdict, and neither is simulated
-apart:
+The slot count at the bound (specification, section Capture buffer and tap
+engines) is stated as the RTL grants it. It counts each macro's reads in
+cycles ``64f + 19`` to ``64f + 63``. The read-back of word ``16f + 15`` is
+granted in cycle ``64f + 63`` and reads in cycle ``64(f + 1)``, outside that
+window, so the odd macro reads back 5 words in it. The count gives the rule
+that a tap granted on a macro is not granted on it in the next cycle, and
+what the rule costs. Its figures come from probes outside the repository,
+on the RTL and benches of commit 97df2d8 (runs slots32a to slots32f). The
+probe copy of the datapath unit bench holds each figure and fails on the
+earlier count. Held to 42 reads of the odd macro at six, it fails with
+``probe: FAIL, frame 62, odd macro: 41 read-backs and tap reads, the text
+states 42`` (run slots32g).
 
-* The count gives the odd macro 42 of 45 slots, with the read-back of word
-  ``16f + 15`` among them. That read-back falls in cycle ``64(f + 1)``,
-  outside the window, so the odd macro takes 41. The count errs on the safe
-  side.
-* The count rests on earliest-due arbitration. The rule that a tap is not
-  granted on a macro in two cycles running could delay one of that tap's
-  old-stream reads by a cycle, and the count does not include it. The rule
-  acts in every bench run and no run set ``tap_miss``, but no case was built
-  to make it delay a read at the count's last slot.
+The probes found the earlier count wrong in three places. None reached a
+miss.
+
+* At four taps the earlier count gave each macro 30 of the 45 reads at the
+  bound, and the even macro 35 of 53 at the RTL's delivery cycle. The RTL
+  takes 33 and 38 on the even macro, 3 more each, since the four reads of
+  one word straddle the window's start. The even macro keeps 3 spare slots
+  fewer than that count said.
+* At six taps the earlier count assumed one read a tap and a full lead at
+  the step. The shared reads serve the step with 12 and 11 macro reads.
+  With one read a grant the step fills the even macro, 45 of 45, and taps
+  enter the next frame with three words of lead (run slots32e).
+* The datapath unit bench's least margin in its case-3 frames was given as
+  3 cycles, the figure with one read a grant. On the RTL with the shared
+  reads it is 9 cycles at six and 5 at four (run slots32a).
+
+Two weaknesses remain:
+
+* No check in the repository holds the count or the margins. A change to
+  the arbitration that keeps every bench passing could make them wrong
+  unseen.
+* The probes see the rule's delays only under the benches' stimulus. No
+  case was built to make the rule delay a read at the least margin. Every
+  delayed request that the probes saw was due in 15 cycles.
 
 A host cannot aim an access at a given arrival cycle from the interface
 alone: the time from the starting reg_clk edge to the arrival is "a few

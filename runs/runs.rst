@@ -622,6 +622,129 @@ Area is the design area (cells and macros) and its share of the core.
      - n/a
      - n/a
      - ``release.rst``
+   * - q1b
+     - sign-off's bench check at both sizes with the host timing cases in
+       ``regport`` (commit 97df2d8): 17 of 17 items each; 4 oscillator
+       writes and 4 reads, 4 swaps, 34 writes next to ``CTRL.swap`` (17
+       written, 17 refused), each as stated
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - q1u
+     - ``make unit`` with the motion engine's case 5 at both sizes: 61
+       writes to the bank that a swap makes active, 21 written and 40
+       refused as stated, 0 mismatches (27,691 checks at six, 19,929 at
+       four)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - q1alt
+     - altered RTL copies outside the repository: the oscillator armed in
+       cycle 0 too and the swap one frame late fail ``regport`` at both
+       sizes; the refusal by the bank after a pending swap fails case 5 at
+       both sizes and passes ``regport``, ``bank_swap`` and ``workload``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - q1m
+     - sign-off ``mutants`` at both sizes with the host timing cases: 26 of
+       30 and 19 of 20 at four (PASS); 25 of 30 and 19 of 20 at six (OPEN on
+       the pending row), the same survivors as p1m
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - slots32a
+     - probe outside the repository: the datapath unit bench as
+       ``make unit`` runs it, least grant margin in its case-3 frames 14
+       cycles at six and 10 at four (printed 9 and 5)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - slots32b
+     - probe: a copy of the datapath unit bench counting each macro's
+       grants and reads in case 3 at the bound; six taps 12 and 11 macro
+       reads (42 and 41 read-backs and tap reads), four taps 33 and 29; least
+       grant margin 15 and 11 cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - slots32c
+     - the same probe at the RTL's delivery cycle (10 at six, 8 at
+       four): 13 and 13 macro reads of 51 at six, 38 and 34 of 53 at four
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - slots32e
+     - the same probe on an RTL copy with ``SHARE_READS`` off at six:
+       the even macro takes 45 of 45, taps enter the next frame with three
+       words, unit-bench margin 3 cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - slots32f
+     - probe: a copy of the top-level bench recording the due count of
+       every grant; least grant margin in ``buffer`` 13 and 10 cycles, in
+       the ``delay`` vectors 11 and 10 (six; four)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - slots32g
+     - bad inputs of the probes: held to the earlier count (odd macro 42)
+       the probe fails, on the ``SHARE_READS`` copy it fails on the lead,
+       and a cut log is refused
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - q1c
+     - sign-off ``coverage`` at both sizes with the host timing cases:
+       lines 100%, branches 671 of 672 at each size, as before
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its
