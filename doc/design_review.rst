@@ -230,6 +230,66 @@ requirement, and each was checked against the budgets that the plan derived.
      - placement picture by unit and spans on closure1 (Specification,
        section Floorplan); sign-off slack on closure1
 
+Release 3.1: host timing cases and a one-page README
+----------------------------------------------------
+
+The records of release 3.0 (commit 6195785, run release30) were reviewed
+with no flow run. Release 3.1 changes the bench and the documents only; the
+RTL, the flow and both parts' layouts stay those of 3.0, and
+``make release-check`` holds both final DEFs to their SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 12 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - Q1. Three host timing statements had no case, and the slot count
+       at the bound was wrong
+     - An RTL change that moved an oscillator access arriving in cycle 63
+       to the sweep of frame f + 1, steered the echo from a segment in the
+       inactive bank a frame early or late, or wrote a segment that the swap
+       had already made active would have passed the whole sign-off. The
+       slot count gave the odd macro 42 reads where the RTL grants 41, and
+       left out the rule that a tap is not granted on one macro twice
+       running.
+     - serious
+     - Block-level cases in ``regport`` at both sizes, observed at the pins:
+       oscillator writes and reads arriving in cycles 62 and 63, four swaps
+       steering the echo from frame g + 1 and not before, and 34 writes next
+       to ``CTRL.swap`` over arrival cycles 56 to 63 and 0 to 8. A host's
+       accesses arrive 74 cycles or more apart, so it never reaches the
+       boundary of cycles 62 and 63 with the swap at frame g; the
+       specification and the interface now say what a host sees (writes keep
+       their order against the swap, ``swap_pending`` never reads 1), and
+       the motion engine's unit case 5 holds the boundary at its ports. The
+       RTL was not found wrong. The slot count is stated as the RTL grants
+       it, with the rule's cost and the least grant margins the benches
+       measure; the four-tap count was also 3 reads short on the even macro.
+     - runs q1b, q1u, q1alt (each case fails on an altered copy), q1m (25 of
+       30 again at six), q1c; probes slots32a to slots32g; both parts'
+       sign-off in the release run (release31)
+     - closed
+   * - Q2. The README was not short, and its main part's target table came
+       last
+     - 330 lines, two layout pictures, three release narratives and the
+       open points before ``turaco_rte``'s target table.
+     - lesser
+     - One page: the design, one small picture, one table of targets with a
+       column per part and the run of each figure, each part's state, build
+       and test, the releases and the documents. The integration notes lead
+       with both parts as they are and end with a short release history;
+       documents cite the release record's sections for the narratives.
+     - README; integration notes, section State of the parts
+     - closed
+
+The mutants miss at six stands: the host timing cases catch none of the five
+survivors (run q1m), and the pending row names that run.
+
 Release 3.0: Turaco-RTE6
 ------------------------
 

@@ -1620,10 +1620,8 @@ change.
 
 - Outline, rows, pins, pin order and macro places are those of release 1.2.
   Sign-off compares the final layout with the release 1.2 final layout
-  (``[frozen]``: ports, pins, pin order and outline), which is rebuilt from a
-  snapshot of commit cbe8af6 by that snapshot's own scripts (1.1 and 1.0
-  within it). The build stops unless the rebuilt 1.2 final DEF has the
-  SHA-256 of run mark3's.
+  (``[frozen]``: ports, pins, pin order and outline). The release record,
+  section Release 2.0, gives how that layout is rebuilt and held.
 - Each gate is placed before placement, fixed, on the free site nearest its
   macro's clock pins, 2.48 to 2.58 um from them. Its CLK pin is lifted before
   the tree is built and joined afterwards to the input net of the nearest
@@ -1691,10 +1689,8 @@ one checkout.
   therefore find units by the end of their names and count the tap engines
   from the netlist.
 - ``ID`` is a parameter of ``turaco_rte`` whose default is 0x52544503, so
-  ``turaco_rte``'s netlist does not change. Its netlist from run synth30 is
-  byte-identical to release 2.0's, and so is that from run synth30b, with
-  the shared capture reads (section Capture buffer at six taps). The build
-  holds ``turaco_rte``'s final DEF to the SHA-256 of release 2.0's.
+  ``turaco_rte``'s netlist does not change (release record, section
+  Release 3.0).
 - The ports, clocks, modes, scan chains and memory clock gates are those of
   ``turaco_rte`` (sections Ports, Clocks, crossings and resets, and Memory
   clock gates).
@@ -1992,10 +1988,8 @@ signed-off layout of release 1.1 as a change after the base layers exist:
 only wires and vias change, and the new logic is built from the release 1.1
 spare cells.
 
-- The start is the release 1.1 final layout, rebuilt from a snapshot of
-  commit 2a9d8fe by that snapshot's own scripts, which build release 1.0
-  from a snapshot of c4e256f first. The build stops unless the rebuilt 1.1
-  final DEF has the SHA-256 of the signed-off one.
+- The start is the release 1.1 final layout, rebuilt and held as the
+  release record gives (section Release 1.2).
 - No cell is added, removed, moved, resized or renamed. Fillers, taps,
   decaps and the power grid stay. Nothing repairs: timing closes with the
   choice of spares alone.
@@ -2022,9 +2016,9 @@ Release 1.1 by ECO
 ------------------
 
 Release 1.1 (the lane test pattern) is made on the signed-off layout of
-release 1.0, not by running the flow again from the new RTL. The frozen
-release 1.0 layout is rebuilt from a snapshot of its commit by its own
-scripts, and a scripted ECO changes it.
+release 1.0, not by running the flow again from the new RTL. A scripted ECO
+changes the frozen release 1.0 layout, rebuilt as the release record gives
+(section Release 1.1).
 
 - The patch adds a select in front of the D pin of each changed register and
   keeps the register's release 1.0 next-state logic behind it. The changed

@@ -1645,14 +1645,13 @@ and FF at 48 adc_fclk phases each, and the scan flush of all 8 chains.
 Open items
 ----------
 
-``tb/pending`` lists what fails. It was empty in release 2.0. Its last row
-then, sign-off's count of release 1.2's new V1 vias as a change of M1, left
-with the metal-only ECO. The mutants check meets its bars at four
-scatterers (26 of 30 against 26, 19 of 20 against 14, run f4), so it has no
-row.
+``tb/pending`` lists what fails; the release record gives its rows at each
+release (sections Release 2.0 and Release 1.2). The mutants check meets its
+bars at four scatterers (26 of 30 against 26, 19 of 20 against 14, runs f4
+and q1m), so it has no row.
 
 At six scatterers the mutants check misses its bar, 25 of 30 against 26
-(runs f6 and s6e). ``tb/pending`` holds it as the row
+(runs f6, s6e, release30 and q1m). ``tb/pending`` holds it as the row
 ``turaco_rte6:mutants``, with each survivor's cause and the three attempts
 (section Coverage and mutants). It is the only check that the whole
 sign-off of ``turaco_rte6`` failed (run s6e).

@@ -22,7 +22,10 @@ release 1.2 from a snapshot of commit cbe8af6, with 1.1 and 1.0 inside it,
 and held it to its SHA-256 (``6_final.def: OK``). For each part it then
 synthesised the RTL, ran the flow to the final layout, held the final DEF
 to its release's SHA-256 (``make release-check``: ``6_final.def: OK`` for
-both), ran the whole sign-off and then the own checks.
+both), ran the whole sign-off and then the own checks. ``turaco_rte``'s
+netlist from synthesis at 3.0 is byte-identical to release 2.0's, from
+before and after the shared capture reads went in (runs synth30 and
+synth30b); the shared reads are off at four scatterers.
 
 .. code-block:: text
 
