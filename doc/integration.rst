@@ -34,15 +34,15 @@ State of the parts
        final DEF byte for byte (SHA-256 4ce1ede8...2aae66)
    * - sign-off
      - ``SIGNOFF PASS``, 30 passed, from ``make signoff`` and from
-       ``--release`` (runs release4 and release30)
+       ``--release`` (runs release4, release30 and release31)
      - ``SIGNOFF OPEN``, 28 passed, open on the mutants row; ``--release``
-       fails on that row alone (run release30)
+       fails on that row alone (runs release30 and release31)
    * - own checks
-     - all pass (run release30)
-     - all pass (run release30)
+     - all pass (runs release30 and release31)
+     - all pass (runs release30 and release31)
    * - hand-off views
-     - 55 of 55 view checks (runs views4 and release30)
-     - 55 of 55 view checks (runs views6e and release30)
+     - 55 of 55 view checks (runs views4, release30 and release31)
+     - 55 of 55 view checks (runs views6e, release30 and release31)
    * - open items
      - none
      - mutants 25 of 30 at six against a bar of 26; core_clk skew 76.0 ps
@@ -1299,6 +1299,11 @@ Releases
 Each release below is recorded with its release run in the Release record,
 in the section of its name.
 
+- Release 3.1 (commit e98a734) changes the bench and the documents only.
+  Both parts' views, layouts and figures are those of release 3.0. The
+  interface document now states that your accesses keep their order
+  against ``CTRL.swap`` and that ``swap_pending`` never reads 1 from a host
+  (Ports and registers, section Macro windows).
 - Release 3.0 (commit 6195785) adds ``turaco_rte6`` and keeps
   ``turaco_rte`` on release 2.0's final DEF. ``turaco_rte6`` is open on its
   mutants row (section State of the parts).

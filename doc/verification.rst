@@ -164,11 +164,12 @@ The results at both sizes:
    * - mutants over all modules (bar 26)
      - 26 of 30, the survivors of release 2.0
      - 25 of 30, a miss
-     - f4, p1m and release30; f6, s6e, p1m and release30
+     - f4, p1m, q1m and release31; f6, s6e, p1m, q1m and release31
    * - mutants in control logic (bar 14)
      - 19 of 20
      - 19 of 20 (18 before the table timing case)
-     - f4, p1m and release30; p1m and release30 (f6 and s6e before)
+     - f4, p1m, q1m and release31; p1m, q1m and release31 (f6 and s6e
+       before)
    * - four-state run: ``ID`` read; unknown control outputs
      - 0x52544503; 0 of 4,884 samples
      - 0x52543601; 0 of 4,884 samples
@@ -1243,8 +1244,9 @@ The figures are those of runs f4 and f6, the sign-off's bench, coverage and
 mutants checks on the RTL with the shared capture reads and the bench with
 the slot steps. With the table timing cases (runs p1b and p1c for bench and
 coverage, p1m for mutants) the lines, the branches and the mutants at four
-stay as they were, and at six the control draw gains 108. The release run
-release30 gave the same figures at both sizes. Run s6e, the whole sign-off of ``turaco_rte6``'s final
+stay as they were, and at six the control draw gains 108. With the host
+timing cases (runs q1b, q1c and q1m) every figure stays. The release runs
+release30 and release31 gave the same figures at both sizes. Run s6e, the whole sign-off of ``turaco_rte6``'s final
 layout, gave the figures of run f6. Run resp1, the whole sign-off of release
 2.0 with the bench of release 2.0, gave ``turaco_rte`` 1,293 of 1,293 lines,
 670 of 671 branches and the same mutant figures and survivors. Run resp2

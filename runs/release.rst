@@ -1,3 +1,103 @@
+Release 3.1
+===========
+
+Release 3.1 is commit e98a734. It changes the bench and the documents only:
+host timing cases in the ``regport`` run and case 5 of the motion engine's
+unit bench, the capture-buffer slot count as the RTL grants it, a one-page
+README and integration notes that lead with the parts as they are (review
+table, Q1 and Q2). The RTL, the flow and both parts' layouts are those of
+release 3.0. Run release31 built it from a fresh clone of that commit with
+history, an empty build folder and an empty home folder, from 11:37 UTC on
+2026-12-26 on 8 threads, with the locked limits beside the clone:
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8      exit 0, 53 min 9 s
+   make handoff NUM_CORES=8      exit 0, 11 min 6 s
+   signoff run signoff/turaco_rte.toml --release --out build/signoff/release
+                                 exit 0, 12 min 4 s
+   signoff run signoff/turaco_rte6.toml --release --out build/turaco_rte6/signoff/release
+                                 exit 1, 20 min 1 s
+
+The first pair of ``--release`` runs ran side by side, as in release 3.0,
+and stopped when the disk filled: ``turaco_rte``'s with exit 1 ("No space
+left on device") after 8 min 11 s, ``turaco_rte6``'s with exit 137 after 3
+min 55 s, when the kernel killed a 7.5 GB sign-off process for memory.
+Neither gave a verdict. Old scratch folders outside the
+repository were removed, and both runs were made again in the same clone,
+one after the other; the times above are theirs. ``make signoff`` and ``make
+handoff`` had ended before the disk filled.
+
+``make signoff`` rebuilt release 1.2 from a snapshot of commit cbe8af6, with
+1.1 and 1.0 inside it, and held it to its SHA-256 (``6_final.def: OK``). For
+each part it then synthesised the RTL, ran the flow to the final layout, held
+the final DEF to release 3.0's SHA-256 (``make release-check``:
+``6_final.def: OK`` for both), ran the whole sign-off with the new bench and
+then the own checks.
+
+.. code-block:: text
+
+   turaco_rte
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     5 of 5 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS turaco_rte: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   fourstate: PASS (N_SCAT 4, ID 52544503)
+   clock-check SS func: core_clk_skew_ps 57.1 (final layout), PASS in every mode and corner
+   final-layout-check: PASS (SLVT 0 of 55,598 cells)
+   scan-flush: PASS (9,615 scan flops, 0 wrong)
+   latency-report: PASS (SS worst 15.615 ns, FF 15.403 ns, 20 cycles; RTL 15.208 ns, 19)
+   macro-paths SS: PASS   (and FF)
+   views: 55 checks, 0 failed
+   SIGNOFF PASS turaco_rte: 30 passed; not applicable: antenna, rebuilt, levels, faults
+               (--release)
+
+   turaco_rte6
+   OPEN  mutants      1 of 2 items passed    25 of 30 caught [open: the row turaco_rte6:mutants]
+   PASS  bench        17 of 17 items passed
+   PASS  goals        5 of 5 items passed    (die_area_um2 34316)
+   SIGNOFF OPEN turaco_rte6 (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   fourstate: PASS (N_SCAT 6, ID 52543601)
+   clock-check SS func: core_clk_skew_ps 76.0 (final layout; limit 80), PASS in every mode and corner
+   final-layout-check: PASS (SLVT 0 of 76,656 cells)
+   scan-flush: PASS (12,899 scan flops, 0 wrong)
+   latency-report: PASS (SS worst 15.602 ns, FF 15.413 ns, 20 cycles; RTL 15.208 ns, 19)
+   macro-paths SS: PASS   (and FF)
+   views: 55 checks, 0 failed
+   FAIL  mutants      1 of 2 items passed    25 of 30 caught (at least 85%)
+   SIGNOFF FAIL turaco_rte6 (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+               (--release)
+
+Final DEF hashes (SHA-256), those of release 3.0:
+
+.. code-block:: text
+
+   77b285374c6d6bede693b5237c64186ced7d5b39d694a4efe09a0041215bf633  turaco_rte, base/6_final.def
+   4ce1ede88e45959164b3a4b591208f572dcdb156512ef03c3a405720ac2aae66  turaco_rte6, eco/6_final.def
+
+Sign-off's figures equal release 3.0's: ``turaco_rte`` setup +27.4 ps, hold
++8.9 ps, power 53.41 mW, die 29,113 um2; ``turaco_rte6`` setup +30.35 ps,
+hold +12.4 ps, power 61.38 mW, die 34,316 um2 (run release31).
+
+``turaco_rte`` is signed off in release 3.1: its final DEF is release 2.0's
+byte for byte, its bench now holds the host timing cases, and ``--release``
+passed with nothing open.
+
+``turaco_rte6`` is not signed off. ``--release`` fails on the row
+``turaco_rte6:mutants`` of ``tb/pending`` alone: 25 of 30 mutants caught at
+six against a bar of 26, 19 of 20 in control logic, the same five survivors
+as in release 3.0 (runs q1m and release31). Every other sign-off check
+passed, every own check passed, and the hand-off views passed 55 of 55.
+
+The landing's checks passed on a fresh clone of the release commit with an
+empty home folder, alone on the machine after release31 (run ci32): ``bash
+.ci/run`` gave 15 passed, 0 failed in 13 min 52 s, both parts' lock, design,
+bench, coverage and mutants (``turaco_rte6``'s open on the pending row), and
+each part's flow through global placement with the layout check, ``--early``
+and equivalence.
+
 Release 3.0
 ===========
 

@@ -745,6 +745,33 @@ Area is the design area (cells and macros) and its share of the core.
      - n/a
      - n/a
      - ``release.rst``
+   * - release31
+     - release run of 3.1 (commit e98a734) from a fresh clone with an empty
+       build and home: ``make signoff`` exit 0, 53 min (turaco_rte SIGNOFF
+       PASS 30 passed; turaco_rte6 SIGNOFF OPEN 28 passed, open: mutants;
+       release checks OK; own checks PASS), ``make handoff`` exit 0 (55 of
+       55 each), ``--release`` PASS for turaco_rte and FAIL on the mutants
+       row alone for turaco_rte6 (made again one after the other, after a
+       first side-by-side pair stopped on a full disk); final DEFs those of
+       3.0
+     - +27.4 ps; +30.4 ps
+     - 0
+     - +8.9 ps; +12.4 ps
+     - as resp1; as rte6e
+     - 0 (drc PASS)
+     - as resp1; as rte6e
+     - ``release.rst``
+   * - ci32
+     - ``bash .ci/run`` on a clean clone of the release commit e98a734 with
+       an empty home, alone on the machine: 15 passed, 0 failed in 13 min
+       52 s (turaco_rte6's mutants open on the pending row)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its
