@@ -52,7 +52,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/common.mk $(LEVEL_CONFIG) flow/turaco_r
 	flow/macro_place.tcl flow/macro_channels.tcl flow/m7_bands.tcl flow/pdn.tcl flow/gate_place.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/pre_place.tcl flow/lane_regions.tcl flow/combiner_regions.tcl flow/scan_stitch.tcl flow/repair_setup.tcl flow/spares.tcl
 CTS_INPUTS = $(STAMPS)/place.sha flow/pre_cts.tcl flow/lane_outputs.tcl flow/clock_prepare.tcl \
-	flow/post_cts.tcl flow/macro_clocks.tcl flow/adc_capture.tcl flow/repair_cts.tcl flow/report_clocks.tcl
+	flow/post_cts.tcl flow/macro_clocks.tcl flow/macro_drivers.tcl flow/adc_capture.tcl flow/repair_cts.tcl flow/report_clocks.tcl
 GRT_INPUTS = $(STAMPS)/cts.sha
 ROUTE_INPUTS = $(STAMPS)/grt.sha flow/report_m7.tcl
 FINAL_INPUTS = $(STAMPS)/route.sha

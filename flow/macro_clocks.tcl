@@ -53,38 +53,6 @@ proc leaf_input {leaf} {
     utl::error FLW 184 "leaf driver [$leaf getName] has no input"
 }
 
-# one copy of the nearest leaf driver per macro, at the macro's clock pins
-# The copy shares the leaf driver's input net, so the macro is clocked with the
-# registers beside it, and the leaf's own load stays as the tree built it.
-# Copies at the leaf drove up to 83 um of wire and clocked the far trajectory
-# macros 70 ps after the registers (SS).
-set by_macro [dict create]
-foreach iterm $::macro_clock_pins { dict lappend by_macro [$iterm getInst] $iterm }
-set index 0
-dict for {macro pins} $by_macro {
-    set box [[lindex $pins 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [nearest_leaf $leaves $x $y] nearest best
-    set input ""
-    set output ""
-    foreach it [$nearest getITerms] {
-        if {[$it getNet] eq "NULL" || [[$it getMTerm] getSigType] ne "SIGNAL"} continue
-        if {[$it isOutputSignal]} { set output [$it getMTerm] } else { set input $it }
-    }
-    set copy [odb::dbInst_create $block [$nearest getMaster] "macro_clock_$index"]
-    set net [odb::dbNet_create $block "macro_clock_net_$index"]
-    $net setSigType CLOCK
-    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
-    [$copy findITerm [$output getName]] connect $net
-    foreach pin $pins { $pin connect $net }
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    utl::info FLW 182 [format "%s: clock from a copy of %s, %.1f um away" [$macro getName] [$nearest getName] \
-        [expr {double($best) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
-    incr index
-}
-
 # buffer that drives a net, or none
 proc tree_buffer {net} {
     foreach iterm [$net getITerms] {
@@ -93,30 +61,70 @@ proc tree_buffer {net} {
     return ""
 }
 
-# each memory clock gate on the input net of its nearest leaf driver
-# The gate stands at its macro's clock pin and takes the leaf buffer's place in
-# the tree, so that its delay replaces the buffer's and the macro is clocked
-# with the registers beside it. The part's settings may hang the gates some
-# buffer levels higher (MACRO_GATE_LEVELS_UP), where the gate's delay and the
-# wire to it outweigh the leaf buffer's delay.
-set levels_up $::env(MACRO_GATE_LEVELS_UP)
-foreach gate $::memory_clock_gates {
-    set box [$gate getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [nearest_leaf $leaves $x $y] nearest best
-    set net [[leaf_input $nearest] getNet]
-    set climbed 0
-    while {$climbed < $levels_up && [set buffer [tree_buffer $net]] ne ""} {
-        set net [[leaf_input $buffer] getNet]
-        incr climbed
+# The part's settings give each macro and gate its own driver, placed by arrival
+# (MACRO_CLOCK_DRIVERS = own), or hang them on the tree's nets (shared).
+if {$::env(MACRO_CLOCK_DRIVERS) eq "own"} {
+    source $::env(FLOW_DIR)macro_drivers.tcl
+} elseif {$::env(MACRO_CLOCK_DRIVERS) ne "shared"} {
+    utl::error FLW 187 "MACRO_CLOCK_DRIVERS is $::env(MACRO_CLOCK_DRIVERS), neither own nor shared"
+} else {
+    # one copy of the nearest leaf driver per macro, at the macro's clock pins
+    # The copy shares the leaf driver's input net, so the macro is clocked with the
+    # registers beside it, and the leaf's own load stays as the tree built it.
+    # Copies at the leaf drove up to 83 um of wire and clocked the far trajectory
+    # macros 70 ps after the registers (SS).
+    set by_macro [dict create]
+    foreach iterm $::macro_clock_pins { dict lappend by_macro [$iterm getInst] $iterm }
+    set index 0
+    dict for {macro pins} $by_macro {
+        set box [[lindex $pins 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [nearest_leaf $leaves $x $y] nearest best
+        set input ""
+        set output ""
+        foreach it [$nearest getITerms] {
+            if {[$it getNet] eq "NULL" || [[$it getMTerm] getSigType] ne "SIGNAL"} continue
+            if {[$it isOutputSignal]} { set output [$it getMTerm] } else { set input $it }
+        }
+        set copy [odb::dbInst_create $block [$nearest getMaster] "macro_clock_$index"]
+        set net [odb::dbNet_create $block "macro_clock_net_$index"]
+        $net setSigType CLOCK
+        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        [$copy findITerm [$output getName]] connect $net
+        foreach pin $pins { $pin connect $net }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        utl::info FLW 182 [format "%s: clock from a copy of %s, %.1f um away" [$macro getName] [$nearest getName] \
+            [expr {double($best) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+        incr index
     }
-    if {$climbed < $levels_up} {
-        utl::error FLW 186 "[$gate getName]: the tree has $climbed buffer levels above [$nearest getName], not $levels_up"
+
+    # each memory clock gate on the input net of its nearest leaf driver
+    # The gate stands at its macro's clock pin and takes the leaf buffer's place in
+    # the tree, so that its delay replaces the buffer's and the macro is clocked
+    # with the registers beside it. The part's settings may hang the gates some
+    # buffer levels higher (MACRO_GATE_LEVELS_UP), where the gate's delay and the
+    # wire to it outweigh the leaf buffer's delay.
+    set levels_up $::env(MACRO_GATE_LEVELS_UP)
+    foreach gate $::memory_clock_gates {
+        set box [$gate getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [nearest_leaf $leaves $x $y] nearest best
+        set net [[leaf_input $nearest] getNet]
+        set climbed 0
+        while {$climbed < $levels_up && [set buffer [tree_buffer $net]] ne ""} {
+            set net [[leaf_input $buffer] getNet]
+            incr climbed
+        }
+        if {$climbed < $levels_up} {
+            utl::error FLW 186 "[$gate getName]: the tree has $climbed buffer levels above [$nearest getName], not $levels_up"
+        }
+        $gate setDoNotTouch 0
+        [$gate findITerm CLK] connect $net
+        $gate setDoNotTouch 1
+        utl::info FLW 185 [format "%s: clock from %s, %d levels above the input of %s, %.1f um away" [$gate getName] \
+            [$net getName] $levels_up [$nearest getName] [expr {double($best) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
     }
-    $gate setDoNotTouch 0
-    [$gate findITerm CLK] connect $net
-    $gate setDoNotTouch 1
-    utl::info FLW 185 [format "%s: clock from %s, %d levels above the input of %s, %.1f um away" [$gate getName] \
-        [$net getName] $levels_up [$nearest getName] [expr {double($best) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
 }

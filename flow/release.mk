@@ -16,13 +16,14 @@ START_SHA = flow/release_1_2.sha256
 .PHONY: start start-check release-check layout-picture
 
 # the final DEF that each part is held to: turaco_rte to release 2.0's (runs
-# resp1 and release4), turaco_rte6 to release 3.0's (run rte6e, rebuilt from a
-# clean clone in run rep6)
+# resp1 and release4), turaco_rte6 to release 3.2's (run rte6f, with its own
+# macro clock drivers). Release 3.0's turaco_rte6 hash (run rte6e) stays in
+# flow/release_3_0_turaco_rte6.sha256 for the old layout.
 RELEASE_SHA_turaco_rte = flow/release_2_0.sha256
-RELEASE_SHA_turaco_rte6 = flow/release_3_0_turaco_rte6.sha256
+RELEASE_SHA_turaco_rte6 = flow/release_3_2_turaco_rte6.sha256
 RELEASE_SHA = $(RELEASE_SHA_$(LEVEL))
 RELEASE_NAME_turaco_rte = release 2.0
-RELEASE_NAME_turaco_rte6 = release 3.0
+RELEASE_NAME_turaco_rte6 = release 3.2
 
 # snapshot and layout of release 1.2 (1.1 and 1.0 within it)
 start: $(START)/start.done

@@ -66,7 +66,9 @@ export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_7
 	-root_buf BUFx12f_ASAP7_75t_L $(CTS_TOOL_ARGS)
 export CTS_MAX_SKEW_PS = 50
 export CTS_MAX_SLEW_PS = 60
-# Each memory clock gate hangs on the input net of its nearest leaf buffer.
+# Memory clock gates and ungated macros hang on the tree's own nets, each gate
+# on the input net of its nearest leaf buffer.
+export MACRO_CLOCK_DRIVERS = shared
 export MACRO_GATE_LEVELS_UP = 0
 
 # timing repair at both corners

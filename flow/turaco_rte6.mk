@@ -72,11 +72,18 @@ export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_7
 	-root_buf BUFx12f_ASAP7_75t_L $(CTS_TOOL_ARGS)
 export CTS_MAX_SKEW_PS = 50
 export CTS_MAX_SLEW_PS = 60
-# Each memory clock gate hangs one buffer level above its nearest leaf buffer.
-# On the first layout (run rte6a) the gates on leaf nets clocked the far
-# trajectory macros at 319.6 ps and the capture files at 301.9 ps (SS), against
-# registers from 233.2 ps: 86.5 ps of skew at the macro pins.
-export MACRO_GATE_LEVELS_UP = 1
+# Each memory clock gate pair, the lone gate and the ungated macro get a clock
+# buffer of their own on the tree net, of the levels below, and of the cells
+# below, that brings their macro clock pins nearest the registers' mean
+# arrival. With the gates hung straight on nets one level up (run rte6e), the
+# gates' pins and wires made the registers below those nets up to 37 ps late:
+# 76.0 ps of skew at SS on the final layout, 79.0 ps at the tree stage; own
+# drivers gave 35.0 ps at the tree stage on the same tree (trial x2).
+export MACRO_CLOCK_DRIVERS = own
+export MACRO_DRIVER_CELLS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export MACRO_DRIVER_LEVELS = 0 1 2
+# the two gates of a macro pair stand 3.2 um apart
+export MACRO_DRIVER_GROUP_UM = 10
 
 # timing repair at both corners
 # Setup margin against the change from estimates to extraction; hold margin
