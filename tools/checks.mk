@@ -122,8 +122,28 @@ fourstate:
 		&& { grep -q "^fourstate: N_SCAT $(BENCH_N_SCAT)," $(CHECKS)/fourstate.log \
 			|| { echo "fourstate: the bench did not run $(BENCH_N_SCAT) scatterers, the size of $(LEVEL)"; exit 1; }; }
 
+# core_clk sink table: each sink's arrival and tree branch at the tree stage
+# (the flow's clock wire estimate), after global route and on the final layout,
+# at SS and FF, with a summary of each
+GRT_ODB ?= $(RESULTS)/5_1_grt.odb
+CLOCK_TABLE_STAGES = cts:$(CTS_ODB):placement:M5 grt:$(GRT_ODB):global_routing: final:$(FINAL_ODB):$(FINAL_SPEF):
+.PHONY: clock-table
+clock-table:
+	@mkdir -p $(CHECKS)/clock_table
+	@echo "clock-table: $(LEVEL), stages $(foreach stage,$(CLOCK_TABLE_STAGES),$(firstword $(subst :, ,$(stage)))), in $(CHECKS)/clock_table"
+	@failed=0; for stage in $(CLOCK_TABLE_STAGES); do for corner in SS FF; do \
+		IFS=: read name odb parasitics layer <<< "$$stage"; \
+		PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(LEVEL) ODB=$$odb SDC=flow/turaco_rte.sdc CORNER=$$corner \
+			PARASITICS=$$parasitics CLOCK_WIRE_LAYER=$$layer OUT=$(CHECKS)/clock_table/$${name}_$$corner.tsv \
+			$(CHECK_PNR) scripts/clock_table.tcl > $(CHECKS)/clock_table/$${name}_$$corner.log 2>&1 \
+			&& $(PYTHON) scripts/clock_table.py $(CHECKS)/clock_table/$${name}_$$corner.tsv \
+				> $(CHECKS)/clock_table/$${name}_$$corner.txt \
+			|| { failed=1; tail -3 $(CHECKS)/clock_table/$${name}_$$corner.log; }; \
+		echo "clock-table $$name $$corner: $$(head -1 $(CHECKS)/clock_table/$${name}_$$corner.txt)"; \
+	done; done; [ $$failed -eq 0 ]
+
 # every own check after the final layout
-own-checks: fourstate clock-check-cts clock-check-final final-layout-check scan-flush latency
+own-checks: fourstate clock-check-cts clock-check-final clock-table final-layout-check scan-flush latency
 
 # macro input and read paths and the memory clock gates' enable checks, at SS
 # and FF, on the level's final layout; at turaco_rte also on the release 1.2
