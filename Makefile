@@ -74,9 +74,21 @@ define unit_bench
 	@grep -q PASS $(UNIT_DIR)/$(1).log && ! grep -qE "FAIL|%Error" $(UNIT_DIR)/$(1).log
 endef
 
+# a built unit bench run again with other plusargs: case 3's delays in the
+# RTL's delivery cycle (N_SCAT + 4), where the slot counts of the
+# specification's second table hold
+# $(call unit_rerun,NAME,RUN,PLUSARGS)
+define unit_rerun
+	@echo "unit bench $(1), run $(2)"
+	$(UNIT_DIR)/$(1)/$(1) $(3) > $(UNIT_DIR)/$(2).log 2>&1; grep -E "PASS|FAIL" $(UNIT_DIR)/$(2).log | tail -3
+	@grep -q PASS $(UNIT_DIR)/$(2).log && ! grep -qE "FAIL|%Error" $(UNIT_DIR)/$(2).log
+endef
+
 unit:
 	$(call unit_bench,datapath6,datapath_tb,$(DATAPATH_FILES),-GN_SCAT=6,+verilator+rand+reset+2)
 	$(call unit_bench,datapath4,datapath_tb,$(DATAPATH_FILES),-GN_SCAT=4,+verilator+rand+reset+2)
+	$(call unit_rerun,datapath6,delivery6,+verilator+rand+reset+2 +case3_delay_cycle=10)
+	$(call unit_rerun,datapath4,delivery4,+verilator+rand+reset+2 +case3_delay_cycle=8)
 	$(call unit_bench,motion6,motion_tb,$(MOTION_FILES),-GN_SCAT=6,+seed=1)
 	$(call unit_bench,motion4,motion_tb,$(MOTION_FILES),-GN_SCAT=4,+seed=2)
 	$(call unit_bench,buffer,elastic_buffer_tb,$(BUFFER_FILES),,)

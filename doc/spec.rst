@@ -593,7 +593,11 @@ margin of a read is its due count in the cycle of its grant. A word granted
 in cycle ``c`` is in the stream buffer for a select in cycle ``c + 4``, so a
 read needs a grant margin of 5 and misses at 4. The margin that the datapath
 unit testbench prints, from a word's arrival in a stream buffer to that
-select, is the grant margin less 5.
+select, is the grant margin less 5. The testbench also checks every tap read
+that a select uses. Its due count in the cycle of its grant must equal the
+number of cycles from the cycle before the grant to that select, or 63 where
+that number is 63 or more. In run slot33u the counts of 14,592 reads at
+``N_SCAT`` = 6 and 9,749 at 4 were equal to it.
 
 A tap's request in the cycle after its grant was formed before the tap saw
 the grant, and it mostly asks again for the word just granted. The rule keeps
@@ -616,7 +620,8 @@ withhold grants, the rule delayed 139 reads at ``N_SCAT`` = 6 and 110 at 4,
 and left 26 and 4 of their slots idle (run slots32b). In the top-level
 testbench it delayed 24 reads at 6 and 42 at 4 in run ``buffer``, and 68 and
 49 in the ``delay`` vectors (run slots32f). No delayed request was due in
-fewer than 15 cycles.
+fewer than 15 cycles. Both runs are probes outside the repository, and no
+committed check counts the rule's delays.
 
 Read slots per macro:
 
@@ -681,11 +686,13 @@ Capture buffer at six taps).
 
 Every tap enters frame ``f + 1`` with its full lead of four words. The even
 macro has 33 slots to spare and the odd macro 34, of which a host read may
-take one. The testbench's host took at most one. In the cycle after each
-shared grant the six taps' requests on that macro are masked, so 6 of each
-macro's idle slots follow a grant. Each masked request asks for the word just
-granted, and no read waits. The least grant margin is 15 cycles, on an old
-stream. The new streams' reads are granted 45 cycles or more ahead.
+take one. The testbench's host took at most one (run slot33u). In the cycle
+after each shared grant the six taps' requests on that macro are masked, so 6
+of each macro's idle slots follow a grant. Each masked request asks for the
+word just granted, and no read waits. The least grant margin is 15 cycles
+(run slot33u). It falls on an old stream, and the new streams' reads are
+granted 45 cycles or more ahead (run slots32b, a probe outside the
+repository).
 
 At four taps (``turaco_rte``) one read serves one tap, and the four reads of
 a word take turns. The even macro then also reads word ``16f - 20`` for
@@ -714,10 +721,15 @@ three taps in the window. Its reads take the read cycles ``64f + 18``,
      - 29
 
 Every tap enters frame ``f + 1`` with its full lead, and the least grant
-margin is 11 cycles. A probe of the datapath unit testbench, outside the
-repository, counts each macro's grants and reads in the testbench's 5 frames
-of this step at each size, and found the same counts in all 5, apart from
-the host's reads (run slots32b).
+margin is 11 cycles. At each size the datapath unit testbench holds the
+table of that size in each of its 5 frames of this step (run slot33u). It
+counts each macro's reads at the macro's pins in the read cycles above, with
+the host's reads apart, and checks that every read serves exactly one
+read-back, one host read or one tap grant, shared or not. The read-backs,
+the macro reads, the read-backs and tap reads together, the lead of four
+words and the least grant margin must equal the figures here. The split
+between old and new streams is not held. It comes from run slots32b, a probe
+outside the repository.
 
 The RTL delivers the delays in cycle ``N_SCAT`` + 4, 10 in ``turaco_rte6``
 and 8 in ``turaco_rte`` (section Frame timing). The new streams are then
@@ -726,8 +738,11 @@ window holds 51 reads of each macro (53). A read-back takes its slot first,
 and else the request due earliest wins. The new streams' requests are due in
 frame ``f + 1``, after every read of the old streams. The earlier cycles
 therefore hold the old streams' reads of those cycles and free slots for the
-new streams, and take no slot from the reads counted above. The probe counts
-at the RTL's delivery cycle (run slots32c):
+new streams, and take no slot from the reads counted above. The datapath unit
+testbench, with case 3's delays in the RTL's cycle, holds the read-backs,
+the macro reads and the tap reads in all of this table in the same way (run
+slot33u). The split between old and new streams comes from run slots32c, a
+probe outside the repository:
 
 .. list-table::
    :header-rows: 1
@@ -772,33 +787,58 @@ none comes near a miss:
 
    * - Case
      - Least grant margin, 6 taps; 4 taps
+     - Held by the testbench
      - Run
-   * - case 3 at the bound and at the RTL's delivery cycle, probe
+   * - case 3 at the bound and at the RTL's delivery cycle, each step
      - 15; 11 cycles
-     - slots32b, slots32c
+     - equal
+     - slot33u
    * - datapath unit testbench, case-3 frames, with the steps back from 505
        to 105 (printed margin 9 and 5 cycles)
      - 14; 10 cycles
-     - slots32a, slots32b
+     - equal
+     - slot33u
+   * - datapath unit testbench, steps of hundreds
+     - 10; 9 cycles
+     - at least
+     - slot33u
+   * - datapath unit testbench, distinct delays in phase
+     - 6; 9 cycles
+     - at least
+     - slot33u
+   * - datapath unit testbench, random delays
+     - 9; 10 cycles
+     - at least
+     - slot33u
    * - top-level testbench, run ``buffer`` with the slot steps, probe
      - 13; 10 cycles
+     - no
      - slots32f
    * - top-level testbench, ``delay`` vectors with case 3, probe
      - 11; 10 cycles
+     - no
      - slots32f
    * - slot-pressure cases with shared reads, scratch bench
      - 6 cycles at six taps
+     - no
      - mut30b
    * - a read that misses
      - 4 cycles
+     - not a case
      - the read timing above
 
-Runs slots32a to slots32f are probes outside the repository. Run slots32a
-is the datapath unit testbench as the unit bench runs it. Runs slots32b and
-slots32c use a copy of it that counts each macro's grants and reads, and
-run slots32e runs that copy on a copy of the RTL with ``SHARE_READS`` off.
-Run slots32f uses a copy of the top-level testbench that records the due count
-of every grant.
+Run slot33u is the datapath unit testbench as the unit bench runs it, and
+once more with case 3's delays in the RTL's cycle. Case 3 fixes its delays
+and their delivery cycle, and the host is the one drawn input in its frames.
+A host read wins a slot only when every waiting tap read is due later than
+the host's count, so the least margins there must equal their figures. The
+other stages draw their delays, and their least margins must be at least
+their figures. Runs slots32b and slots32f are probes outside the repository.
+Run slots32b, a copy of the datapath unit testbench, split the grants by
+stream and counted the rule's delays. Run slots32f, a copy of the top-level
+testbench, recorded the due count of every grant. The top-level testbench
+sees the block only at its pins, where no grant shows, so no check holds its
+margins.
 
 A tap misses when the word that holds the sample it must select is not in
 its stream buffer. It then selects zero for that sample and for every later
@@ -1827,16 +1867,18 @@ read-backs, 6 on the even macro and 5 on the odd, come to 42 and 41 of the
 45 reads before the step. The shared reads serve them with 12 and 11 macro
 reads. Four taps take 33 and 29, one read a tap. At the RTL's delivery
 cycle, 10 at six taps and 8 at four, the window holds 51 and 53 reads, of
-which the step takes 13 and 13 at six taps and 38 and 34 at four (runs
-slots32b and slots32c, probes outside the repository).
+which the step takes 13 and 13 at six taps and 38 and 34 at four. The
+datapath unit testbench holds these counts at both sizes (run slot33u).
 
-With one read a grant at six taps the same step does not fit the window. A
-copy of the RTL with ``SHARE_READS`` off, outside the repository, takes all
-45 reads of the even macro. 29 old-stream reads fall in the window in place
-of 24, two new-stream words of that macro are read after the step, and taps
-enter frame ``f + 1`` with three words in place of four. No tap misses
-there, at a least grant margin of 8 cycles, and the datapath unit
-testbench's margin in its case-3 frames falls to 3 cycles (run slots32e).
+With one read a grant at six taps the same step does not fit the window. On
+a copy of the RTL with ``SHARE_READS`` off, outside the repository, the even
+macro takes all 45 reads and the odd macro 43, and taps enter frame
+``f + 1`` with three words in place of four. No tap misses there, at a least
+grant margin of 8 cycles, and the datapath unit testbench's printed margin
+in its case-3 frames falls to 3 cycles. The testbench fails on that copy
+(run slot33alt). In the even macro 29 old-stream reads fall in the window in
+place of 24, and two new-stream words are read after the step (run
+slots32e, a probe outside the repository).
 
 The count alone does not settle the deadlines. When every tap steps from a
 long delay to one short delay at a frame start (497 to 17 samples, say),

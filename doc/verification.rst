@@ -130,7 +130,10 @@ shared reads passes it (run b6fix). A probe of the bench outside the
 repository recorded the grant margin of every tap read (Turaco-RTE
 specification, section Capture buffer and tap engines). In run ``buffer``
 the least was 13 cycles at six and 10 at four, and in the ``delay`` vectors
-11 and 10, where a read needs 5 (run slots32f).
+11 and 10, where a read needs 5 (run slots32f). The bench cannot hold these
+figures, since the sign-off keeps it outside the block, where no grant
+shows, and runs it on the netlists as well. The datapath unit bench holds
+the unit's slot count and grant margins at both sizes (section Open items).
 
 The results at both sizes:
 
@@ -1503,7 +1506,8 @@ at ``N_SCAT`` = 4.
   for reads due no later than its own, and for one cycle when the tap was
   granted on the same macro in the cycle before and its earliest word there
   changed in that cycle. In the benches such a request is due in 15
-  cycles, where a read needs 5 (runs slots32b and slots32f).
+  cycles, where a read needs 5 (runs slots32b and slots32f, probes outside
+  the repository).
 - In the common step from 105 to 505 the delays arrive in cycle 8 and the
   new streams are requested from cycle 11, so each macro has 53 reads
   before the step, in cycles 11 to 63. The step takes 38 reads of the even
@@ -1511,10 +1515,12 @@ at ``N_SCAT`` = 4.
   reads and 8 and 8 new-stream reads. Each old stream needs 5 words of each macro,
   and the even macro also reads one earlier word for three taps, whose
   four reads straddle the window's start. The least grant margin is 11
-  cycles (run slots32c, a probe outside the repository). At ``N_SCAT`` = 6,
-  with the delays in cycle 16, the specification counts 42 tap reads and
-  read-backs of the even macro and 41 of the odd in 45 reads, which the
-  shared reads serve with 12 and 11 macro reads.
+  cycles. The datapath unit bench holds the read-backs, the reads and the
+  margin with the delays in cycle 8 (run slot33u). The split by stream
+  comes from run slots32c, a probe outside the repository. At
+  ``N_SCAT`` = 6, with the delays in cycle 16, the unit bench holds 42 tap
+  reads and read-backs of the even macro and 41 of the odd in 45 reads,
+  which the shared reads serve with 12 and 11 macro reads.
 
 The runs agree. A probe in a copy of the bench, outside the repository,
 counted 141,675 grants to the four taps over the twelve runs, none outside
@@ -1568,7 +1574,7 @@ while the vector sets were being regenerated beside it counted 28 of 30,
 since four mutants' vector runs found no vectors and failed. That run is
 void.
 
-Three attempts did not reach the bar.
+Four attempts did not reach the bar.
 
 .. list-table::
    :header-rows: 1
@@ -1592,6 +1598,14 @@ Three attempts did not reach the bar.
        was 6 cycles, always at tap 5, which loses ties, and tap 2's never
        below 7. A read misses at 4
      - mut30b
+   * - grant margins held by the datapath unit bench, whose due-count check
+       fails on copies of the RTL with the changes of 27 and 29 (run
+       slot33alt). The top-level bench holds no margin, since the sign-off
+       keeps it outside the block, and the sign-off's mutants check runs that
+       bench alone
+     - 25 of 30 and 19 of 20 at six, survivors 2, 19, 26, 27 and 29, and 99
+       in control logic. 26 of 30 and 19 of 20 at four
+     - slot33m
 
 Each survivor's cause:
 
@@ -1603,7 +1617,9 @@ Each survivor's cause:
 - 26 takes the reset from tap 3's ``tap_miss``. It shows only under a core
   reset of one cycle, shorter than the 30 ns minimum.
 - 27 and 29 move a deadline (2 cycles late, 32 cycles early). They need a
-  grant within their margin, which no legal input found gives.
+  grant within their margin, which no legal input found gives. The datapath
+  unit bench catches both changes, since it sees each grant's due count
+  (run slot33alt).
 
 The miss stands in ``tb/pending`` as the row ``turaco_rte6:mutants``. Until
 a test catches one more survivor, the mutants check of ``turaco_rte6``
@@ -1684,12 +1700,108 @@ cycles ``64f + 19`` to ``64f + 63``. The read-back of word ``16f + 15`` is
 granted in cycle ``64f + 63`` and reads in cycle ``64(f + 1)``, outside that
 window, so the odd macro reads back 5 words in it. The count gives the rule
 that a tap granted on a macro is not granted on it in the next cycle, and
-what the rule costs. Its figures come from probes outside the repository,
-on the RTL and benches of commit 97df2d8 (runs slots32a to slots32f). The
-probe copy of the datapath unit bench holds each figure and fails on the
-earlier count. Held to 42 reads of the odd macro at six, it fails with
-``probe: FAIL, frame 62, odd macro: 41 read-backs and tap reads, the text
-states 42`` (run slots32g).
+what the rule costs.
+
+The datapath unit bench holds the count and the grant margins at both
+sizes, as ``make unit`` runs it (targets datapath6 and datapath4, run
+slot33u). In each of its 5 frames of the step it counts each macro's reads
+at the macro's pins, with the host's reads apart. It checks that every read
+in the run serves one read-back, one host read or one tap grant, shared or
+not, and that every tap read that a select uses has a due count equal to
+the cycles from the cycle before its grant to that select. At the step the
+read-backs, the macro reads, the reads and read-backs, the least grant
+margin and the lead of four words must equal the specification's figures
+for the size. The least grant margin of a stage must equal its figure in
+case 3's frames, whose delays and delivery cycle are fixed, and be at least
+its figure in the stages that draw their delays. The bench prints one line
+a size, "slot count: N_SCAT 6, delays in cycle 16, 5 steps: read-backs 6
+and 5, reads and read-backs 42 and 41, macro reads 12 and 11, host reads at
+most 1, least grant margin 15, lead 4 words; ...: PASS" at six. ``make unit`` also runs each
+size's bench once more with case 3's delays in the RTL's delivery cycle
+(runs delivery6 and delivery4, ``+case3_delay_cycle=10`` and ``8``), where
+it holds the figures of the specification's second table. Both runs failed
+on the copy with one read a grant and on the copy with mutant 27's change
+(run slot33alt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run slot33u)
+     - ``turaco_rte``, 4 taps
+     - ``turaco_rte6``, 6 taps
+     - Held
+   * - read-backs at the step, even and odd macro
+     - 6 and 5
+     - 6 and 5
+     - equal
+   * - reads and read-backs at the step
+     - 33 and 29
+     - 42 and 41
+     - equal
+   * - macro reads at the step
+     - 33 and 29
+     - 12 and 11
+     - equal
+   * - host reads in a step's read cycles, at most
+     - 1
+     - 1
+     - printed
+   * - least grant margin at the step; lead
+     - 11 cycles; 4 words
+     - 15 cycles; 4 words
+     - equal
+   * - delays in the RTL's cycle (8; 10): read-backs, reads and read-backs,
+       macro reads
+     - 7 and 6, 38 and 34, 38 and 34
+     - 6 and 6, 48 and 48, 13 and 13
+     - equal
+   * - least grant margin, case-3 frames
+     - 10 cycles
+     - 14 cycles
+     - equal
+   * - least grant margin, steps of hundreds; distinct delays in phase;
+       random delays
+     - 9; 9; 10 cycles
+     - 10; 6; 9 cycles
+     - at least
+   * - due counts equal to the measured margin
+     - 9,749 of 9,749
+     - 14,592 of 14,592
+     - all
+   * - run time of the bench, before and after the checks (20 runs each)
+     - 0.053 s; 0.056 s
+     - 0.081 s; 0.086 s
+     - not held
+
+The build of the bench at six took 6.1 s before the checks and 6.9 s after.
+In eight more seeds (``+verilator+seed+1`` to ``+verilator+seed+8``) every
+figure at the step and in case 3's frames stayed. The drawn stages moved.
+At six steps of hundreds gave 8 to 10 cycles, random delays 8 to 10 and
+distinct delays in phase 6 in every seed. At four they gave 8 or 9, 9 or 10
+and 8. The bench therefore fails a floor in 15 of these 16 runs, and passes
+at six with seed 1 alone.
+
+The checks fail on an altered copy of the RTL, outside the repository (run
+slot33alt). The copy with one read a grant at six differs from the RTL in
+one line of ``capture_buffer.sv``, ``localparam bit SHARE_READS = 1'b0;`` in
+place of ``N_SCAT > 4``. Built as ``make unit`` builds datapath6, the bench
+fails with ``slot count: FAIL, frame 62, even macro: 45 reads and
+read-backs, the specification states 42``, then with 45 and 43 macro reads
+in place of 12 and 11, a least grant margin of 8 in place of 15 and ``a tap
+enters the step with 3 words, not 4``, in each of the 5 frames. The
+case-3 frames fall to 8 cycles and the steps of hundreds to 7, and the run
+ends ``datapath_tb: FAIL, 32 mismatches, 0 misses``. Three more copies fail
+at both sizes:
+
+* A grant rule that also masks a tap on the other macro after a grant gives
+  9 cycles in steps of hundreds at six and 9 in random delays at four, below
+  their figures.
+* The change of mutant 27 of the six-scatterer draw, tap 2's running stream
+  due 2 cycles late, gives 1,833 of 14,592 due counts that differ from the
+  select at six, and a least grant margin of 12 at the step at four.
+* The change of mutant 29 of that draw, bit 5 of tap 3's next-stream base
+  stuck at 0, gives due counts 32 short and a least grant margin at the
+  step of 13 at six and 9 at four.
 
 The probes found the earlier count wrong in three places. None reached a
 miss.
@@ -1702,16 +1814,22 @@ miss.
 * At six taps the earlier count assumed one read a tap and a full lead at
   the step. The shared reads serve the step with 12 and 11 macro reads.
   With one read a grant the step fills the even macro, 45 of 45, and taps
-  enter the next frame with three words of lead (run slots32e).
+  enter the next frame with three words of lead (runs slots32e and
+  slot33alt).
 * The datapath unit bench's least margin in its case-3 frames was given as
   3 cycles, the figure with one read a grant. On the RTL with the shared
-  reads it is 9 cycles at six and 5 at four (run slots32a).
+  reads it is 9 cycles at six and 5 at four (runs slots32a and slot33u).
 
-Two weaknesses remain:
+Four weaknesses remain:
 
-* No check in the repository holds the count or the margins. A change to
-  the arbitration that keeps every bench passing could make them wrong
-  unseen.
+* The top-level bench holds no grant margin, since the sign-off keeps it
+  outside the block. Its figures, 13 and 10 cycles in run ``buffer`` and 11
+  and 10 in the ``delay`` vectors, and the rule's delays stay from probes
+  outside the repository (runs slots32b and slots32f).
+* The floors of the drawn stages are the least margins of one draw. Other
+  seeds give up to 2 cycles less, so a change of the draw can fail a floor
+  with no change to the RTL. The bench then fails, and the figure is
+  measured again.
 * The probes see the rule's delays only under the benches' stimulus. No
   case was built to make the rule delay a read at the least margin. Every
   delayed request that the probes saw was due in 15 cycles.

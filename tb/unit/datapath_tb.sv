@@ -21,6 +21,8 @@ module datapath_tb #(
   // Select of output m happens in cycle m + SELECT_OFFSET; the DAC flop launches it in cycle m + LATENCY.
   int select_offset = 6;
   int latency = 13;
+  // Case 3 delivers its delays in cycle 16, the bound; +case3_delay_cycle=N takes the RTL's cycle N_SCAT + 4.
+  int case3_delay_cycle = 16;
 
   // clock and reset
   logic clk = 1'b0;
@@ -230,7 +232,7 @@ module datapath_tb #(
           delay_of[f][s] = (f % 2 == 0) ? common : $urandom_range(D_MAX, 13);
         "case 3, 105 to 505": begin
           delay_of[f][s] = (f % 2 == 0) ? 105 : 505;
-          delay_cycle[f] = 16;
+          delay_cycle[f] = case3_delay_cycle;
         end
         "distinct delays in phase": begin
           delay_of[f][s] = base + 8 * s;
@@ -345,6 +347,7 @@ module datapath_tb #(
   initial begin
     void'($value$plusargs("select_offset=%d", select_offset));
     void'($value$plusargs("latency=%d", latency));
+    void'($value$plusargs("case3_delay_cycle=%d", case3_delay_cycle));
     $display("datapath_tb: N_SCAT %0d, %0d frames, select offset %0d, latency %0d", N_SCAT, FRAMES, select_offset, latency);
     for (int s = 0; s < N_SCAT; s++) begin
       delay_of[0][s] = 0;
@@ -552,6 +555,7 @@ module datapath_tb #(
     end
     $display("grants withheld: %0d windows, %0d samples missed, %0d outputs changed by them; last missed word first needed %0d cycles after the reads resumed",
              FRAMES - WITHHELD_FIRST - 1, withheld_misses, visible_misses, recovery_seen);
+    slot_report();
     if (errors == 0 && misses == 0) begin
       $display("datapath_tb: PASS");
     end else begin
@@ -580,6 +584,265 @@ module datapath_tb #(
       end
     end
   end
+
+  // Slot count and grant margins (specification, section Capture buffer and tap engines): each macro's reads in
+  // the read cycles of case 3's steps, and the due count of every tap grant, at the capture buffer's ports.
+  localparam int STEPS_MAX = 8;
+  localparam int LEAD_WORDS = 4;
+  localparam int DUE_MAX = 63;
+  localparam string CASE3 = "case 3, 105 to 505";
+  localparam string CASE3_FRAMES = "case-3 frames";
+
+  // A step is a case-3 frame at 105 before one at 505. Its read cycles run from 64f + delay cycle + 3, the new
+  // streams' first reads, to 64f + 63, the last before the step.
+  function automatic bit is_step(int f);
+    return f >= 1 && f < FRAMES && stage_name(f) == CASE3 && stage_name(f + 1) == CASE3
+           && delay_of[f][0] == 105 && delay_of[f + 1][0] == 505;
+  endfunction
+
+  function automatic int first_read(int f);
+    return delay_cycle[f + 1] + 3;
+  endfunction
+
+  // specification figures at a step, by size and delivery cycle; -1 where it gives none
+  function automatic int step_figure(string name, int p);
+    bit bound;
+    bound = (case3_delay_cycle == 16);
+    if (!bound && case3_delay_cycle != N_SCAT + 4)
+      return -1;
+    if (N_SCAT == 6) begin
+      case (name)
+        "read-backs":  return bound ? ((p == 0) ? 6 : 5) : 6;
+        "reads":       return bound ? ((p == 0) ? 42 : 41) : 48;
+        "macro reads": return bound ? ((p == 0) ? 12 : 11) : 13;
+        "margin":      return 15;
+        default:       return -1;
+      endcase
+    end
+    if (N_SCAT == 4) begin
+      case (name)
+        "read-backs":  return bound ? ((p == 0) ? 6 : 5) : ((p == 0) ? 7 : 6);
+        "reads":       return bound ? ((p == 0) ? 33 : 29) : ((p == 0) ? 38 : 34);
+        "macro reads": return bound ? ((p == 0) ? 33 : 29) : ((p == 0) ? 38 : 34);
+        "margin":      return 11;
+        default:       return -1;
+      endcase
+    end
+    return -1;
+  endfunction
+
+  // least grant margin by stage, at either delivery cycle; -1 where it gives none
+  localparam int FIGURE_STAGES = 4;
+  localparam string FIGURE_STAGE [FIGURE_STAGES] = '{CASE3_FRAMES, "steps of hundreds", "distinct delays in phase", "random"};
+
+  function automatic int stage_figure(string name);
+    case (name)
+      CASE3_FRAMES:               return (N_SCAT == 6) ? 14 : (N_SCAT == 4) ? 10 : -1;
+      "steps of hundreds":        return (N_SCAT == 6) ? 10 : (N_SCAT == 4) ? 9 : -1;
+      "distinct delays in phase": return (N_SCAT == 6) ? 6 : (N_SCAT == 4) ? 9 : -1;
+      "random":                   return (N_SCAT == 6) ? 9 : (N_SCAT == 4) ? 10 : -1;
+      default:                    return -1;
+    endcase
+  endfunction
+
+  // state
+  logic [2*N_SCAT*6-1:0] due_at_grant;
+  int step_count = 0;
+  int step_of [FRAMES+1];
+  int step_frame [STEPS_MAX];
+  int step_readbacks [STEPS_MAX][2];
+  int step_host [STEPS_MAX][2];
+  int step_tap_reads [STEPS_MAX][2];
+  int step_macro_reads [STEPS_MAX][2];
+  int step_margin [STEPS_MAX];
+  int step_lead [STEPS_MAX];
+  int stage_margin [string];
+  int read_faults = 0;
+  int due_checked = 0;
+  int due_faults = 0;
+  int slot_failures = 0;
+
+  initial begin
+    for (int f = 0; f <= FRAMES; f++)
+      step_of[f] = -1;
+  end
+
+  // A grant in fetch_grant answers the request of the cycle before, whose due count due_at_grant holds.
+  always @(posedge clk)
+    due_at_grant <= fetch_deadline;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      int f;
+      int fc;
+      int step;
+      int grant_frame;
+      string name;
+      f = cycle / 64;
+      fc = cycle % 64;
+      if (fc == 0 && is_step(f) && step_count < STEPS_MAX) begin
+        step_of[f] = step_count;
+        step_frame[step_count] = f;
+        step_margin[step_count] = DUE_MAX;
+        step_lead[step_count] = LEAD_WORDS;
+        step_count++;
+      end
+      step = (f < FRAMES && fc >= first_read(f)) ? step_of[f] : -1;
+      grant_frame = (cycle - 1) / 64;
+      name = (stage_name(grant_frame) == CASE3 && stage_name(grant_frame + 1) == CASE3) ? CASE3_FRAMES
+             : stage_name(grant_frame);
+      for (int p = 0; p < 2; p++) begin
+        int taps;
+        int kinds;
+        taps = 0;
+        for (int s = 0; s < N_SCAT; s++) begin
+          if (fetch_grant[2*s+p]) begin
+            int due;
+            due = int'(due_at_grant[(2*s+p)*6 +: 6]);
+            taps++;
+            if (!stage_margin.exists(name) || due < stage_margin[name])
+              stage_margin[name] = due;
+            if (step >= 0 && due < step_margin[step])
+              step_margin[step] = due;
+          end
+        end
+        // each macro read is one read-back, one host read or one tap grant, shared or not
+        kinds = int'(u_capture_buffer.readback_issued[p]) + int'(u_capture_buffer.host_issued[p]) + int'(taps > 0);
+        if (kinds > 1 || u_capture_buffer.read_enable[p] != (kinds == 1)) begin
+          if (read_faults < 5)
+            $display("cycle %0d: %s macro: read %0d with %0d read-backs, host reads and grants", cycle,
+                     (p == 0) ? "even" : "odd", u_capture_buffer.read_enable[p], kinds);
+          read_faults++;
+        end
+        if (step >= 0) begin
+          step_readbacks[step][p] += int'(u_capture_buffer.readback_issued[p]);
+          step_host[step][p] += int'(u_capture_buffer.host_issued[p]);
+          step_tap_reads[step][p] += taps;
+          step_macro_reads[step][p] += int'(u_capture_buffer.read_enable[p] && !u_capture_buffer.host_issued[p]);
+        end
+      end
+    end
+  end
+
+  // The due count of a grant must equal the cycles from it to the select of the word's first needed sample, plus
+  // one (DUE_MAX for more), so that the figures above are the reads' real margins.
+  for (genvar s = 0; s < N_SCAT; s++) begin : g_grant_check
+    int grant_cycle [2][LEAD_WORDS];
+    int grant_due [2][LEAD_WORDS];
+
+    always @(posedge clk) begin
+      if (!rst) begin
+        int b;
+        int slot;
+        // lead at the step
+        if (cycle % 64 == 0 && cycle >= 64 && step_of[cycle / 64 - 1] >= 0) begin
+          int held;
+          held = $countones(g_tap[s].u_tap_engine.slot_full[g_tap[s].u_tap_engine.current]);
+          if (held < step_lead[step_of[cycle / 64 - 1]])
+            step_lead[step_of[cycle / 64 - 1]] = held;
+        end
+        for (int p = 0; p < 2; p++) begin
+          if (g_tap[s].u_tap_engine.grant_in_span[p]) begin
+            b = int'(g_tap[s].u_tap_engine.asked_buffer[p]);
+            slot = int'(g_tap[s].u_tap_engine.grant_slot[p]);
+            grant_cycle[b][slot] = cycle - 1;
+            grant_due[b][slot] = int'(due_at_grant[(2*s+p)*6 +: 6]);
+          end
+        end
+        if (g_tap[s].u_tap_engine.consume && g_tap[s].u_tap_engine.source_ready) begin
+          int measured;
+          b = int'(g_tap[s].u_tap_engine.current);
+          slot = int'(g_tap[s].u_tap_engine.head_slot);
+          measured = cycle - grant_cycle[b][slot] + 1;
+          if (measured > DUE_MAX)
+            measured = DUE_MAX;
+          if (grant_due[b][slot] != measured) begin
+            if (due_faults < 5)
+              $display("cycle %0d: tap %0d selects a word granted in cycle %0d with due count %0d, measured margin %0d",
+                       cycle, s, grant_cycle[b][slot], grant_due[b][slot], measured);
+            due_faults++;
+          end
+          due_checked++;
+        end
+      end
+    end
+  end
+
+  task automatic slot_fail(string text);
+    $display("slot count: FAIL, %s", text);
+    slot_failures++;
+  endtask
+
+  // hold the figures, one summary line
+  task automatic slot_report();
+    string stages;
+    int planned;
+    int host_most;
+    planned = 0;
+    for (int f = 0; f <= FRAMES; f++)
+      planned += int'(is_step(f));
+    if (step_count == 0 || step_count != planned)
+      slot_fail($sformatf("%0d case-3 steps counted of %0d planned", step_count, planned));
+    if (step_figure("margin", 0) < 0)
+      slot_fail($sformatf("no figure for N_SCAT %0d with the delays in cycle %0d", N_SCAT, case3_delay_cycle));
+    host_most = 0;
+    for (int w = 0; w < step_count && step_figure("margin", 0) >= 0; w++) begin
+      for (int p = 0; p < 2; p++) begin
+        string macro;
+        macro = (p == 0) ? "even" : "odd";
+        if (step_host[w][p] > host_most)
+          host_most = step_host[w][p];
+        if (step_readbacks[w][p] != step_figure("read-backs", p))
+          slot_fail($sformatf("frame %0d, %s macro: %0d read-backs, the specification states %0d", step_frame[w], macro,
+                              step_readbacks[w][p], step_figure("read-backs", p)));
+        if (step_readbacks[w][p] + step_tap_reads[w][p] != step_figure("reads", p))
+          slot_fail($sformatf("frame %0d, %s macro: %0d reads and read-backs, the specification states %0d", step_frame[w],
+                              macro, step_readbacks[w][p] + step_tap_reads[w][p], step_figure("reads", p)));
+        if (step_macro_reads[w][p] != step_figure("macro reads", p))
+          slot_fail($sformatf("frame %0d, %s macro: %0d macro reads, the specification states %0d", step_frame[w], macro,
+                              step_macro_reads[w][p], step_figure("macro reads", p)));
+      end
+      if (step_margin[w] != step_figure("margin", 0))
+        slot_fail($sformatf("frame %0d: least grant margin %0d, the specification states %0d", step_frame[w], step_margin[w],
+                            step_figure("margin", 0)));
+      if (step_lead[w] != LEAD_WORDS)
+        slot_fail($sformatf("frame %0d: a tap enters the step with %0d words, not %0d", step_frame[w], step_lead[w],
+                            LEAD_WORDS));
+    end
+    // Case-3 frames must equal their figure, since their delays and delivery cycle are fixed and the host, the one
+    // drawn input there, wins a slot only from reads due later than its own count. The other stages draw their
+    // delays, so their least margin depends on the draw and must be at least the figure.
+    stages = "";
+    for (int i = 0; i < FIGURE_STAGES; i++) begin
+      string name;
+      int figure;
+      name = FIGURE_STAGE[i];
+      figure = stage_figure(name);
+      if (figure < 0 || !stage_margin.exists(name)) begin
+        slot_fail($sformatf("%s: no figure or no grant", name));
+      end else begin
+        if (i > 0)
+          stages = {stages, ", "};
+        stages = {stages, $sformatf("%0d in %s", stage_margin[name], name)};
+        if (name == CASE3_FRAMES && stage_margin[name] != figure)
+          slot_fail($sformatf("%s: least grant margin %0d, the specification states %0d", name, stage_margin[name],
+                              figure));
+        if (name != CASE3_FRAMES && stage_margin[name] < figure)
+          slot_fail($sformatf("%s: least grant margin %0d, below the specification's %0d", name, stage_margin[name],
+                              figure));
+      end
+    end
+    if (read_faults > 0)
+      slot_fail($sformatf("%0d macro reads not one read-back, host read or grant", read_faults));
+    if (due_checked == 0 || due_faults > 0)
+      slot_fail($sformatf("%0d of %0d due counts differ from the cycles to the select", due_faults, due_checked));
+    $display("slot count: N_SCAT %0d, delays in cycle %0d, %0d steps: read-backs %0d and %0d, reads and read-backs %0d and %0d, macro reads %0d and %0d, host reads at most %0d, least grant margin %0d, lead %0d words; least grant margin %s; %0d due counts checked against the selects: %s",
+             N_SCAT, case3_delay_cycle, step_count, step_readbacks[0][0], step_readbacks[0][1],
+             step_readbacks[0][0] + step_tap_reads[0][0], step_readbacks[0][1] + step_tap_reads[0][1],
+             step_macro_reads[0][0], step_macro_reads[0][1], host_most, step_margin[0], step_lead[0], stages, due_checked,
+             (slot_failures == 0) ? "PASS" : "FAIL");
+    errors += slot_failures;
+  endtask
 
   // watchdog
   initial begin
