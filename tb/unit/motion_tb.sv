@@ -172,6 +172,7 @@ module motion_tb #(
   int swap_write_mismatches = 0;
   string swap_write_first_miss = "";
   int swap_write_errors = 0;
+  int swap_writes_one_ack = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -816,6 +817,8 @@ module motion_tb #(
     int          launch_at;
     int          ack_expected;
     int          ack_seen;
+    int          ack_cycles;
+    string       ack_list;
     int          write_flags;
     bit          refused_expected;
     bit          bank_expected;
@@ -861,6 +864,8 @@ module motion_tb #(
 
     // drive swap_req and me_req cycle by cycle, sample at mid-cycle
     ack_seen = -1;
+    ack_cycles = 0;
+    ack_list = "";
     write_flags = 0;
     bank_missed = 1'b0;
     forever begin
@@ -880,6 +885,11 @@ module motion_tb #(
       @(negedge clk);
       if (c >= request_at && ack_seen < 0 && me_ack === 1'b1) begin
         ack_seen = c;
+      end
+      // (e) every acknowledge cycle, X included
+      if (me_ack !== 1'b0) begin
+        ack_cycles++;
+        ack_list = {ack_list, (ack_cycles > 1) ? ", " : "", frame_g_cycle(c - frame_base)};
       end
       // (b) active_write
       if (active_write !== (refused_expected && c == launch_at + ACTIVE_WRITE_DELAY)) begin
@@ -920,6 +930,15 @@ module motion_tb #(
     end
     if (write_flags != 0) begin
       misses++;
+    end
+    // (e) one acknowledge, up to one cycle past it
+    checks++;
+    if (ack_cycles != 1) begin
+      fail($sformatf("case 5, %s: me_ack high in %0d cycles (%s), stated 1", name, ack_cycles,
+                     (ack_cycles == 0) ? "none" : ack_list));
+      misses++;
+    end else begin
+      swap_writes_one_ack++;
     end
     if (bank_missed) begin
       misses++;
@@ -1321,6 +1340,11 @@ module motion_tb #(
                swap_writes_stated_refused, swap_write_mismatches);
       if (swap_write_first_miss != "") begin
         $display("motion_tb: case 5, first miss: %s", swap_write_first_miss);
+      end
+      $display("motion_tb: case 5, %0d of %0d writes with one me_ack cycle in the trial", swap_writes_one_ack,
+               swap_writes_checked);
+      if (swap_writes_one_ack != swap_writes_checked) begin
+        fail($sformatf("case 5: %0d writes without exactly one me_ack cycle", swap_writes_checked - swap_writes_one_ack));
       end
       // 17 arrivals with three swap cycles, cycle 0 of g too for the 10 requests in g
       if (trials != 17 * 3 + 10 || swap_writes_checked != trials) begin
