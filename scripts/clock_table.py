@@ -83,6 +83,23 @@ def main():
     for branch in ordered[:args.branches]:
         show(branch)
 
+    # registers by the tree's second level below the root: {name: [lates]}
+    upper = {}
+    for sink in sinks:
+        if sink["kind"] != "flop" or len(sink["chain"]) < 3:
+            continue
+        cell = sink["chain"][-3]
+        entry = upper.setdefault(cell[0], {"cell": cell, "late": [], "gated": 0})
+        entry["late"].append(sink["late"])
+        if any(link[1].startswith("ICG") for link in sink["chain"]):
+            entry["gated"] += 1
+    print(f"registers by second-level branch ({len(upper)} branches)")
+    for entry in sorted(upper.values(), key=lambda e: -max(e["late"])):
+        cell = entry["cell"]
+        print(f"  {min(entry['late']):6.1f}..{max(entry['late']):6.1f} mean {statistics.mean(entry['late']):6.1f} "
+              f"{len(entry['late']):5d} flops ({entry['gated']} behind register clock gates) below {cell[0]} {cell[1]} "
+              f"at ({cell[2]}, {cell[3]}) fanout {cell[4]} wire {cell[5]} um in {cell[6]}")
+
     print("latest registers")
     for sink in sorted((s for s in sinks if s["kind"] == "flop"), key=lambda s: -s["late"])[:args.late]:
         print(f"  {sink['late']:6.1f} {sink['pin']} via {' < '.join(cell[0] + '(' + cell[6] + ')' for cell in sink['chain'][:3])}")
