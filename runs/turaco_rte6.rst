@@ -5,8 +5,9 @@ These runs built ``turaco_rte6`` (``N_SCAT`` = 6) on its own outline with the
 scripts that build ``turaco_rte``, on 2026-12-26, all on 8 threads. Each
 decided a setting of ``flow/turaco_rte6.mk``, showed that ``turaco_rte``
 stayed on its signed-off layout, or tested the shared capture reads. The
-final layout is that of run rte6e. Runs rte6a to rte6d are kept as the
-history of the settings.
+final layout of release 3.0 and 3.1 is that of run rte6e, and release 3.2's
+is that of run rte6f (section Clock respin). Runs rte6a to rte6e are kept as
+the history of the settings.
 
 First synthesis (synth30)
 -------------------------
@@ -491,3 +492,298 @@ document, section Frame timing cases, gives the cases.
   of 20. A first run at six, made while ``make vectors-check`` rewrote the
   vector sets, counted 28 of 30 because four mutants' vector runs found no
   vectors. It is void; the mutants were run again alone.
+
+Clock respin (ct30, x1, x2, rte6f)
+----------------------------------
+
+Release 3.2 rebuilt the derivative's clock hook-up for skew margin. The RTL,
+the floorplan, the placement and the tree builder's settings stay as in
+3.0. Each run used 8 threads.
+
+**Sink table (ct30).** ``make clock-table`` (``scripts/clock_table.tcl`` and
+``scripts/clock_table.py``) lists every core_clk sink with its late arrival
+and its chain of tree cells, at the tree stage (the flow's clock wire
+estimate), after global route (routes as estimated parasitics) and on the
+final layout (extracted), at SS and FF. It lists 12,527 sinks: 12,510
+registers, 15 gated macro clock pins and the sweep macro's two ungated pins.
+The own clock check counts 12,524, since it leaves out three write clock
+pins that are no register clock pins to the timer. On 3.0's layout
+(rte6e):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, corner
+     - Sinks, late arrival
+     - Skew
+     - Latest; earliest
+   * - tree, SS
+     - 238.8 to 317.8 ps
+     - 79.0 ps
+     - ``core_rdata[0]``; antenna table 2's gated pin
+   * - global route, SS
+     - 249.9 to 327.6 ps
+     - 77.7 ps
+     - ``core_rdata[18]``; DAC lane 1's divider
+   * - final, SS
+     - 222.8 to 298.8 ps
+     - 76.0 ps
+     - ``table_wdata[31]``; antenna table 2's gated pin
+   * - tree, FF
+     - 142.9 to 200.0 ps
+     - 57.1 ps
+     - trajectory macro 0; capture file 1
+   * - final, FF
+     - 132.6 to 178.1 ps
+     - 45.5 ps
+     - trajectory macro 0; capture file 1
+
+The spread did not grow after the tree stage: the tree stage already read
+79.0 ps, and routing changed it by 3 ps. The tree builder's own report
+(``CTS-0901``) gave the registers 236.2 to 266.9 ps, 30.7 ps of skew. A
+snapshot of the tree before the hook-up read 248.0 to 280.3 ps at SS with
+the flow's estimate, 32.3 ps. After the hook-up the registers read 248.1 to
+317.8 ps.
+
+The cause is the hook-up. With ``MACRO_GATE_LEVELS_UP`` = 1 each memory
+clock gate hung on the net one level above its nearest leaf buffer. Eight
+gates hung on the net of ``clkbuf_3_1__f_core_clk``, which then had 15 loads
+and 213.7 um of wire, and four on ``clkbuf_leaf_1_core_clk``, 13 loads and
+228.4 um. Each gate's clock pin is 5.56 fF, against 0.98 fF for a BUFx4f.
+Every register below those two nets came late. Registers by the tree's
+second-level branch on the final layout at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch driver
+     - Registers
+     - 3.0 (rte6e): loads, wire; arrivals
+     - 3.2 (rte6f): loads, wire; arrivals
+   * - ``clkbuf_3_1__f_core_clk``
+     - 1,674 (1,045 behind register clock gates)
+     - 15, 213.7 um; 257.8 to 298.8 ps, mean 281.6
+     - 10, 84.5 um; 242.2 to 271.0 ps, mean 260.3
+   * - ``clkbuf_leaf_1_core_clk``
+     - 1,410 (424)
+     - 13, 228.4 um; 249.3 to 286.5 ps, mean 265.4
+     - 9, 99.6 um; 243.4 to 267.2 ps, mean 251.6
+   * - ``clkbuf_3_8__f_core_clk``
+     - 1,144 (319)
+     - 8, 131.8 um; 244.5 to 277.8 ps, mean 258.6
+     - 7, 65.7 um; 241.3 to 269.1 ps, mean 252.4
+   * - the other 13 branches
+     - 8,282
+     - 228.2 to 287.1 ps
+     - 233.0 to 275.2 ps
+
+The latest register of 3.0, ``table_wdata[31]``, sat behind a register
+clock gate (``clockgate$_8``, ICGx1) on a leaf of ``clkbuf_3_1__f``: leaf
+input 179.3 ps, gate input 227.1 ps, its buffer's input 268.0 ps, the
+register 298.8 ps. On the earliest branches the inputs of the buffers at
+that level came at 142 to 149 ps. The earliest sink, antenna table 2's gate,
+hung on ``clkbuf_3_8__f`` 131.8 um from its driver and came at 222.8 ps. The
+table was not used to look for clock buffers that repair resized or moved,
+or for hold buffers on clock nets.
+
+**Trials x1 and x2**, on the tree snapshot, at SS with the flow's estimate,
+gave each gate a buffer of its own on a tree net and measured each choice.
+
+- x1: one buffer a gate, beside the tapped net's driver, levels 0 to 2, two
+  cells. Registers 252.9 to 293.8 ps. The sweep macro's driver stood at the
+  tap and drove 25 fF pins over 70 um: 340.8 ps. Six buffers on one level-1
+  net moved the registers' mean from 264.6 to 271.6 ps.
+- x2: the two gates of a macro pair share a buffer, the ungated macro's
+  buffer stands at its pins, four cells, and a second pass chooses again
+  with all the others hung. All sinks 251.8 to 286.8 ps, 35.0 ps; the gated
+  pins 265.3 to 272.7 ps.
+
+**Attempt 1 (rte6f).** x2 became the flow's step ``flow/macro_drivers.tcl``
+(``MACRO_CLOCK_DRIVERS`` = own, ``MACRO_DRIVER_CELLS``, ``MACRO_DRIVER_LEVELS``
+= 0 1 2, ``MACRO_DRIVER_GROUP_UM`` = 10). ``turaco_rte`` keeps the shared
+hook-up (``MACRO_CLOCK_DRIVERS`` = shared), and its final DEF, rebuilt from
+the floorplan, is release 2.0's (run rte32, release-check OK). The drivers
+that the second pass chose, against the registers' mean of 269.4 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Driver; tap
+     - Tree stage, SS
+   * - capture files 0 and 1 (gates)
+     - BUFx4f; ``clknet_leaf_3``, level 2
+     - 271.3 ps
+   * - antenna tables 0 and 1 (gates)
+     - BUFx6f; ``clknet_1_0__f``, level 2
+     - 270.1 ps
+   * - antenna table 2 (gate)
+     - BUFx6f; ``clknet_1_0__f``, level 2
+     - 267.0 ps
+   * - trajectory macros 0 and 1 (gates)
+     - BUFx12f; ``clknet_1_0__f``, level 2
+     - 267.9 ps
+   * - trajectory macros 2 and 3 (gates)
+     - BUFx4f; ``clknet_1_0__f``, level 2
+     - 272.7 ps
+   * - trajectory macros 4 and 5 (gates)
+     - BUFx8; ``clknet_1_0__f``, level 2
+     - 265.6 ps
+   * - trajectory macros 6 and 7 (gates)
+     - BUFx6f; ``clknet_3_1__f``, level 1
+     - 267.0 ps
+   * - sweep file (ungated), at its pins
+     - BUFx12f; ``clknet_leaf_59``, level 0
+     - 266.1 ps
+
+The same sink table on rte6f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, corner
+     - Sinks, late arrival
+     - Skew
+     - Latest; earliest
+   * - tree, SS
+     - 252.1 to 287.3 ps
+     - 35.2 ps
+     - ``delay_state[2][7]``; DAC lane 1's divider
+   * - global route, SS
+     - 253.5 to 296.1 ps
+     - 42.6 ps
+     - ``u_sweep.sum[5][15]``; ``selected_sample[13]`` of tap 1
+   * - final, SS
+     - 233.0 to 275.2 ps
+     - 42.2 ps
+     - ``slot_data[464]`` of tap 1; DAC lane 1's divider
+   * - tree, FF
+     - 147.9 to 172.1 ps
+     - 24.2 ps
+     - trajectory macro 0; ``selected_sample[2]`` of tap 1
+   * - global route, FF
+     - 143.4 to 178.4 ps
+     - 35.0 ps
+     - ``u_sweep.sum[5][15]``; capture file 1
+   * - final, FF
+     - 139.5 to 159.4 ps
+     - 19.9 ps
+     - ``u_sweep.sum[1][13]``; capture file 1
+
+Gated and ungated macro clock pins one by one on the final layouts (late
+arrival, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - 3.0 SS
+     - 3.2 SS
+     - 3.0 FF
+     - 3.2 FF
+   * - capture file 0, ``rclk`` and ``wclk``
+     - 244.2, 244.2
+     - 258.1, 258.2
+     - 132.7, 132.8
+     - 139.7, 139.8
+   * - capture file 1, ``rclk`` and ``wclk``
+     - 244.7, 244.1
+     - 258.6, 257.9
+     - 133.3, 132.6
+     - 140.2, 139.5
+   * - antenna table 0
+     - 252.6
+     - 243.2
+     - 154.0
+     - 146.4
+   * - antenna table 1
+     - 252.9
+     - 243.4
+     - 154.3
+     - 146.6
+   * - antenna table 2
+     - 222.8
+     - 237.3
+     - 136.6
+     - 140.1
+   * - trajectory macro 0
+     - 271.9
+     - 235.8
+     - 178.1
+     - 146.8
+   * - trajectory macro 1
+     - 271.9
+     - 235.6
+     - 178.0
+     - 146.6
+   * - trajectory macro 2
+     - 258.0
+     - 260.7
+     - 159.4
+     - 156.5
+   * - trajectory macro 3
+     - 257.8
+     - 260.4
+     - 159.2
+     - 156.1
+   * - trajectory macro 4
+     - 265.2
+     - 239.1
+     - 171.4
+     - 141.9
+   * - trajectory macro 5
+     - 265.1
+     - 239.0
+     - 171.3
+     - 141.8
+   * - trajectory macro 6
+     - 245.5
+     - 253.6
+     - 146.9
+     - 146.6
+   * - trajectory macro 7
+     - 245.3
+     - 253.4
+     - 146.7
+     - 146.4
+   * - sweep file, ``rclk`` and ``wclk`` (ungated)
+     - 279.6, 279.0
+     - 250.2, 249.5
+     - 169.9, 169.3
+     - 153.0, 152.4
+
+From the tree stage to the final layout the skew at SS rose from 35.2 to
+42.2 ps. The gated pins that came early on the final layout, trajectory
+macros 0, 1, 4 and 5 (235.6 to 239.1 ps), are those whose own buffer drives
+the longest wires, 90 to 180 um from ``clknet_1_0__f``'s driver: routing
+gave them less delay than the estimate. What limits rte6f now:
+
+- the latest registers sit behind register clock gates, each an ICGx1 and a
+  buffer under a leaf, about 14 ps after their leaf's plain registers;
+- the earliest sink is DAC lane 1's divider, on a leaf with 3 loads;
+- the trajectory macros' gated pins on long own wires come about 20 ps
+  before the registers' mean.
+
+One attempt of the three allowed met the aim of 64 ps, so no second was
+made.
+
+**Checks on rte6f.** The own checks (run own6f) passed. Clock check on the
+final layout: core_clk skew 42.2 ps SS and 19.6 ps FF (19.1 ps in shift at
+FF), insertion 275.2 ps SS and 159.4 ps FF, 15 of 15 gated pins timed with
+a slew of 75.5 ps SS, ``dac_fclk`` insertion 383.0 ps SS at worst
+(``dac_fclk[0]``), forwarded clocks 14.6 ps apart at SS, ADC data minus
+clock -41.9 ps SS at worst, DAC window +75.3 ps SS at worst. At the tree
+stage: skew 35.2 ps SS, ``dac_fclk[0]`` 410.7 ps. Macro paths: hold at the
+macros' inputs +13.4 ps at FF (trajectory macro 2's write data). Latency
+15.608 ns (20 cycles) at SS at the worst of 48 phases. SLVT 0 of 76,470
+cells; M7 tracks left 33.4%, no shape in the bands; scan flush of 12,899
+flops on 8 chains, 0 wrong.
+
+Sign-off on rte6f (run s6f): ``SIGNOFF OPEN turaco_rte6 (not signed off): 28
+passed; open: mutants``. Setup +31.6 ps SS (func), hold +10.8 ps FF, IR drop
+VDD 1.77% and VSS 2.13%, power 61.43 mW on the workload at TT, DRC 0 and
+LVS clean, mutants 25 of 30 and 19 of 20 (the pending row). While it ran, a
+``make release-check`` in the same build folder rebuilt the layout from the
+floorplan, since the stamps held the folder's earlier path. The rebuilt
+final DEF has the same SHA-256, bab3877f...0e5e, and the release run makes
+both again from a clean clone.
