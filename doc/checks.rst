@@ -56,7 +56,7 @@ must be one of turaco_rte turaco_rte6".
    * - earlier layouts it is held to
      - release 2.0 (``make release-check``); release 1.2 for sign-off's
        frozen checks (``make start-check``)
-     - release 3.0, run rte6e's final DEF (``make release-check``)
+     - release 3.2, run rte6f's final DEF (``make release-check``)
 
 Settings
 ~~~~~~~~
@@ -77,13 +77,24 @@ its reason.
   ``COMBINER_REGION_DENSITY``).
 - Spare grid (``SPARE_GRID_DIVISIONS``).
 - Tree builder (``CTS_ARGS`` with ``CTS_MAX_SKEW_PS`` and
-  ``CTS_MAX_SLEW_PS``) and memory clock gates' tree level
-  (``MACRO_GATE_LEVELS_UP``).
+  ``CTS_MAX_SLEW_PS``).
+- Hook-up of the memory clock gates and the ungated macro
+  (``MACRO_CLOCK_DRIVERS``). ``turaco_rte`` takes ``shared``. Each gate
+  hangs on a tree net ``MACRO_GATE_LEVELS_UP`` levels above its nearest
+  leaf buffer (0, the leaf's input net), and the ungated macro gets a copy
+  of its nearest leaf buffer at its pins. ``MACRO_GATE_LEVELS_UP`` is
+  ``turaco_rte``'s setting only. ``turaco_rte6`` takes ``own``
+  (``flow/macro_drivers.tcl``). Each gate pair, the lone gate and the
+  ungated macro get a clock buffer of their own, of a cell of
+  ``MACRO_DRIVER_CELLS`` (BUFx4f, BUFx6f, BUFx8, BUFx12f), tapping the
+  nearest leaf's input net or a net one or two levels above it
+  (``MACRO_DRIVER_LEVELS`` = 0 1 2). Gates closer than
+  ``MACRO_DRIVER_GROUP_UM`` (10 um) share one buffer.
 - Repair margins, ``FINAL_VARIANT`` and ``ECO_SLEW_MARGIN_PERCENT``.
 
 ``turaco_rte`` keeps release 2.0's values, and ``make release-check`` holds
-its final DEF to release 2.0's, and ``turaco_rte6``'s to release 3.0's. The single settings file of earlier releases,
-``flow/config.mk``, is gone.
+its final DEF to release 2.0's, and ``turaco_rte6``'s to release 3.2's. The
+single settings file of earlier releases, ``flow/config.mk``, is gone.
 
 Both parts in one run
 ~~~~~~~~~~~~~~~~~~~~~
@@ -127,6 +138,9 @@ given the other part's layout cannot pass.
    * - ``clock-check-cts``, ``clock-check-final``
      - ``LEVEL``; the lane report carries the part in its title
      - a database of another design
+   * - ``clock-table``
+     - ``LEVEL``; the 13 memory clock gates by the end of their names
+     - a database of another design; a gate count other than 13
    * - ``final-layout-check``
      - ``--level``, which both DEFs must hold
      - a DEF of another design
@@ -282,7 +296,7 @@ otherwise.
      - ``make signoff``, before the flow
    * - ``make release-check``
      - the part's final DEF and ``flow/release_2_0.sha256``
-       (``turaco_rte``) or ``flow/release_3_0_turaco_rte6.sha256``
+       (``turaco_rte``) or ``flow/release_3_2_turaco_rte6.sha256``
        (``turaco_rte6``)
      - ``make signoff``, after the flow and before sign-off
    * - ``make layout-picture``
@@ -296,9 +310,16 @@ otherwise.
    * - ``make units-placed``
      - the placed database, with placement estimates
      - by hand; writes the placement picture by unit of the placed layout
+   * - ``make clock-table``
+     - the clock-tree database with the flow's clock wire estimate, the
+       globally routed database with its routes' parasitics, and the final
+       database with its SPEF, at SS and FF
+     - ``make own-checks``; writes the core_clk sink table (section Clock
+       sink table)
    * - ``make own-checks``
-     - ``fourstate``, both clock checks, ``final-layout-check``,
-       ``scan-flush``, ``latency`` and ``macro-paths``
+     - ``fourstate``, both clock checks, ``clock-table``,
+       ``final-layout-check``, ``scan-flush``, ``latency`` and
+       ``macro-paths``
      - ``make signoff``, at each part
    * - ``make handoff``
      - the hand-off views of both parts against each final layout's DEF,
@@ -598,6 +619,21 @@ FAILED`` and "release-check: turaco_rte6's final DEF differs from release
 3.0's", and make stopped with an error. With the DEF restored it printed
 ``6_final.def: OK``.
 
+Release 3.2. ``make release-check`` at ``turaco_rte6`` now takes
+``flow/release_3_2_turaco_rte6.sha256`` (``RELEASE_NAME`` release 3.2), the
+hash of run rte6f's final DEF (bab3877f...0e5e).
+``flow/release_3_0_turaco_rte6.sha256`` stays as the record of release 3.0.
+During run s6f a ``make release-check`` in the same build folder rebuilt the
+layout from the floorplan and gave the same hash. At ``turaco_rte`` the
+check passed on the final DEF that release 3.2's scripts rebuilt (run
+rte32).
+
+Bad input. A copy of rte6f's final DEF with the filler cell
+``FILLER_0_1003`` moved 100 um east, checked by ``sha256sum --check
+--strict`` against the 3.2 hash file in a scratch folder on 2026-12-26, as
+the target runs it. It printed ``6_final.def: FAILED``. The unchanged copy
+printed ``6_final.def: OK``. The make target itself was not run on it.
+
 IR feed points
 ~~~~~~~~~~~~~~
 
@@ -676,6 +712,61 @@ discusses them.
 Bad input. The release 1.2 layout given without ``GATES=0``, so that 13 gates
 were expected. The script printed "cannot run: found 0 memory clock gates,
 not 13" and exited 1.
+
+Clock sink table
+~~~~~~~~~~~~~~~~
+
+``make clock-table`` lists every core_clk sink of the part with its late
+arrival and the chain of tree cells above it. It runs
+``scripts/clock_table.tcl`` six times, one session a stage and corner, at SS
+and FF:
+
+- the tree stage (the clock-tree database, with the flow's clock wire
+  estimate on M5 and placement parasitics);
+- global route (the globally routed database, its routes as estimated
+  parasitics);
+- the final layout (the final database and its SPEF).
+
+Each session writes ``BUILD/checks/clock_table/STAGE_CORNER.tsv``, one line
+a sink, with the sink's kind (register, gated macro pin or ungated macro
+pin), pin and late arrival, and each tree cell from the leaf up with its
+master, place, fanout, wire length and input arrival. The write clock pins
+of the macros, which the timer does not count as register clock pins, are
+listed too, so the table holds three sinks more than the clock check.
+``scripts/clock_table.py`` then writes ``STAGE_CORNER.txt`` with the spread
+and skew, the latest and earliest sinks, each kind's range and mean, each
+gated and macro pin with its gate and driver, the latest and earliest leaf
+branches, the registers by the tree's second-level branch with the branch
+driver's fanout and wire, and the latest registers. Make prints the first
+line of each summary.
+
+::
+
+   make clock-table LEVEL=turaco_rte6
+
+``make own-checks`` runs it after the clock checks. It judges no limit. The
+clock checks hold the skew. It exits 1 on a missing setting or input, a
+corner other than SS or FF, a database of another design, a gate count other
+than 13, a sink with no core_clk arrival, fewer than 1,000 sinks, and a line
+of the table that it cannot parse. The Turaco-RTE6 runs, section Clock
+respin (ct30, x1, x2, rte6f), give its figures on release 3.0's and release
+3.2's layouts (runs ct30 and ct6f).
+
+Bad inputs, at ``turaco_rte6`` on 2026-12-26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Outcome
+   * - ``scripts/clock_table.tcl`` with ``LEVEL=turaco_rte`` on
+       ``turaco_rte6``'s database
+     - "clock-table SS: cannot run: ... holds turaco_rte6, not
+       turaco_rte", exit 1
+   * - ``scripts/clock_table.py`` on a table cut to 500 lines
+     - "clock-table: ... holds 499 sinks", exit 1
+   * - ``scripts/clock_table.py`` on a table with an unknown kind
+     - "clock-table: ...:3: unknown kind flip", exit 1
 
 Layout picture
 ~~~~~~~~~~~~~~
@@ -1246,7 +1337,13 @@ What was not run
   tried.
 - No own check compares ``turaco_rte6``'s figures with an earlier layout.
   Its macro-path report has no 1.2 column. Its final DEF is held to release
-  3.0's by ``release-check`` (run rep6 and later).
+  3.2's by ``release-check``, the hash of run rte6f's final DEF.
+- The clock sink table judges no limit and holds no figure of an earlier
+  run. Its floor of 1,000 sinks is far below either part's count (12,527
+  sinks at ``turaco_rte6``), so a table cut to a few thousand lines would
+  pass. It was not run at ``turaco_rte`` in these records, and it was not
+  used to look for clock buffers that repair resized or moved, or for hold
+  buffers on clock nets.
 - The bad inputs of the part mechanism were made at ``turaco_rte6`` only.
   At ``turaco_rte`` the changed checks ran again on the release 2.0 layout
   on 2026-12-26, ending 04:37, and passed. Their clock-check, macro-path and

@@ -230,6 +230,98 @@ requirement, and each was checked against the budgets that the plan derived.
      - placement picture by unit and spans on closure1 (Specification,
        section Floorplan); sign-off slack on closure1
 
+Release 3.2: clock respin, slot count case and acknowledge check
+----------------------------------------------------------------
+
+The records of release 3.1 (commit e98a734, run release31) were read with no
+flow run. Release 3.2 changes ``turaco_rte6``'s clock hook-up and final
+layout, the datapath and motion engine unit benches and the documents. The
+RTL of both parts stays that of 3.0, and ``turaco_rte``'s final DEF stays
+release 2.0's (run rte32, ``make release-check``). ``make release-check`` now
+holds ``turaco_rte6`` to the final DEF of run rte6f. The release run
+release32 and the CI run ci33 are not yet made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 12 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - S1. The slot count and grant margins rested on probes outside the
+       repository
+     - The specification's reads and read-backs at the bound (42 and 41 at
+       six, 33 and 29 at four) and least grant margins (15 and 11 cycles)
+       came from runs slots32a to slots32g, made on a copy of the bench
+       outside the repository. A clean clone could neither rebuild them nor
+       see an RTL change that drops a grant or eats the grant margin, and
+       such a change would have passed the benches.
+     - serious
+     - The datapath unit bench counts each macro's reads at its pins over
+       the 5 frames of the step, at both sizes. The read-backs, the reads
+       and read-backs, the macro reads, the least grant margin and the lead
+       must equal the specification's figures. Every read must serve one
+       read-back, one host read or one grant, and every used tap read's due
+       count must equal its measured margin. ``make unit`` runs it at both
+       sizes (datapath6, datapath4) and again with case 3's delays in the
+       RTL's delivery cycle (delivery6, delivery4); CI runs ``make unit``.
+       The top-level margins stay probe figures (slots32b, slots32f), since
+       the block bench sees the block at its pins only.
+     - runs slot33u (PASS at both sizes); slot33alt (the copy with one read
+       a grant fails at six, "slot count: FAIL, frame 62, even macro: 45
+       reads and read-backs, the specification states 42"; a cross-macro
+       grant rule and the changes of mutants 27 and 29 fail at both sizes;
+       the delivery reruns fail on the one-read copy and on mutant 27's
+       change at four); CI run ci33 and release run release32, not yet made
+     - closed (slot33u, slot33alt); release32 to be made
+   * - S2. Case 5's acknowledge check was never seen to fail on its own
+     - The acknowledge check of the motion engine's unit case 5 passed on
+       every altered copy tried (run q1alt), since none moved the
+       acknowledge. A fault that acknowledged a refused write, or a written
+       one twice, was not shown to be caught.
+     - lesser
+     - Check (e) of case 5 requires exactly one cycle with ``me_ack`` high
+       in each trial, an unknown value counted as high. Altered copies aim
+       at the acknowledge alone.
+     - runs ack33u (27,752 checks at six and 19,990 at four, 61 more each,
+       PASS); ack33alt (acknowledging launches in cycle ``N_SCAT`` + 1 one
+       cycle late fails check (a) on 32 trials at six and 24 at four, and
+       case 2's acknowledge check; acknowledging a refused write again, or a
+       written one twice, passed the old bench and fails check (e) alone,
+       on 40 refused and 21 written trials at both sizes); CI run ci33 and
+       release run release32, not yet made
+     - closed (ack33u, ack33alt); release32 to be made
+   * - C1. ``turaco_rte6``'s core_clk skew was 76.0 ps at SS against 80 ps
+     - Each memory clock gate hung straight on the net one level above its
+       nearest leaf buffer (``MACRO_GATE_LEVELS_UP`` = 1). Eight gates hung
+       on one net, then 15 loads and 213.7 um of wire, and four on another,
+       13 loads and 228.4 um, each gate's clock pin 5.56 fF. The registers
+       below those nets came up to 37 ps late, and the tree stage already
+       read 79.0 ps (run ct30). A change of one or two sink arrivals would
+       break the limit.
+     - serious
+     - ``turaco_rte6`` gives each gate pair, the lone gate and the ungated
+       oscillator file a clock buffer of its own (``flow/macro_drivers.tcl``,
+       ``MACRO_CLOCK_DRIVERS`` = own). A gate's buffer stands beside the
+       driver of the net that it taps, the oscillator file's at its clock
+       pins. The tap (0 to 2 levels above the nearest leaf) and the cell
+       (BUFx4f to BUFx12f) are chosen from the arrivals at the tree stage,
+       nearest the registers' mean, in two passes. ``turaco_rte`` keeps the
+       shared hook-up. The first of three allowed attempts met the aim.
+     - runs ct30, x1, x2; rte6f; own6f (42.2 ps at SS, 19.6 ps at FF; 35.2
+       ps at the tree stage); ct6f; s6f (28 passed, open on mutants alone);
+       rte32 (``turaco_rte``'s final DEF release 2.0's); release run
+       release32, not yet made
+     - closed (own6f, s6f); release32 to be made
+
+The mutants miss at six stands at 25 of 30 (run slot33m), and the unit
+bench's catches of mutants 27 and 29 do not count, since the mutants check
+runs the block bench alone, which sign-off's design check keeps at the
+block's pins.
+
 Release 3.1: host timing cases and a one-page README
 ----------------------------------------------------
 

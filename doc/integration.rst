@@ -6,9 +6,11 @@ lanes closed at 1.248 GHz. It comes as two parts built from one RTL, and
 these notes cover both:
 
 - ``turaco_rte``, with four scatterers and about 50,000 cells, on the
-  signed-off layout of release 2.0, which release 3.0 keeps byte for byte;
+  signed-off layout of release 2.0, which releases 3.0 to 3.2 keep byte for
+  byte;
 - ``turaco_rte6``, the same design with six scatterers and about 65,000
-  cells on its own outline, the layout of release 3.0.
+  cells on its own outline, the layout of release 3.2, whose memory clock
+  gates and ungated macro have clock drivers of their own.
 
 The die carries two instances of ``turaco_rte``, one per device port, and a
 die built with ``turaco_rte6`` carries it in place of ``turaco_rte``. Each
@@ -29,24 +31,26 @@ State of the parts
      - ``turaco_rte6``
    * - final layout
      - the main flow's own (variant ``base``), release 2.0's final DEF byte
-       for byte (SHA-256 77b28537...215bf633)
-     - the ECO stage's on the routed layout (variant ``eco``), run rte6e's
-       final DEF byte for byte (SHA-256 4ce1ede8...2aae66)
+       for byte (SHA-256 77b28537...215bf633), rebuilt by release 3.2's
+       scripts in run rte32
+     - the ECO stage's on the routed layout (variant ``eco``), run rte6f's
+       final DEF byte for byte (SHA-256 bab3877f...0e5e)
    * - sign-off
      - ``SIGNOFF PASS``, 30 passed, from ``make signoff`` and from
        ``--release`` (runs release4, release30 and release31)
-     - ``SIGNOFF OPEN``, 28 passed, open on the mutants row; ``--release``
-       fails on that row alone (runs release30 and release31)
+     - ``SIGNOFF OPEN``, 28 passed, open on the mutants row (run s6f);
+       ``--release`` failed on that row alone at releases 3.0 and 3.1 (runs
+       release30 and release31)
    * - own checks
      - all pass (runs release30 and release31)
-     - all pass (runs release30 and release31)
+     - all pass (run own6f)
    * - hand-off views
      - 55 of 55 view checks (runs views4, release30 and release31)
-     - 55 of 55 view checks (runs views6e, release30 and release31)
+     - 55 of 55 (run views6f)
    * - open items
      - none
-     - mutants 25 of 30 at six against a bar of 26; core_clk skew 76.0 ps
-       at SS, 4 ps inside the 80 ps limit
+     - mutants 25 of 30 at six against a bar of 26 (run slot33m). The
+       core_clk skew of 3.0, 76.0 ps at SS, is now 42.2 ps (run own6f)
 
 ``turaco_rte`` is signed off. ``make release-check`` holds its final DEF to
 release 2.0's SHA-256, so its views and every figure of these notes are those
@@ -56,12 +60,14 @@ of release 2.0.
 check at six scatterers (25 of 30 caught, one short of the bar), which stands
 in ``tb/pending`` as the row ``turaco_rte6:mutants``. Verification, section
 Coverage and mutants, gives each survivor and the three attempts. Every other
-sign-off check and every own check passed. Its core_clk skew is 76.0 ps at SS
-against the 80 ps limit. That margin is thin: a change that moves one early
-or late sink by a few picoseconds can break the limit, so any change to the
-layout must run the clock check again (section Clocks).
+sign-off check and every own check passed (runs s6f and own6f). Its core_clk
+skew is 42.2 ps at SS against the 80 ps limit, 37.8 ps of margin. Release 3.0
+left 4 ps. Release 3.2 gives each memory clock gate pair, the lone gate and
+the ungated macro a clock buffer of its own (section Memory clock gates).
 
-The figures of these notes come from these runs.
+The figures of these notes come from these runs. Where a section still gives
+a ``turaco_rte6`` figure of release 3.0's layout (runs rte6e, s6e, own6e and
+views6e), it says so.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +94,8 @@ The figures of these notes come from these runs.
        specification, section Capture buffer at six taps)
    * - ``turaco_rte6``
      - rte6e
-     - the final layout: the ECO stage's result on the routed layout
+     - release 3.0's final layout: the ECO stage's result on the routed
+       layout
    * - ``turaco_rte6``
      - s6e
      - the whole sign-off of that layout: 27 checks passed, and the mutants
@@ -100,6 +107,25 @@ The figures of these notes come from these runs.
    * - ``turaco_rte6``
      - views6e
      - the hand-off views and their check
+   * - ``turaco_rte6``
+     - rte6f
+     - release 3.2's final layout: own clock drivers for the memory clock
+       gates and the ungated macro, on 3.0's RTL, floorplan and placement
+       (Turaco-RTE6 runs, section Clock respin (ct30, x1, x2, rte6f))
+   * - ``turaco_rte6``
+     - s6f
+     - the whole sign-off of that layout: 28 checks passed, open on the
+       mutants row
+   * - ``turaco_rte6``
+     - own6f
+     - the own checks on that layout: clock checks, final layout check, scan
+       flush, four-state run, latency sweep and macro paths
+   * - ``turaco_rte6``
+     - views6f
+     - the hand-off views of that layout and their check
+   * - ``turaco_rte6``
+     - slot33m
+     - the mutants at both sizes with the bench of release 3.2
    * - both
      - f4, f6
      - the bench, coverage and mutants at both sizes (Verification, section
@@ -154,7 +180,7 @@ apart.
    * - cells
      - 47,394 at synthesis, 55,598 placed (8,494 um2), 0% SLVT (limit
        28%)
-     - 66,443 at synthesis, 76,656 placed, 0% SLVT
+     - 66,443 at synthesis, 76,470 placed, 0% SLVT
    * - macros and memory clock gates
      - 14 and 13
      - the same, in ``turaco_rte``'s arrangement on the new edges
@@ -163,7 +189,7 @@ apart.
      - 16 M7 straps a net
    * - power at TT on the workload
      - 53.41 mW
-     - 61.38 mW
+     - 61.43 mW
    * - static IR drop, VDD and VSS
      - 2.01% and 2.50%
      - 1.77% and 2.13%
@@ -175,7 +201,7 @@ apart.
      - 59 groups, 1,062 cells
    * - latency at the pins, SS and FF
      - 15.615 and 15.403 ns, 20 cycles
-     - 15.602 and 15.413 ns, 20 cycles
+     - 15.608 and 15.417 ns, 20 cycles
    * - final layout
      - the main flow's own (variant ``base``)
      - the ECO stage's on the routed layout (variant ``eco``)
@@ -219,7 +245,7 @@ other, so every port of each instance needs its own connection, as below.
      - one ``scan_en`` net may serve both
    * - supply
      - the part's M7 straps for ``VDD`` and ``VSS``, 53.41 mW at TT on
-       ``turaco_rte`` (run resp1) and 61.38 mW on ``turaco_rte6`` (run s6e)
+       ``turaco_rte`` (run resp1) and 61.43 mW on ``turaco_rte6`` (run s6f)
      - the top's M8 grid. The IR budget of section Power holds for each
        instance
    * - M7 bands
@@ -330,14 +356,16 @@ budgets.
 
 The check that follows ``make handoff`` passed all 55 of its items at each
 part (run views4 on the layout of resp1, run views6e on the layout of rte6e,
-and run release30 for both). Its figures:
+and run release30 for both). Run views6f checked the views of release 3.2's
+layout (rte6f) and passed all 55 items. The ``turaco_rte6`` column below is
+that of run views6f. Its figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - ``turaco_rte`` (run views4)
-     - ``turaco_rte6`` (run views6e)
+     - ``turaco_rte6`` (run views6f)
    * - GDS, netlist and SPEF
      - equal to the final layout's files
      - equal
@@ -353,7 +381,7 @@ and run release30 for both). Its figures:
      - 16 each
    * - M7 shapes of the LEF inside the bands
      - 0 of 1,145
-     - 0 of 1,235
+     - 0 of 1,246
    * - Liberty ports, directions and clocks, each corner
      - 183 of 183, none extra; ``core_clk``, ``adc_fclk`` and ``reg_clk``
        are clocks
@@ -371,18 +399,18 @@ and run release30 for both). Its figures:
    * - core_clk to ``dac_fclk[0..2]`` at 20 fF and an ideal input slew
        (not derated)
      - SS 330.1 to 333.3 ps, TT 243.1 to 245.3 ps, FF 194.4 to 195.9 ps
-     - SS 336.4 to 347.8 ps, TT 246.5 to 255.6 ps, FF 196.8 to 204.6 ps
+     - SS 340.3 to 352.2 ps, TT 250.1 to 259.8 ps, FF 200.1 to 208.7 ps
    * - minimum period of core_clk, adc_fclk, reg_clk
      - SS 779.0, 708.1, 764.0 ps; TT 553.7, 484.2, 608.3 ps; FF 432.1,
        358.8, 521.4 ps
-     - SS 775.2, 650.4, 785.2 ps; TT 556.1, 450.5, 624.0 ps; FF 434.2,
-       336.9, 532.4 ps
+     - SS 776.1, 655.9, 792.1 ps; TT 555.6, 453.7, 628.4 ps; FF 434.1,
+       339.3, 534.7 ps
    * - clocks of each SDC
      - six in the functional mode, three in shift, no sourced file
      - the same
    * - latency view
      - SS 15.615 ns, FF 15.403 ns, both 20 cycles, from this netlist, PASS
-     - SS 15.602 ns, FF 15.413 ns, both 20 cycles, from this netlist, PASS
+     - SS 15.608 ns, FF 15.417 ns, both 20 cycles, from this netlist, PASS
 
 Own checks, section Hand-off views, tells what each item compares and the
 bad inputs on which each was seen to fail.
@@ -510,9 +538,9 @@ die none is cut by the west edge. Their x positions, in um:
 
 The bands hold 960 of the 2,734 M7 tracks (35.1%) on ``turaco_rte`` and 960
 of the 2,875 (33.4%) on ``turaco_rte6``. No M7 shape of either final layout
-lies in them (final layout check, runs resp1 and own6e; Own checks, section
-Checks and results). You may route in the bands for your synthesizer and
-converter-control routes, and on M8 and above over the whole block. The LEF
+lies in them (final layout check, runs resp1, own6e and own6f; Own checks,
+section Checks and results). You may route in the bands for your synthesizer
+and converter-control routes, and on M8 and above over the whole block. The LEF
 has no M7 obstruction in the bands. Outside them its M7 obstructions cover
 the block's own wires and supply straps.
 
@@ -594,10 +622,11 @@ the rest, from the bumps to those feed points.
 The VSS share left to the top is the smaller at both parts. Fewer feed
 points, or others, raise the block's own drop, so you must land every strap
 at the stated places. The shares of ``turaco_rte`` are those of the sign-off
-figures of run resp1 (run resp2 gave the same). The grid of ``turaco_rte6``
-was designed to keep each rail at or below 2.5%, so that you keep at least
-the 0.50% that ``turaco_rte`` leaves you (Design review, section Release
-3.0: Turaco-RTE6, finding M3). ``turaco_rte6`` leaves you 0.24% more on VDD
+figures of run resp1 (run resp2 gave the same). Run s6f, on release 3.2's
+layout of ``turaco_rte6``, gave the same drops as s6e, 1.77% and 2.13%. The
+grid of ``turaco_rte6`` was designed to keep each rail at or below 2.5%, so
+that you keep at least the 0.50% that ``turaco_rte`` leaves you (Design
+review, section Release 3.0: Turaco-RTE6, finding M3). ``turaco_rte6`` leaves you 0.24% more on VDD
 and 0.37% more on VSS than ``turaco_rte``.
 
 The table gives the block's power at the workload run's activity, at TT in
@@ -611,7 +640,7 @@ power of ``turaco_rte6`` is recorded and has no goal.
 
    * - Part
      - ``turaco_rte`` (run resp1)
-     - ``turaco_rte6`` (run s6e)
+     - ``turaco_rte6`` (run s6f)
    * - SRAM macros (14), their Liberty power at the workload's activity
      - 14.12 mW
      - 15.28 mW
@@ -624,22 +653,22 @@ power of ``turaco_rte6`` is recorded and has no goal.
      - 35.98 mW
    * - logic
      - 18.59 mW
-     - 25.40 mW
+     - 25.45 mW
    * - logic: clock tree, the 13 gates included
      - 4.19 mW
-     - 5.41 mW
+     - 5.48 mW
    * - logic: flops
      - 9.54 mW
      - 12.65 mW
    * - logic: combinational cells
      - 4.85 mW
-     - 7.34 mW
+     - 7.32 mW
    * - leakage, included in the rows above
      - 1.84 mW
      - 1.85 mW
    * - block
      - 53.41 mW
-     - 61.38 mW
+     - 61.43 mW
 
 The SRAM power has two parts. The Liberty part is the power that the macros'
 typical views give at the workload's activity: 14.12 mW on ``turaco_rte``,
@@ -664,8 +693,11 @@ from these gates than the views show. Power: memory clock gates (release
 On ``turaco_rte6`` each capture file draws 3.27 mW of the Liberty part
 (2.77 mW on ``turaco_rte``), since six taps read it. Its gate is open in
 about 46% of the cycles, a figure taken from the Liberty internal power
-(3.12 of 6.71 mW), because no duty run was made at six scatterers. The logic
-part is 6.8 mW above that of ``turaco_rte``, as the architecture estimated.
+(3.12 of 6.71 mW), because no duty run was made at six scatterers. These
+capture-file figures are those of run s6e, on release 3.0's layout; the
+macros' sum is the same in run s6f. The logic part is 6.9 mW above that of
+``turaco_rte`` (6.8 mW on release 3.0's layout), as the architecture
+estimated.
 
 The activity comes from the bench without cell delays, so glitch power is left
 out. The duty comes from the locked workload, which reads trajectory macros 0
@@ -698,10 +730,37 @@ take, so the project's own runs use the behavioural model
 
 Each gate is fixed 2.48 to 2.58 um from its macro's clock pins on
 ``turaco_rte``. On ``turaco_rte`` each gate takes the place of the leaf
-buffer copy at its macro in the clock tree. On ``turaco_rte6`` each gate
-hangs one buffer level above the leaf buffer nearest it. With the gates on
-leaf nets, the first layout of ``turaco_rte6`` (run rte6a) had 86.5 ps of
-skew at SS, with the macro pins the latest sinks.
+buffer copy at its macro in the clock tree.
+
+On ``turaco_rte6`` the memory clock gates and the oscillator file have clock
+drivers of their own. Each pair of gates of a macro pair, the lone gate of
+antenna table 2 and the ungated oscillator file get one clock buffer, eight
+in all (BUFx4f, BUFx6f, BUFx8 or BUFx12f). The buffer of a gate pair or of
+the lone gate stands beside the driver of the tree net that it taps, and
+drives the wire to its gates. The oscillator file's buffer stands at its
+clock pins. The flow chooses each buffer's tap (the input net of the nearest
+leaf buffer, or the net one or two levels above it) and its cell from the
+arrivals at the tree stage, nearest the registers' mean arrival, in two
+passes. The Turaco-RTE6 runs, section Clock respin (ct30, x1, x2, rte6f),
+give each choice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout of ``turaco_rte6``
+     - Hook-up of the gates
+     - core_clk skew, SS
+   * - run rte6a
+     - each gate on a leaf net
+     - 86.5 ps, the macro pins the latest sinks
+   * - release 3.0 (run rte6e)
+     - each gate straight on the net one level above its nearest leaf
+       buffer; 8 gates on one net of 15 loads and 213.7 um of wire, 4 on one
+       of 13 loads and 228.4 um
+     - 76.0 ps; the registers below those two nets up to 37 ps late
+   * - release 3.2 (run rte6f)
+     - own clock buffers, as above
+     - 42.2 ps (run own6f)
 
 Clocks
 ------
@@ -736,7 +795,7 @@ frequency offset shows as ``eb_overflow`` or ``eb_underflow``.
 In scan shift core_clk, ``adc_fclk`` and ``reg_clk`` run at 100 MHz.
 
 The clock check on each final layout gave these figures (run resp1 for
-``turaco_rte``, run own6e for ``turaco_rte6``), in the functional mode unless
+``turaco_rte``, run own6f for ``turaco_rte6``), in the functional mode unless
 the row says otherwise (Own checks, section Checks and results).
 
 .. list-table::
@@ -749,11 +808,11 @@ the row says otherwise (Own checks, section Checks and results).
    * - core_clk insertion, latest sink, gated macro pins included
      - 350 ps
      - 278.4 ps (174.8 ps)
-     - 298.8 ps (178.1 ps)
+     - 275.2 ps (159.4 ps)
    * - core_clk skew
      - 80 ps
      - 57.1 ps (45.8 ps)
-     - 76.0 ps (45.4 ps)
+     - 42.2 ps (19.6 ps)
    * - core_clk sinks
      - \-
      - 9,240
@@ -761,58 +820,69 @@ the row says otherwise (Own checks, section Checks and results).
    * - gated macro clock pins timed; their slew
      - all 15; 227 ps (macro Liberty)
      - 15 of 15; 74.9 ps (32.5 ps)
-     - 15 of 15; 75.4 ps (33.3 ps)
+     - 15 of 15; 75.5 ps (33.4 ps)
    * - shift mode: latest sink; skew
      - 350 ps; 80 ps
      - 264.9 ps; 43.7 ps (163.5 ps; 34.5 ps)
-     - 298.8 ps; 70.6 ps (177.8 ps; 41.1 ps)
+     - 275.2 ps; 42.2 ps (skew 19.1 ps)
    * - ``dac_fclk`` insertion, worst lane
      - 420 ps
      - 362.3 ps (211.2 ps), ``dac_fclk[2]``
-     - 378.4 ps (221.2 ps), ``dac_fclk[0]``
+     - 383.0 ps (225.6 ps), ``dac_fclk[0]`` at SS
    * - forwarded clocks apart, late (early)
      - 100 ps
      - 3.4 ps at SS, 1.6 ps at FF
-     - 14.2 ps (12.7 ps) at SS, 9.7 ps (8.5 ps) at FF
+     - 14.6 ps (13.2 ps) at SS, 10.6 ps at FF
    * - ADC data minus clock, worst of 128
      - ±100 ps
      - -43.2 ps (-24.2 ps)
-     - -41.5 ps (-23.3 ps)
+     - -41.9 ps (-23.4 ps)
    * - DAC switching window, worst of 60 bits
      - ±150 ps
      - -76.7 ps (-44.7 ps)
-     - +74.8 ps (-39.8 ps)
+     - +75.3 ps (-41.2 ps)
 
 - The core_clk sinks in the functional mode include the gated macro clock
   pins. In shift the 15 gated pins take no clock at either part, and the
   shift row gives the other sinks.
 - On ``turaco_rte`` the latest sink is the clock pin of trajectory macro 0,
   behind its gate, at both corners.
-- On ``turaco_rte6`` the latest sink at SS is a phasor register
-  (``table_wdata[31]``) at 298.8 ps. The earliest is the gated clock pin of
-  antenna table 2 at 222.8 ps. Its gate hangs one level above the leaf
-  buffer nearest it, 41.0 um away, and that net came early on this layout.
-  At FF the latest sink is the clock pin of trajectory macro 0, behind its
-  gate.
-- The skew of ``turaco_rte6`` at SS is 4 ps inside the 80 ps limit. Any
-  change to its layout must run the clock check again.
+- On ``turaco_rte6`` the latest sink at SS is a register of tap 1
+  (``slot_data[464]``) behind a register clock gate, at 275.2 ps. The
+  earliest is the divider of DAC lane 1, on a leaf with 3 loads, at
+  233.0 ps. At FF the latest sink is an oscillator sweep register
+  (``u_sweep.sum[1][13]``) at 159.4 ps (Turaco-RTE6 runs, section Clock
+  respin (ct30, x1, x2, rte6f)).
+- The skew of ``turaco_rte6`` at SS is 42.2 ps, 37.8 ps inside the 80 ps
+  limit. It was 35.2 ps at the tree stage (``make clock-check-cts``) and
+  rose in routing. Three things set it now. Registers behind register clock
+  gates come about 14 ps after their leaf's plain registers. The lane 1
+  divider's leaf has 3 loads. The gated pins of trajectory macros 0, 1, 4
+  and 5, on the longest own wires, come about 20 ps before the registers'
+  mean.
+- At the tree stage ``dac_fclk[0]`` reached 410.7 ps at SS on
+  ``turaco_rte6``, 9.3 ps inside its 420 ps limit; the final layout gives
+  383.0 ps.
 - Sign-off read a mean core_clk arrival of 219.9, 162.8 and 131.8 ps at SS,
   TT and FF on ``turaco_rte`` (run resp2, on the layout of resp1), and of
-  237.6, 175.5 and 142.0 ps on ``turaco_rte6`` (run s6e), 17.7, 12.7 and
-  10.2 ps later. The Liberty views carry the tree's latency, so you balance
-  your tree against the view of the corner that you time.
+  236.5, 175.1 and 141.7 ps on ``turaco_rte6`` (run s6f), 16.6, 12.3 and
+  9.9 ps later. Release 3.0's layout read 237.6, 175.5 and 142.0 ps (run
+  s6e). The Liberty views carry the tree's latency, so you balance your
+  tree against the view of the corner that you time.
 
 On ``turaco_rte`` the worst setup slack over both modes was +27.4 ps at SS,
 and the worst hold slack +8.9 ps at FF (runs resp1 and resp2). On
-``turaco_rte6`` sign-off read a worst setup slack of +30.4 ps at SS in the
-functional mode, inside tap engine 3, and +725.5 ps in shift. Its worst hold
-slack is +12.4 ps at FF in both modes, inside the trajectory stepper, and
-+27.6 ps at SS (run s6e). The macro-path report of ``turaco_rte6`` (run
-own6e) gives +14.0 ps of hold at the macros' inputs at FF (capture file 1's
-write data), +203.8 ps of setup at them and +369.7 ps from their read data
-at SS. Its gates' enables have +208.4 ps of setup at SS (trajectory macro 3)
-and +93.4 ps of hold at FF (trajectory macro 4) at worst. Own checks, section
-Macro paths, gives the report of ``turaco_rte``.
+``turaco_rte6`` sign-off read a worst setup slack of +31.6 ps at SS in the
+functional mode and +718.9 ps in shift. Its worst hold slack is +10.8 ps at
+FF in the functional mode and +12.4 ps in shift, and +31.2 ps at SS (run
+s6f). Release 3.0's layout read +30.4 ps of setup and +12.4 ps of hold (run
+s6e). The macro-path report of ``turaco_rte6`` (run own6f) gives +13.4 ps of
+hold at the macros' inputs at FF (trajectory macro 2's write data), and at
+SS +74.5 ps of hold and +350.6 ps of setup at them and +377.4 ps from their
+read data. Its gates' enables have +237.6 ps of setup at SS at worst
+(trajectory macro 3), and the setup and hold of every enable are positive at
+both corners. Own checks, section Macro paths, gives the report of
+``turaco_rte``.
 
 Forwarded clocks and lanes
 --------------------------
@@ -831,7 +901,7 @@ The per-lane skew report, ``lane_skew.rst`` of the hand-off, is the clock
 check's report from the final layout, in the functional mode at SS and FF
 (``make clock-check-final``). It gives each bit. Run latency4 ran the same
 check again on the layout of ``turaco_rte`` and gave the same figures. Its
-summary, from runs resp1 and own6e:
+summary, from runs resp1 and own6f (release 3.2's layout of ``turaco_rte6``):
 
 .. list-table::
    :header-rows: 1
@@ -847,55 +917,63 @@ summary, from runs resp1 and own6e:
      - not applicable
      - -43.2 to -14.5
      - not applicable
-     - -41.5 to -16.3
+     - -41.9 to -15.3
    * - SS
      - DAC 0
      - 296.3 to 358.9
      - -72.0 to +64.6
-     - 312.3 to 378.4
-     - -70.4 to +70.6
+     - 315.8 to 383.0
+     - -65.7 to +74.6
    * - SS
      - DAC 1
      - 298.5 to 361.0
      - -71.9 to +53.5
-     - 299.6 to 364.2
-     - -61.3 to +69.4
+     - 302.6 to 368.3
+     - -61.2 to +71.6
    * - SS
      - DAC 2
      - 299.7 to 362.3
      - -76.7 to +63.4
-     - 300.6 to 365.7
-     - -66.8 to +74.8
+     - 304.2 to 370.4
+     - -58.0 to +75.3
    * - FF
      - ADC
      - not applicable
      - -24.2 to -11.9
      - not applicable
-     - -23.3 to -13.1
+     - -23.4 to -13.2
    * - FF
      - DAC 0
      - 177.4 to 209.6
      - -39.4 to +31.4
-     - 187.7 to 221.2
-     - -39.8 to +31.1
+     - 191.2 to 225.6
+     - -41.2 to +32.8
    * - FF
      - DAC 1
      - 177.8 to 210.1
      - -37.8 to +26.6
-     - 179.2 to 211.6
-     - -34.0 to +31.9
+     - 181.8 to 215.0
+     - -34.6 to +32.8
    * - FF
      - DAC 2
      - 178.8 to 211.2
      - -44.7 to +26.3
-     - 180.6 to 213.0
-     - -36.7 to +33.8
+     - 183.4 to 216.8
+     - -33.8 to +33.8
+
+On release 3.2's layout of ``turaco_rte6`` (run own6f) the late insertion
+of ``dac_fclk[0]``, ``[1]`` and ``[2]`` is 383.0, 368.3 and 370.4 ps at SS,
+and 225.6 ps at FF on the worst lane. The ADC lane's worst bit is -41.9 ps
+at SS and -23.4 ps at FF, and the DAC lanes' worst is +75.3 ps at SS and
+-41.2 ps at FF. The hand-off's ``lane_skew.rst`` of run views6f gives each
+bit.
 
 Every DAC bit switches inside its ±150 ps window at both corners, 60 of 60,
 at both parts. The forwarded clocks of ``turaco_rte6`` are later than those
-of ``turaco_rte`` by 16.1 ps at SS and 10.0 ps at FF on the worst lane. Its
-lane 0 clock is 12.7 to 14.2 ps later than the others at SS, against 3.4 ps
-between the lanes of ``turaco_rte``.
+of ``turaco_rte`` by 20.7 ps at SS and 14.4 ps at FF on the worst lane (run
+own6f). Its three forwarded clocks lie 14.6 ps apart at SS, 13.2 ps on
+early arrivals, with lane 0 the latest, against 3.4 ps between the lanes of
+``turaco_rte``.
 
 Lane test at bring-up
 ---------------------
@@ -1058,7 +1136,8 @@ no clock edge in shift; only the oscillator file is clocked, with its enables
 low. You must hold ``scan_en`` at 0 in functional operation. A shift of all 8
 chains through the final netlist gave no wrong bit: 3,158 cycles on
 ``turaco_rte`` (run latency4) and 4,268 cycles on ``turaco_rte6`` (run
-own6e).
+own6e). On release 3.2's netlist of ``turaco_rte6`` the flush of its 12,899
+flops gave no wrong bit either (run own6f).
 
 Spare cells
 -----------
@@ -1158,10 +1237,10 @@ at the DAC pins. Each figure is 20 core_clk cycles, the requirement's limit
      - ``turaco_rte6``
    * - worst latency, SS
      - 15.615 ns (20 cycles)
-     - 15.602 ns (20 cycles)
+     - 15.608 ns (20 cycles)
    * - worst latency, FF
      - 15.403 ns (20 cycles)
-     - 15.413 ns (20 cycles)
+     - 15.417 ns (20 cycles)
    * - adc_fclk phases of 48 at 20 cycles, SS; FF
      - 24; 12
      - 24; 12
@@ -1175,8 +1254,9 @@ at the DAC pins. Each figure is 20 core_clk cycles, the requirement's limit
    * - run
      - ``make latency`` on the final layout, run latency4; run views4 gave
        the same
-     - ``make latency LEVEL=turaco_rte6`` on the final layout, run views6e;
-       run own6e gave the same
+     - ``make latency LEVEL=turaco_rte6`` on the final layout, run views6f;
+       run own6f gave the same at SS. Release 3.0's layout gave 15.602 and
+       15.413 ns (runs own6e and views6e)
 
 The other phases take 19 cycles (Turaco-RTE specification, section Latency
 at the pins). The six-input sum of ``turaco_rte6`` closes in the combiner's
@@ -1186,8 +1266,8 @@ adds no stage, so a lane that leaves the pattern carries echoes with the same
 latency.
 
 The bench's workload run measures the throughput, one sample in and one out
-per antenna every cycle: 100% at both parts (run resp1 at four; runs f6 and
-s6e at six, where it gives 19 cycles at each of 12 adc_fclk phases;
+per antenna every cycle: 100% at both parts (run resp1 at four; runs f6,
+s6e and s6f at six, where it gives 19 cycles at each of 12 adc_fclk phases;
 Verification, section Testbench runs).
 
 What was not checked
@@ -1271,21 +1351,27 @@ name one part or an earlier release.
      - the bench checks the words at every ``dac_fclk`` edge at the block's
        pins. A DAC's capture and the top's wiring were not simulated
    * - ``turaco_rte6``, sign-off
-     - the whole sign-off of the final layout (runs s6e and release30)
-       passed every check but mutants, gatesim among them: every bench run
-       on the synthesised and final netlists from four starts. The mutants
-       check is open on the pending row, ``--release`` fails on that row
-       alone (run release30), and ``turaco_rte6`` is not signed off. The
-       hand-off views are those of release30, 55 of 55
+     - the whole sign-off of release 3.2's final layout (run s6f) passed
+       every check but mutants, gatesim among them: every bench run on the
+       synthesised and final netlists from four starts. The mutants check is
+       open on the pending row, ``--release`` failed on that row alone at
+       releases 3.0 and 3.1 (runs release30 and release31), and
+       ``turaco_rte6`` is not signed off. No release run of 3.2 is recorded
+       here. The hand-off views are those of run views6f
    * - ``turaco_rte6``, mutants
      - 25 of 30 caught over all modules, one short of the bar of 26, and
-       19 of 20 in control logic (runs p1m and release30). Three attempts did
-       not reach the bar. ``tb/pending`` holds the miss, and Verification,
-       section Coverage and mutants, lists the survivors
+       19 of 20 in control logic (runs p1m, release30 and slot33m). Three
+       attempts did not reach the bar. The datapath unit bench catches the
+       changes of mutants 27 and 29, but the mutants check runs the block
+       bench alone, so those catches do not count. ``tb/pending`` holds the
+       miss, and Verification, section Coverage and mutants, lists the
+       survivors
    * - ``turaco_rte6``, clock skew
-     - 76.0 ps at SS against the 80 ps limit, 4 ps of margin (runs own6e
-       and release30). Any change to the layout must run the clock check
-       again
+     - 42.2 ps at SS against the 80 ps limit (run own6f), 35.2 ps at the
+       tree stage. Release 3.0's 76.0 ps, 4 ps inside the limit, is closed
+       by the own clock drivers of release 3.2. The sink table was not used
+       to look for clock buffers that repair resized or moved, or for hold
+       buffers on clock nets
    * - ``turaco_rte6``, duty of the macro clock pins
      - no duty run was made at six scatterers. The capture files' 46% comes
        from their Liberty internal power
@@ -1299,6 +1385,18 @@ Releases
 Each release below is recorded with its release run in the Release record,
 in the section of its name.
 
+- Release 3.2 gives ``turaco_rte6`` clock drivers of
+  its own for the memory clock gates and the oscillator file (section Memory
+  clock gates), on release 3.0's RTL, floorplan and placement settings. The
+  clock tree's hook-up, routing and final layout are new. The core_clk skew
+  is 42.2 ps at SS, against 76.0 ps before (run own6f). Ports, pins and
+  outline are those of release 3.0, so the top takes release 3.2 in place of
+  3.0, but you must take the release 3.2 views and netlist, since the port
+  timing moved (mean core_clk arrival 236.5 ps at SS, 237.6 ps before).
+  ``turaco_rte`` stays on release 2.0's final DEF (run rte32). The unit
+  benches hold the capture buffer's slot count and grant margins, and the
+  motion engine's case 5 requires one acknowledge for each write. Its
+  release run is not yet recorded.
 - Release 3.1 (commit e98a734) changes the bench and the documents only.
   Both parts' views, layouts and figures are those of release 3.0. The
   interface document now states that your accesses keep their order

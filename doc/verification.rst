@@ -1169,11 +1169,15 @@ only. The unit bench's case 5 holds it there, at both sizes (run q1u,
    ``g`` (``me_req`` from the next cycle), with ``swap_req`` in cycle 1 of
    ``g - 1``, a middle cycle and the last cycle before the request, and in
    cycle 0 of ``g`` where the request lies in ``g``: a write to the bank that
-   the swap makes active. The bench checks the acknowledge cycle by the
-   launch rule, ``active_write`` in the cycle after the launch only for a
-   refused write, a read-back of the index, and the bank toggling at the end
-   of cycle 0 of ``g``. Run q1u: 61 writes at each size, 21 written
-   (arrivals 56 to 62) and 40 refused, as stated, with no mismatch.
+   the swap makes active. The bench checks (a) the acknowledge cycle by the
+   launch rule, (b) ``active_write`` in the cycle after the launch only for
+   a refused write, (c) a read-back of the index, (d) the bank toggling at
+   the end of cycle 0 of ``g``, and (e) exactly one cycle with ``me_ack``
+   high in the trial, an unknown value counted as high. Run q1u: 61 writes
+   at each size, 21 written (arrivals 56 to 62) and 40 refused, as stated,
+   with no mismatch. Run ack33u, with check (e), counted 27,752 checks at
+   six and 19,990 at four, 61 more each than the 27,691 and 19,929 before
+   it, and the bench passes at both sizes.
 
 Altered copies of the RTL, kept outside the repository, show each case
 failing (run q1alt):
@@ -1208,9 +1212,27 @@ The altered copy that judges by the bank after a pending swap passes the
 block-level runs ``regport``, ``bank_swap`` and ``workload`` at both sizes
 (run q1alt), as it must. No host access reaches the motion engine while a
 swap is pending: the next access arrives 74 cycles or more after
-``CTRL.swap``, and the swap acts within 64. Case 5's acknowledge check was
-not seen to fail on its own, since none of the altered copies moves the
-acknowledge.
+``CTRL.swap``, and the swap acts within 64.
+
+None of those copies moves the acknowledge, so case 5's acknowledge check
+(a) was not seen to fail on its own in run q1alt (review of the release 3.1,
+S2). Three more altered copies, kept outside the repository, aim at the
+acknowledge alone (run ack33alt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Altered copy
+     - Bench and checks that fail
+   * - launches in cycle ``N_SCAT`` + 1 acknowledged one cycle late
+     - unit bench, case 5, check (a), on 32 trials at six and 24 at four;
+       case 2's acknowledge check
+   * - a refused write acknowledged again one cycle later
+     - unit bench, case 5, check (e) alone, on the 40 refused trials at
+       both sizes; the bench before check (e) passes it
+   * - a write that is written, acknowledged twice
+     - unit bench, case 5, check (e) alone, on the 21 written trials at
+       both sizes; the bench before check (e) passes it
 
 Coverage and mutants
 --------------------
@@ -1694,6 +1716,17 @@ nothing at the requirements' clocks. The RTL is not changed in this
 release. The minimum spacing of 6 reg_clk cycles comes from the register
 port's RTL; the bench's host takes 6 or 7, and no faster host was simulated.
 
+Check (e) of case 5 requires one acknowledge for each write of that case
+alone (section Host timing cases). Three gaps remain.
+
+* An extra acknowledge outside case 5 is seen by no check. The 2,048
+  bank-fill writes of the unit bench, for instance, would pass with each
+  acknowledged twice.
+* For a write launched in frame ``g`` the trial ends one cycle past its
+  acknowledge, so a second acknowledge later than that is not seen.
+* ``make unit`` runs the motion engine's bench with seed 1 at six and seed
+  2 at four only.
+
 The slot count at the bound (specification, section Capture buffer and tap
 engines) is stated as the RTL grants it. It counts each macro's reads in
 cycles ``64f + 19`` to ``64f + 63``. The read-back of word ``16f + 15`` is
@@ -1820,7 +1853,7 @@ miss.
   3 cycles, the figure with one read a grant. On the RTL with the shared
   reads it is 9 cycles at six and 5 at four (runs slots32a and slot33u).
 
-Four weaknesses remain:
+Three weaknesses remain:
 
 * The top-level bench holds no grant margin, since the sign-off keeps it
   outside the block. Its figures, 13 and 10 cycles in run ``buffer`` and 11

@@ -1,17 +1,17 @@
 # Own clock drivers for the memory clock gates and ungated macros
 
-# Each memory clock gate and each ungated macro gets a buffer of its own. The
-# buffer stands beside the tree buffer whose net it taps, so that net carries
-# one small input pin and no long wire, and the buffer drives the wire to the
-# gate or macro. The tap is chosen for each from its own arrival: the net at
-# the input of the nearest leaf driver or one, two or three levels above it,
-# and one of the buffer cells, whichever brings the macro clock pins nearest
-# the registers' mean arrival at the tree stage. On run rte6e the gates hung
-# straight on shared nets one level up (MACRO_GATE_LEVELS_UP = 1): 5.6 fF
-# pins and up to 228 um of wire on nets with 13 and 15 loads made the
-# registers below those nets up to 37 ps late (tree stage: registers 248.0 to
-# 280.3 ps before the gates, 248.1 to 317.8 ps after; SS, placement
-# estimate).
+# Each memory clock gate pair, each lone gate and each ungated macro gets a
+# buffer of its own. A gate's buffer stands beside the tree buffer whose net it
+# taps, so that net carries one small input pin and no long wire, and the
+# buffer drives the wire to the gates. The tap is chosen for each from its own
+# arrival: the net at the input of the nearest leaf driver or the nets above
+# it (MACRO_DRIVER_LEVELS), and one of the buffer cells (MACRO_DRIVER_CELLS),
+# whichever brings the macro clock pins nearest the registers' mean arrival at
+# the tree stage. On run rte6e the gates hung straight on shared nets one
+# level up (MACRO_GATE_LEVELS_UP = 1): 5.6 fF pins and up to 228 um of wire on
+# nets with 13 and 15 loads made the registers below those nets up to 37 ps
+# late (tree stage: registers 248.0 to 280.3 ps before the gates, 248.1 to
+# 317.8 ps after; SS, placement estimate).
 
 # cells and levels to try
 set driver_cells $::env(MACRO_DRIVER_CELLS)

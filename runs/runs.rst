@@ -772,6 +772,168 @@ Area is the design area (cells and macros) and its share of the core.
      - n/a
      - n/a
      - ``release.rst``
+   * - ct30
+     - ``make clock-table`` on release 3.0's final layout (rte6e): core_clk
+       sinks at the tree stage, after global route and final, at SS and FF;
+       skew at SS 79.0, 77.7 and 76.0 ps, at FF 57.1, 64.0 and 45.5 ps;
+       cause: the memory clock gates on shared nets one level up
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Turaco-RTE6 runs, section Clock respin (ct30, x1, x2, rte6f)
+   * - x1
+     - trial on rte6e's tree snapshot (SS, the flow's estimate): one buffer a
+       gate beside the tapped net's driver, levels 0 to 2, two cells; registers
+       252.9 to 293.8 ps, the sweep macro's pins 340.8 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Turaco-RTE6 runs, section Clock respin (ct30, x1, x2, rte6f)
+   * - x2
+     - trial on the same snapshot: one buffer a gate pair, the ungated
+       macro's at its pins, four cells, a second pass; all sinks 251.8 to 286.8
+       ps (35.0 ps), gated pins 265.3 to 272.7 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Turaco-RTE6 runs, section Clock respin (ct30, x1, x2, rte6f)
+   * - rte6f
+     - turaco_rte6 with own macro clock drivers (``MACRO_CLOCK_DRIVERS`` =
+       own), attempt 1 of 3, to the ECO stage's GDS: release 3.2's final layout
+       (SHA-256 bab3877f...0e5e); skew 42.2 ps at SS (own6f); sign-off OPEN on
+       mutants alone (s6f)
+     - +31.6 ps
+     - 0
+     - +10.8 ps
+     - not read
+     - 0 (drc PASS)
+     - not read (76,470 cells placed)
+     - Turaco-RTE6 runs, section Clock respin (ct30, x1, x2, rte6f)
+   * - rte32
+     - turaco_rte from the floorplan with release 3.2's shared scripts
+       (``MACRO_CLOCK_DRIVERS`` = shared): final DEF release 2.0's,
+       ``make release-check`` OK
+     - as resp1
+     - as resp1
+     - as resp1
+     - as resp1
+     - as resp1
+     - as resp1
+     - Turaco-RTE6 runs, section Clock respin (ct30, x1, x2, rte6f)
+   * - own6f
+     - own checks on rte6f: PASS; skew 42.2 ps SS and 19.6 ps FF, insertion
+       275.2 ps SS, ``dac_fclk[0]`` 383.0 ps SS, latency 15.608 ns (20 cycles)
+       SS, macro-input hold +13.4 ps FF, SLVT 0 of 76,470 cells, M7 tracks left
+       33.4%, scan flush 0 wrong
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as rte6f
+     - Turaco-RTE6 runs, section Clock respin (ct30, x1, x2, rte6f)
+   * - s6f
+     - whole sign-off of rte6f: SIGNOFF OPEN turaco_rte6, 28 passed, open:
+       mutants (25 of 30 and 19 of 20, the pending row); IR drop 1.77% and
+       2.13%, power 61.43 mW; bench 17 of 17, gatesim 24 of 24, equivalence 6
+       of 6
+     - +31.6 ps
+     - 0
+     - +10.8 ps
+     - as rte6f
+     - 0 (drc PASS)
+     - as rte6f
+     - Turaco-RTE6 runs, section Clock respin (ct30, x1, x2, rte6f)
+   * - views6f
+     - hand-off views of rte6f (``make handoff-level LEVEL=turaco_rte6``):
+       55 checks, 0 failed; minimum period of core_clk 776.1 ps SS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as rte6f
+     - Integration notes, section Views
+   * - ct6f
+     - ``make clock-table`` on rte6f: skew at SS 35.2 ps (tree stage), 42.6
+       ps (global route) and 42.2 ps (final), at FF 24.2, 35.0 and 19.9 ps,
+       with the three write clock pins that the clock check leaves out
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Turaco-RTE6 runs, section Clock respin (ct30, x1, x2, rte6f)
+   * - slot33u
+     - ``make unit`` with the slot count checks (commit 3e58982): datapath6
+       and datapath4, and delivery6 and delivery4 with case 3's delays in the
+       RTL's delivery cycle, pass; the step's figures equal the
+       specification's at both sizes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Verification, section Open items
+   * - slot33alt
+     - altered RTL copies outside the repository: one read a grant fails at
+       six ("slot count: FAIL, frame 62, even macro: 45 reads and read-backs,
+       the specification states 42"); a cross-macro grant rule and the changes
+       of mutants 27 and 29 fail at both sizes; the delivery reruns fail on the
+       one-read copy and on mutant 27's change at four
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Verification, section Open items
+   * - slot33m
+     - sign-off ``mutants`` at both sizes with the bench of release 3.2: 26
+       of 30 and 19 of 20 at four (PASS); 25 of 30 and 19 of 20 at six (OPEN on
+       the pending row), survivors 2, 19, 26, 27 and 29, control survivor 99
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Verification, section Coverage and mutants
+   * - ack33u
+     - ``make unit`` with check (e) of the motion engine's case 5 (commit
+       eb59653): 27,752 checks at six and 19,990 at four, 61 more each, PASS at
+       both sizes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Verification, section Host timing cases
+   * - ack33alt
+     - altered RTL copies outside the repository: launches in cycle
+       ``N_SCAT`` + 1 acknowledged one cycle late fail check (a) on 32 trials
+       at six and 24 at four, and case 2's acknowledge check; a refused write
+       acknowledged again and a written one acknowledged twice pass the old
+       bench and fail check (e) alone, 40 and 21 trials at both sizes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Verification, section Host timing cases
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its

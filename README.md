@@ -18,40 +18,41 @@ its own outline.
 Limits are the requirements' (section Targets) and the locked goals. The
 Runs column gives `turaco_rte`'s run, then `turaco_rte6`'s. `turaco_rte`'s
 figures come from the sign-off of the release 2.0 layout (resp1, resp2) and
-the own checks on it (resp1, latency4); release4, release30 and release31 rebuilt that
-final DEF byte for byte with the same figures. `turaco_rte6`'s come from
-release31, whose final DEF is rte6e's and release30's (as in s6e, own6e, views6e).
-Bench, coverage and mutants of both parts come from release31, with the host
-timing cases of release 3.1.
+the own checks on it (resp1, latency4); release4, release30, release31 and
+rte32 rebuilt that final DEF byte for byte. `turaco_rte6`'s come from the
+sign-off (s6f), own checks (own6f) and hand-off views (views6f) of run
+rte6f, release 3.2's layout, with mutants from slot33m. Its rows that the
+layout does not move (outline, size, four-state run) stay release31's. Bench,
+coverage and mutants of `turaco_rte` come from release31.
 
 | Target | Limit | `turaco_rte` | `turaco_rte6` | Runs |
 |---|---|---|---|---|
-| Clock period, core_clk | 801.282 ps (1,248 MHz) | timed at 801.282 ps; minimum period 779.0 ps SS (timing view) | timed at 801.282 ps; minimum period 775.2 ps SS | resp2, views4; release31 |
-| Setup, every clock, func and shift, SS | >= 0 | +27.4 ps (func), +722.7 ps (shift), TNS 0 | +30.4 ps (func), +725.5 ps (shift), TNS 0 | resp1; release31 |
-| Hold, every clock, both modes, SS and FF | >= 0 | +8.9 ps (FF, at an SRAM input: estimate), +33.2 ps (SS) | +12.4 ps (FF), +27.6 ps (SS) | resp1; release31 |
-| core_clk skew, gated macro pins included | <= 80 ps | 57.1 ps SS, 45.8 ps FF | 76.0 ps SS (4 ps to spare), 45.4 ps FF | resp1; release31 |
-| core_clk insertion | <= 350 ps | 278.4 ps SS, 174.8 ps FF | 298.8 ps SS, 178.1 ps FF | resp1; release31 |
-| Gated macro clock pins | slew <= 227 ps (macro Liberty) | 74.9 ps SS, 32.5 ps FF; 15 of 15 timed, none clocked in shift | 75.4 ps SS, 33.3 ps FF; 15 of 15 timed | resp1; release31 |
-| dac_fclk insertion | <= 420 ps | 358.9 to 362.3 ps SS, 211.2 ps FF worst | 378.4 ps SS, 221.2 ps FF worst | resp1; release31 |
-| Forwarded clocks within each other | <= 100 ps | 3.4 ps SS, 1.6 ps FF | 14.2 ps SS, 9.7 ps FF | resp1; release31 |
-| ADC lane, data minus clock delay per bit | within +-100 ps | -43.2 to -14.5 ps SS, -24.2 to -11.9 ps FF | -41.5 ps SS, -23.3 ps FF worst | resp1; release31 |
-| DAC lanes, switching window per bit | within +-150 ps | -76.7 to +64.6 ps SS, -44.7 to +31.4 ps FF, all 60 bits | +74.8 ps SS, -39.8 ps FF worst of 60 bits | resp1; release31 |
-| ADC pin to DAC pin at zero delay | <= 20 cycles (16.0 ns) | 15.615 ns (20 cycles) SS, 15.403 ns (20) FF, worst of 48 adc_fclk phases; RTL 19 cycles | 15.602 ns (20 cycles) SS, 15.413 ns (20) FF; RTL 19 cycles | latency4; release31 |
-| Throughput | 100% | 100% | 100% | resp1; release31 |
-| SLVT share | <= 28% | 0% (0 of 55,598 cells) | 0% (0 of 76,656 cells) | resp1; release31 |
-| Static IR drop per rail | <= 3% (`turaco_rte6` <= 2.5% by design) | VDD 2.01%, VSS 2.50% (estimate) | VDD 1.77%, VSS 2.13% (estimate) | resp1; release31 |
+| Clock period, core_clk | 801.282 ps (1,248 MHz) | timed at 801.282 ps; minimum period 779.0 ps SS (timing view) | timed at 801.282 ps; minimum period 776.1 ps SS (timing view) | resp2, views4; s6f, views6f |
+| Setup, every clock, func and shift, SS | >= 0 | +27.4 ps (func), +722.7 ps (shift), TNS 0 | +31.6 ps (func), +718.9 ps (shift), TNS 0 | resp1; s6f |
+| Hold, every clock, both modes, SS and FF | >= 0 | +8.9 ps (FF, at an SRAM input: estimate), +33.2 ps (SS) | +10.8 ps (FF), +31.2 ps (SS) | resp1; s6f |
+| core_clk skew, gated macro pins included | <= 80 ps | 57.1 ps SS, 45.8 ps FF | 42.2 ps SS, 19.6 ps FF (76.0 and 45.4 ps in 3.0) | resp1; own6f |
+| core_clk insertion | <= 350 ps | 278.4 ps SS, 174.8 ps FF | 275.2 ps SS, 159.4 ps FF | resp1; own6f |
+| Gated macro clock pins | slew <= 227 ps (macro Liberty) | 74.9 ps SS, 32.5 ps FF; 15 of 15 timed, none clocked in shift | 75.5 ps SS, 33.4 ps FF; 15 of 15 timed | resp1; own6f |
+| dac_fclk insertion | <= 420 ps | 358.9 to 362.3 ps SS, 211.2 ps FF worst | 383.0 ps SS, 225.6 ps FF worst | resp1; own6f |
+| Forwarded clocks within each other | <= 100 ps | 3.4 ps SS, 1.6 ps FF | 14.6 ps SS, 10.6 ps FF | resp1; own6f |
+| ADC lane, data minus clock delay per bit | within +-100 ps | -43.2 to -14.5 ps SS, -24.2 to -11.9 ps FF | -41.9 ps SS, -23.4 ps FF worst of 128 | resp1; own6f |
+| DAC lanes, switching window per bit | within +-150 ps | -76.7 to +64.6 ps SS, -44.7 to +31.4 ps FF, all 60 bits | +75.3 ps SS, -41.2 ps FF worst of 60 bits | resp1; own6f |
+| ADC pin to DAC pin at zero delay | <= 20 cycles (16.0 ns) | 15.615 ns (20 cycles) SS, 15.403 ns (20) FF, worst of 48 adc_fclk phases; RTL 19 cycles | 15.608 ns (20 cycles) SS, 15.417 ns (20) FF; RTL 19 cycles | latency4; own6f, views6f |
+| Throughput | 100% | 100% | 100% | resp1; s6f |
+| SLVT share | <= 28% | 0% (0 of 55,598 cells) | 0% (0 of 76,470 cells) | resp1; own6f |
+| Static IR drop per rail | <= 3% (`turaco_rte6` <= 2.5% by design) | VDD 2.01%, VSS 2.50% (estimate) | VDD 1.77%, VSS 2.13% (estimate) | resp1; s6f |
 | Outline aspect | <= 1.3 | 1.051 (die 175.0 x 166.4 um) | 1.014 (die 184.0 x 186.5 um) | resp1; release31 |
 | Die area at 52% starting utilization | locked goal | 29,113 um2 in 28,350 to 29,450 (the 1.2 outline); synthesis fills 52.21% of the core | 34,316 um2 in 33,700 to 35,000 (from the first synthesis); 52.48% | resp1; release31 |
 | Size | about 50,000 cells | 47,394 at synthesis; 47,075 logic cells in the layout, buffers and ties aside | 66,443 at synthesis; 65,875 logic cells in the layout | resp1; release31 |
-| Signal layers; M7 tracks left to the top | M1 to M7; >= 1/3 | none above M7; 35.1%, no shape in the bands | none above M7; 33.4%, no shape in the bands | resp1, release31; release31 |
-| DRC, LVS, antenna | no class of error beyond a stock block's | DRC 0 violations, LVS 0 opens and shorts; antenna not applicable (the kit has no rules) | the same | release31; release31 |
-| Scan chains, flush | every flop on a chain, 0 wrong bits | 9,615 flops on 8 chains, 0 wrong | 12,899 flops on 8 chains, 0 wrong | latency4; release31 |
+| Signal layers; M7 tracks left to the top | M1 to M7; >= 1/3 | none above M7; 35.1%, no shape in the bands | none above M7; 33.4%, no shape in the bands | resp1, release31; own6f |
+| DRC, LVS, antenna | no class of error beyond a stock block's | DRC 0 violations, LVS 0 opens and shorts; antenna not applicable (the kit has no rules) | the same | release31; s6f |
+| Scan chains, flush | every flop on a chain, 0 wrong bits | 9,615 flops on 8 chains, 0 wrong | 12,899 flops on 8 chains, 0 wrong | latency4; own6f |
 | Four-state run after reset | no unknown control output | 0 of 4,884 samples | 0 of 4,884 samples | release31; release31 |
-| Bench on RTL and netlists; equivalence | every run passes; proved | bench 17 of 17 items, gatesim 24 of 24; equivalence 6 of 6 | the same | release31; release31 |
-| Coverage, lines; branches | >= 90% each | 1,296 of 1,296; 671 of 672 | 1,298 of 1,298; 671 of 672 | release31; release31 |
-| Mutants, all; control logic | 26 of 30; 14 of 20 | 26 of 30; 19 of 20 | 25 of 30 (miss, pending); 19 of 20 | release31; release31 |
-| Power on the workload, TT; logic part | <= 65 mW; <= 19.0 mW (goals of `turaco_rte`; a record for `turaco_rte6`) | 53.41 mW; 18.59 mW (98.13 and 18.49 mW in 1.2) | 61.38 mW; 25.40 mW (macros 35.98 mW) | resp1; release31 |
-| Hand-off views | every view checked | 55 of 55 items | 55 of 55 items | views4, release31; release31 |
+| Bench on RTL and netlists; equivalence | every run passes; proved | bench 17 of 17 items, gatesim 24 of 24; equivalence 6 of 6 | the same | release31; s6f |
+| Coverage, lines; branches | >= 90% each | 1,296 of 1,296; 671 of 672 | 100%; 671 of 672 | release31; s6f |
+| Mutants, all; control logic | 26 of 30; 14 of 20 | 26 of 30; 19 of 20 | 25 of 30 (miss, pending); 19 of 20 | release31; slot33m, s6f |
+| Power on the workload, TT; logic part | <= 65 mW; <= 19.0 mW (goals of `turaco_rte`; a record for `turaco_rte6`) | 53.41 mW; 18.59 mW (98.13 and 18.49 mW in 1.2) | 61.43 mW; 25.45 mW (macros 35.98 mW) | resp1; s6f |
+| Hand-off views | every view checked | 55 of 55 items | 55 of 55 items | views4, release31; views6f |
 
 Clock figures are the own clock check's (late and early arrivals, OCV derates).
 Figures that touch the SRAM macros are estimates (typical-only views).
@@ -60,28 +61,29 @@ Figures that touch the SRAM macros are estimates (typical-only views).
 
 | Part | `N_SCAT` | `ID` | Layout | State |
 |---|---|---|---|---|
-| `turaco_rte` | 4 | 0x52544503 | release 2.0 (commit 2cd1176), unchanged in 3.0 and 3.1 | signed off, `SIGNOFF PASS` |
-| `turaco_rte6` | 6 | 0x52543601 | release 3.0 (commit 6195785), unchanged in 3.1 | not signed off, `SIGNOFF OPEN` |
+| `turaco_rte` | 4 | 0x52544503 | release 2.0 (commit 2cd1176), unchanged in 3.0 to 3.2 | signed off, `SIGNOFF PASS` |
+| `turaco_rte6` | 6 | 0x52543601 | release 3.2 (this commit), run rte6f | not signed off, `SIGNOFF OPEN` |
 
 `turaco_rte` is signed off. Run release4 gave `SIGNOFF PASS turaco_rte: 30
 passed` from `make signoff` and `signoff run --release` at 2cd1176, and
 releases 3.0 and 3.1 gave it again (runs release30 and release31), where its
 netlist (run synth30b) and final DEF (`make release-check`) are release 2.0's
-byte for byte.
+byte for byte. Release 3.2's scripts rebuilt the same final DEF (run rte32).
 
 `turaco_rte6` is not signed off. Its sign-off is `SIGNOFF OPEN` on the one row
 of `tb/pending`, `turaco_rte6:mutants` (25 of 30 mutants caught at six against
-a bar of 26), and `--release` fails on that row alone (run release31). Three
-attempts found no legal input under which one of the five survivors changes
-an output, and the host timing cases of 3.1 catch none of them (verification
-document, section Coverage and mutants). Every other
-check passes, the core_clk skew with 4 ps to spare. There is no
-`signoff/pending`.
+a bar of 26, runs slot33m and s6f), and `--release` failed on that row alone
+at release 3.1 (run release31). Three attempts found no legal input under
+which one of the five survivors changes an output (verification document,
+section Coverage and mutants). Every other sign-off check passes (28 in run
+s6f), and so does every own check (run own6f). Release 3.2's own clock drivers
+for the memory clock gates brought the core_clk skew from 76.0 to 42.2 ps at
+SS, 37.8 ps inside the limit. There is no `signoff/pending`.
 
-The figures come from commit e98a734, release 3.1 (run release31); later
-commits change only records and documents. Open items and weaknesses stand in the
-verification document, section Open items, and the integration notes,
-section What was not checked.
+The figures come from the development runs named in the table, made at the
+commits of release 3.2. No release run of 3.2 is recorded yet. Open items and
+weaknesses stand in the verification document, section Open items, and the
+integration notes, section What was not checked.
 
 ## Build and test
 
@@ -113,6 +115,7 @@ run ci32).
 
 | Release | Commit | Parts and change | State | Release record |
 |---|---|---|---|---|
+| 3.2 | this commit | `turaco_rte6`: own clock drivers for the memory clock gates and the ungated macro (skew 76.0 to 42.2 ps at SS); slot count and grant margins held by the datapath unit bench; case 5's acknowledge check | `turaco_rte` signed off; `turaco_rte6` `SIGNOFF OPEN` on the mutants row | section Release 3.2 |
 | 3.1 | e98a734 | both parts: host timing cases in the bench, slot count as the RTL grants, one-page README; RTL and layouts of 3.0 | `turaco_rte` signed off; `turaco_rte6` `SIGNOFF OPEN` on the mutants row, `--release` FAIL on it alone (run release31) | section Release 3.1 |
 | 3.0 | 6195785 | `turaco_rte6`, six scatterers on its own outline; `turaco_rte` unchanged | `turaco_rte` signed off; `turaco_rte6` `SIGNOFF OPEN` on the mutants row, `--release` FAIL on it alone (run release30) | section Release 3.0 |
 | 2.0 | 2cd1176 | `turaco_rte`: memory clock gates, a power respin of 1.2 | signed off (run release4) | section Release 2.0 |
