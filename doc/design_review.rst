@@ -239,7 +239,10 @@ layout, the datapath and motion engine unit benches and the documents. The
 RTL of both parts stays that of 3.0, and ``turaco_rte``'s final DEF stays
 release 2.0's (run rte32, ``make release-check``). ``make release-check`` now
 holds ``turaco_rte6`` to the final DEF of run rte6f. The release run
-release32 and the CI run ci33 are not yet made.
+release32, from a fresh clone of commit c413780, gave ``turaco_rte``
+``SIGNOFF PASS`` from ``make signoff`` and ``--release``, and ``turaco_rte6``
+``SIGNOFF OPEN`` on the mutants row alone (``--release`` FAIL on it alone),
+with both release checks OK; CI on a clean clone gave 15 passed (run ci33).
 
 .. list-table::
    :header-rows: 1
@@ -275,8 +278,9 @@ release32 and the CI run ci33 are not yet made.
        reads and read-backs, the specification states 42"; a cross-macro
        grant rule and the changes of mutants 27 and 29 fail at both sizes;
        the delivery reruns fail on the one-read copy and on mutant 27's
-       change at four); CI run ci33 and release run release32, not yet made
-     - closed (slot33u, slot33alt); release32 to be made
+       change at four); CI run ci33 (``make unit`` passed); release run
+       release32
+     - closed
    * - S2. Case 5's acknowledge check was never seen to fail on its own
      - The acknowledge check of the motion engine's unit case 5 passed on
        every altered copy tried (run q1alt), since none moved the
@@ -291,9 +295,9 @@ release32 and the CI run ci33 are not yet made.
        cycle late fails check (a) on 32 trials at six and 24 at four, and
        case 2's acknowledge check; acknowledging a refused write again, or a
        written one twice, passed the old bench and fails check (e) alone,
-       on 40 refused and 21 written trials at both sizes); CI run ci33 and
-       release run release32, not yet made
-     - closed (ack33u, ack33alt); release32 to be made
+       on 40 refused and 21 written trials at both sizes); CI run ci33
+       (``make unit`` passed); release run release32
+     - closed
    * - C1. ``turaco_rte6``'s core_clk skew was 76.0 ps at SS against 80 ps
      - Each memory clock gate hung straight on the net one level above its
        nearest leaf buffer (``MACRO_GATE_LEVELS_UP`` = 1). Eight gates hung
@@ -314,8 +318,9 @@ release32 and the CI run ci33 are not yet made.
      - runs ct30, x1, x2; rte6f; own6f (42.2 ps at SS, 19.6 ps at FF; 35.2
        ps at the tree stage); ct6f; s6f (28 passed, open on mutants alone);
        rte32 (``turaco_rte``'s final DEF release 2.0's); release run
-       release32, not yet made
-     - closed (own6f, s6f); release32 to be made
+       release32 (42.2 ps at SS and 19.6 ps at FF from a clean clone; final
+       DEF rte6f's)
+     - closed
 
 The mutants miss at six stands at 25 of 30 (run slot33m), and the unit
 bench's catches of mutants 27 and 29 do not count, since the mutants check

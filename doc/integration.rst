@@ -32,21 +32,22 @@ State of the parts
    * - final layout
      - the main flow's own (variant ``base``), release 2.0's final DEF byte
        for byte (SHA-256 77b28537...215bf633), rebuilt by release 3.2's
-       scripts in run rte32
+       scripts in runs rte32 and release32
      - the ECO stage's on the routed layout (variant ``eco``), run rte6f's
-       final DEF byte for byte (SHA-256 bab3877f...0e5e)
+       final DEF byte for byte (SHA-256 bab3877f...0e5e), rebuilt from a
+       clean clone in run release32
    * - sign-off
      - ``SIGNOFF PASS``, 30 passed, from ``make signoff`` and from
-       ``--release`` (runs release4, release30 and release31)
-     - ``SIGNOFF OPEN``, 28 passed, open on the mutants row (run s6f);
-       ``--release`` failed on that row alone at releases 3.0 and 3.1 (runs
-       release30 and release31)
+       ``--release`` (runs release4, release30, release31 and release32)
+     - ``SIGNOFF OPEN``, 28 passed, open on the mutants row (runs s6f and
+       release32); ``--release`` fails on that row alone (runs release30,
+       release31 and release32)
    * - own checks
-     - all pass (runs release30 and release31)
-     - all pass (run own6f)
+     - all pass (runs release30, release31 and release32)
+     - all pass (runs own6f and release32)
    * - hand-off views
-     - 55 of 55 view checks (runs views4, release30 and release31)
-     - 55 of 55 (run views6f)
+     - 55 of 55 view checks (runs views4, release30, release31 and release32)
+     - 55 of 55 (runs views6f and release32)
    * - open items
      - none
      - mutants 25 of 30 at six against a bar of 26 (run slot33m). The
@@ -1385,7 +1386,7 @@ Releases
 Each release below is recorded with its release run in the Release record,
 in the section of its name.
 
-- Release 3.2 gives ``turaco_rte6`` clock drivers of
+- Release 3.2 (commit c413780) gives ``turaco_rte6`` clock drivers of
   its own for the memory clock gates and the oscillator file (section Memory
   clock gates), on release 3.0's RTL, floorplan and placement settings. The
   clock tree's hook-up, routing and final layout are new. The core_clk skew
@@ -1395,8 +1396,9 @@ in the section of its name.
   timing moved (mean core_clk arrival 236.5 ps at SS, 237.6 ps before).
   ``turaco_rte`` stays on release 2.0's final DEF (run rte32). The unit
   benches hold the capture buffer's slot count and grant margins, and the
-  motion engine's case 5 requires one acknowledge for each write. Its
-  release run is not yet recorded.
+  motion engine's case 5 requires one acknowledge for each write. Run
+  release32 rebuilt both parts from a clean clone with the same figures
+  (release record, section Release 3.2).
 - Release 3.1 (commit e98a734) changes the bench and the documents only.
   Both parts' views, layouts and figures are those of release 3.0. The
   interface document now states that your accesses keep their order

@@ -1,3 +1,142 @@
+Release 3.2
+===========
+
+Release 3.2 is commit c413780. It gives ``turaco_rte6`` a new clock hook-up
+and final layout: each memory clock gate pair, the lone gate and the ungated
+oscillator file get a clock buffer of their own, on the tree net and of the
+cell that their arrival at the tree stage chooses (review table, C1; Turaco-RTE6
+runs, section Clock respin). The datapath unit bench now holds the
+capture-buffer slot count and grant margins at both sizes (S1), and the
+motion engine's unit case 5 its acknowledges (S2). The RTL of both parts is
+that of release 3.0, and ``turaco_rte``'s layout is release 2.0's. Before
+the run, old scratch folders outside the repository were removed, leaving
+67 GB free on the disk and 46 GB of memory. Run release32 built the release
+from a fresh clone of that commit with history, an empty build folder and an
+empty home folder, from 15:31 UTC on 2026-12-26 on 8 threads, with the
+locked limits beside the clone. The two ``--release`` runs ran one after the
+other:
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8      exit 0, 47 min 30 s
+   make handoff NUM_CORES=8      exit 0, 10 min 5 s
+   signoff run signoff/turaco_rte.toml --release --out build/signoff/release
+                                 exit 0, 14 min 50 s
+   signoff run signoff/turaco_rte6.toml --release --out build/turaco_rte6/signoff/release
+                                 exit 1, 15 min 21 s
+
+``make signoff`` rebuilt release 1.2 from a snapshot of commit cbe8af6, with
+1.1 and 1.0 inside it, and held it to its SHA-256 (``6_final.def: OK``). For
+each part it then synthesised the RTL, ran the flow to the final layout, held
+the final DEF to its release's SHA-256 (``make release-check``:
+``6_final.def: OK`` for both, ``turaco_rte`` to release 2.0's and
+``turaco_rte6`` to release 3.2's), ran the whole sign-off and then the own
+checks, the new core_clk sink table among them.
+
+.. code-block:: text
+
+   turaco_rte
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     5 of 5 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS turaco_rte: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   fourstate: PASS (N_SCAT 4, ID 52544503)
+   clock-check SS func: core_clk_skew_ps 57.1 (final layout; FF 45.8), PASS in every mode and corner
+   clock-table final SS: sinks 9243: late 221.2 to 278.4 ps, skew 57.2 ps
+   final-layout-check: PASS (SLVT 0 of 55,598 cells)
+   scan-flush: PASS
+   latency-report: SS worst 15.615 ns, 20 cycles; FF 15.403 ns, 20 cycles; RTL 15.208 ns, 19 cycles; PASS
+   macro-paths SS: PASS   (and FF)
+   views: 55 checks, 0 failed
+   SIGNOFF PASS turaco_rte: 30 passed; not applicable: antenna, rebuilt, levels, faults
+               (--release)
+
+   turaco_rte6
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     5 of 5 items passed
+   OPEN  mutants      1 of 2 items passed    25 of 30 caught [open: the row turaco_rte6:mutants]
+   PASS  goals        5 of 5 items passed
+   SIGNOFF OPEN turaco_rte6 (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   fourstate: PASS (N_SCAT 6, ID 52543601)
+   clock-check SS func: core_clk_skew_ps 42.2 (final layout; FF 19.6), PASS in every mode and corner
+   clock-table final SS: sinks 12527: late 233.0 to 275.2 ps, skew 42.2 ps
+   final-layout-check: PASS (SLVT 0 of 76,470 cells)
+   scan-flush: PASS
+   latency-report: SS worst 15.608 ns, 20 cycles; FF 15.417 ns, 20 cycles; RTL 15.208 ns, 19 cycles; PASS
+   macro-paths SS: PASS   (and FF)
+   views: 55 checks, 0 failed
+   FAIL  mutants      1 of 2 items passed
+   SIGNOFF FAIL turaco_rte6 (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+               (--release)
+
+Final DEF hashes (SHA-256): ``turaco_rte``'s is release 2.0's, and
+``turaco_rte6``'s is rte6f's, held by ``flow/release_3_2_turaco_rte6.sha256``.
+Release 3.0's ``turaco_rte6`` hash, 4ce1ede8...2aae66, stays in
+``flow/release_3_0_turaco_rte6.sha256`` for the old layout.
+
+.. code-block:: text
+
+   77b285374c6d6bede693b5237c64186ced7d5b39d694a4efe09a0041215bf633  turaco_rte, base/6_final.def
+   bab3877f2ec9ef88e47718099721a038a32286cca32e12ce861e2ccfd77d0e5e  turaco_rte6, eco/6_final.def
+
+``turaco_rte6``'s core_clk sink table (``make clock-table``), before (3.0's
+layout, run ct30) and after (release32, as rte6f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 3.0, SS
+     - 3.2, SS
+     - 3.0, FF
+     - 3.2, FF
+   * - tree stage
+     - 238.8 to 317.8 ps, 79.0 ps
+     - 252.1 to 287.3 ps, 35.2 ps
+     - 142.9 to 200.0 ps, 57.1 ps
+     - 147.9 to 172.1 ps, 24.2 ps
+   * - global route
+     - 249.9 to 327.6 ps, 77.7 ps
+     - 253.5 to 296.1 ps, 42.6 ps
+     - 140.2 to 204.2 ps, 64.0 ps
+     - 143.4 to 178.4 ps, 35.0 ps
+   * - final layout
+     - 222.8 to 298.8 ps, 76.0 ps
+     - 233.0 to 275.2 ps, 42.2 ps
+     - 132.6 to 178.1 ps, 45.5 ps
+     - 139.5 to 159.4 ps, 19.9 ps
+
+The own clock check on the final layout reads 42.2 ps at SS and 19.6 ps at
+FF, against 76.0 and 45.4 ps in release 3.0; it leaves out three write
+clock pins that the table lists. Sign-off's figures: ``turaco_rte`` setup
++27.4 ps, hold +8.9 ps, power 53.41 mW, die 29,113 um2, as in release 3.1;
+``turaco_rte6`` setup +31.6 ps (was +30.4), hold +10.8 ps (was +12.4), power
+61.43 mW (was 61.38), IR drop 2.13% on VSS, die 34,316 um2 (run release32).
+
+``turaco_rte`` is signed off in release 3.2: its final DEF is release 2.0's
+byte for byte, and ``--release`` passed with nothing open.
+
+``turaco_rte6`` is not signed off. ``--release`` fails on the row
+``turaco_rte6:mutants`` of ``tb/pending`` alone: 25 of 30 mutants caught at
+six against a bar of 26, 19 of 20 in control logic, the survivors of release
+3.1 (runs slot33m and release32). The datapath unit bench catches the
+changes of survivors 27 and 29 (run slot33alt), but the mutants check runs
+the block bench alone. Every other sign-off check passed, every own check
+passed, and the hand-off views passed 55 of 55. Its core_clk skew at SS is
+42.2 ps, 37.8 ps inside the 80 ps limit.
+
+The landing's checks passed on a fresh clone of the release commit with an
+empty home folder, alone on the machine after release32 (run ci33): ``bash
+.ci/run`` gave 15 passed, 0 failed in 14 min 7 s. It ran the model, the
+vectors, the unit benches with the new slot and acknowledge checks, the gate
+test, both parts' lock, design, bench, coverage and mutants (``turaco_rte6``'s
+open on the pending row), and each part's flow through global placement with
+the layout check, ``--early`` and equivalence. An earlier CI run on 08a7fbf,
+the flow, scripts and benches before the documents, gave the same 15 passed
+in 13 min 17 s (run ci33a).
+
 Release 3.1
 ===========
 

@@ -934,6 +934,45 @@ Area is the design area (cells and macros) and its share of the core.
      - n/a
      - n/a
      - Verification, section Host timing cases
+   * - ci33a
+     - ``bash .ci/run`` on a clean clone of 08a7fbf (the flow, scripts and
+       benches of release 3.2 before its documents) with an empty home: 15
+       passed, 0 failed in 13 min 17 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - release32
+     - release run of 3.2 (commit c413780) from a fresh clone with an empty
+       build and home, 67 GB of disk free: ``make signoff`` exit 0, 47 min 30
+       s (turaco_rte SIGNOFF PASS 30 passed; turaco_rte6 SIGNOFF OPEN 28
+       passed, open: mutants; both release checks OK; own checks PASS),
+       ``make handoff`` exit 0, 10 min 5 s (55 of 55 each), ``--release``
+       PASS for turaco_rte (14 min 50 s) and FAIL on the mutants row alone
+       for turaco_rte6 (15 min 21 s), one after the other; final DEFs those
+       of release 2.0 and rte6f; turaco_rte6 core_clk skew 42.2 ps SS, 19.6
+       ps FF
+     - +27.4 ps; +31.6 ps
+     - 0
+     - +8.9 ps; +10.8 ps
+     - as resp1; as rte6f
+     - 0; 0
+     - as resp1; as rte6f
+     - ``release.rst``
+   * - ci33
+     - ``bash .ci/run`` on a clean clone of the release commit c413780 with
+       an empty home, alone on the machine: 15 passed, 0 failed in 14 min 7
+       s (turaco_rte6's mutants open on the pending row)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its
