@@ -72,7 +72,8 @@ module csr #(
   typedef enum logic [1:0] {
     STATE_IDLE,
     STATE_EXECUTE,
-    STATE_WAIT
+    STATE_WAIT,
+    STATE_SWAP
   } state_t;
 
   // address decode
@@ -122,9 +123,11 @@ module csr #(
   logic   execute;
   logic   register_write;
   logic   host_ack;
+  logic   swap_write;
 
   assign execute = state == STATE_EXECUTE;
   assign register_write = execute & acc_we;
+  assign swap_write = register_write & (target == TARGET_CTRL) & acc_wdata[1];
   assign host_ack = (cb_req & cb_ack) | (me_req & me_ack);
 
   // LANE_TEST (0x0006) is selected beside the target code, which keeps its
@@ -158,7 +161,17 @@ module csr #(
           end else if (target == TARGET_CAPTURE) begin
             cb_req <= 1'b1;
             state <= STATE_WAIT;
+          end else if (swap_write) begin
+            state <= STATE_SWAP;
           end else begin
+            acc_done <= 1'b1;
+            state <= STATE_IDLE;
+          end
+        end
+        // CTRL.swap is acknowledged only once the banks have swapped, so the host's next access meets the new
+        // banks however soon after the acknowledge it starts.
+        STATE_SWAP: begin
+          if (~swap_req & ~swap_pending) begin
             acc_done <= 1'b1;
             state <= STATE_IDLE;
           end
@@ -188,7 +201,7 @@ module csr #(
       swap_req <= 1'b0;
     end else begin
       recentre <= register_write & (target == TARGET_CTRL) & acc_wdata[0];
-      swap_req <= register_write & (target == TARGET_CTRL) & acc_wdata[1];
+      swap_req <= swap_write;
     end
   end
 

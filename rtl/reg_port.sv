@@ -26,6 +26,7 @@ module reg_port (
   logic        request_rise;
   logic        pending;
   logic        busy;
+  logic        outstanding;
   logic        launch;
   logic        request_toggle;
   logic        host_we;
@@ -82,8 +83,11 @@ module reg_port (
 
   // start on a rising reg_req
   // A rise seen while the core side is still in reset waits as pending, so the host still gets its ack.
+  // The access stays outstanding through the edge at which the host sees reg_ack, so a rise at that edge
+  // starts nothing: the host's fields there are still those of the acknowledged access.
   assign request_rise = reg_req & ~request_seen;
-  assign launch = (request_rise | pending) & ~busy & core_ready_synced & reg_ready;
+  assign outstanding = busy | reg_ack;
+  assign launch = (request_rise | pending) & ~outstanding & core_ready_synced & reg_ready;
   assign ack_arrived = busy & (ack_toggle_synced ^ ack_toggle_seen);
 
   always_ff @(posedge reg_clk) begin
@@ -95,7 +99,7 @@ module reg_port (
       reg_ack <= 1'b0;
     end else begin
       request_seen <= reg_req;
-      pending <= (pending | (request_rise & ~busy)) & ~launch;
+      pending <= (pending | (request_rise & ~outstanding)) & ~launch;
       reg_ack <= ack_arrived;
       if (launch) begin
         busy <= 1'b1;

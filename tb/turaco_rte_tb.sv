@@ -159,6 +159,7 @@ module turaco_rte_tb;
   endtask
 
   task automatic finish_run();
+    report_ack_edges();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -652,6 +653,99 @@ module turaco_rte_tb;
   logic [31:0] driver_rdata = 32'h0;
   int driver_hold = 0;
 
+  // host kinds: HOST_HOLD holds reg_req until it sees reg_ack, then for driver_hold edges; HOST_DROP drops reg_req
+  // after the starting edge; HOST_RAISE drops it after the starting edge, raises it again at the edge at which it
+  // sees reg_ack with the fields still driven, and holds it there for driver_hold edges
+  localparam int HOST_HOLD = 0;
+  localparam int HOST_DROP = 1;
+  localparam int HOST_RAISE = 2;
+  int driver_host = HOST_HOLD;
+  // a chained access starts at the edge after the one at which the access before it ended
+  bit driver_chain = 1'b0;
+  real driver_end_time = -1.0;
+  // edge at which the host saw reg_ack, counted from the starting edge as edge 0
+  int driver_ack_edge = -1;
+
+  // acknowledge edge classes (register port rules): every register access other than CTRL with swap = 1 exactly
+  // at edge 4; CTRL with swap = 1 at edges 4 to 9; a trajectory access by edge 5, an antenna-table access by edge
+  // 6, a capture-buffer read by edge 10, an oscillator access by edge 15
+  localparam int ACK_CLASSES = 6;
+  localparam int CLASS_REGISTER = 0;
+  localparam int CLASS_SWAP = 1;
+  localparam int CLASS_TRAJECTORY = 2;
+  localparam int CLASS_TABLE = 3;
+  localparam int CLASS_CAPTURE = 4;
+  localparam int CLASS_OSCILLATOR = 5;
+  localparam int ACK_EDGE_EARLIEST [ACK_CLASSES] = '{4, 4, 1, 1, 1, 1};
+  localparam int ACK_EDGE_LATEST [ACK_CLASSES] = '{4, 9, 5, 6, 10, 15};
+  // The register port takes accesses from about the fourth reg_clk edge after rst_n rises, so an access that
+  // starts earlier waits for it; accesses that start this many edges or more after the rise are measured.
+  localparam int ACK_EDGE_SETTLE = 6;
+  int ack_edge_largest [ACK_CLASSES] = '{-1, -1, -1, -1, -1, -1};
+  int ack_edge_accesses [ACK_CLASSES] = '{0, 0, 0, 0, 0, 0};
+  int ack_edge_outside [ACK_CLASSES] = '{0, 0, 0, 0, 0, 0};
+
+  function automatic string ack_class_name(input int kind);
+    case (kind)
+      CLASS_REGISTER: return "register";
+      CLASS_SWAP: return "CTRL.swap";
+      CLASS_TRAJECTORY: return "trajectory";
+      CLASS_TABLE: return "antenna table";
+      CLASS_CAPTURE: return "capture buffer";
+      default: return "oscillator";
+    endcase
+  endfunction
+
+  // class of an access by the address decode of the register map
+  function automatic int ack_class(input bit write, input logic [15:0] address, input logic [31:0] data);
+    if (write && address == ADDR_CTRL && data[1]) return CLASS_SWAP;
+    if (address >= ADDR_BANK_A && address < ADDR_OSCILLATOR) return CLASS_TRAJECTORY;
+    if (address >= ADDR_OSCILLATOR && address < ADDR_OSCILLATOR + 64) return CLASS_OSCILLATOR;
+    if (address >= ADDR_TABLE && address < ADDR_TABLE + 16'h0300) return CLASS_TABLE;
+    if (!write && address >= ADDR_CAPTURE && address < ADDR_CAPTURE + 256) return CLASS_CAPTURE;
+    return CLASS_REGISTER;
+  endfunction
+
+  function automatic string ack_bound_text(input int kind);
+    if (ACK_EDGE_EARLIEST[kind] == ACK_EDGE_LATEST[kind]) return $sformatf("exactly edge %0d", ACK_EDGE_LATEST[kind]);
+    if (ACK_EDGE_EARLIEST[kind] > 1) return $sformatf("edges %0d to %0d", ACK_EDGE_EARLIEST[kind], ACK_EDGE_LATEST[kind]);
+    return $sformatf("by edge %0d", ACK_EDGE_LATEST[kind]);
+  endfunction
+
+  // hold one measured acknowledge edge to its class's bounds; the first three misses of each class are printed
+  task automatic check_ack_edge(input bit write, input logic [15:0] address, input logic [31:0] data, input int edge_index);
+    int kind;
+    string access;
+    kind = ack_class(write, address, data);
+    ack_edge_accesses[kind]++;
+    if (edge_index > ack_edge_largest[kind]) ack_edge_largest[kind] = edge_index;
+    if (edge_index < ACK_EDGE_EARLIEST[kind] || edge_index > ACK_EDGE_LATEST[kind]) begin
+      ack_edge_outside[kind]++;
+      if (write) access = "write";
+      else access = "read";
+      if (ack_edge_outside[kind] <= 3) begin
+        fail($sformatf("%s of 0x%04h (%s): reg_ack seen at edge %0d of the access, bound %s", access, address,
+                       ack_class_name(kind), edge_index, ack_bound_text(kind)));
+      end else begin
+        error_count++;
+      end
+    end
+  endtask
+
+  // largest acknowledge edge of each class in this run
+  task automatic report_ack_edges();
+    string line;
+    line = "ack edges, largest per class:";
+    for (int k = 0; k < ACK_CLASSES; k++) begin
+      line = {line, $sformatf(" %s ", ack_class_name(k))};
+      if (ack_edge_accesses[k] == 0) line = {line, "none"};
+      else line = {line, $sformatf("%0d", ack_edge_largest[k])};
+      line = {line, $sformatf(" (bound %s; %0d accesses, %0d outside);", ack_bound_text(k), ack_edge_accesses[k],
+                              ack_edge_outside[k])};
+    end
+    $display("%s", line);
+  endtask
+
   // time in which an access must end, from the vector format
   function automatic int access_budget(input logic [15:0] address);
     if (address >= ADDR_OSCILLATOR && address < ADDR_OSCILLATOR + 64) return 4 * FRAME_CYCLES;
@@ -671,6 +765,10 @@ module turaco_rte_tb;
   // launch_want 4: the access after this one, pair_edges reg_clk edges later, is performed in frame cycle pair_want
   int pair_edges = 6;
   int pair_want = 0;
+  // launch_want 6: a frame cycle whose bit is set in perform_set, with the edge SPAN_EDGES reg_clk cycles after the
+  // launch edge as few whole cycles after it as those edges allow (edge_span 0)
+  localparam int SPAN_EDGES = 5;
+  logic [FRAME_CYCLES-1:0] perform_set = '0;
   real driver_launch_time = 0.0;
   longint driver_launch_cycle = -1;
   longint last_lane_write_cycle = -1;
@@ -685,7 +783,8 @@ module turaco_rte_tb;
   endfunction
 
   // launch edge choice: -1 any, 0 or 1 the parity of the perform cycle, 2 an edge that narrows the offset,
-  // 3 the frame cycle perform_want, 4 the pair of pair_fits, 5 any edge clear of core_clk edges
+  // 3 the frame cycle perform_want, 4 the pair of pair_fits, 5 any edge clear of core_clk edges, 6 a frame cycle of
+  // perform_set at edge_span 0
   function automatic bit launch_fits(input real t);
     longint launch;
     real phase;
@@ -698,6 +797,9 @@ module turaco_rte_tb;
     if (launch_want == 3) return int'((launch + access_offset) % FRAME_CYCLES) == perform_want;
     if (launch_want == 4) return pair_fits(t);
     if (launch_want == 5) return 1'b1;
+    if (launch_want == 6) begin
+      return edge_span(t) == 0 && perform_set[(launch + access_offset) % FRAME_CYCLES];
+    end
     if (launch_want == 2) begin
       j = 64 - int'(launch % 64);
       span = offset_high - offset_low;
@@ -705,6 +807,22 @@ module turaco_rte_tb;
       return j > offset_low && j <= offset_high;
     end
     return int'((launch + access_offset) % 2) == launch_want;
+  endfunction
+
+  // cycles from a launch edge to the edge SPAN_EDGES reg_clk cycles later, less the whole cycles in that time: 0 or 1
+  // for a later edge clear of core_clk edges, else -1
+  function automatic int edge_span(input real t);
+    real t_later;
+    real phase;
+    longint later;
+    longint cycles;
+    t_later = t + SPAN_EDGES * REG_PERIOD_NS;
+    later = cycle_at(t_later);
+    phase = t_later - e0_time - later * period_ns;
+    if (phase < 0.05 || phase > period_ns - 0.05) return -1;
+    cycles = later - cycle_at(t) - longint'($floor(SPAN_EDGES * REG_PERIOD_NS / period_ns));
+    if (cycles < 0 || cycles > 1) return -1;
+    return int'(cycles);
   endfunction
 
   // second access of a pair: its launch edge clear of core_clk edges, its perform cycle as asked
@@ -757,21 +875,29 @@ module turaco_rte_tb;
     int waited;
     longint start_cycle;
     int start_resets;
+    bit start_running;
+    int start_release_edges;
     real launch_phase;
     wait (configured);
     forever begin
       wait (driver_request);
-      reg_align();
-      waited = 0;
-      while (!launch_fits(last_reg_posedge + REG_PERIOD_NS)) begin
-        @(posedge reg_clk);
+      if (driver_chain) begin
+        // start at the edge after the one at which the access before ended
+        if ($realtime != driver_end_time) begin
+          abort_run($sformatf("chained access to 0x%04h asked for %0.3f ns after the access before ended",
+                              driver_address, $realtime - driver_end_time));
+        end
         #(1.0);
-        waited++;
-        if (waited > 4000) abort_run("no reg_clk edge gives the launch that the test asks for");
+      end else begin
+        reg_align();
+        waited = 0;
+        while (!launch_fits(last_reg_posedge + REG_PERIOD_NS)) begin
+          @(posedge reg_clk);
+          #(1.0);
+          waited++;
+          if (waited > 4000) abort_run("no reg_clk edge gives the launch that the test asks for");
+        end
       end
-      // the access time counts from the chosen launch
-      start_cycle = cycle;
-      start_resets = reset_count;
       reg_we = driver_write;
       reg_addr = driver_address;
       reg_wdata = driver_wdata;
@@ -788,6 +914,11 @@ module turaco_rte_tb;
         @(posedge reg_clk);
         waited++;
         if (waited == 1) begin
+          // count the access time from the starting edge
+          start_cycle = cycle;
+          start_resets = reset_count;
+          start_running = core_running && rst_n === 1'b1;
+          start_release_edges = reg_release_edges;
           driver_launch_cycle = core_running ? cycle_at($realtime) : -1;
           driver_launch_time = $realtime;
           // an edge within 50 ps of a core_clk edge has no sure launch cycle
@@ -802,29 +933,60 @@ module turaco_rte_tb;
             if (driver_launch_cycle < 0) fail("LANE_TEST write launched within 50 ps of a core_clk edge");
             else record_lane_write(driver_launch_cycle, driver_wdata);
           end
+          // drop reg_req after the starting edge; the fields stay driven until reg_ack is seen
+          if (driver_host != HOST_HOLD) begin
+            #(1.0);
+            reg_req = 1'b0;
+          end
+        end else if (driver_host == HOST_RAISE) begin
+          // raise reg_req as reg_ack rises, so that it is 1 at the edge at which the host sees reg_ack
+          #(1.0);
+          if (reg_ack === 1'b1) reg_req = 1'b1;
         end
         if (waited > ACK_TIMEOUT_CYCLES) begin
           abort_run($sformatf("no reg_ack for %s of 0x%04h in %0d reg_clk cycles", driver_write ? "write" : "read",
                               driver_address, ACK_TIMEOUT_CYCLES));
         end
       end
+      // take this edge, at which the host sees reg_ack, as the acknowledge edge
+      driver_ack_edge = waited - 1;
       driver_rdata = ack_rdata;
       if (!driver_write && driver_address == ADDR_STATUS) check_status_word(driver_rdata);
-      repeat (driver_hold) @(posedge reg_clk);
-      #(1.0);
-      reg_req = 1'b0;
-      @(posedge reg_clk);
-      access_open = 1'b0;
+      // hold the time from the starting edge to this edge to the budget (section Register port)
+      if (start_running && core_running && reset_count == start_resets) begin
+        if (cycle - start_cycle > longest_access) longest_access = cycle - start_cycle;
+        if (cycle - start_cycle > access_budget(driver_address)) begin
+          fail($sformatf("access to 0x%04h took %0d cycles from its starting edge to reg_ack, more than %0d",
+                         driver_address, cycle - start_cycle, access_budget(driver_address)));
+        end
+        // measure the acknowledge edge of an access that starts after the port has left reset
+        if (start_release_edges >= ACK_EDGE_SETTLE) check_ack_edge(driver_write, driver_address, driver_wdata, driver_ack_edge);
+      end
+      if (driver_host == HOST_HOLD) begin
+        repeat (driver_hold) @(posedge reg_clk);
+        #(1.0);
+        reg_req = 1'b0;
+        @(posedge reg_clk);
+        access_open = 1'b0;
+      end else begin
+        // close the access at the edge at which reg_ack is seen
+        access_open = 1'b0;
+        if (driver_host == HOST_RAISE) begin
+          if (reg_req !== 1'b1) fail($sformatf("access to 0x%04h: reg_req not raised at the edge of reg_ack", driver_address));
+          repeat (driver_hold) @(posedge reg_clk);
+          if (ack_count != acks_before + 1) begin
+            fail($sformatf("access to 0x%04h: the rise of reg_req at the edge of its reg_ack started an access, %0d further reg_ack in %0d reg_clk cycles",
+                           driver_address, ack_count - acks_before - 1, driver_hold));
+          end
+          #(1.0);
+          reg_req = 1'b0;
+          @(posedge reg_clk);
+        end
+      end
       if (ack_count != acks_before + 1) begin
         fail($sformatf("access to 0x%04h acknowledged %0d times", driver_address, ack_count - acks_before));
       end
-      if (core_running && reset_count == start_resets && driver_hold == 0) begin
-        if (cycle - start_cycle > longest_access) longest_access = cycle - start_cycle;
-        if (cycle - start_cycle > access_budget(driver_address)) begin
-          fail($sformatf("access to 0x%04h took %0d cycles, more than %0d", driver_address, cycle - start_cycle,
-                         access_budget(driver_address)));
-        end
-      end
+      driver_end_time = $realtime;
       driver_request = 1'b0;
     end
   end
@@ -2732,9 +2894,11 @@ module turaco_rte_tb;
 
   // Writes next to CTRL.swap. A write is judged against the bank active in its launch cycle, and the swap toggles
   // the bank at the end of cycle 0 of the frame after CTRL.swap arrives (specification, sections Host access cycles
-  // and Motion engine). Two accesses arrive at least 6 reg_clk cycles (about 75 core_clk cycles) apart, more than a
-  // frame, so a write that follows CTRL.swap is launched after the swap and one that comes before it is launched
-  // before. For each arrival cycle 56 to 63 and 0 to 8: a write to the inactive bank just before CTRL.swap is
+  // and Motion engine). CTRL.swap is acknowledged only once the swap has acted, and a write is performed before its
+  // acknowledge, so a write that follows CTRL.swap is launched after the swap and one that comes before it is
+  // launched before. The pair aim below assumes CTRL.swap takes as many edges as a STAGE write; it now takes up to
+  // 9, so a write after it mostly waits frames for its cycle, and the early host's case puts writes right after
+  // the acknowledge. For each arrival cycle 56 to 63 and 0 to 8: a write to the inactive bank just before CTRL.swap is
   // written; CTRL.swap and then a write to the bank that it makes active is refused and sets active_write. Each is
   // checked by read-back and by STATUS, against the outcome that the launch rule gives.
   task automatic test_swap_writes();
@@ -2850,6 +3014,166 @@ module turaco_rte_tb;
     adc_source = 2;
   endtask
 
+  // A host that drops reg_req after the starting edge sees reg_ack of CTRL.swap at edge 4 at the earliest and may
+  // start its next access at the edge after, about 62 cycles after CTRL.swap, while a swap acts up to 64 cycles after
+  // its arrival. The port acknowledges CTRL.swap only once the swap has acted (register port rules), so the next
+  // access meets the banks as the swap leaves them. CTRL.swap arrives in each cycle from 56 to 63 and 0 to 8, its
+  // starting edge early enough in its core_clk cycle that the edge 5 reg_clk cycles later falls 62 cycles after it,
+  // the least there is. Two trials at each point: the next access a STATUS read, which must show the new
+  // active_bank and swap_pending 0; the next access a write of the low half of a segment of the bank active before
+  // the swap, STAGE written before CTRL.swap, which must be written (read-back of the whole word) with active_write
+  // 0. Each segment written is new to the run and gets a word of its own, so a refused write cannot read back as
+  // written.
+  task automatic test_swap_early_host();
+    logic [FRAME_CYCLES-1:0] points;
+    logic [31:0] status;
+    logic [63:0] new_word;
+    logic [63:0] word;
+    logic [15:0] target;
+    longint swap_perform;
+    longint next_perform;
+    string apart;
+    string outcome;
+    int swap_edge;
+    int swap_span;
+    int edge_cycles;
+    int arrival;
+    int trials;
+    int failures;
+    int earliest_edge;
+    int latest_edge;
+    bit bank;
+    bit good;
+    points = '0;
+    for (int c = 56; c < FRAME_CYCLES; c++) points[c] = 1'b1;
+    for (int c = 0; c <= 8; c++) points[c] = 1'b1;
+    trials = 0;
+    failures = 0;
+    earliest_edge = ACK_TIMEOUT_CYCLES;
+    latest_edge = -1;
+    edge_cycles = int'($floor(SPAN_EDGES * REG_PERIOD_NS / period_ns));
+    read_status(status);
+    for (int kind = 0; kind < 2; kind++) begin
+      perform_set = points;
+      while (perform_set != '0) begin
+        // take the banks from the last STATUS read unless a swap was still pending
+        if (status[SWAP_PENDING]) read_status(status);
+        bank = status[ACTIVE_BANK];
+        target = 16'h0;
+        new_word = 64'h0;
+        if (kind == 1) begin
+          if (status[ACTIVE_WRITE]) reg_write(ADDR_STATUS, 32'h1 << ACTIVE_WRITE);
+          // pick a new segment of the active bank, which the swap makes inactive
+          target = (bank ? ADDR_BANK_B : ADDR_BANK_A) + 16'(768 + trials);
+          new_word = {32'hC3C3_0000 | 32'(trials), 32'h3C3C_0000 | 32'(trials)};
+          reg_write(ADDR_STAGE, new_word[63:32]);
+        end
+        // send CTRL.swap to a point still to cover, then the next access at the edge after its reg_ack
+        driver_host = HOST_DROP;
+        launch_want = 6;
+        reg_write(ADDR_CTRL, 32'h2);
+        launch_want = -1;
+        swap_perform = driver_launch_cycle + access_offset;
+        swap_span = edge_span(driver_launch_time);
+        swap_edge = driver_ack_edge;
+        driver_chain = 1'b1;
+        if (kind == 0) reg_read(ADDR_STATUS, status);
+        else reg_write(target, new_word[31:0]);
+        driver_chain = 1'b0;
+        driver_host = HOST_HOLD;
+        next_perform = (driver_launch_cycle < 0) ? -1 : driver_launch_cycle + access_offset;
+        trials++;
+        if (swap_perform < access_offset || swap_span != 0) begin
+          fail("early host: CTRL.swap launched within 50 ps of a core_clk edge or off its span");
+          failures++;
+          break;
+        end
+        arrival = int'(swap_perform % FRAME_CYCLES);
+        perform_set[arrival] = 1'b0;
+        if (swap_edge < earliest_edge) earliest_edge = swap_edge;
+        if (swap_edge > latest_edge) latest_edge = swap_edge;
+        apart = (next_perform < 0) ? "unknown" : $sformatf("%0d", next_perform - swap_perform);
+        if (kind == 0) begin
+          good = status[ACTIVE_BANK] == !bank && !status[SWAP_PENDING];
+          outcome = good ? "as stated" : "FAIL";
+          $display("early host: trial %0d: CTRL.swap arrived in cycle %0d of frame %0d (edge 5 at +%0d cycles), reg_ack at edge %0d; STATUS read from edge %0d, arrived %s cycles after: active_bank %0d, swap_pending %0d, expected %0d and 0: %s",
+                   trials, arrival, swap_perform / FRAME_CYCLES, edge_cycles, swap_edge, swap_edge + 1, apart,
+                   status[ACTIVE_BANK], status[SWAP_PENDING], !bank, outcome);
+          if (!good) begin
+            fail($sformatf("early host: STATUS read at the edge after reg_ack of CTRL.swap (arrival cycle %0d) gave 0x%08h: active_bank %0d, swap_pending %0d, expected %0d and 0",
+                           arrival, status, status[ACTIVE_BANK], status[SWAP_PENDING], !bank));
+          end
+        end else begin
+          read_status(status);
+          read_word(target, word);
+          good = status[ACTIVE_BANK] == !bank && !status[SWAP_PENDING] && !status[ACTIVE_WRITE] && word === new_word;
+          outcome = good ? "as stated" : "FAIL";
+          $display("early host: trial %0d: CTRL.swap arrived in cycle %0d of frame %0d (edge 5 at +%0d cycles), reg_ack at edge %0d; write of the low half of 0x%04h from edge %0d, arrived %s cycles after: active_write %0d, read back %h, expected %h written: %s",
+                   trials, arrival, swap_perform / FRAME_CYCLES, edge_cycles, swap_edge, target, swap_edge + 1, apart,
+                   status[ACTIVE_WRITE], word, new_word, outcome);
+          if (!good) begin
+            fail($sformatf("early host: write to 0x%04h, the bank active before CTRL.swap (arrival cycle %0d), at the edge after its reg_ack: STATUS 0x%08h, read back %h; expected written (%h), active_write 0, bank %0d active",
+                           target, arrival, status, word, new_word, !bank));
+          end
+        end
+        if (!good) failures++;
+      end
+    end
+    perform_set = '0;
+    $display("early host: %0d trials, a STATUS read and a segment write after CTRL.swap arriving in each of cycles 56 to 63 and 0 to 8, edge 5 at +%0d cycles; CTRL.swap acknowledged at edges %0d to %0d; %0d trials failed",
+             trials, edge_cycles, earliest_edge, latest_edge, failures);
+  endtask
+
+  // A host that raises reg_req at the edge at which it sees reg_ack, with the fields of the acknowledged access still
+  // driven: that rise starts nothing (register port rules). Once after CTRL.swap and once after a STATUS read, reg_req
+  // stays 1 for RAISE_HOLD_EDGES edges with no further reg_ack; then it is 0 at one edge and rises for a STATUS read,
+  // which must be acknowledged once and show one swap in all.
+  localparam int RAISE_HOLD_EDGES = 24;
+
+  task automatic test_raise_at_ack();
+    logic [31:0] status;
+    logic [31:0] unused;
+    string first;
+    int acks;
+    int raised_edge;
+    bit bank;
+    bit want_bank;
+    read_status(status);
+    bank = status[ACTIVE_BANK];
+    for (int kind = 0; kind < 2; kind++) begin
+      first = (kind == 0) ? "CTRL.swap" : "STATUS read";
+      want_bank = (kind == 0) ? !bank : bank;
+      acks = ack_count;
+      driver_host = HOST_RAISE;
+      if (kind == 0) begin
+        // aim CTRL.swap at mid-frame, so that a second one would arrive after the first has acted
+        launch_want = 3;
+        perform_want = 32;
+        reg_access(1'b1, ADDR_CTRL, 32'h2, unused, RAISE_HOLD_EDGES);
+        launch_want = -1;
+      end else begin
+        reg_access(1'b0, ADDR_STATUS, 32'h0, status, RAISE_HOLD_EDGES);
+      end
+      raised_edge = driver_ack_edge;
+      // read STATUS: reg_req is 0 at the edge at which the driver returned and 1 at the next
+      driver_host = HOST_HOLD;
+      driver_chain = 1'b1;
+      reg_read(ADDR_STATUS, status);
+      driver_chain = 1'b0;
+      $display("raise at ack: %s acknowledged at edge %0d with reg_req raised there and held %0d edges, then a STATUS read after one edge at 0: %0d reg_ack in all, expected 2; active_bank %0d, swap_pending %0d, expected %0d and 0",
+               first, raised_edge, RAISE_HOLD_EDGES, ack_count - acks, status[ACTIVE_BANK], status[SWAP_PENDING],
+               want_bank);
+      if (ack_count - acks != 2) begin
+        fail($sformatf("raise at ack: %s and the STATUS read after it gave %0d reg_ack, expected 2", first, ack_count - acks));
+      end
+      if (status[ACTIVE_BANK] != want_bank || status[SWAP_PENDING]) begin
+        fail($sformatf("raise at ack: STATUS 0x%08h after %s, expected bank %0d active and no swap pending", status,
+                       first, want_bank));
+      end
+      bank = status[ACTIVE_BANK];
+    end
+  endtask
+
   // test selection
   initial begin : main
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.801282;
@@ -2877,6 +3201,8 @@ module turaco_rte_tb;
         test_lane_pattern();
         test_table_timing();
         test_host_timing();
+        test_swap_early_host();
+        test_raise_at_ack();
       end
       default: fail($sformatf("no test named %s", test_name));
     endcase
