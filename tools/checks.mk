@@ -150,7 +150,7 @@ own-checks: fourstate clock-check-cts clock-check-final clock-table final-layout
 # layout, which has no gates
 # layouts as NAME:ODB:SPEF:GATES
 ifeq ($(LEVEL),turaco_rte)
-MACRO_PATH_LAYOUTS = release_2_0:$(FINAL_ODB):$(FINAL_SPEF):13 \
+MACRO_PATH_LAYOUTS = $(LEVEL):$(FINAL_ODB):$(FINAL_SPEF):13 \
 	release_1_2:$(START_RESULTS)/6_final.odb:$(START_RESULTS)/6_final.spef:0
 MACRO_PATH_INPUTS = $(START)/start.done
 else
