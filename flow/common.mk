@@ -58,8 +58,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Every port gets a buffer (the flow's default), as sign-off asks of each port
 # that switches.
 
-# repair after placement: slew and load (the flow's own), then setup
-export POST_RESIZE_TCL = $(FLOW_DIR)repair_setup.tcl
+# repair after placement: slew and load (the flow's own), input port loads
+# behind their buffers, then setup
+export POST_RESIZE_TCL = $(FLOW_DIR)post_resize.tcl
 
 # spare cells at their anchors on the global placement, legalised with the rest
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)spares.tcl

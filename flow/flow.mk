@@ -50,7 +50,7 @@ FINAL_GDS = $(FINAL_RESULTS)/6_final.gds
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl flow/turaco_rte.sdc
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/common.mk $(LEVEL_CONFIG) flow/turaco_rte.sdc flow/pins.tcl flow/scan_swap.tcl \
 	flow/macro_place.tcl flow/macro_channels.tcl flow/m7_bands.tcl flow/pdn.tcl flow/gate_place.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/pre_place.tcl flow/lane_regions.tcl flow/combiner_regions.tcl flow/scan_stitch.tcl flow/repair_setup.tcl flow/spares.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/pre_place.tcl flow/lane_regions.tcl flow/combiner_regions.tcl flow/scan_stitch.tcl flow/post_resize.tcl flow/port_loads.tcl flow/repair_setup.tcl flow/spares.tcl
 CTS_INPUTS = $(STAMPS)/place.sha flow/pre_cts.tcl flow/lane_outputs.tcl flow/clock_prepare.tcl \
 	flow/post_cts.tcl flow/macro_clocks.tcl flow/macro_drivers.tcl flow/adc_capture.tcl flow/repair_cts.tcl flow/report_clocks.tcl
 GRT_INPUTS = $(STAMPS)/cts.sha

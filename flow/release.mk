@@ -1,5 +1,5 @@
-# Releases that turaco_rte is held to: 1.2, which the frozen checks compare
-# with, and 2.0, which the shared flow must rebuild byte for byte
+# Releases that the parts are held to: 1.2, which turaco_rte's frozen checks
+# compare with, and 3.3, whose layouts the flow must rebuild byte for byte
 
 # Release 1.2, rebuilt from a snapshot of its commit by that snapshot's own
 # Makefile, which builds release 1.1 and release 1.0 from their snapshots first.
@@ -15,15 +15,17 @@ START_SHA = flow/release_1_2.sha256
 
 .PHONY: start start-check release-check layout-picture
 
-# the final DEF that each part is held to: turaco_rte to release 2.0's (runs
-# resp1 and release4), turaco_rte6 to release 3.2's (run rte6f, with its own
-# macro clock drivers). Release 3.0's turaco_rte6 hash (run rte6e) stays in
-# flow/release_3_0_turaco_rte6.sha256 for the old layout.
-RELEASE_SHA_turaco_rte = flow/release_2_0.sha256
-RELEASE_SHA_turaco_rte6 = flow/release_3_2_turaco_rte6.sha256
+# the final DEF that each part is held to: release 3.3's, written by sha256sum
+# from the final DEFs of runs rte33b and rte6g. The hashes of earlier layouts
+# stay beside them, for their release commits: release 2.0's turaco_rte
+# (flow/release_2_0.sha256, held at commits 2cd1176 to c413780) and
+# turaco_rte6 of releases 3.0 and 3.2 (flow/release_3_0_turaco_rte6.sha256
+# and flow/release_3_2_turaco_rte6.sha256, held at 6195785 and c413780).
+RELEASE_SHA_turaco_rte = flow/release_3_3_turaco_rte.sha256
+RELEASE_SHA_turaco_rte6 = flow/release_3_3_turaco_rte6.sha256
 RELEASE_SHA = $(RELEASE_SHA_$(LEVEL))
-RELEASE_NAME_turaco_rte = release 2.0
-RELEASE_NAME_turaco_rte6 = release 3.2
+RELEASE_NAME_turaco_rte = release 3.3
+RELEASE_NAME_turaco_rte6 = release 3.3
 
 # snapshot and layout of release 1.2 (1.1 and 1.0 within it)
 start: $(START)/start.done
@@ -49,7 +51,7 @@ release-check: $(FINAL_DONE)
 		|| (echo "release-check: $(LEVEL)'s final DEF differs from $(RELEASE_NAME_$(LEVEL))'s"; exit 1)
 
 # layout picture of the final layout, a yellow ring round each memory clock gate
-# One a level: release 2.0's keeps its name, the derivative's carries the level.
+# One a level: turaco_rte's has no level in its name, the derivative's carries it.
 LAYOUT_PNG ?= runs/layout$(if $(filter turaco_rte,$(LEVEL)),,_$(LEVEL)).png
 layout-picture: $(LAYOUT_PNG)
 $(LAYOUT_PNG): $(FINAL_DONE) flow/picture.tcl scripts/mark_gates.py

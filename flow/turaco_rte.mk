@@ -66,10 +66,17 @@ export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_7
 	-root_buf BUFx12f_ASAP7_75t_L $(CTS_TOOL_ARGS)
 export CTS_MAX_SKEW_PS = 50
 export CTS_MAX_SLEW_PS = 60
-# Memory clock gates and ungated macros hang on the tree's own nets, each gate
-# on the input net of its nearest leaf buffer.
-export MACRO_CLOCK_DRIVERS = shared
-export MACRO_GATE_LEVELS_UP = 0
+# Each memory clock gate pair, the lone gate and the ungated macro get a clock
+# buffer of their own on the tree net, of the levels below, and of the cells
+# below, that brings their macro clock pins nearest the registers' mean
+# arrival. With the gates hung on the input nets of their nearest leaf buffers
+# (run rte33a), the trajectory macros' pins came last and the core_clk skew
+# was 66.6 ps at SS on the final layout; own drivers gave 40.7 ps (run rte33b).
+export MACRO_CLOCK_DRIVERS = own
+export MACRO_DRIVER_CELLS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export MACRO_DRIVER_LEVELS = 0 1 2
+# the two gates of a macro pair stand 3.2 um apart
+export MACRO_DRIVER_GROUP_UM = 10
 
 # timing repair at both corners
 # Setup margin against the change from estimates to extraction; hold margin
