@@ -79,12 +79,11 @@ its reason.
 - Tree builder (``CTS_ARGS`` with ``CTS_MAX_SKEW_PS`` and
   ``CTS_MAX_SLEW_PS``).
 - Hook-up of the memory clock gates and the ungated macro
-  (``MACRO_CLOCK_DRIVERS``). ``turaco_rte`` takes ``shared``. Each gate
-  hangs on a tree net ``MACRO_GATE_LEVELS_UP`` levels above its nearest
-  leaf buffer (0, the leaf's input net), and the ungated macro gets a copy
-  of its nearest leaf buffer at its pins. ``MACRO_GATE_LEVELS_UP`` is
-  ``turaco_rte``'s setting only. ``turaco_rte6`` takes ``own``
-  (``flow/macro_drivers.tcl``). Each gate pair, the lone gate and the
+  (``MACRO_CLOCK_DRIVERS``). Both parts take ``own``
+  (``flow/macro_drivers.tcl``). With ``shared``, which release 2.0 used and
+  no part uses now, each gate hangs on a tree net ``MACRO_GATE_LEVELS_UP``
+  levels above its nearest leaf buffer (0, the leaf's input net), and the
+  ungated macro gets a copy of its nearest leaf buffer at its pins. Each gate pair, the lone gate and the
   ungated macro get a clock buffer of their own, of a cell of
   ``MACRO_DRIVER_CELLS`` (BUFx4f, BUFx6f, BUFx8, BUFx12f), tapping the
   nearest leaf's input net or a net one or two levels above it
@@ -92,8 +91,7 @@ its reason.
   ``MACRO_DRIVER_GROUP_UM`` (10 um) share one buffer.
 - Repair margins, ``FINAL_VARIANT`` and ``ECO_SLEW_MARGIN_PERCENT``.
 
-``turaco_rte`` keeps release 2.0's values, and ``make release-check`` holds
-its final DEF to release 2.0's, and ``turaco_rte6``'s to release 3.2's. The
+``make release-check`` holds each part's final DEF to release 3.3's. The
 single settings file of earlier releases, ``flow/config.mk``, is gone.
 
 Both parts in one run
@@ -295,9 +293,8 @@ otherwise.
        ``turaco_rte`` only
      - ``make signoff``, before the flow
    * - ``make release-check``
-     - the part's final DEF and ``flow/release_2_0.sha256``
-       (``turaco_rte``) or ``flow/release_3_2_turaco_rte6.sha256``
-       (``turaco_rte6``)
+     - the part's final DEF and ``flow/release_3_3_turaco_rte.sha256`` or
+       ``flow/release_3_3_turaco_rte6.sha256``
      - ``make signoff``, after the flow and before sign-off
    * - ``make layout-picture``
      - the final DEF
@@ -370,10 +367,9 @@ Checks and results
 ------------------
 
 The figures in this section and the sections below are those of
-``turaco_rte``. They are release 2.0's, since ``make release-check`` holds
-its final DEF to release 2.0's byte for byte. The limits hold at both parts.
-The figures of ``turaco_rte6`` come from its own runs and stand in
-Integration notes and in the run records. The bad inputs of the part
+``turaco_rte``'s release 2.0 layout, on which each check was first seen to
+fail and pass. The limits hold at both parts. The figures of both parts'
+release 3.3 layouts stand in Integration notes and in the run records. The bad inputs of the part
 mechanism are in section Bad inputs at the part.
 
 The figures come from the own checks on the release 2.0 layout of run
@@ -634,6 +630,18 @@ Bad input. A copy of rte6f's final DEF with the filler cell
 the target runs it. It printed ``6_final.def: FAILED``. The unchanged copy
 printed ``6_final.def: OK``. The make target itself was not run on it.
 
+Release 3.3. Both parts have new layouts from the RTL of release 3.3, so
+``make release-check`` takes ``flow/release_3_3_turaco_rte.sha256`` (run
+rte33c, 0ba79770...8836a) and ``flow/release_3_3_turaco_rte6.sha256`` (run
+rte6g, 8ddbf020...b9cd), with ``RELEASE_NAME`` release 3.3 for both. The hash
+files of releases 2.0, 3.0 and 3.2 stay as their records.
+
+Bad input. A copy of rte33c's final DEF with the filler cell
+``FILLER_0_1014`` moved 100 um east, checked by ``sha256sum --check
+--strict`` against the 3.3 hash file in a scratch folder on 2026-12-27. It
+printed ``6_final.def: FAILED`` and exit 1. The unchanged copy printed
+``6_final.def: OK``. The make target itself was not run on it.
+
 IR feed points
 ~~~~~~~~~~~~~~
 
@@ -665,13 +673,11 @@ SDC's derates. For each it reports the worst hold and setup slack at the
 macros' inputs and the worst setup slack from their read data. On a layout
 with gates it also reports the clock-gating setup and hold at the ``ENA``
 pin of each of the 13 memory clock gates, which it finds by the end of their
-names. It writes ``BUILD/checks/macro_paths/release_2_0_CORNER.txt`` and
-``release_1_2_CORNER.txt`` at ``turaco_rte``, and
-``turaco_rte6_CORNER.txt`` at ``turaco_rte6``. It stops with exit 1 on a
+names. It writes ``BUILD/checks/macro_paths/LEVEL_CORNER.txt`` for the
+part's final layout, and ``release_1_2_CORNER.txt`` at ``turaco_rte``. It stops with exit 1 on a
 missing input, on a database of another design, on macros other than 14, on
 a group with no timed path, and on a gate count other than the one expected:
-13 on release 2.0 and on ``turaco_rte6``, and 0 (``GATES=0``) on release
-1.2. It judges no slack. Sign-off's timing does.
+13 on each part's final layout, and 0 (``GATES=0``) on release 1.2. It judges no slack. Sign-off's timing does.
 
 .. list-table::
    :header-rows: 1

@@ -230,6 +230,92 @@ requirement, and each was checked against the budgets that the plan derived.
      - placement picture by unit and spans on closure1 (Specification,
        section Floorplan); sign-off slack on closure1
 
+Release 3.3: register port next to CTRL.swap
+--------------------------------------------
+
+The records of release 3.2 (commit c413780, run release32) were read with no
+flow run. Release 3.3 changes the RTL of both parts in the register port and
+``csr``, so both are laid out again from the RTL by the main flow. Both now
+give each memory clock gate pair, the lone gate and the ungated macro their
+own clock driver, and a new placement step keeps input ports' loads behind
+their port buffers. The findings below have their tests and runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 12 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - R1. An access sent right after ``CTRL.swap`` could arrive before the
+       swap
+     - A host may drop ``reg_req`` after the starting edge E0. It saw
+       ``reg_ack`` of ``CTRL.swap`` at E4 and could start its next access at
+       E5, 62 core_clk cycles after E0, while the swap acts up to 64 cycles
+       after ``CTRL.swap`` arrives. With ``CTRL.swap`` arriving in cycles 0
+       to 2 of a frame, a ``STATUS`` read returned 0x00000700
+       (``swap_pending`` 1, the old bank), and a segment write to the bank
+       that the swap frees was refused. A rise of ``reg_req`` at E4, with
+       the fields of ``CTRL.swap`` still driven, started a second access, a
+       second swap. The documents' spacing of 6 reg_clk cycles counted a
+       cycle of ``reg_req`` low after the acknowledge, which the rules do
+       not ask for.
+     - serious
+     - ``csr`` acknowledges ``CTRL`` with ``swap`` at 1 only once the swap
+       has acted (edges 4 to 9). The port keeps an access outstanding up to
+       and including the edge at which the host sees ``reg_ack``, so a rise
+       there starts nothing. Two accesses start at least 5 reg_clk cycles
+       apart. Ports and registers and the specification state the rule, the
+       acknowledge edge of each access class and the new spacing.
+     - runs sw33b (the new cases fail on the RTL before the change, 4 of 34
+       trials of case 1 and both of case 2, at both sizes), sw33 (bench 17
+       of 17 at both sizes), sw33alt (each part of the change alone fails
+       its own case; late acknowledges fail the edge bounds); release run
+       release33
+     - closed
+   * - R2. Nine places where the port behaviour was unstated or misstated
+     - The documents gave no cycle for a saturation, an arrival, a
+       recentre's first zero, the read side's start or ``eb_running``; did
+       not say whether an oscillator entry with a high owner steps, what a
+       reset does to the sweep, or that leaving scan can change the macros;
+       and gave access times as "a few" cycles, with an oscillator bound
+       that an access arriving in cycle 63 broke (edge 15, 149.5 ns).
+     - lesser
+     - Each statement is given where a reader looks for it. The access
+       times are acknowledge edges by class, held by the bench (R1).
+     - documents; run sw33 for the acknowledge edges
+     - closed
+   * - R3. ``rst_n`` met logic with no port buffer on the new layout
+     - The timing-driven placer's repair hung the reg_clk reset
+       synchroniser's first stage back on ``rst_n`` beside its port buffer
+       (run rte33b). Sign-off failed ``port_buffers`` (run s33b).
+     - serious
+     - A placement step (``flow/port_loads.tcl``) moves every load on an
+       input port's net behind the port buffer. It moved that one load on
+       ``turaco_rte`` and none on ``turaco_rte6``.
+     - runs rte33c and s33 (``electrical`` passes), x6g
+       (``turaco_rte6``'s final DEF unchanged by the step)
+     - closed
+   * - R4. The own clock check left out three macro write clock pins (T1
+       of release 3.2)
+     - The check counts the registers' clock pins and misses three macro
+       write clock pins that the sink table lists.
+     - lesser
+     - The README's skew row says so and gives the sink table's figure
+       beside the check's.
+     - clock table and clock check of runs own33 and own6g
+     - closed
+
+``turaco_rte`` no longer keeps release 2.0's final DEF, since its RTL
+changed. Its core_clk skew with own clock drivers is 25.3 ps at SS (run
+rte33c), where the shared hook-up on the same RTL gave 66.6 ps (run rte33a)
+and release 2.0 gave 57.1 ps. ``turaco_rte6``'s skew is 56.2 ps at SS on its
+new layout (run rte6g), against 42.2 ps in release 3.2, with the DAC
+divider's leaf earliest and a register behind a register clock gate latest.
+
 Release 3.2: clock respin, slot count case and acknowledge check
 ----------------------------------------------------------------
 
@@ -358,9 +444,10 @@ RTL, the flow and both parts' layouts stay those of 3.0, and
      - Block-level cases in ``regport`` at both sizes, observed at the pins:
        oscillator writes and reads arriving in cycles 62 and 63, four swaps
        steering the echo from frame g + 1 and not before, and 34 writes next
-       to ``CTRL.swap`` over arrival cycles 56 to 63 and 0 to 8. A host's
-       accesses arrive 74 cycles or more apart, so it never reaches the
-       boundary of cycles 62 and 63 with the swap at frame g; the
+       to ``CTRL.swap`` over arrival cycles 56 to 63 and 0 to 8. A host
+       never reaches the boundary of cycles 62 and 63 with the swap at
+       frame g, because ``CTRL.swap`` is acknowledged only once its swap
+       has acted (finding R1 of release 3.3); the
        specification and the interface now say what a host sees (writes keep
        their order against the swap, ``swap_pending`` never reads 1), and
        the motion engine's unit case 5 holds the boundary at its ports. The

@@ -201,27 +201,53 @@ one to an unmapped address and a refused write.
 least one rising reg_clk edge before the next access starts, because only a
 rising edge starts an access. A request that stays high after its
 acknowledge therefore never repeats the access. If ``reg_req`` falls before
-``reg_ack``, the access still completes and is acknowledged. A rising edge of
-``reg_req`` while an access is outstanding starts nothing.
+``reg_ack``, the access still completes and is acknowledged.
 
-The time from the starting edge to ``reg_ack`` is a few reg_clk cycles for a
-register. The testbench holds every register access to 128 core_clk cycles
-(102.6 ns) from its start to ``reg_ack``, and every run meets that bound. A macro access also waits for its macro, as the
-table under Macro windows shows. A trajectory, antenna-table or capture-buffer
-access ends within one frame (51.3 ns) plus those few reg_clk cycles. An
-oscillator access waits for the next frame's sweep, so it ends within two
-frames plus those cycles.
+An access is outstanding from its starting edge up to and including the edge
+at which you see ``reg_ack`` at 1. A rising edge of ``reg_req`` while an
+access is outstanding starts nothing. This includes a rise seen at the edge at
+which you see ``reg_ack``, where your fields are still those of the
+acknowledged access. The earliest start of your next access is therefore the
+edge after the one at which you see ``reg_ack``, and two accesses start at
+least 5 reg_clk cycles apart.
 
-An access reaches the core a few core_clk cycles after its starting reg_clk
-edge. The cycle in which it reaches the core is its arrival cycle. Below, the
+The table gives the edge at which you see ``reg_ack`` at 1, counting the
+starting edge as edge 0, at the requirements' clocks (core_clk at 1,248 MHz,
+reg_clk at 100 MHz). A macro access waits for its macro as the table under
+Macro windows shows, and ``CTRL`` with ``swap`` at 1 waits for the swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Edge of ``reg_ack``
+   * - register, except ``CTRL`` with ``swap`` at 1
+     - 4
+   * - ``CTRL`` with ``swap`` at 1
+     - 4 to 9
+   * - trajectory bank
+     - 5 at the latest
+   * - antenna table
+     - 6 at the latest
+   * - capture buffer
+     - 10 at the latest
+   * - oscillator
+     - 15 at the latest
+
+The edges hold once both resets have ended. An access that you start
+earlier waits for the core to leave reset (section Resets).
+
+An access whose starting reg_clk edge falls in cycle ``c`` reaches the core
+in cycle ``c + 5``, or ``c + 6`` where the synchroniser resolves a cycle
+late, whatever its address. The cycle in which it reaches the core is its
+arrival cycle. Below, the
 frame of that cycle is called the frame of the access. A register access is
 performed in its arrival cycle, and a register write performed in cycle ``c``
 takes effect from cycle ``c + 1``. An access to a trajectory bank or an
 antenna table is performed later, in its launch cycle, at the earliest the
-cycle after its arrival (section Macro windows). The core takes a few cycles
-to decode an access, so one started in the last cycles of a frame may arrive
-in the next frame. The cut-off depends on the phase of reg_clk against
-core_clk and is not specified. An access started at cycle 0 of a frame
+cycle after its arrival (section Macro windows). An access started in cycle
+58 of a frame may arrive in the next frame, and one started in cycle 59 or
+later does. An access started at cycle 0 of a frame
 arrives in that frame, well clear of its end, so start every access whose
 frame matters there.
 
@@ -343,8 +369,8 @@ does not change the memory. Its contents after power-up are unknown.
 The formats of a trajectory segment, an oscillator entry and an antenna-table
 entry are those of the specification (section Motion engine). Their unused
 bits are kept as written. An oscillator entry whose ``owner`` is ``N_SCAT``
-or more (4 to 7 in ``turaco_rte``, 6 and 7 in ``turaco_rte6``) counts for no
-scatterer. Sample ``x[n]`` lies in capture word
+or more (4 to 7 in ``turaco_rte``, 6 and 7 in ``turaco_rte6``) adds to no
+sum, and still steps while ``on`` is 1. Sample ``x[n]`` lies in capture word
 ``(n >> 2) mod 256``, in bits ``16j+15:16j`` with ``j = n mod 4``, counting
 ``n`` from 0 at the end of the core reset as the specification does.
 
@@ -360,7 +386,7 @@ scatterer. Sample ``x[n]`` lies in capture word
    * - 0
      - ``eb_overflow``
      - sticky
-     - the synchronised ADC write pointer is 7 or more entries ahead of the
+     - the synchronised write pointer is 7 or more entries ahead of the
        read pointer
    * - 1
      - ``eb_underflow``
@@ -392,7 +418,9 @@ scatterer. Sample ``x[n]`` lies in capture word
    * - 8
      - ``eb_running``
      - state
-     - the elastic buffer's read side runs
+     - the elastic buffer's read side runs: 1 from the cycle before the
+       first sample that the read side stores to the cycle before its first
+       zero
    * - 9
      - ``active_bank``
      - state
@@ -412,8 +440,9 @@ stopped again.
 
 The counter of antenna ``a`` counts the cycles in which either part of its
 rounded sum lies outside -512 to 511. It stops at 65,535. A write clears it.
-If a write and a saturation fall in the same cycle, the count restarts at 1,
-so that cycle's saturation is counted.
+The saturation of output sample ``m`` falls in cycle ``m + 13``, in which
+the DAC flops launch ``y[m]``. If a write and a saturation fall in the same
+cycle, the count restarts at 1, so that cycle's saturation is counted.
 
 64-bit words and STAGE
 ----------------------
@@ -485,13 +514,12 @@ trajectory access is launched in cycle 0, so a write is judged against the
 bank of the frame in which it is launched. A write that arrives in cycle 63
 is launched in the next frame and judged against that frame's bank.
 
-Two of your accesses arrive at least 6 reg_clk cycles apart, 74 core_clk
-cycles or more: the port raises ``reg_ack`` 3 reg_clk cycles after the
-cycle in which it starts an access, you see it one cycle later, and
-``reg_req`` stays low for one cycle. A swap acts within 64 cycles of the
-arrival of ``CTRL.swap``. So every access that you send after
-``CTRL.swap`` meets the banks as the swap leaves them, and every write that
-you send before it is launched before the swap.
+A swap acts within 64 cycles of the arrival of ``CTRL.swap``, and
+``CTRL`` with ``swap`` at 1 is acknowledged only once the swap has acted.
+Every access is performed before its acknowledge, and your next access starts
+only after it. So every access that you send after ``CTRL.swap`` meets the
+banks as the swap leaves them, and every write that you send before it is
+launched before the swap.
 
 An oscillator access that arrives in cycles 0 to 62 of frame ``f`` waits
 for cycle 0 of frame ``f + 1``. The motion engine takes an oscillator access
@@ -522,8 +550,8 @@ phase against core_clk may be anything.
 The samples enter an elastic buffer. Its read side is idle after the core
 reset, after ``CTRL.recentre`` and after an overflow, underflow or stall.
 While it is idle, zeros enter the capture buffer in place of samples, and the
-ADC samples of that time are lost. The read side starts when the ADC write
-pointer has advanced four entries (eight samples) since it went idle. It then
+ADC samples of that time are lost. The read side starts when the synchronised
+write pointer has advanced four entries (eight samples) since it went idle. It then
 stores consecutive ADC samples, one a cycle, beginning with the first sample
 of a pair, and ``eb_running`` reads 1.
 
@@ -664,8 +692,8 @@ core), when it acts.
    * - write ``CTRL.swap``
      - ``swap_pending`` is 1 until the swap acts. The active bank toggles at
        cycle 0 of frame ``f + 1`` and ``swap_pending`` clears. The new
-       bank's segments set the parameters of frame ``f + 2``. Your next
-       access arrives after the swap (section Macro windows), so a
+       bank's segments set the parameters of frame ``f + 2``. ``CTRL.swap``
+       is acknowledged after the swap (section Macro windows), so a
        ``STATUS`` read after ``CTRL.swap`` shows the new ``active_bank`` and
        ``swap_pending`` 0.
    * - write a segment of the inactive bank
@@ -683,7 +711,8 @@ core), when it acts.
      - read in frame ``f + 1``, so it acts on the phasors of frame ``f + 2``
        (section Macro windows)
    * - write ``CTRL.recentre``
-     - the read side goes idle in the next cycle
+     - the read side goes idle in the next cycle, so ``x[c + 2]`` is the
+       first zero for a write performed in cycle ``c``
    * - write ``STATUS``, ``SAT_COUNT0`` to ``SAT_COUNT2``
      - in the next cycle
 
@@ -716,9 +745,9 @@ memory entry or port. Where the order is free, it says so.
        acts at cycle 0 of frame ``g``, a write that arrives in cycle 63 of
        frame ``g - 1`` or later is launched in frame ``g`` or later and is
        refused. One that arrives by cycle 62 of frame ``g - 1`` is launched
-       in that frame and written. Your accesses arrive 74 cycles or more
-       apart, so a write that you send after ``CTRL.swap`` is refused, and
-       one that you send before it is written
+       in that frame and written. ``CTRL.swap`` is acknowledged only once
+       the swap has acted, so a write that you send after it is refused,
+       and one that you send before it is written
    * - host write to an oscillator entry and the sweep's write-back
      - the host data are stored and the sweep's stepped entry is lost
    * - host read of an oscillator entry and the sweep's write-back
@@ -733,10 +762,11 @@ memory entry or port. Where the order is free, it says so.
        free to the design
    * - host read of a capture word and the word's write in the same cycle
      - the read returns the old word
-   * - ``CTRL.swap`` written twice before the frame boundary
-     - one swap
-   * - ``CTRL`` written with ``swap`` = 0 while a swap is pending
-     - the swap still acts
+   * - ``CTRL.swap`` written twice
+     - two swaps. The second ``CTRL.swap`` starts only after the first is
+       acknowledged, when its swap has acted
+   * - ``CTRL`` written with ``swap`` = 0 and a pending swap
+     - cannot meet, because no access starts while a swap is pending
    * - ``SCAT_EN`` or ``SHIFT`` written twice in one frame
      - the value held at cycle 0 of the next frame counts, so a scatterer
        disabled and enabled again within one frame does not restart
@@ -836,7 +866,9 @@ other domains do.
      - ``reg_ack`` is 0 and no access starts
 
 Macros are not cleared. The count of samples stored since the reset keeps
-their old contents away from the DAC lanes.
+their old contents away from the DAC lanes. A core reset cuts the oscillator
+sweep short. The up to three entries that it has read and not yet written
+back keep their earlier phase.
 
 The register port takes no access until both the reg_clk and the core reset
 have ended. Because the edge history is 0 when the reg_clk reset ends, a

@@ -336,12 +336,11 @@ acts at cycle 0 of frame ``f``, a write that arrives in cycle 63 of frame
 ``f - 1`` is launched in frame ``f`` and judged against frame ``f``'s bank.
 
 A swap acts at the end of cycle 0 of the frame after ``CTRL.swap`` arrives,
-also when it arrives in cycle 63. Two register accesses arrive at least 6
-reg_clk cycles apart, which is 74 core_clk cycles or more. The port raises
-``reg_ack`` 3 reg_clk cycles after the cycle in which it starts an access,
-your host sees it one cycle later, and ``reg_req`` stays low for one cycle
-(section Register port). That is more than a frame, so the banks keep the
-order of your accesses:
+also when it arrives in cycle 63. ``csr`` acknowledges ``CTRL`` with ``swap``
+at 1 only once the swap has acted, and the host's next access starts only
+after the acknowledge (section Register port). Two accesses start at least 5
+reg_clk cycles apart and arrive 61 core_clk cycles or more apart. The banks
+keep the order of your accesses:
 
 * A write that you send before ``CTRL.swap`` is launched before the swap
   acts, and is judged against the bank active before it.
@@ -350,8 +349,9 @@ order of your accesses:
   sets ``active_write``.
 * A ``STATUS`` read that you send after ``CTRL.swap`` shows the new
   ``active_bank`` and ``swap_pending`` 0. ``swap_pending`` is 1 only
-  between the arrival of ``CTRL.swap`` and the swap, at most 64 cycles, when
-  no access of yours can arrive.
+  between the arrival of ``CTRL.swap`` and the swap, at most 64 cycles,
+  before ``CTRL.swap`` is acknowledged, so no access of yours can arrive
+  then.
 
 No host can bring a write and ``CTRL.swap`` close enough for the launch
 rule above to decide differently. The rule still decides each write at the
@@ -477,8 +477,8 @@ Oscillator entry (64 bits, 64 entries):
    * - 43:32
      - ``amp``, unsigned
    * - 46:44
-     - ``owner``, scatterer index; an owner of ``N_SCAT`` or more is
-       ignored
+     - ``owner``, scatterer index. An entry whose owner is ``N_SCAT`` or
+       more adds to no sum, and still steps while ``on`` is 1
    * - 47
      - ``on``
    * - 63:48
@@ -886,10 +886,12 @@ sample in bits 15:0) is written into an 8-entry FIFO on the next rising edge.
 The write pointer is Gray coded and synchronised into core_clk by two flops.
 
 The read side is idle after reset, after ``CTRL.recentre`` and after an
-overflow or underflow. It starts when the synchronised write pointer has
-advanced four entries since the read side went idle. It then reads one entry
-behind the synchronised write pointer, one sample a cycle (first sample of a
-pair first), and keeps that offset. While idle it outputs zeros.
+overflow or underflow. It starts at the fourth move of the synchronised write
+pointer after the cycle in which it went idle, with the newest entry, the one
+that this move brought. So the first pair that it stores is the third or
+fourth written after it went idle, by the adc_fclk phase. It then reads one
+sample a cycle (first sample of a pair first) and keeps that offset from the
+synchronised write pointer. While idle it outputs zeros.
 
 .. list-table::
    :header-rows: 1
@@ -1140,7 +1142,16 @@ An access starts on a rising ``reg_req`` seen at a reg_clk edge. ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` must be held until ``reg_ack``. ``reg_ack`` is
 high for one reg_clk cycle, with ``reg_rdata`` valid in that cycle.
 ``reg_req`` must be low for at least one reg_clk cycle between accesses, so an
-acknowledge never repeats an access. The edge detector's history is 0 after
+acknowledge never repeats an access. An access is outstanding up to and
+including the edge at which the host sees ``reg_ack``, and a rise of
+``reg_req`` while an access is outstanding starts nothing, so two accesses
+start at least 5 reg_clk cycles apart. An access whose starting edge falls in
+cycle ``c`` reaches the core in cycle ``c + 5``, or ``c + 6`` where the
+synchroniser resolves a cycle late, whatever its address. Counting the
+starting edge as edge 0, the host sees ``reg_ack`` at edge 4 for a register,
+at edges 4 to 9 for ``CTRL`` with ``swap`` at 1, which waits for the swap, at
+edge 5 at the latest for a trajectory bank, 6 for an antenna table, 10 for
+the capture buffer and 15 for an oscillator entry. The edge detector's history is 0 after
 the reg_clk reset, so a ``reg_req`` that is high when that reset ends starts a
 new access (second review, case 1). A write interrupted by a reset may
 therefore be performed twice. The port takes no access until the core reset
@@ -1246,8 +1257,8 @@ write-back data. The motion engine takes an oscillator access for the next
 sweep in cycle 63, and it sees an access from the cycle after its arrival.
 An oscillator access that arrives in cycles 0 to 62 of frame ``f`` therefore
 acts in the sweep of frame ``f + 1``, whatever ``k`` is, and one that arrives
-in cycle 63 in the sweep of frame ``f + 2``. A trajectory, antenna-table or capture-buffer access ends within one
-frame and a few reg_clk cycles; an oscillator access within two frames.
+in cycle 63 in the sweep of frame ``f + 2``. Section Register port gives the
+reg_clk edge of each access's acknowledge.
 
 Clocks, crossings and resets
 ----------------------------

@@ -1124,10 +1124,14 @@ timing cases.
 * Writes next to ``CTRL.swap`` (specification, section Host access cycles).
   For each arrival cycle 56 to 63 and 0 to 8, a write to the inactive bank
   just before ``CTRL.swap``, and ``CTRL.swap`` with a write to the bank that
-  it makes active just after it. The bench aims ``CTRL.swap`` so that the
-  write can follow at once. It derives each outcome from the launch rule and
-  the swap's frame, and checks ``active_write`` and a read-back of the
-  written index.
+  it makes active just after it. The bench derives each outcome from the
+  launch rule and the swap's frame, and checks ``active_write`` and a
+  read-back of the written index. Its host holds ``reg_req`` until it sees
+  ``reg_ack``, and its aim assumes that ``CTRL.swap`` takes as many edges as
+  a ``STAGE`` write. ``CTRL.swap`` now takes up to 9, so most writes after
+  it wait frames for their cycle (599 or 1,560 cycles after the swap in run
+  sw33). The early host's case below puts writes right after the
+  acknowledge.
 
 Run q1b (sign-off's bench check at both sizes, commit 97df2d8) gives, at each
 size:
@@ -1155,12 +1159,11 @@ size:
 (run q1b; sign-off's bench takes 36 s and 46 s for the twelve runs).
 
 The third case cannot reach the cycles that the specification's boundary
-concerns. Two register accesses arrive at least 6 reg_clk cycles apart, 74
-core_clk cycles or more (specification, section Host access cycles). The
-bench's host takes 6 or 7 cycles: its writes arrived 75, 87 or 100 cycles
-before ``CTRL.swap``, and 87 or 88 cycles after it. A write that follows
-``CTRL.swap`` therefore always lands after the swap acts, and one before it
-always lands before, whatever its arrival cycle. The boundary between
+concerns. ``CTRL.swap`` is acknowledged only once its swap has acted, and a
+write is performed before its acknowledge (specification, section Host
+access cycles). A write that follows ``CTRL.swap`` therefore always lands
+after the swap acts, and one before it always lands before, whatever its
+arrival cycle. The boundary between
 cycles 62 and 63 of frame ``g - 1`` shows at the motion engine's ports
 only. The unit bench's case 5 holds it there, at both sizes (run q1u,
 ``make unit``):
@@ -1211,8 +1214,8 @@ failing (run q1alt):
 The altered copy that judges by the bank after a pending swap passes the
 block-level runs ``regport``, ``bank_swap`` and ``workload`` at both sizes
 (run q1alt), as it must. No host access reaches the motion engine while a
-swap is pending: the next access arrives 74 cycles or more after
-``CTRL.swap``, and the swap acts within 64.
+swap is pending, since ``CTRL.swap`` is acknowledged only once the swap has
+acted.
 
 None of those copies moves the acknowledge, so case 5's acknowledge check
 (a) was not seen to fail on its own in run q1alt (review of the release 3.1,
@@ -1233,6 +1236,130 @@ acknowledge alone (run ack33alt):
    * - a write that is written, acknowledged twice
      - unit bench, case 5, check (e) alone, on the 21 written trials at
        both sizes; the bench before check (e) passes it
+
+Register port next to CTRL.swap
+-------------------------------
+
+The register port's rules let a host drop ``reg_req`` right after the
+starting edge and start its next access at the edge after the one at which
+it sees ``reg_ack``, 5 reg_clk cycles after the first start. Three cases in
+the ``regport`` run hold the port to its rules at both sizes (Ports and
+registers, section Register port):
+
+1. An early host after ``CTRL.swap``. ``CTRL.swap`` arrives in each of
+   cycles 56 to 63 and 0 to 8 of a frame, its starting edge placed so that
+   the edge 5 reg_clk cycles later falls 62 core_clk cycles after it. The
+   host drops ``reg_req`` after the starting edge and starts its next access
+   at the edge after the one at which it sees ``reg_ack``. At each point one
+   trial reads ``STATUS``, which must show the new ``active_bank`` and
+   ``swap_pending`` 0, and one writes the low half of a segment of the bank
+   that was active before the swap, with ``STAGE`` written first. The write
+   must be written, by a read-back of the whole word, with ``active_write``
+   0. That is 34 trials.
+2. A rise of ``reg_req`` at the edge at which the host sees ``reg_ack``,
+   after ``CTRL.swap`` (aimed at cycle 32) and after a ``STATUS`` read, with
+   the fields still driven. No further ``reg_ack`` may come in the 24 edges
+   that ``reg_req`` stays high, and the bench's monitor fails any
+   acknowledge with no access outstanding. After one edge with ``reg_req``
+   at 0, a ``STATUS`` read must be acknowledged once and show exactly one
+   swap.
+3. The acknowledge edge of every access that the bench's register driver
+   makes, counted from the starting edge, against the bounds of its class:
+   edge 4 for a register, 4 to 9 for ``CTRL`` with ``swap`` at 1, by edge 5
+   for a trajectory access, 6 for an antenna table, 10 for the capture
+   buffer and 15 for an oscillator entry. Accesses that start within 6
+   edges of the rise of ``rst_n`` wait for the core to leave reset and are
+   not held. Each run prints the largest edge of each class. The access
+   budget of 128 cycles for a register now counts from the starting edge to
+   the edge at which ``reg_ack`` is seen, as the specification states it.
+   The driver counted about 2 reg_clk cycles more before, which the longer
+   ``CTRL.swap`` would have failed (136 cycles in run s6g's bench, on the
+   bench before this change).
+
+Run sw33b ran the new bench on the RTL before the change, at both sizes:
+``regport`` fails there and the other 11 runs pass. Case 1 fails 4 of 34
+trials at each size, the ``STATUS`` reads with ``CTRL.swap`` arriving in
+cycles 0, 1 and 2 and the write with it arriving in cycle 0:
+
+.. code-block:: text
+
+   early host: STATUS read at the edge after reg_ack of CTRL.swap (arrival
+   cycle 0) gave 0x00000700: active_bank 1, swap_pending 1, expected 0 and 0
+
+Case 2 fails after ``CTRL.swap`` and after the ``STATUS`` read ("reg_ack
+with no access outstanding"; "the rise of reg_req at the edge of its reg_ack
+started an access, 1 further reg_ack in 24 reg_clk cycles"; two swaps).
+Case 3 passes there. Run sw33 ran it on the changed RTL: the bench passes
+17 of 17 items at both sizes, with the 34 trials of case 1 and both trials
+of case 2 as stated, and ``make unit`` passes. The largest acknowledge edges
+over the 12 runs were, at four and six:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Bound
+     - Largest edge
+     - Accesses
+   * - register
+     - 4
+     - 4, 4
+     - 2,508, 2,552
+   * - ``CTRL`` with ``swap`` at 1
+     - 4 to 9
+     - 9, 9
+     - 97, 97
+   * - trajectory bank
+     - 5
+     - 5, 5
+     - 583, 591
+   * - antenna table
+     - 6
+     - 5, 6
+     - 268, 268
+   * - capture buffer
+     - 10
+     - 5, 7
+     - 3, 3
+   * - oscillator
+     - 15
+     - 14, 14
+     - 875, 875
+
+Altered copies of the RTL, kept outside the repository, show each case
+failing at both sizes (run sw33alt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Altered copy
+     - Cases that fail
+   * - the port starts an access on a rise at the acknowledge edge (the
+       ``csr`` change alone)
+     - case 2 alone; case 1 passes its 34 trials
+   * - ``CTRL.swap`` acknowledged at once (the port change alone)
+     - case 1 alone, on the same 4 trials as before the change
+   * - ``CTRL.swap`` acknowledged 13 cycles after the swap acts
+     - case 3: ``write of 0x0001 (CTRL.swap): reg_ack seen at edge 10 of
+       the access, bound edges 4 to 9``
+   * - ``CTRL.swap`` acknowledged 192 cycles late
+     - the access budget (275 cycles against 128) and case 3
+   * - every acknowledge toggle 13 or 80 cycles late
+     - case 3 for the register, ``CTRL.swap``, trajectory and antenna-table
+       classes at 13 cycles, and for every class at 80, for example
+       ``write of 0x1809 (oscillator): reg_ack seen at edge 16 of the
+       access, bound by edge 15``
+
+The new cases add 13 us of simulated time at four and 15 us at six to
+``regport``. The changed RTL adds about 10 us more, since the older case of
+writes next to ``CTRL.swap`` waits frames after each swap. Weaknesses: case
+1 runs at the 62-cycle spacing alone, since 63 cycles cannot be had at every
+arrival cycle at this clock ratio, and at four it catches the write fault at
+one point (arrival cycle 0). The capture-buffer bound is met by 3 reads a
+size, and the lower bound of 4 edges was never seen to fail. The raising
+host reacts to ``reg_ack`` within a reg_clk cycle, which a host that samples
+``reg_ack`` only at clock edges cannot do. Accesses that the reset cases
+drive on the pins themselves are not held to the bounds.
 
 Coverage and mutants
 --------------------
@@ -1710,11 +1837,12 @@ accesses at cycles 62 and 63 at the pins (section Host timing cases).
 The boundary between cycles 62 and 63 of frame ``g - 1`` for a write to the
 bank that ``CTRL.swap`` makes active is held at the motion engine's ports
 only. No host reaches it (section Host timing cases). For the same reason a
-host never reads ``swap_pending`` as 1: its next access arrives 74 cycles or
-more after ``CTRL.swap``, and the swap acts within 64. The bit tells a host
-nothing at the requirements' clocks. The RTL is not changed in this
-release. The minimum spacing of 6 reg_clk cycles comes from the register
-port's RTL; the bench's host takes 6 or 7, and no faster host was simulated.
+host never reads ``swap_pending`` as 1: ``CTRL.swap`` is acknowledged only
+once its swap has acted, and the next access starts after the acknowledge.
+The bit tells a host nothing at the requirements' clocks. Two accesses start
+at least 5 reg_clk cycles apart (specification, section Register port). The
+bench's fastest host takes exactly 5, starting its next access at the edge
+after the one at which it sees ``reg_ack``.
 
 Check (e) of case 5 requires one acknowledge for each write of that case
 alone (section Host timing cases). Three gaps remain.
