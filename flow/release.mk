@@ -16,7 +16,7 @@ START_SHA = flow/release_1_2.sha256
 .PHONY: start start-check release-check layout-picture
 
 # the final DEF that each part is held to: release 3.3's, written by sha256sum
-# from the final DEFs of runs rte33b and rte6g. The hashes of earlier layouts
+# from the final DEFs of runs rte33d and rte6g. The hashes of earlier layouts
 # stay beside them, for their release commits: release 2.0's turaco_rte
 # (flow/release_2_0.sha256, held at commits 2cd1176 to c413780) and
 # turaco_rte6 of releases 3.0 and 3.2 (flow/release_3_0_turaco_rte6.sha256

@@ -62,7 +62,12 @@ export SPARE_GRID_DIVISIONS = 7
 # The tree builder's bounds: skew held to 50 ps of the 80 ps limit, the rest left
 # for routing; clock pin slew to 60 ps, sign-off's limit at the typical corner,
 # met at the slow one. The make include of the tools turns them into options.
-export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# BUFx8 and BUFx12f only: with BUFx4f and BUFx6f allowed, release 3.3's netlist
+# got 782 core_clk buffers, mostly BUFx4f leaves of about 24 sinks, and the
+# logic power on the workload came to 19.27 mW against the 19.0 mW goal (runs
+# rte33c and s33); with these two it got 463 (run rte33d), as release 2.0 got
+# 495 with BUFx8 leaves of about 40 sinks.
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
 	-root_buf BUFx12f_ASAP7_75t_L $(CTS_TOOL_ARGS)
 export CTS_MAX_SKEW_PS = 50
 export CTS_MAX_SLEW_PS = 60
