@@ -632,13 +632,15 @@ printed ``6_final.def: OK``. The make target itself was not run on it.
 
 Release 3.3. Both parts have new layouts from the RTL of release 3.3, so
 ``make release-check`` takes ``flow/release_3_3_turaco_rte.sha256`` (run
-rte33c, 0ba79770...8836a) and ``flow/release_3_3_turaco_rte6.sha256`` (run
+rte33d, 95a5e3cc...9ffb) and ``flow/release_3_3_turaco_rte6.sha256`` (run
 rte6g, 8ddbf020...b9cd), with ``RELEASE_NAME`` release 3.3 for both. The hash
 files of releases 2.0, 3.0 and 3.2 stay as their records.
 
-Bad input. A copy of rte33c's final DEF with the filler cell
+Bad input. A copy of rte33c's final DEF (an earlier layout of release 3.3)
+with the filler cell
 ``FILLER_0_1014`` moved 100 um east, checked by ``sha256sum --check
---strict`` against the 3.3 hash file in a scratch folder on 2026-12-27. It
+--strict`` against the hash file of that layout in a scratch folder on
+2026-12-27. It
 printed ``6_final.def: FAILED`` and exit 1. The unchanged copy printed
 ``6_final.def: OK``. The make target itself was not run on it.
 

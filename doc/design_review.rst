@@ -297,8 +297,21 @@ their port buffers. The findings below have their tests and runs.
        input port's net behind the port buffer. It moved that one load on
        ``turaco_rte`` and none on ``turaco_rte6``.
      - runs rte33c and s33 (``electrical`` passes), x6g
-       (``turaco_rte6``'s final DEF unchanged by the step)
+       (``turaco_rte6``'s final DEF unchanged by the step); release run
+       release33b
      - closed
+   * - R5. ``turaco_rte``'s logic power passed its goal on the new layout
+     - On rte33c the tree builder made 782 core_clk buffers, mostly BUFx4f
+       leaves of about 24 sinks, where release 2.0's tree had 495 with
+       BUFx8 leaves of about 40. The logic part of the workload's power came
+       to 19.27 mW against the configuration's goal of 19.0 mW (run s33,
+       by its instance powers), so the goals check would fail.
+     - serious
+     - ``turaco_rte``'s tree takes BUFx8 and BUFx12f only (``CTS_ARGS``).
+       Run rte33d made 463 buffers, and its clock group came to 7.56 mW
+       against 8.45 mW on rte33c at default activity.
+     - run rte33d; release run release33b (``goals``)
+     - closed: logic power 18.32 mW, goals 7 of 7 (release33b)
    * - R4. The own clock check left out three macro write clock pins (T1
        of release 3.2)
      - The check counts the registers' clock pins and misses three macro
@@ -310,9 +323,10 @@ their port buffers. The findings below have their tests and runs.
      - closed
 
 ``turaco_rte`` no longer keeps release 2.0's final DEF, since its RTL
-changed. Its core_clk skew with own clock drivers is 25.3 ps at SS (run
-rte33c), where the shared hook-up on the same RTL gave 66.6 ps (run rte33a)
-and release 2.0 gave 57.1 ps. ``turaco_rte6``'s skew is 56.2 ps at SS on its
+changed. Its core_clk skew with own clock drivers is 45.7 ps at SS on the
+final layout (run rte33d), where the shared hook-up on the same RTL gave
+66.6 ps (run rte33a) and release 2.0 gave 57.1 ps. With BUFx4f leaves it was
+25.3 ps (run rte33c), at 0.3 mW more than the power goal allows. ``turaco_rte6``'s skew is 56.2 ps at SS on its
 new layout (run rte6g), against 42.2 ps in release 3.2, with the DAC
 divider's leaf earliest and a register behind a register clock gate latest.
 

@@ -1439,8 +1439,14 @@ tree. The tree's mean arrival is 212.6 ps at SS (the architecture planned
 about 280 ps), which leaves room under both insertion limits. From release
 2.0 a memory clock gate takes the place of that copy at 13 macros: the gate
 stands at its macro's clock pins and hangs on the input net of the nearest
-leaf buffer (section Memory clock gates). The table gives route4; release 2.0
-is in section Release 2.0.
+leaf buffer (section Memory clock gates). From release 3.3 both parts give
+each gate pair, the lone gate and the ungated macro a clock buffer of their
+own, on the tree net and of the cell that their measured arrival chooses
+(``MACRO_CLOCK_DRIVERS`` = own), and ``turaco_rte``'s tree takes BUFx8 and
+BUFx12f only, which keeps its leaves at about 40 sinks and its logic power
+within the goal (review table, section Release 3.3, R5). The table gives
+route4; release 2.0 is in section Release 2.0, release 3.3's figures are in
+the integration notes.
 
 .. list-table::
    :header-rows: 1

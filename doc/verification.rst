@@ -1372,27 +1372,38 @@ passing.
    :header-rows: 1
 
    * - Check
-     - ``turaco_rte`` (run f4)
-     - ``turaco_rte6`` (runs f6 and s6e)
+     - ``turaco_rte`` (run b33)
+     - ``turaco_rte6`` (run b6g)
      - Bar
    * - lines
-     - 100% (1,296 of 1,296)
-     - 100% (1,298 of 1,298)
+     - 100% (1,302 of 1,302)
+     - 100% (1,304 of 1,304)
      - 90%
    * - branches
-     - 99.9% (671 of 672)
-     - 99.9% (671 of 672)
+     - 99.9% (675 of 676)
+     - 99.9% (675 of 676)
      - 90%
    * - mutants over all modules
      - 26 of 30
      - 25 of 30, a miss
      - 26
    * - mutants in control logic
-     - 19 of 20
-     - 19 of 20 (run p1m; 18 of 20 before the table timing case)
+     - 20 of 20
+     - 18 of 20
      - 14
 
-The figures are those of runs f4 and f6, the sign-off's bench, coverage and
+Runs b33 and b6g are the sign-off's bench, coverage, gatesim and mutants
+checks on the RTL and bench of release 3.3. The register port's and
+``csr``'s new lines and branches are all covered. Over all modules both
+parts keep their survivors: 1, 13, 25 and 26 at four (the rows below) and
+2, 19, 26, 27 and 29 at six. The control draw changed with the RTL: at four
+every control mutant of the new draw is caught, and at six 98 and 112
+survive, both in ``tap_engine``, which release 3.3 did not change, and 2
+more were proved equivalent. The rows below give the survivors of the draw
+before release 3.3.
+
+Before release 3.3 the figures were those of runs f4 and f6 (1,296 and
+1,298 lines, 671 of 672 branches, 19 of 20 in control logic at both sizes), the sign-off's bench, coverage and
 mutants checks on the RTL with the shared capture reads and the bench with
 the slot steps. With the table timing cases (runs p1b and p1c for bench and
 coverage, p1m for mutants) the lines, the branches and the mutants at four
@@ -1814,14 +1825,14 @@ Open items
 
 ``tb/pending`` lists what fails; the release record gives its rows at each
 release (sections Release 2.0 and Release 1.2). The mutants check meets its
-bars at four scatterers (26 of 30 against 26, 19 of 20 against 14, runs f4
-and q1m), so it has no row.
+bars at four scatterers (26 of 30 against 26, 20 of 20 against 14, run
+b33), so it has no row.
 
 At six scatterers the mutants check misses its bar, 25 of 30 against 26
-(runs f6, s6e, release30 and q1m). ``tb/pending`` holds it as the row
+(runs f6, s6e, release30, q1m and b6g). ``tb/pending`` holds it as the row
 ``turaco_rte6:mutants``, with each survivor's cause and the three attempts
 (section Coverage and mutants). It is the only check that the whole
-sign-off of ``turaco_rte6`` failed (run s6e).
+sign-off of ``turaco_rte6`` failed (runs s6e and release33b).
 
 Two statements of the specification differed from the RTL in release 3.0
 until the specification was corrected to the RTL: the antenna-table host

@@ -974,6 +974,111 @@ Area is the design area (cells and macros) and its share of the core.
      - n/a
      - ``release.rst``
 
+   * - sw33b
+     - block bench of release 3.3 on the RTL before the change, both sizes
+       (sign-off's bench check): regport fails (4 of 34 early-host trials,
+       both raise-at-acknowledge trials), the other 11 runs pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``verification.rst``, section Register port next to CTRL.swap
+   * - sw33
+     - the same bench on the changed RTL: 17 of 17 at both sizes; largest
+       acknowledge edges register 4, CTRL.swap 9, trajectory 5, antenna table
+       6, capture buffer 7, oscillator 14; ``make unit`` passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``verification.rst``, section Register port next to CTRL.swap
+   * - sw33alt
+     - altered copies of the changed RTL (each half of the change alone, late
+       acknowledges): each fails its case at both sizes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``verification.rst``, section Register port next to CTRL.swap
+   * - rte33a
+     - turaco_rte, release 3.3's RTL, the shared hook-up of release 2.0, to
+       the final layout: core_clk skew 66.6 ps at SS, 53.3 ps at FF
+       (trajectory macro pins last)
+     - +20.7 ps (flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - 16,053 um2, 58% (design area)
+     - review table, Release 3.3
+   * - rte33b
+     - turaco_rte with own macro clock drivers: skew 40.7 ps at SS, 28.2 ps
+       at FF; sign-off s33b stopped after electrical failed port_buffers
+       (rst_n beside its port buffer)
+     - +26.2 ps (flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - not read
+     - review table, Release 3.3 (R3)
+   * - rte33c
+     - rte33b with the port-load step (final DEF 0ba79770...8836a): skew 25.3
+       ps SS, 27.8 ps FF (own33); sign-off s33 passed timing, electrical and
+       the layout checks, its bench ran the old bench; logic power 19.27 mW
+       by its instance powers against the 19.0 mW goal; views33 55 of 55; b33
+       on the new bench: 17 of 17, coverage 1,302 of 1,302 lines and 675 of
+       676 branches, gatesim 24 of 24, mutants 26 of 30 and 20 of 20
+     - +24.2 ps (flow)
+     - 0
+     - not read
+     - not read
+     - 0 (drc not read in s33)
+     - 16,053 um2, 58%
+     - review table, Release 3.3 (R3, R5)
+   * - rte33d
+     - rte33c with a BUFx8 and BUFx12f tree: 463 core_clk buffers against
+       782, clock group 7.56 mW against 8.45 mW at default activity; skew
+       45.7 ps SS, 29.0 ps FF; final DEF 95a5e3cc...9ffb, release 3.3's
+     - +22.2 ps (flow)
+     - 0
+     - not read
+     - not read
+     - see release33b
+     - not read
+     - review table, Release 3.3 (R5)
+   * - rte6g
+     - turaco_rte6, release 3.3's RTL, to the ECO stage's GDS (final DEF
+       8ddbf020...b9cd): skew 56.2 ps SS, 27.5 ps FF (own6g); sign-off s6g
+       passed every check but those that ran the old bench; b6g on the new
+       bench: 17 of 17, coverage 1,304 of 1,304 lines and 675 of 676
+       branches, gatesim 24 of 24, mutants 25 of 30 (open) and 18 of 20;
+       views6g 55 of 55, minimum period 778.2 ps; x6g rebuilt it with the
+       port-load step, same DEF
+     - +27.8 ps
+     - 0
+     - +12.0 ps
+     - not read
+     - 0 (drc PASS)
+     - 19,242 um2, 59%
+     - review table, Release 3.3
+   * - release33
+     - release run of commit c6d114d, stopped during turaco_rte's sign-off
+       when R5 was found; no verdict
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its
 new reg_clk reset-state synchroniser is the crossing that sign-off found
