@@ -5,12 +5,20 @@ Turaco-RTE is a flat ASAP7 block with 14 SRAM macros, with its converter
 lanes closed at 1.248 GHz. It comes as two parts built from one RTL, and
 these notes cover both:
 
-- ``turaco_rte``, with four scatterers and about 50,000 cells, on the
-  signed-off layout of release 2.0, which releases 3.0 to 3.2 keep byte for
-  byte;
+- ``turaco_rte``, with four scatterers and about 50,000 cells, on the layout
+  of release 3.3 (commit 4c372da);
 - ``turaco_rte6``, the same design with six scatterers and about 65,000
-  cells on its own outline, the layout of release 3.2, whose memory clock
-  gates and ungated macro have clock drivers of their own.
+  cells on its own outline, on the layout of release 3.3.
+
+Release 3.3 changes the register port of both parts: ``CTRL`` with ``swap``
+at 1 is acknowledged only once the swap has acted, and a rise of ``reg_req``
+at the edge at which the controller sees ``reg_ack`` starts nothing (Ports
+and registers, section Register port). Both parts were laid out again from
+the RTL by the main flow, and at both the memory clock gates and the
+ungated macro have clock drivers of their own. Ports, pins and outlines are
+those of the earlier releases, but placement, clock trees, routing and scan
+chains are new, so you must take release 3.3's views, netlists and test
+patterns (section Releases).
 
 The die carries two instances of ``turaco_rte``, one per device port, and a
 die built with ``turaco_rte6`` carries it in place of ``turaco_rte``. Each
@@ -30,45 +38,71 @@ State of the parts
      - ``turaco_rte``
      - ``turaco_rte6``
    * - final layout
-     - the main flow's own (variant ``base``), release 2.0's final DEF byte
-       for byte (SHA-256 77b28537...215bf633), rebuilt by release 3.2's
-       scripts in runs rte32 and release32
-     - the ECO stage's on the routed layout (variant ``eco``), run rte6f's
-       final DEF byte for byte (SHA-256 bab3877f...0e5e), rebuilt from a
-       clean clone in run release32
+     - release 3.3's: the main flow's own (variant ``base``), run rte33d's
+       final DEF (SHA-256 95a5e3cc...9ffb), to which ``make release-check``
+       holds the part; run release33b rebuilt it from a fresh clone
+     - release 3.3's: the ECO stage's on the routed layout (variant
+       ``eco``), run rte6g's final DEF (SHA-256 8ddbf020...b9cd), to which
+       ``make release-check`` holds the part; runs x6g and release33b
+       rebuilt it byte for byte
    * - sign-off
-     - ``SIGNOFF PASS``, 30 passed, from ``make signoff`` and from
-       ``--release`` (runs release4, release30, release31 and release32)
-     - ``SIGNOFF OPEN``, 28 passed, open on the mutants row (runs s6f and
-       release32); ``--release`` fails on that row alone (runs release30,
-       release31 and release32)
+     - ``SIGNOFF FAIL`` on ``record`` alone, 29 passed (release33b): the
+       wire length, 350,660 um, lies 2.2% below release 2.0's recorded
+       figure against 2% allowed. The row
+       ``turaco_rte:record:wire_length_um`` of ``tb/pending`` now lists it
+     - ``SIGNOFF OPEN`` on the mutants row: 25 checks passed in run s6g,
+       and bench, coverage and gatesim, which ran the old bench there, pass
+       with release 3.3's bench (run b6g). No single run gives that verdict
    * - own checks
-     - all pass (runs release30, release31 and release32)
-     - all pass (runs own6f and release32)
+     - all pass (release33b)
+     - all pass (run own6g, and release33b)
    * - hand-off views
-     - 55 of 55 view checks (runs views4, release30, release31 and release32)
-     - 55 of 55 (runs views6f and release32)
+     - 55 of 55 view checks (release33b)
+     - 55 of 55 (runs views6g and release33b)
    * - open items
-     - none
-     - mutants 25 of 30 at six against a bar of 26 (run slot33m). The
-       core_clk skew of 3.0, 76.0 ps at SS, is now 42.2 ps (run own6f)
+     - the record's figures, to be rewritten by a whole sign-off with
+       ``--record``, then ``--release``
+     - mutants 25 of 30 at six against a bar of 26 (run b6g)
 
-``turaco_rte`` is signed off. ``make release-check`` holds its final DEF to
-release 2.0's SHA-256, so its views and every figure of these notes are those
-of release 2.0.
+``turaco_rte`` is not signed off at release 3.3. Its sign-off in the release
+run (release33b, ``make signoff-level`` from a fresh clone of commit
+4c372da) passed 29 checks: frozen (ports, pins, pin order and outline of
+release 1.2), slack (setup +27.6 ps, hold +11.7 ps at FF), clocks,
+electrical, IR (2.50% on VSS), DRC and LVS, bench 17 of 17, coverage (1,302
+of 1,302 lines, 675 of 676 branches), mutants (26 of 30, 20 of 20 in control
+logic), gatesim 24 of 24 and goals (power 53.14 mW, logic 18.32 mW against
+19.0 mW). Only the record check failed, on the wire length, since the record
+still holds release 2.0's figures. A whole sign-off with ``--record``, which
+writes release 3.3's figures into the record, was started (run rec33) and
+stopped unfinished, and no ``--release`` run was made. Its own checks pass
+(core_clk skew 45.7 ps at SS and 29.0 ps at FF) and its views pass 55 of 55.
 
-``turaco_rte6`` is not signed off. You take it with one open row, the mutants
-check at six scatterers (25 of 30 caught, one short of the bar), which stands
-in ``tb/pending`` as the row ``turaco_rte6:mutants``. Verification, section
-Coverage and mutants, gives each survivor and the three attempts. Every other
-sign-off check and every own check passed (runs s6f and own6f). Its core_clk
-skew is 42.2 ps at SS against the 80 ps limit, 37.8 ps of margin. Release 3.0
-left 4 ps. Release 3.2 gives each memory clock gate pair, the lone gate and
-the ungated macro a clock buffer of its own (section Memory clock gates).
+Release 3.3 laid ``turaco_rte`` out four times (review table, section
+Release 3.3). Run rte33c, the layout before the last, had a tree of 782
+core_clk buffers with BUFx4f leaves and drew 19.27 mW of logic power, over
+the goal. Run rte33d, the delivered layout, takes BUFx8 and BUFx12f only
+(463 buffers). The figures of ``turaco_rte`` in the sections below come
+from rte33c and its runs (s33, own33, b33, views33), each named where it
+stands; rte33d's differ in the clock tree and what follows from it. The
+release record, section Release 3.3, and the README give rte33d's
+sign-off, own-check and view figures; those sections were not brought to
+rte33d in this release.
 
-The figures of these notes come from these runs. Where a section still gives
-a ``turaco_rte6`` figure of release 3.0's layout (runs rte6e, s6e, own6e and
-views6e), it says so.
+``turaco_rte6`` is not signed off. Its sign-off of release 3.3's layout (run
+s6g) passed 25 checks. Its bench, coverage, gatesim and mutants ran the
+bench of before release 3.3's change and failed on it. Run b6g ran those
+four with release 3.3's bench: bench 17 of 17, coverage 5 of 5, gatesim 24
+of 24, and mutants open on the row of ``tb/pending``,
+``turaco_rte6:mutants``, with 25 of 30 caught against a bar of 26 and 18 of
+20 in control logic. Verification, section Coverage and mutants, gives each
+survivor and the three attempts. Every own check passed (run own6g, and
+release33b again). In release33b its sign-off was killed for memory and its
+``--release`` run stopped unfinished. Its core_clk skew is 56.2 ps at SS
+against the 80 ps limit, 23.8 ps of margin (42.2 ps in release 3.2, section
+Memory clock gates).
+
+The figures of these notes come from these runs. Where a section gives a
+figure of an earlier layout, it names that layout's run.
 
 .. list-table::
    :header-rows: 1
@@ -77,66 +111,72 @@ views6e), it says so.
      - Run
      - What it gave
    * - ``turaco_rte``
-     - resp1
-     - the whole sign-off of the release 2.0 layout, and the own checks on
-       it (clock and lane figures)
+     - rte33d, release33b
+     - release 3.3's final layout (a BUFx8 and BUFx12f tree), its sign-off,
+       own checks and views from a fresh clone
    * - ``turaco_rte``
-     - resp2
-     - the whole sign-off of the same layout, which recorded its figures
+     - rte33c
+     - the layout before rte33d: the main flow from release 3.3's RTL,
+       with own clock drivers for the memory clock gates and the ungated
+       macro and the step that moves input ports' loads behind their port
+       buffers (``flow/port_loads.tcl``, which moved one load)
    * - ``turaco_rte``
-     - latency4
-     - the latency sweep and the own checks again on that layout
+     - s33
+     - the whole sign-off of rte33c: 24 checks passed; goals, record,
+       bench, coverage, mutants and gatesim failed
    * - ``turaco_rte``
-     - views4
-     - the hand-off views and their check
+     - own33
+     - the own checks on rte33c: clock checks, clock sink table, final
+       layout check, scan flush, four-state run, latency sweep and macro
+       paths
+   * - ``turaco_rte``
+     - b33
+     - bench, coverage, gatesim and mutants with release 3.3's bench, on
+       rte33c
+   * - ``turaco_rte``
+     - views33
+     - the hand-off views of rte33c and their check
+   * - ``turaco_rte``
+     - rte33a
+     - release 3.3's RTL with release 2.0's hook-up of the memory clock
+       gates, for comparison (section Memory clock gates)
    * - ``turaco_rte6``
-     - synth30b
-     - the synthesis with the shared capture reads (Turaco-RTE
-       specification, section Capture buffer at six taps)
+     - rte6g
+     - release 3.3's final layout: the main flow from release 3.3's RTL with
+       own clock drivers, and the ECO stage on the routed layout
    * - ``turaco_rte6``
-     - rte6e
-     - release 3.0's final layout: the ECO stage's result on the routed
-       layout
+     - x6g
+     - the same layout rebuilt in another folder with the port-load step,
+       which moved no load: the same final DEF
    * - ``turaco_rte6``
-     - s6e
-     - the whole sign-off of that layout: 27 checks passed, and the mutants
-       check failed
+     - s6g
+     - the whole sign-off of that layout: 25 checks passed; bench, coverage,
+       gatesim and mutants ran the bench of before release 3.3's change
    * - ``turaco_rte6``
-     - own6e
-     - the own checks on that layout: clock checks, final layout check, scan
-       flush, four-state run, latency sweep and macro paths
+     - b6g
+     - bench, coverage, gatesim and mutants with release 3.3's bench
    * - ``turaco_rte6``
-     - views6e
-     - the hand-off views and their check
+     - own6g
+     - the own checks on that layout: clock checks, clock sink table, final
+       layout check, scan flush, four-state run, latency sweep and macro
+       paths
    * - ``turaco_rte6``
-     - rte6f
-     - release 3.2's final layout: own clock drivers for the memory clock
-       gates and the ungated macro, on 3.0's RTL, floorplan and placement
-       (Turaco-RTE6 runs, section Clock respin (ct30, x1, x2, rte6f))
+     - views6g
+     - the hand-off views of that layout (built from run x6g) and their
+       check
+   * - ``turaco_rte``
+     - resp1, resp2, latency4, views4
+     - release 2.0's layout, which releases 3.0 to 3.2 kept: its sign-off,
+       own checks, latency sweep and views, for the figures before release
+       3.3 (sections Power, Memory clock gates, Clocks and Releases)
    * - ``turaco_rte6``
-     - s6f
-     - the whole sign-off of that layout: 28 checks passed, open on the
-       mutants row
+     - rte6a, rte6e, rte6f, s6f, own6f, views6f
+     - the layouts before release 3.3: rte6a with each gate on a leaf net,
+       rte6e of release 3.0, rte6f of release 3.2 with its sign-off, own
+       checks and views, for the figures before release 3.3 (same sections)
    * - ``turaco_rte6``
-     - own6f
-     - the own checks on that layout: clock checks, final layout check, scan
-       flush, four-state run, latency sweep and macro paths
-   * - ``turaco_rte6``
-     - views6f
-     - the hand-off views of that layout and their check
-   * - ``turaco_rte6``
-     - slot33m
-     - the mutants at both sizes with the bench of release 3.2
-   * - both
-     - f4, f6
-     - the bench, coverage and mutants at both sizes (Verification, section
-       Two sizes)
-   * - both
-     - release30
-     - the release run of release 3.0 (commit 6195785) from a fresh clone:
-       both final DEFs as above, the whole sign-off of each part (OPEN on the
-       mutants row at ``turaco_rte6``), ``--release``, every own check and
-       the hand-off views, 55 of 55 each
+     - p1m, release30, slot33m
+     - the mutants on the RTL of releases 3.0 to 3.2
 
 What differs at the top
 -----------------------
@@ -179,9 +219,9 @@ apart.
      - 170.9 x 162.0 um
      - 179.9 x 182.25 um
    * - cells
-     - 47,394 at synthesis, 55,598 placed (8,494 um2), 0% SLVT (limit
+     - 47,687 at synthesis, 54,732 placed (8,449 um2), 0% SLVT (limit
        28%)
-     - 66,443 at synthesis, 76,470 placed, 0% SLVT
+     - 65,630 at synthesis, 76,193 placed (11,620 um2), 0% SLVT
    * - macros and memory clock gates
      - 14 and 13
      - the same, in ``turaco_rte``'s arrangement on the new edges
@@ -189,8 +229,8 @@ apart.
      - 14 M7 straps a net
      - 16 M7 straps a net
    * - power at TT on the workload
-     - 53.41 mW
-     - 61.43 mW
+     - 54.09 mW
+     - 60.99 mW
    * - static IR drop, VDD and VSS
      - 2.01% and 2.50%
      - 1.77% and 2.13%
@@ -201,8 +241,8 @@ apart.
      - 42 groups, 756 cells
      - 59 groups, 1,062 cells
    * - latency at the pins, SS and FF
-     - 15.615 and 15.403 ns, 20 cycles
-     - 15.608 and 15.417 ns, 20 cycles
+     - 15.586 and 15.402 ns, 20 cycles
+     - 15.615 and 15.435 ns, 20 cycles
    * - final layout
      - the main flow's own (variant ``base``)
      - the ECO stage's on the routed layout (variant ``eco``)
@@ -236,7 +276,10 @@ other, so every port of each instance needs its own connection, as below.
      - to the three DACs of its own device port
      - nothing
    * - register port, ``reg_clk``
-     - its own handshake, one access outstanding
+     - its own handshake, one access outstanding up to and including the
+       edge at which the controller sees ``reg_ack``, so accesses start at
+       least 5 reg_clk cycles apart (Ports and registers, section Register
+       port)
      - the controller may drive both, with one ``reg_clk`` net
    * - ``rst_n``
      - 3 reg_clk cycles at least, every clock running
@@ -245,8 +288,8 @@ other, so every port of each instance needs its own connection, as below.
      - 8 chains of its own
      - one ``scan_en`` net may serve both
    * - supply
-     - the part's M7 straps for ``VDD`` and ``VSS``, 53.41 mW at TT on
-       ``turaco_rte`` (run resp1) and 61.43 mW on ``turaco_rte6`` (run s6f)
+     - the part's M7 straps for ``VDD`` and ``VSS``, 54.09 mW at TT on
+       ``turaco_rte`` (run s33) and 60.99 mW on ``turaco_rte6`` (run s6g)
      - the top's M8 grid. The IR budget of section Power holds for each
        instance
    * - M7 bands
@@ -355,18 +398,17 @@ the clock pin of one register (``-reference_pin``), the one whose latency lies
 nearest the mean arrival of its clock at SS. The timing views hold the same
 budgets.
 
-The check that follows ``make handoff`` passed all 55 of its items at each
-part (run views4 on the layout of resp1, run views6e on the layout of rte6e,
-and run release30 for both). Run views6f checked the views of release 3.2's
-layout (rte6f) and passed all 55 items. The ``turaco_rte6`` column below is
-that of run views6f. Its figures:
+The check that follows ``make handoff`` passed all 55 of its items on the
+views of release 3.3 at each part (run views33 for ``turaco_rte``, run
+views6g for ``turaco_rte6``, whose layout run x6g rebuilt in another folder
+with the same final DEF). Its figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - ``turaco_rte`` (run views4)
-     - ``turaco_rte6`` (run views6f)
+     - ``turaco_rte`` (run views33)
+     - ``turaco_rte6`` (run views6g)
    * - GDS, netlist and SPEF
      - equal to the final layout's files
      - equal
@@ -381,8 +423,8 @@ that of run views6f. Its figures:
      - 14 M7 straps each for VDD and VSS
      - 16 each
    * - M7 shapes of the LEF inside the bands
-     - 0 of 1,145
-     - 0 of 1,246
+     - 0 of 1,133
+     - 0 of 1,380
    * - Liberty ports, directions and clocks, each corner
      - 183 of 183, none extra; ``core_clk``, ``adc_fclk`` and ``reg_clk``
        are clocks
@@ -395,23 +437,31 @@ that of run views6f. Its figures:
      - the same
    * - DAC and ``dac_fclk`` clock-to-output arcs, derated, against the
        layout's timing, each corner
-     - 126 of 126 late and early, within 0.5 ps (limit 3 ps or 3%)
-     - within 2.4 ps
+     - 126 of 126 late and early, within 0.9 ps (limit 3 ps or 3%)
+     - within 1.1 ps
    * - core_clk to ``dac_fclk[0..2]`` at 20 fF and an ideal input slew
        (not derated)
-     - SS 330.1 to 333.3 ps, TT 243.1 to 245.3 ps, FF 194.4 to 195.9 ps
-     - SS 340.3 to 352.2 ps, TT 250.1 to 259.8 ps, FF 200.1 to 208.7 ps
+     - SS 333.8 to 348.2 ps, TT 243.1 to 251.9 ps, FF 192.5 to 198.4 ps
+     - SS 322.5 to 330.0 ps, TT 236.4 to 241.2 ps, FF 188.7 to 191.7 ps
    * - minimum period of core_clk, adc_fclk, reg_clk
-     - SS 779.0, 708.1, 764.0 ps; TT 553.7, 484.2, 608.3 ps; FF 432.1,
-       358.8, 521.4 ps
-     - SS 776.1, 655.9, 792.1 ps; TT 555.6, 453.7, 628.4 ps; FF 434.1,
-       339.3, 534.7 ps
+     - SS 777.1, 637.9, 831.7 ps; TT 555.4, 439.4, 659.7 ps; FF 432.0,
+       343.4, 563.1 ps
+     - SS 778.2, 636.5, 806.0 ps; TT 554.8, 438.2, 635.2 ps; FF 433.3,
+       328.1, 541.1 ps
    * - clocks of each SDC
      - six in the functional mode, three in shift, no sourced file
      - the same
    * - latency view
-     - SS 15.615 ns, FF 15.403 ns, both 20 cycles, from this netlist, PASS
-     - SS 15.608 ns, FF 15.417 ns, both 20 cycles, from this netlist, PASS
+     - SS 15.586 ns, FF 15.402 ns, both 20 cycles, from this netlist, PASS
+     - SS 15.615 ns, FF 15.435 ns, both 20 cycles, from this netlist, PASS
+
+The 183 signal pins of ``turaco_rte.lef`` have the names, directions,
+layers and places of release 1.2's final DEF, to which sign-off's frozen
+check holds every later layout of ``turaco_rte`` (run s33 for release 3.3).
+Those of ``turaco_rte6.lef`` lie on the edges, layers and pitches, and
+start, end and have their clocks at the places, that release 3.0's final
+DEF gave (run rte6e), which release 3.2 kept. The LEF files of releases 2.0
+and 3.2 themselves were not compared with the new ones.
 
 Own checks, section Hand-off views, tells what each item compares and the
 bad inputs on which each was seen to fail.
@@ -426,19 +476,22 @@ part's first synthesis. The Turaco-RTE specification derives them, in
 sections Floorplan and Outline and size. The part's settings file sets the
 outline outright.
 
-- ``turaco_rte``: the synthesis fills 52.21% of the core (layout check, run
-  resp1).
-- ``turaco_rte6``: the synthesis's cells and the macros fill 52.48% of the
-  core (layout check on the placement of run rte6e). The first synthesis
-  (run synth30, 65,279 cells) sized it, and the shared capture reads added
-  1,164 cells and kept the outline.
+- ``turaco_rte``: the outline is that of release 1.2. Release 3.3's
+  synthesis and the macros fill 52.3% of the core (the floorplan's
+  utilization, run rte33c).
+- ``turaco_rte6``: the first synthesis (run synth30, 65,279 cells) sized
+  the core. Release 3.3's synthesis and the macros fill 52.2% of it (the
+  floorplan's utilization, run rte6g).
 
 The pins are placed by script from the part's settings. Each is a 0.024 x
 0.084 um shape on the die edge, on the same edge and layer and in the same
 order at both parts. The positions are the pins' centres along their edge,
-in um from the die's south-west corner. Those of ``turaco_rte6`` come from
-the PINS section of its final layout's DEF (run rte6e), and runs rte6d and
-rte6e put them at the same places.
+in um from the die's south-west corner. They come from the PINS section of
+each part's final layout's DEF (runs rte33c and rte6g). The pins of
+``turaco_rte`` are those of release 1.2 in name, direction, layer and place
+(sign-off's frozen check, run s33). Those of ``turaco_rte6`` keep the
+edges, layers, pitches, ends and clock places of release 3.0's DEF (run
+rte6e), which release 3.2 kept.
 
 .. list-table::
    :header-rows: 1
@@ -539,8 +592,8 @@ die none is cut by the west edge. Their x positions, in um:
 
 The bands hold 960 of the 2,734 M7 tracks (35.1%) on ``turaco_rte`` and 960
 of the 2,875 (33.4%) on ``turaco_rte6``. No M7 shape of either final layout
-lies in them (final layout check, runs resp1, own6e and own6f; Own checks,
-section Checks and results). You may route in the bands for your synthesizer
+lies in them (final layout check, runs own33 and own6g; Own checks, section
+Checks and results). You may route in the bands for your synthesizer
 and converter-control routes, and on M8 and above over the whole block. The LEF
 has no M7 obstruction in the bands. Outside them its M7 obstructions cover
 the block's own wires and supply straps.
@@ -556,8 +609,8 @@ M7 straps 0.544 um wide, 14 a net on ``turaco_rte`` from y = 2.151 to
 each of the seven gaps between bands they run VSS, VDD, VSS, VDD from west to
 east, starting 3 um east of the band. On ``turaco_rte6`` the west gap, 15.04
 um wide, holds two pairs as well, the first strap 2.68 um from the die's
-edge. Their centres, in um (``turaco_rte6`` from the final layout's DEF, run
-rte6e):
+edge. Their centres, in um, from the final layouts' DEFs (runs rte33c and
+rte6g):
 
 .. list-table::
    :header-rows: 1
@@ -605,80 +658,84 @@ the rest, from the bumps to those feed points.
      - Left to the top, bumps to feed points
    * - ``turaco_rte``, ``VDD`` (0.70 V at TT)
      - 3% (21.0 mV)
-     - 2.01% (14.1 mV), worst at the oscillator file (run resp1)
+     - 2.01% (14.1 mV), worst at the oscillator file (run s33)
      - 0.99% (6.9 mV)
    * - ``turaco_rte``, ``VSS``
      - 3% (21.0 mV)
-     - 2.50% (17.5 mV), worst at the oscillator file (run resp1)
+     - 2.50% (17.5 mV), worst at the oscillator file (run s33)
      - 0.50% (3.5 mV)
    * - ``turaco_rte6``, ``VDD``
      - 3% (21.0 mV)
-     - 1.77% (12.4 mV), worst at the oscillator file (run s6e)
+     - 1.77% (12.4 mV), worst at the oscillator file (run s6g)
      - 1.23% (8.6 mV)
    * - ``turaco_rte6``, ``VSS``
      - 3% (21.0 mV)
-     - 2.13% (14.9 mV), worst at the oscillator file (run s6e)
+     - 2.13% (14.9 mV), worst at the oscillator file (run s6g)
      - 0.87% (6.1 mV)
 
 The VSS share left to the top is the smaller at both parts. Fewer feed
 points, or others, raise the block's own drop, so you must land every strap
-at the stated places. The shares of ``turaco_rte`` are those of the sign-off
-figures of run resp1 (run resp2 gave the same). Run s6f, on release 3.2's
-layout of ``turaco_rte6``, gave the same drops as s6e, 1.77% and 2.13%. The
-grid of ``turaco_rte6`` was designed to keep each rail at or below 2.5%, so
-that you keep at least the 0.50% that ``turaco_rte`` leaves you (Design
-review, section Release 3.0: Turaco-RTE6, finding M3). ``turaco_rte6`` leaves you 0.24% more on VDD
-and 0.37% more on VSS than ``turaco_rte``.
+at the stated places. The drops of release 3.3's layouts are those of the
+earlier layouts of each part to 0.01% (runs s33 and s6g against resp1 and
+s6f). The grid of ``turaco_rte6`` was designed to keep each rail
+at or below 2.5%, so that you keep at least the 0.50% that ``turaco_rte``
+leaves you (Design review, section Release 3.0: Turaco-RTE6, finding M3).
+``turaco_rte6`` leaves you 0.24% more on VDD and 0.37% more on VSS than
+``turaco_rte``.
 
 The table gives the block's power at the workload run's activity, at TT in
 the functional mode (sign-off power check). The workload run at ``N_SCAT`` =
 6 moves six scatterers. Sign-off's goals hold ``turaco_rte`` to at most
-65 mW, of it at most 19.0 mW of logic (``power_mw - macro_power_mw``). The
-power of ``turaco_rte6`` is recorded and has no goal.
+65 mW, of it at most 19.0 mW of logic (``power_mw - macro_power_mw``).
+Release 3.3's layout of ``turaco_rte`` draws 19.27 mW of logic and fails
+that goal by 0.27 mW (run s33). Its clock tree draws 5.01 mW, where release
+2.0's drew 4.19 mW (run resp1), and its flops and combinational cells draw
+within 0.15 mW of what they drew then. The power of ``turaco_rte6`` is
+recorded and has no goal.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - ``turaco_rte`` (run resp1)
-     - ``turaco_rte6`` (run s6f)
+     - ``turaco_rte`` (run s33)
+     - ``turaco_rte6`` (run s6g)
    * - SRAM macros (14), their Liberty power at the workload's activity
      - 14.12 mW
-     - 15.28 mW
+     - 15.29 mW
    * - SRAM macros (14), the requirements' per-macro estimates
      - 20.7 mW
      - 20.7 mW
    * - SRAM macros (14), sign-off's macro figure, the sum of the two rows
        above
      - 34.82 mW
-     - 35.98 mW
+     - 35.99 mW
    * - logic
-     - 18.59 mW
-     - 25.45 mW
+     - 19.27 mW (goal 19.0 mW)
+     - 25.00 mW
    * - logic: clock tree, the 13 gates included
-     - 4.19 mW
-     - 5.48 mW
+     - 5.01 mW
+     - 5.39 mW
    * - logic: flops
-     - 9.54 mW
-     - 12.65 mW
+     - 9.55 mW
+     - 12.43 mW
    * - logic: combinational cells
-     - 4.85 mW
-     - 7.32 mW
+     - 4.70 mW
+     - 7.18 mW
    * - leakage, included in the rows above
      - 1.84 mW
      - 1.85 mW
    * - block
-     - 53.41 mW
-     - 61.43 mW
+     - 54.09 mW
+     - 60.99 mW
 
 The SRAM power has two parts. The Liberty part is the power that the macros'
 typical views give at the workload's activity: 14.12 mW on ``turaco_rte``,
-of which 12.28 mW internal and 1.80 mW leakage, and 15.28 mW on
-``turaco_rte6``, of which 13.42 mW internal, 0.06 mW switching and 1.80 mW
-leakage. The estimates are the requirements' figures per macro, added to it:
-2 x 1.4 mW for the capture-buffer files, 8 x 1.8 mW for the trajectory
-macros, 3 x 0.9 mW for the antenna tables and 1 x 0.8 mW for the oscillator
-file, 20.7 mW for the 14 macros. Sign-off's macro figure
+of which 12.28 mW internal, 0.04 mW switching and 1.80 mW leakage, and
+15.29 mW on ``turaco_rte6``, of which 13.42 mW internal, 0.06 mW switching
+and 1.80 mW leakage. The estimates are the requirements' figures per macro,
+added to it: 2 x 1.4 mW for the capture-buffer files, 8 x 1.8 mW for the
+trajectory macros, 3 x 0.9 mW for the antenna tables and 1 x 0.8 mW for
+the oscillator file, 20.7 mW for the 14 macros. Sign-off's macro figure
 (``macro_power_mw``) is their sum, and the IR drop above rests on that sum.
 If your memories draw another power, the macro figure and the drop change
 with it.
@@ -692,20 +749,18 @@ from these gates than the views show. Power: memory clock gates (release
 2.0) gives the power of each macro and the duty of each clock pin.
 
 On ``turaco_rte6`` each capture file draws 3.27 mW of the Liberty part
-(2.77 mW on ``turaco_rte``), since six taps read it. Its gate is open in
-about 46% of the cycles, a figure taken from the Liberty internal power
-(3.12 of 6.71 mW), because no duty run was made at six scatterers. These
-capture-file figures are those of run s6e, on release 3.0's layout; the
-macros' sum is the same in run s6f. The logic part is 6.9 mW above that of
-``turaco_rte`` (6.8 mW on release 3.0's layout), as the architecture
-estimated.
+(2.76 to 2.77 mW on ``turaco_rte``), since six taps read it. Its gate is
+open in about 46% of the cycles, a figure taken from the Liberty internal
+power (3.12 of 6.71 mW), because no duty run was made at six scatterers
+(runs s33 and s6g). The logic part is 5.7 mW above that of ``turaco_rte``.
+The architecture estimated 6.7 mW, and release 3.2's layouts gave 6.9 mW.
 
 The activity comes from the bench without cell delays, so glitch power is left
 out. The duty comes from the locked workload, which reads trajectory macros 0
 and 4 only. Leakage at SS is several times that at TT. The 13 gates draw
-0.04 mW. The unused spare gates draw leakage only, because their inputs are
-tied low. The spare flops are clocked, and draw clock power like every other
-flop.
+0.04 mW on ``turaco_rte`` and 0.05 mW on ``turaco_rte6``. The unused spare
+gates draw leakage only, because their inputs are tied low. The spare flops
+are clocked, and draw clock power like every other flop.
 
 Memory clock gates
 ------------------
@@ -720,7 +775,7 @@ reads and writes in every cycle and stays ungated.
 The gates change nothing at the pins in scan shift either. ``scan_en`` at 1
 closes every gate, so the 13 gated macros get no clock edge while the chains
 shift, and the oscillator file keeps its clock with its enables held low.
-Their contents stay as they were.
+Their contents stay as they were while the chains shift.
 
 The RTL instantiates the gate cell by name (``rtl/clock_gate.sv``). If you
 simulate the block's RTL in your chip, give your simulator a model of
@@ -730,38 +785,50 @@ take, so the project's own runs use the behavioural model
 ``tests/models/ICGx8DC_ASAP7_75t_R.v``. You may take it.
 
 Each gate is fixed 2.48 to 2.58 um from its macro's clock pins on
-``turaco_rte``. On ``turaco_rte`` each gate takes the place of the leaf
-buffer copy at its macro in the clock tree.
+``turaco_rte``.
 
-On ``turaco_rte6`` the memory clock gates and the oscillator file have clock
-drivers of their own. Each pair of gates of a macro pair, the lone gate of
-antenna table 2 and the ungated oscillator file get one clock buffer, eight
-in all (BUFx4f, BUFx6f, BUFx8 or BUFx12f). The buffer of a gate pair or of
-the lone gate stands beside the driver of the tree net that it taps, and
-drives the wire to its gates. The oscillator file's buffer stands at its
-clock pins. The flow chooses each buffer's tap (the input net of the nearest
-leaf buffer, or the net one or two levels above it) and its cell from the
-arrivals at the tree stage, nearest the registers' mean arrival, in two
-passes. The Turaco-RTE6 runs, section Clock respin (ct30, x1, x2, rte6f),
-give each choice.
+At both parts the memory clock gates and the oscillator file have clock
+drivers of their own (``flow/macro_drivers.tcl``). Each pair of gates of a
+macro pair, the lone gate of antenna table 2 and the ungated oscillator file
+get one clock buffer, eight in all (BUFx4f, BUFx6f, BUFx8 or BUFx12f). The
+buffer of a gate pair or of the lone gate stands beside the driver of the
+tree net that it taps, and drives the wire to its gates. The oscillator
+file's buffer stands at its clock pins. The flow chooses each buffer's tap
+(the input net of the nearest leaf buffer, or the net one or two levels above
+it) and its cell from the arrivals at the tree stage, nearest the registers'
+mean arrival, in two passes. The tree stage's log (``4_1_cts.log``, messages
+FLW-0208) gives each choice.
 
 .. list-table::
    :header-rows: 1
 
-   * - Layout of ``turaco_rte6``
+   * - Part, layout
      - Hook-up of the gates
-     - core_clk skew, SS
-   * - run rte6a
+     - core_clk skew, SS, final layout
+   * - ``turaco_rte``, release 2.0 (run resp1)
+     - each gate on the input net of its nearest leaf buffer, in place of
+       the leaf buffer copy at its macro
+     - 57.1 ps
+   * - ``turaco_rte``, release 3.3's RTL with that hook-up (run rte33a)
+     - as release 2.0
+     - 66.6 ps, a trajectory macro's pin the latest sink
+   * - ``turaco_rte``, release 3.3 (run rte33c)
+     - own clock buffers, as above
+     - 25.3 ps (run own33)
+   * - ``turaco_rte6``, run rte6a
      - each gate on a leaf net
      - 86.5 ps, the macro pins the latest sinks
-   * - release 3.0 (run rte6e)
+   * - ``turaco_rte6``, release 3.0 (run rte6e)
      - each gate straight on the net one level above its nearest leaf
        buffer; 8 gates on one net of 15 loads and 213.7 um of wire, 4 on one
        of 13 loads and 228.4 um
      - 76.0 ps; the registers below those two nets up to 37 ps late
-   * - release 3.2 (run rte6f)
-     - own clock buffers, as above
+   * - ``turaco_rte6``, release 3.2 (run rte6f)
+     - own clock buffers, on release 3.0's RTL
      - 42.2 ps (run own6f)
+   * - ``turaco_rte6``, release 3.3 (run rte6g)
+     - own clock buffers, on release 3.3's RTL
+     - 56.2 ps (run own6g)
 
 Clocks
 ------
@@ -795,8 +862,8 @@ frequency offset shows as ``eb_overflow`` or ``eb_underflow``.
 
 In scan shift core_clk, ``adc_fclk`` and ``reg_clk`` run at 100 MHz.
 
-The clock check on each final layout gave these figures (run resp1 for
-``turaco_rte``, run own6f for ``turaco_rte6``), in the functional mode unless
+The clock check on each final layout gave these figures (run own33 for
+``turaco_rte``, run own6g for ``turaco_rte6``), in the functional mode unless
 the row says otherwise (Own checks, section Checks and results).
 
 .. list-table::
@@ -808,82 +875,115 @@ the row says otherwise (Own checks, section Checks and results).
      - ``turaco_rte6``, SS (FF)
    * - core_clk insertion, latest sink, gated macro pins included
      - 350 ps
-     - 278.4 ps (174.8 ps)
-     - 275.2 ps (159.4 ps)
+     - 249.2 ps (152.6 ps)
+     - 273.9 ps (157.4 ps)
    * - core_clk skew
      - 80 ps
-     - 57.1 ps (45.8 ps)
-     - 42.2 ps (19.6 ps)
+     - 25.3 ps (27.8 ps)
+     - 56.2 ps (27.5 ps)
    * - core_clk sinks
      - \-
      - 9,240
      - 12,524
    * - gated macro clock pins timed; their slew
      - all 15; 227 ps (macro Liberty)
-     - 15 of 15; 74.9 ps (32.5 ps)
-     - 15 of 15; 75.5 ps (33.4 ps)
+     - 15 of 15; 74.6 ps (32.2 ps)
+     - 15 of 15; 75.4 ps (33.4 ps)
    * - shift mode: latest sink; skew
      - 350 ps; 80 ps
-     - 264.9 ps; 43.7 ps (163.5 ps; 34.5 ps)
-     - 275.2 ps; 42.2 ps (skew 19.1 ps)
+     - 249.2 ps; 25.3 ps (150.3 ps; 20.9 ps)
+     - 273.9 ps; 56.2 ps (157.4 ps; 26.0 ps)
    * - ``dac_fclk`` insertion, worst lane
      - 420 ps
-     - 362.3 ps (211.2 ps), ``dac_fclk[2]``
-     - 383.0 ps (225.6 ps), ``dac_fclk[0]`` at SS
+     - 377.6 ps (213.7 ps), ``dac_fclk[0]``
+     - 357.5 ps (206.2 ps), ``dac_fclk[1]``
    * - forwarded clocks apart, late (early)
      - 100 ps
-     - 3.4 ps at SS, 1.6 ps at FF
-     - 14.6 ps (13.2 ps) at SS, 10.6 ps at FF
+     - 14.9 ps (11.8 ps) at SS, 6.2 ps (6.1 ps) at FF
+     - 7.1 ps (6.9 ps) at SS, 2.6 ps (2.0 ps) at FF
    * - ADC data minus clock, worst of 128
      - ±100 ps
-     - -43.2 ps (-24.2 ps)
-     - -41.9 ps (-23.4 ps)
+     - -44.2 ps (-25.0 ps)
+     - -42.6 ps (-24.2 ps)
    * - DAC switching window, worst of 60 bits
      - ±150 ps
-     - -76.7 ps (-44.7 ps)
-     - +75.3 ps (-41.2 ps)
+     - -85.2 ps (-44.2 ps)
+     - +69.9 ps (-35.8 ps)
 
 - The core_clk sinks in the functional mode include the gated macro clock
   pins. In shift the 15 gated pins take no clock at either part, and the
-  shift row gives the other sinks.
-- On ``turaco_rte`` the latest sink is the clock pin of trajectory macro 0,
-  behind its gate, at both corners.
+  shift row gives the other sinks. The clock sink table (``make
+  clock-table``) lists 9,243 and 12,527 sinks, three more: the macros' write
+  clock pins, which the timer does not count as register clock pins. It gives
+  the same skew at both corners.
+- On ``turaco_rte`` the latest sink at SS is a read data register of the
+  register port (``u_reg_port.core_rdata[18]``) behind a register clock gate,
+  at 249.2 ps, and the earliest the divider of DAC lane 1, on a leaf with 3
+  loads, at 223.9 ps. At FF the latest sink is the clock pin of trajectory
+  macro 0, behind its gate, at 152.6 ps, and the earliest the read clock pin
+  of capture file 0 at 124.8 ps.
 - On ``turaco_rte6`` the latest sink at SS is a register of tap 1
-  (``slot_data[464]``) behind a register clock gate, at 275.2 ps. The
-  earliest is the divider of DAC lane 1, on a leaf with 3 loads, at
-  233.0 ps. At FF the latest sink is an oscillator sweep register
-  (``u_sweep.sum[1][13]``) at 159.4 ps (Turaco-RTE6 runs, section Clock
-  respin (ct30, x1, x2, rte6f)).
-- The skew of ``turaco_rte6`` at SS is 42.2 ps, 37.8 ps inside the 80 ps
-  limit. It was 35.2 ps at the tree stage (``make clock-check-cts``) and
-  rose in routing. Three things set it now. Registers behind register clock
-  gates come about 14 ps after their leaf's plain registers. The lane 1
-  divider's leaf has 3 loads. The gated pins of trajectory macros 0, 1, 4
-  and 5, on the longest own wires, come about 20 ps before the registers'
-  mean.
-- At the tree stage ``dac_fclk[0]`` reached 410.7 ps at SS on
-  ``turaco_rte6``, 9.3 ps inside its 420 ps limit; the final layout gives
-  383.0 ps.
-- Sign-off read a mean core_clk arrival of 219.9, 162.8 and 131.8 ps at SS,
-  TT and FF on ``turaco_rte`` (run resp2, on the layout of resp1), and of
-  236.5, 175.1 and 141.7 ps on ``turaco_rte6`` (run s6f), 16.6, 12.3 and
-  9.9 ps later. Release 3.0's layout read 237.6, 175.5 and 142.0 ps (run
-  s6e). The Liberty views carry the tree's latency, so you balance your
-  tree against the view of the corner that you time.
+  (``slot_data[118]``) behind a register clock gate, at 273.9 ps, and the
+  earliest the divider of DAC lane 1, on a leaf with 3 loads, at 217.7 ps.
+  At FF the latest sink is a trajectory stepper register
+  (``u_stepper.gain_state[5][2]``) at 157.4 ps, and the earliest the clock
+  pin of trajectory macro 1 at 129.9 ps.
+- The skew of ``turaco_rte6`` at SS is 56.2 ps, 23.8 ps inside the 80 ps
+  limit. It was 55.1 ps at the tree stage (``make clock-check-cts``) and
+  59.3 ps after global route. The 2,349 registers below one of the tree's six
+  second-level branches, a buffer with 12 loads and 181.2 um of wire, arrive
+  at 237.9 to 273.9 ps, 253.1 ps on average, where those below each of the
+  other five average 233.5 to 241.4 ps. Registers behind register clock
+  gates come last, and the lane 1 divider's leaf of 3 loads first (clock
+  sink table, run own6g).
+- The skew of ``turaco_rte`` at SS is 25.3 ps. It was 34.2 ps at the tree
+  stage and 31.1 ps after global route.
+- At the tree stage ``dac_fclk[0]`` reached 402.1 ps at SS on
+  ``turaco_rte``, 17.9 ps inside its 420 ps limit; the final layout gives
+  377.6 ps. On ``turaco_rte6`` the tree stage gave 374.6 ps at worst
+  (``dac_fclk[1]``).
+- Sign-off read a mean core_clk arrival at the port registers of 214.7,
+  158.3 and 127.3 ps at SS, TT and FF on ``turaco_rte`` (run s33), and of
+  219.1, 161.9 and 130.7 ps on ``turaco_rte6`` (run s6g), 4.4, 3.6 and
+  3.4 ps later. Release 2.0's layout of ``turaco_rte`` read 219.9, 162.8
+  and 131.8 ps (run resp2), and release 3.2's of ``turaco_rte6`` 236.5,
+  175.1 and 141.7 ps (run s6f). The Liberty views carry the tree's latency,
+  so you balance your tree against the view of the corner that you time.
 
-On ``turaco_rte`` the worst setup slack over both modes was +27.4 ps at SS,
-and the worst hold slack +8.9 ps at FF (runs resp1 and resp2). On
-``turaco_rte6`` sign-off read a worst setup slack of +31.6 ps at SS in the
-functional mode and +718.9 ps in shift. Its worst hold slack is +10.8 ps at
-FF in the functional mode and +12.4 ps in shift, and +31.2 ps at SS (run
-s6f). Release 3.0's layout read +30.4 ps of setup and +12.4 ps of hold (run
-s6e). The macro-path report of ``turaco_rte6`` (run own6f) gives +13.4 ps of
-hold at the macros' inputs at FF (trajectory macro 2's write data), and at
-SS +74.5 ps of hold and +350.6 ps of setup at them and +377.4 ps from their
-read data. Its gates' enables have +237.6 ps of setup at SS at worst
-(trajectory macro 3), and the setup and hold of every enable are positive at
-both corners. Own checks, section Macro paths, gives the report of
-``turaco_rte``.
+On ``turaco_rte`` sign-off read a worst setup slack of +29.2 ps at SS in the
+functional mode and +724.5 ps in shift, and a worst hold slack of +11.6 ps
+at FF at trajectory macro 3's write data (an estimate, since it ends at a
+macro), +12.9 ps at FF in shift and +35.4 ps at SS (run s33). On
+``turaco_rte6`` it read +27.8 ps of setup at SS in the functional mode and
++751.9 ps in shift, and +12.0 ps of hold at FF in both modes and +32.5 ps
+at SS (run s6g). No setup path fails, so the total negative slack is 0 at
+both parts.
+
+The macro-path report (runs own33 and own6g; Own checks, section Macro
+paths) gives these slacks at the macros. Every gate enable has positive setup
+and hold at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - ``turaco_rte``, SS (FF)
+     - ``turaco_rte6``, SS (FF)
+   * - hold at the macros' inputs
+     - +77.3 ps (+13.9 ps, trajectory macro 3's write data)
+     - +83.7 ps (+18.1 ps, capture file 0's write data)
+   * - setup at the macros' inputs
+     - +294.6 ps (+522.4 ps)
+     - +265.6 ps (+505.0 ps)
+   * - setup from the macros' read data
+     - +372.4 ps (+441.7 ps)
+     - +380.6 ps (+462.3 ps)
+   * - setup at the gates' enables, worst
+     - +267.4 ps, capture file 1 (+541.2 ps)
+     - +281.1 ps, capture file 0 (+543.3 ps)
+   * - hold at the gates' enables, worst
+     - +210.6 ps (+96.5 ps, trajectory macro 1)
+     - +214.6 ps (+96.6 ps, trajectory macro 5)
 
 Forwarded clocks and lanes
 --------------------------
@@ -900,9 +1000,8 @@ timed against core_clk.
 
 The per-lane skew report, ``lane_skew.rst`` of the hand-off, is the clock
 check's report from the final layout, in the functional mode at SS and FF
-(``make clock-check-final``). It gives each bit. Run latency4 ran the same
-check again on the layout of ``turaco_rte`` and gave the same figures. Its
-summary, from runs resp1 and own6f (release 3.2's layout of ``turaco_rte6``):
+(``make clock-check-final``). It gives each bit. Its summary, from runs
+own33 and own6g:
 
 .. list-table::
    :header-rows: 1
@@ -916,77 +1015,77 @@ summary, from runs resp1 and own6f (release 3.2's layout of ``turaco_rte6``):
    * - SS
      - ADC
      - not applicable
-     - -43.2 to -14.5
+     - -44.2 to -16.1
      - not applicable
-     - -41.9 to -15.3
+     - -42.6 to -15.9
    * - SS
      - DAC 0
-     - 296.3 to 358.9
-     - -72.0 to +64.6
-     - 315.8 to 383.0
-     - -65.7 to +74.6
+     - 311.8 to 377.6
+     - -85.2 to +58.4
+     - 290.1 to 350.4
+     - -55.9 to +69.9
    * - SS
      - DAC 1
-     - 298.5 to 361.0
-     - -71.9 to +53.5
-     - 302.6 to 368.3
-     - -61.2 to +71.6
+     - 302.3 to 365.6
+     - -76.9 to +58.8
+     - 297.0 to 357.5
+     - -64.2 to +66.8
    * - SS
      - DAC 2
-     - 299.7 to 362.3
-     - -76.7 to +63.4
-     - 304.2 to 370.4
-     - -58.0 to +75.3
+     - 299.9 to 362.6
+     - -77.3 to +62.7
+     - 294.3 to 354.7
+     - -68.0 to +66.3
    * - FF
      - ADC
      - not applicable
-     - -24.2 to -11.9
+     - -25.1 to -13.2
      - not applicable
-     - -23.4 to -13.2
+     - -24.2 to -13.2
    * - FF
      - DAC 0
-     - 177.4 to 209.6
-     - -39.4 to +31.4
-     - 191.2 to 225.6
-     - -41.2 to +32.8
+     - 182.4 to 213.7
+     - -44.2 to +25.6
+     - 173.4 to 203.6
+     - -31.3 to +31.7
    * - FF
      - DAC 1
-     - 177.8 to 210.1
-     - -37.8 to +26.6
-     - 181.8 to 215.0
-     - -34.6 to +32.8
+     - 177.4 to 208.8
+     - -40.8 to +26.0
+     - 175.3 to 206.2
+     - -35.0 to +32.0
    * - FF
      - DAC 2
-     - 178.8 to 211.2
-     - -44.7 to +26.3
-     - 183.4 to 216.8
-     - -33.8 to +33.8
+     - 176.3 to 207.5
+     - -41.1 to +28.5
+     - 174.5 to 205.1
+     - -35.8 to +31.9
 
-On release 3.2's layout of ``turaco_rte6`` (run own6f) the late insertion
-of ``dac_fclk[0]``, ``[1]`` and ``[2]`` is 383.0, 368.3 and 370.4 ps at SS,
-and 225.6 ps at FF on the worst lane. The ADC lane's worst bit is -41.9 ps
-at SS and -23.4 ps at FF, and the DAC lanes' worst is +75.3 ps at SS and
--41.2 ps at FF. The hand-off's ``lane_skew.rst`` of run views6f gives each
-bit.
+The report rounds each figure from the timer's own value, so its worst ADC
+bit at FF on ``turaco_rte``, -25.05 ps, reads -25.1 ps here and -25.0 ps in
+the clock check. The hand-off's ``lane_skew.rst`` of runs views33 and
+views6g gives each bit.
 
 Every DAC bit switches inside its ±150 ps window at both corners, 60 of 60,
-at both parts. The forwarded clocks of ``turaco_rte6`` are later than those
-of ``turaco_rte`` by 20.7 ps at SS and 14.4 ps at FF on the worst lane (run
-own6f). Its three forwarded clocks lie 14.6 ps apart at SS, 13.2 ps on
-early arrivals, with lane 0 the latest, against 3.4 ps between the lanes of
-``turaco_rte``.
+at both parts. The forwarded clocks of ``turaco_rte6`` are earlier than
+those of ``turaco_rte`` by 20.1 ps at SS and 7.5 ps at FF on the worst lane.
+Its three forwarded clocks lie 7.1 ps apart at SS, 6.9 ps on early
+arrivals, with lane 1 the latest, against 14.9 ps between the lanes of
+``turaco_rte``, where lane 0 is the latest.
 
 Lane test at bring-up
 ---------------------
 
 Read ``ID`` first. 0x52544503 tells you that the block is ``turaco_rte``
-release 1.2 or 2.0 and has ``LANE_TEST`` with ``mark``. No register tells
-release 2.0 from release 1.2. 0x52544502 is release 1.1, without ``mark``,
-and release 1.0 reads 0x52544501. 0x52543601 is ``turaco_rte6``, which has
-``LANE_TEST`` with ``mark`` as well. Then write ``LANE_TEST`` (0x0006) with
-bit ``a`` set for each DAC lane ``a`` that you check, 0x7 for all three. No
-echo needs to be programmed. Check the clock edge first, unmarked, then set
-bit 3 (0xF for all three lanes) to find an I/Q swap or a reversed bus.
+release 1.2 or later and has ``LANE_TEST`` with ``mark``. 0x52544502 is
+release 1.1, without ``mark``, and release 1.0 reads 0x52544501. 0x52543601
+is ``turaco_rte6``, which has ``LANE_TEST`` with ``mark`` as well. No
+register tells apart the releases that share an ``ID``, release 3.3
+included, so your records of the die must say which release it carries.
+Then write ``LANE_TEST`` (0x0006) with bit ``a`` set for each DAC lane ``a``
+that you check, 0x7 for all three. No echo needs to be programmed. Check the
+clock edge first, unmarked, then set bit 3 (0xF for all three lanes) to find
+an I/Q swap or a reversed bus.
 
 .. list-table::
    :header-rows: 1
@@ -1096,8 +1195,9 @@ Scan
 ----
 
 Every flop is on one of 8 scan chains, shifted at 100 MHz with ``scan_en``
-at 1. The lengths below come from the layout check on each part's placement
-(runs resp1 and rte6e; Own checks, section Checks and results).
+at 1. The lengths below are those of each part's final netlist, as the scan
+flush reads them (runs own33 and own6g; Own checks, section Checks and
+results).
 
 .. list-table::
    :header-rows: 1
@@ -1108,8 +1208,8 @@ at 1. The lengths below come from the layout check on each part's placement
      - Length, ``turaco_rte6``
    * - ``scan_in[0..5]``, ``scan_out[0..5]``
      - core_clk
-     - 1,547, 1,543, 1,529, 1,536, 1,532 and 1,539 flops
-     - 2,102, 2,082, 2,082, 2,079, 2,080 and 2,085 flops
+     - 1,551, 1,537, 1,531, 1,536, 1,532 and 1,539 flops
+     - 2,103, 2,081, 2,082, 2,079, 2,080 and 2,085 flops
    * - ``scan_in[6]``, ``scan_out[6]``
      - adc_fclk
      - 295 flops
@@ -1126,19 +1226,22 @@ at 1. The lengths below come from the layout check on each part's placement
 The main flow stitched the chains by location after the first placement and
 put the spare flops into core_clk chains before detailed placement, each
 just ahead of its nearest chain flop. Each part's chain order is that of its
-own netlist, so you must take your test patterns from the netlist of the part
-that your die carries.
+own netlist, and each layout has its own, so you must take your test
+patterns from the netlist of the part and release that your die carries.
 
 No chain crosses a clock domain. Falling-edge flops lead their chain, and no
 chain ends on the first stage of a synchroniser. While ``scan_en`` is 1 the
 macros' enables are held inactive, so shifting leaves their contents alone.
+Leaving shift can change the macros. The reset synchronisers are on the
+chains, so the first core_clk edges after ``scan_en`` falls run from the
+shifted state, even with ``rst_n`` low, and can write any macro. Program every
+trajectory bank, antenna table and oscillator entry again after scan test.
 The same ``scan_en`` closes the 13 memory clock gates, so the gated macros get
 no clock edge in shift; only the oscillator file is clocked, with its enables
 low. You must hold ``scan_en`` at 0 in functional operation. A shift of all 8
-chains through the final netlist gave no wrong bit: 3,158 cycles on
-``turaco_rte`` (run latency4) and 4,268 cycles on ``turaco_rte6`` (run
-own6e). On release 3.2's netlist of ``turaco_rte6`` the flush of its 12,899
-flops gave no wrong bit either (run own6f).
+chains through the final netlist gave no wrong bit: 3,166 cycles on
+``turaco_rte`` (run own33) and 4,270 cycles on ``turaco_rte6`` (run
+own6g).
 
 Spare cells
 -----------
@@ -1161,12 +1264,16 @@ not see them there.
      - 756 cells, 82.1 um2
      - 1,062 cells, 115.3 um2
    * - share of the cell area of the placement
-     - 1.02%
-     - 1.04%
+     - 1.03% of 8,008 um2 (run rte33c)
+     - 1.04% of 11,088 um2 (run rte6g)
    * - used
      - none, all 756 free
-     - none, all 1,062 free: no output drives a net, and every input sits
-       on its group's tie net (final DEF, run rte6e)
+     - none, all 1,062 free
+   * - how the final netlist shows it
+     - no output drives a net but each flop's scan output, and every other
+       input but the flops' clock, scan input and scan enable sits on its
+       group's tie net (run rte33c)
+     - the same (run rte6g)
 
 .. list-table::
    :header-rows: 1
@@ -1237,27 +1344,27 @@ at the DAC pins. Each figure is 20 core_clk cycles, the requirement's limit
      - ``turaco_rte``
      - ``turaco_rte6``
    * - worst latency, SS
+     - 15.586 ns (20 cycles)
      - 15.615 ns (20 cycles)
-     - 15.608 ns (20 cycles)
    * - worst latency, FF
-     - 15.403 ns (20 cycles)
-     - 15.417 ns (20 cycles)
+     - 15.402 ns (20 cycles)
+     - 15.435 ns (20 cycles)
    * - adc_fclk phases of 48 at 20 cycles, SS; FF
-     - 24; 12
-     - 24; 12
+     - 22; 12
+     - 24; 14
    * - worst phase
-     - adc_fclk edges 50 ps before a core_clk edge, SS
      - adc_fclk edges 16.7 ps before a core_clk rising edge at SS, 16.7 ps
        after one at FF
+     - adc_fclk edges 50.1 ps before a core_clk rising edge at SS, 16.7 ps
+       before one at FF
    * - RTL without delays, every phase
      - at most 15.208 ns, 19 cycles
      - at most 15.208 ns, 19 cycles
    * - run
-     - ``make latency`` on the final layout, run latency4; run views4 gave
-       the same
-     - ``make latency LEVEL=turaco_rte6`` on the final layout, run views6f;
-       run own6f gave the same at SS. Release 3.0's layout gave 15.602 and
-       15.413 ns (runs own6e and views6e)
+     - ``make latency`` on the final layout, run own33; run views33 gave the
+       same
+     - ``make latency LEVEL=turaco_rte6`` on the final layout, run own6g;
+       run views6g gave the same
 
 The other phases take 19 cycles (Turaco-RTE specification, section Latency
 at the pins). The six-input sum of ``turaco_rte6`` closes in the combiner's
@@ -1267,9 +1374,9 @@ adds no stage, so a lane that leaves the pattern carries echoes with the same
 latency.
 
 The bench's workload run measures the throughput, one sample in and one out
-per antenna every cycle: 100% at both parts (run resp1 at four; runs f6,
-s6e and s6f at six, where it gives 19 cycles at each of 12 adc_fclk phases;
-Verification, section Testbench runs).
+per antenna every cycle: 100% at both parts, with 19 cycles at each of 12
+adc_fclk phases (runs b33 at four and b6g at six; Verification, section
+Testbench runs).
 
 What was not checked
 --------------------
@@ -1292,19 +1399,18 @@ name one part or an earlier release.
        macro's name, so DRC and LVS inside the macros were not run. Your GDS
        merge must supply them
    * - DRC
-     - sign-off's deck ran on a sample of the die's windows in run
-       release30: 62 of 306 on ``turaco_rte``, 73 of 361 on
-       ``turaco_rte6``. It found 0 violations. Markers in rules that stock
-       blocks of the kit break too (39,938 in 14 rules and 49,779 in 13) are
-       not judged
+     - sign-off's deck ran on a sample of the die's windows: 62 of 306 on
+       ``turaco_rte`` (run s33), 73 of 361 on ``turaco_rte6`` (run s6g). It
+       found 0 violations. Markers in rules that stock blocks of the kit
+       break too (41,064 in 12 rules and 50,234 in 13) are not judged
    * - LVS
      - the kit has no LVS deck. Sign-off traced the GDS's metal and vias to
-       the cells' pins and found no open or short (run release30), but
+       the cells' pins and found no open or short (runs s33 and s6g), but
        extracted no device
    * - SRAM power
      - the requirements' estimates per macro (20.7 mW), added to the
-       macros' Liberty power (14.12 mW on ``turaco_rte``, run resp1;
-       15.28 mW on ``turaco_rte6``, run s6e). The IR drop rests on
+       macros' Liberty power (14.12 mW on ``turaco_rte``, run s33;
+       15.29 mW on ``turaco_rte6``, run s6g). The IR drop rests on
        their sum. The views charge every clock edge at a pin, whatever the
        enables, so the gates' saving is the views' figure, not a measured
        memory's
@@ -1342,37 +1448,53 @@ name one part or an earlier release.
        the netlist, and sign-off's LVS and timing cover them as placed. The
        spare flops are shifted by the scan flush. A later change that uses
        them needs its own checks
-   * - the respin against release 1.2
+   * - the respins against the earlier layouts
      - sign-off compared the final layout of ``turaco_rte`` with the rebuilt
        release 1.2 layout for ports, pins, pin order and outline only, and
-       found no change. Placement, clock tree, routing and the scan chain
-       order are new, so the block's timing at its ports is that of the
-       release 2.0 views, not of release 1.2's
+       found no change (run s33). ``turaco_rte6`` has no such check: its
+       pins were compared with the ends, clock places and pitches of release
+       3.0's DEF, not pin by pin, and not with the views of release 3.2.
+       Placement, clock tree, routing and the scan chain order are new at
+       both parts, so the block's timing at its ports is that of the
+       release 3.3 views
    * - the lane test pattern at the DAC
      - the bench checks the words at every ``dac_fclk`` edge at the block's
        pins. A DAC's capture and the top's wiring were not simulated
+   * - ``turaco_rte``, sign-off
+     - the whole sign-off of release 3.3's final layout (run s33) passed 24
+       checks and failed goals and record on the logic power (19.27 mW
+       against 19.0 mW). Its bench, coverage, mutants and gatesim ran the
+       bench of before release 3.3's change and failed on it, and two
+       gatesim runs on the final netlist stopped with exit -15. Run b33 ran
+       those four with release 3.3's bench on the same layout, and they
+       passed, but no single run gives the part's verdict, and
+       ``turaco_rte`` is not signed off. No release run of 3.3 is recorded
+       here
    * - ``turaco_rte6``, sign-off
-     - the whole sign-off of release 3.2's final layout (run s6f) passed
-       every check but mutants, gatesim among them: every bench run on the
-       synthesised and final netlists from four starts. The mutants check is
-       open on the pending row, ``--release`` failed on that row alone at
-       releases 3.0 and 3.1 (runs release30 and release31), and
-       ``turaco_rte6`` is not signed off. No release run of 3.2 is recorded
-       here. The hand-off views are those of run views6f
+     - the whole sign-off of release 3.3's final layout (run s6g) passed 25
+       checks. Its bench, coverage, gatesim and mutants ran the bench of
+       before release 3.3's change and failed on it. Run b6g ran those four
+       with release 3.3's bench: every bench run on the RTL, and on the
+       synthesised and final netlists from four starts, passed, and the
+       mutants check is open on the pending row. ``turaco_rte6`` is not
+       signed off. No release run of 3.3 is recorded here. The hand-off
+       views are those of run views6g
    * - ``turaco_rte6``, mutants
      - 25 of 30 caught over all modules, one short of the bar of 26, and
-       19 of 20 in control logic (runs p1m, release30 and slot33m). Three
-       attempts did not reach the bar. The datapath unit bench catches the
-       changes of mutants 27 and 29, but the mutants check runs the block
-       bench alone, so those catches do not count. ``tb/pending`` holds the
+       18 of 20 in control logic (run b6g). Runs p1m, release30 and slot33m
+       caught 19 of 20 in control logic on the RTL of releases 3.0 to 3.2.
+       The two control survivors of run b6g, 98 and 112, are in the tap
+       engines, which release 3.3 did not change. Three attempts did not
+       reach the bar of 26. The datapath unit bench catches the changes of
+       mutants 27 and 29, but the mutants check runs the block bench alone,
+       so those catches do not count. ``tb/pending`` holds the
        miss, and Verification, section Coverage and mutants, lists the
        survivors
    * - ``turaco_rte6``, clock skew
-     - 42.2 ps at SS against the 80 ps limit (run own6f), 35.2 ps at the
-       tree stage. Release 3.0's 76.0 ps, 4 ps inside the limit, is closed
-       by the own clock drivers of release 3.2. The sink table was not used
-       to look for clock buffers that repair resized or moved, or for hold
-       buffers on clock nets
+     - 56.2 ps at SS against the 80 ps limit (run own6g), 55.1 ps at the
+       tree stage. Release 3.2's layout gave 42.2 ps (run own6f). The sink
+       table was not used to look for clock buffers that repair resized or
+       moved, or for hold buffers on clock nets
    * - ``turaco_rte6``, duty of the macro clock pins
      - no duty run was made at six scatterers. The capture files' 46% comes
        from their Liberty internal power
@@ -1386,6 +1508,28 @@ Releases
 Each release below is recorded with its release run in the Release record,
 in the section of its name.
 
+- Release 3.3 (commit 4c372da, release run release33b) changes the register
+  port of both parts (Ports and registers, section Register port). ``CTRL``
+  with ``swap`` at 1 is acknowledged only once the swap has acted, at
+  reg_clk edge 4 to 9 after its starting edge. An access stays outstanding
+  up to and including the edge at which you see ``reg_ack``, so a rise of
+  ``reg_req`` at that edge starts nothing, and two accesses start at least
+  5 reg_clk cycles apart. Every access that you start after ``CTRL.swap``
+  therefore meets the banks as the swap leaves them. On earlier releases
+  that order holds only if your controller keeps ``reg_req`` low for a
+  reg_clk cycle after it sees ``reg_ack``, and a rise of ``reg_req`` at that
+  edge starts a second access (Design review, section Release 3.3: register
+  port next to CTRL.swap, finding R1). Both parts are laid out again from
+  the RTL by the main flow, with clock drivers of their own for the memory
+  clock gates and the oscillator file (section Memory clock gates) and with
+  every load of an input port behind its port buffer.
+  ``turaco_rte`` no longer keeps release 2.0's final DEF. Ports, pins, pin
+  order and outline are those of the earlier releases (section Views), and
+  ``ID`` is unchanged, so the top takes release 3.3 in place of 2.0 and 3.2
+  without a change of wiring. Placement, clock trees, routing and scan
+  chains are new, so you must take both parts' release 3.3 views, netlists
+  and test patterns. Neither part is signed off at release 3.3 (section
+  State of the parts). The second table below gives what changed.
 - Release 3.2 (commit c413780) gives ``turaco_rte6`` clock drivers of
   its own for the memory clock gates and the oscillator file (section Memory
   clock gates), on release 3.0's RTL, floorplan and placement settings. The
@@ -1416,7 +1560,7 @@ in the section of its name.
   and M7 bands are those of release 1.2, so the top takes release 2.0 in
   place of 1.2 without change. Placement, clock tree, routing and scan
   chains are new, so you must take the release 2.0 views and test patterns,
-  not those of release 1.2. The table below gives what changed.
+  not those of release 1.2. The first table below gives what changed.
 - Release 1.2 (commit cbe8af6) added ``LANE_TEST`` bit 3 ``mark``, the
   marked codes of the DAC lane test pattern, and ``ID`` 0x52544503. It was a
   metal-only ECO on the signed-off release 1.1 layout, built from 24 of the
@@ -1489,3 +1633,67 @@ in the section of its name.
 The minimum period of adc_fclk rose by 29.2 ps at SS in release 2.0, and that
 of reg_clk fell by 43.1 ps. Both stay far below their periods. Power: memory
 clock gates (release 2.0) gives the power of release 1.2 by part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``turaco_rte``, release 3.3 (runs rte33c, s33, own33, views33)
+     - ``turaco_rte``, release 2.0 (runs resp1, resp2, latency4, views4)
+     - ``turaco_rte6``, release 3.3 (runs rte6g, s6g, own6g, views6g)
+     - ``turaco_rte6``, release 3.2 (runs rte6f, s6f, own6f, views6f)
+   * - ports, pins, pin order, outline
+     - unchanged (frozen check, 0 changes)
+     - \-
+     - the ends, clock places and pitches of release 3.0's DEF
+     - \-
+   * - placed cells
+     - 54,732
+     - 55,598
+     - 76,193
+     - 76,470
+   * - core_clk insertion and skew at SS
+     - 249.2 ps; 25.3 ps
+     - 278.4 ps; 57.1 ps
+     - 273.9 ps; 56.2 ps
+     - 275.2 ps; 42.2 ps
+   * - mean core_clk arrival at the port registers, SS
+     - 214.7 ps
+     - 219.9 ps
+     - 219.1 ps
+     - 236.5 ps
+   * - worst setup at SS; worst hold at FF
+     - +29.2 ps; +11.6 ps
+     - +27.4 ps; +8.9 ps
+     - +27.8 ps; +12.0 ps
+     - +31.6 ps; +10.8 ps
+   * - power at TT; of it logic
+     - 54.09 mW; 19.27 mW (goal 19.0 mW)
+     - 53.41 mW; 18.59 mW
+     - 60.99 mW; 25.00 mW
+     - 61.43 mW; 25.45 mW
+   * - static IR drop, VDD and VSS
+     - 2.01% and 2.50%
+     - 2.01% and 2.50%
+     - 1.77% and 2.13%
+     - 1.77% and 2.13%
+   * - ``dac_fclk`` insertion at SS, at most; spread
+     - 377.6 ps; 14.9 ps
+     - 362.3 ps; 3.4 ps
+     - 357.5 ps; 7.1 ps
+     - 383.0 ps; 14.6 ps
+   * - latency at the pins, SS and FF
+     - 15.586 and 15.402 ns, 20 cycles
+     - 15.615 and 15.403 ns, 20 cycles
+     - 15.615 and 15.435 ns, 20 cycles
+     - 15.608 and 15.417 ns, 20 cycles
+   * - minimum period of core_clk at SS
+     - 777.1 ps
+     - 779.0 ps
+     - 778.2 ps
+     - 776.1 ps
+   * - hand-off view checks
+     - 55 of 55
+     - 55 of 55
+     - 55 of 55
+     - 55 of 55

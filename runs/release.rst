@@ -1,3 +1,152 @@
+Release 3.3
+===========
+
+Release 3.3 is commit 4c372da. It changes the RTL of both parts: ``csr``
+acknowledges ``CTRL`` with ``swap`` at 1 only once the swap has acted, and
+the register port keeps an access outstanding through the edge at which the
+host sees ``reg_ack``, so a rise of ``reg_req`` there starts nothing (review
+table, section Release 3.3, R1). The block bench holds both at both sizes,
+with each access's acknowledge edge (runs sw33b, sw33 and sw33alt). Both
+parts were laid out again from the RTL by the main flow. ``turaco_rte`` now
+takes own memory clock drivers, as ``turaco_rte6`` has since release 3.2,
+and a tree of BUFx8 and BUFx12f (R5); a new placement step keeps input
+ports' loads behind their port buffers (R3).
+
+The layouts were chosen in these development runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``turaco_rte``
+     - core_clk skew, SS and FF
+     - What decided it
+   * - rte33a
+     - shared hook-up of release 2.0
+     - 66.6 ps, 53.3 ps
+     - trajectory macro pins last; own drivers tried next
+   * - rte33b
+     - own drivers
+     - 40.7 ps, 28.2 ps
+     - sign-off s33b failed ``port_buffers``: the reg_clk reset
+       synchroniser's first stage hung on ``rst_n`` beside its port buffer
+   * - rte33c
+     - own drivers, port-load step
+     - 25.3 ps, 27.8 ps
+     - 782 core_clk buffers (BUFx4f leaves of about 24 sinks); logic power
+       19.27 mW against the 19.0 mW goal (s33)
+   * - rte33d
+     - own drivers, port-load step, BUFx8 and BUFx12f tree
+     - 45.7 ps, 29.0 ps
+     - 463 buffers; release 3.3's layout
+   * - rte6g
+     - ``turaco_rte6`` on release 3.3's RTL, unchanged settings
+     - 56.2 ps, 27.5 ps
+     - release 3.3's layout; the port-load step leaves it as it is (x6g)
+
+A first release run, release33, started from a fresh clone of commit
+c6d114d at 03:43 UTC and was stopped during ``turaco_rte``'s sign-off when
+the power of rte33c was found over its goal. No verdict came from it.
+
+Run release33b built the release from a fresh clone of commit 4c372da with
+history, an empty build folder and an empty home folder, from 04:51 UTC on
+2026-12-27, with the locked limits beside the clone and 90 GB free. To fit
+the session it ran the two halves of ``make signoff`` side by side, ``make
+signoff-level`` for each part on 7 threads, each followed by its ``make
+handoff-level``; the first attempt ran them one after the other and was
+restarted this way after 8 minutes.
+
+.. code-block:: text
+
+   make signoff-level LEVEL=turaco_rte6     killed at 34 min 27 s (05:25:54)
+   make signoff-level LEVEL=turaco_rte      exit 2, 68 min 17 s (05:59:44)
+   make handoff-level LEVEL=turaco_rte6     exit 0, 30 min 0 s
+   make own-checks (less latency) turaco_rte6   exit 0, 5 min 15 s
+   make own-checks (less latency) turaco_rte    exit 0, 5 min 32 s
+   make handoff-level LEVEL=turaco_rte      exit 0 (about 06:31)
+   signoff run signoff/turaco_rte.toml --record (run rec33)
+                                            stopped at 24 min 57 s (06:29:06)
+   signoff run signoff/turaco_rte6.toml --release
+                                            stopped after 34 min (06:29)
+
+``turaco_rte6``'s half was killed by the kernel for memory at 05:25, during
+its sign-off's equivalence, while the development benches and a CI run
+(ci34) shared the machine. CI and the benches were stopped. Its own checks
+then ran by hand in the clone (the latency check ran in ``make
+handoff-level``). Its ``--release`` run, meant as its whole sign-off, was
+stopped unfinished (below).
+
+``make signoff-level`` held each part's final DEF to release 3.3's SHA-256
+(``6_final.def: OK`` for both) and ``turaco_rte`` to the rebuilt release
+1.2 layout (``start-check``: ``6_final.def: OK``).
+
+.. code-block:: text
+
+   turaco_rte (make signoff-level)
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     5 of 5 items passed      1,302 of 1,302 lines, 675 of 676 branches
+   PASS  mutants      2 of 2 items passed      26 of 30, 20 of 20 in control logic
+   PASS  gatesim      24 of 24 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        7 of 7 items passed      power 53.14 mW, logic 18.32 mW
+   FAIL  record       18 of 19 items passed
+         fail wire_length_um: 3.5066e+05, recorded as 3.5843e+05 (within 7.17e+03)
+   SIGNOFF FAIL turaco_rte (not signed off): 29 passed; failed: record
+   clock-check SS func: core_clk_skew_ps 45.7 (FF 29.0), PASS in every mode and corner
+   clock-table final SS: sinks 9243: late 221.0 to 266.8 ps, skew 45.8 ps
+   final-layout-check: PASS (SLVT 0 of 53,991 cells, M7 35.1%)
+   scan-flush: PASS (9,615 scan flops)
+   macro-paths SS: PASS   (and FF)
+   latency-report: SS worst 15.586 ns, 20 cycles; FF 15.403 ns, 20 cycles; RTL 15.208 ns, 19 cycles; PASS
+   views: 55 checks, 0 failed (minimum period 779.1 ps SS)
+
+   turaco_rte6
+   make signoff-level: killed for memory during the sign-off, after equiv
+   fourstate: PASS
+   clock-check SS func: core_clk_skew_ps 56.2 (final layout; FF 27.5), PASS in every mode and corner
+   clock-table final SS: sinks 12527: late 217.7 to 273.9 ps, skew 56.2 ps
+   final-layout-check: PASS (SLVT 0 of 76,193 cells)
+   scan-flush: PASS
+   macro-paths SS: PASS   (and FF)
+   latency-report: SS worst 15.615 ns, 20 cycles; FF 15.435 ns, 20 cycles; PASS
+   views: 55 checks, 0 failed (minimum period 778.2 ps SS)
+
+Final DEF hashes (SHA-256), held by ``flow/release_3_3_turaco_rte.sha256``
+and ``flow/release_3_3_turaco_rte6.sha256``:
+
+.. code-block:: text
+
+   95a5e3cc2dff35cef80d0afd732bc5db6a01f9c5a9b29aa55b7a537b83199ffb  turaco_rte, base/6_final.def
+   8ddbf0202724b9d8225bb02974c30bf4348733deeda55062a3fa30f0fd0fb9cd  turaco_rte6, eco/6_final.def
+
+Sign-off's figures: ``turaco_rte`` setup +27.6 ps, hold +11.7 ps at FF,
+power 53.14 mW (logic 18.32 mW), IR drop 2.50% on VSS, die 29,113 um2;
+``turaco_rte6`` as runs s6g and b6g (setup +27.8 ps, hold +12.0 ps, power
+60.99 mW, IR drop 2.13% on VSS, die 34,316 um2).
+
+The record check compares a run's main figures with ``runs/signoff.csv``.
+Its ``turaco_rte`` rows were release 2.0's, and the new layout's wire is
+2.2% shorter, past the 2% allowed. A whole sign-off with ``--record`` rewrites
+the record (``--release`` refuses ``--record``: "CI and releases compare
+figures with the record; write it in a run of your own"). Run rec33 started
+it in the clone at 06:04 and was stopped unfinished at 06:29 to end the
+session, with ``turaco_rte6``'s ``--release`` run, which had reached
+``lvs``. ``turaco_rte``'s ``--release`` run was not started. ``tb/pending``
+now lists the record miss as the row ``turaco_rte:record:wire_length_um``.
+``turaco_rte`` is not signed off in release 3.3; every other check of its
+sign-off passed, and its own checks and views passed.
+
+``turaco_rte6`` is not signed off: its sign-off is ``SIGNOFF OPEN`` on the
+row ``turaco_rte6:mutants`` alone, 25 of 30 mutants at six against a bar of
+26 (18 of 20 in control logic, run b6g). Every other check passed in runs s6g and b6g on the
+same layout; in release33b its sign-off did not finish, its own checks and
+views passed, and its final DEF was rte6g's byte for byte.
+
+CI run ci34, on a clean clone of 4c372da with an empty home, passed its
+first 6 steps (model, vectors, unit benches, gate test, both parts' bench)
+and was stopped during the flow steps at 05:43, when the release run was
+short of memory.
+
 Release 3.2
 ===========
 

@@ -1050,7 +1050,7 @@ Area is the design area (cells and macros) and its share of the core.
      - 0
      - not read
      - not read
-     - see release33b
+     - 0 (drc PASS, release33b)
      - not read
      - review table, Release 3.3 (R5)
    * - rte6g
@@ -1071,6 +1071,43 @@ Area is the design area (cells and macros) and its share of the core.
    * - release33
      - release run of commit c6d114d, stopped during turaco_rte's sign-off
        when R5 was found; no verdict
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - release33b
+     - release run of commit 4c372da from a fresh clone, the two parts' make
+       signoff-level side by side: turaco_rte SIGNOFF FAIL on record alone
+       (wire length 2.2% below release 2.0's record), 29 passed, goals with
+       logic power 18.32 mW, own checks and views 55 of 55 pass;
+       turaco_rte6's sign-off killed for memory, its own checks and views 55
+       of 55 pass; both final DEFs held to release 3.3's hashes (OK);
+       --release not run for turaco_rte and stopped for turaco_rte6
+     - +27.6 ps; as rte6g
+     - 0
+     - +11.7 ps; as rte6g
+     - not read
+     - 0 (drc PASS); as rte6g
+     - 8,385 um2 cell area, 57.8% utilisation; as rte6g
+     - ``release.rst``
+   * - rec33
+     - whole sign-off of turaco_rte with --record in release33b's clone, to
+       write release 3.3's figures into runs/signoff.csv; stopped unfinished
+       after 25 minutes to end the session
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
+   * - ci34
+     - bash .ci/run on a clean clone of 4c372da with an empty home: the first
+       6 steps passed (model, vectors, unit, gate test, both benches);
+       stopped during the flow steps when the release run ran short of memory
      - n/a
      - n/a
      - n/a
