@@ -81,12 +81,13 @@ Release 3.3 laid ``turaco_rte`` out four times (review table, section
 Release 3.3). Run rte33c, the layout before the last, had a tree of 782
 core_clk buffers with BUFx4f leaves and drew 19.27 mW of logic power, over
 the goal. Run rte33d, the delivered layout, takes BUFx8 and BUFx12f only
-(463 buffers). The figures of ``turaco_rte`` in the sections below come
-from rte33c and its runs (s33, own33, b33, views33), each named where it
-stands; rte33d's differ in the clock tree and what follows from it. The
-release record, section Release 3.3, and the README give rte33d's
-sign-off, own-check and view figures; those sections were not brought to
-rte33d in this release.
+(463 buffers). The clock check's table, the views' table and the release
+table (section Releases) give rte33d's figures, from release33b. Other
+figures of ``turaco_rte`` in the sections below (per-lane tables, power by
+part, macro paths, IR, pins and spare cells) come from rte33c and its runs
+(s33, own33, b33, views33), each named where it stands; rte33d's differ in
+the clock tree and what follows from it. The release record, section
+Release 3.3, and the README give rte33d's sign-off figures.
 
 ``turaco_rte6`` is not signed off. Its sign-off of release 3.3's layout (run
 s6g) passed 25 checks. Its bench, coverage, gatesim and mutants ran the
@@ -399,7 +400,7 @@ nearest the mean arrival of its clock at SS. The timing views hold the same
 budgets.
 
 The check that follows ``make handoff`` passed all 55 of its items on the
-views of release 3.3 at each part (run views33 for ``turaco_rte``, run
+views of release 3.3 at each part (run release33b for ``turaco_rte``, run
 views6g for ``turaco_rte6``, whose layout run x6g rebuilt in another folder
 with the same final DEF). Its figures:
 
@@ -407,7 +408,7 @@ with the same final DEF). Its figures:
    :header-rows: 1
 
    * - Item
-     - ``turaco_rte`` (run views33)
+     - ``turaco_rte`` (run release33b)
      - ``turaco_rte6`` (run views6g)
    * - GDS, netlist and SPEF
      - equal to the final layout's files
@@ -423,7 +424,7 @@ with the same final DEF). Its figures:
      - 14 M7 straps each for VDD and VSS
      - 16 each
    * - M7 shapes of the LEF inside the bands
-     - 0 of 1,133
+     - 0 of 1,100
      - 0 of 1,380
    * - Liberty ports, directions and clocks, each corner
      - 183 of 183, none extra; ``core_clk``, ``adc_fclk`` and ``reg_clk``
@@ -437,27 +438,28 @@ with the same final DEF). Its figures:
      - the same
    * - DAC and ``dac_fclk`` clock-to-output arcs, derated, against the
        layout's timing, each corner
-     - 126 of 126 late and early, within 0.9 ps (limit 3 ps or 3%)
+     - 126 of 126 late and early, within 1.0 ps (limit 3 ps or 3%)
      - within 1.1 ps
    * - core_clk to ``dac_fclk[0..2]`` at 20 fF and an ideal input slew
        (not derated)
-     - SS 333.8 to 348.2 ps, TT 243.1 to 251.9 ps, FF 192.5 to 198.4 ps
+     - SS 331.9 to 347.9 ps, TT 242.9 to 253.1 ps, FF 193.0 to 199.9 ps
      - SS 322.5 to 330.0 ps, TT 236.4 to 241.2 ps, FF 188.7 to 191.7 ps
    * - minimum period of core_clk, adc_fclk, reg_clk
-     - SS 777.1, 637.9, 831.7 ps; TT 555.4, 439.4, 659.7 ps; FF 432.0,
-       343.4, 563.1 ps
+     - SS 779.1, 639.5, 823.8 ps; TT 558.0, 442.5, 654.7 ps; FF 436.1,
+       345.1, 559.0 ps
      - SS 778.2, 636.5, 806.0 ps; TT 554.8, 438.2, 635.2 ps; FF 433.3,
        328.1, 541.1 ps
    * - clocks of each SDC
      - six in the functional mode, three in shift, no sourced file
      - the same
    * - latency view
-     - SS 15.586 ns, FF 15.402 ns, both 20 cycles, from this netlist, PASS
+     - SS 15.586 ns, FF 15.403 ns, both 20 cycles, from this netlist, PASS
      - SS 15.615 ns, FF 15.435 ns, both 20 cycles, from this netlist, PASS
 
 The 183 signal pins of ``turaco_rte.lef`` have the names, directions,
 layers and places of release 1.2's final DEF, to which sign-off's frozen
-check holds every later layout of ``turaco_rte`` (run s33 for release 3.3).
+check holds every later layout of ``turaco_rte`` (runs s33 and release33b
+for release 3.3).
 Those of ``turaco_rte6.lef`` lie on the edges, layers and pitches, and
 start, end and have their clocks at the places, that release 3.0's final
 DEF gave (run rte6e), which release 3.2 kept. The LEF files of releases 2.0
@@ -862,8 +864,9 @@ frequency offset shows as ``eb_overflow`` or ``eb_underflow``.
 
 In scan shift core_clk, ``adc_fclk`` and ``reg_clk`` run at 100 MHz.
 
-The clock check on each final layout gave these figures (run own33 for
-``turaco_rte``, run own6g for ``turaco_rte6``), in the functional mode unless
+The clock check on each final layout gave these figures (run release33b on
+rte33d for ``turaco_rte``, run own6g for ``turaco_rte6``), in the functional
+mode unless
 the row says otherwise (Own checks, section Checks and results).
 
 .. list-table::
@@ -875,11 +878,11 @@ the row says otherwise (Own checks, section Checks and results).
      - ``turaco_rte6``, SS (FF)
    * - core_clk insertion, latest sink, gated macro pins included
      - 350 ps
-     - 249.2 ps (152.6 ps)
+     - 266.8 ps (156.7 ps)
      - 273.9 ps (157.4 ps)
    * - core_clk skew
      - 80 ps
-     - 25.3 ps (27.8 ps)
+     - 45.7 ps (29.0 ps)
      - 56.2 ps (27.5 ps)
    * - core_clk sinks
      - \-
@@ -887,27 +890,27 @@ the row says otherwise (Own checks, section Checks and results).
      - 12,524
    * - gated macro clock pins timed; their slew
      - all 15; 227 ps (macro Liberty)
-     - 15 of 15; 74.6 ps (32.2 ps)
+     - 15 of 15; 74.6 ps (32.3 ps)
      - 15 of 15; 75.4 ps (33.4 ps)
    * - shift mode: latest sink; skew
      - 350 ps; 80 ps
-     - 249.2 ps; 25.3 ps (150.3 ps; 20.9 ps)
+     - 266.8 ps; 45.7 ps (156.7 ps; 29.0 ps)
      - 273.9 ps; 56.2 ps (157.4 ps; 26.0 ps)
    * - ``dac_fclk`` insertion, worst lane
      - 420 ps
-     - 377.6 ps (213.7 ps), ``dac_fclk[0]``
+     - 377.2 ps (215.2 ps), ``dac_fclk[0]``
      - 357.5 ps (206.2 ps), ``dac_fclk[1]``
    * - forwarded clocks apart, late (early)
      - 100 ps
-     - 14.9 ps (11.8 ps) at SS, 6.2 ps (6.1 ps) at FF
+     - 16.1 ps (13.1 ps) at SS, 6.8 ps (6.8 ps) at FF
      - 7.1 ps (6.9 ps) at SS, 2.6 ps (2.0 ps) at FF
    * - ADC data minus clock, worst of 128
      - ±100 ps
-     - -44.2 ps (-25.0 ps)
+     - -44.7 ps (-25.4 ps)
      - -42.6 ps (-24.2 ps)
    * - DAC switching window, worst of 60 bits
      - ±150 ps
-     - -85.2 ps (-44.2 ps)
+     - -86.1 ps (-44.7 ps)
      - +69.9 ps (-35.8 ps)
 
 - The core_clk sinks in the functional mode include the gated macro clock
@@ -915,13 +918,11 @@ the row says otherwise (Own checks, section Checks and results).
   shift row gives the other sinks. The clock sink table (``make
   clock-table``) lists 9,243 and 12,527 sinks, three more: the macros' write
   clock pins, which the timer does not count as register clock pins. It gives
-  the same skew at both corners.
-- On ``turaco_rte`` the latest sink at SS is a read data register of the
-  register port (``u_reg_port.core_rdata[18]``) behind a register clock gate,
-  at 249.2 ps, and the earliest the divider of DAC lane 1, on a leaf with 3
-  loads, at 223.9 ps. At FF the latest sink is the clock pin of trajectory
-  macro 0, behind its gate, at 152.6 ps, and the earliest the read clock pin
-  of capture file 0 at 124.8 ps.
+  the same skew at both corners, but 45.8 ps at SS on ``turaco_rte``.
+- On ``turaco_rte`` (rte33d) the latest sink at both corners is a register
+  of the stepper behind a register clock gate
+  (``u_stepper.bank_wdata[19]``), at 266.8 ps at SS and 156.7 ps at FF, and
+  the earliest a tap product register, at 221.0 ps and 127.7 ps.
 - On ``turaco_rte6`` the latest sink at SS is a register of tap 1
   (``slot_data[118]``) behind a register clock gate, at 273.9 ps, and the
   earliest the divider of DAC lane 1, on a leaf with 3 loads, at 217.7 ps.
@@ -1638,7 +1639,7 @@ clock gates (release 2.0) gives the power of release 1.2 by part.
    :header-rows: 1
 
    * - Item
-     - ``turaco_rte``, release 3.3 (runs rte33c, s33, own33, views33)
+     - ``turaco_rte``, release 3.3 (run rte33d, release33b)
      - ``turaco_rte``, release 2.0 (runs resp1, resp2, latency4, views4)
      - ``turaco_rte6``, release 3.3 (runs rte6g, s6g, own6g, views6g)
      - ``turaco_rte6``, release 3.2 (runs rte6f, s6f, own6f, views6f)
@@ -1648,27 +1649,27 @@ clock gates (release 2.0) gives the power of release 1.2 by part.
      - the ends, clock places and pitches of release 3.0's DEF
      - \-
    * - placed cells
-     - 54,732
+     - 53,991
      - 55,598
      - 76,193
      - 76,470
    * - core_clk insertion and skew at SS
-     - 249.2 ps; 25.3 ps
+     - 266.8 ps; 45.7 ps
      - 278.4 ps; 57.1 ps
      - 273.9 ps; 56.2 ps
      - 275.2 ps; 42.2 ps
    * - mean core_clk arrival at the port registers, SS
-     - 214.7 ps
+     - 220.1 ps
      - 219.9 ps
      - 219.1 ps
      - 236.5 ps
    * - worst setup at SS; worst hold at FF
-     - +29.2 ps; +11.6 ps
+     - +27.6 ps; +11.7 ps
      - +27.4 ps; +8.9 ps
      - +27.8 ps; +12.0 ps
      - +31.6 ps; +10.8 ps
    * - power at TT; of it logic
-     - 54.09 mW; 19.27 mW (goal 19.0 mW)
+     - 53.14 mW; 18.32 mW (goal 19.0 mW)
      - 53.41 mW; 18.59 mW
      - 60.99 mW; 25.00 mW
      - 61.43 mW; 25.45 mW
@@ -1678,17 +1679,17 @@ clock gates (release 2.0) gives the power of release 1.2 by part.
      - 1.77% and 2.13%
      - 1.77% and 2.13%
    * - ``dac_fclk`` insertion at SS, at most; spread
-     - 377.6 ps; 14.9 ps
+     - 377.2 ps; 16.1 ps
      - 362.3 ps; 3.4 ps
      - 357.5 ps; 7.1 ps
      - 383.0 ps; 14.6 ps
    * - latency at the pins, SS and FF
-     - 15.586 and 15.402 ns, 20 cycles
+     - 15.586 and 15.403 ns, 20 cycles
      - 15.615 and 15.403 ns, 20 cycles
      - 15.615 and 15.435 ns, 20 cycles
      - 15.608 and 15.417 ns, 20 cycles
    * - minimum period of core_clk at SS
-     - 777.1 ps
+     - 779.1 ps
      - 779.0 ps
      - 778.2 ps
      - 776.1 ps
