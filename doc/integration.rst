@@ -83,10 +83,11 @@ core_clk buffers with BUFx4f leaves and drew 19.27 mW of logic power, over
 the goal. Run rte33d, the delivered layout, takes BUFx8 and BUFx12f only
 (463 buffers). The clock check's table, the views' table and the release
 table (section Releases) give rte33d's figures, from release33b. Other
-figures of ``turaco_rte`` in the sections below (per-lane tables, power by
-part, macro paths, IR, pins and spare cells) come from rte33c and its runs
+figures of ``turaco_rte`` in the sections below (per-lane tables, macro
+paths, pins and spare cells) come from rte33c and its runs
 (s33, own33, b33, views33), each named where it stands; rte33d's differ in
-the clock tree and what follows from it. The release record, section
+the clock tree and what follows from it. The power table and the IR table
+give rte33d's. The release record, section
 Release 3.3, and the README give rte33d's sign-off figures.
 
 ``turaco_rte6`` is not signed off. Its sign-off of release 3.3's layout (run
@@ -230,7 +231,7 @@ apart.
      - 14 M7 straps a net
      - 16 M7 straps a net
    * - power at TT on the workload
-     - 54.09 mW
+     - 53.14 mW
      - 60.99 mW
    * - static IR drop, VDD and VSS
      - 2.01% and 2.50%
@@ -289,8 +290,9 @@ other, so every port of each instance needs its own connection, as below.
      - 8 chains of its own
      - one ``scan_en`` net may serve both
    * - supply
-     - the part's M7 straps for ``VDD`` and ``VSS``, 54.09 mW at TT on
-       ``turaco_rte`` (run s33) and 60.99 mW on ``turaco_rte6`` (run s6g)
+     - the part's M7 straps for ``VDD`` and ``VSS``, 53.14 mW at TT on
+       ``turaco_rte`` (run release33b) and 60.99 mW on ``turaco_rte6`` (run
+       s6g)
      - the top's M8 grid. The IR budget of section Power holds for each
        instance
    * - M7 bands
@@ -660,11 +662,11 @@ the rest, from the bumps to those feed points.
      - Left to the top, bumps to feed points
    * - ``turaco_rte``, ``VDD`` (0.70 V at TT)
      - 3% (21.0 mV)
-     - 2.01% (14.1 mV), worst at the oscillator file (run s33)
+     - 2.01% (14.1 mV), worst at the oscillator file (run release33b)
      - 0.99% (6.9 mV)
    * - ``turaco_rte``, ``VSS``
      - 3% (21.0 mV)
-     - 2.50% (17.5 mV), worst at the oscillator file (run s33)
+     - 2.50% (17.5 mV), worst at the oscillator file (run release33b)
      - 0.50% (3.5 mV)
    * - ``turaco_rte6``, ``VDD``
      - 3% (21.0 mV)
@@ -678,8 +680,8 @@ the rest, from the bumps to those feed points.
 The VSS share left to the top is the smaller at both parts. Fewer feed
 points, or others, raise the block's own drop, so you must land every strap
 at the stated places. The drops of release 3.3's layouts are those of the
-earlier layouts of each part to 0.01% (runs s33 and s6g against resp1 and
-s6f). The grid of ``turaco_rte6`` was designed to keep each rail
+earlier layouts of each part to 0.01% (runs release33b and s6g against
+resp1 and s6f). The grid of ``turaco_rte6`` was designed to keep each rail
 at or below 2.5%, so that you keep at least the 0.50% that ``turaco_rte``
 leaves you (Design review, section Release 3.0: Turaco-RTE6, finding M3).
 ``turaco_rte6`` leaves you 0.24% more on VDD and 0.37% more on VSS than
@@ -689,17 +691,18 @@ The table gives the block's power at the workload run's activity, at TT in
 the functional mode (sign-off power check). The workload run at ``N_SCAT`` =
 6 moves six scatterers. Sign-off's goals hold ``turaco_rte`` to at most
 65 mW, of it at most 19.0 mW of logic (``power_mw - macro_power_mw``).
-Release 3.3's layout of ``turaco_rte`` draws 19.27 mW of logic and fails
-that goal by 0.27 mW (run s33). Its clock tree draws 5.01 mW, where release
-2.0's drew 4.19 mW (run resp1), and its flops and combinational cells draw
-within 0.15 mW of what they drew then. The power of ``turaco_rte6`` is
+Release 3.3's layout of ``turaco_rte`` (rte33d) draws 18.32 mW of logic,
+within that goal (run release33b). Its clock tree draws 4.12 mW, where
+release 2.0's drew 4.19 mW (run resp1). Run rte33c, with BUFx4f leaves,
+drew 19.27 mW, its tree 5.01 mW (run s33), which is why rte33d's tree takes
+BUFx8 and BUFx12f only. The power of ``turaco_rte6`` is
 recorded and has no goal.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - ``turaco_rte`` (run s33)
+     - ``turaco_rte`` (run release33b)
      - ``turaco_rte6`` (run s6g)
    * - SRAM macros (14), their Liberty power at the workload's activity
      - 14.12 mW
@@ -712,22 +715,22 @@ recorded and has no goal.
      - 34.82 mW
      - 35.99 mW
    * - logic
-     - 19.27 mW (goal 19.0 mW)
+     - 18.32 mW (goal 19.0 mW)
      - 25.00 mW
    * - logic: clock tree, the 13 gates included
-     - 5.01 mW
+     - 4.12 mW
      - 5.39 mW
    * - logic: flops
-     - 9.55 mW
+     - 9.51 mW
      - 12.43 mW
    * - logic: combinational cells
-     - 4.70 mW
+     - 4.69 mW
      - 7.18 mW
    * - leakage, included in the rows above
-     - 1.84 mW
+     - 1.83 mW
      - 1.85 mW
    * - block
-     - 54.09 mW
+     - 53.14 mW
      - 60.99 mW
 
 The SRAM power has two parts. The Liberty part is the power that the macros'
@@ -1452,7 +1455,7 @@ name one part or an earlier release.
    * - the respins against the earlier layouts
      - sign-off compared the final layout of ``turaco_rte`` with the rebuilt
        release 1.2 layout for ports, pins, pin order and outline only, and
-       found no change (run s33). ``turaco_rte6`` has no such check: its
+       found no change (runs s33 and release33b). ``turaco_rte6`` has no such check: its
        pins were compared with the ends, clock places and pitches of release
        3.0's DEF, not pin by pin, and not with the views of release 3.2.
        Placement, clock tree, routing and the scan chain order are new at
@@ -1462,15 +1465,13 @@ name one part or an earlier release.
      - the bench checks the words at every ``dac_fclk`` edge at the block's
        pins. A DAC's capture and the top's wiring were not simulated
    * - ``turaco_rte``, sign-off
-     - the whole sign-off of release 3.3's final layout (run s33) passed 24
-       checks and failed goals and record on the logic power (19.27 mW
-       against 19.0 mW). Its bench, coverage, mutants and gatesim ran the
-       bench of before release 3.3's change and failed on it, and two
-       gatesim runs on the final netlist stopped with exit -15. Run b33 ran
-       those four with release 3.3's bench on the same layout, and they
-       passed, but no single run gives the part's verdict, and
-       ``turaco_rte`` is not signed off. No release run of 3.3 is recorded
-       here
+     - the sign-off of release 3.3's final layout in the release run
+       (release33b) passed 29 checks and failed the record check alone, on
+       the wire length against release 2.0's recorded figure. The whole
+       sign-off with ``--record`` that rewrites the record (run rec33) and
+       the ``--release`` runs were stopped unfinished, so ``turaco_rte`` is
+       not signed off. Runs s33 and b33 are those of the earlier layout
+       rte33c
    * - ``turaco_rte6``, sign-off
      - the whole sign-off of release 3.3's final layout (run s6g) passed 25
        checks. Its bench, coverage, gatesim and mutants ran the bench of
