@@ -145,7 +145,11 @@ views passed, and its final DEF was rte6g's byte for byte.
 CI run ci34, on a clean clone of 4c372da with an empty home, passed its
 first 6 steps (model, vectors, unit benches, gate test, both parts' bench)
 and was stopped during the flow steps at 05:43, when the release run was
-short of memory.
+short of memory. CI run ci35, on a clean clone of 119a0f2 (the records
+after 4c372da) with an empty home, alone on the machine from 06:34, had
+passed 10 of its 15 steps with none failed when the session ended:
+``turaco_rte6``'s flow steps and the coverage and mutants step had no
+result yet.
 
 Release 3.2
 ===========

@@ -1115,6 +1115,20 @@ Area is the design area (cells and macros) and its share of the core.
      - n/a
      - n/a
      - ``release.rst``
+   * - ci35
+     - bash .ci/run on a clean clone of 119a0f2 with an empty home, started
+       06:34: at the session's end 10 of 15 steps had passed and none had
+       failed (model, vectors, unit, gate test, both benches, turaco_rte's
+       place, layout check, --early and equivalence); turaco_rte6's flow
+       steps and the coverage and mutants step were still running, with no
+       result recorded
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its

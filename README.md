@@ -104,7 +104,8 @@ and flow through global placement with the layout check, `--early` and
 equivalence. Run ci34 on a clean clone of 4c372da passed its first 6 steps
 (model, vectors, unit benches, gate test, both benches) and was stopped
 during the flow steps to give the release run memory; the last complete CI
-run is ci33 (release 3.2, 15 passed in 14 min 7 s).
+run is ci33 (release 3.2, 15 passed in 14 min 7 s). Run ci35 on 119a0f2
+had passed 10 of 15 steps, none failed, when the session ended.
 
     bash .ci/run
     make test            # model, vectors, unit benches, bench, gate test
