@@ -50,9 +50,11 @@ State of the parts
        wire length, 350,660 um, lies 2.2% below release 2.0's recorded
        figure against 2% allowed. The row
        ``turaco_rte:record:wire_length_um`` of ``tb/pending`` now lists it
-     - ``SIGNOFF OPEN`` on the mutants row: 25 checks passed in run s6g,
-       and bench, coverage and gatesim, which ran the old bench there, pass
-       with release 3.3's bench (run b6g). No single run gives that verdict
+     - no verdict from the release run: release33b's sign-off was killed
+       for memory and its ``--release`` run stopped unfinished. Run s6g
+       printed ``SIGNOFF FAIL``, 25 passed; bench, coverage and gatesim,
+       which ran the old bench there, pass with release 3.3's bench (run
+       b6g), and mutants stay open. No run printed ``SIGNOFF OPEN``
    * - own checks
      - all pass (release33b)
      - all pass (run own6g, and release33b)
@@ -61,7 +63,8 @@ State of the parts
      - 55 of 55 (runs views6g and release33b)
    * - open items
      - the record's figures, to be rewritten by a whole sign-off with
-       ``--record``, then ``--release``
+       ``--record``, then ``--release``; release33b made no ``--release``
+       run of the part
      - mutants 25 of 30 at six against a bar of 26 (run b6g)
 
 ``turaco_rte`` is not signed off at release 3.3. Its sign-off in the release
@@ -78,17 +81,12 @@ stopped unfinished, and no ``--release`` run was made. Its own checks pass
 (core_clk skew 45.7 ps at SS and 29.0 ps at FF) and its views pass 55 of 55.
 
 Release 3.3 laid ``turaco_rte`` out four times (review table, section
-Release 3.3). Run rte33c, the layout before the last, had a tree of 782
-core_clk buffers with BUFx4f leaves and drew 19.27 mW of logic power, over
-the goal. Run rte33d, the delivered layout, takes BUFx8 and BUFx12f only
-(463 buffers). The clock check's table, the views' table and the release
-table (section Releases) give rte33d's figures, from release33b. Other
-figures of ``turaco_rte`` in the sections below (per-lane tables, macro
-paths, pins and spare cells) come from rte33c and its runs
-(s33, own33, b33, views33), each named where it stands; rte33d's differ in
-the clock tree and what follows from it. The power table and the IR table
-give rte33d's. The release record, section
-Release 3.3, and the README give rte33d's sign-off figures.
+Release 3.3). The delivered layout, run rte33d, builds its clock tree of
+BUFx8 and BUFx12f only (section Power gives the reason). Every figure of
+``turaco_rte`` in these notes is rte33d's, from the release run release33b
+(sign-off, own checks and views), unless a row or sentence names an earlier
+layout. The release record, section Release 3.3, and the README give the
+same sign-off figures.
 
 ``turaco_rte6`` is not signed off. Its sign-off of release 3.3's layout (run
 s6g) passed 25 checks. Its bench, coverage, gatesim and mutants ran the
@@ -114,30 +112,16 @@ figure of an earlier layout, it names that layout's run.
      - What it gave
    * - ``turaco_rte``
      - rte33d, release33b
-     - release 3.3's final layout (a BUFx8 and BUFx12f tree), its sign-off,
-       own checks and views from a fresh clone
+     - release 3.3's final layout (a BUFx8 and BUFx12f tree); release33b
+       rebuilt it from a fresh clone of commit 4c372da with the same final
+       DEF and gave its sign-off (``make signoff-level``), own checks
+       (``make own-checks`` without the latency sweep, which ran in ``make
+       handoff-level``) and hand-off views
    * - ``turaco_rte``
-     - rte33c
-     - the layout before rte33d: the main flow from release 3.3's RTL,
-       with own clock drivers for the memory clock gates and the ungated
-       macro and the step that moves input ports' loads behind their port
-       buffers (``flow/port_loads.tcl``, which moved one load)
-   * - ``turaco_rte``
-     - s33
-     - the whole sign-off of rte33c: 24 checks passed; goals, record,
-       bench, coverage, mutants and gatesim failed
-   * - ``turaco_rte``
-     - own33
-     - the own checks on rte33c: clock checks, clock sink table, final
-       layout check, scan flush, four-state run, latency sweep and macro
-       paths
-   * - ``turaco_rte``
-     - b33
-     - bench, coverage, gatesim and mutants with release 3.3's bench, on
-       rte33c
-   * - ``turaco_rte``
-     - views33
-     - the hand-off views of rte33c and their check
+     - rte33c, s33
+     - the layout before rte33d, with BUFx4f and BUFx6f allowed in the
+       clock tree, and its sign-off: the tree's buffer count and the logic
+       power that led to rte33d's tree (section Power)
    * - ``turaco_rte``
      - rte33a
      - release 3.3's RTL with release 2.0's hook-up of the memory clock
@@ -166,6 +150,11 @@ figure of an earlier layout, it names that layout's run.
      - views6g
      - the hand-off views of that layout (built from run x6g) and their
        check
+   * - ``turaco_rte6``
+     - release33b
+     - the same final DEF rebuilt from a fresh clone; own checks and
+       hand-off views with the same reports as runs own6g and views6g; its
+       sign-off was killed for memory before a verdict
    * - ``turaco_rte``
      - resp1, resp2, latency4, views4
      - release 2.0's layout, which releases 3.0 to 3.2 kept: its sign-off,
@@ -221,7 +210,7 @@ apart.
      - 170.9 x 162.0 um
      - 179.9 x 182.25 um
    * - cells
-     - 47,687 at synthesis, 54,732 placed (8,449 um2), 0% SLVT (limit
+     - 47,687 at synthesis, 53,991 placed (8,385 um2), 0% SLVT (limit
        28%)
      - 65,630 at synthesis, 76,193 placed (11,620 um2), 0% SLVT
    * - macros and memory clock gates
@@ -243,7 +232,7 @@ apart.
      - 42 groups, 756 cells
      - 59 groups, 1,062 cells
    * - latency at the pins, SS and FF
-     - 15.586 and 15.402 ns, 20 cycles
+     - 15.586 and 15.403 ns, 20 cycles
      - 15.615 and 15.435 ns, 20 cycles
    * - final layout
      - the main flow's own (variant ``base``)
@@ -460,8 +449,8 @@ with the same final DEF). Its figures:
 
 The 183 signal pins of ``turaco_rte.lef`` have the names, directions,
 layers and places of release 1.2's final DEF, to which sign-off's frozen
-check holds every later layout of ``turaco_rte`` (runs s33 and release33b
-for release 3.3).
+check holds every later layout of ``turaco_rte`` (run release33b for
+release 3.3).
 Those of ``turaco_rte6.lef`` lie on the edges, layers and pitches, and
 start, end and have their clocks at the places, that release 3.0's final
 DEF gave (run rte6e), which release 3.2 kept. The LEF files of releases 2.0
@@ -482,7 +471,7 @@ outline outright.
 
 - ``turaco_rte``: the outline is that of release 1.2. Release 3.3's
   synthesis and the macros fill 52.3% of the core (the floorplan's
-  utilization, run rte33c).
+  utilization, run rte33d in release33b).
 - ``turaco_rte6``: the first synthesis (run synth30, 65,279 cells) sized
   the core. Release 3.3's synthesis and the macros fill 52.2% of it (the
   floorplan's utilization, run rte6g).
@@ -491,9 +480,9 @@ The pins are placed by script from the part's settings. Each is a 0.024 x
 0.084 um shape on the die edge, on the same edge and layer and in the same
 order at both parts. The positions are the pins' centres along their edge,
 in um from the die's south-west corner. They come from the PINS section of
-each part's final layout's DEF (runs rte33c and rte6g). The pins of
+each part's final layout's DEF (runs rte33d and rte6g). The pins of
 ``turaco_rte`` are those of release 1.2 in name, direction, layer and place
-(sign-off's frozen check, run s33). Those of ``turaco_rte6`` keep the
+(sign-off's frozen check, run release33b). Those of ``turaco_rte6`` keep the
 edges, layers, pitches, ends and clock places of release 3.0's DEF (run
 rte6e), which release 3.2 kept.
 
@@ -596,8 +585,8 @@ die none is cut by the west edge. Their x positions, in um:
 
 The bands hold 960 of the 2,734 M7 tracks (35.1%) on ``turaco_rte`` and 960
 of the 2,875 (33.4%) on ``turaco_rte6``. No M7 shape of either final layout
-lies in them (final layout check, runs own33 and own6g; Own checks, section
-Checks and results). You may route in the bands for your synthesizer
+lies in them (final layout check, runs release33b and own6g; Own checks,
+section Checks and results). You may route in the bands for your synthesizer
 and converter-control routes, and on M8 and above over the whole block. The LEF
 has no M7 obstruction in the bands. Outside them its M7 obstructions cover
 the block's own wires and supply straps.
@@ -613,7 +602,7 @@ M7 straps 0.544 um wide, 14 a net on ``turaco_rte`` from y = 2.151 to
 each of the seven gaps between bands they run VSS, VDD, VSS, VDD from west to
 east, starting 3 um east of the band. On ``turaco_rte6`` the west gap, 15.04
 um wide, holds two pairs as well, the first strap 2.68 um from the die's
-edge. Their centres, in um, from the final layouts' DEFs (runs rte33c and
+edge. Their centres, in um, from the final layouts' DEFs (runs rte33d and
 rte6g):
 
 .. list-table::
@@ -692,11 +681,12 @@ the functional mode (sign-off power check). The workload run at ``N_SCAT`` =
 6 moves six scatterers. Sign-off's goals hold ``turaco_rte`` to at most
 65 mW, of it at most 19.0 mW of logic (``power_mw - macro_power_mw``).
 Release 3.3's layout of ``turaco_rte`` (rte33d) draws 18.32 mW of logic,
-within that goal (run release33b). Its clock tree draws 4.12 mW, where
-release 2.0's drew 4.19 mW (run resp1). Run rte33c, with BUFx4f leaves,
-drew 19.27 mW, its tree 5.01 mW (run s33), which is why rte33d's tree takes
-BUFx8 and BUFx12f only. The power of ``turaco_rte6`` is
-recorded and has no goal.
+0.68 mW inside that goal (run release33b). Its clock tree draws 4.12 mW, its
+flops 9.51 mW and its combinational cells 4.69 mW, where release 2.0's drew
+4.19, 9.54 and 4.85 mW (run resp1). The layout before, rte33c, whose tree
+stage built 782 core_clk buffers, mostly BUFx4f leaves, drew 19.27 mW of
+logic, over the goal (run s33); rte33d's tree stage, with BUFx8 and BUFx12f
+only, built 463. The power of ``turaco_rte6`` is recorded and has no goal.
 
 .. list-table::
    :header-rows: 1
@@ -757,8 +747,9 @@ On ``turaco_rte6`` each capture file draws 3.27 mW of the Liberty part
 (2.76 to 2.77 mW on ``turaco_rte``), since six taps read it. Its gate is
 open in about 46% of the cycles, a figure taken from the Liberty internal
 power (3.12 of 6.71 mW), because no duty run was made at six scatterers
-(runs s33 and s6g). The logic part is 5.7 mW above that of ``turaco_rte``.
-The architecture estimated 6.7 mW, and release 3.2's layouts gave 6.9 mW.
+(runs release33b and s6g). The logic part is 6.7 mW above that of
+``turaco_rte``, as the architecture estimated. Release 3.2's layouts gave
+6.9 mW.
 
 The activity comes from the bench without cell delays, so glitch power is left
 out. The duty comes from the locked workload, which reads trajectory macros 0
@@ -817,9 +808,9 @@ FLW-0208) gives each choice.
    * - ``turaco_rte``, release 3.3's RTL with that hook-up (run rte33a)
      - as release 2.0
      - 66.6 ps, a trajectory macro's pin the latest sink
-   * - ``turaco_rte``, release 3.3 (run rte33c)
-     - own clock buffers, as above
-     - 25.3 ps (run own33)
+   * - ``turaco_rte``, release 3.3 (run rte33d)
+     - own clock buffers, as above, in a tree of BUFx8 and BUFx12f only
+     - 45.7 ps (run release33b)
    * - ``turaco_rte6``, run rte6a
      - each gate on a leaf net
      - 86.5 ps, the macro pins the latest sinks
@@ -940,30 +931,34 @@ the row says otherwise (Own checks, section Checks and results).
   other five average 233.5 to 241.4 ps. Registers behind register clock
   gates come last, and the lane 1 divider's leaf of 3 loads first (clock
   sink table, run own6g).
-- The skew of ``turaco_rte`` at SS is 25.3 ps. It was 34.2 ps at the tree
-  stage and 31.1 ps after global route.
-- At the tree stage ``dac_fclk[0]`` reached 402.1 ps at SS on
-  ``turaco_rte``, 17.9 ps inside its 420 ps limit; the final layout gives
-  377.6 ps. On ``turaco_rte6`` the tree stage gave 374.6 ps at worst
+- The skew of ``turaco_rte`` at SS is 45.7 ps, 34.3 ps inside the 80 ps
+  limit. It was 43.2 ps at the tree stage and 42.5 ps after global route
+  (clock sink table). The earliest sink, at 221.0 ps, hangs on a BUFx8
+  leaf of 41 loads below the one of the tree's nine second-level branches
+  whose 1,847 registers average 230.3 ps, the lowest mean; registers behind
+  register clock gates come last (clock sink table, run release33b).
+- At the tree stage ``dac_fclk[0]`` reached 398.4 ps at SS on
+  ``turaco_rte``, 21.6 ps inside its 420 ps limit; the final layout gives
+  377.2 ps. On ``turaco_rte6`` the tree stage gave 374.6 ps at worst
   (``dac_fclk[1]``).
-- Sign-off read a mean core_clk arrival at the port registers of 214.7,
-  158.3 and 127.3 ps at SS, TT and FF on ``turaco_rte`` (run s33), and of
-  219.1, 161.9 and 130.7 ps on ``turaco_rte6`` (run s6g), 4.4, 3.6 and
-  3.4 ps later. Release 2.0's layout of ``turaco_rte`` read 219.9, 162.8
-  and 131.8 ps (run resp2), and release 3.2's of ``turaco_rte6`` 236.5,
+- Sign-off read a mean core_clk arrival at the port registers of 220.1,
+  162.7 and 131.2 ps at SS, TT and FF on ``turaco_rte`` (run release33b),
+  and of 219.1, 161.9 and 130.7 ps on ``turaco_rte6`` (run s6g), 1.0, 0.8
+  and 0.5 ps earlier. Release 2.0's layout of ``turaco_rte`` read 219.9,
+  162.8 and 131.8 ps (run resp2), and release 3.2's of ``turaco_rte6`` 236.5,
   175.1 and 141.7 ps (run s6f). The Liberty views carry the tree's latency,
   so you balance your tree against the view of the corner that you time.
 
-On ``turaco_rte`` sign-off read a worst setup slack of +29.2 ps at SS in the
-functional mode and +724.5 ps in shift, and a worst hold slack of +11.6 ps
-at FF at trajectory macro 3's write data (an estimate, since it ends at a
-macro), +12.9 ps at FF in shift and +35.4 ps at SS (run s33). On
+On ``turaco_rte`` sign-off read a worst setup slack of +27.6 ps at SS in the
+functional mode and +720.6 ps in shift, and a worst hold slack of +11.7 ps
+at FF in both modes, between two tap registers on the scan path, and
++33.5 ps at SS (run release33b). On
 ``turaco_rte6`` it read +27.8 ps of setup at SS in the functional mode and
 +751.9 ps in shift, and +12.0 ps of hold at FF in both modes and +32.5 ps
 at SS (run s6g). No setup path fails, so the total negative slack is 0 at
 both parts.
 
-The macro-path report (runs own33 and own6g; Own checks, section Macro
+The macro-path report (runs release33b and own6g; Own checks, section Macro
 paths) gives these slacks at the macros. Every gate enable has positive setup
 and hold at both corners.
 
@@ -974,19 +969,19 @@ and hold at both corners.
      - ``turaco_rte``, SS (FF)
      - ``turaco_rte6``, SS (FF)
    * - hold at the macros' inputs
-     - +77.3 ps (+13.9 ps, trajectory macro 3's write data)
+     - +91.2 ps (+18.8 ps, the oscillator file's write data)
      - +83.7 ps (+18.1 ps, capture file 0's write data)
    * - setup at the macros' inputs
-     - +294.6 ps (+522.4 ps)
+     - +302.4 ps (+522.6 ps)
      - +265.6 ps (+505.0 ps)
    * - setup from the macros' read data
-     - +372.4 ps (+441.7 ps)
+     - +392.0 ps (+451.2 ps)
      - +380.6 ps (+462.3 ps)
    * - setup at the gates' enables, worst
-     - +267.4 ps, capture file 1 (+541.2 ps)
+     - +267.0 ps, capture file 0 (+531.7 ps, antenna table 1)
      - +281.1 ps, capture file 0 (+543.3 ps)
    * - hold at the gates' enables, worst
-     - +210.6 ps (+96.5 ps, trajectory macro 1)
+     - +224.7 ps (+106.0 ps), trajectory macro 6 at both corners
      - +214.6 ps (+96.6 ps, trajectory macro 5)
 
 Forwarded clocks and lanes
@@ -1005,7 +1000,7 @@ timed against core_clk.
 The per-lane skew report, ``lane_skew.rst`` of the hand-off, is the clock
 check's report from the final layout, in the functional mode at SS and FF
 (``make clock-check-final``). It gives each bit. Its summary, from runs
-own33 and own6g:
+release33b and own6g:
 
 .. list-table::
    :header-rows: 1
@@ -1019,63 +1014,61 @@ own33 and own6g:
    * - SS
      - ADC
      - not applicable
-     - -44.2 to -16.1
+     - -44.7 to -15.1
      - not applicable
      - -42.6 to -15.9
    * - SS
      - DAC 0
-     - 311.8 to 377.6
-     - -85.2 to +58.4
+     - 311.2 to 377.2
+     - -86.1 to +52.8
      - 290.1 to 350.4
      - -55.9 to +69.9
    * - SS
      - DAC 1
-     - 302.3 to 365.6
-     - -76.9 to +58.8
+     - 298.0 to 361.1
+     - -76.0 to +67.2
      - 297.0 to 357.5
      - -64.2 to +66.8
    * - SS
      - DAC 2
-     - 299.9 to 362.6
-     - -77.3 to +62.7
+     - 299.4 to 362.6
+     - -75.9 to +67.1
      - 294.3 to 354.7
      - -68.0 to +66.3
    * - FF
      - ADC
      - not applicable
-     - -25.1 to -13.2
+     - -25.4 to -13.0
      - not applicable
      - -24.2 to -13.2
    * - FF
      - DAC 0
-     - 182.4 to 213.7
-     - -44.2 to +25.6
+     - 183.8 to 215.2
+     - -44.7 to +22.7
      - 173.4 to 203.6
      - -31.3 to +31.7
    * - FF
      - DAC 1
-     - 177.4 to 208.8
-     - -40.8 to +26.0
+     - 177.1 to 208.4
+     - -40.9 to +30.6
      - 175.3 to 206.2
      - -35.0 to +32.0
    * - FF
      - DAC 2
-     - 176.3 to 207.5
-     - -41.1 to +28.5
+     - 177.9 to 209.4
+     - -40.0 to +30.9
      - 174.5 to 205.1
      - -35.8 to +31.9
 
-The report rounds each figure from the timer's own value, so its worst ADC
-bit at FF on ``turaco_rte``, -25.05 ps, reads -25.1 ps here and -25.0 ps in
-the clock check. The hand-off's ``lane_skew.rst`` of runs views33 and
-views6g gives each bit.
+The hand-off's ``lane_skew.rst`` of runs release33b and views6g gives each
+bit.
 
 Every DAC bit switches inside its ±150 ps window at both corners, 60 of 60,
 at both parts. The forwarded clocks of ``turaco_rte6`` are earlier than
-those of ``turaco_rte`` by 20.1 ps at SS and 7.5 ps at FF on the worst lane.
+those of ``turaco_rte`` by 19.7 ps at SS and 9.0 ps at FF on the worst lane.
 Its three forwarded clocks lie 7.1 ps apart at SS, 6.9 ps on early
-arrivals, with lane 1 the latest, against 14.9 ps between the lanes of
-``turaco_rte``, where lane 0 is the latest.
+arrivals, with lane 1 the latest, against 16.1 ps (13.1 ps early) between
+the lanes of ``turaco_rte``, where lane 0 is the latest.
 
 Lane test at bring-up
 ---------------------
@@ -1200,8 +1193,8 @@ Scan
 
 Every flop is on one of 8 scan chains, shifted at 100 MHz with ``scan_en``
 at 1. The lengths below are those of each part's final netlist, as the scan
-flush reads them (runs own33 and own6g; Own checks, section Checks and
-results).
+flush reads them (runs release33b and own6g; Own checks, section Checks
+and results).
 
 .. list-table::
    :header-rows: 1
@@ -1244,7 +1237,7 @@ The same ``scan_en`` closes the 13 memory clock gates, so the gated macros get
 no clock edge in shift; only the oscillator file is clocked, with its enables
 low. You must hold ``scan_en`` at 0 in functional operation. A shift of all 8
 chains through the final netlist gave no wrong bit: 3,166 cycles on
-``turaco_rte`` (run own33) and 4,270 cycles on ``turaco_rte6`` (run
+``turaco_rte`` (run release33b) and 4,270 cycles on ``turaco_rte6`` (run
 own6g).
 
 Spare cells
@@ -1268,7 +1261,7 @@ not see them there.
      - 756 cells, 82.1 um2
      - 1,062 cells, 115.3 um2
    * - share of the cell area of the placement
-     - 1.03% of 8,008 um2 (run rte33c)
+     - 1.03% of 8,008 um2 (run rte33d)
      - 1.04% of 11,088 um2 (run rte6g)
    * - used
      - none, all 756 free
@@ -1276,7 +1269,7 @@ not see them there.
    * - how the final netlist shows it
      - no output drives a net but each flop's scan output, and every other
        input but the flops' clock, scan input and scan enable sits on its
-       group's tie net (run rte33c)
+       group's tie net (run rte33d)
      - the same (run rte6g)
 
 .. list-table::
@@ -1351,7 +1344,7 @@ at the DAC pins. Each figure is 20 core_clk cycles, the requirement's limit
      - 15.586 ns (20 cycles)
      - 15.615 ns (20 cycles)
    * - worst latency, FF
-     - 15.402 ns (20 cycles)
+     - 15.403 ns (20 cycles)
      - 15.435 ns (20 cycles)
    * - adc_fclk phases of 48 at 20 cycles, SS; FF
      - 22; 12
@@ -1365,8 +1358,8 @@ at the DAC pins. Each figure is 20 core_clk cycles, the requirement's limit
      - at most 15.208 ns, 19 cycles
      - at most 15.208 ns, 19 cycles
    * - run
-     - ``make latency`` on the final layout, run own33; run views33 gave the
-       same
+     - ``make latency`` on the final layout in ``make handoff-level``, run
+       release33b; the view check read the same report
      - ``make latency LEVEL=turaco_rte6`` on the final layout, run own6g;
        run views6g gave the same
 
@@ -1379,8 +1372,8 @@ latency.
 
 The bench's workload run measures the throughput, one sample in and one out
 per antenna every cycle: 100% at both parts, with 19 cycles at each of 12
-adc_fclk phases (runs b33 at four and b6g at six; Verification, section
-Testbench runs).
+adc_fclk phases (runs release33b at four and b6g at six; Verification,
+section Testbench runs).
 
 What was not checked
 --------------------
@@ -1404,16 +1397,17 @@ name one part or an earlier release.
        merge must supply them
    * - DRC
      - sign-off's deck ran on a sample of the die's windows: 62 of 306 on
-       ``turaco_rte`` (run s33), 73 of 361 on ``turaco_rte6`` (run s6g). It
-       found 0 violations. Markers in rules that stock blocks of the kit
-       break too (41,064 in 12 rules and 50,234 in 13) are not judged
+       ``turaco_rte`` (run release33b), 73 of 361 on ``turaco_rte6`` (run
+       s6g). It found 0 violations. Markers in rules that stock blocks of
+       the kit break too (41,202 in 12 rules and 50,234 in 13) are not
+       judged
    * - LVS
      - the kit has no LVS deck. Sign-off traced the GDS's metal and vias to
-       the cells' pins and found no open or short (runs s33 and s6g), but
-       extracted no device
+       the cells' pins and found no open or short (runs release33b and
+       s6g), but extracted no device
    * - SRAM power
      - the requirements' estimates per macro (20.7 mW), added to the
-       macros' Liberty power (14.12 mW on ``turaco_rte``, run s33;
+       macros' Liberty power (14.12 mW on ``turaco_rte``, run release33b;
        15.29 mW on ``turaco_rte6``, run s6g). The IR drop rests on
        their sum. The views charge every clock edge at a pin, whatever the
        enables, so the gates' saving is the views' figure, not a measured
@@ -1455,9 +1449,10 @@ name one part or an earlier release.
    * - the respins against the earlier layouts
      - sign-off compared the final layout of ``turaco_rte`` with the rebuilt
        release 1.2 layout for ports, pins, pin order and outline only, and
-       found no change (runs s33 and release33b). ``turaco_rte6`` has no such check: its
-       pins were compared with the ends, clock places and pitches of release
-       3.0's DEF, not pin by pin, and not with the views of release 3.2.
+       found no change (run release33b). ``turaco_rte6`` has no such
+       check: its pins were compared with the ends, clock places and
+       pitches of release 3.0's DEF, not pin by pin, and not with the views
+       of release 3.2.
        Placement, clock tree, routing and the scan chain order are new at
        both parts, so the block's timing at its ports is that of the
        release 3.3 views
@@ -1468,10 +1463,9 @@ name one part or an earlier release.
      - the sign-off of release 3.3's final layout in the release run
        (release33b) passed 29 checks and failed the record check alone, on
        the wire length against release 2.0's recorded figure. The whole
-       sign-off with ``--record`` that rewrites the record (run rec33) and
-       the ``--release`` runs were stopped unfinished, so ``turaco_rte`` is
-       not signed off. Runs s33 and b33 are those of the earlier layout
-       rte33c
+       sign-off with ``--record`` that rewrites the record (run rec33) was
+       stopped unfinished, and no ``--release`` run of the part was made,
+       so ``turaco_rte`` is not signed off
    * - ``turaco_rte6``, sign-off
      - the whole sign-off of release 3.3's final layout (run s6g) passed 25
        checks. Its bench, coverage, gatesim and mutants ran the bench of
@@ -1479,8 +1473,10 @@ name one part or an earlier release.
        with release 3.3's bench: every bench run on the RTL, and on the
        synthesised and final netlists from four starts, passed, and the
        mutants check is open on the pending row. ``turaco_rte6`` is not
-       signed off. No release run of 3.3 is recorded here. The hand-off
-       views are those of run views6g
+       signed off. In the release run (release33b) its sign-off was killed
+       for memory before a verdict and its ``--release`` run stopped
+       unfinished; its own checks and views gave the same reports as runs
+       own6g and views6g
    * - ``turaco_rte6``, mutants
      - 25 of 30 caught over all modules, one short of the bar of 26, and
        18 of 20 in control logic (run b6g). Runs p1m, release30 and slot33m

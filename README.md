@@ -75,8 +75,8 @@ um, lies 2.2% below the figure recorded for release 2.0 in
 against 19.0 mW), mutants (26 of 30) and every own check pass, and the views
 pass 55 of 55. The row `turaco_rte:record:wire_length_um` of `tb/pending`
 now lists that miss; no run was made with it. A whole
-sign-off with `--record`, which rewrites the record, and `--release` did not
-finish in this session (run rec33 was stopped unfinished), so `turaco_rte`
+sign-off with `--record`, which rewrites the record, was stopped unfinished
+(run rec33), and no `--release` run of `turaco_rte` was made, so `turaco_rte`
 is not signed off in release 3.3.
 
 `turaco_rte6` is not signed off. Its sign-off is `SIGNOFF OPEN` on the one
@@ -131,7 +131,7 @@ had passed 10 of 15 steps, none failed, when the session ended.
 
 | Release | Commit | Parts and change | State | Release record |
 |---|---|---|---|---|
-| 3.3 | 4c372da | both parts: `CTRL.swap` acknowledged once the swap has acted and a rise of `reg_req` at the acknowledge edge starting nothing (register port and `csr`), the acknowledge edge of each access stated and held by the bench; new layouts of both parts, `turaco_rte` on own memory clock drivers (skew 25.3 ps at SS) | `turaco_rte`: every check but `record` (release33b), not signed off; `turaco_rte6` `SIGNOFF OPEN` on the mutants row | section Release 3.3 |
+| 3.3 | 4c372da | both parts: `CTRL.swap` acknowledged once the swap has acted and a rise of `reg_req` at the acknowledge edge starting nothing (register port and `csr`), the acknowledge edge of each access stated and held by the bench; new layouts of both parts, `turaco_rte` on own memory clock drivers (skew 45.7 ps at SS) | `turaco_rte`: every check but `record` (release33b), not signed off; `turaco_rte6` `SIGNOFF OPEN` on the mutants row | section Release 3.3 |
 | 3.2 | c413780 | `turaco_rte6`: own clock drivers for the memory clock gates and the ungated macro (skew 76.0 to 42.2 ps at SS); slot count and grant margins held by the datapath unit bench; case 5's acknowledge check | `turaco_rte` signed off; `turaco_rte6` `SIGNOFF OPEN` on the mutants row, `--release` FAIL on it alone (run release32) | section Release 3.2 |
 | 3.1 | e98a734 | both parts: host timing cases in the bench, slot count as the RTL grants, one-page README; RTL and layouts of 3.0 | `turaco_rte` signed off; `turaco_rte6` `SIGNOFF OPEN` on the mutants row, `--release` FAIL on it alone (run release31) | section Release 3.1 |
 | 3.0 | 6195785 | `turaco_rte6`, six scatterers on its own outline; `turaco_rte` unchanged | `turaco_rte` signed off; `turaco_rte6` `SIGNOFF OPEN` on the mutants row, `--release` FAIL on it alone (run release30) | section Release 3.0 |
