@@ -298,7 +298,7 @@ their port buffers. The findings below have their tests and runs.
        ``turaco_rte`` and none on ``turaco_rte6``.
      - runs rte33c and s33 (``electrical`` passes), x6g
        (``turaco_rte6``'s final DEF unchanged by the step); release run
-       release33b
+       release33c
      - closed
    * - R5. ``turaco_rte``'s logic power passed its goal on the new layout
      - On rte33c the tree builder made 782 core_clk buffers, mostly BUFx4f
@@ -310,8 +310,8 @@ their port buffers. The findings below have their tests and runs.
      - ``turaco_rte``'s tree takes BUFx8 and BUFx12f only (``CTS_ARGS``).
        Run rte33d made 463 buffers, and its clock group came to 7.56 mW
        against 8.45 mW on rte33c at default activity.
-     - run rte33d; release run release33b (``goals``)
-     - closed: logic power 18.32 mW, goals 7 of 7 (release33b)
+     - run rte33d; release run release33c (``goals``)
+     - closed: logic power 18.32 mW, goals 7 of 7 (release33c)
    * - R4. The own clock check left out three macro write clock pins (T1
        of release 3.2)
      - The check counts the registers' clock pins and misses three macro

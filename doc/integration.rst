@@ -40,66 +40,45 @@ State of the parts
    * - final layout
      - release 3.3's: the main flow's own (variant ``base``), run rte33d's
        final DEF (SHA-256 95a5e3cc...9ffb), to which ``make release-check``
-       holds the part; run release33b rebuilt it from a fresh clone
+       holds the part
      - release 3.3's: the ECO stage's on the routed layout (variant
        ``eco``), run rte6g's final DEF (SHA-256 8ddbf020...b9cd), to which
-       ``make release-check`` holds the part; runs x6g and release33b
-       rebuilt it byte for byte
+       ``make release-check`` holds the part
    * - sign-off
-     - ``SIGNOFF FAIL`` on ``record`` alone, 29 passed (release33b): the
-       wire length, 350,660 um, lies 2.2% below release 2.0's recorded
-       figure against 2% allowed. The row
-       ``turaco_rte:record:wire_length_um`` of ``tb/pending`` now lists it
-     - no verdict from the release run: release33b's sign-off was killed
-       for memory and its ``--release`` run stopped unfinished. Run s6g
-       printed ``SIGNOFF FAIL``, 25 passed; bench, coverage and gatesim,
-       which ran the old bench there, pass with release 3.3's bench (run
-       b6g), and mutants stay open. No run printed ``SIGNOFF OPEN``
+     - ``SIGNOFF PASS``, 30 passed, in ``make signoff`` and with
+       ``--release``
+     - ``SIGNOFF OPEN`` on mutants alone, 28 passed; ``--release`` fails on
+       that row alone
    * - own checks
-     - all pass (release33b)
-     - all pass (run own6g, and release33b)
+     - all pass
+     - all pass
    * - hand-off views
-     - 55 of 55 view checks (release33b)
-     - 55 of 55 (runs views6g and release33b)
+     - 55 of 55 view checks
+     - 55 of 55 view checks
    * - open items
-     - the record's figures, to be rewritten by a whole sign-off with
-       ``--record``, then ``--release``; release33b made no ``--release``
-       run of the part
-     - mutants 25 of 30 at six against a bar of 26 (run b6g)
+     - none
+     - mutants 25 of 30 at six against a bar of 26
 
-``turaco_rte`` is not signed off at release 3.3. Its sign-off in the release
-run (release33b, ``make signoff-level`` from a fresh clone of commit
-4c372da) passed 29 checks: frozen (ports, pins, pin order and outline of
-release 1.2), slack (setup +27.6 ps, hold +11.7 ps at FF), clocks,
-electrical, IR (2.50% on VSS), DRC and LVS, bench 17 of 17, coverage (1,302
-of 1,302 lines, 675 of 676 branches), mutants (26 of 30, 20 of 20 in control
-logic), gatesim 24 of 24 and goals (power 53.14 mW, logic 18.32 mW against
-19.0 mW). Only the record check failed, on the wire length, since the record
-still holds release 2.0's figures. A whole sign-off with ``--record``, which
-writes release 3.3's figures into the record, was started (run rec33) and
-stopped unfinished, and no ``--release`` run was made. Its own checks pass
-(core_clk skew 45.7 ps at SS and 29.0 ps at FF) and its views pass 55 of 55.
+Run release33c gave every entry of this table. It built both parts from a
+fresh clone of commit 6bc813e (release 3.3 with ``turaco_rte``'s figures in
+the record) with an empty build folder, alone on the machine, and held each
+final DEF to its hash.
 
-Release 3.3 laid ``turaco_rte`` out four times (review table, section
-Release 3.3). The delivered layout, run rte33d, builds its clock tree of
-BUFx8 and BUFx12f only (section Power gives the reason). Every figure of
-``turaco_rte`` in these notes is rte33d's, from the release run release33b
-(sign-off, own checks and views), unless a row or sentence names an earlier
-layout. The release record, section Release 3.3, and the README give the
-same sign-off figures.
+``turaco_rte`` is signed off at release 3.3. Its sign-off passed frozen
+(ports, pins, pin order and outline of release 1.2), slack (setup +27.6 ps,
+hold +11.7 ps at FF), clocks, electrical, IR (2.50% on VSS), DRC and LVS,
+bench 17 of 17, coverage (1,302 of 1,302 lines, 675 of 676 branches),
+mutants (26 of 30, 20 of 20 in control logic), gatesim 24 of 24, goals
+(power 53.14 mW, logic 18.32 mW against 19.0 mW) and record. Its core_clk
+skew is 45.7 ps at SS and 29.0 ps at FF. The delivered layout builds its
+clock tree of BUFx8 and BUFx12f only (section Power gives the reason).
 
-``turaco_rte6`` is not signed off. Its sign-off of release 3.3's layout (run
-s6g) passed 25 checks. Its bench, coverage, gatesim and mutants ran the
-bench of before release 3.3's change and failed on it. Run b6g ran those
-four with release 3.3's bench: bench 17 of 17, coverage 5 of 5, gatesim 24
-of 24, and mutants open on the row of ``tb/pending``,
-``turaco_rte6:mutants``, with 25 of 30 caught against a bar of 26 and 18 of
-20 in control logic. Verification, section Coverage and mutants, gives each
-survivor and the three attempts. Every own check passed (run own6g, and
-release33b again). In release33b its sign-off was killed for memory and its
-``--release`` run stopped unfinished. Its core_clk skew is 56.2 ps at SS
-against the 80 ps limit, 23.8 ps of margin (42.2 ps in release 3.2, section
-Memory clock gates).
+``turaco_rte6`` is not signed off. Its sign-off is open on the row
+``turaco_rte6:mutants`` of ``tb/pending``: 25 of 30 mutants caught against a
+bar of 26, and 18 of 20 in control logic. Verification, section Coverage and
+mutants, gives each survivor and the three attempts. Every other check of
+its sign-off passed (setup +27.8 ps, hold +12.0 ps at FF, power 60.99 mW, IR
+2.13% on VSS). Its core_clk skew is 56.2 ps at SS against the 80 ps limit.
 
 The figures of these notes come from these runs. Where a section gives a
 figure of an earlier layout, it names that layout's run.
@@ -111,12 +90,11 @@ figure of an earlier layout, it names that layout's run.
      - Run
      - What it gave
    * - ``turaco_rte``
-     - rte33d, release33b
-     - release 3.3's final layout (a BUFx8 and BUFx12f tree); release33b
-       rebuilt it from a fresh clone of commit 4c372da with the same final
-       DEF and gave its sign-off (``make signoff-level``), own checks
-       (``make own-checks`` without the latency sweep, which ran in ``make
-       handoff-level``) and hand-off views
+     - rte33d, release33c
+     - release 3.3's final layout (a BUFx8 and BUFx12f tree); release33c
+       rebuilt it from a fresh clone of commit 6bc813e with the same final
+       DEF and gave its sign-off, own checks, hand-off views and
+       ``--release`` run
    * - ``turaco_rte``
      - rte33c, s33
      - the layout before rte33d, with BUFx4f and BUFx6f allowed in the
@@ -127,34 +105,11 @@ figure of an earlier layout, it names that layout's run.
      - release 3.3's RTL with release 2.0's hook-up of the memory clock
        gates, for comparison (section Memory clock gates)
    * - ``turaco_rte6``
-     - rte6g
+     - rte6g, release33c
      - release 3.3's final layout: the main flow from release 3.3's RTL with
-       own clock drivers, and the ECO stage on the routed layout
-   * - ``turaco_rte6``
-     - x6g
-     - the same layout rebuilt in another folder with the port-load step,
-       which moved no load: the same final DEF
-   * - ``turaco_rte6``
-     - s6g
-     - the whole sign-off of that layout: 25 checks passed; bench, coverage,
-       gatesim and mutants ran the bench of before release 3.3's change
-   * - ``turaco_rte6``
-     - b6g
-     - bench, coverage, gatesim and mutants with release 3.3's bench
-   * - ``turaco_rte6``
-     - own6g
-     - the own checks on that layout: clock checks, clock sink table, final
-       layout check, scan flush, four-state run, latency sweep and macro
-       paths
-   * - ``turaco_rte6``
-     - views6g
-     - the hand-off views of that layout (built from run x6g) and their
-       check
-   * - ``turaco_rte6``
-     - release33b
-     - the same final DEF rebuilt from a fresh clone; own checks and
-       hand-off views with the same reports as runs own6g and views6g; its
-       sign-off was killed for memory before a verdict
+       own clock drivers, and the ECO stage on the routed layout; release33c
+       rebuilt it with the same final DEF and gave its sign-off, own checks,
+       hand-off views and ``--release`` run
    * - ``turaco_rte``
      - resp1, resp2, latency4, views4
      - release 2.0's layout, which releases 3.0 to 3.2 kept: its sign-off,
@@ -280,8 +235,7 @@ other, so every port of each instance needs its own connection, as below.
      - one ``scan_en`` net may serve both
    * - supply
      - the part's M7 straps for ``VDD`` and ``VSS``, 53.14 mW at TT on
-       ``turaco_rte`` (run release33b) and 60.99 mW on ``turaco_rte6`` (run
-       s6g)
+       ``turaco_rte`` and 60.99 mW on ``turaco_rte6`` (run release33c)
      - the top's M8 grid. The IR budget of section Power holds for each
        instance
    * - M7 bands
@@ -391,16 +345,14 @@ nearest the mean arrival of its clock at SS. The timing views hold the same
 budgets.
 
 The check that follows ``make handoff`` passed all 55 of its items on the
-views of release 3.3 at each part (run release33b for ``turaco_rte``, run
-views6g for ``turaco_rte6``, whose layout run x6g rebuilt in another folder
-with the same final DEF). Its figures:
+views of release 3.3 at each part (run release33c). Its figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - ``turaco_rte`` (run release33b)
-     - ``turaco_rte6`` (run views6g)
+     - ``turaco_rte``
+     - ``turaco_rte6``
    * - GDS, netlist and SPEF
      - equal to the final layout's files
      - equal
@@ -449,7 +401,7 @@ with the same final DEF). Its figures:
 
 The 183 signal pins of ``turaco_rte.lef`` have the names, directions,
 layers and places of release 1.2's final DEF, to which sign-off's frozen
-check holds every later layout of ``turaco_rte`` (run release33b for
+check holds every later layout of ``turaco_rte`` (run release33c for
 release 3.3).
 Those of ``turaco_rte6.lef`` lie on the edges, layers and pitches, and
 start, end and have their clocks at the places, that release 3.0's final
@@ -471,7 +423,7 @@ outline outright.
 
 - ``turaco_rte``: the outline is that of release 1.2. Release 3.3's
   synthesis and the macros fill 52.3% of the core (the floorplan's
-  utilization, run rte33d in release33b).
+  utilization, run rte33d).
 - ``turaco_rte6``: the first synthesis (run synth30, 65,279 cells) sized
   the core. Release 3.3's synthesis and the macros fill 52.2% of it (the
   floorplan's utilization, run rte6g).
@@ -482,7 +434,7 @@ order at both parts. The positions are the pins' centres along their edge,
 in um from the die's south-west corner. They come from the PINS section of
 each part's final layout's DEF (runs rte33d and rte6g). The pins of
 ``turaco_rte`` are those of release 1.2 in name, direction, layer and place
-(sign-off's frozen check, run release33b). Those of ``turaco_rte6`` keep the
+(sign-off's frozen check, run release33c). Those of ``turaco_rte6`` keep the
 edges, layers, pitches, ends and clock places of release 3.0's DEF (run
 rte6e), which release 3.2 kept.
 
@@ -585,7 +537,7 @@ die none is cut by the west edge. Their x positions, in um:
 
 The bands hold 960 of the 2,734 M7 tracks (35.1%) on ``turaco_rte`` and 960
 of the 2,875 (33.4%) on ``turaco_rte6``. No M7 shape of either final layout
-lies in them (final layout check, runs release33b and own6g; Own checks,
+lies in them (final layout check, run release33c; Own checks,
 section Checks and results). You may route in the bands for your synthesizer
 and converter-control routes, and on M8 and above over the whole block. The LEF
 has no M7 obstruction in the bands. Outside them its M7 obstructions cover
@@ -651,25 +603,25 @@ the rest, from the bumps to those feed points.
      - Left to the top, bumps to feed points
    * - ``turaco_rte``, ``VDD`` (0.70 V at TT)
      - 3% (21.0 mV)
-     - 2.01% (14.1 mV), worst at the oscillator file (run release33b)
+     - 2.01% (14.1 mV), worst at the oscillator file (run release33c)
      - 0.99% (6.9 mV)
    * - ``turaco_rte``, ``VSS``
      - 3% (21.0 mV)
-     - 2.50% (17.5 mV), worst at the oscillator file (run release33b)
+     - 2.50% (17.5 mV), worst at the oscillator file (run release33c)
      - 0.50% (3.5 mV)
    * - ``turaco_rte6``, ``VDD``
      - 3% (21.0 mV)
-     - 1.77% (12.4 mV), worst at the oscillator file (run s6g)
+     - 1.77% (12.4 mV), worst at the oscillator file (run release33c)
      - 1.23% (8.6 mV)
    * - ``turaco_rte6``, ``VSS``
      - 3% (21.0 mV)
-     - 2.13% (14.9 mV), worst at the oscillator file (run s6g)
+     - 2.13% (14.9 mV), worst at the oscillator file (run release33c)
      - 0.87% (6.1 mV)
 
 The VSS share left to the top is the smaller at both parts. Fewer feed
 points, or others, raise the block's own drop, so you must land every strap
 at the stated places. The drops of release 3.3's layouts are those of the
-earlier layouts of each part to 0.01% (runs release33b and s6g against
+earlier layouts of each part to 0.01% (run release33c against
 resp1 and s6f). The grid of ``turaco_rte6`` was designed to keep each rail
 at or below 2.5%, so that you keep at least the 0.50% that ``turaco_rte``
 leaves you (Design review, section Release 3.0: Turaco-RTE6, finding M3).
@@ -681,7 +633,7 @@ the functional mode (sign-off power check). The workload run at ``N_SCAT`` =
 6 moves six scatterers. Sign-off's goals hold ``turaco_rte`` to at most
 65 mW, of it at most 19.0 mW of logic (``power_mw - macro_power_mw``).
 Release 3.3's layout of ``turaco_rte`` (rte33d) draws 18.32 mW of logic,
-0.68 mW inside that goal (run release33b). Its clock tree draws 4.12 mW, its
+0.68 mW inside that goal (run release33c). Its clock tree draws 4.12 mW, its
 flops 9.51 mW and its combinational cells 4.69 mW, where release 2.0's drew
 4.19, 9.54 and 4.85 mW (run resp1). The layout before, rte33c, whose tree
 stage built 782 core_clk buffers, mostly BUFx4f leaves, drew 19.27 mW of
@@ -692,8 +644,8 @@ only, built 463. The power of ``turaco_rte6`` is recorded and has no goal.
    :header-rows: 1
 
    * - Part
-     - ``turaco_rte`` (run release33b)
-     - ``turaco_rte6`` (run s6g)
+     - ``turaco_rte`` (run release33c)
+     - ``turaco_rte6`` (run release33c)
    * - SRAM macros (14), their Liberty power at the workload's activity
      - 14.12 mW
      - 15.29 mW
@@ -747,7 +699,7 @@ On ``turaco_rte6`` each capture file draws 3.27 mW of the Liberty part
 (2.76 to 2.77 mW on ``turaco_rte``), since six taps read it. Its gate is
 open in about 46% of the cycles, a figure taken from the Liberty internal
 power (3.12 of 6.71 mW), because no duty run was made at six scatterers
-(runs release33b and s6g). The logic part is 6.7 mW above that of
+(run release33c). The logic part is 6.7 mW above that of
 ``turaco_rte``, as the architecture estimated. Release 3.2's layouts gave
 6.9 mW.
 
@@ -810,7 +762,7 @@ FLW-0208) gives each choice.
      - 66.6 ps, a trajectory macro's pin the latest sink
    * - ``turaco_rte``, release 3.3 (run rte33d)
      - own clock buffers, as above, in a tree of BUFx8 and BUFx12f only
-     - 45.7 ps (run release33b)
+     - 45.7 ps (run release33c)
    * - ``turaco_rte6``, run rte6a
      - each gate on a leaf net
      - 86.5 ps, the macro pins the latest sinks
@@ -824,7 +776,7 @@ FLW-0208) gives each choice.
      - 42.2 ps (run own6f)
    * - ``turaco_rte6``, release 3.3 (run rte6g)
      - own clock buffers, on release 3.3's RTL
-     - 56.2 ps (run own6g)
+     - 56.2 ps (run release33c)
 
 Clocks
 ------
@@ -858,8 +810,7 @@ frequency offset shows as ``eb_overflow`` or ``eb_underflow``.
 
 In scan shift core_clk, ``adc_fclk`` and ``reg_clk`` run at 100 MHz.
 
-The clock check on each final layout gave these figures (run release33b on
-rte33d for ``turaco_rte``, run own6g for ``turaco_rte6``), in the functional
+The clock check on each final layout gave these figures (run release33c), in the functional
 mode unless
 the row says otherwise (Own checks, section Checks and results).
 
@@ -930,20 +881,20 @@ the row says otherwise (Own checks, section Checks and results).
   at 237.9 to 273.9 ps, 253.1 ps on average, where those below each of the
   other five average 233.5 to 241.4 ps. Registers behind register clock
   gates come last, and the lane 1 divider's leaf of 3 loads first (clock
-  sink table, run own6g).
+  sink table, run release33c).
 - The skew of ``turaco_rte`` at SS is 45.7 ps, 34.3 ps inside the 80 ps
   limit. It was 43.2 ps at the tree stage and 42.5 ps after global route
   (clock sink table). The earliest sink, at 221.0 ps, hangs on a BUFx8
   leaf of 41 loads below the one of the tree's nine second-level branches
   whose 1,847 registers average 230.3 ps, the lowest mean; registers behind
-  register clock gates come last (clock sink table, run release33b).
+  register clock gates come last (clock sink table, run release33c).
 - At the tree stage ``dac_fclk[0]`` reached 398.4 ps at SS on
   ``turaco_rte``, 21.6 ps inside its 420 ps limit; the final layout gives
   377.2 ps. On ``turaco_rte6`` the tree stage gave 374.6 ps at worst
   (``dac_fclk[1]``).
 - Sign-off read a mean core_clk arrival at the port registers of 220.1,
-  162.7 and 131.2 ps at SS, TT and FF on ``turaco_rte`` (run release33b),
-  and of 219.1, 161.9 and 130.7 ps on ``turaco_rte6`` (run s6g), 1.0, 0.8
+  162.7 and 131.2 ps at SS, TT and FF on ``turaco_rte`` (run release33c),
+  and of 219.1, 161.9 and 130.7 ps on ``turaco_rte6`` (run release33c), 1.0, 0.8
   and 0.5 ps earlier. Release 2.0's layout of ``turaco_rte`` read 219.9,
   162.8 and 131.8 ps (run resp2), and release 3.2's of ``turaco_rte6`` 236.5,
   175.1 and 141.7 ps (run s6f). The Liberty views carry the tree's latency,
@@ -952,13 +903,13 @@ the row says otherwise (Own checks, section Checks and results).
 On ``turaco_rte`` sign-off read a worst setup slack of +27.6 ps at SS in the
 functional mode and +720.6 ps in shift, and a worst hold slack of +11.7 ps
 at FF in both modes, between two tap registers on the scan path, and
-+33.5 ps at SS (run release33b). On
++33.5 ps at SS (run release33c). On
 ``turaco_rte6`` it read +27.8 ps of setup at SS in the functional mode and
 +751.9 ps in shift, and +12.0 ps of hold at FF in both modes and +32.5 ps
-at SS (run s6g). No setup path fails, so the total negative slack is 0 at
+at SS (run release33c). No setup path fails, so the total negative slack is 0 at
 both parts.
 
-The macro-path report (runs release33b and own6g; Own checks, section Macro
+The macro-path report (run release33c; Own checks, section Macro
 paths) gives these slacks at the macros. Every gate enable has positive setup
 and hold at both corners.
 
@@ -999,8 +950,8 @@ timed against core_clk.
 
 The per-lane skew report, ``lane_skew.rst`` of the hand-off, is the clock
 check's report from the final layout, in the functional mode at SS and FF
-(``make clock-check-final``). It gives each bit. Its summary, from runs
-release33b and own6g:
+(``make clock-check-final``). It gives each bit. Its summary, from run
+release33c:
 
 .. list-table::
    :header-rows: 1
@@ -1060,7 +1011,7 @@ release33b and own6g:
      - 174.5 to 205.1
      - -35.8 to +31.9
 
-The hand-off's ``lane_skew.rst`` of runs release33b and views6g gives each
+The hand-off's ``lane_skew.rst`` of run release33c gives each
 bit.
 
 Every DAC bit switches inside its ±150 ps window at both corners, 60 of 60,
@@ -1193,7 +1144,7 @@ Scan
 
 Every flop is on one of 8 scan chains, shifted at 100 MHz with ``scan_en``
 at 1. The lengths below are those of each part's final netlist, as the scan
-flush reads them (runs release33b and own6g; Own checks, section Checks
+flush reads them (run release33c; Own checks, section Checks
 and results).
 
 .. list-table::
@@ -1237,8 +1188,7 @@ The same ``scan_en`` closes the 13 memory clock gates, so the gated macros get
 no clock edge in shift; only the oscillator file is clocked, with its enables
 low. You must hold ``scan_en`` at 0 in functional operation. A shift of all 8
 chains through the final netlist gave no wrong bit: 3,166 cycles on
-``turaco_rte`` (run release33b) and 4,270 cycles on ``turaco_rte6`` (run
-own6g).
+``turaco_rte`` and 4,270 cycles on ``turaco_rte6`` (run release33c).
 
 Spare cells
 -----------
@@ -1358,10 +1308,10 @@ at the DAC pins. Each figure is 20 core_clk cycles, the requirement's limit
      - at most 15.208 ns, 19 cycles
      - at most 15.208 ns, 19 cycles
    * - run
-     - ``make latency`` on the final layout in ``make handoff-level``, run
-       release33b; the view check read the same report
-     - ``make latency LEVEL=turaco_rte6`` on the final layout, run own6g;
-       run views6g gave the same
+     - ``make latency`` on the final layout in ``make signoff``, run
+       release33c; the view check read the same report
+     - ``make latency LEVEL=turaco_rte6`` on the final layout in ``make
+       signoff``, run release33c; the view check read the same report
 
 The other phases take 19 cycles (Turaco-RTE specification, section Latency
 at the pins). The six-input sum of ``turaco_rte6`` closes in the combiner's
@@ -1372,7 +1322,7 @@ latency.
 
 The bench's workload run measures the throughput, one sample in and one out
 per antenna every cycle: 100% at both parts, with 19 cycles at each of 12
-adc_fclk phases (runs release33b at four and b6g at six; Verification,
+adc_fclk phases (run release33c at both sizes; Verification,
 section Testbench runs).
 
 What was not checked
@@ -1397,18 +1347,16 @@ name one part or an earlier release.
        merge must supply them
    * - DRC
      - sign-off's deck ran on a sample of the die's windows: 62 of 306 on
-       ``turaco_rte`` (run release33b), 73 of 361 on ``turaco_rte6`` (run
-       s6g). It found 0 violations. Markers in rules that stock blocks of
+       ``turaco_rte``, 73 of 361 on ``turaco_rte6`` (run release33c). It found 0 violations. Markers in rules that stock blocks of
        the kit break too (41,202 in 12 rules and 50,234 in 13) are not
        judged
    * - LVS
      - the kit has no LVS deck. Sign-off traced the GDS's metal and vias to
-       the cells' pins and found no open or short (runs release33b and
-       s6g), but extracted no device
+       the cells' pins and found no open or short (run release33c), but extracted no device
    * - SRAM power
      - the requirements' estimates per macro (20.7 mW), added to the
-       macros' Liberty power (14.12 mW on ``turaco_rte``, run release33b;
-       15.29 mW on ``turaco_rte6``, run s6g). The IR drop rests on
+       macros' Liberty power (14.12 mW on ``turaco_rte``,
+       15.29 mW on ``turaco_rte6``, run release33c). The IR drop rests on
        their sum. The views charge every clock edge at a pin, whatever the
        enables, so the gates' saving is the views' figure, not a measured
        memory's
@@ -1449,7 +1397,7 @@ name one part or an earlier release.
    * - the respins against the earlier layouts
      - sign-off compared the final layout of ``turaco_rte`` with the rebuilt
        release 1.2 layout for ports, pins, pin order and outline only, and
-       found no change (run release33b). ``turaco_rte6`` has no such
+       found no change (run release33c). ``turaco_rte6`` has no such
        check: its pins were compared with the ends, clock places and
        pitches of release 3.0's DEF, not pin by pin, and not with the views
        of release 3.2.
@@ -1459,29 +1407,11 @@ name one part or an earlier release.
    * - the lane test pattern at the DAC
      - the bench checks the words at every ``dac_fclk`` edge at the block's
        pins. A DAC's capture and the top's wiring were not simulated
-   * - ``turaco_rte``, sign-off
-     - the sign-off of release 3.3's final layout in the release run
-       (release33b) passed 29 checks and failed the record check alone, on
-       the wire length against release 2.0's recorded figure. The whole
-       sign-off with ``--record`` that rewrites the record (run rec33) was
-       stopped unfinished, and no ``--release`` run of the part was made,
-       so ``turaco_rte`` is not signed off
-   * - ``turaco_rte6``, sign-off
-     - the whole sign-off of release 3.3's final layout (run s6g) passed 25
-       checks. Its bench, coverage, gatesim and mutants ran the bench of
-       before release 3.3's change and failed on it. Run b6g ran those four
-       with release 3.3's bench: every bench run on the RTL, and on the
-       synthesised and final netlists from four starts, passed, and the
-       mutants check is open on the pending row. ``turaco_rte6`` is not
-       signed off. In the release run (release33b) its sign-off was killed
-       for memory before a verdict and its ``--release`` run stopped
-       unfinished; its own checks and views gave the same reports as runs
-       own6g and views6g
    * - ``turaco_rte6``, mutants
      - 25 of 30 caught over all modules, one short of the bar of 26, and
-       18 of 20 in control logic (run b6g). Runs p1m, release30 and slot33m
+       18 of 20 in control logic (run release33c). Runs p1m, release30 and slot33m
        caught 19 of 20 in control logic on the RTL of releases 3.0 to 3.2.
-       The two control survivors of run b6g, 98 and 112, are in the tap
+       The two control survivors, 98 and 112, are in the tap
        engines, which release 3.3 did not change. Three attempts did not
        reach the bar of 26. The datapath unit bench catches the changes of
        mutants 27 and 29, but the mutants check runs the block bench alone,
@@ -1489,7 +1419,7 @@ name one part or an earlier release.
        miss, and Verification, section Coverage and mutants, lists the
        survivors
    * - ``turaco_rte6``, clock skew
-     - 56.2 ps at SS against the 80 ps limit (run own6g), 55.1 ps at the
+     - 56.2 ps at SS against the 80 ps limit (run release33c), 55.1 ps at the
        tree stage. Release 3.2's layout gave 42.2 ps (run own6f). The sink
        table was not used to look for clock buffers that repair resized or
        moved, or for hold buffers on clock nets
@@ -1506,7 +1436,7 @@ Releases
 Each release below is recorded with its release run in the Release record,
 in the section of its name.
 
-- Release 3.3 (commit 4c372da, release run release33b) changes the register
+- Release 3.3 (commit 4c372da, release run release33c on 6bc813e) changes the register
   port of both parts (Ports and registers, section Register port). ``CTRL``
   with ``swap`` at 1 is acknowledged only once the swap has acted, at
   reg_clk edge 4 to 9 after its starting edge. An access stays outstanding
@@ -1636,9 +1566,9 @@ clock gates (release 2.0) gives the power of release 1.2 by part.
    :header-rows: 1
 
    * - Item
-     - ``turaco_rte``, release 3.3 (run rte33d, release33b)
+     - ``turaco_rte``, release 3.3 (run rte33d, release33c)
      - ``turaco_rte``, release 2.0 (runs resp1, resp2, latency4, views4)
-     - ``turaco_rte6``, release 3.3 (runs rte6g, s6g, own6g, views6g)
+     - ``turaco_rte6``, release 3.3 (runs rte6g, release33c)
      - ``turaco_rte6``, release 3.2 (runs rte6f, s6f, own6f, views6f)
    * - ports, pins, pin order, outline
      - unchanged (frozen check, 0 changes)

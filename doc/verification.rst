@@ -1832,7 +1832,7 @@ At six scatterers the mutants check misses its bar, 25 of 30 against 26
 (runs f6, s6e, release30, q1m and b6g). ``tb/pending`` holds it as the row
 ``turaco_rte6:mutants``, with each survivor's cause and the three attempts
 (section Coverage and mutants). It is the only check that the whole
-sign-off of ``turaco_rte6`` failed (runs s6e and release33b).
+sign-off of ``turaco_rte6`` leaves open (runs s6e and release33c).
 
 Two statements of the specification differed from the RTL in release 3.0
 until the specification was corrected to the RTL: the antenna-table host

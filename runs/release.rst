@@ -132,15 +132,11 @@ figures with the record; write it in a run of your own"). Run rec33 started
 it in the clone at 06:04 and was stopped unfinished at 06:29 to end the
 session, with ``turaco_rte6``'s ``--release`` run, which had reached
 ``lvs``. ``turaco_rte``'s ``--release`` run was not started. ``tb/pending``
-now lists the record miss as the row ``turaco_rte:record:wire_length_um``.
-``turaco_rte`` is not signed off in release 3.3; every other check of its
-sign-off passed, and its own checks and views passed.
-
-``turaco_rte6`` is not signed off: its sign-off is ``SIGNOFF OPEN`` on the
-row ``turaco_rte6:mutants`` alone, 25 of 30 mutants at six against a bar of
-26 (18 of 20 in control logic, run b6g). Every other check passed in runs s6g and b6g on the
-same layout; in release33b its sign-off did not finish, its own checks and
-views passed, and its final DEF was rte6g's byte for byte.
+then listed the record miss as the row ``turaco_rte:record:wire_length_um``.
+In release33b every other check of ``turaco_rte``'s sign-off passed, and its
+own checks and views passed. ``turaco_rte6``'s sign-off did not finish
+there; its own checks and views passed, and its final DEF was rte6g's byte
+for byte.
 
 CI run ci34, on a clean clone of 4c372da with an empty home, passed its
 first 6 steps (model, vectors, unit benches, gate test, both parts' bench)
@@ -150,6 +146,123 @@ after 4c372da) with an empty home, alone on the machine from 06:34, had
 passed 10 of its 15 steps with none failed when the session ended:
 ``turaco_rte6``'s flow steps and the coverage and mutants step had no
 result yet.
+
+
+Run rec33b made the whole sign-off of ``turaco_rte`` with ``--record`` in
+release33b's clone (commit 4c372da, rte33d's final layout), alone on the
+machine, from 08:08 to 08:35 UTC on 2026-12-27 (26 min 52 s). Its other 29
+checks passed with the items of release33b's sign-off, and it wrote 17
+figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS turaco_rte: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Commit 6bc813e holds that record and takes the row
+``turaco_rte:record:wire_length_um`` out of ``tb/pending``. The rows that
+changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0's record
+     - Release 3.3's record (rec33b)
+   * - wire_length_um
+     - 358,432
+     - 350,663
+   * - cell_area_um2
+     - 8,494.12
+     - 8,385.38
+   * - synth_cells
+     - 47,394
+     - 47,687
+   * - setup_slack_ns
+     - 0.027446
+     - 0.027622
+   * - hold_slack_ns
+     - 0.008906
+     - 0.011718
+   * - power_mw
+     - 53.4117
+     - 53.1363
+   * - logic_power_mw
+     - 18.5903
+     - 18.318
+
+Run release33c built commit 6bc813e from a fresh clone with history, an
+empty build folder and an empty home folder, with the locked limits beside
+the clone, alone on the machine, from 08:35 UTC on 2026-12-27 on 8 threads.
+``make signoff`` ran the two parts one after the other, and the two
+``--release`` runs followed one after the other:
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8      exit 0, 154 min 7 s
+   make handoff NUM_CORES=8      exit 0, 34 min 45 s
+   signoff run signoff/turaco_rte.toml --release --out build/signoff/release
+                                 exit 0, 29 min 31 s
+   signoff run signoff/turaco_rte6.toml --release --out build/turaco_rte6/signoff/release
+                                 exit 1, 50 min 55 s
+
+``make signoff`` rebuilt release 1.2 from its snapshot (``start-check``:
+``6_final.def: OK``), held each part's final DEF to release 3.3's SHA-256
+(``6_final.def: OK`` for both), and ran each part's whole sign-off and own
+checks. The sign-off items of ``turaco_rte`` equal those of release33b but
+for ``record``, and those of ``turaco_rte6`` equal runs s6g and b6g but for
+the bench cases that s6g ran with the old bench. The own checks of both
+parts gave the same lines as in release33b.
+
+.. code-block:: text
+
+   turaco_rte
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     5 of 5 items passed      1,302 of 1,302 lines, 675 of 676 branches
+   PASS  mutants      2 of 2 items passed      26 of 30, 20 of 20 in control logic
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        7 of 7 items passed      power 53.14 mW, logic 18.32 mW
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS turaco_rte: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   clock-check SS func: core_clk_skew_ps 45.7 (final layout; FF 29.0), PASS in every mode and corner
+   final-layout-check: PASS (SLVT 0 of 53,991 cells, M7 35.1%)
+   scan-flush: PASS (3,166 cycles)
+   latency-report: SS worst 15.586 ns, 20 cycles; FF 15.403 ns, 20 cycles; RTL 15.208 ns, 19 cycles; PASS
+   macro-paths SS: PASS   (and FF)
+   views: 55 checks, 0 failed (minimum period 779.1 ps SS)
+   SIGNOFF PASS turaco_rte: 30 passed; not applicable: antenna, rebuilt, levels, faults
+               (--release)
+
+   turaco_rte6
+   OPEN  mutants      1 of 2 items passed      25 of 30 caught (at least 85%) [open: the row turaco_rte6:mutants]
+   PASS  bench        17 of 17 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF OPEN turaco_rte6 (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+   clock-check SS func: core_clk_skew_ps 56.2 (final layout; FF 27.5), PASS in every mode and corner
+   final-layout-check: PASS (SLVT 0 of 76,193 cells, M7 33.4%)
+   scan-flush: PASS (4,270 cycles)
+   latency-report: SS worst 15.615 ns, 20 cycles; FF 15.435 ns, 20 cycles; RTL 15.208 ns, 19 cycles; PASS
+   macro-paths SS: PASS   (and FF)
+   views: 55 checks, 0 failed (minimum period 778.2 ps SS)
+   FAIL  mutants      1 of 2 items passed      25 of 30 caught (at least 85%)
+   SIGNOFF FAIL turaco_rte6 (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+               (--release)
+
+Sign-off's figures: ``turaco_rte`` setup +27.6 ps, hold +11.7 ps at FF,
+power 53.14 mW (logic 18.32 mW), die 29,113 um2, wire 350,663 um;
+``turaco_rte6`` setup +27.8 ps, hold +12.0 ps, power 60.99 mW, die 34,316
+um2, wire 483,520 um (run release33c).
+
+``turaco_rte`` is signed off in release 3.3: ``make signoff`` and
+``--release`` gave ``SIGNOFF PASS`` on rte33d's final layout, and its own
+checks and 55 view checks passed.
+
+``turaco_rte6`` is not signed off. Its sign-off is ``SIGNOFF OPEN`` on the
+row ``turaco_rte6:mutants`` alone, 25 of 30 mutants at six against a bar of
+26 (18 of 20 in control logic), and ``--release`` fails on that row alone.
+Every other check, its own checks and its 55 view checks passed.
 
 Release 3.2
 ===========

@@ -1129,6 +1129,32 @@ Area is the design area (cells and macros) and its share of the core.
      - n/a
      - n/a
      - ``release.rst``
+   * - rec33b
+     - whole sign-off of turaco_rte with --record in release33b's clone
+       (4c372da, rte33d's layout), alone on the machine: SIGNOFF PASS, 29
+       passed, record not applicable (17 figures written to
+       runs/signoff.csv), 26 min 52 s
+     - +27.6 ps
+     - 0
+     - +11.7 ps
+     - not read
+     - 0 (drc PASS)
+     - 8,385 um2 cell area
+     - ``release.rst``
+   * - release33c
+     - release run of commit 6bc813e from a fresh clone, alone on the
+       machine: make signoff (parts one after the other) exit 0 in 154 min,
+       turaco_rte SIGNOFF PASS with 30 passed, turaco_rte6 SIGNOFF OPEN on
+       mutants alone with 28 passed, own checks pass; make handoff exit 0, views 55 of 55 at each part;
+       --release turaco_rte SIGNOFF PASS, turaco_rte6 SIGNOFF FAIL on mutants alone; both final
+       DEFs held to release 3.3's hashes (OK)
+     - +27.6 ps; +27.8 ps
+     - 0
+     - +11.7 ps; +12.0 ps
+     - not read
+     - 0 (drc PASS); 0 (drc PASS)
+     - 8,385 um2; 11,620 um2 cell area
+     - ``release.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its
