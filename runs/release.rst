@@ -264,6 +264,13 @@ row ``turaco_rte6:mutants`` alone, 25 of 30 mutants at six against a bar of
 26 (18 of 20 in control logic), and ``--release`` fails on that row alone.
 Every other check, its own checks and its 55 view checks passed.
 
+The landing's checks passed on a fresh clone of commit 1039246 (these
+records) with an empty home folder, alone on the machine after release33c
+(run ci36): ``bash .ci/run`` gave 15 passed, 0 failed in 37 min 45 s, both
+parts' lock, design, bench, coverage and mutants (``turaco_rte6``'s open on
+the pending row), and each part's flow through global placement with the
+layout check, ``--early`` and equivalence.
+
 Release 3.2
 ===========
 

@@ -1155,6 +1155,16 @@ Area is the design area (cells and macros) and its share of the core.
      - 0 (drc PASS); 0 (drc PASS)
      - 8,385 um2; 11,620 um2 cell area
      - ``release.rst``
+   * - ci36
+     - bash .ci/run on a clean clone of 1039246 with an empty home, alone on
+       the machine after release33c: 15 passed, 0 failed in 37 min 45 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release.rst``
 
 route4 started from a new synthesis: the register port's RTL changed on the
 main branch between route3 and route4 (47,228 cells against 47,394), and its

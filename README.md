@@ -92,8 +92,8 @@ integration notes, section What was not checked.
 
 CI runs `bash .ci/run`: both parts' lock, design, bench, coverage, mutants,
 and flow through global placement with the layout check, `--early` and
-equivalence. The last complete CI run of this project's own record is ci33
-(release 3.2, 15 passed in 14 min 7 s).
+equivalence. Run ci36 on a clean clone of 1039246 with an empty home gave
+15 passed, 0 failed in 37 min 45 s.
 
     bash .ci/run
     make test            # model, vectors, unit benches, bench, gate test
